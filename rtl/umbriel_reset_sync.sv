@@ -1,0 +1,28 @@
+// Reset synchronizer: asynchronous assertion, release after two clock edges.
+module umbriel_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  // Scan mode holds the reset inactive so that shift reaches every flop.
+  logic rst_gated_n;
+  logic stage1;
+  logic stage2;
+
+  assign rst_gated_n = rst_in_n | scan_mode;
+
+  always_ff @(posedge clk or negedge rst_gated_n) begin
+    if (!rst_gated_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_out_n = stage2 | scan_mode;
+
+endmodule
