@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, in three passes: ordinary operation, limits and mode changes, and the
+budgets. A second pass later worked three more cases through the plan (R2-1
+to R2-3). Each row gives the failing case as it was shown, the fix that went
+into the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Capture compared normalized metrics, which cannot exceed 1. Packet A at
+       20 dB SNR settles at :math:`|P|^2/R^2 = 0.98`; packet B, 10 dB
+       stronger and starting in A's data, reads 0.83 because A's energy sits
+       in R, so B never wins. Storing A's metric at its flag instead makes A
+       re-flag on its own STF ramp.
+     - high
+     - Normalized metrics only qualify a detection. Capture compares strength
+       (:math:`|P|` scaled by the gain index) with the current packet's
+       running peak, frozen at its LTF, times the margin.
+     - Testbench run ``strong_under_weak``; detector unit test with the
+       model's capture cases.
+   * - DR-2
+     - FFT windows placed from the flag's start instant, which is known only
+       to within one 16-sample STF period. A window 16 samples late leaves
+       about 5 dB of signal to interference.
+     - high
+     - Fine timing by boundary detection at the end of the STF and on the
+       LTF. Windows are placed from it with a fixed advance into the cyclic
+       prefix (register WINDOW_ADVANCE).
+     - Model sweep ``model/sweeps.py`` (SNR 0 to 20 dB, with and without a
+       gain step); testbench run ``gain_step``.
+   * - DR-3
+     - Integer frequency offset from a coherent correlation over the LTF. At
+       zero offset with the window 8 samples early, the wrong offset wins
+       (:math:`|C(0)| = 4.0` against :math:`|C(8)| = 9.8`).
+     - high
+     - Differential correlation across adjacent LTF tones over the search
+       range in register IFO_RANGE.
+     - Model sweep (advances 0, 2, 4 and 8 samples); estimator unit test;
+       testbench run ``ifo_drift``.
+   * - DR-4
+     - Sampling offset estimated in the synchronizer, where no equalized
+       pilots exist. A 2047-octet packet at 40 ppm drifts 8.7 samples and
+       leaves the cyclic prefix.
+     - medium
+     - One slope estimate in the combiner on equalized pilots. A timing
+       correction goes back to the synchronizer, which moves its window by
+       one instant whenever the accumulated drift passes half a sample.
+     - Model sweep at +40 and -40 ppm; testbench run ``ifo_drift``.
+   * - DR-5
+     - Two accesses per tone on single-port memories: the second LTF pass
+       reads FFT buffer 1 and the CE bank and writes H in one cycle, and data
+       tones leave the FFT before the last pilot in bit-reversed order.
+     - medium
+     - The second antenna's FFT pass runs at half rate. The combined symbol
+       stays in FFT buffer 1 for a second pass in natural tone order. Each
+       memory has an access schedule per symbol.
+     - Assertion in every SRAM wrapper that requests never meet, held
+       through the sustained workload; FEC tone order checked by the
+       testbench.
+   * - DR-6
+     - A lane reset cleared only the FIFO write side. With the FIFO empty and
+       both pointers at 1, the read side then sees 31 words and replays the
+       last round as a new instant.
+     - high
+     - Each asynchronous FIFO is reset as one unit through a handshake, for a
+       lane reset and for a core reset.
+     - Testbench runs ``lane0_reset`` and ``lane1_reset`` (between rounds and
+       mid-round); capture unit test with the pointers at 1 and 9; occupancy
+       assertion.
+   * - DR-7
+     - Detectors read ring words from before a reset. After a core reset in
+       a strong STF, the window still holds 16 old samples, and from
+       power-up the SRAM holds X that reaches ``evt_valid``.
+     - medium
+     - A lane judges a channel only after 33 instants have been written since
+       the last reset or resume, and no replay starts before that.
+     - Testbench run ``core_reset`` (mid-STF, no detection until a new
+       preamble); four-state power-up simulation.
+   * - DR-8
+     - A detection after a packet's end aborted its last symbol, which was
+       still queued behind the FFT.
+     - medium
+     - Packet epochs. A detection on an ended packet opens a new epoch with
+       no abort, and an abort flushes only its own epoch's work.
+     - Testbench run ``back_to_back`` (2-instant gap, all channels busy);
+       protocol models.
+   * - DR-9
+     - Command and event streams had no framing, so a core reset after a
+       command header made the parser take the data word as a header.
+     - medium
+     - ``cmd_last``, ``evt_last`` and ``fec_last`` (180 pins). After a reset
+       the parser discards words up to the next ``cmd_last``.
+     - Testbench run ``core_reset`` (between a header and its data, and in
+       the middle of an event packet); command parser unit test.
+   * - DR-10
+     - The lane band was about 94% full and the rest about 42%.
+     - high
+     - Band height from the lanes' cell area at about 65%, outline derived
+       region by region; region densities reported after global placement.
+     - Floorplan check in CI on every landing.
+   * - DR-11
+     - Lane and FFT estimates too low for cells without a full adder; the
+       total reached 131,000 to 148,000 instances.
+     - high
+     - Sliding sums keep each lane at three complex multipliers; FFT
+       budgeted at 18,000; ``LANES`` set from the first synthesis.
+     - First synthesis, counted per unit (``runs/``).
+   * - DR-12
+     - Per-stream state in the single-port SRAM made the first replay read
+       come at cycle 10 against the bound of 8.
+     - medium
+     - Per-stream valid bits and the replay pointer in flops, loaded in one
+       cycle and forwarded into the ring request. SRAM state counts as reset
+       while its valid bit is clear.
+     - Protocol pipeline model; assertion that the first replay read follows
+       its flag within 8 cycles.
+   * - DR-13
+     - Corridors of 200 um left 23 um per side for a 40 um halo, and the
+       core's centre, planned as the clock root, lies inside a CE bank.
+     - low
+     - Macros flush with the west and east core edges, corridors of about
+       240 um; the clock tree starts in the east corridor between the lane
+       band and the south region.
+     - Floorplan check (halos, corridors, orientation); clock-tree insertion
+       report.
+   * - DR-14
+     - The covariance of half the LTF difference is half the noise
+       covariance, which biases SINR and soft-symbol scale by up to 3 dB.
+     - low
+     - The specification states the scale, and the model and RTL apply it.
+     - Estimator unit test of the soft-symbol scale at known SNR.
+   * - R2-1
+     - The 32-tap matched filter spans two STF periods. At 41.7 kHz of
+       offset the halves cancel at every alignment, and at 36.6 kHz (20 ppm
+       at each end at 915 MHz) 2% of the peak power is left, so a strong
+       packet is never detected.
+     - high
+     - Segmented matched filter: the taps are summed coherently in segments
+       and the segment powers are added. The same multipliers serve.
+     - Detector unit test and testbench run ``large_cfo``; model sweep of
+       segment power against offset.
+   * - R2-2
+     - Nothing tells the receiver that a packet has ended, since its length
+       is in the coded PHY header. An open channel keeps the old packet's
+       strength as reference, so a later packet of equal strength is lost.
+     - medium
+     - Command PACKET_END (channel, epoch, data symbols) and RELEASE; the
+       epoch travels in the FEC header; register SYMBOL_LIMIT ends a packet
+       that no command ends.
+     - Testbench run ``config_traffic``; protocol message model.
+   * - R2-3
+     - A reset clears the sliding sums P and R while the ring keeps old
+       samples, so the first window subtracts products that were never
+       added, and R stays offset by their sum.
+     - medium
+     - A leaving product is subtracted only if it was added since the sums
+       were cleared, after every reset or resume.
+     - Detector unit test with old ring contents; testbench run
+       ``core_reset``.

@@ -1,0 +1,440 @@
+Interface specification
+=======================
+
+UMBRIEL-PCR takes two antenna front ends, each carrying the samples of
+``CHANNELS`` = 2 x ``LANES`` MR-OFDM option 1 channels (12 at the default six
+lanes), and delivers combined soft symbols to the FEC decoder. The MAC
+configures it over an in-band command stream and receives detections,
+restarts, responses and errors on an event stream. This document gives what
+is seen at the ports, fully enough to verify from.
+
+Ports
+-----
+
+Every port is on the south edge of the block. The table lists them west to
+east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``fe0_rst_n``
+     - in
+     - async
+     - Lane 0 reset, active low
+   * - ``fe0_frame``, ``fe0_data[7:0]``, ``fe0_clk``
+     - in
+     - ``fe_clk0``
+     - Lane 0: word framing, data and the forwarded 50 MHz clock, DDR
+   * - ``fe1_rst_n``, ``fe1_frame``, ``fe1_data[7:0]``, ``fe1_clk``
+     - in
+     - ``fe_clk1``
+     - Lane 1, as lane 0
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     - ``scan_clk``
+     - Scan shift; ``scan_mode`` and ``scan_en`` are 0 in functional mode
+   * - ``scan_out[7:0]``
+     - out
+     - ``scan_clk``
+     - Scan chain outputs
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - ``core_clk``
+     - 128 MHz core clock and core reset, active low
+   * - ``cmd_valid``, ``cmd_last``, ``cmd_data[31:0]``, ``cmd_ready``
+     - in, out
+     - ``core_clk``
+     - Command stream from the MAC
+   * - ``evt_valid``, ``evt_last``, ``evt_data[31:0]``, ``evt_ready``
+     - out, in
+     - ``core_clk``
+     - Event stream to the MAC
+   * - ``fec_valid``, ``fec_last``, ``fec_data[63:0]``, ``fec_ready``
+     - out, in
+     - ``core_clk``
+     - Soft symbols to the FEC decoder
+
+The three streams use valid/ready handshakes: a word moves on a rising
+``core_clk`` edge where valid and ready are both high. A sender holds its word
+and ``*_last`` stable while valid is high and ready is low. ``*_last`` marks
+the last word of a packet, so that a receiver reset in the middle of a packet
+can find the next header.
+
+Sample lanes
+------------
+
+Each lane carries one antenna. ``feN_clk`` is forwarded by the front end at
+50 MHz and is asynchronous to ``core_clk`` and to the other lane. Data and
+frame are double data rate and center-aligned: at the block pins they are
+valid from 3.0 ns before to 3.0 ns after each clock edge. The byte on a rising
+edge comes first, the byte on the following falling edge second.
+
+A lane word is four bytes, most significant byte first, and starts on a
+rising edge. ``feN_frame`` is 1 on the first two bytes of a word and 0 on the
+last two. Between words the lane is idle with ``feN_frame`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - Channel tag, 0 to ``CHANNELS`` - 1
+   * - [27:24]
+     - Gain index: the front end's gain is 6 dB lower per step
+   * - [23:12]
+     - I, two's complement
+   * - [11:0]
+     - Q, two's complement
+
+Each sample instant (1.333 MS/s) the front end sends one round: one word per
+channel in tag order 0, 1, ... ``CHANNELS`` - 1. A round of 12 words takes 24
+of the 37.5 lane cycles of an instant.
+
+Errors on a lane are counted in LANE_STATUS and the word is dropped:
+
+* a framing error is a frame pattern other than 1, 1, 0, 0 over a word;
+* a tag error is a tag of ``CHANNELS`` or more, or a tag out of order within
+  a round. A round with a missing or repeated tag is dropped whole on both
+  antennas, and the instant is lost.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 7.8125 ns
+     - port ``core_clk``
+   * - ``fe_clk0``, ``fe_clk1``
+     - 20 ns
+     - ports ``fe0_clk``, ``fe1_clk``
+   * - ``scan_clk``
+     - 40 ns
+     - port ``scan_clk``, shift mode only
+
+In functional mode ``scan_mode`` and ``scan_en`` are held at 0. In shift mode
+both are 1, every flop runs on ``scan_clk`` and every asynchronous reset is
+held inactive.
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer in that domain. What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears all core state except the SRAM contents. ``cmd_ready``,
+       ``evt_valid`` and ``fec_valid`` are low while it is asserted and until
+       its release reaches the core (two ``core_clk`` edges). A packet in
+       flight on any stream is cut: the event and FEC streams restart with a
+       header, and the command parser discards words up to and including the
+       next ``cmd_last``. The lanes' FIFO write sides are held in reset
+       through the FIFO handshake, so lane words that arrive meanwhile are
+       dropped and counted. Configuration registers return to their reset
+       values. Every channel is idle afterwards.
+   * - ``feN_rst_n``
+     - Clears lane N's capture and both sides of its FIFO. The write side
+       leaves reset only after the core side has acknowledged. The core
+       drops the partial round, aborts every open channel with a LANE_ABORT
+       event and an FEC ABORT packet for each symbol stream that was already
+       sending, and resumes on the first complete round after the lane is
+       back. A LANE_STATUS event reports the lane going down and coming up.
+
+The rings keep their contents through every reset. A channel is judged only
+once 33 instants have been written since the last reset or resume, so
+nothing written before the reset reaches a detection or a replay.
+
+Command stream
+--------------
+
+A command packet is a header word followed by ``count`` data words. The last
+word carries ``cmd_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - Opcode
+   * - [27:24]
+     - 0
+   * - [23:16]
+     - Register address, or channel for PACKET_END and RELEASE
+   * - [15:8]
+     - Tag, returned in the response
+   * - [7:0]
+     - Count
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 24 52
+
+   * - Opcode
+     - Name
+     - Data words
+     - Effect
+   * - 0x1
+     - WRITE
+     - ``count`` (1 to 8)
+     - Writes registers ``address`` to ``address + count - 1``
+   * - 0x2
+     - READ
+     - none
+     - Returns ``count`` (1 to 8) registers from ``address`` in READ_DATA
+   * - 0x3
+     - PACKET_END
+     - 1: [26:24] epoch, [10:0] data symbols
+     - Sets the number of data symbols of the channel's packet of that epoch
+   * - 0x4
+     - RELEASE
+     - 1: [26:24] epoch
+     - The channel's packet of that epoch ends now
+
+Every command packet gets exactly one response packet on the event stream
+(ACK, READ_DATA or ERROR) with its tag, in command order. A command with an
+error has no other effect. The error codes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Error
+   * - 1
+     - Unknown opcode
+   * - 2
+     - Length: ``cmd_last`` before or after the word that ``count`` gives, or a
+       count out of range
+   * - 3
+     - Address: out of the map, or a write to a read-only register
+   * - 4
+     - Epoch: PACKET_END or RELEASE for an epoch that is not the channel's
+       current one, or for a channel that is idle
+   * - 5
+     - Channel: ``CHANNELS`` or more
+
+After an error with ``cmd_last`` still to come, and after a core reset, the
+parser discards words up to and including the next ``cmd_last``.
+
+Registers
+---------
+
+Registers are 32 bits. Unused bits read 0 and ignore writes. A write takes
+effect at the next sample instant, so one instant's decisions never see a
+mix of old and new values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 14 59
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - read only
+     - [31:16] 0x554D, [15:8] ``LANES``, [7:0] version 1
+   * - 0x01
+     - CHANNEL_ENABLE
+     - all ones
+     - [``CHANNELS`` - 1:0] a disabled channel is never detected; its open
+       packet runs to its end
+   * - 0x02
+     - DETECT_THRESHOLD
+     - 0x0000_A0B0
+     - [7:0] autocorrelation threshold on :math:`|P|^2/R^2`, Q0.8; [15:8]
+       matched-filter threshold on segment power over window energy, Q0.8
+   * - 0x03
+     - CAPTURE_MARGIN
+     - 0x0000_0200
+     - [11:0] margin in log2 of power, Q4.8 (0x200 is 2 octaves, 6.0 dB)
+   * - 0x04
+     - IFO_RANGE
+     - 8
+     - [3:0] integer offset search range, tones either side of zero. The
+       lag-16 estimate leaves a multiple of 8 tones, so a range under 8
+       finds only 0
+   * - 0x05
+     - SYMBOL_LIMIT
+     - 0x7FF
+     - [10:0] data symbols after which a packet with no PACKET_END ends
+   * - 0x06
+     - WINDOW_ADVANCE
+     - 4
+     - [4:0] instants by which each FFT window starts before the end of the
+       cyclic prefix
+   * - 0x07
+     - SOFT_SCALE
+     - 0x40
+     - [7:0] soft-symbol scale, Q2.6
+   * - 0x08
+     - LANE_STATUS
+     - 0
+     - [7:0] lane 0 framing errors, [15:8] lane 1 framing errors, [23:16] tag
+       errors, [31:24] lane words dropped during a core reset; saturating; a
+       write of any value clears all four
+   * - 0x09
+     - CHANNEL_STATE
+     - read only
+     - Two bits for channel c at [2c+1:2c]: 0 idle, 1 open, 2 ended
+
+Event stream
+------------
+
+An event packet is a header word followed by ``count`` words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - Type
+   * - [27:24]
+     - Channel
+   * - [23:21]
+     - Epoch
+   * - [20:16]
+     - Count of words that follow
+   * - [15:0]
+     - By type
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 35 44
+
+   * - Type
+     - Name
+     - Header [15:0]
+     - Words
+   * - 0x1
+     - DETECT
+     - [7:0] estimated start instant
+     - ``{p_re, p_im}``, ``{16'b0, strength}``
+   * - 0x2
+     - RESTART
+     - [7:0] estimated start instant, [10:8] aborted epoch
+     - ``{p_re, p_im}``, ``{16'b0, strength}``
+   * - 0x3
+     - ENDED
+     - [10:0] data symbols delivered
+     - none
+   * - 0x4
+     - LANE_ABORT
+     - [0] lane, [15:8] reason (1 lane reset, 2 round lost)
+     - none; one packet per open channel
+   * - 0x5
+     - ACK
+     - [15:8] tag
+     - none
+   * - 0x6
+     - READ_DATA
+     - [15:8] tag
+     - ``count`` register words
+   * - 0x7
+     - ERROR
+     - [15:8] tag, [7:0] code
+     - none
+   * - 0x8
+     - LANE_STATUS
+     - [0] lane, [15:8] 1 lane up, 2 lane down
+     - none
+
+``p_re`` and ``p_im`` are the lag-16 autocorrelation at the flag, and
+``strength`` is the packet's strength in log2 of power, Q8.8, with the gain
+index included. The epoch field of DETECT and RESTART is the new packet's
+epoch. DETECT and RESTART packets leave in the order in which their flags
+were accepted. Responses leave in command order. The order between a
+response and a detection, restart or lane event is free. No event is
+dropped: a stalled event stream stalls the sources, and a stalled restart
+controller holds the lanes' flags.
+
+Packets and epochs
+------------------
+
+Each channel is idle, open or ended, and has a 3-bit packet epoch.
+
+* A detection on an idle or ended channel opens a new epoch (DETECT). The
+  ended packet's remaining symbols still drain with their own epoch.
+* A stronger preamble on an open channel aborts the current epoch and opens
+  a new one (RESTART). The aborted epoch's work in flight is flushed, and
+  if any of its symbols have been sent, an FEC ABORT packet follows them.
+* A packet ends when it has delivered the data symbols that PACKET_END
+  gave, when RELEASE arrives, or after SYMBOL_LIMIT data symbols. The
+  channel becomes ended, an ENDED event is sent, and an FEC END packet
+  follows the last symbol.
+
+A new packet's estimates are written only at its LTF, after the ended
+packet's symbols have left, which is at most 160 instants after its end.
+
+FEC stream
+----------
+
+Each FEC packet starts with a header beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:60]
+     - Type
+   * - [59:56]
+     - Channel
+   * - [55:53]
+     - Epoch
+   * - [52:42]
+     - Data symbol index, 0 for the first symbol after the LTF
+   * - [41:34]
+     - Mean SINR of the symbol, log2, Q5.3 (SYMBOL only)
+   * - [33:0]
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Type
+     - Name
+     - Beats after the header
+   * - 0x1
+     - SYMBOL
+     - 24 beats of four data tones each. Tone t of a beat is in bits
+       [16t+15:16t], with soft I in the low byte and soft Q in the high byte.
+       Data tones come in increasing tone index. The pilot set rotates from
+       symbol to symbol (set n mod 13 for data symbol n), so the 96 tones
+       that a symbol carries depend on its index. Soft values are signed
+       8-bit and saturated.
+   * - 0x2
+     - ABORT
+     - none: the epoch's symbols from this index on will not come
+   * - 0x3
+     - END
+     - none: the packet ended after the previous symbol
+
+``fec_last`` is set on the last beat of every packet. The symbols of one
+channel and epoch leave in increasing index. Symbols of different channels
+interleave by packet, never within one.
+
+Throughput
+----------
+
+With every channel busy, each data symbol's last soft symbol is accepted at
+most 15,360 core cycles (one symbol period) after its last sample was written,
+provided the FEC decoder accepts a beat every cycle. Back-pressure on the FEC
+stream delays symbols but loses none until the FFT buffers are full, after
+which the oldest channel's work stalls.

@@ -1,0 +1,379 @@
+UMBRIEL-PCR specification
+=========================
+
+UMBRIEL-PCR is the preamble-capture receiver of the collector SoC. It takes
+two antenna front ends, each carrying the time-interleaved samples of 12
+IEEE 802.15.4g MR-OFDM option 1 channels, finds packets on every channel at
+once, and sends combined soft symbols to the FEC decoder. A channel switches
+to a stronger packet that starts under a weaker one. The block is built on
+IHP SG13G2 at 128 MHz as one flat level, ``umbriel_pcr``. What is seen at the
+ports is given in :doc:`interface`.
+
+Numbers from the standard
+-------------------------
+
+MR-OFDM option 1 uses a 128-point FFT at 1.333 MS/s with 160-sample symbols
+(a 32-sample cyclic prefix) and 104 active tones, 96 data and 8 pilots
+(IEEE Std 802.15.4g-2012, clause 18.2). The tone tables are generated into
+``rtl/umbriel_tones_pkg.sv`` by ``model/tones.py``, which cites the clauses
+it takes them from. The facts that the design relies on:
+
+* The short training field has 12 equal tones, one every 8th bin, so it
+  repeats every 16 samples and is real. It lasts four symbols (640 samples),
+  and the last 64 samples of the fourth symbol are negated, which marks the
+  end of the field.
+* The long training field is a double cyclic prefix (64 samples) and two
+  identical 128-sample symbols, 320 samples in all. The first data symbol
+  (the PHY header) starts 960 samples after the start of the STF.
+* Pilot positions rotate: data symbol n (0 for the first symbol after the
+  LTF) uses pilot set n mod 13, so the 96 data tones differ from symbol to
+  symbol. Pilot p of symbol n is +1 when bit (8n + p) mod 511 of the PN9
+  sequence (x\ :sup:`9` + x\ :sup:`5` + 1, seeded with all ones) is 1, and
+  -1 otherwise.
+* A gain index step lowers the front end's gain by exactly a factor of 2 in
+  amplitude (6.02 dB).
+
+The tables were taken from a public implementation that states it matches the
+standard's worked example. They have not been checked against the standard's
+own text, and the pilot polarity (PN9 bit 1 gives +1) is an assumption. The
+generator must be rerun if the standard's tables differ.
+
+Sizes
+-----
+
+``LANES`` is the sizing parameter (2 to 8, default 6). There are
+``CHANNELS`` = 2 x ``LANES`` channels, one ring and one detector lane per two
+channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Core cycles per sample instant
+     - 96
+     - 128 MHz / 1.333 MS/s
+   * - Core cycles per symbol
+     - 15,360
+     - 160 instants x 96
+   * - Lane cycles per instant
+     - 37.5
+     - 50 MHz / 1.333 MS/s
+   * - Lane cycles per round
+     - 24
+     - 12 words x 4 bytes, 2 bytes per cycle
+   * - Ring depth
+     - 256 instants
+     - 512 words / 2 channels
+   * - Ring accesses per instant
+     - 2 writes, 66 detector reads, 28 left
+     - 2 channels x 33 words; 96 - 68
+   * - Replay of 256 instants
+     - about 10 instants
+     - 256 / (28 - 2 live reads) reads an instant
+   * - FFT cycles per symbol
+     - 4,608 of 15,360
+     - 12 channels x (128 + 256), the second antenna at half rate
+   * - FEC beats per symbol
+     - 300
+     - 12 channels x (1 header + 24 beats of 4 tones)
+
+Data flow
+---------
+
+Capture
+~~~~~~~
+
+One capture unit per lane samples ``feN_frame`` and ``feN_data`` in flops
+next to the pins, on the lane clock and on its inverse (the library has no
+falling-edge flop). Words are aligned on ``frame`` and written into a
+16-word asynchronous FIFO, which is read in the core domain. The FIFO is
+reset as one unit: a lane reset, synchronized into the core domain, clears
+the read side too, and the write side leaves reset only after the read side
+has acknowledged. A core reset holds the write side in reset through the same
+handshake, so words that arrive meanwhile are dropped and counted.
+
+Round assembler and rings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round assembler pairs the two antennas' words of each channel and writes
+one 64-bit word (antenna 0 in the low half) into the channel's ring at
+address ``{channel[0], instant[7:0]}``. Channel c lives in ring c/2. The
+instant counter advances after a complete round of both antennas has been
+written. A round with a missing or out-of-order tag is dropped whole.
+
+Each ring grants one access per cycle, in the priority order round
+assembler, detector lane, sample fetch. Read data returns two cycles after
+the grant. The round assembler counts the instants written since the last
+reset or resume, and nothing judges or replays a channel before 33 have been
+written, because older ring words predate the reset.
+
+Detector lanes
+~~~~~~~~~~~~~~
+
+After each instant ``n`` a lane reads the 33 newest words of each of its two
+channels, in the order n, n-32, n-16 and then n-31 to n-1. Two of the 33
+words are reused from registers, so a channel takes 33 reads in 35 slots and
+both channels fit in 87 of the 96 cycles of an instant. The lane takes the
+next instant only after both channels are decided. A tick that arrives while
+the lane is busy waits, and an assertion reports it under the nominal
+schedule.
+
+One complex multiplier per antenna runs the matched filter on the short
+training field (coefficient k multiplies the k-th oldest sample of the
+32-sample window). A third, shared multiplier keeps two exact sliding sums
+over both antennas:
+
+* P, the lag-16 autocorrelation over 16 products :math:`x_n x^*_{n-16}`;
+* R, the energy of the 32 samples n-31 to n, so that R covers both samples of
+  every product in P. An energy over the newer 16 samples alone lets a
+  one-step gain drop push :math:`|P|^2/R^2` to about 2 and qualify noise.
+
+Each sum adds the product that enters its window and subtracts the one that
+leaves. The sums are cleared after a reset or resume, when an instant is not
+the next one, and after a lost instant. A leaving product is subtracted only
+once it has been added (16 products for P, 32 for R), so ring words written
+before the reset never bias the sums. A channel is judged only when at least
+33 instants have been written and R holds 32 products.
+
+The 32 filter taps span two STF periods, so a frequency offset near
+1.333 MHz / 32 = 41.7 kHz makes their halves cancel. The filter therefore sums
+its taps coherently in segments and adds the segment powers. At 36.6 kHz (20
+ppm at each end at 915 MHz) the phase turns by
+:math:`\theta = 2\pi \cdot 36.6\,\mathrm{kHz} / 1.333\,\mathrm{MS/s} = 0.1725`
+rad per sample, and a coherent run of N equal taps keeps
+:math:`[\sin(N\theta/2) / (N \sin(\theta/2))]^2` of its power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps summed coherently
+     - Power left at 36.6 kHz
+     - Noise floor of the metric
+   * - 32
+     - 0.018
+     - 1/32
+   * - 16
+     - 0.51
+     - 1/16
+   * - 8
+     - 0.853
+     - 1/8
+   * - 4
+     - 0.962
+     - 1/4
+
+Eight taps is the longest segment that keeps the loss under 1 dB and the
+metric above the default threshold of 0.625, which then passes from about
+4.4 dB SNR. With the real STF taps four segments of 8 keep 0.953 of the power
+at 36.6 kHz and 0.940 at 41.7 kHz, against 0.023 and 0.000 for 32 coherent
+taps (``model/gen_detector_cases.py --report``). The price is 6 dB of the
+statistic's own signal-to-noise ratio at zero offset.
+
+Both normalized metrics must pass for a detection. R and P are first brought
+into range: :math:`s_R` is the smallest even shift that brings R below
+2\ :sup:`11`, :math:`R' = R \gg s_R` and :math:`P' = \mathrm{sat}_{12}(P \gg s_R)`.
+
+* Autocorrelation: :math:`|P'|^2 > 2 T_{ac} (R'^2 \gg 11)`, which is
+  :math:`4|P|^2/R^2 > T_{ac}/256` with :math:`T_{ac}` from DETECT_THRESHOLD[7:0].
+* Matched filter: :math:`\sum |y_s|^2 > (T_{mf}/256)(S_2/E_c) R`, where
+  :math:`y_s` are the four segment sums, :math:`E_c` is the total tap energy
+  and :math:`S_2` the sum of the squared segment energies. A noiseless STF
+  reads 1 and noise about 0.08.
+
+These metrics say how clean a preamble is, not how strong. On an open
+channel a preamble must also be stronger than the current packet by the
+capture margin. Strength is in log2 of power, Q8.8:
+:math:`\frac{1}{2}\log_2 |P'|^2 + s_R + 2g`, with a piecewise-linear log2 and
+g the gain index (a step is a factor of 4 in power). For g the lane takes, for
+each antenna, the smaller index of instants n and n-32, and then the larger
+over the two antennas, so a gain step inside the window underestimates the
+strength and never overestimates it.
+
+The current packet's reference is its running peak strength over the
+instants that qualified since its flag, frozen when the packet is 640 instants
+old (its LTF), so a packet never beats its own ramp. Only qualified instants
+count, because a stronger packet's mixed ramp would otherwise raise the
+reference and never beat it by the margin.
+
+The flag carries the channel, the estimated start n-31, P scaled to 16 bits
+and the strength. A lane holds two flags and stops deciding while both are
+waiting. The lane counts each channel's epochs in step with the restart
+controller (both start at 0 and count one per accepted flag), so an abort
+clears its tracking only when the epoch matches.
+
+Restart controller
+~~~~~~~~~~~~~~~~~~
+
+Each channel has a state (idle, open, ended) and a 3-bit packet epoch. A
+flag on an idle or ended channel opens a new epoch with no abort, so an ended
+packet's last symbols still drain. A capture flag on an open channel
+broadcasts ``abort(channel, epoch)``, which flushes only that epoch's work.
+Either way the controller loads the channel's replay pointer, clears its
+per-stream valid bits and sends an event. The replay pointer and the valid
+bits are flops, and the pointer is forwarded straight into the ring request,
+so the first replay read follows the flag within 8 cycles when the ring is
+free. State held in SRAM counts as reset while its valid bit is clear, and is
+rewritten before use.
+
+The abort is registered once in the controller and copied into one register
+per region (lanes, synchronizer and FFT, estimator and FEC), so it reaches
+every unit's per-channel state in the following cycle through a channel
+compare and the flush gating.
+
+A packet ends when the MAC gives its data symbol count (PACKET_END) and that
+many symbols have been issued, on RELEASE, or at SYMBOL_LIMIT.
+
+Synchronizer
+~~~~~~~~~~~~
+
+The synchronizer takes each started stream's samples from the ring, from
+the replay pointer up to the newest instant, and then live. Per stream it
+estimates the fractional frequency offset from the angle of P at lag 16 and
+places the FFT windows from fine timing at the end of the STF and on the LTF
+(boundary detection, as in "A Synchronization Method for Crystal-Less
+OFDM-Based Wireless Body Area Network Applications", section III), with a
+fixed advance of WINDOW_ADVANCE instants into the cyclic prefix. A per-stream
+NCO and derotator feed FFT buffer 0. The lag-16 angle is unambiguous only within
+1.333 MHz / 32 = 41.7 kHz (4 tones), so what remains after it is a multiple
+of 8 tones. The integer frequency offset, found after the FFT over
+IFO_RANGE (reset value 8 tones), is added to the NCO for the data symbols. The combiner returns a
+timing correction, and the window moves by one instant whenever the
+accumulated drift passes half a sample. Per-stream state lives in the
+64-word stream-state SRAM and is loaded and written back around each burst of
+one stream's samples.
+
+FFT
+~~~
+
+One radix-2\ :sup:`2` single-path delay feedback pipeline computes 128 points
+at one sample per cycle, with its delay lines in flops. Its output is in
+bit-reversed order. The second antenna's pass runs at half rate, so the
+estimator never needs two accesses of one single-port memory in a cycle.
+
+Estimator and combiner
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the two LTF symbols the estimator finds the integer frequency offset by
+differential correlation across adjacent tones over IFO_RANGE, writes H per
+tone and antenna into the channel-estimate bank, and accumulates the residual
+(half the difference of the two LTF symbols) into a 2x2 covariance per 8-tone
+group. The covariance of half the difference is half the noise covariance,
+so it is doubled before use. MMSE-IRC weights per tone then replace H in the
+bank, with a per-group SINR. Each data symbol's two antennas are combined
+into FFT buffer 1. A second pass in natural tone order takes the pilots'
+common phase and slope on the equalized pilots (the sampling offset,
+following "An OFDMA-Based Wireless Body Area Network using Frequency
+Pre-Calibration", section III.B), corrects
+and scales each tone, and queues soft symbols for the FEC stream.
+
+Memories
+--------
+
+Every SRAM sits behind ``umbriel_sram``, which registers the read data next
+to the macro (two-cycle read latency), ties A_DLY high and checks that no two
+requests meet in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ring 0 to 5
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 channels x 256 instants, both antennas
+   * - CE bank 0 to 2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4 channels x 128 tones, H and then the weights
+   * - FFT buffer 0
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 4 frames of 128 derotated samples
+   * - FFT buffer 1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - first antenna's FFT output, then the combined symbol
+   * - covariance
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 12 channels x 16 groups
+   * - stream state
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - NCO, offsets, timing and symbol count per stream
+
+The macros total 9 x 0.150 + 2 x 0.080 + 0.093 + 0.050 = 1.65 mm\ :sup:`2`.
+
+Clocking
+--------
+
+``core_clk`` (7.8125 ns) clocks everything but capture. ``fe_clk0`` and
+``fe_clk1`` (20 ns) clock the capture flops and the FIFO write sides.
+``scan_clk`` (40 ns) clocks every flop in shift mode. Each functional clock
+passes a clock mux at its root that selects ``scan_clk`` when ``scan_mode``
+is high.
+
+Clock gates are ``umbriel_clock_gate`` wrappers, one per unit enable, with
+the test enable on ``scan_en``. Crossings use ``umbriel_sync_bit`` (two
+flops) on Gray pointers and quasi-static bits, and ``umbriel_reset_sync`` on
+each reset.
+
+Timing budget
+~~~~~~~~~~~~~
+
+* SRAM read: the 512-word macros' clock to output is 6.50 ns at the slow
+  corner, 6.86 ns with the 5% derate, against 7.56 ns after uncertainty. The
+  read register sits next to the DOUT pins with no logic in front of it,
+  which leaves about 0.35 ns for wire and setup.
+* Lane inputs: data is valid 3.0 ns either side of each edge at the pins,
+  which leaves hold slack only while the lane clock's insertion stays well
+  under 3 ns. Each lane clock therefore gets a small local tree aimed at about
+  1 ns of insertion, with 0.5 ns of skew and 0.5 ns of data spread from pin
+  to capture flop.
+* Multipliers are two-stage pipelines with the partial-product reduction
+  split from the final adder, since the library has no full-adder cell.
+
+Floorplan
+---------
+
+The core is a 5:4 rectangle with its long edge south. Every port sits on the
+south edge in the order of the pad-ring segment (lane 0, lane 1, scan) and
+then the MAC bus channel (core clock and reset, command, event, FEC). Within
+each lane the clock pin sits in the middle of its nine data and frame pins,
+with the lane reset at the lane's west end. Signals route on Metal1 to
+Metal5, and TopMetal1 and TopMetal2 carry power.
+
+The macros block Metal1 to Metal4, and Metal5 runs east to west, so signals
+cross the macro rows only through the gaps between macros. Three rows of
+three 784 um wide macros sit flush with the west and east core edges, which
+leaves two vertical corridors. With a 2,840 um core they are
+(2840 - 3 x 784.5) / 2 = 243 um wide, enough for two 40 um halos and 160 um of
+cells and wiring.
+
+* Row A, at the north edge: rings 0 to 2, pins facing south.
+* The lane band: lanes 0 to 2 under their rings, lanes 3 to 5 over theirs,
+  the restart controller at the mouth of a corridor.
+* Row B: rings 3 to 5, flipped (FS), pins facing north into the band.
+* Row C, back to back with row B: the three CE banks, pins facing south.
+* The south region: estimator and combiner under row C, synchronizer and FFT
+  in the middle, the FFT buffers, covariance and stream state at the west
+  and east edges facing their users, and a 250 um band along the south edge
+  free of macros for capture, ports and the pin fan-in.
+
+The outline is sized at 63% utilization from the measured cell area, region
+by region. A script reports the cell density of the lane band and of the
+south region after global placement, and both must stay near the total.
+
+Power
+-----
+
+The grid has Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal
+straps, and Metal5 stripes across each SRAM's Metal4 supply pins. The block's
+supply pins are its TopMetal2 straps. The static drop limit of 3% per rail
+is the block's share; the SoC's own grid drop comes on top.
+
+Test
+----
+
+Eight scan chains are balanced and stitched by location after global
+placement. A chain stays on one clock tree or crosses to another through a
+lockup latch. Flops on the inverted lane clock go at the head of their chain,
+and no chain ends on a synchronizer's first stage.
