@@ -1,0 +1,345 @@
+import pathlib
+import re
+from dataclasses import dataclass, field
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+TONES_PACKAGE = ROOT / "rtl" / "umbriel_tones_pkg.sv"
+
+# SIZES
+TAPS = 32
+SEGMENT_TAPS = 8
+SEGMENTS = TAPS // SEGMENT_TAPS
+LAG = 16
+WINDOW_COUNT = 32
+FILL_JUDGE = 33
+FREEZE_AGE = 640
+FLAG_AGE = TAPS - 1
+SUM_BITS = 30
+ENERGY_BITS = 27
+LOG_IN_BITS = 24
+SCALE_SHIFT = 16
+RING_WORDS = 512
+
+DEFAULT_THRESHOLD = 0xA0B0
+DEFAULT_MARGIN = 0x200
+
+
+# FIXED-POINT HELPERS
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def sample(word, antenna):
+    """I, Q and gain index of one antenna's half of a ring word."""
+    half = (word >> (32 * antenna)) & 0xFFFFFFFF
+    return wrap(half >> 12, 12), wrap(half, 12), (half >> 24) & 0xF
+
+
+def conj_product(x, y):
+    """x * conj(y) for integer complex pairs."""
+    return x[0] * y[0] + x[1] * y[1], x[1] * y[0] - x[0] * y[1]
+
+
+def log2_pwl(value):
+    """log2 as exponent plus the 8 bits after the leading one (Q5.8)."""
+    if value <= 0:
+        return 0
+    exponent = value.bit_length() - 1
+    aligned = (value << (LOG_IN_BITS - 1 - exponent)) & ((1 << LOG_IN_BITS) - 1)
+    return (exponent << 8) | ((aligned >> (LOG_IN_BITS - 9)) & 0xFF)
+
+
+def even_shift(value):
+    """Smallest even shift that leaves value below 2^11."""
+    shift = 0
+    for step in range(2, 21, 2):
+        if value >= 1 << (9 + step):
+            shift = step
+    return shift
+
+
+# COEFFICIENTS
+def _parse_array(text, name):
+    match = re.search(name + r"\s*\[0:31\]\s*=\s*'\{(.*?)\}", text, re.S)
+    if not match:
+        raise ValueError(f"{name} not found in {TONES_PACKAGE}")
+    values = []
+    for item in match.group(1).replace("\n", " ").split(","):
+        item = item.strip().replace("_", "")
+        negative = item.startswith("-")
+        item = item.lstrip("-")
+        literal = re.fullmatch(r"(\d+)?'(s?)([dhb])([0-9a-fA-F]+)", item)
+        if literal:
+            base = {"d": 10, "h": 16, "b": 2}[literal.group(3)]
+            number = int(literal.group(4), base)
+            if literal.group(2) and base != 10:
+                number = wrap(number, int(literal.group(1) or 32))
+        else:
+            number = int(item)
+        values.append(-number if negative else number)
+    if len(values) != TAPS:
+        raise ValueError(f"{name} has {len(values)} values")
+    return [wrap(value, 8) for value in values]
+
+
+def stf_coefficients(path=TONES_PACKAGE):
+    """Matched-filter taps (already conjugated) from the tone package."""
+    text = pathlib.Path(path).read_text()
+    return list(zip(_parse_array(text, "STF_COEF_RE"), _parse_array(text, "STF_COEF_IM")))
+
+
+@dataclass(frozen=True)
+class Scale:
+    """Elaboration-time constants of umbriel_lane_pkg, from the taps."""
+
+    coef: tuple
+    segment_energy: tuple
+    segment_shift: int
+    filter_exponent: int
+    filter_scale: int
+
+    @classmethod
+    def from_taps(cls, coef):
+        energies = tuple(
+            sum(re * re + im * im for re, im in coef[SEGMENT_TAPS * j:SEGMENT_TAPS * (j + 1)])
+            for j in range(SEGMENTS))
+        energy = sum(energies)
+        squares = sum(e * e for e in energies)
+        shift = 0
+        while max(energies) * 2048 > (2046 * 2046) << (2 * shift):
+            shift += 1
+        divisor = energy << (8 + 2 * shift)
+
+        def fits(exponent):
+            if exponent >= 0:
+                return 255 * (squares << exponent) <= 2046 * divisor
+            return 255 * squares <= (2046 * divisor) << -exponent
+
+        exponent = 12
+        while exponent > -16 and not fits(exponent):
+            exponent -= 1
+        scale = ((squares << (exponent + SCALE_SHIFT)) + divisor // 2) // divisor
+        return cls(tuple(coef), energies, shift, exponent, scale)
+
+    def filter_threshold(self, raw):
+        return ((raw * self.filter_scale + (1 << (SCALE_SHIFT - 1))) >> SCALE_SHIFT) & 0x7FF
+
+
+# LANE STATE
+@dataclass
+class Channel:
+    p_re: int = 0
+    p_im: int = 0
+    r: int = 0
+    added: int = 0
+    tracking: bool = False
+    reference: int = 0
+    age: int = 0
+    epoch: int = 0
+
+
+@dataclass
+class Instant:
+    """One line of a case: ring writes, then optionally a tick."""
+
+    instant: int
+    words: tuple                    # ring words of the lane's channels 2L and 2L+1
+    tick: bool = True
+    fill: int = 33
+    reset: bool = False
+    open: tuple = (0, 0)
+    abort: tuple = None             # (local channel, epoch)
+    threshold: int = DEFAULT_THRESHOLD
+    margin: int = DEFAULT_MARGIN
+
+
+@dataclass
+class Lane:
+    lane_index: int = 0
+    scale: Scale = None
+    ring: list = field(default_factory=lambda: [0] * RING_WORDS)
+    channels: list = field(default_factory=lambda: [Channel(), Channel()])
+    last_instant: int = None
+
+    def __post_init__(self):
+        if self.scale is None:
+            self.scale = Scale.from_taps(stf_coefficients())
+
+    def reset(self):
+        self.channels = [Channel(), Channel()]
+        self.last_instant = None
+
+    def step(self, line):
+        """Apply one case line; returns (metrics, flags) of a ticked instant."""
+        if line.reset:
+            self.reset()
+        for local in range(2):
+            self.ring[(local << 8) | line.instant] = line.words[local]
+        if not line.tick:
+            return [], []
+
+        clear = (line.fill <= 1 or self.last_instant is None
+                 or line.instant != (self.last_instant + 1) & 0xFF)
+        self.last_instant = line.instant
+        if clear:
+            for state in self.channels:
+                state.p_re = state.p_im = state.r = state.added = 0
+
+        if line.abort is not None:
+            local, epoch = line.abort
+            if self.channels[local].epoch == epoch:
+                self.channels[local].tracking = False
+
+        metrics = []
+        flags = []
+        for local in range(2):
+            record = self.measure(local, line)
+            metrics.append(record)
+            flag = self.decide(local, record, line)
+            if flag:
+                flags.append(flag)
+        return metrics, flags
+
+    def word(self, local, instant):
+        return self.ring[(local << 8) | (instant & 0xFF)]
+
+    def measure(self, local, line):
+        state = self.channels[local]
+        scale = self.scale
+        n = line.instant
+        newest = self.word(local, n)
+        oldest = self.word(local, n - 32)
+        middle = self.word(local, n - 16)
+
+        # SLIDING SUMS
+        delta_r = 0
+        delta_p = [0, 0]
+        for antenna in range(2):
+            x_new = sample(newest, antenna)[:2]
+            x_old = sample(oldest, antenna)[:2]
+            x_mid = sample(middle, antenna)[:2]
+            delta_r += conj_product(x_new, x_new)[0]
+            if state.added >= WINDOW_COUNT:
+                delta_r -= conj_product(x_old, x_old)[0]
+            entering = conj_product(x_new, x_mid)
+            delta_p[0] += entering[0]
+            delta_p[1] += entering[1]
+            if state.added >= LAG:
+                leaving = conj_product(x_mid, x_old)
+                delta_p[0] -= leaving[0]
+                delta_p[1] -= leaving[1]
+        state.r = (state.r + delta_r) & ((1 << SUM_BITS) - 1)
+        state.p_re = wrap(state.p_re + delta_p[0], SUM_BITS)
+        state.p_im = wrap(state.p_im + delta_p[1], SUM_BITS)
+        judged = line.fill >= FILL_JUDGE and state.added == WINDOW_COUNT
+        state.added = min(state.added + 1, WINDOW_COUNT)
+
+        # NORMALIZATION
+        shift = even_shift(state.r)
+        norm_r = state.r >> shift
+        norm_p = (saturate(state.p_re >> shift, 12), saturate(state.p_im >> shift, 12))
+        segment_shift = shift // 2 + scale.segment_shift
+        flag_shift = max(0, shift - 5)
+        gain = max(min(sample(newest, a)[2], sample(oldest, a)[2]) for a in range(2))
+
+        # MATCHED FILTER
+        energy = 0
+        for j in range(SEGMENTS):
+            for antenna in range(2):
+                total_re = total_im = 0
+                for tap in range(SEGMENT_TAPS * j, SEGMENT_TAPS * (j + 1)):
+                    x_re, x_im = sample(self.word(local, n - 31 + tap), antenna)[:2]
+                    c_re, c_im = scale.coef[tap]
+                    total_re += x_re * c_re - x_im * c_im
+                    total_im += x_re * c_im + x_im * c_re
+                y_re = saturate(total_re >> segment_shift, 12)
+                y_im = saturate(total_im >> segment_shift, 12)
+                energy += y_re * y_re + y_im * y_im
+        energy &= (1 << ENERGY_BITS) - 1
+
+        # METRICS
+        threshold_autocorr = line.threshold & 0xFF
+        threshold_filter = scale.filter_threshold((line.threshold >> 8) & 0xFF)
+        square = norm_r * norm_r
+        power = norm_p[0] ** 2 + norm_p[1] ** 2
+        target_filter = threshold_filter * norm_r
+        target_autocorr = threshold_autocorr * (square >> 11)
+        pass_autocorr = power > 2 * target_autocorr
+        if scale.filter_exponent >= 0:
+            pass_filter = (energy << scale.filter_exponent) > target_filter
+        else:
+            pass_filter = energy > (target_filter << -scale.filter_exponent)
+        strength = ((log2_pwl(power) >> 1) + ((shift + 2 * gain) << 8)) & 0xFFFF
+
+        return dict(
+            instant=n, channel=local, judged=int(judged), pass_autocorr=int(pass_autocorr),
+            pass_filter=int(pass_filter), strength=strength, power=power, square=square,
+            target_autocorr=target_autocorr, energy=energy, target_filter=target_filter,
+            shift=shift, r=state.r, p_re=state.p_re, p_im=state.p_im,
+            flag_p_re=saturate(state.p_re >> flag_shift, 16),
+            flag_p_im=saturate(state.p_im >> flag_shift, 16),
+            start=(n - FLAG_AGE) & 0xFF)
+
+    def decide(self, local, record, line):
+        state = self.channels[local]
+        live = state.tracking and bool(line.open[local])
+        qualified = record["judged"] and record["pass_autocorr"] and record["pass_filter"]
+        beats = record["strength"] > state.reference + (line.margin & 0xFFF)
+        if qualified and (not live or beats):
+            flag = dict(instant=line.instant, channel=2 * self.lane_index + local,
+                        capture=int(live), start=record["start"], p_re=record["flag_p_re"],
+                        p_im=record["flag_p_im"], strength=record["strength"])
+            state.tracking = True
+            state.reference = record["strength"]
+            state.age = FLAG_AGE
+            state.epoch = (state.epoch + 1) & 7
+            return flag
+        state.tracking = live
+        state.age = min(state.age + 1, 1023)
+        if live and qualified and state.age < FREEZE_AGE and record["strength"] > state.reference:
+            state.reference = record["strength"]
+        return None
+
+
+# CHANNEL STREAM
+def ring_word(i0, q0, g0, i1, q1, g1, channel=0):
+    """Ring word of one channel: antenna 1 in the high half."""
+    def half(i, q, g):
+        i, q, g = int(i), int(q), int(g)
+        return (channel << 28) | ((g & 0xF) << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF)
+    return (half(i1, q1, g1) << 32) | half(i0, q0, g0)
+
+
+def detect(samples, gains, threshold=DEFAULT_THRESHOLD, margin=DEFAULT_MARGIN, open_after_flag=True):
+    """Run one channel's stream through the lane model.
+
+    samples: complex integer array of shape (2, N), one row per antenna, 12-bit I and Q.
+    gains:   integer array of shape (2, N), the gain index of every sample.
+    Returns the per-instant metrics and the flags. The channel counts as open
+    from the instant after its first flag when open_after_flag is set.
+    """
+    samples = np.asarray(samples)
+    gains = np.asarray(gains)
+    lane = Lane()
+    metrics = []
+    flags = []
+    is_open = 0
+    for index in range(samples.shape[1]):
+        word = ring_word(int(samples[0, index].real), int(samples[0, index].imag), int(gains[0, index]),
+                         int(samples[1, index].real), int(samples[1, index].imag), int(gains[1, index]))
+        line = Instant(instant=index & 0xFF, words=(word, 0), fill=min(index + 1, 33),
+                       open=(is_open, 0), threshold=threshold, margin=margin)
+        step_metrics, step_flags = lane.step(line)
+        metrics.append(step_metrics[0])
+        flags.extend(step_flags)
+        if step_flags and open_after_flag:
+            is_open = 1
+    return metrics, flags

@@ -1,0 +1,189 @@
+// Detection and capture rules, packet tracking and the flag queue of the lane.
+module umbriel_lane_decision
+  import umbriel_pkg::*;
+  import umbriel_lane_pkg::*;
+#(
+  parameter int LANE_INDEX = 0
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic                     judge_valid,
+  input  logic                     judge_channel,
+  input  logic                     judge_judged,
+  input  logic                     judge_qualified,
+  input  logic [7:0]               judge_start,
+  input  logic [STRENGTH_BITS-1:0] judge_strength,
+  input  logic [15:0]              judge_p_re,
+  input  logic [15:0]              judge_p_im,
+  input  logic [11:0]              margin,
+  input  logic [1:0]               chan_open,
+
+  input  logic                     abort_valid,
+  input  logic [CH_BITS-1:0]       abort_channel,
+  input  logic [EPOCH_BITS-1:0]    abort_epoch,
+
+  output logic                     instant_done,
+
+  output logic                     flag_valid,
+  input  logic                     flag_ready,
+  output logic [CH_BITS-1:0]       flag_channel,
+  output logic                     flag_capture,
+  output logic [7:0]               flag_start,
+  output logic [15:0]              flag_p_re,
+  output logic [15:0]              flag_p_im,
+  output logic [STRENGTH_BITS-1:0] flag_strength
+);
+
+  localparam int FLAG_BITS = CH_BITS + 1 + 8 + 16 + 16 + STRENGTH_BITS;
+
+  // JUDGEMENTS
+  // Each channel's judgement waits here while the flag queue is full, so the
+  // instant ends only when both channels are decided.
+  logic [1:0]               held;
+  logic [1:0]               held_qualified;
+  logic [7:0]               held_start [2];
+  logic [STRENGTH_BITS-1:0] held_strength [2];
+  logic [15:0]              held_p_re [2];
+  logic [15:0]              held_p_im [2];
+
+  // PACKET TRACKING
+  logic [1:0]               tracking;
+  logic [STRENGTH_BITS-1:0] reference [2];    // running peak, frozen at the LTF
+  logic [9:0]               age [2];          // instants since the estimated start
+  logic [EPOCH_BITS-1:0]    epoch [2];        // follows the restart controller's count
+  logic [1:0]               outstanding;      // flag not yet accepted
+  logic [2:0]               settle [2];       // cycles until chan_open follows the flag
+
+  // RULES
+  logic                     serving;
+  logic                     channel;
+  logic                     open_known;
+  logic                     live;
+  logic                     beats;
+  logic                     want_flag;
+  logic                     room;
+  logic                     act;
+  logic [9:0]               age_next;
+  logic [STRENGTH_BITS:0]   bar;
+
+  assign serving    = |held;
+  assign channel    = !held[0];
+  assign open_known = !outstanding[channel] && settle[channel] == 3'd0;
+  assign live       = tracking[channel] && !(open_known && !chan_open[channel]);
+  assign bar        = {1'b0, reference[channel]} + (STRENGTH_BITS+1)'(margin);
+  assign beats      = {1'b0, held_strength[channel]} > bar;
+  assign want_flag  = held_qualified[channel] && (!live || beats);
+  assign act        = serving && (!want_flag || room);
+  assign age_next   = age[channel] == 10'h3ff ? age[channel] : age[channel] + 10'd1;
+
+  // FLAG QUEUE
+  logic                 pop;
+  logic                 spare_valid;
+  logic [FLAG_BITS-1:0] spare;
+  logic [FLAG_BITS-1:0] incoming;
+  logic                 keep_out;
+
+  assign pop      = flag_valid && flag_ready;
+  assign room     = !spare_valid;
+  assign keep_out = (flag_valid && !pop) || (pop && spare_valid);
+  assign incoming = {CH_BITS'(2 * LANE_INDEX + int'(channel)), live, held_start[channel],
+                     held_p_re[channel], held_p_im[channel], held_strength[channel]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_valid    <= 1'b0;
+      flag_channel  <= '0;
+      flag_capture  <= 1'b0;
+      flag_start    <= '0;
+      flag_p_re     <= '0;
+      flag_p_im     <= '0;
+      flag_strength <= '0;
+      spare_valid   <= 1'b0;
+      spare         <= '0;
+    end else begin
+      if (pop) begin
+        flag_valid <= spare_valid;
+        {flag_channel, flag_capture, flag_start, flag_p_re, flag_p_im, flag_strength} <= spare;
+        spare_valid <= 1'b0;
+      end
+      if (act && want_flag) begin
+        if (keep_out) begin
+          spare       <= incoming;
+          spare_valid <= 1'b1;
+        end else begin
+          flag_valid <= 1'b1;
+          {flag_channel, flag_capture, flag_start, flag_p_re, flag_p_im, flag_strength} <= incoming;
+        end
+      end
+    end
+  end
+
+  // STATE UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held           <= '0;
+      held_qualified <= '0;
+      held_start     <= '{default: '0};
+      held_strength  <= '{default: '0};
+      held_p_re      <= '{default: '0};
+      held_p_im      <= '{default: '0};
+      tracking       <= '0;
+      reference      <= '{default: '0};
+      age            <= '{default: '0};
+      epoch          <= '{default: '0};
+      outstanding    <= '0;
+      settle         <= '{default: '0};
+      instant_done   <= 1'b0;
+    end else begin
+      instant_done <= act && channel;
+
+      if (judge_valid) begin
+        held[judge_channel]           <= 1'b1;
+        held_qualified[judge_channel] <= judge_judged && judge_qualified;
+        held_start[judge_channel]     <= judge_start;
+        held_strength[judge_channel]  <= judge_strength;
+        held_p_re[judge_channel]      <= judge_p_re;
+        held_p_im[judge_channel]      <= judge_p_im;
+      end
+
+      for (int index = 0; index < 2; index++) begin
+        if (settle[index] != 3'd0) begin
+          settle[index] <= settle[index] - 3'd1;
+        end
+      end
+      if (pop) begin
+        outstanding[flag_channel[0]] <= 1'b0;
+        settle[flag_channel[0]]      <= 3'd7;
+      end
+
+      if (act) begin
+        held[channel] <= 1'b0;
+        if (want_flag) begin
+          tracking[channel]    <= 1'b1;
+          reference[channel]   <= held_strength[channel];
+          age[channel]         <= 10'(FLAG_AGE);
+          epoch[channel]       <= epoch[channel] + 1'b1;
+          outstanding[channel] <= 1'b1;
+        end else begin
+          tracking[channel] <= live;
+          age[channel]      <= age_next;
+          if (live && held_qualified[channel] && age_next < 10'(FREEZE_AGE)
+              && held_strength[channel] > reference[channel]) begin
+            reference[channel] <= held_strength[channel];
+          end
+        end
+      end
+
+      // An abort of the tracked epoch clears it, unless a new packet is
+      // flagged on that channel in the same cycle.
+      for (int index = 0; index < 2; index++) begin
+        if (abort_valid && abort_channel == CH_BITS'(2 * LANE_INDEX + index)
+            && abort_epoch == epoch[index] && !(act && want_flag && int'(channel) == index)) begin
+          tracking[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

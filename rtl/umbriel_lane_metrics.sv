@@ -1,0 +1,576 @@
+// Sliding sums, normalized detection metrics and strength of the lane's two channels.
+module umbriel_lane_metrics
+  import umbriel_pkg::*;
+  import umbriel_lane_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           instant_start,
+  input  logic                           instant_clear,
+  input  logic [7:0]                     instant,
+  input  logic [5:0]                     fill,
+  input  logic [7:0]                     threshold_autocorr,
+  input  logic [10:0]                    threshold_filter,
+
+  input  logic                           ret_valid,
+  input  logic                           ret_channel,
+  input  logic [5:0]                     ret_slot,
+  input  logic [63:0]                    word_new,
+  input  logic [63:0]                    word_old,
+  input  logic [63:0]                    word_mid,
+
+  input  logic                           segment_valid,
+  input  logic                           segment_channel,
+  input  logic [1:0]                     segment_index,
+  input  logic signed [SEGMENT_BITS-1:0] segment_re [2],
+  input  logic signed [SEGMENT_BITS-1:0] segment_im [2],
+
+  output logic                           judge_valid,
+  output logic                           judge_channel,
+  output logic                           judge_judged,
+  output logic                           judge_qualified,
+  output logic [7:0]                     judge_start,
+  output logic [STRENGTH_BITS-1:0]       judge_strength,
+  output logic [15:0]                    judge_p_re,
+  output logic [15:0]                    judge_p_im
+);
+
+  // OPERATION LIST
+  // Twenty products per channel share one multiplier, in this order:
+  //   0-3   |x(n)|^2 and |x(n-32)|^2 per antenna (energy R)
+  //   4-7   x(n)x*(n-16) and x(n-16)x*(n-32) per antenna (autocorrelation P)
+  //   8-10  R'^2, |P'|^2, filter threshold * R'
+  //   11-12 segment 0, 13 autocorrelation threshold * R'^2, 14-19 segments 1-3
+  localparam logic [4:0] OP_LAST = 5'd19;
+
+  logic       list_active;
+  logic       list_channel;
+  logic [4:0] op;
+  logic       op_ready;
+  logic       issue;
+  logic [1:0] ready_old;
+  logic [1:0] ready_mid;
+  logic       norm_ready;
+  logic       square_ready;
+  logic       segment_pair_end;
+
+  // SEGMENT QUEUE
+  // Two entries, because the second channel's first segment can arrive before
+  // its sliding sums are normalized.
+  logic [1:0]                     queue_count;
+  logic                           queue_channel [2];
+  logic [1:0]                     queue_index [2];
+  logic signed [SEGMENT_BITS-1:0] queue_re [2][2];
+  logic signed [SEGMENT_BITS-1:0] queue_im [2][2];
+  logic                           queue_pop;
+  logic                           queue_tail;
+
+  assign queue_pop  = issue && segment_pair_end;
+  assign queue_tail = 1'(queue_count - 2'(queue_pop));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(segment_valid) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_channel[0] <= queue_channel[1];
+      queue_index[0]   <= queue_index[1];
+      queue_re[0]      <= queue_re[1];
+      queue_im[0]      <= queue_im[1];
+    end
+    if (segment_valid) begin
+      queue_channel[queue_tail] <= segment_channel;
+      queue_index[queue_tail]   <= segment_index;
+      queue_re[queue_tail]      <= segment_re;
+      queue_im[queue_tail]      <= segment_im;
+    end
+  end
+
+  function automatic logic segment_ok(logic [1:0] index);
+    return queue_count != 2'd0 && queue_channel[0] == list_channel && queue_index[0] == index;
+  endfunction
+
+  always_comb begin
+    case (op)
+      5'd0, 5'd1, 5'd2, 5'd3:    op_ready = ready_old[list_channel];
+      5'd4, 5'd5, 5'd6, 5'd7:    op_ready = ready_mid[list_channel];
+      5'd8, 5'd9, 5'd10:         op_ready = norm_ready;
+      5'd11, 5'd12:              op_ready = segment_ok(2'd0);
+      5'd13:                     op_ready = square_ready;
+      5'd14, 5'd15:              op_ready = segment_ok(2'd1);
+      5'd16, 5'd17:              op_ready = segment_ok(2'd2);
+      5'd18, 5'd19:              op_ready = segment_ok(2'd3);
+      default:                   op_ready = 1'b0;
+    endcase
+  end
+
+  assign issue            = list_active && op_ready;
+  assign segment_pair_end = op == 5'd12 || op == 5'd15 || op == 5'd17 || op == 5'd19;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_active  <= 1'b0;
+      list_channel <= 1'b0;
+      op           <= '0;
+      ready_old    <= '0;
+      ready_mid    <= '0;
+    end else begin
+      if (instant_start) begin
+        list_active  <= 1'b1;
+        list_channel <= 1'b0;
+        op           <= '0;
+        ready_old    <= '0;
+        ready_mid    <= '0;
+      end else if (issue) begin
+        if (op != OP_LAST) begin
+          op <= op + 5'd1;
+        end else if (!list_channel) begin
+          list_channel <= 1'b1;
+          op           <= '0;
+        end else begin
+          list_active <= 1'b0;
+        end
+      end
+      if (ret_valid && ret_slot == 6'd1) begin
+        ready_old[ret_channel] <= 1'b1;
+      end
+      if (ret_valid && ret_slot == 6'd2) begin
+        ready_mid[ret_channel] <= 1'b1;
+      end
+    end
+  end
+
+  // OPERANDS
+  logic signed [OPERAND_BITS-1:0] x_re;
+  logic signed [OPERAND_BITS-1:0] x_im;
+  logic signed [OPERAND_BITS-1:0] y_re;
+  logic signed [OPERAND_BITS-1:0] y_im;
+  logic signed [OPERAND_BITS-1:0] norm_r;        // R >> sR
+  logic signed [OPERAND_BITS-1:0] norm_p_re;     // P >>> sR, saturated
+  logic signed [OPERAND_BITS-1:0] norm_p_im;
+  logic [4:0]                     segment_shift;
+  logic [NORM_BITS-1:0]           square_top;    // R'^2 >> 11
+  logic                           antenna;
+  logic signed [OPERAND_BITS-1:0] segment_x_re;
+  logic signed [OPERAND_BITS-1:0] segment_x_im;
+
+  function automatic logic signed [11:0] sample_i(logic [63:0] word, logic select);
+    return select ? word[44 +: 12] : word[12 +: 12];
+  endfunction
+
+  function automatic logic signed [11:0] sample_q(logic [63:0] word, logic select);
+    return select ? word[32 +: 12] : word[0 +: 12];
+  endfunction
+
+  function automatic logic signed [OPERAND_BITS-1:0] saturate(logic signed [SUM_BITS-1:0] value);
+    if (value > SUM_BITS'(2047)) begin
+      return 12'sd2047;
+    end
+    if (value < -SUM_BITS'(2048)) begin
+      return -12'sd2048;
+    end
+    return value[OPERAND_BITS-1:0];
+  endfunction
+
+  assign antenna      = op == 5'd12 || op == 5'd15 || op == 5'd17 || op == 5'd19;
+  assign segment_x_re = saturate(SUM_BITS'(queue_re[0][antenna] >>> segment_shift));
+  assign segment_x_im = saturate(SUM_BITS'(queue_im[0][antenna] >>> segment_shift));
+
+  always_comb begin
+    x_re = '0;
+    x_im = '0;
+    y_re = '0;
+    y_im = '0;
+    case (op)
+      5'd0, 5'd1: begin
+        x_re = sample_i(word_new, op[0]);
+        x_im = sample_q(word_new, op[0]);
+        y_re = x_re;
+        y_im = x_im;
+      end
+      5'd2, 5'd3: begin
+        x_re = sample_i(word_old, op[0]);
+        x_im = sample_q(word_old, op[0]);
+        y_re = x_re;
+        y_im = x_im;
+      end
+      5'd4, 5'd5: begin
+        x_re = sample_i(word_new, op[0]);
+        x_im = sample_q(word_new, op[0]);
+        y_re = sample_i(word_mid, op[0]);
+        y_im = sample_q(word_mid, op[0]);
+      end
+      5'd6, 5'd7: begin
+        x_re = sample_i(word_mid, op[0]);
+        x_im = sample_q(word_mid, op[0]);
+        y_re = sample_i(word_old, op[0]);
+        y_im = sample_q(word_old, op[0]);
+      end
+      5'd8: begin
+        x_re = norm_r;
+        y_re = norm_r;
+      end
+      5'd9: begin
+        x_re = norm_p_re;
+        x_im = norm_p_im;
+        y_re = norm_p_re;
+        y_im = norm_p_im;
+      end
+      5'd10: begin
+        x_re = OPERAND_BITS'(threshold_filter);
+        y_re = norm_r;
+      end
+      5'd13: begin
+        x_re = OPERAND_BITS'(threshold_autocorr);
+        y_re = OPERAND_BITS'(square_top);
+      end
+      default: begin
+        x_re = segment_x_re;
+        x_im = segment_x_im;
+        y_re = segment_x_re;
+        y_im = segment_x_im;
+      end
+    endcase
+  end
+
+  // SHARED MULTIPLIER
+  localparam int LATENCY = 3;
+
+  logic signed [OPERAND_BITS-1:0] operand_x_re;
+  logic signed [OPERAND_BITS-1:0] operand_x_im;
+  logic signed [OPERAND_BITS-1:0] operand_y_re;
+  logic signed [OPERAND_BITS-1:0] operand_y_im;
+  logic signed [PRODUCT_BITS-1:0] result_re;
+  logic signed [PRODUCT_BITS-1:0] result_im;
+  logic [LATENCY:0]               pipe_valid;
+  logic [LATENCY:0]               pipe_channel;
+  logic [4:0]                     pipe_op [LATENCY+1];
+
+  always_ff @(posedge clk) begin
+    operand_x_re <= x_re;
+    operand_x_im <= x_im;
+    operand_y_re <= y_re;
+    operand_y_im <= y_im;
+  end
+
+  umbriel_lane_complex_multiplier #(
+    .X_BITS(OPERAND_BITS),
+    .Y_BITS(OPERAND_BITS),
+    .CONJ  (1'b1)
+  ) u_multiplier (
+    .clk (clk),
+    .x_re(operand_x_re),
+    .x_im(operand_x_im),
+    .y_re(operand_y_re),
+    .y_im(operand_y_im),
+    .p_re(result_re),
+    .p_im(result_im)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[LATENCY-1:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_channel <= {pipe_channel[LATENCY-1:0], list_channel};
+    pipe_op[0]   <= op;
+    for (int stage = 1; stage <= LATENCY; stage++) begin
+      pipe_op[stage] <= pipe_op[stage-1];
+    end
+  end
+
+  logic       result_valid;
+  logic       result_channel;
+  logic [4:0] result_op;
+
+  assign result_valid   = pipe_valid[LATENCY];
+  assign result_channel = pipe_channel[LATENCY];
+  assign result_op      = pipe_op[LATENCY];
+
+  // SLIDING SUMS
+  // A leaving product is subtracted only once it has been added since the sums
+  // were last cleared, because the ring keeps words from before a reset.
+  logic signed [SUM_BITS-1:0] sum_p_re [2];
+  logic signed [SUM_BITS-1:0] sum_p_im [2];
+  logic [SUM_BITS-1:0]        sum_r [2];
+  logic [5:0]                 added [2];     // products in the sums, saturating at 32
+  logic signed [PRODUCT_BITS-1:0] delta_r;
+  logic signed [PRODUCT_BITS-1:0] delta_p_re;
+  logic signed [PRODUCT_BITS-1:0] delta_p_im;
+  logic signed [PRODUCT_BITS-1:0] term_re;
+  logic signed [PRODUCT_BITS-1:0] term_im;
+  logic                           leaving;
+  logic                           subtract;
+  logic                           update_r;
+  logic                           update_p;
+
+  assign leaving  = result_op[1];
+  assign subtract = result_op < 5'd4 ? added[result_channel] >= 6'(WINDOW_COUNT)
+                                     : added[result_channel] >= 6'(LAG);
+  assign term_re  = leaving ? (subtract ? -result_re : '0) : result_re;
+  assign term_im  = leaving ? (subtract ? -result_im : '0) : result_im;
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      case (result_op)
+        5'd0:             delta_r <= term_re;
+        5'd1, 5'd2, 5'd3: delta_r <= delta_r + term_re;
+        5'd4: begin
+          delta_p_re <= term_re;
+          delta_p_im <= term_im;
+        end
+        5'd5, 5'd6, 5'd7: begin
+          delta_p_re <= delta_p_re + term_re;
+          delta_p_im <= delta_p_im + term_im;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  logic update_channel;
+  logic judged;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_r       <= 1'b0;
+      update_p       <= 1'b0;
+      update_channel <= 1'b0;
+      sum_p_re       <= '{default: '0};
+      sum_p_im       <= '{default: '0};
+      sum_r          <= '{default: '0};
+      added          <= '{default: '0};
+      judged         <= 1'b0;
+    end else begin
+      update_r       <= result_valid && result_op == 5'd3;
+      update_p       <= result_valid && result_op == 5'd7;
+      update_channel <= result_channel;
+      if (instant_start && instant_clear) begin
+        sum_p_re <= '{default: '0};
+        sum_p_im <= '{default: '0};
+        sum_r    <= '{default: '0};
+        added    <= '{default: '0};
+      end
+      if (update_r) begin
+        sum_r[update_channel] <= sum_r[update_channel] + SUM_BITS'(delta_r);
+      end
+      if (update_p) begin
+        sum_p_re[update_channel] <= sum_p_re[update_channel] + SUM_BITS'(delta_p_re);
+        sum_p_im[update_channel] <= sum_p_im[update_channel] + SUM_BITS'(delta_p_im);
+        if (added[update_channel] != 6'(WINDOW_COUNT)) begin
+          added[update_channel] <= added[update_channel] + 6'd1;
+        end
+        judged <= fill >= 6'(FILL_JUDGE) && added[update_channel] == 6'(WINDOW_COUNT);
+      end
+    end
+  end
+
+  // NORMALIZATION
+  // R is shifted right by the smallest even sR that leaves it below 2^11, so
+  // that a segment sum can be shifted by exactly sR/2 more.
+  function automatic logic [4:0] even_shift(logic [SUM_BITS-1:0] value);
+    logic [4:0] shift;
+    shift = '0;
+    for (int step = 2; step <= 20; step += 2) begin
+      if (value >= (SUM_BITS'(1) << (9 + step))) begin
+        shift = 5'(step);
+      end
+    end
+    return shift;
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(logic signed [SUM_BITS-1:0] value);
+    if (value > SUM_BITS'(32767)) begin
+      return 16'sd32767;
+    end
+    if (value < -SUM_BITS'(32768)) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  logic       norm_step;
+  logic       norm_channel;
+  logic [4:0] shift_r;
+  logic [4:0] shift_flag;
+  logic [3:0] gain;
+
+  function automatic logic [3:0] gain_of(logic [63:0] newest, logic [63:0] oldest, logic select);
+    logic [3:0] gain_new;
+    logic [3:0] gain_old;
+    gain_new = select ? newest[56 +: 4] : newest[24 +: 4];
+    gain_old = select ? oldest[56 +: 4] : oldest[24 +: 4];
+    return gain_new < gain_old ? gain_new : gain_old;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_step    <= 1'b0;
+      norm_ready   <= 1'b0;
+      square_ready <= 1'b0;
+    end else begin
+      norm_step <= update_p;
+      if (norm_step) begin
+        norm_ready <= 1'b1;
+      end else if (issue && op == OP_LAST) begin
+        norm_ready <= 1'b0;
+      end
+      if (result_valid && result_op == 5'd8) begin
+        square_ready <= 1'b1;
+      end else if (issue && op == OP_LAST) begin
+        square_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_p) begin
+      norm_channel <= update_channel;
+    end
+    if (update_p) begin
+      shift_r <= even_shift(sum_r[update_channel]);
+    end
+    if (norm_step) begin
+      norm_r        <= OPERAND_BITS'(sum_r[norm_channel] >> shift_r);
+      norm_p_re     <= saturate(sum_p_re[norm_channel] >>> shift_r);
+      norm_p_im     <= saturate(sum_p_im[norm_channel] >>> shift_r);
+      segment_shift <= 5'(shift_r[4:1]) + 5'(SEGMENT_SHIFT);
+      shift_flag    <= shift_r > 5'd5 ? shift_r - 5'd5 : 5'd0;
+    end
+    if (issue && op == 5'd0) begin
+      gain <= gain_of(word_new, word_old, 1'b0) > gain_of(word_new, word_old, 1'b1)
+            ? gain_of(word_new, word_old, 1'b0) : gain_of(word_new, word_old, 1'b1);
+    end
+  end
+
+  // METRIC PRODUCTS
+  logic [2*NORM_BITS-1:0]   square;            // R'^2
+  logic [LOG_IN_BITS-1:0]   power;             // |P'|^2
+  logic [21:0]              target_filter;     // filter threshold * R'
+  logic [19:0]              target_autocorr;   // autocorrelation threshold * (R'^2 >> 11)
+  logic [ENERGY_BITS-1:0]   energy;            // sum of squared normalized segments
+  logic                     power_valid;
+  logic                     log_valid;
+  logic                     compose;
+  logic                     compose_channel;
+  logic [LOG_BITS-1:0]      log_power;
+  logic [LOG_BITS-1:0]      log_value;
+  logic [STRENGTH_BITS-1:0] strength;
+
+  assign square_top = square[NORM_BITS +: NORM_BITS];
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      case (result_op)
+        5'd8:  square          <= (2*NORM_BITS)'(result_re);
+        5'd9:  power           <= LOG_IN_BITS'(result_re);
+        5'd10: target_filter   <= 22'(result_re);
+        5'd11: energy          <= ENERGY_BITS'(result_re);
+        5'd13: target_autocorr <= 20'(result_re);
+        5'd12, 5'd14, 5'd15, 5'd16, 5'd17, 5'd18, 5'd19:
+               energy          <= energy + ENERGY_BITS'(result_re);
+        default: ;
+      endcase
+    end
+  end
+
+  umbriel_lane_log2 #(.IN_BITS(LOG_IN_BITS), .OUT_BITS(LOG_BITS)) u_log2 (
+    .value(power),
+    .log  (log_value)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_valid <= 1'b0;
+      log_valid   <= 1'b0;
+      compose     <= 1'b0;
+    end else begin
+      power_valid <= result_valid && result_op == 5'd9;
+      log_valid   <= power_valid;
+      compose     <= result_valid && result_op == OP_LAST;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result_op == OP_LAST) begin
+      compose_channel <= result_channel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_valid) begin
+      log_power <= log_value;
+    end
+    if (log_valid) begin
+      strength <= STRENGTH_BITS'(log_power >> 1) + {2'b00, 6'(shift_r) + 6'({gain, 1'b0}), 8'h00};
+    end
+  end
+
+  // JUDGEMENT
+  logic pass_autocorr;
+  logic pass_filter;
+
+  assign pass_autocorr = power > {3'b000, target_autocorr, 1'b0};
+
+  if (FILTER_EXPONENT >= 0) begin : g_filter_up
+    assign pass_filter = (48'(energy) << FILTER_EXPONENT) > 48'(target_filter);
+  end else begin : g_filter_down
+    assign pass_filter = 48'(energy) > (48'(target_filter) << (-FILTER_EXPONENT));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge_valid     <= 1'b0;
+      judge_channel   <= 1'b0;
+      judge_judged    <= 1'b0;
+      judge_qualified <= 1'b0;
+      judge_start     <= '0;
+      judge_strength  <= '0;
+      judge_p_re      <= '0;
+      judge_p_im      <= '0;
+    end else begin
+      judge_valid <= compose;
+      if (compose) begin
+        judge_channel   <= compose_channel;
+        judge_judged    <= judged;
+        judge_qualified <= judged && pass_autocorr && pass_filter;
+        judge_start     <= instant - 8'(FLAG_AGE);
+        judge_strength  <= strength;
+        judge_p_re      <= saturate16(sum_p_re[compose_channel] >>> shift_flag);
+        judge_p_im      <= saturate16(sum_p_im[compose_channel] >>> shift_flag);
+      end
+    end
+  end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  logic pass_autocorr_q;
+  logic pass_filter_q;
+
+  always_ff @(posedge clk) begin
+    if (compose) begin
+      pass_autocorr_q <= pass_autocorr;
+      pass_filter_q   <= pass_filter;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) segment_valid |-> queue_count != 2'd2 || queue_pop)
+    else $error("matched-filter segment queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ret_valid && ret_slot <= 6'd2 |-> !list_active || list_channel == ret_channel || op >= 5'd8)
+    else $error("ring word overwritten before the sliding-sum products were issued");
+  assert property (@(posedge clk) disable iff (!rst_n) instant_start |-> !list_active)
+    else $error("instant started before the previous operation list finished");
+`endif
+
+endmodule

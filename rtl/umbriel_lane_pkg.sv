@@ -1,0 +1,121 @@
+// Sizes and matched-filter scale factors of the detector lane.
+package umbriel_lane_pkg;
+
+  import umbriel_tones_pkg::STF_COEF_RE;
+  import umbriel_tones_pkg::STF_COEF_IM;
+
+  // SIZES
+  localparam int TAPS          = 32;
+  localparam int SEGMENT_TAPS  = 8;
+  localparam int SEGMENTS      = TAPS / SEGMENT_TAPS;
+  localparam int LAG           = 16;
+  localparam int SLOTS         = 35;             // 33 reads and 2 reused words per channel
+  localparam int LAST_SLOT     = SLOTS - 1;
+  localparam int FIRST_TAP_SLOT = 3;
+  localparam int MID_SLOT      = 18;             // tap 15 reuses the word of instant n-16
+  localparam int WINDOW_COUNT  = 32;             // products in R once the window is full
+  localparam int FILL_JUDGE    = umbriel_pkg::RING_FILL_MIN;
+  localparam int FREEZE_AGE    = umbriel_pkg::STF_INSTANTS;
+  localparam int FLAG_AGE      = TAPS - 1;
+
+  localparam int SAMPLE_BITS   = 12;
+  localparam int COEF_BITS     = 8;
+  localparam int SEGMENT_BITS  = 24;
+  localparam int SUM_BITS      = 30;
+  localparam int OPERAND_BITS  = 12;
+  localparam int PRODUCT_BITS  = 26;
+  localparam int NORM_BITS     = 11;             // R is normalized below 2^11
+  localparam int ENERGY_BITS   = 27;
+  localparam int LOG_IN_BITS   = 24;
+  localparam int LOG_BITS      = 13;
+  localparam int SCALE_SHIFT   = 16;
+
+  // COEFFICIENT ENERGIES
+  function automatic longint segment_energy(int segment);
+    longint total;
+    total = 0;
+    for (int tap = segment * SEGMENT_TAPS; tap < (segment + 1) * SEGMENT_TAPS; tap++) begin
+      total += longint'($signed(STF_COEF_RE[tap])) * longint'($signed(STF_COEF_RE[tap]));
+      total += longint'($signed(STF_COEF_IM[tap])) * longint'($signed(STF_COEF_IM[tap]));
+    end
+    return total;
+  endfunction
+
+  function automatic longint energy_max();
+    longint best;
+    best = 0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (segment_energy(segment) > best) begin
+        best = segment_energy(segment);
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic longint energy_total();
+    longint total;
+    total = 0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      total += segment_energy(segment);
+    end
+    return total;
+  endfunction
+
+  function automatic longint energy_squares();
+    longint total;
+    total = 0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      total += segment_energy(segment) * segment_energy(segment);
+    end
+    return total;
+  endfunction
+
+  // Smallest extra shift that keeps a normalized segment sum within 12 bits,
+  // from |y|^2 <= Ec_j * R and R < 2^(11 + sR).
+  function automatic int segment_shift_needed();
+    int shift;
+    shift = 0;
+    while (energy_max() * 2048 > longint'(2046 * 2046) << (2 * shift)) begin
+      shift++;
+    end
+    return shift;
+  endfunction
+
+  localparam longint ENERGY       = energy_total();
+  localparam longint ENERGY_SQ    = energy_squares();
+  localparam int     SEGMENT_SHIFT = segment_shift_needed();
+
+  // The filter threshold is scaled by K = S2 / (Ec * 256 * 4^SEGMENT_SHIFT),
+  // so that a noiseless STF reads exactly 1. FILTER_EXPONENT keeps 255 * K *
+  // 2^E below 2047, and FILTER_SCALE is K * 2^(E + 16) rounded.
+  function automatic longint filter_divisor();
+    return ENERGY << (8 + 2 * SEGMENT_SHIFT);
+  endfunction
+
+  function automatic bit scaled_fits(int exponent);
+    if (exponent >= 0) begin
+      return 255 * (ENERGY_SQ << exponent) <= 2046 * filter_divisor();
+    end
+    return 255 * ENERGY_SQ <= (2046 * filter_divisor()) << (-exponent);
+  endfunction
+
+  function automatic int filter_exponent();
+    int exponent;
+    exponent = 12;
+    while (exponent > -16 && !scaled_fits(exponent)) begin
+      exponent--;
+    end
+    return exponent;
+  endfunction
+
+  localparam int FILTER_EXPONENT = filter_exponent();
+
+  function automatic longint filter_scale();
+    longint divisor;
+    divisor = filter_divisor();
+    return ((ENERGY_SQ << (FILTER_EXPONENT + SCALE_SHIFT)) + divisor / 2) / divisor;
+  endfunction
+
+  localparam longint FILTER_SCALE = filter_scale();
+
+endpackage
