@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, in three passes: ordinary operation, limits and mode changes, and the
 budgets. A second pass later worked three more cases through the plan (R2-1
-to R2-3). Each row gives the failing case as it was shown, the fix that went
+to R2-3). The plan as changed by those fixes, by the detector's metric rules
+and by the packet-end commands was then reviewed again from the requirements
+and the changed specification and interface alone (R3-1 to R3-9). Items
+marked open are not yet fixed in the design and stand in the list of open
+items of the README. Each row gives the failing case as it was shown, the fix that went
 into the specification, and the test or run that covers it.
 
 .. list-table::
@@ -167,3 +171,85 @@ into the specification, and the test or run that covers it.
        were cleared, after every reset or resume.
      - Detector unit test with old ring contents; testbench run
        ``core_reset``.
+   * - R3-1
+     - A lane flag waited on the event stream. With ``evt_ready`` low for 100
+       cycles the first replay read comes after cycle 100, and a stall of
+       more than 225 instants replays overwritten samples. Six flags in one
+       cycle serialize behind 3-word DETECT packets, so the sixth misses 8
+       cycles.
+     - high
+     - The restart controller acts on a flag in the cycle it accepts it and
+       queues the event separately, so lanes wait only on a full event
+       queue. Held flags are dropped when a lane aborts or resumes.
+     - Testbench run ``fec_backpressure`` with ``evt_ready`` low; flag to
+       replay assertion in the restart controller.
+   * - R3-2
+     - A core reset alone broke framing. An idle MAC's first WRITE after the
+       reset was discarded with no response, and a SYMBOL packet cut at beat
+       10 ran into the next one at a decoder that was not reset.
+     - high
+     - After a core reset the MAC sends one discarded word with ``cmd_last``
+       before its next command. The MAC's event receiver and the FEC
+       decoder input are reset with ``core_rst_n`` (integration rule).
+     - Testbench run ``core_reset`` (idle MAC, then WRITE and READ).
+   * - R3-3
+     - A stronger packet under the current packet's STF at 36.6 kHz of
+       relative offset: the two lag-16 sums meet at 0.88 pi and cancel, so
+       :math:`4|P|^2/R^2` stays at 0.60 to 0.67 below the threshold until the
+       older STF has left the window, and both packets are lost (B 7 to 9 dB
+       stronger from instant 10).
+     - high
+     - Open. Proposed: take strength from the matched filter, which sees only
+       the aligned preamble, and let a high filter metric qualify alone.
+     - Open: reference-model case (A at 0 dB, B +9 dB at instant 10,
+       36.6 kHz) expecting B's DETECT before B is 100 instants old.
+   * - R3-4
+     - Strength over-estimated when the antennas' gain indexes differ. With
+       g0 = 0 and g1 = 2 at equal measured power the plan's rule reads 0.91
+       octave (2.7 dB) high, which then blocks a packet up to 8.7 dB
+       stronger.
+     - medium
+     - Open. Proposed: strength per antenna with its own gain, maximum over
+       the antennas.
+     - Open: detector case with steady g0 = 0 and g1 = 2.
+   * - R3-5
+     - Long FEC back-pressure: a window is overwritten in the ring 256
+       instants after its first sample, so a 200-instant stall with every
+       channel busy would send a SYMBOL from overwritten samples.
+     - medium
+     - The interface states the tolerated stall (about 128 instants). Open:
+       a window-age check at fetch that aborts the stream with an FEC ABORT
+       and an event.
+     - Testbench run ``fec_backpressure`` (open for stalls past the
+       tolerated one).
+   * - R3-6
+     - Packet-end rules contradicted each other (SYMBOL_LIMIT against a
+       larger PACKET_END, a PACKET_END below the symbols issued, RELEASE of
+       an epoch that has just ended, issued against delivered).
+     - medium
+     - One rule in the interface: SYMBOL_LIMIT applies only without
+       PACKET_END, a count already reached ends the packet at once, a
+       command for the current ended epoch is acknowledged with no effect,
+       and symbols are counted at issue.
+     - Testbench run ``config_traffic``; restart controller unit test.
+   * - R3-7
+     - The interface put the autocorrelation threshold on
+       :math:`|P|^2/R^2`, which never exceeds 0.25, and the filter threshold
+       on an unnormalized power that reads 150 for a clean STF.
+     - medium
+     - Both fields are defined on the specification's normalized metrics,
+       which read 1 for a clean STF.
+     - Detector unit test with a noiseless STF at threshold 0xF0.
+   * - R3-8
+     - Register writes waited for a sample instant, so a READ after a WRITE
+       with both lanes down was undefined.
+     - low
+     - A WRITE is applied at once and read back; the units take it at the
+       next instant.
+     - Command parser unit test (WRITE then READ with no instant).
+   * - R3-9
+     - Command framing for READ and the one-word commands was contradictory.
+     - low
+     - ``count`` is data words for WRITE, registers for READ (header only),
+       and 1 for PACKET_END and RELEASE.
+     - Command parser unit test.

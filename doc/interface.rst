@@ -136,7 +136,10 @@ a two-flop synchronizer in that domain. What a reset of one domain alone does:
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Clears all core state except the SRAM contents. ``cmd_ready``,
+     - Clears all core state except the SRAM contents. The MAC's event
+       receiver and the FEC decoder's input must be reset with
+       ``core_rst_n``, because a packet cut by the reset has no ``*_last``
+       and would otherwise run into the next one. ``cmd_ready``,
        ``evt_valid`` and ``fec_valid`` are low while it is asserted and until
        its release reaches the core (two ``core_clk`` edges). A packet in
        flight on any stream is cut: the event and FEC streams restart with a
@@ -160,8 +163,10 @@ nothing written before the reset reaches a detection or a replay.
 Command stream
 --------------
 
-A command packet is a header word followed by ``count`` data words. The last
-word carries ``cmd_last``.
+A command packet is a header word followed by its data words, and its last
+word carries ``cmd_last``. For WRITE ``count`` is the number of data words,
+for READ it is the number of registers to read and the header is the whole
+packet, and PACKET_END and RELEASE have ``count`` = 1 and one data word.
 
 .. list-table::
    :header-rows: 1
@@ -227,14 +232,21 @@ error has no other effect. The error codes are:
      - Channel: ``CHANNELS`` or more
 
 After an error with ``cmd_last`` still to come, and after a core reset, the
-parser discards words up to and including the next ``cmd_last``.
+parser discards words up to and including the next ``cmd_last``. The parser
+cannot tell a MAC that was cut in the middle of a packet from one that was
+idle, so after every core reset the MAC must send one packet that is
+discarded: a single word with ``cmd_last`` set (any value). Only the
+command after it gets a response. The parser takes no new header until the
+response of the previous command has been accepted by the event port.
 
 Registers
 ---------
 
-Registers are 32 bits. Unused bits read 0 and ignore writes. A write takes
-effect at the next sample instant, so one instant's decisions never see a
-mix of old and new values.
+Registers are 32 bits. Unused bits read 0 and ignore writes. A WRITE is
+applied when its last word arrives, and a READ after it returns the written
+values. The units take the new values at the next sample instant, so one
+instant's decisions never see a mix of old and new values. With both lanes
+down no instant comes, and the units keep the old values until one does.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +268,10 @@ mix of old and new values.
    * - 0x02
      - DETECT_THRESHOLD
      - 0x0000_A0B0
-     - [7:0] autocorrelation threshold on :math:`|P|^2/R^2`, Q0.8; [15:8]
-       matched-filter threshold on segment power over window energy, Q0.8
+     - [7:0] autocorrelation threshold, Q0.8, on :math:`4|P|^2/R^2`, which
+       is 1 for a clean STF (R is the energy of the 32 samples that P's 16
+       products use); [15:8] matched-filter threshold, Q0.8, on the segment
+       power normalized so that a clean STF reads 1 and noise about 0.08
    * - 0x03
      - CAPTURE_MARGIN
      - 0x0000_0200
@@ -271,7 +285,8 @@ mix of old and new values.
    * - 0x05
      - SYMBOL_LIMIT
      - 0x7FF
-     - [10:0] data symbols after which a packet with no PACKET_END ends
+     - [10:0] data symbols after which a packet ends if no PACKET_END has
+       arrived for it
    * - 0x06
      - WINDOW_ADVANCE
      - 4
@@ -331,7 +346,7 @@ An event packet is a header word followed by ``count`` words.
      - ``{p_re, p_im}``, ``{16'b0, strength}``
    * - 0x3
      - ENDED
-     - [10:0] data symbols delivered
+     - [10:0] data symbols issued
      - none
    * - 0x4
      - LANE_ABORT
@@ -373,10 +388,16 @@ Each channel is idle, open or ended, and has a 3-bit packet epoch.
 * A stronger preamble on an open channel aborts the current epoch and opens
   a new one (RESTART). The aborted epoch's work in flight is flushed, and
   if any of its symbols have been sent, an FEC ABORT packet follows them.
-* A packet ends when it has delivered the data symbols that PACKET_END
-  gave, when RELEASE arrives, or after SYMBOL_LIMIT data symbols. The
-  channel becomes ended, an ENDED event is sent, and an FEC END packet
-  follows the last symbol.
+* A packet ends when the synchronizer has issued the number of data symbols
+  that PACKET_END gave, when RELEASE arrives, or, if no PACKET_END has
+  arrived, after SYMBOL_LIMIT data symbols. A PACKET_END whose count is not
+  above the symbols already issued ends the packet at once. The channel
+  becomes ended, an ENDED event is sent, and an FEC END packet follows the
+  last issued symbol. Symbols are counted when the synchronizer issues them,
+  and ENDED reports that count.
+* PACKET_END or RELEASE for the channel's current epoch after the packet
+  has already ended gets an ACK and has no effect. For any other epoch, or
+  an idle channel, it gets ERROR 4.
 
 A new packet's estimates are written only at its LTF, after the ended
 packet's symbols have left, which is at most 160 instants after its end.
@@ -436,5 +457,8 @@ Throughput
 With every channel busy, each data symbol's last soft symbol is accepted at
 most 15,360 core cycles (one symbol period) after its last sample was written,
 provided the FEC decoder accepts a beat every cycle. Back-pressure on the FEC
-stream delays symbols but loses none until the FFT buffers are full, after
-which the oldest channel's work stalls.
+stream delays symbols and then stalls the FFT and the synchronizer. A ring
+keeps 256 instants, so a window whose oldest sample would be overwritten
+before it is fetched is lost: the stall the block tolerates is about 128
+instants (12,000 cycles) with every channel busy. Beyond that a stream's
+symbols are not guaranteed.
