@@ -86,7 +86,7 @@ module umbriel_sram #(
   // REQUEST CHECK
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($onehot0(req));
+      assert ((req & (req - 1'b1)) == '0);
     end
   end
 

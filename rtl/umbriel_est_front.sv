@@ -1,0 +1,710 @@
+// First pass of the estimator: LTF storage, channel estimate, covariance and antenna combining.
+module umbriel_est_front
+  import umbriel_pkg::*;
+  import umbriel_tones_pkg::*;
+#(
+  parameter int CHANNELS = 12
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // FFT bins
+  input  logic                          bin_valid,
+  input  logic [CH_BITS-1:0]            bin_channel,
+  input  logic [EPOCH_BITS-1:0]         bin_epoch,
+  input  logic                          bin_antenna,
+  input  logic [1:0]                    bin_kind,
+  input  logic [SYMBOL_BITS-1:0]        bin_symbol,
+  input  logic [6:0]                    bin_index,
+  input  logic signed [15:0]            bin_re,
+  input  logic signed [15:0]            bin_im,
+  input  logic                          bin_last,
+
+  input  logic                          abort_valid,
+  input  logic [CH_BITS-1:0]            abort_channel,
+  input  logic [EPOCH_BITS-1:0]         abort_epoch,
+
+  // per-channel state
+  input  logic [CHANNELS-1:0][4:0]      channel_ifo,
+  input  logic [CHANNELS-1:0][3:0]      channel_norm,
+  input  logic [CHANNELS-1:0]           channel_ltf1,
+  input  logic [CHANNELS-1:0]           channel_weights,
+  input  logic [CHANNELS-1:0][2:0]      channel_epoch,
+
+  // FFT buffer 1 slots
+  input  logic                          slot_free_valid,
+  input  logic [1:0]                    slot_free_id,
+  output logic                          slot_take,
+
+  // frame results
+  output logic                          frame_start,
+  output logic [CH_BITS-1:0]            frame_channel,
+  output logic [EPOCH_BITS-1:0]         frame_epoch,
+  output logic [1:0]                    frame_kind,
+  output logic                          ltf2_start,
+  output logic                          busy,
+  output logic [CH_BITS-1:0]            busy_channel,
+  output logic [EPOCH_BITS-1:0]         busy_epoch,
+  output logic                          done_valid,
+  output logic                          done_good,
+  output logic [1:0]                    done_kind,
+  output logic [CH_BITS-1:0]            done_channel,
+  output logic [EPOCH_BITS-1:0]         done_epoch,
+  output logic [SYMBOL_BITS-1:0]        done_symbol,
+  output logic [1:0]                    done_slot,
+  output logic                          done_has_slot,
+  output logic [3:0]                    done_exponent,
+
+  // memories
+  output logic                          fb_req,
+  output logic                          fb_we,
+  output logic [8:0]                    fb_addr,
+  output logic [31:0]                   fb_wdata,
+  input  logic [31:0]                   fb_rdata,
+  output logic [2:0]                    ce_req,
+  output logic                          ce_we,
+  output logic [8:0]                    ce_addr,
+  output logic [63:0]                   ce_wdata,
+  input  logic [2:0][63:0]              ce_rdata,
+  output logic                          cov_req,
+  output logic                          cov_we,
+  output logic [7:0]                    cov_addr,
+  output logic [63:0]                   cov_wdata,
+  input  logic [63:0]                   cov_rdata
+);
+
+  localparam int DRAIN = 12;
+
+  // INPUT REGISTER
+  logic                     in_valid;
+  logic [CH_BITS-1:0]       in_channel;
+  logic [EPOCH_BITS-1:0]    in_epoch;
+  logic                     in_antenna;
+  logic [1:0]               in_kind;
+  logic [SYMBOL_BITS-1:0]   in_symbol;
+  logic [6:0]               in_index;
+  logic signed [15:0]       in_re;
+  logic signed [15:0]       in_im;
+  logic                     in_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= bin_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_channel <= bin_channel;
+    in_epoch   <= bin_epoch;
+    in_antenna <= bin_antenna;
+    in_kind    <= bin_kind;
+    in_symbol  <= bin_symbol;
+    in_index   <= bin_index;
+    in_re      <= bin_re;
+    in_im      <= bin_im;
+    in_last    <= bin_last;
+  end
+
+  // FRAME TRACKING
+  logic                     job_valid;
+  logic                     job_drop;
+  logic                     job_has_slot;
+  logic [1:0]               job_slot;
+  logic [CH_BITS-1:0]       job_channel;
+  logic [EPOCH_BITS-1:0]    job_epoch;
+  logic [1:0]               job_kind;
+  logic [SYMBOL_BITS-1:0]   job_symbol;
+  logic                     ant0_busy;
+  logic                     ant0_done;
+  logic                     ant1_busy;
+  logic                     draining;
+  logic [3:0]               drain_count;
+  logic [15:0]              peak;
+  logic [15:0]              group_touched;
+
+  logic antenna0;
+  logic antenna1;
+  logic first0;
+  logic first1;
+  logic abort_job;
+  logic abort_new;
+  logic header_match;
+  logic state_ok;
+  logic accept1;
+  logic go0;
+  logic go1;
+  logic finish;
+
+  assign antenna0  = in_valid & ~in_antenna;
+  assign antenna1  = in_valid & in_antenna;
+  assign first0    = antenna0 & ~ant0_busy;
+  assign first1    = antenna1 & ~ant1_busy;
+  assign abort_job = abort_valid & job_valid & (abort_channel == job_channel) & (abort_epoch == job_epoch);
+  assign abort_new = abort_valid & (abort_channel == in_channel) & (abort_epoch == in_epoch);
+
+  assign header_match = job_valid & ant0_done & (in_channel == job_channel) & (in_epoch == job_epoch)
+                      & (in_kind == job_kind) & (in_symbol == job_symbol);
+
+  always_comb begin
+    case (job_kind)
+      KIND_LTF1: state_ok = 1'b1;
+      KIND_LTF2: state_ok = channel_ltf1[job_channel] & (channel_epoch[job_channel] == job_epoch);
+      default:   state_ok = channel_weights[job_channel] & (channel_epoch[job_channel] == job_epoch);
+    endcase
+  end
+
+  assign accept1 = header_match & ~job_drop & ~abort_job & state_ok;
+  assign go0     = antenna0 & (first0 ? (slot_free_valid & ~abort_new) : (job_valid & ~job_drop & ~abort_job));
+  assign go1     = antenna1 & (first1 ? accept1 : (job_valid & ~job_drop & ~abort_job));
+  assign finish  = draining & (drain_count == 4'd0);
+
+  assign slot_take    = first0 & slot_free_valid & ~abort_new;
+  assign frame_start   = first0;
+  assign frame_channel = in_channel;
+  assign frame_epoch   = in_epoch;
+  assign frame_kind    = in_kind;
+  assign ltf2_start    = first1 & accept1 & (job_kind == KIND_LTF2);
+  assign busy          = job_valid;
+  assign busy_channel  = job_channel;
+  assign busy_epoch    = job_epoch;
+
+  // Job results leave when the drain ends, or early when a new frame starts
+  // before the drain is over, which the input rules do not allow.
+  logic [15:0] peak_next;
+  logic [4:0]  peak_length;
+
+  always_comb begin
+    peak_length = 5'd0;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (peak[bit_index]) begin
+        peak_length = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= finish | (first0 & job_valid);
+    end
+  end
+
+ always_ff @(posedge clk) begin
+    done_good     <= finish & ~job_drop & ~abort_job;
+    done_kind     <= job_kind;
+    done_channel  <= job_channel;
+    done_epoch    <= job_epoch;
+    done_symbol   <= job_symbol;
+    done_slot     <= job_slot;
+    done_has_slot <= job_has_slot;
+    if (job_kind == KIND_LTF1) begin
+      done_exponent <= (peak_length > 5'd15) ? 4'd15 : peak_length[3:0];
+    end else begin
+      done_exponent <= (peak_length >= 5'd14) ? 4'd0 : 4'(5'd14 - peak_length);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid   <= 1'b0;
+      job_drop    <= 1'b0;
+      ant0_busy   <= 1'b0;
+      ant0_done   <= 1'b0;
+      ant1_busy   <= 1'b0;
+      draining    <= 1'b0;
+      drain_count <= 4'd0;
+    end else begin
+      if (abort_job) begin
+        job_drop <= 1'b1;
+      end
+      if (finish) begin
+        job_valid <= 1'b0;
+        draining  <= 1'b0;
+      end else if (draining) begin
+        drain_count <= drain_count - 4'd1;
+      end
+
+      if (antenna0) begin
+        if (first0) begin
+          job_valid <= 1'b1;
+          job_drop  <= ~slot_free_valid | abort_new;
+          ant0_done <= 1'b0;
+          ant1_busy <= 1'b0;
+          draining  <= 1'b0;
+        end
+        ant0_busy <= ~in_last;
+        ant0_done <= in_last;
+      end
+
+      if (antenna1) begin
+        if (first1) begin
+          if (!accept1) begin
+            job_drop <= 1'b1;
+          end
+        end
+        ant1_busy <= ~in_last;
+        if (in_last) begin
+          draining    <= job_valid;
+          drain_count <= 4'(DRAIN - 1);
+          ant0_done   <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first0) begin
+      job_channel  <= in_channel;
+      job_epoch    <= in_epoch;
+      job_kind     <= in_kind;
+      job_symbol   <= in_symbol;
+      job_slot     <= slot_free_id;
+      job_has_slot <= slot_free_valid;
+    end
+  end
+
+  // PEAK TRACKING
+  // LTF1 keeps the largest component of both antennas, for the offset search.
+  // LTF2 keeps the largest component of the channel estimate, for normalizing.
+  logic signed [15:0] ltf2_h [0:3];
+  logic               ltf2_h_valid;
+
+  function automatic logic [15:0] magnitude(input logic signed [15:0] value);
+    if (value == -16'sd32768) begin
+      return 16'd32767;
+    end
+    return value[15] ? 16'(-value) : 16'(value);
+  endfunction
+
+  function automatic logic [15:0] magnitude_full(input logic signed [15:0] value);
+    return value[15] ? 16'(-value) : 16'(value);
+  endfunction
+
+  always_comb begin
+    peak_next = peak;
+    if (in_valid & (job_kind == KIND_LTF1) & (go0 | go1)) begin
+      if (magnitude(in_re) > peak_next) peak_next = magnitude(in_re);
+      if (magnitude(in_im) > peak_next) peak_next = magnitude(in_im);
+    end
+    if (ltf2_h_valid) begin
+      for (int part = 0; part < 4; part++) begin
+        if (magnitude_full(ltf2_h[part]) > peak_next) peak_next = magnitude_full(ltf2_h[part]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= '0;
+    end else if (first0) begin
+      peak <= '0;
+      if (in_kind == KIND_LTF1 && slot_free_valid && !abort_new) begin
+        peak <= (magnitude(in_re) > magnitude(in_im)) ? magnitude(in_re) : magnitude(in_im);
+      end
+    end else begin
+      peak <= peak_next;
+    end
+  end
+
+  // ANTENNA 1 PIPELINE
+  // Stage 0 issues the reads, data returns in stage 2. Writes leave in odd
+  // stages (3, 9, 11) so that they fall between the reads of bins that
+  // arrive every other cycle.
+  typedef struct packed {
+    logic [1:0]             kind;
+    logic [CH_BITS-1:0]     channel;
+    logic [1:0]             slot;
+    logic [6:0]             index;
+    logic [3:0]             group;
+    logic signed [1:0]      sign;
+    logic                   first;
+    logic [3:0]             norm;
+  } stage_t;
+
+  stage_t head;
+  stage_t stage [1:11];
+  logic   stage_valid [1:11];
+  logic signed [15:0] y1_re [1:2];
+  logic signed [15:0] y1_im [1:2];
+
+  logic [6:0]  tone;
+  logic [6:0]  ce_index;
+  logic [4:0]  ifo;
+  logic signed [1:0] tone_sign;
+  logic [1:0]  bank;
+
+  logic [4:0] job_ifo;
+  logic [3:0] job_norm;
+
+  always_ff @(posedge clk) begin
+    if (first1) begin
+      job_ifo  <= channel_ifo[job_channel];
+      job_norm <= channel_norm[job_channel];
+    end
+  end
+
+  assign ifo       = first1 ? channel_ifo[job_channel] : job_ifo;
+  assign tone      = in_index - {{2{ifo[4]}}, ifo};
+  assign ce_index  = in_index + {{2{ifo[4]}}, ifo};
+  assign tone_sign = LTF_SIGN[tone];
+  assign bank      = job_channel[3:2];
+
+  always_comb begin
+    head.kind    = job_kind;
+    head.channel = job_channel;
+    head.slot    = job_slot;
+    head.index   = in_index;
+    head.group   = in_index[6:3];
+    head.sign    = tone_sign;
+    head.first   = first1 | ~group_touched[in_index[6:3]];
+    head.norm    = first1 ? channel_norm[job_channel] : job_norm;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= 11; s++) begin
+        stage_valid[s] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= go1;
+      for (int s = 2; s <= 11; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage[1].kind    <= head.kind;
+    stage[1].channel <= head.channel;
+    stage[1].slot    <= head.slot;
+    stage[1].index   <= head.index;
+    stage[1].group   <= head.group;
+    stage[1].sign    <= head.sign;
+    stage[1].first   <= head.first;
+    stage[1].norm    <= head.norm;
+    for (int s = 2; s <= 11; s++) begin
+      stage[s].kind    <= stage[s-1].kind;
+      stage[s].channel <= stage[s-1].channel;
+      stage[s].slot    <= stage[s-1].slot;
+      stage[s].index   <= stage[s-1].index;
+      stage[s].group   <= stage[s-1].group;
+      stage[s].sign    <= stage[s-1].sign;
+      stage[s].first   <= stage[s-1].first;
+      stage[s].norm    <= stage[s-1].norm;
+    end
+    y1_re[1] <= in_re;
+    y1_im[1] <= in_im;
+    y1_re[2] <= y1_re[1];
+    y1_im[2] <= y1_im[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_touched <= '0;
+    end else if (go1) begin
+      if (first1) begin
+        group_touched <= (tone_sign != 2'sd0) ? (16'(1) << in_index[6:3]) : 16'd0;
+      end else if (tone_sign != 2'sd0) begin
+        group_touched <= group_touched | (16'(1) << in_index[6:3]);
+      end
+    end
+  end
+
+  // STAGE 2: READ DATA
+  logic signed [15:0] y0_re;
+  logic signed [15:0] y0_im;
+  logic signed [15:0] a_re [0:1];
+  logic signed [15:0] a_im [0:1];
+  logic [63:0]        ce_data;
+
+  assign y0_re   = fb_rdata[15:0];
+  assign y0_im   = fb_rdata[31:16];
+  assign ce_data = ce_rdata[stage[2].channel[3:2]];
+  assign a_re[0] = ce_data[15:0];
+  assign a_im[0] = ce_data[31:16];
+  assign a_re[1] = ce_data[47:32];
+  assign a_im[1] = ce_data[63:48];
+
+  function automatic logic signed [15:0] saturate16(input logic signed [31:0] value);
+    if (value > 32'sd32767) return 16'sd32767;
+    if (value < -32'sd32768) return -16'sd32768;
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] half_signed(input logic signed [15:0] a, input logic signed [15:0] b,
+                                                     input logic subtract);
+    logic signed [16:0] total;
+    total = subtract ? (17'(a) - 17'(b)) : (17'(a) + 17'(b));
+    return total[16:1];
+  endfunction
+
+  function automatic logic signed [15:0] apply_sign(input logic signed [15:0] value, input logic signed [1:0] sign);
+    if (sign == 2'sd0) return 16'sd0;
+    if (sign[1]) return (value == -16'sd32768) ? 16'sd32767 : -value;
+    return value;
+  endfunction
+
+  function automatic logic signed [15:0] normalize(input logic signed [15:0] value, input logic [3:0] amount);
+    logic signed [31:0] wide;
+    wide = 32'(value) <<< amount;
+    return saturate16(wide);
+  endfunction
+
+  // STAGE 3 OPERANDS
+  logic [63:0]        ltf_word;
+  logic signed [15:0] e_re [0:1];
+  logic signed [15:0] e_im [0:1];
+  logic signed [15:0] w_re [0:1];
+  logic signed [15:0] w_im [0:1];
+  logic signed [15:0] yn_re [0:1];
+  logic signed [15:0] yn_im [0:1];
+  logic [63:0]        cov_old_a;
+  logic [63:0]        cov_old_b;
+  logic [63:0]        cov_old_c;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      if (stage[2].kind == KIND_LTF1) begin
+        ltf_word <= {y1_im[2], y1_re[2], y0_im, y0_re};
+      end else begin
+        ltf_word <= {apply_sign(half_signed(a_im[1], y1_im[2], 1'b0), stage[2].sign),
+                     apply_sign(half_signed(a_re[1], y1_re[2], 1'b0), stage[2].sign),
+                     apply_sign(half_signed(a_im[0], y0_im, 1'b0), stage[2].sign),
+                     apply_sign(half_signed(a_re[0], y0_re, 1'b0), stage[2].sign)};
+      end
+      e_re[0]  <= half_signed(a_re[0], y0_re, 1'b1);
+      e_im[0]  <= half_signed(a_im[0], y0_im, 1'b1);
+      e_re[1]  <= half_signed(a_re[1], y1_re[2], 1'b1);
+      e_im[1]  <= half_signed(a_im[1], y1_im[2], 1'b1);
+      w_re[0]  <= a_re[0];
+      w_im[0]  <= a_im[0];
+      w_re[1]  <= a_re[1];
+      w_im[1]  <= a_im[1];
+      yn_re[0] <= normalize(y0_re, stage[2].norm);
+      yn_im[0] <= normalize(y0_im, stage[2].norm);
+      yn_re[1] <= normalize(y1_re[2], stage[2].norm);
+      yn_im[1] <= normalize(y1_im[2], stage[2].norm);
+      cov_old_a <= stage[2].first ? 64'd0 : cov_rdata;
+    end
+    if (stage_valid[4]) begin
+      cov_old_b <= cov_old_a;
+    end
+    if (stage_valid[6]) begin
+      cov_old_c <= cov_old_b;
+    end
+  end
+
+  always_comb begin
+    ltf2_h_valid = stage_valid[3] & (stage[3].kind == KIND_LTF2) & (stage[3].sign != 2'sd0);
+    ltf2_h[0]    = ltf_word[15:0];
+    ltf2_h[1]    = ltf_word[31:16];
+    ltf2_h[2]    = ltf_word[47:32];
+    ltf2_h[3]    = ltf_word[63:48];
+  end
+
+  // MULTIPLIERS
+  // Stage 3 issues the first four products of a bin and stage 4 the other
+  // four: |E0|^2 and |E1|^2 then E0 conj(E1) for LTF2, conj(w0) y0 then
+  // conj(w1) y1 for data.
+  logic signed [15:0] mult_a [0:3];
+  logic signed [15:0] mult_b [0:3];
+  logic signed [31:0] product [0:3];
+  logic               is_ltf2_a;
+  logic               is_ltf2_b;
+
+  assign is_ltf2_a = stage[3].kind == KIND_LTF2;
+  assign is_ltf2_b = stage[4].kind == KIND_LTF2;
+
+  always_comb begin
+    if (stage_valid[3]) begin
+      if (is_ltf2_a) begin
+        mult_a = '{e_re[0], e_im[0], e_re[1], e_im[1]};
+        mult_b = '{e_re[0], e_im[0], e_re[1], e_im[1]};
+      end else begin
+        mult_a = '{w_re[0], w_im[0], w_re[0], w_im[0]};
+        mult_b = '{yn_re[0], yn_im[0], yn_im[0], yn_re[0]};
+      end
+    end else if (is_ltf2_b) begin
+      mult_a = '{e_re[0], e_im[0], e_im[0], e_re[0]};
+      mult_b = '{e_re[1], e_im[1], e_re[1], e_im[1]};
+    end else begin
+      mult_a = '{w_re[1], w_im[1], w_re[1], w_im[1]};
+      mult_b = '{yn_re[1], yn_im[1], yn_im[1], yn_re[1]};
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_mult
+    umbriel_est_mult #(.A_BITS(16), .B_BITS(16)) u_mult (
+      .clk    (clk),
+      .a      (mult_a[m]),
+      .b      (mult_b[m]),
+      .product(product[m])
+    );
+  end
+
+  // PRODUCT SUMS
+  logic signed [32:0] sum_a [0:1];
+  logic signed [32:0] sum_b [0:1];
+  logic signed [33:0] total_re;
+  logic signed [33:0] total_im;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[5]) begin
+      sum_a[0] <= 33'(product[0]) + 33'(product[1]);
+      sum_a[1] <= (stage[5].kind == KIND_LTF2) ? (33'(product[2]) + 33'(product[3]))
+                                               : (33'(product[2]) - 33'(product[3]));
+    end
+    if (stage_valid[6]) begin
+      sum_b[0] <= 33'(product[0]) + 33'(product[1]);
+      sum_b[1] <= 33'(product[2]) - 33'(product[3]);
+    end
+  end
+
+  // COMBINED SYMBOL
+  logic signed [15:0] z_re;
+  logic signed [15:0] z_im;
+
+  function automatic logic signed [15:0] combine_round(input logic signed [33:0] value);
+    logic signed [33:0] scaled;
+    scaled = value >>> 13;
+    if (scaled > 34'sd32767) return 16'sd32767;
+    if (scaled < -34'sd32768) return -16'sd32768;
+    return scaled[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[7]) begin
+      total_re <= 34'(sum_a[0]) + 34'(sum_b[0]);
+      total_im <= 34'(sum_a[1]) + 34'(sum_b[1]);
+    end
+    if (stage_valid[8]) begin
+      z_re <= combine_round(total_re);
+      z_im <= combine_round(total_im);
+    end
+  end
+
+  // COVARIANCE UPDATE
+  // The word keeps a shared exponent that only grows, so the mantissas are
+  // shifted up by the stored exponent, summed, and renormalized.
+  logic [4:0]         old_exponent;
+  logic [13:0]        old_r11;
+  logic [13:0]        old_r22;
+  logic signed [14:0] old_r12_re;
+  logic signed [14:0] old_r12_im;
+  assign old_exponent = cov_old_c[62:58];
+  assign old_r11      = cov_old_c[57:44];
+  assign old_r22      = cov_old_c[43:30];
+  assign old_r12_re   = cov_old_c[29:15];
+  assign old_r12_im   = cov_old_c[14:0];
+
+  logic signed [39:0] acc [0:3];
+  logic signed [39:0] acc_hold [0:3];
+  logic [39:0]        acc_max;
+  logic [4:0]         acc_exponent;
+  logic [4:0]         new_exponent;
+  logic [5:0]         max_length;
+  logic [63:0]        cov_word;
+
+  function automatic logic signed [14:0] saturate15(input logic signed [39:0] value);
+    if (value > 40'sd16383) return 15'sd16383;
+    if (value < -40'sd16384) return -15'sd16384;
+    return value[14:0];
+  endfunction
+
+  always_comb begin
+    max_length = 6'd0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (acc_max[bit_index]) begin
+        max_length = 6'(bit_index + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[7]) begin
+      acc[0]       <= (40'(old_r11) <<< old_exponent) + 40'(sum_a[0]);
+      acc[1]       <= (40'(old_r22) <<< old_exponent) + 40'(sum_a[1]);
+      acc[2]       <= (40'(old_r12_re) <<< old_exponent) + 40'(sum_b[0]);
+      acc[3]       <= (40'(old_r12_im) <<< old_exponent) + 40'(sum_b[1]);
+      acc_exponent <= old_exponent;
+    end
+    if (stage_valid[8]) begin
+      acc_max  <= (acc[0] > acc[1]) ? acc[0] : acc[1];
+      acc_hold <= acc;
+    end
+    if (stage_valid[9]) begin
+      new_exponent <= acc_exponent;
+      if (max_length > 6'd14 && (max_length - 6'd14) > {1'b0, acc_exponent}) begin
+        new_exponent <= 5'(max_length - 6'd14);
+      end
+    end
+    if (stage_valid[10]) begin
+      cov_word <= {1'b0, new_exponent, 14'(acc_hold[0] >>> new_exponent), 14'(acc_hold[1] >>> new_exponent),
+                   saturate15(acc_hold[2] >>> new_exponent), saturate15(acc_hold[3] >>> new_exponent)};
+    end
+  end
+
+  // MEMORY REQUESTS
+  logic fb_write_data;
+  logic ce_write;
+  logic cov_write;
+
+  assign fb_write_data = stage_valid[9] & (stage[9].kind == KIND_DATA);
+  assign ce_write      = stage_valid[3] & (stage[3].kind != KIND_DATA);
+  assign cov_write     = stage_valid[11] & (stage[11].kind == KIND_LTF2) & (stage[11].sign != 2'sd0);
+
+  always_comb begin
+    fb_req   = 1'b0;
+    fb_we    = 1'b0;
+    fb_addr  = '0;
+    fb_wdata = '0;
+    if (go0) begin
+      fb_req   = 1'b1;
+      fb_we    = 1'b1;
+      fb_addr  = {first0 ? slot_free_id : job_slot, in_index};
+      fb_wdata = {in_im, in_re};
+    end else if (go1) begin
+      fb_req   = 1'b1;
+      fb_addr  = {job_slot, in_index};
+    end else if (fb_write_data) begin
+      fb_req   = 1'b1;
+      fb_we    = 1'b1;
+      fb_addr  = {stage[9].slot, stage[9].index};
+      fb_wdata = {z_im, z_re};
+    end
+  end
+
+  always_comb begin
+    ce_req   = '0;
+    ce_we    = 1'b0;
+    ce_addr  = '0;
+    ce_wdata = ltf_word;
+    if (go1) begin
+      ce_req[bank] = 1'b1;
+      ce_addr      = {job_channel[1:0], (job_kind == KIND_DATA) ? ce_index : in_index};
+    end else if (ce_write) begin
+      ce_req[stage[3].channel[3:2]] = 1'b1;
+      ce_we        = 1'b1;
+      ce_addr      = {stage[3].channel[1:0], stage[3].index};
+    end
+  end
+
+  always_comb begin
+    cov_req   = 1'b0;
+    cov_we    = 1'b0;
+    cov_addr  = '0;
+    cov_wdata = cov_word;
+    if (go1 && job_kind == KIND_LTF2 && tone_sign != 2'sd0) begin
+      cov_req  = 1'b1;
+      cov_addr = {job_channel, in_index[6:3]};
+    end else if (cov_write) begin
+      cov_req  = 1'b1;
+      cov_we   = 1'b1;
+      cov_addr = {stage[11].channel, stage[11].group};
+    end
+  end
+
+endmodule

@@ -1,0 +1,304 @@
+// Integer frequency offset search by differential correlation across adjacent LTF tones.
+module umbriel_est_ifo
+  import umbriel_pkg::*;
+  import umbriel_tones_pkg::*;
+#(
+  parameter int CHANNELS = 12
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [CHANNELS-1:0]           pending,
+  input  logic [CHANNELS-1:0][3:0]      channel_exponent,
+  input  logic [CHANNELS-1:0][2:0]      channel_epoch,
+  input  logic [3:0]                    ifo_range,
+  output logic                          take,
+  output logic [CH_BITS-1:0]            take_channel,
+
+  input  logic                          abort_valid,
+  input  logic [CH_BITS-1:0]            abort_channel,
+  input  logic [EPOCH_BITS-1:0]         abort_epoch,
+
+  output logic                          result_valid,
+  output logic [CH_BITS-1:0]            result_channel,
+  output logic [EPOCH_BITS-1:0]         result_epoch,
+  output logic signed [4:0]             result_tones,
+
+  output logic [2:0]                    ce_req,
+  output logic [8:0]                    ce_addr,
+  input  logic                          ce_grant,
+  input  logic [2:0][63:0]              ce_rdata
+);
+
+  // JOB SELECTION
+  typedef enum logic [2:0] {IDLE, PASS, DRAIN, MEASURE, DECIDE} state_t;
+
+  state_t                 state;
+  logic [CH_BITS-1:0]     channel;
+  logic [EPOCH_BITS-1:0]  epoch;
+  logic [3:0]             range;
+  logic signed [4:0]      offset;
+  logic [3:0]             shift_bits;
+  logic [7:0]             issue;
+  logic                   found;
+  logic [CH_BITS-1:0]     next_channel;
+
+  always_comb begin
+    found        = 1'b0;
+    next_channel = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (pending[c]) begin
+        found        = 1'b1;
+        next_channel = CH_BITS'(c);
+      end
+    end
+  end
+
+  assign take         = (state == IDLE) & found;
+  assign take_channel = next_channel;
+
+  logic abort_hit;
+  assign abort_hit = abort_valid & (state != IDLE) & (abort_channel == channel) & (abort_epoch == epoch);
+
+  // READS
+  // Each pass reads bin 127 first and then bins 0 to 127, so that every bin
+  // has its lower neighbour in the previous read.
+  logic        issuing;
+  logic [6:0]  read_bin;
+  logic [1:0]  read_valid;
+  logic [6:0]  read_bin_1;
+  logic [6:0]  read_bin_2;
+  logic        read_prime_1;
+  logic        read_prime_2;
+
+  assign issuing  = (state == PASS) & (issue <= 8'd128);
+  assign read_bin = (issue == 8'd0) ? 7'd127 : 7'(issue - 8'd1);
+
+  always_comb begin
+    ce_req = '0;
+    ce_req[channel[3:2]] = issuing;
+  end
+  assign ce_addr = {channel[1:0], read_bin};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[0], issuing & ce_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bin_1   <= read_bin;
+    read_prime_1 <= issue == 8'd0;
+    read_bin_2   <= read_bin_1;
+    read_prime_2 <= read_prime_1;
+  end
+
+  // QUANTIZE
+  logic [63:0]        sample;
+  logic signed [8:0]  current [0:3];
+  logic signed [8:0]  previous [0:3];
+  logic               product_valid;
+  logic [6:0]         product_bin;
+
+  assign sample = ce_rdata[channel[3:2]];
+
+  function automatic logic signed [8:0] quantize(input logic signed [15:0] value, input logic [3:0] amount);
+    logic signed [15:0] shifted;
+    shifted = value >>> amount;
+    return shifted[8:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= read_valid[1] & ~read_prime_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid[1]) begin
+      for (int part = 0; part < 4; part++) begin
+        current[part]  <= quantize(sample[16*part +: 16], shift_bits);
+        previous[part] <= current[part];
+      end
+    end
+    product_bin <= read_bin_2;
+  end
+
+  // DIFFERENTIAL PRODUCTS
+  // D(k) = Y0(k) conj(Y0(k-1)) + Y1(k) conj(Y1(k-1)), eight products a bin.
+  logic signed [8:0]  mult_a [0:7];
+  logic signed [8:0]  mult_b [0:7];
+  logic signed [17:0] product [0:7];
+
+  always_comb begin
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      mult_a[4*antenna + 0] = current[2*antenna];
+      mult_b[4*antenna + 0] = previous[2*antenna];
+      mult_a[4*antenna + 1] = current[2*antenna + 1];
+      mult_b[4*antenna + 1] = previous[2*antenna + 1];
+      mult_a[4*antenna + 2] = current[2*antenna + 1];
+      mult_b[4*antenna + 2] = previous[2*antenna];
+      mult_a[4*antenna + 3] = current[2*antenna];
+      mult_b[4*antenna + 3] = previous[2*antenna + 1];
+    end
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_mult
+    umbriel_est_mult #(.A_BITS(9), .B_BITS(9)) u_mult (
+      .clk    (clk),
+      .a      (mult_a[m]),
+      .b      (mult_b[m]),
+      .product(product[m])
+    );
+  end
+
+  logic [2:0]         sum_valid;
+  logic [6:0]         sum_bin [0:2];
+  logic signed [15:0] difference_re;
+  logic signed [15:0] difference_im;
+
+  function automatic logic signed [15:0] scale_down(input logic signed [19:0] value);
+    logic signed [19:0] shifted;
+    shifted = value >>> 3;
+    if (shifted > 20'sd32767) return 16'sd32767;
+    if (shifted < -20'sd32768) return -16'sd32768;
+    return shifted[15:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= '0;
+    end else begin
+      sum_valid <= {sum_valid[1:0], product_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_bin[0] <= product_bin;
+    sum_bin[1] <= sum_bin[0];
+    sum_bin[2] <= sum_bin[1];
+    if (sum_valid[1]) begin
+      difference_re <= scale_down(20'(product[0]) + 20'(product[1]) + 20'(product[4]) + 20'(product[5]));
+      difference_im <= scale_down(20'(product[2]) - 20'(product[3]) + 20'(product[6]) - 20'(product[7]));
+    end
+  end
+
+  // CORRELATION
+  logic signed [23:0] corr_re;
+  logic signed [23:0] corr_im;
+  logic [6:0]         pattern_bin;
+  logic signed [1:0]  pattern;
+  logic [24:0]        metric;
+  logic [24:0]        metric_sum;
+  logic [24:0]        best_metric;
+  logic               best_found;
+  logic signed [4:0]  best_offset;
+
+  assign pattern_bin = sum_bin[2] - 7'(offset);
+  assign pattern     = LTF_SIGN[pattern_bin] * LTF_SIGN[pattern_bin - 7'd1];
+
+  function automatic logic [24:0] absolute(input logic signed [23:0] value);
+    return value[23] ? 25'(-25'(value)) : 25'(value);
+  endfunction
+
+  assign metric_sum = absolute(corr_re) + absolute(corr_im);
+
+  always_ff @(posedge clk) begin
+    if (state == MEASURE) begin
+      metric <= metric_sum;
+    end
+  end
+
+  // PASS CONTROL
+  logic in_flight;
+  assign in_flight = |read_valid | product_valid | |sum_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      result_valid <= 1'b0;
+      issue        <= '0;
+      best_found   <= 1'b0;
+    end else begin
+      result_valid <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (found) begin
+            state      <= PASS;
+            issue      <= '0;
+            best_found <= 1'b0;
+          end
+        end
+        PASS: begin
+          if (issuing & ce_grant) begin
+            issue <= issue + 8'd1;
+          end
+          if (issue == 8'd129) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!in_flight) begin
+            state <= MEASURE;
+          end
+        end
+        MEASURE: begin
+          state <= DECIDE;
+        end
+        default: begin
+          if (!best_found || metric > best_metric) begin
+            best_found <= 1'b1;
+          end
+          if (offset == $signed({1'b0, range})) begin
+            state        <= IDLE;
+            result_valid <= 1'b1;
+          end else begin
+            state <= PASS;
+            issue <= '0;
+          end
+        end
+      endcase
+      if (abort_hit) begin
+        state        <= IDLE;
+        result_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      channel    <= next_channel;
+      epoch      <= channel_epoch[next_channel];
+      range      <= ifo_range;
+      offset     <= -$signed({1'b0, ifo_range});
+      shift_bits <= (channel_exponent[next_channel] > 4'd8) ? channel_exponent[next_channel] - 4'd8 : 4'd0;
+      corr_re    <= '0;
+      corr_im    <= '0;
+    end else if (state == DECIDE) begin
+      if (!best_found || metric > best_metric) begin
+        best_metric <= metric;
+        best_offset <= offset;
+      end
+      offset  <= offset + 5'sd1;
+      corr_re <= '0;
+      corr_im <= '0;
+    end else if (sum_valid[2]) begin
+      if (pattern == 2'sd1) begin
+        corr_re <= corr_re + 24'(difference_re);
+        corr_im <= corr_im + 24'(difference_im);
+      end else if (pattern == -2'sd1) begin
+        corr_re <= corr_re - 24'(difference_re);
+        corr_im <= corr_im - 24'(difference_im);
+      end
+    end
+  end
+
+  assign result_channel = channel;
+  assign result_epoch   = epoch;
+  assign result_tones   = best_offset;
+
+endmodule

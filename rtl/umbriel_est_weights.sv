@@ -1,0 +1,438 @@
+// MMSE-IRC weights per tone and SINR per group, from the channel estimate and covariance.
+module umbriel_est_weights
+  import umbriel_pkg::*;
+  import umbriel_tones_pkg::*;
+  import umbriel_est_tables_pkg::*;
+#(
+  parameter int CHANNELS = 12
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [CHANNELS-1:0]           pending,
+  input  logic [CHANNELS-1:0][2:0]      channel_epoch,
+  input  logic [CHANNELS-1:0][4:0]      channel_ifo,
+  input  logic [CHANNELS-1:0][3:0]      channel_norm,
+  output logic                          take,
+  output logic [CH_BITS-1:0]            take_channel,
+
+  input  logic                          abort_valid,
+  input  logic [CH_BITS-1:0]            abort_channel,
+  input  logic [EPOCH_BITS-1:0]         abort_epoch,
+
+  output logic                          result_valid,
+  output logic [CH_BITS-1:0]            result_channel,
+  output logic [EPOCH_BITS-1:0]         result_epoch,
+  output logic signed [7:0]             result_sinr,
+
+  output logic [2:0]                    ce_req,
+  output logic                          ce_we,
+  output logic [8:0]                    ce_addr,
+  output logic [63:0]                   ce_wdata,
+  input  logic                          ce_grant,
+  input  logic [2:0][63:0]              ce_rdata,
+
+  output logic                          cov_req,
+  output logic                          cov_we,
+  output logic [7:0]                    cov_addr,
+  output logic [63:0]                   cov_wdata,
+  input  logic                          cov_grant,
+  input  logic [63:0]                   cov_rdata
+);
+
+  typedef enum logic [4:0] {
+    IDLE, GROUP_READ, GROUP_WAIT, GROUP_LOAD, DET_WAIT, DET_DONE,
+    TONE_READ, TONE_WAIT, TONE_LOAD, ADJ_1, ADJ_2, ADJ_3, ADJ_4, ADJ_5,
+    QUAD_1, QUAD_2, QUAD_3, RECIP_STEP, SCALE_1, SCALE_2, SCALE_3, TONE_WRITE,
+    LOG_STEP, LEVEL_STEP, GROUP_WRITE, MEAN_STEP, FINISH
+  } state_t;
+
+  state_t                 state;
+  logic [CH_BITS-1:0]     channel;
+  logic [EPOCH_BITS-1:0]  epoch;
+  logic [6:0]             ifo;
+  logic [3:0]             norm;
+  logic [3:0]             group;
+  logic [2:0]             member;
+  logic [3:0]             member_count;
+
+  // JOB SELECTION
+  logic                   found;
+  logic [CH_BITS-1:0]     next_channel;
+
+  always_comb begin
+    found        = 1'b0;
+    next_channel = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (pending[c]) begin
+        found        = 1'b1;
+        next_channel = CH_BITS'(c);
+      end
+    end
+  end
+
+  assign take         = (state == IDLE) & found;
+  assign take_channel = next_channel;
+
+  logic abort_hit;
+  assign abort_hit = abort_valid & (state != IDLE) & (abort_channel == channel) & (abort_epoch == epoch);
+
+  // TONE WALK
+  logic [6:0] tone;
+  logic [6:0] address;
+  logic       tone_active;
+  logic       last_member;
+  logic       group_used;
+  logic       last_group;
+
+  // Groups are eight adjacent bins as received, so the LTF of a packet
+  // with an integer offset leaves some groups with fewer active tones.
+  assign address     = {group, member};
+  assign tone        = address - ifo;
+  assign tone_active = ACTIVE_MASK[tone];
+  assign last_group  = group == 4'd15;
+
+  always_comb begin
+    last_member = 1'b1;
+    group_used  = 1'b0;
+    for (int next = 0; next < 8; next++) begin
+      if (ACTIVE_MASK[7'({group, 3'(next)} - ifo)]) begin
+        group_used = 1'b1;
+        if (next > member) begin
+          last_member = 1'b0;
+        end
+      end
+    end
+  end
+
+  // OPERANDS
+  logic [4:0]          cov_exponent;
+  logic [13:0]         r11;
+  logic [13:0]         r22;
+  logic signed [14:0]  r12_re;
+  logic signed [14:0]  r12_im;
+  logic signed [15:0]  h [0:3];
+  logic signed [15:0]  v [0:3];
+  logic [7:0]          recip;
+  logic signed [5:0]   amount;
+  logic signed [31:0]  adj_a [0:3];
+  logic signed [31:0]  adj_b [0:3];
+  logic [33:0]         quadratic;
+  logic [37:0]         total;
+  logic [29:0]         determinant;
+  logic signed [15:0]  weight [0:3];
+  logic signed [11:0]  sinr_level;
+  logic signed [11:0]  log_total;
+  logic signed [11:0]  log_determinant;
+  logic signed [15:0]  sinr_sum;
+  logic signed [7:0]   sinr_mean;
+
+  logic signed [15:0] mult_a [0:3];
+  logic signed [15:0] mult_b [0:3];
+  logic signed [31:0] product [0:3];
+
+  always_comb begin
+    mult_a = '{16'sd0, 16'sd0, 16'sd0, 16'sd0};
+    mult_b = '{16'sd0, 16'sd0, 16'sd0, 16'sd0};
+    case (state)
+      GROUP_LOAD: begin
+        mult_a = '{16'(cov_rdata[57:44]), 16'(signed'(cov_rdata[29:15])), 16'(signed'(cov_rdata[14:0])), 16'sd0};
+        mult_b = '{16'(cov_rdata[43:30]), 16'(signed'(cov_rdata[29:15])), 16'(signed'(cov_rdata[14:0])), 16'sd0};
+      end
+      ADJ_1: begin
+        mult_a = '{16'(r22), 16'(r22), 16'(r11), 16'(r11)};
+        mult_b = '{h[0], h[1], h[2], h[3]};
+      end
+      ADJ_2: begin
+        mult_a = '{16'(r12_re), 16'(r12_im), 16'(r12_re), 16'(r12_im)};
+        mult_b = '{h[2], h[3], h[3], h[2]};
+      end
+      ADJ_3: begin
+        mult_a = '{16'(r12_re), 16'(r12_im), 16'(r12_re), 16'(r12_im)};
+        mult_b = '{h[0], h[1], h[1], h[0]};
+      end
+      QUAD_1: begin
+        mult_a = '{h[0], h[1], h[2], h[3]};
+        mult_b = '{v[0], v[1], v[2], v[3]};
+      end
+      SCALE_1: begin
+        mult_a = '{v[0], v[1], v[2], v[3]};
+        mult_b = '{16'(recip), 16'(recip), 16'(recip), 16'(recip)};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_mult
+    umbriel_est_mult #(.A_BITS(16), .B_BITS(16)) u_mult (
+      .clk    (clk),
+      .a      (mult_a[m]),
+      .b      (mult_b[m]),
+      .product(product[m])
+    );
+  end
+
+  // ARITHMETIC
+  function automatic logic signed [15:0] adjoint_round(input logic signed [33:0] value);
+    logic signed [33:0] shifted;
+    shifted = value >>> 15;
+    if (shifted > 34'sd32767) return 16'sd32767;
+    if (shifted < -34'sd32768) return -16'sd32768;
+    return shifted[15:0];
+  endfunction
+
+  function automatic logic [5:0] length_of(input logic [37:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int bit_index = 0; bit_index < 38; bit_index++) begin
+      if (value[bit_index]) begin
+        length = 6'(bit_index + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic signed [11:0] log2_eighths(input logic [37:0] value);
+    logic [5:0]  length;
+    logic [37:0] aligned;
+    length  = length_of(value);
+    aligned = (length >= 6'd5) ? (value >> (length - 6'd5)) : (value << (6'd5 - length));
+    return 12'(8 * (int'(length) - 1)) + 12'(LOG_FRACTION[aligned[3:0]]);
+  endfunction
+
+  function automatic logic signed [15:0] weight_round(input logic signed [31:0] value, input logic signed [5:0] shift);
+    logic signed [48:0] wide;
+    wide = 49'(value);
+    if (shift < 0) begin
+      wide = wide <<< (-shift);
+    end else begin
+      wide = wide >>> shift;
+    end
+    if (wide > 49'sd32767) return 16'sd32767;
+    if (wide < -49'sd32768) return -16'sd32768;
+    return wide[15:0];
+  endfunction
+
+  logic [63:0]  tone_data;
+  logic [5:0]   q_length;
+  logic [37:0]  q_aligned;
+
+  assign tone_data = ce_rdata[channel[3:2]];
+  assign q_length  = length_of({4'd0, quadratic});
+  assign q_aligned = (q_length >= 6'd7) ? ({4'd0, quadratic} >> (q_length - 6'd7))
+                                        : ({4'd0, quadratic} << (6'd7 - q_length));
+
+  logic signed [33:0] quadratic_sum;
+  assign quadratic_sum = 34'(product[0]) + 34'(product[1]) + 34'(product[2]) + 34'(product[3]);
+
+  function automatic logic signed [7:0] saturate8(input logic signed [23:0] value);
+    if (value > 24'sd127) return 8'sd127;
+    if (value < -24'sd128) return -8'sd128;
+    return value[7:0];
+  endfunction
+
+  logic signed [7:0] sinr_saturated;
+  assign sinr_saturated = saturate8(24'(sinr_level));
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (found) begin
+            state <= GROUP_READ;
+          end
+        end
+        GROUP_READ: begin
+          if (!group_used) begin
+            state <= last_group ? MEAN_STEP : GROUP_READ;
+          end else if (cov_grant) begin
+            state <= GROUP_WAIT;
+          end
+        end
+        GROUP_WAIT: begin
+          state <= GROUP_LOAD;
+        end
+        GROUP_LOAD: begin
+          state <= DET_WAIT;
+        end
+        DET_WAIT: begin
+          state <= DET_DONE;
+        end
+        DET_DONE: begin
+          state <= TONE_READ;
+        end
+        TONE_READ: begin
+          if (!tone_active) begin
+            state <= TONE_READ;
+          end else if (ce_grant) begin
+            state <= TONE_WAIT;
+          end
+        end
+        TONE_WAIT: state <= TONE_LOAD;
+        TONE_LOAD: state <= ADJ_1;
+        ADJ_1: state <= ADJ_2;
+        ADJ_2: state <= ADJ_3;
+        ADJ_3: state <= ADJ_4;
+        ADJ_4: state <= ADJ_5;
+        ADJ_5: state <= QUAD_1;
+        QUAD_1: state <= QUAD_2;
+        QUAD_2: state <= QUAD_3;
+        QUAD_3: state <= RECIP_STEP;
+        RECIP_STEP: state <= SCALE_1;
+        SCALE_1: state <= SCALE_2;
+        SCALE_2: state <= SCALE_3;
+        SCALE_3: state <= TONE_WRITE;
+        TONE_WRITE: begin
+          if (ce_grant) begin
+            state <= last_member ? LOG_STEP : TONE_READ;
+          end
+        end
+        LOG_STEP: begin
+          state <= LEVEL_STEP;
+        end
+        LEVEL_STEP: begin
+          state <= GROUP_WRITE;
+        end
+        GROUP_WRITE: begin
+          if (cov_grant) begin
+            state <= last_group ? MEAN_STEP : GROUP_READ;
+          end
+        end
+        MEAN_STEP: begin
+          state <= FINISH;
+        end
+        default: begin
+          state        <= IDLE;
+          result_valid <= 1'b1;
+        end
+      endcase
+      if (abort_hit) begin
+        state <= IDLE;
+      end
+    end
+  end
+
+  // DATAPATH
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        channel  <= next_channel;
+        epoch    <= channel_epoch[next_channel];
+        ifo      <= {{2{channel_ifo[next_channel][4]}}, channel_ifo[next_channel]};
+        norm     <= channel_norm[next_channel];
+        group    <= 4'd0;
+        member   <= 3'd0;
+        sinr_sum <= '0;
+      end
+      GROUP_READ: begin
+        member       <= 3'd0;
+        member_count <= 4'd0;
+        total        <= '0;
+        if (!group_used) begin
+          group <= group + 4'd1;
+        end
+      end
+      GROUP_LOAD: begin
+        cov_exponent <= cov_rdata[62:58];
+        r11          <= cov_rdata[57:44];
+        r22          <= cov_rdata[43:30];
+        r12_re       <= cov_rdata[29:15];
+        r12_im       <= cov_rdata[14:0];
+      end
+      DET_DONE: begin
+        if ($signed(34'(product[0]) - 34'(product[1]) - 34'(product[2])) < 34'sd1) begin
+          determinant <= 30'd1;
+        end else begin
+          determinant <= 30'(product[0] - product[1] - product[2]);
+        end
+      end
+      TONE_READ: begin
+        if (!tone_active) begin
+          member <= member + 3'd1;
+        end
+      end
+      TONE_LOAD: begin
+        for (int part = 0; part < 4; part++) begin
+          h[part] <= 16'(signed'(tone_data[16*part +: 16]) <<< norm);
+        end
+      end
+      ADJ_3: begin
+        adj_a <= product;
+      end
+      ADJ_4: begin
+        adj_b <= product;
+      end
+      ADJ_5: begin
+        v[0] <= adjoint_round(34'(adj_a[0]) - (34'(adj_b[0]) - 34'(adj_b[1])));
+        v[1] <= adjoint_round(34'(adj_a[1]) - (34'(adj_b[2]) + 34'(adj_b[3])));
+        v[2] <= adjoint_round(34'(adj_a[2]) - (34'(product[0]) + 34'(product[1])));
+        v[3] <= adjoint_round(34'(adj_a[3]) - (34'(product[2]) - 34'(product[3])));
+      end
+      QUAD_3: begin
+        quadratic <= (quadratic_sum < 34'sd1) ? 34'd1 : 34'(quadratic_sum);
+      end
+      RECIP_STEP: begin
+        recip  <= RECIP[q_aligned[5:0]];
+        amount <= 6'(q_length) - 6'sd17;
+        total  <= total + 38'(quadratic);
+      end
+      SCALE_3: begin
+        for (int part = 0; part < 4; part++) begin
+          weight[part] <= weight_round(product[part], amount);
+        end
+      end
+      TONE_WRITE: begin
+        if (ce_grant) begin
+          member       <= member + 3'd1;
+          member_count <= member_count + 4'd1;
+        end
+      end
+      LOG_STEP: begin
+        log_total       <= log2_eighths(total);
+        log_determinant <= log2_eighths({8'd0, determinant});
+      end
+      LEVEL_STEP: begin
+        sinr_level <= log_total - log_determinant
+                    + 12'(8 * (14 - 2 * int'(norm) - int'(cov_exponent))) + 12'(COUNT_BIAS[member_count]);
+      end
+      GROUP_WRITE: begin
+        if (cov_grant) begin
+          group    <= group + 4'd1;
+          sinr_sum <= sinr_sum + 16'(sinr_saturated) * 16'(signed'({1'b0, member_count}));
+        end
+      end
+      MEAN_STEP: begin
+        sinr_mean <= saturate8(24'(32'(sinr_sum) * SINR_ACTIVE_RECIP >>> 16));
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // MEMORY REQUESTS
+  always_comb begin
+    ce_req   = '0;
+    ce_we    = state == TONE_WRITE;
+    ce_addr  = {channel[1:0], address};
+    ce_wdata = {weight[3], weight[2], weight[1], weight[0]};
+    if ((state == TONE_READ && tone_active) || state == TONE_WRITE) begin
+      ce_req[channel[3:2]] = 1'b1;
+    end
+  end
+
+  assign cov_req   = (state == GROUP_READ && group_used) || state == GROUP_WRITE;
+  assign cov_we    = state == GROUP_WRITE;
+  assign cov_addr  = {channel, group};
+  assign cov_wdata = {56'd0, sinr_saturated};
+
+  assign result_channel = channel;
+  assign result_epoch   = epoch;
+  assign result_sinr    = sinr_mean;
+
+endmodule
