@@ -1,0 +1,296 @@
+import math
+from dataclasses import dataclass, field
+
+# A stream asks for one burst of samples at a time: a timing burst around the
+# sign flip of the last STF symbol, then every FFT window. Instants are 8 bits
+# and wrap, as in the ring.
+PHASE_BITS = 16
+PHASE_MASK = (1 << PHASE_BITS) - 1
+SINE_FRACTION = 11
+TONE_STEP = 1 << (PHASE_BITS - 7)  # phase per instant of one tone spacing
+
+# Preamble layout, in instants from the first STF sample
+STF_NEGATED_START = 576
+LTF1_START = 704
+LTF_CP = 64
+SYMBOL = 160
+WINDOW = 128
+
+# Timing burst
+TIMING_LEAD = 96
+TIMING_COUNT = 160
+TIMING_LAG = 16
+TIMING_SHIFT = 3
+TIMING_DROP = 6
+TIMING_ARM = 32
+# The first turned product comes one instant after the flip at high SNR,
+# so the estimate is taken one instant early.
+TIMING_BIAS = 2
+
+KIND_TIMING, KIND_LTF1, KIND_LTF2, KIND_DATA = 3, 0, 1, 2
+
+CORDIC_ITERATIONS = 14
+DRIFT_LIMIT = 255
+PENDING_LIMIT = 2047
+
+
+def round_half_up(value):
+    return math.floor(value + 0.5)
+
+
+def wrap8(value):
+    return value & 0xFF
+
+
+def signed8(value):
+    value &= 0xFF
+    return value - 256 if value >= 128 else value
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+SINE = [round_half_up((1 << SINE_FRACTION) * math.sin(2 * math.pi * k / 256)) for k in range(256)]
+ARCTANGENT = [round_half_up(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << PHASE_BITS))
+              for i in range(CORDIC_ITERATIONS)]
+
+
+# FREQUENCY
+
+def cordic_angle(p_re, p_im):
+    """Angle of P in phase units (2^16 per turn), vectoring CORDIC."""
+    x, y, z = p_re, p_im, 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << (PHASE_BITS - 1)
+    for i in range(CORDIC_ITERATIONS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ARCTANGENT[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ARCTANGENT[i]
+    return z & PHASE_MASK
+
+
+def step_from_p(p_re, p_im):
+    angle = cordic_angle(p_re, p_im)
+    if angle >= 1 << (PHASE_BITS - 1):
+        angle -= 1 << PHASE_BITS
+    return ((angle + 8) >> 4) & PHASE_MASK
+
+
+# ROTATION
+
+def rotate_product(a, b, c, d):
+    """(a + jb)(c + jd) with three real products, as the RTL forms it."""
+    k1 = c * (a + b)
+    k2 = a * (d - c)
+    k3 = b * (c + d)
+    return k1 - k3, k1 + k2
+
+
+def derotate(re, im, phase):
+    index = (phase >> 8) & 0xFF
+    cosine = SINE[(index + 64) & 0xFF]
+    sine = SINE[index]
+    real, imag = rotate_product(re, im, cosine, -sine)
+    rounding = 1 << (SINE_FRACTION - 1)
+    return (real + rounding) >> SINE_FRACTION, (imag + rounding) >> SINE_FRACTION
+
+
+# TIMING
+
+def magnitude(re, im):
+    large, small = max(abs(re), abs(im)), min(abs(re), abs(im))
+    return large + (small >> 1)
+
+
+def timing_search(samples):
+    """Index in the burst of the first lag-16 product that points against
+    the plateau direction, or None.
+
+    The last STF symbol is negated, so the products turn there, strongest at
+    the STF peak. The plateau direction is kept as the larger part of the
+    averaged product and its sign, which is within 45 degrees of the truth.
+
+    samples: list of ((i0, q0), (i1, q1)).
+    """
+    q_re = q_im = r = 0
+    armed = False
+    use_imag = False
+    negative = False
+    for index in range(TIMING_LAG, len(samples)):
+        c_re = c_im = 0
+        for antenna in range(2):
+            new = samples[index][antenna]
+            old = samples[index - TIMING_LAG][antenna]
+            re, im = rotate_product(new[0], new[1], old[0], -old[1])
+            c_re += re
+            c_im += im
+        c_re >>= TIMING_DROP
+        c_im >>= TIMING_DROP
+
+        term = c_im if use_imag else c_re
+        if negative:
+            term = -term
+        if armed and 8 * term < -r:
+            return index
+
+        q_re += c_re - (q_re >> TIMING_SHIFT)
+        q_im += c_im - (q_im >> TIMING_SHIFT)
+        r += magnitude(c_re, c_im) - (r >> TIMING_SHIFT)
+        plateau = q_im if use_imag else q_re
+        if negative:
+            plateau = -plateau
+        if index >= TIMING_ARM and 2 * magnitude(q_re, q_im) >= r and r > 0 and (plateau >= 0 or not armed):
+            armed = True
+            use_imag = abs(q_im) > abs(q_re)
+            negative = (q_im if use_imag else q_re) < 0
+    return None
+
+
+# STREAM
+
+@dataclass
+class Frame:
+    kind: int
+    symbol: int
+    samples: list  # per sample: ((re0, im0), (re1, im1))
+
+
+@dataclass
+class Stream:
+    channel: int
+    epoch: int
+    start: int
+    step: int
+    advance: int
+    phase: int = 0
+    next_instant: int = 0
+    kind: int = KIND_TIMING
+    drift: int = 0
+    symbol: int = 0
+    ifo_pending: int = 0
+    ifo_seen: bool = False
+    drift_pending: int = 0
+    open: bool = True
+    ended: bool = False
+    seeks: list = field(default_factory=list)
+    frames: list = field(default_factory=list)
+    timing_index: object = None
+
+    @classmethod
+    def begin(cls, channel, epoch, start, p_re, p_im, advance):
+        stream = cls(channel, epoch, start, step_from_p(p_re, p_im), advance)
+        stream.next_instant = wrap8(start + STF_NEGATED_START - TIMING_LEAD)
+        stream.seeks.append((stream.next_instant, TIMING_COUNT))
+        return stream
+
+    def ifo(self, tones):
+        self.ifo_pending = clamp(self.ifo_pending + tones, -128, 127)
+        self.ifo_seen = True
+
+    def tcor(self, drift):
+        self.drift_pending = clamp(self.drift_pending + drift, -PENDING_LIMIT - 1, PENDING_LIMIT)
+
+    def burst(self, samples):
+        """Processes the samples of the last seek; returns False when stopped."""
+        first = self.next_instant
+        count = TIMING_COUNT if self.kind == KIND_TIMING else WINDOW
+        assert len(samples) == count
+
+        # Merges at load
+        if self.kind == KIND_DATA:
+            if self.ifo_seen:
+                self.step = (self.step + TONE_STEP * self.ifo_pending) & PHASE_MASK
+                self.ifo_pending = 0
+                self.ifo_seen = False
+            drift = clamp(self.drift + self.drift_pending, -PENDING_LIMIT - 1, PENDING_LIMIT)
+            self.drift_pending = 0
+        else:
+            drift = self.drift
+
+        phase = self.phase
+        rotated = []
+        for pair in samples:
+            rotated.append(tuple(derotate(re, im, phase) for re, im in pair))
+            phase = (phase + self.step) & PHASE_MASK
+
+        if self.kind == KIND_TIMING:
+            index = timing_search(samples)
+            self.timing_index = index
+            if index is None:
+                flip = wrap8(self.start + STF_NEGATED_START)
+            else:
+                flip = wrap8(first + index - TIMING_BIAS)
+            next_start = wrap8(flip + LTF1_START - STF_NEGATED_START - self.advance)
+            next_kind = KIND_LTF1
+        elif self.kind == KIND_LTF1:
+            self.frames.append(Frame(KIND_LTF1, 0, rotated))
+            next_start = wrap8(first + WINDOW)
+            next_kind = KIND_LTF2
+        elif self.kind == KIND_LTF2:
+            self.frames.append(Frame(KIND_LTF2, 0, rotated))
+            next_start = wrap8(first + SYMBOL)
+            next_kind = KIND_DATA
+        else:
+            self.frames.append(Frame(KIND_DATA, self.symbol, rotated))
+            move = 0
+            if drift >= 128:
+                move, drift = 1, drift - 256
+            elif drift <= -128:
+                move, drift = -1, drift + 256
+            drift = clamp(drift, -DRIFT_LIMIT - 1, DRIFT_LIMIT)
+            self.symbol = (self.symbol + 1) & 0x7FF
+            next_start = wrap8(first + SYMBOL + move)
+            next_kind = KIND_DATA
+
+        # Phase at the next window start
+        gap = signed8(next_start - wrap8(first + count))
+        self.phase = (phase + self.step * gap) & PHASE_MASK
+        self.drift = drift
+        self.kind = next_kind
+        self.next_instant = next_start
+
+        if not self.open:
+            self.ended = True
+            return False
+        self.seeks.append((next_start, WINDOW))
+        return True
+
+
+# TABLE PACKAGE
+
+def package_text():
+    def table(name, bits, values):
+        lines = [f"  localparam logic signed [{bits - 1}:0] {name} [{len(values)}] = '{{"]
+        for offset in range(0, len(values), 8):
+            chunk = ", ".join(str(v) for v in values[offset:offset + 8])
+            tail = "," if offset + 8 < len(values) else ""
+            lines.append(f"    {chunk}{tail}")
+        lines.append("  };")
+        return lines
+
+    lines = [
+        "// Sine and arctangent tables of the synchronizer, generated by model/synchronizer.py; do not edit.",
+        "package umbriel_sync_tables_pkg;",
+        "",
+        f"  localparam int SINE_FRACTION = {SINE_FRACTION};",
+        f"  localparam int CORDIC_ITERATIONS = {CORDIC_ITERATIONS};",
+        "",
+    ]
+    lines += table("SINE", 13, SINE)
+    lines.append("")
+    lines += table("ARCTANGENT", 16, ARCTANGENT)
+    lines += ["", "endpackage"]
+    return "\n".join(lines) + "\n"
+
+
+if __name__ == "__main__":
+    import sys
+    from pathlib import Path
+
+    if len(sys.argv) == 3 and sys.argv[1] == "--package":
+        Path(sys.argv[2]).write_text(package_text())
+    else:
+        print("usage: synchronizer.py --package FILE", file=sys.stderr)
+        sys.exit(2)
