@@ -49,6 +49,8 @@ module umbriel_detector_lane
   logic [7:0]  threshold_autocorr;
   logic [10:0] threshold_filter;
   logic [11:0] margin;
+  logic        early_valid;
+  logic [5:0]  early_slot;
   logic        ret_valid;
   logic        ret_channel;
   logic [5:0]  ret_slot;
@@ -78,6 +80,8 @@ module umbriel_detector_lane
     .threshold_autocorr  (threshold_autocorr),
     .threshold_filter    (threshold_filter),
     .margin              (margin),
+    .early_valid         (early_valid),
+    .early_slot          (early_slot),
     .ret_valid           (ret_valid),
     .ret_channel         (ret_channel),
     .ret_slot            (ret_slot),
@@ -97,9 +101,9 @@ module umbriel_detector_lane
   umbriel_lane_filter u_filter (
     .clk            (clk),
     .rst_n          (rst_n),
-    .ret_valid      (ret_valid),
+    .early_valid    (early_valid),
+    .early_slot     (early_slot),
     .ret_channel    (ret_channel),
-    .ret_slot       (ret_slot),
     .ret_word       (ret_word),
     .segment_valid  (segment_valid),
     .segment_channel(segment_channel),

@@ -39,7 +39,7 @@ module umbriel_lane_complex_multiplier #(
     c_q <= y_re;
   end
 
-  // CARRY-SAVE PRODUCTS
+  // HALF PRODUCTS
   logic [P_BITS-1:0] first_sum;
   logic [P_BITS-1:0] first_carry;
   logic [P_BITS-1:0] second_sum;
@@ -72,7 +72,7 @@ module umbriel_lane_complex_multiplier #(
   );
 
   // FINAL ADDERS
-  // Each output adds four carry-save rows. A subtracted product enters
+  // Each output adds four rows, two per product. A subtracted product enters
   // inverted, and the two missing ones enter as the constant 2.
   function automatic logic [2*P_BITS-1:0] compress(logic [P_BITS-1:0] x, logic [P_BITS-1:0] y,
                                                    logic [P_BITS-1:0] z);

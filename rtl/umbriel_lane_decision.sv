@@ -39,10 +39,10 @@ module umbriel_lane_decision
 
   // JUDGEMENTS
   // Each channel's judgement waits here while the flag queue is full, so the
-  // instant ends only when both channels are decided.
+  // instant ends only when both channels are decided. The start instant is
+  // common to both and holds until then.
   logic [1:0]               held;
   logic [1:0]               held_qualified;
-  logic [7:0]               held_start [2];
   logic [STRENGTH_BITS-1:0] held_strength [2];
   logic [15:0]              held_p_re [2];
   logic [15:0]              held_p_im [2];
@@ -87,7 +87,7 @@ module umbriel_lane_decision
   assign pop      = flag_valid && flag_ready;
   assign room     = !spare_valid;
   assign keep_out = (flag_valid && !pop) || (pop && spare_valid);
-  assign incoming = {CH_BITS'(2 * LANE_INDEX + int'(channel)), live, held_start[channel],
+  assign incoming = {CH_BITS'(2 * LANE_INDEX + int'(channel)), live, judge_start,
                      held_p_re[channel], held_p_im[channel], held_strength[channel]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,7 +124,6 @@ module umbriel_lane_decision
     if (!rst_n) begin
       held           <= '0;
       held_qualified <= '0;
-      held_start     <= '{default: '0};
       held_strength  <= '{default: '0};
       held_p_re      <= '{default: '0};
       held_p_im      <= '{default: '0};
@@ -141,7 +140,6 @@ module umbriel_lane_decision
       if (judge_valid) begin
         held[judge_channel]           <= 1'b1;
         held_qualified[judge_channel] <= judge_judged && judge_qualified;
-        held_start[judge_channel]     <= judge_start;
         held_strength[judge_channel]  <= judge_strength;
         held_p_re[judge_channel]      <= judge_p_re;
         held_p_im[judge_channel]      <= judge_p_im;

@@ -5,9 +5,9 @@ module umbriel_lane_filter
   input  logic                           clk,
   input  logic                           rst_n,
 
-  input  logic                           ret_valid,
+  input  logic                           early_valid,
+  input  logic [5:0]                     early_slot,
   input  logic                           ret_channel,
-  input  logic [5:0]                     ret_slot,
   input  logic [63:0]                    ret_word,
 
   output logic                           segment_valid,
@@ -17,58 +17,121 @@ module umbriel_lane_filter
   output logic signed [SEGMENT_BITS-1:0] segment_im [2]
 );
 
-  localparam int PRODUCT_WIDTH = SAMPLE_BITS + COEF_BITS + 2;
-  localparam int LATENCY       = 3;
+  localparam int PRODUCT_WIDTH = SAMPLE_BITS + COEF_BITS + int'(IMAGINARY_TAPS);
+  localparam int SHIFT_BITS    = $clog2(COEF_BITS + 1);
 
-  // TAP SELECT
+  // TAP DIGITS
+  // The tap index is taken a cycle ahead of the ring word, which keeps the
+  // slot arithmetic out of the product stage.
   logic       tap_valid;
   logic [4:0] tap;
-  logic signed [COEF_BITS-1:0] coef_re;
-  logic signed [COEF_BITS-1:0] coef_im;
-
-  assign tap_valid = ret_valid && ret_slot >= 6'(FIRST_TAP_SLOT);
-  assign tap       = 5'(ret_slot - 6'(FIRST_TAP_SLOT));
-  assign coef_re   = umbriel_tones_pkg::STF_COEF_RE[tap];
-  assign coef_im   = umbriel_tones_pkg::STF_COEF_IM[tap];
-
-  // PRODUCTS
-  logic signed [PRODUCT_WIDTH-1:0] product_re [2];
-  logic signed [PRODUCT_WIDTH-1:0] product_im [2];
-
-  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-    umbriel_lane_complex_multiplier #(
-      .X_BITS(SAMPLE_BITS),
-      .Y_BITS(COEF_BITS),
-      .CONJ  (1'b0)
-    ) u_multiplier (
-      .clk (clk),
-      .x_re(ret_word[32*antenna+12 +: 12]),
-      .x_im(ret_word[32*antenna +: 12]),
-      .y_re(coef_re),
-      .y_im(coef_im),
-      .p_re(product_re[antenna]),
-      .p_im(product_im[antenna])
-    );
-  end
-
-  logic [LATENCY-1:0] pipe_valid;
-  logic [LATENCY-1:0] pipe_channel;
-  logic [4:0]         pipe_tap [LATENCY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pipe_valid <= '0;
+      tap_valid <= 1'b0;
     end else begin
-      pipe_valid <= {pipe_valid[LATENCY-2:0], tap_valid};
+      tap_valid <= early_valid && early_slot >= 6'(FIRST_TAP_SLOT);
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_channel <= {pipe_channel[LATENCY-2:0], ret_channel};
-    pipe_tap[0]  <= tap;
-    for (int stage = 1; stage < LATENCY; stage++) begin
-      pipe_tap[stage] <= pipe_tap[stage-1];
+    tap <= 5'(early_slot - 6'(FIRST_TAP_SLOT));
+  end
+
+  logic [TAPS-1:0]       re_used [DIGIT_ROWS];
+  logic [TAPS-1:0]       re_negative [DIGIT_ROWS];
+  logic [SHIFT_BITS-1:0] re_shift [DIGIT_ROWS][TAPS];
+  logic [TAPS-1:0]       im_used [DIGIT_ROWS];
+  logic [TAPS-1:0]       im_negative [DIGIT_ROWS];
+  logic [SHIFT_BITS-1:0] im_shift [DIGIT_ROWS][TAPS];
+  logic [SHIFT_BITS-1:0] re_ones [TAPS];          // negative digits of the real tap
+  logic [SHIFT_BITS-1:0] im_ones [TAPS];
+
+  for (genvar index = 0; index < TAPS; index++) begin : g_tap
+    localparam int COEF_RE = int'($signed(umbriel_tones_pkg::STF_COEF_RE[index]));
+    localparam int COEF_IM = int'($signed(umbriel_tones_pkg::STF_COEF_IM[index]));
+    localparam int ONES_RE = naf_weight(COEF_RE) - naf_weight_positive(COEF_RE);
+    localparam int ONES_IM = naf_weight(COEF_IM) - naf_weight_positive(COEF_IM);
+
+    for (genvar row = 0; row < DIGIT_ROWS; row++) begin : g_row
+      localparam int POSITION_RE = naf_position(COEF_RE, row);
+      localparam int POSITION_IM = naf_position(COEF_IM, row);
+      assign re_used[row][index]     = POSITION_RE >= 0;
+      assign re_negative[row][index] = POSITION_RE >= 0 && naf_digit(COEF_RE, POSITION_RE) < 0;
+      assign re_shift[row][index]    = SHIFT_BITS'(POSITION_RE >= 0 ? POSITION_RE : 0);
+      assign im_used[row][index]     = POSITION_IM >= 0;
+      assign im_negative[row][index] = POSITION_IM >= 0 && naf_digit(COEF_IM, POSITION_IM) < 0;
+      assign im_shift[row][index]    = SHIFT_BITS'(POSITION_IM >= 0 ? POSITION_IM : 0);
     end
+
+    assign re_ones[index] = SHIFT_BITS'(ONES_RE);
+    assign im_ones[index] = SHIFT_BITS'(ONES_IM);
+  end
+
+  // PRODUCTS
+  // Each row is one digit of the tap times the sample. A negative digit
+  // enters inverted, and its missing one is added with the rows.
+  function automatic logic [PRODUCT_WIDTH-1:0] digit_row(logic signed [SAMPLE_BITS-1:0] sample,
+                                                         logic used, logic negative,
+                                                         logic [SHIFT_BITS-1:0] shift);
+    logic [PRODUCT_WIDTH-1:0] shifted;
+    shifted = PRODUCT_WIDTH'(sample) << shift;
+    if (!used) begin
+      return '0;
+    end
+    return negative ? ~shifted : shifted;
+  endfunction
+
+  logic signed [PRODUCT_WIDTH-1:0] product_re [2];
+  logic signed [PRODUCT_WIDTH-1:0] product_im [2];
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
+    logic signed [SAMPLE_BITS-1:0] x_re;
+    logic signed [SAMPLE_BITS-1:0] x_im;
+    logic [PRODUCT_WIDTH-1:0]      total_re;
+    logic [PRODUCT_WIDTH-1:0]      total_im;
+
+    assign x_re = ret_word[32*antenna+12 +: 12];
+    assign x_im = ret_word[32*antenna +: 12];
+
+    always_comb begin
+      total_re = PRODUCT_WIDTH'(re_ones[tap]);
+      total_im = PRODUCT_WIDTH'(re_ones[tap]);
+      for (int row = 0; row < DIGIT_ROWS; row++) begin
+        total_re += digit_row(x_re, re_used[row][tap], re_negative[row][tap], re_shift[row][tap]);
+        total_im += digit_row(x_im, re_used[row][tap], re_negative[row][tap], re_shift[row][tap]);
+      end
+      if (IMAGINARY_TAPS) begin
+        for (int row = 0; row < DIGIT_ROWS; row++) begin
+          total_re += ~digit_row(x_im, im_used[row][tap], im_negative[row][tap], im_shift[row][tap]);
+          total_im += digit_row(x_re, im_used[row][tap], im_negative[row][tap], im_shift[row][tap]);
+        end
+        total_re += PRODUCT_WIDTH'(DIGIT_ROWS) - PRODUCT_WIDTH'(im_ones[tap]);
+        total_im += PRODUCT_WIDTH'(im_ones[tap]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      product_re[antenna] <= total_re;
+      product_im[antenna] <= total_im;
+    end
+  end
+
+  logic       pipe_valid;
+  logic       pipe_channel;
+  logic [4:0] pipe_tap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= 1'b0;
+    end else begin
+      pipe_valid <= tap_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_channel <= ret_channel;
+    pipe_tap     <= tap;
   end
 
   // SEGMENT SUMS
@@ -79,8 +142,8 @@ module umbriel_lane_filter
   logic                           segment_first;
   logic                           segment_last;
 
-  assign segment_first = pipe_tap[LATENCY-1][2:0] == 3'd0;
-  assign segment_last  = pipe_tap[LATENCY-1][2:0] == 3'd7;
+  assign segment_first = pipe_tap[2:0] == 3'd0;
+  assign segment_last  = pipe_tap[2:0] == 3'd7;
 
   always_comb begin
     for (int antenna = 0; antenna < 2; antenna++) begin
@@ -91,15 +154,15 @@ module umbriel_lane_filter
 
   // The segment leaves unregistered, and the metrics queue holds it.
   always_ff @(posedge clk) begin
-    if (pipe_valid[LATENCY-1]) begin
+    if (pipe_valid) begin
       sum_re <= next_re;
       sum_im <= next_im;
     end
   end
 
-  assign segment_valid   = pipe_valid[LATENCY-1] && segment_last;
-  assign segment_channel = pipe_channel[LATENCY-1];
-  assign segment_index   = pipe_tap[LATENCY-1][4:3];
+  assign segment_valid   = pipe_valid && segment_last;
+  assign segment_channel = pipe_channel;
+  assign segment_index   = pipe_tap[4:3];
   assign segment_re      = next_re;
   assign segment_im      = next_im;
 

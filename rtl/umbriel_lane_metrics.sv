@@ -56,13 +56,17 @@ module umbriel_lane_metrics
   logic       segment_pair_end;
 
   // SEGMENT QUEUE
+  localparam int QUEUE_BITS = SEGMENT_BITS - SEGMENT_SHIFT;
+
   // Two entries, because the second channel's first segment can arrive before
   // its sliding sums are normalized.
   logic [1:0]                     queue_count;
   logic                           queue_channel [2];
   logic [1:0]                     queue_index [2];
-  logic signed [SEGMENT_BITS-1:0] queue_re [2][2];
-  logic signed [SEGMENT_BITS-1:0] queue_im [2][2];
+  logic signed [QUEUE_BITS-1:0]   queue_re [2][2];   // segment >>> SEGMENT_SHIFT
+  logic signed [QUEUE_BITS-1:0]   queue_im [2][2];
+  logic signed [QUEUE_BITS-1:0]   entry_re [2];
+  logic signed [QUEUE_BITS-1:0]   entry_im [2];
   logic                           queue_pop;
   logic                           queue_tail;
 
@@ -87,9 +91,16 @@ module umbriel_lane_metrics
     if (segment_valid) begin
       queue_channel[queue_tail] <= segment_channel;
       queue_index[queue_tail]   <= segment_index;
-      queue_re[queue_tail]      <= segment_re;
-      queue_im[queue_tail]      <= segment_im;
+      queue_re[queue_tail]      <= entry_re;
+      queue_im[queue_tail]      <= entry_im;
     end
+  end
+
+  // The fixed part of the segment shift is taken on entry, which leaves the
+  // result unchanged because arithmetic shifts add up.
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_entry
+    assign entry_re[antenna] = QUEUE_BITS'(segment_re[antenna] >>> SEGMENT_SHIFT);
+    assign entry_im[antenna] = QUEUE_BITS'(segment_im[antenna] >>> SEGMENT_SHIFT);
   end
 
   function automatic logic segment_ok(logic [1:0] index);
@@ -154,7 +165,7 @@ module umbriel_lane_metrics
   logic signed [OPERAND_BITS-1:0] norm_r;        // R >> sR
   logic signed [OPERAND_BITS-1:0] norm_p_re;     // P >>> sR, saturated
   logic signed [OPERAND_BITS-1:0] norm_p_im;
-  logic [4:0]                     segment_shift;
+  logic [3:0]                     segment_shift;
   logic [NORM_BITS-1:0]           square_top;    // R'^2 >> 11
   logic                           antenna;
   logic signed [OPERAND_BITS-1:0] segment_x_re;
@@ -240,24 +251,13 @@ module umbriel_lane_metrics
   end
 
   // SHARED MULTIPLIER
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 2;
 
-  logic signed [OPERAND_BITS-1:0] operand_x_re;
-  logic signed [OPERAND_BITS-1:0] operand_x_im;
-  logic signed [OPERAND_BITS-1:0] operand_y_re;
-  logic signed [OPERAND_BITS-1:0] operand_y_im;
   logic signed [PRODUCT_BITS-1:0] result_re;
   logic signed [PRODUCT_BITS-1:0] result_im;
   logic [LATENCY:0]               pipe_valid;
   logic [LATENCY:0]               pipe_channel;
   logic [4:0]                     pipe_op [LATENCY+1];
-
-  always_ff @(posedge clk) begin
-    operand_x_re <= x_re;
-    operand_x_im <= x_im;
-    operand_y_re <= y_re;
-    operand_y_im <= y_im;
-  end
 
   umbriel_lane_complex_multiplier #(
     .X_BITS(OPERAND_BITS),
@@ -265,10 +265,10 @@ module umbriel_lane_metrics
     .CONJ  (1'b1)
   ) u_multiplier (
     .clk (clk),
-    .x_re(operand_x_re),
-    .x_im(operand_x_im),
-    .y_re(operand_y_re),
-    .y_im(operand_y_im),
+    .x_re(x_re),
+    .x_im(x_im),
+    .y_re(y_re),
+    .y_im(y_im),
     .p_re(result_re),
     .p_im(result_im)
   );
@@ -304,46 +304,27 @@ module umbriel_lane_metrics
   logic signed [SUM_BITS-1:0] sum_p_im [2];
   logic [SUM_BITS-1:0]        sum_r [2];
   logic [5:0]                 added [2];     // products in the sums, saturating at 32
-  logic signed [PRODUCT_BITS-1:0] delta_r;
-  logic signed [PRODUCT_BITS-1:0] delta_p_re;
-  logic signed [PRODUCT_BITS-1:0] delta_p_im;
-  logic signed [PRODUCT_BITS-1:0] term_re;
-  logic signed [PRODUCT_BITS-1:0] term_im;
-  logic                           leaving;
-  logic                           subtract;
-  logic                           update_r;
-  logic                           update_p;
+  logic                       leaving;
+  logic                       subtract;
+  logic                       negate;
+  logic [SUM_BITS-1:0]        term_re;
+  logic [SUM_BITS-1:0]        term_im;
+  logic                       update_p;
 
+  // Each product goes straight into its channel's sum. A leaving one is
+  // added inverted with a carry in.
   assign leaving  = result_op[1];
   assign subtract = result_op < 5'd4 ? added[result_channel] >= 6'(WINDOW_COUNT)
                                      : added[result_channel] >= 6'(LAG);
-  assign term_re  = leaving ? (subtract ? -result_re : '0) : result_re;
-  assign term_im  = leaving ? (subtract ? -result_im : '0) : result_im;
-
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      case (result_op)
-        5'd0:             delta_r <= term_re;
-        5'd1, 5'd2, 5'd3: delta_r <= delta_r + term_re;
-        5'd4: begin
-          delta_p_re <= term_re;
-          delta_p_im <= term_im;
-        end
-        5'd5, 5'd6, 5'd7: begin
-          delta_p_re <= delta_p_re + term_re;
-          delta_p_im <= delta_p_im + term_im;
-        end
-        default: ;
-      endcase
-    end
-  end
+  assign negate   = leaving && subtract;
+  assign term_re  = leaving && !subtract ? '0 : SUM_BITS'(result_re) ^ {SUM_BITS{negate}};
+  assign term_im  = leaving && !subtract ? '0 : SUM_BITS'(result_im) ^ {SUM_BITS{negate}};
 
   logic update_channel;
   logic judged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_r       <= 1'b0;
       update_p       <= 1'b0;
       update_channel <= 1'b0;
       sum_p_re       <= '{default: '0};
@@ -352,7 +333,6 @@ module umbriel_lane_metrics
       added          <= '{default: '0};
       judged         <= 1'b0;
     end else begin
-      update_r       <= result_valid && result_op == 5'd3;
       update_p       <= result_valid && result_op == 5'd7;
       update_channel <= result_channel;
       if (instant_start && instant_clear) begin
@@ -361,12 +341,14 @@ module umbriel_lane_metrics
         sum_r    <= '{default: '0};
         added    <= '{default: '0};
       end
-      if (update_r) begin
-        sum_r[update_channel] <= sum_r[update_channel] + SUM_BITS'(delta_r);
+      if (result_valid && result_op < 5'd4) begin
+        sum_r[result_channel] <= sum_r[result_channel] + term_re + SUM_BITS'(negate);
+      end
+      if (result_valid && result_op >= 5'd4 && result_op < 5'd8) begin
+        sum_p_re[result_channel] <= sum_p_re[result_channel] + term_re + SUM_BITS'(negate);
+        sum_p_im[result_channel] <= sum_p_im[result_channel] + term_im + SUM_BITS'(negate);
       end
       if (update_p) begin
-        sum_p_re[update_channel] <= sum_p_re[update_channel] + SUM_BITS'(delta_p_re);
-        sum_p_im[update_channel] <= sum_p_im[update_channel] + SUM_BITS'(delta_p_im);
         if (added[update_channel] != 6'(WINDOW_COUNT)) begin
           added[update_channel] <= added[update_channel] + 6'd1;
         end
@@ -403,6 +385,17 @@ module umbriel_lane_metrics
   logic       norm_channel;
   logic [4:0] shift_r;
   logic [4:0] shift_flag;
+  logic [2:0] shift_rest;
+  logic signed [SUM_BITS-1:0] flag_sum_re;
+  logic signed [SUM_BITS-1:0] flag_sum_im;
+
+  // P is shifted once for the flag. The operand takes the rest of sR from
+  // there, which gives the same result as shifting by sR at once.
+  assign shift_flag  = shift_r > 5'd5 ? shift_r - 5'd5 : 5'd0;
+  assign shift_rest  = shift_r > 5'd5 ? 3'd5 : 3'(shift_r);
+  assign flag_sum_re = sum_p_re[norm_channel] >>> shift_flag;
+  assign flag_sum_im = sum_p_im[norm_channel] >>> shift_flag;
+
   logic [3:0] gain;
 
   function automatic logic [3:0] gain_of(logic [63:0] newest, logic [63:0] oldest, logic select);
@@ -442,10 +435,11 @@ module umbriel_lane_metrics
     end
     if (norm_step) begin
       norm_r        <= OPERAND_BITS'(sum_r[norm_channel] >> shift_r);
-      norm_p_re     <= saturate(sum_p_re[norm_channel] >>> shift_r);
-      norm_p_im     <= saturate(sum_p_im[norm_channel] >>> shift_r);
-      segment_shift <= 5'(shift_r[4:1]) + 5'(SEGMENT_SHIFT);
-      shift_flag    <= shift_r > 5'd5 ? shift_r - 5'd5 : 5'd0;
+      norm_p_re     <= saturate(flag_sum_re >>> shift_rest);
+      norm_p_im     <= saturate(flag_sum_im >>> shift_rest);
+      judge_p_re    <= saturate16(flag_sum_re);
+      judge_p_im    <= saturate16(flag_sum_im);
+      segment_shift <= shift_r[4:1];
     end
     if (issue && op == 5'd0) begin
       gain <= gain_of(word_new, word_old, 1'b0) > gain_of(word_new, word_old, 1'b1)
@@ -517,6 +511,11 @@ module umbriel_lane_metrics
   end
 
   // JUDGEMENT
+  // These outputs are not registered here. The decision takes them with
+  // judge_valid, long before the other channel's metrics replace them.
+  assign judge_start    = instant - 8'(FLAG_AGE);
+  assign judge_strength = strength;
+
   logic pass_autocorr;
   logic pass_filter;
 
@@ -534,20 +533,12 @@ module umbriel_lane_metrics
       judge_channel   <= 1'b0;
       judge_judged    <= 1'b0;
       judge_qualified <= 1'b0;
-      judge_start     <= '0;
-      judge_strength  <= '0;
-      judge_p_re      <= '0;
-      judge_p_im      <= '0;
     end else begin
       judge_valid <= compose;
       if (compose) begin
         judge_channel   <= compose_channel;
         judge_judged    <= judged;
         judge_qualified <= judged && pass_autocorr && pass_filter;
-        judge_start     <= instant - 8'(FLAG_AGE);
-        judge_strength  <= strength;
-        judge_p_re      <= saturate16(sum_p_re[compose_channel] >>> shift_flag);
-        judge_p_im      <= saturate16(sum_p_im[compose_channel] >>> shift_flag);
       end
     end
   end

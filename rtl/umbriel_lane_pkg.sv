@@ -20,7 +20,6 @@ package umbriel_lane_pkg;
 
   localparam int SAMPLE_BITS   = 12;
   localparam int COEF_BITS     = 8;
-  localparam int SEGMENT_BITS  = 24;
   localparam int SUM_BITS      = 30;
   localparam int OPERAND_BITS  = 12;
   localparam int PRODUCT_BITS  = 26;
@@ -29,6 +28,120 @@ package umbriel_lane_pkg;
   localparam int LOG_IN_BITS   = 24;
   localparam int LOG_BITS      = 13;
   localparam int SCALE_SHIFT   = 16;
+
+  // TAP DIGITS
+  // Each tap is written in non-adjacent form, so that its product is the sum
+  // of a few shifted and possibly negated copies of the sample.
+  function automatic int naf_digit(int value, int position);
+    int rest;
+    int digit;
+    rest = value;
+    for (int index = 0; index <= position; index++) begin
+      digit = 0;
+      if (rest[0]) begin
+        digit = rest[1] ? -1 : 1;
+      end
+      rest = (rest - digit) >>> 1;
+      if (index == position) begin
+        return digit;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Position of the row-th nonzero digit counted from the least significant
+  // end, or -1 where the tap has fewer digits.
+  function automatic int naf_position(int value, int row);
+    int found;
+    found = 0;
+    for (int position = 0; position <= COEF_BITS; position++) begin
+      if (naf_digit(value, position) != 0) begin
+        if (found == row) begin
+          return position;
+        end
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int naf_weight(int value);
+    int count;
+    count = 0;
+    for (int position = 0; position <= COEF_BITS; position++) begin
+      if (naf_digit(value, position) != 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int naf_weight_positive(int value);
+    int count;
+    count = 0;
+    for (int position = 0; position <= COEF_BITS; position++) begin
+      if (naf_digit(value, position) > 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int digit_rows();
+    int rows;
+    rows = 1;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (naf_weight(int'($signed(STF_COEF_RE[tap]))) > rows) begin
+        rows = naf_weight(int'($signed(STF_COEF_RE[tap])));
+      end
+      if (naf_weight(int'($signed(STF_COEF_IM[tap]))) > rows) begin
+        rows = naf_weight(int'($signed(STF_COEF_IM[tap])));
+      end
+    end
+    return rows;
+  endfunction
+
+  function automatic bit imaginary_taps();
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (STF_COEF_IM[tap] != '0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A segment sum is held in the fewest bits that its taps can reach with
+  // full-scale samples, so that it never wraps.
+  function automatic longint magnitude(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic int segment_bits();
+    longint reach;
+    longint best;
+    int     bits;
+    best = 0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      reach = 0;
+      for (int tap = segment * SEGMENT_TAPS; tap < (segment + 1) * SEGMENT_TAPS; tap++) begin
+        reach += magnitude(longint'($signed(STF_COEF_RE[tap])));
+        reach += magnitude(longint'($signed(STF_COEF_IM[tap])));
+      end
+      if (reach > best) begin
+        best = reach;
+      end
+    end
+    best = best << (SAMPLE_BITS - 1);
+    bits = 1;
+    while ((longint'(1) << (bits - 1)) <= best) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int SEGMENT_BITS   = segment_bits();
+  localparam int DIGIT_ROWS     = digit_rows();
+  localparam bit IMAGINARY_TAPS = imaginary_taps();
 
   // COEFFICIENT ENERGIES
   function automatic longint segment_energy(int segment);

@@ -26,6 +26,8 @@ module umbriel_lane_reader
   output logic [10:0] threshold_filter,  // scaled by FILTER_SCALE
   output logic [11:0] margin,
 
+  output logic        early_valid,     // ret_valid and ret_slot one cycle ahead
+  output logic [5:0]  early_slot,
   output logic        ret_valid,
   output logic        ret_channel,
   output logic [5:0]  ret_slot,
@@ -222,6 +224,9 @@ module umbriel_lane_reader
       ret_word <= det_rdata;
     end
   end
+
+  assign early_valid = tag_valid[1];
+  assign early_slot  = tag_slot[1];
 
   // WORD STORE
   always_ff @(posedge clk) begin
