@@ -115,15 +115,20 @@ Detector lanes
 After each instant ``n`` a lane reads the 33 newest words of each of its two
 channels, in the order n, n-32, n-16 and then n-31 to n-1. Two of the 33
 words are reused from registers, so a channel takes 33 reads in 35 slots and
-both channels fit in 87 of the 96 cycles of an instant. The lane takes the
+both channels fit in 84 of the 96 cycles of an instant. The lane takes the
 next instant only after both channels are decided. A tick that arrives while
 the lane is busy waits, and an assertion reports it under the nominal
 schedule.
 
-One complex multiplier per antenna runs the matched filter on the short
-training field (coefficient k multiplies the k-th oldest sample of the
-32-sample window). A third, shared multiplier keeps two exact sliding sums
-over both antennas:
+The matched filter runs on the short training field with one tap
+multiplier per antenna (coefficient k multiplies the k-th oldest sample of
+the 32-sample window). The STF is real, so each 8-bit tap is a constant
+written as at most three signed powers of two, and a tap product is a sum of
+shifted copies of the sample, registered once and then accumulated. Segment
+sums are 20 bits, which the largest tap segment (246 x 2048) cannot
+overflow. A shared complex multiplier (three real multipliers, each registering two
+half-products with the final add in the next stage, three cycles of latency)
+keeps two exact sliding sums over both antennas:
 
 * P, the lag-16 autocorrelation over 16 products :math:`x_n x^*_{n-16}`;
 * R, the energy of the 32 samples n-31 to n, so that R covers both samples of
