@@ -259,6 +259,27 @@ def case_traffic(root, failures):
     return scenario.write(root)
 
 
+def case_overlap(root, failures):
+    # Channel 7's LTF2 ends just before channel 2's first data symbol, so
+    # its weights are computed while channel 2's output pass runs.
+    rng = np.random.default_rng(51)
+    scenario = Scenario("overlap")
+    first = Link(rng, snr_db=16, taps=2, advance=4)
+    second = Link(rng, snr_db=13, taps=3, advance=2)
+    scenario.ltf1_only(7, 5, second)
+    scenario.ltf(2, 6, first)
+    scenario.wait(3000)
+    scenario.ltf2_only(7, 5, second)
+    for symbol in range(3):
+        scenario.data(2, 6, symbol, first)
+        scenario.wait(400)
+    scenario.wait(3000)
+    for symbol in range(2):
+        beats, _ = scenario.data(7, 5, symbol, second)
+        require(beats is not None, f"overlap: channel 7 symbol {symbol} has its weights", failures)
+    return scenario.write(root)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Estimator unit test cases")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "estimator"))
@@ -273,6 +294,7 @@ def main():
     folders.append(case_ifo_offset(root, -1, 2, failures))
     folders.append(case_scale(root, failures))
     folders.append(case_traffic(root, failures))
+    folders.append(case_overlap(root, failures))
     with open(os.path.join(root, "README"), "w") as handle:
         handle.write(f"Estimator unit test vectors, {HEADER_NOTE}.\n")
         handle.write("Each folder holds stimulus.txt (bins and controls for the testbench) and the\n")

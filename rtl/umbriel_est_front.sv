@@ -70,7 +70,14 @@ module umbriel_est_front
   output logic                          cov_we,
   output logic [7:0]                    cov_addr,
   output logic [63:0]                   cov_wdata,
-  input  logic [63:0]                   cov_rdata
+  input  logic [63:0]                   cov_rdata,
+
+  // shared multipliers
+  output logic                          engine_quiet,
+  output logic                          mult_use,
+  output logic [3:0][15:0]              mult_a,
+  output logic [3:0][15:0]              mult_b,
+  input  logic [3:0][31:0]              product
 );
 
   localparam int DRAIN = 12;
@@ -121,6 +128,7 @@ module umbriel_est_front
   logic                     ant1_busy;
   logic                     draining;
   logic [3:0]               drain_count;
+  logic [6:0]               ant0_count;
   logic [15:0]              peak;
   logic [15:0]              group_touched;
 
@@ -216,6 +224,7 @@ module umbriel_est_front
       ant1_busy   <= 1'b0;
       draining    <= 1'b0;
       drain_count <= 4'd0;
+      ant0_count  <= 7'd0;
     end else begin
       if (abort_job) begin
         job_drop <= 1'b1;
@@ -228,6 +237,7 @@ module umbriel_est_front
       end
 
       if (antenna0) begin
+        ant0_count <= first0 ? 7'd1 : ant0_count + 7'd1;
         if (first0) begin
           job_valid <= 1'b1;
           job_drop  <= ~slot_free_valid | abort_new;
@@ -388,12 +398,16 @@ module umbriel_est_front
     for (int s = 2; s <= 11; s++) begin
       stage[s].kind    <= stage[s-1].kind;
       stage[s].channel <= stage[s-1].channel;
-      stage[s].slot    <= stage[s-1].slot;
-      stage[s].index   <= stage[s-1].index;
       stage[s].group   <= stage[s-1].group;
       stage[s].sign    <= stage[s-1].sign;
-      stage[s].first   <= stage[s-1].first;
-      stage[s].norm    <= stage[s-1].norm;
+      if (s <= 9) begin
+        stage[s].slot  <= stage[s-1].slot;
+        stage[s].index <= stage[s-1].index;
+      end
+      if (s == 2) begin
+        stage[s].first <= stage[s-1].first;
+        stage[s].norm  <= stage[s-1].norm;
+      end
     end
     y1_re[1] <= in_re;
     y1_im[1] <= in_im;
@@ -509,57 +523,63 @@ module umbriel_est_front
   // Stage 3 issues the first four products of a bin and stage 4 the other
   // four: |E0|^2 and |E1|^2 then E0 conj(E1) for LTF2, conj(w0) y0 then
   // conj(w1) y1 for data.
-  logic signed [15:0] mult_a [0:3];
-  logic signed [15:0] mult_b [0:3];
-  logic signed [31:0] product [0:3];
-  logic               is_ltf2_a;
-  logic               is_ltf2_b;
+  logic is_ltf2_a;
+  logic is_ltf2_b;
 
   assign is_ltf2_a = stage[3].kind == KIND_LTF2;
   assign is_ltf2_b = stage[4].kind == KIND_LTF2;
+  assign mult_use  = stage_valid[3] | stage_valid[4];
+
+  // The first antenna 1 product of a frame comes at least 32 cycles after
+  // this falls, which covers a whole tone step of the weights. A dropped
+  // frame issues no products, which also releases a frame whose antenna 1
+  // pass was flushed by an abort.
+  logic products_in_flight;
+
+  assign products_in_flight = stage_valid[1] | stage_valid[2] | stage_valid[3] | stage_valid[4];
+  assign engine_quiet       = ~job_valid | (job_drop & ~products_in_flight)
+                            | (~ant0_done & ~ant1_busy & ~draining & (ant0_count < 7'd96));
 
   always_comb begin
     if (stage_valid[3]) begin
       if (is_ltf2_a) begin
-        mult_a = '{e_re[0], e_im[0], e_re[1], e_im[1]};
-        mult_b = '{e_re[0], e_im[0], e_re[1], e_im[1]};
+        mult_a = {e_im[1], e_re[1], e_im[0], e_re[0]};
+        mult_b = {e_im[1], e_re[1], e_im[0], e_re[0]};
       end else begin
-        mult_a = '{w_re[0], w_im[0], w_re[0], w_im[0]};
-        mult_b = '{yn_re[0], yn_im[0], yn_im[0], yn_re[0]};
+        mult_a = {w_im[0], w_re[0], w_im[0], w_re[0]};
+        mult_b = {yn_re[0], yn_im[0], yn_im[0], yn_re[0]};
       end
     end else if (is_ltf2_b) begin
-      mult_a = '{e_re[0], e_im[0], e_im[0], e_re[0]};
-      mult_b = '{e_re[1], e_im[1], e_re[1], e_im[1]};
+      mult_a = {e_re[0], e_im[0], e_im[0], e_re[0]};
+      mult_b = {e_im[1], e_re[1], e_im[1], e_re[1]};
     end else begin
-      mult_a = '{w_re[1], w_im[1], w_re[1], w_im[1]};
-      mult_b = '{yn_re[1], yn_im[1], yn_im[1], yn_re[1]};
+      mult_a = {w_im[1], w_re[1], w_im[1], w_re[1]};
+      mult_b = {yn_re[1], yn_im[1], yn_im[1], yn_re[1]};
     end
   end
 
-  for (genvar m = 0; m < 4; m++) begin : g_mult
-    umbriel_est_mult #(.A_BITS(16), .B_BITS(16)) u_mult (
-      .clk    (clk),
-      .a      (mult_a[m]),
-      .b      (mult_b[m]),
-      .product(product[m])
-    );
-  end
-
   // PRODUCT SUMS
+  logic signed [31:0] term [0:3];
   logic signed [32:0] sum_a [0:1];
   logic signed [32:0] sum_b [0:1];
   logic signed [33:0] total_re;
   logic signed [33:0] total_im;
 
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      term[m] = signed'(product[m]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      sum_a[0] <= 33'(product[0]) + 33'(product[1]);
-      sum_a[1] <= (stage[5].kind == KIND_LTF2) ? (33'(product[2]) + 33'(product[3]))
-                                               : (33'(product[2]) - 33'(product[3]));
+      sum_a[0] <= 33'(term[0]) + 33'(term[1]);
+      sum_a[1] <= (stage[5].kind == KIND_LTF2) ? (33'(term[2]) + 33'(term[3]))
+                                               : (33'(term[2]) - 33'(term[3]));
     end
     if (stage_valid[6]) begin
-      sum_b[0] <= 33'(product[0]) + 33'(product[1]);
-      sum_b[1] <= 33'(product[2]) - 33'(product[3]);
+      sum_b[0] <= 33'(term[0]) + 33'(term[1]);
+      sum_b[1] <= 33'(term[2]) - 33'(term[3]);
     end
   end
 

@@ -58,7 +58,16 @@ module umbriel_est_output
   output logic                          est_valid,
   input  logic                          est_ready,
   output logic [63:0]                   est_data,
-  output logic                          est_last
+  output logic                          est_last,
+
+  // shared multipliers
+  input  logic                          front_quiet,
+  input  logic                          weights_hold,
+  output logic                          engine_busy,
+  output logic                          mult_use,
+  output logic [3:0][17:0]              mult_a,
+  output logic [3:0][16:0]              mult_b,
+  input  logic [3:0][34:0]              product
 );
 
   typedef enum logic [4:0] {
@@ -249,6 +258,7 @@ module umbriel_est_output
   assign unwrapped_next = (pilot == 3'd0) ? 20'(signed'(cordic_angle)) : (unwrapped + 20'(angle_step));
 
   // TONE WALK
+  logic [9:1]         tone_valid;
   logic signed [6:0]  tone;
   logic [6:0]         tone_bin;
   logic               tone_data;
@@ -265,7 +275,12 @@ module umbriel_est_output
   assign tone_bin  = 7'(tone);
   assign level_bin = tone_bin + {{2{channel_ifo[channel][4]}}, channel_ifo[channel]};
   assign tone_data = ACTIVE_MASK[tone_bin] & ~PILOT_MASK[pilot_set][tone_bin];
-  assign can_issue = (5'(reserved) + {queue_count, 2'd0}) < 5'd16;
+  // A tone uses the multipliers in stages 3 and 6, so no tone issues three
+  // cycles after another.
+  logic engine_ok;
+
+  assign engine_ok = front_quiet & ~weights_hold & ~tone_valid[3];
+  assign can_issue = ((5'(reserved) + {queue_count, 2'd0}) < 5'd16) & engine_ok;
   assign issue     = (state == TONES) & ~walk_done & tone_data & can_issue & fb_grant;
 
   // MEMORY REQUESTS
@@ -532,7 +547,6 @@ module umbriel_est_output
   // TONE PIPELINE
   // Issue in stage 0, read data in stage 2, rotation products in stages 3
   // to 5, scaling products in stages 6 to 8, packing in stage 9.
-  logic [9:1]         tone_valid;
   logic [7:0]         tone_phase [1:3];
   logic [3:0]         tone_group [1:2];
   logic signed [15:0] z_re;
@@ -598,47 +612,40 @@ module umbriel_est_output
     end
   end
 
-  // rotation by the negative phase
-  logic signed [15:0] rotate_a [0:3];
-  logic signed [15:0] rotate_b [0:3];
+  // rotation by the negative phase, then scaling by SINR and SOFT_SCALE
+  logic signed [16:0] scale_operand;
   logic signed [31:0] rotate_product [0:3];
+  logic signed [34:0] scale_product [0:1];
 
-  assign rotate_a = '{z_re, z_im, z_im, z_re};
-  assign rotate_b = '{16'(cosine), 16'(sine), 16'(cosine), 16'(sine)};
+  assign scale_operand = {1'b0, scale[6]};
+  assign mult_use      = tone_valid[3] | tone_valid[6];
+  assign engine_busy   = |tone_valid[6:1];
 
-  for (genvar m = 0; m < 4; m++) begin : g_rotate
-    umbriel_est_mult #(.A_BITS(16), .B_BITS(16)) u_mult (
-      .clk    (clk),
-      .a      (rotate_a[m]),
-      .b      (rotate_b[m]),
-      .product(rotate_product[m])
-    );
+  always_comb begin
+    if (tone_valid[6]) begin
+      mult_a = {18'sd0, 18'sd0, x_im, x_re};
+      mult_b = {17'sd0, 17'sd0, scale_operand, scale_operand};
+    end else begin
+      mult_a = {18'(z_re), 18'(z_im), 18'(z_im), 18'(z_re)};
+      mult_b = {17'(sine), 17'(cosine), 17'(sine), 17'(cosine)};
+    end
+    for (int m = 0; m < 4; m++) begin
+      rotate_product[m] = signed'(product[m][31:0]);
+    end
+    scale_product[0] = signed'(product[0]);
+    scale_product[1] = signed'(product[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(tone_valid[3] && tone_valid[6]));
+    end
   end
 
   always_ff @(posedge clk) begin
     x_re <= 18'((33'(rotate_product[0]) + 33'(rotate_product[1])) >>> 11);
     x_im <= 18'((33'(rotate_product[2]) - 33'(rotate_product[3])) >>> 11);
   end
-
-  // scaling by SINR and SOFT_SCALE
-  logic signed [16:0] scale_operand;
-  logic signed [34:0] scale_product [0:1];
-
-  assign scale_operand = {1'b0, scale[6]};
-
-  umbriel_est_mult #(.A_BITS(18), .B_BITS(17)) u_scale_re (
-    .clk    (clk),
-    .a      (x_re),
-    .b      (scale_operand),
-    .product(scale_product[0])
-  );
-
-  umbriel_est_mult #(.A_BITS(18), .B_BITS(17)) u_scale_im (
-    .clk    (clk),
-    .a      (x_im),
-    .b      (scale_operand),
-    .product(scale_product[1])
-  );
 
   function automatic logic signed [7:0] soft_round(input logic signed [34:0] value, input logic [5:0] amount);
     logic signed [39:0] rounded;

@@ -37,7 +37,15 @@ module umbriel_est_weights
   output logic [7:0]                    cov_addr,
   output logic [63:0]                   cov_wdata,
   input  logic                          cov_grant,
-  input  logic [63:0]                   cov_rdata
+  input  logic [63:0]                   cov_rdata,
+
+  // shared multipliers
+  input  logic                          engine_free,
+  output logic                          engine_hold,
+  output logic                          mult_use,
+  output logic [3:0][15:0]              mult_a,
+  output logic [3:0][15:0]              mult_b,
+  input  logic [3:0][31:0]              product
 );
 
   typedef enum logic [4:0] {
@@ -127,50 +135,61 @@ module umbriel_est_weights
   logic signed [15:0]  sinr_sum;
   logic signed [7:0]   sinr_mean;
 
-  logic signed [15:0] mult_a [0:3];
-  logic signed [15:0] mult_b [0:3];
-  logic signed [31:0] product [0:3];
+  logic signed [31:0] term [0:3];
 
   always_comb begin
-    mult_a = '{16'sd0, 16'sd0, 16'sd0, 16'sd0};
-    mult_b = '{16'sd0, 16'sd0, 16'sd0, 16'sd0};
+    mult_a = '0;
+    mult_b = '0;
     case (state)
       GROUP_LOAD: begin
-        mult_a = '{16'(cov_rdata[57:44]), 16'(signed'(cov_rdata[29:15])), 16'(signed'(cov_rdata[14:0])), 16'sd0};
-        mult_b = '{16'(cov_rdata[43:30]), 16'(signed'(cov_rdata[29:15])), 16'(signed'(cov_rdata[14:0])), 16'sd0};
+        mult_a = {16'sd0, 16'(signed'(cov_rdata[14:0])), 16'(signed'(cov_rdata[29:15])), 16'(cov_rdata[57:44])};
+        mult_b = {16'sd0, 16'(signed'(cov_rdata[14:0])), 16'(signed'(cov_rdata[29:15])), 16'(cov_rdata[43:30])};
       end
       ADJ_1: begin
-        mult_a = '{16'(r22), 16'(r22), 16'(r11), 16'(r11)};
-        mult_b = '{h[0], h[1], h[2], h[3]};
+        mult_a = {16'(r11), 16'(r11), 16'(r22), 16'(r22)};
+        mult_b = {h[3], h[2], h[1], h[0]};
       end
       ADJ_2: begin
-        mult_a = '{16'(r12_re), 16'(r12_im), 16'(r12_re), 16'(r12_im)};
-        mult_b = '{h[2], h[3], h[3], h[2]};
+        mult_a = {16'(r12_im), 16'(r12_re), 16'(r12_im), 16'(r12_re)};
+        mult_b = {h[2], h[3], h[3], h[2]};
       end
       ADJ_3: begin
-        mult_a = '{16'(r12_re), 16'(r12_im), 16'(r12_re), 16'(r12_im)};
-        mult_b = '{h[0], h[1], h[1], h[0]};
+        mult_a = {16'(r12_im), 16'(r12_re), 16'(r12_im), 16'(r12_re)};
+        mult_b = {h[0], h[1], h[1], h[0]};
       end
       QUAD_1: begin
-        mult_a = '{h[0], h[1], h[2], h[3]};
-        mult_b = '{v[0], v[1], v[2], v[3]};
+        mult_a = {h[3], h[2], h[1], h[0]};
+        mult_b = {v[3], v[2], v[1], v[0]};
       end
       SCALE_1: begin
-        mult_a = '{v[0], v[1], v[2], v[3]};
-        mult_b = '{16'(recip), 16'(recip), 16'(recip), 16'(recip)};
+        mult_a = {v[3], v[2], v[1], v[0]};
+        mult_b = {16'(recip), 16'(recip), 16'(recip), 16'(recip)};
       end
       default: begin
       end
     endcase
   end
 
-  for (genvar m = 0; m < 4; m++) begin : g_mult
-    umbriel_est_mult #(.A_BITS(16), .B_BITS(16)) u_mult (
-      .clk    (clk),
-      .a      (mult_a[m]),
-      .b      (mult_b[m]),
-      .product(product[m])
-    );
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      term[m] = signed'(product[m]);
+    end
+  end
+
+  // The multipliers are shared with the front and the output pass. A group
+  // or tone step starts only while they are free, and holds off the output
+  // pass until its last product is taken.
+  assign mult_use = (state == GROUP_LOAD) | (state == ADJ_1) | (state == ADJ_2) | (state == ADJ_3)
+                  | (state == QUAD_1) | (state == SCALE_1);
+
+  always_comb begin
+    case (state)
+      GROUP_READ:  engine_hold = group_used & cov_grant;
+      TONE_READ:   engine_hold = tone_active & ce_grant;
+      GROUP_WAIT, GROUP_LOAD, DET_WAIT, DET_DONE, TONE_WAIT, TONE_LOAD, ADJ_1, ADJ_2, ADJ_3, ADJ_4,
+      ADJ_5, QUAD_1, QUAD_2, QUAD_3, RECIP_STEP, SCALE_1, SCALE_2, SCALE_3: engine_hold = 1'b1;
+      default:     engine_hold = 1'b0;
+    endcase
   end
 
   // ARITHMETIC
@@ -201,17 +220,25 @@ module umbriel_est_weights
     return 12'(8 * (int'(length) - 1)) + 12'(LOG_FRACTION[aligned[3:0]]);
   endfunction
 
-  function automatic logic signed [15:0] weight_round(input logic signed [31:0] value, input logic signed [5:0] shift);
-    logic signed [48:0] wide;
-    wide = 49'(value);
+  // The product of v and the reciprocal fits 23 bits, and the shift runs
+  // from -16 to 17, so the left shift saturates by comparing the operand.
+  function automatic logic signed [15:0] weight_round(input logic signed [22:0] value, input logic signed [5:0] shift);
+    logic [4:0]         up;
+    logic signed [22:0] high;
+    logic signed [22:0] low;
+    logic signed [22:0] lowered;
     if (shift < 0) begin
-      wide = wide <<< (-shift);
-    end else begin
-      wide = wide >>> shift;
+      up   = 5'(-shift);
+      high = 23'sd32767 >>> up;
+      low  = -(23'sd32768 >>> up);
+      if (value > high) return 16'sd32767;
+      if (value < low) return -16'sd32768;
+      return 16'(value <<< up);
     end
-    if (wide > 49'sd32767) return 16'sd32767;
-    if (wide < -49'sd32768) return -16'sd32768;
-    return wide[15:0];
+    lowered = value >>> shift[4:0];
+    if (lowered > 23'sd32767) return 16'sd32767;
+    if (lowered < -23'sd32768) return -16'sd32768;
+    return lowered[15:0];
   endfunction
 
   logic [63:0]  tone_data;
@@ -224,7 +251,7 @@ module umbriel_est_weights
                                         : ({4'd0, quadratic} << (6'd7 - q_length));
 
   logic signed [33:0] quadratic_sum;
-  assign quadratic_sum = 34'(product[0]) + 34'(product[1]) + 34'(product[2]) + 34'(product[3]);
+  assign quadratic_sum = 34'(term[0]) + 34'(term[1]) + 34'(term[2]) + 34'(term[3]);
 
   function automatic logic signed [7:0] saturate8(input logic signed [23:0] value);
     if (value > 24'sd127) return 8'sd127;
@@ -251,7 +278,7 @@ module umbriel_est_weights
         GROUP_READ: begin
           if (!group_used) begin
             state <= last_group ? MEAN_STEP : GROUP_READ;
-          end else if (cov_grant) begin
+          end else if (cov_grant && engine_free) begin
             state <= GROUP_WAIT;
           end
         end
@@ -270,7 +297,7 @@ module umbriel_est_weights
         TONE_READ: begin
           if (!tone_active) begin
             state <= TONE_READ;
-          end else if (ce_grant) begin
+          end else if (ce_grant && engine_free) begin
             state <= TONE_WAIT;
           end
         end
@@ -346,10 +373,10 @@ module umbriel_est_weights
         r12_im       <= cov_rdata[14:0];
       end
       DET_DONE: begin
-        if ($signed(34'(product[0]) - 34'(product[1]) - 34'(product[2])) < 34'sd1) begin
+        if ($signed(34'(term[0]) - 34'(term[1]) - 34'(term[2])) < 34'sd1) begin
           determinant <= 30'd1;
         end else begin
-          determinant <= 30'(product[0] - product[1] - product[2]);
+          determinant <= 30'(term[0] - term[1] - term[2]);
         end
       end
       TONE_READ: begin
@@ -363,16 +390,16 @@ module umbriel_est_weights
         end
       end
       ADJ_3: begin
-        adj_a <= product;
+        adj_a <= term;
       end
       ADJ_4: begin
-        adj_b <= product;
+        adj_b <= term;
       end
       ADJ_5: begin
         v[0] <= adjoint_round(34'(adj_a[0]) - (34'(adj_b[0]) - 34'(adj_b[1])));
         v[1] <= adjoint_round(34'(adj_a[1]) - (34'(adj_b[2]) + 34'(adj_b[3])));
-        v[2] <= adjoint_round(34'(adj_a[2]) - (34'(product[0]) + 34'(product[1])));
-        v[3] <= adjoint_round(34'(adj_a[3]) - (34'(product[2]) - 34'(product[3])));
+        v[2] <= adjoint_round(34'(adj_a[2]) - (34'(term[0]) + 34'(term[1])));
+        v[3] <= adjoint_round(34'(adj_a[3]) - (34'(term[2]) - 34'(term[3])));
       end
       QUAD_3: begin
         quadratic <= (quadratic_sum < 34'sd1) ? 34'd1 : 34'(quadratic_sum);
@@ -384,7 +411,7 @@ module umbriel_est_weights
       end
       SCALE_3: begin
         for (int part = 0; part < 4; part++) begin
-          weight[part] <= weight_round(product[part], amount);
+          weight[part] <= weight_round(23'(term[part]), amount);
         end
       end
       TONE_WRITE: begin

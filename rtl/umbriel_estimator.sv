@@ -97,6 +97,13 @@ module umbriel_estimator
   logic [2:0][63:0]          ce_rdata;
   logic [63:0]               cov_rdata;
 
+  logic                      front_quiet;
+  logic                      front_mult_use;
+  logic [3:0][15:0]          front_mult_a;
+  logic [3:0][15:0]          front_mult_b;
+  logic [3:0][34:0]          product;
+  logic [3:0][31:0]          product_short;
+
   umbriel_est_front #(.CHANNELS(CHANNELS)) u_front (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -152,7 +159,12 @@ module umbriel_estimator
     .cov_we         (front_cov_we),
     .cov_addr       (front_cov_addr),
     .cov_wdata      (front_cov_wdata),
-    .cov_rdata      (cov_rdata)
+    .cov_rdata      (cov_rdata),
+    .engine_quiet   (front_quiet),
+    .mult_use       (front_mult_use),
+    .mult_a         (front_mult_a),
+    .mult_b         (front_mult_b),
+    .product        (product_short)
   );
 
   // OFFSET SEARCH
@@ -205,6 +217,11 @@ module umbriel_estimator
   logic [7:0]                weights_cov_addr;
   logic [63:0]               weights_cov_wdata;
   logic                      weights_cov_grant;
+  logic                      weights_hold;
+  logic                      weights_mult_use;
+  logic [3:0][15:0]          weights_mult_a;
+  logic [3:0][15:0]          weights_mult_b;
+  logic                      output_engine_busy;
 
   umbriel_est_weights #(.CHANNELS(CHANNELS)) u_weights (
     .clk           (clk),
@@ -233,7 +250,13 @@ module umbriel_estimator
     .cov_addr      (weights_cov_addr),
     .cov_wdata     (weights_cov_wdata),
     .cov_grant     (weights_cov_grant),
-    .cov_rdata     (cov_rdata)
+    .cov_rdata     (cov_rdata),
+    .engine_free   (front_quiet & ~output_engine_busy),
+    .engine_hold   (weights_hold),
+    .mult_use      (weights_mult_use),
+    .mult_a        (weights_mult_a),
+    .mult_b        (weights_mult_b),
+    .product       (product_short)
   );
 
   // SYMBOL QUEUE
@@ -472,6 +495,9 @@ module umbriel_estimator
   logic                      output_cov_req;
   logic [7:0]                output_cov_addr;
   logic                      output_cov_grant;
+  logic                      output_mult_use;
+  logic [3:0][17:0]          output_mult_a;
+  logic [3:0][16:0]          output_mult_b;
 
   umbriel_est_output #(.CHANNELS(CHANNELS)) u_output (
     .clk                 (clk),
@@ -514,8 +540,50 @@ module umbriel_estimator
     .est_valid           (est_valid),
     .est_ready           (est_ready),
     .est_data            (est_data),
-    .est_last            (est_last)
+    .est_last            (est_last),
+    .front_quiet         (front_quiet),
+    .weights_hold        (weights_hold),
+    .engine_busy         (output_engine_busy),
+    .mult_use            (output_mult_use),
+    .mult_a              (output_mult_a),
+    .mult_b              (output_mult_b),
+    .product             (product)
   );
+
+  // SHARED MULTIPLIERS
+  // The front, the weights and the output pass take turns on four
+  // multipliers. The front uses them only in an antenna 1 pass, which the
+  // others stay clear of by front_quiet. The weights hold off the output
+  // pass for each tone step.
+  logic [3:0][17:0] engine_a;
+  logic [3:0][16:0] engine_b;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      engine_a[m] = ({18{front_mult_use}} & 18'(signed'(front_mult_a[m])))
+                  | ({18{weights_mult_use}} & 18'(signed'(weights_mult_a[m])))
+                  | ({18{output_mult_use}} & output_mult_a[m]);
+      engine_b[m] = ({17{front_mult_use}} & 17'(signed'(front_mult_b[m])))
+                  | ({17{weights_mult_use}} & 17'(signed'(weights_mult_b[m])))
+                  | ({17{output_mult_use}} & output_mult_b[m]);
+      product_short[m] = product[m][31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(front_mult_use) + 32'(weights_mult_use) + 32'(output_mult_use) <= 1);
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_mult
+    umbriel_est_mult #(.A_BITS(18), .B_BITS(17)) u_mult (
+      .clk    (clk),
+      .a      (engine_a[m]),
+      .b      (engine_b[m]),
+      .product(product[m])
+    );
+  end
 
   // MEMORY ARBITRATION
   // The front owns every cycle it asks for, because bins cannot wait. The
