@@ -93,12 +93,18 @@ last two. Between words the lane is idle with ``feN_frame`` at 0.
      - Q, two's complement
 
 Each sample instant (1.333 MS/s) the front end sends one round: one word per
-channel in tag order 0, 1, ... ``CHANNELS`` - 1. A round of 12 words takes 24
+channel in tag order 0, 1, ... ``CHANNELS`` - 1. The block numbers the
+complete rounds it writes, modulo 256, starting from 0 with the first
+complete round after a core reset. A dropped round is not numbered, and a
+resume after a lane reset continues the count. A round of 12 words takes 24
 of the 37.5 lane cycles of an instant.
 
 Errors on a lane are counted in LANE_STATUS and the word is dropped:
 
-* a framing error is a frame pattern other than 1, 1, 0, 0 over a word;
+* a framing error is a byte pair (rising and falling edge) whose frame bits
+  break the 1, 1, 0, 0 pattern, or a first pair not followed by its second;
+  each such pair counts once, so a word that starts on a falling edge counts
+  twice;
 * a tag error is a tag of ``CHANNELS`` or more, or a tag out of order within
   a round. A round with a missing or repeated tag is dropped whole on both
   antennas, and the instant is lost.
@@ -300,8 +306,11 @@ down no instant comes, and the units keep the old values until one does.
      - LANE_STATUS
      - 0
      - [7:0] lane 0 framing errors, [15:8] lane 1 framing errors, [23:16] tag
-       errors, [31:24] lane words dropped during a core reset; saturating; a
-       write of any value clears all four
+       errors of both lanes, [31:24] lane words dropped by both lanes while
+       the core side was in reset or the FIFO was full; saturating; a write
+       of any value clears all four. The lane side keeps counting through a
+       core reset, so words dropped during it are counted once the core is
+       back
    * - 0x09
      - CHANNEL_STATE
      - read only
@@ -367,9 +376,12 @@ An event packet is a header word followed by ``count`` words.
    * - 0x8
      - LANE_STATUS
      - [0] lane, [15:8] 1 lane up, 2 lane down
-     - none
+     - none; a lane that comes up after power-up or a core reset also sends
+       an up event
 
-``p_re`` and ``p_im`` are the lag-16 autocorrelation at the flag, and
+The start instant is n - 31 for the first instant n that qualifies, so at
+10 dB SNR or more it lies within about 24 instants of the packet's first STF
+sample. ``p_re`` and ``p_im`` are the lag-16 autocorrelation at the flag, and
 ``strength`` is the packet's strength in log2 of power, Q8.8, with the gain
 index included. The epoch field of DETECT and RESTART is the new packet's
 epoch. DETECT and RESTART packets leave in the order in which their flags
@@ -395,6 +407,8 @@ Each channel is idle, open or ended, and has a 3-bit packet epoch.
   becomes ended, an ENDED event is sent, and an FEC END packet follows the
   last issued symbol. Symbols are counted when the synchronizer issues them,
   and ENDED reports that count.
+* Symbols issued before a RELEASE are delivered. After a LANE_ABORT the
+  channel is idle.
 * PACKET_END or RELEASE for the channel's current epoch after the packet
   has already ended gets an ACK and has no effect. For any other epoch, or
   an idle channel, it gets ERROR 4.
@@ -445,7 +459,9 @@ Each FEC packet starts with a header beat.
      - none: the epoch's symbols from this index on will not come
    * - 0x3
      - END
-     - none: the packet ended after the previous symbol
+     - none: the packet ended after the previous symbol. Its index is the
+       number of data symbols issued. An epoch that sent no SYMBOL sends no
+       END
 
 ``fec_last`` is set on the last beat of every packet. The symbols of one
 channel and epoch leave in increasing index. Symbols of different channels

@@ -1,0 +1,685 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the preamble-capture receiver.
+module umbriel_pcr_tb;
+
+  import umbriel_tb_pkg::*;
+
+  // PORTS
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        fe0_clk;
+  logic        fe0_rst_n;
+  logic        fe0_frame;
+  logic [7:0]  fe0_data;
+  logic        fe1_clk;
+  logic        fe1_rst_n;
+  logic        fe1_frame;
+  logic [7:0]  fe1_data;
+  logic        scan_clk;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic        cmd_last;
+  logic [31:0] cmd_data;
+  logic        evt_valid;
+  logic        evt_ready;
+  logic        evt_last;
+  logic [31:0] evt_data;
+  logic        fec_valid;
+  logic        fec_ready;
+  logic        fec_last;
+  logic [63:0] fec_data;
+
+  // DEVICE UNDER TEST
+  umbriel_pcr dut (
+    .fe0_clk    (fe0_clk),
+    .fe0_rst_n  (fe0_rst_n),
+    .fe0_frame  (fe0_frame),
+    .fe0_data   (fe0_data),
+    .fe1_clk    (fe1_clk),
+    .fe1_rst_n  (fe1_rst_n),
+    .fe1_frame  (fe1_frame),
+    .fe1_data   (fe1_data),
+    .scan_clk   (scan_clk),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .cmd_last   (cmd_last),
+    .cmd_data   (cmd_data),
+    .evt_valid  (evt_valid),
+    .evt_ready  (evt_ready),
+    .evt_last   (evt_last),
+    .evt_data   (evt_data),
+    .fec_valid  (fec_valid),
+    .fec_ready  (fec_ready),
+    .fec_last   (fec_last),
+    .fec_data   (fec_data)
+  );
+
+  // FRONT ENDS
+  // The two lane clocks differ in period and phase, and both are
+  // asynchronous to the core clock.
+  umbriel_tb_lane #(.LANE(0), .PERIOD_NS(20.0), .PHASE_NS(3.3)) lane0 (
+    .clk   (fe0_clk),
+    .rst_n (fe0_rst_n),
+    .frame (fe0_frame),
+    .data  (fe0_data)
+  );
+
+  umbriel_tb_lane #(.LANE(1), .PERIOD_NS(19.98), .PHASE_NS(11.7)) lane1 (
+    .clk   (fe1_clk),
+    .rst_n (fe1_rst_n),
+    .frame (fe1_frame),
+    .data  (fe1_data)
+  );
+
+  // MAC AND FEC DECODER
+  umbriel_tb_mac mac (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_last  (cmd_last),
+    .cmd_data  (cmd_data),
+    .evt_valid (evt_valid),
+    .evt_ready (evt_ready),
+    .evt_last  (evt_last),
+    .evt_data  (evt_data)
+  );
+
+  umbriel_tb_fec fec (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .fec_valid (fec_valid),
+    .fec_ready (fec_ready),
+    .fec_last  (fec_last),
+    .fec_data  (fec_data)
+  );
+
+  umbriel_tb_port_checks checks (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .evt_valid  (evt_valid),
+    .evt_ready  (evt_ready),
+    .evt_last   (evt_last),
+    .evt_data   (evt_data),
+    .fec_valid  (fec_valid),
+    .fec_ready  (fec_ready),
+    .fec_last   (fec_last),
+    .fec_data   (fec_data)
+  );
+
+  // CORE CLOCK
+  real    period_ns = 7.8125;
+  longint watchdog_cycles = 64'd3_000_000;
+  string  test_name;
+  int     lane_up_initial [2] = '{default: 0};
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    instant_ns = INSTANT_CYCLES * period_ns;
+    core_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Scan is held off in functional runs, and scan_clk stays still.
+  initial begin
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  initial begin
+    forever begin
+      #(period_ns * 1000.0);
+      if (core_cycle > watchdog_cycles) begin
+        finish_run($sformatf("watchdog at cycle %0d in test %s", core_cycle, test_name));
+      end
+    end
+  end
+
+  // HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_instant(int instant);
+    while (stimulus_instant() < instant) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_responses(int limit);
+    for (int i = 0; i < limit && (expected_responses.size() > 0 || command_queue.size() > 0); i++) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void finish_run(string reason);
+    if (reason != "") begin
+      fail(reason);
+    end
+    $display("SUMMARY test %s: %0d streams, %0d responses, %0d symbols compared with %0d wrong decisions, %0d skipped, %0d failures",
+             test_name, rec_count, responses_seen, symbols_compared, bit_errors_total, symbols_skipped, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %s", test_name, first_failure);
+    end
+    $finish;
+  endfunction
+
+  function automatic void add_disruption(int kind, int from_instant, int to_instant, int min_lost);
+    disrupt_kind[disrupt_count] = kind;
+    disrupt_from[disrupt_count] = from_instant;
+    disrupt_to[disrupt_count] = to_instant;
+    disrupt_min_lost[disrupt_count] = min_lost;
+    disrupt_count++;
+  endfunction
+
+  // Instant inside [low, high) with the most packets receiving data symbols.
+  function automatic int busiest_instant(int low, int high);
+    int best;
+    int best_count;
+    int count;
+    best = low;
+    best_count = -1;
+    for (int t = low; t < high; t += 8) begin
+      count = 0;
+      for (int p = 0; p < pkt_count; p++) begin
+        if (pkt_expect[p] != EXPECT_NONE && pkt_start[p] + PREAMBLE_INSTANTS + 40 < t
+            && packet_end_instant(p) > t + 40) begin
+          count++;
+        end
+      end
+      if (count > best_count) begin
+        best = t;
+        best_count = count;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic int first_start_after(int instant);
+    int first;
+    first = MAX_INSTANTS;
+    for (int p = 0; p < pkt_count; p++) begin
+      if (pkt_start[p] >= instant && pkt_start[p] < first) begin
+        first = pkt_start[p];
+      end
+    end
+    return first;
+  endfunction
+
+  // CASE TABLE
+  // Runs on the model's cases read their samples from the model's folders,
+  // one part after another; the reset and framing runs use the own case.
+  string case_key;
+
+  task automatic load_stimulus();
+    string names [3];
+    case (test_name)
+      "fec_backpressure":
+        case_key = "workload";
+      "core_reset", "lane0_reset", "lane1_reset", "config_traffic", "framing":
+        case_key = "waves";
+      default:
+        case_key = test_name;
+    endcase
+    names[0] = case_key;
+    case (case_key)
+      "large_cfo": names[1] = "idle";
+      "ifo_drift": begin
+        names[0] = "ifo";
+        names[1] = "drift";
+      end
+      default: ;
+    endcase
+    clear_case();
+    load_truth({"tests/cases/tb_", case_key, "/truth.hex"});
+    if (failures > 0) begin
+      return;
+    end
+    if (truth[3] == 1) begin
+      load_samples({"tests/cases/tb_", case_key, "/samples.hex"}, 0);
+    end else begin
+      for (int part = 0; part < parts; part++) begin
+        load_samples({"tests/cases/", names[part], "/samples.hex"}, part);
+      end
+    end
+    note($sformatf("test %s on case %s: %0d instants in %0d parts, %0d packets", test_name, case_key, instants,
+                   parts, pkt_count));
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    core_rst_n = 1'b0;
+    lane_hold[0] = 1'b1;
+    lane_hold[1] = 1'b1;
+    reset_register_model();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    load_stimulus();
+    if (failures > 0) begin
+      finish_run("");
+    end
+    prepare_test();
+    plan_expectations();
+    watchdog_cycles = longint'(instants + drain_instants + 600) * INSTANT_CYCLES + 20000;
+
+    // Power-up: lanes first, then the core, each from its own reset.
+    cycles(20);
+    lane_hold[0] = 1'b0;
+    lane_hold[1] = 1'b0;
+    cycles(10);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    sync_command();
+    read_registers(REG_ID, 8);
+    wait_responses(4000);
+    cycles(2 * INSTANT_CYCLES);
+    lane_up_initial[0] = lane_up_events[0];
+    lane_up_initial[1] = lane_up_events[1];
+
+    stream_t0 = $realtime;
+    stream_cycle0 = core_cycle;
+    stream_started = 1'b1;
+    run_test();
+
+    while (rounds_sent[0] < instants || rounds_sent[1] < instants) begin
+      cycles(INSTANT_CYCLES);
+    end
+    cycles(drain_instants * INSTANT_CYCLES);
+    finish_test();
+    wait_responses(8000);
+    final_checks();
+    if (test_name == "core_reset") begin
+      run_core_reset_command();
+      if (expected_responses.size() != 0 || command_queue.size() != 0) begin
+        fail($sformatf("%0d responses and %0d command words left after the second core reset",
+                       expected_responses.size(), command_queue.size()));
+      end
+    end
+    finish_run("");
+  end
+
+  // SETTINGS PER TEST
+  task automatic prepare_test();
+    int reset_at;
+    int release_at;
+    case (test_name)
+      "workload": begin
+        evt_ready_percent = 90;
+      end
+      "fec_backpressure": begin
+        fec_ready_percent = 35;
+        fec_stall_period = 23_000;
+        fec_stall_cycles = 6_000;
+        evt_ready_percent = 70;
+      end
+      "config_traffic": begin
+        cmd_valid_percent = 60;
+        evt_ready_percent = 80;
+      end
+      "core_reset": begin
+        // Release 16 instants before a preamble's STF ends, so that the ring
+        // still holds STF words that no detection may use, and leave time for
+        // a fresh packet to be received in full afterwards.
+        release_at = 0;
+        for (int p = 0; p < pkt_count; p++) begin
+          if (release_at == 0 && pkt_start[p] + STF_INSTANTS - 16 >= 400
+              && first_start_after(pkt_start[p] + STF_INSTANTS) <= instants - PREAMBLE_INSTANTS - SYMBOL_INSTANTS - 60) begin
+            release_at = pkt_start[p] + STF_INSTANTS - 16;
+          end
+        end
+        if (release_at == 0) begin
+          fail("case has no preamble followed by a later packet for the core reset");
+          release_at = instants / 2;
+        end
+        add_disruption(DISRUPT_CORE, release_at - 3, release_at, 0);
+      end
+      "lane0_reset", "lane1_reset": begin
+        lane_abort_allowed = 1'b1;
+        lane_abort_reason = 1;
+        plan_expectations();
+        reset_at = busiest_instant(PREAMBLE_INSTANTS, instants / 2);
+        release_at = reset_at + 2;
+        add_disruption(DISRUPT_LANE, reset_at, release_at, 3);
+        reset_at = first_start_after(release_at + 200) - 24;
+        if (reset_at + 2 * RING_INSTANTS > instants) begin
+          reset_at = release_at + 150;
+        end
+        add_disruption(DISRUPT_LANE, reset_at, reset_at + 3, 2);
+      end
+      "framing": begin
+        lane_abort_allowed = 1'b1;
+        lane_abort_reason = 2;
+        plan_expectations();
+        reset_at = busiest_instant(PREAMBLE_INSTANTS, instants / 2);
+        add_disruption(DISRUPT_ROUND, 4, 4, 1);
+        add_disruption(DISRUPT_ROUND, reset_at, reset_at, 1);
+        add_disruption(DISRUPT_ROUND, reset_at + 120, reset_at + 120, 1);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // TEST BODIES
+  task automatic run_test();
+    case (test_name)
+      "core_reset":       run_core_reset();
+      "lane0_reset":      run_lane_reset(0);
+      "lane1_reset":      run_lane_reset(1);
+      "config_traffic":   run_config_traffic();
+      "framing":          run_framing();
+      "ifo_drift":        run_ifo_drift();
+      default: ;
+    endcase
+  endtask
+
+  task automatic finish_test();
+    read_channel_state();
+    wait_responses(4000);
+    case (test_name)
+      "workload": begin
+        $display("FIGURE symbol_cycles %0d", worst_symbol_cycles);
+        if (symbols_measured == 0) begin
+          fail("no soft symbol was measured");
+        end else if (worst_symbol_cycles > SYMBOL_CYCLES) begin
+          fail($sformatf("a symbol took %0d cycles from its last sample to its last beat, the limit is %0d",
+                         worst_symbol_cycles, SYMBOL_CYCLES));
+        end
+      end
+      "lane0_reset", "lane1_reset": begin
+        for (int lane = 0; lane < 2; lane++) begin
+          int resets;
+          resets = test_name == "lane0_reset" ? (lane == 0 ? 2 : 0) : (lane == 1 ? 2 : 0);
+          if (lane_down_events[lane] != resets || lane_up_events[lane] - lane_up_initial[lane] != resets) begin
+            fail($sformatf("lane %0d reported down %0d and up %0d times for %0d resets", lane,
+                           lane_down_events[lane], lane_up_events[lane] - lane_up_initial[lane], resets));
+          end
+        end
+        check_lane_aborts();
+      end
+      "framing": begin
+        check_lane_aborts();
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Every stream still receiving data at a lane reset or lost round must be aborted.
+  function automatic void check_lane_aborts();
+    int p;
+    for (int d = 0; d < disrupt_count; d++) begin
+      if (disrupt_kind[d] == DISRUPT_CORE) begin
+        continue;
+      end
+      for (int r = 0; r < rec_count; r++) begin
+        p = rec_packet[r];
+        if (p >= 0 && pkt_start[p] + 2 * RING_FILL_MIN + 48 < disrupt_from[d] && packet_end_instant(p) > disrupt_to[d] + 8
+            && (pkt_aborts[p] < 0 || pkt_record[pkt_aborts[p]] < 0)
+            && rec_abort_event[r] != EVT_LANE_ABORT) begin
+          int aborter;
+          aborter = -1;
+          for (int q = 0; q < pkt_count; q++) begin
+            if (pkt_aborts[q] == p && pkt_start[q] < disrupt_from[d]) begin
+              aborter = q;
+            end
+          end
+          if (aborter < 0) begin
+            fail($sformatf("channel %0d epoch %0d was receiving at the disruption of instant %0d and got no LANE_ABORT",
+                           rec_channel[r], rec_epoch[r], disrupt_from[d]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // CORE RESET
+  // The first reset lands in a half-sent READ_DATA packet and 16 instants
+  // before a preamble's STF ends. The parser discards the first packet after
+  // a reset, so the MAC already offers a one-word packet during the reset,
+  // and it is on the pins in the first cycle after.
+  task automatic run_core_reset();
+    int limit;
+    wait_instant(disrupt_from[0] - 2);
+    mac.hold_read_data_after(3);
+    read_registers(REG_ID, 8);
+    for (limit = 0; limit < 2 * INSTANT_CYCLES && !mac.evt_hold; limit++) begin
+      @(posedge core_clk);
+    end
+    if (!mac.evt_hold) begin
+      fail("READ_DATA never reached its third word before the core reset");
+    end
+    wait_instant(disrupt_from[0]);
+    if (event_length == 0) begin
+      fail("no event packet was half sent when the core reset came");
+    end
+    pulse_core_reset(disrupt_to[0]);
+    read_registers(REG_LANE_STATUS, 1);
+    wait_responses(4000);
+    if (last_read[0][31:24] == 0) begin
+      fail("LANE_STATUS counts no lane word dropped during the core reset");
+    end
+    read_registers(REG_ID, 8);
+    write_register(REG_CAPTURE_MARGIN, 32'h0000_0200);
+    read_registers(REG_CAPTURE_MARGIN, 5);
+    wait_responses(4000);
+  endtask
+
+  // The second reset, after the traffic, stops a WRITE between its header
+  // and its data. The held data word looks like a WRITE header of tag EE, so
+  // a parser that took it for one would answer it or change SOFT_SCALE.
+  task automatic run_core_reset_command();
+    int limit;
+    write_register(REG_SOFT_SCALE, header(OP_WRITE, REG_SOFT_SCALE, 8'hEE, 1), 1'b1);
+    for (limit = 0; limit < 4000 && !command_hold; limit++) begin
+      @(posedge core_clk);
+    end
+    if (!command_hold) begin
+      fail("WRITE header never accepted before the second core reset");
+    end
+    cycles(5);
+    pulse_core_reset(stimulus_instant() + 1);
+    read_registers(REG_ID, 8);
+    write_register(REG_SOFT_SCALE, 32'h0000_0020);
+    read_registers(REG_SOFT_SCALE, 1);
+    read_channel_state();
+    wait_responses(4000);
+  endtask
+
+  task automatic pulse_core_reset(int release_instant);
+    @(negedge core_clk);
+    #(period_ns / 5.0);
+    core_rst_n = 1'b0;
+    on_core_reset();
+    begin_disruption(0, 1'b1);
+    note("core reset asserted");
+    wait_instant(release_instant);
+    cycles(20);
+    command_hold = 1'b0;
+    mac.release_events();
+    cycles(10);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    note("core reset released with a command word on the pins");
+  endtask
+
+  // LANE RESET
+  // The first reset lands in mid-round and is released on word 9 of a later
+  // round; the second lands in the gap after a round and is released on
+  // word 0. Both put a word on the pins in the first cycle after release.
+  task automatic run_lane_reset(int lane);
+    for (int k = 0; k < 2; k++) begin
+      lane_reset_instant[lane][k] = disrupt_from[k];
+      lane_release_instant[lane][k] = disrupt_to[k];
+    end
+    lane_reset_word[lane][0] = 5;
+    lane_release_word[lane][0] = 9;
+    lane_reset_word[lane][1] = CHANNELS;
+    lane_release_word[lane][1] = 0;
+    lane_reset_count[lane] = 2;
+
+    for (int k = 0; k < 2; k++) begin
+      wait_instant(disrupt_from[k]);
+      begin_disruption(disrupt_min_lost[k], 1'b0);
+      while (lane_resets_done[lane] <= k) begin
+        cycles(8);
+      end
+      note($sformatf("lane %0d reset %0d released", lane, k));
+    end
+    cycles(2000);
+    read_registers(REG_LANE_STATUS, 1, 32'h0000_FFFF, 32'h0000_0000);
+  endtask
+
+  // LANE FRAMING
+  // A bad frame on lane 0 before any packet, a tag of 15 on lane 1 while
+  // packets are open, and a bad frame on lane 1 later on. Each hits the last
+  // word of a round, so that the next word is in order and each error counts
+  // exactly once.
+  task automatic run_framing();
+    frame_error_instant[0][0] = disrupt_from[0];
+    frame_error_word[0][0] = CHANNELS - 1;
+    frame_error_count[0] = 1;
+    tag_error_instant[1][0] = disrupt_from[1];
+    tag_error_word[1][0] = CHANNELS - 1;
+    tag_error_count[1] = 1;
+    frame_error_instant[1][0] = disrupt_from[2];
+    frame_error_word[1][0] = CHANNELS - 1;
+    frame_error_count[1] = 1;
+
+    for (int d = 0; d < 3; d++) begin
+      wait_instant(disrupt_from[d]);
+      begin_disruption(disrupt_min_lost[d], 1'b0);
+      cycles(4 * INSTANT_CYCLES);
+    end
+
+    read_registers(REG_LANE_STATUS, 1, 32'hFFFF_FFFF, 32'h0001_0101);
+    write_register(REG_LANE_STATUS, 32'h0000_0000);
+    read_registers(REG_LANE_STATUS, 1, 32'hFFFF_FFFF, 32'h0000_0000);
+    wait_responses(4000);
+  endtask
+
+  // FREQUENCY OFFSET AND DRIFT
+  // The offset part runs with the window 8 instants into the cyclic prefix,
+  // the drift part with the reset value.
+  task automatic run_ifo_drift();
+    write_register(REG_WINDOW_ADVANCE, 32'h0000_0008);
+    read_registers(REG_WINDOW_ADVANCE, 1);
+    wait_instant(part_start[1]);
+    write_register(REG_WINDOW_ADVANCE, 32'h0000_0004);
+    read_registers(REG_WINDOW_ADVANCE, 1);
+  endtask
+
+  // CONFIGURATION TRAFFIC
+  task automatic run_config_traffic();
+    logic [31:0] values [8];
+    int quiet_channel;
+    int quiet_start;
+    int busy_channel;
+
+    // Symbol limit of one for the packets that never get PACKET_END
+    write_register(REG_SYMBOL_LIMIT, 32'h0000_0001);
+    read_registers(REG_SYMBOL_LIMIT, 1);
+    channel_policy[1] = POLICY_SYMBOL_LIMIT;
+    channel_policy[2] = POLICY_RELEASE;
+    channel_policy[3] = POLICY_STALE_FIRST;
+
+    // Channel whose first packet starts last is switched off before it
+    quiet_channel = -1;
+    quiet_start = 0;
+    for (int p = 0; p < pkt_count; p++) begin
+      bit first;
+      first = 1'b1;
+      for (int q = 0; q < pkt_count; q++) begin
+        if (pkt_channel[q] == pkt_channel[p] && pkt_start[q] < pkt_start[p]) begin
+          first = 1'b0;
+        end
+      end
+      if (first && pkt_channel[p] > 3 && pkt_start[p] > quiet_start) begin
+        quiet_channel = pkt_channel[p];
+        quiet_start = pkt_start[p];
+      end
+    end
+    if (quiet_start < 40) begin
+      fail("case has no channel idle long enough to switch off");
+    end else begin
+      write_register(REG_CHANNEL_ENABLE, 32'h0000_0FFF & ~(32'h1 << quiet_channel));
+      for (int p = 0; p < pkt_count; p++) begin
+        if (pkt_channel[p] == quiet_channel) begin
+          pkt_expect[p] = EXPECT_NONE;
+        end
+      end
+      note($sformatf("channel %0d switched off before its packet at %0d", quiet_channel, quiet_start));
+    end
+
+    // Bad commands, each answered by its own ERROR in order
+    raw_command({4'h9, 4'h0, 8'h00, 8'hA1, 8'h00}, 0, 0, ERR_OPCODE);
+    raw_command({OP_WRITE, 4'h0, 8'h07, 8'hA2, 8'h02}, 2, 1, ERR_LENGTH);
+    raw_command({OP_WRITE, 4'h0, 8'h07, 8'hA3, 8'h01}, 1, 2, ERR_LENGTH);
+    read_registers(12, 1);
+    write_register(REG_ID, 32'h1234_5678);
+    write_register(REG_CHANNEL_STATE, 32'h0000_0000);
+    packet_end(12, 0, 3, ERR_CHANNEL);
+    release_packet(15, 0, ERR_CHANNEL);
+    read_registers(REG_ID, 8);
+
+    // Writes while packets run, with the values read back
+    wait_instant(PREAMBLE_INSTANTS / 2);
+    values[0] = 32'h0000_A0B0;
+    values[1] = 32'h0000_0200;
+    values[2] = 32'h0000_0002;
+    write_registers(REG_DETECT_THRESHOLD, 3, values);
+    write_register(REG_SOFT_SCALE, 32'h0000_0030);
+    read_registers(REG_DETECT_THRESHOLD, 6);
+    wait_instant(PREAMBLE_INSTANTS + SYMBOL_INSTANTS);
+    write_register(REG_WINDOW_ADVANCE, 32'h0000_0006);
+    write_register(REG_SOFT_SCALE, 32'hFFFF_FF50);
+    read_registers(REG_ID, 8);
+
+    // A channel switched off while its packet is open finishes that packet
+    // and then stays quiet
+    busy_channel = -1;
+    for (int p = 0; p < pkt_count; p++) begin
+      if (busy_channel < 0 && pkt_channel[p] > 3 && pkt_channel[p] != quiet_channel
+          && pkt_start[p] + PREAMBLE_INSTANTS < stimulus_instant() && packet_end_instant(p) > stimulus_instant() + 40) begin
+        busy_channel = pkt_channel[p];
+      end
+    end
+    if (busy_channel < 0) begin
+      fail("case has no open packet to keep through a channel switch-off");
+    end else begin
+      write_register(REG_CHANNEL_ENABLE, 32'h0000_0FFF & ~(32'h1 << quiet_channel) & ~(32'h1 << busy_channel));
+      read_registers(REG_CHANNEL_ENABLE, 1);
+      for (int p = 0; p < pkt_count; p++) begin
+        if (pkt_channel[p] == busy_channel && pkt_start[p] > stimulus_instant()) begin
+          pkt_expect[p] = EXPECT_NONE;
+        end
+      end
+      note($sformatf("channel %0d switched off with its packet open", busy_channel));
+    end
+    wait_responses(4000);
+  endtask
+
+endmodule

@@ -1,0 +1,135 @@
+`timescale 1ns/1ps
+// Front-end lane model driving one antenna's rounds as center-aligned DDR.
+module umbriel_tb_lane #(
+  parameter int  LANE      = 0,
+  parameter real PERIOD_NS = 20.0,
+  parameter real PHASE_NS  = 0.0
+) (
+  output logic       clk,
+  output logic       rst_n,
+  output logic       frame,
+  output logic [7:0] data
+);
+
+  import umbriel_tb_pkg::*;
+
+  logic [31:0] word;
+  int          byte_index = -1;
+  int          word_index = 0;
+  int          instant = 0;
+  bit          in_round = 0;
+  bit          bad_frame = 0;
+  int          reset_countdown = 0;
+  int          next_reset = 0;
+
+  // CLOCK AND DATA
+  // Data moves a quarter period after each edge, so every byte is centered
+  // on the edge that captures it.
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    frame = 1'b0;
+    data = 8'h00;
+    #(PHASE_NS);
+    forever begin
+      clk = 1'b1;
+      #(PERIOD_NS / 4.0);
+      drive(1'b0);
+      #(PERIOD_NS / 4.0);
+      clk = 1'b0;
+      #(PERIOD_NS / 4.0);
+      drive(1'b1);
+      #(PERIOD_NS / 4.0);
+    end
+  end
+
+  // BYTE SEQUENCER
+  function automatic void drive(bit for_rising);
+    if (lane_hold[LANE]) begin
+      rst_n = 1'b0;
+    end else if (rst_n == 1'b0 && next_reset == 0 && lane_resets_done[LANE] == 0) begin
+      rst_n = 1'b1;
+    end
+    if (reset_countdown > 0) begin
+      reset_countdown--;
+      if (reset_countdown == 0) begin
+        rst_n = 1'b0;
+      end
+    end
+
+    if (byte_index < 0 && for_rising) begin
+      start_word();
+    end
+    if (byte_index >= 0) begin
+      data = word[31 - 8 * byte_index -: 8];
+      frame = bad_frame ? byte_index < 3 : byte_index < 2;
+      if (byte_index == 3) begin
+        finish_word();
+        byte_index = -1;
+      end else begin
+        byte_index++;
+      end
+    end else begin
+      data = 8'h00;
+      frame = 1'b0;
+    end
+  endfunction
+
+  function automatic void start_word();
+    if (!in_round && stream_started && instant < instants && $realtime >= stream_t0 + instant * instant_ns) begin
+      in_round = 1'b1;
+      word_index = 0;
+    end
+    if (!in_round) begin
+      return;
+    end
+
+    // Scheduled release lines up with the first byte of a word, so that the
+    // first edge after the reset carries data.
+    if (next_reset > 0 && rst_n == 1'b0 && reset_countdown == 0
+        && instant == lane_release_instant[LANE][next_reset - 1]
+        && word_index == lane_release_word[LANE][next_reset - 1]) begin
+      rst_n = 1'b1;
+      lane_resets_done[LANE]++;
+    end
+
+    word = samples[instant * LANE_WORDS + LANE * CHANNELS + word_index];
+    bad_frame = 1'b0;
+    for (int i = 0; i < frame_error_count[LANE]; i++) begin
+      if (frame_error_instant[LANE][i] == instant && frame_error_word[LANE][i] == word_index) begin
+        bad_frame = 1'b1;
+      end
+    end
+    for (int i = 0; i < tag_error_count[LANE]; i++) begin
+      if (tag_error_instant[LANE][i] == instant && tag_error_word[LANE][i] == word_index) begin
+        word[31:28] = 4'hF;
+      end
+    end
+    byte_index = 0;
+  endfunction
+
+  function automatic void finish_word();
+    if (core_cycle > word_cycle[instant][word_index]) begin
+      word_cycle[instant][word_index] = core_cycle;
+    end
+    word_index++;
+
+    if (next_reset < lane_reset_count[LANE] && instant == lane_reset_instant[LANE][next_reset]
+        && word_index == lane_reset_word[LANE][next_reset] % CHANNELS) begin
+      reset_countdown = 2;
+      next_reset++;
+    end
+
+    if (word_index == CHANNELS) begin
+      in_round = 1'b0;
+      if (next_reset < lane_reset_count[LANE] && instant == lane_reset_instant[LANE][next_reset]
+          && lane_reset_word[LANE][next_reset] == CHANNELS) begin
+        reset_countdown = 16;
+        next_reset++;
+      end
+      instant++;
+      rounds_sent[LANE] = instant;
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,1204 @@
+`timescale 1ns/1ps
+// Shared stimulus, truth and scoreboard of the top-level testbench.
+package umbriel_tb_pkg;
+
+  // SIZES
+  localparam int CHANNELS          = 12;
+  localparam int LANES             = 6;
+  localparam int LANE_WORDS        = 2 * CHANNELS;
+  localparam int MAX_INSTANTS      = 4096;
+  localparam int MAX_PACKETS       = 128;
+  localparam int MAX_RECORDS       = 256;
+  localparam int MAX_DISRUPTIONS   = 8;
+  localparam int TRUTH_WORDS       = 65536;
+  localparam int TRUTH_HEADER      = 8;
+  localparam int PACKET_WORDS      = 8;
+  localparam int SYMBOL_WORDS      = 7;     // six words of sign bits, then the reference errors
+  localparam int INSTANT_CYCLES    = 96;
+  localparam int STF_INSTANTS      = 640;
+  localparam int PREAMBLE_INSTANTS = 960;
+  localparam int SYMBOL_INSTANTS   = 160;
+  localparam int SYMBOL_CYCLES     = 15360;
+  localparam int RING_INSTANTS     = 256;
+  localparam int RING_FILL_MIN     = 33;
+  localparam int DATA_TONES        = 96;
+  localparam int SYMBOL_BEATS      = 24;
+  localparam int REGISTERS         = 10;
+  localparam logic [31:0] TRUTH_MAGIC = 32'h5442_5431;
+
+  // EVENT TYPES
+  localparam int EVT_DETECT      = 1;
+  localparam int EVT_RESTART     = 2;
+  localparam int EVT_ENDED       = 3;
+  localparam int EVT_LANE_ABORT  = 4;
+  localparam int EVT_ACK         = 5;
+  localparam int EVT_READ_DATA   = 6;
+  localparam int EVT_ERROR       = 7;
+  localparam int EVT_LANE_STATUS = 8;
+
+  // FEC PACKET TYPES
+  localparam int FEC_SYMBOL = 1;
+  localparam int FEC_ABORT  = 2;
+  localparam int FEC_END    = 3;
+
+  // COMMAND OPCODES AND ERROR CODES
+  localparam logic [3:0] OP_WRITE      = 4'h1;
+  localparam logic [3:0] OP_READ       = 4'h2;
+  localparam logic [3:0] OP_PACKET_END = 4'h3;
+  localparam logic [3:0] OP_RELEASE    = 4'h4;
+  localparam int ERR_OPCODE  = 1;
+  localparam int ERR_LENGTH  = 2;
+  localparam int ERR_ADDRESS = 3;
+  localparam int ERR_EPOCH   = 4;
+  localparam int ERR_CHANNEL = 5;
+
+  // REGISTERS
+  localparam int REG_ID               = 0;
+  localparam int REG_CHANNEL_ENABLE   = 1;
+  localparam int REG_DETECT_THRESHOLD = 2;
+  localparam int REG_CAPTURE_MARGIN   = 3;
+  localparam int REG_IFO_RANGE        = 4;
+  localparam int REG_SYMBOL_LIMIT     = 5;
+  localparam int REG_WINDOW_ADVANCE   = 6;
+  localparam int REG_SOFT_SCALE       = 7;
+  localparam int REG_LANE_STATUS      = 8;
+  localparam int REG_CHANNEL_STATE    = 9;
+
+  // CHANNEL STATES
+  localparam int STATE_IDLE  = 0;
+  localparam int STATE_OPEN  = 1;
+  localparam int STATE_ENDED = 2;
+
+  // PACKET EXPECTATIONS
+  localparam int EXPECT_NONE    = 0;
+  localparam int EXPECT_DETECT  = 1;
+  localparam int EXPECT_RESTART = 2;
+  localparam int EXPECT_EITHER  = 3;
+
+  // MAC HANDLING OF A NEW PACKET
+  localparam int POLICY_PACKET_END   = 0;
+  localparam int POLICY_SYMBOL_LIMIT = 1;   // no PACKET_END, the symbol limit ends it
+  localparam int POLICY_RELEASE      = 2;   // RELEASE during its LTF
+  localparam int POLICY_STALE_FIRST  = 3;   // PACKET_END for a stale epoch first
+
+  // DISRUPTION KINDS
+  localparam int DISRUPT_CORE  = 1;
+  localparam int DISRUPT_LANE  = 2;
+  localparam int DISRUPT_ROUND = 3;
+
+  // TIME BASE
+  longint core_cycle = 0;
+  longint stream_cycle0 = 0;
+  bit     stream_started = 0;
+  realtime stream_t0 = 0;
+  real    instant_ns = 750.0;
+
+  // RESULTS
+  int    failures = 0;
+  string first_failure = "";
+  int    worst_symbol_cycles = 0;
+  int    symbols_measured = 0;
+  int    bit_errors_total = 0;
+  int    symbols_compared = 0;
+  int    symbols_skipped = 0;
+
+  // RUN SETTINGS
+  int  evt_ready_percent  = 100;
+  int  fec_ready_percent  = 100;
+  int  fec_stall_period   = 0;      // cycles from one long stall to the next, 0 for none
+  int  fec_stall_cycles   = 0;
+  int  cmd_valid_percent  = 100;
+  bit  auto_packet_end    = 1'b1;
+  int  margin_db16        = 96;     // capture margin of 2 octaves, in dB x 16
+  int  start_tolerance    = 24;     // instants
+  int  strict_sinr_db16   = 240;    // at most one wrong decision per symbol above 15 dB
+  int  loose_sinr_db16    = 128;    // at most a tenth wrong above 8 dB
+  bit  lane_abort_allowed = 1'b0;
+  int  lane_abort_reason  = 0;
+  int  drain_instants     = 200;
+  int  channel_policy [CHANNELS] = '{default: 0};
+
+  // STIMULUS
+  logic [31:0] samples [MAX_INSTANTS*LANE_WORDS];
+  logic [31:0] truth   [TRUTH_WORDS];
+  int          instants = 0;
+  int          parts = 0;
+  int          part_start [3] = '{default: 0};
+  longint      word_cycle [MAX_INSTANTS][CHANNELS] = '{default: '{default: 0}};
+  int          rounds_sent [2] = '{default: 0};
+
+  // LANE CONTROL
+  bit  lane_hold [2] = '{default: 0};
+  int  lane_reset_count [2] = '{default: 0};
+  int  lane_reset_instant [2][2] = '{default: '{default: 0}};   // round in which the reset is asserted
+  int  lane_reset_word [2][2] = '{default: '{default: 0}};      // words of that round sent first, 12 for the gap after it
+  int  lane_release_instant [2][2] = '{default: '{default: 0}};
+  int  lane_release_word [2][2] = '{default: '{default: 0}};    // first word sent after release
+  int  lane_resets_done [2] = '{default: 0};
+  int  frame_error_count [2] = '{default: 0};
+  int  frame_error_instant [2][4] = '{default: '{default: 0}};
+  int  frame_error_word [2][4] = '{default: '{default: 0}};
+  int  tag_error_count [2] = '{default: 0};
+  int  tag_error_instant [2][4] = '{default: '{default: 0}};
+  int  tag_error_word [2][4] = '{default: '{default: 0}};
+
+  // TRUTH
+  int pkt_count = 0;
+  int pkt_channel [MAX_PACKETS] = '{default: 0};
+  int pkt_start [MAX_PACKETS] = '{default: 0};
+  int pkt_power [MAX_PACKETS] = '{default: 0};      // dB x 16
+  int pkt_snr [MAX_PACKETS] = '{default: 0};        // dB x 16
+  int pkt_symbols [MAX_PACKETS] = '{default: 0};
+  int pkt_bits [MAX_PACKETS] = '{default: 0};       // first truth word of the sign bits
+  int pkt_label [MAX_PACKETS] = '{default: 0};      // event the reference model expects, 0 if none
+  int pkt_expect [MAX_PACKETS] = '{default: 0};
+  int pkt_aborts [MAX_PACKETS] = '{default: 0};     // packet that this one is expected to abort
+  int pkt_record [MAX_PACKETS] = '{default: 0};
+
+  // DISRUPTIONS
+  int disrupt_count = 0;
+  int disrupt_kind [MAX_DISRUPTIONS] = '{default: 0};
+  int disrupt_from [MAX_DISRUPTIONS] = '{default: 0};   // stimulus instant of the reset or lost round
+  int disrupt_to [MAX_DISRUPTIONS] = '{default: 0};     // stimulus instant of the release
+  int disrupt_min_lost [MAX_DISRUPTIONS] = '{default: 0};
+
+  // INSTANT NUMBERING
+  // The block counts complete rounds, so a reset or a lost round moves its
+  // instant numbers against the stimulus. The first detection afterwards
+  // measures the new offset, and a replayed round shows up as a short shift.
+  bit offset_known = 1'b1;
+  int instant_offset = 0;
+  int offset_before = 0;
+  int pending_min_lost = 0;
+  bit shift_check = 0;
+
+  // STREAM RECORDS
+  int rec_count = 0;
+  int rec_channel [MAX_RECORDS] = '{default: 0};
+  int rec_epoch [MAX_RECORDS] = '{default: 0};
+  int rec_packet [MAX_RECORDS] = '{default: 0};
+  int rec_expected_symbols [MAX_RECORDS] = '{default: 0};
+  bit rec_release_sent [MAX_RECORDS] = '{default: 0};
+  int release_due [CHANNELS] = '{default: 0};
+  int release_record [CHANNELS] = '{default: 0};
+  int rec_delivered [MAX_RECORDS] = '{default: 0};
+  int rec_abort_event [MAX_RECORDS] = '{default: 0};
+  int rec_ended [MAX_RECORDS] = '{default: 0};
+  int rec_fec_abort [MAX_RECORDS] = '{default: 0};
+  int rec_fec_end [MAX_RECORDS] = '{default: 0};
+  bit rec_terminated [MAX_RECORDS] = '{default: 0};
+  int rec_of [CHANNELS][8] = '{default: '{default: 0}};
+  int chan_state [CHANNELS] = '{default: 0};
+  int chan_epoch [CHANNELS] = '{default: 0};
+  bit chan_epoch_known [CHANNELS] = '{default: 0};
+
+  // LANE STATUS EVENTS
+  int lane_up_events [2] = '{default: 0};
+  int lane_down_events [2] = '{default: 0};
+
+  // COMMANDS AND RESPONSES
+  typedef struct packed {
+    logic        hold_after;
+    logic        last;
+    logic        first;
+    logic [31:0] data;
+    logic [31:0] packet_number;
+  } command_word_t;
+
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [7:0]  tag;
+    logic [7:0]  code;
+    logic [4:0]  count;
+    logic [31:0] packet_number;
+  } response_t;
+
+  command_word_t command_queue [$];
+  response_t     expected_responses [$];
+  logic [31:0]   expected_read_data [$];
+  logic [31:0]   expected_read_mask [$];
+  bit            command_hold = 0;
+  int            command_sequence = 0;
+  int            commands_started = 0;
+  logic [7:0]    tag_counter = 8'h00;
+  logic [31:0]   register_model [16];
+  int            responses_seen = 0;
+  logic [31:0]   last_read [8];
+
+  // RECEIVED PACKETS
+  logic [31:0] event_buffer [40];
+  int          event_length = 0;
+  logic [63:0] fec_buffer [32];
+  int          fec_length = 0;
+
+  // REPORTING
+  function automatic void fail(string message);
+    if (failures == 0) begin
+      first_failure = message;
+    end
+    failures++;
+    if (failures <= 40) begin
+      $display("CHECK FAIL cycle %0d instant %0d: %s", core_cycle, stimulus_instant(), message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d instant %0d: %s", core_cycle, stimulus_instant(), message);
+  endfunction
+
+  function automatic int stimulus_instant();
+    if (!stream_started) begin
+      return -1;
+    end
+    return int'((core_cycle - stream_cycle0) / INSTANT_CYCLES);
+  endfunction
+
+  function automatic int wrap256(int value);
+    int wrapped;
+    wrapped = value % 256;
+    if (wrapped < 0) begin
+      wrapped += 256;
+    end
+    if (wrapped >= 128) begin
+      wrapped -= 256;
+    end
+    return wrapped;
+  endfunction
+
+  // CASE LOADING
+  function automatic void clear_case();
+    for (int i = 0; i < MAX_INSTANTS * LANE_WORDS; i++) begin
+      samples[i] = '1;
+    end
+    for (int i = 0; i < TRUTH_WORDS; i++) begin
+      truth[i] = '1;
+    end
+    for (int i = 0; i < MAX_INSTANTS; i++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        word_cycle[i][c] = 0;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int e = 0; e < 8; e++) begin
+        rec_of[c][e] = -1;
+      end
+      chan_state[c] = STATE_IDLE;
+      chan_epoch_known[c] = 1'b0;
+    end
+  endfunction
+
+  function automatic void load_truth(string path);
+    int base;
+    $readmemh(path, truth);
+    if (truth[0] !== TRUTH_MAGIC) begin
+      fail($sformatf("%s is missing or not a truth file", path));
+      return;
+    end
+    instants = int'(truth[1]);
+    pkt_count = int'(truth[2]);
+    parts = int'(truth[4]);
+    part_start[0] = 0;
+    part_start[1] = int'(truth[5]);
+    part_start[2] = int'(truth[6]);
+    if (instants <= 0 || instants > MAX_INSTANTS || pkt_count > MAX_PACKETS) begin
+      fail($sformatf("%s: %0d instants and %0d packets are out of range", path, instants, pkt_count));
+      instants = 0;
+      pkt_count = 0;
+      return;
+    end
+    for (int p = 0; p < pkt_count; p++) begin
+      base = TRUTH_HEADER + p * PACKET_WORDS;
+      pkt_channel[p] = int'(truth[base]);
+      pkt_start[p] = int'(truth[base + 1]);
+      pkt_power[p] = int'($signed(truth[base + 2]));
+      pkt_snr[p] = int'($signed(truth[base + 3]));
+      pkt_symbols[p] = int'(truth[base + 4]);
+      pkt_bits[p] = int'(truth[base + 5]);
+      pkt_label[p] = int'(truth[base + 6]);
+      pkt_record[p] = -1;
+      pkt_aborts[p] = -1;
+      if (pkt_channel[p] >= CHANNELS || pkt_bits[p] + pkt_symbols[p] * SYMBOL_WORDS > TRUTH_WORDS) begin
+        fail($sformatf("%s: packet %0d is malformed", path, p));
+        pkt_count = p;
+        return;
+      end
+      if (truth[pkt_bits[p] + pkt_symbols[p] * SYMBOL_WORDS - 1] === '1 && pkt_symbols[p] > 0) begin
+        fail($sformatf("%s: sign bits of packet %0d are missing", path, p));
+      end
+    end
+  endfunction
+
+  function automatic void load_samples(string path, int part);
+    int first_word;
+    int last_word;
+    first_word = part_start[part] * LANE_WORDS;
+    last_word = (part + 1 < parts ? part_start[part + 1] : instants) * LANE_WORDS;
+    $readmemh(path, samples, first_word, last_word - 1);
+    for (int i = first_word; i < last_word; i++) begin
+      if (samples[i] === '1 || int'(samples[i][31:28]) != i % CHANNELS) begin
+        fail($sformatf("%s: word %0d is missing or carries the wrong tag", path, i - first_word));
+        return;
+      end
+    end
+  endfunction
+
+  // EXPECTATIONS
+  function automatic int packet_end_instant(int p);
+    return pkt_start[p] + PREAMBLE_INSTANTS + SYMBOL_INSTANTS * pkt_symbols[p] - 1;
+  endfunction
+
+  function automatic bit disrupted_between(int from_instant, int to_instant);
+    for (int d = 0; d < disrupt_count; d++) begin
+      if (disrupt_from[d] >= from_instant && disrupt_from[d] < to_instant) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit near_disruption(int instant);
+    for (int d = 0; d < disrupt_count; d++) begin
+      if (instant >= disrupt_from[d] - 64 && instant <= disrupt_to[d] + 8) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Each channel is walked in start order. A packet that starts after the
+  // current one has ended is a fresh detection. One that starts under it is
+  // a capture when it is stronger by the margin and 3 dB, and ignored when it
+  // is weaker by 3 dB against the margin. Anything closer, or near a reset,
+  // may go either way, and the channel stays loose until the next reset.
+  function automatic void plan_expectations();
+    int order [MAX_PACKETS];
+    int count;
+    int current;
+    bit loose;
+    int difference;
+    int swap;
+
+    for (int p = 0; p < pkt_count; p++) begin
+      pkt_aborts[p] = -1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      count = 0;
+      for (int p = 0; p < pkt_count; p++) begin
+        if (pkt_channel[p] == c) begin
+          order[count] = p;
+          count++;
+        end
+      end
+      for (int i = 1; i < count; i++) begin
+        for (int j = i; j > 0 && pkt_start[order[j]] < pkt_start[order[j - 1]]; j--) begin
+          swap = order[j];
+          order[j] = order[j - 1];
+          order[j - 1] = swap;
+        end
+      end
+
+      current = -1;
+      loose = 1'b0;
+      for (int i = 0; i < count; i++) begin
+        int p;
+        p = order[i];
+        if (current >= 0 && disrupted_between(pkt_start[current], pkt_start[p] - 8)) begin
+          current = -1;
+          loose = 1'b0;
+        end
+        if (near_disruption(pkt_start[p])) begin
+          pkt_expect[p] = EXPECT_EITHER;
+          loose = 1'b1;
+          current = p;
+        end else if (loose) begin
+          pkt_expect[p] = EXPECT_EITHER;
+          current = p;
+        end else if (current < 0 || pkt_start[p] > packet_end_instant(current)) begin
+          pkt_expect[p] = EXPECT_DETECT;
+          current = p;
+        end else begin
+          difference = pkt_power[p] - pkt_power[current];
+          if (difference >= margin_db16 + 48) begin
+            pkt_expect[p] = EXPECT_RESTART;
+            pkt_aborts[p] = current;
+            current = p;
+          end else if (difference <= margin_db16 - 48) begin
+            pkt_expect[p] = EXPECT_NONE;
+          end else begin
+            pkt_expect[p] = EXPECT_EITHER;
+            loose = 1'b1;
+            current = p;
+          end
+        end
+        if (pkt_label[p] != 0 && (pkt_expect[p] == EXPECT_DETECT || pkt_expect[p] == EXPECT_RESTART)
+            && pkt_label[p] != pkt_expect[p]) begin
+          fail($sformatf("truth labels the packet at %0d on channel %0d with event %0d, the bench expects %0d",
+                         pkt_start[p], c, pkt_label[p], pkt_expect[p]));
+        end
+      end
+    end
+  endfunction
+
+  // Signal to interference and noise of one data symbol, from the packets
+  // that overlap it on the same channel.
+  function automatic int symbol_sinr16(int p, int symbol);
+    int first;
+    int last;
+    int sinr;
+    first = pkt_start[p] + PREAMBLE_INSTANTS + SYMBOL_INSTANTS * symbol;
+    last = first + SYMBOL_INSTANTS - 1;
+    sinr = pkt_snr[p];
+    for (int q = 0; q < pkt_count; q++) begin
+      if (q != p && pkt_channel[q] == pkt_channel[p] && pkt_start[q] <= last && packet_end_instant(q) >= first) begin
+        if (pkt_power[p] - pkt_power[q] < sinr) begin
+          sinr = pkt_power[p] - pkt_power[q];
+        end
+      end
+    end
+    if (disrupted_between(pkt_start[p], last + 1)) begin
+      sinr = -1000;
+    end
+    return sinr;
+  endfunction
+
+  // REGISTER MODEL
+  function automatic void reset_register_model();
+    register_model[REG_ID]               = {16'h554D, 8'(LANES), 8'd1};
+    register_model[REG_CHANNEL_ENABLE]   = 32'h0000_0FFF;
+    register_model[REG_DETECT_THRESHOLD] = 32'h0000_A0B0;
+    register_model[REG_CAPTURE_MARGIN]   = 32'h0000_0200;
+    register_model[REG_IFO_RANGE]        = 32'h0000_0002;
+    register_model[REG_SYMBOL_LIMIT]     = 32'h0000_07FF;
+    register_model[REG_WINDOW_ADVANCE]   = 32'h0000_0004;
+    register_model[REG_SOFT_SCALE]       = 32'h0000_0040;
+    register_model[REG_LANE_STATUS]      = 32'h0000_0000;
+    register_model[REG_CHANNEL_STATE]    = 32'h0000_0000;
+  endfunction
+
+  function automatic logic [31:0] register_field_mask(int address);
+    case (address)
+      REG_CHANNEL_ENABLE:   return 32'h0000_0FFF;
+      REG_DETECT_THRESHOLD: return 32'h0000_FFFF;
+      REG_CAPTURE_MARGIN:   return 32'h0000_0FFF;
+      REG_IFO_RANGE:        return 32'h0000_000F;
+      REG_SYMBOL_LIMIT:     return 32'h0000_07FF;
+      REG_WINDOW_ADVANCE:   return 32'h0000_001F;
+      REG_SOFT_SCALE:       return 32'h0000_00FF;
+      default:              return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] channel_state_word();
+    logic [31:0] word;
+    word = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      word[2 * c +: 2] = 2'(chan_state[c]);
+    end
+    return word;
+  endfunction
+
+  // COMMAND BUILDING
+  function automatic logic [7:0] next_tag();
+    tag_counter = tag_counter + 8'd1;
+    return tag_counter;
+  endfunction
+
+  function automatic void push_word(logic [31:0] data, bit first, bit last, bit hold_after);
+    command_word_t word;
+    word.hold_after = hold_after;
+    word.last = last;
+    word.first = first;
+    word.data = data;
+    word.packet_number = 32'(command_sequence);
+    command_queue.push_back(word);
+  endfunction
+
+  function automatic void expect_response(int kind, logic [7:0] tag, int code, int count);
+    response_t response;
+    response.kind = 4'(kind);
+    response.tag = tag;
+    response.code = 8'(code);
+    response.count = 5'(count);
+    response.packet_number = 32'(command_sequence);
+    expected_responses.push_back(response);
+  endfunction
+
+  function automatic logic [31:0] header(logic [3:0] opcode, int address, logic [7:0] tag, int count);
+    return {opcode, 4'h0, 8'(address), tag, 8'(count)};
+  endfunction
+
+  function automatic void write_register(int address, logic [31:0] value, bit hold_after = 1'b0);
+    logic [7:0] tag;
+    tag = next_tag();
+    command_sequence++;
+    push_word(header(OP_WRITE, address, tag, 1), 1'b1, 1'b0, hold_after);
+    push_word(value, 1'b0, 1'b1, 1'b0);
+    if (address == REG_LANE_STATUS) begin
+      expect_response(EVT_ACK, tag, 0, 0);
+    end else if (address >= REGISTERS || register_field_mask(address) == 0) begin
+      expect_response(EVT_ERROR, tag, ERR_ADDRESS, 0);
+    end else begin
+      register_model[address] = value & register_field_mask(address);
+      expect_response(EVT_ACK, tag, 0, 0);
+    end
+  endfunction
+
+  function automatic void write_registers(int address, int count, logic [31:0] values [8]);
+    logic [7:0] tag;
+    bit bad;
+    tag = next_tag();
+    command_sequence++;
+    push_word(header(OP_WRITE, address, tag, count), 1'b1, 1'b0, 1'b0);
+    bad = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      push_word(values[i], 1'b0, i == count - 1, 1'b0);
+      if (address + i >= REGISTERS || (register_field_mask(address + i) == 0 && address + i != REG_LANE_STATUS)) begin
+        bad = 1'b1;
+      end
+    end
+    if (bad) begin
+      expect_response(EVT_ERROR, tag, ERR_ADDRESS, 0);
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        if (address + i != REG_LANE_STATUS) begin
+          register_model[address + i] = values[i] & register_field_mask(address + i);
+        end
+      end
+      expect_response(EVT_ACK, tag, 0, 0);
+    end
+  endfunction
+
+  // Volatile registers are compared only where the caller passes a mask.
+  function automatic void read_registers(int address, int count, logic [31:0] volatile_mask = '0,
+                                         logic [31:0] volatile_value = '0);
+    logic [7:0] tag;
+    tag = next_tag();
+    command_sequence++;
+    push_word(header(OP_READ, address, tag, count), 1'b1, 1'b1, 1'b0);
+    if (address + count > REGISTERS || count < 1 || count > 8) begin
+      expect_response(EVT_ERROR, tag, address + count > REGISTERS ? ERR_ADDRESS : ERR_LENGTH, 0);
+      return;
+    end
+    expect_response(EVT_READ_DATA, tag, 0, count);
+    for (int i = 0; i < count; i++) begin
+      if (address + i == REG_LANE_STATUS || address + i == REG_CHANNEL_STATE) begin
+        expected_read_data.push_back(volatile_value);
+        expected_read_mask.push_back(volatile_mask);
+      end else begin
+        expected_read_data.push_back(register_model[address + i]);
+        expected_read_mask.push_back('1);
+      end
+    end
+  endfunction
+
+  // RELEASE of a packet in its LTF, where no STF is left to detect again.
+  function automatic void send_due_releases();
+    int r;
+    for (int c = 0; c < CHANNELS; c++) begin
+      r = release_record[c];
+      if (release_due[c] > 0 && stimulus_instant() >= release_due[c]) begin
+        release_due[c] = 0;
+        if (!rec_terminated[r] && rec_abort_event[r] == 0) begin
+          rec_release_sent[r] = 1'b1;
+          release_packet(c, rec_epoch[r], 0);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void read_channel_state();
+    read_registers(REG_CHANNEL_STATE, 1, 32'h00FF_FFFF, channel_state_word());
+  endfunction
+
+  function automatic void packet_end(int channel, int epoch, int symbols, int expected_code);
+    logic [7:0] tag;
+    tag = next_tag();
+    command_sequence++;
+    push_word(header(OP_PACKET_END, channel, tag, 1), 1'b1, 1'b0, 1'b0);
+    push_word({5'b0, 3'(epoch), 13'b0, 11'(symbols)}, 1'b0, 1'b1, 1'b0);
+    expect_response(expected_code == 0 ? EVT_ACK : EVT_ERROR, tag, expected_code, 0);
+  endfunction
+
+  function automatic void release_packet(int channel, int epoch, int expected_code);
+    logic [7:0] tag;
+    tag = next_tag();
+    command_sequence++;
+    push_word(header(OP_RELEASE, channel, tag, 1), 1'b1, 1'b0, 1'b0);
+    push_word({5'b0, 3'(epoch), 24'b0}, 1'b0, 1'b1, 1'b0);
+    expect_response(expected_code == 0 ? EVT_ACK : EVT_ERROR, tag, expected_code, 0);
+  endfunction
+
+  // A packet of raw words, with cmd_last where the caller puts it.
+  function automatic void raw_command(logic [31:0] first_word, int data_words, int last_index,
+                                      int expected_code);
+    logic [7:0] tag;
+    tag = first_word[15:8];
+    command_sequence++;
+    for (int i = 0; i <= last_index; i++) begin
+      push_word(i == 0 ? first_word : 32'h0000_0001 + 32'(i), i == 0, i == last_index, 1'b0);
+    end
+    expect_response(EVT_ERROR, tag, expected_code, 0);
+  endfunction
+
+  // A disruption leaves the instant numbering to be measured again. Lost
+  // rounds add up until the next detection; a core reset restarts the count.
+  function automatic void begin_disruption(int min_lost, bit core_reset);
+    if (offset_known) begin
+      offset_before = instant_offset;
+      pending_min_lost = 0;
+      shift_check = 1'b1;
+    end
+    offset_known = 1'b0;
+    pending_min_lost += min_lost;
+    if (core_reset) begin
+      shift_check = 1'b0;
+    end
+  endfunction
+
+  // CORE RESET
+  // Every response still owed is lost. The MAC drops the packets it has not
+  // started and finishes the one in flight, whose words the parser discards.
+  function automatic void on_core_reset();
+    command_word_t kept [$];
+    foreach (command_queue[i]) begin
+      if (int'(command_queue[i].packet_number) == commands_started && !command_queue[i].first) begin
+        kept.push_back(command_queue[i]);
+      end
+    end
+    command_queue = kept;
+    if (command_queue.size() == 0) begin
+      sync_command();
+    end
+    expected_responses.delete();
+    expected_read_data.delete();
+    expected_read_mask.delete();
+    reset_register_model();
+    for (int r = 0; r < rec_count; r++) begin
+      rec_terminated[r] = 1'b1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      chan_state[c] = STATE_IDLE;
+      chan_epoch_known[c] = 1'b0;
+    end
+    event_length = 0;
+    fec_length = 0;
+  endfunction
+
+  // The parser discards the first packet after a core reset, so the MAC
+  // opens with a one-word packet that gets no response.
+  function automatic void sync_command();
+    command_sequence++;
+    push_word(header(OP_READ, REG_ID, 8'h00, 1), 1'b1, 1'b1, 1'b0);
+  endfunction
+
+  // MATCHING
+  // A packet whose STF was cut by a reset or a lost round may be detected
+  // again on what is left of it. Such a detection cannot know the true start,
+  // so it neither measures nor checks the instant numbering.
+  function automatic bit cut_by_disruption(int p, int now);
+    for (int d = 0; d < disrupt_count; d++) begin
+      if (pkt_start[p] < disrupt_to[d] + 8 && disrupt_to[d] <= now) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A packet that started before a reset and whose STF ended within 33
+  // instants of the release leaves only old STF words in the ring.
+  function automatic bit stf_gone(int p, int now);
+    for (int d = 0; d < disrupt_count; d++) begin
+      if (disrupt_to[d] <= now && pkt_start[p] < disrupt_from[d]
+          && pkt_start[p] + STF_INSTANTS <= disrupt_to[d] + RING_FILL_MIN) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int match_packet(int channel, int start8, int now, bit restart);
+    int best;
+    int best_error;
+    int error;
+    bit better;
+    best = -1;
+    best_error = 1000;
+    for (int p = 0; p < pkt_count; p++) begin
+      if (pkt_channel[p] != channel || pkt_start[p] > now || now - pkt_start[p] > STF_INSTANTS + RING_INSTANTS) begin
+        continue;
+      end
+      error = wrap256(start8 + instant_offset - pkt_start[p]);
+      if (error < 0) begin
+        error = -error;
+      end
+      if (offset_known && !cut_by_disruption(p, now)) begin
+        better = error < best_error;
+      end else begin
+        better = best < 0 || pkt_start[p] > pkt_start[best];
+      end
+      if (better) begin
+        best = p;
+        best_error = error;
+      end
+    end
+    if (best < 0) begin
+      fail($sformatf("%s on channel %0d at start %0d matches no packet of the stimulus",
+                     restart ? "RESTART" : "DETECT", channel, start8));
+      return -1;
+    end
+    if (cut_by_disruption(best, now)) begin
+      return best;
+    end
+    if (!offset_known) begin
+      error = wrap256(pkt_start[best] - start8 - offset_before);
+      instant_offset = pkt_start[best] - start8;
+      offset_known = 1'b1;
+      note($sformatf("instant numbering now %0d behind the stimulus (measured on channel %0d)",
+                     wrap256(instant_offset), channel));
+      if (shift_check && (error < pending_min_lost - 2 || error > pending_min_lost + 6)) begin
+        fail($sformatf("instant numbering moved by %0d over a disruption that lost at least %0d rounds",
+                       error, pending_min_lost));
+      end
+      pending_min_lost = 0;
+    end else if (best_error > start_tolerance) begin
+      fail($sformatf("%s on channel %0d gives start %0d, the packet starts at stimulus instant %0d (error %0d)",
+                     restart ? "RESTART" : "DETECT", channel, start8, pkt_start[best], best_error));
+    end
+    return best;
+  endfunction
+
+  function automatic int open_record(int channel, int epoch, int packet);
+    int r;
+    r = rec_count;
+    if (r >= MAX_RECORDS) begin
+      fail("too many streams");
+      return 0;
+    end
+    rec_count++;
+    rec_channel[r] = channel;
+    rec_epoch[r] = epoch;
+    rec_packet[r] = packet;
+    rec_expected_symbols[r] = -1;
+    rec_release_sent[r] = 1'b0;
+    rec_delivered[r] = 0;
+    rec_abort_event[r] = 0;
+    rec_ended[r] = -1;
+    rec_fec_abort[r] = -1;
+    rec_fec_end[r] = -1;
+    rec_terminated[r] = 1'b0;
+    rec_of[channel][epoch] = r;
+    return r;
+  endfunction
+
+  // EVENTS
+  function automatic void on_detect(int channel, int epoch, int start8, bit restart, int aborted,
+                                    logic [31:0] word2);
+    int now;
+    int p;
+    int r;
+    string name;
+    now = stimulus_instant();
+    name = restart ? "RESTART" : "DETECT";
+    if (channel >= CHANNELS) begin
+      fail($sformatf("%s on channel %0d", name, channel));
+      return;
+    end
+    if (word2[31:16] != 0) begin
+      fail($sformatf("%s word 2 has upper bits %h", name, word2[31:16]));
+    end
+    if (!restart && chan_state[channel] == STATE_OPEN) begin
+      fail($sformatf("DETECT on channel %0d while epoch %0d is open", channel, chan_epoch[channel]));
+    end
+    if (restart) begin
+      if (chan_state[channel] != STATE_OPEN) begin
+        fail($sformatf("RESTART on channel %0d with no open packet", channel));
+      end else if (aborted != chan_epoch[channel]) begin
+        fail($sformatf("RESTART on channel %0d aborts epoch %0d, the open one is %0d", channel, aborted,
+                       chan_epoch[channel]));
+      end
+      if (epoch != (aborted + 1) % 8) begin
+        fail($sformatf("RESTART on channel %0d opens epoch %0d after %0d", channel, epoch, aborted));
+      end
+      if (rec_of[channel][aborted] >= 0) begin
+        rec_abort_event[rec_of[channel][aborted]] = EVT_RESTART;
+      end
+    end else if (chan_epoch_known[channel] && epoch != (chan_epoch[channel] + 1) % 8) begin
+      fail($sformatf("DETECT on channel %0d opens epoch %0d after %0d", channel, epoch, chan_epoch[channel]));
+    end
+
+    p = match_packet(channel, start8, now, restart);
+    if (p >= 0) begin
+      if (stf_gone(p, now)) begin
+        fail($sformatf("%s on channel %0d after a reset, for the packet at %0d whose STF had passed",
+                       name, channel, pkt_start[p]));
+      end else if (pkt_record[p] >= 0 && !cut_by_disruption(p, now)) begin
+        fail($sformatf("%s on channel %0d repeats the detection of the packet at instant %0d", name, channel,
+                       pkt_start[p]));
+      end else if (pkt_record[p] >= 0) begin
+        note($sformatf("%s on channel %0d on the rest of the STF of the packet at %0d", name, channel,
+                       pkt_start[p]));
+      end else if (pkt_expect[p] == EXPECT_NONE) begin
+        fail($sformatf("%s on channel %0d for the packet at %0d, which is disabled or too weak to capture",
+                       name, channel, pkt_start[p]));
+      end else if (pkt_expect[p] == EXPECT_DETECT && restart) begin
+        fail($sformatf("RESTART on channel %0d for the packet at %0d, which starts on a free channel", channel,
+                       pkt_start[p]));
+      end else if (pkt_expect[p] == EXPECT_RESTART && !restart) begin
+        fail($sformatf("DETECT on channel %0d for the packet at %0d, which should capture the one under it",
+                       channel, pkt_start[p]));
+      end
+    end
+
+    r = open_record(channel, epoch, p);
+    if (p >= 0 && pkt_record[p] < 0) begin
+      pkt_record[p] = r;
+    end
+    chan_state[channel] = STATE_OPEN;
+    chan_epoch[channel] = epoch;
+    chan_epoch_known[channel] = 1'b1;
+
+    if (!auto_packet_end) begin
+      return;
+    end
+    if (p < 0) begin
+      rec_release_sent[r] = 1'b1;
+      release_packet(channel, epoch, 0);
+      return;
+    end
+    case (channel_policy[channel])
+      POLICY_SYMBOL_LIMIT: begin
+        rec_expected_symbols[r] = int'(register_model[REG_SYMBOL_LIMIT]);
+      end
+      POLICY_RELEASE: begin
+        release_due[channel] = pkt_start[p] + STF_INSTANTS + 80;
+        release_record[channel] = r;
+      end
+      POLICY_STALE_FIRST: begin
+        packet_end(channel, (epoch + 4) % 8, pkt_symbols[p], ERR_EPOCH);
+        rec_expected_symbols[r] = pkt_symbols[p];
+        packet_end(channel, epoch, pkt_symbols[p], 0);
+      end
+      default: begin
+        rec_expected_symbols[r] = pkt_symbols[p];
+        packet_end(channel, epoch, pkt_symbols[p], 0);
+      end
+    endcase
+  endfunction
+
+  function automatic void on_ended(int channel, int epoch, int delivered);
+    int r;
+    if (channel >= CHANNELS || chan_state[channel] != STATE_OPEN || chan_epoch[channel] != epoch) begin
+      fail($sformatf("ENDED on channel %0d epoch %0d, which is not open", channel, epoch));
+      return;
+    end
+    r = rec_of[channel][epoch];
+    rec_ended[r] = delivered;
+    chan_state[channel] = STATE_ENDED;
+    if (rec_expected_symbols[r] >= 0 && delivered != rec_expected_symbols[r]) begin
+      fail($sformatf("ENDED on channel %0d epoch %0d after %0d symbols, %0d were set", channel, epoch, delivered,
+                     rec_expected_symbols[r]));
+    end
+  endfunction
+
+  function automatic void on_lane_abort(int channel, int epoch, int lane, int reason);
+    int r;
+    if (!lane_abort_allowed) begin
+      fail($sformatf("LANE_ABORT on channel %0d lane %0d reason %0d with both lanes healthy", channel, lane,
+                     reason));
+    end else if (lane_abort_reason != 0 && reason != lane_abort_reason) begin
+      fail($sformatf("LANE_ABORT reason %0d, expected %0d", reason, lane_abort_reason));
+    end
+    if (channel >= CHANNELS || chan_state[channel] != STATE_OPEN || chan_epoch[channel] != epoch) begin
+      fail($sformatf("LANE_ABORT on channel %0d epoch %0d, which is not open", channel, epoch));
+      return;
+    end
+    r = rec_of[channel][epoch];
+    if (rec_abort_event[r] != 0) begin
+      fail($sformatf("second abort of channel %0d epoch %0d", channel, epoch));
+    end
+    rec_abort_event[r] = EVT_LANE_ABORT;
+    chan_state[channel] = STATE_IDLE;
+  endfunction
+
+  function automatic void on_response(int kind, logic [31:0] head);
+    response_t expected;
+    logic [31:0] data;
+    logic [31:0] mask;
+    responses_seen++;
+    if (expected_responses.size() == 0) begin
+      fail($sformatf("response %h with no command outstanding", head));
+      return;
+    end
+    expected = expected_responses.pop_front();
+    if (head[15:8] != expected.tag || kind != int'(expected.kind)) begin
+      fail($sformatf("response type %0d tag %h, expected type %0d tag %h", kind, head[15:8], expected.kind,
+                     expected.tag));
+    end else if (kind == EVT_ERROR && head[7:0] != expected.code) begin
+      fail($sformatf("ERROR code %0d for tag %h, expected %0d", head[7:0], head[15:8], expected.code));
+    end else if (kind != EVT_ERROR && head[7:0] != 0) begin
+      fail($sformatf("response tag %h has low bits %h", head[15:8], head[7:0]));
+    end
+    if (kind == EVT_READ_DATA && int'(head[20:16]) != int'(expected.count)) begin
+      fail($sformatf("READ_DATA tag %h has %0d words, expected %0d", head[15:8], head[20:16], expected.count));
+    end
+    for (int i = 0; i < expected.count; i++) begin
+      last_read[i] = event_buffer[i + 1];
+      data = expected_read_data.pop_front();
+      mask = expected_read_mask.pop_front();
+      if (kind == EVT_READ_DATA && i + 1 < event_length && ((event_buffer[i + 1] ^ data) & mask) != 0) begin
+        fail($sformatf("read data word %0d of tag %h is %h, expected %h (mask %h)", i, head[15:8],
+                       event_buffer[i + 1], data, mask));
+      end
+    end
+  endfunction
+
+  function automatic void handle_event();
+    logic [31:0] head;
+    int kind;
+    int channel;
+    int epoch;
+    int count;
+    head = event_buffer[0];
+    kind = int'(head[31:28]);
+    channel = int'(head[27:24]);
+    epoch = int'(head[23:21]);
+    count = int'(head[20:16]);
+    case (kind)
+      EVT_DETECT, EVT_RESTART: begin
+        if (count != 2) begin
+          fail($sformatf("%0s event with %0d words", kind == EVT_DETECT ? "DETECT" : "RESTART", count));
+        end else if (kind == EVT_DETECT && head[15:8] != 0 || kind == EVT_RESTART && head[15:11] != 0) begin
+          fail($sformatf("event header %h has reserved bits set", head));
+        end
+        on_detect(channel, epoch, int'(head[7:0]), kind == EVT_RESTART, int'(head[10:8]), event_buffer[2]);
+      end
+      EVT_ENDED: begin
+        if (count != 0 || head[15:11] != 0) begin
+          fail($sformatf("ENDED header %h", head));
+        end
+        on_ended(channel, epoch, int'(head[10:0]));
+      end
+      EVT_LANE_ABORT: begin
+        if (count != 0 || head[7:1] != 0) begin
+          fail($sformatf("LANE_ABORT header %h", head));
+        end
+        on_lane_abort(channel, epoch, int'(head[0]), int'(head[15:8]));
+      end
+      EVT_ACK, EVT_ERROR: begin
+        if (count != 0) begin
+          fail($sformatf("response header %h has words", head));
+        end
+        on_response(kind, head);
+      end
+      EVT_READ_DATA: begin
+        on_response(kind, head);
+      end
+      EVT_LANE_STATUS: begin
+        if (count != 0 || head[7:1] != 0) begin
+          fail($sformatf("LANE_STATUS header %h", head));
+        end else if (head[15:8] == 1) begin
+          lane_up_events[head[0]]++;
+        end else if (head[15:8] == 2) begin
+          lane_down_events[head[0]]++;
+        end else begin
+          fail($sformatf("LANE_STATUS header %h", head));
+        end
+      end
+      default: begin
+        fail($sformatf("event of unknown type, header %h", head));
+      end
+    endcase
+  endfunction
+
+  // FEC PACKETS
+  function automatic void check_soft_symbol(int r, int symbol);
+    int p;
+    int sinr;
+    int allowed;
+    int errors;
+    logic [15:0] tone;
+    bit negative_i;
+    bit negative_q;
+    p = rec_packet[r];
+    if (p < 0 || symbol >= pkt_symbols[p]) begin
+      return;
+    end
+    sinr = symbol_sinr16(p, symbol);
+    if (truth[pkt_bits[p] + symbol * SYMBOL_WORDS + 6] != 0) begin
+      symbols_skipped++;
+      return;
+    end
+    if (sinr >= strict_sinr_db16) begin
+      allowed = 1;
+    end else if (sinr >= loose_sinr_db16) begin
+      allowed = 19;
+    end else begin
+      return;
+    end
+    errors = 0;
+    for (int d = 0; d < DATA_TONES; d++) begin
+      tone = fec_buffer[1 + d / 4][16 * (d % 4) +: 16];
+      negative_i = truth[pkt_bits[p] + symbol * SYMBOL_WORDS + d / 16][2 * (d % 16)];
+      negative_q = truth[pkt_bits[p] + symbol * SYMBOL_WORDS + d / 16][2 * (d % 16) + 1];
+      if (tone[7:0] == 0 || tone[7] != negative_i) begin
+        errors++;
+      end
+      if (tone[15:8] == 0 || tone[15] != negative_q) begin
+        errors++;
+      end
+    end
+    symbols_compared++;
+    bit_errors_total += errors;
+    if (errors > allowed) begin
+      fail($sformatf("channel %0d epoch %0d symbol %0d: %0d of 192 hard decisions wrong at %0d dB SINR",
+                     rec_channel[r], rec_epoch[r], symbol, errors, sinr / 16));
+    end
+  endfunction
+
+  function automatic void measure_symbol(int r, int symbol);
+    int p;
+    int last;
+    longint sent;
+    int latency;
+    p = rec_packet[r];
+    if (p < 0 || symbol >= pkt_symbols[p]) begin
+      return;
+    end
+    last = pkt_start[p] + PREAMBLE_INSTANTS + SYMBOL_INSTANTS * (symbol + 1) - 1;
+    if (last >= instants) begin
+      fail($sformatf("channel %0d symbol %0d arrived, its samples run past the stimulus", rec_channel[r], symbol));
+      return;
+    end
+    sent = word_cycle[last][rec_channel[r]];
+    if (sent == 0) begin
+      fail($sformatf("channel %0d symbol %0d arrived before its last sample was sent", rec_channel[r], symbol));
+      return;
+    end
+    latency = int'(core_cycle - sent);
+    symbols_measured++;
+    if (latency > worst_symbol_cycles) begin
+      worst_symbol_cycles = latency;
+    end
+  endfunction
+
+  function automatic void handle_fec();
+    logic [63:0] head;
+    int kind;
+    int channel;
+    int epoch;
+    int index;
+    int r;
+    head = fec_buffer[0];
+    kind = int'(head[63:60]);
+    channel = int'(head[59:56]);
+    epoch = int'(head[55:53]);
+    index = int'(head[52:42]);
+    if (kind < FEC_SYMBOL || kind > FEC_END) begin
+      fail($sformatf("FEC header %h of unknown type", head));
+      return;
+    end
+    if (head[33:0] != 0 || (kind != FEC_SYMBOL && head[41:34] != 0)) begin
+      fail($sformatf("FEC header %h has reserved bits set", head));
+    end
+    if (fec_length != (kind == FEC_SYMBOL ? SYMBOL_BEATS + 1 : 1)) begin
+      fail($sformatf("FEC packet type %0d with %0d beats", kind, fec_length));
+      return;
+    end
+    if (channel >= CHANNELS || rec_of[channel][epoch] < 0) begin
+      fail($sformatf("FEC packet type %0d for channel %0d epoch %0d, which was never opened", kind, channel,
+                     epoch));
+      return;
+    end
+    r = rec_of[channel][epoch];
+    if (rec_terminated[r]) begin
+      fail($sformatf("FEC packet for channel %0d epoch %0d, opened before the core reset", channel, epoch));
+      return;
+    end
+    if (rec_fec_abort[r] >= 0 || rec_fec_end[r] >= 0) begin
+      fail($sformatf("FEC packet type %0d for channel %0d epoch %0d after its ABORT or END", kind, channel, epoch));
+      return;
+    end
+    if (index != rec_delivered[r]) begin
+      fail($sformatf("FEC packet type %0d for channel %0d epoch %0d has index %0d, expected %0d", kind, channel,
+                     epoch, index, rec_delivered[r]));
+    end
+    case (kind)
+      FEC_SYMBOL: begin
+        check_soft_symbol(r, index);
+        measure_symbol(r, index);
+        rec_delivered[r]++;
+      end
+      FEC_ABORT: begin
+        rec_fec_abort[r] = index;
+      end
+      default: begin
+        rec_fec_end[r] = index;
+      end
+    endcase
+  endfunction
+
+  // FINAL CHECKS
+  function automatic void final_checks();
+    int now;
+    int p;
+    now = stimulus_instant();
+    for (int q = 0; q < pkt_count; q++) begin
+      if ((pkt_expect[q] == EXPECT_DETECT || pkt_expect[q] == EXPECT_RESTART) && pkt_record[q] < 0
+          && pkt_start[q] + 2 * RING_INSTANTS <= instants) begin
+        fail($sformatf("packet on channel %0d at instant %0d was never detected", pkt_channel[q], pkt_start[q]));
+      end
+    end
+    for (int r = 0; r < rec_count; r++) begin
+      if (rec_terminated[r]) begin
+        continue;
+      end
+      p = rec_packet[r];
+      if (rec_abort_event[r] != 0) begin
+        if (rec_fec_abort[r] < 0 && rec_delivered[r] > 0) begin
+          fail($sformatf("channel %0d epoch %0d was aborted after %0d symbols and has no ABORT marker",
+                         rec_channel[r], rec_epoch[r], rec_delivered[r]));
+        end else if (rec_fec_abort[r] >= 0 && rec_delivered[r] == 0) begin
+          fail($sformatf("ABORT marker for channel %0d epoch %0d, which had sent no symbol", rec_channel[r],
+                         rec_epoch[r]));
+        end
+      end else if (rec_fec_abort[r] >= 0) begin
+        fail($sformatf("ABORT marker for channel %0d epoch %0d, which no event aborted", rec_channel[r],
+                       rec_epoch[r]));
+      end
+      if (rec_ended[r] >= 0) begin
+        if (rec_fec_end[r] < 0 && rec_abort_event[r] == 0 && rec_delivered[r] > 0) begin
+          fail($sformatf("channel %0d epoch %0d ended after %0d symbols and has no END marker", rec_channel[r],
+                         rec_epoch[r], rec_delivered[r]));
+        end else if (rec_abort_event[r] == 0 && rec_ended[r] != rec_delivered[r]) begin
+          fail($sformatf("channel %0d epoch %0d reports %0d symbols and delivered %0d", rec_channel[r],
+                         rec_epoch[r], rec_ended[r], rec_delivered[r]));
+        end
+      end else if (rec_fec_end[r] >= 0) begin
+        fail($sformatf("END marker for channel %0d epoch %0d with no ENDED event", rec_channel[r], rec_epoch[r]));
+      end else if (p >= 0 && rec_abort_event[r] == 0 && rec_expected_symbols[r] >= 0
+                   && packet_end_instant(p) + SYMBOL_INSTANTS + 32 < now && packet_end_instant(p) < instants) begin
+        fail($sformatf("channel %0d epoch %0d delivered %0d of %0d symbols and never ended", rec_channel[r],
+                       rec_epoch[r], rec_delivered[r], rec_expected_symbols[r]));
+      end else if (rec_release_sent[r] && rec_abort_event[r] == 0) begin
+        fail($sformatf("channel %0d epoch %0d was released and never ended", rec_channel[r], rec_epoch[r]));
+      end
+    end
+    for (int q = 0; q < pkt_count; q++) begin
+      if (pkt_aborts[q] >= 0 && pkt_record[q] >= 0 && pkt_record[pkt_aborts[q]] >= 0
+          && rec_abort_event[pkt_record[pkt_aborts[q]]] != EVT_RESTART) begin
+        fail($sformatf("packet at %0d on channel %0d captured without a RESTART of the one under it",
+                       pkt_start[q], pkt_channel[q]));
+      end
+    end
+    if (expected_responses.size() != 0) begin
+      fail($sformatf("%0d command responses never arrived", expected_responses.size()));
+    end
+    if (command_queue.size() != 0) begin
+      fail($sformatf("%0d command words were never accepted", command_queue.size()));
+    end
+    if (rounds_sent[0] != instants || rounds_sent[1] != instants) begin
+      fail($sformatf("stimulus stopped at rounds %0d and %0d of %0d", rounds_sent[0], rounds_sent[1], instants));
+    end
+  endfunction
+
+endpackage
