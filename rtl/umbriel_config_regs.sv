@@ -45,7 +45,7 @@ module umbriel_config_regs
     channel_enable:   {CHANNELS{1'b1}},
     detect_threshold: 16'hA0B0,
     capture_margin:   12'h200,
-    ifo_range:        4'd2,
+    ifo_range:        4'd8,
     symbol_limit:     11'h7FF,
     window_advance:   5'd4,
     soft_scale:       8'h40

@@ -113,7 +113,7 @@ module cmd_parser_tb;
     model[1] = 32'((1 << CHANNELS) - 1);
     model[2] = 32'h0000_A0B0;
     model[3] = 32'h0000_0200;
-    model[4] = 32'd2;
+    model[4] = 32'd8;
     model[5] = 32'h7FF;
     model[6] = 32'd4;
     model[7] = 32'h40;
