@@ -17,15 +17,25 @@ SYMBOL = 160
 WINDOW = 128
 
 # Timing burst
-TIMING_LEAD = 96
-TIMING_COUNT = 160
+# The burst starts TIMING_LEAD instants before the flip that the flag's start
+# implies, so that a start up to 24 instants early or 72 late still puts the
+# flip inside the candidate range. The burst is kept well under the ring depth
+# because a fetch may wait for its last sample before reading the first.
+TIMING_LEAD = 120
+TIMING_COUNT = 208
 TIMING_LAG = 16
-TIMING_SHIFT = 3
 TIMING_DROP = 6
-TIMING_ARM = 32
-# The first turned product comes one instant after the flip at high SNR,
-# so the estimate is taken one instant early.
-TIMING_BIAS = 2
+LEVEL_FIRST = 16      # products that set the quantizer level
+LEVEL_COUNT = 16
+QUANT_LIMIT = 7
+RUN_BEFORE = 16       # template: +1 before the flip, -1 over the negated period, +1 to the LTF
+RUN_NEGATED = 16
+RUN_AFTER = 48
+CANDIDATE_FIRST = LEVEL_FIRST + LEVEL_COUNT + RUN_BEFORE
+# The flip is placed one instant before the best candidate. An instant that
+# falls just before the first negated sample still carries most of its pulse
+# unnegated, which moves the best candidate one instant late.
+TIMING_BIAS = 1
 
 KIND_TIMING, KIND_LTF1, KIND_LTF2, KIND_DATA = 3, 0, 1, 2
 
@@ -99,25 +109,34 @@ def derotate(re, im, phase):
 
 # TIMING
 
-def magnitude(re, im):
-    large, small = max(abs(re), abs(im)), min(abs(re), abs(im))
-    return large + (small >> 1)
+def octant_of(step):
+    """Nearest eighth of a turn to the lag-16 product angle, which is 16 steps."""
+    return ((step + (1 << 8)) >> 9) & 7
 
 
-def timing_search(samples):
-    """Index in the burst of the first lag-16 product that points against
-    the plateau direction, or None.
+def project(c_re, c_im, octant):
+    """Product turned by minus the octant angle, real part, without the 1/sqrt(2)."""
+    terms = [(1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1)]
+    a, b = terms[octant]
+    return a * c_re + b * c_im
 
-    The last STF symbol is negated, so the products turn there, strongest at
-    the STF peak. The plateau direction is kept as the larger part of the
-    averaged product and its sign, which is within 45 degrees of the truth.
+
+def timing_search(samples, step):
+    """Burst index of the first negated STF sample.
+
+    Lag-16 products are projected onto the plateau direction, quantized to
+    4 bits against the level of the first products, and matched against a
+    template of 16 positive, 16 negated and 48 positive products, which ends
+    where the LTF begins.
 
     samples: list of ((i0, q0), (i1, q1)).
     """
-    q_re = q_im = r = 0
-    armed = False
-    use_imag = False
-    negative = False
+    octant = octant_of(step)
+    level = 0
+    shift = 0
+    quantized = [0] * len(samples)
+    best = None
+    best_index = CANDIDATE_FIRST
     for index in range(TIMING_LAG, len(samples)):
         c_re = c_im = 0
         for antenna in range(2):
@@ -126,26 +145,23 @@ def timing_search(samples):
             re, im = rotate_product(new[0], new[1], old[0], -old[1])
             c_re += re
             c_im += im
-        c_re >>= TIMING_DROP
-        c_im >>= TIMING_DROP
+        value = project(c_re >> TIMING_DROP, c_im >> TIMING_DROP, octant)
 
-        term = c_im if use_imag else c_re
-        if negative:
-            term = -term
-        if armed and 8 * term < -r:
-            return index
+        if index < LEVEL_FIRST + LEVEL_COUNT:
+            level += abs(value)
+            shift = max(0, level.bit_length() - 5)
+            continue
+        quantized[index] = clamp(value >> shift, -QUANT_LIMIT, QUANT_LIMIT)
 
-        q_re += c_re - (q_re >> TIMING_SHIFT)
-        q_im += c_im - (q_im >> TIMING_SHIFT)
-        r += magnitude(c_re, c_im) - (r >> TIMING_SHIFT)
-        plateau = q_im if use_imag else q_re
-        if negative:
-            plateau = -plateau
-        if index >= TIMING_ARM and 2 * magnitude(q_re, q_im) >= r and r > 0 and (plateau >= 0 or not armed):
-            armed = True
-            use_imag = abs(q_im) > abs(q_re)
-            negative = (q_im if use_imag else q_re) < 0
-    return None
+        candidate = index - RUN_NEGATED - RUN_AFTER + 1
+        if candidate >= CANDIDATE_FIRST:
+            before = sum(quantized[candidate - RUN_BEFORE:candidate])
+            negated = sum(quantized[candidate:candidate + RUN_NEGATED])
+            after = sum(quantized[candidate + RUN_NEGATED:index + 1])
+            score = before - negated + after
+            if best is None or score > best:
+                best, best_index = score, candidate
+    return best_index
 
 
 # STREAM
@@ -216,12 +232,9 @@ class Stream:
             phase = (phase + self.step) & PHASE_MASK
 
         if self.kind == KIND_TIMING:
-            index = timing_search(samples)
+            index = timing_search(samples, self.step)
             self.timing_index = index
-            if index is None:
-                flip = wrap8(self.start + STF_NEGATED_START)
-            else:
-                flip = wrap8(first + index - TIMING_BIAS)
+            flip = wrap8(first + index - TIMING_BIAS)
             next_start = wrap8(flip + LTF1_START - STF_NEGATED_START - self.advance)
             next_kind = KIND_LTF1
         elif self.kind == KIND_LTF1:
@@ -261,8 +274,8 @@ class Stream:
 # TABLE PACKAGE
 
 def package_text():
-    def table(name, bits, values):
-        lines = [f"  localparam logic signed [{bits - 1}:0] {name} [{len(values)}] = '{{"]
+    def table(name, kind, values):
+        lines = [f"  localparam logic {kind} {name} [{len(values)}] = '{{"]
         for offset in range(0, len(values), 8):
             chunk = ", ".join(str(v) for v in values[offset:offset + 8])
             tail = "," if offset + 8 < len(values) else ""
@@ -270,17 +283,19 @@ def package_text():
         lines.append("  };")
         return lines
 
+    quarter = SINE[:65]
+    assert all(SINE[128 - k] == SINE[k] and SINE[(k + 128) & 0xFF] == -SINE[k] for k in range(129))
     lines = [
-        "// Sine and arctangent tables of the synchronizer, generated by model/synchronizer.py; do not edit.",
+        "// Quarter-wave sine and arctangent tables of the synchronizer, generated by model/synchronizer.py; do not edit.",
         "package umbriel_sync_tables_pkg;",
         "",
         f"  localparam int SINE_FRACTION = {SINE_FRACTION};",
         f"  localparam int CORDIC_ITERATIONS = {CORDIC_ITERATIONS};",
         "",
     ]
-    lines += table("SINE", 13, SINE)
+    lines += table("QUARTER_SINE", "[11:0]", quarter)
     lines.append("")
-    lines += table("ARCTANGENT", 16, ARCTANGENT)
+    lines += table("ARCTANGENT", "signed [15:0]", ARCTANGENT)
     lines += ["", "endpackage"]
     return "\n".join(lines) + "\n"
 

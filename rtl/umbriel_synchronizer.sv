@@ -66,12 +66,12 @@ module umbriel_synchronizer
   output logic [CH_BITS-1:0]     sym_issued_channel
 );
 
-  import umbriel_sync_tables_pkg::SINE;
+  import umbriel_sync_tables_pkg::QUARTER_SINE;
 
   localparam logic [1:0] KIND_TIMING = 2'd3;
-  localparam int TIMING_LEAD   = 480;  // STF flip minus 96, from the STF start
-  localparam int TIMING_COUNT  = 160;
-  localparam int TIMING_BIAS   = 2;
+  localparam int TIMING_LEAD   = 456;  // STF flip minus 120, from the STF start
+  localparam int TIMING_COUNT  = 208;
+  localparam int TIMING_BIAS   = 1;    // flip one instant before the best candidate
   localparam int FLIP_TO_LTF1  = 128;
   localparam int WINDOW        = 128;
   localparam int SYMBOL        = 160;
@@ -85,6 +85,14 @@ module umbriel_synchronizer
       return -12'sd2048;
     end
     return value[11:0];
+  endfunction
+
+  function automatic logic signed [12:0] sine_of(logic [7:0] phase);
+    logic [6:0]  offset;
+    logic [11:0] magnitude;
+    offset    = phase[6] ? 7'd64 - 7'(phase[5:0]) : 7'(phase[5:0]);
+    magnitude = QUARTER_SINE[offset];
+    return phase[7] ? -13'(magnitude) : 13'(magnitude);
   endfunction
 
   function automatic logic signed [7:0] clamp8(logic signed [8:0] value);
@@ -190,8 +198,9 @@ module umbriel_synchronizer
   logic                  credit;
   logic                  cordic_done;
   logic [15:0]           cordic_step;
-  logic                  timing_found;
+  logic                  timing_busy;
   logic [7:0]            timing_index;
+  logic [15:0]           octant_phase;
 
   assign stream_live = stream_valid[burst_channel] && stream_epoch[burst_channel] == burst_epoch;
 
@@ -364,7 +373,7 @@ module umbriel_synchronizer
           if (!stream_live) begin
             burst_alive <= 1'b0;
           end
-          if (!pass_busy && in_flight == 0) begin
+          if (!pass_busy && in_flight == 0 && !timing_busy) begin
             engine <= burst_alive && stream_live ? FINISH : IDLE;
           end
         end
@@ -375,7 +384,7 @@ module umbriel_synchronizer
           logic [7:0]        target;
 
           drift = 13'(burst_drift);
-          flip  = timing_found ? burst_first + timing_index - 8'(TIMING_BIAS) : burst_first + 8'd96;
+          flip  = burst_first + timing_index - 8'(TIMING_BIAS);
           next_kind <= KIND_DATA;
           case (burst_kind)
             KIND_TIMING: begin
@@ -444,6 +453,21 @@ module umbriel_synchronizer
   assign init_done = engine == INIT_WRITE && !init_killed && stream_epoch[burst_channel] == burst_epoch
                    && !(abort_valid && abort_channel == burst_channel && abort_epoch == burst_epoch);
 
+  // One adder each for the integer offset and the drift serves every channel,
+  // since each input names one channel a cycle.
+  logic               merge_now;
+  logic signed [7:0]  ifo_base;
+  logic signed [7:0]  ifo_total;
+  logic signed [11:0] drift_base;
+  logic signed [11:0] drift_total;
+
+  assign merge_now   = engine == SETUP && state_rdata[23:22] == KIND_DATA;
+  assign ifo_base    = merge_now && burst_channel == ifo_channel && ifo_seen[ifo_channel]
+                     ? 8'sd0 : ifo_pending[ifo_channel];
+  assign ifo_total   = clamp8(9'(ifo_base) + 9'(ifo_tones));
+  assign drift_base  = merge_now && burst_channel == tcor_channel ? 12'sd0 : drift_pending[tcor_channel];
+  assign drift_total = clamp12(14'(drift_base) + 14'(tcor_drift));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -456,28 +480,26 @@ module umbriel_synchronizer
       end
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic               merge;
-        logic               restart;
-        logic signed [7:0]  ifo_base;
-        logic signed [11:0] drift_base;
+        logic merge;
+        logic restart;
 
-        merge   = engine == SETUP && burst_channel == CH_BITS'(channel) && state_rdata[23:22] == KIND_DATA;
+        merge   = merge_now && burst_channel == CH_BITS'(channel);
         restart = (start_arrives && stream_start_channel == CH_BITS'(channel))
                 || (abort_valid && abort_channel == CH_BITS'(channel) && abort_epoch == stream_epoch[channel]);
 
-        ifo_base   = merge && ifo_seen[channel] ? 8'sd0 : ifo_pending[channel];
-        drift_base = merge ? 12'sd0 : drift_pending[channel];
         if (merge && ifo_seen[channel]) begin
-          ifo_seen[channel] <= 1'b0;
+          ifo_seen[channel]    <= 1'b0;
+          ifo_pending[channel] <= '0;
         end
-        ifo_pending[channel]   <= ifo_base;
-        drift_pending[channel] <= drift_base;
+        if (merge) begin
+          drift_pending[channel] <= '0;
+        end
         if (ifo_valid && ifo_channel == CH_BITS'(channel)) begin
-          ifo_pending[channel] <= clamp8(9'(ifo_base) + 9'(ifo_tones));
+          ifo_pending[channel] <= ifo_total;
           ifo_seen[channel]    <= 1'b1;
         end
         if (tcor_valid && tcor_channel == CH_BITS'(channel)) begin
-          drift_pending[channel] <= clamp12(14'(drift_base) + 14'(tcor_drift));
+          drift_pending[channel] <= drift_total;
         end
 
         if (init_done && burst_channel == CH_BITS'(channel)) begin
@@ -556,8 +578,8 @@ module umbriel_synchronizer
 
   assign line_old   = line[15];
   assign sine_index = burst_phase[15:8];
-  assign cosine     = SINE[sine_index + 8'd64];
-  assign sine       = SINE[sine_index];
+  assign cosine     = sine_of(sine_index + 8'd64);
+  assign sine       = sine_of(sine_index);
   assign pass_busy  = pass_stage == 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -646,15 +668,19 @@ module umbriel_synchronizer
   end
 
   // TIMING SEARCH
+  assign octant_phase = burst_step + 16'd256;
+
   umbriel_sync_timing u_timing (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (engine == SETUP),
+    .octant      (octant_phase[11:9]),
     .term_valid  (result_valid && result_tag[2]),
     .term_antenna(result_tag[0]),
     .term_re     (result_re),
     .term_im     (result_im),
-    .found       (timing_found),
+    .busy        (timing_busy),
     .found_index (timing_index)
   );
 

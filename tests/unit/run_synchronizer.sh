@@ -44,7 +44,7 @@ run() {
 }
 
 # Each case with an eager fetch and FFT, then with sample gaps and frame stalls
-for case in streams abort gain_step; do
+for case in streams abort gain_step timing; do
   run "$case" +cases="$CASES" +case="$case"
   run "${case}_gap30_hold40" +cases="$CASES" +case="$case" +gap=30 +hold=40 +seed=5
   run "${case}_gap60_hold70" +cases="$CASES" +case="$case" +gap=60 +hold=70 +seed=8

@@ -305,7 +305,7 @@ module synchronizer_tb;
       count = burst == 0 ? slot_timing[slot] : 128;
       instant = expected_seeks[slot * SLOT_SEEKS + burst][15:8];
       if (burst == 0) begin
-        abs_first = slot_start[slot] + 480;
+        abs_first = slot_start[slot] + 456;
       end else begin
         abs_first = first_abs[slot] + int'(8'(instant - 8'(first_instant[slot])));
       end
