@@ -6,7 +6,8 @@ two antenna front ends, each carrying the time-interleaved samples of 12
 IEEE 802.15.4g MR-OFDM option 1 channels, finds packets on every channel at
 once, and sends combined soft symbols to the FEC decoder. A channel switches
 to a stronger packet that starts under a weaker one. The block is built on
-IHP SG13G2 at 128 MHz as one flat level, ``umbriel_pcr``. What is seen at the
+IHP SG13G2 at 128 MHz as one flat level, ``umbriel_pcr``, with two detector
+lanes and four channels (``LANES`` = 2, set from the first synthesis). What is seen at the
 ports is given in :doc:`interface`.
 
 Numbers from the standard
@@ -41,9 +42,14 @@ generator must be rerun if the standard's tables differ.
 Sizes
 -----
 
-``LANES`` is the sizing parameter (2 to 8, default 6). There are
-``CHANNELS`` = 2 x ``LANES`` channels, one ring and one detector lane per two
-channels.
+``LANES`` is the sizing parameter (2 to 8). There are ``CHANNELS`` = 2 x
+``LANES`` channels, one ring and one detector lane per two channels. The plan
+was six lanes at about 105,000 instances. The first synthesis gave 194,855
+cells at six lanes, and each lane adds about 17,300, so two lanes come
+nearest the planned instance count and ``LANES`` is 2 (``runs/001``). The
+sizes below are per channel or per ring where they scale, and the symbol
+budgets are given for twelve channels, which is the most the units are built
+for.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +239,36 @@ many symbols have been issued, on RELEASE, or at SYMBOL_LIMIT.
 Synchronizer
 ~~~~~~~~~~~~
 
-The synchronizer takes each started stream's samples from the ring, from
-the replay pointer up to the newest instant, and then live. Per stream it
-estimates the fractional frequency offset from the angle of P at lag 16 and
-places the FFT windows from fine timing at the end of the STF and on the LTF
-(boundary detection, as in "A Synchronization Method for Crystal-Less
-OFDM-Based Wireless Body Area Network Applications", section III), with a
-fixed advance of WINDOW_ADVANCE instants into the cyclic prefix. A per-stream
+The synchronizer asks the sample fetch for bursts of one stream: a 208-instant
+timing burst from the flag's start plus 456 instants, and then one
+128-instant window per symbol. The fetch of the channel's ring sends a burst
+only once all of it has been written, as one uninterrupted run, and drops a
+burst whose first instant the writer has already overwritten (the stream is
+then aborted with LANE_ABORT reason 3). It places the 8-bit instant of a
+request against the channel's previous burst: the first burst after a replay
+starts 256 to 511 instants after the replay pointer, and each later one within
+-112 to +143 instants of the previous burst's last instant. The fetch also
+makes the first replay read the cycle after the restart controller loads the
+pointer, ahead of any burst, which meets the 8-cycle bound. Per stream the synchronizer estimates the fractional frequency offset from
+the angle of P at lag 16 and places the FFT windows from the boundary between
+the STF and the LTF (boundary detection, as in "A Synchronization Method for
+Crystal-Less OFDM-Based Wireless Body Area Network Applications", section
+III), with a fixed advance of WINDOW_ADVANCE instants into the cyclic prefix.
+The boundary is found from the lag-16 products of the timing burst, summed
+over both antennas and projected onto the expected rotation (the nearest
+eighth of a turn to 16 times the NCO step). Each product is quantized to
+-7 to 7 against the mean level of products 16 to 31, and every candidate t
+from 48 to 144 is scored as
+:math:`\sum q[t-16,t) - \sum q[t,t+16) + \sum q[t+16,t+64)`, which is
+largest where the negated last 64 STF samples start. The first maximum
+places the sign flip, and the first LTF window starts 128 instants later,
+less WINDOW_ADVANCE. The burst covers a flag start from 24 instants early to
+72 late. There is no second search on the LTF itself: a direct correlation
+with the known LTF fails under a residual offset of 8 tones, and the lag-128
+autocorrelation would need a 128-deep delay line. In ``model/sync_timing_sweep.py``
+no window is late from 4 dB SNR up on two-tap and flat-fading channels, with
+and without a gain step; two windows of 600 are late at 0 and 2 dB on flat
+fading. A per-stream
 NCO and derotator feed FFT buffer 0. The lag-16 angle is unambiguous only within
 1.333 MHz / 32 = 41.7 kHz (4 tones), so what remains after it is a multiple
 of 8 tones. The integer frequency offset, found after the FFT over
@@ -278,7 +307,10 @@ Memories
 
 Every SRAM sits behind ``umbriel_sram``, which registers the read data next
 to the macro (two-cycle read latency), ties A_DLY high and checks that no two
-requests meet in a cycle.
+requests meet in a cycle. There is one ring per lane and one channel-estimate
+bank per four channels, so at two lanes the block holds seven macros: two
+rings, one bank, the two FFT buffers, the covariance memory and the stream
+state.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +318,10 @@ requests meet in a cycle.
    * - Instance
      - Macro
      - Use
-   * - ring 0 to 5
+   * - ring 0 to ``LANES`` - 1
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 2 channels x 256 instants, both antennas
-   * - CE bank 0 to 2
+   * - CE bank 0 to ``CHANNELS`` / 4 - 1
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 4 channels x 128 tones, H and then the weights
    * - FFT buffer 0
@@ -305,7 +337,8 @@ requests meet in a cycle.
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - NCO, offsets, timing and symbol count per stream
 
-The macros total 9 x 0.150 + 2 x 0.080 + 0.093 + 0.050 = 1.65 mm\ :sup:`2`.
+At two lanes the macros total 3 x 0.150 + 2 x 0.080 + 0.093 + 0.050 =
+0.75 mm\ :sup:`2` (1.65 mm\ :sup:`2` at six lanes).
 
 Clocking
 --------
