@@ -40,6 +40,11 @@
   "rtl/umbriel_lane_reader.sv",
   "rtl/umbriel_pcr.sv",
   "rtl/umbriel_reset_sync.sv",
+  "rtl/umbriel_restart_ctrl.sv",
+  "rtl/umbriel_ring.sv",
+  "rtl/umbriel_round_assembler.sv",
+  "rtl/umbriel_sample_fetch.sv",
+  "rtl/umbriel_sample_merge.sv",
   "rtl/umbriel_skid_buffer.sv",
   "rtl/umbriel_sram.sv",
   "rtl/umbriel_sync_bit.sv",
