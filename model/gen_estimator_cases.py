@@ -280,6 +280,38 @@ def case_overlap(root, failures):
     return scenario.write(root)
 
 
+def case_search_overlap(root, failures):
+    # The offset searches of channels 8 and 10 run while channel 2's output
+    # passes do, and that of channel 6 while channel 8's weights are found,
+    # so each pair wants the shared multipliers at once.
+    rng = np.random.default_rng(61)
+    scenario = Scenario("search_overlap")
+    first = Link(rng, snr_db=15, taps=2, advance=3)
+    others = [Link(rng, snr_db=12 + 2 * i, taps=2, advance=2, offset=i) for i in range(2)]
+    late = Link(rng, snr_db=14, taps=2, advance=1, offset=-1)
+    scenario.ltf(2, 3, first)
+    scenario.wait(6000)
+    for symbol in range(4):
+        scenario.data(2, 3, symbol, first)
+        if symbol < 2:
+            found = scenario.ltf1_only(8 + 2 * symbol, 1, others[symbol])
+            require(found == symbol, f"search_overlap: channel {8 + 2 * symbol} offset {found}", failures)
+        scenario.wait(300)
+    scenario.wait(6000)
+    for index in range(2):
+        scenario.ltf2_only(8 + 2 * index, 1, others[index])
+        if index == 0:
+            found = scenario.ltf1_only(6, 4, late)
+            require(found == -1, f"search_overlap: channel 6 offset {found}", failures)
+    scenario.wait(12000)
+    for symbol in range(2):
+        for index in range(2):
+            beats, _ = scenario.data(8 + 2 * index, 1, symbol, others[index])
+            require(beats is not None, f"search_overlap: channel {8 + 2 * index} symbol {symbol} has its weights",
+                    failures)
+    return scenario.write(root)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Estimator unit test cases")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "estimator"))
@@ -295,6 +327,7 @@ def main():
     folders.append(case_scale(root, failures))
     folders.append(case_traffic(root, failures))
     folders.append(case_overlap(root, failures))
+    folders.append(case_search_overlap(root, failures))
     with open(os.path.join(root, "README"), "w") as handle:
         handle.write(f"Estimator unit test vectors, {HEADER_NOTE}.\n")
         handle.write("Each folder holds stimulus.txt (bins and controls for the testbench) and the\n")

@@ -277,8 +277,10 @@ module umbriel_est_front
   end
 
   // PEAK TRACKING
-  // LTF1 keeps the largest component of both antennas, for the offset search.
-  // LTF2 keeps the largest component of the channel estimate, for normalizing.
+  // LTF1 keeps the bit length of the largest component of both antennas, for
+  // the offset search. LTF2 keeps that of the channel estimate, for
+  // normalizing. Only the length is used, so the magnitudes are ORed rather
+  // than compared.
   logic signed [15:0] ltf2_h [0:3];
   logic               ltf2_h_valid;
 
@@ -296,12 +298,11 @@ module umbriel_est_front
   always_comb begin
     peak_next = peak;
     if (in_valid & (job_kind == KIND_LTF1) & (go0 | go1)) begin
-      if (magnitude(in_re) > peak_next) peak_next = magnitude(in_re);
-      if (magnitude(in_im) > peak_next) peak_next = magnitude(in_im);
+      peak_next = peak_next | magnitude(in_re) | magnitude(in_im);
     end
     if (ltf2_h_valid) begin
       for (int part = 0; part < 4; part++) begin
-        if (magnitude_full(ltf2_h[part]) > peak_next) peak_next = magnitude_full(ltf2_h[part]);
+        peak_next = peak_next | magnitude_full(ltf2_h[part]);
       end
     end
   end
@@ -312,7 +313,7 @@ module umbriel_est_front
     end else if (first0) begin
       peak <= '0;
       if (in_kind == KIND_LTF1 && slot_free_valid && !abort_new) begin
-        peak <= (magnitude(in_re) > magnitude(in_im)) ? magnitude(in_re) : magnitude(in_im);
+        peak <= magnitude(in_re) | magnitude(in_im);
       end
     end else begin
       peak <= peak_next;
@@ -320,9 +321,11 @@ module umbriel_est_front
   end
 
   // ANTENNA 1 PIPELINE
-  // Stage 0 issues the reads, data returns in stage 2. Writes leave in odd
-  // stages (3, 9, 11) so that they fall between the reads of bins that
-  // arrive every other cycle.
+  // Stage 0 issues the buffer and bank reads, data returns in stage 2. The
+  // covariance read goes out in stage 4 and returns in stage 6, just before
+  // the update, so the old word is not carried down the pipeline. Writes
+  // leave in odd stages (3 and 9) so that they fall between the reads of
+  // bins that arrive every other cycle.
   typedef struct packed {
     logic [1:0]             kind;
     logic [CH_BITS-1:0]     channel;
@@ -335,10 +338,10 @@ module umbriel_est_front
   } stage_t;
 
   stage_t head;
-  stage_t stage [1:11];
-  logic   stage_valid [1:11];
-  logic signed [15:0] y1_re [1:2];
-  logic signed [15:0] y1_im [1:2];
+  stage_t stage [1:9];
+  logic   stage_valid [1:9];
+  logic signed [15:0] y1_re [1:3];
+  logic signed [15:0] y1_im [1:3];
 
   logic [6:0]  tone;
   logic [6:0]  ce_index;
@@ -375,12 +378,12 @@ module umbriel_est_front
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 11; s++) begin
+      for (int s = 1; s <= 9; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[1] <= go1;
-      for (int s = 2; s <= 11; s++) begin
+      for (int s = 2; s <= 9; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
     end
@@ -395,24 +398,26 @@ module umbriel_est_front
     stage[1].sign    <= head.sign;
     stage[1].first   <= head.first;
     stage[1].norm    <= head.norm;
-    for (int s = 2; s <= 11; s++) begin
+    for (int s = 2; s <= 9; s++) begin
       stage[s].kind    <= stage[s-1].kind;
       stage[s].channel <= stage[s-1].channel;
       stage[s].group   <= stage[s-1].group;
       stage[s].sign    <= stage[s-1].sign;
-      if (s <= 9) begin
-        stage[s].slot  <= stage[s-1].slot;
-        stage[s].index <= stage[s-1].index;
-      end
-      if (s == 2) begin
+      stage[s].slot    <= stage[s-1].slot;
+      stage[s].index   <= stage[s-1].index;
+      if (s <= 6) begin
         stage[s].first <= stage[s-1].first;
-        stage[s].norm  <= stage[s-1].norm;
+      end
+      if (s <= 3) begin
+        stage[s].norm <= stage[s-1].norm;
       end
     end
     y1_re[1] <= in_re;
     y1_im[1] <= in_im;
     y1_re[2] <= y1_re[1];
     y1_im[2] <= y1_im[1];
+    y1_re[3] <= y1_re[2];
+    y1_im[3] <= y1_im[2];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -467,6 +472,20 @@ module umbriel_est_front
     return saturate16(wide);
   endfunction
 
+  // One normalizer serves antenna 0 in stage 2 and antenna 1 in stage 3,
+  // which no other bin of the pass occupies.
+  logic signed [15:0] unscaled_re;
+  logic signed [15:0] unscaled_im;
+  logic [3:0]         scale_norm;
+  logic signed [15:0] scaled_re;
+  logic signed [15:0] scaled_im;
+
+  assign unscaled_re = stage_valid[3] ? y1_re[3] : y0_re;
+  assign unscaled_im = stage_valid[3] ? y1_im[3] : y0_im;
+  assign scale_norm  = stage_valid[3] ? stage[3].norm : stage[2].norm;
+  assign scaled_re   = normalize(unscaled_re, scale_norm);
+  assign scaled_im   = normalize(unscaled_im, scale_norm);
+
   // STAGE 3 OPERANDS
   logic [63:0]        ltf_word;
   logic signed [15:0] e_re [0:1];
@@ -475,9 +494,6 @@ module umbriel_est_front
   logic signed [15:0] w_im [0:1];
   logic signed [15:0] yn_re [0:1];
   logic signed [15:0] yn_im [0:1];
-  logic [63:0]        cov_old_a;
-  logic [63:0]        cov_old_b;
-  logic [63:0]        cov_old_c;
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
@@ -497,17 +513,12 @@ module umbriel_est_front
       w_im[0]  <= a_im[0];
       w_re[1]  <= a_re[1];
       w_im[1]  <= a_im[1];
-      yn_re[0] <= normalize(y0_re, stage[2].norm);
-      yn_im[0] <= normalize(y0_im, stage[2].norm);
-      yn_re[1] <= normalize(y1_re[2], stage[2].norm);
-      yn_im[1] <= normalize(y1_im[2], stage[2].norm);
-      cov_old_a <= stage[2].first ? 64'd0 : cov_rdata;
+      yn_re[0] <= scaled_re;
+      yn_im[0] <= scaled_im;
     end
-    if (stage_valid[4]) begin
-      cov_old_b <= cov_old_a;
-    end
-    if (stage_valid[6]) begin
-      cov_old_c <= cov_old_b;
+    if (stage_valid[3]) begin
+      yn_re[1] <= scaled_re;
+      yn_im[1] <= scaled_im;
     end
   end
 
@@ -608,22 +619,43 @@ module umbriel_est_front
 
   // COVARIANCE UPDATE
   // The word keeps a shared exponent that only grows, so the mantissas are
-  // shifted up by the stored exponent, summed, and renormalized.
+  // shifted up by the stored exponent, summed, and renormalized. Two lanes
+  // do the shift and add, for r11 and r22 in stage 6 straight from the read
+  // data and for r12 in stage 7, and the word is written in stage 9.
+  logic [63:0]        cov_old;
   logic [4:0]         old_exponent;
-  logic [13:0]        old_r11;
-  logic [13:0]        old_r22;
   logic signed [14:0] old_r12_re;
   logic signed [14:0] old_r12_im;
-  assign old_exponent = cov_old_c[62:58];
-  assign old_r11      = cov_old_c[57:44];
-  assign old_r22      = cov_old_c[43:30];
-  assign old_r12_re   = cov_old_c[29:15];
-  assign old_r12_im   = cov_old_c[14:0];
+  logic [4:0]         kept_exponent;
+  logic signed [14:0] kept_r12_re;
+  logic signed [14:0] kept_r12_im;
+
+  assign cov_old      = stage[6].first ? 64'd0 : cov_rdata;
+  assign old_exponent = cov_old[62:58];
+  assign old_r12_re   = cov_old[29:15];
+  assign old_r12_im   = cov_old[14:0];
+
+  logic               lane_late;
+  logic [4:0]         lane_shift;
+  logic signed [14:0] lane_old [0:1];
+  logic signed [32:0] lane_sum [0:1];
+  logic signed [39:0] lane_acc [0:1];
+
+  assign lane_late   = stage_valid[7];
+  assign lane_shift  = lane_late ? kept_exponent : old_exponent;
+  assign lane_old[0] = lane_late ? kept_r12_re : 15'(cov_old[57:44]);
+  assign lane_old[1] = lane_late ? kept_r12_im : 15'(cov_old[43:30]);
+  assign lane_sum[0] = lane_late ? sum_b[0] : sum_a[0];
+  assign lane_sum[1] = lane_late ? sum_b[1] : sum_a[1];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_acc[lane] = (40'(lane_old[lane]) <<< lane_shift) + 40'(lane_sum[lane]);
+    end
+  end
 
   logic signed [39:0] acc [0:3];
-  logic signed [39:0] acc_hold [0:3];
   logic [39:0]        acc_max;
-  logic [4:0]         acc_exponent;
   logic [4:0]         new_exponent;
   logic [5:0]         max_length;
   logic [63:0]        cov_word;
@@ -634,6 +666,8 @@ module umbriel_est_front
     return value[14:0];
   endfunction
 
+  assign acc_max = (acc[0] > acc[1]) ? acc[0] : acc[1];
+
   always_comb begin
     max_length = 6'd0;
     for (int bit_index = 0; bit_index < 40; bit_index++) begin
@@ -643,38 +677,40 @@ module umbriel_est_front
     end
   end
 
+  // Each value is read in the stage after it is written and before the next
+  // bin, two cycles behind, writes it again.
   always_ff @(posedge clk) begin
+    if (stage_valid[6]) begin
+      acc[0]        <= lane_acc[0];
+      acc[1]        <= lane_acc[1];
+      kept_exponent <= old_exponent;
+      kept_r12_re   <= old_r12_re;
+      kept_r12_im   <= old_r12_im;
+    end
     if (stage_valid[7]) begin
-      acc[0]       <= (40'(old_r11) <<< old_exponent) + 40'(sum_a[0]);
-      acc[1]       <= (40'(old_r22) <<< old_exponent) + 40'(sum_a[1]);
-      acc[2]       <= (40'(old_r12_re) <<< old_exponent) + 40'(sum_b[0]);
-      acc[3]       <= (40'(old_r12_im) <<< old_exponent) + 40'(sum_b[1]);
-      acc_exponent <= old_exponent;
-    end
-    if (stage_valid[8]) begin
-      acc_max  <= (acc[0] > acc[1]) ? acc[0] : acc[1];
-      acc_hold <= acc;
-    end
-    if (stage_valid[9]) begin
-      new_exponent <= acc_exponent;
-      if (max_length > 6'd14 && (max_length - 6'd14) > {1'b0, acc_exponent}) begin
+      acc[2]       <= lane_acc[0];
+      acc[3]       <= lane_acc[1];
+      new_exponent <= kept_exponent;
+      if (max_length > 6'd14 && (max_length - 6'd14) > {1'b0, kept_exponent}) begin
         new_exponent <= 5'(max_length - 6'd14);
       end
     end
-    if (stage_valid[10]) begin
-      cov_word <= {1'b0, new_exponent, 14'(acc_hold[0] >>> new_exponent), 14'(acc_hold[1] >>> new_exponent),
-                   saturate15(acc_hold[2] >>> new_exponent), saturate15(acc_hold[3] >>> new_exponent)};
+    if (stage_valid[8]) begin
+      cov_word <= {1'b0, new_exponent, 14'(acc[0] >>> new_exponent), 14'(acc[1] >>> new_exponent),
+                   saturate15(acc[2] >>> new_exponent), saturate15(acc[3] >>> new_exponent)};
     end
   end
 
   // MEMORY REQUESTS
   logic fb_write_data;
   logic ce_write;
+  logic cov_read;
   logic cov_write;
 
   assign fb_write_data = stage_valid[9] & (stage[9].kind == KIND_DATA);
   assign ce_write      = stage_valid[3] & (stage[3].kind != KIND_DATA);
-  assign cov_write     = stage_valid[11] & (stage[11].kind == KIND_LTF2) & (stage[11].sign != 2'sd0);
+  assign cov_read      = stage_valid[4] & (stage[4].kind == KIND_LTF2) & (stage[4].sign != 2'sd0);
+  assign cov_write     = stage_valid[9] & (stage[9].kind == KIND_LTF2) & (stage[9].sign != 2'sd0);
 
   always_comb begin
     fb_req   = 1'b0;
@@ -717,13 +753,13 @@ module umbriel_est_front
     cov_we    = 1'b0;
     cov_addr  = '0;
     cov_wdata = cov_word;
-    if (go1 && job_kind == KIND_LTF2 && tone_sign != 2'sd0) begin
+    if (cov_read) begin
       cov_req  = 1'b1;
-      cov_addr = {job_channel, in_index[6:3]};
+      cov_addr = {stage[4].channel, stage[4].group};
     end else if (cov_write) begin
       cov_req  = 1'b1;
       cov_we   = 1'b1;
-      cov_addr = {stage[11].channel, stage[11].group};
+      cov_addr = {stage[9].channel, stage[9].group};
     end
   end
 

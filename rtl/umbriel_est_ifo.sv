@@ -27,7 +27,15 @@ module umbriel_est_ifo
   output logic [2:0]                    ce_req,
   output logic [8:0]                    ce_addr,
   input  logic                          ce_grant,
-  input  logic [2:0][63:0]              ce_rdata
+  input  logic [2:0][63:0]              ce_rdata,
+
+  // shared multipliers
+  input  logic                          engine_free,
+  output logic                          engine_claim,
+  output logic                          mult_use,
+  output logic [3:0][15:0]              mult_a,
+  output logic [3:0][15:0]              mult_b,
+  input  logic [3:0][31:0]              product
 );
 
   // JOB SELECTION
@@ -62,7 +70,9 @@ module umbriel_est_ifo
 
   // READS
   // Each pass reads bin 127 first and then bins 0 to 127, so that every bin
-  // has its lower neighbour in the previous read.
+  // has its lower neighbour in the previous read. A read goes out at most
+  // every other cycle, because each bin takes the shared multipliers for
+  // two, and only while they are free.
   logic        issuing;
   logic [6:0]  read_bin;
   logic [1:0]  read_valid;
@@ -71,7 +81,7 @@ module umbriel_est_ifo
   logic        read_prime_1;
   logic        read_prime_2;
 
-  assign issuing  = (state == PASS) & (issue <= 8'd128);
+  assign issuing  = (state == PASS) & (issue <= 8'd128) & ~read_valid[0] & engine_free;
   assign read_bin = (issue == 8'd0) ? 7'd127 : 7'(issue - 8'd1);
 
   always_comb begin
@@ -129,35 +139,34 @@ module umbriel_est_ifo
   end
 
   // DIFFERENTIAL PRODUCTS
-  // D(k) = Y0(k) conj(Y0(k-1)) + Y1(k) conj(Y1(k-1)), eight products a bin.
-  logic signed [8:0]  mult_a [0:7];
-  logic signed [8:0]  mult_b [0:7];
-  logic signed [17:0] product [0:7];
+  // D(k) = Y0(k) conj(Y0(k-1)) + Y1(k) conj(Y1(k-1)). Four products of
+  // antenna 0 go first and those of antenna 1 in the next cycle.
+  logic [3:0]         sum_valid;
+  logic               second_antenna;
+  logic [1:0]         pick;
+  logic signed [17:0] term [0:3];
+
+  assign second_antenna = sum_valid[0];
+  assign pick           = second_antenna ? 2'd2 : 2'd0;
+  assign mult_use       = product_valid | second_antenna;
 
   always_comb begin
-    for (int antenna = 0; antenna < 2; antenna++) begin
-      mult_a[4*antenna + 0] = current[2*antenna];
-      mult_b[4*antenna + 0] = previous[2*antenna];
-      mult_a[4*antenna + 1] = current[2*antenna + 1];
-      mult_b[4*antenna + 1] = previous[2*antenna + 1];
-      mult_a[4*antenna + 2] = current[2*antenna + 1];
-      mult_b[4*antenna + 2] = previous[2*antenna];
-      mult_a[4*antenna + 3] = current[2*antenna];
-      mult_b[4*antenna + 3] = previous[2*antenna + 1];
+    mult_a[0] = 16'(current[pick]);
+    mult_b[0] = 16'(previous[pick]);
+    mult_a[1] = 16'(current[pick + 2'd1]);
+    mult_b[1] = 16'(previous[pick + 2'd1]);
+    mult_a[2] = 16'(current[pick + 2'd1]);
+    mult_b[2] = 16'(previous[pick]);
+    mult_a[3] = 16'(current[pick]);
+    mult_b[3] = 16'(previous[pick + 2'd1]);
+    for (int m = 0; m < 4; m++) begin
+      term[m] = product[m][17:0];
     end
   end
 
-  for (genvar m = 0; m < 8; m++) begin : g_mult
-    umbriel_est_mult #(.A_BITS(9), .B_BITS(9)) u_mult (
-      .clk    (clk),
-      .a      (mult_a[m]),
-      .b      (mult_b[m]),
-      .product(product[m])
-    );
-  end
-
-  logic [2:0]         sum_valid;
   logic [6:0]         sum_bin [0:2];
+  logic signed [18:0] first_re;
+  logic signed [18:0] first_im;
   logic signed [15:0] difference_re;
   logic signed [15:0] difference_im;
 
@@ -173,36 +182,60 @@ module umbriel_est_ifo
     if (!rst_n) begin
       sum_valid <= '0;
     end else begin
-      sum_valid <= {sum_valid[1:0], product_valid};
+      sum_valid <= {sum_valid[2:0], product_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     sum_bin[0] <= product_bin;
-    sum_bin[1] <= sum_bin[0];
-    sum_bin[2] <= sum_bin[1];
+    for (int s = 1; s < 3; s++) begin
+      sum_bin[s] <= sum_bin[s-1];
+    end
     if (sum_valid[1]) begin
-      difference_re <= scale_down(20'(product[0]) + 20'(product[1]) + 20'(product[4]) + 20'(product[5]));
-      difference_im <= scale_down(20'(product[2]) - 20'(product[3]) + 20'(product[6]) - 20'(product[7]));
+      first_re <= 19'(term[0]) + 19'(term[1]);
+      first_im <= 19'(term[2]) - 19'(term[3]);
+    end
+    if (sum_valid[2]) begin
+      difference_re <= scale_down(20'(first_re) + 20'(term[0]) + 20'(term[1]));
+      difference_im <= scale_down(20'(first_im) + 20'(term[2]) - 20'(term[3]));
     end
   end
 
   // CORRELATION
+  // A pass accumulates two offsets, the pass offset and the next one, with
+  // the same differential products.
   logic signed [23:0] corr_re;
   logic signed [23:0] corr_im;
+  logic signed [23:0] next_re;
+  logic signed [23:0] next_im;
   logic [6:0]         pattern_bin;
   logic signed [1:0]  pattern;
+  logic signed [1:0]  next_pattern;
+  logic               second_offset;
   logic [24:0]        metric;
   logic [24:0]        metric_sum;
   logic [24:0]        best_metric;
   logic               best_found;
   logic signed [4:0]  best_offset;
 
+  // The signs are looked up a stage ahead, which the fixed offset of a
+  // pass allows.
   assign pattern_bin = sum_bin[2] - 7'(offset);
-  assign pattern     = LTF_SIGN[pattern_bin] * LTF_SIGN[pattern_bin - 7'd1];
+
+  always_ff @(posedge clk) begin
+    pattern      <= LTF_SIGN[pattern_bin] * LTF_SIGN[pattern_bin - 7'd1];
+    next_pattern <= LTF_SIGN[pattern_bin - 7'd1] * LTF_SIGN[pattern_bin - 7'd2];
+  end
 
   function automatic logic [24:0] absolute(input logic signed [23:0] value);
     return value[23] ? 25'(-25'(value)) : 25'(value);
+  endfunction
+
+  function automatic logic signed [23:0] correlate(input logic signed [23:0] value, input logic signed [1:0] sign,
+                                                   input logic signed [15:0] difference);
+    if (sign == 2'sd1) return value + 24'(difference);
+    if (sign == -2'sd1) return value - 24'(difference);
+    return value;
   endfunction
 
   assign metric_sum = absolute(corr_re) + absolute(corr_im);
@@ -214,8 +247,10 @@ module umbriel_est_ifo
   end
 
   // PASS CONTROL
+  // The weights stay off the multipliers for the whole pass.
   logic in_flight;
-  assign in_flight = |read_valid | product_valid | |sum_valid;
+  assign in_flight    = |read_valid | product_valid | |sum_valid;
+  assign engine_claim = (state == PASS) | (state == DRAIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,6 +291,8 @@ module umbriel_est_ifo
           if (offset == $signed({1'b0, range})) begin
             state        <= IDLE;
             result_valid <= 1'b1;
+          end else if (!second_offset) begin
+            state <= MEASURE;
           end else begin
             state <= PASS;
             issue <= '0;
@@ -271,29 +308,32 @@ module umbriel_est_ifo
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      channel    <= next_channel;
-      epoch      <= channel_epoch[next_channel];
-      range      <= ifo_range;
-      offset     <= -$signed({1'b0, ifo_range});
-      shift_bits <= (channel_exponent[next_channel] > 4'd8) ? channel_exponent[next_channel] - 4'd8 : 4'd0;
-      corr_re    <= '0;
-      corr_im    <= '0;
+      channel       <= next_channel;
+      epoch         <= channel_epoch[next_channel];
+      range         <= ifo_range;
+      offset        <= -$signed({1'b0, ifo_range});
+      shift_bits    <= (channel_exponent[next_channel] > 4'd8) ? channel_exponent[next_channel] - 4'd8 : 4'd0;
+      corr_re       <= '0;
+      corr_im       <= '0;
+      next_re       <= '0;
+      next_im       <= '0;
+      second_offset <= 1'b0;
     end else if (state == DECIDE) begin
       if (!best_found || metric > best_metric) begin
         best_metric <= metric;
         best_offset <= offset;
       end
-      offset  <= offset + 5'sd1;
-      corr_re <= '0;
-      corr_im <= '0;
-    end else if (sum_valid[2]) begin
-      if (pattern == 2'sd1) begin
-        corr_re <= corr_re + 24'(difference_re);
-        corr_im <= corr_im + 24'(difference_im);
-      end else if (pattern == -2'sd1) begin
-        corr_re <= corr_re - 24'(difference_re);
-        corr_im <= corr_im - 24'(difference_im);
-      end
+      offset        <= offset + 5'sd1;
+      second_offset <= ~second_offset;
+      corr_re       <= second_offset ? 24'sd0 : next_re;
+      corr_im       <= second_offset ? 24'sd0 : next_im;
+      next_re       <= '0;
+      next_im       <= '0;
+    end else if (sum_valid[3]) begin
+      corr_re <= correlate(corr_re, pattern, difference_re);
+      corr_im <= correlate(corr_im, pattern, difference_im);
+      next_re <= correlate(next_re, next_pattern, difference_re);
+      next_im <= correlate(next_im, next_pattern, difference_im);
     end
   end
 

@@ -20,6 +20,7 @@ module umbriel_est_output
   output logic                          slot_release,
   output logic [1:0]                    slot_release_id,
   output logic                          active,
+  output logic                          tones_active,
   output logic [CH_BITS-1:0]            active_channel,
   output logic [EPOCH_BITS-1:0]         active_epoch,
 
@@ -177,6 +178,7 @@ module umbriel_est_output
 
   assign job_take        = (state == IDLE) & ~marker_found & job_valid;
   assign active          = (state != IDLE) & (state != MARKER);
+  assign tones_active    = (state == FIT_DONE) | (state == TONES);
   assign active_channel  = channel;
   assign active_epoch    = epoch;
   assign end_sent        = (state == MARKER) & marker_found & marker_is_end & (queue_count < 3'd4);
@@ -555,7 +557,7 @@ module umbriel_est_output
   logic signed [11:0] sine;
   logic signed [7:0]  tone_level;
   logic [15:0]        scale [4:6];
-  logic [5:0]         shift_amount [4:8];
+  logic [4:0]         shift_amount [4:8];  // rounding shift less 6
   logic signed [17:0] x_re;
   logic signed [17:0] x_im;
   logic signed [7:0]  soft_re;
@@ -604,7 +606,7 @@ module umbriel_est_output
 
     // stage 3: scale from the group level
     scale[4]        <= 16'(EXP2[tone_level[2:0]]) * 16'(soft_scale);
-    shift_amount[4] <= 6'(6'sd21 - 6'(tone_level >>> 3));
+    shift_amount[4] <= 5'(6'sd15 - 6'(tone_level >>> 3));
     scale[5]        <= scale[4];
     scale[6]        <= scale[5];
     for (int s = 5; s <= 8; s++) begin
@@ -647,11 +649,28 @@ module umbriel_est_output
     x_im <= 18'((33'(rotate_product[2]) - 33'(rotate_product[3])) >>> 11);
   end
 
-  function automatic logic signed [7:0] soft_round(input logic signed [34:0] value, input logic [5:0] amount);
-    logic signed [39:0] rounded;
-    rounded = (40'(value) + (40'sd1 <<< (amount - 6'd1))) >>> amount;
-    if (rounded > 40'sd127) return 8'sd127;
-    if (rounded < -40'sd127) return -8'sd127;
+  // Rounding half up by 2^(21 - level / 8) is taken as a floor shift by one
+  // bit less, an increment and a last halving, which gives the same value
+  // without a wide rounding adder. The full shift is at least 6, so five
+  // bits go first and the pipeline carries the rest (0 to 31). Anything
+  // outside -256 to 255 after the shift saturates either way.
+  function automatic logic signed [7:0] soft_round(input logic signed [34:0] value, input logic [4:0] amount);
+    logic signed [29:0] coarse;
+    logic signed [29:0] shifted;
+    logic signed [9:0]  clamped;
+    logic signed [9:0]  rounded;
+    coarse  = 30'(value >>> 5);
+    shifted = coarse >>> amount;
+    if (shifted > 30'sd255) begin
+      clamped = 10'sd255;
+    end else if (shifted < -30'sd256) begin
+      clamped = -10'sd256;
+    end else begin
+      clamped = shifted[9:0];
+    end
+    rounded = (clamped + 10'sd1) >>> 1;
+    if (rounded > 10'sd127) return 8'sd127;
+    if (rounded < -10'sd127) return -8'sd127;
     return rounded[7:0];
   endfunction
 

@@ -11,10 +11,11 @@ module umbriel_est_serial_mult (
 
   logic               busy;
   logic [4:0]         step;
-  logic signed [51:0] addend;
-  logic [17:0]        bits;
+  logic signed [33:0] multiplicand;
+  logic signed [34:0] high;
+  logic [17:0]        low;
+  logic signed [34:0] high_next;
 
-  // The top bit of b weighs -2^17, so the last step subtracts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -35,18 +36,27 @@ module umbriel_est_serial_mult (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      product <= '0;
-      addend  <= 52'(a);
-      bits    <= b;
-    end else if (busy) begin
-      if (bits[0]) begin
-        product <= (step == 5'd17) ? (product - addend) : (product + addend);
-      end
-      addend <= addend <<< 1;
-      bits   <= bits >> 1;
+  // ACCUMULATE AND SHIFT
+  // The sum moves right one bit a step while the multiplier bits leave low
+  // at the bottom. The top bit of b weighs -2^17, so the last step subtracts.
+  always_comb begin
+    high_next = high;
+    if (low[0]) begin
+      high_next = (step == 5'd17) ? (high - 35'(multiplicand)) : (high + 35'(multiplicand));
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      multiplicand <= a;
+      high         <= '0;
+      low          <= b;
+    end else if (busy) begin
+      high <= high_next >>> 1;
+      low  <= {high_next[0], low[17:1]};
+    end
+  end
+
+  assign product = 52'({high, low});
 
 endmodule

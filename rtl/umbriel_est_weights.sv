@@ -42,6 +42,7 @@ module umbriel_est_weights
   // shared multipliers
   input  logic                          engine_free,
   output logic                          engine_hold,
+  output logic                          engine_busy,
   output logic                          mult_use,
   output logic [3:0][15:0]              mult_a,
   output logic [3:0][15:0]              mult_b,
@@ -51,8 +52,8 @@ module umbriel_est_weights
   typedef enum logic [4:0] {
     IDLE, GROUP_READ, GROUP_WAIT, GROUP_LOAD, DET_WAIT, DET_DONE,
     TONE_READ, TONE_WAIT, TONE_LOAD, ADJ_1, ADJ_2, ADJ_3, ADJ_4, ADJ_5,
-    QUAD_1, QUAD_2, QUAD_3, RECIP_STEP, SCALE_1, SCALE_2, SCALE_3, TONE_WRITE,
-    LOG_STEP, LEVEL_STEP, GROUP_WRITE, MEAN_STEP, FINISH
+    QUAD_1, QUAD_2, QUAD_3, RECIP_STEP, SCALE_1, SCALE_2, SCALE_3, SCALE_4, TONE_WRITE,
+    LOG_STEP, LOG_STEP_2, LEVEL_STEP, GROUP_WRITE, MEAN_STEP, FINISH
   } state_t;
 
   state_t                 state;
@@ -124,7 +125,8 @@ module umbriel_est_weights
   logic [7:0]          recip;
   logic signed [5:0]   amount;
   logic signed [31:0]  adj_a [0:3];
-  logic signed [31:0]  adj_b [0:3];
+  logic signed [33:0]  adj_v0;
+  logic signed [33:0]  adj_v1;
   logic [33:0]         quadratic;
   logic [37:0]         total;
   logic [29:0]         determinant;
@@ -161,7 +163,7 @@ module umbriel_est_weights
         mult_a = {h[3], h[2], h[1], h[0]};
         mult_b = {v[3], v[2], v[1], v[0]};
       end
-      SCALE_1: begin
+      SCALE_1, SCALE_2: begin
         mult_a = {v[3], v[2], v[1], v[0]};
         mult_b = {16'(recip), 16'(recip), 16'(recip), 16'(recip)};
       end
@@ -180,14 +182,22 @@ module umbriel_est_weights
   // or tone step starts only while they are free, and holds off the output
   // pass until its last product is taken.
   assign mult_use = (state == GROUP_LOAD) | (state == ADJ_1) | (state == ADJ_2) | (state == ADJ_3)
-                  | (state == QUAD_1) | (state == SCALE_1);
+                  | (state == QUAD_1) | (state == SCALE_1) | (state == SCALE_2);
+
+  always_comb begin
+    case (state)
+      GROUP_WAIT, GROUP_LOAD, DET_WAIT, DET_DONE, TONE_WAIT, TONE_LOAD, ADJ_1, ADJ_2, ADJ_3, ADJ_4,
+      ADJ_5, QUAD_1, QUAD_2, QUAD_3, RECIP_STEP, SCALE_1, SCALE_2, SCALE_3, SCALE_4: engine_busy = 1'b1;
+      default:     engine_busy = 1'b0;
+    endcase
+  end
 
   always_comb begin
     case (state)
       GROUP_READ:  engine_hold = group_used & cov_grant;
       TONE_READ:   engine_hold = tone_active & ce_grant;
       GROUP_WAIT, GROUP_LOAD, DET_WAIT, DET_DONE, TONE_WAIT, TONE_LOAD, ADJ_1, ADJ_2, ADJ_3, ADJ_4,
-      ADJ_5, QUAD_1, QUAD_2, QUAD_3, RECIP_STEP, SCALE_1, SCALE_2, SCALE_3: engine_hold = 1'b1;
+      ADJ_5, QUAD_1, QUAD_2, QUAD_3, RECIP_STEP, SCALE_1, SCALE_2, SCALE_3, SCALE_4: engine_hold = 1'b1;
       default:     engine_hold = 1'b0;
     endcase
   end
@@ -212,46 +222,56 @@ module umbriel_est_weights
     return length;
   endfunction
 
-  function automatic logic signed [11:0] log2_eighths(input logic [37:0] value);
-    logic [5:0]  length;
-    logic [37:0] aligned;
-    length  = length_of(value);
-    aligned = (length >= 6'd5) ? (value >> (length - 6'd5)) : (value << (6'd5 - length));
-    return 12'(8 * (int'(length) - 1)) + 12'(LOG_FRACTION[aligned[3:0]]);
-  endfunction
-
-  // The product of v and the reciprocal fits 23 bits, and the shift runs
-  // from -16 to 17, so the left shift saturates by comparing the operand.
+  // The product of v and the reciprocal fits 23 bits and the shift runs
+  // from -16 to 17. The value is placed 16 bits up so that one arithmetic
+  // right shift covers both directions, and the result saturates to 16 bits.
   function automatic logic signed [15:0] weight_round(input logic signed [22:0] value, input logic signed [5:0] shift);
-    logic [4:0]         up;
-    logic signed [22:0] high;
-    logic signed [22:0] low;
-    logic signed [22:0] lowered;
-    if (shift < 0) begin
-      up   = 5'(-shift);
-      high = 23'sd32767 >>> up;
-      low  = -(23'sd32768 >>> up);
-      if (value > high) return 16'sd32767;
-      if (value < low) return -16'sd32768;
-      return 16'(value <<< up);
-    end
-    lowered = value >>> shift[4:0];
-    if (lowered > 23'sd32767) return 16'sd32767;
-    if (lowered < -23'sd32768) return -16'sd32768;
+    logic signed [38:0] lowered;
+    lowered = signed'({value, 16'd0}) >>> 6'(shift + 6'sd16);
+    if (lowered > 39'sd32767) return 16'sd32767;
+    if (lowered < -39'sd32768) return -16'sd32768;
     return lowered[15:0];
   endfunction
 
   logic [63:0]  tone_data;
-  logic [5:0]   q_length;
-  logic [37:0]  q_aligned;
 
   assign tone_data = ce_rdata[channel[3:2]];
-  assign q_length  = length_of({4'd0, quadratic});
-  assign q_aligned = (q_length >= 6'd7) ? ({4'd0, quadratic} >> (q_length - 6'd7))
-                                        : ({4'd0, quadratic} << (6'd7 - q_length));
 
-  logic signed [33:0] quadratic_sum;
-  assign quadratic_sum = 34'(term[0]) + 34'(term[1]) + 34'(term[2]) + 34'(term[3]);
+  // NORMALIZER
+  // One leading-one search serves the reciprocal step and both logarithms,
+  // which come in different states.
+  logic [37:0]  norm_in;
+  logic [5:0]   norm_length;
+  logic [37:0]  norm_aligned;
+  logic signed [11:0] norm_log;
+
+  always_comb begin
+    case (state)
+      LOG_STEP:   norm_in = total;
+      LOG_STEP_2: norm_in = {8'd0, determinant};
+      default:    norm_in = {4'd0, quadratic};
+    endcase
+  end
+
+  assign norm_length  = length_of(norm_in);
+  assign norm_aligned = (norm_length >= 6'd7) ? (norm_in >> (norm_length - 6'd7))
+                                              : (norm_in << (6'd7 - norm_length));
+  assign norm_log     = 12'(8 * (int'(norm_length) - 1)) + 12'(LOG_FRACTION[norm_aligned[5:2]]);
+
+  // One adder gives the determinant r11 r22 - |r12|^2 in DET_DONE and the
+  // quadratic form in QUAD_3, both clamped to at least 1. DET_DONE always
+  // follows DET_WAIT, so its select is registered.
+  logic               det_step;
+  logic signed [33:0] form_sum;
+  logic               form_small;
+
+  always_ff @(posedge clk) begin
+    det_step <= state == DET_WAIT;
+  end
+
+  assign form_sum   = 34'(term[0]) + (34'(term[1]) ^ {34{det_step}}) + (34'(term[2]) ^ {34{det_step}})
+                    + (det_step ? 34'sd2 : 34'(term[3]));
+  assign form_small = form_sum < 34'sd1;
 
   function automatic logic signed [7:0] saturate8(input logic signed [23:0] value);
     if (value > 24'sd127) return 8'sd127;
@@ -261,6 +281,32 @@ module umbriel_est_weights
 
   logic signed [7:0] sinr_saturated;
   assign sinr_saturated = saturate8(24'(sinr_level));
+
+  // Two rounders take the four products over two cycles. The operands stay
+  // on the multipliers for a second cycle, so the last two products are
+  // still there in SCALE_4.
+  logic [1:0] rounded_part;
+  assign rounded_part = (state == SCALE_4) ? 2'd2 : 2'd0;
+
+  // ADJOINT SUMS
+  // Two adders serve the four parts of v, the first two in ADJ_4 and the
+  // other two in ADJ_5.
+  logic signed [33:0] adj_sum [0:1];
+  logic signed [31:0] adj_base [0:1];
+  logic               adj_late;
+
+  // ADJ_5 always follows ADJ_4, so its select is taken from a register to
+  // keep the state decode off the adder path.
+  always_ff @(posedge clk) begin
+    adj_late <= state == ADJ_4;
+  end
+
+  assign adj_base[0] = adj_late ? adj_a[2] : adj_a[0];
+  assign adj_base[1] = adj_late ? adj_a[3] : adj_a[1];
+
+  // The last term is added or subtracted by inverting it and carrying in.
+  assign adj_sum[0] = 34'(adj_base[0]) - 34'(term[0]) + (34'(term[1]) ^ {34{adj_late}}) + 34'(adj_late);
+  assign adj_sum[1] = 34'(adj_base[1]) - 34'(term[2]) + (34'(term[3]) ^ {34{~adj_late}}) + 34'(~adj_late);
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,13 +360,17 @@ module umbriel_est_weights
         RECIP_STEP: state <= SCALE_1;
         SCALE_1: state <= SCALE_2;
         SCALE_2: state <= SCALE_3;
-        SCALE_3: state <= TONE_WRITE;
+        SCALE_3: state <= SCALE_4;
+        SCALE_4: state <= TONE_WRITE;
         TONE_WRITE: begin
           if (ce_grant) begin
             state <= last_member ? LOG_STEP : TONE_READ;
           end
         end
         LOG_STEP: begin
+          state <= LOG_STEP_2;
+        end
+        LOG_STEP_2: begin
           state <= LEVEL_STEP;
         end
         LEVEL_STEP: begin
@@ -373,11 +423,7 @@ module umbriel_est_weights
         r12_im       <= cov_rdata[14:0];
       end
       DET_DONE: begin
-        if ($signed(34'(term[0]) - 34'(term[1]) - 34'(term[2])) < 34'sd1) begin
-          determinant <= 30'd1;
-        end else begin
-          determinant <= 30'(term[0] - term[1] - term[2]);
-        end
+        determinant <= form_small ? 30'd1 : 30'(form_sum);
       end
       TONE_READ: begin
         if (!tone_active) begin
@@ -393,26 +439,26 @@ module umbriel_est_weights
         adj_a <= term;
       end
       ADJ_4: begin
-        adj_b <= term;
+        adj_v0 <= adj_sum[0];
+        adj_v1 <= adj_sum[1];
       end
       ADJ_5: begin
-        v[0] <= adjoint_round(34'(adj_a[0]) - (34'(adj_b[0]) - 34'(adj_b[1])));
-        v[1] <= adjoint_round(34'(adj_a[1]) - (34'(adj_b[2]) + 34'(adj_b[3])));
-        v[2] <= adjoint_round(34'(adj_a[2]) - (34'(term[0]) + 34'(term[1])));
-        v[3] <= adjoint_round(34'(adj_a[3]) - (34'(term[2]) - 34'(term[3])));
+        v[0] <= adjoint_round(adj_v0);
+        v[1] <= adjoint_round(adj_v1);
+        v[2] <= adjoint_round(adj_sum[0]);
+        v[3] <= adjoint_round(adj_sum[1]);
       end
       QUAD_3: begin
-        quadratic <= (quadratic_sum < 34'sd1) ? 34'd1 : 34'(quadratic_sum);
+        quadratic <= form_small ? 34'd1 : 34'(form_sum);
       end
       RECIP_STEP: begin
-        recip  <= RECIP[q_aligned[5:0]];
-        amount <= 6'(q_length) - 6'sd17;
+        recip  <= RECIP[norm_aligned[5:0]];
+        amount <= 6'(norm_length) - 6'sd17;
         total  <= total + 38'(quadratic);
       end
-      SCALE_3: begin
-        for (int part = 0; part < 4; part++) begin
-          weight[part] <= weight_round(23'(term[part]), amount);
-        end
+      SCALE_3, SCALE_4: begin
+        weight[rounded_part]     <= weight_round(23'(term[rounded_part]), amount);
+        weight[rounded_part + 1] <= weight_round(23'(term[rounded_part + 1]), amount);
       end
       TONE_WRITE: begin
         if (ce_grant) begin
@@ -421,8 +467,10 @@ module umbriel_est_weights
         end
       end
       LOG_STEP: begin
-        log_total       <= log2_eighths(total);
-        log_determinant <= log2_eighths({8'd0, determinant});
+        log_total <= norm_log;
+      end
+      LOG_STEP_2: begin
+        log_determinant <= norm_log;
       end
       LEVEL_STEP: begin
         sinr_level <= log_total - log_determinant

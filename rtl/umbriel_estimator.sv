@@ -177,6 +177,14 @@ module umbriel_estimator
   logic [2:0]                ifo_ce_req;
   logic [8:0]                ifo_ce_addr;
   logic                      ifo_ce_grant;
+  logic                      ifo_claim;
+  logic                      ifo_mult_use;
+  logic [3:0][15:0]          ifo_mult_a;
+  logic [3:0][15:0]          ifo_mult_b;
+  logic                      weights_busy;
+  logic                      output_active;
+  logic                      output_tones;
+  logic                      output_engine_busy;
 
   umbriel_est_ifo #(.CHANNELS(CHANNELS)) u_ifo (
     .clk             (clk),
@@ -197,7 +205,13 @@ module umbriel_estimator
     .ce_req          (ifo_ce_req),
     .ce_addr         (ifo_ce_addr),
     .ce_grant        (ifo_ce_grant),
-    .ce_rdata        (ce_rdata)
+    .ce_rdata        (ce_rdata),
+    .engine_free     (front_quiet & ~output_tones & ~weights_busy),
+    .engine_claim    (ifo_claim),
+    .mult_use        (ifo_mult_use),
+    .mult_a          (ifo_mult_a),
+    .mult_b          (ifo_mult_b),
+    .product         (product_short)
   );
 
   // WEIGHTS
@@ -221,7 +235,6 @@ module umbriel_estimator
   logic                      weights_mult_use;
   logic [3:0][15:0]          weights_mult_a;
   logic [3:0][15:0]          weights_mult_b;
-  logic                      output_engine_busy;
 
   umbriel_est_weights #(.CHANNELS(CHANNELS)) u_weights (
     .clk           (clk),
@@ -251,8 +264,9 @@ module umbriel_estimator
     .cov_wdata     (weights_cov_wdata),
     .cov_grant     (weights_cov_grant),
     .cov_rdata     (cov_rdata),
-    .engine_free   (front_quiet & ~output_engine_busy),
+    .engine_free   (front_quiet & ~output_engine_busy & ~ifo_claim),
     .engine_hold   (weights_hold),
+    .engine_busy   (weights_busy),
     .mult_use      (weights_mult_use),
     .mult_a        (weights_mult_a),
     .mult_b        (weights_mult_b),
@@ -432,7 +446,6 @@ module umbriel_estimator
   logic [CHANNELS-1:0]       end_request;
   logic                      end_sent;
   logic [CH_BITS-1:0]        end_sent_channel;
-  logic                      output_active;
   logic [CH_BITS-1:0]        output_channel;
   logic [EPOCH_BITS-1:0]     output_epoch;
 
@@ -512,6 +525,7 @@ module umbriel_estimator
     .slot_release        (slot_release),
     .slot_release_id     (slot_release_id),
     .active              (output_active),
+    .tones_active        (output_tones),
     .active_channel      (output_channel),
     .active_epoch        (output_epoch),
     .end_request         (end_request),
@@ -551,19 +565,26 @@ module umbriel_estimator
   );
 
   // SHARED MULTIPLIERS
-  // The front, the weights and the output pass take turns on four
-  // multipliers. The front uses them only in an antenna 1 pass, which the
-  // others stay clear of by front_quiet. The weights hold off the output
-  // pass for each tone step.
+  // The front, the offset search, the weights and the output pass take
+  // turns on four multipliers. The front uses them only in an antenna 1
+  // pass, which the others stay clear of by front_quiet. The offset search
+  // reads only while the output pass is short of its tone walk and the
+  // weights are between steps, and keeps the weights out for its whole pass.
+  // The output pass issues its first tone two cycles after leaving the fit,
+  // and its first product three cycles later, after the last product of a
+  // search read sent before. It leaves the tone walk only once every tone is
+  // packed. The weights hold off the output pass for each tone step.
   logic [3:0][17:0] engine_a;
   logic [3:0][16:0] engine_b;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       engine_a[m] = ({18{front_mult_use}} & 18'(signed'(front_mult_a[m])))
+                  | ({18{ifo_mult_use}} & 18'(signed'(ifo_mult_a[m])))
                   | ({18{weights_mult_use}} & 18'(signed'(weights_mult_a[m])))
                   | ({18{output_mult_use}} & output_mult_a[m]);
       engine_b[m] = ({17{front_mult_use}} & 17'(signed'(front_mult_b[m])))
+                  | ({17{ifo_mult_use}} & 17'(signed'(ifo_mult_b[m])))
                   | ({17{weights_mult_use}} & 17'(signed'(weights_mult_b[m])))
                   | ({17{output_mult_use}} & output_mult_b[m]);
       product_short[m] = product[m][31:0];
@@ -572,17 +593,32 @@ module umbriel_estimator
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (32'(front_mult_use) + 32'(weights_mult_use) + 32'(output_mult_use) <= 1);
+      assert (32'(front_mult_use) + 32'(ifo_mult_use) + 32'(weights_mult_use) + 32'(output_mult_use) <= 1);
     end
   end
 
+  // Only the output scaling needs the wide operands, and it uses the first
+  // two multipliers, so the other two are 16x16.
   for (genvar m = 0; m < 4; m++) begin : g_mult
-    umbriel_est_mult #(.A_BITS(18), .B_BITS(17)) u_mult (
-      .clk    (clk),
-      .a      (engine_a[m]),
-      .b      (engine_b[m]),
-      .product(product[m])
-    );
+    if (m < 2) begin : g_wide
+      umbriel_est_mult #(.A_BITS(18), .B_BITS(17)) u_mult (
+        .clk    (clk),
+        .a      (engine_a[m]),
+        .b      (engine_b[m]),
+        .product(product[m])
+      );
+    end else begin : g_narrow
+      logic signed [31:0] narrow_product;
+
+      umbriel_est_mult #(.A_BITS(16), .B_BITS(16)) u_mult (
+        .clk    (clk),
+        .a      (engine_a[m][15:0]),
+        .b      (engine_b[m][15:0]),
+        .product(narrow_product)
+      );
+
+      assign product[m] = 35'(narrow_product);
+    end
   end
 
   // MEMORY ARBITRATION

@@ -11,7 +11,7 @@ command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 [ -d "$CASES" ] || { echo "FAIL: no cases in $CASES"; exit 1; }
 
 mkdir -p "$BUILD"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top estimator_tb \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top estimator_tb \
   -DFUNCTIONAL -Mdir "$BUILD/obj" -o estimator_tb \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
