@@ -642,7 +642,15 @@ module umbriel_estimator
     .rvalid()
   );
 
-  for (genvar bank = 0; bank < 3; bank++) begin : g_bank
+  // One bank holds four channels, so the banks a smaller block never
+  // addresses are left out and read as zero.
+  localparam int BANKS = (CHANNELS + 3) / 4;
+
+  for (genvar bank = BANKS; bank < 3; bank++) begin : g_no_bank
+    assign ce_rdata[bank] = '0;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     umbriel_sram #(.WORDS(512), .BITS(64), .PORTS(3)) u_channel_estimate (
       .clk   (clk),
       .rst_n (rst_n),
