@@ -105,11 +105,36 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/tb_workload",
+   "tests/cases/tb_strong_under_weak",
+   "tests/cases/tb_back_to_back",
+   "tests/cases/tb_gain_step",
+   "tests/cases/tb_ifo_drift",
+   "tests/cases/tb_large_cfo",
+   "tests/cases/tb_waves",
+   "tests/cases/workload",
+   "tests/cases/strong_under_weak",
+   "tests/cases/back_to_back",
+   "tests/cases/gain_step",
+   "tests/cases/ifo",
+   "tests/cases/drift",
+   "tests/cases/large_cfo",
+   "tests/cases/idle"
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=strong_under_weak",
+   "+test=back_to_back",
+   "+test=core_reset",
+   "+test=lane0_reset",
+   "+test=lane1_reset",
+   "+test=fec_backpressure",
+   "+test=config_traffic",
+   "+test=framing",
+   "+test=gain_step",
+   "+test=ifo_drift",
+   "+test=large_cfo"
   ],
   "timescale": "1ns/1ps"
  },

@@ -393,7 +393,10 @@ controller holds the lanes' flags.
 Packets and epochs
 ------------------
 
-Each channel is idle, open or ended, and has a 3-bit packet epoch.
+Each channel is idle, open or ended, and has a 3-bit packet epoch. Epochs
+count from 0 after a core reset and advance by one for every preamble the
+restart controller takes on that channel, so a channel's first packet after
+a reset has epoch 1.
 
 * A detection on an idle or ended channel opens a new epoch (DETECT). The
   ended packet's remaining symbols still drain with their own epoch.

@@ -4,7 +4,7 @@ import numpy as np
 
 import tones
 
-CHANNELS = 12
+CHANNELS = 4                     # LANES = 2, as implemented
 ANTENNAS = 2
 ADC_BITS = 12
 FULL_SCALE = 2 ** (ADC_BITS - 1)

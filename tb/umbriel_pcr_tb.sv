@@ -527,16 +527,16 @@ module umbriel_pcr_tb;
   endtask
 
   // LANE RESET
-  // The first reset lands in mid-round and is released on word 9 of a later
-  // round; the second lands in the gap after a round and is released on
-  // word 0. Both put a word on the pins in the first cycle after release.
+  // The first reset lands in mid-round and is released three quarters into
+  // a later round; the second lands in the gap after a round and is released
+  // on word 0. Both put a word on the pins in the first cycle after release.
   task automatic run_lane_reset(int lane);
     for (int k = 0; k < 2; k++) begin
       lane_reset_instant[lane][k] = disrupt_from[k];
       lane_release_instant[lane][k] = disrupt_to[k];
     end
-    lane_reset_word[lane][0] = 5;
-    lane_release_word[lane][0] = 9;
+    lane_reset_word[lane][0] = CHANNELS / 2 - 1;
+    lane_release_word[lane][0] = 3 * CHANNELS / 4;
     lane_reset_word[lane][1] = CHANNELS;
     lane_release_word[lane][1] = 0;
     lane_reset_count[lane] = 2;
@@ -602,11 +602,11 @@ module umbriel_pcr_tb;
     // Symbol limit of one for the packets that never get PACKET_END
     write_register(REG_SYMBOL_LIMIT, 32'h0000_0001);
     read_registers(REG_SYMBOL_LIMIT, 1);
-    channel_policy[1] = POLICY_SYMBOL_LIMIT;
-    channel_policy[2] = POLICY_RELEASE;
-    channel_policy[3] = POLICY_STALE_FIRST;
+    channel_policy[0] = POLICY_SYMBOL_LIMIT;
+    channel_policy[1] = POLICY_RELEASE;
+    channel_policy[2] = POLICY_STALE_FIRST;
 
-    // Channel whose first packet starts last is switched off before it
+    // Channel without a policy whose first packet starts last is switched off before it
     quiet_channel = -1;
     quiet_start = 0;
     for (int p = 0; p < pkt_count; p++) begin
@@ -617,7 +617,7 @@ module umbriel_pcr_tb;
           first = 1'b0;
         end
       end
-      if (first && pkt_channel[p] > 3 && pkt_start[p] > quiet_start) begin
+      if (first && channel_policy[pkt_channel[p]] == POLICY_PACKET_END && pkt_start[p] > quiet_start) begin
         quiet_channel = pkt_channel[p];
         quiet_start = pkt_start[p];
       end
@@ -625,7 +625,7 @@ module umbriel_pcr_tb;
     if (quiet_start < 40) begin
       fail("case has no channel idle long enough to switch off");
     end else begin
-      write_register(REG_CHANNEL_ENABLE, 32'h0000_0FFF & ~(32'h1 << quiet_channel));
+      write_register(REG_CHANNEL_ENABLE, CHANNEL_MASK & ~(32'h1 << quiet_channel));
       for (int p = 0; p < pkt_count; p++) begin
         if (pkt_channel[p] == quiet_channel) begin
           pkt_expect[p] = EXPECT_NONE;
@@ -641,7 +641,7 @@ module umbriel_pcr_tb;
     read_registers(12, 1);
     write_register(REG_ID, 32'h1234_5678);
     write_register(REG_CHANNEL_STATE, 32'h0000_0000);
-    packet_end(12, 0, 3, ERR_CHANNEL);
+    packet_end(CHANNELS, 0, 3, ERR_CHANNEL);
     release_packet(15, 0, ERR_CHANNEL);
     read_registers(REG_ID, 8);
 
@@ -659,10 +659,12 @@ module umbriel_pcr_tb;
     read_registers(REG_ID, 8);
 
     // A channel switched off while its packet is open finishes that packet
-    // and then stays quiet
+    // and then stays quiet. It may share the stale-epoch policy, which has
+    // run its course at the detection.
     busy_channel = -1;
     for (int p = 0; p < pkt_count; p++) begin
-      if (busy_channel < 0 && pkt_channel[p] > 3 && pkt_channel[p] != quiet_channel
+      if (busy_channel < 0 && pkt_channel[p] != quiet_channel
+          && channel_policy[pkt_channel[p]] inside {POLICY_PACKET_END, POLICY_STALE_FIRST}
           && pkt_start[p] + PREAMBLE_INSTANTS < stimulus_instant() && packet_end_instant(p) > stimulus_instant() + 40) begin
         busy_channel = pkt_channel[p];
       end
@@ -670,7 +672,7 @@ module umbriel_pcr_tb;
     if (busy_channel < 0) begin
       fail("case has no open packet to keep through a channel switch-off");
     end else begin
-      write_register(REG_CHANNEL_ENABLE, 32'h0000_0FFF & ~(32'h1 << quiet_channel) & ~(32'h1 << busy_channel));
+      write_register(REG_CHANNEL_ENABLE, CHANNEL_MASK & ~(32'h1 << quiet_channel) & ~(32'h1 << busy_channel));
       read_registers(REG_CHANNEL_ENABLE, 1);
       for (int p = 0; p < pkt_count; p++) begin
         if (pkt_channel[p] == busy_channel && pkt_start[p] > stimulus_instant()) begin

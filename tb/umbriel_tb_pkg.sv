@@ -3,8 +3,8 @@
 package umbriel_tb_pkg;
 
   // SIZES
-  localparam int CHANNELS          = 12;
-  localparam int LANES             = 6;
+  localparam int CHANNELS          = 4;     // LANES = 2, as synthesized
+  localparam int LANES             = CHANNELS / 2;
   localparam int LANE_WORDS        = 2 * CHANNELS;
   localparam int MAX_INSTANTS      = 4096;
   localparam int MAX_PACKETS       = 128;
@@ -25,6 +25,7 @@ package umbriel_tb_pkg;
   localparam int SYMBOL_BEATS      = 24;
   localparam int REGISTERS         = 10;
   localparam logic [31:0] TRUTH_MAGIC = 32'h5442_5431;
+  localparam logic [31:0] CHANNEL_MASK = 32'((64'd1 << CHANNELS) - 1);
 
   // EVENT TYPES
   localparam int EVT_DETECT      = 1;
@@ -131,7 +132,7 @@ package umbriel_tb_pkg;
   bit  lane_hold [2] = '{default: 0};
   int  lane_reset_count [2] = '{default: 0};
   int  lane_reset_instant [2][2] = '{default: '{default: 0}};   // round in which the reset is asserted
-  int  lane_reset_word [2][2] = '{default: '{default: 0}};      // words of that round sent first, 12 for the gap after it
+  int  lane_reset_word [2][2] = '{default: '{default: 0}};      // words of that round sent first, CHANNELS for the gap after it
   int  lane_release_instant [2][2] = '{default: '{default: 0}};
   int  lane_release_word [2][2] = '{default: '{default: 0}};    // first word sent after release
   int  lane_resets_done [2] = '{default: 0};
@@ -292,6 +293,10 @@ package umbriel_tb_pkg;
     $readmemh(path, truth);
     if (truth[0] !== TRUTH_MAGIC) begin
       fail($sformatf("%s is missing or not a truth file", path));
+      return;
+    end
+    if (int'(truth[7]) != CHANNELS) begin
+      fail($sformatf("%s was written for %0d channels, the bench has %0d", path, truth[7], CHANNELS));
       return;
     end
     instants = int'(truth[1]);
@@ -464,10 +469,10 @@ package umbriel_tb_pkg;
   // REGISTER MODEL
   function automatic void reset_register_model();
     register_model[REG_ID]               = {16'h554D, 8'(LANES), 8'd1};
-    register_model[REG_CHANNEL_ENABLE]   = 32'h0000_0FFF;
+    register_model[REG_CHANNEL_ENABLE]   = CHANNEL_MASK;
     register_model[REG_DETECT_THRESHOLD] = 32'h0000_A0B0;
     register_model[REG_CAPTURE_MARGIN]   = 32'h0000_0200;
-    register_model[REG_IFO_RANGE]        = 32'h0000_0002;
+    register_model[REG_IFO_RANGE]        = 32'h0000_0008;
     register_model[REG_SYMBOL_LIMIT]     = 32'h0000_07FF;
     register_model[REG_WINDOW_ADVANCE]   = 32'h0000_0004;
     register_model[REG_SOFT_SCALE]       = 32'h0000_0040;
@@ -477,7 +482,7 @@ package umbriel_tb_pkg;
 
   function automatic logic [31:0] register_field_mask(int address);
     case (address)
-      REG_CHANNEL_ENABLE:   return 32'h0000_0FFF;
+      REG_CHANNEL_ENABLE:   return CHANNEL_MASK;
       REG_DETECT_THRESHOLD: return 32'h0000_FFFF;
       REG_CAPTURE_MARGIN:   return 32'h0000_0FFF;
       REG_IFO_RANGE:        return 32'h0000_000F;
@@ -607,7 +612,7 @@ package umbriel_tb_pkg;
   endfunction
 
   function automatic void read_channel_state();
-    read_registers(REG_CHANNEL_STATE, 1, 32'h00FF_FFFF, channel_state_word());
+    read_registers(REG_CHANNEL_STATE, 1, 32'hFFFF_FFFF, channel_state_word());
   endfunction
 
   function automatic void packet_end(int channel, int epoch, int symbols, int expected_code);
