@@ -96,10 +96,10 @@
  "bench": {
   "top": "umbriel_pcr_tb",
   "files": [
-   "tb/umbriel_tb_fec.sv",
+   "tb/umbriel_tb_pkg.sv",
    "tb/umbriel_tb_lane.sv",
    "tb/umbriel_tb_mac.sv",
-   "tb/umbriel_tb_pkg.sv",
+   "tb/umbriel_tb_fec.sv",
    "tb/umbriel_tb_port_checks.sv",
    "tb/umbriel_pcr_tb.sv"
   ],
