@@ -14,7 +14,8 @@ module umbriel_fft_butterfly #(
 );
 
   localparam int SELECT_BIT = $clog2(DELAY);
-  localparam logic [6:0] START = 7'((128 - OFFSET % 128) % 128);
+  localparam int COUNT_BITS = ROTATE ? SELECT_BIT + 2 : SELECT_BIT + 1;
+  localparam logic [COUNT_BITS-1:0] START = COUNT_BITS'((128 - OFFSET % 128) % 128);
 
   function automatic logic signed [15:0] limit(logic signed [17:0] value);
     if (value > 18'sd32767) begin
@@ -32,15 +33,15 @@ module umbriel_fft_butterfly #(
   endfunction
 
   // POSITION
-  logic [6:0] position;
-  logic       combine;
-  logic       turn;
+  logic [COUNT_BITS-1:0] position;
+  logic                  combine;
+  logic                  turn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= START;
     end else begin
-      position <= position + 7'd1;
+      position <= position + 1'b1;
     end
   end
 

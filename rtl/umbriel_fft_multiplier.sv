@@ -3,6 +3,7 @@ module umbriel_fft_multiplier #(
   parameter int A_BITS = 17,
   parameter int B_BITS = 14,
   parameter int ADDEND = 0,
+  parameter bit BOOTH  = 1'b0,  // radix-4 recoding of b, half the rows
   localparam int WIDTH = A_BITS + B_BITS
 ) (
   input  logic signed [A_BITS-1:0] a,
@@ -37,33 +38,88 @@ module umbriel_fft_multiplier #(
     return layers;
   endfunction
 
-  localparam int ROWS = B_BITS + 1;
-  localparam int LAYERS = layers_needed(ROWS);
-  localparam logic [WIDTH-1:0] CORRECTION =
-      WIDTH'((64'd1 << (WIDTH - 1)) + (64'd1 << (A_BITS - 1)) + (64'd1 << (B_BITS - 1)) + 64'(ADDEND));
+  localparam int DIGITS = (B_BITS + 1) / 2;
 
-  // PARTIAL PRODUCTS
-  // Baugh-Wooley form: the terms that carry one sign bit are complemented and
-  // the constant row corrects for it, so no row needs sign extension.
+  function automatic logic [WIDTH-1:0] booth_correction();
+    logic [WIDTH-1:0] total;
+    total = WIDTH'(64'(ADDEND));
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (WIDTH'(1) << (A_BITS + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  localparam int ROWS = BOOTH ? DIGITS + 2 : B_BITS + 1;
+  localparam int LAYERS = layers_needed(ROWS);
+
   logic [WIDTH-1:0] products [ROWS];
 
   generate
-    for (genvar j = 0; j < B_BITS; j++) begin : g_row
-      logic [A_BITS-1:0] bits;
+    if (BOOTH) begin : g_booth
 
-      for (genvar i = 0; i < A_BITS; i++) begin : g_bit
-        if ((i == A_BITS - 1) != (j == B_BITS - 1)) begin : g_inverted
-          assign bits[i] = ~(a[i] & b[j]);
-        end else begin : g_plain
-          assign bits[i] = a[i] & b[j];
+      // RECODED PARTIAL PRODUCTS
+      // Each row is digit x a with the digit in -2..2. A negative row is the
+      // complement plus a one in the row of negate bits, and the row's sign
+      // bit is complemented with a constant making up for it.
+      logic [2*DIGITS:0]  window;
+      logic [WIDTH-1:0]   negate_bits;
+      logic [A_BITS:0]    wide_a;
+
+      assign window = (2 * DIGITS + 1)'($signed({b, 1'b0}));
+      assign wide_a = {a[A_BITS-1], a};
+
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+        logic          negative;
+        logic          single;
+        logic          double;
+        logic [A_BITS:0] row;
+
+        assign negative = window[2*digit+2];
+        assign single   = window[2*digit+1] ^ window[2*digit];
+        assign double   = (window[2*digit+2] & ~window[2*digit+1] & ~window[2*digit])
+                        | (~window[2*digit+2] & window[2*digit+1] & window[2*digit]);
+        assign row      = ((single ? wide_a : '0) | (double ? {a, 1'b0} : '0)) ^ {(A_BITS + 1){negative}};
+
+        assign products[digit] = WIDTH'({~row[A_BITS], row[A_BITS-1:0]}) << (2 * digit);
+        assign negate_bits[2*digit] = negative;
+        if (2 * digit + 1 < WIDTH) begin : g_gap
+          assign negate_bits[2*digit+1] = 1'b0;
         end
       end
 
-      assign products[j] = WIDTH'(bits) << j;
+      if (2 * DIGITS < WIDTH) begin : g_top
+        assign negate_bits[WIDTH-1:2*DIGITS] = '0;
+      end
+
+      assign products[DIGITS]   = negate_bits;
+      assign products[DIGITS+1] = booth_correction();
+
+    end else begin : g_array
+
+      // PARTIAL PRODUCTS
+      // Baugh-Wooley form: the terms that carry one sign bit are complemented and
+      // the constant row corrects for it, so no row needs sign extension.
+      localparam logic [WIDTH-1:0] CORRECTION =
+          WIDTH'((64'd1 << (WIDTH - 1)) + (64'd1 << (A_BITS - 1)) + (64'd1 << (B_BITS - 1)) + 64'(ADDEND));
+
+      for (genvar j = 0; j < B_BITS; j++) begin : g_row
+        logic [A_BITS-1:0] bits;
+
+        for (genvar i = 0; i < A_BITS; i++) begin : g_bit
+          if ((i == A_BITS - 1) != (j == B_BITS - 1)) begin : g_inverted
+            assign bits[i] = ~(a[i] & b[j]);
+          end else begin : g_plain
+            assign bits[i] = a[i] & b[j];
+          end
+        end
+
+        assign products[j] = WIDTH'(bits) << j;
+      end
+
+      assign products[B_BITS] = CORRECTION;
+
     end
   endgenerate
-
-  assign products[B_BITS] = CORRECTION;
 
   // CARRY-SAVE TREE
   generate
