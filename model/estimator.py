@@ -405,8 +405,8 @@ def abort_beat(channel, epoch, index):
     return (2 << 60) | (channel << 56) | (epoch << 53) | (index << 42)
 
 
-def end_beat(channel, epoch):
-    return (3 << 60) | (channel << 56) | (epoch << 53)
+def end_beat(channel, epoch, issued):
+    return (3 << 60) | (channel << 56) | (epoch << 53) | (issued << 42)
 
 
 # TABLE PACKAGE

@@ -127,7 +127,8 @@ class Scenario:
 
     def packet_end(self, channel, epoch):
         self.lines.append((3, channel, epoch))
-        self.fec.append((channel, estimator.end_beat(channel, epoch), 1))
+        issued = self.sent[channel][1] if channel in self.sent and self.sent[channel][0] == epoch else 0
+        self.fec.append((channel, estimator.end_beat(channel, epoch, issued), 1))
 
     def write(self, root):
         folder = os.path.join(root, self.name)

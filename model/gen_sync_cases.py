@@ -110,7 +110,8 @@ def run_stream(case, samples):
                     stream.tcor(value)
         count = sync.TIMING_COUNT if burst == 0 else sync.WINDOW
         first = stream.next_instant
-        if burst == 2 + case.symbols:
+        # The restart controller closes the stream after counting its last symbol
+        if burst == 3 + case.symbols:
             stream.open = False
         stream.burst([samples[first_abs + k] for k in range(count)])
         if stream.ended:

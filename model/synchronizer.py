@@ -209,7 +209,13 @@ class Stream:
         self.drift_pending = clamp(self.drift_pending + drift, -PENDING_LIMIT - 1, PENDING_LIMIT)
 
     def burst(self, samples):
-        """Processes the samples of the last seek; returns False when stopped."""
+        """Processes the samples of the last seek; returns False when stopped.
+
+        A stream closed after its last seek went out starts no further burst.
+        """
+        if not self.open:
+            self.ended = True
+            return False
         first = self.next_instant
         count = TIMING_COUNT if self.kind == KIND_TIMING else WINDOW
         assert len(samples) == count

@@ -146,6 +146,12 @@ module umbriel_est_output
   logic [CH_BITS-1:0] marker_channel;
   logic [63:0]        marker_beat;
 
+  // An END beat carries the number of symbols its epoch sent.
+  logic [SYMBOL_BITS-1:0] end_index;
+
+  assign end_index = sent_any[marker_channel] && sent_epoch[marker_channel] == end_epoch[marker_channel]
+                   ? next_index[marker_channel] : '0;
+
   always_comb begin
     marker_found   = 1'b0;
     marker_is_end  = 1'b0;
@@ -165,7 +171,7 @@ module umbriel_est_output
       end
     end
     if (marker_is_end) begin
-      marker_beat = {FEC_END, marker_channel, end_epoch[marker_channel], 53'd0};
+      marker_beat = {FEC_END, marker_channel, end_epoch[marker_channel], end_index, 42'd0};
     end else begin
       marker_beat = {FEC_ABORT, marker_channel, abort_pending_epoch[marker_channel],
                      next_index[marker_channel], 42'd0};

@@ -579,10 +579,17 @@ module umbriel_pcr
   logic [15:0]            bin_im;
   logic                   bin_last;
 
+  // Open the FFT's token clock gate during reset, so that its position
+  // counters see a clock edge while reset is low. A reset held from time zero
+  // has no falling edge, and a two-state simulator then leaves them unreset.
+  logic fft_test_enable;
+
+  assign fft_test_enable = scan_en | ~rst_n;
+
   umbriel_fft u_fft (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (fft_test_enable),
     .frm_valid    (frm_valid),
     .frm_ready    (frm_ready),
     .frm_channel  (frm_channel),

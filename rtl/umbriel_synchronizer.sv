@@ -204,7 +204,11 @@ module umbriel_synchronizer
 
   assign stream_live = stream_valid[burst_channel] && stream_epoch[burst_channel] == burst_epoch;
 
-  assign sample_matches = stream_valid[sample_channel] && stream_epoch[sample_channel] == sample_epoch
+  // The restart controller closes a stream only after counting the symbol
+  // that ends it, when the seek for the next window has already gone out, so
+  // a closed stream starts no further burst and its samples are dropped.
+  assign sample_matches = stream_valid[sample_channel] && stream_open[sample_channel]
+                        && stream_epoch[sample_channel] == sample_epoch
                         && stream_expect[sample_channel] == sample_instant;
 
   assign sample_for_burst = sample_channel == burst_channel && sample_epoch == burst_epoch

@@ -313,7 +313,7 @@ module synchronizer_tb;
       first_instant[slot] = instant;
 
       pulse_events(slot, burst);
-      if (burst == 2 + slot_symbols[slot]) begin
+      if (burst == 3 + slot_symbols[slot]) begin
         stream_open[slot_channel[slot]] = 1'b0;
       end
 
