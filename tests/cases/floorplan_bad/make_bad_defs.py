@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Writes faulty copies of a placed DEF and runs the floorplan check on each.
-# Every copy must fail the check on the item that its fault breaks.
 
 import os
 import re

@@ -1,0 +1,98 @@
+# DESIGN
+export DESIGN_NAME ?= umbriel_pcr
+export SDC_FILE ?= $(CURDIR)/constraints/func.sdc
+export SDC_SHIFT_FILE ?= $(CURDIR)/constraints/shift.sdc
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+export NUM_CORES ?= 8
+
+# KIT
+# Views come from the flow platform of the kit, which sign-off reads too. The
+# 512x32 SRAM LEF is not in the platform and comes from the kit. The
+# platform's SRAM Liberty files limit A_DOUT to 6.4e-14 pF, which no load
+# meets, so all SRAM Liberty files come from the kit, which gives 0.064 pF.
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(SRAM_DIR)/lef/$(1).lef)
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+                     RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(call sram_lef,$(macro)))
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+# SYNTHESIS
+# Clock gates and the signal-hold cell are only instantiated by hand, and
+# sg13g2_dfrbp_2 is barred as in the platform. Scan flops and latches are
+# left to the scan steps, so that every mapped flop has exactly one scan twin.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                        sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 \
+                        sg13g2_sdfbbp_1 sg13g2_dllrq_1 sg13g2_dllr_1 sg13g2_dlhq_1 \
+                        sg13g2_dlhr_1 sg13g2_dlhrq_1
+
+export SYNTH_KEEP_MODULES = umbriel_detector_lane umbriel_ring umbriel_sample_fetch umbriel_restart_ctrl
+
+# FLOORPLAN
+export PLACE_SITE = CoreSite
+export CORE_UTILIZATION = 63
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN = 10.08
+# Scan, the clock trees and repair add about a quarter to the synthesized
+# cell area.
+export CELL_GROWTH = 1.25
+export MACRO_HALO = 40
+export MACRO_CORRIDOR_MIN = 200          # least opening between the rings
+export SOUTH_BAND = 250
+export LANE_BAND_DENSITY = 65
+export SOUTH_CHANNEL = 200
+# FFT buffer 1 stands two halos from the covariance, so no row is left
+# between them.
+export SOUTH_CORRIDOR = 80
+export LANE_BAND_CELLS = g_lane* u_restart_ctrl*
+export RING_MACROS = *u_ring*
+export CE_BANK_MACROS = *u_channel_estimate*
+export FFT_BUFFER0_MACRO = *u_fft.u_buffer*
+export FFT_BUFFER1_MACRO = *u_estimator.u_fft_buffer*
+export COVARIANCE_MACRO = *u_covariance*
+export STREAM_STATE_MACRO = *u_synchronizer.u_state*
+
+# PINS
+export IO_LAYER = Metal2
+export LANE_PIN_PITCH = 10
+export SCAN_PIN_PITCH = 10
+export MAC_PIN_PITCH = 6
+
+# POWER
+export PDN_RAIL_WIDTH = 0.44
+export PDN_STRAP_WIDTH = 2.2
+export PDN_STRAP_PITCH = 75.6
+export PDN_MACRO_STRAP_WIDTH = 2.0
+export PDN_MACRO_STRAP_PITCH = 20.0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export REGION_DENSITY_TOLERANCE = 10
+export UTILIZATION_TOLERANCE = 5
+
+# SCAN
+export SCAN_CHAINS = 8
+export SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                    sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export LOCKUP_LATCH = sg13g2_dllrq_1
+export TIE_HIGH_CELL = sg13g2_tiehi
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# OVERRIDES
+# FLOORPLAN_CORE fixes the core as "width height" in microns, and
+# LANE_BAND_HEIGHT the band between macro rows A and B, in place of the
+# sizes derived from the netlist.
+export FLOORPLAN_CORE
+export LANE_BAND_HEIGHT

@@ -1,0 +1,156 @@
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+include $(CURDIR)/flow/config.mk
+include $(CURDIR)/tools/tools.mk
+
+# FOLDERS
+FLOW_BUILD ?= $(CURDIR)/build/$(DESIGN_NAME)
+export RESULTS_DIR = $(FLOW_BUILD)/results
+export REPORTS_DIR = $(FLOW_BUILD)/reports
+export LOG_DIR = $(FLOW_BUILD)/logs
+export SYNTH_DIR = $(FLOW_BUILD)/synth
+export SCRIPTS_DIR = $(CURDIR)/flow
+STAMP_DIR = $(FLOW_BUILD)/stamps
+
+# SOURCES
+# The RTL list comes from design.json, so that synthesis, simulation and
+# sign-off read the same files.
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))' 2>/dev/null)
+ifeq ($(origin VERILOG_FILES),undefined)
+VERILOG_FILES := $(call design_list,files)
+VERILOG_INCLUDE_DIRS := $(call design_list,inc)
+endif
+export VERILOG_FILES VERILOG_INCLUDE_DIRS
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs or settings changes. The
+# stamp is rewritten only then, so its date is what make compares.
+settings = $(foreach name,$(1),$(name)=$($(name)))
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place flow-clean FORCE
+FORCE:
+
+LAYOUT_KIT = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(RC_FILE) $(SCRIPTS_DIR)/load.tcl \
+             $(SDC_FILE) $(wildcard $(SIGNOFF_SDC_DIR)/sdc.tcl)
+
+# SYNTHESIS
+synth: $(RESULTS_DIR)/1_synth.v
+
+$(STAMP_DIR)/1_synth.sha: FORCE
+	$(call content_stamp,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SLOW_LIB_FILES) $(TECH_LEF),$(call settings,DESIGN_NAME DONT_USE_CELLS VERILOG_INCLUDE_DIRS SYNTH_KEEP_MODULES))
+
+$(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.sha
+	@test -n "$(VERILOG_FILES)" || { echo "synthesis: design.json gives no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR)
+	$(call run_synth,$(LOG_DIR)/1_synth.log)
+	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $@
+
+# FLOORPLAN
+floorplan: $(RESULTS_DIR)/2_4_pdn.odb
+
+FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH MACRO_HALO \
+                     MACRO_CORRIDOR_MIN SOUTH_BAND SOUTH_CHANNEL SOUTH_CORRIDOR LANE_BAND_DENSITY LANE_BAND_CELLS \
+                     FLOORPLAN_CORE LANE_BAND_HEIGHT RING_MACROS CE_BANK_MACROS FFT_BUFFER0_MACRO \
+                     FFT_BUFFER1_MACRO COVARIANCE_MACRO STREAM_STATE_MACRO
+$(STAMP_DIR)/2_1_floorplan.sha: $(RESULTS_DIR)/1_synth.v FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/floorplan.tcl $(LAYOUT_KIT),$(call settings,$(FLOORPLAN_SETTINGS)))
+
+$(RESULTS_DIR)/2_1_floorplan.odb $(RESULTS_DIR)/floorplan_regions.txt &: $(STAMP_DIR)/2_1_floorplan.sha
+	$(call run_layout,$(SCRIPTS_DIR)/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log)
+
+PINS_SETTINGS = IO_LAYER LANE_PIN_PITCH SCAN_PIN_PITCH MAC_PIN_PITCH MACRO_HALO
+$(STAMP_DIR)/2_2_pins.sha: $(RESULTS_DIR)/2_1_floorplan.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/pins.tcl $(LAYOUT_KIT),$(call settings,$(PINS_SETTINGS)))
+
+$(RESULTS_DIR)/2_2_pins.odb: $(STAMP_DIR)/2_2_pins.sha
+	$(call run_layout,$(SCRIPTS_DIR)/pins.tcl,$(LOG_DIR)/2_2_pins.log)
+
+$(STAMP_DIR)/2_3_scan_replace.sha: $(RESULTS_DIR)/2_2_pins.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/scan_replace.tcl $(LAYOUT_KIT),$(call settings,SCAN_FLOPS))
+
+$(RESULTS_DIR)/2_3_scan_replace.odb: $(STAMP_DIR)/2_3_scan_replace.sha
+	$(call run_layout,$(SCRIPTS_DIR)/scan_replace.tcl,$(LOG_DIR)/2_3_scan_replace.log)
+
+PDN_SETTINGS = PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_MACRO_STRAP_WIDTH PDN_MACRO_STRAP_PITCH
+$(STAMP_DIR)/2_4_pdn.sha: $(RESULTS_DIR)/2_3_scan_replace.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/pdn.tcl $(LAYOUT_KIT),$(call settings,$(PDN_SETTINGS)))
+
+$(RESULTS_DIR)/2_4_pdn.odb: $(STAMP_DIR)/2_4_pdn.sha
+	$(call run_layout,$(SCRIPTS_DIR)/pdn.tcl,$(LOG_DIR)/2_4_pdn.log)
+
+# PLACEMENT
+place: $(RESULTS_DIR)/3_place.def $(REPORTS_DIR)/3_1_global_place.rpt $(REPORTS_DIR)/3_place.rpt \
+       $(REPORTS_DIR)/3_place_shift.rpt $(REPORTS_DIR)/3_place.png
+
+$(STAMP_DIR)/3_1_global_place.sha: $(RESULTS_DIR)/2_4_pdn.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/global_place.tcl $(LAYOUT_KIT),$(call settings,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+
+$(RESULTS_DIR)/3_1_global_place.odb: $(STAMP_DIR)/3_1_global_place.sha
+	$(call run_layout,$(SCRIPTS_DIR)/global_place.tcl,$(LOG_DIR)/3_1_global_place.log)
+
+$(STAMP_DIR)/3_2_scan_stitch.sha: $(RESULTS_DIR)/3_1_global_place.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/scan_stitch.tcl $(LAYOUT_KIT),$(call settings,SCAN_CHAINS SCAN_FLOPS LOCKUP_LATCH TIE_HIGH_CELL))
+
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(STAMP_DIR)/3_2_scan_stitch.sha
+	$(call run_layout,$(SCRIPTS_DIR)/scan_stitch.tcl,$(LOG_DIR)/3_2_scan_stitch.log)
+
+$(STAMP_DIR)/3_3_place.sha: $(RESULTS_DIR)/3_2_scan_stitch.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/place.tcl $(LAYOUT_KIT),$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+
+$(RESULTS_DIR)/3_3_place.odb $(RESULTS_DIR)/3_place.def &: $(STAMP_DIR)/3_3_place.sha
+	$(call run_layout,$(SCRIPTS_DIR)/place.tcl,$(LOG_DIR)/3_3_place.log)
+
+# PLACEMENT REPORTS
+REPORT_SETTINGS = MACRO_HALO
+$(STAMP_DIR)/3_1_global_place_report.sha: $(RESULTS_DIR)/3_1_global_place.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/report_place.tcl $(RESULTS_DIR)/floorplan_regions.txt $(LAYOUT_KIT),$(call settings,$(REPORT_SETTINGS)))
+
+$(REPORTS_DIR)/3_1_global_place.rpt: $(STAMP_DIR)/3_1_global_place_report.sha
+	@mkdir -p $(@D)
+	REPORT_DB=$(RESULTS_DIR)/3_1_global_place.odb REPORT_FILE=$@ REPORT_SDC= \
+	  $(call run_layout,$(SCRIPTS_DIR)/report_place.tcl,$(LOG_DIR)/3_1_global_place_report.log)
+
+$(STAMP_DIR)/3_place_report.sha: $(RESULTS_DIR)/3_3_place.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/report_place.tcl $(RESULTS_DIR)/floorplan_regions.txt $(LAYOUT_KIT) $(SDC_SHIFT_FILE),$(call settings,$(REPORT_SETTINGS)))
+
+$(REPORTS_DIR)/3_place.rpt: $(STAMP_DIR)/3_place_report.sha
+	@mkdir -p $(@D)
+	REPORT_DB=$(RESULTS_DIR)/3_3_place.odb REPORT_FILE=$@ REPORT_SDC=$(SDC_FILE) \
+	  $(call run_layout,$(SCRIPTS_DIR)/report_place.tcl,$(LOG_DIR)/3_place_report.log)
+
+$(REPORTS_DIR)/3_place_shift.rpt: $(STAMP_DIR)/3_place_report.sha
+	@mkdir -p $(@D)
+	REPORT_DB=$(RESULTS_DIR)/3_3_place.odb REPORT_FILE=$@ REPORT_SDC=$(SDC_SHIFT_FILE) \
+	  $(call run_layout,$(SCRIPTS_DIR)/report_place.tcl,$(LOG_DIR)/3_place_shift_report.log)
+
+# The picture is drawn by OpenROAD's GUI from the DEF.
+$(STAMP_DIR)/3_place_image.sha: $(RESULTS_DIR)/3_place.def FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/image.tcl,)
+
+$(REPORTS_DIR)/3_place.png: $(STAMP_DIR)/3_place_image.sha
+	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(SCRIPTS_DIR)/image.tcl > $(LOG_DIR)/3_place_image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/3_place_image.log; exit 1; }
+	@test -s $@
+
+# CHECKS
+PYTHON = $(or $(PYTHON_EXE),python3)
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(RESULTS_DIR)/3_place.def
+	$(PYTHON) $(CURDIR)/checks/floorplan_check.py $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/floorplan_regions.txt
+
+# Faulty copies of the placed DEF, each of which the check must fail
+check-floorplan-bad: $(RESULTS_DIR)/3_place.def
+	$(PYTHON) $(CURDIR)/tests/cases/floorplan_bad/make_bad_defs.py $(RESULTS_DIR)/3_place.def \
+	  $(RESULTS_DIR)/floorplan_regions.txt $(FLOW_BUILD)/floorplan_bad
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# An including Makefile keeps its own first target as the default.
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
