@@ -231,7 +231,18 @@ module umbriel_est_output
   assign pilot_bin   = 7'(PILOT_TONE[pilot_set][pilot]);
   assign pn_sum      = 10'(pn_base) + 10'(pilot);
   assign pn_index    = (pn_sum >= 10'd511) ? 9'(pn_sum - 10'd511) : pn_sum[8:0];
-  assign pilot_value = PILOT_PN[pn_index];
+
+  // The pilot's PN bit is registered ahead of PILOT_LOAD. The pilot counter
+  // and the PN base settle at least two cycles before it (PILOT_READ and
+  // PILOT_WAIT), and the lookup is too deep to share a cycle with the
+  // negation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_value <= 1'b0;
+    end else begin
+      pilot_value <= PILOT_PN[pn_index];
+    end
+  end
 
   umbriel_est_cordic u_cordic (
     .clk  (clk),
