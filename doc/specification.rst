@@ -375,30 +375,43 @@ Floorplan
 The core is a 5:4 rectangle with its long edge south. Every port sits on the
 south edge in the order of the pad-ring segment (lane 0, lane 1, scan) and
 then the MAC bus channel (core clock and reset, command, event, FEC). Within
-each lane the clock pin sits in the middle of its nine data and frame pins,
-with the lane reset at the lane's west end. Signals route on Metal1 to
-Metal5, and TopMetal1 and TopMetal2 carry power.
+each lane the pins run ``rst_n``, ``frame``, ``data[7:5]``, ``clk``,
+``data[4:0]``, so the clock sits in the middle of its nine data and frame
+pins. Lane and scan pins are 10 um apart and MAC pins 6 um, on Metal2.
+Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
 
 The macros block Metal1 to Metal4, and Metal5 runs east to west, so signals
-cross the macro rows only through the gaps between macros. Three rows of
-three 784 um wide macros sit flush with the west and east core edges, which
-leaves two vertical corridors. With a 2,840 um core they are
-(2840 - 3 x 784.5) / 2 = 243 um wide, enough for two 40 um halos and 160 um of
-cells and wiring.
+cross a macro only around it. The plan's three rows of three 784 um macros
+were sized for six lanes. At two lanes there are seven macros, placed from
+the data flow:
 
-* Row A, at the north edge: rings 0 to 2, pins facing south.
-* The lane band: lanes 0 to 2 under their rings, lanes 3 to 5 over theirs,
-  the restart controller at the mouth of a corridor.
-* Row B: rings 3 to 5, flipped (FS), pins facing north into the band.
-* Row C, back to back with row B: the three CE banks, pins facing south.
-* The south region: estimator and combiner under row C, synchronizer and FFT
-  in the middle, the FFT buffers, covariance and stream state at the west
-  and east edges facing their users, and a 250 um band along the south edge
-  free of macros for capture, ports and the pin fan-in.
+* The two rings sit at the north corners, flush with the west and east core
+  edges, pins facing south into the lane band. Each lane is placed under its
+  ring, and the 962 um opening between the rings is lane space too, with the
+  restart controller in it.
+* The lane band is 400.7 um tall: the lanes' cell area (``g_lane*`` and the
+  restart controller) times 1.25 for scan, repair and the tree, at 65%, less
+  what the opening holds, plus one halo.
+* The south region holds two macro rows facing each other across a 200 um
+  channel. The upper row faces south: the stream state at the west edge,
+  next to the synchronizer, and the channel-estimate bank at the east edge,
+  next to the estimator. The lower row sits on the 250 um macro-free band
+  along the south edge and is flipped to face north: FFT buffer 0 at the west
+  edge, the covariance memory at the east edge, and FFT buffer 1 two halos
+  west of it.
+* Every macro has a 40 um halo, is placed N or FS, and carries a hard
+  placement blockage over itself and its halo. Each SRAM read register is
+  placed in the first row past the halo, in line with its ``A_DOUT`` pin.
+* The core clock mux is fixed at the middle of the seam between the lane band
+  and the south region, with the ``core_clk`` pin directly under it in the
+  MAC bus channel, so the tree starts at the middle of the block.
 
-The outline is sized at 63% utilization from the measured cell area, region
-by region. A script reports the cell density of the lane band and of the
-south region after global placement, and both must stay near the total.
+The outline is sized at 63% utilization from the measured area. A first trial
+with the macros in back-to-back stacks split the FFT's logic on both sides of
+a stack and missed setup by 2.5 ns, which the facing rows avoid. The script
+``flow/report_place.tcl`` reports the cell density of the lane band and of
+the south region after global placement, and ``checks/floorplan_check.py``
+holds both within 10 points of the total.
 
 Power
 -----
