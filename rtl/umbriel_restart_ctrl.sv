@@ -173,6 +173,11 @@ module umbriel_restart_ctrl
   logic                 flag_take;
   logic [LANE_BITS-1:0] flag_lane;
   logic                 flush;
+  logic                 flush_now;
+
+  // A flag offered in the cycle of a lane reset or a lost round is dropped
+  // too, because the lane-abort snapshot of that cycle cannot include it.
+  assign flush_now = flush | (lane_down != 2'b00) | round_drop;
 
   always_comb begin
     flag_take = 1'b0;
@@ -185,7 +190,7 @@ module umbriel_restart_ctrl
         flag_lane = LANE_BITS'(lane);
       end
     end
-    flag_take = flag_take & (queue_room_flag | flush);
+    flag_take = flag_take & (queue_room_flag | flush_now);
   end
 
   always_comb begin
@@ -206,7 +211,7 @@ module umbriel_restart_ctrl
   assign take_p_re     = flag_p_re[flag_lane];
   assign take_p_im     = flag_p_im[flag_lane];
   assign take_strength = flag_strength[flag_lane];
-  assign take_live     = flag_take & ~flush & cfg_channel_enable[take_channel];
+  assign take_live     = flag_take & ~flush_now & cfg_channel_enable[take_channel];
   assign take_open     = state[take_channel] == CHAN_OPEN;
 
   // LANE ABORTS
@@ -564,8 +569,37 @@ module umbriel_restart_ctrl
 
 `ifndef SYNTHESIS
   // FLAG TO FIRST REPLAY READ
-  // The pointer is in its register one cycle after the flag is taken, so a
-  // fetch that requests in the next cycle meets the 8-cycle bound.
+  // The pointer is in its register one cycle after the flag is taken, and
+  // the fetch requests in the cycle after that, so a flag may wait at most 6
+  // cycles here for the 8-cycle bound. Cycles without event-queue room do
+  // not count. Round-robin over eight lanes can wait 7.
+  localparam int FLAG_WAIT_LIMIT = 6;
+
+  logic [LANES-1:0][3:0] flag_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_wait <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!flag_valid[lane] || flag_ready[lane]) begin
+          flag_wait[lane] <= '0;
+        end else if (queue_room_flag && flag_wait[lane] != 4'hF) begin
+          flag_wait[lane] <= flag_wait[lane] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (flag_wait[lane] <= 4'(FLAG_WAIT_LIMIT))
+          else $error("flag of lane %0d waited %0d cycles for the restart controller", lane, flag_wait[lane]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && take_live) begin
       assert (!replay_load[take_channel]);

@@ -553,8 +553,25 @@ module umbriel_sample_fetch
     end
   end
 
+  // An abort is applied in one cycle, so no sample of the aborted burst is
+  // offered in the cycle after its registered copy arrives.
+  logic aborted_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aborted_last <= 1'b0;
+    end else begin
+      aborted_last <= run_abort;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      if (aborted_last) begin
+        assert (!smp_valid)
+          else $error("sample of an aborted burst offered after the abort cycle");
+      end
+
       for (int local_channel = 0; local_channel < 2; local_channel++) begin
         if (replay_open[local_channel] && syn_req && request_replay && request_local == 1'(local_channel)) begin
           assert (replay_wait[local_channel] <= 4'(REPLAY_CYCLES))

@@ -1,0 +1,432 @@
+`timescale 1ns / 1ps
+
+module restart_ctrl_tb;
+
+  import umbriel_pkg::*;
+  import umbriel_event_pkg::*;
+
+  localparam int LANES    = 2;
+  localparam int CHANNELS = 2 * LANES;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.90625 clk = ~clk;
+
+  int cycle = 0;
+  int errors = 0;
+  int misses = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(string what);
+    $display("FAIL %s (cycle %0d)", what, cycle);
+    errors++;
+  endtask
+
+  task automatic check(string name, bit condition);
+    if (condition) $display("ok   %s", name);
+    else fail(name);
+  endtask
+
+  // A known miss is reported and counted but does not hide other failures.
+  task automatic check_miss(string name, bit condition);
+    if (condition) begin
+      $display("ok   %s", name);
+    end else begin
+      $display("MISS %s (cycle %0d)", name, cycle);
+      misses++;
+    end
+  endtask
+
+  // DUT
+  logic [LANES-1:0]                    flag_valid = '0;
+  logic [LANES-1:0]                    flag_ready;
+  logic [LANES-1:0][CH_BITS-1:0]       flag_channel = '0;
+  logic [LANES-1:0]                    flag_capture = '0;
+  logic [LANES-1:0][7:0]               flag_start = '0;
+  logic [LANES-1:0][15:0]              flag_p_re = '0;
+  logic [LANES-1:0][15:0]              flag_p_im = '0;
+  logic [LANES-1:0][STRENGTH_BITS-1:0] flag_strength = '0;
+  logic [CHANNELS-1:0]                 cfg_channel_enable = '1;
+  logic [SYMBOL_BITS-1:0]              cfg_symbol_limit = 11'h7FF;
+  logic [CHANNELS-1:0]                 chan_open;
+  logic [2*CHANNELS-1:0]               channel_state;
+  logic                                abort_lanes_valid;
+  logic [CH_BITS-1:0]                  abort_lanes_channel;
+  logic [EPOCH_BITS-1:0]               abort_lanes_epoch;
+  logic                                abort_sync_valid;
+  logic [CH_BITS-1:0]                  abort_sync_channel;
+  logic [EPOCH_BITS-1:0]               abort_sync_epoch;
+  logic                                abort_est_valid;
+  logic [CH_BITS-1:0]                  abort_est_channel;
+  logic [EPOCH_BITS-1:0]               abort_est_epoch;
+  logic [CHANNELS-1:0]                 replay_load;
+  logic [CHANNELS-1:0]                 replay_valid;
+  logic [CHANNELS-1:0][7:0]            replay_ptr;
+  logic                                stream_start_valid;
+  logic                                stream_start_ready = 1'b1;
+  logic [CH_BITS-1:0]                  stream_start_channel;
+  logic [EPOCH_BITS-1:0]               stream_start_epoch;
+  logic [7:0]                          stream_start_instant;
+  logic [15:0]                         stream_start_p_re;
+  logic [15:0]                         stream_start_p_im;
+  logic [CHANNELS-1:0]                 stream_open;
+  logic                                sym_issued_valid = 1'b0;
+  logic [CH_BITS-1:0]                  sym_issued_channel = '0;
+  logic                                pkt_end_valid;
+  logic [CH_BITS-1:0]                  pkt_end_channel;
+  logic [EPOCH_BITS-1:0]               pkt_end_epoch;
+  logic                                round_drop = 1'b0;
+  logic [1:0]                          lane_down = 2'b00;
+  logic [LANES-1:0]                    fetch_drop_valid = '0;
+  logic [LANES-1:0][CH_BITS-1:0]       fetch_drop_channel = '0;
+  logic [LANES-1:0][EPOCH_BITS-1:0]    fetch_drop_epoch = '0;
+  logic                                pend_valid = 1'b0;
+  logic                                pend_ready;
+  logic                                pend_release = 1'b0;
+  logic [CH_BITS-1:0]                  pend_channel = '0;
+  logic [EPOCH_BITS-1:0]               pend_epoch = '0;
+  logic [SYMBOL_BITS-1:0]              pend_symbols = '0;
+  logic                                pend_done;
+  logic                                pend_error;
+  logic                                event_valid;
+  logic                                event_ready = 1'b1;
+  event_request_t                      event_request;
+
+  umbriel_restart_ctrl #(.LANES(LANES)) dut (.*);
+
+  // MONITORS
+  event_request_t events [$];
+  int             abort_cycle [$];
+  int             abort_channel [$];
+  int             abort_epoch [$];
+  int             take_cycle;
+  int             offer_cycle;
+  int             takes;
+  logic [LANES-1:0] flag_valid_seen = '0;
+  int             load_cycle [CHANNELS];
+  int             end_count;
+  int             start_count;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (event_valid && event_ready) begin
+        events.push_back(event_request);
+      end
+      if (abort_lanes_valid) begin
+        abort_cycle.push_back(cycle);
+        abort_channel.push_back(int'(abort_lanes_channel));
+        abort_epoch.push_back(int'(abort_lanes_epoch));
+      end
+      if ({abort_lanes_valid, abort_lanes_channel, abort_lanes_epoch} != {abort_sync_valid, abort_sync_channel, abort_sync_epoch}
+          || {abort_lanes_valid, abort_lanes_channel, abort_lanes_epoch} != {abort_est_valid, abort_est_channel, abort_est_epoch}) begin
+        fail("abort copies differ");
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (replay_load[c]) load_cycle[c] = cycle;
+      end
+      if (flag_valid & flag_ready) begin
+        take_cycle = cycle;
+        takes++;
+      end
+      if (flag_valid & ~flag_valid_seen) offer_cycle = cycle;
+      flag_valid_seen <= flag_valid & ~flag_ready;
+      if (pkt_end_valid) end_count++;
+      if (stream_start_valid && stream_start_ready) start_count++;
+    end
+  end
+
+  function automatic logic [1:0] state_of(int channel);
+    return channel_state[2*channel +: 2];
+  endfunction
+
+  // DRIVERS
+  // Inputs change one time unit after the clock edge and outputs are read
+  // there, so every read sees the current cycle.
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic flag(int lane, int channel, bit capture, logic [7:0] start, logic [15:0] strength);
+    flag_valid[lane]    = 1'b1;
+    flag_channel[lane]  = CH_BITS'(channel);
+    flag_capture[lane]  = capture;
+    flag_start[lane]    = start;
+    flag_p_re[lane]     = 16'h1234;
+    flag_p_im[lane]     = 16'h5678;
+    flag_strength[lane] = strength;
+    #1;
+    while (!flag_ready[lane]) step();
+    step();
+    flag_valid[lane] = 1'b0;
+  endtask
+
+  logic last_error;
+
+  task automatic command(bit end_now, int channel, int epoch, int symbols);
+    pend_valid   = 1'b1;
+    pend_release = end_now;
+    pend_channel = CH_BITS'(channel);
+    pend_epoch   = EPOCH_BITS'(epoch);
+    pend_symbols = SYMBOL_BITS'(symbols);
+    #1;
+    while (!pend_ready) step();
+    step();
+    pend_valid = 1'b0;
+    while (!pend_done) step();
+    last_error = pend_error;
+    step();
+  endtask
+
+  task automatic symbol(int channel);
+    sym_issued_valid   = 1'b1;
+    sym_issued_channel = CH_BITS'(channel);
+    step();
+    sym_issued_valid = 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  function automatic bit event_is(int index, logic [3:0] kind, int channel, int epoch);
+    if (index >= events.size()) return 1'b0;
+    return events[index].event_type == kind && int'(events[index].channel) == channel
+        && int'(events[index].epoch) == epoch;
+  endfunction
+
+  // SEQUENCE
+  initial begin
+    int first;
+    int aborts;
+
+    end_count = 0;
+    start_count = 0;
+    idle(4);
+    rst_n = 1'b1;
+    idle(2);
+
+    // Detection on an idle channel
+    first = events.size();
+    aborts = abort_cycle.size();
+    flag(0, 1, 1'b0, 8'd40, 16'd300);
+    idle(3);
+    check("detection taken in the cycle it is offered", take_cycle == offer_cycle);
+    check("replay pointer loaded the cycle after the flag", load_cycle[1] == take_cycle + 1 && replay_ptr[1] == 8'd40);
+    check("detection opens channel 1 with epoch 1", state_of(1) == CHAN_OPEN && chan_open[1] && stream_open[1]);
+    check("detection sends no abort", abort_cycle.size() == aborts);
+    check("DETECT event with start and payload", event_is(first, EVT_DETECT, 1, 1) && events[first].field[7:0] == 8'd40
+          && events[first].count == 4'd2 && events[first].words[0] == 32'h12345678 && events[first].words[1] == 32'd300);
+    check("stream start for epoch 1", stream_start_epoch == 3'd1 && stream_start_channel == 4'd1 && stream_start_instant == 8'd40);
+
+    // Capture on the open channel
+    first = events.size();
+    flag(0, 1, 1'b1, 8'd90, 16'd900);
+    idle(3);
+    check("capture aborts epoch 1 in the cycle after the flag",
+          abort_cycle.size() == aborts + 1 && abort_cycle[aborts] == take_cycle + 1
+          && abort_channel[aborts] == 1 && abort_epoch[aborts] == 1);
+    check("RESTART event names the aborted epoch", event_is(first, EVT_RESTART, 1, 2)
+          && events[first].field[10:8] == 3'd1 && events[first].field[7:0] == 8'd90);
+    check("replay pointer reloaded", load_cycle[1] == take_cycle + 1 && replay_ptr[1] == 8'd90);
+
+    // Commands
+    command(1'b0, 1, 1, 3);
+    check("PACKET_END for the aborted epoch is an error", last_error && state_of(1) == CHAN_OPEN);
+    command(1'b0, 1, 2, 3);
+    check("PACKET_END for the current epoch accepted", !last_error && state_of(1) == CHAN_OPEN);
+    first = events.size();
+    symbol(1);
+    symbol(1);
+    idle(2);
+    check("packet still open after 2 of 3 symbols", state_of(1) == CHAN_OPEN);
+    symbol(1);
+    idle(3);
+    check("packet ended after its third symbol", state_of(1) == CHAN_ENDED && !chan_open[1]);
+    check("ENDED event with the symbol count", event_is(first, EVT_ENDED, 1, 2) && events[first].field[10:0] == 11'd3);
+    check("packet end passed on once", end_count == 1);
+
+    // A following packet on an ended channel opens a new epoch without an abort
+    first = events.size();
+    aborts = abort_cycle.size();
+    flag(1, 1, 1'b0, 8'd130, 16'd200);
+    idle(3);
+    check("flag on an ended channel opens epoch 3 without an abort",
+          event_is(first, EVT_DETECT, 1, 3) && abort_cycle.size() == aborts && state_of(1) == CHAN_OPEN);
+
+    // RELEASE
+    first = events.size();
+    command(1'b1, 1, 3, 0);
+    idle(2);
+    check("RELEASE ends the packet at once", !last_error && state_of(1) == CHAN_ENDED && event_is(first, EVT_ENDED, 1, 3));
+    command(1'b1, 1, 3, 0);
+    check("RELEASE of an ended packet acknowledged without effect", !last_error && state_of(1) == CHAN_ENDED);
+
+    // Symbol limit
+    cfg_symbol_limit = 11'd5;
+    flag(1, 2, 1'b0, 8'd10, 16'd100);
+    repeat (4) symbol(2);
+    idle(2);
+    check("open after 4 symbols with a limit of 5", state_of(2) == CHAN_OPEN);
+    first = events.size();
+    symbol(2);
+    idle(3);
+    check("ended at the symbol limit", state_of(2) == CHAN_ENDED && event_is(first, EVT_ENDED, 2, 1));
+    cfg_symbol_limit = 11'h7FF;
+
+    // Window lost in the fetch
+    flag(1, 3, 1'b0, 8'd20, 16'd100);
+    idle(2);
+    first = events.size();
+    aborts = abort_cycle.size();
+    fetch_drop_valid[1]   = 1'b1;
+    fetch_drop_channel[1] = 4'd3;
+    fetch_drop_epoch[1]   = 3'd0;
+    step();
+    fetch_drop_valid[1] = 1'b0;
+    idle(4);
+    check("fetch drop of a stale epoch ignored", state_of(3) == CHAN_OPEN && abort_cycle.size() == aborts);
+    fetch_drop_valid[1] = 1'b1;
+    fetch_drop_epoch[1] = 3'd1;
+    step();
+    fetch_drop_valid[1] = 1'b0;
+    idle(4);
+    check("fetch drop of the current epoch aborts it", state_of(3) == CHAN_IDLE && abort_cycle.size() == aborts + 1
+          && abort_channel[aborts] == 3 && abort_epoch[aborts] == 1);
+    check("LANE_ABORT event with reason 3", event_is(first, EVT_LANE_ABORT, 3, 1) && events[first].field[15:8] == 8'd3);
+
+    // Lane down with a RELEASE offered in the same cycle
+    flag(0, 0, 1'b0, 8'd50, 16'd100);
+    flag(1, 3, 1'b0, 8'd60, 16'd100);
+    idle(2);
+    first = events.size();
+    aborts = abort_cycle.size();
+    lane_down    = 2'b10;
+    pend_valid   = 1'b1;
+    pend_release = 1'b1;
+    pend_channel = 4'd3;
+    pend_epoch   = 3'd2;
+    step();
+    lane_down = 2'b00;
+    while (!pend_ready) step();
+    step();
+    pend_valid = 1'b0;
+    while (!pend_done) step();
+    last_error = pend_error;
+    idle(4);
+    // Either the RELEASE or the lane abort takes channel 3, never both.
+    if (last_error) begin
+      check("lane down aborts channels 0 and 3 once each", abort_cycle.size() == aborts + 2
+            && abort_channel[aborts] == 0 && abort_channel[aborts + 1] == 3);
+      check("LANE_ABORT events name lane 1 and reason 1",
+            event_is(first, EVT_LANE_ABORT, 0, 1) && event_is(first + 1, EVT_LANE_ABORT, 3, 2)
+            && events[first].field == 16'h0101 && events[first + 1].field == 16'h0101);
+      check("RELEASE after the lane abort is an error", state_of(3) == CHAN_IDLE);
+    end else begin
+      check("lane down aborts channel 0 only", abort_cycle.size() == aborts + 1 && abort_channel[aborts] == 0);
+      check("RELEASE ends channel 3 and the LANE_ABORT skips it",
+            event_is(first, EVT_ENDED, 3, 2) && event_is(first + 1, EVT_LANE_ABORT, 0, 1)
+            && events[first + 1].field == 16'h0101 && state_of(3) == CHAN_ENDED && events.size() == first + 2);
+    end
+    check("channel 1 and 2, already ended, left alone", state_of(1) == CHAN_ENDED && state_of(2) == CHAN_ENDED);
+
+    // Flags held across a lost round are taken and dropped
+    first = events.size();
+    round_drop = 1'b1;
+    flag_valid[0]   = 1'b1;
+    flag_channel[0] = 4'd0;
+    flag_capture[0] = 1'b0;
+    step();
+    round_drop = 1'b0;
+    while (!flag_ready[0]) step();
+    step();
+    flag_valid[0] = 1'b0;
+    idle(4);
+    check("flag held across a lost round dropped without an event", events.size() == first && state_of(0) == CHAN_IDLE);
+
+    // Event backpressure fills the queue, then stops flags, losing none
+    event_ready = 1'b0;
+    first = events.size();
+    idle(1);
+    takes = 0;
+    for (int n = 0; n < 2 * LANES + 2; n++) begin
+      flag_valid[0]   = 1'b1;
+      flag_channel[0] = 4'd0;
+      flag_capture[0] = 1'b1;
+      #1;
+      for (int wait_cycle = 0; wait_cycle < 10 && !flag_ready[0]; wait_cycle++) step();
+      step();
+      flag_valid[0] = 1'b0;
+      idle(2);
+    end
+    check("flags stop while the event queue is short of room", takes == 2 * LANES - 1);
+    event_ready = 1'b1;
+    idle(2 * LANES + 4);
+    begin
+      bit in_order;
+
+      in_order = events.size() == first + takes && events[first].event_type == EVT_DETECT;
+      for (int n = 1; n < takes && in_order; n++) begin
+        in_order = event_is(first + n, EVT_RESTART, 0, int'(events[first].epoch) + n);
+      end
+      check("every taken flag's event delivered in order", in_order);
+    end
+
+    // Symbol of the old epoch issued as the restart is taken
+    flag(0, 2, 1'b0, 8'd70, 16'd100);
+    command(1'b0, 2, 2, 2);
+    idle(2);
+    flag(0, 2, 1'b1, 8'd80, 16'd900);
+    sym_issued_valid   = 1'b1;
+    sym_issued_channel = 4'd2;
+    step();
+    sym_issued_valid = 1'b0;
+    command(1'b0, 2, 3, 2);
+    symbol(2);
+    idle(3);
+    check_miss("symbol of the aborted epoch not counted for the new one", state_of(2) == CHAN_OPEN);
+
+    // Core reset in mid-traffic, then a flag in the first cycle after it
+    flag_valid[1]   = 1'b1;
+    flag_channel[1] = 4'd3;
+    flag_capture[1] = 1'b0;
+    rst_n = 1'b0;
+    #1;
+    idle(2);
+    check("nothing leaves the controller in reset", !event_valid && !abort_lanes_valid && replay_load == '0
+          && !stream_start_valid && channel_state == '0);
+    flag_valid[1]   = 1'b0;
+    flag_valid[0]   = 1'b1;
+    flag_channel[0] = 4'd1;
+    flag_capture[0] = 1'b0;
+    flag_start[0]   = 8'd5;
+    rst_n = 1'b1;
+    first = events.size();
+    #1;
+    check("flag taken in the first cycle after reset", flag_ready[0]);
+    step();
+    flag_valid[0] = 1'b0;
+    idle(3);
+    check("reset clears epochs and states", event_is(first, EVT_DETECT, 1, 1) && state_of(0) == CHAN_IDLE
+          && state_of(2) == CHAN_IDLE);
+
+    idle(4);
+    if (errors == 0 && misses == 0) begin
+      $display("PASS restart_ctrl_tb");
+    end else if (errors == 0) begin
+      $display("FAIL restart_ctrl_tb: %0d known misses", misses);
+    end else begin
+      $display("FAIL restart_ctrl_tb: %0d errors, %0d known misses", errors, misses);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL restart_ctrl_tb: time-out (pend_valid %0b ready %0b done %0b flag_valid %b)", pend_valid, pend_ready, pend_done, flag_valid);
+    $finish;
+  end
+
+endmodule
