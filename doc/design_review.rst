@@ -6,7 +6,10 @@ alone, in three passes: ordinary operation, limits and mode changes, and the
 budgets. A second pass later worked three more cases through the plan (R2-1
 to R2-3). The plan as changed by those fixes, by the detector's metric rules
 and by the packet-end commands was then reviewed again from the requirements
-and the changed specification and interface alone (R3-1 to R3-9). Items
+and the changed specification and interface alone (R3-1 to R3-9). The plan at
+two lanes, with its floorplan, the burst interface of the sample fetch and
+the synchronizer's boundary score, was reviewed the same way (R4-1 to
+R4-17). Items
 marked open are not yet fixed in the design and stand in the list of open
 items of the README. Each row gives the failing case as it was shown, the fix that went
 into the specification, and the test or run that covers it.
@@ -253,3 +256,88 @@ into the specification, and the test or run that covers it.
      - ``count`` is data words for WRITE, registers for READ (header only),
        and 1 for PACKET_END and RELEASE.
      - Command parser unit test.
+   * - R4-1
+     - The replay pointer was never defined. Taken as the oldest ring instant, the timing burst (flag start plus 456) lies 680 instants after it, outside the fetch's 256 to 511 window, so the burst is placed 256 instants early, holds only STF, and every window lands 332 instants early with no error.
+     - high
+     - The pointer is the flag's start instant (the restart controller loads ``flag_start``), and the specification now says so; a minimum-score check on the boundary search is open.
+     - Open: a directed check of the first replay address and the timing-burst addresses.
+   * - R4-2
+     - Strength takes the larger gain index over the two antennas. Indices 0 and 2 at equal digital levels read 0.91 octave high; 0 and 3 read up to 5 octaves high, so a packet 3.3 dB stronger can capture.
+     - high
+     - Open (same as R3-4): per-antenna strength with its own gain index.
+     - Open: detector case with indices (0, 2).
+   * - R4-3
+     - Two live epochs on one channel share the channel's per-stream state. A new preamble 10 instants after PACKET_END ends a packet whose last window is still pending clears the valid bits, and the old epoch's last symbol is computed from reset state.
+     - high
+     - Open: key the stream state by channel and epoch, or drop an ended epoch's pending window with an FEC END at the issued count.
+     - Open: end a packet with its last window pending and flag a new one 10 instants later.
+   * - R4-4
+     - The timing burst is ready 207 instants after its first instant and overwritten at 256, so it tolerates a 48-instant stall, not the 128 stated; a 6,000-cycle FEC stall over a timing burst aborts the packet.
+     - medium
+     - The interface states both limits. Open: do not stall the boundary search on FEC back-pressure.
+     - Testbench run ``fec_backpressure`` (open).
+   * - R4-5
+     - Flags wait for event-queue room, so with ``evt_ready`` low the first replay read can come after more than 8 cycles.
+     - medium
+     - The queue holds 2 x LANES events and a flag is taken while two entries are free. Open beyond that depth.
+     - Restart controller assertion (at most 6 cycles of wait).
+   * - R4-6
+     - A flag held across a lane reset was accepted after it, built from samples before the reset.
+     - medium
+     - Fixed: the restart controller takes and drops every flag held across a lane reset or a lost round, and one offered in that cycle.
+     - Restart controller unit test (lost-round case).
+   * - R4-7
+     - An abort could cut a SYMBOL packet after its header, and the ABORT header then arrives inside the packet.
+     - medium
+     - Already handled: a SYMBOL whose header has left is completed, and ABORT carries the next index.
+     - Open: a directed abort at beat 10 under back-pressure.
+   * - R4-8
+     - LANE_ABORT reason 3 (window overwritten) was not in the interface, and its FEC side was undefined.
+     - medium
+     - Fixed in the interface: reason 3, the channel idle, an FEC ABORT if symbols were sent.
+     - Open: an FEC stall past the tolerated limit.
+   * - R4-9
+     - The discarded word after a core reset fails if the MAC completes a cut command packet after the reset.
+     - medium
+     - Fixed in the integration notes: the MAC's command sender abandons a cut packet.
+     - Testbench run ``core_reset``.
+   * - R4-10
+     - At two lanes a front end sending 12 words a round gives 16 tag errors an instant.
+     - medium
+     - Fixed in the integration notes: exactly CHANNELS words a round.
+     - Testbench run ``framing``.
+   * - R4-11
+     - The lanes never learn that a packet has ended, so an ended packet's reference would block a weaker next packet.
+     - medium
+     - Already handled: ``chan_open`` falls when a packet ends, and a lane drops a closed channel's tracking.
+     - Testbench run ``back_to_back``.
+   * - R4-12
+     - A 208-read burst cannot run without gaps, since the detector lane takes 66 of 96 cycles.
+     - low
+     - Fixed in the specification: bursts are never interleaved, and gaps are allowed. The first replay read goes ahead of a running burst.
+     - Sample fetch unit test.
+   * - R4-13
+     - A window starting exactly 255 instants behind passes the stale check while the round in progress overwrites its first word.
+     - low
+     - Already handled: the fetch reads only up to 252 behind, and asserts 254.
+     - Sample fetch unit test (260 behind dropped).
+   * - R4-14
+     - A lane reset aborts only open channels, so an ended channel's pending window is completed from samples after the outage.
+     - low
+     - Open.
+     - Open: a lane reset during a drain.
+   * - R4-15
+     - Outcomes were not given where a flag and a packet-end command meet on one channel, or a LANE_STATUS clear meets an error.
+     - low
+     - Fixed in the interface: the flag goes first; a clear keeps the new error.
+     - Open: same-cycle directed cases.
+   * - R4-16
+     - The SRAM read budget was mis-added (6.83 ns derated leaves 0.74 ns, not 0.35), and the path depends on the skew between the macro and its read register.
+     - low
+     - Fixed in the specification; the macro and its read registers must stay within about 0.5 ns in the tree.
+     - Post-CTS timing of the SRAM read paths (not yet run).
+   * - R4-17
+     - LANES of 7 and 8 exceed the estimator's three bank ports, and the IR limit was given to the block whole.
+     - low
+     - The bank count is (CHANNELS + 3) / 4 up to three banks, so LANES is 2 to 6 as built; LANES 7 and 8 are open. The integration notes leave the SoC grid's share to the top.
+     - Open: elaborate at LANES = 8.

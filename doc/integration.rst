@@ -53,11 +53,14 @@ Resets
 
 Each domain has its own active-low reset, synchronized inside the block.
 
+* Each front end sends exactly ``CHANNELS`` words (tags 0 to 3 at two lanes)
+  per round. A tag at or above ``CHANNELS`` is counted as a tag error.
 * The MAC's event receiver and the FEC decoder's input must be reset together
   with ``core_rst_n``. A packet that a core reset cuts has no ``*_last``, and
   a receiver that is not reset would join it to the next packet.
-* After every core reset the MAC sends one discarded word with ``cmd_last``
-  set before its first command. The block cannot tell a command stream cut in
+* The MAC's command sender must abandon a packet that a core reset cuts, and
+  after every core reset it sends one discarded word with ``cmd_last`` set
+  before its first command. The block cannot tell a command stream cut in
   mid-packet from an idle one, so it discards up to the next ``cmd_last``.
 * A lane reset needs no action from the SoC. Open channels are aborted with
   events, and the lane resumes on its first complete round.

@@ -251,7 +251,8 @@ Registers
 Registers are 32 bits. Unused bits read 0 and ignore writes. A WRITE is
 applied when its last word arrives, and a READ after it returns the written
 values. The units take the new values at the next sample instant, so one
-instant's decisions never see a mix of old and new values. With both lanes
+instant's decisions never see a mix of old and new values. A LANE_STATUS
+clear in the same cycle as a new error keeps the new error's count. With both lanes
 down no instant comes, and the units keep the old values until one does.
 
 .. list-table::
@@ -359,8 +360,10 @@ An event packet is a header word followed by ``count`` words.
      - none
    * - 0x4
      - LANE_ABORT
-     - [0] lane, [15:8] reason (1 lane reset, 2 round lost)
-     - none; one packet per open channel
+     - [0] lane, [15:8] reason (1 lane reset, 2 round lost, 3 window
+       overwritten before it was read, with [0] = 0)
+     - none; one packet per channel aborted. The channel is idle afterwards,
+       and an FEC ABORT follows if the epoch had sent symbols
    * - 0x5
      - ACK
      - [15:8] tag
@@ -413,7 +416,9 @@ a reset has epoch 1.
 * Symbols issued before a RELEASE are delivered. After a LANE_ABORT the
   channel is idle.
 * PACKET_END or RELEASE for the channel's current epoch after the packet
-  has already ended gets an ACK and has no effect. For any other epoch, or
+  has already ended gets an ACK and has no effect.
+* A flag and a packet-end command for the same channel in one cycle: the flag
+  is taken first, and the command is then judged against the new epoch. For any other epoch, or
   an idle channel, it gets ERROR 4.
 
 A new packet's estimates are written only at its LTF, after the ended
@@ -479,5 +484,6 @@ provided the FEC decoder accepts a beat every cycle. Back-pressure on the FEC
 stream delays symbols and then stalls the FFT and the synchronizer. A ring
 keeps 256 instants, so a window whose oldest sample would be overwritten
 before it is fetched is lost: the stall the block tolerates is about 128
-instants (12,000 cycles) with every channel busy. Beyond that a stream's
-symbols are not guaranteed.
+instants (12,000 cycles) with every channel busy, and a packet whose timing
+burst falls inside the stall only 48 instants. Beyond that the stream is
+aborted with LANE_ABORT reason 3.

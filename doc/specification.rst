@@ -2,9 +2,9 @@ UMBRIEL-PCR specification
 =========================
 
 UMBRIEL-PCR is the preamble-capture receiver of the collector SoC. It takes
-two antenna front ends, each carrying the time-interleaved samples of 12
-IEEE 802.15.4g MR-OFDM option 1 channels, finds packets on every channel at
-once, and sends combined soft symbols to the FEC decoder. A channel switches
+two antenna front ends, each carrying the time-interleaved samples of
+``CHANNELS`` IEEE 802.15.4g MR-OFDM option 1 channels (exactly one word per
+channel and instant), finds packets on every channel at once, and sends combined soft symbols to the FEC decoder. A channel switches
 to a stronger packet that starts under a weaker one. The block is built on
 IHP SG13G2 at 128 MHz as one flat level, ``umbriel_pcr``, with two detector
 lanes and four channels (``LANES`` = 2, set from the first synthesis). What is seen at the
@@ -75,9 +75,9 @@ for.
    * - Ring accesses per instant
      - 2 writes, 66 detector reads, 28 left
      - 2 channels x 33 words; 96 - 68
-   * - Replay of 256 instants
-     - about 10 instants
-     - 256 / (28 - 2 live reads) reads an instant
+   * - Replay
+     - from the flag's start instant
+     - the timing burst then waits for the writer (456 to 663 instants on)
    * - FFT cycles per symbol
      - 4,608 of 15,360
      - 12 channels x (128 + 256), the second antenna at half rate
@@ -242,14 +242,18 @@ Synchronizer
 The synchronizer asks the sample fetch for bursts of one stream: a 208-instant
 timing burst from the flag's start plus 456 instants, and then one
 128-instant window per symbol. The fetch of the channel's ring sends a burst
-only once all of it has been written, as one uninterrupted run, and drops a
+only once all of it has been written, never interleaved with another burst
+(gaps are allowed, because the detector lane has the ring first), and drops a
 burst whose first instant the writer has already overwritten (the stream is
 then aborted with LANE_ABORT reason 3). It places the 8-bit instant of a
 request against the channel's previous burst: the first burst after a replay
 starts 256 to 511 instants after the replay pointer, and each later one within
 -112 to +143 instants of the previous burst's last instant. The fetch also
-makes the first replay read the cycle after the restart controller loads the
-pointer, ahead of any burst, which meets the 8-cycle bound. Per stream the synchronizer estimates the fractional frequency offset from
+makes the first replay read, at the flag's start instant, the cycle after the
+restart controller loads the pointer, ahead of any burst, which meets the
+8-cycle bound. A timing burst is ready 207 instants after its first instant
+and overwritten 256 after it, so it tolerates a stall of the synchronizer of
+at most 48 instants. A data window tolerates about 128. Per stream the synchronizer estimates the fractional frequency offset from
 the angle of P at lag 16 and places the FFT windows from the boundary between
 the STF and the LTF (boundary detection, as in "A Synchronization Method for
 Crystal-Less OFDM-Based Wireless Body Area Network Applications", section
@@ -358,9 +362,12 @@ Timing budget
 ~~~~~~~~~~~~~
 
 * SRAM read: the 512-word macros' clock to output is 6.50 ns at the slow
-  corner, 6.86 ns with the 5% derate, against 7.56 ns after uncertainty. The
+  corner, 6.83 ns with the 5% derate, against 7.56 ns after uncertainty. The
   read register sits next to the DOUT pins with no logic in front of it,
-  which leaves about 0.35 ns for wire and setup.
+  which leaves about 0.74 ns for clock skew between the macro and its read
+  register, wire and setup. The macro's clock pin and its read registers
+  must therefore sit within about 0.5 ns of each other in the tree, well
+  inside the block's 0.6 ns skew target.
 * Lane inputs: data is valid 3.0 ns either side of each edge at the pins,
   which leaves hold slack only while the lane clock's insertion stays well
   under 3 ns. Each lane clock therefore gets a small local tree aimed at about
@@ -418,8 +425,9 @@ Power
 
 The grid has Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal
 straps, and Metal5 stripes across each SRAM's Metal4 supply pins. The block's
-supply pins are its TopMetal2 straps. The static drop limit of 3% per rail
-is the block's share; the SoC's own grid drop comes on top.
+supply pins are its TopMetal2 straps. The block is held to a static drop of
+3% per rail from its own supply pins. The SoC grid's drop to those pins adds
+to it, so the SoC top must budget its own share against its limit.
 
 Test
 ----
