@@ -61,6 +61,12 @@ module umbriel_fft
   // two cycles of buffer read and 145 tokens through the pipeline.
   localparam int LATENCY = 145;
 
+  // The estimator drains its products for 12 cycles after the last bin of an
+  // antenna 1 frame and drops a frame whose first bin arrives sooner, so
+  // tokens pause that long after such a frame. Frames only follow each other
+  // that closely when they have queued up behind an estimator stall.
+  localparam int ANTENNA1_GAP = 12;
+
   function automatic logic aborts(header_t header);
     return abort_valid && header.channel == abort_channel && header.epoch == abort_epoch;
   endfunction
@@ -172,6 +178,7 @@ module umbriel_fft
   frame_t     output_frame;
   logic       half_rate;
   logic       read_now;
+  logic [3:0] gap_count;
 
   assign pending = frames[0].valid | frames[1].valid | frames[2].valid | frames[3].valid;
   assign real_waiting = read_antenna | (pair_full[read_pair] & ~pair_dropped[read_pair]);
@@ -186,7 +193,7 @@ module umbriel_fft
 
   always_comb begin
     token = 1'b0;
-    if (!est_stall && !(half_rate && token_last)) begin
+    if (!est_stall && !(half_rate && token_last) && gap_count == 4'd0) begin
       if (frame_active) begin
         token = frame_real | pending | real_waiting;
       end else begin
@@ -206,6 +213,7 @@ module umbriel_fft
       input_frame    <= '0;
       output_count   <= 9'(512 - LATENCY);
       token_last     <= 1'b0;
+      gap_count      <= '0;
       read_pair      <= 1'b0;
       read_antenna   <= 1'b0;
       for (int index = 0; index < 4; index++) begin
@@ -213,6 +221,12 @@ module umbriel_fft
       end
     end else begin
       token_last <= token;
+
+      if (token && half_rate && output_count[6:0] == 7'd127) begin
+        gap_count <= 4'(ANTENNA1_GAP);
+      end else if (gap_count != 4'd0) begin
+        gap_count <= gap_count - 4'd1;
+      end
 
       if (skip_pair) begin
         read_pair <= ~read_pair;

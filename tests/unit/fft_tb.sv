@@ -175,6 +175,7 @@ module fft_tb;
   int expected = 0;
   int received = 0;
   int last_bin_cycle [2];
+  int antenna1_end_cycle = -1000;
   int first_beat_cycle = -1;
 
   always @(negedge clk) begin
@@ -219,6 +220,14 @@ module fft_tb;
             $error("bin %0d of frame %0d: got %016x, expected %016x", expected % 128, expected / 128,
                    word, expected_bins[expected]);
             errors++;
+          end
+          // The estimator needs 12 free cycles after an antenna 1 frame
+          if (expected % 128 == 0 && cycle - antenna1_end_cycle <= 12) begin
+            $error("frame starts %0d cycles after the last bin of an antenna 1 frame", cycle - antenna1_end_cycle);
+            errors++;
+          end
+          if (bin_antenna && bin_last) begin
+            antenna1_end_cycle = cycle;
           end
           if (expected % 128 != 0) begin
             if (bin_antenna && cycle - last_bin_cycle[1] < 2) begin
