@@ -302,6 +302,7 @@ module umbriel_pcr
   logic [CHANNELS-1:0]                 stream_open;
   logic                                sym_issued_valid;
   logic [CH_BITS-1:0]                  sym_issued_channel;
+  logic [EPOCH_BITS-1:0]               sym_issued_epoch;
   logic                                pkt_end_valid;
   logic [CH_BITS-1:0]                  pkt_end_channel;
   logic [EPOCH_BITS-1:0]               pkt_end_epoch;
@@ -351,6 +352,7 @@ module umbriel_pcr
     .stream_open         (stream_open),
     .sym_issued_valid    (sym_issued_valid),
     .sym_issued_channel  (sym_issued_channel),
+    .sym_issued_epoch    (sym_issued_epoch),
     .pkt_end_valid       (pkt_end_valid),
     .pkt_end_channel     (pkt_end_channel),
     .pkt_end_epoch       (pkt_end_epoch),
@@ -715,7 +717,8 @@ module umbriel_pcr
     .frm_im              (frm_im),
     .frm_last            (frm_last),
     .sym_issued_valid    (sym_issued_valid),
-    .sym_issued_channel  (sym_issued_channel)
+    .sym_issued_channel  (sym_issued_channel),
+    .sym_issued_epoch    (sym_issued_epoch)
   );
 
   // FEC PORT

@@ -54,6 +54,7 @@ module umbriel_restart_ctrl
   output logic [CHANNELS-1:0]                 stream_open,
   input  logic                                sym_issued_valid,
   input  logic [CH_BITS-1:0]                  sym_issued_channel,
+  input  logic [EPOCH_BITS-1:0]               sym_issued_epoch,
 
   // ESTIMATOR
   output logic                                pkt_end_valid,
@@ -335,7 +336,10 @@ module umbriel_restart_ctrl
       pend_error  <= 1'b0;
 
       // Symbols count only while the packet is open.
-      if (sym_issued_valid && state[sym_issued_channel] == CHAN_OPEN) begin
+      // A symbol of an aborted or ended epoch that is still draining never
+      // counts toward the packet that replaced it.
+      if (sym_issued_valid && state[sym_issued_channel] == CHAN_OPEN &&
+          sym_issued_epoch == epoch[sym_issued_channel]) begin
         issued[sym_issued_channel] <= issued[sym_issued_channel] + 1'b1;
       end
 

@@ -63,7 +63,8 @@ module umbriel_synchronizer
 
   // Data symbols issued
   output logic                   sym_issued_valid,
-  output logic [CH_BITS-1:0]     sym_issued_channel
+  output logic [CH_BITS-1:0]     sym_issued_channel,
+  output logic [EPOCH_BITS-1:0]  sym_issued_epoch
 );
 
   import umbriel_sync_tables_pkg::QUARTER_SINE;
@@ -540,6 +541,7 @@ module umbriel_synchronizer
       seek_count         <= '0;
       sym_issued_valid   <= 1'b0;
       sym_issued_channel <= '0;
+      sym_issued_epoch   <= '0;
     end else begin
       seek_valid       <= 1'b0;
       sym_issued_valid <= 1'b0;
@@ -559,6 +561,7 @@ module umbriel_synchronizer
         if (burst_kind == KIND_DATA) begin
           sym_issued_valid   <= 1'b1;
           sym_issued_channel <= burst_channel;
+          sym_issued_epoch   <= burst_epoch;
         end
       end
     end

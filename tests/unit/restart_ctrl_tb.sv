@@ -74,6 +74,7 @@ module restart_ctrl_tb;
   logic [CHANNELS-1:0]                 stream_open;
   logic                                sym_issued_valid = 1'b0;
   logic [CH_BITS-1:0]                  sym_issued_channel = '0;
+  logic [EPOCH_BITS-1:0]               sym_issued_epoch = '0;
   logic                                pkt_end_valid;
   logic [CH_BITS-1:0]                  pkt_end_channel;
   logic [EPOCH_BITS-1:0]               pkt_end_epoch;
@@ -183,6 +184,7 @@ module restart_ctrl_tb;
   task automatic symbol(int channel);
     sym_issued_valid   = 1'b1;
     sym_issued_channel = CH_BITS'(channel);
+    sym_issued_epoch   = dut.epoch[channel];
     step();
     sym_issued_valid = 1'b0;
   endtask
@@ -381,12 +383,13 @@ module restart_ctrl_tb;
     flag(0, 2, 1'b1, 8'd80, 16'd900);
     sym_issued_valid   = 1'b1;
     sym_issued_channel = 4'd2;
+    sym_issued_epoch   = dut.epoch[2] - 1'b1;
     step();
     sym_issued_valid = 1'b0;
     command(1'b0, 2, 3, 2);
     symbol(2);
     idle(3);
-    check_miss("symbol of the aborted epoch not counted for the new one", state_of(2) == CHAN_OPEN);
+    check("symbol of the aborted epoch not counted for the new one", state_of(2) == CHAN_OPEN);
 
     // Core reset in mid-traffic, then a flag in the first cycle after it
     flag_valid[1]   = 1'b1;
