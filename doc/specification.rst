@@ -286,9 +286,22 @@ FFT
 ~~~
 
 One radix-2\ :sup:`2` single-path delay feedback pipeline computes 128 points
-at one sample per cycle, with its delay lines in flops. Its output is in
-bit-reversed order. The second antenna's pass runs at half rate, so the
-estimator never needs two accesses of one single-port memory in a cycle.
+at one sample per cycle, with its delay lines in flops. The synchronizer
+delivers a frame as 128 samples with the two antennas interleaved sample by
+sample, on the 16-bit derotated scale (at most 13 significant bits). The
+first antenna's frame is transformed at full rate and the second's at half
+rate, so the estimator never needs two accesses of one single-port memory in
+a cycle. Stages 1, 3, 5 and 7 halve with rounding half up, stages 2, 4 and 6
+saturate, and twiddles carry 12 fraction bits, so the output is the transform
+divided by 16 and cannot overflow. Bins leave in bit-reversed order with
+``bin_index`` giving the bin number, and stop within 3 cycles of the
+estimator's stall. After each second-antenna frame the FFT pauses 12 cycles,
+which the estimator's front needs to drain. The FFT's load per symbol is then
+12 x (128 + 256 + 12) = 4,752 of 15,360 cycles at twelve channels. The
+8-point rotator's twiddles are 1, -j and the eighth turns, so it uses fixed
+shift-and-add products; the 32- and 128-point rotators use radix-4 Booth
+multipliers. The FFT's position counters run on a clock gate that opens only
+with data, so the gate is held open during reset to let the counters reset.
 
 Estimator and combiner
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -297,14 +310,57 @@ From the two LTF symbols the estimator finds the integer frequency offset by
 differential correlation across adjacent tones over IFO_RANGE, writes H per
 tone and antenna into the channel-estimate bank, and accumulates the residual
 (half the difference of the two LTF symbols) into a 2x2 covariance per 8-tone
-group. The covariance of half the difference is half the noise covariance,
-so it is doubled before use. MMSE-IRC weights per tone then replace H in the
-bank, with a per-group SINR. Each data symbol's two antennas are combined
-into FFT buffer 1. A second pass in natural tone order takes the pilots'
-common phase and slope on the equalized pilots (the sampling offset,
-following "An OFDMA-Based Wireless Body Area Network using Frequency
-Pre-Calibration", section III.B), corrects
-and scales each tone, and queues soft symbols for the FEC stream.
+group of received bins. The covariance of half the difference is half the
+noise covariance, so it is doubled before use (R = 2 mean(E E\ :sup:`H`)),
+and each group's SINR carries a small-sample factor (n - 2) / n. MMSE-IRC
+weights per tone, adj(R) h / (h\ :sup:`H` adj(R) h) with unit gain, then
+replace H in the bank. Each data symbol's two antennas are combined into FFT
+buffer 1. A second pass in natural tone order takes the pilots' common phase
+and slope on the equalized pilots, by a least-squares fit over the unwrapped
+pilot phases (the sampling offset, following "An OFDMA-Based Wireless Body
+Area Network using Frequency Pre-Calibration", section III.B), corrects and
+scales each tone, and queues soft symbols for the FEC stream: soft value =
+round(symbol x group SINR x SOFT_SCALE / 64 x 4), saturated to +/-127. The
+estimator returns the integer offset m (LTF tone t arrives in bin t + m,
+applied by the synchronizer to the data symbols as m x 512 on the NCO step)
+and, per data symbol, the change of the window offset in 1/256 instant,
+positive when the window has moved later.
+
+The front, the weights, the offset search and the output pass share four
+two-stage multipliers. The front owns them during a live frame's second
+antenna pass; the offset search, the weights and the output pass take turns
+outside it, and assertions check that only one user drives them in a cycle.
+The weights take about 1,900 cycles a channel alone and about 3,200 beside
+an output pass, so at most 8 channels' LTF2 in one symbol period meet their
+first data symbol; at four channels all do.
+
+Each memory's accesses per symbol are fixed, so requests never meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Front (fixed slots, from the cycle after a bin)
+     - Other users, in free cycles only
+   * - FFT buffer 1, ``{slot, bin}``, 4 slots
+     - first antenna: one write per bin; second antenna: one read per bin,
+       and for data the combined value is written 9 cycles later
+     - output pass: 8 pilot and 96 data-tone reads per symbol
+   * - channel-estimate bank ``c/4``, ``{c[1:0], bin}``
+     - LTF1: both antennas written 3 cycles after the bin; LTF2: read, and H
+       written at +3; data: weight read at bin + offset
+     - offset search first (two cycles a bin), then the weights (one read and
+       one write per active tone)
+   * - covariance, ``{c, group}``
+     - LTF2: the group of bin k >> 3 read and written back
+     - weights first (one read and one write per group), then the output
+       pass (16 reads per symbol)
+
+With the FEC port held off, up to 3 symbols wait in FFT buffer 1 (one in the
+output pass, two queued) before ``est_stall`` rises; while it is high the FFT
+starts no new frame. A SYMBOL whose header has left is always completed, an
+ABORT carries the index after the last symbol sent, and an END carries the
+number of symbols its epoch sent.
 
 Memories
 --------
