@@ -86,9 +86,26 @@ export SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_
 export LOCKUP_LATCH = sg13g2_dllrq_1
 export TIE_HIGH_CELL = sg13g2_tiehi
 
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.5
+export SETUP_SLACK_MARGIN = 0.0
+# Hold into the SRAM pins needs a margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Capacity kept back from the global route on each layer. Metal2 and Metal3
+# carry the pin access and give most.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15
+# Least setup slack at the slow corner from which a detailed route starts
+export ROUTE_LEAST_SETUP_SLACK = -0.1
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export DETAILED_ROUTE_END_ITERATION = 64
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # OVERRIDES
 # FLOORPLAN_CORE fixes the core as "width height" in microns, and

@@ -32,7 +32,7 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place flow-clean FORCE
+.PHONY: synth floorplan place cts global-route route flow-clean FORCE
 FORCE:
 
 LAYOUT_KIT = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(RC_FILE) $(SCRIPTS_DIR)/load.tcl \
@@ -136,6 +136,45 @@ $(REPORTS_DIR)/3_place.png: $(STAMP_DIR)/3_place_image.sha
 	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(SCRIPTS_DIR)/image.tcl > $(LOG_DIR)/3_place_image.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/3_place_image.log; exit 1; }
+	@test -s $@
+
+# CLOCK TREE
+cts: $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.rpt
+
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(STAMP_DIR)/4_cts.sha: $(RESULTS_DIR)/3_3_place.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/cts.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE),$(call settings,$(CTS_SETTINGS)))
+
+$(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.rpt &: $(STAMP_DIR)/4_cts.sha
+	@mkdir -p $(REPORTS_DIR)
+	$(call run_layout,$(SCRIPTS_DIR)/cts.tcl,$(LOG_DIR)/4_cts.log)
+
+# ROUTING
+# global-route stops after the global route and its antenna repair, so that
+# a change can be judged there before a detailed route is spent on it.
+global-route: $(RESULTS_DIR)/5_1_global_route.odb $(REPORTS_DIR)/5_1_global_route.rpt
+route: $(RESULTS_DIR)/5_route.def $(REPORTS_DIR)/5_route.rpt $(REPORTS_DIR)/5_route.png
+
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+                 FILL_CELLS DETAILED_ROUTE_END_ITERATION ROUTE_LEAST_SETUP_SLACK NUM_CORES
+$(STAMP_DIR)/5_route.sha: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/route.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE) $(RCX_RULES),$(call settings,$(ROUTE_SETTINGS)))
+
+$(RESULTS_DIR)/5_1_global_route.odb $(REPORTS_DIR)/5_1_global_route.rpt &: $(STAMP_DIR)/5_route.sha
+	@mkdir -p $(REPORTS_DIR)
+	ROUTE_GLOBAL_ONLY=1 $(call run_layout,$(SCRIPTS_DIR)/route.tcl,$(LOG_DIR)/5_1_global_route.log)
+
+$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(REPORTS_DIR)/5_route.rpt &: $(STAMP_DIR)/5_route.sha
+	@mkdir -p $(REPORTS_DIR)
+	$(call run_layout,$(SCRIPTS_DIR)/route.tcl,$(LOG_DIR)/5_route.log)
+
+$(STAMP_DIR)/5_route_image.sha: $(RESULTS_DIR)/5_route.def FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/image.tcl,)
+
+$(REPORTS_DIR)/5_route.png: $(STAMP_DIR)/5_route_image.sha
+	IMAGE_DEF=$(RESULTS_DIR)/5_route.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(SCRIPTS_DIR)/image.tcl > $(LOG_DIR)/5_route_image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/5_route_image.log; exit 1; }
 	@test -s $@
 
 # CHECKS

@@ -52,3 +52,30 @@ record (``runs/NNN_name.rst``) follows every run that decided something.
      - n/a
      - n/a
      - 2,352,705 cells
+   * - 003 clock trees, setup and hold repair
+     - ``8ff234d``
+     - clock tree
+     - +0.004
+     - 0
+     - +0.100
+     - n/a
+     - n/a
+     - 2,420,141 cells
+   * - 004 global route, Metal2 0.65, Metal3 0.5
+     - ``8ff234d``
+     - global route
+     - -2.450
+     - -10.52
+     - -0.180
+     - 1610
+     - n/a
+     - 2,420,141 cells
+   * - 004 global route, Metal2 0.45, Metal3 0.4
+     - ``8ff234d``
+     - global route
+     - -2.348
+     - -21.14
+     - -0.439
+     - 665
+     - n/a
+     - 2,420,141 cells

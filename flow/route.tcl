@@ -1,0 +1,148 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+# CORNERS AND MODES
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+set_propagated_clock [all_clocks]
+set_mode func
+set_propagated_clock [all_clocks]
+source $::env(RC_FILE)
+
+proc report_slack {report title} {
+  puts $report $title
+  puts $report [format "%-6s %-6s %10s %10s %10s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach {mode corner scene} {func slow slow func fast fast shift slow shift_slow shift fast shift_fast} {
+    puts $report [format "%-6s %-6s %10.3f %10.3f %10.3f %10.3f" $mode $corner \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+# GLOBAL ROUTE
+# Signals stay on Metal2 to Metal5, and Metal1 carries the cell pins. The
+# lower layers lose most capacity, because pin access crowds Metal2 and
+# Metal3 and crowding there slows detailed routing far more than a detour
+# on Metal4 or Metal5. The router stops on any overflow that is left.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The router can finish with overflow left, which it then marks in the
+# congestion report, one marker for each crowded gcell edge.
+set congestion_file $::env(REPORTS_DIR)/5_1_congestion.rpt
+file delete -force $congestion_file
+global_route -congestion_report_file $congestion_file -verbose
+set congested 0
+if {[file exists $congestion_file]} {
+  set markers [open $congestion_file]
+  foreach line [split [read $markers] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr congested
+    }
+  }
+  close $markers
+}
+
+# ANTENNAS
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_1_antenna.rpt]
+
+estimate_parasitics -global_routing
+set report_file $::env(REPORTS_DIR)/5_1_global_route.rpt
+set report [open $report_file w]
+puts $report "crowded gcell edges after global route $congested"
+puts $report "antenna violations after repair $antennas\n"
+report_slack $report "TIMING AT GLOBAL ROUTE (ns)"
+close $report
+report_slack stdout "TIMING AT GLOBAL ROUTE (ns)"
+foreach scene {slow fast shift_slow shift_fast} {
+  report_checks -scenes $scene -path_delay max -format end -group_path_count 5 >> $report_file
+  report_checks -scenes $scene -path_delay min -format end -group_path_count 5 >> $report_file
+}
+report_checks -scenes slow -path_delay max -fields {slew cap fanout} -digits 3 >> $report_file
+
+# JUDGEMENT
+# A global route alone is kept with its report whatever its result, so that
+# it can be read. A detailed route starts only from a global route without
+# overflow and with setup nearly met at the slow corner.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY) ne ""} {
+  write_db $::env(RESULTS_DIR)/5_1_global_route.odb
+  exit
+}
+if {$congested > 0} {
+  error "route: $congested crowded gcell edges after global route"
+}
+set setup [sta::worst_slack -max -scene slow]
+if {$setup < $::env(ROUTE_LEAST_SETUP_SLACK)} {
+  error [format "route: setup WNS %.3f ns at global route, under %s ns" $setup $::env(ROUTE_LEAST_SETUP_SLACK)]
+}
+
+# FILL
+# Filler cells go in before the detailed route, which then routes around
+# them. Decap cells are left out because they break rule M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+read_spef $::env(RESULTS_DIR)/5_route.spef
+
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+  set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $drc
+}
+
+set report_file $::env(REPORTS_DIR)/5_route.rpt
+set report [open $report_file w]
+puts $report "router DRC violations $violations"
+puts $report "antenna violations [check_antennas]\n"
+report_slack $report "TIMING AFTER DETAILED ROUTE, EXTRACTED (ns)"
+puts $report ""
+close $report
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene >> $report_file
+  report_clock_skew -scenes $scene >> $report_file
+}
+foreach scene {slow fast shift_slow shift_fast} {
+  report_checks -scenes $scene -path_delay max -format end -group_path_count 5 >> $report_file
+  report_checks -scenes $scene -path_delay min -format end -group_path_count 5 >> $report_file
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
