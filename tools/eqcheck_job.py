@@ -1,29 +1,32 @@
 #!/usr/bin/env python3
-"""Prepares an equivalence check of a netlist against the RTL reference."""
-
 import argparse
 import re
 import sys
 
 
-# PORT REMOVAL
-def strip_outputs(source, target, ports):
-    """Copies a flat netlist without the given output ports.
+def pairs(items):
+    return ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in items))
 
-    Their drivers stay and drive an open wire of the same width, so that the
-    netlist is otherwise the one that was placed.
-    """
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+# PORT REMOVAL
+# The drivers of a removed output stay and drive an open wire of the same
+# width, so that the copy keeps every cell of the placed netlist.
+def strip_outputs(source, target, ports):
     text = open(source).read()
-    head = re.search(r"module\s+(\S+)\s*\((.*?)\);", text, re.S)
+    head = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
     if head is None:
         sys.exit(f"eqcheck_job: no module header in {source}")
 
-    names = [name.strip() for name in head.group(2).split(",")]
+    names = [name.strip() for name in head.group(1).split(",")]
     for port in ports:
         if port not in names:
             sys.exit(f"eqcheck_job: {source} has no port {port}")
     kept = [name for name in names if name not in ports]
-    text = text[:head.start(2)] + ",\n    ".join(kept) + text[head.end(2):]
+    text = text[:head.start(1)] + ",\n    ".join(kept) + text[head.end(1):]
 
     for port in ports:
         declaration = re.compile(r"^(\s*)output\s+(\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;", re.M)
@@ -40,26 +43,22 @@ def strip_outputs(source, target, ports):
 
 
 # JOB FILE
-def quoted(items):
-    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
-
-
 def write_job(args):
-    constants = ", ".join(f"{name}: {value}" for name, value in
-                          (pair.split("=") for pair in args.constant))
     lines = [
-        f"input_paths:",
+        "input_paths:",
         f"  - {quoted([args.reference, args.boxes])}",
         f"  - {quoted([args.netlist, args.boxes])}",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.liberty)}",
-        f"mode: replace",
+        "mode: replace",
         f"golden_x: {args.golden_x}",
-        f"coarse_cells: true",
+        "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
-        f"control_rule: off",
-        f"constants: {{{constants}}}",
+        f"reset: {{{pairs(args.reset)}}}",
+        f"reset_cycles: {args.reset_cycles}",
+        "control_rule: off",
+        f"constants: {{{pairs(args.constant)}}}",
         f"hints: {quoted(args.hints)}",
         f"budget_wall_s: {args.wall}",
         f"threads: {args.threads}",
@@ -73,12 +72,12 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
-    strip = commands.add_parser("strip")
+    strip = commands.add_parser("strip", help="copy a netlist without some output ports")
     strip.add_argument("source")
     strip.add_argument("target")
     strip.add_argument("ports", nargs="+")
 
-    job = commands.add_parser("job")
+    job = commands.add_parser("job", help="write the job file")
     job.add_argument("job")
     job.add_argument("--top", required=True)
     job.add_argument("--reference", required=True)
@@ -86,9 +85,11 @@ def main():
     job.add_argument("--netlist", required=True)
     job.add_argument("--liberty", nargs="+", required=True)
     job.add_argument("--clock", nargs="+", required=True)
-    job.add_argument("--constant", nargs="+", default=[])
-    job.add_argument("--hints", nargs="+", default=[])
-    job.add_argument("--golden-x", default="free")
+    job.add_argument("--reset", nargs="+", required=True)
+    job.add_argument("--reset-cycles", type=int, required=True)
+    job.add_argument("--constant", nargs="+", required=True)
+    job.add_argument("--hints", nargs="+", required=True)
+    job.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     job.add_argument("--wall", type=int, required=True)
     job.add_argument("--threads", type=int, required=True)
     job.add_argument("--report", required=True)

@@ -26,3 +26,95 @@ tool-versions:
 	@$(LAYOUT_TOOL) --version
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
+
+# EQUIVALENCE CHECK
+# The placed netlist, scan chains stitched, is proved against the RTL with
+# the functional mode held. The tool refuses a path through a link and inputs
+# in its working folder, so it runs in the real build folder and reads from
+# in/ below it.
+EQUIV_DIR = $(FLOW_BUILD)/eqcheck
+EQUIV_JOB = $(CURDIR)/tools/eqcheck_job.py
+EQUIV_CLOCKS = core_clk fe0_clk fe1_clk scan_clk
+EQUIV_RESETS = core_rst_n=0 fe0_rst_n=0 fe1_rst_n=0
+EQUIV_RESET_CYCLES = 4
+EQUIV_CONSTANTS = scan_en=0 scan_mode=0
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_WALL = 840
+EQUIV_TIMEOUT = 900
+EQUIV_THREADS = $(NUM_CORES)
+EQUIV_SETTINGS = DESIGN_NAME EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_CONSTANTS EQUIV_WALL EQUIV_THREADS
+
+# The flow's folders are set after this file is included. The rules below
+# are therefore patterns on the build folder, and their prerequisites are
+# expanded a second time.
+.SECONDEXPANSION:
+.NOTINTERMEDIATE: %/eqcheck/in/netlist.v %/eqcheck/in/reference.v %/eqcheck/job.yaml %/eqcheck_netlist.sha \
+                  %/eqcheck_reference.sha %/eqcheck_job.sha %/eqcheck/in/netlist_fault.v %/eqcheck/job_fault.yaml
+.PHONY: eqcheck eqcheck-fault
+
+# $(call equiv_job,JOB,NETLIST,LABEL)
+equiv_job = $(PYTHON) $(EQUIV_JOB) job $(1) --top $(DESIGN_NAME) \
+  --reference in/reference.v --boxes in/reference.v.boxes --netlist $(2) \
+  --liberty $(SLOW_LIB_FILES) --clock $(EQUIV_CLOCKS) \
+  --reset $(EQUIV_RESETS) --reset-cycles $(EQUIV_RESET_CYCLES) --constant $(EQUIV_CONSTANTS) \
+  --hints $$(realpath $(SYNTH_DIR)/stages) --golden-x dont_care \
+  --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) --report $(3).json --log $(3).log
+
+# $(call run_equiv_in,JOB,LABEL) leaves the exit code in the shell variable status.
+run_equiv_in = cd "$$(realpath $(EQUIV_DIR))" || exit 1; \
+  timeout $(EQUIV_TIMEOUT) $(call run_equiv,$(1)) > $(2).out 2>&1; status=$$?; \
+  verdict=$$(grep -h 'Verdict:' $(2).out | tail -1 | sed 's/.*Verdict: //'); \
+  echo "equivalence $(2): exit $$status, $${verdict:-no verdict} ($(EQUIV_DIR)/$(2).out)"
+
+# Placed netlist
+%/eqcheck_netlist.sha: $$(RESULTS_DIR)/3_3_place.odb FORCE
+	$(call content_stamp,$< $(EQUIV_JOB),$(call settings,EQUIV_REMOVED_PORTS))
+
+%/eqcheck/in/netlist.v: $$(STAMP_DIR)/eqcheck_netlist.sha
+	@mkdir -p $(@D) $(LOG_DIR)
+	echo 'write_verilog $(EQUIV_DIR)/3_place.v' | \
+	  $(LAYOUT_TOOL) -no_splash -exit -db $(RESULTS_DIR)/3_3_place.odb -log $(LOG_DIR)/eqcheck_netlist.log /dev/stdin \
+	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_netlist.log; exit 1; }
+	$(PYTHON) $(EQUIV_JOB) strip $(EQUIV_DIR)/3_place.v $@ $(EQUIV_REMOVED_PORTS)
+
+# RTL reference
+%/eqcheck_reference.sha: FORCE
+	$(call content_stamp,$(VERILOG_FILES) $(SLOW_LIB_FILES),$(call settings,DESIGN_NAME VERILOG_INCLUDE_DIRS EQUIV_REMOVED_PORTS))
+
+%/eqcheck/in/reference.v: $$(STAMP_DIR)/eqcheck_reference.sha
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(addprefix -I ,$(VERILOG_INCLUDE_DIRS)) \
+	  --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/reference.findings -o $@ $(VERILOG_FILES) \
+	  > $(LOG_DIR)/eqcheck_reference.log 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_reference.log; exit 1; }
+
+# Job
+%/eqcheck_job.sha: $$(RESULTS_DIR)/1_synth.v FORCE
+	$(call content_stamp,$(EQUIV_JOB) $(SLOW_LIB_FILES),$(call settings,$(EQUIV_SETTINGS)))
+
+%/eqcheck/job.yaml: $$(STAMP_DIR)/eqcheck_job.sha
+	@mkdir -p $(@D)
+	@test -f $(SYNTH_DIR)/stages/hints.lec || { echo "equivalence: no synthesis stages in $(SYNTH_DIR)/stages"; exit 1; }
+	cd $(@D) && $(call equiv_job,job.yaml,in/netlist.v,eqcheck)
+
+# Only exit 0 is a proof. Exit 2, no answer within the budget, fails too.
+eqcheck: $$(EQUIV_DIR)/in/netlist.v $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/job.yaml
+	@$(call run_equiv_in,job.yaml,eqcheck); test $$status -eq 0
+
+# FAULTY NETLIST
+# The first two-input NAND of the placed netlist becomes a NOR, and the check
+# must find the difference (exit 1).
+EQUIV_FAULT_FROM = sg13g2_nand2_1
+EQUIV_FAULT_TO = sg13g2_nor2_1
+
+%/eqcheck/in/netlist_fault.v: %/eqcheck/in/netlist.v
+	sed '0,/^ $(EQUIV_FAULT_FROM) /s// $(EQUIV_FAULT_TO) /' $< > $@
+	@! cmp -s $< $@ || { echo "equivalence: no $(EQUIV_FAULT_FROM) to swap"; rm -f $@; exit 1; }
+	@diff $< $@ | grep '^>'
+
+%/eqcheck/job_fault.yaml: %/eqcheck/job.yaml
+	cd $(@D) && $(call equiv_job,job_fault.yaml,in/netlist_fault.v,eqcheck_fault)
+
+eqcheck-fault: $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/job_fault.yaml
+	@$(call run_equiv_in,job_fault.yaml,eqcheck_fault); \
+	  test $$status -eq 1 && echo "equivalence eqcheck_fault: the swapped gate was found"
