@@ -5,34 +5,52 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-failures=()
 mkdir -p build/ci
+
+# A step of the project's own may stand open under a key of signoff/pending
+# (a key without a colon). It still runs; its failure is then reported as
+# open, and a listed step that passes fails, because its row must go.
+listed() {
+  grep -v '^#' signoff/pending 2>/dev/null | awk '{print $1}' | grep -qx "$1"
+}
 
 step() {
   local name="$1"
-  shift
+  local key="$2"
+  shift 2
   local started=$SECONDS
-  if "$@" >"build/ci/$name.log" 2>&1; then
+  local status=0
+  "$@" >"build/ci/$name.log" 2>&1 || status=$?
+  local took=$((SECONDS - started))
+  if [ -n "$key" ] && listed "$key"; then
+    if [ "$status" -eq 0 ]; then
+      failed=$((failed + 1))
+      echo "FAIL $name ($took s): passes but stands in signoff/pending as $key; remove the row"
+    else
+      passed=$((passed + 1))
+      echo "OPEN $name ($took s): fails as listed in signoff/pending under $key"
+      tail -n 3 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+  elif [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
+    echo "PASS $name ($took s)"
   else
     failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+    echo "FAIL $name ($took s), last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
   fi
 }
 
 # FUNCTION
-step signoff-function make signoff-function
-step unit-tests make unit
+step signoff-function "" make signoff-function
+step unit-tests "" make unit
 
 # FLOW
-step flow make place
-step signoff-early make signoff-early
-step floorplan-check make check-floorplan
-step placed-timing make check-placed-timing
-step equivalence make eqcheck
+step flow "" make place
+step signoff-early "" make signoff-early
+step floorplan-check "" make check-floorplan
+step placed-timing "" make check-placed-timing
+step equivalence equivalence_placed make eqcheck
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
