@@ -117,6 +117,7 @@ def run_packet(words, channel, epoch, flag, symbols, model, log, trace=None):
                 stream.open = False
         if kind == sync.KIND_TIMING:
             log(f"channel {channel}: flip at instant {absolute + stream.timing_index - sync.TIMING_BIAS}, "
+                f"score {stream.timing_score}, step {stream.step}, "
                 f"LTF1 window at {absolute + count + sync.signed8(stream.next_instant - first - count)}")
         else:
             frame = stream.frames[-1]

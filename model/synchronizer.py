@@ -121,13 +121,27 @@ def project(c_re, c_im, octant):
     return a * c_re + b * c_im
 
 
+def fits16(value):
+    return -32768 <= value <= 32767
+
+
+def narrow(p_re, p_im):
+    """Both parts shifted right together until they fit in 16 bits."""
+    while not (fits16(p_re) and fits16(p_im)):
+        p_re >>= 1
+        p_im >>= 1
+    return p_re, p_im
+
+
 def timing_search(samples, step):
-    """Burst index of the first negated STF sample.
+    """Burst index of the first negated STF sample, its score and the plateau sum.
 
     Lag-16 products are projected onto the plateau direction, quantized to
     4 bits against the level of the first products, and matched against a
     template of 16 positive, 16 negated and 48 positive products, which ends
-    where the LTF begins.
+    where the LTF begins. The plateau sum adds the unprojected products from
+    the first one to the last before the LTF, as it stood at the best
+    candidate. The 16 products across the flip enter it negated.
 
     samples: list of ((i0, q0), (i1, q1)).
     """
@@ -137,6 +151,8 @@ def timing_search(samples, step):
     quantized = [0] * len(samples)
     best = None
     best_index = CANDIDATE_FIRST
+    total_re = total_im = 0
+    best_re = best_im = 0
     for index in range(TIMING_LAG, len(samples)):
         c_re = c_im = 0
         for antenna in range(2):
@@ -145,7 +161,11 @@ def timing_search(samples, step):
             re, im = rotate_product(new[0], new[1], old[0], -old[1])
             c_re += re
             c_im += im
-        value = project(c_re >> TIMING_DROP, c_im >> TIMING_DROP, octant)
+        c_re >>= TIMING_DROP
+        c_im >>= TIMING_DROP
+        total_re += c_re
+        total_im += c_im
+        value = project(c_re, c_im, octant)
 
         if index < LEVEL_FIRST + LEVEL_COUNT:
             level += abs(value)
@@ -161,7 +181,8 @@ def timing_search(samples, step):
             score = before - negated + after
             if best is None or score > best:
                 best, best_index = score, candidate
-    return best_index
+                best_re, best_im = total_re, total_im
+    return best_index, best, best_re, best_im
 
 
 # STREAM
@@ -193,6 +214,7 @@ class Stream:
     seeks: list = field(default_factory=list)
     frames: list = field(default_factory=list)
     timing_index: object = None
+    timing_score: object = None
 
     @classmethod
     def begin(cls, channel, epoch, start, p_re, p_im, advance):
@@ -238,8 +260,12 @@ class Stream:
             phase = (phase + self.step) & PHASE_MASK
 
         if self.kind == KIND_TIMING:
-            index = timing_search(samples, self.step)
+            index, score, sum_re, sum_im = timing_search(samples, self.step)
             self.timing_index = index
+            self.timing_score = score
+
+            # The NCO runs from the plateau's angle from LTF1 on
+            self.step = step_from_p(*narrow(sum_re, sum_im))
             flip = wrap8(first + index - TIMING_BIAS)
             next_start = wrap8(flip + LTF1_START - STF_NEGATED_START - self.advance)
             next_kind = KIND_LTF1

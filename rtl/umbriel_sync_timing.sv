@@ -10,7 +10,9 @@ module umbriel_sync_timing (
   input  logic signed [27:0] term_re,
   input  logic signed [27:0] term_im,
   output logic               busy,
-  output logic [7:0]         found_index
+  output logic [7:0]         found_index,
+  output logic signed [28:0] found_re,     // plateau sum up to the last product before the LTF
+  output logic signed [28:0] found_im
 );
 
   localparam int LAG          = 16;
@@ -80,6 +82,8 @@ module umbriel_sync_timing (
   logic               value_valid;
   logic signed [21:0] value;
   logic [7:0]         value_index;
+  logic signed [20:0] value_re;
+  logic signed [20:0] value_im;
 
   always_comb begin
     case (octant)
@@ -106,6 +110,8 @@ module umbriel_sync_timing (
     if (product_valid) begin
       value       <= projected;
       value_index <= product_index;
+      value_re    <= product_re;
+      value_im    <= product_im;
     end
   end
 
@@ -118,6 +124,8 @@ module umbriel_sync_timing (
   logic signed [3:0]  quantized;
   logic               quantized_valid;
   logic [7:0]         quantized_index;
+  logic signed [20:0] quantized_re;
+  logic signed [20:0] quantized_im;
   logic               in_level;
 
   assign in_level   = value_index < 8'(LEVEL_END);
@@ -154,6 +162,8 @@ module umbriel_sync_timing (
   always_ff @(posedge clk) begin
     if (value_valid) begin
       quantized_index <= value_index;
+      quantized_re    <= value_re;
+      quantized_im    <= value_im;
       if (in_level) begin
         quantized <= '0;
       end else if (shifted > 22'(LIMIT)) begin
@@ -179,6 +189,8 @@ module umbriel_sync_timing (
   logic signed [9:0]  sum_after;
   logic               sums_valid;
   logic [7:0]         sums_index;
+  logic signed [28:0] total_re;
+  logic signed [28:0] total_im;
 
   assign leaving_after   = quantized_index >= 8'(LEVEL_END + 48) ? line[47] : 4'sd0;
   assign leaving_negated = quantized_index >= 8'(LEVEL_END + 64) ? line[63] : 4'sd0;
@@ -204,14 +216,20 @@ module umbriel_sync_timing (
       sum_negated <= '0;
       sum_after   <= '0;
       sums_valid  <= 1'b0;
+      total_re    <= '0;
+      total_im    <= '0;
     end else if (clear) begin
       sum_before  <= '0;
       sum_negated <= '0;
       sum_after   <= '0;
       sums_valid  <= 1'b0;
+      total_re    <= '0;
+      total_im    <= '0;
     end else begin
       sums_valid <= quantized_valid;
       if (quantized_valid) begin
+        total_re    <= total_re + 29'(quantized_re);
+        total_im    <= total_im + 29'(quantized_im);
         sum_after   <= sum_after + 10'(quantized) - 10'(leaving_after);
         sum_negated <= sum_negated + 8'(leaving_after) - 8'(leaving_negated);
         sum_before  <= sum_before + 8'(leaving_negated) - 8'(leaving_before);
@@ -226,6 +244,8 @@ module umbriel_sync_timing (
   end
 
   // STAGE 5: BEST CANDIDATE
+  // The plateau sum is taken with the best candidate, when the newest
+  // product is the last one before the LTF.
   logic signed [10:0] score;
   logic signed [10:0] best_score;
   logic               have_best;
@@ -237,14 +257,20 @@ module umbriel_sync_timing (
       have_best   <= 1'b0;
       best_score  <= '0;
       found_index <= '0;
+      found_re    <= '0;
+      found_im    <= '0;
     end else if (clear) begin
       have_best   <= 1'b0;
       best_score  <= '0;
       found_index <= 8'(FIRST_INDEX - CANDIDATE_OFFSET);
+      found_re    <= '0;
+      found_im    <= '0;
     end else if (sums_valid && sums_index >= 8'(FIRST_INDEX) && (!have_best || score > best_score)) begin
       have_best   <= 1'b1;
       best_score  <= score;
       found_index <= sums_index - 8'(CANDIDATE_OFFSET);
+      found_re    <= total_re;
+      found_im    <= total_im;
     end
   end
 

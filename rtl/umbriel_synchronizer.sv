@@ -165,7 +165,7 @@ module umbriel_synchronizer
 
   // ENGINE
   typedef enum logic [3:0] {
-    IDLE, CORDIC, INIT_WRITE, LOAD, SETUP, RUN, DRAIN, FINISH, PRODUCT, PHASE, WRITE_BACK
+    IDLE, CORDIC, INIT_WRITE, LOAD, SETUP, RUN, DRAIN, NARROW, ANGLE, FINISH, PRODUCT, PHASE, WRITE_BACK
   } engine_t;
 
   engine_t               engine;
@@ -201,7 +201,12 @@ module umbriel_synchronizer
   logic [15:0]           cordic_step;
   logic                  timing_busy;
   logic [7:0]            timing_index;
+  logic signed [28:0]    timing_re;
+  logic signed [28:0]    timing_im;
   logic [15:0]           octant_phase;
+  logic signed [28:0]    narrow_re;
+  logic signed [28:0]    narrow_im;
+  logic                  narrow_fits;
 
   assign stream_live = stream_valid[burst_channel] && stream_epoch[burst_channel] == burst_epoch;
 
@@ -267,13 +272,24 @@ module umbriel_synchronizer
     .rvalid(state_rvalid)
   );
 
-  // FREQUENCY FROM P
+  // FREQUENCY
+  // The flag's P gives the step for the timing burst. The plateau sum of the
+  // timing burst then replaces it, shifted right until both parts fit in 16 bits.
+  logic        cordic_start;
+  logic [15:0] cordic_re;
+  logic [15:0] cordic_im;
+
+  assign narrow_fits  = narrow_re == 29'(signed'(narrow_re[15:0])) && narrow_im == 29'(signed'(narrow_im[15:0]));
+  assign cordic_start = (engine == IDLE && start_valid) || (engine == NARROW && narrow_fits);
+  assign cordic_re    = engine == IDLE ? start_p_re : narrow_re[15:0];
+  assign cordic_im    = engine == IDLE ? start_p_im : narrow_im[15:0];
+
   umbriel_sync_cordic u_cordic (
     .clk  (clk),
     .rst_n(rst_n),
-    .start(engine == IDLE && start_valid),
-    .p_re (start_p_re),
-    .p_im (start_p_im),
+    .start(cordic_start),
+    .p_re (cordic_re),
+    .p_im (cordic_im),
     .done (cordic_done),
     .step (cordic_step)
   );
@@ -310,6 +326,8 @@ module umbriel_synchronizer
       burst_total   <= '0;
       burst_alive   <= 1'b0;
       init_killed   <= 1'b0;
+      narrow_re     <= '0;
+      narrow_im     <= '0;
       next_start    <= '0;
       next_kind     <= '0;
       next_drift    <= '0;
@@ -379,7 +397,31 @@ module umbriel_synchronizer
             burst_alive <= 1'b0;
           end
           if (!pass_busy && in_flight == 0 && !timing_busy) begin
-            engine <= burst_alive && stream_live ? FINISH : IDLE;
+            narrow_re <= timing_re;
+            narrow_im <= timing_im;
+            if (!(burst_alive && stream_live)) begin
+              engine <= IDLE;
+            end else if (burst_kind == KIND_TIMING) begin
+              engine <= NARROW;
+            end else begin
+              engine <= FINISH;
+            end
+          end
+        end
+
+        NARROW: begin
+          if (narrow_fits) begin
+            engine <= ANGLE;
+          end else begin
+            narrow_re <= narrow_re >>> 1;
+            narrow_im <= narrow_im >>> 1;
+          end
+        end
+
+        ANGLE: begin
+          if (cordic_done) begin
+            burst_step <= cordic_step;
+            engine     <= FINISH;
           end
         end
 
@@ -688,7 +730,9 @@ module umbriel_synchronizer
     .term_re     (result_re),
     .term_im     (result_im),
     .busy        (timing_busy),
-    .found_index (timing_index)
+    .found_index (timing_index),
+    .found_re    (timing_re),
+    .found_im    (timing_im)
   );
 
   // FRAME QUEUE
