@@ -253,8 +253,7 @@ makes the first replay read, at the flag's start instant, the cycle after the
 restart controller loads the pointer, ahead of any burst, which meets the
 8-cycle bound. A timing burst is ready 207 instants after its first instant
 and overwritten 256 after it, so it tolerates a stall of the synchronizer of
-at most 48 instants. A data window tolerates about 128. Per stream the synchronizer estimates the fractional frequency offset from
-the angle of P at lag 16 and places the FFT windows from the boundary between
+at most 48 instants. A data window tolerates about 128. Per stream the synchronizer places the FFT windows from the boundary between
 the STF and the LTF (boundary detection, as in "A Synchronization Method for
 Crystal-Less OFDM-Based Wireless Body Area Network Applications", section
 III), with a fixed advance of WINDOW_ADVANCE instants into the cyclic prefix.
@@ -267,7 +266,17 @@ from 48 to 144 is scored as
 largest where the negated last 64 STF samples start. The first maximum
 places the sign flip, and the first LTF window starts 128 instants later,
 less WINDOW_ADVANCE. The burst covers a flag start from 24 instants early to
-72 late. There is no second search on the LTF itself: a direct correlation
+72 late. The quantizer scales each burst so that the STF plateau reads 1 to 2,
+so a clean flip scores about 50 to 80 (560 is only the saturation limit).
+
+The flag's P sets the NCO step for the timing burst and the octant of the
+projection. The fractional frequency offset from LTF1 on is the angle of the
+sum of the timing burst's lag-16 products over both antennas, from product
+16 to the last one before the found boundary, with the 16 products across the
+sign flip included negated. The sum is shifted right until both parts fit in
+16 bits and goes through the shared CORDIC. At 10 dB SNR the flag's single P
+was found 0.14 rad per 16 samples off, which turns LTF2 1.1 rad against LTF1
+and collapses the channel estimate; the burst's sum removes that. There is no second search on the LTF itself: a direct correlation
 with the known LTF fails under a residual offset of 8 tones, and the lag-128
 autocorrelation would need a 128-deep delay line. In ``model/sync_timing_sweep.py``
 no window is late from 4 dB SNR up on two-tap and flat-fading channels, with
