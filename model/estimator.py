@@ -23,6 +23,7 @@ SINE_AMPLITUDE = 2047
 SOFT_SHIFT = 21              # soft = x * exp2 * SOFT_SCALE >> (21 - int(log2 SINR))
 SOFT_LIMIT = 127
 IFO_BITS = 8                 # operand bits of the differential products
+SLOPE_POSITIONS = 96         # antenna 0 positions of LTF2 that feed the slope
 SINR_ACTIVE_RECIP = round(65536 / tones.ACTIVE_TONES)
 FB_SLOTS = 4
 
@@ -184,6 +185,7 @@ class Channel:
         self.weights_ready = False
         self.sinr_mean = 0
         self.delta_prev = None
+        self.slope = 0
 
 
 class Estimator:
@@ -244,24 +246,53 @@ class Estimator:
                 best = offset
         return best
 
+    # LTF2: phase slope against LTF1, from antenna 0
+    def ltf_slope(self, channel, y0):
+        state = self.state[channel]
+        shift_bits = max(0, state.ifo_exponent - IFO_BITS)
+        held = None
+        d_re = d_im = 0
+        for position in range(SLOPE_POSITIONS):
+            k = bit_reverse(position)
+            a0, _ = ce_unpack(self.ce[channel][k])
+            x_re = sat(y0[k].real >> shift_bits, 9)
+            x_im = sat(y0[k].imag >> shift_bits, 9)
+            r_re = sat(a0.real >> shift_bits, 9)
+            r_im = sat(a0.imag >> shift_bits, 9)
+            p = ((x_re * r_re + x_im * r_im + 128) >> 8, (x_im * r_re - x_re * r_im + 128) >> 8)
+            if position % 2 == 0:
+                held = p
+            else:
+                d_re += held[0] * p[0] + held[1] * p[1]
+                d_im += held[1] * p[0] - held[0] * p[1]
+        length = bitlen(abs(d_re) | abs(d_im))
+        amount = max(0, length - 14)
+        return wrap(cordic_angle(d_re >> amount, d_im >> amount), 16)
+
     # LTF2: channel estimate and noise covariance
     def ltf2(self, channel, epoch, y0, y1):
         state = self.state[channel]
         if state.ltf_epoch != epoch:
             return False
         offset = state.ifo
+        slope = self.ltf_slope(channel, y0)
+        state.slope = slope
         touched = [False] * GROUPS
         peak = 0
         for position in range(POINTS):
             k = bit_reverse(position)
             tone = (k - offset) % POINTS
             sign = LTF[tone]
+            index = ((slope * wrap(k, 7) + (1 << 13)) >> 14) & 255
+            sine, cosine = sine_cosine(index)
             a0, a1 = ce_unpack(self.ce[channel][k])
             h = []
             e = []
             for a, z in ((a0, y0[k]), (a1, y1[k])):
-                h.append(Cx(sat(sign * ((a.real + z.real) >> 1), 16), sat(sign * ((a.imag + z.imag) >> 1), 16)))
-                e.append(Cx((a.real - z.real) >> 1, (a.imag - z.imag) >> 1))
+                r = Cx(sat((z.real * cosine + z.imag * sine + 1024) >> 11, 16),
+                       sat((z.imag * cosine - z.real * sine + 1024) >> 11, 16))
+                h.append(Cx(sat(sign * ((a.real + r.real) >> 1), 16), sat(sign * ((a.imag + r.imag) >> 1), 16)))
+                e.append(Cx((a.real - r.real) >> 1, (a.imag - r.imag) >> 1))
             self.ce[channel][k] = ce_pack(h[0], h[1])
             if sign != 0:
                 for value in (h[0].real, h[0].imag, h[1].real, h[1].imag):

@@ -2,6 +2,7 @@
 module umbriel_est_front
   import umbriel_pkg::*;
   import umbriel_tones_pkg::*;
+  import umbriel_est_tables_pkg::*;
 #(
   parameter int CHANNELS = 12
 ) (
@@ -27,6 +28,7 @@ module umbriel_est_front
   // per-channel state
   input  logic [CHANNELS-1:0][4:0]      channel_ifo,
   input  logic [CHANNELS-1:0][3:0]      channel_norm,
+  input  logic [CHANNELS-1:0][3:0]      channel_exponent,
   input  logic [CHANNELS-1:0]           channel_ltf1,
   input  logic [CHANNELS-1:0]           channel_weights,
   input  logic [CHANNELS-1:0][2:0]      channel_epoch,
@@ -320,12 +322,201 @@ module umbriel_est_front
     end
   end
 
+  // LTF2 SLOPE
+  // A sampling offset turns LTF2 against LTF1 by a phase that grows with the
+  // bin. The slope is taken from antenna 0 during the full-rate pass, as the
+  // angle of P(b) conj(P(b+64)) summed over the bins b below 64, where
+  // P = Y2 conj(Y1) and b and b+64 leave the FFT one after the other. Only
+  // positions 0 to 95 are used, so that the angle is ready before the first
+  // antenna 1 bin.
+  logic [CH_BITS-1:0] front_channel;
+  logic               slope_kind;
+  logic               slope_read;
+  logic [3:0]         slope_exponent;
+  logic [3:0]         slope_shift;
+
+  assign front_channel  = first0 ? in_channel : job_channel;
+  assign slope_kind     = first0 ? (in_kind == KIND_LTF2) : (job_kind == KIND_LTF2);
+  assign slope_read     = go0 & slope_kind & (in_index[1:0] != 2'b11);
+  assign slope_exponent = channel_exponent[front_channel];
+  assign slope_shift    = (slope_exponent > 4'd8) ? (slope_exponent - 4'd8) : 4'd0;
+
+  function automatic logic signed [8:0] quantize(input logic signed [15:0] value, input logic [3:0] amount);
+    logic signed [15:0] shifted;
+    shifted = value >>> amount;
+    if (shifted > 16'sd255) return 9'sd255;
+    if (shifted < -16'sd256) return -9'sd256;
+    return shifted[8:0];
+  endfunction
+
+  logic [6:1]         slope_valid;
+  logic [6:1]         slope_odd;
+  logic [8:1]         slope_last;
+  logic [3:0]         slope_shift_late [1:2];
+  logic [1:0]         slope_bank [1:2];
+  logic signed [8:0]  new_re [1:3];
+  logic signed [8:0]  new_im [1:3];
+  logic signed [8:0]  old_re;
+  logic signed [8:0]  old_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_valid <= '0;
+    end else begin
+      slope_valid <= {slope_valid[5:1], slope_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slope_odd           <= {slope_odd[5:1], in_index[6]};
+    slope_last          <= {slope_last[7:1], in_index == 7'd125};
+    slope_shift_late[1] <= slope_shift;
+    slope_shift_late[2] <= slope_shift_late[1];
+    slope_bank[1]       <= front_channel[3:2];
+    slope_bank[2]       <= slope_bank[1];
+    new_re[1]           <= quantize(in_re, slope_shift);
+    new_im[1]           <= quantize(in_im, slope_shift);
+    new_re[2]           <= new_re[1];
+    new_im[2]           <= new_im[1];
+    new_re[3]           <= new_re[2];
+    new_im[3]           <= new_im[2];
+    old_re              <= quantize(ce_rdata[slope_bank[2]][15:0], slope_shift_late[2]);
+    old_im              <= quantize(ce_rdata[slope_bank[2]][31:16], slope_shift_late[2]);
+  end
+
+  // P = Y2 conj(Y1) is a rotation of Y2 by Y1, so the LTF2 rotator, which
+  // is idle in this pass, takes it in stage 3. Its sums carry the rounding
+  // constant 1024, which is taken out before P is rounded to 11 bits.
+  logic signed [10:0] cross_re;
+  logic signed [10:0] cross_im;
+  logic signed [10:0] held_re;
+  logic signed [10:0] held_im;
+
+  always_ff @(posedge clk) begin
+    cross_re <= 11'((rotation_re - 29'sd896) >>> 8);
+    cross_im <= 11'((rotation_im - 29'sd896) >>> 8);
+    if (slope_valid[6] && !slope_odd[6]) begin
+      held_re <= cross_re;
+      held_im <= cross_im;
+    end
+  end
+
+  // P(b) conj(P(b+64)) takes two cycles, because pairs come every other
+  // cycle: the real part in stage 6 of the odd bin and the imaginary part in
+  // the cycle after, before held_re and held_im take the next even bin.
+  logic               pair_first;
+  logic signed [10:0] kept_re;
+  logic signed [10:0] kept_im;
+  logic signed [10:0] pair_a [0:1];
+  logic signed [10:0] pair_b [0:1];
+  logic signed [21:0] pair_term [0:1];
+  logic [8:7]         pair_late;
+  logic signed [27:0] slope_sum_re;
+  logic signed [27:0] slope_sum_im;
+  logic               slope_done;
+
+  assign pair_first = slope_valid[6] & slope_odd[6];
+  assign pair_a[0]  = pair_first ? held_re : held_im;
+  assign pair_b[0]  = pair_first ? cross_re : kept_re;
+  assign pair_a[1]  = pair_first ? held_im : held_re;
+  assign pair_b[1]  = pair_first ? cross_im : kept_im;
+
+  always_ff @(posedge clk) begin
+    if (pair_first) begin
+      kept_re <= cross_re;
+      kept_im <= cross_im;
+    end
+    pair_term[0] <= pair_a[0] * pair_b[0];
+    pair_term[1] <= pair_a[1] * pair_b[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_late  <= '0;
+      slope_done <= 1'b0;
+    end else begin
+      pair_late  <= {pair_late[7], pair_first};
+      slope_done <= pair_late[8] & slope_last[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first0) begin
+      slope_sum_re <= '0;
+      slope_sum_im <= '0;
+    end else begin
+      if (pair_late[7]) begin
+        slope_sum_re <= slope_sum_re + 28'(pair_term[0]) + 28'(pair_term[1]);
+      end
+      if (pair_late[8]) begin
+        slope_sum_im <= slope_sum_im + 28'(pair_term[0]) - 28'(pair_term[1]);
+      end
+    end
+  end
+
+  // ANGLE OF THE SUM
+  logic [27:0]        sum_magnitude;
+  logic [4:0]         sum_length;
+  logic [4:0]         sum_shift;
+  logic signed [15:0] angle_x;
+  logic signed [15:0] angle_y;
+  logic               angle_start;
+  logic               angle_done;
+  logic [15:0]        angle;
+  logic               slope_ready;
+  logic signed [15:0] slope_angle;
+
+  always_comb begin
+    sum_magnitude = (slope_sum_re[27] ? 28'(-slope_sum_re) : 28'(slope_sum_re))
+                  | (slope_sum_im[27] ? 28'(-slope_sum_im) : 28'(slope_sum_im));
+    sum_length = 5'd0;
+    for (int bit_index = 0; bit_index < 28; bit_index++) begin
+      if (sum_magnitude[bit_index]) begin
+        sum_length = 5'(bit_index + 1);
+      end
+    end
+    sum_shift = (sum_length > 5'd14) ? (sum_length - 5'd14) : 5'd0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_start <= 1'b0;
+      slope_ready <= 1'b0;
+    end else begin
+      angle_start <= slope_done;
+      if (first0) begin
+        slope_ready <= 1'b0;
+      end else if (angle_done) begin
+        slope_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    angle_x <= 16'(slope_sum_re >>> sum_shift);
+    angle_y <= 16'(slope_sum_im >>> sum_shift);
+    if (angle_done) begin
+      slope_angle <= angle;
+    end
+  end
+
+  umbriel_est_cordic u_slope_angle (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .start(angle_start),
+    .x    (angle_x),
+    .y    (angle_y),
+    .done (angle_done),
+    .angle(angle)
+  );
+
   // ANTENNA 1 PIPELINE
-  // Stage 0 issues the buffer and bank reads, data returns in stage 2. The
-  // covariance read goes out in stage 4 and returns in stage 6, just before
-  // the update, so the old word is not carried down the pipeline. Writes
-  // leave in odd stages (3 and 9) so that they fall between the reads of
-  // bins that arrive every other cycle.
+  // LTF2 reads the buffer in stage 0, so that antenna 0 can be rotated in
+  // stages 2 to 4; other frames read it in stage 2. The bank is read in
+  // stage 2 and the covariance in stage 6, so that the data arrives just
+  // before its use and is not carried down the pipeline. Writes leave in odd
+  // stages (5 and 11) so that they fall between the reads of bins that arrive
+  // every other cycle.
   typedef struct packed {
     logic [1:0]             kind;
     logic [CH_BITS-1:0]     channel;
@@ -338,16 +529,15 @@ module umbriel_est_front
   } stage_t;
 
   stage_t head;
-  stage_t stage [1:9];
-  logic   stage_valid [1:9];
-  logic signed [15:0] y1_re [1:3];
-  logic signed [15:0] y1_im [1:3];
+  stage_t stage [1:11];
+  logic   stage_valid [1:11];
+  logic signed [15:0] y1_re [1:5];
+  logic signed [15:0] y1_im [1:5];
 
   logic [6:0]  tone;
   logic [6:0]  ce_index;
   logic [4:0]  ifo;
   logic signed [1:0] tone_sign;
-  logic [1:0]  bank;
 
   logic [4:0] job_ifo;
   logic [3:0] job_norm;
@@ -361,9 +551,8 @@ module umbriel_est_front
 
   assign ifo       = first1 ? channel_ifo[job_channel] : job_ifo;
   assign tone      = in_index - {{2{ifo[4]}}, ifo};
-  assign ce_index  = in_index + {{2{ifo[4]}}, ifo};
+  assign ce_index  = stage[2].index + {{2{job_ifo[4]}}, job_ifo};
   assign tone_sign = LTF_SIGN[tone];
-  assign bank      = job_channel[3:2];
 
   always_comb begin
     head.kind    = job_kind;
@@ -378,12 +567,12 @@ module umbriel_est_front
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 9; s++) begin
+      for (int s = 1; s <= 11; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[1] <= go1;
-      for (int s = 2; s <= 9; s++) begin
+      for (int s = 2; s <= 11; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
     end
@@ -398,26 +587,26 @@ module umbriel_est_front
     stage[1].sign    <= head.sign;
     stage[1].first   <= head.first;
     stage[1].norm    <= head.norm;
-    for (int s = 2; s <= 9; s++) begin
+    for (int s = 2; s <= 11; s++) begin
       stage[s].kind    <= stage[s-1].kind;
       stage[s].channel <= stage[s-1].channel;
       stage[s].group   <= stage[s-1].group;
       stage[s].sign    <= stage[s-1].sign;
       stage[s].slot    <= stage[s-1].slot;
       stage[s].index   <= stage[s-1].index;
-      if (s <= 6) begin
+      if (s <= 8) begin
         stage[s].first <= stage[s-1].first;
       end
-      if (s <= 3) begin
+      if (s <= 5) begin
         stage[s].norm <= stage[s-1].norm;
       end
     end
     y1_re[1] <= in_re;
     y1_im[1] <= in_im;
-    y1_re[2] <= y1_re[1];
-    y1_im[2] <= y1_im[1];
-    y1_re[3] <= y1_re[2];
-    y1_im[3] <= y1_im[2];
+    for (int s = 2; s <= 5; s++) begin
+      y1_re[s] <= y1_re[s-1];
+      y1_im[s] <= y1_im[s-1];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -432,32 +621,19 @@ module umbriel_est_front
     end
   end
 
-  // STAGE 2: READ DATA
+  // READ DATA
   logic signed [15:0] y0_re;
   logic signed [15:0] y0_im;
-  logic signed [15:0] a_re [0:1];
-  logic signed [15:0] a_im [0:1];
   logic [63:0]        ce_data;
 
   assign y0_re   = fb_rdata[15:0];
   assign y0_im   = fb_rdata[31:16];
-  assign ce_data = ce_rdata[stage[2].channel[3:2]];
-  assign a_re[0] = ce_data[15:0];
-  assign a_im[0] = ce_data[31:16];
-  assign a_re[1] = ce_data[47:32];
-  assign a_im[1] = ce_data[63:48];
+  assign ce_data = ce_rdata[stage[4].channel[3:2]];
 
   function automatic logic signed [15:0] saturate16(input logic signed [31:0] value);
     if (value > 32'sd32767) return 16'sd32767;
     if (value < -32'sd32768) return -16'sd32768;
     return value[15:0];
-  endfunction
-
-  function automatic logic signed [15:0] half_signed(input logic signed [15:0] a, input logic signed [15:0] b,
-                                                     input logic subtract);
-    logic signed [16:0] total;
-    total = subtract ? (17'(a) - 17'(b)) : (17'(a) + 17'(b));
-    return total[16:1];
   endfunction
 
   function automatic logic signed [15:0] apply_sign(input logic signed [15:0] value, input logic signed [1:0] sign);
@@ -472,7 +648,139 @@ module umbriel_est_front
     return saturate16(wide);
   endfunction
 
-  // One normalizer serves antenna 0 in stage 2 and antenna 1 in stage 3,
+  // LTF2 ROTATION
+  // LTF2 is turned back by the phase slope measured against LTF1 before the
+  // average and the residual. The sine index of a bin is found from the
+  // incoming bin number, so that the sine and cosine are registered by stage 1.
+  logic signed [22:0] rotation_product;
+  logic [7:0]         rotation_index;
+  logic signed [11:0] rotation_cos [1:2];
+  logic signed [11:0] rotation_sin [1:2];
+
+  assign rotation_product = slope_angle * $signed(bin_index);
+
+  always_ff @(posedge clk) begin
+    rotation_index <= 8'((rotation_product + 23'sd8192) >>> 14);
+  end
+
+  function automatic logic signed [11:0] quarter(input logic [6:0] index);
+    return SINE_QUARTER[index];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    case (rotation_index[7:6])
+      2'd0: begin
+        rotation_sin[1] <= quarter({1'b0, rotation_index[5:0]});
+        rotation_cos[1] <= quarter(7'd64 - {1'b0, rotation_index[5:0]});
+      end
+      2'd1: begin
+        rotation_sin[1] <= quarter(7'd64 - {1'b0, rotation_index[5:0]});
+        rotation_cos[1] <= -quarter({1'b0, rotation_index[5:0]});
+      end
+      2'd2: begin
+        rotation_sin[1] <= -quarter({1'b0, rotation_index[5:0]});
+        rotation_cos[1] <= -quarter(7'd64 - {1'b0, rotation_index[5:0]});
+      end
+      default: begin
+        rotation_sin[1] <= -quarter(7'd64 - {1'b0, rotation_index[5:0]});
+        rotation_cos[1] <= quarter({1'b0, rotation_index[5:0]});
+      end
+    endcase
+    rotation_cos[2] <= rotation_cos[1];
+    rotation_sin[2] <= rotation_sin[1];
+  end
+
+  // Bins come every other cycle, so one rotator takes antenna 1 in stage 1
+  // and antenna 0 in stage 2. In the antenna 0 pass it serves the slope. Its four products are split as in
+  // umbriel_est_mult, and the second stage adds all eight halves and the
+  // rounding at once, so the rotated value leaves a register.
+  logic signed [15:0] rotate_re;
+  logic signed [15:0] rotate_im;
+  logic signed [11:0] rotate_cos;
+  logic signed [11:0] rotate_sin;
+  logic signed [6:0]  cos_low;
+  logic signed [6:0]  sin_low;
+  logic signed [22:0] rotate_low [0:3];
+  logic signed [21:0] rotate_high [0:3];
+  logic signed [28:0] rotation_re;
+  logic signed [28:0] rotation_im;
+  logic signed [15:0] rotated_re [0:1];
+  logic signed [15:0] rotated_im [0:1];
+
+  always_comb begin
+    if (slope_valid[3]) begin
+      rotate_re  = 16'(new_re[3]);
+      rotate_im  = 16'(new_im[3]);
+      rotate_cos = 12'(old_re);
+      rotate_sin = 12'(old_im);
+    end else if (stage_valid[1]) begin
+      rotate_re  = y1_re[1];
+      rotate_im  = y1_im[1];
+      rotate_cos = rotation_cos[1];
+      rotate_sin = rotation_sin[1];
+    end else begin
+      rotate_re  = y0_re;
+      rotate_im  = y0_im;
+      rotate_cos = rotation_cos[2];
+      rotate_sin = rotation_sin[2];
+    end
+  end
+  assign cos_low    = {1'b0, rotate_cos[5:0]};
+  assign sin_low    = {1'b0, rotate_sin[5:0]};
+
+  always_ff @(posedge clk) begin
+    rotate_low[0]  <= rotate_re * cos_low;
+    rotate_high[0] <= rotate_re * $signed(rotate_cos[11:6]);
+    rotate_low[1]  <= rotate_im * sin_low;
+    rotate_high[1] <= rotate_im * $signed(rotate_sin[11:6]);
+    rotate_low[2]  <= rotate_im * cos_low;
+    rotate_high[2] <= rotate_im * $signed(rotate_cos[11:6]);
+    rotate_low[3]  <= rotate_re * sin_low;
+    rotate_high[3] <= rotate_re * $signed(rotate_sin[11:6]);
+  end
+
+  always_ff @(posedge clk) begin
+    rotation_re <= 29'(rotate_low[0]) + (29'(rotate_high[0]) <<< 6) + 29'(rotate_low[1]) + (29'(rotate_high[1]) <<< 6)
+                 + 29'sd1024;
+    rotation_im <= 29'(rotate_low[2]) + (29'(rotate_high[2]) <<< 6) - 29'(rotate_low[3]) - (29'(rotate_high[3]) <<< 6)
+                 + 29'sd1024;
+  end
+
+  function automatic logic signed [15:0] unit_scale(input logic signed [28:0] value);
+    logic signed [17:0] scaled;
+    scaled = 18'(value >>> 11);
+    if (scaled > 18'sd32767) return 16'sd32767;
+    if (scaled < -18'sd32768) return -16'sd32768;
+    return scaled[15:0];
+  endfunction
+
+  assign rotated_re[0] = unit_scale(rotation_re);
+  assign rotated_im[0] = unit_scale(rotation_im);
+
+  // STAGE 4: BANK DATA
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      rotated_re[1] <= unit_scale(rotation_re);
+      rotated_im[1] <= unit_scale(rotation_im);
+    end
+  end
+
+  logic signed [15:0] a_re [0:1];
+  logic signed [15:0] a_im [0:1];
+
+  assign a_re[0] = ce_data[15:0];
+  assign a_im[0] = ce_data[31:16];
+  assign a_re[1] = ce_data[47:32];
+  assign a_im[1] = ce_data[63:48];
+
+  function automatic logic signed [15:0] half_signed(input logic signed [15:0] a, input logic signed [15:0] b,
+                                                     input logic subtract);
+    logic signed [16:0] total;
+    total = subtract ? (17'(a) - 17'(b)) : (17'(a) + 17'(b));
+    return total[16:1];
+  endfunction
+
+  // One normalizer serves antenna 0 in stage 4 and antenna 1 in stage 5,
   // which no other bin of the pass occupies.
   logic signed [15:0] unscaled_re;
   logic signed [15:0] unscaled_im;
@@ -480,13 +788,13 @@ module umbriel_est_front
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
 
-  assign unscaled_re = stage_valid[3] ? y1_re[3] : y0_re;
-  assign unscaled_im = stage_valid[3] ? y1_im[3] : y0_im;
-  assign scale_norm  = stage_valid[3] ? stage[3].norm : stage[2].norm;
+  assign unscaled_re = stage_valid[5] ? y1_re[5] : y0_re;
+  assign unscaled_im = stage_valid[5] ? y1_im[5] : y0_im;
+  assign scale_norm  = stage_valid[5] ? stage[5].norm : stage[4].norm;
   assign scaled_re   = normalize(unscaled_re, scale_norm);
   assign scaled_im   = normalize(unscaled_im, scale_norm);
 
-  // STAGE 3 OPERANDS
+  // STAGE 5 OPERANDS
   logic [63:0]        ltf_word;
   logic signed [15:0] e_re [0:1];
   logic signed [15:0] e_im [0:1];
@@ -496,19 +804,19 @@ module umbriel_est_front
   logic signed [15:0] yn_im [0:1];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      if (stage[2].kind == KIND_LTF1) begin
-        ltf_word <= {y1_im[2], y1_re[2], y0_im, y0_re};
+    if (stage_valid[4]) begin
+      if (stage[4].kind == KIND_LTF1) begin
+        ltf_word <= {y1_im[4], y1_re[4], y0_im, y0_re};
       end else begin
-        ltf_word <= {apply_sign(half_signed(a_im[1], y1_im[2], 1'b0), stage[2].sign),
-                     apply_sign(half_signed(a_re[1], y1_re[2], 1'b0), stage[2].sign),
-                     apply_sign(half_signed(a_im[0], y0_im, 1'b0), stage[2].sign),
-                     apply_sign(half_signed(a_re[0], y0_re, 1'b0), stage[2].sign)};
+        ltf_word <= {apply_sign(half_signed(a_im[1], rotated_im[1], 1'b0), stage[4].sign),
+                     apply_sign(half_signed(a_re[1], rotated_re[1], 1'b0), stage[4].sign),
+                     apply_sign(half_signed(a_im[0], rotated_im[0], 1'b0), stage[4].sign),
+                     apply_sign(half_signed(a_re[0], rotated_re[0], 1'b0), stage[4].sign)};
       end
-      e_re[0]  <= half_signed(a_re[0], y0_re, 1'b1);
-      e_im[0]  <= half_signed(a_im[0], y0_im, 1'b1);
-      e_re[1]  <= half_signed(a_re[1], y1_re[2], 1'b1);
-      e_im[1]  <= half_signed(a_im[1], y1_im[2], 1'b1);
+      e_re[0]  <= half_signed(a_re[0], rotated_re[0], 1'b1);
+      e_im[0]  <= half_signed(a_im[0], rotated_im[0], 1'b1);
+      e_re[1]  <= half_signed(a_re[1], rotated_re[1], 1'b1);
+      e_im[1]  <= half_signed(a_im[1], rotated_im[1], 1'b1);
       w_re[0]  <= a_re[0];
       w_im[0]  <= a_im[0];
       w_re[1]  <= a_re[1];
@@ -516,14 +824,14 @@ module umbriel_est_front
       yn_re[0] <= scaled_re;
       yn_im[0] <= scaled_im;
     end
-    if (stage_valid[3]) begin
+    if (stage_valid[5]) begin
       yn_re[1] <= scaled_re;
       yn_im[1] <= scaled_im;
     end
   end
 
   always_comb begin
-    ltf2_h_valid = stage_valid[3] & (stage[3].kind == KIND_LTF2) & (stage[3].sign != 2'sd0);
+    ltf2_h_valid = stage_valid[5] & (stage[5].kind == KIND_LTF2) & (stage[5].sign != 2'sd0);
     ltf2_h[0]    = ltf_word[15:0];
     ltf2_h[1]    = ltf_word[31:16];
     ltf2_h[2]    = ltf_word[47:32];
@@ -531,15 +839,15 @@ module umbriel_est_front
   end
 
   // MULTIPLIERS
-  // Stage 3 issues the first four products of a bin and stage 4 the other
+  // Stage 5 issues the first four products of a bin and stage 6 the other
   // four: |E0|^2 and |E1|^2 then E0 conj(E1) for LTF2, conj(w0) y0 then
   // conj(w1) y1 for data.
   logic is_ltf2_a;
   logic is_ltf2_b;
 
-  assign is_ltf2_a = stage[3].kind == KIND_LTF2;
-  assign is_ltf2_b = stage[4].kind == KIND_LTF2;
-  assign mult_use  = stage_valid[3] | stage_valid[4];
+  assign is_ltf2_a = stage[5].kind == KIND_LTF2;
+  assign is_ltf2_b = stage[6].kind == KIND_LTF2;
+  assign mult_use  = stage_valid[5] | stage_valid[6];
 
   // The first antenna 1 product of a frame comes at least 32 cycles after
   // this falls, which covers a whole tone step of the weights. A dropped
@@ -547,12 +855,13 @@ module umbriel_est_front
   // pass was flushed by an abort.
   logic products_in_flight;
 
-  assign products_in_flight = stage_valid[1] | stage_valid[2] | stage_valid[3] | stage_valid[4];
+  assign products_in_flight = stage_valid[1] | stage_valid[2] | stage_valid[3] | stage_valid[4]
+                            | stage_valid[5] | stage_valid[6];
   assign engine_quiet       = ~job_valid | (job_drop & ~products_in_flight)
                             | (~ant0_done & ~ant1_busy & ~draining & (ant0_count < 7'd96));
 
   always_comb begin
-    if (stage_valid[3]) begin
+    if (stage_valid[5]) begin
       if (is_ltf2_a) begin
         mult_a = {e_im[1], e_re[1], e_im[0], e_re[0]};
         mult_b = {e_im[1], e_re[1], e_im[0], e_re[0]};
@@ -583,12 +892,12 @@ module umbriel_est_front
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
+    if (stage_valid[7]) begin
       sum_a[0] <= 33'(term[0]) + 33'(term[1]);
-      sum_a[1] <= (stage[5].kind == KIND_LTF2) ? (33'(term[2]) + 33'(term[3]))
+      sum_a[1] <= (stage[7].kind == KIND_LTF2) ? (33'(term[2]) + 33'(term[3]))
                                                : (33'(term[2]) - 33'(term[3]));
     end
-    if (stage_valid[6]) begin
+    if (stage_valid[8]) begin
       sum_b[0] <= 33'(term[0]) + 33'(term[1]);
       sum_b[1] <= 33'(term[2]) - 33'(term[3]);
     end
@@ -607,11 +916,11 @@ module umbriel_est_front
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage_valid[7]) begin
+    if (stage_valid[9]) begin
       total_re <= 34'(sum_a[0]) + 34'(sum_b[0]);
       total_im <= 34'(sum_a[1]) + 34'(sum_b[1]);
     end
-    if (stage_valid[8]) begin
+    if (stage_valid[10]) begin
       z_re <= combine_round(total_re);
       z_im <= combine_round(total_im);
     end
@@ -620,8 +929,8 @@ module umbriel_est_front
   // COVARIANCE UPDATE
   // The word keeps a shared exponent that only grows, so the mantissas are
   // shifted up by the stored exponent, summed, and renormalized. Two lanes
-  // do the shift and add, for r11 and r22 in stage 6 straight from the read
-  // data and for r12 in stage 7, and the word is written in stage 9.
+  // do the shift and add, for r11 and r22 in stage 8 straight from the read
+  // data and for r12 in stage 9, and the word is written in stage 11.
   logic [63:0]        cov_old;
   logic [4:0]         old_exponent;
   logic signed [14:0] old_r12_re;
@@ -630,7 +939,7 @@ module umbriel_est_front
   logic signed [14:0] kept_r12_re;
   logic signed [14:0] kept_r12_im;
 
-  assign cov_old      = stage[6].first ? 64'd0 : cov_rdata;
+  assign cov_old      = stage[8].first ? 64'd0 : cov_rdata;
   assign old_exponent = cov_old[62:58];
   assign old_r12_re   = cov_old[29:15];
   assign old_r12_im   = cov_old[14:0];
@@ -641,7 +950,7 @@ module umbriel_est_front
   logic signed [32:0] lane_sum [0:1];
   logic signed [39:0] lane_acc [0:1];
 
-  assign lane_late   = stage_valid[7];
+  assign lane_late   = stage_valid[9];
   assign lane_shift  = lane_late ? kept_exponent : old_exponent;
   assign lane_old[0] = lane_late ? kept_r12_re : 15'(cov_old[57:44]);
   assign lane_old[1] = lane_late ? kept_r12_im : 15'(cov_old[43:30]);
@@ -680,14 +989,14 @@ module umbriel_est_front
   // Each value is read in the stage after it is written and before the next
   // bin, two cycles behind, writes it again.
   always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
+    if (stage_valid[8]) begin
       acc[0]        <= lane_acc[0];
       acc[1]        <= lane_acc[1];
       kept_exponent <= old_exponent;
       kept_r12_re   <= old_r12_re;
       kept_r12_im   <= old_r12_im;
     end
-    if (stage_valid[7]) begin
+    if (stage_valid[9]) begin
       acc[2]       <= lane_acc[0];
       acc[3]       <= lane_acc[1];
       new_exponent <= kept_exponent;
@@ -695,7 +1004,7 @@ module umbriel_est_front
         new_exponent <= 5'(max_length - 6'd14);
       end
     end
-    if (stage_valid[8]) begin
+    if (stage_valid[10]) begin
       cov_word <= {1'b0, new_exponent, 14'(acc[0] >>> new_exponent), 14'(acc[1] >>> new_exponent),
                    saturate15(acc[2] >>> new_exponent), saturate15(acc[3] >>> new_exponent)};
     end
@@ -707,10 +1016,10 @@ module umbriel_est_front
   logic cov_read;
   logic cov_write;
 
-  assign fb_write_data = stage_valid[9] & (stage[9].kind == KIND_DATA);
-  assign ce_write      = stage_valid[3] & (stage[3].kind != KIND_DATA);
-  assign cov_read      = stage_valid[4] & (stage[4].kind == KIND_LTF2) & (stage[4].sign != 2'sd0);
-  assign cov_write     = stage_valid[9] & (stage[9].kind == KIND_LTF2) & (stage[9].sign != 2'sd0);
+  assign fb_write_data = stage_valid[11] & (stage[11].kind == KIND_DATA);
+  assign ce_write      = stage_valid[5] & (stage[5].kind != KIND_DATA);
+  assign cov_read      = stage_valid[6] & (stage[6].kind == KIND_LTF2) & (stage[6].sign != 2'sd0);
+  assign cov_write     = stage_valid[11] & (stage[11].kind == KIND_LTF2) & (stage[11].sign != 2'sd0);
 
   always_comb begin
     fb_req   = 1'b0;
@@ -722,13 +1031,16 @@ module umbriel_est_front
       fb_we    = 1'b1;
       fb_addr  = {first0 ? slot_free_id : job_slot, in_index};
       fb_wdata = {in_im, in_re};
-    end else if (go1) begin
+    end else if (go1 && job_kind == KIND_LTF2) begin
       fb_req   = 1'b1;
       fb_addr  = {job_slot, in_index};
+    end else if (stage_valid[2] && stage[2].kind != KIND_LTF2) begin
+      fb_req   = 1'b1;
+      fb_addr  = {stage[2].slot, stage[2].index};
     end else if (fb_write_data) begin
       fb_req   = 1'b1;
       fb_we    = 1'b1;
-      fb_addr  = {stage[9].slot, stage[9].index};
+      fb_addr  = {stage[11].slot, stage[11].index};
       fb_wdata = {z_im, z_re};
     end
   end
@@ -738,13 +1050,16 @@ module umbriel_est_front
     ce_we    = 1'b0;
     ce_addr  = '0;
     ce_wdata = ltf_word;
-    if (go1) begin
-      ce_req[bank] = 1'b1;
-      ce_addr      = {job_channel[1:0], (job_kind == KIND_DATA) ? ce_index : in_index};
+    if (stage_valid[2]) begin
+      ce_req[stage[2].channel[3:2]] = 1'b1;
+      ce_addr      = {stage[2].channel[1:0], (stage[2].kind == KIND_DATA) ? ce_index : stage[2].index};
+    end else if (slope_read) begin
+      ce_req[front_channel[3:2]] = 1'b1;
+      ce_addr      = {front_channel[1:0], in_index};
     end else if (ce_write) begin
-      ce_req[stage[3].channel[3:2]] = 1'b1;
+      ce_req[stage[5].channel[3:2]] = 1'b1;
       ce_we        = 1'b1;
-      ce_addr      = {stage[3].channel[1:0], stage[3].index};
+      ce_addr      = {stage[5].channel[1:0], stage[5].index};
     end
   end
 
@@ -755,11 +1070,34 @@ module umbriel_est_front
     cov_wdata = cov_word;
     if (cov_read) begin
       cov_req  = 1'b1;
-      cov_addr = {stage[4].channel, stage[4].group};
+      cov_addr = {stage[6].channel, stage[6].group};
     end else if (cov_write) begin
       cov_req  = 1'b1;
       cov_we   = 1'b1;
-      cov_addr = {stage[9].channel, stage[9].group};
+      cov_addr = {stage[11].channel, stage[11].group};
+    end
+  end
+
+  // The rotation of the first antenna 1 bin is looked up in the cycle before
+  // it, so the angle must be ready a cycle ahead of an accepted LTF2 pass.
+  logic slope_ready_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_ready_late <= 1'b0;
+    end else begin
+      slope_ready_late <= slope_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(first1 && accept1 && job_kind == KIND_LTF2) || slope_ready_late)
+        else $error("LTF2 slope not ready at the first antenna 1 bin");
+      assert (!(slope_read && (stage_valid[2] || ce_write)))
+        else $error("slope read meets a bank access of antenna 1");
+      assert (!(slope_valid[3] && (stage_valid[1] || stage_valid[2])))
+        else $error("slope product meets an LTF2 rotation");
     end
   end
 

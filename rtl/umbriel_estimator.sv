@@ -122,6 +122,7 @@ module umbriel_estimator
     .abort_epoch    (abort_epoch),
     .channel_ifo    (channel_ifo),
     .channel_norm   (channel_norm),
+    .channel_exponent(channel_exponent),
     .channel_ltf1   (channel_ltf1),
     .channel_weights(channel_weights),
     .channel_epoch  (channel_epoch),
