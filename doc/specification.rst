@@ -315,6 +315,20 @@ with data, so the gate is held open during reset to let the counters reset.
 Estimator and combiner
 ~~~~~~~~~~~~~~~~~~~~~~
 
+A sampling-clock offset turns LTF2 against LTF1 by a phase that grows with
+the tone (0.65 rad at tone 52 for 0.26 samples), which the residual would read
+as interference. The front therefore estimates that slope during the first
+antenna's LTF2 pass: each bin's Y2 conj(Y1) on antenna 0 is formed at 11 bits,
+bin b is paired with bin b + 64 (they leave the FFT one after the other), and
+the angle of the sum of P(b) conj(P(b + 64)) over 96 pairs is 64 times the
+slope, with no unwrapping. Both antennas of LTF2 are then turned back by it
+(one rotation per bin, a 256-entry sine table) before H and the residual are
+formed. The slope is ready 26 cycles after the last pair, 6 cycles before the
+second antenna's first bin, which an assertion checks; it is unambiguous below
+one sample of shift between the LTF symbols (about 7,800 ppm). The estimate
+uses antenna 0 alone, and a phase common to all tones between the two LTF
+symbols is not removed.
+
 From the two LTF symbols the estimator finds the integer frequency offset by
 differential correlation across adjacent tones over IFO_RANGE, writes H per
 tone and antenna into the channel-estimate bank, and accumulates the residual
