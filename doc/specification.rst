@@ -478,13 +478,26 @@ the data flow:
 * The lane band is 400.7 um tall: the lanes' cell area (``g_lane*`` and the
   restart controller) times 1.25 for scan, repair and the tree, at 65%, less
   what the opening holds, plus one halo.
-* The south region holds two macro rows facing each other across a 200 um
+* The south region holds two macro rows facing each other across a 400 um
   channel. The upper row faces south: the stream state at the west edge,
   next to the synchronizer, and the channel-estimate bank at the east edge,
   next to the estimator. The lower row sits on the 250 um macro-free band
   along the south edge and is flipped to face north: FFT buffer 0 at the west
   edge, the covariance memory at the east edge, and FFT buffer 1 two halos
   west of it.
+* The estimator fills the east end of the channel. Its front end and the
+  wrappers of the covariance memory and the CE bank, about 163,000 um\ :sup:`2`
+  at 65%, need the 320 um of rows that the channel leaves between the two
+  halos over the 785 um of the covariance memory, and the rest of the
+  estimator lies west of them in the same channel. At 200 um the estimator
+  was split across the CE bank and the covariance memory, whose pins face
+  the channel, and its wires crowded round both (``runs/005``).
+* The covariance memory and the CE bank wall the channel off from the south
+  band under the one and from the south region over the other. Soft
+  placement blockages cover both areas, from the halo to the core edge and
+  to the lane band, so that the global placer puts no logic there that
+  would reach the channel only round a macro. Port buffers and the
+  legalizer may still use them.
 * Every macro has a 40 um halo, is placed N or FS, and carries a hard
   placement blockage over itself and its halo. Each SRAM read register is
   placed in the first row past the halo, in line with its ``A_DOUT`` pin.

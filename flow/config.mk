@@ -49,7 +49,10 @@ export MACRO_HALO = 40
 export MACRO_CORRIDOR_MIN = 200          # least opening between the rings
 export SOUTH_BAND = 250
 export LANE_BAND_DENSITY = 65
-export SOUTH_CHANNEL = 200
+# The channel between the south macro rows holds the estimator's front end
+# and the wrappers of the covariance memory and the CE bank, whose pins face
+# each other across it at the east edge.
+export SOUTH_CHANNEL = 400
 # FFT buffer 1 stands two halos from the covariance, so no row is left
 # between them.
 export SOUTH_CORRIDOR = 80
@@ -89,7 +92,9 @@ export TIE_HIGH_CELL = sg13g2_tiehi
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.5
-export SETUP_SLACK_MARGIN = 0.0
+# Without a margin, setup read 0.2 to 0.5 ns worse at global route than
+# after the tree, so the repair after the tree aims at 0.2 ns in hand.
+export SETUP_SLACK_MARGIN = 0.2
 # Hold into the SRAM pins needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 

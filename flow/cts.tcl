@@ -62,6 +62,11 @@ close $report
 # Hold into the SRAM address, data and enable pins needs a margin at the
 # fast corner, so the margin is kept everywhere.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# The setup repair takes out buffers that no timed path needs, and the scan
+# enable, held by case analysis, loses parts of its tree with them (fanouts
+# of 9 and 11 were seen). Design rules are repaired again before hold.
+repair_design -case_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement

@@ -208,6 +208,22 @@ foreach inst $placed_by_script {
     [expr {min([microns [$box xMax]] + $halo, $core_right)}] [expr {min([microns [$box yMax]] + $halo, $core_top)}]]
 }
 
+# BEHIND THE EAST MACROS
+# The covariance memory and the CE bank wall the estimator's channel off
+# from the south band under the one and from the south region over the
+# other. Logic of the estimator placed behind either macro reaches the
+# channel only round it, through the corridor, along the die edge or past
+# the end of the CE bank. Soft blockages keep the global placer out of both
+# areas, while port buffers and legalization may still use them. A partial
+# blockage at 20% was tried first under the covariance, and the legalizer
+# then moved the cells that the placer had left there by up to 440 um.
+set covariance_box [$covariance getBBox]
+create_blockage -region [list [expr {[microns [$covariance_box xMin]] - $halo}] $core_bottom \
+  $core_right [expr {[microns [$covariance_box yMin]] - $halo}]] -soft
+set bank_box [$ce_bank getBBox]
+create_blockage -region [list [expr {[microns [$bank_box xMin]] - $halo}] [expr {[microns [$bank_box yMax]] + $halo}] \
+  $core_right $band_bottom] -soft
+
 # CORE CLOCK ROOT
 # The core clock mux stands at the middle of the seam between the lane band
 # and the south region, so that the tree starts near the centre of its

@@ -22,20 +22,54 @@ foreach port {scan_mode scan_en} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+proc single_load {net driver} {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || [[lindex $loads 0] getMTerm] eq "NULL"} {
+    return NULL
+  }
+  return [lindex $loads 0]
+}
+
+proc read_register_pin {load} {
+  set inst [$load getInst]
+  return [expr {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]}]
+}
+
+# The timing-driven placer can put a buffer between a macro output and a
+# read register that it placed far from the pin. Such a buffer is taken out,
+# so that the register comes to the pin too.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 set moved 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+set bypassed 0
+foreach macro $macros {
   set box [$macro getBBox]
   set pins_on_top [expr {[$macro getOrient] eq "MX"}]
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-    if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"} continue
-    set load [lindex $loads 0]
+    set load [single_load $net $iterm]
+    if {$load eq "NULL"} continue
+    set buffer [$load getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      set output [$buffer findITerm X]
+      set buffered [$output getNet]
+      set next [single_load $buffered $output]
+      if {$next eq "NULL" || ![read_register_pin $next]} continue
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered
+      $next connect $net
+      set load $next
+      incr bypassed
+    }
+    if {![read_register_pin $load]} continue
     set register [$load getInst]
-    if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_sdfrbp* [[$register getMaster] getName]]} continue
     set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
     set height [[$register getMaster] getHeight]
     if {$pins_on_top} {
@@ -47,7 +81,7 @@ foreach macro [$block getInsts] {
     incr moved
   }
 }
-puts "place: $moved SRAM read registers moved to their macro pins"
+puts "place: $moved SRAM read registers moved to their macro pins, $bypassed buffers taken from their inputs"
 
 # DESIGN RULES
 # scan_en reaches every flop, so repair builds its buffer tree here.
@@ -61,6 +95,12 @@ repair_design -case_ports
 repair_timing -setup
 
 # LEGALIZE
+# Legalizing after the repair moved cells by up to 128 um and took setup
+# from +0.46 to -1.17 ns, most of it on the moved read registers. The repair
+# therefore runs once more on legal places.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -79,3 +79,84 @@ record (``runs/NNN_name.rst``) follows every run that decided something.
      - 665
      - n/a
      - 2,420,141 cells
+   * - 005 base, committed flow
+     - ``92db7a8``
+     - global route
+     - -0.649
+     - -0.90
+     - -0.016
+     - 1546
+     - n/a
+     - 2,355,953 cells (placed)
+   * - 005 A, channel 400 um and capture region
+     - ``92db7a8``, flow changed as in record 005
+     - global route, router stopped
+     - n/a
+     - n/a
+     - n/a
+     - 39,915
+     - n/a
+     - 2,362,596 cells (placed)
+   * - 005 B, channel 400 um
+     - ``92db7a8``, flow changed as in record 005
+     - global route
+     - -0.834
+     - -34.46
+     - -0.113
+     - 587
+     - n/a
+     - 2,356,757 cells (placed)
+   * - 005 C, partial blockage under the covariance
+     - ``92db7a8``, flow changed as in record 005
+     - placement, tree stage stopped
+     - -1.529 (placed)
+     - -16.91 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - 2,352,587 cells (placed)
+   * - 005 D, soft blockage under the covariance
+     - ``92db7a8``, flow changed as in record 005
+     - global route
+     - -0.416
+     - -6.03
+     - -0.089
+     - 27
+     - n/a
+     - 2,360,890 cells (placed)
+   * - 005 E, soft blockage over the CE bank
+     - ``92db7a8``, flow changed as in record 005
+     - global route
+     - -0.225
+     - -0.79
+     - -0.026
+     - 11
+     - n/a
+     - 2,349,966 cells (placed)
+   * - 005 F, read registers, setup margin, rule repair
+     - ``92db7a8``, flow changed as in record 005
+     - global route
+     - +0.376
+     - 0
+     - +0.015
+     - 54
+     - n/a
+     - 2,354,148 cells (placed)
+   * - 005 G, synchronizer region
+     - ``92db7a8``, flow changed as in record 005
+     - placement, stopped in the tree stage
+     - -2.122 (placed)
+     - -25.85 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - 2,362,692 cells (placed)
+   * - 005 I, setup repaired after legalizing
+     - ``92db7a8``, flow changed as in record 005
+     - global route
+     - +0.377
+     - 0
+     - -0.000
+     - 58
+     - n/a
+     - 2,350,180 cells (placed)
