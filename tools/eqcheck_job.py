@@ -43,23 +43,31 @@ def strip_outputs(source, target, ports):
 
 
 # JOB FILE
+# The RTL reference holds word cells, so coarse_cells is set for it alone.
+# A netlist golden keeps the default reading of its cells.
 def write_job(args):
     lines = [
         "input_paths:",
-        f"  - {quoted([args.reference, args.boxes])}",
+        f"  - {quoted([args.golden, args.boxes])}",
         f"  - {quoted([args.netlist, args.boxes])}",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.liberty)}",
         "mode: replace",
         f"golden_x: {args.golden_x}",
-        "coarse_cells: true",
+    ]
+    if args.word_cells:
+        lines.append("coarse_cells: true")
+    lines += [
         f"clock: {quoted(args.clock)}",
         f"reset: {{{pairs(args.reset)}}}",
         f"reset_cycles: {args.reset_cycles}",
         "control_rule: off",
         f"constants: {{{pairs(args.constant)}}}",
-        f"hints: {quoted(args.hints)}",
+    ]
+    if args.hints:
+        lines.append(f"hints: {quoted(args.hints)}")
+    lines += [
         f"budget_wall_s: {args.wall}",
         f"threads: {args.threads}",
         f"report_json: '{args.report}'",
@@ -80,7 +88,8 @@ def main():
     job = commands.add_parser("job", help="write the job file")
     job.add_argument("job")
     job.add_argument("--top", required=True)
-    job.add_argument("--reference", required=True)
+    job.add_argument("--golden", required=True)
+    job.add_argument("--word-cells", action="store_true", help="the golden is the RTL reference")
     job.add_argument("--boxes", required=True)
     job.add_argument("--netlist", required=True)
     job.add_argument("--liberty", nargs="+", required=True)
@@ -88,7 +97,7 @@ def main():
     job.add_argument("--reset", nargs="+", required=True)
     job.add_argument("--reset-cycles", type=int, required=True)
     job.add_argument("--constant", nargs="+", required=True)
-    job.add_argument("--hints", nargs="+", required=True)
+    job.add_argument("--hints", nargs="*", default=[])
     job.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     job.add_argument("--wall", type=int, required=True)
     job.add_argument("--threads", type=int, required=True)

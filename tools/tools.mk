@@ -32,6 +32,14 @@ tool-versions:
 # the functional mode held. The tool refuses a path through a link and inputs
 # in its working folder, so it runs in the real build folder and reads from
 # in/ below it.
+#
+# The proof has two steps under the same clocks, resets and constants: the
+# RTL reference against the synthesized netlist, guided by the synthesis
+# stages, then the synthesized netlist against the placed one. Each step
+# claims mode replace, so every run of the placed netlist from reset is a run
+# of the RTL. One job from the RTL straight to the placed netlist found no
+# register relation in 840 s, because the stages lead to the synthesized
+# netlist and placement repair rebuffers, clones and resizes its gates.
 EQUIV_DIR = $(FLOW_BUILD)/eqcheck
 EQUIV_JOB = $(CURDIR)/tools/eqcheck_job.py
 EQUIV_CLOCKS = core_clk fe0_clk fe1_clk scan_clk
@@ -48,23 +56,31 @@ EQUIV_SETTINGS = DESIGN_NAME EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_
 # are therefore patterns on the build folder, and their prerequisites are
 # expanded a second time.
 .SECONDEXPANSION:
-.NOTINTERMEDIATE: %/eqcheck/in/netlist.v %/eqcheck/in/reference.v %/eqcheck/job.yaml %/eqcheck_netlist.sha \
-                  %/eqcheck_reference.sha %/eqcheck_job.sha %/eqcheck/in/netlist_fault.v %/eqcheck/job_fault.yaml
+.NOTINTERMEDIATE: %/eqcheck/in/netlist.v %/eqcheck/in/synth.v %/eqcheck/in/reference.v %/eqcheck_netlist.sha \
+                  %/eqcheck_synth.sha %/eqcheck_reference.sha %/eqcheck_job.sha %/eqcheck/in/netlist_fault.v \
+                  %/eqcheck/job_synth.yaml %/eqcheck/job_place.yaml %/eqcheck/job_fault.yaml
 .PHONY: eqcheck eqcheck-fault
 
-# $(call equiv_job,JOB,NETLIST,LABEL)
+# $(call equiv_job,JOB,GOLDEN,NETLIST,LABEL,EXTRA)
 equiv_job = $(PYTHON) $(EQUIV_JOB) job $(1) --top $(DESIGN_NAME) \
-  --reference in/reference.v --boxes in/reference.v.boxes --netlist $(2) \
+  --golden $(2) --boxes in/reference.v.boxes --netlist $(3) \
   --liberty $(SLOW_LIB_FILES) --clock $(EQUIV_CLOCKS) \
   --reset $(EQUIV_RESETS) --reset-cycles $(EQUIV_RESET_CYCLES) --constant $(EQUIV_CONSTANTS) \
-  --hints $$(realpath $(SYNTH_DIR)/stages) --golden-x dont_care \
-  --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) --report $(3).json --log $(3).log
+  --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) --report $(4).json --log $(4).log $(5)
 
 # $(call run_equiv_in,JOB,LABEL) leaves the exit code in the shell variable status.
 run_equiv_in = cd "$$(realpath $(EQUIV_DIR))" || exit 1; \
   timeout $(EQUIV_TIMEOUT) $(call run_equiv,$(1)) > $(2).out 2>&1; status=$$?; \
   verdict=$$(grep -h 'Verdict:' $(2).out | tail -1 | sed 's/.*Verdict: //'); \
   echo "equivalence $(2): exit $$status, $${verdict:-no verdict} ($(EQUIV_DIR)/$(2).out)"
+
+# Synthesized netlist
+%/eqcheck_synth.sha: $$(RESULTS_DIR)/1_synth.v FORCE
+	$(call content_stamp,$< $(EQUIV_JOB),$(call settings,EQUIV_REMOVED_PORTS))
+
+%/eqcheck/in/synth.v: $$(STAMP_DIR)/eqcheck_synth.sha
+	@mkdir -p $(@D)
+	$(PYTHON) $(EQUIV_JOB) strip $(RESULTS_DIR)/1_synth.v $@ $(EQUIV_REMOVED_PORTS)
 
 # Placed netlist
 %/eqcheck_netlist.sha: $$(RESULTS_DIR)/3_3_place.odb FORCE
@@ -88,22 +104,35 @@ run_equiv_in = cd "$$(realpath $(EQUIV_DIR))" || exit 1; \
 	  --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/reference.findings -o $@ $(VERILOG_FILES) \
 	  > $(LOG_DIR)/eqcheck_reference.log 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_reference.log; exit 1; }
 
-# Job
+# Jobs
+# The reference reads past the end of some arrays, so its x may take any
+# value (golden_x dont_care). The synthesized netlist has no x, and the
+# second step keeps the strict default.
+EQUIV_SYNTH_OPTIONS = --word-cells --golden-x dont_care --hints $$(realpath $(SYNTH_DIR)/stages)
+
 %/eqcheck_job.sha: $$(RESULTS_DIR)/1_synth.v FORCE
 	$(call content_stamp,$(EQUIV_JOB) $(SLOW_LIB_FILES),$(call settings,$(EQUIV_SETTINGS)))
 
-%/eqcheck/job.yaml: $$(STAMP_DIR)/eqcheck_job.sha
+%/eqcheck/job_synth.yaml: $$(STAMP_DIR)/eqcheck_job.sha
 	@mkdir -p $(@D)
 	@test -f $(SYNTH_DIR)/stages/hints.lec || { echo "equivalence: no synthesis stages in $(SYNTH_DIR)/stages"; exit 1; }
-	cd $(@D) && $(call equiv_job,job.yaml,in/netlist.v,eqcheck)
+	cd $(@D) && $(call equiv_job,job_synth.yaml,in/reference.v,in/synth.v,synth,$(EQUIV_SYNTH_OPTIONS))
 
-# Only exit 0 is a proof. Exit 2, no answer within the budget, fails too.
-eqcheck: $$(EQUIV_DIR)/in/netlist.v $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/job.yaml
-	@$(call run_equiv_in,job.yaml,eqcheck); test $$status -eq 0
+%/eqcheck/job_place.yaml: $$(STAMP_DIR)/eqcheck_job.sha
+	@mkdir -p $(@D)
+	cd $(@D) && $(call equiv_job,job_place.yaml,in/synth.v,in/netlist.v,place)
+
+# Only exit 0 is a proof, and both steps must give it. Exit 2, no answer
+# within the budget, fails too.
+eqcheck: $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist.v \
+         $$(EQUIV_DIR)/job_synth.yaml $$(EQUIV_DIR)/job_place.yaml
+	@$(call run_equiv_in,job_synth.yaml,synth); synth_status=$$status; \
+	  $(call run_equiv_in,job_place.yaml,place); \
+	  test $$synth_status -eq 0 && test $$status -eq 0
 
 # FAULTY NETLIST
-# The first two-input NAND of the placed netlist becomes a NOR, and the check
-# must find the difference (exit 1).
+# The first two-input NAND of the placed netlist becomes a NOR, and the
+# second step must find the difference (exit 1).
 EQUIV_FAULT_FROM = sg13g2_nand2_1
 EQUIV_FAULT_TO = sg13g2_nor2_1
 
@@ -112,9 +141,10 @@ EQUIV_FAULT_TO = sg13g2_nor2_1
 	@! cmp -s $< $@ || { echo "equivalence: no $(EQUIV_FAULT_FROM) to swap"; rm -f $@; exit 1; }
 	@diff $< $@ | grep '^>'
 
-%/eqcheck/job_fault.yaml: %/eqcheck/job.yaml
-	cd $(@D) && $(call equiv_job,job_fault.yaml,in/netlist_fault.v,eqcheck_fault)
+%/eqcheck/job_fault.yaml: %/eqcheck/job_place.yaml
+	cd $(@D) && $(call equiv_job,job_fault.yaml,in/synth.v,in/netlist_fault.v,fault)
 
-eqcheck-fault: $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/job_fault.yaml
-	@$(call run_equiv_in,job_fault.yaml,eqcheck_fault); \
-	  test $$status -eq 1 && echo "equivalence eqcheck_fault: the swapped gate was found"
+eqcheck-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v \
+               $$(EQUIV_DIR)/job_fault.yaml
+	@$(call run_equiv_in,job_fault.yaml,fault); \
+	  test $$status -eq 1 && echo "equivalence fault: the swapped gate was found"
