@@ -160,3 +160,12 @@ record (``runs/NNN_name.rst``) follows every run that decided something.
      - 58
      - n/a
      - 2,350,180 cells (placed)
+   * - 006 clean checkout, two-step equivalence
+     - ``bba03ce``
+     - detailed placement
+     - +0.448
+     - 0
+     - -0.483
+     - n/a
+     - n/a
+     - 2,514,659 cells
