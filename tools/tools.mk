@@ -59,7 +59,7 @@ EQUIV_SETTINGS = DESIGN_NAME EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_
 .NOTINTERMEDIATE: %/eqcheck/in/netlist.v %/eqcheck/in/synth.v %/eqcheck/in/reference.v %/eqcheck_netlist.sha \
                   %/eqcheck_synth.sha %/eqcheck_reference.sha %/eqcheck_job.sha %/eqcheck/in/netlist_fault.v \
                   %/eqcheck/job_synth.yaml %/eqcheck/job_place.yaml %/eqcheck/job_fault.yaml
-.PHONY: eqcheck eqcheck-fault
+.PHONY: equivalence equivalence-fault
 
 # $(call equiv_job,JOB,GOLDEN,NETLIST,LABEL,EXTRA)
 equiv_job = $(PYTHON) $(EQUIV_JOB) job $(1) --top $(DESIGN_NAME) \
@@ -124,7 +124,7 @@ EQUIV_SYNTH_OPTIONS = --word-cells --golden-x dont_care --hints $$(realpath $(SY
 
 # Only exit 0 is a proof, and both steps must give it. Exit 2, no answer
 # within the budget, fails too.
-eqcheck: $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist.v \
+equivalence: $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist.v \
          $$(EQUIV_DIR)/job_synth.yaml $$(EQUIV_DIR)/job_place.yaml
 	@$(call run_equiv_in,job_synth.yaml,synth); synth_status=$$status; \
 	  $(call run_equiv_in,job_place.yaml,place); \
@@ -144,7 +144,7 @@ EQUIV_FAULT_TO = sg13g2_nor2_1
 %/eqcheck/job_fault.yaml: %/eqcheck/job_place.yaml
 	cd $(@D) && $(call equiv_job,job_fault.yaml,in/synth.v,in/netlist_fault.v,fault)
 
-eqcheck-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v \
+equivalence-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v \
                $$(EQUIV_DIR)/job_fault.yaml
 	@$(call run_equiv_in,job_fault.yaml,fault); \
 	  test $$status -eq 1 && echo "equivalence fault: the swapped gate was found"
