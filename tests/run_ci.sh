@@ -50,7 +50,7 @@ step flow "" make place
 step signoff-early "" make signoff-early
 step floorplan-check "" make check-floorplan
 step placed-timing "" make check-placed-timing
-step equivalence equivalence_placed make eqcheck
+step equivalence equivalence_placed make equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
