@@ -3,7 +3,7 @@ Integration notes
 
 UMBRIEL-PCR is one flat hard block, ``umbriel_pcr``, built with ``LANES`` = 2
 (four channels). These notes list what the SoC top must provide and what it
-can rely on. The ports and packet formats are in :doc:`interface`.
+can rely on. The ports and packet formats are in the interface specification (``doc/interface.rst``).
 
 Pins and floorplan
 ------------------

@@ -8,7 +8,7 @@ channel and instant), finds packets on every channel at once, and sends combined
 to a stronger packet that starts under a weaker one. The block is built on
 IHP SG13G2 at 128 MHz as one flat level, ``umbriel_pcr``, with two detector
 lanes and four channels (``LANES`` = 2, set from the first synthesis). What is seen at the
-ports is given in :doc:`interface`.
+ports is given in the interface specification (``doc/interface.rst``).
 
 Numbers from the standard
 -------------------------
