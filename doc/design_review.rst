@@ -90,9 +90,12 @@ into the specification, and the test or run that covers it.
        power-up the SRAM holds X that reaches ``evt_valid``.
      - medium
      - A lane judges a channel only after 33 instants have been written since
-       the last reset or resume, and no replay starts before that.
-     - Testbench run ``core_reset`` (mid-STF, no detection until a new
-       preamble); four-state power-up simulation.
+       the last reset or resume, and no replay starts before that. After
+       every refill the channel is held without flags while its window may
+       lie inside an STF whose start is lost.
+     - Detector lane unit cases ``reset_old_ring``, ``refill_after_d`` and
+       ``refill_mid_stf``; testbench run ``core_reset`` (mid-STF, no
+       detection until a new preamble); four-state power-up simulation.
    * - DR-8
      - A detection after a packet's end aborted its last symbol, which was
        still queued behind the FFT.

@@ -164,7 +164,10 @@ a two-flop synchronizer in that domain. What a reset of one domain alone does:
 
 The rings keep their contents through every reset. A channel is judged only
 once 33 instants have been written since the last reset or resume, so
-nothing written before the reset reaches a detection or a replay.
+nothing written before the reset reaches a detection or a replay. A preamble
+that starts within 11 instants after the reset is not detected, and one
+already on air is not flagged from the rest of its STF, although below 15 dB
+SNR it sometimes still is (see Detector lanes in the specification).
 
 Command stream
 --------------

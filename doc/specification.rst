@@ -148,6 +148,58 @@ once it has been added (16 products for P, 32 for R), so ring words written
 before the reset never bias the sums. A channel is judged only when at least
 33 instants have been written and R holds 32 products.
 
+A refill leaves the lane blind to what came before it, so a preamble already
+on air looks like one that starts a few instants after the refill. Flagged
+from the rest of its STF, it would carry a start estimate hundreds of
+instants late, and the synchronizer's timing burst would miss the STF
+boundary. Each channel therefore goes through these checks after every
+refill:
+
+* At its first judged instant, a window that passes the lag-16 test at the
+  stricter level HOLD_STRONG holds the channel. The steady STF reads 240 or
+  more from 15 dB SNR up, while a preamble that began at most 21 instants
+  earlier reads 230 or less, because the older part of its window is still
+  noise.
+* Otherwise the channel is watched for HOLD_WATCH judged instants. A match in
+  that time is flagged only if the lag-16 test has passed on at least
+  HOLD_RUN judged instants in a row ending with it. A new preamble passes on
+  11 or more before its first match, while the STF after the sign-change dip
+  matches sooner, because the dip ends a few instants before a match. A
+  shorter run holds the channel.
+* A held channel raises no flag. The hold ends once the lag-16 test has
+  failed on HOLD_QUIET judged instants in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Reason
+   * - HOLD_STRONG
+     - 228 (:math:`4|P|^2/R^2 > 0.89`)
+     - between the ramp of a new preamble and the steady STF
+   * - HOLD_RUN
+     - 8
+     - below a new preamble's run at its first match
+   * - HOLD_WATCH
+     - 48
+     - three times the longest failed run inside an STF (15 instants), so
+       that a refill into the dip is still watched when the dip ends
+   * - HOLD_QUIET
+     - 80
+     - five times that run, which leaves room for longer dips on channels
+       with echoes
+
+The cost is that a preamble starting within D = 11 instants after a refill
+is lost, and so is one that starts while its channel is held. The hold ends
+at most 79 instants after the end of the STF. At 10 dB SNR the steady STF
+reads 212 to 215, under HOLD_STRONG, and only the run rule protects a refill
+in mid-STF: 53 of 160 refill positions in the STF of a static channel, and 55
+of a two-tap channel, were still flagged late, against at most 1 from 15 dB
+SNR up. These figures come from ``model/gen_detector_cases.py --hold``, which
+runs the top-level scenes (AGC, static and two-tap channels, offsets up to
+36.6 kHz) at 10, 15, 20, 25 and 40 dB SNR.
+
 The 32 filter taps span two STF periods, so a frequency offset near
 1.333 MHz / 32 = 41.7 kHz makes their halves cancel. The filter therefore sums
 its taps coherently in segments and adds the segment powers. At 36.6 kHz (20

@@ -25,6 +25,13 @@ RING_WORDS = 512
 DEFAULT_THRESHOLD = 0xA0B0
 DEFAULT_MARGIN = 0x200
 
+# HOLD AFTER A REFILL
+NORMAL, REFILL, WATCH, HELD = range(4)
+HOLD_STRONG = 228               # lag-16 threshold for a window well inside an STF
+HOLD_RUN = 8                    # periodic instants before the first match of a new preamble
+HOLD_WATCH = 48                 # judged instants that a refill is watched
+HOLD_QUIET = 80                 # non-periodic instants that end a hold
+
 
 # FIXED-POINT HELPERS
 def wrap(value, bits):
@@ -144,6 +151,9 @@ class Channel:
     reference: int = 0
     age: int = 0
     epoch: int = 0
+    mode: int = REFILL
+    count: int = 0
+    run: int = 0
 
 
 @dataclass
@@ -273,6 +283,7 @@ class Lane:
         target_filter = threshold_filter * norm_r
         target_autocorr = threshold_autocorr * (square >> 11)
         pass_autocorr = power > 2 * target_autocorr
+        pass_strong = power > 2 * HOLD_STRONG * (square >> 11)
         if scale.filter_exponent >= 0:
             pass_filter = (energy << scale.filter_exponent) > target_filter
         else:
@@ -281,6 +292,7 @@ class Lane:
 
         return dict(
             instant=n, channel=local, judged=int(judged), pass_autocorr=int(pass_autocorr),
+            pass_strong=int(pass_strong),
             pass_filter=int(pass_filter), strength=strength, power=power, square=square,
             target_autocorr=target_autocorr, energy=energy, target_filter=target_filter,
             shift=shift, r=state.r, p_re=state.p_re, p_im=state.p_im,
@@ -288,12 +300,37 @@ class Lane:
             flag_p_im=saturate(state.p_im >> flag_shift, 16),
             start=(n - FLAG_AGE) & 0xFF)
 
+    def hold(self, state, record, qualified):
+        """Refill hold of one channel; returns whether a flag is allowed."""
+        periodic = record["pass_autocorr"]
+        if not record["judged"]:
+            state.mode, state.count, state.run = REFILL, 0, 0
+            return False
+        if state.mode == REFILL:
+            if record["pass_strong"]:
+                state.mode, state.count = HELD, HOLD_QUIET
+                return False
+            state.mode, state.count, state.run = WATCH, HOLD_WATCH, 0
+        if state.mode == WATCH:
+            state.run = min(state.run + 1, 15) if periodic else 0
+            if qualified:
+                state.mode = NORMAL if state.run >= HOLD_RUN else HELD
+                state.count = HOLD_QUIET
+            else:
+                state.count -= 1
+                state.mode = NORMAL if state.count == 0 else WATCH
+        elif state.mode == HELD:
+            state.count = HOLD_QUIET if periodic else state.count - 1
+            state.mode = NORMAL if state.count == 0 else HELD
+        return state.mode == NORMAL
+
     def decide(self, local, record, line):
         state = self.channels[local]
-        live = state.tracking and bool(line.open[local])
         qualified = record["judged"] and record["pass_autocorr"] and record["pass_filter"]
+        allowed = self.hold(state, record, qualified)
+        live = state.tracking and bool(line.open[local])
         beats = record["strength"] > state.reference + (line.margin & 0xFFF)
-        if qualified and (not live or beats):
+        if qualified and allowed and (not live or beats):
             flag = dict(instant=line.instant, channel=2 * self.lane_index + local,
                         capture=int(live), start=record["start"], p_re=record["flag_p_re"],
                         p_im=record["flag_p_im"], strength=record["strength"])

@@ -117,6 +117,8 @@ module umbriel_detector_lane
   logic                     judge_channel;
   logic                     judge_judged;
   logic                     judge_qualified;
+  logic                     judge_periodic;
+  logic                     judge_strong;
   logic [7:0]               judge_start;
   logic [STRENGTH_BITS-1:0] judge_strength;
   logic [15:0]              judge_p_re;
@@ -146,6 +148,8 @@ module umbriel_detector_lane
     .judge_channel     (judge_channel),
     .judge_judged      (judge_judged),
     .judge_qualified   (judge_qualified),
+    .judge_periodic    (judge_periodic),
+    .judge_strong      (judge_strong),
     .judge_start       (judge_start),
     .judge_strength    (judge_strength),
     .judge_p_re        (judge_p_re),
@@ -160,6 +164,8 @@ module umbriel_detector_lane
     .judge_channel  (judge_channel),
     .judge_judged   (judge_judged),
     .judge_qualified(judge_qualified),
+    .judge_periodic (judge_periodic),
+    .judge_strong   (judge_strong),
     .judge_start    (judge_start),
     .judge_strength (judge_strength),
     .judge_p_re     (judge_p_re),

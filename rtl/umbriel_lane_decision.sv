@@ -12,6 +12,8 @@ module umbriel_lane_decision
   input  logic                     judge_channel,
   input  logic                     judge_judged,
   input  logic                     judge_qualified,
+  input  logic                     judge_periodic,
+  input  logic                     judge_strong,
   input  logic [7:0]               judge_start,
   input  logic [STRENGTH_BITS-1:0] judge_strength,
   input  logic [15:0]              judge_p_re,
@@ -55,6 +57,25 @@ module umbriel_lane_decision
   logic [1:0]               outstanding;      // flag not yet accepted
   logic [2:0]               settle [2];       // cycles until chan_open follows the flag
 
+  // HOLD AFTER A REFILL
+  // Every refill of the sliding sums shows up as unjudged instants. A first
+  // window that is strongly periodic lies inside an STF whose start is gone,
+  // and a match that comes fewer than HOLD_RUN periodic instants after a
+  // non-periodic one follows the sign-change dip, not a new preamble. Either
+  // holds the channel, without flags, until its lag-16 test has failed on
+  // HOLD_QUIET judged instants in a row. The state is updated as the
+  // judgement arrives, which leaves the flag path one flop deep.
+  typedef enum logic [1:0] {NORMAL, REFILL, WATCH, HELD} hold_mode_t;
+  localparam int COUNT_BITS = $clog2(HOLD_QUIET + 1);
+
+  hold_mode_t               mode [2];
+  logic [COUNT_BITS-1:0]    count [2];
+  logic [3:0]               run [2];          // periodic instants in a row, saturating
+  hold_mode_t               mode_next;
+  logic [COUNT_BITS-1:0]    count_next;
+  logic [3:0]               run_next;
+  logic [3:0]               run_up;
+
   // RULES
   logic                     serving;
   logic                     channel;
@@ -73,9 +94,54 @@ module umbriel_lane_decision
   assign live       = tracking[channel] && !(open_known && !chan_open[channel]);
   assign bar        = {1'b0, reference[channel]} + (STRENGTH_BITS+1)'(margin);
   assign beats      = {1'b0, held_strength[channel]} > bar;
-  assign want_flag  = held_qualified[channel] && (!live || beats);
+  assign want_flag  = held_qualified[channel] && mode[channel] == NORMAL && (!live || beats);
   assign act        = serving && (!want_flag || room);
   assign age_next   = age[channel] == 10'h3ff ? age[channel] : age[channel] + 10'd1;
+
+  // HOLD STATE
+  assign run_up = judge_periodic ? (run[judge_channel] == 4'hf ? 4'hf : run[judge_channel] + 4'd1) : 4'd0;
+
+  always_comb begin
+    mode_next  = mode[judge_channel];
+    count_next = count[judge_channel];
+    run_next   = run[judge_channel];
+    if (!judge_judged) begin
+      mode_next  = REFILL;
+      count_next = '0;
+      run_next   = '0;
+    end else begin
+      case (mode[judge_channel])
+        REFILL: begin
+          if (judge_strong) begin
+            mode_next  = HELD;
+            count_next = COUNT_BITS'(HOLD_QUIET);
+          end else if (judge_qualified) begin
+            mode_next  = {3'b000, judge_periodic} >= 4'(HOLD_RUN) ? NORMAL : HELD;
+            count_next = COUNT_BITS'(HOLD_QUIET);
+          end else begin
+            mode_next  = WATCH;
+            count_next = COUNT_BITS'(HOLD_WATCH - 1);
+          end
+          run_next = {3'b000, judge_periodic};
+        end
+        WATCH: begin
+          run_next = run_up;
+          if (judge_qualified) begin
+            mode_next  = run_up >= 4'(HOLD_RUN) ? NORMAL : HELD;
+            count_next = COUNT_BITS'(HOLD_QUIET);
+          end else begin
+            count_next = count[judge_channel] - 1'b1;
+            mode_next  = count[judge_channel] == COUNT_BITS'(1) ? NORMAL : WATCH;
+          end
+        end
+        HELD: begin
+          count_next = judge_periodic ? COUNT_BITS'(HOLD_QUIET) : count[judge_channel] - 1'b1;
+          mode_next  = !judge_periodic && count[judge_channel] == COUNT_BITS'(1) ? NORMAL : HELD;
+        end
+        default: ;
+      endcase
+    end
+  end
 
   // FLAG QUEUE
   logic                 pop;
@@ -133,11 +199,17 @@ module umbriel_lane_decision
       epoch          <= '{default: '0};
       outstanding    <= '0;
       settle         <= '{default: '0};
+      mode           <= '{default: REFILL};
+      count          <= '{default: '0};
+      run            <= '{default: '0};
       instant_done   <= 1'b0;
     end else begin
       instant_done <= act && channel;
 
       if (judge_valid) begin
+        mode[judge_channel]           <= mode_next;
+        count[judge_channel]          <= count_next;
+        run[judge_channel]            <= run_next;
         held[judge_channel]           <= 1'b1;
         held_qualified[judge_channel] <= judge_judged && judge_qualified;
         held_strength[judge_channel]  <= judge_strength;

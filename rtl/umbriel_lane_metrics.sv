@@ -30,6 +30,8 @@ module umbriel_lane_metrics
   output logic                           judge_channel,
   output logic                           judge_judged,
   output logic                           judge_qualified,
+  output logic                           judge_periodic,
+  output logic                           judge_strong,
   output logic [7:0]                     judge_start,
   output logic [STRENGTH_BITS-1:0]       judge_strength,
   output logic [15:0]                    judge_p_re,
@@ -452,6 +454,7 @@ module umbriel_lane_metrics
   logic [LOG_IN_BITS-1:0]   power;             // |P'|^2
   logic [21:0]              target_filter;     // filter threshold * R'
   logic [19:0]              target_autocorr;   // autocorrelation threshold * (R'^2 >> 11)
+  logic [19:0]              target_strong;     // HOLD_STRONG * (R'^2 >> 11)
   logic [ENERGY_BITS-1:0]   energy;            // sum of squared normalized segments
   logic                     power_valid;
   logic                     log_valid;
@@ -470,7 +473,10 @@ module umbriel_lane_metrics
         5'd9:  power           <= LOG_IN_BITS'(result_re);
         5'd10: target_filter   <= 22'(result_re);
         5'd11: energy          <= ENERGY_BITS'(result_re);
-        5'd13: target_autocorr <= 20'(result_re);
+        5'd13: begin
+          target_autocorr <= 20'(result_re);
+          target_strong   <= 20'(square_top) * 20'(HOLD_STRONG);
+        end
         5'd12, 5'd14, 5'd15, 5'd16, 5'd17, 5'd18, 5'd19:
                energy          <= energy + ENERGY_BITS'(result_re);
         default: ;
@@ -517,9 +523,11 @@ module umbriel_lane_metrics
   assign judge_strength = strength;
 
   logic pass_autocorr;
+  logic pass_strong;
   logic pass_filter;
 
   assign pass_autocorr = power > {3'b000, target_autocorr, 1'b0};
+  assign pass_strong   = power > {3'b000, target_strong, 1'b0};
 
   if (FILTER_EXPONENT >= 0) begin : g_filter_up
     assign pass_filter = (48'(energy) << FILTER_EXPONENT) > 48'(target_filter);
@@ -533,12 +541,16 @@ module umbriel_lane_metrics
       judge_channel   <= 1'b0;
       judge_judged    <= 1'b0;
       judge_qualified <= 1'b0;
+      judge_periodic  <= 1'b0;
+      judge_strong    <= 1'b0;
     end else begin
       judge_valid <= compose;
       if (compose) begin
         judge_channel   <= compose_channel;
         judge_judged    <= judged;
         judge_qualified <= judged && pass_autocorr && pass_filter;
+        judge_periodic  <= judged && pass_autocorr;
+        judge_strong    <= judged && pass_strong;
       end
     end
   end
@@ -547,11 +559,13 @@ module umbriel_lane_metrics
 `ifndef SYNTHESIS
   logic pass_autocorr_q;
   logic pass_filter_q;
+  logic pass_strong_q;
 
   always_ff @(posedge clk) begin
     if (compose) begin
       pass_autocorr_q <= pass_autocorr;
       pass_filter_q   <= pass_filter;
+      pass_strong_q   <= pass_strong;
     end
   end
 

@@ -17,6 +17,10 @@ package umbriel_lane_pkg;
   localparam int FILL_JUDGE    = umbriel_pkg::RING_FILL_MIN;
   localparam int FREEZE_AGE    = umbriel_pkg::STF_INSTANTS;
   localparam int FLAG_AGE      = TAPS - 1;
+  localparam int HOLD_STRONG   = 228;            // lag-16 threshold inside an STF
+  localparam int HOLD_RUN      = 8;              // periodic instants before a new preamble matches
+  localparam int HOLD_WATCH    = 48;             // judged instants that a refill is watched
+  localparam int HOLD_QUIET    = 80;             // non-periodic instants that end a hold
 
   localparam int SAMPLE_BITS   = 12;
   localparam int COEF_BITS     = 8;
