@@ -278,7 +278,8 @@ def check_macros(design, masters, core, report):
            box(covariance)[0] - box(buffer1)[2] >= south_corridor - 0.5)
     placed("covariance", covariance, "FS", east(covariance) and box(covariance)[1] >= floor,
            abs(box(covariance)[3] - pin_edge) <= 0.01)
-    placed("stream state", state, "N", west(state), upper - pin_edge >= channel - 0.5)
+    inset = box(state)[0] - core[0]
+    placed("stream state", state, "N", abs(inset - halo) <= 1.0, upper - pin_edge >= channel - 0.5)
     placed("CE bank", bank, "N", east(bank), abs(box(bank)[1] - upper) <= 0.01)
     lane_band = design["regions"]["lane_band"]
     rows_top = max(box(found)[3] for found in (state, bank))

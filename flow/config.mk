@@ -79,6 +79,7 @@ export PDN_MACRO_STRAP_PITCH = 20.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+export PADDED_MASTERS = sg13g2_a22oi_1 sg13g2_a221oi_1
 export REGION_DENSITY_TOLERANCE = 10
 export UTILIZATION_TOLERANCE = 5
 
@@ -102,8 +103,16 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Capacity kept back from the global route on each layer. Metal2 and Metal3
-# carry the pin access and give most.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15
+# carry the pin access and give most. The estimator's traffic to the west
+# crosses a column of the TopMetal1 strap's via stacks at x = 1649 um, which
+# take about four horizontal tracks from each gcell there. With 0.4 on
+# Metal3 and 0.15 on Metal5, six gcell edges on that column overflowed by one
+# track while the die as a whole used a quarter of its capacity.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.1
+# Share of the slew and capacitance limits kept in hand by the repair at
+# global route, in percent
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Least setup slack at the slow corner from which a detailed route starts
 export ROUTE_LEAST_SETUP_SLACK = -0.1
 export ANTENNA_DIODE = sg13g2_antennanp

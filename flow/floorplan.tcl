@@ -188,7 +188,11 @@ place_macro -macro_name [$fft_buffer0 getName] -location [list $core_left $lower
 place_macro -macro_name [$fft_buffer1 getName] -location [list $buffer1_x $lower_y] -orientation MX -exact
 place_macro -macro_name [$covariance getName] \
   -location [list $covariance_x [expr {$lower_pins - $covariance_height}]] -orientation MX -exact
-place_macro -macro_name [$stream_state getName] -location [list $core_left $upper_y] -orientation R0 -exact
+# The stream state stands one halo in from the west edge. Nets between the
+# synchronizer and FFT cells to its north and south pass round its west end,
+# and the die margin alone left the global route short of tracks there.
+place_macro -macro_name [$stream_state getName] -location [list [expr {$core_left + $halo}] $upper_y] \
+  -orientation R0 -exact
 place_macro -macro_name [$ce_bank getName] \
   -location [list [snap_down [expr {$core_right - $wide_width}] 0.005] $upper_y] -orientation R0 -exact
 

@@ -32,7 +32,7 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts global-route route flow-clean FORCE
+.PHONY: synth floorplan place cts global-route route final flow-clean FORCE
 FORCE:
 
 LAYOUT_KIT = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(RC_FILE) $(SCRIPTS_DIR)/load.tcl \
@@ -88,7 +88,7 @@ place: $(RESULTS_DIR)/3_place.def $(REPORTS_DIR)/3_1_global_place.rpt $(REPORTS_
        $(REPORTS_DIR)/3_place_shift.rpt $(REPORTS_DIR)/3_place.png
 
 $(STAMP_DIR)/3_1_global_place.sha: $(RESULTS_DIR)/2_4_pdn.odb FORCE
-	$(call content_stamp,$< $(SCRIPTS_DIR)/global_place.tcl $(LAYOUT_KIT),$(call settings,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+	$(call content_stamp,$< $(SCRIPTS_DIR)/global_place.tcl $(LAYOUT_KIT),$(call settings,PLACE_DENSITY PADDED_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 $(RESULTS_DIR)/3_1_global_place.odb: $(STAMP_DIR)/3_1_global_place.sha
 	$(call run_layout,$(SCRIPTS_DIR)/global_place.tcl,$(LOG_DIR)/3_1_global_place.log)
@@ -155,7 +155,7 @@ $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.rpt &: $(STAMP_DIR)/4_cts.sha
 global-route: $(RESULTS_DIR)/5_1_global_route.odb $(REPORTS_DIR)/5_1_global_route.rpt
 route: $(RESULTS_DIR)/5_route.def $(REPORTS_DIR)/5_route.rpt $(REPORTS_DIR)/5_route.png
 
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
                  FILL_CELLS DETAILED_ROUTE_END_ITERATION ROUTE_LEAST_SETUP_SLACK NUM_CORES
 $(STAMP_DIR)/5_route.sha: $(RESULTS_DIR)/4_cts.odb FORCE
 	$(call content_stamp,$< $(SCRIPTS_DIR)/route.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE) $(RCX_RULES),$(call settings,$(ROUTE_SETTINGS)))
@@ -176,6 +176,27 @@ $(REPORTS_DIR)/5_route.png: $(STAMP_DIR)/5_route_image.sha
 	  openroad -no_splash -exit $(SCRIPTS_DIR)/image.tcl > $(LOG_DIR)/5_route_image.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/5_route_image.log; exit 1; }
 	@test -s $@
+
+# FINAL
+# The routed design is written as DEF and Verilog, and the GDS is merged from
+# the DEF and the kit's cell and SRAM layouts.
+final: $(RESULTS_DIR)/6_final.gds
+
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
+
+$(STAMP_DIR)/6_final.sha: $(RESULTS_DIR)/5_route.odb FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/final.tcl $(LAYOUT_KIT),)
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/6_final.sha
+	$(call run_layout,$(SCRIPTS_DIR)/final.tcl,$(LOG_DIR)/6_final.log)
+
+$(STAMP_DIR)/6_final_gds.sha: $(RESULTS_DIR)/6_final.def FORCE
+	$(call content_stamp,$< $(SCRIPTS_DIR)/gds.py $(GDS_FILES) $(KLAYOUT_TECH_FILE),)
+
+$(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.sha
+	GDS_DEF=$(RESULTS_DIR)/6_final.def GDS_OUT=$@ $(PYTHON) $(SCRIPTS_DIR)/gds.py > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
 
 # CHECKS
 PYTHON = $(or $(PYTHON_EXE),python3)

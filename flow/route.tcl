@@ -50,6 +50,18 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 set congestion_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 file delete -force $congestion_file
 global_route -congestion_report_file $congestion_file -verbose
+
+# DESIGN RULES ON ROUTED WIRES
+# The repairs on placement estimates left up to 3.76 ns of extracted slew on
+# the reset and scan enable nets of the capture flops, against 2.51 ns. The
+# rules are repaired again on the global route's parasitics, with a margin,
+# and the changed nets routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+file delete -force $congestion_file
+global_route -end_incremental -congestion_report_file $congestion_file
 set congested 0
 if {[file exists $congestion_file]} {
   set markers [open $congestion_file]
@@ -129,9 +141,20 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
   close $drc
 }
 
+# A signal net with two or more pins and no wire is unrouted.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
 set report_file $::env(REPORTS_DIR)/5_route.rpt
 set report [open $report_file w]
 puts $report "router DRC violations $violations"
+puts $report "unrouted nets $unrouted"
 puts $report "antenna violations [check_antennas]\n"
 report_slack $report "TIMING AFTER DETAILED ROUTE, EXTRACTED (ns)"
 puts $report ""
