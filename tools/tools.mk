@@ -28,16 +28,16 @@ tool-versions:
 	@$(EQUIV_TOOL) --version
 
 # EQUIVALENCE CHECK
-# The placed netlist, scan chains stitched, is proved against the RTL with
+# The routed netlist, scan chains stitched, is proved against the RTL with
 # the functional mode held. The tool refuses a path through a link and inputs
 # in its working folder, so it runs in the real build folder and reads from
 # in/ below it.
 #
 # The proof has two steps under the same clocks, resets and constants: the
 # RTL reference against the synthesized netlist, guided by the synthesis
-# stages, then the synthesized netlist against the placed one. Each step
-# claims mode replace, so every run of the placed netlist from reset is a run
-# of the RTL. One job from the RTL straight to the placed netlist found no
+# stages, then the synthesized netlist against the routed one. Each step
+# claims mode replace, so every run of the routed netlist from reset is a run
+# of the RTL. One job from the RTL straight to a laid-out netlist found no
 # register relation in 840 s, because the stages lead to the synthesized
 # netlist and placement repair rebuffers, clones and resizes its gates.
 EQUIV_DIR = $(FLOW_BUILD)/eqcheck
@@ -58,7 +58,7 @@ EQUIV_SETTINGS = DESIGN_NAME EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_
 .SECONDEXPANSION:
 .NOTINTERMEDIATE: %/eqcheck/in/netlist.v %/eqcheck/in/synth.v %/eqcheck/in/reference.v %/eqcheck_netlist.sha \
                   %/eqcheck_synth.sha %/eqcheck_reference.sha %/eqcheck_job.sha %/eqcheck/in/netlist_fault.v \
-                  %/eqcheck/job_synth.yaml %/eqcheck/job_place.yaml %/eqcheck/job_fault.yaml
+                  %/eqcheck/job_synth.yaml %/eqcheck/job_layout.yaml %/eqcheck/job_fault.yaml
 .PHONY: equivalence equivalence-fault
 
 # $(call equiv_job,JOB,GOLDEN,NETLIST,LABEL,EXTRA)
@@ -82,16 +82,18 @@ run_equiv_in = cd "$$(realpath $(EQUIV_DIR))" || exit 1; \
 	@mkdir -p $(@D)
 	$(PYTHON) $(EQUIV_JOB) strip $(RESULTS_DIR)/1_synth.v $@ $(EQUIV_REMOVED_PORTS)
 
-# Placed netlist
-%/eqcheck_netlist.sha: $$(RESULTS_DIR)/3_3_place.odb FORCE
+# Last netlist of the flow, routed, with fill and antenna cells
+EQUIV_NETLIST_DB = $(RESULTS_DIR)/6_final.odb
+
+%/eqcheck_netlist.sha: $$(EQUIV_NETLIST_DB) FORCE
 	$(call content_stamp,$< $(EQUIV_JOB),$(call settings,EQUIV_REMOVED_PORTS))
 
 %/eqcheck/in/netlist.v: $$(STAMP_DIR)/eqcheck_netlist.sha
 	@mkdir -p $(@D) $(LOG_DIR)
-	echo 'write_verilog $(EQUIV_DIR)/3_place.v' | \
-	  $(LAYOUT_TOOL) -no_splash -exit -db $(RESULTS_DIR)/3_3_place.odb -log $(LOG_DIR)/eqcheck_netlist.log /dev/stdin \
+	echo 'write_verilog $(EQUIV_DIR)/final.v' | \
+	  $(LAYOUT_TOOL) -no_splash -exit -db $(EQUIV_NETLIST_DB) -log $(LOG_DIR)/eqcheck_netlist.log /dev/stdin \
 	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_netlist.log; exit 1; }
-	$(PYTHON) $(EQUIV_JOB) strip $(EQUIV_DIR)/3_place.v $@ $(EQUIV_REMOVED_PORTS)
+	$(PYTHON) $(EQUIV_JOB) strip $(EQUIV_DIR)/final.v $@ $(EQUIV_REMOVED_PORTS)
 
 # RTL reference
 %/eqcheck_reference.sha: FORCE
@@ -118,20 +120,20 @@ EQUIV_SYNTH_OPTIONS = --word-cells --golden-x dont_care --hints $$(realpath $(SY
 	@test -f $(SYNTH_DIR)/stages/hints.lec || { echo "equivalence: no synthesis stages in $(SYNTH_DIR)/stages"; exit 1; }
 	cd $(@D) && $(call equiv_job,job_synth.yaml,in/reference.v,in/synth.v,synth,$(EQUIV_SYNTH_OPTIONS))
 
-%/eqcheck/job_place.yaml: $$(STAMP_DIR)/eqcheck_job.sha
+%/eqcheck/job_layout.yaml: $$(STAMP_DIR)/eqcheck_job.sha
 	@mkdir -p $(@D)
-	cd $(@D) && $(call equiv_job,job_place.yaml,in/synth.v,in/netlist.v,place)
+	cd $(@D) && $(call equiv_job,job_layout.yaml,in/synth.v,in/netlist.v,layout)
 
 # Only exit 0 is a proof, and both steps must give it. Exit 2, no answer
 # within the budget, fails too.
 equivalence: $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist.v \
-         $$(EQUIV_DIR)/job_synth.yaml $$(EQUIV_DIR)/job_place.yaml
+         $$(EQUIV_DIR)/job_synth.yaml $$(EQUIV_DIR)/job_layout.yaml
 	@$(call run_equiv_in,job_synth.yaml,synth); synth_status=$$status; \
-	  $(call run_equiv_in,job_place.yaml,place); \
+	  $(call run_equiv_in,job_layout.yaml,layout); \
 	  test $$synth_status -eq 0 && test $$status -eq 0
 
 # FAULTY NETLIST
-# The first two-input NAND of the placed netlist becomes a NOR, and the
+# The first two-input NAND of the routed netlist becomes a NOR, and the
 # second step must find the difference (exit 1).
 EQUIV_FAULT_FROM = sg13g2_nand2_1
 EQUIV_FAULT_TO = sg13g2_nor2_1
@@ -141,7 +143,7 @@ EQUIV_FAULT_TO = sg13g2_nor2_1
 	@! cmp -s $< $@ || { echo "equivalence: no $(EQUIV_FAULT_FROM) to swap"; rm -f $@; exit 1; }
 	@diff $< $@ | grep '^>'
 
-%/eqcheck/job_fault.yaml: %/eqcheck/job_place.yaml
+%/eqcheck/job_fault.yaml: %/eqcheck/job_layout.yaml
 	cd $(@D) && $(call equiv_job,job_fault.yaml,in/synth.v,in/netlist_fault.v,fault)
 
 equivalence-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v \
