@@ -2,12 +2,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include checks/checks.mk
 -include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/umbriel_pcr.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: help bench unit cases signoff-function signoff-early check-placed-timing ci signoff
+.PHONY: help bench unit cases signoff-function signoff-early check-placed-timing check-routed check-routed-bad ci signoff
 
 help:
 	@echo "make ci          checks of every landing (the README's test command)"
@@ -40,9 +41,28 @@ signoff-early: $(RESULTS_DIR)/3_place.def
 check-placed-timing: $(REPORTS_DIR)/3_place.rpt $(REPORTS_DIR)/3_place_shift.rpt
 	python3 checks/placed_timing.py $(REPORTS_DIR)/3_place.rpt $(REPORTS_DIR)/3_place_shift.rpt signoff/pending
 
+# ROUTED DESIGN
+check-routed: $(REPORTS_DIR)/5_route.rpt
+	python3 checks/routed_design.py $(REPORTS_DIR)/5_route.rpt signoff/pending
+
+# Faulty copies of the routed report, each of which the check must reject
+ROUTED_BAD_DIR = $(FLOW_BUILD)/routed_bad
+check-routed-bad: $(REPORTS_DIR)/5_route.rpt
+	@mkdir -p $(ROUTED_BAD_DIR)
+	@names=$$(python3 tests/cases/routed_bad/make_bad_reports.py $< $(ROUTED_BAD_DIR)) && test -n "$$names" || exit 1; \
+	for name in $$names; do \
+	  if python3 checks/routed_design.py $(ROUTED_BAD_DIR)/$$name.rpt signoff/pending > $(ROUTED_BAD_DIR)/$$name.out; then \
+	    echo "$$name: PASSED A BAD INPUT"; exit 1; \
+	  else echo "$$name: rejected, $$(grep -m1 -E '^(FAIL|ERROR)' $(ROUTED_BAD_DIR)/$$name.out)"; fi; \
+	done
+
 # CI AND SIGN-OFF
 ci:
 	tests/run_ci.sh
 
-signoff:
+# The whole design is built to GDS, the project's own layout checks run on
+# it, and then the sign-off command.
+signoff: final
+	$(MAKE) check-routed
+	$(MAKE) check-clock-tree check-utilization STAGE=route
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
