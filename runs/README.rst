@@ -169,3 +169,30 @@ record (``runs/NNN_name.rst``) follows every run that decided something.
      - n/a
      - n/a
      - 2,514,659 cells
+   * - 007 A, committed flow, overflow gate off
+     - ``fa41aa7``
+     - detailed route (experiment)
+     - +0.391
+     - 0
+     - +0.017
+     - 15
+     - 0
+     - 3,349,921 (with macros)
+   * - 007 C, stream state one halo in, gate off
+     - ``fa41aa7``, flow changed as in record 007
+     - detailed route (experiment)
+     - +0.352
+     - 0
+     - +0.042
+     - 4
+     - 0
+     - 3,349,790 (with macros)
+   * - 007 F, routed without overflow
+     - ``fa41aa7``, flow of ``758e718``
+     - detailed route
+     - +0.213
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 3,350,901 (with macros)
