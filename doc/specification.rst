@@ -531,8 +531,9 @@ the data flow:
   restart controller) times 1.25 for scan, repair and the tree, at 65%, less
   what the opening holds, plus one halo.
 * The south region holds two macro rows facing each other across a 400 um
-  channel. The upper row faces south: the stream state at the west edge,
-  next to the synchronizer, and the channel-estimate bank at the east edge,
+  channel. The upper row faces south: the stream state one halo in from the
+  west edge, next to the synchronizer, and the channel-estimate bank at the
+  east edge,
   next to the estimator. The lower row sits on the 250 um macro-free band
   along the south edge and is flipped to face north: FFT buffer 0 at the west
   edge, the covariance memory at the east edge, and FFT buffer 1 two halos
@@ -550,6 +551,10 @@ the data flow:
   to the lane band, so that the global placer puts no logic there that
   would reach the channel only round a macro. Port buffers and the
   legalizer may still use them.
+* The stream state is the only macro between the synchronizer's cells to its
+  north and south. Flush with the west edge, its west end left only the die
+  margin for the nets between them, which overflowed at global route
+  (``runs/007``). Its 40 um inset is a routing channel without rows.
 * Every macro has a 40 um halo, is placed N or FS, and carries a hard
   placement blockage over itself and its halo. Each SRAM read register is
   placed in the first row past the halo, in line with its ``A_DOUT`` pin.
