@@ -107,7 +107,9 @@ Errors on a lane are counted in LANE_STATUS and the word is dropped:
   twice;
 * a tag error is a tag of ``CHANNELS`` or more, or a tag out of order within
   a round. A round with a missing or repeated tag is dropped whole on both
-  antennas, and the instant is lost.
+  antennas, and the instant is lost. Every word whose tag is neither 0 nor
+  one more than the lane's previous tag below ``CHANNELS`` counts as one tag
+  error, except the first word after a lane reset.
 
 Clocks, resets and modes
 ------------------------
@@ -394,7 +396,9 @@ epoch. DETECT and RESTART packets leave in the order in which their flags
 were accepted. Responses leave in command order. The order between a
 response and a detection, restart or lane event is free. No event is
 dropped: a stalled event stream stalls the sources, and a stalled restart
-controller holds the lanes' flags.
+controller holds the lanes' flags. LANE_STATUS events report a lane's state
+rather than every change, so a lane that is reset several times while the
+event stream is stalled reports one down and one up event.
 
 Packets and epochs
 ------------------

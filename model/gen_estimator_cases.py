@@ -129,8 +129,9 @@ class Scenario:
 
     def packet_end(self, channel, epoch):
         self.lines.append((3, channel, epoch))
-        issued = self.sent[channel][1] if channel in self.sent and self.sent[channel][0] == epoch else 0
-        self.fec.append((channel, estimator.end_beat(channel, epoch, issued), 1))
+        if channel in self.sent and self.sent[channel][0] == epoch:
+            self.fec.append((channel, estimator.end_beat(channel, epoch, self.sent[channel][1]), 1))
+            del self.sent[channel]
 
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -346,6 +347,40 @@ def case_ltf_slope(root, failures):
     return scenario.write(root)
 
 
+def case_end_without_symbols(root, failures):
+    # Channel 4 ends epoch 2 after its LTF and channel 6 ends epoch 3 between
+    # its two LTF symbols, so neither sends an END. Channel 4's epoch 1 sent
+    # symbols before, and channel 6 then sends a packet of its own.
+    rng = np.random.default_rng(81)
+    scenario = Scenario("end_without_symbols")
+    links = [Link(rng, snr_db=15, taps=2, advance=3) for _ in range(4)]
+    scenario.ltf(4, 1, links[0])
+    scenario.wait(3000)
+    for symbol in range(2):
+        scenario.data(4, 1, symbol, links[0])
+    scenario.wait(4000)
+    scenario.packet_end(4, 1)
+    scenario.wait(9000)
+    scenario.ltf(4, 2, links[1])
+    scenario.ltf1_only(6, 3, links[2])
+    scenario.wait(3000)
+    scenario.packet_end(4, 2)
+    scenario.packet_end(6, 3)
+    scenario.wait(9000)
+    scenario.ltf(6, 4, links[3])
+    scenario.wait(3000)
+    beats, _ = scenario.data(6, 4, 0, links[3])
+    require(beats is not None, "end_without_symbols: channel 6 epoch 4 sends its symbol", failures)
+    scenario.wait(4000)
+    scenario.packet_end(6, 4)
+    scenario.wait(9000)
+    ends = [beat for index, (_, beat, last) in enumerate(scenario.fec)
+            if beat >> 60 == 3 and last and (index == 0 or scenario.fec[index - 1][2])]
+    require([(beat >> 42) & 0x7FF for beat in ends] == [2, 1],
+            f"end_without_symbols: END indices {[(beat >> 42) & 0x7FF for beat in ends]}, expected [2, 1]", failures)
+    return scenario.write(root)
+
+
 def wrap16(value):
     value &= 0xFFFF
     return value - 0x10000 if value >= 0x8000 else value
@@ -368,6 +403,7 @@ def main():
     folders.append(case_overlap(root, failures))
     folders.append(case_search_overlap(root, failures))
     folders.append(case_ltf_slope(root, failures))
+    folders.append(case_end_without_symbols(root, failures))
     with open(os.path.join(root, "README"), "w") as handle:
         handle.write(f"Estimator unit test vectors, {HEADER_NOTE}.\n")
         handle.write("Each folder holds stimulus.txt (bins and controls for the testbench) and the\n")

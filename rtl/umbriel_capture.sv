@@ -78,8 +78,16 @@ module umbriel_capture #(
   logic [15:0] half_data;
   logic        word_valid;
   logic        word_tag_ok;
+  logic        word_in_order;
   logic [31:0] word_data;
   logic        framing_event;
+  logic        tag_known;      // an in-range tag seen since the lane reset
+  logic [3:0]  expected_tag;
+  logic [3:0]  half_tag;
+  logic        half_tag_ok;
+
+  assign half_tag    = half_data[15:12];
+  assign half_tag_ok = {1'b0, half_tag} < 5'(CHANNELS);
 
   always_ff @(posedge lane_clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -87,8 +95,11 @@ module umbriel_capture #(
       half_data     <= '0;
       word_valid    <= 1'b0;
       word_tag_ok   <= 1'b0;
+      word_in_order <= 1'b0;
       word_data     <= '0;
       framing_event <= 1'b0;
+      tag_known     <= 1'b0;
+      expected_tag  <= '0;
     end else begin
       word_valid    <= 1'b0;
       framing_event <= 1'b0;
@@ -100,9 +111,14 @@ module umbriel_capture #(
         end
         2'b00: begin
           if (half_valid) begin
-            word_valid  <= 1'b1;
-            word_tag_ok <= {1'b0, half_data[15:12]} < 5'(CHANNELS);
-            word_data   <= {half_data, pair_data};
+            word_valid    <= 1'b1;
+            word_tag_ok   <= half_tag_ok;
+            word_in_order <= !tag_known || half_tag == 4'd0 || half_tag == expected_tag;
+            word_data     <= {half_data, pair_data};
+            if (half_tag_ok) begin
+              tag_known    <= 1'b1;
+              expected_tag <= half_tag + 4'd1;
+            end
           end
           half_valid <= 1'b0;
         end
@@ -139,7 +155,9 @@ module umbriel_capture #(
     .rd_linked  (read_linked)
   );
 
-  assign tag_event  = word_valid & ~word_tag_ok;
+  // A word out of order still goes to the FIFO, because the round assembler
+  // needs it to drop the whole round on both antennas.
+  assign tag_event  = word_valid & (~word_tag_ok | ~word_in_order);
   assign drop_event = word_valid & word_tag_ok & ~fifo_accept;
 
   // LANE EVENT COUNTERS

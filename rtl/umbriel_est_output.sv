@@ -29,6 +29,7 @@ module umbriel_est_output
   input  logic [CHANNELS-1:0][2:0]      end_epoch,
   output logic                          end_sent,
   output logic [CH_BITS-1:0]            end_sent_channel,
+  output logic [CHANNELS-1:0]           end_drop,
   input  logic                          abort_valid,
   input  logic [CH_BITS-1:0]            abort_channel,
   input  logic [EPOCH_BITS-1:0]         abort_epoch,
@@ -141,23 +142,33 @@ module umbriel_est_output
   end
 
   // JOB AND MARKER SELECTION
-  logic               marker_found;
-  logic               marker_is_end;
-  logic [CH_BITS-1:0] marker_channel;
-  logic [63:0]        marker_beat;
+  logic                 marker_found;
+  logic                 marker_is_end;
+  logic [CH_BITS-1:0]   marker_channel;
+  logic [63:0]          marker_beat;
+  logic                 marker_push;
+  logic [CHANNELS-1:0]  end_has_symbols;
+  logic [CHANNELS-1:0]  end_marker;
 
-  // An END beat carries the number of symbols its epoch sent.
-  logic [SYMBOL_BITS-1:0] end_index;
+  // An END beat carries the number of symbols its epoch sent. The END of an
+  // epoch that sent none is handed back to the estimator at once and never
+  // becomes a marker, which keeps the compare off the queue's write path.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      end_has_symbols[c] = sent_any[c] && sent_epoch[c] == end_epoch[c];
+    end
+  end
 
-  assign end_index = sent_any[marker_channel] && sent_epoch[marker_channel] == end_epoch[marker_channel]
-                   ? next_index[marker_channel] : '0;
+  assign end_marker  = end_request & end_has_symbols;
+  assign end_drop    = end_request & ~end_has_symbols;
+  assign marker_push = (state == MARKER) & marker_found & (queue_count < 3'd4);
 
   always_comb begin
     marker_found   = 1'b0;
     marker_is_end  = 1'b0;
     marker_channel = '0;
     for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (end_request[c]) begin
+      if (end_marker[c]) begin
         marker_found   = 1'b1;
         marker_is_end  = 1'b1;
         marker_channel = CH_BITS'(c);
@@ -171,7 +182,7 @@ module umbriel_est_output
       end
     end
     if (marker_is_end) begin
-      marker_beat = {FEC_END, marker_channel, end_epoch[marker_channel], end_index, 42'd0};
+      marker_beat = {FEC_END, marker_channel, end_epoch[marker_channel], next_index[marker_channel], 42'd0};
     end else begin
       marker_beat = {FEC_ABORT, marker_channel, abort_pending_epoch[marker_channel],
                      next_index[marker_channel], 42'd0};
@@ -723,9 +734,12 @@ module umbriel_est_output
     end
   end
 
+  // Tones shift in from the top, so the first of a beat ends in bits 15:0.
+  // A variable part-select write is avoided because its netlist form, a
+  // select with a negative base, simulates wrongly after Verilator reads it.
   always_ff @(posedge clk) begin
     if (tone_packed) begin
-      pack_data[16*pack_count +: 16] <= {soft_im, soft_re};
+      pack_data <= {soft_im, soft_re, pack_data[47:16]};
     end
   end
 
@@ -740,7 +754,7 @@ module umbriel_est_output
     end else if (state == HEADER && queue_count < 3'd4) begin
       queue_push      = 1'b1;
       queue_push_data = {FEC_SYMBOL, channel, epoch, symbol, channel_sinr[channel], 34'd0};
-    end else if (state == MARKER && marker_found && queue_count < 3'd4) begin
+    end else if (marker_push) begin
       queue_push      = 1'b1;
       queue_push_data = marker_beat;
       queue_push_last = 1'b1;
@@ -756,8 +770,11 @@ module umbriel_est_output
       if (state == HEADER && queue_count < 3'd4) begin
         sent_any[channel] <= 1'b1;
       end
-      if (state == MARKER && marker_found && queue_count < 3'd4 && !marker_is_end) begin
+      if (marker_push && !marker_is_end) begin
         abort_pending[marker_channel] <= 1'b0;
+      end
+      if (marker_push && marker_is_end) begin
+        sent_any[marker_channel] <= 1'b0;
       end
       if (abort_valid && sent_any[abort_channel] && sent_epoch[abort_channel] == abort_epoch) begin
         abort_pending[abort_channel] <= 1'b1;

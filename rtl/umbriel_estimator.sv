@@ -447,6 +447,7 @@ module umbriel_estimator
   logic [CHANNELS-1:0]       end_request;
   logic                      end_sent;
   logic [CH_BITS-1:0]        end_sent_channel;
+  logic [CHANNELS-1:0]       end_drop;
   logic [CH_BITS-1:0]        output_channel;
   logic [EPOCH_BITS-1:0]     output_epoch;
 
@@ -474,7 +475,8 @@ module umbriel_estimator
       tick_count  <= '0;
       end_pending <= '0;
     end else begin
-      tick_count <= tick_count + 11'd1;
+      tick_count  <= tick_count + 11'd1;
+      end_pending <= end_pending & ~end_drop;
       if (end_sent) begin
         end_pending[end_sent_channel] <= 1'b0;
       end
@@ -533,6 +535,7 @@ module umbriel_estimator
     .end_epoch           (end_epoch),
     .end_sent            (end_sent),
     .end_sent_channel    (end_sent_channel),
+    .end_drop            (end_drop),
     .abort_valid         (abort_valid),
     .abort_channel       (abort_channel),
     .abort_epoch         (abort_epoch),

@@ -122,6 +122,21 @@ module capture_tb;
     push_idle(2 * gap_cycles);
   endtask
 
+  // Queues one word with a chosen tag, still numbered for the monitors.
+  task automatic push_tagged(input logic [3:0] tag);
+    logic [31:0] word;
+    word = make_word(next_serial, tag);
+    sent_value[next_serial] = word;
+    next_serial++;
+    push_bytes(word, 4'b1100);
+  endtask
+
+  task automatic push_tags(input int tags[$]);
+    foreach (tags[index]) begin
+      push_tagged(4'(tags[index]));
+    end
+  endtask
+
   task automatic push_round();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       push_word(0);
@@ -277,6 +292,30 @@ module capture_tb;
     check_complete(name);
   endtask
 
+  // TAG ORDER CASE
+  // Every word of the sequence is written to the FIFO, whatever its order.
+  task automatic order_case(input string name, input int tags[$], input int errors);
+    int before_received;
+    int in_range;
+    status_clear = 1'b1;
+    @(posedge core_clk);
+    status_clear = 1'b0;
+    before_received = received;
+    in_range = 0;
+    foreach (tags[index]) begin
+      if (tags[index] < CHANNELS) begin
+        in_range++;
+      end
+    end
+    push_tags(tags);
+    push_idle(26);
+    drain();
+    check(int'(tag_errors) == errors,
+          $sformatf("tag order, %s: %0d tag errors, expected %0d", name, tag_errors, errors));
+    check(received - before_received == in_range,
+          $sformatf("tag order, %s: %0d words read of %0d", name, received - before_received, in_range));
+  endtask
+
   // UNKNOWN CONTROL OUTPUTS
   always @(posedge core_clk) begin
     if (core_rst_n === 1'b1 && $isunknown({cap_valid, cap_lane_up, framing_errors, tag_errors, words_dropped})) begin
@@ -376,6 +415,25 @@ module capture_tb;
     status_clear = 1'b0;
     @(posedge core_clk);
     check(framing_errors == 0 && tag_errors == 0 && words_dropped == 0, "status clear");
+
+    // Tags out of order count once per word, against the previous in-range
+    // tag, and tag 0 always starts a round. The rounds before each sequence
+    // end on tag CHANNELS - 1.
+    while (next_serial % CHANNELS != 0) begin
+      push_word(0);
+    end
+    drain();
+    order_case("swapped pair", '{0, 2, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11}, 3);
+    order_case("repeated tag", '{0, 1, 2, 3, 4, 5, 5, 6, 7, 8, 9, 10, 11}, 1);
+    order_case("missing tag", '{0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11}, 1);
+    order_case("round cut short", '{0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, 0);
+    order_case("round without its first tags", '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, 1);
+    order_case("tag out of range in a round", '{0, 1, 2, 3, 4, 5, 14, 6, 7, 8, 9, 10, 11}, 1);
+    order_case("extra word between rounds", '{4, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, 1);
+    order_case("rounds in order", '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11},
+               0);
+    next_serial += CHANNELS - next_serial % CHANNELS;
+    check_complete("tag order");
 
     // Resets with the FIFO empty and the pointers at 1 and at 9.
     reset_assert_time.delete();

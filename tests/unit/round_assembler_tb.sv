@@ -37,6 +37,7 @@ module round_assembler_tb;
 
   int cycle = 0;
   int errors = 0;
+  bit event_hold = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -171,7 +172,7 @@ module round_assembler_tb;
         end
         events.push_back(int'(lane_event.field[15:8]) * 2 + int'(lane_event.field[0]));
       end
-      lane_event_ready <= $urandom_range(0, 3) != 0;
+      lane_event_ready <= !event_hold && $urandom_range(0, 3) != 0;
     end
   end
 
@@ -278,6 +279,29 @@ module round_assembler_tb;
           events.size() == 6 && events[0] == 2 && events[1] == 3 && events[2] == 4
           && events[3] == 2 && events[4] == 2 && events[5] == 3);
     if (events.size() != 6) $display("events %p", events);
+
+    // Lane changes while the event stream is stalled fold to the lane's
+    // state: lane 1 goes down and up twice, lane 0 down, up and down again.
+    // Lane 1's first down is loaded into the empty output register at once,
+    // so it leaves first.
+    event_hold = 1'b1;
+    repeat (20) @(posedge clk);
+    for (int change = 0; change < 4; change++) begin
+      cap1_lane_up <= change % 2 == 1;
+      repeat (30) @(posedge clk);
+    end
+    for (int change = 0; change < 3; change++) begin
+      cap0_lane_up <= change % 2 == 1;
+      repeat (30) @(posedge clk);
+    end
+    check("no lane event while the stream is stalled", events.size() == 6);
+    event_hold = 1'b0;
+    repeat (40) @(posedge clk);
+    cap0_lane_up <= 1'b1;
+    repeat (40) @(posedge clk);
+    check("stalled changes reported as down 1, down 0, up 1, then up 0",
+          events.size() == 10 && events[6] == 5 && events[7] == 4 && events[8] == 3 && events[9] == 2);
+    if (events.size() != 10) $display("events %p", events);
 
     if (errors == 0) begin
       $display("PASS round_assembler_tb");
