@@ -150,3 +150,7 @@ equivalence-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(
                $$(EQUIV_DIR)/job_fault.yaml
 	@$(call run_equiv_in,job_fault.yaml,fault); \
 	  test $$status -eq 1 && echo "equivalence fault: the swapped gate was found"
+
+# SIMULATION THREADS
+# $(call sim_threads,N) caps the threads of a simulation run and of its build.
+sim_threads = --threads $(1) --build-threads $(1)
