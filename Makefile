@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include checks/checks.mk
+include tests/scan/scan.mk
 -include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/umbriel_pcr.toml
@@ -65,4 +66,5 @@ ci:
 signoff: final
 	$(MAKE) check-routed
 	$(MAKE) check-clock-tree check-utilization STAGE=route
+	$(MAKE) scan-shift
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
