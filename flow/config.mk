@@ -92,6 +92,8 @@ export TIE_HIGH_CELL = sg13g2_tiehi
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
+export LANE_CLOCK_MUXES = u_lane0_clock_mux.u_mux u_lane1_clock_mux.u_mux
+export LANE_SHIFT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 export CTS_MAX_SKEW = 0.5
 # Without a margin, setup read 0.2 to 0.5 ns worse at global route than
 # after the tree, so the repair after the tree aims at 0.2 ns in hand.

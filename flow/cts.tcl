@@ -19,6 +19,28 @@ source $::env(RC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# SHIFT CLOCK INTO THE LANES
+# In shift mode every register runs on scan_clk. The lane capture flops sit
+# at the end of short local trees and got it 1.57 ns before the mean arrival
+# at the block's port registers, over the 3% of the 40 ns period that sign-off
+# allows. Delay cells on the scan input of each lane clock mux bring the
+# lanes' shift clock near the core tree's; the functional lane clock does not
+# pass them.
+set block [ord::get_db_block]
+foreach mux $::env(LANE_CLOCK_MUXES) {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} {
+    error "cts: no lane clock mux $mux"
+  }
+  lassign [$inst getLocation] x y
+  foreach cell $::env(LANE_SHIFT_DELAY_CELLS) {
+    insert_buffer -buffer_cell $cell -load_pins [list $mux/A1] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name lane_shift_delay -net_name lane_shift_clock
+  }
+}
+detailed_placement
+
 # CLOCK TREES
 # One call builds every functional tree from its clock mux. core_clk starts
 # at its mux, fixed at the middle of the seam, and each lane clock gets a

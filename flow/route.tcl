@@ -59,6 +59,12 @@ global_route -congestion_report_file $congestion_file -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# HOLD ON ROUTED WIRES
+# In shift mode the delayed lane clocks meet the core tree on the paths into
+# the FIFO synchronizers, and the extracted hold there came out 0.07 ns short
+# of what the estimates after the tree had shown.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 file delete -force $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file
