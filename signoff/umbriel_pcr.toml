@@ -104,3 +104,25 @@ from = ["u_capture0.u_fifo.storage", "u_capture1.u_fifo.storage"]
 to = ["u_capture0.u_fifo.rd_data", "u_capture1.u_fifo.rd_data"]
 reason = "a FIFO entry is read only after the synchronized write pointer has passed it"
 
+# COVERAGE
+[[extra_bench]]
+top = "umbriel_pcr_cov_tb"
+files = ["tb/umbriel_tb_pkg.sv", "tb/cov/umbriel_cov_pkg.sv", "tb/cov/umbriel_cov_lane.sv", "tb/umbriel_tb_mac.sv",
+         "tb/umbriel_tb_fec.sv", "tb/umbriel_tb_port_checks.sv", "tb/umbriel_pcr_cov_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=commands", "+test=lane_errors", "+test=event_stall", "+test=fec_stall", "+test=lane_skew"]
+
+[[coverage.exclude]]
+module = "umbriel_config_regs"
+text = ["default: ;"]
+reason = "the parser answers a WRITE outside 0x01 to 0x08 with an address error before any word is staged"
+
+[[coverage.exclude]]
+module = "umbriel_lane_metrics"
+text = ["default:                   op_ready = 1'b0;"]
+reason = "the operation counter restarts after operation 19, so no other code reaches the case"
+
+[[coverage.exclude]]
+module = "umbriel_synchronizer"
+text = ["default: engine <= IDLE;"]
+reason = "every one of the 13 engine states has its own arm"
