@@ -9,7 +9,10 @@ and by the packet-end commands was then reviewed again from the requirements
 and the changed specification and interface alone (R3-1 to R3-9). The plan at
 two lanes, with its floorplan, the burst interface of the sample fetch and
 the synchronizer's boundary score, was reviewed the same way (R4-1 to
-R4-17). Items
+R4-17). The refill hold of the detector lanes was then reviewed from the
+requirements, the specification and the interface alone, with its cases run
+through the bit-accurate detector model on top-level scenes and no RTL (R5-1
+to R5-9). Items
 marked open are not yet fixed in the design and stand in the list of open
 items of the README. Each row gives the failing case as it was shown, the fix that went
 into the specification, and the test or run that covers it.
@@ -344,3 +347,143 @@ into the specification, and the test or run that covers it.
      - low
      - The bank count is (CHANNELS + 3) / 4 up to three banks, so LANES is 2 to 6 as built; LANES 7 and 8 are open. The integration notes leave the SoC grid's share to the top.
      - Open: elaborate at LANES = 8.
+   * - R5-1
+     - A refill inside an STF below 15 dB SNR is still flagged late. With
+       refills every 8 instants of an STF, 35 (static) and 33 (two-tap) of
+       80 positions are flagged late at 10 dB, 72 of 80 at 8 dB and 64 of
+       80 at 6 dB, with starts 16 to 608 instants late. Only 6 to 8 of them
+       fall inside the timing burst's reach. For the rest the boundary
+       search, which has no minimum score, scores the LTF or the data, and
+       the MAC gets SYMBOL packets it cannot decode. Without PACKET_END the
+       packet runs to SYMBOL_LIMIT (327,520 instants), and its reference,
+       the packet's true strength, blocks a next packet at the same SNR.
+     - high
+     - The interface now asks the MAC to send RELEASE for a channel whose
+       PHY header fails its check, so that such a packet ends at its header.
+       Open: flag a held preamble at its sign-change dip with the start
+       placed from the dip, and add the boundary search's minimum score
+       (open since R4-1), which ends a failing stream with LANE_ABORT.
+     - Open: a detector case with refills every 8 instants of an STF at 6,
+       8, 10 and 12 dB, expecting every start within the burst's reach, and
+       a testbench run with a lost round 100 instants into a 10 dB STF
+       followed by a second packet, expecting its DETECT.
+   * - R5-2
+     - A stronger packet that starts while an idle channel is held was lost
+       with the held one. With A at 15 or 20 dB from instant 100 and a
+       refill at 300, a packet B 10 dB stronger starting at 400, 600, 700
+       or 760 raised no flag on either channel, and at 800 (in the quiet
+       wait) none on the static one. Without the hold B was detected at its
+       start plus 31.
+     - high
+     - Fixed: a held channel keeps a hold reference, the strength of the
+       window it entered the hold with, raised by every stronger qualified
+       held instant. A qualified instant that beats it by CAPTURE_MARGIN is
+       flagged as without the hold and ends the hold. In the model every
+       B of the failing case is now detected at its start plus 31 on both
+       channels.
+     - Detector unit case ``hold_capture_idle`` (B in the held STF, and B
+       in the quiet wait with a gain step), which fails on the previous
+       rule.
+   * - R5-3
+     - The hold blocked captures on an open channel and raised the open
+       packet's reference. An instant that is not the next one refills a
+       channel that stays open. With A at 15 dB flagged at 131 and refilled
+       at 300, B 10 dB stronger at 400 to 760 got no RESTART, and B's held
+       instants raised A's reference from 6061 to 6936 (3.4 octaves). A
+       second case remains: if the lane stops deciding before B starts and
+       the refill falls in B's STF, B gets a late RESTART in 12 of 38 refill
+       positions per channel at 8 dB over A and in 7 (static) and 10
+       (two-tap) at 10 dB, with starts 352 to 608 instants late.
+     - high
+     - Fixed for a B that starts after the refill, by the hold reference of
+       R5-2, and held instants no longer raise an open packet's reference.
+       In the model each B gets its RESTART at its start plus 31, and A's
+       reference stays at 6061 until B's capture. Open for a B already in
+       its STF at the refill, which the fix leaves unchanged (same counts).
+     - Detector unit case ``hold_capture_open``, which fails on the
+       previous rule. Open: a detector case with B starting while the lane
+       is stopped.
+   * - R5-4
+     - Near the detection limit a new preamble or a capture 12 to 48
+       instants after a refill is lost. Below 10 dB the lag-16 test flickers
+       on the ramp, so the run before the first match is shorter than
+       HOLD_RUN. A preamble at 6 dB is lost in 8 of 8 scenes (4 seeds,
+       static and two-tap), at 7 dB in 5, at 8 dB in 3 and at 9 dB in 1.
+       A capture 7 dB over an open packet at 20 dB is lost in 8 (static) and
+       6 (two-tap) of 15 cases, and at 8 dB over it in 2 and 3. The
+       specification gives the loss window only as D = 11 instants.
+     - medium
+     - Open: hold a match only if the window 16 instants earlier matched
+       too, which a new preamble's first match cannot, and state the loss
+       window per SNR from 6 dB up. The hold reference does not help here,
+       because B's own first match sets it (capture losses unchanged).
+     - Open: the hold measurement extended to 6 to 9 dB with preambles 12 to
+       48 instants after the refill, and a detector case for the capture.
+   * - R5-5
+     - A tone 13 to 20 dB over the noise and 200 kHz off the channel centre
+       held the channel for as long as it lasted, because it passes the
+       lag-16 test. A preamble 10 to 17 dB over the tone at 1500 was not
+       flagged after a refill at 400, while it was without the refill. A
+       tone 10 to 12 dB over the noise does not hold the channel.
+     - medium
+     - Fixed by the hold reference of R5-2: the tone still holds the
+       channel, but in the model the preamble is flagged at its start plus
+       31 in every scene of the failing case where it was lost. Open: end
+       every hold at most 640 + HOLD_QUIET instants after its refill.
+     - Open: a detector case with a tone 15 dB over the noise through a
+       refill and a preamble 12 dB over the tone. The hold capture itself is
+       covered by ``hold_capture_idle``.
+   * - R5-6
+     - A gain step next to a refill defeats the hold at high SNR. With one
+       or two index steps 300 instants into an STF at 30 dB and the first
+       judged instant 4 to 28 instants after the step, the packet is
+       flagged 304 instants late on both channels, and likewise at 20 dB
+       with two steps and at 15 dB with one. The step pulls the lag-16
+       level under HOLD_STRONG, and the run rule then passes in about half
+       the cases. A hold reference taken with the smaller gain index adds
+       one late position for two-index steps at 20 and 30 dB (first judged
+       30 instants after the step), because the window across the step
+       reads 4 octaves low.
+     - medium
+     - The hold reference takes the larger gain index, which leaves the late
+       positions as they were without it. Open: the R5-4 test removes the
+       late flags, and the hold measurement should add steps inside the STF.
+     - Detector unit case ``hold_gain_step`` for the hold reference. Open:
+       the hold measurement with one- and two-index steps inside the STF
+       and first judged instants 0 to 32 after the step.
+   * - R5-7
+     - One lost round refills every channel of the block. A tag or framing
+       error on either lane drops the round for both antennas, which refills
+       the sums of every channel and aborts every open packet. The plan
+       gives no error rate for the lanes. At a bit error rate of
+       10\ :sup:`-9` each 800 Mb/s lane loses a round about every 1.25 s.
+     - medium
+     - Open: write a lost round as zero samples at its own instant with the
+       previous gain index, so that it neither refills the sums nor aborts a
+       packet, and keep refills for resets and resumes. Since the R5-2 fix a
+       held channel still takes a stronger packet.
+     - Open: testbench run ``workload`` with one round of swapped tags every
+       1000 instants, expecting every packet detected once.
+   * - R5-8
+     - The interface's statements on a refill cannot be checked. A preamble
+       on air at a reset is said to be "sometimes" flagged below 15 dB,
+       while 33 to 35 of 80 refill positions at 10 dB and 64 to 72 at 6 to
+       8 dB are flagged up to 608 instants late. The specification's figures
+       stop at 10 dB, and only resets are named as a cause.
+     - low
+     - Open: give the late fraction and the loss window per SNR from the
+       detection limit up, exclude channels within 720 instants of a refill
+       from the 24-instant start bound, and list every refill cause in the
+       interface.
+     - Open: the hold measurement at 6 and 8 dB.
+   * - R5-9
+     - The hold figures hold only at the reset value of DETECT_THRESHOLD.
+       With the autocorrelation threshold at 0x80, 4 (static) and 5
+       (two-tap) of 80 mid-STF refills are flagged late at 15 dB, and 4 and
+       4 at 20 dB, against 0 and 1 at the reset value.
+     - low
+     - Open: state the threshold range of the hold figures, or take the run
+       test at HOLD_STRONG's level instead of the register's. The hold
+       reference leaves these counts unchanged.
+     - Open: the hold measurement at autocorrelation thresholds 0x80 and
+       0xE0.

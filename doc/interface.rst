@@ -428,6 +428,10 @@ a reset has epoch 1.
   is taken first, and the command is then judged against the new epoch. For any other epoch, or
   an idle channel, it gets ERROR 4.
 
+The MAC must send RELEASE for a channel whose PHY header fails its check,
+so that a packet flagged late from the rest of its STF at low SNR ends at its
+header.
+
 A new packet's estimates are written only at its LTF, after the ended
 packet's symbols have left, which is at most 160 instants after its end.
 

@@ -166,8 +166,8 @@ refill:
   11 or more before its first match, while the STF after the sign-change dip
   matches sooner, because the dip ends a few instants before a match. A
   shorter run holds the channel.
-* A held channel raises no flag. The hold ends once the lag-16 test has
-  failed on HOLD_QUIET judged instants in a row.
+* A held channel flags no instant of the window that it holds. The hold ends
+  once the lag-16 test has failed on HOLD_QUIET judged instants in a row.
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +190,44 @@ refill:
      - five times that run, which leaves room for longer dips on channels
        with echoes
 
+A packet that starts while its channel is held is still flagged if it is
+stronger than the held window by the capture margin. When the channel enters
+the hold, the strength of that instant becomes the hold reference, and every
+later qualified instant of the hold that is stronger raises it. Only
+qualified instants count, so that the mixed ramp of a stronger packet does
+not raise it. A qualified held instant whose strength exceeds the hold
+reference by CAPTURE_MARGIN belongs to a packet that started after the
+refill. It is flagged as without the hold, as a DETECT on an idle channel
+and as a capture on an open one (where it must also beat the packet's
+reference), and the flag ends the hold. Held instants never raise an open
+packet's reference.
+
+The hold reference is computed like the strength but with the larger gain
+index, over both antennas and instants n and n-32. A window across a gain
+step of two indices reads 4 octaves low with the smaller index, and the held
+STF would then beat its own reference by the margin once the step has left
+the window. For a window without a step both indices give the same value.
+
 The cost is that a preamble starting within D = 11 instants after a refill
-is lost, and so is one that starts while its channel is held. The hold ends
-at most 79 instants after the end of the STF. At 10 dB SNR the steady STF
-reads 212 to 215, under HOLD_STRONG, and only the run rule protects a refill
+is lost, and so is one that starts while its channel is held and does not
+beat the hold reference by the capture margin. The hold ends at most 79
+instants after the end of the STF. At 10 dB SNR the steady STF reads 212 to
+215, under HOLD_STRONG, and only the run rule protects a refill
 in mid-STF: 53 of 160 refill positions in the STF of a static channel, and 55
 of a two-tap channel, were still flagged late, against at most 1 from 15 dB
 SNR up. These figures come from ``model/gen_detector_cases.py --hold``, which
 runs the top-level scenes (AGC, static and two-tap channels, offsets up to
 36.6 kHz) at 10, 15, 20, 25 and 40 dB SNR.
+
+A tone well over the noise at the refill passes the lag-16 test and holds
+the channel for as long as it lasts, but a preamble that beats it by the
+margin is flagged. In the unit cases ``hold_capture_idle`` and
+``hold_capture_open`` a packet 10 dB over the held one is flagged at its
+start plus 31, both inside the held STF and in the quiet wait after it. In
+``hold_gain_step`` the first judged window after a lane reset lies across a
+gain step of two indices in a held STF, and the STF is not flagged again.
+The hold measurement above gives the same figures with the hold reference as
+without it.
 
 The 32 filter taps span two STF periods, so a frequency offset near
 1.333 MHz / 32 = 41.7 kHz makes their halves cancel. The filter therefore sums

@@ -154,6 +154,7 @@ class Channel:
     mode: int = REFILL
     count: int = 0
     run: int = 0
+    hold_reference: int = 0         # peak strength of the held window, larger gain index
 
 
 @dataclass
@@ -259,6 +260,7 @@ class Lane:
         segment_shift = shift // 2 + scale.segment_shift
         flag_shift = max(0, shift - 5)
         gain = max(min(sample(newest, a)[2], sample(oldest, a)[2]) for a in range(2))
+        gain_high = max(sample(word, a)[2] for word in (newest, oldest) for a in range(2))
 
         # MATCHED FILTER
         energy = 0
@@ -289,11 +291,16 @@ class Lane:
         else:
             pass_filter = energy > (target_filter << -scale.filter_exponent)
         strength = ((log2_pwl(power) >> 1) + ((shift + 2 * gain) << 8)) & 0xFFFF
+        # The hold reference uses the larger gain index. A window across a gain
+        # step reads low with the smaller one, and the held STF would beat it
+        # once the step has left the window.
+        strength_high = ((log2_pwl(power) >> 1) + ((shift + 2 * gain_high) << 8)) & 0xFFFF
 
         return dict(
             instant=n, channel=local, judged=int(judged), pass_autocorr=int(pass_autocorr),
             pass_strong=int(pass_strong),
-            pass_filter=int(pass_filter), strength=strength, power=power, square=square,
+            pass_filter=int(pass_filter), strength=strength, strength_high=strength_high,
+            power=power, square=square,
             target_autocorr=target_autocorr, energy=energy, target_filter=target_filter,
             shift=shift, r=state.r, p_re=state.p_re, p_im=state.p_im,
             flag_p_re=saturate(state.p_re >> flag_shift, 16),
@@ -309,6 +316,7 @@ class Lane:
         if state.mode == REFILL:
             if record["pass_strong"]:
                 state.mode, state.count = HELD, HOLD_QUIET
+                state.hold_reference = record["strength_high"]
                 return False
             state.mode, state.count, state.run = WATCH, HOLD_WATCH, 0
         if state.mode == WATCH:
@@ -316,6 +324,7 @@ class Lane:
             if qualified:
                 state.mode = NORMAL if state.run >= HOLD_RUN else HELD
                 state.count = HOLD_QUIET
+                state.hold_reference = record["strength_high"]
             else:
                 state.count -= 1
                 state.mode = NORMAL if state.count == 0 else WATCH
@@ -328,9 +337,14 @@ class Lane:
         state = self.channels[local]
         qualified = record["judged"] and record["pass_autocorr"] and record["pass_filter"]
         allowed = self.hold(state, record, qualified)
+        margin = line.margin & 0xFFF
+        held = state.mode == HELD
+        # A held channel still flags a packet that beats the held window by the
+        # capture margin, because such a packet started after the refill.
+        clears = held and record["strength"] > state.hold_reference + margin
         live = state.tracking and bool(line.open[local])
-        beats = record["strength"] > state.reference + (line.margin & 0xFFF)
-        if qualified and allowed and (not live or beats):
+        beats = record["strength"] > state.reference + margin
+        if qualified and (allowed or clears) and (not live or beats):
             flag = dict(instant=line.instant, channel=2 * self.lane_index + local,
                         capture=int(live), start=record["start"], p_re=record["flag_p_re"],
                         p_im=record["flag_p_im"], strength=record["strength"])
@@ -338,10 +352,13 @@ class Lane:
             state.reference = record["strength"]
             state.age = FLAG_AGE
             state.epoch = (state.epoch + 1) & 7
+            state.mode = NORMAL
             return flag
+        if held and qualified and record["strength_high"] > state.hold_reference:
+            state.hold_reference = record["strength_high"]
         state.tracking = live
         state.age = min(state.age + 1, 1023)
-        if live and qualified and state.age < FREEZE_AGE and record["strength"] > state.reference:
+        if live and allowed and qualified and state.age < FREEZE_AGE and record["strength"] > state.reference:
             state.reference = record["strength"]
         return None
 

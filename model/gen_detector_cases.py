@@ -208,6 +208,29 @@ def cases():
               ChannelScene([Packet(152, stf_ltf + 200, -20.0, seed=17), Packet(1720, stf_ltf + 200, -20.0, seed=18)],
                            seed=14)),
              total=2900, reset_at=700, expect_flags=(2, 2)),
+        # Lane reset inside A's STF, then B 10 dB over A while the channel is
+        # held. Channel 2L: B in A's STF. Channel 2L+1: B after A's STF, in the
+        # quiet wait, with the AGC lowering the gain as B arrives. Each B is
+        # detected at its start plus 31.
+        Case("hold_capture_idle",
+             (ChannelScene([Packet(100, 1400, -20.0, seed=19), Packet(560, 900, -10.0, seed=20)], seed=15),
+              ChannelScene([Packet(100, 1400, -20.0, seed=21), Packet(780, 700, -10.0, seed=22)],
+                           gain_steps=[(804, 1)], seed=16)),
+             total=1500, reset_at=400, expect_flags=(2, 2)),
+        # The same with A open through a resume inside its STF. Each B gets a
+        # capture at its start plus 31.
+        Case("hold_capture_open",
+             (ChannelScene([Packet(100, 1400, -20.0, seed=23), Packet(560, 900, -10.0, seed=24)], seed=17),
+              ChannelScene([Packet(100, 1400, -20.0, seed=25), Packet(780, 700, -10.0, seed=26)],
+                           gain_steps=[(804, 1)], seed=18)),
+             total=1500, resume_at=400, expect_flags=(2, 2)),
+        # Lane reset whose first judged window, 30 instants after a gain step
+        # of two indices, reads the held STF 4 octaves low. The hold reference
+        # takes the larger index, so the STF is not flagged again.
+        Case("hold_gain_step",
+             (ChannelScene([Packet(100, stf_ltf + 200, -10.0, seed=27)], gain_steps=[(400, 2)], seed=19),
+              ChannelScene([Packet(100, stf_ltf + 200, -15.0, seed=28)], gain_steps=[(400, 2)], seed=20)),
+             total=1300, reset_at=398, expect_flags=(1, 1)),
     ]
 
 

@@ -121,6 +121,7 @@ module umbriel_detector_lane
   logic                     judge_strong;
   logic [7:0]               judge_start;
   logic [STRENGTH_BITS-1:0] judge_strength;
+  logic [STRENGTH_BITS-1:0] judge_strength_high;
   logic [15:0]              judge_p_re;
   logic [15:0]              judge_p_im;
 
@@ -152,6 +153,7 @@ module umbriel_detector_lane
     .judge_strong      (judge_strong),
     .judge_start       (judge_start),
     .judge_strength    (judge_strength),
+    .judge_strength_high(judge_strength_high),
     .judge_p_re        (judge_p_re),
     .judge_p_im        (judge_p_im)
   );
@@ -168,6 +170,7 @@ module umbriel_detector_lane
     .judge_strong   (judge_strong),
     .judge_start    (judge_start),
     .judge_strength (judge_strength),
+    .judge_strength_high(judge_strength_high),
     .judge_p_re     (judge_p_re),
     .judge_p_im     (judge_p_im),
     .margin         (margin),

@@ -16,6 +16,7 @@ module umbriel_lane_decision
   input  logic                     judge_strong,
   input  logic [7:0]               judge_start,
   input  logic [STRENGTH_BITS-1:0] judge_strength,
+  input  logic [STRENGTH_BITS-1:0] judge_strength_high,
   input  logic [15:0]              judge_p_re,
   input  logic [15:0]              judge_p_im,
   input  logic [11:0]              margin,
@@ -46,6 +47,7 @@ module umbriel_lane_decision
   logic [1:0]               held;
   logic [1:0]               held_qualified;
   logic [STRENGTH_BITS-1:0] held_strength [2];
+  logic [STRENGTH_BITS-1:0] held_strength_high [2];
   logic [15:0]              held_p_re [2];
   logic [15:0]              held_p_im [2];
 
@@ -62,19 +64,25 @@ module umbriel_lane_decision
   // window that is strongly periodic lies inside an STF whose start is gone,
   // and a match that comes fewer than HOLD_RUN periodic instants after a
   // non-periodic one follows the sign-change dip, not a new preamble. Either
-  // holds the channel, without flags, until its lag-16 test has failed on
-  // HOLD_QUIET judged instants in a row. The state is updated as the
-  // judgement arrives, which leaves the flag path one flop deep.
+  // holds the channel until its lag-16 test has failed on HOLD_QUIET judged
+  // instants in a row. A held channel flags only a packet that beats the held
+  // window's strength by the capture margin, because that packet started after
+  // the refill. The hold reference is taken with the larger gain index of the
+  // window, since a window across a gain step reads low with the smaller one.
+  // The state is updated as the judgement arrives, which leaves the flag path
+  // one flop deep.
   typedef enum logic [1:0] {NORMAL, REFILL, WATCH, HELD} hold_mode_t;
   localparam int COUNT_BITS = $clog2(HOLD_QUIET + 1);
 
   hold_mode_t               mode [2];
   logic [COUNT_BITS-1:0]    count [2];
   logic [3:0]               run [2];          // periodic instants in a row, saturating
+  logic [STRENGTH_BITS-1:0] hold_reference [2];   // peak strength of the held window
   hold_mode_t               mode_next;
   logic [COUNT_BITS-1:0]    count_next;
   logic [3:0]               run_next;
   logic [3:0]               run_up;
+  logic                     hold_load;
 
   // RULES
   logic                     serving;
@@ -82,11 +90,13 @@ module umbriel_lane_decision
   logic                     open_known;
   logic                     live;
   logic                     beats;
+  logic                     clears;
   logic                     want_flag;
   logic                     room;
   logic                     act;
   logic [9:0]               age_next;
   logic [STRENGTH_BITS:0]   bar;
+  logic [STRENGTH_BITS:0]   hold_bar;
 
   assign serving    = |held;
   assign channel    = !held[0];
@@ -94,7 +104,9 @@ module umbriel_lane_decision
   assign live       = tracking[channel] && !(open_known && !chan_open[channel]);
   assign bar        = {1'b0, reference[channel]} + (STRENGTH_BITS+1)'(margin);
   assign beats      = {1'b0, held_strength[channel]} > bar;
-  assign want_flag  = held_qualified[channel] && mode[channel] == NORMAL && (!live || beats);
+  assign hold_bar   = {1'b0, hold_reference[channel]} + (STRENGTH_BITS+1)'(margin);
+  assign clears     = mode[channel] == HELD && {1'b0, held_strength[channel]} > hold_bar;
+  assign want_flag  = held_qualified[channel] && (mode[channel] == NORMAL || clears) && (!live || beats);
   assign act        = serving && (!want_flag || room);
   assign age_next   = age[channel] == 10'h3ff ? age[channel] : age[channel] + 10'd1;
 
@@ -105,6 +117,7 @@ module umbriel_lane_decision
     mode_next  = mode[judge_channel];
     count_next = count[judge_channel];
     run_next   = run[judge_channel];
+    hold_load  = 1'b0;
     if (!judge_judged) begin
       mode_next  = REFILL;
       count_next = '0;
@@ -115,9 +128,11 @@ module umbriel_lane_decision
           if (judge_strong) begin
             mode_next  = HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
+            hold_load  = 1'b1;
           end else if (judge_qualified) begin
             mode_next  = {3'b000, judge_periodic} >= 4'(HOLD_RUN) ? NORMAL : HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
+            hold_load  = 1'b1;
           end else begin
             mode_next  = WATCH;
             count_next = COUNT_BITS'(HOLD_WATCH - 1);
@@ -129,6 +144,7 @@ module umbriel_lane_decision
           if (judge_qualified) begin
             mode_next  = run_up >= 4'(HOLD_RUN) ? NORMAL : HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
+            hold_load  = 1'b1;
           end else begin
             count_next = count[judge_channel] - 1'b1;
             mode_next  = count[judge_channel] == COUNT_BITS'(1) ? NORMAL : WATCH;
@@ -191,6 +207,7 @@ module umbriel_lane_decision
       held           <= '0;
       held_qualified <= '0;
       held_strength  <= '{default: '0};
+      held_strength_high <= '{default: '0};
       held_p_re      <= '{default: '0};
       held_p_im      <= '{default: '0};
       tracking       <= '0;
@@ -202,6 +219,7 @@ module umbriel_lane_decision
       mode           <= '{default: REFILL};
       count          <= '{default: '0};
       run            <= '{default: '0};
+      hold_reference <= '{default: '0};
       instant_done   <= 1'b0;
     end else begin
       instant_done <= act && channel;
@@ -210,9 +228,13 @@ module umbriel_lane_decision
         mode[judge_channel]           <= mode_next;
         count[judge_channel]          <= count_next;
         run[judge_channel]            <= run_next;
+        if (hold_load) begin
+          hold_reference[judge_channel] <= judge_strength_high;
+        end
         held[judge_channel]           <= 1'b1;
         held_qualified[judge_channel] <= judge_judged && judge_qualified;
         held_strength[judge_channel]  <= judge_strength;
+        held_strength_high[judge_channel] <= judge_strength_high;
         held_p_re[judge_channel]      <= judge_p_re;
         held_p_im[judge_channel]      <= judge_p_im;
       end
@@ -235,12 +257,17 @@ module umbriel_lane_decision
           age[channel]         <= 10'(FLAG_AGE);
           epoch[channel]       <= epoch[channel] + 1'b1;
           outstanding[channel] <= 1'b1;
+          mode[channel]        <= NORMAL;
         end else begin
           tracking[channel] <= live;
           age[channel]      <= age_next;
-          if (live && held_qualified[channel] && age_next < 10'(FREEZE_AGE)
+          if (live && held_qualified[channel] && mode[channel] == NORMAL && age_next < 10'(FREEZE_AGE)
               && held_strength[channel] > reference[channel]) begin
             reference[channel] <= held_strength[channel];
+          end
+          if (held_qualified[channel] && mode[channel] == HELD
+              && held_strength_high[channel] > hold_reference[channel]) begin
+            hold_reference[channel] <= held_strength_high[channel];
           end
         end
       end

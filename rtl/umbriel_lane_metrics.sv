@@ -34,6 +34,7 @@ module umbriel_lane_metrics
   output logic                           judge_strong,
   output logic [7:0]                     judge_start,
   output logic [STRENGTH_BITS-1:0]       judge_strength,
+  output logic [STRENGTH_BITS-1:0]       judge_strength_high,
   output logic [15:0]                    judge_p_re,
   output logic [15:0]                    judge_p_im
 );
@@ -399,6 +400,7 @@ module umbriel_lane_metrics
   assign flag_sum_im = sum_p_im[norm_channel] >>> shift_flag;
 
   logic [3:0] gain;
+  logic [3:0] gain_high;                       // larger index, for a window across a gain step
 
   function automatic logic [3:0] gain_of(logic [63:0] newest, logic [63:0] oldest, logic select);
     logic [3:0] gain_new;
@@ -406,6 +408,15 @@ module umbriel_lane_metrics
     gain_new = select ? newest[56 +: 4] : newest[24 +: 4];
     gain_old = select ? oldest[56 +: 4] : oldest[24 +: 4];
     return gain_new < gain_old ? gain_new : gain_old;
+  endfunction
+
+  function automatic logic [3:0] gain_top_of(logic [63:0] newest, logic [63:0] oldest);
+    logic [3:0] top;
+    top = newest[24 +: 4];
+    if (oldest[24 +: 4] > top) top = oldest[24 +: 4];
+    if (newest[56 +: 4] > top) top = newest[56 +: 4];
+    if (oldest[56 +: 4] > top) top = oldest[56 +: 4];
+    return top;
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -446,6 +457,7 @@ module umbriel_lane_metrics
     if (issue && op == 5'd0) begin
       gain <= gain_of(word_new, word_old, 1'b0) > gain_of(word_new, word_old, 1'b1)
             ? gain_of(word_new, word_old, 1'b0) : gain_of(word_new, word_old, 1'b1);
+      gain_high <= gain_top_of(word_new, word_old);
     end
   end
 
@@ -463,6 +475,7 @@ module umbriel_lane_metrics
   logic [LOG_BITS-1:0]      log_power;
   logic [LOG_BITS-1:0]      log_value;
   logic [STRENGTH_BITS-1:0] strength;
+  logic [STRENGTH_BITS-1:0] strength_high;
 
   assign square_top = square[NORM_BITS +: NORM_BITS];
 
@@ -512,7 +525,8 @@ module umbriel_lane_metrics
       log_power <= log_value;
     end
     if (log_valid) begin
-      strength <= STRENGTH_BITS'(log_power >> 1) + {2'b00, 6'(shift_r) + 6'({gain, 1'b0}), 8'h00};
+      strength      <= STRENGTH_BITS'(log_power >> 1) + {2'b00, 6'(shift_r) + 6'({gain, 1'b0}), 8'h00};
+      strength_high <= STRENGTH_BITS'(log_power >> 1) + {2'b00, 6'(shift_r) + 6'({gain_high, 1'b0}), 8'h00};
     end
   end
 
@@ -521,6 +535,7 @@ module umbriel_lane_metrics
   // judge_valid, long before the other channel's metrics replace them.
   assign judge_start    = instant - 8'(FLAG_AGE);
   assign judge_strength = strength;
+  assign judge_strength_high = strength_high;
 
   logic pass_autocorr;
   logic pass_strong;

@@ -5,9 +5,10 @@ module detector_lane_tb;
   import umbriel_pkg::*;
 
   localparam int    LANE_INDEX = 1;
-  localparam int    CASES      = 6;
+  localparam int    CASES      = 9;
   localparam string CASE_NAMES [CASES] = '{"single", "capture", "large_offset", "reset_old_ring", "refill_after_d",
-                                            "refill_mid_stf"};
+                                            "refill_mid_stf", "hold_capture_idle", "hold_capture_open",
+                                            "hold_gain_step"};
 
   // Vectors are read relative to the repository root unless +case_dir= says otherwise.
   string case_dir = "tests/cases/detector";

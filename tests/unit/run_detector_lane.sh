@@ -29,7 +29,8 @@ if [ "${1:-}" = "--filelist" ]; then
   exit 0
 fi
 
-for name in single capture large_offset reset_old_ring refill_after_d refill_mid_stf; do
+for name in single capture large_offset reset_old_ring refill_after_d refill_mid_stf hold_capture_idle \
+    hold_capture_open hold_gain_step; do
   for kind in in metrics flags; do
     if [ ! -s "$root/tests/cases/detector/$name.$kind.hex" ]; then
       echo "missing vectors: tests/cases/detector/$name.$kind.hex (run model/gen_detector_cases.py)" >&2
