@@ -8,6 +8,7 @@ include tests/scan/scan.mk
 
 SIGNOFF_CONFIG = signoff/umbriel_pcr.toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_CORES = 12
 
 .PHONY: help bench unit cases signoff-function signoff-early check-placed-timing check-routed check-routed-bad ci signoff
 
@@ -33,7 +34,8 @@ cases:
 	python3 model/gen_detector_cases.py
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/function
 
 # PLACED DESIGN
 signoff-early: $(RESULTS_DIR)/3_place.def
@@ -67,4 +69,4 @@ signoff: final
 	$(MAKE) check-routed
 	$(MAKE) check-clock-tree check-utilization STAGE=route
 	$(MAKE) scan-shift
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full

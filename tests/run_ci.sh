@@ -44,13 +44,24 @@ step() {
 # FUNCTION
 step signoff-function "" make signoff-function
 step unit-tests "" make unit
+step four-state "" make xcheck
+step four-state-bad "" make xcheck-bad
 
-# FLOW
-step flow "" make place
-step signoff-early "" make signoff-early
+# FLOW, SYNTHESIS TO GDS
+step flow "" make final
 step floorplan-check "" make check-floorplan
+step floorplan-check-bad "" make check-floorplan-bad
 step placed-timing "" make check-placed-timing
-step equivalence equivalence_placed make equivalence
+step signoff-early "" make signoff-early
+step routed-design "" make check-routed
+step routed-design-bad "" make check-routed-bad
+step clock-trees "" make check-clock-tree STAGE=route
+step clock-trees-bad "" make check-clock-tree-bad STAGE=route
+step utilization "" make check-utilization STAGE=route
+step utilization-bad "" make check-utilization-bad STAGE=route
+step scan-shift "" make scan-shift
+step scan-shift-bad "" make scan-shift-bad
+step equivalence equivalence_routed make equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
