@@ -115,6 +115,9 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.1
 # global route, in percent
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Least hold slack on the extracted wires below which hold is repaired and
+# the block routed again
+export ECO_HOLD_SLACK_MARGIN = 0.08
 # Least setup slack at the slow corner from which a detailed route starts
 export ROUTE_LEAST_SETUP_SLACK = -0.1
 export ANTENNA_DIODE = sg13g2_antennanp

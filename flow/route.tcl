@@ -68,16 +68,20 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 file delete -force $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file
-set congested 0
-if {[file exists $congestion_file]} {
-  set markers [open $congestion_file]
-  foreach line [split [read $markers] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr congested
+proc crowded_edges {congestion_file} {
+  set congested 0
+  if {[file exists $congestion_file]} {
+    set markers [open $congestion_file]
+    foreach line [split [read $markers] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr congested
+      }
     }
+    close $markers
   }
-  close $markers
+  return $congested
 }
+set congested [crowded_edges $congestion_file]
 
 # ANTENNAS
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
@@ -135,6 +139,42 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
+
+# HOLD ECO
+# Sign-off times the fast corner with minimum RC, which read the shift-mode
+# paths from the core into the lane-side FIFO synchronizers 0.05 ns shorter
+# than this nominal extraction, and failed them by 0.014 ns. Where hold on
+# the extracted wires is short of the margin, hold buffers are added on those
+# parasitics and the block is routed again, which takes about a minute here.
+set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene shift_fast],
+                    [sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene shift_slow])}]
+puts [format "route: extracted hold WNS %.3f ns, ECO margin %s ns" $hold $::env(ECO_HOLD_SLACK_MARGIN)]
+if {$hold < $::env(ECO_HOLD_SLACK_MARGIN)} {
+  remove_fillers
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  detailed_placement
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete -force $congestion_file
+  global_route -congestion_report_file $congestion_file
+  set congested [crowded_edges $congestion_file]
+  if {$congested > 0} {
+    error "route: $congested crowded gcell edges after the global route of the hold ECO"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_def $::env(RESULTS_DIR)/5_route.def
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_route.spef
+  read_spef $::env(RESULTS_DIR)/5_route.spef
+}
 
 set violations 0
 if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
