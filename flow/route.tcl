@@ -145,21 +145,41 @@ read_spef $::env(RESULTS_DIR)/5_route.spef
 # paths from the core into the lane-side FIFO synchronizers 0.05 ns shorter
 # than this nominal extraction, and failed them by 0.014 ns. Where hold on
 # the extracted wires is short of the margin, hold buffers are added on those
-# parasitics and the block is routed again, which takes about a minute here.
+# parasitics, and the nets of new and moved cells are routed again.
 set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene shift_fast],
                     [sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene shift_slow])}]
 puts [format "route: extracted hold WNS %.3f ns, ECO margin %s ns" $hold $::env(ECO_HOLD_SLACK_MARGIN)]
 if {$hold < $::env(ECO_HOLD_SLACK_MARGIN)} {
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
   remove_fillers
+  global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
   detailed_placement
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+
+  # Every net of a new or moved cell loses its wires and is routed again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "route: hold ECO touched [dict size $touched] nets"
   file delete -force $congestion_file
-  global_route -congestion_report_file $congestion_file
+  global_route -end_incremental -congestion_report_file $congestion_file
   set congested [crowded_edges $congestion_file]
   if {$congested > 0} {
     error "route: $congested crowded gcell edges after the global route of the hold ECO"
