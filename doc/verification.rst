@@ -198,32 +198,48 @@ states yet.
 Mutants
 ~~~~~~~
 
-The mutants check runs both testbenches. On a working copy after commit
-``9d7e449`` that already held the RTL changes of ``3f046c7``, ``signoff run
-signoff/umbriel_pcr.toml --only mutants`` (sign-off
-1.6d) caught 18 of 30 mutants over all modules, against a bar of 26, and 14
-of 20 in control logic, which meets its bar of 14. Three and two more were
-proved equivalent. The second testbench catches two of them: a FIFO
-synchronizer without its reset, through the dropped-word count after the lane
-resets of ``lane_errors``, and a stale-window report that never clears, through
-``fec_stall``. The survivors fall into these groups:
+The mutants check runs both testbenches. On a copy of the working tree after
+commit ``aa797cd``, with the ``soft_exact`` run added, ``signoff run
+signoff/umbriel_pcr.toml --only mutants -j 3`` (sign-off 1.6d) caught 23 of
+30 mutants over all modules, against a bar of 26, and 14 of 20 in control
+logic, which meets its bar of 14. Three and two more were proved
+equivalent. The block-level testbench alone catches 16 of the 30.
 
-* Exact soft values (rounding in the synchronizer's rotator, one bit of the
-  output CORDIC, one bit of an FFT twiddle rotator). The cases carry sign
-  bits only, so the testbench compares hard decisions and cannot see a
-  change of a few LSBs.
-* Values the cases never reach: the FFT's last-stage saturation needs
-  full-scale bins, and the CE-bank weight write only matters where MMSE-IRC
-  and plain H give different signs, which needs a spatial interferer.
+The second testbench catches seven that the first one misses. ``lane_errors``
+finds a FIFO synchronizer without its reset through the dropped-word count
+after the lane resets, and ``fec_stall`` finds a stale-window report that
+never clears. ``soft_exact`` compares every SYMBOL packet on the FEC link,
+header and all 24 beats, with the output of the chained unit models
+(``model/chain.py``) for its case, and stops at the first difference. Its
+case (``tests/cases/cov/soft_exact``, written by
+``model/gen_soft_cases.py``) has two 2-symbol packets at 20 dB SNR on
+channels 0 and 1. The first takes two gain steps in its STF, which leaves a
+large norm shift in the weights. The second lies under a carrier half a
+tone off the grid, 10 dB below it and from another direction, from its
+first LTF window on. That run catches a rounding constant in the
+synchronizer's rotator, one bit of the output CORDIC, one bit of an FFT
+twiddle rotator, the CE-bank weight write held off (plain H then reaches
+the combiner) and the synchronizer's FIFO credit margin.
+
+Note that the estimator model reproduces the RTL's adjoint exactly, which
+forms both imaginary parts of adj(S) h two LSBs low before the 15-bit
+shift. That moved a few soft values of the ``gain_step``, ``large_cfo`` and
+``strong_under_weak`` cases until the model was changed to match.
+
+The survivors fall into these groups:
+
+* The FFT's last-stage limit. Derotated samples are at most 2,896 in
+  magnitude, so a stage-6 output stays within about 23,200 and a stage-7
+  difference below 46,400, while the limit acts only from 65,535. No input
+  reaches it.
 * The integer offset search. A wider IFO_RANGE only adds candidates that
   score below the true offset, one inverted bit of a partial sum moves only
   close decisions, and the grant term of the absent third CE bank matters
   only when a search read meets a write of the front end on bank 0.
 * Races that the ports cannot time: an abort while a fetch holds its burst
   token, an abort between the two antenna passes, a restart between a
-  packet's LTF2 and its weights, the synchronizer's FIFO credit margin
-  (eight FEC stall windows were tried without a catch), a lost round during
-  an STF on lane 1, and the detector's settle count.
+  packet's LTF2 and its weights, a lost round during an STF on lane 1, and
+  the detector's settle count.
 * Changes with no effect at the ports: idle reads of FFT buffer 1, the
   capture's dropped-word mark in the single cycle between the write side
   dropping its request and the read side stopping, and a lane reset

@@ -110,7 +110,8 @@ top = "umbriel_pcr_cov_tb"
 files = ["tb/umbriel_tb_pkg.sv", "tb/cov/umbriel_cov_pkg.sv", "tb/cov/umbriel_cov_lane.sv", "tb/umbriel_tb_mac.sv",
          "tb/umbriel_tb_fec.sv", "tb/umbriel_tb_port_checks.sv", "tb/umbriel_pcr_cov_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=commands", "+test=lane_errors", "+test=event_stall", "+test=fec_stall", "+test=lane_skew"]
+plusargs = ["+test=commands", "+test=lane_errors", "+test=event_stall", "+test=fec_stall", "+test=lane_skew",
+            "+test=soft_exact"]
 
 [[coverage.exclude]]
 module = "umbriel_config_regs"

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Testbench of command, lane-fault and stall cases from the interface specification.
+// Testbench of command, lane-fault, stall and exact soft-symbol cases from the interface specification.
 module umbriel_pcr_cov_tb;
 
   import umbriel_tb_pkg::*;
@@ -241,6 +241,82 @@ module umbriel_pcr_cov_tb;
     end
   endtask
 
+  // SOFT SYMBOLS
+  // The soft_exact run compares every SYMBOL packet on the FEC link, header
+  // and beats, with what the chained unit models give for its case, and
+  // stops at the first difference.
+  localparam int SOFT_MAX_SYMBOLS = 16;
+  localparam int SOFT_ENTRY_WORDS = SYMBOL_BEATS + 1;
+
+  logic [63:0] soft_expected [1 + SOFT_MAX_SYMBOLS * SOFT_ENTRY_WORDS];
+  bit          soft_check = 1'b0;
+  int          soft_count = 0;
+  int          soft_matched = 0;
+  int          soft_beat = 0;
+  int          soft_entry = -1;
+
+  task automatic load_soft_case(string folder);
+    clear_case();
+    load_truth({folder, "/truth.hex"});
+    if (failures > 0) begin
+      return;
+    end
+    load_samples({folder, "/samples.hex"}, 0);
+    for (int i = 0; i < $size(soft_expected); i++) begin
+      soft_expected[i] = '1;
+    end
+    $readmemh({folder, "/symbols.hex"}, soft_expected);
+    soft_count = int'(soft_expected[0]);
+    if (soft_expected[0] === '1 || soft_count <= 0 || soft_count > SOFT_MAX_SYMBOLS) begin
+      fail($sformatf("%s/symbols.hex is missing or gives %0d symbols", folder, soft_count));
+      return;
+    end
+    for (int s = 0; s < soft_count; s++) begin
+      if (soft_expected[1 + s * SOFT_ENTRY_WORDS][63:60] != 4'(FEC_SYMBOL)
+          || soft_expected[(s + 1) * SOFT_ENTRY_WORDS] === '1) begin
+        fail($sformatf("%s/symbols.hex: entry %0d is not a whole SYMBOL packet", folder, s));
+        return;
+      end
+    end
+    soft_check = 1'b1;
+  endtask
+
+  function automatic void soft_mismatch(logic [63:0] head, int beat, logic [63:0] expected, logic [63:0] got);
+    fail($sformatf("soft symbol of channel %0d epoch %0d symbol %0d, beat %0d: expected %h, got %h",
+                   head[59:56], head[55:53], head[52:42], beat, expected, got));
+    finish_run("");
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      soft_beat = 0;
+    end else if (soft_check && fec_valid && fec_ready) begin
+      if (soft_beat == 0) begin
+        soft_entry = -1;
+        if (fec_data[63:60] == 4'(FEC_SYMBOL)) begin
+          for (int s = 0; s < soft_count; s++) begin
+            if (soft_expected[1 + s * SOFT_ENTRY_WORDS][63:42] == fec_data[63:42]) begin
+              soft_entry = s;
+            end
+          end
+          if (soft_entry < 0) begin
+            soft_mismatch(fec_data, 0, '0, fec_data);
+          end else if (soft_expected[1 + soft_entry * SOFT_ENTRY_WORDS] != fec_data) begin
+            soft_mismatch(fec_data, 0, soft_expected[1 + soft_entry * SOFT_ENTRY_WORDS], fec_data);
+          end
+        end
+      end else if (soft_entry >= 0) begin
+        if (soft_expected[1 + soft_entry * SOFT_ENTRY_WORDS + soft_beat] != fec_data) begin
+          soft_mismatch(soft_expected[1 + soft_entry * SOFT_ENTRY_WORDS], soft_beat,
+                        soft_expected[1 + soft_entry * SOFT_ENTRY_WORDS + soft_beat], fec_data);
+        end else if (soft_beat == SYMBOL_BEATS) begin
+          soft_matched++;
+        end
+      end
+      soft_beat = fec_last ? 0 : soft_beat + 1;
+    end
+  end
+
   // MAIN SEQUENCE
   initial begin
     core_rst_n = 1'b0;
@@ -256,6 +332,7 @@ module umbriel_pcr_cov_tb;
       "event_stall": load_workload(0);
       "fec_stall":   load_workload(1000);
       "lane_skew":   load_workload(0);
+      "soft_exact":  load_soft_case("tests/cases/cov/soft_exact");
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (failures > 0) begin
@@ -300,6 +377,9 @@ module umbriel_pcr_cov_tb;
     wait_responses(8000);
     final_checks();
     stream_checks();
+    if (soft_check && soft_matched != soft_count) begin
+      fail($sformatf("%0d of %0d expected soft symbols arrived and matched", soft_matched, soft_count));
+    end
     finish_run("");
   end
 
