@@ -1,0 +1,92 @@
+008 First sign-off runs on the routed block
+===========================================
+
+We ran the sign-off command on routed layouts for the first time and mended
+what it found, each time in the flow. The runs used 10 to 12 cores; a whole
+run takes about an hour, of which DRC and LVS take about 15 minutes.
+
+Exploratory run on run 007 C
+----------------------------
+
+``signoff run --only logic,timing,layout,decks`` on the layout of run 007 C
+(RTL ``fa41aa7``, overflow gate off), 56 minutes. It passed size,
+placement, grid, antenna, equiv, macros, parasitics, corners, slack (36 of
+36), exceptions, constrained, sdc, power, routing, ir, drc and lvs, and
+failed five checks:
+
+* structure: ``cmd_data[27]`` is never read. It is zero in every header and
+  no register or data word has a bit 27, so it is listed under [[allow]].
+* crossings: 1,252 crossings had no [[crossing]] entry. They are listed by
+  scheme in ``signoff/umbriel_pcr.toml``: the reset pins, the unit reset of
+  each lane FIFO, the Gray pointers, counts and handshake levels, and the
+  FIFO storage as qualified data.
+* electrical: 147 pins over the slew limit, up to 3.76 ns against 2.51 ns,
+  on the reset and scan enable nets of the capture flops. Design rules are
+  now repaired again on the global route's parasitics (record 007).
+* clocks: in shift mode the lane capture flops got ``scan_clk`` 1.57 ns
+  before the mean arrival at the port registers, against 1.2 ns (3% of
+  40 ns with macros):
+
+  ::
+
+    fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.569 ns (at most 1.2),
+      u_capture0.fall_data[1]$_DFF_P_/CLK at 2.208, mean 3.777;
+      36 of 317 port registers over
+
+* rtl: 1,403 of 22,242 registers' next states and 239 of 1,724 macro inputs
+  differed from the RTL, all in the estimator's output path. That layout's
+  RTL still had the part-select that the sign-off front end writes with a
+  negative base, which its simulator reads wrongly (fixed in ``3f046c7``).
+
+Shift clock of the lanes
+------------------------
+
+Every register runs on ``scan_clk`` in shift mode, and the lanes' local
+trees are far shorter than the core tree. Two ``sg13g2_dlygate4sd3_1``
+cells on the scan input of each lane clock mux (``flow/cts.tcl``) bring the
+lanes' shift clock near the core tree's. The functional lane clocks do not
+pass them. ``--only clocks,electrical`` then passed both checks. The paths
+from the core into the lane-side FIFO synchronizers then lost 0.07 ns of
+hold once extracted, so hold is repaired again at global route.
+
+Hold at the fast corner with minimum RC
+---------------------------------------
+
+The first whole run, on the RTL frozen at ``213b33e``, failed one item:
+
+::
+
+  fail hold/shift/fast_1p32V_m40C: -0.01397 ns (at least 0),
+    u_capture0.u_fifo.read_gray[2]$_DFFE_PP0P_/Q to
+    u_capture0.u_fifo.u_sync_read_pointer.stage1[2]$_DFF_PP0_/D;
+    4 of 46268 endpoints miss, by 0.03372 ns in all
+
+The flow had these paths at +0.034 ns with its nominal extraction, while
+sign-off times the fast corner with minimum RC (capacitance times 0.88). A
+wider hold margin at global route did not carry through the detailed
+route (+0.012 ns). The route stage now checks hold on the extracted wires
+and, where it is short of 0.08 ns, adds hold buffers on those parasitics
+and routes the nets of new and moved cells again (``flow/route.tcl``, hold
+ECO). Routing the whole block again instead left two gcell edges over
+their adjusted capacity, so only the touched nets are rerouted. That run
+was stopped once the failure was known, before its decks and function
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - Hold buffers
+     - Extracted hold, fast (ns)
+     - Extracted setup, slow (ns)
+   * - without the hold ECO (``b059677`` less the ECO)
+     - 139
+     - +0.034 (shift)
+     - +0.380
+   * - hold ECO, nets of new and moved cells rerouted (``11bcf13``)
+     - 139 + 176
+     - +0.117
+     - +0.380
+
+The whole run on ``11bcf13`` is recorded in ``runs/signoff.csv`` and quoted
+in the README.
