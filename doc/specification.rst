@@ -535,6 +535,14 @@ Timing budget
   to capture flop.
 * Multipliers are two-stage pipelines with the partial-product reduction
   split from the final adder, since the library has no full-adder cell.
+* Shift mode: every register runs on ``scan_clk``, and the lanes' local
+  trees are far shorter than the core tree. Two delay cells on the scan
+  input of each lane clock mux bring the lanes' shift clock near the core
+  tree's, so that the port registers of both stay within 3% of the 40 ns
+  period of their mean arrival (``runs/008``). The functional lane clocks do
+  not pass them.
+* The block is one level with no hardened partition, so its timing is
+  signed off flat and no timing across a hierarchy is needed.
 
 Floorplan
 ---------
