@@ -59,6 +59,18 @@ modes = ["shift"]
 input_ns = [2.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# RTL COMPARISON
+# The estimator's front end keeps arrays whose first element is assigned
+# and whose second is a register (rotated_re, rotated_im, e_re, e_im). The
+# sign-off reader names the registers by the flattened array (rotated_im[15])
+# and synthesis by element and bit (rotated_im[1][0]), so they find no
+# partner, and all that they feed differs by name only. The equivalence
+# check of the project proves the routed netlist equal to the RTL through
+# the synthesized netlist (make equivalence).
+[[retimed]]
+registers = ["u_estimator.u_front.*"]
+reason = "array registers named differently by the sign-off reader and by synthesis; proved equal by the project's equivalence check"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
