@@ -622,3 +622,32 @@ Eight scan chains are balanced and stitched by location after global
 placement. A chain stays on one clock tree or crosses to another through a
 lockup latch. Flops on the inverted lane clock go at the head of their chain,
 and no chain ends on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``213b33e``. After it, an RTL change needs a
+reason from a report, a review or a failing test. The whole sign-off run on
+the layout of ``11bcf13`` (``runs/signoff.csv``, record
+``runs/008_first_signoff.rst``) measured the outline below. The outline
+at 63% is what the cells and macros of that layout would take on a 5:4 core
+with the flow's 10.08 um margin; the flow sizes its core from the
+synthesized area, so the built core is slightly larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Measured
+   * - Standard-cell area (no fill)
+     - 2,621,826 um\ :sup:`2`
+   * - Macro area
+     - 753,417 um\ :sup:`2`
+   * - Utilization, cells and macros over the core
+     - 61.8%
+   * - Core and die as built
+     - 2616.0 x 2086.6 um core, 2636.2 x 2109.2 um die
+   * - Core and die at 63% on 5:4
+     - 2587.8 x 2070.3 um core, 2608.0 x 2090.4 um die
+   * - Synthesized cells, placed and routed instances
+     - 134,387 and 150,369
