@@ -341,7 +341,7 @@ into the specification, and the test or run that covers it.
      - The SRAM read budget was mis-added (6.83 ns derated leaves 0.74 ns, not 0.35), and the path depends on the skew between the macro and its read register.
      - low
      - Fixed in the specification; the macro and its read registers must stay within about 0.5 ns in the tree.
-     - Post-CTS timing of the SRAM read paths (not yet run).
+     - Whole sign-off run of ``11bcf13``: setup met at every corner on extracted wires, +0.237 ns at the slow corner.
    * - R4-17
      - LANES of 7 and 8 exceed the estimator's three bank ports, and the IR limit was given to the block whole.
      - low

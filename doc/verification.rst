@@ -258,17 +258,24 @@ Layout level
   scan targets; ``make check-floorplan-bad`` builds faulty copies that it
   must reject.
 * ``checks/placed_timing.py`` reads the placed timing reports of both modes.
-* ``make equivalence`` proves the placed netlist equal to the RTL in two
-  steps, RTL to synthesized netlist and synthesized to placed netlist.
+* ``make equivalence`` proves the routed netlist equal to the RTL in two
+  steps, RTL to synthesized netlist and synthesized to routed netlist.
 * ``signoff run --early`` judges the constraints on the placed design.
+* ``checks/routed_design.py`` fails on an unrouted net, a router DRC or
+  antenna violation, or negative extracted slack in any mode and corner
+  that ``signoff/pending`` does not list; ``make check-routed-bad`` feeds it
+  nine faulty copies of the routed report.
+* The whole sign-off run (``make signoff``) times the block flat in both
+  modes at the slow, typical and fast corners. The block has one level, so
+  no timing across a hierarchy is needed.
 
 Scan shift
 ~~~~~~~~~~
 
 ``make scan-shift`` writes a netlist from a DEF (``SCAN_DEF``, by default the
 routed ``6_final.def``, with the fill cells left out) and shifts a pattern
-through all eight chains at once. The chain tracer ``tests/scan/trace_chains.py`` first follows each
-chain from ``scan_in[i]`` through scan-data pins, buffers, inverters and
+through all eight chains at once. The chain tracer
+``tests/scan/trace_chains.py`` first follows each chain from ``scan_in[i]`` through scan-data pins, buffers, inverters and
 lockup latches to ``scan_out[i]``. It fails on a break, a fork, a chain that
 reaches another chain's port, a flop or latch on no chain, a clock that does
 not come from ``scan_clk`` through the clock muxes and open clock gates in
@@ -387,12 +394,14 @@ Static IR drop has no script of its own, because the sign-off command's
 ``ir`` check judges each supply net against the 3% limit of the locked
 limits.
 
-Not run yet
------------
+Not run
+-------
 
-* Coverage and mutants: mutants need every bench run to pass first.
-* Gate-level simulation, the scan shift simulation through every chain, and
-  the four-state simulation in which no control output may be unknown after
-  reset.
-* Timing with a routed clock tree and extracted parasitics, and the rest of
-  the sign-off run.
+* A four-state simulation of the netlist. The four-state check runs on the
+  RTL, and the scan shift simulation and the sign-off command's gate-level
+  runs are two-state.
+* Capture cycles of the scan chains, and any ATPG or fault coverage.
+* The kit's extra DRC rules, which the sign-off configuration leaves out as
+  at a release of a block of this size, and the density rules.
+* A lane skew of 800 to 1,500 ns, under which a packet of ``workload`` was
+  not detected on an earlier RTL; the cause is not found.
