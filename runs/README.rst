@@ -3,6 +3,9 @@ Runs
 
 Each row is one run of the flow or of sign-off on the full-size design. A
 record (``runs/NNN_name.rst``) follows every run that decided something.
+Slack in sign-off rows is the sign-off command's, at the slow corner for
+setup and the fast corner for hold; DRC there is the kit's deck.
+``runs/signoff.csv`` holds the figures of the recorded whole run.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +199,30 @@ record (``runs/NNN_name.rst``) follows every run that decided something.
      - 0
      - 0
      - 3,350,901 (with macros)
+   * - 008 exploratory sign-off of 007 C
+     - ``fa41aa7``, flow of ``758e718`` less the route gate
+     - sign-off (logic, timing, layout, decks)
+     - +0.353
+     - 0
+     - +0.035
+     - 4
+     - 0
+     - 2,596,400 cells
+   * - 008 whole sign-off, hold failed at fast shift
+     - ``213b33e``
+     - sign-off (stopped after timing)
+     - met
+     - 0
+     - -0.014
+     - 0
+     - 0
+     - n/a
+   * - 008 whole sign-off, hold ECO (``runs/signoff.csv``)
+     - ``11bcf13``
+     - sign-off
+     - +0.237
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 2,621,826 cells
