@@ -127,3 +127,13 @@ netlist equal to the RTL, so the front end's registers are listed under
 [[retimed]] (``26e1f8b``), and the mutants bar over all modules stands in
 ``signoff/pending``. The rtl and mutants checks were then run again on
 the same layout with the committed configuration (below).
+
+Run again with the committed configuration (``26e1f8b``), ``--only
+rtl,mutants`` on the same layout, 42 minutes: mutants caught 23 of 30 over
+all modules (open in ``signoff/pending``) and 14 of 20 in control logic.
+The rtl check still failed, now on 276 registers, mostly of the FFT, and
+193 macro inputs; 297 registers of the RTL had no partner, among them
+``u_fft.frames[62]`` and ``u_fft.bin_frame[26]``. Its two items stand in
+``signoff/pending`` as tool rows, with the project's equivalence proof of
+the routed netlist in their place. The record check gave no figure on that
+partial run, so ``runs/signoff.csv`` keeps the whole run's figures.
