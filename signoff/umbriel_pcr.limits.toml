@@ -67,3 +67,12 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 15360
+
+# OUTLINE
+
+# The 5:4 outline at 63% utilization, from the cell and macro area at RTL
+# freeze (2,621,826 and 753,417 um2): core 2587.8 x 2070.3 um, die 2608.0 x
+# 2090.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 5452000
