@@ -58,7 +58,7 @@ EQUIV_SETTINGS = DESIGN_NAME EQUIV_CLOCKS EQUIV_RESETS EQUIV_RESET_CYCLES EQUIV_
 .SECONDEXPANSION:
 .NOTINTERMEDIATE: %/eqcheck/in/netlist.v %/eqcheck/in/synth.v %/eqcheck/in/reference.v %/eqcheck_netlist.sha \
                   %/eqcheck_synth.sha %/eqcheck_reference.sha %/eqcheck_job.sha %/eqcheck/in/netlist_fault.v \
-                  %/eqcheck/job_synth.yaml %/eqcheck/job_layout.yaml %/eqcheck/job_fault.yaml
+                  %/eqcheck/job_synth.yaml %/eqcheck/job_layout.yaml %/eqcheck/job_fault.yaml %/eqcheck_fault.sha
 .PHONY: equivalence equivalence-fault
 
 # $(call equiv_job,JOB,GOLDEN,NETLIST,LABEL,EXTRA)
@@ -133,15 +133,22 @@ equivalence: $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)
 	  test $$synth_status -eq 0 && test $$status -eq 0
 
 # FAULTY NETLIST
-# The first two-input NAND of the routed netlist becomes a NOR, and the
-# second step must find the difference (exit 1).
+# One two-input NAND of the routed netlist becomes a NOR, and the second step
+# must find the difference (exit 1). The gate is the first NAND in the data
+# cone of a register that drives an output port and that a free input reaches,
+# so that a short trace from reset can show the difference at the port.
 EQUIV_FAULT_FROM = sg13g2_nand2_1
 EQUIV_FAULT_TO = sg13g2_nor2_1
+EQUIV_FAULT_SCRIPT = $(CURDIR)/tests/cases/equivalence_fault/make_fault.py
+EQUIV_HELD_INPUTS = $(EQUIV_CLOCKS) $(foreach item,$(EQUIV_RESETS) $(EQUIV_CONSTANTS),$(firstword $(subst =, ,$(item))))
 
-%/eqcheck/in/netlist_fault.v: %/eqcheck/in/netlist.v
-	sed '0,/^ $(EQUIV_FAULT_FROM) /s// $(EQUIV_FAULT_TO) /' $< > $@
-	@! cmp -s $< $@ || { echo "equivalence: no $(EQUIV_FAULT_FROM) to swap"; rm -f $@; exit 1; }
-	@diff $< $@ | grep '^>'
+%/eqcheck_fault.sha: FORCE
+	$(call content_stamp,$(EQUIV_FAULT_SCRIPT) $(SLOW_LIB_FILES),$(call settings,EQUIV_FAULT_FROM EQUIV_FAULT_TO EQUIV_HELD_INPUTS))
+
+%/eqcheck/in/netlist_fault.v: %/eqcheck/in/netlist.v $$(STAMP_DIR)/eqcheck_fault.sha
+	$(PYTHON) $(EQUIV_FAULT_SCRIPT) $< $@ --liberty $(SLOW_LIB_FILES) --from-cell $(EQUIV_FAULT_FROM) \
+	  --to-cell $(EQUIV_FAULT_TO) --data-pin D --held $(EQUIV_HELD_INPUTS)
+	@! cmp -s $< $@ || { echo "equivalence: the faulty netlist is unchanged"; rm -f $@; exit 1; }
 
 %/eqcheck/job_fault.yaml: %/eqcheck/job_layout.yaml
 	cd $(@D) && $(call equiv_job,job_fault.yaml,in/synth.v,in/netlist_fault.v,fault)
@@ -149,6 +156,7 @@ EQUIV_FAULT_TO = sg13g2_nor2_1
 equivalence-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v \
                $$(EQUIV_DIR)/job_fault.yaml
 	@$(call run_equiv_in,job_fault.yaml,fault); \
+	  grep -h -e 'Found difference for' -e 'diagnosis: suspect' fault.out | sed 's/.*\] /  /'; \
 	  test $$status -eq 1 && echo "equivalence fault: the swapped gate was found"
 
 # SIMULATION THREADS
