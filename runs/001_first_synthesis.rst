@@ -68,8 +68,10 @@ synthesis (194,855 and 125,698 cells). The rest of the block is about
 placement, two lanes give about 140,000 instances as placed and three lanes
 about 160,000, so two lanes come nearest the 105,000 of the requirements.
 ``LANES`` is therefore 2: four channels, two rings and two detector lanes.
-Six lanes would also pass the sign-off's capacity on this machine (about
-150,000 synthesized cells at 130 nm) by a wide margin.
+Six lanes would not fit the sign-off's capacity on this machine, which is
+about 150,000 synthesized cells at 130 nm. At 194,855 cells they are about
+45,000 over it (30%), and the two-lane synthesis, at 125,698 cells, is within
+it.
 
 The count is still well above the plan, and the difference is in the
 estimator and combiner, the synchronizer and the FFT, not in the lanes. The
