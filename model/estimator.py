@@ -10,7 +10,7 @@ import tones  # noqa: E402
 POINTS = 128
 GROUPS = 16
 PILOTS = 8
-CHANNELS = 12
+CHANNELS = 16                # eight lanes, the most the channel field addresses
 
 # FIXED-POINT FORMATS
 COVARIANCE_MANTISSA = 14     # R11 and R22 mantissas, unsigned
@@ -321,14 +321,10 @@ class Estimator:
                 h0, h1 = ce_unpack(self.ce[channel][address])
                 h0 = Cx(h0.real << norm, h0.imag << norm)
                 h1 = Cx(h1.real << norm, h1.imag << norm)
-                # The RTL forms both imaginary parts with a carry-in that is sized
-                # to the 34-bit sum before it is inverted, so they come out 2 low.
-                # That moves a result only where the sum sits on a multiple of
-                # 2^15, which a large norm shift makes common.
                 v0 = Cx(sat((r22 * h0.real - (r12_re * h1.real - r12_im * h1.imag)) >> ADJOINT_SHIFT, 16),
-                        sat((r22 * h0.imag - (r12_re * h1.imag + r12_im * h1.real) - 2) >> ADJOINT_SHIFT, 16))
+                        sat((r22 * h0.imag - (r12_re * h1.imag + r12_im * h1.real)) >> ADJOINT_SHIFT, 16))
                 v1 = Cx(sat((r11 * h1.real - (r12_re * h0.real + r12_im * h0.imag)) >> ADJOINT_SHIFT, 16),
-                        sat((r11 * h1.imag - (r12_re * h0.imag - r12_im * h0.real) - 2) >> ADJOINT_SHIFT, 16))
+                        sat((r11 * h1.imag - (r12_re * h0.imag - r12_im * h0.real)) >> ADJOINT_SHIFT, 16))
                 q = h0.real * v0.real + h0.imag * v0.imag + h1.real * v1.real + h1.imag * v1.imag
                 q = max(q, 1)
                 total += q

@@ -381,6 +381,33 @@ def case_end_without_symbols(root, failures):
     return scenario.write(root)
 
 
+def case_upper_bank(root, failures):
+    # Channels 12 and 15 keep their estimates in the fourth bank, which only
+    # a block of seven or eight lanes has. Channel 1 shares the passes from
+    # the first bank.
+    rng = np.random.default_rng(91)
+    scenario = Scenario("upper_bank")
+    channels = [12, 15, 1]
+    epochs = [1, 2, 3]
+    links = [Link(rng, snr_db=16, taps=2, advance=3, offset=1), Link(rng, snr_db=13, taps=3, advance=2),
+             Link(rng, snr_db=15, taps=2, advance=4)]
+    for channel, epoch, link in zip(channels, epochs, links):
+        scenario.ltf1_only(channel, epoch, link)
+    scenario.wait(4000)
+    for channel, epoch, link in zip(channels, epochs, links):
+        scenario.ltf2_only(channel, epoch, link)
+    scenario.wait(12000)
+    for symbol in range(2):
+        for channel, epoch, link in zip(channels, epochs, links):
+            beats, _ = scenario.data(channel, epoch, symbol, link)
+            require(beats is not None, f"upper_bank: channel {channel} symbol {symbol} has its weights", failures)
+        scenario.wait(2500)
+    scenario.wait(4000)
+    scenario.packet_end(15, 2)
+    scenario.wait(9000)
+    return scenario.write(root)
+
+
 def wrap16(value):
     value &= 0xFFFF
     return value - 0x10000 if value >= 0x8000 else value
@@ -404,6 +431,7 @@ def main():
     folders.append(case_search_overlap(root, failures))
     folders.append(case_ltf_slope(root, failures))
     folders.append(case_end_without_symbols(root, failures))
+    folders.append(case_upper_bank(root, failures))
     with open(os.path.join(root, "README"), "w") as handle:
         handle.write(f"Estimator unit test vectors, {HEADER_NOTE}.\n")
         handle.write("Each folder holds stimulus.txt (bins and controls for the testbench) and the\n")

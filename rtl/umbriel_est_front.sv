@@ -4,7 +4,8 @@ module umbriel_est_front
   import umbriel_tones_pkg::*;
   import umbriel_est_tables_pkg::*;
 #(
-  parameter int CHANNELS = 12
+  parameter int CHANNELS = 12,
+  localparam int BANKS = (CHANNELS + 3) / 4   // channel estimate banks of four channels
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -63,11 +64,11 @@ module umbriel_est_front
   output logic [8:0]                    fb_addr,
   output logic [31:0]                   fb_wdata,
   input  logic [31:0]                   fb_rdata,
-  output logic [2:0]                    ce_req,
+  output logic [BANKS-1:0]              ce_req,
   output logic                          ce_we,
   output logic [8:0]                    ce_addr,
   output logic [63:0]                   ce_wdata,
-  input  logic [2:0][63:0]              ce_rdata,
+  input  logic [BANKS-1:0][63:0]        ce_rdata,
   output logic                          cov_req,
   output logic                          cov_we,
   output logic [7:0]                    cov_addr,
@@ -358,6 +359,9 @@ module umbriel_est_front
   logic signed [8:0]  new_im [1:3];
   logic signed [8:0]  old_re;
   logic signed [8:0]  old_im;
+  logic [3:0][63:0]   bank_rdata;       // banks a smaller block leaves out read as zero
+
+  assign bank_rdata = 256'(ce_rdata);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,21 +384,24 @@ module umbriel_est_front
     new_im[2]           <= new_im[1];
     new_re[3]           <= new_re[2];
     new_im[3]           <= new_im[2];
-    old_re              <= quantize(ce_rdata[slope_bank[2]][15:0], slope_shift_late[2]);
-    old_im              <= quantize(ce_rdata[slope_bank[2]][31:16], slope_shift_late[2]);
+    old_re              <= quantize(bank_rdata[slope_bank[2]][15:0], slope_shift_late[2]);
+    old_im              <= quantize(bank_rdata[slope_bank[2]][31:16], slope_shift_late[2]);
   end
 
   // P = Y2 conj(Y1) is a rotation of Y2 by Y1, so the LTF2 rotator, which
   // is idle in this pass, takes it in stage 3. Its sums carry the rounding
-  // constant 1024, which is taken out before P is rounded to 11 bits.
+  // constant 1024, which is taken out before P is rounded to 11 bits. The
+  // rotator keeps its sums from bit 7 up, so 896 is 7 there.
+  logic signed [21:0] rotation_re;      // bits 28:7 of the rotator's sums
+  logic signed [21:0] rotation_im;
   logic signed [10:0] cross_re;
   logic signed [10:0] cross_im;
   logic signed [10:0] held_re;
   logic signed [10:0] held_im;
 
   always_ff @(posedge clk) begin
-    cross_re <= 11'((rotation_re - 29'sd896) >>> 8);
-    cross_im <= 11'((rotation_im - 29'sd896) >>> 8);
+    cross_re <= 11'((rotation_re - 22'sd7) >>> 1);
+    cross_im <= 11'((rotation_im - 22'sd7) >>> 1);
     if (slope_valid[6] && !slope_odd[6]) begin
       held_re <= cross_re;
       held_im <= cross_im;
@@ -530,7 +537,7 @@ module umbriel_est_front
 
   stage_t head;
   stage_t stage [1:11];
-  logic   stage_valid [1:11];
+  logic [11:1] stage_valid;
   logic signed [15:0] y1_re [1:5];
   logic signed [15:0] y1_im [1:5];
 
@@ -628,7 +635,7 @@ module umbriel_est_front
 
   assign y0_re   = fb_rdata[15:0];
   assign y0_im   = fb_rdata[31:16];
-  assign ce_data = ce_rdata[stage[4].channel[3:2]];
+  assign ce_data = bank_rdata[stage[4].channel[3:2]];
 
   function automatic logic signed [15:0] saturate16(input logic signed [31:0] value);
     if (value > 32'sd32767) return 16'sd32767;
@@ -702,10 +709,12 @@ module umbriel_est_front
   logic signed [6:0]  sin_low;
   logic signed [22:0] rotate_low [0:3];
   logic signed [21:0] rotate_high [0:3];
-  logic signed [28:0] rotation_re;
-  logic signed [28:0] rotation_im;
-  logic signed [15:0] rotated_re [0:1];
-  logic signed [15:0] rotated_im [0:1];
+  logic signed [28:0] rotation_sum_re;
+  logic signed [28:0] rotation_sum_im;
+  logic signed [15:0] rotated0_re;
+  logic signed [15:0] rotated0_im;
+  logic signed [15:0] rotated1_re;
+  logic signed [15:0] rotated1_im;
 
   always_comb begin
     if (slope_valid[3]) begin
@@ -739,29 +748,33 @@ module umbriel_est_front
     rotate_high[3] <= rotate_re * $signed(rotate_sin[11:6]);
   end
 
+  assign rotation_sum_re = 29'(rotate_low[0]) + (29'(rotate_high[0]) <<< 6) + 29'(rotate_low[1])
+                         + (29'(rotate_high[1]) <<< 6) + 29'sd1024;
+  assign rotation_sum_im = 29'(rotate_low[2]) + (29'(rotate_high[2]) <<< 6) - 29'(rotate_low[3])
+                         - (29'(rotate_high[3]) <<< 6) + 29'sd1024;
+
+  // No user reads below bit 7, so those bits are not registered.
   always_ff @(posedge clk) begin
-    rotation_re <= 29'(rotate_low[0]) + (29'(rotate_high[0]) <<< 6) + 29'(rotate_low[1]) + (29'(rotate_high[1]) <<< 6)
-                 + 29'sd1024;
-    rotation_im <= 29'(rotate_low[2]) + (29'(rotate_high[2]) <<< 6) - 29'(rotate_low[3]) - (29'(rotate_high[3]) <<< 6)
-                 + 29'sd1024;
+    rotation_re <= rotation_sum_re[28:7];
+    rotation_im <= rotation_sum_im[28:7];
   end
 
-  function automatic logic signed [15:0] unit_scale(input logic signed [28:0] value);
+  function automatic logic signed [15:0] unit_scale(input logic signed [21:0] value);
     logic signed [17:0] scaled;
-    scaled = 18'(value >>> 11);
+    scaled = 18'(value >>> 4);
     if (scaled > 18'sd32767) return 16'sd32767;
     if (scaled < -18'sd32768) return -16'sd32768;
     return scaled[15:0];
   endfunction
 
-  assign rotated_re[0] = unit_scale(rotation_re);
-  assign rotated_im[0] = unit_scale(rotation_im);
+  assign rotated0_re = unit_scale(rotation_re);
+  assign rotated0_im = unit_scale(rotation_im);
 
   // STAGE 4: BANK DATA
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
-      rotated_re[1] <= unit_scale(rotation_re);
-      rotated_im[1] <= unit_scale(rotation_im);
+      rotated1_re <= unit_scale(rotation_re);
+      rotated1_im <= unit_scale(rotation_im);
     end
   end
 
@@ -808,15 +821,15 @@ module umbriel_est_front
       if (stage[4].kind == KIND_LTF1) begin
         ltf_word <= {y1_im[4], y1_re[4], y0_im, y0_re};
       end else begin
-        ltf_word <= {apply_sign(half_signed(a_im[1], rotated_im[1], 1'b0), stage[4].sign),
-                     apply_sign(half_signed(a_re[1], rotated_re[1], 1'b0), stage[4].sign),
-                     apply_sign(half_signed(a_im[0], rotated_im[0], 1'b0), stage[4].sign),
-                     apply_sign(half_signed(a_re[0], rotated_re[0], 1'b0), stage[4].sign)};
+        ltf_word <= {apply_sign(half_signed(a_im[1], rotated1_im, 1'b0), stage[4].sign),
+                     apply_sign(half_signed(a_re[1], rotated1_re, 1'b0), stage[4].sign),
+                     apply_sign(half_signed(a_im[0], rotated0_im, 1'b0), stage[4].sign),
+                     apply_sign(half_signed(a_re[0], rotated0_re, 1'b0), stage[4].sign)};
       end
-      e_re[0]  <= half_signed(a_re[0], rotated_re[0], 1'b1);
-      e_im[0]  <= half_signed(a_im[0], rotated_im[0], 1'b1);
-      e_re[1]  <= half_signed(a_re[1], rotated_re[1], 1'b1);
-      e_im[1]  <= half_signed(a_im[1], rotated_im[1], 1'b1);
+      e_re[0]  <= half_signed(a_re[0], rotated0_re, 1'b1);
+      e_im[0]  <= half_signed(a_im[0], rotated0_im, 1'b1);
+      e_re[1]  <= half_signed(a_re[1], rotated1_re, 1'b1);
+      e_im[1]  <= half_signed(a_im[1], rotated1_im, 1'b1);
       w_re[0]  <= a_re[0];
       w_im[0]  <= a_im[0];
       w_re[1]  <= a_re[1];

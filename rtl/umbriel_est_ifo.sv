@@ -3,7 +3,8 @@ module umbriel_est_ifo
   import umbriel_pkg::*;
   import umbriel_tones_pkg::*;
 #(
-  parameter int CHANNELS = 12
+  parameter int CHANNELS = 12,
+  localparam int BANKS = (CHANNELS + 3) / 4   // channel estimate banks of four channels
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -24,10 +25,10 @@ module umbriel_est_ifo
   output logic [EPOCH_BITS-1:0]         result_epoch,
   output logic signed [4:0]             result_tones,
 
-  output logic [2:0]                    ce_req,
+  output logic [BANKS-1:0]              ce_req,
   output logic [8:0]                    ce_addr,
   input  logic                          ce_grant,
-  input  logic [2:0][63:0]              ce_rdata,
+  input  logic [BANKS-1:0][63:0]        ce_rdata,
 
   // shared multipliers
   input  logic                          engine_free,
@@ -107,12 +108,14 @@ module umbriel_est_ifo
 
   // QUANTIZE
   logic [63:0]        sample;
+  logic [3:0][63:0]   bank_rdata;       // banks a smaller block leaves out read as zero
   logic signed [8:0]  current [0:3];
   logic signed [8:0]  previous [0:3];
   logic               product_valid;
   logic [6:0]         product_bin;
 
-  assign sample = ce_rdata[channel[3:2]];
+  assign bank_rdata = 256'(ce_rdata);
+  assign sample     = bank_rdata[channel[3:2]];
 
   function automatic logic signed [8:0] quantize(input logic signed [15:0] value, input logic [3:0] amount);
     logic signed [15:0] shifted;

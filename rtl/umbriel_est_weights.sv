@@ -4,7 +4,8 @@ module umbriel_est_weights
   import umbriel_tones_pkg::*;
   import umbriel_est_tables_pkg::*;
 #(
-  parameter int CHANNELS = 12
+  parameter int CHANNELS = 12,
+  localparam int BANKS = (CHANNELS + 3) / 4   // channel estimate banks of four channels
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -25,12 +26,12 @@ module umbriel_est_weights
   output logic [EPOCH_BITS-1:0]         result_epoch,
   output logic signed [7:0]             result_sinr,
 
-  output logic [2:0]                    ce_req,
+  output logic [BANKS-1:0]              ce_req,
   output logic                          ce_we,
   output logic [8:0]                    ce_addr,
   output logic [63:0]                   ce_wdata,
   input  logic                          ce_grant,
-  input  logic [2:0][63:0]              ce_rdata,
+  input  logic [BANKS-1:0][63:0]        ce_rdata,
 
   output logic                          cov_req,
   output logic                          cov_we,
@@ -124,7 +125,10 @@ module umbriel_est_weights
   logic signed [15:0]  v [0:3];
   logic [7:0]          recip;
   logic signed [5:0]   amount;
-  logic signed [31:0]  adj_a [0:3];
+  logic signed [31:0]  adj_a0;              // r22 h0
+  logic signed [31:0]  adj_a1;              // r22 h1
+  logic signed [31:0]  adj_a2;              // r11 h2
+  logic signed [31:0]  adj_a3;              // r11 h3
   logic signed [33:0]  adj_v0;
   logic signed [33:0]  adj_v1;
   logic [33:0]         quadratic;
@@ -233,9 +237,11 @@ module umbriel_est_weights
     return lowered[15:0];
   endfunction
 
-  logic [63:0]  tone_data;
+  logic [63:0]       tone_data;
+  logic [3:0][63:0]  bank_rdata;      // banks a smaller block leaves out read as zero
 
-  assign tone_data = ce_rdata[channel[3:2]];
+  assign bank_rdata = 256'(ce_rdata);
+  assign tone_data  = bank_rdata[channel[3:2]];
 
   // NORMALIZER
   // One leading-one search serves the reciprocal step and both logarithms,
@@ -301,12 +307,14 @@ module umbriel_est_weights
     adj_late <= state == ADJ_4;
   end
 
-  assign adj_base[0] = adj_late ? adj_a[2] : adj_a[0];
-  assign adj_base[1] = adj_late ? adj_a[3] : adj_a[1];
+  assign adj_base[0] = adj_late ? adj_a2 : adj_a0;
+  assign adj_base[1] = adj_late ? adj_a3 : adj_a1;
 
   // The last term is added or subtracted by inverting it and carrying in.
-  assign adj_sum[0] = 34'(adj_base[0]) - 34'(term[0]) + (34'(term[1]) ^ {34{adj_late}}) + 34'(adj_late);
-  assign adj_sum[1] = 34'(adj_base[1]) - 34'(term[2]) + (34'(term[3]) ^ {34{~adj_late}}) + 34'(~adj_late);
+  // The carry is a one-bit concatenation, because a size cast widens its
+  // operand before the inversion and would carry in all ones.
+  assign adj_sum[0] = 34'(adj_base[0]) - 34'(term[0]) + (34'(term[1]) ^ {34{adj_late}}) + {33'd0, adj_late};
+  assign adj_sum[1] = 34'(adj_base[1]) - 34'(term[2]) + (34'(term[3]) ^ {34{~adj_late}}) + {33'd0, ~adj_late};
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -436,7 +444,10 @@ module umbriel_est_weights
         end
       end
       ADJ_3: begin
-        adj_a <= term;
+        adj_a0 <= term[0];
+        adj_a1 <= term[1];
+        adj_a2 <= term[2];
+        adj_a3 <= term[3];
       end
       ADJ_4: begin
         adj_v0 <= adj_sum[0];

@@ -46,6 +46,9 @@ module umbriel_estimator
   output logic                          est_last
 );
 
+  // One bank of channel estimates holds four channels.
+  localparam int BANKS = (CHANNELS + 3) / 4;
+
   // PER-CHANNEL STATE
   logic [CHANNELS-1:0][2:0]  channel_epoch;
   logic [CHANNELS-1:0]       channel_ltf1;
@@ -84,7 +87,7 @@ module umbriel_estimator
   logic                      front_fb_we;
   logic [8:0]                front_fb_addr;
   logic [31:0]               front_fb_wdata;
-  logic [2:0]                front_ce_req;
+  logic [BANKS-1:0]          front_ce_req;
   logic                      front_ce_we;
   logic [8:0]                front_ce_addr;
   logic [63:0]               front_ce_wdata;
@@ -94,7 +97,7 @@ module umbriel_estimator
   logic [63:0]               front_cov_wdata;
 
   logic [31:0]               fb_rdata;
-  logic [2:0][63:0]          ce_rdata;
+  logic [BANKS-1:0][63:0]    ce_rdata;
   logic [63:0]               cov_rdata;
 
   logic                      front_quiet;
@@ -175,7 +178,7 @@ module umbriel_estimator
   logic [CH_BITS-1:0]        ifo_result_channel;
   logic [EPOCH_BITS-1:0]     ifo_result_epoch;
   logic signed [4:0]         ifo_result_tones;
-  logic [2:0]                ifo_ce_req;
+  logic [BANKS-1:0]          ifo_ce_req;
   logic [8:0]                ifo_ce_addr;
   logic                      ifo_ce_grant;
   logic                      ifo_claim;
@@ -222,7 +225,7 @@ module umbriel_estimator
   logic [CH_BITS-1:0]        weights_result_channel;
   logic [EPOCH_BITS-1:0]     weights_result_epoch;
   logic signed [7:0]         weights_result_sinr;
-  logic [2:0]                weights_ce_req;
+  logic [BANKS-1:0]          weights_ce_req;
   logic                      weights_ce_we;
   logic [8:0]                weights_ce_addr;
   logic [63:0]               weights_ce_wdata;
@@ -280,7 +283,7 @@ module umbriel_estimator
   // is written.
   logic [3:0]                slot_busy;
   logic [2:0]                slots_free;
-  logic                      queue_valid [0:3];
+  logic [3:0]                queue_valid;
   logic                      queue_drop [0:3];
   logic [1:0]                queue_slot [0:3];
   logic [CH_BITS-1:0]        queue_channel [0:3];
@@ -645,14 +648,6 @@ module umbriel_estimator
     .rdata (fb_rdata),
     .rvalid()
   );
-
-  // One bank holds four channels, so the banks a smaller block never
-  // addresses are left out and read as zero.
-  localparam int BANKS = (CHANNELS + 3) / 4;
-
-  for (genvar bank = BANKS; bank < 3; bank++) begin : g_no_bank
-    assign ce_rdata[bank] = '0;
-  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     umbriel_sram #(.WORDS(512), .BITS(64), .PORTS(3)) u_channel_estimate (

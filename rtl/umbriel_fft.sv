@@ -74,12 +74,12 @@ module umbriel_fft
   // INPUT QUEUE
   // Two entries in flops rather than a skid buffer, so that an abort can
   // remove beats that were already accepted.
-  beat_t  queue      [2];
-  logic   queue_full [2];
-  beat_t  incoming;
-  logic   accept;
-  logic   pop;
-  logic   write_now;
+  beat_t      queue [2];
+  logic [1:0] queue_full;
+  beat_t      incoming;
+  logic       accept;
+  logic       pop;
+  logic       write_now;
 
   assign incoming = '{
     header : '{channel: frm_channel, epoch: frm_epoch, kind: frm_kind, symbol: frm_symbol},
@@ -97,9 +97,9 @@ module umbriel_fft
 
   // Beats of an aborted epoch that arrive later are dropped until the
   // channel's next epoch shows up.
-  logic                  stale_valid [16];
-  logic [EPOCH_BITS-1:0] stale_epoch [16];
-  logic                  stale;
+  logic [15:0]                 stale_valid;
+  logic [15:0][EPOCH_BITS-1:0] stale_epoch;
+  logic                        stale;
 
   assign stale = stale_valid[frm_channel] && stale_epoch[frm_channel] == frm_epoch;
 
@@ -151,14 +151,14 @@ module umbriel_fft
   // FRAME PAIRS
   // Buffer 0 holds two pairs of frames, antenna 0 and antenna 1 of one
   // window each, at address {pair, antenna, sample}.
-  logic       fill_pair;
-  logic       fill_started;
-  logic [6:0] fill_index [2];
-  header_t    pair_header [2];
-  logic       pair_full [2];
-  logic       pair_dropped [2];
-  logic       read_pair;
-  logic       read_antenna;
+  logic            fill_pair;
+  logic            fill_started;
+  logic [1:0][6:0] fill_index;
+  header_t [1:0]   pair_header;
+  logic [1:0]      pair_full;
+  logic [1:0]      pair_dropped;
+  logic            read_pair;
+  logic            read_antenna;
 
   // TOKEN SCHEDULE
   logic       frame_active;
@@ -167,7 +167,7 @@ module umbriel_fft
   logic [1:0] input_frame;
   logic [8:0] output_count;
   logic       token_last;
-  frame_t     frames [4];
+  frame_t [3:0] frames;
   logic       pending;
   logic       real_waiting;
   logic       skip_pair;
@@ -379,10 +379,10 @@ module umbriel_fft
 
   // TOKEN DELAY
   // A token enters the pipeline with its read data two cycles after issue.
-  logic       token_delay [2];
-  logic       bubble_delay [2];
-  frame_t     bin_frame [2];
-  logic [6:0] bin_position [2];
+  logic [1:0]      token_delay;
+  logic [1:0]      bubble_delay;
+  frame_t [1:0]    bin_frame;
+  logic [1:0][6:0] bin_position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module estimator_tb;
+module estimator_tb #(
+  parameter int CHANNELS = 16             // four banks of channel estimates
+);
 
-  localparam int CHANNELS  = 12;
   localparam int MAX_LINES = 4096;
 
   // CLOCK AND RESET
@@ -200,6 +201,53 @@ module estimator_tb;
     end
   end
 
+  // ADJOINT CHECK
+  // Each tone's v = adj(R) h is formed here at full width and compared with
+  // the weights engine once it has rounded it. A carry that is 1 LSB off
+  // shows only where the sum sits next to a multiple of 2^15, so those tones
+  // are counted.
+  int adjoint_tones = 0;
+  int adjoint_steps = 0;
+
+  function automatic longint adjoint_round(input longint value);
+    longint shifted;
+    shifted = value >>> 15;
+    if (shifted > 32767) return 32767;
+    if (shifted < -32768) return -32768;
+    return shifted;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_weights.state.name() == "QUAD_1") begin
+      longint h [4];
+      longint r11;
+      longint r22;
+      longint r12_re;
+      longint r12_im;
+      longint exact [4];
+      for (int part = 0; part < 4; part++) begin
+        h[part] = longint'(dut.u_weights.h[part]);
+      end
+      r11      = longint'(dut.u_weights.r11);
+      r22      = longint'(dut.u_weights.r22);
+      r12_re   = longint'(dut.u_weights.r12_re);
+      r12_im   = longint'(dut.u_weights.r12_im);
+      exact[0] = r22 * h[0] - (r12_re * h[2] - r12_im * h[3]);
+      exact[1] = r22 * h[1] - (r12_re * h[3] + r12_im * h[2]);
+      exact[2] = r11 * h[2] - (r12_re * h[0] + r12_im * h[1]);
+      exact[3] = r11 * h[3] - (r12_re * h[1] - r12_im * h[0]);
+      adjoint_tones++;
+      for (int part = 0; part < 4; part++) begin
+        if (adjoint_round(exact[part] - 2) != adjoint_round(exact[part] + 2)) adjoint_steps++;
+        if (longint'(dut.u_weights.v[part]) != adjoint_round(exact[part])) begin
+          $error("adjoint part %0d of channel %0d: got %0d, expected %0d (sum %0d)", part,
+                 dut.u_weights.channel, dut.u_weights.v[part], adjoint_round(exact[part]), exact[part]);
+          errors++;
+        end
+      end
+    end
+  end
+
   // STIMULUS
   task automatic idle(input int cycles);
     repeat (cycles) begin
@@ -305,8 +353,13 @@ module estimator_tb;
         break;
       end
     end
+    if (beats_seen > 0 && adjoint_tones == 0) begin
+      $error("no tone reached the adjoint check");
+      errors++;
+    end
     $display("estimator %s: %0d FEC beats, %0d offsets, %0d timing corrections, %0d errors",
              case_dir, beats_seen, ifo_count, tcor_count, errors);
+    $display("adjoint: %0d tones checked, %0d parts within 2 of a 2^15 step", adjoint_tones, adjoint_steps);
     if (errors == 0) begin
       $display("PASS");
     end else begin
