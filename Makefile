@@ -4,6 +4,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks/checks.mk
 include tests/scan/scan.mk
+include tests/lanes/lanes.mk
+include flow/views.mk
 -include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/umbriel_pcr.toml
@@ -63,10 +65,12 @@ check-routed-bad: $(REPORTS_DIR)/5_route.rpt
 ci:
 	tests/run_ci.sh
 
-# The whole design is built to GDS, the project's own layout checks run on
-# it, and then the sign-off command.
+# The whole design is built to GDS, the project's own layout checks, the
+# lane report and the hand-off views are made from it, and then the sign-off
+# command runs.
 signoff: final
 	$(MAKE) check-routed
 	$(MAKE) check-clock-tree check-utilization STAGE=route
 	$(MAKE) scan-shift
+	$(MAKE) lane-report views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
