@@ -162,3 +162,15 @@ equivalence-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(
 # SIMULATION THREADS
 # $(call sim_threads,N) caps the threads of a simulation run and of its build.
 sim_threads = --threads $(1) --build-threads $(1)
+
+# CELLS BY UNIT
+# A second synthesis keeps every module whole, so that each unit's cells can
+# be counted for the specification's size table. Nothing is optimized across
+# the module ports, so its total is a little above the flat synthesis.
+UNIT_CELLS_DIR = $(FLOW_BUILD)/unit_cells
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p $(UNIT_CELLS_DIR)
+	UNIT_COUNT_DIR=$(UNIT_CELLS_DIR) $(SYNTH_TOOL) $(CURDIR)/tools/unit_cells.tcl > $(UNIT_CELLS_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(UNIT_CELLS_DIR)/synth.log; exit 1; }
+	$(PYTHON) $(CURDIR)/tools/unit_cells.py $(UNIT_CELLS_DIR)/results.rpt $(DESIGN_NAME) | tee $(UNIT_CELLS_DIR)/units.txt
