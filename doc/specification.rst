@@ -44,12 +44,95 @@ Sizes
 
 ``LANES`` is the sizing parameter (2 to 8). There are ``CHANNELS`` = 2 x
 ``LANES`` channels, one ring and one detector lane per two channels. The plan
-was six lanes at about 105,000 instances. The first synthesis gave 194,855
-cells at six lanes, and each lane adds about 17,300, so two lanes come
-nearest the planned instance count and ``LANES`` is 2 (``runs/001``). The
-sizes below are per channel or per ring where they scale, and the symbol
-budgets are given for twelve channels, which is the most the units are built
-for.
+was six lanes at about 105,000 instances as placed, and its unit estimates
+come to about 72,000 synthesized cells at two lanes. The first synthesis gave
+194,855 cells at six lanes, which is beyond the sign-off's capacity of about
+150,000 synthesized cells, and each lane adds about 17,300. Two lanes come
+nearest the planned count, so ``LANES`` is 2 (``runs/001``).
+
+At two lanes the block synthesizes to 134,387 standard cells, 22,927 of them
+registers, and has 150,369 instances as placed and routed (commit
+``c583477``). That is within the sign-off's capacity but nearly twice the
+plan. The table counts each unit in a synthesis of the same commit in which
+every module is kept whole. It has 135,328 standard cells, 941 more than the
+flat synthesis, because no logic is optimized across the module ports. The
+seven SRAM macros are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesized
+     - Registers
+   * - Detector lanes (two)
+     - 19,000
+     - 28,631
+     - 3,600
+   * - Rings, sample fetch and merge
+     - in the lanes
+     - 5,640
+     - 1,032
+   * - Capture (two)
+     - 3,000
+     - 6,820
+     - 1,624
+   * - Round assembler
+     - 1,000
+     - 2,721
+     - 769
+   * - Restart controller
+     - 2,000
+     - 3,787
+     - 736
+   * - Synchronizer
+     - 9,000
+     - 17,464
+     - 3,369
+   * - FFT
+     - 18,000
+     - 18,949
+     - 5,701
+   * - Estimator and combiner
+     - 16,000
+     - 47,263
+     - 5,155
+   * - Command, event and FEC ports
+     - 4,000
+     - 3,788
+     - 776
+   * - Clock muxes, reset synchronizers and top
+     - not planned
+     - 265
+     - 6
+   * - Block
+     - 72,000
+     - 135,328
+     - 22,768
+
+Most of the excess lies in three units:
+
+* The estimator and combiner has three times its estimate. The front end
+  (LTF storage, channel estimate, covariance and combining) alone has 18,541
+  cells, the output pass 9,780, the weights 7,185 and the four shared
+  multipliers 5,642.
+* The synchronizer has nearly twice its estimate. The timing search (3,484
+  cells) and the rotator with its three multipliers (4,571) are its largest
+  parts, and 6,965 cells lie outside its submodules.
+* Each detector lane has about 14,300 cells against 9,500. The metrics take
+  8,700 of them, of which the three complex multipliers are 2,940, and each
+  lane holds 1,800 registers.
+
+The capture units are more than twice their estimate because the 16-word
+asynchronous FIFO is built from flops (2,588 cells and 598 registers in each
+unit). The round assembler and the restart controller keep their state in
+flops and come to 2.7 and 1.9 times their estimates. The sample fetch, about
+2,400 cells per ring, was not in the plan. The FFT is within 6% of its
+estimate, and the ports are below theirs.
+
+The derived sizes below are per channel or per ring where they scale, and
+the symbol budgets are given for twelve channels, which is the most the
+units are built for. The cell counts come from ``make unit-cells``.
 
 .. list-table::
    :header-rows: 1
