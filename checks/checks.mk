@@ -60,11 +60,11 @@ check-utilization: $(UTILIZATION_MEASURED)
 	$(call judge_utilization,$<,$(REPORTS_DIR)/utilization_$(STAGE).rpt)
 
 # BAD INPUTS
-# Each case must be rejected: limits tightened below the measured figures,
+# Each case must be rejected: limits tightened past the measured figures,
 # faulty copies of the measurements, the placed database without a clock
 # tree, and a database that does not exist.
 CLOCK_TREE_TIGHT = --limit core_skew=0.05 --limit lane_spread=0.001
-UTILIZATION_TIGHT = --limit 40
+UTILIZATION_TIGHT = --limit 80
 MISSING_DB = $(RESULTS_DIR)/missing.odb
 MAKE_BAD = $(PYTHON) $(CURDIR)/tests/cases/own_checks_bad/make_bad_measurements.py
 

@@ -271,21 +271,23 @@ def check_macros(design, masters, core, report):
     covariance = find_macros(design, COVARIANCE, "COVARIANCE_MACRO", 1)[0]
     state = find_macros(design, STATE, "STREAM_STATE_MACRO", 1)[0]
     bank = find_macros(design, WIDE, "CE_BANK_MACROS", 1)[0]
+    lower = box(buffer0)[1]
     pin_edge = box(buffer0)[3]
     upper = box(state)[1]
-    placed("FFT buffer 0", buffer0, "FS", west(buffer0) and box(buffer0)[1] >= floor)
-    placed("FFT buffer 1", buffer1, "FS", box(buffer1)[1] >= floor and abs(box(buffer1)[3] - pin_edge) <= 0.01,
-           box(covariance)[0] - box(buffer1)[2] >= south_corridor - 0.5)
-    placed("covariance", covariance, "FS", east(covariance) and box(covariance)[1] >= floor,
-           abs(box(covariance)[3] - pin_edge) <= 0.01)
+    lane_band = design["regions"]["lane_band"]
+    placed("FFT buffer 0", buffer0, "FS", west(buffer0) and lower >= floor)
+    placed("FFT buffer 1", buffer1, "FS", east(buffer1) and abs(box(buffer1)[1] - lower) <= 0.01)
+    placed("covariance", covariance, "FS", abs(box(covariance)[1] - lower) <= 0.01,
+           box(buffer1)[0] - box(covariance)[2] >= south_corridor - 0.5)
     inset = box(state)[0] - core[0]
     placed("stream state", state, "N", abs(inset - halo) <= 1.0, upper - pin_edge >= channel - 0.5)
-    placed("CE bank", bank, "N", east(bank), abs(box(bank)[1] - upper) <= 0.01)
-    lane_band = design["regions"]["lane_band"]
+    placed("CE bank", bank, "N", east(bank) and abs(box(bank)[3] + halo - lane_band[0]) <= 0.01,
+           box(bank)[1] >= upper - 0.01)
     rows_top = max(box(found)[3] for found in (state, bank))
-    report.item("south rows under the lane band", rows_top + 2 * halo <= lane_band[0],
+    report.item("south rows under the lane band", rows_top + halo <= lane_band[0] + 0.01,
                 f"upper row up to {rows_top:.1f} um, lane band from {lane_band[0]:.1f} um, "
-                f"channel {upper - pin_edge:.1f} um (least {channel:.0f})")
+                f"west channel {upper - pin_edge:.1f} um (least {channel:.0f}), "
+                f"east channel {box(bank)[1] - pin_edge:.1f} um")
 
     macros = [(name, component) for name, component in design["components"].items()
               if masters[component["master"]]["block"]]

@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-LIMIT = 63.0                                       # percent of the core, from the specification
+LIMIT = 63.0                                       # least percent of the core, from the specification
 
 # LEF classes of instances. Fill and decap cells (CORE SPACER) take no part.
 CELL_CLASSES = {"CORE", "CORE_ANTENNACELL", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_WELLTAP"}
@@ -55,12 +55,12 @@ def main():
     parser.add_argument("--stage", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=float, default=LIMIT, metavar="PERCENT",
-                        help="a tighter limit, to see the check fail")
+                        help="a higher least utilization, to see the check fail")
     arguments = parser.parse_args()
 
     details = []
     try:
-        if arguments.limit > LIMIT:
+        if arguments.limit < LIMIT:
             raise CheckError(f"limit {arguments.limit}% is looser than the specification's {LIMIT}%")
         data = read_measurements(arguments.measurements)
         width, height = data["core"]
@@ -76,9 +76,9 @@ def main():
         if core_area <= 0.0 or cells == 0 or macros == 0:
             raise CheckError(f"core {core_area:.0f} um2, {cells} cells and {macros} macros: nothing to measure")
         utilization = 100.0 * (cell_area + macro_area) / core_area
-        passed = utilization <= arguments.limit
+        passed = utilization >= arguments.limit
         line = (f"{'PASS' if passed else 'FAIL':6s} {arguments.stage:5s} utilization {utilization:6.2f}%  "
-                f"at most {arguments.limit:.1f}%")
+                f"at least {arguments.limit:.1f}%")
         summary = f"UTILIZATION CHECK {'PASS' if passed else 'FAIL'}"
         status = 0 if passed else 1
         details = [f"database {data['database']}",

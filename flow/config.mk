@@ -42,6 +42,11 @@ export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 63
 export CORE_ASPECT_RATIO = 0.8
 export CORE_MARGIN = 10.08
+# The outline is fixed from the areas at RTL freeze: 2,621,826 um2 of routed
+# cells and 753,417 um2 of macros at 63% give a 5:4 core of 2587.68 x
+# 2067.66 um (547 rows) and a die of 2607.84 x 2090.34 um (5,451,270 um2).
+# Without it the core is sized from the synthesized cells and CELL_GROWTH.
+export FLOORPLAN_CORE ?= 2587.68 2067.66
 # Scan, the clock trees and repair add about a quarter to the synthesized
 # cell area.
 export CELL_GROWTH = 1.25
@@ -127,8 +132,6 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # OVERRIDES
-# FLOORPLAN_CORE fixes the core as "width height" in microns, and
-# LANE_BAND_HEIGHT the band between macro rows A and B, in place of the
-# sizes derived from the netlist.
-export FLOORPLAN_CORE
+# LANE_BAND_HEIGHT fixes the band between macro rows A and B, in place of the
+# height derived from the netlist.
 export LANE_BAND_HEIGHT

@@ -173,7 +173,7 @@ place_macro -macro_name [[lindex $rings 1] getName] \
 # flipped to face north. The upper row faces south. In the west, the stream
 # state faces FFT buffer 0 across the synchronizer and the FFT input. In the
 # east, the CE bank faces the covariance and FFT buffer 1 across the
-# estimator and the FFT output. The pin edges of the lower row line up.
+# estimator and the FFT output.
 set lower_y [expr {$core_bottom + $::env(SOUTH_BAND) + $halo}]
 set lower_pins [expr {$lower_y + $buffer_height}]
 set upper_y [expr {$lower_pins + $::env(SOUTH_CHANNEL)}]
@@ -181,20 +181,31 @@ set upper_top [expr {$upper_y + max($state_height, $wide_height)}]
 if {$upper_top + 2 * $halo > $band_bottom} {
   error [format "floorplan: south region of %.1f um is too low for its macro rows" $south_height]
 }
-set covariance_x [snap_down [expr {$core_right - $covariance_width}] 0.005]
-set buffer1_x [snap_down [expr {$covariance_x - $::env(SOUTH_CORRIDOR) - $buffer_width}] $site_width]
 
+# FFT buffer 1 stands in the south-east corner and the covariance west of
+# it, so that only the narrower buffer walls off part of the south band,
+# east of the MAC pins. Both rest on the band with their pins facing north.
+set buffer1_x [snap_down [expr {$core_right - $buffer_width}] 0.005]
+set covariance_x [snap_down [expr {$buffer1_x - $::env(SOUTH_CORRIDOR) - $covariance_width}] $site_width]
 place_macro -macro_name [$fft_buffer0 getName] -location [list $core_left $lower_y] -orientation MX -exact
 place_macro -macro_name [$fft_buffer1 getName] -location [list $buffer1_x $lower_y] -orientation MX -exact
-place_macro -macro_name [$covariance getName] \
-  -location [list $covariance_x [expr {$lower_pins - $covariance_height}]] -orientation MX -exact
+place_macro -macro_name [$covariance getName] -location [list $covariance_x $lower_y] -orientation MX -exact
+
 # The stream state stands one halo in from the west edge. Nets between the
 # synchronizer and FFT cells to its north and south pass round its west end,
 # and the die margin alone left the global route short of tracks there.
 place_macro -macro_name [$stream_state getName] -location [list [expr {$core_left + $halo}] $upper_y] \
   -orientation R0 -exact
+
+# The CE bank stands one halo under the lane band, so that the estimator's
+# channel reaches up to the band and leaves no area walled off behind the
+# bank.
+set bank_y [expr {$band_bottom - $halo - $wide_height}]
+if {$bank_y < $upper_y} {
+  error [format "floorplan: CE bank at %.1f um would stand below the upper row at %.1f um" $bank_y $upper_y]
+}
 place_macro -macro_name [$ce_bank getName] \
-  -location [list [snap_down [expr {$core_right - $wide_width}] 0.005] $upper_y] -orientation R0 -exact
+  -location [list [snap_down [expr {$core_right - $wide_width}] 0.005] $bank_y] -orientation R0 -exact
 
 foreach inst $placed_by_script {
   $inst setPlacementStatus FIRM
@@ -212,21 +223,17 @@ foreach inst $placed_by_script {
     [expr {min([microns [$box xMax]] + $halo, $core_right)}] [expr {min([microns [$box yMax]] + $halo, $core_top)}]]
 }
 
-# BEHIND THE EAST MACROS
-# The covariance memory and the CE bank wall the estimator's channel off
-# from the south band under the one and from the south region over the
-# other. Logic of the estimator placed behind either macro reaches the
-# channel only round it, through the corridor, along the die edge or past
-# the end of the CE bank. Soft blockages keep the global placer out of both
-# areas, while port buffers and legalization may still use them. A partial
-# blockage at 20% was tried first under the covariance, and the legalizer
-# then moved the cells that the placer had left there by up to 440 um.
-set covariance_box [$covariance getBBox]
-create_blockage -region [list [expr {[microns [$covariance_box xMin]] - $halo}] $core_bottom \
-  $core_right [expr {[microns [$covariance_box yMin]] - $halo}]] -soft
-set bank_box [$ce_bank getBBox]
-create_blockage -region [list [expr {[microns [$bank_box xMin]] - $halo}] [expr {[microns [$bank_box yMax]] + $halo}] \
-  $core_right $band_bottom] -soft
+# BEHIND FFT BUFFER 1
+# Logic placed under FFT buffer 1 would reach the estimator's channel only
+# round the buffer, so a soft blockage keeps the global placer out of the
+# band there, while port buffers and legalization may still use it. Without
+# it, estimator cells filled the corner and 19 gcell edges overflowed at
+# global route. A partial blockage at 20% was tried earlier under the
+# covariance, and the legalizer then moved the cells that the placer had
+# left there by up to 440 um.
+set buffer1_box [$fft_buffer1 getBBox]
+create_blockage -region [list [expr {[microns [$buffer1_box xMin]] - $halo}] $core_bottom \
+  $core_right [expr {[microns [$buffer1_box yMin]] - $halo}]] -soft
 
 # CORE CLOCK ROOT
 # The core clock mux stands at the middle of the seam between the lane band

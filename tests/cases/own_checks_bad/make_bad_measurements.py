@@ -38,6 +38,11 @@ def clock_tree_cases(slow):
     }
 
 
+def wider_core(line):
+    fields = line.split("\t")
+    return "\t".join([fields[0], f"{2 * float(fields[1]):.3f}", fields[2]])
+
+
 def utilization_cases(measured):
     core = first_index(measured, lambda fields: fields[0] == "core", "core line")
     end = first_index(measured, lambda fields: fields[0] == "end", "end line")
@@ -45,6 +50,7 @@ def utilization_cases(measured):
         "no_core_line": measured[:core] + measured[core + 1:],
         "unknown_class": measured[:end] + ["class\tCOVER\t1\t100.000"] + measured[end:],
         "stopped_early": measured[:end],
+        "wide_core": measured[:core] + [wider_core(measured[core])] + measured[core + 1:],
     }
 
 
