@@ -119,7 +119,9 @@
    "tests/cases/ifo",
    "tests/cases/drift",
    "tests/cases/large_cfo",
-   "tests/cases/idle"
+   "tests/cases/idle",
+   "tests/cases/cov/soft_exact",
+   "tests/cases/cov/ifo_range"
   ],
   "seconds": 40,
   "plusargs": [
@@ -130,11 +132,11 @@
    "+test=lane0_reset",
    "+test=lane1_reset",
    "+test=fec_backpressure",
+   "+test=fec_stall",
    "+test=config_traffic",
    "+test=framing",
-   "+test=gain_step",
-   "+test=ifo_drift",
-   "+test=large_cfo"
+   "+test=frequency",
+   "+test=soft_exact"
   ],
   "timescale": "1ns/1ps"
  },

@@ -119,6 +119,12 @@ module umbriel_pcr_tb;
     .fec_data   (fec_data)
   );
 
+  // RUN LENGTHS
+  localparam int IDLE_INSTANTS     = 1000;   // lines of the idle case
+  localparam int LANE_ERROR_IDLE   = 1000;
+  localparam int FEC_STALL_IDLE    = 500;
+  localparam int IFO_GROUP_SPACING = 1440;   // instants between the groups of the ifo_range case
+
   // CORE CLOCK
   real    period_ns = 7.8125;
   longint watchdog_cycles = 64'd3_000_000;
@@ -233,42 +239,98 @@ module umbriel_pcr_tb;
   // CASE TABLE
   // Runs on the model's cases read their samples from the model's folders,
   // one part after another; the reset and framing runs use the own case.
+  // Some runs play a second case behind the first.
   string case_key;
 
   task automatic load_stimulus();
-    string names [3];
-    case (test_name)
-      "fec_backpressure":
-        case_key = "workload";
-      "core_reset", "lane0_reset", "lane1_reset", "config_traffic", "framing":
-        case_key = "waves";
-      default:
-        case_key = test_name;
-    endcase
-    names[0] = case_key;
-    case (case_key)
-      "large_cfo": names[1] = "idle";
-      "ifo_drift": begin
-        names[0] = "ifo";
-        names[1] = "drift";
-      end
-      default: ;
-    endcase
     clear_case();
-    load_truth({"tests/cases/tb_", case_key, "/truth.hex"});
-    if (failures > 0) begin
+    case (test_name)
+      "workload", "strong_under_weak": begin
+        append_case({"tests/cases/tb_", test_name, "/truth.hex"}, '{{"tests/cases/", test_name, "/samples.hex"}});
+      end
+      "back_to_back": begin
+        append_case("tests/cases/tb_back_to_back/truth.hex", '{"tests/cases/back_to_back/samples.hex"});
+        append_case("tests/cases/tb_gain_step/truth.hex", '{"tests/cases/gain_step/samples.hex"});
+      end
+      "fec_backpressure": begin
+        append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"});
+      end
+      "fec_stall": begin
+        append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"});
+        append_idle(LANE_ERROR_IDLE);
+      end
+      "fec_stall_recovery": begin
+        append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"});
+        append_idle(FEC_STALL_IDLE);
+        append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"}, 1'b1);
+      end
+      "core_reset", "lane0_reset", "lane1_reset", "config_traffic": begin
+        append_case("tests/cases/tb_waves/truth.hex", '{"tests/cases/tb_waves/samples.hex"});
+      end
+      "framing": begin
+        append_case("tests/cases/tb_waves/truth.hex", '{"tests/cases/tb_waves/samples.hex"});
+        append_idle(LANE_ERROR_IDLE);
+      end
+      "frequency": begin
+        append_case("tests/cases/tb_ifo_drift/truth.hex", '{"tests/cases/ifo/samples.hex",
+                                                            "tests/cases/drift/samples.hex"});
+        append_case("tests/cases/tb_large_cfo/truth.hex", '{"tests/cases/large_cfo/samples.hex",
+                                                            "tests/cases/idle/samples.hex"});
+      end
+      "soft_exact", "ifo_range_full": begin
+        append_case("tests/cases/cov/soft_exact/truth.hex", '{"tests/cases/cov/soft_exact/samples.hex"});
+        load_soft_symbols("tests/cases/cov/soft_exact/symbols.hex", MAX_SOFT_SYMBOLS);
+        append_case("tests/cases/cov/ifo_range/truth.hex", '{"tests/cases/cov/ifo_range/samples.hex"});
+        load_soft_symbols("tests/cases/cov/ifo_range/symbols.hex", test_name == "soft_exact" ? 16 : MAX_SOFT_SYMBOLS);
+        if (test_name == "soft_exact") begin
+          keep_instants(case_start[1] + 2 * IFO_GROUP_SPACING);
+        end
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    note($sformatf("test %s: %0d instants in %0d cases, %0d packets", test_name, instants, case_count, pkt_count));
+  endtask
+
+  // The stimulus ends early, and the packets that start after its end are dropped.
+  function automatic void keep_instants(int length);
+    int kept;
+    kept = 0;
+    for (int p = 0; p < pkt_count; p++) begin
+      if (pkt_start[p] < length && kept != p) begin
+        fail("packets are not in start order");
+      end else if (pkt_start[p] < length) begin
+        kept = p + 1;
+      end
+    end
+    pkt_count = kept;
+    instants = length;
+  endfunction
+
+  // Idle instants behind the cases, read from the idle case as often as needed.
+  function automatic void append_idle(int length);
+    int base;
+    int chunk;
+    base = instants;
+    if (base + length > MAX_INSTANTS) begin
+      fail($sformatf("%0d idle instants do not fit behind %0d", length, base));
       return;
     end
-    if (truth[3] == 1) begin
-      load_samples({"tests/cases/tb_", case_key, "/samples.hex"}, 0);
-    end else begin
-      for (int part = 0; part < parts; part++) begin
-        load_samples({"tests/cases/", names[part], "/samples.hex"}, part);
+    for (int done = 0; done < length; done += chunk) begin
+      chunk = length - done < IDLE_INSTANTS ? length - done : IDLE_INSTANTS;
+      $readmemh("tests/cases/idle/samples.hex", samples, (base + done) * LANE_WORDS, (base + done + chunk) * LANE_WORDS - 1);
+    end
+    for (int i = base * LANE_WORDS; i < (base + length) * LANE_WORDS; i++) begin
+      if (samples[i] === '1 || int'(samples[i][31:28]) != i % CHANNELS) begin
+        fail($sformatf("idle word %0d is missing or carries the wrong tag", i - base * LANE_WORDS));
+        return;
       end
     end
-    note($sformatf("test %s on case %s: %0d instants in %0d parts, %0d packets", test_name, case_key, instants,
-                   parts, pkt_count));
-  endtask
+    case_start[case_count] = base;
+    case_count++;
+    instants = base + length;
+  endfunction
 
   // MAIN SEQUENCE
   initial begin
@@ -286,6 +348,9 @@ module umbriel_pcr_tb;
     prepare_test();
     plan_expectations();
     watchdog_cycles = longint'(instants + drain_instants + 600) * INSTANT_CYCLES + 20000;
+    if (test_name == "config_traffic") begin
+      watchdog_cycles += 200_000;
+    end
 
     // Power-up: lanes first, then the core, each from its own reset.
     cycles(20);
@@ -298,6 +363,13 @@ module umbriel_pcr_tb;
     read_registers(REG_ID, 8);
     wait_responses(4000);
     cycles(2 * INSTANT_CYCLES);
+    if (lane_up_events[0] != 1 || lane_up_events[1] != 1) begin
+      fail($sformatf("lanes reported up %0d and %0d times after power-up, expected once each", lane_up_events[0],
+                     lane_up_events[1]));
+    end
+    if (test_name == "config_traffic") begin
+      run_commands();
+    end
     lane_up_initial[0] = lane_up_events[0];
     lane_up_initial[1] = lane_up_events[1];
 
@@ -313,6 +385,10 @@ module umbriel_pcr_tb;
     finish_test();
     wait_responses(8000);
     final_checks();
+    stream_checks();
+    if (soft_check && soft_matched != soft_count) begin
+      fail($sformatf("%0d of %0d expected soft symbols arrived and matched", soft_matched, soft_count));
+    end
     if (test_name == "core_reset") begin
       run_core_reset_command();
       if (expected_responses.size() != 0 || command_queue.size() != 0) begin
@@ -331,11 +407,25 @@ module umbriel_pcr_tb;
       "workload": begin
         evt_ready_percent = 90;
       end
+      "back_to_back": begin
+        round_delay_ns[1] = 250.0;
+      end
       "fec_backpressure": begin
         fec_ready_percent = 35;
         fec_stall_period = 23_000;
         fec_stall_cycles = 6_000;
         evt_ready_percent = 70;
+        channel_policy[1] = POLICY_RELEASE;
+        channel_policy[2] = POLICY_STALE_FIRST;
+        channel_policy[3] = POLICY_SYMBOL_LIMIT;
+      end
+      "fec_stall", "fec_stall_recovery": begin
+        lane_abort_allowed = 1'b1;
+        lane_abort_reason = 3;
+        evt_ready_percent = 70;
+      end
+      "soft_exact", "ifo_range_full": begin
+        drain_instants = 250;
       end
       "config_traffic": begin
         cmd_valid_percent = 60;
@@ -391,8 +481,15 @@ module umbriel_pcr_tb;
       "lane0_reset":      run_lane_reset(0);
       "lane1_reset":      run_lane_reset(1);
       "config_traffic":   run_config_traffic();
-      "framing":          run_framing();
-      "ifo_drift":        run_ifo_drift();
+      "framing": begin
+        run_framing();
+        run_lane_errors();
+      end
+      "frequency":        run_frequency();
+      "fec_backpressure": run_event_stall();
+      "fec_stall", "fec_stall_recovery": run_fec_stall();
+      "soft_exact":       run_soft_exact(2);
+      "ifo_range_full":   run_soft_exact(3);
       default: ;
     endcase
   endtask
@@ -583,8 +680,8 @@ module umbriel_pcr_tb;
 
   // FREQUENCY OFFSET AND DRIFT
   // The offset part runs with the window 8 instants into the cyclic prefix,
-  // the drift part with the reset value.
-  task automatic run_ifo_drift();
+  // the drift and large offset parts with the reset value.
+  task automatic run_frequency();
     write_register(REG_WINDOW_ADVANCE, 32'h0000_0008);
     read_registers(REG_WINDOW_ADVANCE, 1);
     wait_instant(part_start[1]);
@@ -683,5 +780,411 @@ module umbriel_pcr_tb;
     end
     wait_responses(4000);
   endtask
+
+  // Every response must arrive within the limit.
+  task automatic wait_all_responses(int limit);
+    wait_responses(limit);
+    if (expected_responses.size() > 0 || command_queue.size() > 0) begin
+      fail($sformatf("%0d responses and %0d command words still owed after %0d cycles",
+                     expected_responses.size(), command_queue.size(), limit));
+    end
+  endtask
+
+  task automatic wait_injection();
+    while (!injection_done()) begin
+      cycles(16);
+    end
+    cycles(400);
+  endtask
+
+  task automatic expect_lane_status(logic [31:0] mask, logic [31:0] value);
+    read_registers(REG_LANE_STATUS, 1, mask, value);
+    wait_all_responses(4000);
+  endtask
+
+  // A core reset of a given length. The MAC keeps offering the rest of a
+  // packet cut by the reset, or else a one-word packet, so the parser has
+  // its packet to discard on the pins in the first cycle after the release.
+  task automatic pulse_core_reset_cycles(int hold_cycles);
+    @(negedge core_clk);
+    #(period_ns / 5.0);
+    core_rst_n = 1'b0;
+    on_core_reset();
+    begin_disruption(0, 1'b1);
+    cycles(hold_cycles);
+    command_hold = 1'b0;
+    mac.release_events();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // COMMANDS
+  // These run before the stimulus starts, so no lane word is judged while
+  // the thresholds are cleared, and end with a core reset that restores
+  // every register.
+  task automatic run_commands();
+    logic [31:0] values [8];
+    int ups [2];
+    int seen;
+    int valid_percent;
+    int ready_percent;
+
+    valid_percent = cmd_valid_percent;
+    ready_percent = evt_ready_percent;
+    cmd_valid_percent = 100;
+    evt_ready_percent = 100;
+
+    // Reads: length and address errors, then the whole map
+    read_registers(REG_ID, 0);
+    read_registers(REG_ID, 9);
+    read_registers(REG_CHANNEL_STATE, 2);
+    read_registers(8'h0A, 1);
+    read_registers(8'hFF, 1);
+    raw_command(header(OP_READ, REG_ID, 8'hB1, 1), 1, 1, ERR_LENGTH);
+    read_registers(REG_ID, 8);
+    read_registers(REG_LANE_STATUS, 2, 32'hFFFF_FFFF, 32'h0000_0000);
+
+    // Writes: length and address errors leave every register as it was
+    raw_command(header(OP_WRITE, REG_SOFT_SCALE, 8'hB2, 1), 0, 0, ERR_LENGTH);
+    raw_command(header(OP_WRITE, REG_CHANNEL_ENABLE, 8'hB3, 0), 1, 1, ERR_LENGTH);
+    raw_command(header(OP_WRITE, REG_CHANNEL_ENABLE, 8'hB4, 9), 9, 9, ERR_LENGTH);
+    raw_command(header(OP_WRITE, REG_DETECT_THRESHOLD, 8'hB5, 3), 2, 2, ERR_LENGTH);
+    raw_command(header(OP_WRITE, REG_DETECT_THRESHOLD, 8'hB6, 2), 3, 3, ERR_LENGTH);
+    write_register(8'h0A, 32'h1);
+    write_register(8'h40, 32'h1);
+    for (int i = 0; i < 8; i++) begin
+      values[i] = 32'hFFFF_FFFF;
+    end
+    write_registers(REG_DETECT_THRESHOLD, 8, values);
+    write_registers(REG_ID, 2, values);
+    read_registers(REG_ID, 8);
+
+    // Every writable register at once, with all bits set, then cleared.
+    // The cleared thresholds would pass on noise, so the same write turns
+    // every channel off.
+    write_registers(REG_CHANNEL_ENABLE, 8, values);
+    read_registers(REG_CHANNEL_ENABLE, 8, 32'hFFFF_FFFF, 32'h0000_0000);
+    for (int i = 0; i < 8; i++) begin
+      values[i] = 32'h0;
+    end
+    write_registers(REG_CHANNEL_ENABLE, 7, values);
+    read_registers(REG_ID, 8);
+    for (int i = 0; i < 7; i++) begin
+      values[i] = 32'h5A5A_5A5A + 32'(i * 32'h0101_0101);
+    end
+    values[0] = 32'hFFFF_FFF0;
+    write_registers(REG_CHANNEL_ENABLE, 7, values);
+    read_registers(REG_CHANNEL_ENABLE, 7);
+
+    // Unknown opcodes, with words to discard up to cmd_last
+    raw_command({4'h0, 4'h0, 8'h01, 8'hC0, 8'h01}, 2, 2, ERR_OPCODE);
+    raw_command({4'h5, 4'h0, 8'h01, 8'hC5, 8'h01}, 0, 0, ERR_OPCODE);
+    raw_command({4'h8, 4'h0, 8'h01, 8'hC8, 8'h01}, 1, 1, ERR_OPCODE);
+    raw_command({4'hF, 4'h0, 8'h01, 8'hCF, 8'h01}, 3, 3, ERR_OPCODE);
+
+    // Packet commands on idle channels and with bad framing
+    for (int c = 0; c < CHANNELS; c++) begin
+      packet_end(c, 0, 3, ERR_EPOCH);
+      release_packet(c, c + 1, ERR_EPOCH);
+    end
+    packet_end(CHANNELS, 1, 3, ERR_CHANNEL);
+    release_packet(CHANNELS + 1, 1, ERR_CHANNEL);
+    raw_command(header(OP_PACKET_END, 0, 8'hD1, 2), 2, 2, ERR_LENGTH);
+    raw_command(header(OP_PACKET_END, 0, 8'hD2, 1), 0, 0, ERR_LENGTH);
+    raw_command(header(OP_RELEASE, 1, 8'hD3, 0), 1, 1, ERR_LENGTH);
+    raw_command(header(OP_RELEASE, 1, 8'hD4, 1), 2, 2, ERR_LENGTH);
+    read_channel_state();
+    wait_all_responses(20000);
+
+    // Responses stay in command order through a stalled event stream
+    seen = responses_seen;
+    evt_ready_percent = 0;
+    for (int i = 0; i < 6; i++) begin
+      read_registers(REG_CHANNEL_ENABLE + i, 3);
+      raw_command({4'h9, 4'h0, 8'h00, 8'(8'hE0 + i), 8'h00}, 0, 0, ERR_OPCODE);
+    end
+    cycles(1500);
+    if (responses_seen != seen || expected_responses.size() != 12) begin
+      fail($sformatf("%0d responses left while the event stream was held off", responses_seen - seen));
+    end
+    evt_ready_percent = 35;
+    cmd_valid_percent = 40;
+    wait_all_responses(20000);
+    evt_ready_percent = 100;
+    cmd_valid_percent = 100;
+
+    // A core reset between a WRITE header and its data: the data word is
+    // discarded, and every register is back at its reset value
+    ups[0] = lane_up_events[0];
+    ups[1] = lane_up_events[1];
+    values[0] = 32'h0000_0011;
+    values[1] = 32'h0000_0022;
+    command_sequence++;
+    push_word(header(OP_WRITE, REG_IFO_RANGE, 8'hF1, 2), 1'b1, 1'b0, 1'b1);
+    push_word(values[0], 1'b0, 1'b0, 1'b0);
+    push_word(values[1], 1'b0, 1'b1, 1'b0);
+    for (int i = 0; i < 4000 && !command_hold; i++) begin
+      @(posedge core_clk);
+    end
+    if (!command_hold) begin
+      fail("WRITE header never accepted before the core reset");
+    end
+    pulse_core_reset_cycles(300);
+    read_registers(REG_ID, 8);
+    read_registers(REG_LANE_STATUS, 2, 32'h00FF_FFFF, 32'h0000_0000);
+    wait_all_responses(8000);
+    cycles(4 * INSTANT_CYCLES);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_up_events[lane] != ups[lane] + 1) begin
+        fail($sformatf("lane %0d reported up %0d times after the core reset, expected once", lane,
+                       lane_up_events[lane] - ups[lane]));
+      end
+    end
+    cmd_valid_percent = valid_percent;
+    evt_ready_percent = ready_percent;
+  endtask
+
+  // LANE ERRORS
+  // They run in the idle part behind the framing case.
+  task automatic run_lane_errors();
+    int downs [2];
+    int ups [2];
+
+    wait_instant(case_start[1] + 20);
+    cycles(10 * INSTANT_CYCLES);
+    expect_lane_status(32'hFFFF_FFFF, 32'h0000_0000);
+
+    // Framing errors counted per pair
+    for (int i = 0; i < 3; i++) begin
+      inject_pair(0, 1'b1, 1'b0);
+    end
+    inject_late_word(1, 32'h1000_0000);
+    inject_pair(1, 1'b0, 1'b1);
+    wait_injection();
+    expect_lane_status(32'hFFFF_FFFF, 32'h0000_0303);
+
+    // Tag errors of both lanes add up
+    inject_word(0, 32'hF123_4567);
+    inject_word(0, 32'h4000_0000);
+    inject_word(1, 32'h7ABC_DEF0);
+    wait_injection();
+    expect_lane_status(32'hFFFF_FFFF, 32'h0003_0303);
+
+    // A write of any value clears all four counts
+    write_register(REG_LANE_STATUS, 32'h0000_0000);
+    expect_lane_status(32'hFFFF_FFFF, 32'h0000_0000);
+
+    // Counts saturate
+    for (int i = 0; i < 300; i++) begin
+      inject_pair(0, 1'b1, 1'b0);
+      inject_word(1, 32'hE000_0000);
+    end
+    wait_injection();
+    expect_lane_status(32'hFFFF_FFFF, 32'h00FF_00FF);
+    write_register(REG_LANE_STATUS, 32'hFFFF_FFFF);
+    expect_lane_status(32'hFFFF_FFFF, 32'h0000_0000);
+
+    // A round with two tags swapped is lost and counted
+    swap_round[1] = stimulus_instant() + 4;
+    cycles(10 * INSTANT_CYCLES);
+    read_registers(REG_LANE_STATUS, 1, 32'hFF00_FFFF, 32'h0000_0000);
+    wait_all_responses(4000);
+    if (last_read[0][23:16] == 0) begin
+      fail("a round with tags out of order counted no tag error");
+    end
+    write_register(REG_LANE_STATUS, 32'h0000_0000);
+    wait_all_responses(4000);
+
+    // Words that arrive during a long core reset are dropped and counted
+    // once the core is back
+    ups[0] = lane_up_events[0];
+    ups[1] = lane_up_events[1];
+    pulse_core_reset_cycles(48 * INSTANT_CYCLES);
+    read_registers(REG_ID, 1);
+    cycles(4 * INSTANT_CYCLES);
+    expect_lane_status(32'hFF00_FFFF, 32'hFF00_0000);
+    write_register(REG_LANE_STATUS, 32'h0000_0000);
+    wait_all_responses(4000);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_up_events[lane] != ups[lane] + 1) begin
+        fail($sformatf("lane %0d reported up %0d times after the core reset, expected once", lane,
+                       lane_up_events[lane] - ups[lane]));
+      end
+    end
+
+    // Lane resets in the middle of a word and between rounds each give one
+    // down and one up event, and no channel is open to abort
+    for (int k = 0; k < 2; k++) begin
+      downs[k] = lane_down_events[k];
+      ups[k] = lane_up_events[k];
+    end
+    reset_after_byte[0] = 1;
+    reset_half_cycles[0] = 7;
+    cycles(20 * INSTANT_CYCLES);
+    reset_after_byte[1] = 3;
+    reset_half_cycles[1] = 40;
+    cycles(20 * INSTANT_CYCLES);
+    for (int k = 0; k < 2; k++) begin
+      if (resets_applied[k] != 1) begin
+        fail($sformatf("lane %0d reset was not applied", k));
+      end
+      if (lane_down_events[k] != downs[k] + 1 || lane_up_events[k] != ups[k] + 1) begin
+        fail($sformatf("lane %0d reported down %0d and up %0d times for one reset", k,
+                       lane_down_events[k] - downs[k], lane_up_events[k] - ups[k]));
+      end
+    end
+
+    // A lane reset drops no word, so the count cleared before stays clear
+    read_registers(REG_LANE_STATUS, 1, 32'hFF00_0000, 32'h0000_0000);
+    read_channel_state();
+    read_registers(REG_ID, 2);
+    wait_all_responses(4000);
+  endtask
+
+  // EVENT STALL AND PACKET ENDS
+  // The symbol limit of 2 serves channel 3, RELEASE in the LTF channel 1
+  // and a stale PACKET_END first channel 2, as the run's policies set.
+  task automatic run_event_stall();
+    int r;
+    int ready_percent;
+
+    write_register(REG_SYMBOL_LIMIT, 32'h0000_0002);
+    read_registers(REG_SYMBOL_LIMIT, 1);
+    wait_all_responses(4000);
+
+    // The MAC holds the event stream while every channel is detected, so
+    // the flags wait and no event is lost
+    ready_percent = evt_ready_percent;
+    evt_ready_percent = 0;
+    read_registers(REG_ID, 1);
+    wait_instant(300);
+    if (rec_count != 0) begin
+      fail("an event was accepted while evt_ready was low");
+    end
+    evt_ready_percent = ready_percent;
+    wait_all_responses(8000);
+    cycles(400);
+    if (rec_count != pkt_count) begin
+      fail($sformatf("%0d detections after the stall, the case has %0d packets", rec_count, pkt_count));
+    end
+
+    // A PACKET_END whose count is not above the symbols issued ends the
+    // packet at once, and ENDED gives the count issued
+    r = rec_of[0][chan_epoch[0]];
+    while (rec_delivered[r] == 0 && stimulus_instant() < instants) begin
+      cycles(INSTANT_CYCLES);
+    end
+    rec_expected_symbols[r] = -1;
+    packet_end(0, chan_epoch[0], 1, 0);
+    wait_all_responses(4000);
+    cycles(20 * INSTANT_CYCLES);
+    if (chan_state[0] != STATE_ENDED) begin
+      fail("channel 0 did not end on a PACKET_END below its issued count");
+    end
+
+    // Commands for an ended packet's epoch are acknowledged and change
+    // nothing; any other epoch is an error
+    packet_end(0, chan_epoch[0], 3, 0);
+    release_packet(0, chan_epoch[0], 0);
+    packet_end(0, (chan_epoch[0] + 7) % 8, 3, ERR_EPOCH);
+    release_packet(0, (chan_epoch[0] + 1) % 8, ERR_EPOCH);
+    wait_all_responses(4000);
+  endtask
+
+  // Every epoch that ended or was aborted before sending a symbol sends no
+  // FEC packet at all.
+  function automatic void stream_checks();
+    string marker;
+    for (int r = 0; r < rec_count; r++) begin
+      if (!rec_terminated[r] && rec_delivered[r] == 0 && (rec_fec_end[r] >= 0 || rec_fec_abort[r] >= 0)) begin
+        marker = rec_fec_end[r] >= 0 ? "END" : "ABORT";
+        fail($sformatf("channel %0d epoch %0d sent no symbol but an FEC %s with index %0d", rec_channel[r], rec_epoch[r],
+                       marker, rec_fec_end[r] >= 0 ? rec_fec_end[r] : rec_fec_abort[r]));
+      end
+    end
+  endfunction
+
+  // FEC STALL
+  // The decoder stops for 600 instants once the first symbols are out. The
+  // rings hold 256 instants, so windows are lost and their streams aborted.
+  // In fec_stall_recovery the workload then plays again with the channels
+  // of each ring swapped, and every packet of it must be received in full
+  // with no abort.
+  task automatic run_fec_stall();
+    int aborted;
+    wait_instant(1230);
+    fec_ready_percent = 0;
+    wait_instant(1830);
+    fec_ready_percent = 100;
+    wait_instant(case_start[1] + 400);
+    aborted = 0;
+    for (int r = 0; r < rec_count; r++) begin
+      if (rec_abort_event[r] == EVT_LANE_ABORT) begin
+        aborted++;
+      end
+      if (chan_state[rec_channel[r]] == STATE_OPEN) begin
+        fail($sformatf("channel %0d is still open after the FEC stall", rec_channel[r]));
+      end
+    end
+    if (aborted == 0) begin
+      fail("no stream was aborted after a 600-instant FEC stall");
+    end
+    note($sformatf("%0d streams aborted by the FEC stall", aborted));
+    lane_abort_allowed = 1'b0;
+    read_channel_state();
+    wait_all_responses(4000);
+  endtask
+
+  // EXACT SOFT SYMBOLS AND INTEGER OFFSETS
+  // The ifo_range case has three groups of packets at integer offsets of
+  // -8, 0 and +8 tones. IFO_RANGE is written before each group: the reset
+  // value, 3 (under 8, so the true offset is out of reach) and 15. The
+  // soft_exact run plays the first two groups; ifo_range_full plays all
+  // three, and fails on the RTL because the four searches over 15 take
+  // longer than the 128 instants to the last channel's LTF2.
+  task automatic run_soft_exact(int groups);
+    int ranges [3] = '{8, 3, 15};
+    for (int group = 0; group < groups; group++) begin
+      wait_instant(case_start[1] + group * IFO_GROUP_SPACING + 4);
+      write_register(REG_IFO_RANGE, 32'(ranges[group]));
+      read_registers(REG_IFO_RANGE, 1);
+      wait_all_responses(4000);
+    end
+  endtask
+
+  task automatic soft_mismatch(logic [63:0] head, int beat, logic [63:0] expected, logic [63:0] got);
+    fail($sformatf("soft symbol of channel %0d epoch %0d symbol %0d, beat %0d: expected %h, got %h",
+                   head[59:56], head[55:53], head[52:42], beat, expected, got));
+    finish_run("");
+  endtask
+
+  int soft_beat = 0;
+  int soft_entry = -1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      soft_beat = 0;
+    end else if (soft_check && fec_valid && fec_ready) begin
+      if (soft_beat == 0) begin
+        soft_entry = -1;
+        if (fec_data[63:60] == 4'(FEC_SYMBOL)) begin
+          soft_entry = soft_entry_of(fec_data);
+          if (soft_entry < 0) begin
+            soft_mismatch(fec_data, 0, '0, fec_data);
+          end else if ((soft_expected[soft_entry * SOFT_ENTRY_WORDS] ^ fec_data) & ~(64'h7 << 53)) begin
+            soft_mismatch(fec_data, 0, soft_expected[soft_entry * SOFT_ENTRY_WORDS], fec_data);
+          end
+        end
+      end else if (soft_entry >= 0) begin
+        if (soft_expected[soft_entry * SOFT_ENTRY_WORDS + soft_beat] != fec_data) begin
+          soft_mismatch(soft_expected[soft_entry * SOFT_ENTRY_WORDS], soft_beat,
+                        soft_expected[soft_entry * SOFT_ENTRY_WORDS + soft_beat], fec_data);
+        end else if (soft_beat == SYMBOL_BEATS) begin
+          soft_matched++;
+        end
+      end
+      soft_beat = fec_last ? 0 : soft_beat + 1;
+    end
+  end
 
 endmodule

@@ -21,6 +21,8 @@ module umbriel_tb_lane #(
   bit          bad_frame = 0;
   int          reset_countdown = 0;
   int          next_reset = 0;
+  int          byte_reset_countdown = 0;
+  bit          injecting = 0;
 
   // CLOCK AND DATA
   // Data moves a quarter period after each edge, so every byte is centered
@@ -44,9 +46,22 @@ module umbriel_tb_lane #(
   end
 
   // BYTE SEQUENCER
+  function automatic void send_injected();
+    logic [9:0] entry;
+    entry = inject_bytes[LANE].pop_front();
+    frame = entry[8];
+    data = entry[7:0];
+  endfunction
+
   function automatic void drive(bit for_rising);
     if (lane_hold[LANE]) begin
       rst_n = 1'b0;
+    end else if (byte_reset_countdown > 0) begin
+      byte_reset_countdown--;
+      if (byte_reset_countdown == 0) begin
+        rst_n = 1'b1;
+        resets_applied[LANE]++;
+      end
     end else if (rst_n == 1'b0 && next_reset == 0 && lane_resets_done[LANE] == 0) begin
       rst_n = 1'b1;
     end
@@ -57,12 +72,29 @@ module umbriel_tb_lane #(
       end
     end
 
+    // Injected units go out whole between rounds
+    if (injecting && inject_bytes[LANE].size() > 0 && !(for_rising && inject_bytes[LANE][0][9])) begin
+      send_injected();
+      return;
+    end
+    injecting = 1'b0;
+
     if (byte_index < 0 && for_rising) begin
       start_word();
+      if (byte_index < 0 && inject_bytes[LANE].size() > 0) begin
+        injecting = 1'b1;
+        send_injected();
+        return;
+      end
     end
     if (byte_index >= 0) begin
       data = word[31 - 8 * byte_index -: 8];
       frame = bad_frame ? byte_index < 3 : byte_index < 2;
+      if (reset_half_cycles[LANE] > 0 && byte_index == reset_after_byte[LANE]) begin
+        rst_n = 1'b0;
+        byte_reset_countdown = reset_half_cycles[LANE];
+        reset_half_cycles[LANE] = 0;
+      end
       if (byte_index == 3) begin
         finish_word();
         byte_index = -1;
@@ -76,7 +108,9 @@ module umbriel_tb_lane #(
   endfunction
 
   function automatic void start_word();
-    if (!in_round && stream_started && instant < instants && $realtime >= stream_t0 + instant * instant_ns) begin
+    int sample_word;
+    if (!in_round && stream_started && instant < instants
+        && $realtime >= stream_t0 + instant * instant_ns + round_delay_ns[LANE]) begin
       in_round = 1'b1;
       word_index = 0;
     end
@@ -93,7 +127,11 @@ module umbriel_tb_lane #(
       lane_resets_done[LANE]++;
     end
 
-    word = samples[instant * LANE_WORDS + LANE * CHANNELS + word_index];
+    sample_word = word_index;
+    if (swap_round[LANE] == instant && word_index inside {1, 2}) begin
+      sample_word = 3 - word_index;
+    end
+    word = samples[instant * LANE_WORDS + LANE * CHANNELS + sample_word];
     bad_frame = 1'b0;
     for (int i = 0; i < frame_error_count[LANE]; i++) begin
       if (frame_error_instant[LANE][i] == instant && frame_error_word[LANE][i] == word_index) begin

@@ -6,10 +6,11 @@ package umbriel_tb_pkg;
   localparam int CHANNELS          = 4;     // LANES = 2, as synthesized
   localparam int LANES             = CHANNELS / 2;
   localparam int LANE_WORDS        = 2 * CHANNELS;
-  localparam int MAX_INSTANTS      = 4096;
+  localparam int MAX_INSTANTS      = 8192;
   localparam int MAX_PACKETS       = 128;
   localparam int MAX_RECORDS       = 256;
   localparam int MAX_DISRUPTIONS   = 8;
+  localparam int MAX_SOFT_SYMBOLS  = 32;
   localparam int TRUTH_WORDS       = 65536;
   localparam int TRUTH_HEADER      = 8;
   localparam int PACKET_WORDS      = 8;
@@ -142,6 +143,21 @@ package umbriel_tb_pkg;
   int  tag_error_count [2] = '{default: 0};
   int  tag_error_instant [2][4] = '{default: '{default: 0}};
   int  tag_error_word [2][4] = '{default: '{default: 0}};
+
+  // INJECTED BYTES
+  // Each entry is {first, frame, data} for one edge, where first marks the
+  // first byte of a pair, word or shifted word. The lane driver sends a unit
+  // whole, starting on a rising edge, and only while no round is due, so the
+  // rounds keep their one-per-instant schedule.
+  logic [9:0] inject_bytes [2][$];
+
+  // A request holds the lane reset for the given number of half cycles,
+  // starting after the given byte of the next word (0 to 3).
+  int  reset_half_cycles [2] = '{default: 0};
+  int  reset_after_byte [2] = '{default: 0};
+  int  resets_applied [2] = '{default: 0};
+  int  swap_round [2] = '{default: -1};          // round sent with words 1 and 2 swapped
+  real round_delay_ns [2] = '{default: 0.0};     // every round starts this much after its instant
 
   // TRUTH
   int pkt_count = 0;
@@ -345,6 +361,199 @@ package umbriel_tb_pkg;
         return;
       end
     end
+  endfunction
+
+  // APPENDED CASES
+  // A run may play several cases one after another. Each appended case gets
+  // its packets moved to its first instant and its sign bits copied behind
+  // those already loaded. With swap_pairs, channels 0 and 1 and channels 2
+  // and 3 change places, so that the other channel of each ring leads.
+  logic [31:0] truth_scratch [TRUTH_WORDS];
+  int          case_count = 0;
+  int          case_start [4] = '{default: 0};
+
+  function automatic int truth_end();
+    int last;
+    last = TRUTH_HEADER + pkt_count * PACKET_WORDS;
+    for (int p = 0; p < pkt_count; p++) begin
+      if (pkt_bits[p] + pkt_symbols[p] * SYMBOL_WORDS > last) begin
+        last = pkt_bits[p] + pkt_symbols[p] * SYMBOL_WORDS;
+      end
+    end
+    return last;
+  endfunction
+
+  function automatic void append_case(string truth_path, string part_paths [$], bit swap_pairs = 1'b0);
+    int base;
+    int length;
+    int count;
+    int case_parts;
+    int starts [3];
+    int free;
+    int p;
+    int first_word;
+    int last_word;
+    logic [31:0] word;
+
+    for (int i = 0; i < TRUTH_WORDS; i++) begin
+      truth_scratch[i] = '1;
+    end
+    $readmemh(truth_path, truth_scratch);
+    if (truth_scratch[0] !== TRUTH_MAGIC || int'(truth_scratch[7]) != CHANNELS) begin
+      fail($sformatf("%s is missing or not a truth file for %0d channels", truth_path, CHANNELS));
+      return;
+    end
+    base = instants;
+    length = int'(truth_scratch[1]);
+    count = int'(truth_scratch[2]);
+    case_parts = int'(truth_scratch[4]);
+    starts[0] = 0;
+    starts[1] = int'(truth_scratch[5]);
+    starts[2] = int'(truth_scratch[6]);
+    if (base + length > MAX_INSTANTS || pkt_count + count > MAX_PACKETS || part_paths.size() != case_parts
+        || case_count >= 4) begin
+      fail($sformatf("%s does not fit behind %0d instants and %0d packets, or has %0d parts", truth_path, base,
+                     pkt_count, case_parts));
+      return;
+    end
+    if (case_count == 0) begin
+      parts = case_parts;
+      part_start = starts;
+    end
+    case_start[case_count] = base;
+    case_count++;
+
+    // Packets and their sign bits
+    free = truth_end();
+    for (int q = 0; q < count; q++) begin
+      int source;
+      source = TRUTH_HEADER + q * PACKET_WORDS;
+      p = pkt_count;
+      pkt_channel[p] = int'(truth_scratch[source]) ^ int'(swap_pairs);
+      pkt_start[p] = int'(truth_scratch[source + 1]) + base;
+      pkt_power[p] = int'($signed(truth_scratch[source + 2]));
+      pkt_snr[p] = int'($signed(truth_scratch[source + 3]));
+      pkt_symbols[p] = int'(truth_scratch[source + 4]);
+      pkt_label[p] = int'(truth_scratch[source + 6]);
+      pkt_record[p] = -1;
+      pkt_aborts[p] = -1;
+      pkt_bits[p] = free;
+      if (free + pkt_symbols[p] * SYMBOL_WORDS > TRUTH_WORDS) begin
+        fail($sformatf("%s: sign bits of packet %0d do not fit", truth_path, q));
+        return;
+      end
+      for (int k = 0; k < pkt_symbols[p] * SYMBOL_WORDS; k++) begin
+        truth[free + k] = truth_scratch[int'(truth_scratch[source + 5]) + k];
+      end
+      free += pkt_symbols[p] * SYMBOL_WORDS;
+      pkt_count++;
+    end
+
+    // Samples, part by part, each file from its own first line
+    for (int part = 0; part < case_parts; part++) begin
+      first_word = (base + starts[part]) * LANE_WORDS;
+      last_word = (base + (part + 1 < case_parts ? starts[part + 1] : length)) * LANE_WORDS;
+      $readmemh(part_paths[part], samples, first_word, last_word - 1);
+    end
+    if (swap_pairs) begin
+      for (int i = base * LANE_WORDS; i < (base + length) * LANE_WORDS; i += 2) begin
+        word = samples[i];
+        samples[i] = {samples[i + 1][31:28] ^ 4'd1, samples[i + 1][27:0]};
+        samples[i + 1] = {word[31:28] ^ 4'd1, word[27:0]};
+      end
+    end
+    for (int i = base * LANE_WORDS; i < (base + length) * LANE_WORDS; i++) begin
+      if (samples[i] === '1 || int'(samples[i][31:28]) != i % CHANNELS) begin
+        fail($sformatf("%s: word %0d is missing or carries the wrong tag", truth_path, i - base * LANE_WORDS));
+        return;
+      end
+    end
+    instants = base + length;
+  endfunction
+
+  // EXACT SOFT SYMBOLS
+  // Each expected SYMBOL packet is its header and 24 beats as the chained
+  // unit models give them. A packet on the link takes the first unused entry
+  // of its channel and index. The epoch is left out of the comparison,
+  // because the models number each case's packets from 1; the scoreboard
+  // checks epochs against the events.
+  localparam int SOFT_ENTRY_WORDS = SYMBOL_BEATS + 1;
+
+  logic [63:0] soft_expected [MAX_SOFT_SYMBOLS * SOFT_ENTRY_WORDS];
+  logic [63:0] soft_scratch [1 + MAX_SOFT_SYMBOLS * SOFT_ENTRY_WORDS];
+  bit          soft_used [MAX_SOFT_SYMBOLS];
+  bit          soft_check = 1'b0;
+  int          soft_count = 0;
+  int          soft_matched = 0;
+
+  function automatic void load_soft_symbols(string path, int limit);
+    int count;
+    for (int i = 0; i < $size(soft_scratch); i++) begin
+      soft_scratch[i] = '1;
+    end
+    $readmemh(path, soft_scratch);
+    count = int'(soft_scratch[0]);
+    if (count > limit) begin
+      count = limit;
+    end
+    if (soft_scratch[0] === '1 || count <= 0 || soft_count + count > MAX_SOFT_SYMBOLS) begin
+      fail($sformatf("%s is missing or gives %0d symbols", path, count));
+      return;
+    end
+    for (int s = 0; s < count; s++) begin
+      if (soft_scratch[1 + s * SOFT_ENTRY_WORDS][63:60] != 4'(FEC_SYMBOL)
+          || soft_scratch[(s + 1) * SOFT_ENTRY_WORDS] === '1) begin
+        fail($sformatf("%s: entry %0d is not a whole SYMBOL packet", path, s));
+        return;
+      end
+      for (int k = 0; k < SOFT_ENTRY_WORDS; k++) begin
+        soft_expected[soft_count * SOFT_ENTRY_WORDS + k] = soft_scratch[1 + s * SOFT_ENTRY_WORDS + k];
+      end
+      soft_used[soft_count] = 1'b0;
+      soft_count++;
+    end
+    soft_check = 1'b1;
+  endfunction
+
+  function automatic int soft_entry_of(logic [63:0] head);
+    logic [63:0] mask;
+    mask = ~(64'h7 << 53);
+    for (int s = 0; s < soft_count; s++) begin
+      if (!soft_used[s] && soft_expected[s * SOFT_ENTRY_WORDS][63:56] == head[63:56]
+          && soft_expected[s * SOFT_ENTRY_WORDS][52:42] == head[52:42]) begin
+        soft_used[s] = 1'b1;
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  // LANE FAULTS
+  function automatic void inject_pair(int lane, bit frame_rise, bit frame_fall);
+    inject_bytes[lane].push_back({1'b1, frame_rise, 8'hA5});
+    inject_bytes[lane].push_back({1'b0, frame_fall, 8'h5A});
+  endfunction
+
+  function automatic void push_word_bytes(int lane, logic [31:0] word, bit first);
+    inject_bytes[lane].push_back({first, 1'b1, word[31:24]});
+    inject_bytes[lane].push_back({1'b0, 1'b1, word[23:16]});
+    inject_bytes[lane].push_back({1'b0, 1'b0, word[15:8]});
+    inject_bytes[lane].push_back({1'b0, 1'b0, word[7:0]});
+  endfunction
+
+  function automatic void inject_word(int lane, logic [31:0] word);
+    push_word_bytes(lane, word, 1'b1);
+  endfunction
+
+  // A whole word shifted by one edge: the pairs read 0 1, 1 0, 0 0.
+  function automatic void inject_late_word(int lane, logic [31:0] word);
+    inject_bytes[lane].push_back({1'b1, 1'b0, 8'h00});
+    push_word_bytes(lane, word, 1'b0);
+    inject_bytes[lane].push_back({1'b0, 1'b0, 8'h00});
+  endfunction
+
+  function automatic bit injection_done();
+    return inject_bytes[0].size() == 0 && inject_bytes[1].size() == 0;
   endfunction
 
   // EXPECTATIONS

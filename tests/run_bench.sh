@@ -5,10 +5,15 @@ cd "$(dirname "$0")/.."
 BUILD=${BENCH_BUILD:-build/bench}
 RTL_DIR=${BENCH_RTL_DIR:-rtl}
 JOBS=${BENCH_JOBS:-3}
-TESTS=(workload strong_under_weak back_to_back core_reset lane0_reset lane1_reset fec_backpressure
-       config_traffic framing gain_step ifo_drift large_cfo)
+TESTS=(workload strong_under_weak back_to_back core_reset lane0_reset lane1_reset fec_backpressure fec_stall
+       config_traffic framing frequency soft_exact)
+
+# Runs that fail on the current RTL. They stay listed until the RTL is
+# fixed, and a pass among them fails this script so that the list is kept.
+MISSES=(fec_stall_recovery ifo_range_full)
 if [ $# -gt 0 ]; then
   TESTS=("$@")
+  MISSES=()
 fi
 
 # SOURCES
@@ -62,4 +67,17 @@ for test in "${TESTS[@]}"; do
 done
 printf "total %.2f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+
+# LISTED MISSES
+fixed=0
+for test in "${MISSES[@]}"; do
+  "$BUILD/umbriel_pcr_tb" "+test=$test" "+period_ns=7.8125" >"$BUILD/$test.log" 2>&1
+  last=$(grep -v '^- ' "$BUILD/$test.log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$BUILD/$test.log"; then
+    fixed=$((fixed + 1))
+    printf "PASS %-18s listed as a miss; take it off the list\n" "$test"
+  else
+    printf "MISS %-18s %s\n" "$test" "$last"
+  fi
+done
+[ $failed -eq 0 ] && [ $fixed -eq 0 ]
