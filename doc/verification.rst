@@ -49,7 +49,9 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
    * - estimator and combiner
      - ``model/estimator.py``
      - integer offset at window advances of 0 to 8, covariance scale, LTF
-       slope, FEC back-pressure
+       slope, FEC back-pressure, channels 12 and 15 in the fourth bank
+       (``upper_bank``), and every tone's adjoint against a full-width
+       recomputation (the testbench runs at 16 channels)
 
 ``model/chain.py`` runs the unit models end to end on a top-level case and
 checks the hard decisions against its truth.
@@ -66,71 +68,169 @@ Block level
 -----------
 
 The testbench ``tb/umbriel_pcr_tb.sv`` drives both lanes double data rate at
-50 MHz from generated sample streams (``model/gen_cases.py``), models the MAC
-on the command and event streams and the FEC decoder with back-pressure, and
-checks events, FEC framing, epochs, markers and the hard decisions of every
-soft symbol. Its twelve runs are listed in ``design.json`` and run under the
-sign-off command's ``bench`` check; ``make bench`` runs them directly. The
-workload run prints ``FIGURE symbol_cycles N``.
+50 MHz from generated sample streams, models the MAC on the command and event
+streams and the FEC decoder with back-pressure, and checks events, FEC
+framing, epochs, markers and the hard decisions of every soft symbol. The
+lane model ``tb/umbriel_tb_lane.sv`` can also send extra byte pairs and words
+between rounds without moving the rounds, swap two words of a round, reset
+its lane after any byte of a word, and delay every round. A run can play
+several cases one after another, each moved to its own first instant.
+
+Its twelve runs are listed in ``design.json`` and run under the sign-off
+command's ``bench`` check; ``make bench`` runs them directly. The workload
+run prints ``FIGURE symbol_cycles N``.
+
+``make lanes-check`` (outside CI, about 40 s) elaborates the block at
+``LANES`` = 2, 4 and 8 with out-of-range selects as errors, runs the
+testbench's ``workload``, ``lane0_reset`` and ``lane1_reset`` at the built
+size, and runs the estimator testbench at 16 channels. The block-level
+testbench is not run at 4 or 8 lanes, because its package fixes four
+channels and its sample and truth files are written for two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Run
+     - Stimulus
+     - Checks beyond the scoreboard
+   * - ``workload``
+     - ``workload``
+     - Worst time from a symbol's last sample to its last beat, against
+       15,360 cycles.
+   * - ``strong_under_weak``
+     - ``strong_under_weak``
+     - Captures with RESTART and FEC ABORT of the weaker packet.
+   * - ``back_to_back``
+     - ``back_to_back``, then ``gain_step``
+     - Lane 1 sends every round 250 ns (a third of an instant) after lane
+       0 for the whole run, so rounds must still pair up by tag and
+       instant.
+   * - ``core_reset``
+     - ``waves``
+     - A core reset in a half-sent READ_DATA packet and 16 instants before
+       an STF ends, and a second one between a WRITE header and its data.
+   * - ``lane0_reset``, ``lane1_reset``
+     - ``waves``
+     - Two lane resets each, in mid-round and after a round, with a word on
+       the pins in the first cycle after release.
+   * - ``fec_backpressure``
+     - ``workload``
+     - The FEC decoder takes 35% of beats with long stalls. The MAC holds
+       the event stream until instant 300 while every channel is detected,
+       and no event is lost. RELEASE in the LTF, a stale PACKET_END,
+       SYMBOL_LIMIT of 2, and a PACKET_END below the issued count, which
+       ends the packet at once. Packet commands for an ended epoch get an
+       ACK, for any other epoch ERROR 4.
+   * - ``fec_stall``
+     - ``workload``, then 1000 idle instants
+     - The FEC decoder stops for 600 instants after the first symbols. At
+       least one stream must end in LANE_ABORT reason 3, with an FEC ABORT
+       if it had sent symbols, and no channel is open afterwards.
+   * - ``config_traffic``
+     - ``waves``
+     - Before the stimulus, every error code with its framing cases, the
+       read-back of every register written with all bits set, responses
+       in command order through a stalled event stream, and a core reset
+       between a WRITE header and its data. Then bad commands, register
+       writes and channel switch-offs while packets run.
+   * - ``framing``
+     - ``waves``, then 1000 idle instants
+     - A bad frame and a bad tag while packets run. In the idle part,
+       LANE_STATUS counts per byte pair and per word shifted by one edge,
+       tag errors of both lanes, saturation at 255, dropped words during a
+       48-instant core reset, a round with two tags swapped, and one down
+       and one up event for a lane reset in mid-word and one between
+       rounds.
+   * - ``frequency``
+     - ``ifo``, ``drift``, then ``large_cfo``
+     - The window 8 instants into the cyclic prefix for ``ifo``, the reset
+       value after it.
+   * - ``soft_exact``
+     - ``cov/soft_exact``, then the first two groups of ``cov/ifo_range``
+     - Every SYMBOL packet, header and all 24 beats, equal to the chained
+       unit models (see below).
+
+Exact soft symbols
+~~~~~~~~~~~~~~~~~~
+
+In ``soft_exact`` every SYMBOL packet on the FEC link is compared with the
+output of the chained unit models (``model/chain.py``) for its case, and the
+run stops at the first difference. The epoch field is left out, because the
+models number each case's packets from 1; the scoreboard checks epochs
+against the events.
+
+* ``tests/cases/cov/soft_exact`` (``model/gen_soft_cases.py``) has two
+  2-symbol packets at 20 dB SNR. The first takes two gain steps in its STF,
+  which leaves a large norm shift in the weights. The second lies under a
+  carrier half a tone off the grid, 10 dB below it and from another
+  direction.
+* ``tests/cases/cov/ifo_range`` (``model/gen_ifo_cases.py``) has three
+  groups of four 2-symbol packets at 20 dB SNR, one per channel, starting
+  within four instants of each other so that their LTF frames reach the
+  estimator back to back. The carrier offsets are -8, 0 and +8 tones plus
+  a small fraction. The testbench writes IFO_RANGE before each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - IFO_RANGE
+     - Offsets on channels 0 to 3 (tones)
+     - Offsets the models find
+   * - 1
+     - 8 (reset value)
+     - +8.05, -7.95, +0.10, -8.10
+     - 8, -8, 0, -8
+   * - 2
+     - 3
+     - +8.05, -7.95, +0.10, +8.10
+     - -2, 2, 0, -2
+   * - 3
+     - 15
+     - -7.90, +8.05, -0.10, -8.05
+     - -8, 8, 0, -8
+
+With a range under 8 the true offset is out of reach, and the soft symbols
+are those of the best wrong candidate, which the models give exactly. The
+packets of this case start at a fraction of 0.1 to 0.4 of an instant,
+because a start 0.55 to 0.6 of an instant after a sample is not flagged at
+all (see Open findings).
+
+Listed misses
+~~~~~~~~~~~~~
+
+Two runs fail on the RTL and are kept out of the sign-off list until the
+RTL is fixed. ``make bench`` runs them after the twelve and reports each as
+``MISS``; a pass among them fails the script, so that the list is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Failure
+   * - ``fec_stall_recovery``
+     - ``fec_stall`` followed by 500 idle instants and the workload again,
+       with the channels of each ring swapped. The new packet on channel 1
+       (epoch 2) is detected, and ENDED reports 3 symbols, but no SYMBOL
+       and no END reach the FEC port: the estimator never starts its LTF1
+       frame, while its LTF2 and data frames arrive.
+   * - ``ifo_range_full``
+     - ``soft_exact`` with all three groups of ``cov/ifo_range``. With
+       IFO_RANGE 15 each search takes about 4,300 cycles, so the third and
+       fourth of four back-to-back searches end after their channel's LTF2
+       has started. Their results are dropped and those channels decode
+       with an offset of 0; channel 3 (true offset -8) gives wrong soft
+       symbols.
 
 Coverage
 --------
 
-The sign-off command's coverage check runs the block-level testbench and a
-second testbench of the same top, ``tb/umbriel_pcr_cov_tb.sv``, which
-``signoff/umbriel_pcr.toml`` declares as an extra bench. The second one
-reuses the first one's MAC, FEC decoder, port checks and scoreboard, and
-drives the lanes through ``tb/cov/umbriel_cov_lane.sv``. That lane model
-can send extra byte pairs and words between rounds without moving the
-rounds, swap two words of a round, and reset its lane after any byte of a
-word. Every run checks its results against the interface specification and
-ends with ``BENCH PASS`` or ``BENCH FAIL``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 20 66
-
-   * - Run
-     - Stimulus
-     - Checks
-   * - ``commands``
-     - ``idle``, 300 instants
-     - Each error code with its framing cases (count 0 and 9, ``cmd_last``
-       early and late, out of the map, read-only, idle channel, channel 4
-       and 5, unknown opcodes with words to discard). Read-back of every
-       register written with all bits set, and no change from a failed
-       WRITE. Responses in command order through a stalled event stream. A
-       core reset between a WRITE header and its data, with every register
-       back at its reset value and one up event per lane.
-   * - ``lane_errors``
-     - ``idle``, 1000 instants
-     - LANE_STATUS counts per byte pair, two for a word shifted by one edge,
-       tag errors of both lanes added, a clear by any write, and saturation
-       at 255 of the framing, tag and dropped counts (the last through a
-       48-instant core reset). One down and one up event for a lane reset in
-       mid-word and one after a word, with no word counted as dropped. A
-       round with two tags swapped must count a tag error.
-   * - ``event_stall``
-     - ``workload``
-     - Detections held while ``evt_ready`` is low, none lost. RELEASE in the
-       LTF, a stale PACKET_END, SYMBOL_LIMIT of 2, and a PACKET_END below
-       the issued count, which ends the packet at once. Packet commands for
-       an ended epoch get an ACK, for any other epoch ERROR 4. An epoch that
-       sent no SYMBOL sends no FEC END or ABORT.
-   * - ``fec_stall``
-     - ``workload``, then 1000 instants of ``idle``
-     - The FEC decoder stops for 600 instants after the first symbols. At
-       least one stream must end in LANE_ABORT reason 3, with an FEC ABORT
-       if it had sent symbols, and every channel is idle afterwards.
-   * - ``lane_skew``
-     - ``workload``
-     - Lane 1 sends every round 250 ns (a third of an instant) after lane 0.
-       Every packet is detected once and its soft symbols decide as in
-       ``workload``.
-
-Both testbenches pass every run on the RTL of ``3f046c7``. On a working
-copy with that RTL and the ``lane_skew`` run, ``signoff run
-signoff/umbriel_pcr.toml --only coverage`` (sign-off 1.6d) gave:
+The sign-off command's coverage check runs the block-level testbench alone.
+On a copy of the tree at ``c583477`` with these runs, ``signoff run
+signoff/umbriel_pcr.toml --only design,bench,coverage,mutants -j 8``
+(sign-off 1.6d) gave:
 
 .. list-table::
    :header-rows: 1
@@ -138,29 +238,14 @@ signoff/umbriel_pcr.toml --only coverage`` (sign-off 1.6d) gave:
    * - Benches
      - Lines
      - Branches
-   * - block-level testbench alone (earlier RTL of ``fa41aa7``)
-     - 96.2%
-     - 94.7%
-   * - both testbenches
-     - 98.0%
-     - 96.3%
+   * - block-level testbench alone, before the merge
+     - 96.1%
+     - 94.3%
+   * - block-level testbench alone, twelve runs above
+     - 98.0% (3,883 of 3,962)
+     - 96.4% (1,618 of 1,678)
 
-The bar is 90% for both. Two of the second testbench's runs first failed on
-the RTL, ``lane_errors`` (a round with tags out of order was not counted as
-a tag error) and ``event_stall`` (a packet released in its LTF sent an FEC
-END); the RTL was corrected in ``3f046c7``.
-
-What stays unreached falls into a few groups. Saturation arms of the
-estimator's arithmetic need extreme values that no case reaches. Aborts
-landing while the estimator, the FFT or the synchronizer's CORDIC works on
-a channel's LTF need a capture timed to within a few hundred cycles. The
-pilot sequence wraps only after 63 data symbols, and the synchronizer's
-negative drift step and two projection octants need a large negative clock
-offset and carrier offsets near 31 kHz and -21 kHz. Others are races
-between the restart controller, the parser and the sample fetch that the
-ports cannot time. Three points are excluded in the configuration, each
-with its reason: the default arms of two full case statements and a
-register write that the parser never lets through.
+The bar is 90% for both.
 
 Four-state power-up
 -------------------
@@ -196,60 +281,59 @@ a four-state run of the netlist would show. No netlist is run in four
 states yet.
 
 Mutants
-~~~~~~~
+-------
 
-The mutants check runs both testbenches. On a copy of the working tree after
-commit ``aa797cd``, with the ``soft_exact`` run added, ``signoff run
-signoff/umbriel_pcr.toml --only mutants -j 3`` (sign-off 1.6d) caught 23 of
-30 mutants over all modules, against a bar of 26, and 14 of 20 in control
-logic, which meets its bar of 14. Three and two more were proved
-equivalent. The block-level testbench alone catches 16 of the 30.
+The same run caught 24 of 30 mutants over all modules, against a bar of
+26, and 14 of 20 in control logic, which meets its bar of 14, with the
+block-level testbench alone. Three and two more were proved equivalent.
+Before the merge the block-level testbench caught 16 and 13, and both
+testbenches together 23 and 14. ``soft_exact`` now also catches bit 2 of
+IFO_RANGE stuck at 1, through the range of 3 in its second group.
 
-The second testbench catches seven that the first one misses. ``lane_errors``
-finds a FIFO synchronizer without its reset through the dropped-word count
-after the lane resets, and ``fec_stall`` finds a stale-window report that
-never clears. ``soft_exact`` compares every SYMBOL packet on the FEC link,
-header and all 24 beats, with the output of the chained unit models
-(``model/chain.py``) for its case, and stops at the first difference. Its
-case (``tests/cases/cov/soft_exact``, written by
-``model/gen_soft_cases.py``) has two 2-symbol packets at 20 dB SNR on
-channels 0 and 1. The first takes two gain steps in its STF, which leaves a
-large norm shift in the weights. The second lies under a carrier half a
-tone off the grid, 10 dB below it and from another direction, from its
-first LTF window on. That run catches a rounding constant in the
-synchronizer's rotator, one bit of the output CORDIC, one bit of an FFT
-twiddle rotator, the CE-bank weight write held off (plain H then reaches
-the combiner) and the synchronizer's FIFO credit margin.
-
-Note that the estimator model reproduces the RTL's adjoint exactly, which
-forms both imaginary parts of adj(S) h two LSBs low before the 15-bit
-shift. That moved a few soft values of the ``gain_step``, ``large_cfo`` and
-``strong_under_weak`` cases until the model was changed to match.
-
-The survivors fall into these groups:
+The survivors:
 
 * The FFT's last-stage limit. Derotated samples are at most 2,896 in
-  magnitude, so a stage-6 output stays within about 23,200 and a stage-7
-  difference below 46,400, while the limit acts only from 65,535. No input
-  reaches it.
-* The integer offset search. A wider IFO_RANGE only adds candidates that
-  score below the true offset, one inverted bit of a partial sum moves only
-  close decisions, and the grant term of the absent third CE bank matters
-  only when a search read meets a write of the front end on bank 0.
-* Races that the ports cannot time: an abort while a fetch holds its burst
-  token, an abort between the two antenna passes, a restart between a
-  packet's LTF2 and its weights, a lost round during an STF on lane 1, and
-  the detector's settle count.
-* Changes with no effect at the ports: idle reads of FFT buffer 1, the
-  capture's dropped-word mark in the single cycle between the write side
-  dropping its request and the read side stopping, and a lane reset
-  released one lane clock early, since the write side still waits for the
-  handshake.
-* The round assembler's ready term differs only when lane 1 runs more than
-  four words behind lane 0. ``lane_skew`` runs at 250 ns. With skews of
-  800 to 1,500 ns the packet at instant 17 of ``workload`` was never
-  detected, without any mutant, on the RTL before the capture changes. We
-  have not found whether the RTL or the testbench's expectation is at fault.
+  magnitude, so a stage-7 difference stays below 46,400, while the limit
+  acts only from 65,535. No input reaches it.
+* One bit of a partial sum of the offset search (``first_im[9]``) and the
+  grant term of the absent third CE bank. Both change only close
+  decisions. The second group of ``cov/ifo_range`` puts the true offset
+  out of reach and makes every search meet the front's LTF1 writes, and
+  neither changes a decision there.
+* Idle reads of FFT buffer 1 by the output pass. The front has priority,
+  and every read result is taken on a fixed cycle, so no output sees them.
+* An abort while the sample fetch holds its burst token (the HOLD state
+  after a stale burst). ``fec_stall`` enters it, but no later packet needs
+  that ring. ``fec_stall_recovery`` would, but it fails on the RTL
+  without the mutant.
+* The detector's lost-instant clear on lane 1. An instant is lost only
+  while both flag slots wait, and it then differs from the instant compare
+  only when the lane resumes a multiple of 256 instants plus one later.
+* In control logic: the detector's settle count, the estimator's
+  weights-pending term at an LTF1 frame start, the round assembler's ready
+  term (lane 1 more than four words behind lane 0), the capture's
+  dropped-word mark in the cycle between the write side dropping its
+  request and the read side stopping, the first stage of lane 1's reset
+  synchronizer, and the front's job drop between the two antenna passes.
+  Each needs an abort or a reset timed to a few cycles inside a unit.
+
+Open findings
+~~~~~~~~~~~~~
+
+* A packet whose start lies 0.55 to 0.6 of an instant after a sample is
+  never flagged, at any SNR from 10 to 40 dB: with ``model/signal.py`` and
+  ``model/chain.py``, a static channel on channel 0 at starts 60.55, 60.6,
+  150.6 and 300.6 gives no flag, while 60.5 and 60.65 are flagged. The
+  matched filter at half a sample off keeps about 0.53 of its power, under
+  the default threshold of 0.625. The RTL is built to match the model, but
+  no top-level run has such a start, so this is not yet seen on the RTL.
+* The two listed misses above.
+
+The weights once formed both imaginary parts of adj(R) h two LSBs low
+before the 15-bit shift, and the model had been changed to match. Both now
+form the exact adjoint. The estimator testbench checks every tone's adjoint
+against a full-width recomputation, which failed on ``ifo_advance_0`` before
+the fix, and ``soft_exact`` failed at beat 22 of its first symbol.
 
 Layout level
 ------------
