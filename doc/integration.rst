@@ -2,22 +2,40 @@ Integration notes
 =================
 
 UMBRIEL-PCR is one flat hard block, ``umbriel_pcr``, built with ``LANES`` = 2
-(four channels). These notes list what the SoC top must provide and what it
-can rely on. The ports and packet formats are in the interface specification (``doc/interface.rst``).
+(four channels, seven SRAM macros) on IHP SG13G2. The SoC top places it as a
+macro, feeds it three functional clocks and a scan clock, and joins its
+supply straps to the SoC grid. These notes give what the top must provide
+and what it can rely on. The ports and packet formats are in the interface
+specification (``doc/interface.rst``).
 
-Pins and floorplan
-------------------
+The block is not signed off (``README.rst``, Status). Until it is, the views
+are built from the best routed database, and every figure below names the
+run it comes from.
 
-Every signal pin sits on the south edge, west to east in this order: lane 0
-(``fe0_rst_n`` first, then frame and data with ``fe0_clk`` in the middle of
-the nine), lane 1 in the same arrangement, the scan pins, and then the MAC bus
-channel (``core_clk``, ``core_rst_n``, command, event and FEC). The order
-follows the pad-ring segment and the MAC bus channel of the previous
-collector, so the package and board routing carry over. The outline is a 5:4
-rectangle with its long edge south.
+Outline and pins
+----------------
 
-Signals use Metal1 to Metal5 inside the block. The supply pins are the
-block's TopMetal2 straps, and the SoC grid connects to them from above.
+The die is 2607.84 x 2090.34 um, a 5:4 rectangle with its long edge south.
+The core is 2587.68 x 2067.66 um (547 rows) and stands 10.08 um in from the
+west and east edges and 11.34 um in from the south and north edges, because
+the vertical margin is rounded up to whole rows. The outline is fixed in
+``flow/config.mk`` (``FLOORPLAN_CORE``), so it does not move with the
+synthesized area.
+
+Every signal pin sits on the south edge on Metal2, 0.20 um wide and 0.72 um
+deep. West to east they run lane 0, lane 1, the scan pins and then the MAC
+bus channel (``core_clk``, ``core_rst_n``, command, event and FEC). Within a
+lane the pins run ``rst_n``, ``frame``, ``data[7:5]``, ``clk``,
+``data[4:0]``, so the clock sits in the middle of its nine data and frame
+pins. Lane and scan pins are 10 um apart and MAC pins 6 um. The order follows
+the pad-ring segment and the MAC bus channel of the previous collector, so
+the package and board routing carry over. The MAC segment starts at the
+``core_clk`` pin, which lines up under the core clock root at the middle of
+the core. Each pin's offset is in ``doc/pin_order.rst``, which is generated
+from the routed database and names it.
+
+Signals use Metal1 to Metal5 inside the block. TopMetal1 and TopMetal2 carry
+power only.
 
 Clocks
 ------
@@ -28,42 +46,77 @@ Clocks
    * - Clock
      - Port
      - Period
-     - Notes
+     - Source and use
    * - ``core_clk``
      - ``core_clk``
      - 7.8125 ns
-     - from the SoC PLL, 96 times the sample rate
+     - SoC PLL at 96 times the sample rate, for everything but capture
    * - ``fe_clk0``, ``fe_clk1``
      - ``fe0_clk``, ``fe1_clk``
      - 20 ns
-     - forwarded by the front ends, asynchronous to everything else
+     - forwarded by each front end, asynchronous to the core and to each
+       other, for the capture flops and FIFO write sides
    * - ``scan_clk``
      - ``scan_clk``
      - 40 ns
-     - shift mode only
+     - tester, for shift mode only
 
-The lane data is double data rate and center-aligned, and at the block pins
-it must be valid from 3.0 ns before to 3.0 ns after each edge of its lane
-clock. The pads and the package take the rest of the 10 ns bit. Each lane
-clock drives a small local tree at its pins, so the data and its clock must
-reach the block's pins with no more skew than that window leaves.
+Each functional clock passes a clock mux at its root, which selects
+``scan_clk`` while ``scan_mode`` is 1. The core clock mux is fixed at the
+middle of the seam between the lane band and the south region, with the
+``core_clk`` pin directly under it, so the core tree starts at the centre of
+its registers. Each lane clock mux and its inverter are fixed just above the
+lane clock pin and drive a small local tree. Flops under the inverter
+capture on the falling edge.
 
-Resets
-------
+Insertion is the largest late latency of a clock's sinks, 5% derate
+included, counted from the clock port. The port budgets count from the
+reference arrival, which is the clock's arrival at the one register that
+lies nearest the mean arrival over all registers of that clock at every
+corner. The lane clock figures at both corners are in the lane report
+(``doc/lane_report.rst``), which names the database it was measured on. The
+core and scan clock figures are these:
 
-Each domain has its own active-low reset, synchronized inside the block.
+.. list-table::
+   :header-rows: 1
 
-* Each front end sends exactly ``CHANNELS`` words (tags 0 to 3 at two lanes)
-  per round. A tag at or above ``CHANNELS`` is counted as a tag error.
-* The MAC's event receiver and the FEC decoder's input must be reset together
-  with ``core_rst_n``. A packet that a core reset cuts has no ``*_last``, and
-  a receiver that is not reset would join it to the next packet.
-* The MAC's command sender must abandon a packet that a core reset cuts, and
-  after every core reset it sends one discarded word with ``cmd_last`` set
-  before its first command. The block cannot tell a command stream cut in
-  mid-packet from an idle one, so it discards up to the next ``cmd_last``.
-* A lane reset needs no action from the SoC. Open channels are aborted with
-  events, and the lane resumes on its first complete round.
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - ``core_clk`` insertion, all sinks
+     - 2.592
+     - not measured
+     - 1.037
+     - ``doc/lane_report.rst``, layout of ``caa143a``
+   * - ``core_clk`` skew, all sinks with macros
+     - 0.495
+     - not measured
+     - 0.190
+     - ``doc/lane_report.rst``, layout of ``caa143a``
+   * - ``core_clk`` reference arrival, early and late
+     - 2.262, 2.501
+     - 1.410, 1.558
+     - 0.917, 1.014
+     - ``build/views/work/func_*.arrivals``, ``make views`` on ``caa143a``
+   * - ``core_clk`` insertion and skew at route, present outline
+     - 2.407, 0.497
+     - not measured
+     - not measured
+     - ``make check-clock-tree STAGE=route``, ``runs/009_outline.rst``
+   * - ``scan_clk`` reference arrival, early and late
+     - 3.130, 3.460
+     - 1.881, 2.079
+     - 1.185, 1.310
+     - ``build/views/work/shift_*.arrivals``, ``make views`` on ``caa143a``
+
+Every slow-corner figure is within the specification's limits. The top must
+balance its own ``core_clk`` tree to the block's insertion at the MAC and
+the FEC decoder. The timing model carries that latency in its arcs, so a top
+that times against the model, or flat with the netlist and SPEF, sees it
+without further settings. The lane clocks need no balancing at the top,
+because they are source-synchronous and captured at the pins.
 
 Port timing
 -----------
@@ -72,33 +125,393 @@ Port timing
    :header-rows: 1
 
    * - Ports
-     - Input delay (min, max)
-     - Output delay (min, max)
-   * - ``fec_*``
-     - 0.0, 3.1 ns
-     - 0.0, 3.1 ns
-   * - ``cmd_*``, ``evt_*``
-     - 0.0, 3.5 ns
-     - 0.0, 3.5 ns
-   * - ``fe0_data``, ``fe0_frame``, ``fe1_data``, ``fe1_frame``
-     - 3.0, 7.0 ns on both edges, against the clock pin
+     - Mode
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+     - Counted from
+   * - ``cmd_valid``, ``cmd_last``, ``cmd_data``, ``evt_ready``
+     - func
+     - 0.0, 3.5
      -
+     - ``core_clk`` reference arrival
+   * - ``cmd_ready``, ``evt_valid``, ``evt_last``, ``evt_data``
+     - func
+     -
+     - 0.0, 3.5
+     - ``core_clk`` reference arrival
+   * - ``fec_ready``
+     - func
+     - 0.0, 3.1
+     -
+     - ``core_clk`` reference arrival
+   * - ``fec_valid``, ``fec_last``, ``fec_data``
+     - func
+     -
+     - 0.0, 3.1
+     - ``core_clk`` reference arrival
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 0.0, 3.5
+     - 0.0, 3.5
+     - ``core_clk`` reference arrival
+   * - ``fe0_frame``, ``fe0_data``, ``fe1_frame``, ``fe1_data``
+     - func
+     - 3.0, 7.0 on both edges
+     -
+     - the lane's clock pin
+   * - every data input, every output
+     - shift
+     - 2.0, 16.0
+     - 0.0, 16.0
+     - ``scan_clk`` reference arrival
 
-Budgets count from the mean arrival of ``core_clk`` at the port registers.
-Every port is registered at the pin, and every input is driven by the
-equivalent of ``sg13g2_buf_2`` with 20 fF on every output.
+The budgets are set in ``constraints/func.sdc`` and ``constraints/shift.sdc``
+and held by the port entries of ``signoff/umbriel_pcr.toml``. Every input is
+driven by the equivalent of ``sg13g2_buf_2``, every output carries 20 fF, and
+every port is registered at the pin. ``scan_mode`` and ``scan_en`` are static
+and held by case analysis in each mode. In shift mode the tester drives
+inputs from 2 ns after the scan clock edge, settles them within 40% of the
+period, and strobes outputs 40% of the period before the next edge.
+
+The three reset pins have no budget against a clock. Inside the block the
+wire from each pin to its synchronizer is bounded to one ``core_clk`` period
+with clock latency ignored, and the pins have no hold check.
+
+Lane window
+~~~~~~~~~~~
+
+Each lane is center-aligned DDR. At the block pins, frame and data must be
+valid from 3.0 ns before to 3.0 ns after every edge of the lane clock, which
+is what the input delays of 3.0 and 7.0 ns on both edges state. The pads, the
+package and the top's wires from the pads to the pins take the rest of the
+10 ns bit. The top must therefore route each lane's clock, frame and eight
+data wires from the pad-ring segment to the pins as a matched group. Inside
+the block the capture flops hold the lane's own budget of 0.5 ns of clock
+skew and 0.5 ns of data spread from pin to flop. The lane report gives the
+measured skew, spread and capture slack of each lane at both corners.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a two-flop synchronizer in that domain. No port accepts a
+transfer while the logic behind it is in reset. The reset pins can be driven
+from any domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect and SoC action
+   * - ``core_rst_n``
+     - Clears all core state except the SRAM contents. ``cmd_ready``,
+       ``evt_valid`` and ``fec_valid`` are low while it is asserted and until
+       two ``core_clk`` edges after its release. Packets in flight on every
+       stream are cut, configuration registers return to their reset values
+       and every channel is idle. The lane FIFO write sides are held in
+       reset meanwhile, so lane words that arrive are dropped and counted.
+   * - ``fe0_rst_n``, ``fe1_rst_n``
+     - Clears the lane's capture and both sides of its FIFO. The write side
+       leaves reset only after the core side has acknowledged, so
+       ``core_clk`` must run and the core must be out of reset for a lane to
+       come up. The core aborts every open channel with LANE_ABORT events and
+       FEC ABORT packets and resumes on the first complete round. The SoC
+       takes no action.
+
+Around every core reset the MAC and the FEC decoder must do the following
+(review rows R3-2 and R4-9 in ``doc/design_review.rst``):
+
+* The MAC's event receiver and the FEC decoder's input are reset together
+  with ``core_rst_n``. A packet that the reset cuts has no ``*_last``, and a
+  receiver that is not reset would join it to the next packet.
+* The MAC's command sender abandons a packet that the reset cuts and never
+  completes it after the release.
+* After the release the MAC sends one word with ``cmd_last`` set (any value)
+  before its first command. The block cannot tell a command stream cut in
+  mid-packet from an idle one, so it discards words up to and including the
+  next ``cmd_last``. That word gets no response, and the command after it
+  does.
+* The MAC writes the configuration again, because the registers are back at
+  their reset values.
+
+Each front end must send exactly ``CHANNELS`` words per round, tags 0 to 3 in
+order at two lanes (review row R4-10). A tag at or above ``CHANNELS`` or out
+of order is counted as a tag error and its round is dropped on both
+antennas.
+
+In shift mode every asynchronous reset is held inactive and the flops hold
+scan data afterwards. The top must assert all three resets before the block
+is used in functional mode after a scan test.
 
 Test
 ----
 
-In functional mode ``scan_mode`` and ``scan_en`` are held at 0. In shift mode
-both are 1, every flop runs on ``scan_clk`` and every asynchronous reset is
-held inactive. Eight scan chains run from ``scan_in[7:0]`` to
-``scan_out[7:0]``.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Shift mode
+   * - ``scan_mode``
+     - 0
+     - 1, every clock mux passes ``scan_clk`` and every reset is held off
+   * - ``scan_en``
+     - 0
+     - 1, every flop takes its scan input and every clock gate is open
+   * - ``scan_clk``
+     - may stop
+     - 25 MHz
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - idle, timed like the MAC ports
+     - one chain each
+
+The eight chains are stitched by location after global placement and
+balanced. On the present outline (``runs/009_outline.rst``, placed DEF) the
+floorplan check traced 22,927 scan flops in eight chains of 2,865 to 2,866
+flops. A chain stays on one clock tree or crosses to another through a
+lockup latch, and no chain ends on a synchronizer's first stage. On every
+layout traced so far, chains 0 and 1 start with lane capture flops that
+take ``scan_clk`` through the lane's inverter and shift on its falling edge,
+so their shift delay is the chain length less one. ``make scan-shift``
+traces each chain from the routed DEF, prints its length
+and shift delay, and shifts patterns through all eight. Its last recorded
+run was on the layout of ``83bb9f5`` (``README.rst``).
+
+Only shift is simulated. Scan capture, ATPG and fault coverage were not
+run.
+
+SRAM test and delay pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro is instantiated in ``rtl/umbriel_sram.sv`` with its test and
+delay pins tied inside the block. None of them reaches a block port, so the
+SRAM arrays have no test access from the SoC, and scan does not cover them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Tied to
+     - Reason
+   * - ``A_DLY``
+     - 1
+     - as the kit's SRAM datasheet asks, although the simulation model
+       ignores it
+   * - ``A_BM``
+     - all ones
+     - every write writes the whole word
+   * - ``A_BIST_EN``
+     - 0
+     - the BIST port is never selected
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+       ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     - unused while ``A_BIST_EN`` is 0
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Inside it, Metal1 rails
+run under TopMetal1 vertical and TopMetal2 horizontal straps, 2.2 um wide at
+a pitch of 75.6 um per net with an offset of 13.6 um, and VDD and VSS
+straps alternate 37.8 um apart (``flow/pdn.tcl``, ``flow/config.mk``).
+Metal5 stripes cross each SRAM's Metal4 supply pins every 20 um and join the
+TopMetal1 straps. The SRAM array supply joins VDD inside the block.
+
+The supply pins are the TopMetal2 straps, which span the core width. The
+layout of record 009 has 27 VDD and 28 VSS straps. No layer lies above
+TopMetal2, so the top joins them on TopMetal2 itself, either with its own
+horizontal straps laid over each of the block's straps on the same net, or
+by reaching each strap at its west and east ends. The top must place no
+other TopMetal2 shape over the block, because a vertical strap or a signal
+there would cross straps of both nets.
+
+The whole sign-off run on ``11bcf13`` (``runs/008_first_signoff.rst``)
+measured 127.2 mW on the sustained workload at the typical corner, and a
+static drop of 0.13% on VDD (1.52 mV) and 0.10% on VSS (1.22 mV). That
+check feeds each net over the whole length of its TopMetal2 straps. The
+drop of the SoC grid down to the straps, and along them where the top feeds
+them only at their ends, adds to the block's, and the sum must stay within
+3% per rail. On those figures the top keeps about 2.87% on VDD and 2.90% on
+VSS. The drop on the present outline has not been measured yet. Current
+density is not judged by the sign-off command.
+
+Keep-outs and blockages
+-----------------------
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so
+the top routes no signal over the block. TopMetal2 is left open for the
+supply pins. The signal pins are reached from the south on Metal2. The
+block asks for no halo at the top, because its core already stands 10.08 um
+(west and east) and 11.34 um (south and north) inside the die edge.
+
+Inside the block, which the top does not see, these keep-outs are set by
+``flow/floorplan.tcl``:
+
+* Every macro has a 40 um halo. The rows are cut around it and a hard
+  placement blockage covers the macro and its halo.
+* A 250 um band along the south core edge holds no macro. It keeps the lane
+  capture, the port registers and the pin fan-in.
+* A soft placement blockage covers the south band under FFT buffer 1, from
+  its west halo to the east core edge. Port buffers and the legalizer may
+  still use it.
+* The stream state stands one halo in from the west core edge, and the
+  strip beside it is a routing channel without rows.
+
+Antennas
+--------
+
+The block passes its own antenna check, and the sign-off ``antenna`` check
+found no net over the rule on the ``11bcf13`` layout. A net that crosses the
+block's edge is only checked whole at the top. The abstract of the layout
+of ``caa143a`` lists, for 179 of the 180 signal pins, the partial metal area
+inside the block and the gate area behind an input or the diffusion area
+behind an output (``cmd_data[27]`` has none, since nothing reads it). We
+have not compared those figures with the GDS, and the abstract lists no
+diode behind any input pin. Before its global route, the top must therefore
+place an ``sg13g2_antennanp`` diode beside each of the block's input pins
+and beside each gate that a block output drives, and then connect and
+legalize them.
+The top then checks antennas on the merged GDS with a rule deck that gives
+no credit to a diffusion joined to the gate only through a higher metal,
+because the kit's standard antenna deck gives that credit and misses most
+of these nets.
 
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC
-of each mode) come from the signed-off run and are not yet built. The block
-is placed but not routed.
+``make views`` builds every view from one routed database
+(``6_final.odb``) and the GDS streamed from it, into ``build/views/``. It
+stops when the database is missing and builds nothing in the flow. Each
+timing view is written in a session with only its own corner loaded. The
+corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C, with the SRAM views at -55 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - layout
+     - ``umbriel_pcr.gds``
+     - copy of ``6_final.gds``
+   * - netlist
+     - ``umbriel_pcr.v``, ``umbriel_pcr_power.v``
+     - without and with supply pins
+   * - abstract
+     - ``umbriel_pcr.lef``
+     - CLASS BLOCK, die size, signal pins on Metal2, supply pins on
+       TopMetal2, blockages as above
+   * - parasitics
+     - ``umbriel_pcr_{slow,typ,fast}.spef``
+     - one nominal extraction with its capacitance scaled by 1.12, 1 and
+       0.88, as sign-off scales it
+   * - timing model
+     - ``umbriel_pcr_{slow,typ,fast}.lib``
+     - functional mode only, from constraints without the input driving
+       cell
+   * - constraints
+     - ``umbriel_pcr_{func,shift}_{slow,typ,fast}.sdc``
+     - standalone, port delays as numbers from the clock port
+   * - pin order
+     - ``pin_order.rst``
+     - every signal pin with edge, offset, layer and width, which
+       ``make pin-order`` copies to ``doc/pin_order.rst``
+
+``make lane-report`` writes ``doc/lane_report.rst`` from the same database.
+``make signoff`` builds the lane report and the views after the layout
+checks and before the whole sign-off run.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The project constraints count the MAC, FEC and scan budgets from the
+reference arrival, which exists only inside the block. The standalone files
+write each budget as a number from the clock port. An input delay adds the
+reference arrival (late for the maximum, early for the minimum), and an
+output delay subtracts it (early for the maximum, late for the minimum).
+The lane inputs are unchanged.
+
+``make views`` times each standalone file on the block and compares it
+port by port with the project constraints. Every input agrees to 1 ps.
+Outputs come out pessimistic, because the timer credits an output with the
+common clock path between its launching register and the reference
+register, and a plain number cannot carry that credit. The check allows
+the loss up to the late less early arrival at the reference register
+(0.238 ns func and 0.330 ns shift at the slow corner) and never an
+optimistic difference over 1 ps. The results are in
+``build/views/check_sdc_*.txt``. On the layout of ``caa143a`` the largest
+losses were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - func
+     - 0.130
+     - 0.116
+     - 0.059
+   * - shift
+     - 0.277
+     - 0.166
+     - 0.104
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty model is placed alone in a wrapper with the block's port names,
+timed with the standalone functional constraints less the driving cell, and
+compared with the block at every port, setup and hold. The tolerance is 10 ps, because the model's
+tables interpolate slew and load. On the layout of ``caa143a`` each corner
+compared 336 port checks, and the largest difference was 2.5 ps at the slow
+corner (``fec_data[62]`` hold, model pessimistic), 0.5 ps at the typical and
+0.8 ps at the fast corner. The results are in
+``build/views/check_model_*.txt``, and ``make views-bad`` feeds the
+comparison spoilt copies that it must reject.
+
+Five checks per corner are left out of the comparison, because the block's
+worst path there runs under a ``set_max_delay -ignore_clock_latency``
+bound, which a model cannot carry:
+
+* The setup of ``core_rst_n``, ``fe0_rst_n`` and ``fe1_rst_n``, whose wires
+  to the reset synchronizers are bounded to one ``core_clk`` period.
+* The setup of ``scan_in[0]`` and ``scan_in[1]``, whose chains start at lane
+  capture flops, so that in functional mode these inputs reach an
+  ``fe_clk`` flop from a ``core_clk`` budget under the crossing bound.
+
+The model times them as ordinary setup against the clock pin with its
+latency, and on the layout of ``caa143a`` it read 0.6 to 2.2 ns more slack
+than the block's bound. The top
+must keep these five paths under exceptions of its own, treating the
+reset pins as asynchronous and ``scan_in[0]`` and ``scan_in[1]`` as static
+in functional mode, and must not read their slack from the model.
+
+Not run and open points
+-----------------------
+
+* The views, the lane report and ``doc/pin_order.rst`` have not been built
+  on the present outline. The committed lane report and pin table come from
+  the layout of ``caa143a`` (die 2636.16 x 2109.24 um) and must be built
+  again from the hand-off database.
+* The static IR drop is from the layout of ``11bcf13`` and has not been
+  measured on the present outline.
+* Typical-corner lane figures are not measured, because the lane report
+  times the slow and fast corners only.
+* No shift-mode timing model is written. A top that times shift mode uses
+  the netlist, the SPEF and the standalone shift constraints.
+* The kit's extra DRC rules and its density rules were not run. The
+  sign-off configuration leaves the extra rules out, and the top's own DRC
+  of the merged GDS must cover both.
+* The Liberty models hold early and late arcs as two timing groups, the
+  early one marked with an ``sdf_cond``. A reader that does not take them so
+  would see duplicate arcs. No reader other than the one in the flow was
+  tried.
+* The model's ``area`` is the cell area (5,046,124 um\ :sup:`2` on
+  ``caa143a``), not the die area.
+* The antenna figures in the abstract were not checked against the GDS, and
+  no merged top GDS has been checked for antennas.
