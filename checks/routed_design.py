@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# The routed design has no unrouted net, no router DRC violation and no
-# antenna violation, and its extracted slack is met in every mode and corner
+# The routed design has no unrouted net, no router DRC violation, no
+# antenna violation and no pin over its slew or capacitance limit, and its
+# extracted slack is met in every mode and corner
 # unless the miss stands in the pending list as route_setup_MODE_CORNER or
 # route_hold_MODE_CORNER.
 
@@ -11,7 +12,8 @@ import sys
 from placed_timing import pending_keys
 
 SCENES = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
-COUNTS = ["router DRC violations", "unrouted nets", "antenna violations"]
+COUNTS = ["router DRC violations", "unrouted nets", "antenna violations", "max slew violations",
+          "max capacitance violations"]
 
 
 def read_report(path):

@@ -56,9 +56,17 @@ global_route -congestion_report_file $congestion_file -verbose
 # the reset and scan enable nets of the capture flops, against 2.51 ns. The
 # rules are repaired again on the global route's parasitics, with a margin,
 # and the changed nets routed again.
+#
+# Both modes hold the scan ports by case analysis, so the timer gives no
+# slew on the scan enable tree, while sign-off judges it in every mode. The
+# analysis is lifted for the repair. Without that, a tree that placement had
+# built from fanout alone kept one sg13g2_buf_1 on a net across the die
+# (4.06 ns of slew at the capture flops).
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # HOLD ON ROUTED WIRES
 # In shift mode the delayed lane clocks meet the core tree on the paths into
@@ -221,7 +229,10 @@ set report_file $::env(REPORTS_DIR)/5_route.rpt
 set report [open $report_file w]
 puts $report "router DRC violations $violations"
 puts $report "unrouted nets $unrouted"
-puts $report "antenna violations [check_antennas]\n"
+puts $report "antenna violations [check_antennas]"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+puts $report "max slew violations [sta::max_slew_violation_count]"
+puts $report "max capacitance violations [sta::max_capacitance_violation_count]\n"
 report_slack $report "TIMING AFTER DETAILED ROUTE, EXTRACTED (ns)"
 puts $report ""
 close $report
@@ -234,4 +245,5 @@ foreach scene {slow fast shift_slow shift_fast} {
   report_checks -scenes $scene -path_delay min -format end -group_path_count 5 >> $report_file
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_design_area >> $report_file

@@ -13,6 +13,8 @@ cases = {
     "drc": re.sub(r"^router DRC violations \d+$", "router DRC violations 3", text, flags=re.M),
     "unrouted": re.sub(r"^unrouted nets \d+$", "unrouted nets 1", text, flags=re.M),
     "antenna": re.sub(r"^antenna violations \d+$", "antenna violations 2", text, flags=re.M),
+    "slew": re.sub(r"^max slew violations \d+$", "max slew violations 41", text, flags=re.M),
+    "capacitance": re.sub(r"^max capacitance violations \d+$", "max capacitance violations 5", text, flags=re.M),
     "setup": re.sub(r"^(func\s+slow\s+)\S+", r"\g<1>-0.120", text, flags=re.M),
     "hold": re.sub(r"^(shift\s+fast\s+\S+\s+\S+\s+)\S+", r"\g<1>-0.010", text, flags=re.M),
     "no_table": text.replace("TIMING AFTER DETAILED ROUTE", "TIMING"),
