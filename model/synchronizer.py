@@ -36,6 +36,14 @@ CANDIDATE_FIRST = LEVEL_FIRST + LEVEL_COUNT + RUN_BEFORE
 # falls just before the first negated sample still carries most of its pulse
 # unnegated, which moves the best candidate one instant late.
 TIMING_BIAS = 1
+# A burst with no STF-LTF boundary in it (noise, or a flag so late that the
+# burst holds only LTF or data) ends its stream. The best candidate needs a
+# score of TIMING_MIN_SCORE, and the products up to it must be coherent: the
+# magnitude of their sum at least 1 / 2^COHERENCE_SHIFT of the sum of their
+# magnitudes. These products are rounded at the drop, because truncation
+# turns small noise products into a common offset that reads as coherent.
+TIMING_MIN_SCORE = 16
+COHERENCE_SHIFT = 2
 
 KIND_TIMING, KIND_LTF1, KIND_LTF2, KIND_DATA = 3, 0, 1, 2
 
@@ -121,6 +129,15 @@ def project(c_re, c_im, octant):
     return a * c_re + b * c_im
 
 
+def magnitude(value):
+    """Absolute value with the ones' complement of a negative value, as the RTL forms it."""
+    return value if value >= 0 else -value - 1
+
+
+def boundary_found(score, coherent, weight):
+    return score is not None and score >= TIMING_MIN_SCORE and coherent >= weight >> COHERENCE_SHIFT
+
+
 def fits16(value):
     return -32768 <= value <= 32767
 
@@ -141,9 +158,12 @@ def timing_search(samples, step):
     template of 16 positive, 16 negated and 48 positive products, which ends
     where the LTF begins. The plateau sum adds the unprojected products from
     the first one to the last before the LTF, as it stood at the best
-    candidate. The 16 products across the flip enter it negated.
+    candidate. The 16 products across the flip enter it negated. The
+    coherence check takes the rounded products over the same range: the
+    magnitude of their sum and the sum of their magnitudes.
 
     samples: list of ((i0, q0), (i1, q1)).
+    Returns the index, the score, the plateau sum and the coherence pair.
     """
     octant = octant_of(step)
     level = 0
@@ -153,6 +173,8 @@ def timing_search(samples, step):
     best_index = CANDIDATE_FIRST
     total_re = total_im = 0
     best_re = best_im = 0
+    coherent_re = coherent_im = weight = 0
+    best_coherent = best_weight = 0
     for index in range(TIMING_LAG, len(samples)):
         c_re = c_im = 0
         for antenna in range(2):
@@ -161,10 +183,15 @@ def timing_search(samples, step):
             re, im = rotate_product(new[0], new[1], old[0], -old[1])
             c_re += re
             c_im += im
+        rounded_re = (c_re >> TIMING_DROP) + ((c_re >> (TIMING_DROP - 1)) & 1)
+        rounded_im = (c_im >> TIMING_DROP) + ((c_im >> (TIMING_DROP - 1)) & 1)
         c_re >>= TIMING_DROP
         c_im >>= TIMING_DROP
         total_re += c_re
         total_im += c_im
+        coherent_re += rounded_re
+        coherent_im += rounded_im
+        weight += magnitude(rounded_re) + magnitude(rounded_im)
         value = project(c_re, c_im, octant)
 
         if index < LEVEL_FIRST + LEVEL_COUNT:
@@ -182,7 +209,9 @@ def timing_search(samples, step):
             if best is None or score > best:
                 best, best_index = score, candidate
                 best_re, best_im = total_re, total_im
-    return best_index, best, best_re, best_im
+                best_coherent = magnitude(coherent_re) + magnitude(coherent_im)
+                best_weight = weight
+    return best_index, best, best_re, best_im, best_coherent, best_weight
 
 
 # STREAM
@@ -215,6 +244,9 @@ class Stream:
     frames: list = field(default_factory=list)
     timing_index: object = None
     timing_score: object = None
+    timing_coherent: object = None
+    timing_weight: object = None
+    failed: bool = False
 
     @classmethod
     def begin(cls, channel, epoch, start, p_re, p_im, advance):
@@ -260,9 +292,18 @@ class Stream:
             phase = (phase + self.step) & PHASE_MASK
 
         if self.kind == KIND_TIMING:
-            index, score, sum_re, sum_im = timing_search(samples, self.step)
+            index, score, sum_re, sum_im, coherent, weight = timing_search(samples, self.step)
             self.timing_index = index
             self.timing_score = score
+            self.timing_coherent = coherent
+            self.timing_weight = weight
+
+            # No boundary: a seek without samples ends the stream
+            if not boundary_found(score, coherent, weight):
+                self.failed = True
+                self.ended = True
+                self.seeks.append((first, 0))
+                return False
 
             # The NCO runs from the plateau's angle from LTF1 on
             self.step = step_from_p(*narrow(sum_re, sum_im))

@@ -448,6 +448,8 @@ module umbriel_sample_fetch
         end
 
         // Queue entry
+        // A seek with no samples is the synchronizer giving up a stream. It
+        // is queued as stale, so it is dropped and reported like a lost window.
         if (seek_keep[local_channel]) begin
           logic signed [11:0] offset;
 
@@ -462,7 +464,7 @@ module umbriel_sample_fetch
           queue_epoch[local_channel] <= seek_epoch;
           queue_first[local_channel] <= seek_instant;
           queue_count[local_channel] <= seek_count;
-          if (reference_valid[local_channel]) begin
+          if (reference_valid[local_channel] && seek_count != 8'd0) begin
             queue_lag[local_channel] <= signed'(12'(reference_lag[local_channel])) - offset
                                       + 12'(instant_tick);
           end else begin
@@ -590,7 +592,7 @@ module umbriel_sample_fetch
         else $error("ring read data out of step with the grants");
 
       if (seek_valid) begin
-        assert (seek_channel[CH_BITS-1:1] == RING && seek_count != 8'd0)
+        assert (seek_channel[CH_BITS-1:1] == RING)
           else $error("seek for channel %0d reached ring %0d", seek_channel, RING_INDEX);
       end
 

@@ -10,6 +10,7 @@ module umbriel_sync_timing (
   input  logic signed [27:0] term_re,
   input  logic signed [27:0] term_im,
   output logic               busy,
+  output logic               no_boundary,  // score or coherence too low for the flip
   output logic [7:0]         found_index,
   output logic signed [28:0] found_re,     // plateau sum up to the last product before the LTF
   output logic signed [28:0] found_im
@@ -22,6 +23,13 @@ module umbriel_sync_timing (
   localparam int LINE_DEPTH   = 80;
   localparam int FIRST_INDEX  = 111;  // newest product of the first candidate
   localparam int CANDIDATE_OFFSET = 63;
+  localparam int MIN_SCORE       = 16;
+  localparam int COHERENCE_SHIFT = 2;
+
+  // Ones' complement absolute value; one LSB low for negative values
+  function automatic logic [28:0] magnitude(input logic signed [29:0] value);
+    return value[29] ? ~value[28:0] : value[28:0];
+  endfunction
 
   // STAGE 1: ANTENNA SUM
   logic signed [27:0] first_re;
@@ -46,6 +54,7 @@ module umbriel_sync_timing (
   logic               product_valid;
   logic signed [20:0] product_re;
   logic signed [20:0] product_im;
+  logic [1:0]         product_half;    // first dropped bit, for rounding
   logic [7:0]         product_index;
 
   assign sum_valid      = term_valid & term_antenna;
@@ -71,6 +80,7 @@ module umbriel_sync_timing (
     if (sum_valid) begin
       product_re    <= sum_dropped_re;
       product_im    <= sum_dropped_im;
+      product_half  <= {sum_im[DROP-1], sum_re[DROP-1]};
       product_index <= index;
     end
   end
@@ -84,6 +94,7 @@ module umbriel_sync_timing (
   logic [7:0]         value_index;
   logic signed [20:0] value_re;
   logic signed [20:0] value_im;
+  logic [1:0]         value_half;
 
   always_comb begin
     case (octant)
@@ -112,6 +123,7 @@ module umbriel_sync_timing (
       value_index <= product_index;
       value_re    <= product_re;
       value_im    <= product_im;
+      value_half  <= product_half;
     end
   end
 
@@ -126,6 +138,8 @@ module umbriel_sync_timing (
   logic [7:0]         quantized_index;
   logic signed [20:0] quantized_re;
   logic signed [20:0] quantized_im;
+  logic signed [21:0] rounded_re;
+  logic signed [21:0] rounded_im;
   logic               in_level;
 
   assign in_level   = value_index < 8'(LEVEL_END);
@@ -164,6 +178,8 @@ module umbriel_sync_timing (
       quantized_index <= value_index;
       quantized_re    <= value_re;
       quantized_im    <= value_im;
+      rounded_re      <= 22'(value_re) + 22'(value_half[0]);
+      rounded_im      <= 22'(value_im) + 22'(value_half[1]);
       if (in_level) begin
         quantized <= '0;
       end else if (shifted > 22'(LIMIT)) begin
@@ -191,6 +207,9 @@ module umbriel_sync_timing (
   logic [7:0]         sums_index;
   logic signed [28:0] total_re;
   logic signed [28:0] total_im;
+  logic signed [29:0] coherent_re;   // sum of the rounded products
+  logic signed [29:0] coherent_im;
+  logic [30:0]        weight;        // sum of their magnitudes
 
   assign leaving_after   = quantized_index >= 8'(LEVEL_END + 48) ? line[47] : 4'sd0;
   assign leaving_negated = quantized_index >= 8'(LEVEL_END + 64) ? line[63] : 4'sd0;
@@ -218,6 +237,9 @@ module umbriel_sync_timing (
       sums_valid  <= 1'b0;
       total_re    <= '0;
       total_im    <= '0;
+      coherent_re <= '0;
+      coherent_im <= '0;
+      weight      <= '0;
     end else if (clear) begin
       sum_before  <= '0;
       sum_negated <= '0;
@@ -225,11 +247,17 @@ module umbriel_sync_timing (
       sums_valid  <= 1'b0;
       total_re    <= '0;
       total_im    <= '0;
+      coherent_re <= '0;
+      coherent_im <= '0;
+      weight      <= '0;
     end else begin
       sums_valid <= quantized_valid;
       if (quantized_valid) begin
         total_re    <= total_re + 29'(quantized_re);
         total_im    <= total_im + 29'(quantized_im);
+        coherent_re <= coherent_re + 30'(rounded_re);
+        coherent_im <= coherent_im + 30'(rounded_im);
+        weight      <= weight + 31'(magnitude(30'(rounded_re))) + 31'(magnitude(30'(rounded_im)));
         sum_after   <= sum_after + 10'(quantized) - 10'(leaving_after);
         sum_negated <= sum_negated + 8'(leaving_after) - 8'(leaving_negated);
         sum_before  <= sum_before + 8'(leaving_negated) - 8'(leaving_before);
@@ -249,30 +277,41 @@ module umbriel_sync_timing (
   logic signed [10:0] score;
   logic signed [10:0] best_score;
   logic               have_best;
+  logic [29:0]        coherent_magnitude;
+  logic               found_coherent;
 
   assign score = 11'(sum_before) - 11'(sum_negated) + 11'(sum_after);
+  assign coherent_magnitude = 30'(magnitude(coherent_re)) + 30'(magnitude(coherent_im));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      have_best   <= 1'b0;
-      best_score  <= '0;
-      found_index <= '0;
-      found_re    <= '0;
-      found_im    <= '0;
+      have_best      <= 1'b0;
+      best_score     <= '0;
+      found_index    <= '0;
+      found_re       <= '0;
+      found_im       <= '0;
+      found_coherent <= 1'b0;
     end else if (clear) begin
-      have_best   <= 1'b0;
-      best_score  <= '0;
-      found_index <= 8'(FIRST_INDEX - CANDIDATE_OFFSET);
-      found_re    <= '0;
-      found_im    <= '0;
+      have_best      <= 1'b0;
+      best_score     <= '0;
+      found_index    <= 8'(FIRST_INDEX - CANDIDATE_OFFSET);
+      found_re       <= '0;
+      found_im       <= '0;
+      found_coherent <= 1'b0;
     end else if (sums_valid && sums_index >= 8'(FIRST_INDEX) && (!have_best || score > best_score)) begin
-      have_best   <= 1'b1;
-      best_score  <= score;
-      found_index <= sums_index - 8'(CANDIDATE_OFFSET);
-      found_re    <= total_re;
-      found_im    <= total_im;
+      have_best      <= 1'b1;
+      best_score     <= score;
+      found_index    <= sums_index - 8'(CANDIDATE_OFFSET);
+      found_re       <= total_re;
+      found_im       <= total_im;
+      found_coherent <= 31'(coherent_magnitude) >= weight >> COHERENCE_SHIFT;
     end
   end
+
+  // BOUNDARY CHECK
+  // Noise, LTF or data alone can still give a best candidate. Only a score
+  // of MIN_SCORE with products at least a quarter coherent counts as the flip.
+  assign no_boundary = !have_best || best_score < 11'(MIN_SCORE) || !found_coherent;
 
   assign busy = product_valid | value_valid | quantized_valid | sums_valid;
 

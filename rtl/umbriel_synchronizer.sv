@@ -180,6 +180,7 @@ module umbriel_synchronizer
   logic [7:0]            burst_count;
   logic [7:0]            burst_total;
   logic                  burst_alive;
+  logic                  burst_failed;   // timing burst without a boundary
   logic                  init_killed;
   logic [7:0]            next_start;
   logic [1:0]            next_kind;
@@ -200,6 +201,7 @@ module umbriel_synchronizer
   logic                  cordic_done;
   logic [15:0]           cordic_step;
   logic                  timing_busy;
+  logic                  timing_no_boundary;
   logic [7:0]            timing_index;
   logic signed [28:0]    timing_re;
   logic signed [28:0]    timing_im;
@@ -246,7 +248,7 @@ module umbriel_synchronizer
 
   assign state_request = (engine == IDLE && !start_valid && sample_valid && sample_matches)
                        || engine == INIT_WRITE
-                       || (engine == WRITE_BACK && burst_alive && stream_live);
+                       || (engine == WRITE_BACK && burst_alive && stream_live && !burst_failed);
   assign state_write   = engine != IDLE;
   assign state_address = engine == IDLE ? 6'(sample_channel) : 6'(burst_channel);
 
@@ -325,6 +327,7 @@ module umbriel_synchronizer
       burst_count   <= '0;
       burst_total   <= '0;
       burst_alive   <= 1'b0;
+      burst_failed  <= 1'b0;
       init_killed   <= 1'b0;
       narrow_re     <= '0;
       narrow_im     <= '0;
@@ -376,6 +379,7 @@ module umbriel_synchronizer
           burst_count  <= '0;
           burst_total  <= state_rdata[23:22] == KIND_TIMING ? 8'(TIMING_COUNT) : 8'(WINDOW);
           burst_alive  <= 1'b1;
+          burst_failed <= 1'b0;
           engine       <= RUN;
         end
 
@@ -401,6 +405,10 @@ module umbriel_synchronizer
             narrow_im <= timing_im;
             if (!(burst_alive && stream_live)) begin
               engine <= IDLE;
+            end else if (burst_kind == KIND_TIMING && timing_no_boundary) begin
+              burst_failed <= 1'b1;
+              next_start   <= burst_first;
+              engine       <= WRITE_BACK;
             end else if (burst_kind == KIND_TIMING) begin
               engine <= NARROW;
             end else begin
@@ -555,7 +563,7 @@ module umbriel_synchronizer
         end
         if (write_back_done && burst_channel == CH_BITS'(channel)) begin
           stream_expect[channel] <= next_start;
-          if (!stream_open[channel]) begin
+          if (!stream_open[channel] || burst_failed) begin
             stream_valid[channel] <= 1'b0;
           end
         end
@@ -594,12 +602,14 @@ module umbriel_synchronizer
         seek_instant <= burst_first;
         seek_count   <= 8'(TIMING_COUNT);
       end
+      // A timing burst without a boundary sends a seek with no samples,
+      // which the fetch reports as a lost window, so the stream is aborted.
       if (write_back_done) begin
         seek_valid   <= stream_open[burst_channel];
         seek_channel <= burst_channel;
         seek_epoch   <= burst_epoch;
         seek_instant <= next_start;
-        seek_count   <= 8'(WINDOW);
+        seek_count   <= burst_failed ? 8'd0 : 8'(WINDOW);
         if (burst_kind == KIND_DATA) begin
           sym_issued_valid   <= 1'b1;
           sym_issued_channel <= burst_channel;
@@ -730,6 +740,7 @@ module umbriel_synchronizer
     .term_re     (result_re),
     .term_im     (result_im),
     .busy        (timing_busy),
+    .no_boundary (timing_no_boundary),
     .found_index (timing_index),
     .found_re    (timing_re),
     .found_im    (timing_im)

@@ -196,8 +196,14 @@ module round_assembler_tb;
   endtask
 
   // SEQUENCE
+  // +lost_round_drops changes the expected count, so that the lost-round
+  // check can be seen to fail
+  int lost_round_drops;
+
   initial begin
     int drops_before;
+
+    if (!$value$plusargs("lost_round_drops=%d", lost_round_drops)) lost_round_drops = 1;
 
     // Both lanes up after reset, lane 1 about two and a half words behind
     for (int round = 0; round < 40; round++) begin
@@ -273,6 +279,28 @@ module round_assembler_tb;
     cap1_lane_up <= 1'b1;
     wait_until(round_start(91, 0) + 100);
     check("after a core reset rounds 81 to 90 numbered from 0", expected_rounds.size() == 0);
+
+    // One lost round: lane 0 swaps tags 2 and 3 in round 100. The round is
+    // dropped on both antennas, reported once, and ring_fill starts again.
+    for (int round = 91; round < 141; round++) begin
+      queue_round(0, round, 0);
+      queue_round(1, round, 6);
+    end
+    foreach (lane_queue[0][index]) begin
+      if (lane_queue[0][index].word[23:12] == 12'd100 && lane_queue[0][index].word[31:28] == 4'd2) begin
+        timed_word_t swapped;
+        swapped = lane_queue[0][index];
+        lane_queue[0][index].word = lane_queue[0][index + 1].word;
+        lane_queue[0][index + 1].word = swapped.word;
+        break;
+      end
+    end
+    expect_range(91, 140, 100);
+    drops_before = drops;
+    wait_until(round_start(141, 0) + 100);
+    check("round 100 with swapped tags dropped and the rest numbered in order", expected_rounds.size() == 0);
+    check($sformatf("one lost round reported %0d times", drops - drops_before), drops - drops_before == lost_round_drops);
+    check("ring_fill saturated again 33 rounds after the lost round", ring_fill == 6'd33);
 
     // Lane events: up 0, up 1, down 0, up 0, up 0, up 1 (field 1 up, 2 down)
     check("lane status events in order",

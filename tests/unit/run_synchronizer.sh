@@ -44,7 +44,7 @@ run() {
 }
 
 # Each case with an eager fetch and FFT, then with sample gaps and frame stalls
-for case in streams abort gain_step timing; do
+for case in streams abort gain_step timing no_boundary; do
   run "$case" +cases="$CASES" +case="$case"
   run "${case}_gap30_hold40" +cases="$CASES" +case="$case" +gap=30 +hold=40 +seed=5
   run "${case}_gap60_hold70" +cases="$CASES" +case="$case" +gap=60 +hold=70 +seed=8
@@ -64,6 +64,16 @@ if [ $? -ne 0 ] && grep -q 'slot 0 beat 998' "$BUILD/bad.log"; then
 else
   failed=$((failed + 1))
   echo "FAIL checker accepted a changed beat"
+fi
+
+# The placement check must reject a timing burst one instant off
+"$BUILD/obj/synchronizer_tb" +cases="$CASES" +case=streams +timing_lead=455 > "$BUILD/bad_lead.log" 2>&1
+if [ $? -ne 0 ] && grep -q 'timing burst at instant' "$BUILD/bad_lead.log"; then
+  passed=$((passed + 1))
+  echo "PASS checker rejects a timing burst one instant off"
+else
+  failed=$((failed + 1))
+  echo "FAIL checker accepted a timing burst one instant off"
 fi
 
 echo "$passed passed, $failed failed"

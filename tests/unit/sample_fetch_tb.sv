@@ -215,6 +215,8 @@ module sample_fetch_tb;
     int done_cycle;
     int written_at_first;
     bit dead;
+    int first_seen;   // instant of the first and last sample handed over
+    int last_seen;
   } burst_t;
 
   burst_t bursts [$];
@@ -251,7 +253,11 @@ module sample_fetch_tb;
 
           burst = bursts[current];
           instant = burst.first + burst.received;
-          if (burst.received == 0) bursts[current].written_at_first = written;
+          if (burst.received == 0) begin
+            bursts[current].written_at_first = written;
+            bursts[current].first_seen = int'(smp_instant);
+          end
+          bursts[current].last_seen = int'(smp_instant);
           if (int'(smp_channel) != burst.channel || smp_instant != 8'(instant)
               || smp_data !== word_of(burst.channel, instant)) begin
             fail($sformatf("burst %0d sample %0d: channel %0d instant %0d data %h, expected channel %0d instant %0d",
@@ -281,7 +287,7 @@ module sample_fetch_tb;
     seek_epoch   <= 3'(epoch);
     seek_instant <= 8'(first);
     seek_count   <= 8'(count);
-    bursts.push_back('{channel, epoch, first, count, 0, -1, -1, 1'b0});
+    bursts.push_back('{channel, epoch, first, count, 0, -1, -1, 1'b0, -1, -1});
     index = bursts.size() - 1;
     @(posedge clk);
     seek_valid <= 1'b0;
@@ -303,9 +309,11 @@ module sample_fetch_tb;
     abort_valid <= 1'b0;
   endtask
 
-  // Replay read monitor: cycle of the load and of the grant of its read
+  // Replay read monitor: cycle of the load, and cycle and address of the
+  // channel's first ring read granted after it
   int replay_load_cycle [CHANNELS];
   int replay_grant_cycle [CHANNELS];
+  int replay_grant_addr [CHANNELS];
 
   always @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -313,13 +321,27 @@ module sample_fetch_tb;
         replay_load_cycle[channel]  <= cycle;
         replay_grant_cycle[channel] <= -1;
       end else if (replay_grant_cycle[channel] < 0 && syn_req[channel / 2] && syn_gnt[channel / 2]
-                   && syn_addr[channel / 2] == {1'(channel), replay_ptr[channel]}) begin
+                   && syn_addr[channel / 2][8] == 1'(channel)) begin
         replay_grant_cycle[channel] <= cycle;
+        replay_grant_addr[channel]  <= int'(syn_addr[channel / 2]);
       end
     end
   end
 
-  // Replay load; returns the cycles from the load to the grant of its read
+  // Replay load at the flag's start; returns the cycles from the load to
+  // the grant of the channel's next read, which must be the flag's start
+  // instant. +replay_offset and +timing_lead move the expected instants, so
+  // that the address checks can be seen to fail.
+  int replay_offset;
+  int timing_lead;
+  int edge_shift;   // moves both waits of the timing-burst edge cases
+
+  initial begin
+    if (!$value$plusargs("replay_offset=%d", replay_offset)) replay_offset = 0;
+    if (!$value$plusargs("timing_lead=%d", timing_lead)) timing_lead = 456;
+    if (!$value$plusargs("edge_shift=%d", edge_shift)) edge_shift = 0;
+  end
+
   task automatic replay(int channel, int start, output int latency);
     @(posedge clk);
     replay_load[channel]  <= 1'b1;
@@ -329,6 +351,9 @@ module sample_fetch_tb;
     replay_load[channel] <= 1'b0;
     repeat (20) @(posedge clk);
     latency = replay_grant_cycle[channel] < 0 ? -1 : replay_grant_cycle[channel] - replay_load_cycle[channel];
+    check($sformatf("first read of channel %0d after the replay load at ring address %03x, flag start %0d",
+                    channel, replay_grant_addr[channel], start & 255),
+          latency >= 0 && replay_grant_addr[channel] == (channel % 2) * 256 + ((start + replay_offset) & 255));
   endtask
 
   task automatic wait_instants(int count);
@@ -344,6 +369,7 @@ module sample_fetch_tb;
 
   // SEQUENCE
   int last [CHANNELS];
+  int flag_start [CHANNELS];
 
   // Replay start and timing burst 456 instants later, as the synchronizer
   // asks for them
@@ -352,10 +378,38 @@ module sample_fetch_tb;
     int start;
 
     start = written - 31;
+    flag_start[channel] = start;
     replay(channel, start, latency);
     check($sformatf("replay first read of channel %0d granted %0d cycles after its load", channel, latency),
           latency >= 0 && latency <= 8);
     seek(channel, epoch, start + 456, 208, index);
+  endtask
+
+  // A timing burst of channel 2 that becomes ready while the synchronizer
+  // stalls on the last samples of channel 0's burst. The stall ends once the
+  // timing burst's first instant is `lag` instants behind.
+  task automatic timing_wait(int lag, int epoch, output int blocker, output int index);
+    start_stream(0, epoch, blocker);
+    wait_instants(3);
+    start_stream(2, epoch, index);
+    while (bursts[blocker].received < 203 && cycle < 40000000) @(posedge clk);
+    stall_until = 1 << 30;
+    drops_seen.delete();
+    while (written - (flag_start[2] + 456) < lag && cycle < 40000000) @(posedge clk);
+    stall_until = cycle;
+    wait_done(blocker, 20);
+    wait_done(index, 20);
+    wait_instants(1);
+  endtask
+
+  task automatic expect_timing(int index);
+    int channel;
+
+    channel = bursts[index].channel;
+    check($sformatf("timing burst of channel %0d handed over instants %0d to %0d, flag start %0d", channel,
+                    bursts[index].first_seen, bursts[index].last_seen, flag_start[channel] & 255),
+          bursts[index].received == 208 && bursts[index].first_seen == ((flag_start[channel] + timing_lead) & 255)
+          && bursts[index].last_seen == ((flag_start[channel] + timing_lead + 207) & 255));
   endtask
 
   task automatic expect_whole(string name, int index);
@@ -388,6 +442,7 @@ module sample_fetch_tb;
     for (int channel = 0; channel < CHANNELS; channel++) wait_done(timing[channel], 700);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       expect_whole($sformatf("timing burst of channel %0d waits for the writer", channel), timing[channel]);
+      expect_timing(timing[channel]);
     end
 
     // Windows on both rings at once, at both ends of the range a window may
@@ -451,6 +506,28 @@ module sample_fetch_tb;
     wait_done(other, 200);
     expect_whole("other ring's burst after the abort", other);
 
+    // A timing burst is read whole if its wait ends 252 instants behind its
+    // first instant, and dropped and reported once at 253
+    timing_wait(252 + edge_shift, 4, other, index);
+    expect_whole("blocking burst of channel 0", other);
+    expect_whole("timing burst of channel 2 started 252 instants behind", index);
+    expect_timing(index);
+    check("no drop for a timing burst started 252 instants behind", drops_seen.size() == 0);
+
+    // A seek without samples drops the stream and reports it once
+    drops_seen.delete();
+    seek(2, 4, last[2] + 33, 0, index);
+    wait_instants(2);
+    check($sformatf("seek without samples reported %0d drops", drops_seen.size()),
+          drops_seen.size() == 1 && drops_seen[0] == 2 * 8 + 4 && bursts[index].received == 0);
+
+    timing_wait(253 + edge_shift, 5, other, index);
+    expect_whole("blocking burst of channel 0", other);
+    check($sformatf("timing burst of channel 2 at 253 instants behind: %0d samples, %0d drops", bursts[index].received,
+                    drops_seen.size()),
+          bursts[index].received == 0 && drops_seen.size() == 1 && drops_seen[0] == 2 * 8 + 5);
+    abort(2, 5);
+
     if (errors == 0) begin
       $display("PASS sample_fetch_tb");
     end else begin
@@ -460,7 +537,7 @@ module sample_fetch_tb;
   end
 
   initial begin
-    #40ms;
+    #60ms;
     $fatal(1, "sample fetch testbench timed out");
   end
 

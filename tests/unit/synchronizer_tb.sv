@@ -119,6 +119,7 @@ module synchronizer_tb;
   int          gap_percent;
   int          hold_percent;
   int          seed;
+  int          timing_lead;
   int          errors = 0;
 
   int          slot_count = 0;
@@ -140,6 +141,7 @@ module synchronizer_tb;
 
   bit          slot_started [SLOTS];
   bit          slot_aborted [SLOTS];
+  bit          slot_failed [SLOTS];
   int          channel_slot [16];
   int          beat_index [SLOTS];
   int          seek_index [SLOTS];
@@ -158,6 +160,7 @@ module synchronizer_tb;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 0;
     if (!$value$plusargs("hold=%d", hold_percent)) hold_percent = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("timing_lead=%d", timing_lead)) timing_lead = 456;
     void'($urandom(seed));
 
     for (int index = 0; index < SLOTS * SLOT_BEATS; index++) expected_beats[index] = END_MARK;
@@ -228,8 +231,18 @@ module synchronizer_tb;
                seek_instant, seek_count, expected);
         errors++;
       end else begin
+        // The timing burst is placed from the flag's start alone
+        if (seek_index[slot] == 0 && (seek_instant != 8'(slot_start[slot] + timing_lead) || seek_count != 8'd208)) begin
+          $error("slot %0d timing burst at instant %0d count %0d, flag start %0d", slot, seek_instant, seek_count,
+                 slot_start[slot] % 256);
+          errors++;
+        end
         seek_index[slot]++;
-        seek_queue.push_back(slot);
+        if (seek_count == 8'd0) begin
+          slot_failed[slot] = 1'b1;
+        end else begin
+          seek_queue.push_back(slot);
+        end
       end
     end
   end
@@ -421,8 +434,9 @@ module synchronizer_tb;
         $error("slot %0d: aborted, but every frame came out", slot);
         errors++;
       end
-      $display("slot %0d channel %0d: %0d beats, %0d seeks, %0d symbols%s", slot, slot_channel[slot],
-               beat_index[slot], seek_index[slot], symbols_seen[slot], slot_aborted[slot] ? ", aborted" : "");
+      $display("slot %0d channel %0d: %0d beats, %0d seeks, %0d symbols%s%s", slot, slot_channel[slot],
+               beat_index[slot], seek_index[slot], symbols_seen[slot], slot_aborted[slot] ? ", aborted" : "",
+               slot_failed[slot] ? ", no boundary" : "");
     end
     if (errors > 0) $fatal(1, "FAIL synchronizer %s: %0d errors", case_name, errors);
     $display("PASS synchronizer %s", case_name);
