@@ -94,7 +94,8 @@ module umbriel_restart_ctrl
 
   // CHANNEL STATE
   logic [CHANNELS-1:0][1:0]             state;
-  logic [CHANNELS-1:0][EPOCH_BITS-1:0]  epoch;
+  logic [CHANNELS-1:0][EPOCH_BITS-1:0]  epoch;        // of the channel's current packet
+  logic [CHANNELS-1:0][EPOCH_BITS-1:0]  flag_count;   // flags taken, in step with the lanes
   logic [CHANNELS-1:0][SYMBOL_BITS-1:0] issued;
   logic [CHANNELS-1:0][SYMBOL_BITS-1:0] target;
   logic [CHANNELS-1:0]                  target_set;
@@ -161,13 +162,12 @@ module umbriel_restart_ctrl
     end
   end
 
-  // Flags need two free entries, so an abort event and its own detection
-  // can never be refused once the flag is taken.
-  logic queue_room_flag;
+  // A taken flag pushes its one event and blocks every other push of that
+  // cycle, so one free entry is enough. The queue then holds one event per
+  // channel, and a stalled event stream holds no flag until it is full.
   logic queue_room_one;
 
-  assign queue_room_flag = queue_count <= QUEUE_BITS'(QUEUE_DEPTH - 2);
-  assign queue_room_one  = queue_count <= QUEUE_BITS'(QUEUE_DEPTH - 1);
+  assign queue_room_one = queue_count <= QUEUE_BITS'(QUEUE_DEPTH - 1);
 
   // FLAG ARBITER
   logic [LANE_BITS-1:0] last_lane;
@@ -191,7 +191,7 @@ module umbriel_restart_ctrl
         flag_lane = LANE_BITS'(lane);
       end
     end
-    flag_take = flag_take & (queue_room_flag | flush_now);
+    flag_take = flag_take & (queue_room_one | flush_now);
   end
 
   always_comb begin
@@ -206,6 +206,7 @@ module umbriel_restart_ctrl
   logic [STRENGTH_BITS-1:0] take_strength;
   logic                     take_live;
   logic                     take_open;
+  logic [EPOCH_BITS-1:0]    take_epoch;
 
   assign take_channel  = flag_channel[flag_lane];
   assign take_start    = flag_start[flag_lane];
@@ -214,6 +215,11 @@ module umbriel_restart_ctrl
   assign take_strength = flag_strength[flag_lane];
   assign take_live     = flag_take & ~flush_now & cfg_channel_enable[take_channel];
   assign take_open     = state[take_channel] == CHAN_OPEN;
+
+  // A dropped flag still advances the count, because the lane has counted it,
+  // but only a live one renumbers the channel's packet. Otherwise a lane abort
+  // after a dropped capture would name an epoch that no unit holds.
+  assign take_epoch    = flag_count[take_channel] + 1'b1;
 
   // LANE ABORTS
   // A lane reset or a lost round aborts every open channel, one per cycle.
@@ -237,9 +243,15 @@ module umbriel_restart_ctrl
   end
 
   // WINDOW LOSSES
+  // A lost window of an older epoch belongs to an ended packet that is still
+  // draining after the channel opened later ones. It aborts that epoch alone,
+  // because the fetch and the synchronizer wait for the rest of its burst
+  // otherwise. An abort that meets no state of that epoch is harmless.
   logic                  drop_take;
   logic [CH_BITS-1:0]    drop_channel;
   logic [EPOCH_BITS-1:0] drop_epoch;
+  logic                  drop_current;
+  logic                  drop_abort;
 
   always_comb begin
     drop_take    = 1'b0;
@@ -264,6 +276,9 @@ module umbriel_restart_ctrl
   logic                  do_mask;
   logic                  do_drop;
   logic                  do_pend;
+
+  assign drop_current = epoch[drop_pending_channel] == drop_pending_epoch;
+  assign drop_abort   = !drop_current || state[drop_pending_channel] != CHAN_IDLE;
 
   assign do_mask = ~flag_take & mask_issue & queue_room_one;
   assign do_drop = ~flag_take & ~mask_issue & drop_pending & queue_room_one;
@@ -314,6 +329,7 @@ module umbriel_restart_ctrl
     if (!rst_n) begin
       state                <= '0;
       epoch                <= '0;
+      flag_count           <= '0;
       issued               <= '0;
       target               <= '0;
       target_set           <= '0;
@@ -366,9 +382,10 @@ module umbriel_restart_ctrl
       end
 
       if (flag_take) begin
-        last_lane           <= flag_lane;
-        epoch[take_channel] <= epoch[take_channel] + 1'b1;
+        last_lane                <= flag_lane;
+        flag_count[take_channel] <= take_epoch;
         if (take_live) begin
+          epoch[take_channel]        <= take_epoch;
           state[take_channel]        <= CHAN_OPEN;
           issued[take_channel]       <= '0;
           target_set[take_channel]   <= 1'b0;
@@ -384,7 +401,7 @@ module umbriel_restart_ctrl
         end
       end else if (do_drop) begin
         drop_pending <= 1'b0;
-        if (state[drop_pending_channel] != CHAN_IDLE && epoch[drop_pending_channel] == drop_pending_epoch) begin
+        if (drop_current && state[drop_pending_channel] != CHAN_IDLE) begin
           state[drop_pending_channel]        <= CHAN_IDLE;
           replay_valid[drop_pending_channel] <= 1'b0;
         end
@@ -422,7 +439,7 @@ module umbriel_restart_ctrl
     if (take_live) begin
       queue_push        = 1'b1;
       queue_in.channel  = take_channel;
-      queue_in.epoch    = epoch[take_channel] + 1'b1;
+      queue_in.epoch    = take_epoch;
       queue_in.p_re     = take_p_re;
       queue_in.p_im     = take_p_im;
       queue_in.strength = take_strength;
@@ -445,8 +462,7 @@ module umbriel_restart_ctrl
       abort_now           = 1'b1;
       abort_now_channel   = mask_channel;
       abort_now_epoch     = epoch[mask_channel];
-    end else if (do_drop && state[drop_pending_channel] != CHAN_IDLE &&
-                 epoch[drop_pending_channel] == drop_pending_epoch) begin
+    end else if (do_drop && drop_abort) begin
       queue_push          = 1'b1;
       queue_in.event_type = EVT_LANE_ABORT;
       queue_in.channel    = drop_pending_channel;
@@ -561,9 +577,17 @@ module umbriel_restart_ctrl
         start_pending[abort_now_channel] <= 1'b0;
       end
 
+      // The synchronizer holds a start while it finishes a burst of that
+      // channel, so an abort can meet a start that is offered but not taken.
+      // It is withdrawn, so that the aborted epoch never opens a stream.
+      if (abort_now && stream_start_valid && !stream_start_ready
+          && stream_start_channel == abort_now_channel && stream_start_epoch == abort_now_epoch) begin
+        stream_start_valid <= 1'b0;
+      end
+
       if (take_live) begin
         start_pending[take_channel] <= 1'b1;
-        start_epoch[take_channel]   <= epoch[take_channel] + 1'b1;
+        start_epoch[take_channel]   <= take_epoch;
         start_instant[take_channel] <= take_start;
         start_p_re[take_channel]    <= take_p_re;
         start_p_im[take_channel]    <= take_p_im;
@@ -588,7 +612,7 @@ module umbriel_restart_ctrl
       for (int lane = 0; lane < LANES; lane++) begin
         if (!flag_valid[lane] || flag_ready[lane]) begin
           flag_wait[lane] <= '0;
-        end else if (queue_room_flag && flag_wait[lane] != 4'hF) begin
+        end else if (queue_room_one && flag_wait[lane] != 4'hF) begin
           flag_wait[lane] <= flag_wait[lane] + 4'd1;
         end
       end

@@ -138,13 +138,17 @@ module umbriel_synchronizer
   logic [15:0]           start_p_im;
   logic                  start_unused;
 
-  assign start_arrives = stream_start_valid & stream_start_ready;
+  logic                  start_hold;
+  logic                  start_room;
+
+  assign stream_start_ready = start_room & ~start_hold;
+  assign start_arrives      = stream_start_valid & stream_start_ready;
 
   umbriel_skid_buffer #(.WIDTH(CH_BITS + EPOCH_BITS + 8 + 32)) u_start_input (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_valid (stream_start_valid),
-    .in_ready (stream_start_ready),
+    .in_valid (stream_start_valid & ~start_hold),
+    .in_ready (start_room),
     .in_data  ({stream_start_channel, stream_start_epoch, stream_start_instant,
                 stream_start_p_re, stream_start_p_im}),
     .in_last  (1'b0),
@@ -211,6 +215,12 @@ module umbriel_synchronizer
   logic                  narrow_fits;
 
   assign stream_live = stream_valid[burst_channel] && stream_epoch[burst_channel] == burst_epoch;
+
+  // A start waits while the engine is inside a burst of its channel, so that
+  // a window of an ended epoch is completed before the next epoch clears the
+  // channel's stream state. An abort still cuts its own epoch's burst at once.
+  assign start_hold = engine != IDLE && engine != CORDIC && engine != INIT_WRITE
+                    && burst_channel == stream_start_channel;
 
   // The restart controller closes a stream only after counting the symbol
   // that ends it, when the seek for the next window has already gone out, so

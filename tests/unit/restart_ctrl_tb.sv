@@ -181,6 +181,44 @@ module restart_ctrl_tb;
     step();
   endtask
 
+  // A flag and a packet-end command offered in the same cycle
+  task automatic flag_and_command(int lane, int channel, bit capture, logic [7:0] start,
+                                  bit end_now, int epoch, int symbols);
+    flag_valid[lane]    = 1'b1;
+    flag_channel[lane]  = CH_BITS'(channel);
+    flag_capture[lane]  = capture;
+    flag_start[lane]    = start;
+    flag_strength[lane] = 16'd500;
+    pend_valid          = 1'b1;
+    pend_release        = end_now;
+    pend_channel        = CH_BITS'(channel);
+    pend_epoch          = EPOCH_BITS'(epoch);
+    pend_symbols        = SYMBOL_BITS'(symbols);
+    #1;
+    while (flag_valid[lane] || pend_valid) begin
+      bit flag_taken;
+      bit pend_taken;
+
+      flag_taken = flag_valid[lane] && flag_ready[lane];
+      pend_taken = pend_valid && pend_ready;
+      step();
+      if (flag_taken) flag_valid[lane] = 1'b0;
+      if (pend_taken) pend_valid = 1'b0;
+    end
+    while (!pend_done) step();
+    last_error = pend_error;
+    step();
+  endtask
+
+  task automatic drop_window(int channel, int epoch);
+    fetch_drop_valid[channel / 2]   = 1'b1;
+    fetch_drop_channel[channel / 2] = CH_BITS'(channel);
+    fetch_drop_epoch[channel / 2]   = EPOCH_BITS'(epoch);
+    step();
+    fetch_drop_valid[channel / 2] = 1'b0;
+    idle(4);
+  endtask
+
   task automatic symbol(int channel);
     sym_issued_valid   = 1'b1;
     sym_issued_channel = CH_BITS'(channel);
@@ -289,15 +327,17 @@ module restart_ctrl_tb;
     step();
     fetch_drop_valid[1] = 1'b0;
     idle(4);
-    check("fetch drop of a stale epoch ignored", state_of(3) == CHAN_OPEN && abort_cycle.size() == aborts);
+    check("fetch drop of an older epoch aborts that epoch and keeps the packet", state_of(3) == CHAN_OPEN
+          && abort_cycle.size() == aborts + 1 && abort_epoch[aborts] == 0 && event_is(first, EVT_LANE_ABORT, 3, 0));
     fetch_drop_valid[1] = 1'b1;
     fetch_drop_epoch[1] = 3'd1;
     step();
     fetch_drop_valid[1] = 1'b0;
     idle(4);
-    check("fetch drop of the current epoch aborts it", state_of(3) == CHAN_IDLE && abort_cycle.size() == aborts + 1
-          && abort_channel[aborts] == 3 && abort_epoch[aborts] == 1);
-    check("LANE_ABORT event with reason 3", event_is(first, EVT_LANE_ABORT, 3, 1) && events[first].field[15:8] == 8'd3);
+    check("fetch drop of the current epoch aborts it", state_of(3) == CHAN_IDLE && abort_cycle.size() == aborts + 2
+          && abort_channel[aborts + 1] == 3 && abort_epoch[aborts + 1] == 1);
+    check("LANE_ABORT event with reason 3", event_is(first + 1, EVT_LANE_ABORT, 3, 1)
+          && events[first + 1].field[15:8] == 8'd3);
 
     // Lane down with a RELEASE offered in the same cycle
     flag(0, 0, 1'b0, 8'd50, 16'd100);
@@ -363,7 +403,7 @@ module restart_ctrl_tb;
       flag_valid[0] = 1'b0;
       idle(2);
     end
-    check("flags stop while the event queue is short of room", takes == 2 * LANES - 1);
+    check("flags stop once the event queue is full", takes == 2 * LANES);
     event_ready = 1'b1;
     idle(2 * LANES + 4);
     begin
@@ -414,6 +454,197 @@ module restart_ctrl_tb;
     idle(3);
     check("reset clears epochs and states", event_is(first, EVT_DETECT, 1, 1) && state_of(0) == CHAN_IDLE
           && state_of(2) == CHAN_IDLE);
+
+    // SAME-CYCLE FLAG AND PACKET END
+    // Channel 1 is open with epoch 1. The flag is taken first and the command
+    // is judged against the epoch that the flag opens.
+    first = events.size();
+    flag_and_command(0, 1, 1'b1, 8'd30, 1'b0, 2, 3);
+    check("flag and PACKET_END in one cycle: flag taken in the cycle offered", take_cycle == offer_cycle);
+    check("PACKET_END for the new epoch accepted after the capture", !last_error && state_of(1) == CHAN_OPEN
+          && event_is(first, EVT_RESTART, 1, 2));
+    repeat (3) symbol(1);
+    idle(3);
+    check("the new epoch ends at the count of that PACKET_END", state_of(1) == CHAN_ENDED
+          && event_is(first + 1, EVT_ENDED, 1, 2) && events[first + 1].field[10:0] == 11'd3);
+
+    first = events.size();
+    flag_and_command(1, 1, 1'b0, 8'd35, 1'b1, 2, 0);
+    check("RELEASE of the ended epoch in the cycle of a detection is an error 4", last_error
+          && state_of(1) == CHAN_OPEN && event_is(first, EVT_DETECT, 1, 3) && events.size() == first + 1);
+
+    first = events.size();
+    flag_and_command(0, 1, 1'b1, 8'd40, 1'b1, 4, 0);
+    idle(2);
+    check("RELEASE of the new epoch in the cycle of a capture ends it", !last_error && state_of(1) == CHAN_ENDED
+          && event_is(first, EVT_RESTART, 1, 4) && event_is(first + 1, EVT_ENDED, 1, 4));
+
+    // WINDOW LOST OF AN ENDED EPOCH
+    // Channel 2 ends at once, a detection opens its next epoch, and the fetch
+    // then drops a window of the ended epoch. Only that epoch is aborted.
+    flag(1, 2, 1'b0, 8'd50, 16'd100);
+    command(1'b0, 2, 1, 0);
+    check("PACKET_END at the issued count ends channel 2 at once", !last_error && state_of(2) == CHAN_ENDED);
+    flag(1, 2, 1'b0, 8'd60, 16'd100);
+    idle(2);
+    first = events.size();
+    aborts = abort_cycle.size();
+    drop_window(2, 1);
+    check("window lost of the ended epoch aborts that epoch alone", abort_cycle.size() == aborts + 1
+          && abort_channel[aborts] == 2 && abort_epoch[aborts] == 1);
+    check("its LANE_ABORT names the ended epoch with reason 3", event_is(first, EVT_LANE_ABORT, 2, 1)
+          && events[first].field[15:8] == 8'd3 && events.size() == first + 1);
+    check("the next packet stays open", state_of(2) == CHAN_OPEN && dut.epoch[2] == 3'd2);
+
+    // The same two epochs back: RELEASE, a detection, then a capture, and
+    // only then the drop of the released epoch's window.
+    command(1'b1, 2, 2, 0);
+    flag(1, 2, 1'b0, 8'd62, 16'd100);
+    idle(2);
+    flag(1, 2, 1'b1, 8'd64, 16'd900);
+    idle(2);
+    first = events.size();
+    aborts = abort_cycle.size();
+    drop_window(2, 2);
+    check("window lost two epochs back aborts that epoch alone", abort_cycle.size() == aborts + 1
+          && abort_channel[aborts] == 2 && abort_epoch[aborts] == 2 && event_is(first, EVT_LANE_ABORT, 2, 2)
+          && state_of(2) == CHAN_OPEN && dut.epoch[2] == 3'd4);
+
+    // A drop of the current epoch of an idle channel changes nothing.
+    flag(1, 3, 1'b0, 8'd66, 16'd100);
+    drop_window(3, 1);
+    first = events.size();
+    aborts = abort_cycle.size();
+    drop_window(3, 1);
+    check("drop of an idle channel's current epoch is ignored", abort_cycle.size() == aborts
+          && events.size() == first && state_of(3) == CHAN_IDLE);
+
+    // HELD START OF AN ABORTED EPOCH
+    // The synchronizer holds channel 2's start. A capture aborts that epoch,
+    // so the held start is withdrawn and the new epoch's start follows.
+    stream_start_ready = 1'b0;
+    flag(1, 2, 1'b1, 8'd68, 16'd1000);
+    idle(2);
+    check("start of the capture offered and held", stream_start_valid && stream_start_channel == 4'd2
+          && stream_start_epoch == 3'd5);
+    flag(1, 2, 1'b1, 8'd70, 16'd1100);
+    step();
+    check("the held start of the aborted epoch is withdrawn", !(stream_start_valid && stream_start_epoch == 3'd5));
+    idle(2);
+    check("the new epoch's start is offered", stream_start_valid && stream_start_channel == 4'd2
+          && stream_start_epoch == 3'd6);
+    stream_start_ready = 1'b1;
+    idle(2);
+
+    // LANE RESET DURING A DRAIN
+    // Channel 3 has ended and drains; channel 0 is open. Only channel 0 is
+    // aborted.
+    flag(0, 3, 1'b0, 8'd80, 16'd100);
+    command(1'b0, 3, int'(dut.epoch[3]), 1);
+    symbol(3);
+    idle(3);
+    check("channel 3 ended after its one symbol", state_of(3) == CHAN_ENDED);
+    flag(0, 0, 1'b0, 8'd90, 16'd100);
+    idle(2);
+    first = events.size();
+    aborts = abort_cycle.size();
+    lane_down = 2'b01;
+    step();
+    lane_down = 2'b00;
+    idle(6);
+    check("lane reset during a drain aborts the open channels only", abort_cycle.size() == aborts + 2
+          && abort_channel[aborts] == 0 && abort_channel[aborts + 1] == 2 && event_is(first, EVT_LANE_ABORT, 0, 1)
+          && event_is(first + 1, EVT_LANE_ABORT, 2, int'(dut.epoch[2])) && events.size() == first + 2);
+    check("the ended channel keeps draining", state_of(3) == CHAN_ENDED && state_of(0) == CHAN_IDLE
+          && state_of(2) == CHAN_IDLE);
+
+    // CAPTURE FLAG HELD ACROSS A LANE RESET
+    // The dropped flag must not change the epoch that the lane abort names.
+    flag(0, 0, 1'b0, 8'd100, 16'd100);
+    idle(2);
+    first = events.size();
+    aborts = abort_cycle.size();
+    begin
+      logic [EPOCH_BITS-1:0] open_epoch;
+
+      open_epoch = dut.epoch[0];
+      lane_down       = 2'b01;
+      flag_valid[1]   = 1'b1;
+      flag_channel[1] = 4'd0;
+      flag_capture[1] = 1'b1;
+      flag_start[1]   = 8'd110;
+      #1;
+      check("capture offered with the lane reset is taken and dropped", flag_ready[1]);
+      step();
+      lane_down     = 2'b00;
+      flag_valid[1] = 1'b0;
+      idle(6);
+      check("lane abort after a dropped capture names the open packet's epoch", abort_cycle.size() == aborts + 1
+            && abort_channel[aborts] == 0 && abort_epoch[aborts] == int'(open_epoch)
+            && event_is(first, EVT_LANE_ABORT, 0, int'(open_epoch)));
+    end
+
+    // CAPTURE ON A DISABLED CHANNEL
+    // The flag is taken and dropped. The open packet runs on under its own
+    // epoch, so its symbols count and its PACKET_END is accepted.
+    flag(0, 1, 1'b0, 8'd112, 16'd100);
+    idle(2);
+    begin
+      logic [EPOCH_BITS-1:0] open_epoch;
+
+      open_epoch = dut.epoch[1];
+      cfg_channel_enable[1] = 1'b0;
+      first = events.size();
+      aborts = abort_cycle.size();
+      flag(0, 1, 1'b1, 8'd114, 16'd900);
+      idle(2);
+      check("capture on a disabled channel dropped", events.size() == first && abort_cycle.size() == aborts
+            && state_of(1) == CHAN_OPEN);
+      command(1'b0, 1, int'(open_epoch), 2);
+      check("PACKET_END for the open packet's epoch accepted", !last_error);
+      sym_issued_valid   = 1'b1;
+      sym_issued_channel = 4'd1;
+      sym_issued_epoch   = open_epoch;
+      step();
+      step();
+      sym_issued_valid = 1'b0;
+      idle(3);
+      check("its symbols count and end it", state_of(1) == CHAN_ENDED
+            && event_is(first, EVT_ENDED, 1, int'(open_epoch)) && events[first].field[10:0] == 11'd2);
+      cfg_channel_enable[1] = 1'b1;
+    end
+
+    // EVENT STALL AT THE EDGE OF THE STATED RANGE
+    // With the event stream stalled and the queue empty, one flag on every
+    // channel is taken in the cycle offered and loads its pointer in the
+    // next; a further flag waits for a packet to leave.
+    event_ready = 1'b0;
+    idle(2);
+    begin
+      bit in_bound;
+
+      in_bound = 1'b1;
+      for (int n = 0; n < CHANNELS; n++) begin
+        flag(n % LANES, n, 1'b0, 8'(120 + n), 16'd100);
+        step();
+        in_bound &= take_cycle == offer_cycle && load_cycle[n] == take_cycle + 1;
+      end
+      check("one flag per channel during a stall meets the bound", in_bound);
+    end
+    first = events.size();
+    flag_valid[0]   = 1'b1;
+    flag_channel[0] = 4'd3;
+    flag_capture[0] = 1'b1;
+    flag_start[0]   = 8'd130;
+    idle(20);
+    check("a further flag waits while the stream is stalled", !flag_ready[0] && load_cycle[3] < offer_cycle);
+    event_ready = 1'b1;
+    while (!flag_ready[0]) step();
+    step();
+    flag_valid[0] = 1'b0;
+    idle(20);
+    check("it is taken once a packet has left, and no event is lost", events.size() >= first + 5
+          && event_is(first + 4, EVT_RESTART, 3, int'(dut.epoch[3])));
 
     idle(4);
     if (errors == 0 && misses == 0) begin
