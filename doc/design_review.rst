@@ -12,10 +12,19 @@ the synchronizer's boundary score, was reviewed the same way (R4-1 to
 R4-17). The refill hold of the detector lanes was then reviewed from the
 requirements, the specification and the interface alone, with its cases run
 through the bit-accurate detector model on top-level scenes and no RTL (R5-1
-to R5-9). Items
-marked open are not yet fixed in the design and stand in the list of open
-items of the README. Each row gives the failing case as it was shown, the fix that went
-into the specification, and the test or run that covers it.
+to R5-9). The changed plan, with the handover of a channel's stream state
+between two live epochs and the detector's strength and qualification rule,
+was reviewed again from the requirements and the changed specification and
+interface alone (R6-1 to R6-11), with the detector cases run through the
+bit-accurate model. R7-1 to R7-3 are faults found while the fixes were made
+and tested.
+
+Each row gives the failing case as it was shown, the fix that went into the
+specification, and the test or run that covers it. Items marked open are not
+yet fixed in the design and stand in the list of open items of the README. A
+row that is closed without a fix gives the operating range or the reason
+instead, and its test column names a test at the edge of that range or says
+that none exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +235,19 @@ into the specification, and the test or run that covers it.
        instants after its first sample, so a 200-instant stall with every
        channel busy would send a SYMBOL from overwritten samples.
      - medium
-     - The interface states the tolerated stall (about 128 instants). Open:
-       a window-age check at fetch that aborts the stream with an FEC ABORT
-       and an event.
-     - Testbench run ``fec_backpressure`` (open for stalls past the
-       tolerated one).
+     - Fixed by the fetch's window-age check. A window whose first instant
+       is more than 252 behind the writer when it would start, or whose next
+       read falls more than 252 behind, is dropped and reported. The stream
+       is aborted with LANE_ABORT reason 3, the channel is idle, and an FEC
+       ABORT follows if it had sent symbols. The interface states the
+       tolerated stall.
+     - Sample fetch unit test (a window 260 instants behind is dropped and
+       reported once, and a burst that goes stale while it runs holds the
+       token until its abort). Testbench run ``fec_stall`` (600-instant FEC
+       stall): 4 streams aborted, all with reason 3, an FEC ABORT exactly
+       where symbols had been sent, and CHANNEL_STATE read back. The run
+       after the stall, ``fec_stall_recovery``, is a listed miss in the
+       verification notes.
    * - R3-6
      - Packet-end rules contradicted each other (SYMBOL_LIMIT against a
        larger PACKET_END, a PACKET_END below the symbols issued, RELEASE of
@@ -263,90 +280,202 @@ into the specification, and the test or run that covers it.
        and 1 for PACKET_END and RELEASE.
      - Command parser unit test.
    * - R4-1
-     - The replay pointer was never defined. Taken as the oldest ring instant, the timing burst (flag start plus 456) lies 680 instants after it, outside the fetch's 256 to 511 window, so the burst is placed 256 instants early, holds only STF, and every window lands 332 instants early with no error.
+     - The replay pointer was never defined. Taken as the oldest ring
+       instant, the timing burst (flag start plus 456) lies 680 instants
+       after it, outside the fetch's 256 to 511 window, so the burst is
+       placed 256 instants early, holds only STF, and every window lands
+       332 instants early with no error.
      - high
-     - The pointer is the flag's start instant (the restart controller loads ``flag_start``), and the specification now says so; a minimum-score check on the boundary search is open.
-     - Open: a directed check of the first replay address and the timing-burst addresses.
+     - The pointer is the flag's start instant (the restart controller
+       loads ``flag_start``). The boundary search now ends a stream whose
+       timing burst has no boundary. A best score under 16, or lag-16
+       products less than a quarter coherent (rounded products, magnitude of
+       the sum against the sum of magnitudes), sends a seek without samples,
+       which the fetch reports as a lost window (LANE_ABORT reason 3, no
+       symbol). In ``model/sync_timing_sweep.py`` no packet that the lanes
+       could flag loses its window, while 5 of 100 noise bursts at -45 dBFS
+       and 4 of 100 flags 73 to 149 instants late still pass.
+     - Sample fetch unit test: the first read after each replay load is at
+       the flag's start, and each timing burst hands over exactly the
+       flag's start plus 456 to plus 663. Synchronizer unit test: every
+       stream's first seek is the flag's start plus 456 with 208 instants,
+       and case ``no_boundary`` (a burst of noise alone, one of data alone)
+       expects a seek without samples and no frame, which fails on the
+       previous RTL. Each placement check fails with its expectation one
+       instant off.
    * - R4-2
-     - Strength takes the larger gain index over the two antennas. Indices 0 and 2 at equal digital levels read 0.91 octave high; 0 and 3 read up to 5 octaves high, so a packet 3.3 dB stronger can capture.
+     - Strength takes the larger gain index over the two antennas. Indices 0
+       and 2 at equal digital levels read 0.91 octave high; 0 and 3 read up to
+       5 octaves high, so a packet 3.3 dB stronger can capture.
      - high
      - Open (same as R3-4): per-antenna strength with its own gain index.
      - Open: detector case with indices (0, 2).
    * - R4-3
-     - Two live epochs on one channel share the channel's per-stream state. A new preamble 10 instants after PACKET_END ends a packet whose last window is still pending clears the valid bits, and the old epoch's last symbol is computed from reset state.
+     - Two live epochs on one channel share the channel's per-stream state.
+       A new preamble 10 instants after PACKET_END ends a packet whose last
+       window is still pending clears the valid bits, and the old epoch's
+       last symbol is computed from reset state.
      - high
-     - Open: key the stream state by channel and epoch, or drop an ended epoch's pending window with an FEC END at the issued count.
-     - Open: end a packet with its last window pending and flag a new one 10 instants later.
+     - An end by count leaves no window behind, but a packet that ends at
+       once (RELEASE, or PACKET_END at the issued count) can have a burst in
+       the synchronizer. The next epoch's start cleared the channel's stream
+       state at the synchronizer's input and cut that burst, and its queued
+       beats reached the FFT as a frame without its last beat, which the FFT
+       completed with the new epoch's LTF1. The synchronizer now takes a
+       start for a channel only while it is not inside a burst of that
+       channel, so the burst is completed first (no flop). The restart
+       controller withdraws a held start whose epoch is aborted.
+     - ``tests/unit/run_stream_handover.sh`` (restart controller, RTL fetch
+       and merge, synchronizer): ``packet_end`` and ``release`` fail on the
+       previous synchronizer (the frame of data symbol 2 cut after 26 beats)
+       and pass after the change. ``queued`` and the ``replay_at`` sweep (9
+       offsets, 4 of which fail before the change) pass. Restart controller
+       unit case for the withdrawn start.
    * - R4-4
-     - The timing burst is ready 207 instants after its first instant and overwritten at 256, so it tolerates a 48-instant stall, not the 128 stated; a 6,000-cycle FEC stall over a timing burst aborts the packet.
+     - The timing burst is ready 207 instants after its first instant and
+       overwritten at 256, so it tolerates a 48-instant stall, not the 128
+       stated. A 6,000-cycle FEC stall over a timing burst aborts the
+       packet.
      - medium
-     - The interface states both limits. Open: do not stall the boundary search on FEC back-pressure.
-     - Testbench run ``fec_backpressure`` (open).
+     - Not fixed, because a data window that holds the synchronizer under
+       FEC back-pressure also holds the fetch's burst token, and neither can
+       set it aside without reading overwritten samples. The item is closed
+       by the stated limits instead. A timing burst must start within 45
+       instants of being ready, so FEC stalls over a ready timing burst must
+       stay under 40 instants (3,840 cycles). The specification and the
+       interface state both.
+     - Sample fetch unit test: a timing burst held behind the other ring's
+       stalled burst is read whole when it starts 252 instants behind its
+       first instant, and dropped and reported once at 253. No test at the
+       ports stalls the FEC stream for 40 instants over a ready timing
+       burst.
    * - R4-5
-     - Flags wait for event-queue room, so with ``evt_ready`` low the first replay read can come after more than 8 cycles.
+     - Flags wait for event-queue room, so with ``evt_ready`` low the first
+       replay read can come after more than 8 cycles.
      - medium
-     - The queue holds 2 x LANES events and a flag is taken while two entries are free. Open beyond that depth.
-     - Restart controller assertion (at most 6 cycles of wait).
+     - A taken flag pushes one event and blocks every other push of its
+       cycle, so a flag now needs one free entry instead of two. The queue
+       holds one event per channel, so a stall holds no flag until 2 x
+       ``LANES`` events wait. The interface states the operating range. The
+       bound holds while the queue is not full, which a MAC that takes event
+       words whenever offered keeps under the heaviest load, and stalls of
+       48 cycles an instant keep it with a flag on every channel every 8
+       instants. Past the range flags wait and no event is lost.
+     - Restart controller unit case: one flag per channel during a stall,
+       each taken in the cycle offered (the fourth waited forever before),
+       and the next one waits. ``run_event_bound.sh``: heaviest load without
+       a stall, worst 30 cycles before the change and 3 after. Bursts every
+       8 instants with 48 of 96 cycles stalled, 61 before and 2 after. With
+       40 of 96 stalled and a flag every instant (past the range), 72.
    * - R4-6
-     - A flag held across a lane reset was accepted after it, built from samples before the reset.
+     - A flag held across a lane reset was accepted after it, built from
+       samples before the reset.
      - medium
-     - Fixed: the restart controller takes and drops every flag held across a lane reset or a lost round, and one offered in that cycle.
+     - Fixed: the restart controller takes and drops every flag held across a
+       lane reset or a lost round, and one offered in that cycle.
      - Restart controller unit test (lost-round case).
    * - R4-7
-     - An abort could cut a SYMBOL packet after its header, and the ABORT header then arrives inside the packet.
+     - An abort could cut a SYMBOL packet after its header, and the ABORT
+       header then arrives inside the packet.
      - medium
-     - Already handled: a SYMBOL whose header has left is completed, and ABORT carries the next index.
-     - Open: a directed abort at beat 10 under back-pressure.
+     - Already handled: a SYMBOL whose header has left is completed, and
+       ABORT carries the next index. No change.
+     - ``run_fec_abort.sh`` (estimator and FEC port, ``scale`` vectors):
+       aborts at beats 1, 10 and 24 with 30% ready and at beat 10 with 5%
+       ready. The packet completes with 25 beats, one ABORT follows with the
+       next index, and nothing of the epoch after it. Seen to fail (pin
+       framing assertion) on a copy that drops a job after its header.
    * - R4-8
-     - LANE_ABORT reason 3 (window overwritten) was not in the interface, and its FEC side was undefined.
+     - LANE_ABORT reason 3 (window overwritten) was not in the interface,
+       and its FEC side was undefined.
      - medium
-     - Fixed in the interface: reason 3, the channel idle, an FEC ABORT if symbols were sent.
-     - Open: an FEC stall past the tolerated limit.
+     - Fixed in the interface: reason 3, the channel idle, an FEC ABORT if
+       symbols were sent. Reason 3 now also covers a timing burst without a
+       boundary.
+     - Testbench run ``fec_stall``, as for R3-5.
    * - R4-9
-     - The discarded word after a core reset fails if the MAC completes a cut command packet after the reset.
+     - The discarded word after a core reset fails if the MAC completes a cut
+       command packet after the reset.
      - medium
-     - Fixed in the integration notes: the MAC's command sender abandons a cut packet.
+     - Fixed in the integration notes: the MAC's command sender abandons a cut
+       packet.
      - Testbench run ``core_reset``.
    * - R4-10
-     - At two lanes a front end sending 12 words a round gives 16 tag errors an instant.
+     - At two lanes a front end sending 12 words a round gives 16 tag errors an
+       instant.
      - medium
      - Fixed in the integration notes: exactly CHANNELS words a round.
      - Testbench run ``framing``.
    * - R4-11
-     - The lanes never learn that a packet has ended, so an ended packet's reference would block a weaker next packet.
+     - The lanes never learn that a packet has ended, so an ended packet's
+       reference would block a weaker next packet.
      - medium
-     - Already handled: ``chan_open`` falls when a packet ends, and a lane drops a closed channel's tracking.
+     - Already handled: ``chan_open`` falls when a packet ends, and a lane
+       drops a closed channel's tracking.
      - Testbench run ``back_to_back``.
    * - R4-12
-     - A 208-read burst cannot run without gaps, since the detector lane takes 66 of 96 cycles.
+     - A 208-read burst cannot run without gaps, since the detector lane takes
+       66 of 96 cycles.
      - low
-     - Fixed in the specification: bursts are never interleaved, and gaps are allowed. The first replay read goes ahead of a running burst.
+     - Fixed in the specification: bursts are never interleaved, and gaps are
+       allowed. The first replay read goes ahead of a running burst.
      - Sample fetch unit test.
    * - R4-13
-     - A window starting exactly 255 instants behind passes the stale check while the round in progress overwrites its first word.
+     - A window starting exactly 255 instants behind passes the stale check
+       while the round in progress overwrites its first word.
      - low
      - Already handled: the fetch reads only up to 252 behind, and asserts 254.
      - Sample fetch unit test (260 behind dropped).
    * - R4-14
-     - A lane reset aborts only open channels, so an ended channel's pending window is completed from samples after the outage.
+     - A lane reset aborts only open channels, so an ended channel's
+       pending window is completed from samples after the outage.
      - low
-     - Open.
-     - Open: a lane reset during a drain.
+     - No fault in the design. An end by count comes after the last counted
+       window was written back, a closed stream begins no further burst,
+       and a burst that has begun was fully written before it started, so
+       nothing of an ended packet is read from instants after an outage.
+       Its drain goes on and no LANE_ABORT is sent. The interface states
+       this.
+     - ``run_stream_handover.sh`` ``outage_count`` and ``outage_at_once``
+       (40-instant outage during an FEC stall) pass, and fail on a copy of
+       the synchronizer that ignores ``stream_open``. Restart controller
+       unit case: a lane reset during a drain.
    * - R4-15
-     - Outcomes were not given where a flag and a packet-end command meet on one channel, or a LANE_STATUS clear meets an error.
+     - Outcomes were not given where a flag and a packet-end command meet on
+       one channel, or a LANE_STATUS clear meets an error.
      - low
-     - Fixed in the interface: the flag goes first; a clear keeps the new error.
-     - Open: same-cycle directed cases.
+     - Fixed in the interface. The flag goes first, and a clear keeps the
+       new error. The RTL already did both.
+     - Restart controller unit cases (PACKET_END and RELEASE in the cycle of
+       a detection and of a capture, for the old and the new epoch), seen to
+       fail on a copy that judges the command in the flag's cycle.
+       ``run_lane_status.sh``: 128 clear times swept across a framing
+       error, two of them in the error's cycle, with the count read back
+       over the command stream. Seen to fail on a copy of the capture whose
+       clear drops the new count.
    * - R4-16
-     - The SRAM read budget was mis-added (6.83 ns derated leaves 0.74 ns, not 0.35), and the path depends on the skew between the macro and its read register.
+     - The SRAM read budget was mis-added (6.83 ns derated leaves 0.74 ns, not
+       0.35), and the path depends on the skew between the macro and its read
+       register.
      - low
-     - Fixed in the specification; the macro and its read registers must stay within about 0.5 ns in the tree.
-     - Whole sign-off run of ``11bcf13``: setup met at every corner on extracted wires, +0.237 ns at the slow corner.
+     - Fixed in the specification; the macro and its read registers must stay
+       within about 0.5 ns in the tree.
+     - Whole sign-off run of ``11bcf13``: setup met at every corner on
+       extracted wires, +0.237 ns at the slow corner.
    * - R4-17
-     - LANES of 7 and 8 exceed the estimator's three bank ports, and the IR limit was given to the block whole.
+     - LANES of 7 and 8 exceed the estimator's three bank ports, and the IR
+       limit was given to the block whole.
      - low
-     - The bank count is (CHANNELS + 3) / 4 up to three banks, so LANES is 2 to 6 as built; LANES 7 and 8 are open. The integration notes leave the SoC grid's share to the top.
-     - Open: elaborate at LANES = 8.
+     - The bank ports of the front end, the offset search and the weights
+       are (``CHANNELS`` + 3) / 4 wide, so the block has one bank per four
+       channels from two to eight lanes. Each unit reads the banks through a
+       four-entry view whose missing banks read as zero. The integration
+       notes leave the SoC grid's share to the top.
+     - ``make lanes-check`` elaborates the block at LANES = 2, 4 and 8 with
+       out-of-range selects as errors (the previous RTL fails at 8). The
+       estimator testbench runs at 16 channels, and its case ``upper_bank``
+       (channels 12 and 15) fails before the change with a missing FEC beat
+       of channel 12.
    * - R5-1
      - A refill inside an STF below 15 dB SNR is still flagged late. With
        refills every 8 instants of an STF, 35 (static) and 33 (two-tap) of
@@ -358,12 +487,17 @@ into the specification, and the test or run that covers it.
        packet runs to SYMBOL_LIMIT (327,520 instants), and its reference,
        the packet's true strength, blocks a next packet at the same SNR.
      - high
-     - The interface now asks the MAC to send RELEASE for a channel whose
-       PHY header fails its check, so that such a packet ends at its header.
-       Open: flag a held preamble at its sign-change dip with the start
-       placed from the dip, and add the boundary search's minimum score
-       (open since R4-1), which ends a failing stream with LANE_ABORT.
-     - Open: a detector case with refills every 8 instants of an STF at 6,
+     - The interface asks the MAC to send RELEASE for a channel whose PHY
+       header fails its check. The boundary check of R4-1 now ends a stream
+       whose timing burst holds only LTF or data. In
+       ``model/sync_timing_sweep.py`` none of 200 flags 150 to 1,099
+       instants late pass, and 4 of 100 flagged 73 to 149 late do. The
+       detector part follows with the detector rows below and is open
+       until then: flag a held preamble at its sign-change dip, with the
+       start placed from the dip.
+     - Synchronizer unit case ``no_boundary`` (a flag 700 instants late,
+       the burst in the data). For the detector part none exists yet. It
+       needs a detector case with refills every 8 instants of an STF at 6,
        8, 10 and 12 dB, expecting every start within the burst's reach, and
        a testbench run with a lost round 100 instants into a 10 dB STF
        followed by a second packet, expecting its DETECT.
@@ -458,12 +592,17 @@ into the specification, and the test or run that covers it.
        gives no error rate for the lanes. At a bit error rate of
        10\ :sup:`-9` each 800 Mb/s lane loses a round about every 1.25 s.
      - medium
-     - Open: write a lost round as zero samples at its own instant with the
-       previous gain index, so that it neither refills the sums nor aborts a
-       packet, and keep refills for resets and resumes. Since the R5-2 fix a
-       held channel still takes a stronger packet.
-     - Open: testbench run ``workload`` with one round of swapped tags every
-       1000 instants, expecting every packet detected once.
+     - Closed by an operating range. The lanes must keep their bit error
+       rate at 10\ :sup:`-12` or better, at which a round is lost about once
+       in 9 minutes and a packet of 2,047 symbols is aborted with a
+       probability of 4.4 x 10\ :sup:`-4`. Writing a lost round as zero
+       samples was not taken, because it also changes how the restart
+       controller and the detector lanes handle a lost round.
+     - Round assembler unit test: one round with swapped tags on one lane
+       is dropped on both antennas, reported exactly once, and ring_fill
+       counts up again. The restart controller's lost-round case and
+       testbench run ``framing`` cover the aborts. No test runs at the edge
+       of the range, which is derived from the lane bit rate.
    * - R5-8
      - The interface's statements on a refill cannot be checked. A preamble
        on air at a reset is said to be "sometimes" flagged below 15 dB,
@@ -487,3 +626,223 @@ into the specification, and the test or run that covers it.
        reference leaves these counts unchanged.
      - Open: the hold measurement at autocorrelation thresholds 0x80 and
        0xE0.
+   * - R6-1
+     - A gain step at a stronger packet's arrival, on the first version of
+       the change. A is open at -35 dBFS (noise -55 dBFS). B, 8 dB over A
+       at +20 kHz, starts at 300, and both antennas step from gain index 0
+       to 1 at B's start plus 2. At B's start plus 31 the window holds the
+       step, the lag-16 test fails, and the instant qualifies through the
+       filter path. With the smaller index it reads 27.21 octaves against
+       A's reference of 25.39, under the margin, so it does not flag but
+       raises the reference to 27.21. At B's start plus 47 B reads 28.04,
+       0.83 over it, and is never flagged. Over 8 seeds and steps at B's
+       start plus 2, 8 and 14, B is lost in 14 of 24 at 8 dB over A and in
+       4 of 24 at 9 dB, against none with the previous rule.
+     - high
+     - See the detector rows below
+     - See the detector rows below
+   * - R6-2
+     - A tone held at a refill, on the first version of the change. A tone
+       at -20 dBFS (noise -40 dBFS, at 0, 50, 83.3 or 123 kHz) passes
+       HOLD_STRONG at the first judged window after a refill and holds the
+       channel. A tone never qualifies on the filter, so the hold reference
+       is not set, and B, a preamble 10 dB over the tone from 150, 300 or
+       500, sets it with its own first qualified instant and never beats
+       it. B is lost in all 12 scenes. The previous rule flags it at its
+       start plus 31 in all 12, as the specification states for a preamble
+       that beats a held tone by the margin.
+     - high
+     - See the detector rows below
+     - See the detector rows below
+   * - R6-3
+     - A refill into an STF with a preamble soon after, on the first version
+       of the change. A at -30 dBFS (25 dB SNR) from 100, the sums refilled
+       at 200, and B 10 dB over A starting k instants after the refill. For
+       k = 34 to 42, B's ramp makes A's aligned instants 243 and 259 fail
+       the filter test, so B's own first qualified instant sets the hold
+       reference and B is lost (k = 34 to 38 with the refill at 205). The
+       previous rule flags all of them at their start. The specification
+       states a loss window of D = 11 instants after the refill.
+     - medium
+     - See the detector rows below
+     - See the detector rows below
+   * - R6-4
+     - The floor does not reject a window 16 instants early under another
+       STF, on the revised change too. With A's STF under it, the lag-16
+       products keep A's periodic part, so B's window at its start plus 15
+       passes the floor. In R6-3's scene with k = 28 (refill at 200, B from
+       228) instant 243 qualifies through the filter path with a lag-16 run
+       of 0, the watch rule holds the channel, and the hold reference of
+       29.15 octaves comes from a window that already holds B's first 16
+       samples. B reads 29.73 at 259, 0.58 over it, and is lost. The
+       previous rule flags B at 259 with its start exact. The same instant
+       flags B 16 instants early on an idle held channel (k = 44 and 60),
+       and in ``gain_split`` without the step it raises A's reference from
+       B's ramp. The watch rule assumes that a new preamble passes the
+       lag-16 test 11 or more times before its first match, which no longer
+       holds once the filter path can match.
+     - medium
+     - See the detector rows below
+     - See the detector rows below
+   * - R6-5
+     - In ``gain_split`` channel 2L+1, B starts 400 instants after A (a
+       multiple of 16) at the same frequency, so B's aligned window also
+       holds A's aligned STF and reads their coherent sum. With B 2 dB over
+       A it reads 30.98 octaves against A's 29.14, 0.16 under the margin.
+       The case passes by that much and on the sum, not on the per-antenna
+       rule it is named for. A stronger packet under another one's STF does
+       not read its own power at delays that are multiples of 16 with equal
+       offsets.
+     - low
+     - See the detector rows below
+     - See the detector rows below
+   * - R6-6
+     - A strong packet captures itself, on the first version of the change.
+       In the top-level hold scene at 40 dB SNR the AGC steps both antennas
+       from index 3 to 5 right after the start. At the start plus 31 the
+       window still holds the start at index 3, the lag-16 test fails, and
+       the instant qualifies through the filter path at 39.38 octaves,
+       which sets the reference. At the start plus 47 the packet reads
+       42.00, 2.62 over it, and is flagged again as a capture of its own
+       epoch (RESTART, start 16 late). The same happens at 15.6 and 36.6 kHz
+       on both channels, and the hold measurement reports D = 47 instead of
+       11.
+     - medium
+     - See the detector rows below
+     - See the detector rows below
+   * - R6-7
+     - A stale window of an ended epoch after a capture on the next one
+       hangs the block. The plan aborted a fetch drop only for the epoch
+       just before the current one, when that was opened on an ended
+       channel. Channel c has epoch e and the FEC stream is stalled. RELEASE
+       comes while the synchronizer runs window k of e, a DETECT 10 instants
+       later opens e+1, and a capture 40 instants after that aborts e+1 and
+       opens e+2. Once the stall passes the fetch's limit, window k goes
+       stale. The drop names e, two epochs back, so nothing is broadcast.
+       The fetch keeps the burst token, and the synchronizer stays inside
+       c's burst, which holds e+2's start and every other stream until a
+       core reset.
+     - high
+     - Every fetch drop of an epoch other than the channel's current one
+       aborts that epoch with LANE_ABORT reason 3 and leaves the current
+       packet. A drop of the current epoch aborts it as before unless the
+       channel is idle.
+     - ``run_stream_handover.sh`` ``stale_old`` (RELEASE in a stalled
+       window, a detection 10 instants later, a capture 40 after that, a
+       160-instant stall). With the synchronizer change alone epoch 3 never
+       reaches its LTF. With both changes epoch 1 alone is aborted (reason
+       3) and epoch 3 reaches its LTF. Restart controller unit cases with
+       drops one and two epochs back.
+   * - R6-8
+     - The plan named one start register to the synchronizer, shared by
+       every channel. If a start held for its burst also held later flags,
+       a flag on channel 2 while channel 0's start waits would miss the
+       8-cycle replay bound, and under an FEC stall a lane with two waiting
+       flags would stop deciding and refill both its channels.
+     - medium
+     - No fault. The controller already keeps one pending start per
+       channel, and flags and replay loads never wait for the start
+       handover. Only the single register to the synchronizer is shared,
+       so another channel's start waits at most one burst or the tolerated
+       stall, which costs its timing burst nothing. The specification
+       states this.
+     - ``run_stream_handover.sh`` ``packet_end`` and ``release``: a flag on
+       the other ring while the start is held is taken in the cycle
+       offered, the fetch's replay-bound assertion holds, and that packet's
+       LTF1 and LTF2 leave whole.
+   * - R6-9
+     - The fetch at a replay with the ended epoch's burst in flight was not
+       specified. If the synchronizer's request for window k leaves after
+       the replay, the fetch places it 256 to 511 instants after the new
+       pointer, and the window then holds the new packet's samples under
+       the old epoch's symbol index. If the replay clears the channel's
+       queue while window k is being fetched, the synchronizer waits for
+       samples that never come.
+     - medium
+     - No fault in the RTL. The synchronizer requests a window at the
+       previous write-back and begins a burst only on its first sample. The
+       replay drops a queued burst of the channel and completes a running
+       one with its own placement. The specification states this.
+     - ``run_stream_handover.sh`` with the RTL fetch: ``queued``, and
+       ``replay_at`` at offsets -3, -1, 0, 1, 2, 3, 4, 8 and 40 around the
+       first sample of the window. All pass with the synchronizer change.
+   * - R6-10
+     - Timing corrections carry no epoch. Under the FEC stall of R4-3, FFT
+       buffer 1 holds up to 3 symbols of the ended epoch and the completed
+       window is a fourth, so at least four corrections can reach the new
+       epoch after its start was taken, not one as the plan said. The
+       completed window lies at or past the packet's count, so its
+       correction may be random.
+     - low
+     - Not fixed. Four or five corrections of at most half an instant move
+       the new epoch's first data window by about 2 instants, less than the
+       reset WINDOW_ADVANCE of 4, and the specification now says that at
+       least four can land. Dropping corrections before a stream's first
+       data window (synchronizer) or sending the epoch with them
+       (estimator) would remove it.
+     - None yet. A directed case would queue three symbols at the end and
+       count the corrections applied to the new epoch.
+   * - R6-11
+     - With the window in flight completed, END's index can be the ENDED
+       count plus one, while the interface's END row said that its index is
+       the number of data symbols issued, which ENDED reports.
+     - low
+     - The END row now gives the number of SYMBOL packets the epoch sent,
+       which can be one more than ENDED's count.
+     - ``run_stream_handover.sh`` shows the completed window (3 issued
+       against ENDED 2). No top-level case with RELEASE during a window
+       exists yet.
+   * - R7-1
+     - The weights formed both imaginary parts of adj(R) h two LSBs low
+       before the 15-bit shift. A size cast of ``~adj_late`` widened the
+       operand to 34 bits before the inversion, so the carry-in was all
+       ones. The model had been changed to match.
+     - low
+     - The carry-in is a one-bit concatenation, and the model forms the
+       exact adjoint.
+     - The estimator testbench recomputes every tone's adjoint at full
+       width and compares it after the weights round it. Before the change
+       ``ifo_advance_0`` fails there (sum 60,686,336, got 1,851, expected
+       1,852). Case ``soft_exact`` fails before the change at beat 22 of the
+       first symbol and passes after.
+   * - R7-2
+     - The sign-off's RTL comparison finds no partner for the front end's
+       ``rotated_re`` and ``rotated_im`` (element 0 a wire, element 1 a
+       register), because its reader flattens the array (``rotated_im[15]``)
+       and synthesis names element and bit (``rotated_im[1][0]``). It also
+       numbers ``stage_valid [1:11]`` from 0 in the RTL and from 1 in the
+       netlist, lists removed bits of ``rotation_re`` and ``rotation_im``,
+       and finds the FFT's ``stale_valid`` different. Everything these feed
+       then differs.
+     - low
+     - The mixed arrays became a wire and a register of their own names.
+       The reset arrays of the front end, the estimator's queue and the FFT
+       (``stage_valid``, ``queue_valid``, ``stale_valid``, ``stale_epoch``,
+       frame, pair and bin registers) became packed arrays, which both
+       sides name by flat bit. The weights' ``adj_a`` became four registers,
+       and the unread low bits of the rotator's sums are no longer
+       registered.
+     - A name comparison of the RTL as read for synthesis against a fresh
+       synthesized netlist leaves, in the estimator and the FFT, only
+       register bits that nothing reads and synthesis removes (129 bits,
+       none of them listed by the last sign-off run), against 961 before.
+       Why ``stale_valid`` differed is not shown, since one-bit reset arrays
+       of the same kind in the sample fetch and the synchronizer were not
+       listed. The full ``rtl`` check has not been rerun.
+   * - R7-3
+     - A flag taken and dropped (held across a lane reset or a lost round,
+       or a capture on a disabled channel) advanced the channel's epoch
+       while its packet stayed open. The lane abort that followed a dropped
+       capture named the new epoch, so the synchronizer, FFT and estimator
+       kept the open packet's work and no FEC ABORT or END was sent. On a
+       disabled channel the open packet's PACKET_END got error 4 and its
+       symbols no longer counted, so it never ended.
+     - medium
+     - The controller keeps the flag count, which the lanes follow, apart
+       from the epoch of the channel's current packet, which only a live
+       flag sets (12 flops at two lanes). A lane whose count has moved past
+       the packet's epoch drops its tracking when ``chan_open`` falls.
+     - Restart controller unit cases: a capture held across a lane reset
+       (the abort named epoch 3 for the open epoch 2 before the change, and
+       2 after), and a capture on a disabled channel followed by PACKET_END
+       and two symbols (error 4 and no end before, ENDED 2 after).

@@ -111,6 +111,14 @@ Errors on a lane are counted in LANE_STATUS and the word is dropped:
   one more than the lane's previous tag below ``CHANNELS`` counts as one tag
   error, except the first word after a lane reset.
 
+Every lost round aborts every open packet (LANE_ABORT reason 2) and refills
+every channel's detector sums, so the lanes must keep their bit error rate at
+10\ :sup:`-12` or better. Counting every bit error on the nine pins of both
+lanes (1.8 Gb/s) as a lost round, a round is then lost about once in 9
+minutes, and a packet of 2,047 symbols (0.25 s) is aborted with a
+probability of 4.4 x 10\ :sup:`-4`, one of 100 symbols with 2.2 x
+10\ :sup:`-5`.
+
 Clocks, resets and modes
 ------------------------
 
@@ -365,10 +373,16 @@ An event packet is a header word followed by ``count`` words.
      - none
    * - 0x4
      - LANE_ABORT
-     - [0] lane, [15:8] reason (1 lane reset, 2 round lost, 3 window
-       overwritten before it was read, with [0] = 0)
-     - none; one packet per channel aborted. The channel is idle afterwards,
-       and an FEC ABORT follows if the epoch had sent symbols
+     - [0] lane, [15:8] reason (1 lane reset, 2 round lost, 3 stream lost
+       in the synchronizer, with [0] = 0, for a window overwritten before it
+       was read or a timing burst with no STF-LTF boundary)
+     - none. One packet is aborted per channel, and an FEC ABORT follows if
+       the epoch had sent symbols and its END has not left. A channel whose
+       current epoch is aborted is idle afterwards. Reason 3 can also name
+       an earlier epoch, when a window of an ended packet that is still
+       draining was overwritten. It then ends only that epoch, and the
+       channel's current packet goes on. In a rare race it can name an epoch
+       that a capture aborted a few cycles earlier, which the MAC can ignore
    * - 0x5
      - ACK
      - [15:8] tag
@@ -394,19 +408,40 @@ sample. ``p_re`` and ``p_im`` are the lag-16 autocorrelation at the flag, and
 index included. The epoch field of DETECT and RESTART is the new packet's
 epoch. DETECT and RESTART packets leave in the order in which their flags
 were accepted. Responses leave in command order. The order between a
-response and a detection, restart or lane event is free. No event is
-dropped: a stalled event stream stalls the sources, and a stalled restart
-controller holds the lanes' flags. LANE_STATUS events report a lane's state
-rather than every change, so a lane that is reset several times while the
-event stream is stalled reports one down and one up event.
+response and a detection, restart or lane event is free. LANE_STATUS events
+report a lane's state rather than every change, so a lane that is reset
+several times while the event stream is stalled reports one down and one up
+event.
+
+No event is dropped. A stalled event stream stalls the sources, and a full
+event queue in the restart controller (2 x ``LANES`` entries, for DETECT,
+RESTART, ENDED and LANE_ABORT) holds the lanes' flags. While the queue is
+not full, a flag is taken at once and its first replay read keeps the
+8-cycle bound of the specification. A MAC that takes event words whenever
+they are offered keeps within this range. The unit bench ``event_bound_tb``
+gave these figures:
+
+* Under the heaviest load the block can raise (a flag on every channel in
+  every instant, a packet end in every instant and READ_DATA responses of
+  eight registers back to back), every flag loaded its pointer at most 3
+  cycles after it was offered.
+* With a flag on every channel once every 8 instants, stalls of 48 cycles in
+  every instant, at any phase, kept the bound.
+* With a flag on every channel in every instant and 40 stalled cycles an
+  instant, a flag waited up to 72 cycles, and none was lost.
+
+A MAC that stalls longer delays the replay, which the ring tolerates for up
+to 225 instants.
 
 Packets and epochs
 ------------------
 
 Each channel is idle, open or ended, and has a 3-bit packet epoch. Epochs
-count from 0 after a core reset and advance by one for every preamble the
+count from 0 after a core reset and advance by one for every flag the
 restart controller takes on that channel, so a channel's first packet after
-a reset has epoch 1.
+a reset has epoch 1. A flag that is dropped (during a lane reset or a lost
+round, or on a disabled channel) advances the count too, so the next
+packet's epoch can skip one. The open packet keeps its own epoch.
 
 * A detection on an idle or ended channel opens a new epoch (DETECT). The
   ended packet's remaining symbols still drain with their own epoch.
@@ -420,13 +455,29 @@ a reset has epoch 1.
   becomes ended, an ENDED event is sent, and an FEC END packet follows the
   last issued symbol. Symbols are counted when the synchronizer issues them,
   and ENDED reports that count.
-* Symbols issued before a RELEASE are delivered. After a LANE_ABORT the
-  channel is idle.
+* Symbols issued before a RELEASE are delivered. After a LANE_ABORT of its
+  current epoch the channel is idle.
+* A packet that ends at once (RELEASE, or a PACKET_END whose count is not
+  above the symbols issued) may have one data window in the synchronizer
+  already. That window is completed and delivered, with or without a
+  following flag on the channel. Its index is at or above the count that
+  ENDED reports, and the FEC END that follows counts it, so END's index can
+  be one more than ENDED's count.
+* A lane reset or a lost round aborts open channels only. An ended packet
+  keeps draining, because every window inside its count was written back
+  before it ended, and a window that the synchronizer had begun was fully
+  written before its burst started. Nothing of an ended packet is taken
+  from the instants after the outage.
 * PACKET_END or RELEASE for the channel's current epoch after the packet
   has already ended gets an ACK and has no effect.
 * A flag and a packet-end command for the same channel in one cycle: the flag
   is taken first, and the command is then judged against the new epoch. For any other epoch, or
   an idle channel, it gets ERROR 4.
+
+A packet whose timing burst finds no STF-LTF boundary (noise after a false
+flag, or a flag more than 72 instants late) is aborted with LANE_ABORT
+reason 3 once its timing burst has been read, at least 663 instants after
+its flag start. It has sent no symbol, so no FEC packet follows.
 
 The MAC must send RELEASE for a channel whose PHY header fails its check,
 so that a packet flagged late from the rest of its STF at low SNR ends at its
@@ -479,12 +530,15 @@ Each FEC packet starts with a header beat.
    * - 0x3
      - END
      - none: the packet ended after the previous symbol. Its index is the
-       number of data symbols issued. An epoch that sent no SYMBOL sends no
-       END
+       number of SYMBOL packets the epoch sent, which can be one more than
+       the count in ENDED (see Packets and epochs). An epoch that sent no
+       SYMBOL sends no END
 
 ``fec_last`` is set on the last beat of every packet. The symbols of one
 channel and epoch leave in increasing index. Symbols of different channels
-interleave by packet, never within one.
+interleave by packet, never within one. An abort never cuts a packet at the
+port. A SYMBOL whose header has left is completed, and the ABORT follows it
+with the next index.
 
 Throughput
 ----------
@@ -494,7 +548,15 @@ most 15,360 core cycles (one symbol period) after its last sample was written,
 provided the FEC decoder accepts a beat every cycle. Back-pressure on the FEC
 stream delays symbols and then stalls the FFT and the synchronizer. A ring
 keeps 256 instants, so a window whose oldest sample would be overwritten
-before it is fetched is lost: the stall the block tolerates is about 128
-instants (12,000 cycles) with every channel busy, and a packet whose timing
-burst falls inside the stall only 48 instants. Beyond that the stream is
-aborted with LANE_ABORT reason 3.
+before it is fetched is lost. The stall the block tolerates is about 125
+instants (12,000 cycles) with every channel busy.
+
+A timing burst that becomes ready during the stall waits behind the window
+that holds the synchronizer, which cannot be set aside, and is lost if it
+has not started within the sample fetch's limit (see Synchronizer in the
+specification). The window in progress takes up to about 5 instants to
+finish once the stall ends, so FEC stalls over a ready timing burst must
+stay under 40 instants (3,840 cycles) for its packet to survive. This figure
+is derived from the fetch's limit and was not simulated at the ports. Beyond
+these limits the stream is aborted with LANE_ABORT reason 3, and an FEC ABORT
+follows if it had sent symbols.

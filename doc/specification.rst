@@ -374,9 +374,9 @@ reference and never beat it by the margin.
 
 The flag carries the channel, the estimated start n-31, P scaled to 16 bits
 and the strength. A lane holds two flags and stops deciding while both are
-waiting. The lane counts each channel's epochs in step with the restart
+waiting. The lane counts each channel's flags in step with the restart
 controller (both start at 0 and count one per accepted flag), so an abort
-clears its tracking only when the epoch matches.
+clears its tracking only when its epoch matches that count.
 
 Restart controller
 ~~~~~~~~~~~~~~~~~~
@@ -385,12 +385,19 @@ Each channel has a state (idle, open, ended) and a 3-bit packet epoch. A
 flag on an idle or ended channel opens a new epoch with no abort, so an ended
 packet's last symbols still drain. A capture flag on an open channel
 broadcasts ``abort(channel, epoch)``, which flushes only that epoch's work.
-Either way the controller loads the channel's replay pointer, clears its
-per-stream valid bits and sends an event. The replay pointer and the valid
-bits are flops, and the pointer is forwarded straight into the ring request,
-so the first replay read follows the flag within 8 cycles when the ring is
-free. State held in SRAM counts as reset while its valid bit is clear, and is
-rewritten before use.
+Either way the controller loads the channel's replay pointer, sends an event
+and hands the new epoch's stream start to the synchronizer. The replay
+pointer and its valid bit are flops, and the pointer is forwarded straight
+into the ring request, so the first replay read follows the flag within 8
+cycles when the ring is free. The synchronizer clears the channel's stream
+state when it takes the start (see Synchronizer). State held in SRAM counts
+as reset while its valid bit is clear, and is rewritten before use.
+
+Events wait in a queue of one entry per channel. A taken flag pushes exactly
+one event and no other event is pushed in that cycle, so a flag is taken
+while one entry is free. With the event stream stalled, a flag on every
+channel is still taken at once, and only a flag that finds the queue full
+waits. The interface gives the operating range.
 
 The abort is registered once in the controller and copied into one register
 per region (lanes, synchronizer and FFT, estimator and FEC), so it reaches
@@ -400,6 +407,37 @@ compare and the flush gating.
 A packet ends when the MAC gives its data symbol count (PACKET_END) and that
 many symbols have been issued, on RELEASE, or at SYMBOL_LIMIT.
 
+The stream start of a new epoch waits in the controller, one per channel,
+until the synchronizer takes it, and the synchronizer holds a start while it
+finishes a burst of that channel. Only the register that offers a start to
+the synchronizer is shared, so a start held for its channel delays the
+starts of other channels behind it by at most that one burst. Their timing
+bursts, ready 632 instants after their flags, do not notice. Flags and
+replay loads never wait for the start handover. An abort of an epoch whose
+start is offered but not yet taken withdraws that start, so an aborted epoch
+never opens a stream, and the next epoch's start follows.
+
+The controller keeps two epoch values per channel: the count of flags taken,
+which the lanes follow, and the epoch of the channel's current packet. A
+flag that is taken and dropped (held across a lane reset or a lost round, or
+on a disabled channel) advances the count only. Aborts, events, packet-end
+commands and symbol counts use the packet's own epoch, so a lane abort after
+a dropped capture still flushes the open packet, and a disabled channel's
+open packet still ends by its count. The next packet's epoch then skips the
+dropped one. A lane whose count has moved past the packet's epoch no longer
+matches its aborts, and drops its tracking when ``chan_open`` falls instead.
+
+A window of an ended epoch can still go stale in the fetch after the channel
+has opened one or more later epochs. A fetch drop for an epoch other than
+the channel's current one therefore broadcasts ``abort(channel, that
+epoch)``, sends LANE_ABORT reason 3 with it, and leaves the current packet
+as it is. Without the abort the fetch would keep the burst token in its hold
+state and the synchronizer would wait for the rest of the burst, which stops
+every stream. An abort that meets no state of that epoch is harmless, and
+3-bit epochs cannot alias, because at most about four flags of one channel
+fit in the time a window can wait before it goes stale. A drop of the
+current epoch aborts it as before, unless the channel is already idle.
+
 Synchronizer
 ~~~~~~~~~~~~
 
@@ -407,17 +445,29 @@ The synchronizer asks the sample fetch for bursts of one stream: a 208-instant
 timing burst from the flag's start plus 456 instants, and then one
 128-instant window per symbol. The fetch of the channel's ring sends a burst
 only once all of it has been written, never interleaved with another burst
-(gaps are allowed, because the detector lane has the ring first), and drops a
-burst whose first instant the writer has already overwritten (the stream is
-then aborted with LANE_ABORT reason 3). It places the 8-bit instant of a
-request against the channel's previous burst: the first burst after a replay
-starts 256 to 511 instants after the replay pointer, and each later one within
--112 to +143 instants of the previous burst's last instant. The fetch also
-makes the first replay read, at the flag's start instant, the cycle after the
-restart controller loads the pointer, ahead of any burst, which meets the
-8-cycle bound. A timing burst is ready 207 instants after its first instant
-and overwritten 256 after it, so it tolerates a stall of the synchronizer of
-at most 48 instants. A data window tolerates about 128. Per stream the synchronizer places the FFT windows from the boundary between
+(gaps are allowed, because the detector lane has the ring first). It places
+the 8-bit instant of a request against the channel's previous burst: the
+first burst after a replay starts 256 to 511 instants after the replay
+pointer, and each later one within -112 to +143 instants of the previous
+burst's last instant. The fetch also makes the first replay read, at the
+flag's start instant, the cycle after the restart controller loads the
+pointer, ahead of any burst, which meets the 8-cycle bound.
+
+The round being written can overwrite the instant 255 behind the writer at
+any time. The fetch therefore starts no burst more than 252 instants behind
+the writer, and drops a running burst whose next read would fall further
+back, so every granted read stays within 254. A dropped burst is reported,
+and its stream is aborted with LANE_ABORT reason 3. A burst is ready once its
+last instant is written (207 instants after the first for a timing burst),
+so a timing burst must start within 45 instants of being ready and is
+dropped at 253 behind. A data window is 80 instants shorter and can wait
+that much longer. A data burst makes two multiplier passes over each of its
+128 instants, at least 256 cycles, and its reads at the ring's 28 free
+cycles an instant take up to about 440 cycles, so a burst lasts up to about
+5 instants without back-pressure. Under FEC back-pressure it can stay in
+progress up to the tolerated stall, which the interface gives.
+
+Per stream the synchronizer places the FFT windows from the boundary between
 the STF and the LTF (boundary detection, as in "A Synchronization Method for
 Crystal-Less OFDM-Based Wireless Body Area Network Applications", section
 III), with a fixed advance of WINDOW_ADVANCE instants into the cyclic prefix.
@@ -433,6 +483,34 @@ less WINDOW_ADVANCE. The burst covers a flag start from 24 instants early to
 72 late. The quantizer scales each burst so that the STF plateau reads 1 to 2,
 so a clean flip scores about 50 to 80 (560 is only the saturation limit).
 
+A burst that holds no STF-LTF boundary still has a best candidate: noise
+after a false flag, or the LTF and data after a flag that came more than 72
+instants late (a refill in the STF below 15 dB, see Detector lanes). The
+score alone does not tell these apart, because noise and data score up to
+101 while a flat-faded packet from 4 dB up scores as little as 12. We
+therefore also check the coherence of the lag-16 products. Each product is
+rounded rather than truncated at the 6-bit drop for this check, since
+truncation gives small noise products a common offset that reads as
+coherent. Over the products from 16 to the last one before the LTF at the
+best candidate, the magnitude of their sum (\|re\| + \|im\|) must be at
+least a quarter of the sum of their magnitudes. A burst whose best score is
+under 16, or whose products are less coherent, ends its stream. The
+synchronizer sends a seek with no samples, which the fetch reports as a lost
+window, so the packet is aborted with LANE_ABORT reason 3 before any symbol.
+
+``model/sync_timing_sweep.py`` runs 3,200 packets from 0 to 20 dB SNR on
+two-tap and flat-fading channels, with and without a gain step. From 4 dB up
+no window is late or early. Below 4 dB, on flat fading, 7 of 400 windows are
+early and 15 packets are lost to the boundary check, and no window is late.
+Of the 18 packets the check loses in all, 3 are from 4 dB up (flat fading),
+and none of the 18 passes the lane's autocorrelation test at the reset
+DETECT_THRESHOLD anywhere in its STF, so no packet that could be flagged is
+lost. At 0 and 2 dB the check also removes 4 of the 11 early windows and both
+late ones that the search placed without it. Of bursts without a boundary it
+passes 5 of 100 of noise alone at -45 dBFS, none at -35 dBFS and 1 at -25
+dBFS, 4 of 100 flagged 73 to 149 instants late and none of 200 flagged 150 to
+1,099 late.
+
 The flag's P sets the NCO step for the timing burst and the octant of the
 projection. The fractional frequency offset from LTF1 on is the angle of the
 sum of the timing burst's lag-16 products over both antennas, from product
@@ -440,20 +518,50 @@ sum of the timing burst's lag-16 products over both antennas, from product
 sign flip included negated. The sum is shifted right until both parts fit in
 16 bits and goes through the shared CORDIC. At 10 dB SNR the flag's single P
 was found 0.14 rad per 16 samples off, which turns LTF2 1.1 rad against LTF1
-and collapses the channel estimate; the burst's sum removes that. There is no second search on the LTF itself: a direct correlation
-with the known LTF fails under a residual offset of 8 tones, and the lag-128
-autocorrelation would need a 128-deep delay line. In ``model/sync_timing_sweep.py``
-no window is late from 4 dB SNR up on two-tap and flat-fading channels, with
-and without a gain step; two windows of 600 are late at 0 and 2 dB on flat
-fading. A per-stream
-NCO and derotator feed FFT buffer 0. The lag-16 angle is unambiguous only within
-1.333 MHz / 32 = 41.7 kHz (4 tones), so what remains after it is a multiple
-of 8 tones. The integer frequency offset, found after the FFT over
-IFO_RANGE (reset value 8 tones), is added to the NCO for the data symbols. The combiner returns a
-timing correction, and the window moves by one instant whenever the
-accumulated drift passes half a sample. Per-stream state lives in the
-64-word stream-state SRAM and is loaded and written back around each burst of
-one stream's samples.
+and collapses the channel estimate. The burst's sum removes that. There is
+no second search on the LTF itself, because a direct correlation with the
+known LTF fails under a residual offset of 8 tones, and the lag-128
+autocorrelation would need a 128-deep delay line.
+
+A per-stream NCO and derotator feed FFT buffer 0. The lag-16 angle is
+unambiguous only within 1.333 MHz / 32 = 41.7 kHz (4 tones), so what remains
+after it is a multiple of 8 tones. The integer frequency offset, found after
+the FFT over IFO_RANGE (reset value 8 tones), is added to the NCO for the
+data symbols. The combiner returns a timing correction, and the window moves
+by one instant whenever the accumulated drift passes half a sample.
+Per-stream state lives in the 64-word stream-state SRAM and is loaded and
+written back around each burst of one stream's samples.
+
+A flag on an ended channel opens the next epoch while the ended epoch may
+still have a data window in the synchronizer (a packet that ends at once on
+RELEASE or on a PACKET_END at its issued count, with the FEC output stalled).
+The synchronizer therefore takes a stream start for a channel only while its
+engine is not inside a burst of that channel (LOAD to WRITE_BACK), so a
+window that has begun is completed and written back before the new epoch
+clears the channel's valid bit, epoch and pending corrections. A start taken
+inside the burst would cut it, and the beats already queued would reach the
+FFT as a frame without its last beat, which the FFT would complete with the
+new epoch's LTF1. The new epoch first needs its stream state at its init
+write, and its timing burst is ready 663 instants after its flag start, so
+the wait costs nothing. An abort still cuts its own epoch's burst at once,
+and the FFT drops that epoch's frames by their header.
+
+The flag's replay reaches the fetch in the cycle after the flag, while a
+burst of the ended epoch may still be queued or running there. A queued
+burst of the channel is dropped at the replay, and the synchronizer never
+began it, because it begins a burst only on its first sample. A running
+burst is completed with its own placement, and the replay marks it so that
+it sets no reference for the next burst.
+
+Timing corrections carry no epoch. Corrections of the ended epoch that
+arrive after the new epoch's start was taken are added to the new epoch's
+drift. Under an FEC stall at least four can arrive (three symbols queued in
+FFT buffer 1 and the window completed after the end), and the window past
+the packet's count may give a random one. Each correction is at most half an
+instant, so four or five can move the new epoch's first data window by about
+2 instants, less than the reset WINDOW_ADVANCE. This case was not run.
+Dropping corrections that arrive before a stream's first data window would
+remove it and is left open.
 
 FFT
 ~~~
@@ -568,7 +676,7 @@ state.
    * - ring 0 to ``LANES`` - 1
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 2 channels x 256 instants, both antennas
-   * - CE bank 0 to ``CHANNELS`` / 4 - 1
+   * - CE bank 0 to (``CHANNELS`` + 3) / 4 - 1
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 4 channels x 128 tones, H and then the weights
    * - FFT buffer 0
