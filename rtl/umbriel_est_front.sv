@@ -96,6 +96,7 @@ module umbriel_est_front
   logic signed [15:0]       in_re;
   logic signed [15:0]       in_im;
   logic                     in_last;
+  logic                     in_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,6 +116,7 @@ module umbriel_est_front
     in_re      <= bin_re;
     in_im      <= bin_im;
     in_last    <= bin_last;
+    in_first   <= bin_index == 7'd0;
   end
 
   // FRAME TRACKING
@@ -126,7 +128,6 @@ module umbriel_est_front
   logic [EPOCH_BITS-1:0]    job_epoch;
   logic [1:0]               job_kind;
   logic [SYMBOL_BITS-1:0]   job_symbol;
-  logic                     ant0_busy;
   logic                     ant0_done;
   logic                     ant1_busy;
   logic                     draining;
@@ -150,7 +151,10 @@ module umbriel_est_front
 
   assign antenna0  = in_valid & ~in_antenna;
   assign antenna1  = in_valid & in_antenna;
-  assign first0    = antenna0 & ~ant0_busy;
+  // An antenna 0 pass starts at bin 0, not after the last bin of the pass
+  // before, because an abort can cut a frame short in the FFT and its last
+  // bin then never comes.
+  assign first0    = antenna0 & in_first;
   assign first1    = antenna1 & ~ant1_busy;
   assign abort_job = abort_valid & job_valid & (abort_channel == job_channel) & (abort_epoch == job_epoch);
   assign abort_new = abort_valid & (abort_channel == in_channel) & (abort_epoch == in_epoch);
@@ -222,7 +226,6 @@ module umbriel_est_front
     if (!rst_n) begin
       job_valid   <= 1'b0;
       job_drop    <= 1'b0;
-      ant0_busy   <= 1'b0;
       ant0_done   <= 1'b0;
       ant1_busy   <= 1'b0;
       draining    <= 1'b0;
@@ -248,7 +251,6 @@ module umbriel_est_front
           ant1_busy <= 1'b0;
           draining  <= 1'b0;
         end
-        ant0_busy <= ~in_last;
         ant0_done <= in_last;
       end
 

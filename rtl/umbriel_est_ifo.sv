@@ -205,16 +205,17 @@ module umbriel_est_ifo
   end
 
   // CORRELATION
-  // A pass accumulates two offsets, the pass offset and the next one, with
-  // the same differential products.
-  logic signed [23:0] corr_re;
-  logic signed [23:0] corr_im;
-  logic signed [23:0] next_re;
-  logic signed [23:0] next_im;
+  // A pass accumulates four offsets, the pass offset and the three after
+  // it, with the same differential products. Each decision shifts the next
+  // offset's sums down, so the fourth leaves them all clear for the next
+  // pass.
+  localparam int OFFSETS = 4;
+
+  logic signed [23:0] corr_re [0:OFFSETS-1];
+  logic signed [23:0] corr_im [0:OFFSETS-1];
   logic [6:0]         pattern_bin;
-  logic signed [1:0]  pattern;
-  logic signed [1:0]  next_pattern;
-  logic               second_offset;
+  logic signed [1:0]  pattern [0:OFFSETS-1];
+  logic [1:0]         pass_offset;
   logic [24:0]        metric;
   logic [24:0]        metric_sum;
   logic [24:0]        best_metric;
@@ -226,8 +227,9 @@ module umbriel_est_ifo
   assign pattern_bin = sum_bin[2] - 7'(offset);
 
   always_ff @(posedge clk) begin
-    pattern      <= LTF_SIGN[pattern_bin] * LTF_SIGN[pattern_bin - 7'd1];
-    next_pattern <= LTF_SIGN[pattern_bin - 7'd1] * LTF_SIGN[pattern_bin - 7'd2];
+    for (int slot = 0; slot < OFFSETS; slot++) begin
+      pattern[slot] <= LTF_SIGN[pattern_bin - 7'(slot)] * LTF_SIGN[pattern_bin - 7'(slot + 1)];
+    end
   end
 
   function automatic logic [24:0] absolute(input logic signed [23:0] value);
@@ -241,7 +243,7 @@ module umbriel_est_ifo
     return value;
   endfunction
 
-  assign metric_sum = absolute(corr_re) + absolute(corr_im);
+  assign metric_sum = absolute(corr_re[0]) + absolute(corr_im[0]);
 
   always_ff @(posedge clk) begin
     if (state == MEASURE) begin
@@ -294,7 +296,7 @@ module umbriel_est_ifo
           if (offset == $signed({1'b0, range})) begin
             state        <= IDLE;
             result_valid <= 1'b1;
-          end else if (!second_offset) begin
+          end else if (pass_offset != 2'(OFFSETS - 1)) begin
             state <= MEASURE;
           end else begin
             state <= PASS;
@@ -316,27 +318,29 @@ module umbriel_est_ifo
       range         <= ifo_range;
       offset        <= -$signed({1'b0, ifo_range});
       shift_bits    <= (channel_exponent[next_channel] > 4'd8) ? channel_exponent[next_channel] - 4'd8 : 4'd0;
-      corr_re       <= '0;
-      corr_im       <= '0;
-      next_re       <= '0;
-      next_im       <= '0;
-      second_offset <= 1'b0;
+      pass_offset   <= '0;
+      for (int slot = 0; slot < OFFSETS; slot++) begin
+        corr_re[slot] <= '0;
+        corr_im[slot] <= '0;
+      end
     end else if (state == DECIDE) begin
       if (!best_found || metric > best_metric) begin
         best_metric <= metric;
         best_offset <= offset;
       end
-      offset        <= offset + 5'sd1;
-      second_offset <= ~second_offset;
-      corr_re       <= second_offset ? 24'sd0 : next_re;
-      corr_im       <= second_offset ? 24'sd0 : next_im;
-      next_re       <= '0;
-      next_im       <= '0;
+      offset      <= offset + 5'sd1;
+      pass_offset <= pass_offset + 2'd1;
+      for (int slot = 0; slot < OFFSETS - 1; slot++) begin
+        corr_re[slot] <= corr_re[slot + 1];
+        corr_im[slot] <= corr_im[slot + 1];
+      end
+      corr_re[OFFSETS - 1] <= '0;
+      corr_im[OFFSETS - 1] <= '0;
     end else if (sum_valid[3]) begin
-      corr_re <= correlate(corr_re, pattern, difference_re);
-      corr_im <= correlate(corr_im, pattern, difference_im);
-      next_re <= correlate(next_re, next_pattern, difference_re);
-      next_im <= correlate(next_im, next_pattern, difference_im);
+      for (int slot = 0; slot < OFFSETS; slot++) begin
+        corr_re[slot] <= correlate(corr_re[slot], pattern[slot], difference_re);
+        corr_im[slot] <= correlate(corr_im[slot], pattern[slot], difference_im);
+      end
     end
   end
 

@@ -8,11 +8,15 @@ JOBS=${BENCH_JOBS:-3}
 TESTS=(workload strong_under_weak back_to_back core_reset lane0_reset lane1_reset fec_backpressure fec_stall
        config_traffic framing frequency soft_exact)
 
+# Runs beyond the twelve that the sign-off command takes, which must pass too
+EXTRA=(fec_stall_recovery)
+
 # Runs that fail on the current RTL. They stay listed until the RTL is
 # fixed, and a pass among them fails this script so that the list is kept.
-MISSES=(fec_stall_recovery ifo_range_full)
+MISSES=(ifo_range_full)
 if [ $# -gt 0 ]; then
   TESTS=("$@")
+  EXTRA=()
   MISSES=()
 fi
 
@@ -49,7 +53,7 @@ fi
 passed=0
 failed=0
 total_start=$(date +%s.%N)
-for test in "${TESTS[@]}"; do
+for test in "${TESTS[@]}" "${EXTRA[@]}"; do
   start=$(date +%s.%N)
   "$BUILD/umbriel_pcr_tb" "+test=$test" "+period_ns=7.8125" >"$BUILD/$test.log" 2>&1
   status=$?
