@@ -16,7 +16,7 @@ to R5-9). The changed plan, with the handover of a channel's stream state
 between two live epochs and the detector's strength and qualification rule,
 was reviewed again from the requirements and the changed specification and
 interface alone (R6-1 to R6-11), with the detector cases run through the
-bit-accurate model. R7-1 to R7-3 are faults found while the fixes were made
+bit-accurate model. R7-1 to R7-5 are faults found while the fixes were made
 and tested.
 
 Each row gives the failing case as it was shown, the fix that went into the
@@ -846,3 +846,39 @@ that none exists yet.
        (the abort named epoch 3 for the open epoch 2 before the change, and
        2 after), and a capture on a disabled channel followed by PACKET_END
        and two symbols (error 4 and no end before, ENDED 2 after).
+   * - R7-4
+     - An abort that cuts a frame in the FFT leaves the estimator's front
+       inside an antenna 0 pass. The front started a pass only after the
+       last bin of the one before, and a cut pass never sends its last bin.
+       The next frame on any channel was then taken as the rest of the
+       dropped job and dropped too. In ``fec_stall_recovery`` the bins of
+       channel 2 epoch 1's data symbol 1 stopped in its antenna 0 pass while
+       the FEC port was stalled, and the abort of that epoch cut the frame.
+       The next frame, channel 1 epoch 2's LTF1 about 1,300 instants later,
+       was lost, so that packet's LTF2 and
+       data were refused and no SYMBOL or END reached the FEC port.
+     - high
+     - The front starts an antenna 0 pass at bin 0, which every frame sends
+       first (bit-reversed order), from a flag registered with the bin. The
+       open-pass register is gone.
+     - Estimator case ``cut_frame`` (40 bins of a data symbol, an abort,
+       then a new packet on another channel) fails before the change with
+       a missing FEC beat of channel 1 and passes after. Block run
+       ``fec_stall_recovery`` passes (was a listed miss).
+   * - R7-5
+     - A search over IFO_RANGE 15 took 4,303 cycles, 16 passes of two
+       offsets. In the third group of ``cov/ifo_range`` four LTF1 frames
+       arrive about 9 instants apart. The searches of channels 2 and 3 ended
+       at cycles 507,776 and 512,250, after their LTF2 second-antenna passes
+       had begun (505,219 and 507,013). Both results were dropped, and
+       channel 3 (true offset -8) decoded with offset 0. Any range from
+       about 11 up failed this way at four channels.
+     - medium
+     - A pass keeps four offsets, so a search over 15 takes 8 passes
+       (2,183 cycles) and over 8 takes 5 (1,360). The operating rule for
+       larger blocks is given in the specification.
+     - Estimator case ``ifo_range_edge`` (four back-to-back LTF1 frames at
+       IFO_RANGE 15, offsets -8, 13, 8 and -3) fails before the change with
+       a wrong FEC beat of channel 2 and passes after. Block run
+       ``ifo_range_full`` passes once ``cov/ifo_range/symbols.hex`` agrees
+       with the models of the same tree.

@@ -301,7 +301,8 @@ down no instant comes, and the units keep the old values until one does.
      - 8
      - [3:0] integer offset search range, tones either side of zero. The
        lag-16 estimate leaves a multiple of 8 tones, so a range under 8
-       finds only 0
+       finds only 0. At two lanes every range fits; the search time and
+       the limits at more lanes are in the specification
    * - 0x05
      - SYMBOL_LIMIT
      - 0x7FF

@@ -577,7 +577,10 @@ saturate, and twiddles carry 12 fraction bits, so the output is the transform
 divided by 16 and cannot overflow. Bins leave in bit-reversed order with
 ``bin_index`` giving the bin number, and stop within 3 cycles of the
 estimator's stall. After each second-antenna frame the FFT pauses 12 cycles,
-which the estimator's front needs to drain. The FFT's load per symbol is then
+which the estimator's front needs to drain. An abort drops the rest of a frame that the FFT
+has begun to send, so the estimator's front starts an antenna 0 pass at bin
+0, which every frame sends first, and never waits for the last bin of a cut
+pass. The FFT's load per symbol is then
 12 x (128 + 256 + 12) = 4,752 of 15,360 cycles at twelve channels. The
 8-point rotator's twiddles are 1, -j and the eighth turns, so it uses fixed
 shift-and-add products; the 32- and 128-point rotators use radix-4 Booth
@@ -628,6 +631,24 @@ outside it, and assertions check that only one user drives them in a cycle.
 The weights take about 1,900 cycles a channel alone and about 3,200 beside
 an output pass, so at most 8 channels' LTF2 in one symbol period meet their
 first data symbol; at four channels all do.
+
+The offset search reads each bin of the bank once per pass and keeps four
+offsets in a pass. A pass of 129 reads takes 272 cycles while the
+multipliers are free, so a search takes 272 x ceil((2 x IFO_RANGE + 1) / 4)
+cycles: 2,183 at 15 and 1,360 at 8 in the estimator testbench. Searches run
+one at a time, the lowest pending channel first. A result counts only until
+its channel's LTF2 reaches the second antenna pass, 12,417 cycles after the
+start of its LTF1 frame; a later result is dropped, and the channel decodes
+with an offset of 0. With n LTF1 frames back to back, the last search ends
+about 400 + 300 (n - 1) + n x S cycles after the first frame starts, where S
+is the search time and each later frame holds the multipliers for about 300
+cycles. That gives:
+
+* At four channels and IFO_RANGE 15 the last search ends at 10,035 cycles,
+  2,392 cycles before the first LTF2 (case ``ifo_range_edge``).
+* At eight channels the bound allows IFO_RANGE up to 7, and at twelve up to
+  3. A larger block can therefore not find an offset of 8 tones on every
+  channel when all LTF1 frames arrive together. These sizes were not run.
 
 Each memory's accesses per symbol are fixed, so requests never meet:
 

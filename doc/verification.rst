@@ -50,8 +50,10 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
      - ``model/estimator.py``
      - integer offset at window advances of 0 to 8, covariance scale, LTF
        slope, FEC back-pressure, channels 12 and 15 in the fourth bank
-       (``upper_bank``), and every tone's adjoint against a full-width
-       recomputation (the testbench runs at 16 channels)
+       (``upper_bank``), a frame cut by an abort (``cut_frame``), four
+       back-to-back searches at IFO_RANGE 15 (``ifo_range_edge``), and every
+       tone's adjoint against a full-width recomputation (the testbench runs
+       at 16 channels)
 
 ``model/chain.py`` runs the unit models end to end on a top-level case and
 checks the hard decisions against its truth.
