@@ -273,21 +273,19 @@ def check_macros(design, masters, core, report):
     bank = find_macros(design, WIDE, "CE_BANK_MACROS", 1)[0]
     lower = box(buffer0)[1]
     pin_edge = box(buffer0)[3]
-    upper = box(state)[1]
     lane_band = design["regions"]["lane_band"]
     placed("FFT buffer 0", buffer0, "FS", west(buffer0) and lower >= floor)
     placed("FFT buffer 1", buffer1, "FS", east(buffer1) and abs(box(buffer1)[1] - lower) <= 0.01)
     placed("covariance", covariance, "FS", abs(box(covariance)[1] - lower) <= 0.01,
            box(buffer1)[0] - box(covariance)[2] >= south_corridor - 0.5)
     inset = box(state)[0] - core[0]
-    placed("stream state", state, "N", abs(inset - halo) <= 1.0, upper - pin_edge >= channel - 0.5)
-    placed("CE bank", bank, "N", east(bank) and abs(box(bank)[3] + halo - lane_band[0]) <= 0.01,
-           box(bank)[1] >= upper - 0.01)
-    rows_top = max(box(found)[3] for found in (state, bank))
-    report.item("south rows under the lane band", rows_top + halo <= lane_band[0] + 0.01,
-                f"upper row up to {rows_top:.1f} um, lane band from {lane_band[0]:.1f} um, "
-                f"west channel {upper - pin_edge:.1f} um (least {channel:.0f}), "
-                f"east channel {box(bank)[1] - pin_edge:.1f} um")
+    under_band = [abs(box(found)[3] + halo - lane_band[0]) <= 0.01 for found in (state, bank)]
+    placed("stream state", state, "N", abs(inset - halo) <= 1.0 and under_band[0])
+    placed("CE bank", bank, "N", east(bank) and under_band[1])
+    channels = [box(found)[1] - pin_edge for found in (state, bank)]
+    report.item("south channels", min(channels) >= channel - 0.5,
+                f"upper row one halo under the lane band at {lane_band[0]:.1f} um, "
+                f"west channel {channels[0]:.1f} um, east channel {channels[1]:.1f} um (least {channel:.0f})")
 
     macros = [(name, component) for name, component in design["components"].items()
               if masters[component["master"]]["block"]]

@@ -177,10 +177,6 @@ place_macro -macro_name [[lindex $rings 1] getName] \
 set lower_y [expr {$core_bottom + $::env(SOUTH_BAND) + $halo}]
 set lower_pins [expr {$lower_y + $buffer_height}]
 set upper_y [expr {$lower_pins + $::env(SOUTH_CHANNEL)}]
-set upper_top [expr {$upper_y + max($state_height, $wide_height)}]
-if {$upper_top + 2 * $halo > $band_bottom} {
-  error [format "floorplan: south region of %.1f um is too low for its macro rows" $south_height]
-}
 
 # FFT buffer 1 stands in the south-east corner and the covariance west of
 # it, so that only the narrower buffer walls off part of the south band,
@@ -191,21 +187,24 @@ place_macro -macro_name [$fft_buffer0 getName] -location [list $core_left $lower
 place_macro -macro_name [$fft_buffer1 getName] -location [list $buffer1_x $lower_y] -orientation MX -exact
 place_macro -macro_name [$covariance getName] -location [list $covariance_x $lower_y] -orientation MX -exact
 
-# The stream state stands one halo in from the west edge. Nets between the
-# synchronizer and FFT cells to its north and south pass round its west end,
-# and the die margin alone left the global route short of tracks there.
-place_macro -macro_name [$stream_state getName] -location [list [expr {$core_left + $halo}] $upper_y] \
-  -orientation R0 -exact
-
-# The CE bank stands one halo under the lane band, so that the estimator's
-# channel reaches up to the band and leaves no area walled off behind the
-# bank.
-set bank_y [expr {$band_bottom - $halo - $wide_height}]
-if {$bank_y < $upper_y} {
-  error [format "floorplan: CE bank at %.1f um would stand below the upper row at %.1f um" $bank_y $upper_y]
+# The upper row stands one halo under the lane band, so that the channels
+# reach up to the band and no logic is split between the two sides of a
+# macro. With the stream state at the foot of the channel, the synchronizer
+# sat both north and south of it, and the state's read data crowded the
+# vertical tracks round its east end (three gcell edges one track short at
+# global route). The stream state stands one halo in from the west edge,
+# because nets that still pass round its west end found the die margin
+# alone short of tracks.
+set upper_top [expr {$band_bottom - $halo}]
+if {$upper_top - $wide_height < $upper_y} {
+  error [format "floorplan: upper row from %.1f um would stand less than %s um above the lower row" \
+    [expr {$upper_top - $wide_height}] $::env(SOUTH_CHANNEL)]
 }
+place_macro -macro_name [$stream_state getName] \
+  -location [list [expr {$core_left + $halo}] [expr {$upper_top - $state_height}]] -orientation R0 -exact
 place_macro -macro_name [$ce_bank getName] \
-  -location [list [snap_down [expr {$core_right - $wide_width}] 0.005] $bank_y] -orientation R0 -exact
+  -location [list [snap_down [expr {$core_right - $wide_width}] 0.005] [expr {$upper_top - $wide_height}]] \
+  -orientation R0 -exact
 
 foreach inst $placed_by_script {
   $inst setPlacementStatus FIRM
