@@ -18,7 +18,7 @@ FREEZE_AGE = 640
 FLAG_AGE = TAPS - 1
 SUM_BITS = 30
 ENERGY_BITS = 27
-LOG_IN_BITS = 24
+LOG_IN_BITS = 27
 SCALE_SHIFT = 16
 RING_WORDS = 512
 
@@ -31,6 +31,11 @@ HOLD_STRONG = 228               # lag-16 threshold for a window well inside an S
 HOLD_RUN = 8                    # periodic instants before the first match of a new preamble
 HOLD_WATCH = 48                 # judged instants that a refill is watched
 HOLD_QUIET = 80                 # non-periodic instants that end a hold
+HOLD_LIMIT = 720                # judged instants after a refill that end any hold (STF plus HOLD_QUIET)
+
+# LAG-16 LEVELS OF THE FILTER PATH AND THE WATCH
+AUTOCORR_FLOOR = 64             # lag-16 level that a strong filter match still needs
+QUIET_LEVEL = 32                # lag-16 level under which a window across a gain step is quiet
 
 
 # FIXED-POINT HELPERS
@@ -112,6 +117,7 @@ class Scale:
     segment_shift: int
     filter_exponent: int
     filter_scale: int
+    window_offset: int
 
     @classmethod
     def from_taps(cls, coef):
@@ -134,7 +140,11 @@ class Scale:
         while exponent > -16 and not fits(exponent):
             exponent -= 1
         scale = ((squares << (exponent + SCALE_SHIFT)) + divisor // 2) // divisor
-        return cls(tuple(coef), energies, shift, exponent, scale)
+        # log2 of S2 / (Ec 4^shift), the filter power of a clean STF per unit
+        # of R', less one octave because R holds both antennas
+        ratio = (squares << SCALE_SHIFT) // (energy << (2 * shift))
+        offset = log2_pwl(ratio) - ((SCALE_SHIFT + 1) << 8)
+        return cls(tuple(coef), energies, shift, exponent, scale, offset)
 
     def filter_threshold(self, raw):
         return ((raw * self.filter_scale + (1 << (SCALE_SHIFT - 1))) >> SCALE_SHIFT) & 0x7FF
@@ -155,6 +165,9 @@ class Channel:
     count: int = 0
     run: int = 0
     hold_reference: int = 0         # peak strength of the held window, larger gain index
+    quiet: bool = False             # a quiet window since the refill
+    stepped: bool = False           # a window across a gain step, not quiet, since the refill
+    age_hold: int = 0               # judged instants since the refill while not released
 
 
 @dataclass
@@ -259,11 +272,11 @@ class Lane:
         norm_p = (saturate(state.p_re >> shift, 12), saturate(state.p_im >> shift, 12))
         segment_shift = shift // 2 + scale.segment_shift
         flag_shift = max(0, shift - 5)
-        gain = max(min(sample(newest, a)[2], sample(oldest, a)[2]) for a in range(2))
-        gain_high = max(sample(word, a)[2] for word in (newest, oldest) for a in range(2))
+        gain_low = [min(sample(newest, a)[2], sample(oldest, a)[2]) for a in range(2)]
+        gain_high = [max(sample(newest, a)[2], sample(oldest, a)[2]) for a in range(2)]
 
         # MATCHED FILTER
-        energy = 0
+        antenna_energy = [0, 0]
         for j in range(SEGMENTS):
             for antenna in range(2):
                 total_re = total_im = 0
@@ -274,8 +287,8 @@ class Lane:
                     total_im += x_re * c_im + x_im * c_re
                 y_re = saturate(total_re >> segment_shift, 12)
                 y_im = saturate(total_im >> segment_shift, 12)
-                energy += y_re * y_re + y_im * y_im
-        energy &= (1 << ENERGY_BITS) - 1
+                antenna_energy[antenna] += y_re * y_re + y_im * y_im
+        energy = sum(antenna_energy) & ((1 << ENERGY_BITS) - 1)
 
         # METRICS
         threshold_autocorr = line.threshold & 0xFF
@@ -286,19 +299,44 @@ class Lane:
         target_autocorr = threshold_autocorr * (square >> 11)
         pass_autocorr = power > 2 * target_autocorr
         pass_strong = power > 2 * HOLD_STRONG * (square >> 11)
+        target_high = target_filter + (target_filter >> 3)
+        target_over = target_filter << 1
         if scale.filter_exponent >= 0:
             pass_filter = (energy << scale.filter_exponent) > target_filter
+            pass_high = (energy << scale.filter_exponent) > target_high
+            pass_over = (energy << scale.filter_exponent) > target_over
         else:
             pass_filter = energy > (target_filter << -scale.filter_exponent)
-        strength = ((log2_pwl(power) >> 1) + ((shift + 2 * gain) << 8)) & 0xFFFF
-        # The hold reference uses the larger gain index. A window across a gain
-        # step reads low with the smaller one, and the held STF would beat it
-        # once the step has left the window.
-        strength_high = ((log2_pwl(power) >> 1) + ((shift + 2 * gain_high) << 8)) & 0xFFFF
+            pass_high = energy > (target_high << -scale.filter_exponent)
+            pass_over = energy > (target_over << -scale.filter_exponent)
+        pass_floor = power > 2 * AUTOCORR_FLOOR * (square >> 11)
+        pass_quiet = power > 2 * QUIET_LEVEL * (square >> 11)
+        # A window across a gain step reads low, so it may qualify only through
+        # the lag-16 test. Otherwise the flag's reference is low and the
+        # packet's later instants capture it. The upper bar keeps out the
+        # window whose newer half alone is an STF, which reads about 2 on the
+        # filter metric even with another STF under it.
+        steady = gain_low == gain_high
+        pass_alone = pass_high and not pass_over and pass_floor and steady
+
+        # Strength is the aligned filter power of the stronger antenna, each
+        # antenna with its own gain index. The hold reference uses the larger
+        # index of instants n and n-32, because a window across a gain step
+        # reads low with the smaller one.
+        logs = [log2_pwl(value) for value in antenna_energy]
+        strength = max(logs[a] + ((shift + 2 * gain_low[a]) << 8) for a in range(2)) & 0xFFFF
+        strength_high = max(logs[a] + ((shift + 2 * gain_high[a]) << 8) for a in range(2)) & 0xFFFF
+
+        # The hold reference starts from the window's energy, which does not
+        # depend on the filter's alignment. The offset puts it on the scale of
+        # one antenna's filter power for a clean STF on two equal antennas.
+        top_gain = max(gain_high)
+        strength_window = (log2_pwl(norm_r) + ((shift + 2 * top_gain) << 8) + scale.window_offset) & 0xFFFF
 
         return dict(
             instant=n, channel=local, judged=int(judged), pass_autocorr=int(pass_autocorr),
-            pass_strong=int(pass_strong),
+            pass_strong=int(pass_strong), pass_alone=int(pass_alone), pass_floor=int(pass_floor),
+            pass_quiet=int(pass_quiet), steady=int(steady), strength_window=strength_window,
             pass_filter=int(pass_filter), strength=strength, strength_high=strength_high,
             power=power, square=square,
             target_autocorr=target_autocorr, energy=energy, target_filter=target_filter,
@@ -307,42 +345,58 @@ class Lane:
             flag_p_im=saturate(state.p_im >> flag_shift, 16),
             start=(n - FLAG_AGE) & 0xFF)
 
-    def hold(self, state, record, qualified):
+    def hold(self, state, record, qualified, live):
         """Refill hold of one channel; returns whether a flag is allowed."""
         periodic = record["pass_autocorr"]
+        # A gain step inside a held STF breaks the lag-16 run, and the run
+        # that follows it looks like a new preamble. So does the dip of a
+        # weaker packet's STF under a stronger one on an open channel. After a
+        # window across a step that reads over QUIET_LEVEL (a step of two
+        # indices inside an STF reads about 0.2), and on an open channel, a run
+        # counts only if a quiet window came before it.
+        quiet = not record["pass_quiet"] or (not record["pass_floor"] and record["steady"])
+        stepped = record["pass_quiet"] and not record["steady"]
         if not record["judged"]:
-            state.mode, state.count, state.run = REFILL, 0, 0
+            state.mode, state.count, state.run, state.age_hold = REFILL, 0, 0, 0
             return False
+        if state.mode != NORMAL:
+            state.age_hold += 1
         if state.mode == REFILL:
+            state.quiet, state.stepped = quiet, stepped
             if record["pass_strong"]:
                 state.mode, state.count = HELD, HOLD_QUIET
-                state.hold_reference = record["strength_high"]
+                state.hold_reference = record["strength_window"]
                 return False
             state.mode, state.count, state.run = WATCH, HOLD_WATCH, 0
         if state.mode == WATCH:
             state.run = min(state.run + 1, 15) if periodic else 0
             if qualified:
-                state.mode = NORMAL if state.run >= HOLD_RUN else HELD
+                new = state.run >= HOLD_RUN and (state.quiet or not (state.stepped or live))
+                state.mode = NORMAL if new else HELD
                 state.count = HOLD_QUIET
-                state.hold_reference = record["strength_high"]
+                state.hold_reference = record["strength_window"]
             else:
                 state.count -= 1
                 state.mode = NORMAL if state.count == 0 else WATCH
+            state.quiet = state.quiet or quiet
+            state.stepped = state.stepped or stepped
         elif state.mode == HELD:
             state.count = HOLD_QUIET if periodic else state.count - 1
             state.mode = NORMAL if state.count == 0 else HELD
+        if state.age_hold >= HOLD_LIMIT:
+            state.mode = NORMAL
         return state.mode == NORMAL
 
     def decide(self, local, record, line):
         state = self.channels[local]
-        qualified = record["judged"] and record["pass_autocorr"] and record["pass_filter"]
-        allowed = self.hold(state, record, qualified)
+        qualified = record["judged"] and record["pass_filter"] and (record["pass_autocorr"] or record["pass_alone"])
+        live = state.tracking and bool(line.open[local])
+        allowed = self.hold(state, record, qualified, live)
         margin = line.margin & 0xFFF
         held = state.mode == HELD
         # A held channel still flags a packet that beats the held window by the
         # capture margin, because such a packet started after the refill.
         clears = held and record["strength"] > state.hold_reference + margin
-        live = state.tracking and bool(line.open[local])
         beats = record["strength"] > state.reference + margin
         if qualified and (allowed or clears) and (not live or beats):
             flag = dict(instant=line.instant, channel=2 * self.lane_index + local,

@@ -54,6 +54,8 @@ class ChannelScene:
     packets: list = field(default_factory=list)
     noise_db: float = -40.0
     gain_steps: list = field(default_factory=list)   # (instant, new gain index)
+    antenna_steps: list = field(default_factory=list)  # (instant, antenna, new gain index)
+    tones: list = field(default_factory=list)          # (first, end, dB re full scale, Hz)
     end: int = None                                   # instant at which the channel closes
     seed: int = 0
 
@@ -63,13 +65,20 @@ class ChannelScene:
                      np.zeros((2, total), dtype=complex))
         sigma = np.sqrt(10 ** (self.noise_db / 10) / 2)
         signal = signal + sigma * (rng.standard_normal((2, total)) + 1j * rng.standard_normal((2, total)))
-        gain = np.zeros(total, dtype=int)
+        for first, end, power_db, frequency in self.tones:
+            times = np.arange(first, min(end, total))
+            for antenna in range(2):
+                signal[antenna, first:min(end, total)] += np.sqrt(10 ** (power_db / 10)) * np.exp(
+                    2j * np.pi * (frequency * times / SAMPLE_RATE + rng.random()))
+        gain = np.zeros((2, total), dtype=int)
         for instant, index in sorted(self.gain_steps):
-            gain[instant:] = index
+            gain[:, instant:] = index
+        for instant, antenna, index in sorted(self.antenna_steps):
+            gain[antenna, instant:] = index
         scaled = signal * FULL_SCALE / 2.0 ** gain
         i = np.clip(np.round(scaled.real), -2048, 2047).astype(int)
         q = np.clip(np.round(scaled.imag), -2048, 2047).astype(int)
-        return [detector.ring_word(i[0, t], q[0, t], gain[t], i[1, t], q[1, t], gain[t], channel)
+        return [detector.ring_word(i[0, t], q[0, t], gain[0, t], i[1, t], q[1, t], gain[1, t], channel)
                 for t in range(total)]
 
 
@@ -82,8 +91,10 @@ class Case:
     prefill: tuple = None           # scenes written before a reset, never ticked
     resume_at: int = None           # ring fill restarts here without a reset
     reset_at: int = None            # lane reset here, with the ring kept
+    stop: tuple = ()                # (first, end) instants written while the lane takes no tick
     abort_at: dict = field(default_factory=dict)   # local channel -> instant
     expect_flags: tuple = (0, 0)    # flags expected per local channel, as a sanity check
+    expect_starts: tuple = None     # expected flag starts per local channel, scene instants
 
 
 def build_lines(case):
@@ -97,8 +108,9 @@ def build_lines(case):
     for t in range(case.total):
         fill = 1 if t in (case.resume_at, case.reset_at) else min(fill + 1, 33)
         reset = (bool(case.prefill) and t == 0) or t == case.reset_at
+        stopped = bool(case.stop) and case.stop[0] <= t < case.stop[1]
         lines.append(detector.Instant(instant=(t + 100) & 0xFF, words=(words[0][t], words[1][t]),
-                                      fill=fill, reset=reset))
+                                      fill=fill, reset=reset, tick=not stopped))
     return lines
 
 
@@ -108,10 +120,10 @@ def run_case(case):
     metrics = []
     flags = []
     is_open = [0, 0]
-    t = -1
-    for line in lines:
+    first = 256 if case.prefill else 0
+    for index, line in enumerate(lines):
+        t = index - first
         if line.tick:
-            t += 1
             if t == case.reset_at:
                 is_open = [0, 0]
             for local in range(2):
@@ -147,7 +159,7 @@ def write_case(case, lines, metrics, flags):
     fields = [("instant", 8), ("channel", 1), ("judged", 1), ("pass_autocorr", 1), ("pass_filter", 1),
               ("strength", 16), ("power", 24), ("square", 22), ("target_autocorr", 20), ("energy", 27),
               ("target_filter", 22), ("shift", 5), ("r", 30), ("p_re", 30), ("p_im", 30),
-              ("flag_p_re", 16), ("flag_p_im", 16), ("pass_strong", 1)]
+              ("flag_p_re", 16), ("flag_p_im", 16), ("pass_strong", 1), ("pass_alone", 1)]
     with open(OUTPUT / f"{case.name}.metrics.hex", "w") as out:
         out.write(HEADER)
         out.write("# " + " ".join(name for name, _ in fields) + "\n")
@@ -231,6 +243,82 @@ def cases():
              (ChannelScene([Packet(100, stf_ltf + 200, -10.0, seed=27)], gain_steps=[(400, 2)], seed=19),
               ChannelScene([Packet(100, stf_ltf + 200, -15.0, seed=28)], gain_steps=[(400, 2)], seed=20)),
              total=1300, reset_at=398, expect_flags=(1, 1)),
+        # B 9 dB over A from A's instant 10, at +36.6 kHz and -36.6 kHz from A.
+        # The lag-16 sums of A and B cancel, and B qualifies on the matched
+        # filter at its start plus 31 with the floor on the lag-16 metric.
+        Case("stronger_under_stf",
+             (ChannelScene([Packet(100, 1400, -25.0, seed=29),
+                            Packet(110, 1300, -16.0, offset_hz=36.6e3, seed=30)], seed=21),
+              ChannelScene([Packet(100, 1400, -25.0, seed=31),
+                            Packet(110, 1300, -16.0, offset_hz=-36.6e3, seed=32)], seed=22)),
+             total=900, expect_flags=(1, 1), expect_starts=((110,), (110,))),
+        # Gain indices that differ between the antennas, at equal air power.
+        # Channel 2L: steady indices 0 and 3, one packet. Channel 2L+1: A with
+        # indices 0 and 0, then B 5 dB over A in A's data while antenna 1 steps
+        # to index 2. B stays under the capture margin. B starts 1012 instants
+        # after A, not a multiple of 16.
+        Case("gain_split",
+             (ChannelScene([Packet(100, 1400, -20.0, seed=33)], antenna_steps=[(0, 1, 3)], seed=23),
+              ChannelScene([Packet(100, 1400, -25.0, seed=34), Packet(1112, 700, -20.0, seed=35)],
+                           antenna_steps=[(1122, 1, 2)], seed=24)),
+             total=2000, expect_flags=(1, 1), expect_starts=((100,), (100,))),
+        # B 8 dB over an open A at +20 kHz, with the AGC stepping both antennas
+        # to index 1 at B's start plus 2 (channel 2L) and plus 8 (channel 2L+1).
+        # The window across the step may not qualify on the filter alone, or it
+        # raises A's reference and B is never captured.
+        Case("step_at_capture",
+             (ChannelScene([Packet(100, 1400, -35.0, seed=36), Packet(300, 1100, -27.0, offset_hz=20e3, seed=37)],
+                           noise_db=-55.0, gain_steps=[(302, 1)], seed=25),
+              ChannelScene([Packet(100, 1400, -35.0, seed=38), Packet(300, 1100, -27.0, offset_hz=20e3, seed=39)],
+                           noise_db=-55.0, gain_steps=[(308, 1)], seed=26)),
+             total=1500, expect_flags=(2, 2), expect_starts=((100, 316), (100, 316))),
+        # A tone holds the channel after a lane reset. Channel 2L: a preamble
+        # 10 dB over a 50 kHz tone from 150 beats the hold reference, which
+        # comes from the tone's energy. Channel 2L+1: a preamble 3 dB over a DC
+        # tone from 900, after the hold limit.
+        Case("hold_tone",
+             (ChannelScene([Packet(150, 1200, -10.0, seed=40)], tones=[(0, 1500, -20.0, 50e3)], seed=27),
+              ChannelScene([Packet(900, 1000, -17.0, seed=41)], tones=[(0, 2000, -20.0, 0.0)], seed=28)),
+             total=2000, reset_at=20, expect_flags=(1, 1), expect_starts=((150,), (900,))),
+        # Lane reset inside A's STF, then B 10 dB over A 28 (channel 2L) and
+        # 40 (channel 2L+1) instants after the reset. B's ramp spoils A's
+        # aligned instants, so the hold reference must come from the energy.
+        # At 28 B's start plus 15 lies in the watch, and the filter path must
+        # not qualify it.
+        Case("refill_soon",
+             (ChannelScene([Packet(100, 1400, -30.0, seed=42), Packet(228, 1200, -20.0, seed=43)],
+                           noise_db=-55.0, seed=29),
+              ChannelScene([Packet(100, 1400, -30.0, seed=44), Packet(240, 1200, -20.0, seed=45)],
+                           noise_db=-55.0, seed=30)),
+             total=1500, reset_at=200, expect_flags=(2, 2), expect_starts=((100, 228), (100, 240))),
+        # The lane stops deciding from 390, B starts 8 dB over an open A at 400,
+        # and the lane resumes inside B's STF. B's start is lost, so B must not
+        # be flagged from the rest of its STF.
+        Case("lane_stop",
+             (ChannelScene([Packet(100, 1600, -25.0, seed=46), Packet(400, 1200, -17.0, seed=47)], seed=31),
+              ChannelScene([Packet(100, 1600, -25.0, seed=48), Packet(400, 1200, -17.0, seed=49)], seed=32)),
+             total=1500, stop=(390, 720), expect_flags=(1, 1), expect_starts=((100,), (100,))),
+        # Lane reset just before a gain step of one (channel 2L) and two
+        # (channel 2L+1) indices 300 instants into an STF at 30 dB SNR. The
+        # first judged windows lie across the step, and the STF must not be
+        # flagged from the rest.
+        Case("step_refill",
+             (ChannelScene([Packet(100, 1200, -10.0, seed=50)], gain_steps=[(400, 1)], seed=33),
+              ChannelScene([Packet(100, 1200, -10.0, seed=51)], gain_steps=[(400, 2)], seed=34)),
+             total=1400, reset_at=376, expect_flags=(1, 1), expect_starts=((100,), (100,))),
+        # Lane reset in mid-STF at 15 dB SNR, the lower edge of the refill
+        # range on an idle channel. The STF is held and not flagged late.
+        Case("refill_low_snr",
+             (ChannelScene([Packet(100, 1200, -25.0, seed=52)], seed=35),
+              ChannelScene([Packet(100, 1200, -25.0, seed=53)], seed=36)),
+             total=1400, reset_at=300, expect_flags=(1, 1), expect_starts=((100,), (100,))),
+        # Edge of the refill range, 15 dB SNR and D + 9 instants after a resume.
+        # Channel 2L: a new preamble. Channel 2L+1: a capture 15 dB over an open
+        # packet.
+        Case("refill_edge",
+             (ChannelScene([Packet(420, 1200, -25.0, seed=60)], seed=70),
+              ChannelScene([Packet(100, 1600, -20.0, seed=80), Packet(420, 1200, -5.0, seed=90)], seed=75)),
+             total=1500, resume_at=400, expect_flags=(1, 2), expect_starts=((420,), (100, 420))),
     ]
 
 
@@ -252,7 +340,7 @@ def hold_scene(snr_db, offset_hz):
     return [tuple((int(row[2 + local]) << 32) | int(row[local]) for local in range(2)) for row in words]
 
 
-def hold_run(words, refill, stop):
+def hold_run(words, refill, stop, threshold=detector.DEFAULT_THRESHOLD):
     """Flags and the instant each channel leaves the hold, for sums refilled at refill."""
     lane = detector.Lane()
     flags = []
@@ -260,7 +348,7 @@ def hold_run(words, refill, stop):
     is_open = [0, 0]
     for t in range(refill, stop):
         line = detector.Instant(instant=t & 0xFF, words=tuple(words[t]), fill=min(t - refill + 1, 33),
-                                open=tuple(is_open))
+                                open=tuple(is_open), threshold=threshold)
         _, step_flags = lane.step(line)
         for flag in step_flags:
             flags.append((t, flag["channel"], (t - detector.FLAG_AGE) - HOLD_START))
@@ -299,7 +387,7 @@ def hold_levels(words):
     return ramp, steady, first_run, longest_gap
 
 
-def hold_report():
+def hold_report(threshold):
     """Largest refill-to-start delay that loses a preamble, and refills inside the STF."""
     lost_delay = -1
     late = {}
@@ -312,10 +400,10 @@ def hold_report():
                   f"in the steady STF {steady} (HOLD_STRONG {detector.HOLD_STRONG}), "
                   f"run at the first match {first_run}, longest failing run in the STF {longest_gap}")
             stop = HOLD_START + 2 * detector.TAPS + 40
-            reference, _ = hold_run(words, 0, stop)
+            reference, _ = hold_run(words, 0, stop, threshold)
             worst = -1
             for delay in range(0, 48):
-                flags, _ = hold_run(words, HOLD_START - delay, stop)
+                flags, _ = hold_run(words, HOLD_START - delay, stop, threshold)
                 if flags != reference:
                     worst = delay
             lost_delay = max(lost_delay, worst)
@@ -325,7 +413,7 @@ def hold_report():
                 continue
             flagged = [[], []]
             for position in range(0, tones.STF_SAMPLES, 4):
-                flags, released = hold_run(words, HOLD_START + position, len(words))
+                flags, released = hold_run(words, HOLD_START + position, len(words), threshold)
                 last_release = max([last_release] + [value for value in released if value is not None])
                 if None in released:
                     print(f"  refill at {position}: a channel is still held at the end")
@@ -355,16 +443,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="store_true", help="print flags and metric peaks")
     parser.add_argument("--hold", action="store_true", help="measure the refill hold on the top-level scenes")
+    parser.add_argument("--autocorr", type=lambda text: int(text, 0), default=detector.DEFAULT_THRESHOLD & 0xFF,
+                        help="autocorrelation threshold of the hold measurement")
     args = parser.parse_args()
     if args.hold:
-        hold_report()
+        hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr)
         return 0
     failures = 0
     for case in cases():
         lines, metrics, flags = run_case(case)
         write_case(case, lines, metrics, flags)
         counts = tuple(sum(1 for f in flags if f["channel"] == 2 * LANE_INDEX + local) for local in range(2))
+        starts = tuple(tuple(f["start"] for f in flags if f["channel"] == 2 * LANE_INDEX + local) for local in range(2))
         status = "ok" if counts == case.expect_flags else "UNEXPECTED"
+        if case.expect_starts is not None:
+            wanted = tuple(tuple((start + 100) & 0xFF for start in local) for local in case.expect_starts)
+            status = status if starts == wanted else "UNEXPECTED"
         failures += status != "ok"
         print(f"{case.name}: {len(lines)} lines, flags per channel {counts} ({status})")
         if args.report:

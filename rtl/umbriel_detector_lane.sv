@@ -119,9 +119,12 @@ module umbriel_detector_lane
   logic                     judge_qualified;
   logic                     judge_periodic;
   logic                     judge_strong;
+  logic                     judge_quiet;
+  logic                     judge_stepped;
   logic [7:0]               judge_start;
   logic [STRENGTH_BITS-1:0] judge_strength;
   logic [STRENGTH_BITS-1:0] judge_strength_high;
+  logic [STRENGTH_BITS-1:0] judge_strength_window;
   logic [15:0]              judge_p_re;
   logic [15:0]              judge_p_im;
 
@@ -151,9 +154,12 @@ module umbriel_detector_lane
     .judge_qualified   (judge_qualified),
     .judge_periodic    (judge_periodic),
     .judge_strong      (judge_strong),
+    .judge_quiet       (judge_quiet),
+    .judge_stepped     (judge_stepped),
     .judge_start       (judge_start),
     .judge_strength    (judge_strength),
     .judge_strength_high(judge_strength_high),
+    .judge_strength_window(judge_strength_window),
     .judge_p_re        (judge_p_re),
     .judge_p_im        (judge_p_im)
   );
@@ -168,9 +174,12 @@ module umbriel_detector_lane
     .judge_qualified(judge_qualified),
     .judge_periodic (judge_periodic),
     .judge_strong   (judge_strong),
+    .judge_quiet    (judge_quiet),
+    .judge_stepped  (judge_stepped),
     .judge_start    (judge_start),
     .judge_strength (judge_strength),
     .judge_strength_high(judge_strength_high),
+    .judge_strength_window(judge_strength_window),
     .judge_p_re     (judge_p_re),
     .judge_p_im     (judge_p_im),
     .margin         (margin),

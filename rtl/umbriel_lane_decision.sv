@@ -14,9 +14,12 @@ module umbriel_lane_decision
   input  logic                     judge_qualified,
   input  logic                     judge_periodic,
   input  logic                     judge_strong,
+  input  logic                     judge_quiet,
+  input  logic                     judge_stepped,
   input  logic [7:0]               judge_start,
   input  logic [STRENGTH_BITS-1:0] judge_strength,
   input  logic [STRENGTH_BITS-1:0] judge_strength_high,
+  input  logic [STRENGTH_BITS-1:0] judge_strength_window,
   input  logic [15:0]              judge_p_re,
   input  logic [15:0]              judge_p_im,
   input  logic [11:0]              margin,
@@ -63,25 +66,36 @@ module umbriel_lane_decision
   // Every refill of the sliding sums shows up as unjudged instants. A first
   // window that is strongly periodic lies inside an STF whose start is gone,
   // and a match that comes fewer than HOLD_RUN periodic instants after a
-  // non-periodic one follows the sign-change dip, not a new preamble. Either
-  // holds the channel until its lag-16 test has failed on HOLD_QUIET judged
-  // instants in a row. A held channel flags only a packet that beats the held
-  // window's strength by the capture margin, because that packet started after
-  // the refill. The hold reference is taken with the larger gain index of the
-  // window, since a window across a gain step reads low with the smaller one.
-  // The state is updated as the judgement arrives, which leaves the flag path
-  // one flop deep.
+  // non-periodic one follows the sign-change dip, not a new preamble. A gain
+  // step inside a held STF, and on an open channel the dip of a weaker STF
+  // under a stronger one, also break the run, so after a window across a step
+  // that is not quiet, and on an open channel, the run must follow a quiet
+  // window. Otherwise the channel is held until its lag-16 test has failed on
+  // HOLD_QUIET judged instants in a row, and never longer than HOLD_LIMIT
+  // judged instants after the refill. A held channel flags only a packet that
+  // beats the hold reference by the capture margin, because that packet
+  // started after the refill. The reference starts from the window's energy,
+  // which does not depend on the filter's alignment. The state is updated as
+  // the judgement arrives, which leaves the flag path one flop deep.
   typedef enum logic [1:0] {NORMAL, REFILL, WATCH, HELD} hold_mode_t;
   localparam int COUNT_BITS = $clog2(HOLD_QUIET + 1);
+  localparam int AGE_BITS   = $clog2(HOLD_LIMIT + 1);
 
   hold_mode_t               mode [2];
   logic [COUNT_BITS-1:0]    count [2];
   logic [3:0]               run [2];          // periodic instants in a row, saturating
+  logic [1:0]               quiet;            // a quiet window since the refill
+  logic [1:0]               stepped;          // a window across a gain step, not quiet
+  logic [AGE_BITS-1:0]      hold_age [2];     // judged instants since the refill
   logic [STRENGTH_BITS-1:0] hold_reference [2];   // peak strength of the held window
   hold_mode_t               mode_next;
   logic [COUNT_BITS-1:0]    count_next;
   logic [3:0]               run_next;
   logic [3:0]               run_up;
+  logic                     quiet_next;
+  logic                     stepped_next;
+  logic                     judge_live;
+  logic [AGE_BITS-1:0]      hold_age_next;
   logic                     hold_load;
 
   // RULES
@@ -111,20 +125,31 @@ module umbriel_lane_decision
   assign age_next   = age[channel] == 10'h3ff ? age[channel] : age[channel] + 10'd1;
 
   // HOLD STATE
+  assign judge_live = tracking[judge_channel]
+                      && !(!outstanding[judge_channel] && settle[judge_channel] == 3'd0 && !chan_open[judge_channel]);
   assign run_up = judge_periodic ? (run[judge_channel] == 4'hf ? 4'hf : run[judge_channel] + 4'd1) : 4'd0;
 
   always_comb begin
-    mode_next  = mode[judge_channel];
-    count_next = count[judge_channel];
-    run_next   = run[judge_channel];
-    hold_load  = 1'b0;
+    mode_next     = mode[judge_channel];
+    count_next    = count[judge_channel];
+    run_next      = run[judge_channel];
+    quiet_next    = quiet[judge_channel];
+    stepped_next  = stepped[judge_channel];
+    hold_age_next = hold_age[judge_channel];
+    hold_load     = 1'b0;
     if (!judge_judged) begin
-      mode_next  = REFILL;
-      count_next = '0;
-      run_next   = '0;
+      mode_next     = REFILL;
+      count_next    = '0;
+      run_next      = '0;
+      hold_age_next = '0;
     end else begin
+      if (mode[judge_channel] != NORMAL) begin
+        hold_age_next = hold_age[judge_channel] + 1'b1;
+      end
       case (mode[judge_channel])
         REFILL: begin
+          quiet_next   = judge_quiet;
+          stepped_next = judge_stepped;
           if (judge_strong) begin
             mode_next  = HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
@@ -140,9 +165,12 @@ module umbriel_lane_decision
           run_next = {3'b000, judge_periodic};
         end
         WATCH: begin
-          run_next = run_up;
+          run_next     = run_up;
+          quiet_next   = quiet[judge_channel] || judge_quiet;
+          stepped_next = stepped[judge_channel] || judge_stepped;
           if (judge_qualified) begin
-            mode_next  = run_up >= 4'(HOLD_RUN) ? NORMAL : HELD;
+            mode_next  = run_up >= 4'(HOLD_RUN)
+                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live)) ? NORMAL : HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
             hold_load  = 1'b1;
           end else begin
@@ -156,6 +184,9 @@ module umbriel_lane_decision
         end
         default: ;
       endcase
+      if (hold_age_next >= AGE_BITS'(HOLD_LIMIT)) begin
+        mode_next = NORMAL;
+      end
     end
   end
 
@@ -219,6 +250,9 @@ module umbriel_lane_decision
       mode           <= '{default: REFILL};
       count          <= '{default: '0};
       run            <= '{default: '0};
+      quiet          <= '0;
+      stepped        <= '0;
+      hold_age       <= '{default: '0};
       hold_reference <= '{default: '0};
       instant_done   <= 1'b0;
     end else begin
@@ -228,8 +262,11 @@ module umbriel_lane_decision
         mode[judge_channel]           <= mode_next;
         count[judge_channel]          <= count_next;
         run[judge_channel]            <= run_next;
+        quiet[judge_channel]          <= quiet_next;
+        stepped[judge_channel]        <= stepped_next;
+        hold_age[judge_channel]       <= hold_age_next;
         if (hold_load) begin
-          hold_reference[judge_channel] <= judge_strength_high;
+          hold_reference[judge_channel] <= judge_strength_window;
         end
         held[judge_channel]           <= 1'b1;
         held_qualified[judge_channel] <= judge_judged && judge_qualified;

@@ -32,9 +32,12 @@ module umbriel_lane_metrics
   output logic                           judge_qualified,
   output logic                           judge_periodic,
   output logic                           judge_strong,
+  output logic                           judge_quiet,
+  output logic                           judge_stepped,
   output logic [7:0]                     judge_start,
   output logic [STRENGTH_BITS-1:0]       judge_strength,
   output logic [STRENGTH_BITS-1:0]       judge_strength_high,
+  output logic [STRENGTH_BITS-1:0]       judge_strength_window,
   output logic [15:0]                    judge_p_re,
   output logic [15:0]                    judge_p_im
 );
@@ -399,25 +402,17 @@ module umbriel_lane_metrics
   assign flag_sum_re = sum_p_re[norm_channel] >>> shift_flag;
   assign flag_sum_im = sum_p_im[norm_channel] >>> shift_flag;
 
-  logic [3:0] gain;
-  logic [3:0] gain_high;                       // larger index, for a window across a gain step
+  // Gain indices of instants n and n-32, per antenna. The smaller one scales
+  // the strength and the larger one the hold reference.
+  logic [3:0] gain_low [2];
+  logic [3:0] gain_high [2];
+  logic [3:0] gain_new [2];
+  logic [3:0] gain_old [2];
 
-  function automatic logic [3:0] gain_of(logic [63:0] newest, logic [63:0] oldest, logic select);
-    logic [3:0] gain_new;
-    logic [3:0] gain_old;
-    gain_new = select ? newest[56 +: 4] : newest[24 +: 4];
-    gain_old = select ? oldest[56 +: 4] : oldest[24 +: 4];
-    return gain_new < gain_old ? gain_new : gain_old;
-  endfunction
-
-  function automatic logic [3:0] gain_top_of(logic [63:0] newest, logic [63:0] oldest);
-    logic [3:0] top;
-    top = newest[24 +: 4];
-    if (oldest[24 +: 4] > top) top = oldest[24 +: 4];
-    if (newest[56 +: 4] > top) top = newest[56 +: 4];
-    if (oldest[56 +: 4] > top) top = oldest[56 +: 4];
-    return top;
-  endfunction
+  for (genvar index = 0; index < 2; index++) begin : g_gain
+    assign gain_new[index] = word_new[32*index+24 +: 4];
+    assign gain_old[index] = word_old[32*index+24 +: 4];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -455,27 +450,30 @@ module umbriel_lane_metrics
       segment_shift <= shift_r[4:1];
     end
     if (issue && op == 5'd0) begin
-      gain <= gain_of(word_new, word_old, 1'b0) > gain_of(word_new, word_old, 1'b1)
-            ? gain_of(word_new, word_old, 1'b0) : gain_of(word_new, word_old, 1'b1);
-      gain_high <= gain_top_of(word_new, word_old);
+      for (int index = 0; index < 2; index++) begin
+        gain_low[index]  <= gain_new[index] < gain_old[index] ? gain_new[index] : gain_old[index];
+        gain_high[index] <= gain_new[index] < gain_old[index] ? gain_old[index] : gain_new[index];
+      end
     end
   end
 
   // METRIC PRODUCTS
   logic [2*NORM_BITS-1:0]   square;            // R'^2
-  logic [LOG_IN_BITS-1:0]   power;             // |P'|^2
+  logic [23:0]              power;             // |P'|^2
   logic [21:0]              target_filter;     // filter threshold * R'
   logic [19:0]              target_autocorr;   // autocorrelation threshold * (R'^2 >> 11)
   logic [19:0]              target_strong;     // HOLD_STRONG * (R'^2 >> 11)
-  logic [ENERGY_BITS-1:0]   energy;            // sum of squared normalized segments
-  logic                     power_valid;
-  logic                     log_valid;
+  logic [ENERGY_BITS-1:0]   energy_antenna [2]; // squared normalized segments per antenna
+  logic [ENERGY_BITS-1:0]   energy;            // both antennas
   logic                     compose;
+  logic                     compose_late;
   logic                     compose_channel;
-  logic [LOG_BITS-1:0]      log_power;
+  logic [LOG_BITS-1:0]      log_energy [2];
   logic [LOG_BITS-1:0]      log_value;
+  logic [LOG_BITS-1:0]      log_window;
   logic [STRENGTH_BITS-1:0] strength;
   logic [STRENGTH_BITS-1:0] strength_high;
+  logic [STRENGTH_BITS-1:0] strength_window;
 
   assign square_top = square[NORM_BITS +: NORM_BITS];
 
@@ -483,50 +481,90 @@ module umbriel_lane_metrics
     if (result_valid) begin
       case (result_op)
         5'd8:  square          <= (2*NORM_BITS)'(result_re);
-        5'd9:  power           <= LOG_IN_BITS'(result_re);
-        5'd10: target_filter   <= 22'(result_re);
-        5'd11: energy          <= ENERGY_BITS'(result_re);
+        5'd9:  power             <= 24'(result_re);
+        5'd10: target_filter     <= 22'(result_re);
+        5'd11: energy_antenna[0] <= ENERGY_BITS'(result_re);
+        5'd12: energy_antenna[1] <= ENERGY_BITS'(result_re);
         5'd13: begin
           target_autocorr <= 20'(result_re);
           target_strong   <= 20'(square_top) * 20'(HOLD_STRONG);
         end
-        5'd12, 5'd14, 5'd15, 5'd16, 5'd17, 5'd18, 5'd19:
-               energy          <= energy + ENERGY_BITS'(result_re);
+        5'd14, 5'd16, 5'd18:
+               energy_antenna[0] <= energy_antenna[0] + ENERGY_BITS'(result_re);
+        5'd15, 5'd17, 5'd19:
+               energy_antenna[1] <= energy_antenna[1] + ENERGY_BITS'(result_re);
         default: ;
       endcase
     end
   end
 
+  assign energy = energy_antenna[0] + energy_antenna[1];
+
+  // STRENGTH
+  // One log2 serves both antennas: antenna 0's power is final while
+  // antenna 1's last segment is added, and antenna 1's a cycle later.
+  // The exponents are taken at normalization, before the next channel's
+  // words replace the gain indices.
+  logic [5:0] exponent_low [2];                // sR + 2 g, smaller index
+  logic [5:0] exponent_high [2];               // sR + 2 g, larger index
+  logic [5:0] exponent_window;                 // sR + 2 g, largest index of the window
+  logic       steady;                          // no gain step on either antenna
+
+  always_ff @(posedge clk) begin
+    if (norm_step) begin
+      for (int index = 0; index < 2; index++) begin
+        exponent_low[index]  <= 6'(shift_r) + 6'({gain_low[index], 1'b0});
+        exponent_high[index] <= 6'(shift_r) + 6'({gain_high[index], 1'b0});
+      end
+      exponent_window <= 6'(shift_r) + 6'({gain_high[0] > gain_high[1] ? gain_high[0] : gain_high[1], 1'b0});
+      steady          <= gain_low[0] == gain_high[0] && gain_low[1] == gain_high[1];
+    end
+  end
+
   umbriel_lane_log2 #(.IN_BITS(LOG_IN_BITS), .OUT_BITS(LOG_BITS)) u_log2 (
-    .value(power),
+    .value(compose ? energy_antenna[1] : energy_antenna[0]),
     .log  (log_value)
+  );
+
+  umbriel_lane_log2 #(.IN_BITS(NORM_BITS), .OUT_BITS(LOG_BITS)) u_log2_window (
+    .value(NORM_BITS'(norm_r)),
+    .log  (log_window)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      power_valid <= 1'b0;
-      log_valid   <= 1'b0;
-      compose     <= 1'b0;
+      compose      <= 1'b0;
+      compose_late <= 1'b0;
     end else begin
-      power_valid <= result_valid && result_op == 5'd9;
-      log_valid   <= power_valid;
-      compose     <= result_valid && result_op == OP_LAST;
+      compose      <= result_valid && result_op == OP_LAST;
+      compose_late <= compose;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_valid && result_op == OP_LAST) begin
       compose_channel <= result_channel;
+      log_energy[0]   <= log_value;
+    end
+    if (compose) begin
+      log_energy[1] <= log_value;
     end
   end
 
+  logic [STRENGTH_BITS-1:0] antenna_low [2];
+  logic [STRENGTH_BITS-1:0] antenna_high [2];
+
+  for (genvar index = 0; index < 2; index++) begin : g_strength
+    assign antenna_low[index]  = STRENGTH_BITS'(log_energy[index]) + {2'b00, exponent_low[index], 8'h00};
+    assign antenna_high[index] = STRENGTH_BITS'(log_energy[index]) + {2'b00, exponent_high[index], 8'h00};
+  end
+
   always_ff @(posedge clk) begin
-    if (power_valid) begin
-      log_power <= log_value;
-    end
-    if (log_valid) begin
-      strength      <= STRENGTH_BITS'(log_power >> 1) + {2'b00, 6'(shift_r) + 6'({gain, 1'b0}), 8'h00};
-      strength_high <= STRENGTH_BITS'(log_power >> 1) + {2'b00, 6'(shift_r) + 6'({gain_high, 1'b0}), 8'h00};
+    if (compose_late) begin
+      strength        <= antenna_low[0] > antenna_low[1] ? antenna_low[0] : antenna_low[1];
+      strength_high   <= antenna_high[0] > antenna_high[1] ? antenna_high[0] : antenna_high[1];
+      strength_window <= STRENGTH_BITS'(log_window) + {2'b00, exponent_window, 8'h00}
+                       + STRENGTH_BITS'(WINDOW_OFFSET);
     end
   end
 
@@ -534,21 +572,50 @@ module umbriel_lane_metrics
   // These outputs are not registered here. The decision takes them with
   // judge_valid, long before the other channel's metrics replace them.
   assign judge_start    = instant - 8'(FLAG_AGE);
-  assign judge_strength = strength;
-  assign judge_strength_high = strength_high;
+  assign judge_strength        = strength;
+  assign judge_strength_high   = strength_high;
+  assign judge_strength_window = strength_window;
 
-  logic pass_autocorr;
-  logic pass_strong;
-  logic pass_filter;
+  logic        pass_autocorr;
+  logic        pass_strong;
+  logic        pass_floor;
+  logic        pass_quiet;
+  logic        pass_filter;
+  logic        pass_high;
+  logic        pass_over;
+  logic        pass_alone;
+  logic [23:0] target_high;                    // 9/8 of the filter threshold times R'
+  logic [23:0] target_over;                    // twice the filter threshold times R'
 
   assign pass_autocorr = power > {3'b000, target_autocorr, 1'b0};
   assign pass_strong   = power > {3'b000, target_strong, 1'b0};
+  assign pass_floor    = power > 24'({square_top, FLOOR_SHIFT'(0)});
+  assign pass_quiet    = power > 24'({square_top, QUIET_SHIFT'(0)});
+  assign target_over   = {1'b0, target_filter, 1'b0};
+
+  // The 9/8 bar is added once the filter threshold product is in, which keeps
+  // the adder out of the compare at the end of the list.
+  always_ff @(posedge clk) begin
+    if (result_valid && result_op == 5'd11) begin
+      target_high <= 24'(target_filter) + 24'(target_filter >> 3);
+    end
+  end
 
   if (FILTER_EXPONENT >= 0) begin : g_filter_up
     assign pass_filter = (48'(energy) << FILTER_EXPONENT) > 48'(target_filter);
+    assign pass_high   = (48'(energy) << FILTER_EXPONENT) > 48'(target_high);
+    assign pass_over   = (48'(energy) << FILTER_EXPONENT) > 48'(target_over);
   end else begin : g_filter_down
     assign pass_filter = 48'(energy) > (48'(target_filter) << (-FILTER_EXPONENT));
+    assign pass_high   = 48'(energy) > (48'(target_high) << (-FILTER_EXPONENT));
+    assign pass_over   = 48'(energy) > (48'(target_over) << (-FILTER_EXPONENT));
   end
+
+  // A window across a gain step reads low and qualifies only through the
+  // lag-16 test, or the packet's later instants would capture its flag. The
+  // upper bar keeps out a window whose newer half alone is an STF, which
+  // reads about 2 on the filter metric.
+  assign pass_alone = pass_high && !pass_over && pass_floor && steady;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -558,14 +625,18 @@ module umbriel_lane_metrics
       judge_qualified <= 1'b0;
       judge_periodic  <= 1'b0;
       judge_strong    <= 1'b0;
+      judge_quiet     <= 1'b0;
+      judge_stepped   <= 1'b0;
     end else begin
-      judge_valid <= compose;
-      if (compose) begin
+      judge_valid <= compose_late;
+      if (compose_late) begin
         judge_channel   <= compose_channel;
         judge_judged    <= judged;
-        judge_qualified <= judged && pass_autocorr && pass_filter;
+        judge_qualified <= judged && pass_filter && (pass_autocorr || pass_alone);
         judge_periodic  <= judged && pass_autocorr;
         judge_strong    <= judged && pass_strong;
+        judge_quiet     <= judged && (!pass_quiet || !pass_floor && steady);
+        judge_stepped   <= judged && pass_quiet && !steady;
       end
     end
   end
@@ -575,12 +646,14 @@ module umbriel_lane_metrics
   logic pass_autocorr_q;
   logic pass_filter_q;
   logic pass_strong_q;
+  logic pass_alone_q;
 
   always_ff @(posedge clk) begin
-    if (compose) begin
+    if (compose_late) begin
       pass_autocorr_q <= pass_autocorr;
       pass_filter_q   <= pass_filter;
       pass_strong_q   <= pass_strong;
+      pass_alone_q    <= pass_alone;
     end
   end
 

@@ -21,6 +21,9 @@ package umbriel_lane_pkg;
   localparam int HOLD_RUN      = 8;              // periodic instants before a new preamble matches
   localparam int HOLD_WATCH    = 48;             // judged instants that a refill is watched
   localparam int HOLD_QUIET    = 80;             // non-periodic instants that end a hold
+  localparam int HOLD_LIMIT    = 720;            // judged instants after a refill that end any hold
+  localparam int FLOOR_SHIFT   = 7;              // lag-16 floor of the filter path, 64/256
+  localparam int QUIET_SHIFT   = 6;              // lag-16 level of a quiet window, 32/256
 
   localparam int SAMPLE_BITS   = 12;
   localparam int COEF_BITS     = 8;
@@ -29,7 +32,7 @@ package umbriel_lane_pkg;
   localparam int PRODUCT_BITS  = 26;
   localparam int NORM_BITS     = 11;             // R is normalized below 2^11
   localparam int ENERGY_BITS   = 27;
-  localparam int LOG_IN_BITS   = 24;
+  localparam int LOG_IN_BITS   = 27;             // one antenna's filter power
   localparam int LOG_BITS      = 13;
   localparam int SCALE_SHIFT   = 16;
 
@@ -234,5 +237,25 @@ package umbriel_lane_pkg;
   endfunction
 
   localparam longint FILTER_SCALE = filter_scale();
+
+  // HOLD REFERENCE OFFSET
+  // log2 of S2 / (Ec 4^SEGMENT_SHIFT) less one octave, in Q8.8 with the
+  // lane's piecewise-linear log2. It puts log2 R' on the scale of one
+  // antenna's filter power for a clean STF on two equal antennas.
+  function automatic int log2_q8(longint value);
+    int exponent;
+    longint fraction;
+    exponent = 0;
+    for (int position = 0; position < 62; position++) begin
+      if (value >= (longint'(1) << position)) begin
+        exponent = position;
+      end
+    end
+    fraction = exponent >= 8 ? (value >> (exponent - 8)) & 255 : (value << (8 - exponent)) & 255;
+    return exponent * 256 + int'(fraction);
+  endfunction
+
+  localparam int WINDOW_OFFSET = log2_q8((ENERGY_SQ << SCALE_SHIFT) / (ENERGY << (2 * SEGMENT_SHIFT)))
+                               - (SCALE_SHIFT + 1) * 256;
 
 endpackage

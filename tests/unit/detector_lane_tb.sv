@@ -5,10 +5,12 @@ module detector_lane_tb;
   import umbriel_pkg::*;
 
   localparam int    LANE_INDEX = 1;
-  localparam int    CASES      = 9;
+  localparam int    CASES      = 18;
   localparam string CASE_NAMES [CASES] = '{"single", "capture", "large_offset", "reset_old_ring", "refill_after_d",
                                             "refill_mid_stf", "hold_capture_idle", "hold_capture_open",
-                                            "hold_gain_step"};
+                                            "hold_gain_step", "stronger_under_stf", "gain_split",
+                                            "step_at_capture", "hold_tone", "refill_soon", "lane_stop",
+                                            "step_refill", "refill_low_snr", "refill_edge"};
 
   // Vectors are read relative to the repository root unless +case_dir= says otherwise.
   string case_dir = "tests/cases/detector";
@@ -92,8 +94,8 @@ module detector_lane_tb;
     return 1'b0;
   endfunction
 
-  logic [29:0] expect_field [18];
-  logic [29:0] actual_field [18];
+  logic [29:0] expect_field [19];
+  logic [29:0] actual_field [19];
 
   always @(posedge clk) begin
     if (checking && dut.u_metrics.judge_valid) begin
@@ -107,17 +109,17 @@ module detector_lane_tb;
         30'(dut.u_metrics.target_autocorr), 30'(dut.u_metrics.energy), 30'(dut.u_metrics.target_filter),
         30'(dut.u_metrics.shift_r), 30'(dut.u_metrics.sum_r[channel]), 30'(dut.u_metrics.sum_p_re[channel]),
         30'(dut.u_metrics.sum_p_im[channel]), 30'(dut.u_metrics.judge_p_re), 30'(dut.u_metrics.judge_p_im),
-        30'(dut.u_metrics.pass_strong_q)};
+        30'(dut.u_metrics.pass_strong_q), 30'(dut.u_metrics.pass_alone_q)};
       if (!next_line(metrics_file, text)) begin
         $error("%s: metric record with no expected line (instant %0d)", case_name, actual_field[0]);
         errors++;
       end else begin
-        void'($sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+        void'($sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                       expect_field[0], expect_field[1], expect_field[2], expect_field[3],
                       expect_field[4], expect_field[5], expect_field[6], expect_field[7],
                       expect_field[8], expect_field[9], expect_field[10], expect_field[11],
                       expect_field[12], expect_field[13], expect_field[14], expect_field[15],
-                      expect_field[16], expect_field[17]));
+                      expect_field[16], expect_field[17], expect_field[18]));
         metric_checks++;
         if (actual_field != expect_field) begin
           errors++;
