@@ -87,8 +87,12 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # The setup repair takes out buffers that no timed path needs, and the scan
 # enable, held by case analysis, loses parts of its tree with them (fanouts
-# of 9 and 11 were seen). Design rules are repaired again before hold.
+# of 9 and 11 were seen). Design rules are repaired again before hold, with
+# the case analysis of the scan ports lifted, since the repair passes over
+# nets that a constant drives and once left a net of 26 loads in the tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement

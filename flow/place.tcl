@@ -84,9 +84,13 @@ foreach macro $macros {
 puts "place: $moved SRAM read registers moved to their macro pins, $bypassed buffers taken from their inputs"
 
 # DESIGN RULES
-# scan_en reaches every flop, so repair builds its buffer tree here.
+# scan_en reaches every flop, so repair builds its buffer tree here, with
+# the case analysis of the scan ports lifted so that it sees the slew and
+# fanout of every net of the tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # SETUP
 # Long wires that the placement left on weak gates are mended here, with
