@@ -217,19 +217,23 @@ that none exists yet.
        older STF has left the window, and both packets are lost (B 7 to 9 dB
        stronger from instant 10).
      - high
-     - Open. Proposed: take strength from the matched filter, which sees only
-       the aligned preamble, and let a high filter metric qualify alone.
-     - Open: reference-model case (A at 0 dB, B +9 dB at instant 10,
-       36.6 kHz) expecting B's DETECT before B is 100 instants old.
+     - Fixed. Strength comes from the matched filter, which sees only the
+       aligned preamble. An instant also qualifies when the filter metric is
+       between 9/8 and 2 times its threshold, the lag-16 metric is over 0.25
+       and no gain step lies in the window. B of the failing case reads 0.43 to
+       0.46 on the lag-16 metric and 0.78 to 0.79 on the filter.
+     - Detector unit case ``stronger_under_stf`` (A at 15 dB SNR, B 9 dB over A
+       from A's instant 10 at +36.6 and -36.6 kHz). B is flagged at its start
+       plus 31 with the start exact. On the previous RTL the flag came 32
+       instants late.
    * - R3-4
      - Strength over-estimated when the antennas' gain indexes differ. With
        g0 = 0 and g1 = 2 at equal measured power the plan's rule reads 0.91
        octave (2.7 dB) high, which then blocks a packet up to 8.7 dB
        stronger.
      - medium
-     - Open. Proposed: strength per antenna with its own gain, maximum over
-       the antennas.
-     - Open: detector case with steady g0 = 0 and g1 = 2.
+     - Fixed with R4-2.
+     - Detector unit case ``gain_split``, as for R4-2.
    * - R3-5
      - Long FEC back-pressure: a window is overwritten in the ring 256
        instants after its first sample, so a 200-instant stall with every
@@ -308,8 +312,13 @@ that none exists yet.
        and 2 at equal digital levels read 0.91 octave high; 0 and 3 read up to
        5 octaves high, so a packet 3.3 dB stronger can capture.
      - high
-     - Open (same as R3-4): per-antenna strength with its own gain index.
-     - Open: detector case with indices (0, 2).
+     - Fixed. Strength is taken per antenna with that antenna's own gain index
+       (the smaller of instants n and n-32), and the larger value over the
+       antennas is used.
+     - Detector unit case ``gain_split``. One channel has steady indices 0 and
+       3, and its strength is checked against the model. On the other, B
+       arrives 5 dB over A in A's data while antenna 1 steps to index 2, and
+       must not capture. The previous RTL captured it.
    * - R4-3
      - Two live epochs on one channel share the channel's per-stream state.
        A new preamble 10 instants after PACKET_END ends a packet whose last
@@ -490,17 +499,26 @@ that none exists yet.
      - The interface asks the MAC to send RELEASE for a channel whose PHY
        header fails its check. The boundary check of R4-1 now ends a stream
        whose timing burst holds only LTF or data. In
-       ``model/sync_timing_sweep.py`` none of 200 flags 150 to 1,099
-       instants late pass, and 4 of 100 flagged 73 to 149 late do. The
-       detector part follows with the detector rows below and is open
-       until then: flag a held preamble at its sign-change dip, with the
-       start placed from the dip.
-     - Synchronizer unit case ``no_boundary`` (a flag 700 instants late,
-       the burst in the data). For the detector part none exists yet. It
-       needs a detector case with refills every 8 instants of an STF at 6,
-       8, 10 and 12 dB, expecting every start within the burst's reach, and
-       a testbench run with a lost round 100 instants into a 10 dB STF
-       followed by a second packet, expecting its DETECT.
+       ``model/sync_timing_sweep.py`` none of 200 flags 150 to 1,099 instants
+       late pass, and 4 of 100 flagged 73 to 149 late do. The detector part is
+       closed by a range. The refill protection is stated from 15 dB SNR with
+       the autocorrelation threshold from 0xB0 to 0xC0. Below that the
+       interface gives the late fraction per SNR, and a late flag is ended by
+       the synchronizer's boundary check (LANE_ABORT) or by the MAC's RELEASE.
+       Flagging a held preamble at its sign-change dip was modelled and not
+       taken. At 10 dB, refills 0 to 540 instants into the STF were flagged
+       with the start exact and 544 to 556 with it 16 late, but the flag comes
+       591 instants after the start. The fetch takes the 8-bit replay pointer
+       as at most 255 instants old, so it would place the timing burst 512
+       instants late. The restart controller and the fetch would have to carry
+       a far start.
+     - Synchronizer unit case ``no_boundary`` (a flag 700 instants late, the
+       burst in the data). Detector unit case ``refill_low_snr`` at the edge of
+       the range (lane reset in mid-STF at 15 dB SNR) raises no late flag. The
+       hold measurement (``gen_detector_cases.py --hold``, 6 to 40 dB) flags
+       102/93, 107/107 and 53/55 of 160 refills late at 6, 8 and 10 dB, and at
+       most 1 from 12 dB up. No testbench run with a lost round in a 10 dB STF
+       exists yet.
    * - R5-2
      - A stronger packet that starts while an idle channel is held was lost
        with the held one. With A at 15 or 20 dB from instant 100 and a
@@ -529,14 +547,20 @@ that none exists yet.
        positions per channel at 8 dB over A and in 7 (static) and 10
        (two-tap) at 10 dB, with starts 352 to 608 instants late.
      - high
-     - Fixed for a B that starts after the refill, by the hold reference of
-       R5-2, and held instants no longer raise an open packet's reference.
-       In the model each B gets its RESTART at its start plus 31, and A's
-       reference stays at 6061 until B's capture. Open for a B already in
-       its STF at the refill, which the fix leaves unchanged (same counts).
-     - Detector unit case ``hold_capture_open``, which fails on the
-       previous rule. Open: a detector case with B starting while the lane
-       is stopped.
+     - The first case is fixed by the hold reference of R5-2, and held instants
+       no longer raise an open packet's reference. In the model each B gets its
+       RESTART at its start plus 31, and A's reference stays at 6061 until B's
+       capture. The second case is fixed too. On an open channel a run after a
+       refill counts as a new preamble only after a quiet window (lag-16 metric
+       under 0.25 with no gain step, or under 0.125), so the dip of A's STF
+       under B no longer starts a run. Such a B is held and lost, since its
+       start is gone.
+     - Detector unit case ``hold_capture_open`` for the first case, which fails
+       on the previous rule. Detector unit case ``lane_stop`` (B 8 dB over an
+       open A, lane stopped from 390 to 720) sends no late RESTART, where the
+       previous RTL sent one with the start 336 late. A model scan of 52 resume
+       positions and 2 seeds gives 0 of 104 late at 8, 10, 12 and 15 dB over A,
+       against 53, 67, 44 and 5 before.
    * - R5-4
      - Near the detection limit a new preamble or a capture 12 to 48
        instants after a refill is lost. Below 10 dB the lag-16 test flickers
@@ -547,12 +571,15 @@ that none exists yet.
        6 (two-tap) of 15 cases, and at 8 dB over it in 2 and 3. The
        specification gives the loss window only as D = 11 instants.
      - medium
-     - Open: hold a match only if the window 16 instants earlier matched
-       too, which a new preamble's first match cannot, and state the loss
-       window per SNR from 6 dB up. The hold reference does not help here,
-       because B's own first match sets it (capture losses unchanged).
-     - Open: the hold measurement extended to 6 to 9 dB with preambles 12 to
-       48 instants after the refill, and a detector case for the capture.
+     - Closed by a range. The loss window D (7 to 11 instants, 16 at 40 dB with
+       an AGC step) is stated from 15 dB SNR, the power over the noise and any
+       open packet. Below that the interface states that a preamble up to 47
+       instants after a refill can be lost. The quiet-window rule of R5-3 costs
+       3 of 30 captures at 10 dB SNR 17 to 40 instants after a resume (none
+       before), which lies below the stated range.
+     - Detector unit case ``refill_edge`` at the edge of the range (15 dB SNR,
+       20 instants or D + 9 after a resume). A new preamble and a capture are
+       both flagged with the start exact. Hold measurement at 6 and 8 dB.
    * - R5-5
      - A tone 13 to 20 dB over the noise and 200 kHz off the channel centre
        held the channel for as long as it lasted, because it passes the
@@ -560,13 +587,14 @@ that none exists yet.
        flagged after a refill at 400, while it was without the refill. A
        tone 10 to 12 dB over the noise does not hold the channel.
      - medium
-     - Fixed by the hold reference of R5-2: the tone still holds the
-       channel, but in the model the preamble is flagged at its start plus
-       31 in every scene of the failing case where it was lost. Open: end
-       every hold at most 640 + HOLD_QUIET instants after its refill.
-     - Open: a detector case with a tone 15 dB over the noise through a
-       refill and a preamble 12 dB over the tone. The hold capture itself is
-       covered by ``hold_capture_idle``.
+     - Fixed. Every hold ends HOLD_LIMIT = 720 judged instants after its refill
+       at the latest, and the hold reference is loaded from the window energy,
+       so a tone sets it too.
+     - Detector unit case ``hold_tone``. A preamble 10 dB over a held 50 kHz
+       tone is flagged at its start plus 31, and one 3 dB over a held DC tone
+       at instant 900 is flagged exactly once the limit has passed. The
+       previous RTL flagged the first 48 instants late and never flagged the
+       second.
    * - R5-6
      - A gain step next to a refill defeats the hold at high SNR. With one
        or two index steps 300 instants into an STF at 30 dB and the first
@@ -580,11 +608,15 @@ that none exists yet.
        reads 4 octaves low.
      - medium
      - The hold reference takes the larger gain index, which leaves the late
-       positions as they were without it. Open: the R5-4 test removes the
-       late flags, and the hold measurement should add steps inside the STF.
-     - Detector unit case ``hold_gain_step`` for the hold reference. Open:
-       the hold measurement with one- and two-index steps inside the STF
-       and first judged instants 0 to 32 after the step.
+       positions as they were without it. After a judged window across a gain
+       step that reads over 0.125 on the lag-16 metric (a step of two indices
+       in an STF reads about 0.2), a run counts only after a quiet window,
+       which removes the late flags.
+     - Detector unit case ``hold_gain_step`` for the hold reference. Detector
+       unit case ``step_refill`` (steps of one and two indices at 30 dB, reset
+       24 instants before) raises no flag, where the previous RTL flagged the
+       STF 304 instants late. A model scan of 19 reset positions on 2 channels
+       at 15, 20 and 30 dB gives 0 of 38 late, against 9 to 14 before.
    * - R5-7
      - One lost round refills every channel of the block. A tag or framing
        error on either lane drops the round for both antennas, which refills
@@ -610,22 +642,23 @@ that none exists yet.
        8 dB are flagged up to 608 instants late. The specification's figures
        stop at 10 dB, and only resets are named as a cause.
      - low
-     - Open: give the late fraction and the loss window per SNR from the
-       detection limit up, exclude channels within 720 instants of a refill
-       from the 24-instant start bound, and list every refill cause in the
-       interface.
-     - Open: the hold measurement at 6 and 8 dB.
+     - Fixed. The interface lists every refill cause, states the range, and
+       excludes channels refilled in the 720 instants before a flag from the
+       24-instant start bound. The specification gives the late fraction and
+       the loss window per SNR from 6 dB up.
+     - Hold measurement at 6 and 8 dB (figures in the specification).
    * - R5-9
      - The hold figures hold only at the reset value of DETECT_THRESHOLD.
        With the autocorrelation threshold at 0x80, 4 (static) and 5
        (two-tap) of 80 mid-STF refills are flagged late at 15 dB, and 4 and
        4 at 20 dB, against 0 and 1 at the reset value.
      - low
-     - Open: state the threshold range of the hold figures, or take the run
-       test at HOLD_STRONG's level instead of the register's. The hold
-       reference leaves these counts unchanged.
-     - Open: the hold measurement at autocorrelation thresholds 0x80 and
-       0xE0.
+     - Closed by a range. The refill figures are stated for the autocorrelation
+       threshold from 0xB0 to 0xC0. At 0xA0 and 0x80 up to 7 of 160 mid-STF
+       refills are flagged late at 15 and 20 dB, and at 0xE0 a preamble up to
+       47 instants after a refill is lost.
+     - Hold measurement at 0x80, 0xA0, 0xC0 and 0xE0 (10, 15 and 20 dB). No
+       unit case runs at a threshold other than the reset value.
    * - R6-1
      - A gain step at a stronger packet's arrival, on the first version of
        the change. A is open at -35 dBFS (noise -55 dBFS). B, 8 dB over A
@@ -639,8 +672,10 @@ that none exists yet.
        start plus 2, 8 and 14, B is lost in 14 of 24 at 8 dB over A and in
        4 of 24 at 9 dB, against none with the previous rule.
      - high
-     - See the detector rows below
-     - See the detector rows below
+     - Fixed. The filter path no longer qualifies a window across a gain step.
+     - Detector unit case ``step_at_capture`` (steps at B's start plus 2 and
+       plus 8). B is captured with the start 16 late, as with the previous
+       rule.
    * - R6-2
      - A tone held at a refill, on the first version of the change. A tone
        at -20 dBFS (noise -40 dBFS, at 0, 50, 83.3 or 123 kHz) passes
@@ -652,8 +687,9 @@ that none exists yet.
        start plus 31 in all 12, as the specification states for a preamble
        that beats a held tone by the margin.
      - high
-     - See the detector rows below
-     - See the detector rows below
+     - Fixed. The hold reference is loaded at hold entry from the window
+       energy, :math:`\log_2 R' + s_R + 2\hat g + W`.
+     - Detector unit case ``hold_tone``, channel 2L.
    * - R6-3
      - A refill into an STF with a preamble soon after, on the first version
        of the change. A at -30 dBFS (25 dB SNR) from 100, the sums refilled
@@ -664,8 +700,9 @@ that none exists yet.
        previous rule flags all of them at their start. The specification
        states a loss window of D = 11 instants after the refill.
      - medium
-     - See the detector rows below
-     - See the detector rows below
+     - Fixed by R6-2.
+     - Detector unit case ``refill_soon`` (B 28 and 40 instants after the
+       reset). Both are flagged with the start exact.
    * - R6-4
      - The floor does not reject a window 16 instants early under another
        STF, on the revised change too. With A's STF under it, the lag-16
@@ -682,8 +719,11 @@ that none exists yet.
        lag-16 test 11 or more times before its first match, which no longer
        holds once the filter path can match.
      - medium
-     - See the detector rows below
-     - See the detector rows below
+     - Fixed. The filter path also needs the filter metric under twice its
+       threshold, because the early match reads about 1.6 to 2.
+     - Detector unit case ``refill_soon`` channel 2L (B 28 instants after the
+       reset, so that its start plus 15 falls in the watch). B is flagged at
+       its start plus 31.
    * - R6-5
      - In ``gain_split`` channel 2L+1, B starts 400 instants after A (a
        multiple of 16) at the same frequency, so B's aligned window also
@@ -694,8 +734,10 @@ that none exists yet.
        not read its own power at delays that are multiples of 16 with equal
        offsets.
      - low
-     - See the detector rows below
-     - See the detector rows below
+     - Fixed. B now starts in A's data at a delay of 1012, and the
+       specification states the coherent sum at delays that are multiples of
+       16.
+     - Detector unit case ``gain_split``.
    * - R6-6
      - A strong packet captures itself, on the first version of the change.
        In the top-level hold scene at 40 dB SNR the AGC steps both antennas
@@ -708,8 +750,9 @@ that none exists yet.
        on both channels, and the hold measurement reports D = 47 instead of
        11.
      - medium
-     - See the detector rows below
-     - See the detector rows below
+     - Fixed by R6-1.
+     - Hold measurement at 40 dB. Each channel has one flag, at the start plus
+       47, and D is 16.
    * - R6-7
      - A stale window of an ended epoch after a capture on the next one
        hangs the block. The plan aborted a fetch drop only for the epoch

@@ -2,8 +2,8 @@ Interface specification
 =======================
 
 UMBRIEL-PCR takes two antenna front ends, each carrying the samples of
-``CHANNELS`` = 2 x ``LANES`` MR-OFDM option 1 channels (12 at the default six
-lanes), and delivers combined soft symbols to the FEC decoder. The MAC
+``CHANNELS`` = 2 x ``LANES`` MR-OFDM option 1 channels (four in the built
+block), and delivers combined soft symbols to the FEC decoder. The MAC
 configures it over an in-band command stream and receives detections,
 restarts, responses and errors on an event stream. This document gives what
 is seen at the ports, fully enough to verify from.
@@ -96,8 +96,9 @@ Each sample instant (1.333 MS/s) the front end sends one round: one word per
 channel in tag order 0, 1, ... ``CHANNELS`` - 1. The block numbers the
 complete rounds it writes, modulo 256, starting from 0 with the first
 complete round after a core reset. A dropped round is not numbered, and a
-resume after a lane reset continues the count. A round of 12 words takes 24
-of the 37.5 lane cycles of an instant.
+resume after a lane reset continues the count. A word takes two lane cycles,
+so a round of ``CHANNELS`` words takes 8 of the 37.5 lane cycles of an
+instant in the built block.
 
 Errors on a lane are counted in LANE_STATUS and the word is dropped:
 
@@ -174,10 +175,28 @@ a two-flop synchronizer in that domain. What a reset of one domain alone does:
 
 The rings keep their contents through every reset. A channel is judged only
 once 33 instants have been written since the last reset or resume, so
-nothing written before the reset reaches a detection or a replay. A preamble
-that starts within 11 instants after the reset is not detected, and one
-already on air is not flagged from the rest of its STF, although below 15 dB
-SNR it sometimes still is (see Detector lanes in the specification).
+nothing written before the reset reaches a detection or a replay.
+
+The detector lanes clear their sums and refill them after each of these:
+
+* a core reset
+* a lane reset and its resume
+* a round dropped for a tag or framing error
+* an instant that a lane misses because it was still busy
+* instants skipped while a lane holds two flags that the restart controller
+  has not taken
+
+After a refill a preamble that starts within D instants is not detected, and
+one already on air is not flagged from the rest of its STF. Both hold for
+preambles from 15 dB SNR (power over the noise and any open packet on the
+channel) with the autocorrelation threshold from 0xB0 to 0xC0 and
+CAPTURE_MARGIN of 0x100 or more. D is 7 to 11 instants up to 25 dB SNR, and
+16 at 40 dB with an AGC step in the preamble's first 32 instants. Below
+15 dB a preamble on air at a refill on an idle channel can be flagged late,
+with its start up to 608 instants late, and a preamble up to 47 instants
+after a refill can be lost. The specification gives the figures per SNR
+(Detector lanes). On an open channel a stronger preamble on air at the
+refill is held and not flagged late.
 
 Command stream
 --------------
@@ -291,11 +310,17 @@ down no instant comes, and the units keep the old values until one does.
      - [7:0] autocorrelation threshold, Q0.8, on :math:`4|P|^2/R^2`, which
        is 1 for a clean STF (R is the energy of the 32 samples that P's 16
        products use); [15:8] matched-filter threshold, Q0.8, on the segment
-       power normalized so that a clean STF reads 1 and noise about 0.08
+       power normalized so that a clean STF reads 1 and noise about 0.08.
+       An instant also qualifies with the filter metric from 9/8 to 2 times
+       [15:8] and the autocorrelation metric over 0.25, when no gain step
+       lies in the window. The refill figures hold for [7:0] from 0xB0 to
+       0xC0
    * - 0x03
      - CAPTURE_MARGIN
      - 0x0000_0200
-     - [11:0] margin in log2 of power, Q4.8 (0x200 is 2 octaves, 6.0 dB)
+     - [11:0] margin in log2 of power, Q4.8 (0x200 is 2 octaves, 6.0 dB).
+       The refill hold needs 0x100 or more, because below that a held STF
+       with one dominant antenna can beat its own hold reference
    * - 0x04
      - IFO_RANGE
      - 8
@@ -404,11 +429,14 @@ An event packet is a header word followed by ``count`` words.
 
 The start instant is n - 31 for the first instant n that qualifies, so at
 10 dB SNR or more it lies within about 24 instants of the packet's first STF
-sample. ``p_re`` and ``p_im`` are the lag-16 autocorrelation at the flag, and
-``strength`` is the packet's strength in log2 of power, Q8.8, with the gain
-index included. The epoch field of DETECT and RESTART is the new packet's
-epoch. DETECT and RESTART packets leave in the order in which their flags
-were accepted. Responses leave in command order. The order between a
+sample. On a channel whose sums were refilled in the 720 instants before the
+flag the refill range above applies instead. ``p_re`` and ``p_im`` are the
+lag-16 autocorrelation at the flag. ``strength`` is the matched-filter power
+of the stronger antenna at the flag in log2 of power, Q8.8, with that
+antenna's gain index included (about 30.2 for a clean STF at -20 dBFS per
+antenna and index 0). The epoch field of DETECT and RESTART is the new
+packet's epoch. DETECT and RESTART packets leave in the order in which their
+flags were accepted. Responses leave in command order. The order between a
 response and a detection, restart or lane event is free. LANE_STATUS events
 report a lane's state rather than every change, so a lane that is reset
 several times while the event stream is stalled reports one down and one up

@@ -204,10 +204,11 @@ Detector lanes
 After each instant ``n`` a lane reads the 33 newest words of each of its two
 channels, in the order n, n-32, n-16 and then n-31 to n-1. Two of the 33
 words are reused from registers, so a channel takes 33 reads in 35 slots and
-both channels fit in 84 of the 96 cycles of an instant. The lane takes the
-next instant only after both channels are decided. A tick that arrives while
-the lane is busy waits, and an assertion reports it under the nominal
-schedule.
+both channels fit in 85 of the 96 cycles of an instant, from the tick to
+the second channel's decision (``FIGURE lane_instant_cycles`` of the
+detector unit bench). The lane takes the next instant only after both
+channels are decided. A tick that arrives while the lane is busy waits, and
+an assertion reports it under the nominal schedule.
 
 The matched filter runs on the short training field with one tap
 multiplier per antenna (coefficient k multiplies the k-th oldest sample of
@@ -230,87 +231,6 @@ the next one, and after a lost instant. A leaving product is subtracted only
 once it has been added (16 products for P, 32 for R), so ring words written
 before the reset never bias the sums. A channel is judged only when at least
 33 instants have been written and R holds 32 products.
-
-A refill leaves the lane blind to what came before it, so a preamble already
-on air looks like one that starts a few instants after the refill. Flagged
-from the rest of its STF, it would carry a start estimate hundreds of
-instants late, and the synchronizer's timing burst would miss the STF
-boundary. Each channel therefore goes through these checks after every
-refill:
-
-* At its first judged instant, a window that passes the lag-16 test at the
-  stricter level HOLD_STRONG holds the channel. The steady STF reads 240 or
-  more from 15 dB SNR up, while a preamble that began at most 21 instants
-  earlier reads 230 or less, because the older part of its window is still
-  noise.
-* Otherwise the channel is watched for HOLD_WATCH judged instants. A match in
-  that time is flagged only if the lag-16 test has passed on at least
-  HOLD_RUN judged instants in a row ending with it. A new preamble passes on
-  11 or more before its first match, while the STF after the sign-change dip
-  matches sooner, because the dip ends a few instants before a match. A
-  shorter run holds the channel.
-* A held channel flags no instant of the window that it holds. The hold ends
-  once the lag-16 test has failed on HOLD_QUIET judged instants in a row.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Constant
-     - Value
-     - Reason
-   * - HOLD_STRONG
-     - 228 (:math:`4|P|^2/R^2 > 0.89`)
-     - between the ramp of a new preamble and the steady STF
-   * - HOLD_RUN
-     - 8
-     - below a new preamble's run at its first match
-   * - HOLD_WATCH
-     - 48
-     - three times the longest failed run inside an STF (15 instants), so
-       that a refill into the dip is still watched when the dip ends
-   * - HOLD_QUIET
-     - 80
-     - five times that run, which leaves room for longer dips on channels
-       with echoes
-
-A packet that starts while its channel is held is still flagged if it is
-stronger than the held window by the capture margin. When the channel enters
-the hold, the strength of that instant becomes the hold reference, and every
-later qualified instant of the hold that is stronger raises it. Only
-qualified instants count, so that the mixed ramp of a stronger packet does
-not raise it. A qualified held instant whose strength exceeds the hold
-reference by CAPTURE_MARGIN belongs to a packet that started after the
-refill. It is flagged as without the hold, as a DETECT on an idle channel
-and as a capture on an open one (where it must also beat the packet's
-reference), and the flag ends the hold. Held instants never raise an open
-packet's reference.
-
-The hold reference is computed like the strength but with the larger gain
-index, over both antennas and instants n and n-32. A window across a gain
-step of two indices reads 4 octaves low with the smaller index, and the held
-STF would then beat its own reference by the margin once the step has left
-the window. For a window without a step both indices give the same value.
-
-The cost is that a preamble starting within D = 11 instants after a refill
-is lost, and so is one that starts while its channel is held and does not
-beat the hold reference by the capture margin. The hold ends at most 79
-instants after the end of the STF. At 10 dB SNR the steady STF reads 212 to
-215, under HOLD_STRONG, and only the run rule protects a refill
-in mid-STF: 53 of 160 refill positions in the STF of a static channel, and 55
-of a two-tap channel, were still flagged late, against at most 1 from 15 dB
-SNR up. These figures come from ``model/gen_detector_cases.py --hold``, which
-runs the top-level scenes (AGC, static and two-tap channels, offsets up to
-36.6 kHz) at 10, 15, 20, 25 and 40 dB SNR.
-
-A tone well over the noise at the refill passes the lag-16 test and holds
-the channel for as long as it lasts, but a preamble that beats it by the
-margin is flagged. In the unit cases ``hold_capture_idle`` and
-``hold_capture_open`` a packet 10 dB over the held one is flagged at its
-start plus 31, both inside the held STF and in the quiet wait after it. In
-``hold_gain_step`` the first judged window after a lane reset lies across a
-gain step of two indices in a held STF, and the STF is not flagged again.
-The hold measurement above gives the same figures with the hold reference as
-without it.
 
 The 32 filter taps span two STF periods, so a frequency offset near
 1.333 MHz / 32 = 41.7 kHz makes their halves cancel. The filter therefore sums
@@ -346,25 +266,74 @@ at 36.6 kHz and 0.940 at 41.7 kHz, against 0.023 and 0.000 for 32 coherent
 taps (``model/gen_detector_cases.py --report``). The price is 6 dB of the
 statistic's own signal-to-noise ratio at zero offset.
 
-Both normalized metrics must pass for a detection. R and P are first brought
-into range: :math:`s_R` is the smallest even shift that brings R below
-2\ :sup:`11`, :math:`R' = R \gg s_R` and :math:`P' = \mathrm{sat}_{12}(P \gg s_R)`.
+R and P are first brought into range: :math:`s_R` is the smallest even shift
+that brings R below 2\ :sup:`11`, :math:`R' = R \gg s_R` and
+:math:`P' = \mathrm{sat}_{12}(P \gg s_R)`. The two normalized metrics are:
 
 * Autocorrelation: :math:`|P'|^2 > 2 T_{ac} (R'^2 \gg 11)`, which is
-  :math:`4|P|^2/R^2 > T_{ac}/256` with :math:`T_{ac}` from DETECT_THRESHOLD[7:0].
+  :math:`4|P|^2/R^2 > T_{ac}/256` with :math:`T_{ac}` from
+  DETECT_THRESHOLD[7:0].
 * Matched filter: :math:`\sum |y_s|^2 > (T_{mf}/256)(S_2/E_c) R`, where
-  :math:`y_s` are the four segment sums, :math:`E_c` is the total tap energy
-  and :math:`S_2` the sum of the squared segment energies. A noiseless STF
-  reads 1 and noise about 0.08.
+  :math:`y_s` are the four segment sums of both antennas, :math:`E_c` is the
+  total tap energy and :math:`S_2` the sum of the squared segment energies. A
+  noiseless STF reads 1 and noise about 0.08.
+
+A judged instant qualifies when the filter metric passes :math:`T_{mf}` and
+either the autocorrelation metric passes :math:`T_{ac}`, or all of these
+hold:
+
+* the filter metric passes :math:`\frac{9}{8} T_{mf}` (0.703 at the reset
+  value) and not :math:`2 T_{mf}`;
+* the autocorrelation metric passes AUTOCORR_FLOOR = 64 (0.25);
+* no gain step lies in the window (each antenna has the same index at n and
+  n-32).
+
+The second path is there for a stronger packet under another one's STF.
+Their lag-16 sums cancel when the offsets differ by about 36.6 kHz
+(:math:`16\theta = 0.88\pi`), while the matched filter sees only the aligned
+preamble. With A at 15 dB SNR and B 9 dB over A from A's instant 10 at
+36.6 kHz, B's aligned instants read 0.43 to 0.46 on the autocorrelation
+metric and 0.78 to 0.79 on the filter metric.
+
+The bars keep the filter's second match out. The 32 taps span two STF
+periods, so when only the newer 16 samples of the window are STF the filter
+reads about 2 (about 1.6 with a weaker STF under it), and the lag-16 sum
+holds only noise products. A window across a gain step reads up to 2 octaves
+low, and a flag on it would set the packet's reference low enough for the
+packet's own later instants to capture it. The bars cost no multiplier. The
+filter bars are the product :math:`T_{mf} R'` plus itself shifted right by 3
+and the same product shifted left by 1. The lag-16 levels are
+:math:`R'^2 \gg 11` shifted left by 7 for the floor and by 6 for
+QUIET_LEVEL.
+
+A clean preamble qualifies from about 4 dB SNR, where the lag-16 test alone
+passes from about 7 dB. In a scan of the simple scenes of
+``model/gen_detector_cases.py`` (8 seeds at 0 and 36.6 kHz), preambles at 4,
+5 and 6 dB were flagged at their start plus 31 in 4, 6 and 7 of 8 scenes,
+against 2, 2 and 3 with the lag-16 test alone.
 
 These metrics say how clean a preamble is, not how strong. On an open
 channel a preamble must also be stronger than the current packet by the
-capture margin. Strength is in log2 of power, Q8.8:
-:math:`\frac{1}{2}\log_2 |P'|^2 + s_R + 2g`, with a piecewise-linear log2 and
-g the gain index (a step is a factor of 4 in power). For g the lane takes, for
-each antenna, the smaller index of instants n and n-32, and then the larger
-over the two antennas, so a gain step inside the window underestimates the
-strength and never overestimates it.
+capture margin. Strength is taken from the matched filter, per antenna with
+that antenna's own gain index, and the larger value over the two antennas is
+used:
+:math:`S = \max_a (\log_2 E_a + s_R + 2 g_a)`, in log2 of power, Q8.8.
+:math:`E_a` is antenna a's part of the filter power (its squared normalized
+segment sums, 27 bits), and :math:`g_a` is the smaller gain index of that
+antenna at instants n and n-32, so a gain step inside the window
+underestimates the strength and never overestimates it. The log2 is
+piecewise linear (exponent and the 8 bits after the leading one), and one
+log2 serves both antennas a cycle apart. Strength is used only at qualified
+instants, which lie within a sample of the filter's alignment, so
+:math:`E_a` measures the aligned preamble and not the whole window. Under
+another STF at a delay that is a multiple of 16 instants and at the same
+offset, the aligned window holds both, and the strength reads their coherent
+sum.
+
+With indices that differ between the antennas each antenna is scaled by its
+own index. A rule that summed both antennas under the larger index read
+indices 0 and 2 at equal digital levels 0.91 octave high and 0 and 3 at
+equal air power up to 5 octaves high.
 
 The current packet's reference is its running peak strength over the
 instants that qualified since its flag, frozen when the packet is 640 instants
@@ -377,6 +346,163 @@ and the strength. A lane holds two flags and stops deciding while both are
 waiting. The lane counts each channel's flags in step with the restart
 controller (both start at 0 and count one per accepted flag), so an abort
 clears its tracking only when its epoch matches that count.
+
+A refill of the sums leaves the lane blind to what came before it, so a
+preamble already on air looks like one that starts a few instants after the
+refill. Flagged from the rest of its STF, it would carry a start estimate
+hundreds of instants late, and the synchronizer's timing burst would miss
+the STF boundary. Each channel therefore goes through these checks after
+every refill:
+
+* At its first judged instant, a window that passes the lag-16 test at the
+  stricter level HOLD_STRONG holds the channel. The steady STF reads 240 or
+  more from 15 dB SNR up, while a preamble that began at most 21 instants
+  earlier reads 230 or less, because the older part of its window is still
+  noise.
+* Otherwise the channel is watched for HOLD_WATCH judged instants. A match in
+  that time is flagged only if the lag-16 test has passed on at least
+  HOLD_RUN judged instants in a row ending with it. A new preamble passes on
+  11 or more before its first match, while the STF after the sign-change dip
+  matches sooner, because the dip ends a few instants before a match. A
+  shorter run holds the channel.
+* A gain step in the window, and on an open channel the dip of a weaker
+  packet's STF under the held one, also break the run inside an STF that is
+  already on air. So after a judged window across a gain step that reads
+  over QUIET_LEVEL, and on every open channel, the run counts only if a quiet
+  window was judged since the refill. A window is quiet when it reads under
+  QUIET_LEVEL, or under AUTOCORR_FLOOR with no gain step. The ramp of a new
+  preamble starts from such a window, while a step of two indices inside an
+  STF reads about 0.2.
+* A held channel flags no instant of the window that it holds. The hold ends
+  once the lag-16 test has failed on HOLD_QUIET judged instants in a row, and
+  in any case HOLD_LIMIT judged instants after the refill, so that a tone
+  cannot hold a channel for longer than a preamble could.
+
+In these rules the lag-16 test is the autocorrelation metric against
+:math:`T_{ac}` alone, without the filter path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Reason
+   * - HOLD_STRONG
+     - 228 (:math:`4|P|^2/R^2 > 0.89`)
+     - between the ramp of a new preamble and the steady STF
+   * - HOLD_RUN
+     - 8
+     - below a new preamble's run at its first match
+   * - HOLD_WATCH
+     - 48
+     - three times the longest failed run inside an STF (15 instants), so
+       that a refill into the dip is still watched when the dip ends
+   * - HOLD_QUIET
+     - 80
+     - five times that run, which leaves room for longer dips on channels
+       with echoes
+   * - HOLD_LIMIT
+     - 720
+     - the STF (640) and HOLD_QUIET
+   * - QUIET_LEVEL
+     - 32 (:math:`4|P|^2/R^2 < 0.125`)
+     - under a gain step of two indices inside an STF (about 0.2)
+
+A packet that starts while its channel is held is still flagged if it is
+stronger than the held window by the capture margin. When the channel enters
+the hold, the hold reference is loaded from the window's energy,
+:math:`H = \log_2 R' + s_R + 2\hat g + W`, with :math:`\hat g` the largest
+gain index of both antennas at instants n and n-32. An 11-bit log2 of
+:math:`R'` serves it. The energy does not depend on the filter's alignment,
+so it is valid at every instant, and a tone that holds the channel sets it
+too. W = 0x906 (9.02 octaves, Q8.8) is :math:`\log_2(S_2/(E_c 4^k))` less
+one octave, computed from the taps in ``umbriel_lane_pkg`` (k = 2 is the
+fixed segment shift). It puts H on the scale of one antenna's strength for a
+clean STF on two equal antennas, so a held STF reads at most about 1.1
+octaves over it (all power on one antenna). Every later qualified instant of
+the hold whose strength, taken with the larger gain index, is over H raises
+it. A qualified held instant whose strength exceeds H by CAPTURE_MARGIN
+belongs to a packet that started after the refill. It is flagged as without
+the hold, as a DETECT on an idle channel and as a capture on an open one
+(where it must also beat the packet's reference), and the flag ends the
+hold. Held instants never raise an open packet's reference. The larger gain
+index is used because a window across a step of two indices reads 4 octaves
+low with the smaller one, and the held STF would then beat its own reference
+once the step has left the window.
+
+The cost is that a preamble starting within D instants after a refill is
+lost, and so is one that starts while its channel is held and does not beat
+the hold reference by the capture margin. The measurement below
+(``python3 model/gen_detector_cases.py --hold``, top-level scenes with AGC,
+static and two-tap channels, offsets 0, 15.6 and 36.6 kHz, 160 refill
+positions in the STF per channel type) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR
+     - D (instants)
+     - Refills in the STF flagged late, static / two-tap
+   * - 6 dB
+     - 47 (7 at 36.6 kHz)
+     - 102 / 93
+   * - 8 dB
+     - 7
+     - 107 / 107
+   * - 10 dB
+     - 7
+     - 53 / 55
+   * - 12 dB
+     - 7
+     - 0 / 1
+   * - 15 dB
+     - 11
+     - 0 / 1
+   * - 20 dB
+     - 10
+     - 0 / 0
+   * - 25 dB
+     - 11
+     - 0 / 0
+   * - 40 dB
+     - 16
+     - 0 / 0
+
+At 40 dB the AGC steps the gain right after the preamble's start, so a
+preamble whose ramp is first judged across that step is held unless a quiet
+window was judged before it. The hold ends at most 79 instants after the end
+of the STF. Below 12 dB the steady STF reads under HOLD_STRONG and its
+lag-16 test flickers, so the run rule alone separates a refill in mid-STF
+from a new preamble, and it fails in about a third to two thirds of the
+positions. In the simple scenes of the unit cases (random antenna amplitudes
+0.8 to 1.2) a preamble or capture 17 to 40 instants after a resume was lost
+in 12 and 3 of 30 at 10 dB (12 and 0 without the quiet window on open
+channels), 1 and 0 at 12 dB and none at 15 dB.
+
+These figures hold at the reset value of DETECT_THRESHOLD (autocorrelation
+0xB0), and the same figures came out at 0xC0 (10, 15 and 20 dB). At 0xA0, 7
+and 6 of 160 mid-STF refills on the two-tap channel are flagged late at 15
+and 20 dB, and at 0x80, 6 to 7 on both channel types. At 0xE0 a preamble up
+to 47 instants after a refill is lost at 10, 15 and 20 dB, because its ramp
+does not make a run of HOLD_RUN. The interface gives the range.
+
+On an open channel a refill inside the STF of a stronger packet that started
+while the lane was stopped is held and not flagged late. With A at 15 dB
+SNR, B 8, 10, 12 and 15 dB over A from instant 400, the lane stopped from
+390 and resumed at 52 positions in B's STF (two seeds), no RESTART came
+late, against 53, 67, 44 and 5 of 104 without the quiet window (scan of the
+simple scenes of ``model/gen_detector_cases.py``). Such a B is lost, since
+its start is gone.
+
+In the unit cases ``hold_capture_idle`` and ``hold_capture_open`` a packet
+10 dB over the held one is flagged at its start plus 31, both inside the
+held STF and in the quiet wait after it. In ``hold_gain_step`` the first
+judged window after a lane reset lies across a gain step of two indices in a
+held STF, and the STF is not flagged again. In ``step_refill`` the first
+judged windows lie across a step of one and two indices at 30 dB SNR, and
+the STF is not flagged from the rest. In ``hold_tone`` a preamble 10 dB over
+a held 50 kHz tone is flagged at its start plus 31, and one 3 dB over a held
+DC tone is flagged once the hold limit has passed.
 
 Restart controller
 ~~~~~~~~~~~~~~~~~~
@@ -501,15 +627,16 @@ window, so the packet is aborted with LANE_ABORT reason 3 before any symbol.
 ``model/sync_timing_sweep.py`` runs 3,200 packets from 0 to 20 dB SNR on
 two-tap and flat-fading channels, with and without a gain step. From 4 dB up
 no window is late or early. Below 4 dB, on flat fading, 7 of 400 windows are
-early and 15 packets are lost to the boundary check, and no window is late.
-Of the 18 packets the check loses in all, 3 are from 4 dB up (flat fading),
-and none of the 18 passes the lane's autocorrelation test at the reset
-DETECT_THRESHOLD anywhere in its STF, so no packet that could be flagged is
-lost. At 0 and 2 dB the check also removes 4 of the 11 early windows and both
-late ones that the search placed without it. Of bursts without a boundary it
-passes 5 of 100 of noise alone at -45 dBFS, none at -35 dBFS and 1 at -25
-dBFS, 4 of 100 flagged 73 to 149 instants late and none of 200 flagged 150 to
-1,099 late.
+early and 15 packets are lost to the boundary check, and no window is late. Of
+the 18 packets the check loses in all, 3 are from 4 dB up (flat fading), and
+none of the 18 passes the lane's autocorrelation test at the reset
+DETECT_THRESHOLD anywhere in its STF. The sweep does not model the lanes'
+filter path, through which a clean preamble can qualify from about 4 dB, so it
+has not been checked whether any of the 18 could be flagged. At 0 and 2 dB the
+check also removes 4 of the 11 early windows and both late ones that the
+search placed without it. Of bursts without a boundary it passes 5 of 100 of
+noise alone at -45 dBFS, none at -35 dBFS and 1 at -25 dBFS, 4 of 100 flagged
+73 to 149 instants late and none of 200 flagged 150 to 1,099 late.
 
 The flag's P sets the NCO step for the timing burst and the octant of the
 projection. The fractional frequency offset from LTF1 on is the angle of the
