@@ -250,8 +250,8 @@ that none exists yet.
        token until its abort). Testbench run ``fec_stall`` (600-instant FEC
        stall): 4 streams aborted, all with reason 3, an FEC ABORT exactly
        where symbols had been sent, and CHANNEL_STATE read back. The run
-       after the stall, ``fec_stall_recovery``, is a listed miss in the
-       verification notes.
+       after the stall, ``fec_stall_recovery``, passes since the fix of
+       R7-4.
    * - R3-6
      - Packet-end rules contradicted each other (SYMBOL_LIMIT against a
        larger PACKET_END, a PACKET_END below the symbols issued, RELEASE of

@@ -199,32 +199,31 @@ packets of this case start at a fraction of 0.1 to 0.4 of an instant,
 because a start 0.55 to 0.6 of an instant after a sample is not flagged at
 all (see Open findings).
 
-Listed misses
-~~~~~~~~~~~~~
+Runs beyond the twelve
+~~~~~~~~~~~~~~~~~~~~~~
 
-Two runs fail on the RTL and are kept out of the sign-off list until the
-RTL is fixed. ``make bench`` runs them after the twelve and reports each as
-``MISS``; a pass among them fails the script, so that the list is kept.
+``make bench`` also runs two cases that the sign-off command's list of
+twelve has no room for, and they must pass as well. Both failed on the RTL
+when they were written, and the design review gives the fixes (R7-4, R7-5).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Run
-     - Failure
+     - Stimulus and checks
    * - ``fec_stall_recovery``
      - ``fec_stall`` followed by 500 idle instants and the workload again,
-       with the channels of each ring swapped. The new packet on channel 1
-       (epoch 2) is detected, and ENDED reports 3 symbols, but no SYMBOL
-       and no END reach the FEC port: the estimator never starts its LTF1
-       frame, while its LTF2 and data frames arrive.
+       with the channels of each ring swapped. Every packet after the stall
+       must deliver its symbols. It failed because a frame that an abort cut
+       left the estimator's front inside its antenna 0 pass.
    * - ``ifo_range_full``
-     - ``soft_exact`` with all three groups of ``cov/ifo_range``. With
-       IFO_RANGE 15 each search takes about 4,300 cycles, so the third and
-       fourth of four back-to-back searches end after their channel's LTF2
-       has started. Their results are dropped and those channels decode
-       with an offset of 0; channel 3 (true offset -8) gives wrong soft
-       symbols.
+     - ``soft_exact`` with all three groups of ``cov/ifo_range``, the third
+       at IFO_RANGE 15 with four LTF1 frames back to back. It failed because
+       the searches ended after their channels' LTF2 had begun.
+
+``tests/run_bench.sh`` keeps a list for runs that fail on the RTL, which
+fails the script once such a run passes. The list is empty.
 
 Coverage
 --------
