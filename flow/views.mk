@@ -164,8 +164,11 @@ views-bad: $(VIEWS_WORK)/slow.block_slacks $(VIEWS_WORK)/slow.model_slacks
 	done
 
 # LANE REPORT
+# The report is written into the build, so that a sign-off run finds the
+# checkout as it was committed. The copy in doc/ is taken from the run that
+# the README quotes.
 LANE_DIR = $(VIEWS_DIR)/lane
-LANE_REPORT = $(CURDIR)/doc/lane_report.rst
+LANE_REPORT = $(VIEWS_DIR)/lane_report.rst
 
 $(LANE_DIR)/lane_%.txt: $(VIEWS_SOURCE) $(DESIGN_VIEWS)_%.spef $(SCRIPTS_DIR)/lane_report.tcl $(SDC_FILE)
 	@mkdir -p $(@D)
