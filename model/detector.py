@@ -168,6 +168,8 @@ class Channel:
     quiet: bool = False             # a quiet window since the refill
     stepped: bool = False           # a window across a gain step, not quiet, since the refill
     age_hold: int = 0               # judged instants since the refill while not released
+    energy_last: tuple = (0, 0)     # filter power per antenna at the previous instant
+    shift_last: int = 0             # sR of the previous instant
 
 
 @dataclass
@@ -216,6 +218,7 @@ class Lane:
         if clear:
             for state in self.channels:
                 state.p_re = state.p_im = state.r = state.added = 0
+                state.energy_last, state.shift_last = (0, 0), 0
 
         if line.abort is not None:
             local, epoch = line.abort
@@ -288,7 +291,27 @@ class Lane:
                 y_re = saturate(total_re >> segment_shift, 12)
                 y_im = saturate(total_im >> segment_shift, 12)
                 antenna_energy[antenna] += y_re * y_re + y_im * y_im
-        energy = sum(antenna_energy) & ((1 << ENERGY_BITS) - 1)
+
+        # A start between two samples leaves about half the power at each of
+        # the two nearest alignments, so the filter power of the previous
+        # instant is added. It is brought to this instant's sR, and dropped
+        # when sR fell or rose by more than one step. It is also dropped for a
+        # window across a gain step. Such a window reads low, and with the
+        # previous alignment added it could pass both tests and flag the
+        # packet low enough for its own later instants to capture it.
+        single = tuple(antenna_energy)
+        steady = gain_low == gain_high
+        if not steady:
+            earlier = (0, 0)
+        elif shift == state.shift_last:
+            earlier = state.energy_last
+        elif shift == state.shift_last + 2:
+            earlier = tuple(value >> 2 for value in state.energy_last)
+        else:
+            earlier = (0, 0)
+        state.energy_last, state.shift_last = single, shift
+        antenna_energy = [antenna_energy[a] + earlier[a] for a in range(2)]
+        energy = sum(antenna_energy) & ((1 << (ENERGY_BITS + 1)) - 1)
 
         # METRICS
         threshold_autocorr = line.threshold & 0xFF
@@ -316,7 +339,6 @@ class Lane:
         # packet's later instants capture it. The upper bar keeps out the
         # window whose newer half alone is an STF, which reads about 2 on the
         # filter metric even with another STF under it.
-        steady = gain_low == gain_high
         pass_alone = pass_high and not pass_over and pass_floor and steady
 
         # Strength is the aligned filter power of the stronger antenna, each

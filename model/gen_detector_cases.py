@@ -27,6 +27,7 @@ class Packet:
     power_db: float                 # dB relative to a full-scale sine
     offset_hz: float = 0.0
     seed: int = 0
+    fraction: float = 0.0           # first STF sample this part of an instant after start
 
     def samples(self, total):
         """Complex baseband of both antennas over total instants."""
@@ -34,7 +35,8 @@ class Packet:
         times = np.arange(self.length)
         body = np.empty(self.length, dtype=complex)
         stf_length = min(self.length, tones.STF_SAMPLES)
-        body[:stf_length] = tones.stf_samples(times[:stf_length])
+        stf_times = times[:stf_length] - self.fraction
+        body[:stf_length] = np.where(stf_times >= 0, tones.stf_samples(np.maximum(stf_times, 0)), 0)
         stf_power = np.mean(np.abs(tones.stf_samples()) ** 2)
         rest = self.length - stf_length
         body[stf_length:] = (rng.standard_normal(rest) + 1j * rng.standard_normal(rest)) \
@@ -157,7 +159,7 @@ def write_case(case, lines, metrics, flags):
                       f"{abort_valid:x} {abort_channel:x} {abort_epoch:x} {line.threshold:04x} "
                       f"{line.margin:03x}\n")
     fields = [("instant", 8), ("channel", 1), ("judged", 1), ("pass_autocorr", 1), ("pass_filter", 1),
-              ("strength", 16), ("power", 24), ("square", 22), ("target_autocorr", 20), ("energy", 27),
+              ("strength", 16), ("power", 24), ("square", 22), ("target_autocorr", 20), ("energy", 28),
               ("target_filter", 22), ("shift", 5), ("r", 30), ("p_re", 30), ("p_im", 30),
               ("flag_p_re", 16), ("flag_p_im", 16), ("pass_strong", 1), ("pass_alone", 1)]
     with open(OUTPUT / f"{case.name}.metrics.hex", "w") as out:
@@ -319,6 +321,13 @@ def cases():
              (ChannelScene([Packet(420, 1200, -25.0, seed=60)], seed=70),
               ChannelScene([Packet(100, 1600, -20.0, seed=80), Packet(420, 1200, -5.0, seed=90)], seed=75)),
              total=1500, resume_at=400, expect_flags=(1, 2), expect_starts=((420,), (100, 420))),
+        # Starts between two samples, where each of the two nearest alignments
+        # keeps about half the filter power. Channel 2L: 0.55 of an instant
+        # late at 20 dB SNR. Channel 2L+1: 0.6 late at 36.6 kHz and 15 dB.
+        Case("start_fraction",
+             (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=54, fraction=0.55)], seed=37),
+              ChannelScene([Packet(100, stf_ltf + 200, -25.0, offset_hz=36.6e3, seed=55, fraction=0.6)], seed=38)),
+             total=1300, expect_flags=(1, 1), expect_starts=((101,), (101,))),
     ]
 
 
@@ -429,6 +438,56 @@ def hold_report(threshold):
     print(f"hold ended at most {last_release - tones.STF_SAMPLES} instants after the STF")
 
 
+# START FRACTIONS
+# Preambles of the top-level scenes whose first STF sample lies a fraction of
+# an instant after a sample, on a static (channel 0) and a two-tap (channel 1)
+# channel. Each scene is run alone, with the channel open from its first flag.
+FRACTION_STARTS = (60, 150, 300)
+FRACTION_SNRS = (10.0, 15.0, 20.0, 40.0)
+FRACTION_OFFSETS = (0.0, 36.6e3)
+
+
+def fraction_flags(base, fraction, snr_db, offset_hz):
+    """First flag start of each channel relative to base, or None."""
+    packets = [mr.Packet(channel, base + fraction, HOLD_NOISE_DB + snr_db, 1, cfo_hz=offset_hz, fading=fading,
+                         seed=40 + channel) for channel, fading in enumerate(("static", "two_tap"))]
+    scene = mr.Scene(instants=base + 200, packets=packets, noise_db=[HOLD_NOISE_DB] * 2, seed=int(snr_db) + base,
+                     channels=2)
+    words, _ = scene.run()
+    first = []
+    for channel in range(2):
+        lane = detector.Lane()
+        is_open = 0
+        found = None
+        for t in range(len(words)):
+            word = (int(words[t, 2 + channel]) << 32) | int(words[t, channel])
+            line = detector.Instant(instant=t & 0xFF, words=(word, 0), fill=min(t + 1, 33), open=(is_open, 0))
+            _, step_flags = lane.step(line)
+            if step_flags and found is None:
+                found = t - detector.FLAG_AGE - base
+                is_open = 1
+        first.append(found)
+    return first
+
+
+def fraction_report():
+    """Scenes flagged per start fraction and channel, with the start estimates."""
+    missed = 0
+    print("fraction fading  flagged  start estimates (instants after the integer start: scenes)")
+    for step in range(20):
+        fraction = step / 20
+        results = [fraction_flags(base, fraction, snr_db, offset_hz) for base in FRACTION_STARTS
+                   for snr_db in FRACTION_SNRS for offset_hz in FRACTION_OFFSETS]
+        for channel, fading in enumerate(("static", "two_tap")):
+            starts = [result[channel] for result in results]
+            found = [start for start in starts if start is not None]
+            missed += len(starts) - len(found)
+            estimates = {start: found.count(start) for start in sorted(set(found))}
+            print(f"{fraction:8.2f} {fading:7s} {len(found):3d}/{len(starts)}   {estimates}")
+    print(f"{missed} scenes not flagged")
+    return 1 if missed else 0
+
+
 def coherent_power(offset_hz):
     """Matched-filter power at an offset, 32 taps coherent against 4 x 8, relative to no offset."""
     reference = tones.stf_samples(np.arange(32))
@@ -445,7 +504,11 @@ def main():
     parser.add_argument("--hold", action="store_true", help="measure the refill hold on the top-level scenes")
     parser.add_argument("--autocorr", type=lambda text: int(text, 0), default=detector.DEFAULT_THRESHOLD & 0xFF,
                         help="autocorrelation threshold of the hold measurement")
+    parser.add_argument("--fraction", action="store_true",
+                        help="flag preambles that start between two samples, on the top-level scenes")
     args = parser.parse_args()
+    if args.fraction:
+        return fraction_report()
     if args.hold:
         hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr)
         return 0

@@ -463,8 +463,8 @@ module umbriel_lane_metrics
   logic [21:0]              target_filter;     // filter threshold * R'
   logic [19:0]              target_autocorr;   // autocorrelation threshold * (R'^2 >> 11)
   logic [19:0]              target_strong;     // HOLD_STRONG * (R'^2 >> 11)
-  logic [ENERGY_BITS-1:0]   energy_antenna [2]; // squared normalized segments per antenna
-  logic [ENERGY_BITS-1:0]   energy;            // both antennas
+  logic [ENERGY_BITS-1:0]   energy_antenna [2]; // squared normalized segments per antenna, two instants
+  logic [ENERGY_BITS:0]     energy;            // both antennas
   logic                     compose;
   logic                     compose_late;
   logic                     compose_channel;
@@ -477,28 +477,86 @@ module umbriel_lane_metrics
 
   assign square_top = square[NORM_BITS +: NORM_BITS];
 
+  // PREVIOUS INSTANT
+  // A start between two samples leaves about half the filter power at each
+  // of the two nearest alignments, so each antenna's power starts from that
+  // of the previous instant. It is brought to this instant's sR, and dropped
+  // when sR fell or rose by more than one step. It is also dropped for a
+  // window across a gain step, which reads low. With the previous alignment
+  // added, such a window could pass both tests and flag the packet low enough
+  // for its own later instants to capture it.
+  localparam int LAST_BITS = ENERGY_BITS - 1;    // one antenna at one instant
+
+  logic [LAST_BITS-1:0]   energy_last [2][2];  // per channel and antenna, one instant back
+  logic [3:0]             shift_last [2];      // sR/2 of that instant
+  logic [ENERGY_BITS-1:0] earlier [2];         // at this instant's sR
+  logic                   earlier_channel;
+  logic                   steady;              // no gain step on either antenna
+
+  function automatic logic [ENERGY_BITS-1:0] rescale(logic [LAST_BITS-1:0] value, logic [3:0] last,
+                                                     logic [3:0] now);
+    if (now == last) begin
+      return ENERGY_BITS'(value);
+    end
+    if (now == last + 4'd1) begin
+      return ENERGY_BITS'(value >> 2);
+    end
+    return '0;
+  endfunction
+
+  assign earlier_channel = compose ? compose_channel : result_channel;
+
+  for (genvar index = 0; index < 2; index++) begin : g_earlier
+    assign earlier[index] = steady ? rescale(energy_last[earlier_channel][index], shift_last[earlier_channel],
+                                             segment_shift)
+                                   : '0;
+  end
+
+  // The earlier part is loaded in the slot before the first segment, and the
+  // instant's own power is what remains once it is taken back out. A clear at
+  // the start of an instant wins over the store.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_last <= '{default: '{default: '0}};
+      shift_last  <= '{default: '0};
+    end else begin
+      if (compose) begin
+        for (int index = 0; index < 2; index++) begin
+          energy_last[compose_channel][index] <= LAST_BITS'(energy_antenna[index] - earlier[index]);
+        end
+        shift_last[compose_channel] <= segment_shift;
+      end
+      if (instant_start && instant_clear) begin
+        energy_last <= '{default: '{default: '0}};
+        shift_last  <= '{default: '0};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
       case (result_op)
         5'd8:  square          <= (2*NORM_BITS)'(result_re);
         5'd9:  power             <= 24'(result_re);
-        5'd10: target_filter     <= 22'(result_re);
-        5'd11: energy_antenna[0] <= ENERGY_BITS'(result_re);
-        5'd12: energy_antenna[1] <= ENERGY_BITS'(result_re);
+        5'd10: begin
+          target_filter     <= 22'(result_re);
+          energy_antenna[0] <= earlier[0];
+          energy_antenna[1] <= earlier[1];
+        end
         5'd13: begin
           target_autocorr <= 20'(result_re);
           target_strong   <= 20'(square_top) * 20'(HOLD_STRONG);
         end
-        5'd14, 5'd16, 5'd18:
+        5'd11, 5'd14, 5'd16, 5'd18:
                energy_antenna[0] <= energy_antenna[0] + ENERGY_BITS'(result_re);
-        5'd15, 5'd17, 5'd19:
+        5'd12, 5'd15, 5'd17, 5'd19:
                energy_antenna[1] <= energy_antenna[1] + ENERGY_BITS'(result_re);
         default: ;
       endcase
     end
   end
 
-  assign energy = energy_antenna[0] + energy_antenna[1];
+  assign energy = (ENERGY_BITS + 1)'(energy_antenna[0]) + (ENERGY_BITS + 1)'(energy_antenna[1]);
 
   // STRENGTH
   // One log2 serves both antennas: antenna 0's power is final while
@@ -508,7 +566,6 @@ module umbriel_lane_metrics
   logic [5:0] exponent_low [2];                // sR + 2 g, smaller index
   logic [5:0] exponent_high [2];               // sR + 2 g, larger index
   logic [5:0] exponent_window;                 // sR + 2 g, largest index of the window
-  logic       steady;                          // no gain step on either antenna
 
   always_ff @(posedge clk) begin
     if (norm_step) begin
@@ -662,6 +719,9 @@ module umbriel_lane_metrics
   assert property (@(posedge clk) disable iff (!rst_n)
                    ret_valid && ret_slot <= 6'd2 |-> !list_active || list_channel == ret_channel || op >= 5'd8)
     else $error("ring word overwritten before the sliding-sum products were issued");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   compose |-> segment_shift == shift_r[4:1] && norm_channel == compose_channel)
+    else $error("next channel normalized before the filter power was stored");
   assert property (@(posedge clk) disable iff (!rst_n) instant_start |-> !list_active)
     else $error("instant started before the previous operation list finished");
 `endif
