@@ -16,7 +16,7 @@ to R5-9). The changed plan, with the handover of a channel's stream state
 between two live epochs and the detector's strength and qualification rule,
 was reviewed again from the requirements and the changed specification and
 interface alone (R6-1 to R6-11), with the detector cases run through the
-bit-accurate model. R7-1 to R7-5 are faults found while the fixes were made
+bit-accurate model. R7-1 to R7-6 are faults found while the fixes were made
 and tested.
 
 Each row gives the failing case as it was shown, the fix that went into the
@@ -925,3 +925,20 @@ that none exists yet.
        a wrong FEC beat of channel 2 and passes after. Block run
        ``ifo_range_full`` passes once ``cov/ifo_range/symbols.hex`` agrees
        with the models of the same tree.
+   * - R7-6
+     - A preamble starting 0.55 to 0.6 of an instant after a sample was
+       never flagged at 10 to 40 dB SNR (0.40 to 0.60 on a two-tap channel).
+       The 32 filter taps are taken at whole instants, and the best
+       alignment keeps 0.58 of the filter power, under the reset threshold
+       of 0.625. Found with the chained models (182 of 960 scenes of the
+       fraction scan missed).
+     - high
+     - The filter metric adds the previous instant's filter power per
+       antenna, shifted or dropped when s\ :sub:`R` changes and dropped
+       across a gain step, for the three filter bars and the strength. Noise
+       reads 0.16 instead of 0.08. The lane grows by about 5%, and the
+       operation list is unchanged.
+     - Detector unit case ``start_fraction`` (0.55 at 20 dB, 0.60 at
+       36.6 kHz and 15 dB): no flag before, both flagged once after. Scan
+       ``model/gen_detector_cases.py --fraction``: 0 of 960 missed, and it
+       exits 1 on a miss.

@@ -310,7 +310,8 @@ down no instant comes, and the units keep the old values until one does.
      - [7:0] autocorrelation threshold, Q0.8, on :math:`4|P|^2/R^2`, which
        is 1 for a clean STF (R is the energy of the 32 samples that P's 16
        products use); [15:8] matched-filter threshold, Q0.8, on the segment
-       power normalized so that a clean STF reads 1 and noise about 0.08.
+       power of the instant and the one before, normalized so that a clean STF
+       reads about 1.05 and noise about 0.16.
        An instant also qualifies with the filter metric from 9/8 to 2 times
        [15:8] and the autocorrelation metric over 0.25, when no gain step
        lies in the window. The refill figures hold for [7:0] from 0xB0 to

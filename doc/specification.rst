@@ -275,8 +275,25 @@ that brings R below 2\ :sup:`11`, :math:`R' = R \gg s_R` and
   DETECT_THRESHOLD[7:0].
 * Matched filter: :math:`\sum |y_s|^2 > (T_{mf}/256)(S_2/E_c) R`, where
   :math:`y_s` are the four segment sums of both antennas, :math:`E_c` is the
-  total tap energy and :math:`S_2` the sum of the squared segment energies. A
-  noiseless STF reads 1 and noise about 0.08.
+  total tap energy and :math:`S_2` the sum of the squared segment energies.
+  The left side adds the filter power of the previous instant, per antenna,
+  so a noiseless STF reads 1.04 to 1.10 at any start fraction and noise about
+  0.16. The previous power is used as it is when :math:`s_R` is unchanged,
+  shifted right by 2 when :math:`s_R` rose one step, and dropped otherwise
+  and for a window across a gain step.
+
+The 32 taps are taken at whole instants, and the STF's filter power falls
+fast with the timing error. With one instant alone a noiseless STF starting
+0.55 or 0.60 of an instant after a sample reads 0.58 at its best alignment,
+under the reset value of :math:`T_{mf}` (0.625), and such preambles were
+never flagged (0.40 to 0.60 on a two-tap channel). With two instants summed
+every fraction is flagged in the scan ``model/gen_detector_cases.py
+--fraction`` (960 scenes: starts 60, 150 and 300 plus 0.00 to 0.95, 10 to
+40 dB, 0 and 36.6 kHz, static and two-tap), against 182 missed before, and
+every start estimate lies 0, 1, 16, 17 or 32 instants after the integer
+start. The previous power is stored per channel and antenna in 26 bits with
+:math:`s_R/2`, and is loaded in the slot of the filter-threshold product, so
+the operation list is unchanged.
 
 A judged instant qualifies when the filter metric passes :math:`T_{mf}` and
 either the autocorrelation metric passes :math:`T_{ac}`, or all of these

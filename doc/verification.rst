@@ -195,9 +195,7 @@ against the events.
 
 With a range under 8 the true offset is out of reach, and the soft symbols
 are those of the best wrong candidate, which the models give exactly. The
-packets of this case start at a fraction of 0.1 to 0.4 of an instant,
-because a start 0.55 to 0.6 of an instant after a sample is not flagged at
-all (see Open findings).
+packets of this case start at a fraction of 0.1 to 0.4 of an instant.
 
 Runs beyond the twelve
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -321,14 +319,11 @@ The survivors:
 Open findings
 ~~~~~~~~~~~~~
 
-* A packet whose start lies 0.55 to 0.6 of an instant after a sample is
-  never flagged, at any SNR from 10 to 40 dB: with ``model/signal.py`` and
-  ``model/chain.py``, a static channel on channel 0 at starts 60.55, 60.6,
-  150.6 and 300.6 gives no flag, while 60.5 and 60.65 are flagged. The
-  matched filter at half a sample off keeps about 0.53 of its power, under
-  the default threshold of 0.625. The RTL is built to match the model, but
-  no top-level run has such a start, so this is not yet seen on the RTL.
-* The two listed misses above.
+* No top-level case starts a packet at a fraction of an instant. Packets
+  that start 0.55 to 0.6 of an instant after a sample were never flagged
+  (found with ``model/chain.py``); the detector was changed (R7-6), and
+  the detector unit case ``start_fraction`` runs such starts on the RTL.
+  The block-level testbench sees the change only through its own cases.
 
 The weights once formed both imaginary parts of adj(R) h two LSBs low
 before the 15-bit shift, and the model had been changed to match. Both now
