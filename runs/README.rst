@@ -226,3 +226,93 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - 0
      - 0
      - 2,621,826 cells
+   * - 009 outline 2636 x 2109 um (baseline at global route)
+     - ``c583477``
+     - global route
+     - +0.301
+     - 0
+     - +0.101
+     - 0
+     - n/a
+     - n/a
+   * - 009 A, 5:4 outline at 63%, CE bank under the band
+     - ``c583477``
+     - global route
+     - +0.046
+     - 0
+     - +0.100
+     - 0
+     - n/a
+     - n/a
+   * - 009 B, as A with FFT buffer 1 in the south-east corner
+     - ``c583477``
+     - global route
+     - +0.299
+     - 0
+     - +0.100
+     - 1
+     - n/a
+     - n/a
+   * - 009 C, as B without the corner blockage
+     - ``c583477``
+     - global route
+     - +0.354
+     - 0
+     - +0.100
+     - 19
+     - n/a
+     - n/a
+   * - 009 B, Metal4 adjustment 0.1
+     - ``c583477``
+     - global route (stopped)
+     - +0.412
+     - 0
+     - +0.101
+     - 1
+     - n/a
+     - n/a
+   * - 009 B, routability-driven placement
+     - ``c583477``, flow ``2bb91f0``
+     - GDS
+     - +0.381
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 2,633,491 cells
+   * - 009 sign-off of that layout (no rtl, mutants)
+     - ``c583477``, flow ``2bb91f0``
+     - sign-off (partial)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 2,633,491 cells
+   * - 009 scan enable repaired with its case analysis lifted
+     - ``c583477``, flow ``5eae175``
+     - GDS
+     - +0.382
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - n/a
+   * - 009 stream state at the foot of the west channel
+     - ``9cfc767``
+     - global route (stopped)
+     - +0.396
+     - 0
+     - +0.100
+     - 3
+     - n/a
+     - n/a
+   * - 009 upper row under the lane band
+     - ``9cfc767``, flow ``451be76``
+     - GDS
+     - +0.377
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - n/a
