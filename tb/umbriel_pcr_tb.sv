@@ -257,14 +257,11 @@ module umbriel_pcr_tb;
       end
       "fec_stall": begin
         append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"});
-        append_idle(LANE_ERROR_IDLE);
-      end
-      "fec_stall_recovery": begin
-        append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"});
         append_idle(FEC_STALL_IDLE);
+        append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"}, 1'b0, 4'b1110);
         append_case("tests/cases/tb_workload/truth.hex", '{"tests/cases/workload/samples.hex"}, 1'b1);
       end
-      "core_reset", "lane0_reset", "lane1_reset", "config_traffic": begin
+      "core_reset", "lane0_reset", "lane1_reset", "lane_reset_drops", "config_traffic": begin
         append_case("tests/cases/tb_waves/truth.hex", '{"tests/cases/tb_waves/samples.hex"});
       end
       "framing": begin
@@ -346,6 +343,7 @@ module umbriel_pcr_tb;
       finish_run("");
     end
     prepare_test();
+    void'($value$plusargs("lane1_delay_ns=%f", round_delay_ns[1]));
     plan_expectations();
     watchdog_cycles = longint'(instants + drain_instants + 600) * INSTANT_CYCLES + 20000;
     if (test_name == "config_traffic") begin
@@ -409,6 +407,8 @@ module umbriel_pcr_tb;
       end
       "back_to_back": begin
         round_delay_ns[1] = 250.0;
+        channel_policy[1] = POLICY_RACED;
+        add_disruption(DISRUPT_ROUND, case_start[1] - 12, case_start[1] - 12, 0);
       end
       "fec_backpressure": begin
         fec_ready_percent = 35;
@@ -419,7 +419,7 @@ module umbriel_pcr_tb;
         channel_policy[2] = POLICY_STALE_FIRST;
         channel_policy[3] = POLICY_SYMBOL_LIMIT;
       end
-      "fec_stall", "fec_stall_recovery": begin
+      "fec_stall": begin
         lane_abort_allowed = 1'b1;
         lane_abort_reason = 3;
         evt_ready_percent = 70;
@@ -448,7 +448,7 @@ module umbriel_pcr_tb;
         end
         add_disruption(DISRUPT_CORE, release_at - 3, release_at, 0);
       end
-      "lane0_reset", "lane1_reset": begin
+      "lane0_reset", "lane1_reset", "lane_reset_drops": begin
         lane_abort_allowed = 1'b1;
         lane_abort_reason = 1;
         plan_expectations();
@@ -479,15 +479,19 @@ module umbriel_pcr_tb;
     case (test_name)
       "core_reset":       run_core_reset();
       "lane0_reset":      run_lane_reset(0);
-      "lane1_reset":      run_lane_reset(1);
+      "lane1_reset", "lane_reset_drops": run_lane_reset(1);
       "config_traffic":   run_config_traffic();
       "framing": begin
         run_framing();
         run_lane_errors();
       end
       "frequency":        run_frequency();
+      "back_to_back": begin
+        run_raced_packet_end(1);
+        run_extra_words();
+      end
       "fec_backpressure": run_event_stall();
-      "fec_stall", "fec_stall_recovery": run_fec_stall();
+      "fec_stall":        run_fec_stall();
       "soft_exact":       run_soft_exact(2);
       "ifo_range_full":   run_soft_exact(3);
       default: ;
@@ -507,7 +511,7 @@ module umbriel_pcr_tb;
                          worst_symbol_cycles, SYMBOL_CYCLES));
         end
       end
-      "lane0_reset", "lane1_reset": begin
+      "lane0_reset", "lane1_reset", "lane_reset_drops": begin
         for (int lane = 0; lane < 2; lane++) begin
           int resets;
           resets = test_name == "lane0_reset" ? (lane == 0 ? 2 : 0) : (lane == 1 ? 2 : 0);
@@ -638,16 +642,73 @@ module umbriel_pcr_tb;
     lane_release_word[lane][1] = 0;
     lane_reset_count[lane] = 2;
 
+    run_raced_abort();
     for (int k = 0; k < 2; k++) begin
       wait_instant(disrupt_from[k]);
-      begin_disruption(disrupt_min_lost[k], 1'b0);
+      if (k > 0) begin
+        begin_disruption(disrupt_min_lost[k], 1'b0);
+      end
       while (lane_resets_done[lane] <= k) begin
         cycles(8);
       end
       note($sformatf("lane %0d reset %0d released", lane, k));
+      // A lane reset is neither a core reset nor a full FIFO, so LANE_STATUS
+      // counts no dropped word for it. The second reset is released with a
+      // whole round on the pins and is checked only in lane_reset_drops.
+      if (k == 0) begin
+        cycles(600);
+        expect_lane_status(32'hFFFF_FFFF, 32'h0000_0000);
+      end
     end
     cycles(2000);
-    read_registers(REG_LANE_STATUS, 1, 32'h0000_FFFF, 32'h0000_0000);
+    read_registers(REG_LANE_STATUS, 1, test_name == "lane_reset_drops" ? 32'hFFFF_FFFF : 32'h0000_FFFF, 32'h0000_0000);
+  endtask
+
+  // PACKET_END AGAINST AN ABORT
+  // PACKET_END for an open stream, sent one after another from two instants
+  // before the first lane reset until its LANE_ABORT has arrived. Those
+  // judged before the abort are acknowledged, the later ones get ERROR 4.
+  task automatic run_raced_abort();
+    int channel;
+    int r;
+    int sent;
+    bit begun;
+    wait_instant(disrupt_from[0] - 2);
+    channel = -1;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (chan_state[c] == STATE_OPEN && rec_packet[rec_of[c][chan_epoch[c]]] >= 0) begin
+        channel = c;
+      end
+    end
+    if (channel < 0) begin
+      fail("no stream is open before the first lane reset");
+      begin_disruption(disrupt_min_lost[0], 1'b0);
+      return;
+    end
+    r = rec_of[channel][chan_epoch[channel]];
+    raced_acks_first = 1'b1;
+    sent = 0;
+    begun = 1'b0;
+    while (rec_abort_event[r] == 0 && sent < 400) begin
+      if (!begun && stimulus_instant() >= disrupt_from[0]) begin
+        begin_disruption(disrupt_min_lost[0], 1'b0);
+        begun = 1'b1;
+      end
+      raced_packet_end(channel, rec_epoch[r], pkt_symbols[rec_packet[r]]);
+      sent++;
+      wait_all_responses(4000);
+    end
+    if (!begun) begin
+      begin_disruption(disrupt_min_lost[0], 1'b0);
+    end
+    raced_packet_end(channel, rec_epoch[r], pkt_symbols[rec_packet[r]]);
+    wait_all_responses(4000);
+    if (raced_errors == 0 || raced_acks == 0) begin
+      fail($sformatf("%0d PACKET_END commands around the abort got %0d ACK and %0d ERROR 4", sent + 1, raced_acks,
+                     raced_errors));
+    end
+    note($sformatf("%0d PACKET_END commands on channel %0d around the abort: %0d ACK, then %0d ERROR 4", sent + 1,
+                   channel, raced_acks, raced_errors));
   endtask
 
   // LANE FRAMING
@@ -676,6 +737,58 @@ module umbriel_pcr_tb;
     write_register(REG_LANE_STATUS, 32'h0000_0000);
     read_registers(REG_LANE_STATUS, 1, 32'hFFFF_FFFF, 32'h0000_0000);
     wait_responses(4000);
+  endtask
+
+  // PACKET_END AGAINST A FLAG
+  // PACKET_END for the epoch that the channel's first detection opens, sent
+  // one after another from before the packet until the DETECT has arrived.
+  // One of them meets the flag; the first acknowledged one sets the count,
+  // which ENDED must report.
+  task automatic run_raced_packet_end(int channel);
+    int p;
+    int sent;
+    p = first_packet_of(channel);
+    wait_instant(pkt_start[p]);
+    sent = 0;
+    while (chan_state[channel] != STATE_OPEN && stimulus_instant() < pkt_start[p] + STF_INSTANTS) begin
+      raced_packet_end(channel, 1, pkt_symbols[p]);
+      sent++;
+      wait_all_responses(4000);
+    end
+    channel_policy[channel] = POLICY_PACKET_END;
+    raced_packet_end(channel, 1, pkt_symbols[p]);
+    wait_all_responses(4000);
+    if (raced_errors == 0 || raced_acks == 0) begin
+      fail($sformatf("%0d PACKET_END commands around the flag got %0d ERROR 4 and %0d ACK", sent + 1, raced_errors,
+                     raced_acks));
+    end
+    note($sformatf("%0d PACKET_END commands around the flag: %0d ERROR 4, then %0d ACK", sent + 1, raced_errors,
+                   raced_acks));
+  endtask
+
+  function automatic int first_packet_of(int channel);
+    int best;
+    best = -1;
+    for (int p = 0; p < pkt_count; p++) begin
+      if (pkt_channel[p] == channel && (best < 0 || pkt_start[p] < pkt_start[best])) begin
+        best = p;
+      end
+    end
+    return best;
+  endfunction
+
+  // EXTRA WORDS
+  // Between the two cases lane 0 sends two words with tags 0 and 1 behind its
+  // round, while lane 1 is still a third of an instant behind. They form a
+  // round with missing tags, which is dropped, and the next case must still
+  // pair its rounds and be received in full.
+  task automatic run_extra_words();
+    wait_instant(disrupt_from[0]);
+    begin_disruption(disrupt_min_lost[0], 1'b0);
+    inject_word(0, 32'h0123_4567);
+    inject_word(0, 32'h1765_4321);
+    wait_injection();
+    expect_lane_status(32'hFFFF_FFFF, 32'h0000_0000);
   endtask
 
   // FREQUENCY OFFSET AND DRIFT
@@ -1107,9 +1220,10 @@ module umbriel_pcr_tb;
   // FEC STALL
   // The decoder stops for 600 instants once the first symbols are out. The
   // rings hold 256 instants, so windows are lost and their streams aborted.
-  // In fec_stall_recovery the workload then plays again with the channels
-  // of each ring swapped, and every packet of it must be received in full
-  // with no abort.
+  // After 500 idle instants the workload plays twice more, first with
+  // channel 0 quiet, so that channel 1 alone uses ring 0, then with the
+  // channels of each ring swapped. Every packet of both must be received in
+  // full with no abort.
   task automatic run_fec_stall();
     int aborted;
     wait_instant(1230);

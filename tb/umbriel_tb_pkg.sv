@@ -22,6 +22,7 @@ package umbriel_tb_pkg;
   localparam int SYMBOL_CYCLES     = 15360;
   localparam int RING_INSTANTS     = 256;
   localparam int RING_FILL_MIN     = 33;
+  localparam int IDLE_CASE_INSTANTS = 1000;
   localparam int DATA_TONES        = 96;
   localparam int SYMBOL_BEATS      = 24;
   localparam int REGISTERS         = 10;
@@ -53,6 +54,7 @@ package umbriel_tb_pkg;
   localparam int ERR_ADDRESS = 3;
   localparam int ERR_EPOCH   = 4;
   localparam int ERR_CHANNEL = 5;
+  localparam int EITHER_ACK_OR_EPOCH = 8'hFE;   // expected code of a command that may meet a flag
 
   // REGISTERS
   localparam int REG_ID               = 0;
@@ -82,6 +84,7 @@ package umbriel_tb_pkg;
   localparam int POLICY_SYMBOL_LIMIT = 1;   // no PACKET_END, the symbol limit ends it
   localparam int POLICY_RELEASE      = 2;   // RELEASE during its LTF
   localparam int POLICY_STALE_FIRST  = 3;   // PACKET_END for a stale epoch first
+  localparam int POLICY_RACED        = 4;   // PACKET_END sent ahead of the flag, until one is taken
 
   // DISRUPTION KINDS
   localparam int DISRUPT_CORE  = 1;
@@ -383,7 +386,8 @@ package umbriel_tb_pkg;
     return last;
   endfunction
 
-  function automatic void append_case(string truth_path, string part_paths [$], bit swap_pairs = 1'b0);
+  function automatic void append_case(string truth_path, string part_paths [$], bit swap_pairs = 1'b0,
+                                      logic [CHANNELS-1:0] keep = '1);
     int base;
     int length;
     int count;
@@ -428,6 +432,9 @@ package umbriel_tb_pkg;
     for (int q = 0; q < count; q++) begin
       int source;
       source = TRUTH_HEADER + q * PACKET_WORDS;
+      if (!keep[int'(truth_scratch[source]) ^ int'(swap_pairs)]) begin
+        continue;
+      end
       p = pkt_count;
       pkt_channel[p] = int'(truth_scratch[source]) ^ int'(swap_pairs);
       pkt_start[p] = int'(truth_scratch[source + 1]) + base;
@@ -462,6 +469,9 @@ package umbriel_tb_pkg;
         samples[i + 1] = {word[31:28] ^ 4'd1, word[27:0]};
       end
     end
+    if (keep != '1) begin
+      quiet_channels(base, length, keep);
+    end
     for (int i = base * LANE_WORDS; i < (base + length) * LANE_WORDS; i++) begin
       if (samples[i] === '1 || int'(samples[i][31:28]) != i % CHANNELS) begin
         fail($sformatf("%s: word %0d is missing or carries the wrong tag", truth_path, i - base * LANE_WORDS));
@@ -469,6 +479,23 @@ package umbriel_tb_pkg;
       end
     end
     instants = base + length;
+  endfunction
+
+  // The channels left out of keep carry the idle case's noise instead.
+  logic [31:0] idle_scratch [IDLE_CASE_INSTANTS * LANE_WORDS];
+
+  function automatic void quiet_channels(int base, int length, logic [CHANNELS-1:0] keep);
+    int source;
+    for (int i = 0; i < $size(idle_scratch); i++) begin
+      idle_scratch[i] = '1;
+    end
+    $readmemh("tests/cases/idle/samples.hex", idle_scratch);
+    for (int i = 0; i < length * LANE_WORDS; i++) begin
+      source = i % (IDLE_CASE_INSTANTS * LANE_WORDS);
+      if (!keep[i % CHANNELS]) begin
+        samples[base * LANE_WORDS + i] = idle_scratch[source];
+      end
+    end
   endfunction
 
   // EXACT SOFT SYMBOLS
@@ -1087,6 +1114,9 @@ package umbriel_tb_pkg;
         release_due[channel] = pkt_start[p] + STF_INSTANTS + 80;
         release_record[channel] = r;
       end
+      POLICY_RACED: begin
+        rec_expected_symbols[r] = pkt_symbols[p];
+      end
       POLICY_STALE_FIRST: begin
         packet_end(channel, (epoch + 4) % 8, pkt_symbols[p], ERR_EPOCH);
         rec_expected_symbols[r] = pkt_symbols[p];
@@ -1134,6 +1164,41 @@ package umbriel_tb_pkg;
     chan_state[channel] = STATE_IDLE;
   endfunction
 
+  // RACED PACKET COMMANDS
+  // A PACKET_END that meets the flag of its channel is judged after the flag,
+  // so the commands of a sweep get ERROR 4 up to the flag and ACK from then
+  // on. Against an abort the order is the other way round.
+  int raced_acks = 0;
+  int raced_errors = 0;
+  bit raced_acks_first = 1'b0;
+
+  function automatic void raced_packet_end(int channel, int epoch, int symbols);
+    logic [7:0] tag;
+    tag = next_tag();
+    command_sequence++;
+    push_word(header(OP_PACKET_END, channel, tag, 1), 1'b1, 1'b0, 1'b0);
+    push_word({5'b0, 3'(epoch), 13'b0, 11'(symbols)}, 1'b0, 1'b1, 1'b0);
+    expect_response(EVT_ACK, tag, EITHER_ACK_OR_EPOCH, 0);
+  endfunction
+
+  function automatic void on_raced_response(int kind, logic [31:0] head, logic [7:0] tag);
+    if (head[15:8] != tag) begin
+      fail($sformatf("response tag %h, expected the raced PACKET_END's tag %h", head[15:8], tag));
+    end else if (kind == EVT_ACK && head[7:0] == 0) begin
+      raced_acks++;
+      if (raced_acks_first && raced_errors > 0) begin
+        fail($sformatf("raced PACKET_END tag %h acknowledged after %0d got ERROR 4", head[15:8], raced_errors));
+      end
+    end else if (kind == EVT_ERROR && head[7:0] == 8'(ERR_EPOCH)) begin
+      raced_errors++;
+      if (!raced_acks_first && raced_acks > 0) begin
+        fail($sformatf("raced PACKET_END tag %h got ERROR 4 after %0d were acknowledged", head[15:8], raced_acks));
+      end
+    end else begin
+      fail($sformatf("raced PACKET_END answered with header %h", head));
+    end
+  endfunction
+
   function automatic void on_response(int kind, logic [31:0] head);
     response_t expected;
     logic [31:0] data;
@@ -1144,6 +1209,10 @@ package umbriel_tb_pkg;
       return;
     end
     expected = expected_responses.pop_front();
+    if (expected.code == 8'(EITHER_ACK_OR_EPOCH)) begin
+      on_raced_response(kind, head, expected.tag);
+      return;
+    end
     if (head[15:8] != expected.tag || kind != int'(expected.kind)) begin
       fail($sformatf("response type %0d tag %h, expected type %0d tag %h", kind, head[15:8], expected.kind,
                      expected.tag));
