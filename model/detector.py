@@ -31,7 +31,7 @@ HOLD_STRONG = 228               # lag-16 threshold for a window well inside an S
 HOLD_RUN = 8                    # periodic instants before the first match of a new preamble
 HOLD_WATCH = 48                 # judged instants that a refill is watched
 HOLD_QUIET = 80                 # non-periodic instants that end a hold
-HOLD_LIMIT = 720                # judged instants after a refill that end any hold (STF plus HOLD_QUIET)
+HOLD_LIMIT = 720                # judged instants of a hold before the channel is watched again
 
 # LAG-16 LEVELS OF THE FILTER PATH AND THE WATCH
 AUTOCORR_FLOOR = 64             # lag-16 level that a strong filter match still needs
@@ -168,6 +168,7 @@ class Channel:
     quiet: bool = False             # a quiet window since the refill
     stepped: bool = False           # a window across a gain step, not quiet, since the refill
     age_hold: int = 0               # judged instants since the refill while not released
+    limited: bool = False           # a hold lasted HOLD_LIMIT since the refill
     energy_last: tuple = (0, 0)     # filter power per antenna at the previous instant
     shift_last: int = 0             # sR of the previous instant
 
@@ -380,6 +381,7 @@ class Lane:
         stepped = record["pass_quiet"] and not record["steady"]
         if not record["judged"]:
             state.mode, state.count, state.run, state.age_hold = REFILL, 0, 0, 0
+            state.limited = False
             return False
         if state.mode != NORMAL:
             state.age_hold += 1
@@ -393,10 +395,11 @@ class Lane:
         if state.mode == WATCH:
             state.run = min(state.run + 1, 15) if periodic else 0
             if qualified:
-                new = state.run >= HOLD_RUN and (state.quiet or not (state.stepped or live))
+                new = state.run >= HOLD_RUN and (state.quiet or not (state.stepped or live or state.limited))
                 state.mode = NORMAL if new else HELD
                 state.count = HOLD_QUIET
-                state.hold_reference = record["strength_window"]
+                if not state.limited:
+                    state.hold_reference = record["strength_window"]
             else:
                 state.count -= 1
                 state.mode = NORMAL if state.count == 0 else WATCH
@@ -405,8 +408,13 @@ class Lane:
         elif state.mode == HELD:
             state.count = HOLD_QUIET if periodic else state.count - 1
             state.mode = NORMAL if state.count == 0 else HELD
-        if state.age_hold >= HOLD_LIMIT:
-            state.mode = NORMAL
+        # A hold that lasts HOLD_LIMIT judged instants is a tone's, and a
+        # weaker preamble's STF may be on air under it. So the channel is
+        # watched again, a run must follow a quiet window as on an open
+        # channel, and the hold reference is kept for the capture margin.
+        if state.age_hold >= HOLD_LIMIT and state.mode == HELD:
+            state.mode, state.count, state.age_hold = WATCH, HOLD_WATCH, 0
+            state.quiet, state.limited = False, True
         return state.mode == NORMAL
 
     def decide(self, local, record, line):

@@ -28,6 +28,7 @@ class Packet:
     offset_hz: float = 0.0
     seed: int = 0
     fraction: float = 0.0           # first STF sample this part of an instant after start
+    amplitudes: tuple = None        # fixed amplitude per antenna instead of the random 0.8 to 1.2
 
     def samples(self, total):
         """Complex baseband of both antennas over total instants."""
@@ -47,6 +48,8 @@ class Packet:
         end = min(total, self.start + self.length)
         for antenna in range(2):
             gain = np.exp(2j * np.pi * rng.random()) * (0.8 + 0.4 * rng.random())
+            if self.amplitudes is not None:
+                gain = gain / abs(gain) * self.amplitudes[antenna]
             out[antenna, self.start:end] = gain * body[:end - self.start]
         return out
 
@@ -97,6 +100,7 @@ class Case:
     abort_at: dict = field(default_factory=dict)   # local channel -> instant
     expect_flags: tuple = (0, 0)    # flags expected per local channel, as a sanity check
     expect_starts: tuple = None     # expected flag starts per local channel, scene instants
+    margin: int = detector.DEFAULT_MARGIN
 
 
 def build_lines(case):
@@ -112,7 +116,7 @@ def build_lines(case):
         reset = (bool(case.prefill) and t == 0) or t == case.reset_at
         stopped = bool(case.stop) and case.stop[0] <= t < case.stop[1]
         lines.append(detector.Instant(instant=(t + 100) & 0xFF, words=(words[0][t], words[1][t]),
-                                      fill=fill, reset=reset, tick=not stopped))
+                                      fill=fill, reset=reset, tick=not stopped, margin=case.margin))
     return lines
 
 
@@ -328,6 +332,41 @@ def cases():
              (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=54, fraction=0.55)], seed=37),
               ChannelScene([Packet(100, stf_ltf + 200, -25.0, offset_hz=36.6e3, seed=55, fraction=0.6)], seed=38)),
              total=1300, expect_flags=(1, 1), expect_starts=((101,), (101,))),
+        # A DC tone holds the channel from a lane reset, and a preamble 5 dB
+        # over it starts at 600, too weak to clear the hold reference. When
+        # the hold limit ends the hold in its STF it must not be flagged from
+        # the rest, so it is lost. A preamble 9 dB over the tone at 2100 is
+        # flagged at its start plus 31.
+        Case("hold_limit_stf",
+             (ChannelScene([Packet(600, 1200, -15.0, seed=41), Packet(2100, 700, -11.0, seed=42)],
+                           tones=[(0, 2900, -20.0, 0.0)], seed=28),
+              ChannelScene([Packet(600, 1200, -15.0, seed=65), Packet(2100, 700, -11.0, seed=62)],
+                           tones=[(0, 2900, -20.0, 0.0)], seed=52)),
+             total=2900, reset_at=20, expect_flags=(1, 1), expect_starts=((2100,), (2100,))),
+        # STF on antenna 0 alone at 18 dB SNR on that antenna (antenna 1 has
+        # noise only), the edge for a one-antenna packet. The lane reset falls
+        # 200 (channel 2L) and 100 (channel 2L+1) instants into the STF, and
+        # neither STF is flagged again.
+        Case("refill_one_antenna",
+             (ChannelScene([Packet(100, 1200, -22.0, seed=63, amplitudes=(1.0, 0.0))], seed=64),
+              ChannelScene([Packet(200, 1200, -22.0, seed=65, amplitudes=(1.0, 0.0))], seed=66)),
+             total=1500, reset_at=300, expect_flags=(1, 1), expect_starts=((100,), (200,))),
+        # CAPTURE_MARGIN 0x120, the lowest in the refill range. STF on antenna
+        # 0 alone at -15 dBFS, where all power on one antenna reads about an
+        # octave over the hold reference, with the lane reset 100 (channel 2L)
+        # and 300 (channel 2L+1) instants into the STF. Neither is flagged again.
+        Case("margin_one_antenna",
+             (ChannelScene([Packet(300, 1200, -15.0, seed=67, amplitudes=(1.0, 0.0))], seed=68),
+              ChannelScene([Packet(100, 1200, -15.0, seed=69, amplitudes=(1.0, 0.0))], seed=70)),
+             total=1500, reset_at=400, margin=0x120, expect_flags=(1, 1), expect_starts=((300,), (100,))),
+        # A preamble 9 dB over a tone at -20 dBFS on both antennas, the edge of
+        # the start accuracy, with no refill after the first. Channel 2L: tone
+        # at 41.7 kHz. Channel 2L+1: DC tone. Each is flagged at its start plus 31.
+        Case("tone_margin",
+             (ChannelScene([Packet(300, 1200, -11.0, seed=71)], tones=[(0, 1600, -20.0, 4 * tones.TONE_SPACING)],
+                           seed=72),
+              ChannelScene([Packet(300, 1200, -11.0, seed=73)], tones=[(0, 1600, -20.0, 0.0)], seed=74)),
+             total=1600, expect_flags=(1, 1), expect_starts=((300,), (300,))),
     ]
 
 

@@ -71,12 +71,16 @@ module umbriel_lane_decision
   // under a stronger one, also break the run, so after a window across a step
   // that is not quiet, and on an open channel, the run must follow a quiet
   // window. Otherwise the channel is held until its lag-16 test has failed on
-  // HOLD_QUIET judged instants in a row, and never longer than HOLD_LIMIT
-  // judged instants after the refill. A held channel flags only a packet that
-  // beats the hold reference by the capture margin, because that packet
+  // HOLD_QUIET judged instants in a row. A held channel flags only a packet
+  // that beats the hold reference by the capture margin, because that packet
   // started after the refill. The reference starts from the window's energy,
   // which does not depend on the filter's alignment. The state is updated as
   // the judgement arrives, which leaves the flag path one flop deep.
+  //
+  // A hold that lasts HOLD_LIMIT judged instants is a tone's, and a weaker
+  // preamble's STF may be on air under it. The channel is then watched again
+  // with the run rule of an open channel, and it keeps its hold reference, so
+  // that the rest of that STF is never flagged.
   typedef enum logic [1:0] {NORMAL, REFILL, WATCH, HELD} hold_mode_t;
   localparam int COUNT_BITS = $clog2(HOLD_QUIET + 1);
   localparam int AGE_BITS   = $clog2(HOLD_LIMIT + 1);
@@ -86,6 +90,7 @@ module umbriel_lane_decision
   logic [3:0]               run [2];          // periodic instants in a row, saturating
   logic [1:0]               quiet;            // a quiet window since the refill
   logic [1:0]               stepped;          // a window across a gain step, not quiet
+  logic [1:0]               limited;          // a hold lasted HOLD_LIMIT since the refill
   logic [AGE_BITS-1:0]      hold_age [2];     // judged instants since the refill
   logic [STRENGTH_BITS-1:0] hold_reference [2];   // peak strength of the held window
   hold_mode_t               mode_next;
@@ -94,6 +99,7 @@ module umbriel_lane_decision
   logic [3:0]               run_up;
   logic                     quiet_next;
   logic                     stepped_next;
+  logic                     limited_next;
   logic                     judge_live;
   logic [AGE_BITS-1:0]      hold_age_next;
   logic                     hold_load;
@@ -135,12 +141,14 @@ module umbriel_lane_decision
     run_next      = run[judge_channel];
     quiet_next    = quiet[judge_channel];
     stepped_next  = stepped[judge_channel];
+    limited_next  = limited[judge_channel];
     hold_age_next = hold_age[judge_channel];
     hold_load     = 1'b0;
     if (!judge_judged) begin
       mode_next     = REFILL;
       count_next    = '0;
       run_next      = '0;
+      limited_next  = 1'b0;
       hold_age_next = '0;
     end else begin
       if (mode[judge_channel] != NORMAL) begin
@@ -170,9 +178,10 @@ module umbriel_lane_decision
           stepped_next = stepped[judge_channel] || judge_stepped;
           if (judge_qualified) begin
             mode_next  = run_up >= 4'(HOLD_RUN)
-                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live)) ? NORMAL : HELD;
+                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live || limited[judge_channel]))
+                         ? NORMAL : HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
-            hold_load  = 1'b1;
+            hold_load  = !limited[judge_channel];
           end else begin
             count_next = count[judge_channel] - 1'b1;
             mode_next  = count[judge_channel] == COUNT_BITS'(1) ? NORMAL : WATCH;
@@ -184,8 +193,12 @@ module umbriel_lane_decision
         end
         default: ;
       endcase
-      if (hold_age_next >= AGE_BITS'(HOLD_LIMIT)) begin
-        mode_next = NORMAL;
+      if (hold_age_next >= AGE_BITS'(HOLD_LIMIT) && mode_next == HELD) begin
+        mode_next     = WATCH;
+        count_next    = COUNT_BITS'(HOLD_WATCH);
+        quiet_next    = 1'b0;
+        limited_next  = 1'b1;
+        hold_age_next = '0;
       end
     end
   end
@@ -252,6 +265,7 @@ module umbriel_lane_decision
       run            <= '{default: '0};
       quiet          <= '0;
       stepped        <= '0;
+      limited        <= '0;
       hold_age       <= '{default: '0};
       hold_reference <= '{default: '0};
       instant_done   <= 1'b0;
@@ -264,6 +278,7 @@ module umbriel_lane_decision
         run[judge_channel]            <= run_next;
         quiet[judge_channel]          <= quiet_next;
         stepped[judge_channel]        <= stepped_next;
+        limited[judge_channel]        <= limited_next;
         hold_age[judge_channel]       <= hold_age_next;
         if (hold_load) begin
           hold_reference[judge_channel] <= judge_strength_window;

@@ -21,7 +21,7 @@ package umbriel_lane_pkg;
   localparam int HOLD_RUN      = 8;              // periodic instants before a new preamble matches
   localparam int HOLD_WATCH    = 48;             // judged instants that a refill is watched
   localparam int HOLD_QUIET    = 80;             // non-periodic instants that end a hold
-  localparam int HOLD_LIMIT    = 720;            // judged instants after a refill that end any hold
+  localparam int HOLD_LIMIT    = 720;            // judged instants of a hold before it is watched again
   localparam int FLOOR_SHIFT   = 7;              // lag-16 floor of the filter path, 64/256
   localparam int QUIET_SHIFT   = 6;              // lag-16 level of a quiet window, 32/256
 
