@@ -16,8 +16,9 @@ to R5-9). The changed plan, with the handover of a channel's stream state
 between two live epochs and the detector's strength and qualification rule,
 was reviewed again from the requirements and the changed specification and
 interface alone (R6-1 to R6-11), with the detector cases run through the
-bit-accurate model. R7-1 to R7-6 are faults found while the fixes were made
-and tested.
+bit-accurate model. The detector plan as changed after that review, with its
+hold limit and quiet window, was reviewed once more the same way (R8-1 to
+R8-5). R7-1 to R7-8 are faults found while the fixes were made and tested.
 
 Each row gives the failing case as it was shown, the fix that went into the
 specification, and the test or run that covers it. Items marked open are not
@@ -249,9 +250,10 @@ that none exists yet.
        reported once, and a burst that goes stale while it runs holds the
        token until its abort). Testbench run ``fec_stall`` (600-instant FEC
        stall): 4 streams aborted, all with reason 3, an FEC ABORT exactly
-       where symbols had been sent, and CHANNEL_STATE read back. The run
-       after the stall, ``fec_stall_recovery``, passes since the fix of
-       R7-4.
+       where symbols had been sent, and CHANNEL_STATE read back. The
+       workload played again after the stall, once with channel 0 quiet and
+       once with the ring channels swapped, is part of ``fec_stall`` and
+       passes since the fix of R7-4.
    * - R3-6
      - Packet-end rules contradicted each other (SYMBOL_LIMIT against a
        larger PACKET_END, a PACKET_END below the symbols issued, RELEASE of
@@ -645,7 +647,8 @@ that none exists yet.
      - Fixed. The interface lists every refill cause, states the range, and
        excludes channels refilled in the 720 instants before a flag from the
        24-instant start bound. The specification gives the late fraction and
-       the loss window per SNR from 6 dB up.
+       the loss window per SNR from 6 dB up. The 720-instant window was
+       later dropped (R8-4).
      - Hold measurement at 6 and 8 dB (figures in the specification).
    * - R5-9
      - The hold figures hold only at the reset value of DETECT_THRESHOLD.
@@ -907,7 +910,8 @@ that none exists yet.
      - Estimator case ``cut_frame`` (40 bins of a data symbol, an abort,
        then a new packet on another channel) fails before the change with
        a missing FEC beat of channel 1 and passes after. Block run
-       ``fec_stall_recovery`` passes (was a listed miss).
+       ``fec_stall_recovery`` then passed (was a listed miss), and it is
+       now part of ``fec_stall``.
    * - R7-5
      - A search over IFO_RANGE 15 took 4,303 cycles, 16 passes of two
        offsets. In the third group of ``cov/ifo_range`` four LTF1 frames
@@ -942,3 +946,111 @@ that none exists yet.
        36.6 kHz and 15 dB): no flag before, both flagged once after. Scan
        ``model/gen_detector_cases.py --fraction``: 0 of 960 missed, and it
        exits 1 on a miss.
+   * - R7-7
+     - The interface gave no bound on the skew between the two lanes'
+       rounds. The round assembler pairs two round starts only when they
+       arrive at most 48 core cycles (375 ns) apart. With every round of
+       lane 1 delayed by 370 ns or more, every round of ``workload`` was
+       dropped and no packet was detected, while LANE_STATUS stayed at 0
+       and no event was sent. Found by the testbench.
+     - medium
+     - The interface now states the tolerated skew, about 350 ns at the
+       pins, and that beyond it rounds are lost with no count or event. The
+       silent loss stays a listed weakness. A LANE_STATUS count or an event
+       for dropped rounds would need an RTL change, which has not been made.
+     - Block run ``back_to_back`` keeps lane 1 250 ns behind lane 0. The
+       skew measurement (``workload`` with ``+lane1_delay_ns`` from 0 to
+       350 ns, every packet received, and from 370 ns, none) was run on
+       ``1fc491a`` and is not a bench run.
+   * - R7-8
+     - A lane reset released with word 0 of a round on the pins made
+       LANE_STATUS count one dropped word (``01000000``). Word 1 of that
+       round arrives while the FIFO's write side still waits for the core
+       side's acknowledgement, and the capture counts it as dropped. The
+       interface counts drops only while the core side is in reset or the
+       FIFO is full.
+     - low
+     - Open, because either the interface or the capture must change and
+       neither has been chosen. The interface could list this drop, or the
+       capture could stop counting words before its write side first runs,
+       which is an RTL change.
+     - Block run ``lane_reset_drops`` (``lane1_reset`` with all four fields
+       of LANE_STATUS checked at the end), a listed miss in
+       ``tests/run_bench.sh``.
+   * - R8-1
+     - A packet on one antenna at 15 dB SNR on that antenna was flagged late
+       after a refill in mid-STF, in 105 of 140 refills at -25 dBFS with
+       noise at -40 dBFS per antenna. The empty antenna adds its noise to R,
+       so the steady STF reads under HOLD_STRONG and only the run rule is
+       left. The interface did not say how SNR is taken over two antennas.
+     - medium
+     - The interface now defines SNR as the packet's power summed over both
+       antennas over the noise summed over both. A packet on one antenna
+       therefore needs 18 dB on that antenna for the refill figures. No
+       design change.
+     - Detector unit case ``refill_one_antenna``: STF on antenna 0 only at
+       -22 dBFS, antenna 1 noise only, lane reset 200 (channel 2L) and 100
+       (channel 2L+1) instants into the STF. Each STF is flagged once, at
+       its start plus 31. The same scene at -25 dBFS flags channel 2L again
+       after the reset with its start 208 instants late (model run, not a
+       unit case).
+   * - R8-2
+     - At CAPTURE_MARGIN 0x100, which the interface put in the refill range,
+       a held STF with all its power on one antenna beat its own hold
+       reference (59 to 137 of 140 refills flagged late from -18 to
+       -10 dBFS). H is on the scale of two equal antennas, so such an STF
+       reads about 1.1 octaves over it.
+     - high
+     - The range is now CAPTURE_MARGIN of 0x120 or more (interface register
+       row and refill paragraph). Loading H from the larger antenna's energy
+       was not taken, because R is one sum over both antennas. It would need
+       two more 30-bit sums per channel, their updates in the metric
+       schedule and a compare before the log2.
+     - Detector unit case ``margin_one_antenna``: margin 0x120, STF on
+       antenna 0 only at -15 dBFS, lane reset 100 (channel 2L) and 300
+       (channel 2L+1) instants into the STF, and no flag after the reset.
+       At 0x100 the model flags both channels again after the reset, with
+       starts 104 and 312 instants late.
+   * - R8-3
+     - A DC tone at -20 dBFS held the channel from a lane reset at 20, and a
+       preamble 5 dB over it from 600 did not clear the hold reference. The
+       hold limit released the channel at 773, inside that preamble's STF,
+       and the preamble was flagged at 775 with its start 144 instants late
+       (3 of 6 runs).
+     - medium
+     - A hold that reaches HOLD_LIMIT no longer releases the channel. It is
+       watched again for HOLD_WATCH judged instants with its quiet bit
+       cleared, and a match ends the hold only after a quiet window and a
+       run of HOLD_RUN, as on an open channel. The hold reference is kept,
+       so a packet that beats it by the capture margin is still flagged,
+       and the limit counts anew. Model and RTL changed together (one flop
+       per channel, ``limited``).
+     - Detector unit case ``hold_limit_stf``: the tone case above on both
+       channels with two seeds, and a preamble 9 dB over the tone at 2100.
+       Before the change the RTL flags both channels at 775 with start 744,
+       and the testbench stops on the unexpected flag. After it the 5 dB
+       preamble is lost and the one at 2100 is flagged at 2131 on both
+       channels.
+   * - R8-4
+     - The interface excused a late start on a channel refilled in the 720
+       instants before the flag. The late flags of R8-3 came 755 to 763
+       instants after the refill, outside that window.
+     - low
+     - With R8-3 fixed the limit no longer releases a preamble on air, so
+       the window is dropped. The interface now applies the refill range to
+       a preamble whose STF was on air at a refill.
+     - Covered by ``hold_limit_stf``, where no flag comes between the limit
+       and the preamble at 2100.
+   * - R8-5
+     - With no refill after the first, a preamble 3 dB over a tone at
+       -20 dBFS was flagged late in 31 of 32 channels, by 48 to 576
+       instants, and 6 dB over it in 5 of 32. At 9 and 12 dB no flag was
+       late.
+     - medium
+     - The interface now states that the start is accurate only for a
+       preamble 9 dB or more over any tone on its channel, and that one 3 to
+       6 dB over a tone can be flagged up to 576 instants late or lost. No
+       design change.
+     - Detector unit case ``tone_margin``: a preamble 9 dB over a tone at
+       41.7 kHz (channel 2L) and at DC (channel 2L+1) from 300, both flagged
+       at 331. The 3 dB case is the stated limit and has no unit case.

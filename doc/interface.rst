@@ -100,6 +100,13 @@ resume after a lane reset continues the count. A word takes two lane cycles,
 so a round of ``CHANNELS`` words takes 8 of the 37.5 lane cycles of an
 instant in the built block.
 
+The two lanes' rounds of one instant must reach the pins within about
+350 ns of each other. The block pairs two round starts only when they reach
+the core at most 48 core cycles (375 ns) apart, and the spread of the
+lanes' synchronizers takes the rest of that window. With a larger skew every
+round is dropped with no LANE_STATUS count and no event, and no channel is
+ever detected.
+
 Errors on a lane are counted in LANE_STATUS and the word is dropped:
 
 * a framing error is a byte pair (rising and falling edge) whose frame bits
@@ -188,15 +195,17 @@ The detector lanes clear their sums and refill them after each of these:
 
 After a refill a preamble that starts within D instants is not detected, and
 one already on air is not flagged from the rest of its STF. Both hold for
-preambles from 15 dB SNR (power over the noise and any open packet on the
-channel) with the autocorrelation threshold from 0xB0 to 0xC0 and
-CAPTURE_MARGIN of 0x100 or more. D is 7 to 11 instants up to 25 dB SNR, and
-16 at 40 dB with an AGC step in the preamble's first 32 instants. Below
-15 dB a preamble on air at a refill on an idle channel can be flagged late,
-with its start up to 608 instants late, and a preamble up to 47 instants
-after a refill can be lost. The specification gives the figures per SNR
-(Detector lanes). On an open channel a stronger preamble on air at the
-refill is held and not flagged late.
+preambles from 15 dB SNR with the autocorrelation threshold from 0xB0 to
+0xC0 and CAPTURE_MARGIN of 0x120 or more. SNR is the packet's power summed
+over both antennas over the noise summed over both, and any open packet on
+the channel counts as noise. A packet on one antenna therefore needs 18 dB
+on that antenna. D is 7 to 11 instants up to 25 dB SNR, and 16 at 40 dB with
+an AGC step in the preamble's first 32 instants. Below 15 dB a preamble on
+air at a refill on an idle channel can be flagged late, with its start up to
+608 instants late, and a preamble up to 47 instants after a refill can be
+lost. The specification gives the figures per SNR (Detector lanes). On an
+open channel a stronger preamble on air at the refill is held and not
+flagged late.
 
 Command stream
 --------------
@@ -320,8 +329,9 @@ down no instant comes, and the units keep the old values until one does.
      - CAPTURE_MARGIN
      - 0x0000_0200
      - [11:0] margin in log2 of power, Q4.8 (0x200 is 2 octaves, 6.0 dB).
-       The refill hold needs 0x100 or more, because below that a held STF
-       with one dominant antenna can beat its own hold reference
+       The refill hold needs 0x120 or more, because a held STF with all its
+       power on one antenna reads up to about 1.1 octaves over its own hold
+       reference
    * - 0x04
      - IFO_RANGE
      - 8
@@ -428,10 +438,12 @@ An event packet is a header word followed by ``count`` words.
      - none; a lane that comes up after power-up or a core reset also sends
        an up event
 
-The start instant is n - 31 for the first instant n that qualifies, so at
+The start instant is n - 31 for the first instant n that qualifies. At
 10 dB SNR or more it lies within about 24 instants of the packet's first STF
-sample. On a channel whose sums were refilled in the 720 instants before the
-flag the refill range above applies instead. ``p_re`` and ``p_im`` are the
+sample when the preamble is 9 dB or more over any tone on its channel. A
+preamble 3 to 6 dB over a tone can be flagged up to 576 instants late, or
+lost. For a preamble whose STF was on air at a refill the refill range above
+applies instead. ``p_re`` and ``p_im`` are the
 lag-16 autocorrelation at the flag. ``strength`` is the matched-filter power
 of the stronger antenna at the flag in log2 of power, Q8.8, with that
 antenna's gain index included (about 30.2 for a clean STF at -20 dBFS per

@@ -190,7 +190,10 @@ The round assembler pairs the two antennas' words of each channel and writes
 one 64-bit word (antenna 0 in the low half) into the channel's ring at
 address ``{channel[0], instant[7:0]}``. Channel c lives in ring c/2. The
 instant counter advances after a complete round of both antennas has been
-written. A round with a missing or out-of-order tag is dropped whole.
+written. A round with a missing or out-of-order tag is dropped whole. Two
+round starts are paired only when they arrive at most 48 core cycles
+(375 ns) apart. Otherwise the earlier round is dropped, so a lane skew
+beyond this window loses every round.
 
 Each ring grants one access per cycle, in the priority order round
 assembler, detector lane, sample fetch. Read data returns two cycles after
@@ -391,9 +394,15 @@ every refill:
   preamble starts from such a window, while a step of two indices inside an
   STF reads about 0.2.
 * A held channel flags no instant of the window that it holds. The hold ends
-  once the lag-16 test has failed on HOLD_QUIET judged instants in a row, and
-  in any case HOLD_LIMIT judged instants after the refill, so that a tone
-  cannot hold a channel for longer than a preamble could.
+  once the lag-16 test has failed on HOLD_QUIET judged instants in a row. A
+  tone keeps that test passing, so a hold that lasts HOLD_LIMIT judged
+  instants is taken to be a tone's. A weaker preamble's STF can be on air
+  under it, so the channel is not released. It is watched again for
+  HOLD_WATCH judged instants with the quiet bit cleared, and a match ends the
+  hold only after a quiet window and a run of HOLD_RUN, as on an open
+  channel. The hold reference is kept through this watch, so a packet that
+  beats it by the capture margin is still flagged, and the limit counts anew
+  from the watch.
 
 In these rules the lag-16 test is the autocorrelation metric against
 :math:`T_{ac}` alone, without the filter path.
@@ -420,7 +429,8 @@ In these rules the lag-16 test is the autocorrelation metric against
        with echoes
    * - HOLD_LIMIT
      - 720
-     - the STF (640) and HOLD_QUIET
+     - the STF (640) and HOLD_QUIET, so the hold of an STF alone always ends
+       by HOLD_QUIET first
    * - QUIET_LEVEL
      - 32 (:math:`4|P|^2/R^2 < 0.125`)
      - under a gain step of two indices inside an STF (about 0.2)
@@ -510,6 +520,21 @@ SNR, B 8, 10, 12 and 15 dB over A from instant 400, the lane stopped from
 late, against 53, 67, 44 and 5 of 104 without the quiet window (scan of the
 simple scenes of ``model/gen_detector_cases.py``). Such a B is lost, since
 its start is gone.
+
+A tone changes these figures. With a DC tone at -20 dBFS holding the channel
+from a lane reset, a preamble 5 dB over the tone from 300 or 600 is either
+flagged at its start plus 31 or lost (3 of 6 runs lost). Before the watch
+after HOLD_LIMIT was added, the lost half was flagged when the limit ended
+the hold, with its start 144 or 448 instants late. Preambles 9 and 12 dB
+over a tone at 0, 41.7 or 50 kHz that start from 700 to 814, around the
+limit, are flagged at their start plus 31 (120 runs each). At 6 dB over the
+tone 3 of 120 are lost and 3 are flagged 80 or 128 instants late, against 2
+late before. With no refill after the first, a preamble 3 dB over a tone at
+0, 41.7, 50 or 83.3 kHz is flagged late by 48 to 576 instants in 17 of 32
+channels, on time in 1 and lost in 14. At 6 dB over it 2 of 32 are late
+(48 instants) and 2 lost, and at 9 and 12 dB all 32 are on time. These runs
+use the simple scenes of ``model/gen_detector_cases.py``. The interface
+states the resulting start accuracy.
 
 In the unit cases ``hold_capture_idle`` and ``hold_capture_open`` a packet
 10 dB over the held one is flagged at its start plus 31, both inside the

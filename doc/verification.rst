@@ -39,7 +39,12 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
    * - detector lane
      - ``model/detector.py``
      - capture under a weaker packet, 36.6 kHz offset, old ring contents
-       after a reset, grant stalls
+       after a reset, grant stalls, a preamble 5 dB over a held tone as the
+       hold limit passes and one 9 dB over it later (``hold_limit_stf``),
+       a one-antenna STF at 18 dB with a lane reset inside it
+       (``refill_one_antenna``) and the same at -15 dBFS with
+       CAPTURE_MARGIN 0x120 (``margin_one_antenna``), and preambles 9 dB
+       over a tone at 41.7 kHz and at DC (``tone_margin``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves
@@ -107,7 +112,13 @@ channels and its sample and truth files are written for two lanes.
      - ``back_to_back``, then ``gain_step``
      - Lane 1 sends every round 250 ns (a third of an instant) after lane
        0 for the whole run, so rounds must still pair up by tag and
-       instant.
+       instant. Channel 1 gets PACKET_END for the epoch that its first
+       detection opens, one command after another from the packet's first
+       instant until the DETECT has arrived (see Packet commands against a
+       flag or an abort). Twelve instants before ``gain_step``, lane 0 sends
+       two extra words with tags 0 and 1 behind its round while lane 1 is
+       still behind. LANE_STATUS stays clear and ``gain_step`` is received
+       in full.
    * - ``core_reset``
      - ``waves``
      - A core reset in a half-sent READ_DATA packet and 16 instants before
@@ -115,7 +126,10 @@ channels and its sample and truth files are written for two lanes.
    * - ``lane0_reset``, ``lane1_reset``
      - ``waves``
      - Two lane resets each, in mid-round and after a round, with a word on
-       the pins in the first cycle after release.
+       the pins in the first cycle after release. PACKET_END for an open
+       stream from two instants before the first reset until its
+       LANE_ABORT. After the first reset, which is released with the
+       round's last word, LANE_STATUS must read 0 in all four fields.
    * - ``fec_backpressure``
      - ``workload``
      - The FEC decoder takes 35% of beats with long stalls. The MAC holds
@@ -125,10 +139,14 @@ channels and its sample and truth files are written for two lanes.
        ends the packet at once. Packet commands for an ended epoch get an
        ACK, for any other epoch ERROR 4.
    * - ``fec_stall``
-     - ``workload``, then 1000 idle instants
+     - ``workload``, 500 idle instants, ``workload`` with channel 0 quiet,
+       then ``workload`` with the channels of each ring swapped
      - The FEC decoder stops for 600 instants after the first symbols. At
        least one stream must end in LANE_ABORT reason 3, with an FEC ABORT
-       if it had sent symbols, and no channel is open afterwards.
+       if it had sent symbols, and no channel is open 400 instants after
+       the stall. Every packet of the two later cases is received in full
+       with no abort. With channel 0 quiet, channel 1 alone uses ring 0
+       after a sample fetch has held its burst token for a stale burst.
    * - ``config_traffic``
      - ``waves``
      - Before the stimulus, every error code with its framing cases, the
@@ -152,6 +170,32 @@ channels and its sample and truth files are written for two lanes.
      - ``cov/soft_exact``, then the first two groups of ``cov/ifo_range``
      - Every SYMBOL packet, header and all 24 beats, equal to the chained
        unit models (see below).
+
+A quiet channel carries the noise of the ``idle`` case in place of its
+words, and its packets are left out of the truth.
+
+Packet commands against a flag or an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface takes a flag before a packet command of the same channel in
+the same cycle and judges the command against the new epoch. The testbench
+cannot see the flag's cycle, so it sends the commands one after another,
+each as soon as the previous response has arrived, about every 9 cycles.
+One of them is judged within a few cycles of the flag, but the testbench
+does not know whether any landed in the flag's own cycle.
+
+* In ``back_to_back``, every PACKET_END for channel 1 epoch 1 must get
+  ERROR 4 (idle channel) up to the flag and ACK from then on, never ERROR 4
+  after an ACK, and at least one of each. The acknowledged count is the
+  only one that the channel gets, so ENDED must report it. The sweep sent
+  349 commands, of which 347 got ERROR 4 and 2 got ACK.
+* In ``lane0_reset`` and ``lane1_reset``, every PACKET_END for the open
+  stream (channel 0) must get ACK up to its LANE_ABORT and ERROR 4 from
+  then on. The sweep sent 25 commands, 23 acknowledged and then 2 with
+  ERROR 4.
+
+The sweeps reach the parser's wait for the restart controller, a branch
+that no run reached before.
 
 Exact soft symbols
 ~~~~~~~~~~~~~~~~~~
@@ -200,51 +244,91 @@ packets of this case start at a fraction of 0.1 to 0.4 of an instant.
 Runs beyond the twelve
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench`` also runs two cases that the sign-off command's list of
-twelve has no room for, and they must pass as well. Both failed on the RTL
-when they were written, and the design review gives the fixes (R7-4, R7-5).
+``make bench`` runs the twelve runs, then ``ifo_range_full``, which the
+sign-off command's list has no room for and which must pass as well. It is
+``soft_exact`` with all three groups of ``cov/ifo_range``, the third at
+IFO_RANGE 15 with four LTF1 frames back to back. It failed on the RTL when
+it was written, because the searches ended after their channels' LTF2 had
+begun (R7-5). The run once listed as ``fec_stall_recovery`` (R7-4) is now
+part of ``fec_stall``.
+
+Runs that fail on the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/run_bench.sh`` keeps a list of runs that fail on the RTL and fails
+once one of them passes. ``make bench`` reports them as ``MISS`` after the
+others. The list holds one run.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Run
-     - Stimulus and checks
-   * - ``fec_stall_recovery``
-     - ``fec_stall`` followed by 500 idle instants and the workload again,
-       with the channels of each ring swapped. Every packet after the stall
-       must deliver its symbols. It failed because a frame that an abort cut
-       left the estimator's front inside its antenna 0 pass.
-   * - ``ifo_range_full``
-     - ``soft_exact`` with all three groups of ``cov/ifo_range``, the third
-       at IFO_RANGE 15 with four LTF1 frames back to back. It failed because
-       the searches ended after their channels' LTF2 had begun.
+     - Failure
+   * - ``lane_reset_drops``
+     - ``lane1_reset`` with all four fields of LANE_STATUS checked at the
+       end. The second lane reset is released with word 0 of a round on the
+       pins, and LANE_STATUS counts one dropped word (``01000000``), although
+       a lane reset is neither a core reset nor a full FIFO. Word 1 of that
+       round arrives while the FIFO's write side still waits for the core
+       side's acknowledgement, and the capture counts it as dropped. Either
+       the interface must list this drop, or the capture must not count
+       words before its write side first runs (R7-8).
 
-``tests/run_bench.sh`` keeps a list for runs that fail on the RTL, which
-fails the script once such a run passes. The list is empty.
+Lane skew
+~~~~~~~~~
+
+The round assembler pairs two round starts only when they are at most 48
+core cycles (375 ns) apart, and a larger skew cannot be told from a round
+that belongs to another instant. We ran ``workload`` with every round of
+lane 1 delayed (``+lane1_delay_ns=N``) on ``1fc491a`` with the testbench of
+``d7b4e12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane 1 delay (ns)
+     - Packets detected
+   * - 0, 250, 300, 350
+     - 4 of 4, every symbol received
+   * - 370, 380, 400, 500, 600, 700, 750, 800, 1,000, 1,200, 1,500
+     - 0 of 4
+
+From 370 ns on, every round is dropped. LANE_STATUS reads 0, no event
+reports the loss and no channel is ever opened, so the block is silent. The
+interface now states the tolerated skew of about 350 ns at the pins (R7-7).
+The earlier note that a skew of 800 to 1,500 ns lost one packet of
+``workload`` does not hold on this RTL, which loses all of them from 370 ns.
+These runs are not part of ``make bench``, and only ``back_to_back`` runs
+with a skew (250 ns).
 
 Coverage
 --------
 
 The sign-off command's coverage check runs the block-level testbench alone.
-On a copy of the tree at ``c583477`` with these runs, ``signoff run
-signoff/umbriel_pcr.toml --only design,bench,coverage,mutants -j 8``
-(sign-off 1.6d) gave:
+The figures come from ``signoff run signoff/umbriel_pcr.toml --only
+design,bench,coverage,mutants`` (sign-off 1.6d) on a copy of the tree named
+in each row.
 
 .. list-table::
    :header-rows: 1
 
-   * - Benches
+   * - Tree and benches
      - Lines
      - Branches
-   * - block-level testbench alone, before the merge
+   * - ``c583477``, block-level testbench before the merge
      - 96.1%
      - 94.3%
-   * - block-level testbench alone, twelve runs above
+   * - ``c583477``, twelve runs of that tree
      - 98.0% (3,883 of 3,962)
      - 96.4% (1,618 of 1,678)
+   * - ``3b1d492`` with the testbench of ``d7b4e12``
+     - 97.8% (3,927 of 4,014)
+     - 96.3% (1,622 of 1,685)
 
-The bar is 90% for both.
+The bar is 90% for both. On ``1fc491a`` the testbench of ``d7b4e12`` raised
+the covered branches from 1,617 to 1,618 of 1,681 and left the lines at
+3,903 of 3,989.
 
 Four-state power-up
 -------------------
@@ -282,39 +366,57 @@ states yet.
 Mutants
 -------
 
-The same run caught 24 of 30 mutants over all modules, against a bar of
-26, and 14 of 20 in control logic, which meets its bar of 14, with the
-block-level testbench alone. Three and two more were proved equivalent.
-Before the merge the block-level testbench caught 16 and 13, and both
-testbenches together 23 and 14. ``soft_exact`` now also catches bit 2 of
-IFO_RANGE stuck at 1, through the range of 3 in its second group.
+The run of the last coverage row caught 26 of 30 mutants over all modules
+and 15 of 20 in control logic, against bars of 26 and 14, with the
+block-level testbench alone. Four and three more were proved equivalent. On
+``1fc491a`` the same run gave 25 and 14 with the testbench before
+``d7b4e12`` and 26 and 15 with it. The RTL changes of R7-6 and R8-3 came
+after ``3b1d492`` and have not been through a mutant run.
 
-The survivors:
+Two survivors of the earlier runs are now caught:
+
+* The abort while the sample fetch holds its burst token is caught by
+  ``fec_stall``. A stale burst leaves the fetch of ring 0 in its hold state
+  for channel 0. With the mutant an abort no longer frees it, and channel
+  1's next packet, the only one on ring 0 in the quiet case, loses its
+  windows (LANE_ABORT reason 3).
+* The first stage of lane 1's reset synchronizer stuck at 1 is caught by
+  ``lane1_reset``. The lane then leaves reset one edge early, takes the
+  whole word on the pins at release and counts it as dropped.
+
+The survivors over all modules:
 
 * The FFT's last-stage limit. Derotated samples are at most 2,896 in
   magnitude, so a stage-7 difference stays below 46,400, while the limit
   acts only from 65,535. No input reaches it.
-* One bit of a partial sum of the offset search (``first_im[9]``) and the
-  grant term of the absent third CE bank. Both change only close
-  decisions. The second group of ``cov/ifo_range`` puts the true offset
-  out of reach and makes every search meet the front's LTF1 writes, and
-  neither changes a decision there.
+* One bit of a partial sum of the offset search (``first_im[9]``). It
+  changes only close decisions, and the second group of ``cov/ifo_range``,
+  which puts the true offset out of reach, changes no decision with it.
 * Idle reads of FFT buffer 1 by the output pass. The front has priority,
   and every read result is taken on a fixed cycle, so no output sees them.
-* An abort while the sample fetch holds its burst token (the HOLD state
-  after a stale burst). ``fec_stall`` enters it, but no later packet needs
-  that ring. ``fec_stall_recovery`` would, but it fails on the RTL
-  without the mutant.
-* The detector's lost-instant clear on lane 1. An instant is lost only
-  while both flag slots wait, and it then differs from the instant compare
-  only when the lane resumes a multiple of 256 instants plus one later.
-* In control logic: the detector's settle count, the estimator's
-  weights-pending term at an LTF1 frame start, the round assembler's ready
-  term (lane 1 more than four words behind lane 0), the capture's
-  dropped-word mark in the cycle between the write side dropping its
-  request and the read side stopping, the first stage of lane 1's reset
-  synchronizer, and the front's job drop between the two antenna passes.
-  Each needs an abort or a reset timed to a few cycles inside a unit.
+* The detector's lost-instant clear on lane 1. Lane 1 loses instants only
+  when both its flag slots wait and a third flag is wanted, which takes a
+  capture on a channel whose flag is still held by a full event queue, and
+  the lane must then resume exactly 257 instants later. The testbench
+  cannot time this from the ports without copying the detector's internal
+  timing, and no check at the ports reads the sums that the clear restarts.
+
+The survivors in control logic:
+
+* The round assembler's ready term (lane 1 more than four words behind lane
+  0). At four channels a round fills the four-word buffer exactly, so a
+  fifth word of lane 0 can arrive before lane 1's round only when lane 0
+  sends extra words, and then both the RTL and the mutant drop the round
+  and pair the next one. ``back_to_back`` now sends such words, but the
+  outcome is the same.
+* The capture's dropped-word mark (``u_capture1``), which appears
+  unreachable. A lane reset clears the read side's request one cycle before
+  the read side stops, and with or without the mutant the seen counts are
+  zero before the lane is linked again.
+* The detector's settle count, the estimator's weights-pending term at an
+  LTF1 frame start and the front's job drop between the two antenna passes.
+  Each needs an event a few cycles inside a unit that no port sequence can
+  place.
 
 Open findings
 ~~~~~~~~~~~~~
@@ -324,6 +426,12 @@ Open findings
   (found with ``model/chain.py``); the detector was changed (R7-6), and
   the detector unit case ``start_fraction`` runs such starts on the RTL.
   The block-level testbench sees the change only through its own cases.
+* A lane skew over about 350 ns loses every round with no LANE_STATUS count
+  and no event (R7-7). The interface states the range, but a MAC cannot
+  tell the condition from an empty channel.
+* A word on the pins as a lane reset is released is counted as dropped,
+  which the interface does not allow (R7-8, listed miss
+  ``lane_reset_drops``).
 
 The weights once formed both imaginary parts of adj(R) h two LSBs low
 before the 15-bit shift, and the model had been changed to match. Both now
@@ -483,5 +591,5 @@ Not run
 * Capture cycles of the scan chains, and any ATPG or fault coverage.
 * The kit's extra DRC rules, which the sign-off configuration leaves out as
   at a release of a block of this size, and the density rules.
-* A lane skew of 800 to 1,500 ns, under which a packet of ``workload`` was
-  not detected on an earlier RTL; the cause is not found.
+* Lane skew other than the 250 ns of ``back_to_back`` in ``make bench``.
+  The measurement under Lane skew was run on ``1fc491a`` only.
