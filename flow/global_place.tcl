@@ -16,6 +16,12 @@ set_placement_padding -masters $::env(PADDED_MASTERS) -right 1
 # timing alone left one gcell edge one track short at global route, each
 # time at a macro end (the stream state's east end, then the estimator's
 # channel).
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+#
+# The swelling aims at 85% of each gcell's routing capacity. At the default
+# of 100% the placer's own estimate left its top 1% of gcells at 1.10 of the
+# aim, and the estimator's output pass overflowed two gcell edges by one
+# track at global route; at 85% the top 1% read 1.06, and none overflowed.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
+  -density $::env(PLACE_DENSITY)
 
 write_db $::env(RESULTS_DIR)/3_1_global_place.odb
