@@ -1007,28 +1007,18 @@ and no chain ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``213b33e``. After it, an RTL change needs a
-reason from a report, a review or a failing test. The whole sign-off run on
-the layout of ``11bcf13`` (``runs/signoff.csv``, record
-``runs/008_first_signoff.rst``) measured the outline below. The outline
-at 63% is what the cells and macros of that layout would take on a 5:4 core
-with the flow's 10.08 um margin; the flow sizes its core from the
-synthesized area, so the built core is slightly larger.
+The RTL was first frozen at commit ``213b33e``, and the outline was fixed
+from the whole sign-off run on the layout of ``11bcf13`` (``runs/signoff.csv``
+of that run, record ``runs/008_first_signoff.rst``): 2,621,826 um\ :sup:`2` of
+standard cells without fill and 753,417 um\ :sup:`2` of macros give, at 63%
+on a 5:4 core with the flow's margins, a core of 2587.68 x 2067.66 um (547
+rows) and a die of 2607.84 x 2090.34 um. The flow keeps that outline
+(``FLOORPLAN_CORE`` in ``flow/config.mk``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Measured
-   * - Standard-cell area (no fill)
-     - 2,621,826 um\ :sup:`2`
-   * - Macro area
-     - 753,417 um\ :sup:`2`
-   * - Utilization, cells and macros over the core
-     - 61.8%
-   * - Core and die as built
-     - 2616.0 x 2086.6 um core, 2636.2 x 2109.2 um die
-   * - Core and die at 63% on 5:4
-     - 2587.8 x 2070.3 um core, 2608.0 x 2090.4 um die
-   * - Synthesized cells, placed and routed instances
-     - 134,387 and 150,369
+After the freeze, RTL changes were made only for reasons from the design
+review, the sign-off reports or failing tests, each with a test that fails
+before it. They are the rows R4-1 to R8-5 of ``doc/design_review.rst``
+that name an RTL change, and the register names for the sign-off's RTL
+comparison. The RTL is frozen again at commit ``20c1254``. The cells grew
+with those changes, so the fixed outline is used at more than 63%; the
+measured figures are in the README.
