@@ -11,6 +11,9 @@ include flow/views.mk
 SIGNOFF_CONFIG = signoff/umbriel_pcr.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES = 12
+# --record renews runs/signoff.csv from the run, for the run that the README
+# quotes.
+SIGNOFF_FLAGS ?=
 
 .PHONY: help bench unit cases signoff-function signoff-early check-placed-timing check-routed check-routed-bad ci signoff
 
@@ -73,4 +76,4 @@ signoff: final
 	$(MAKE) check-clock-tree check-utilization STAGE=route
 	$(MAKE) scan-shift
 	$(MAKE) lane-report views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
