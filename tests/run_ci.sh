@@ -61,6 +61,10 @@ step utilization "" make check-utilization STAGE=route
 step utilization-bad "" make check-utilization-bad STAGE=route
 step scan-shift "" make scan-shift
 step scan-shift-bad "" make scan-shift-bad
+step lane-report "" make lane-report
+step lane-report-bad "" make lane-report-bad
+step views "" make views
+step views-bad "" make views-bad
 step equivalence equivalence_routed make equivalence
 
 echo "$passed passed, $failed failed"
