@@ -8,9 +8,10 @@ supply straps to the SoC grid. These notes give what the top must provide
 and what it can rely on. The ports and packet formats are in the interface
 specification (``doc/interface.rst``).
 
-The block is not signed off (``README.rst``, Status). Until it is, the views
-are built from the best routed database, and every figure below names the
-run it comes from.
+The views and the figures below come from the release run of ``a6a9542``,
+which is ``make signoff`` on a clean checkout of that commit, unless a
+figure names another source. The sign-off status is in ``README.rst``
+(Status).
 
 Outline and pins
 ----------------
@@ -72,48 +73,33 @@ capture on the falling edge.
 Insertion is the largest late latency of a clock's sinks, 5% derate
 included, counted from the clock port. The port budgets count from the
 reference arrival, which is the clock's arrival at the one register that
-lies nearest the mean arrival over all registers of that clock at every
-corner. The lane clock figures at both corners are in the lane report
-(``doc/lane_report.rst``), which names the database it was measured on. The
-core and scan clock figures are these:
+lies nearest the mean arrival over all registers of that clock at each
+corner, so the reference register can differ between corners. The
+insertion and skew of the core and lane clocks at the slow and fast
+corners are in the lane report (``doc/lane_report.rst``), which names the
+database it was measured on. The reference arrivals of the rising edge,
+from ``build/views/work/func_*.arrivals`` and ``shift_*.arrivals`` of the
+release run of ``a6a9542``, are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ns)
+   * - Reference arrival, early and late (ns)
      - Slow
      - Typical
      - Fast
-     - Source
-   * - ``core_clk`` insertion, all sinks
-     - 2.592
-     - not measured
-     - 1.037
-     - ``doc/lane_report.rst``, layout of ``caa143a``
-   * - ``core_clk`` skew, all sinks with macros
-     - 0.495
-     - not measured
-     - 0.190
-     - ``doc/lane_report.rst``, layout of ``caa143a``
-   * - ``core_clk`` reference arrival, early and late
-     - 2.262, 2.501
-     - 1.410, 1.558
-     - 0.917, 1.014
-     - ``build/views/work/func_*.arrivals``, ``make views`` on ``caa143a``
-   * - ``core_clk`` insertion and skew at route, present outline
-     - 2.407, 0.497
-     - not measured
-     - not measured
-     - ``make check-clock-tree STAGE=route``, ``runs/009_outline.rst``
-   * - ``scan_clk`` reference arrival, early and late
-     - 3.130, 3.460
-     - 1.881, 2.079
-     - 1.185, 1.310
-     - ``build/views/work/shift_*.arrivals``, ``make views`` on ``caa143a``
+   * - ``core_clk``
+     - 2.097, 2.318
+     - 1.320, 1.459
+     - 0.869, 0.960
+   * - ``scan_clk``
+     - 3.657, 4.042
+     - 2.170, 2.398
+     - 1.373, 1.518
 
-Every slow-corner figure is within the specification's limits. The top must
-balance its own ``core_clk`` tree to the block's insertion at the MAC and
-the FEC decoder. The timing model carries that latency in its arcs, so a top
+Every slow-corner insertion and skew in the lane report is within the
+specification's limits. The top must balance its own ``core_clk`` tree to
+the block's insertion at the MAC and the FEC decoder. The timing model carries that latency in its arcs, so a top
 that times against the model, or flat with the netlist and SPEF, sees it
 without further settings. The lane clocks need no balancing at the top,
 because they are source-synchronous and captured at the pins.
@@ -267,16 +253,16 @@ Test
      - one chain each
 
 The eight chains are stitched by location after global placement and
-balanced. On the present outline (``runs/009_outline.rst``, placed DEF) the
-floorplan check traced 22,927 scan flops in eight chains of 2,865 to 2,866
-flops. A chain stays on one clock tree or crosses to another through a
-lockup latch, and no chain ends on a synchronizer's first stage. On every
-layout traced so far, chains 0 and 1 start with lane capture flops that
-take ``scan_clk`` through the lane's inverter and shift on its falling edge,
-so their shift delay is the chain length less one. ``make scan-shift``
-traces each chain from the routed DEF, prints its length
-and shift delay, and shifts patterns through all eight. Its last recorded
-run was on the layout of ``83bb9f5`` (``README.rst``).
+balanced. A chain stays on one clock tree or crosses to another through a
+lockup latch, and no chain ends on a synchronizer's first stage.
+``make scan-shift`` traces each chain from the routed DEF, prints its length
+and shift delay, and shifts patterns through all eight. In the release run
+of ``a6a9542`` it traced 23,699 scan flops in eight chains of 2,961 to 2,964
+flops, and shifted 3,220 bits of each of two seeds through every chain.
+Chains 0 and 1 start with nine lane capture flops that take ``scan_clk``
+through the lane's inverter and shift on its falling edge, so their shift
+delay is the chain length less one. Each of them holds one lockup latch, and
+the other six chains hold none.
 
 Only shift is simulated. Scan capture, ATPG and fault coverage were not
 run.
@@ -320,22 +306,22 @@ Metal5 stripes cross each SRAM's Metal4 supply pins every 20 um and join the
 TopMetal1 straps. The SRAM array supply joins VDD inside the block.
 
 The supply pins are the TopMetal2 straps, which span the core width. The
-layout of record 009 has 27 VDD and 28 VSS straps. No layer lies above
-TopMetal2, so the top joins them on TopMetal2 itself, either with its own
-horizontal straps laid over each of the block's straps on the same net, or
-by reaching each strap at its west and east ends. The top must place no
+abstract of commit ``a6a9542`` has 27 VDD and 28 VSS straps, as has the DEF
+of its release run. No layer lies above TopMetal2, so the top joins them on
+TopMetal2 itself, either with its own horizontal straps laid over each of
+the block's straps on the same net, or by reaching each strap at its west
+and east ends. The top must place no
 other TopMetal2 shape over the block, because a vertical strap or a signal
 there would cross straps of both nets.
 
-The whole sign-off run on ``11bcf13`` (``runs/008_first_signoff.rst``)
-measured 127.2 mW on the sustained workload at the typical corner, and a
-static drop of 0.13% on VDD (1.52 mV) and 0.10% on VSS (1.22 mV). That
-check feeds each net over the whole length of its TopMetal2 straps. The
-drop of the SoC grid down to the straps, and along them where the top feeds
+The sign-off ``power`` and ``ir`` checks of the release run of ``a6a9542``
+measured 135.1 mW on the sustained workload at the typical corner, and a
+static drop of 0.14% on VDD (1.67 mV) and 0.11% on VSS (1.35 mV). The
+``ir`` check feeds each net over the whole length of its TopMetal2 straps.
+The drop of the SoC grid down to the straps, and along them where the top feeds
 them only at their ends, adds to the block's, and the sum must stay within
-3% per rail. On those figures the top keeps about 2.87% on VDD and 2.90% on
-VSS. The drop on the present outline has not been measured yet. Current
-density is not judged by the sign-off command.
+3% per rail. On those figures the top keeps about 2.86% on VDD and 2.89% on
+VSS. Current density is not judged by the sign-off command.
 
 Keep-outs and blockages
 -----------------------
@@ -363,16 +349,16 @@ Antennas
 --------
 
 The block passes its own antenna check, and the sign-off ``antenna`` check
-found no net over the rule on the ``11bcf13`` layout. A net that crosses the
-block's edge is only checked whole at the top. The abstract of the layout
-of ``caa143a`` lists, for 179 of the 180 signal pins, the partial metal area
-inside the block and the gate area behind an input or the diffusion area
-behind an output (``cmd_data[27]`` has none, since nothing reads it). We
-have not compared those figures with the GDS, and the abstract lists no
-diode behind any input pin. Before its global route, the top must therefore
-place an ``sg13g2_antennanp`` diode beside each of the block's input pins
-and beside each gate that a block output drives, and then connect and
-legalize them.
+of the release run of ``a6a9542`` found no net and no pin over the rule. A
+net that crosses the block's edge is only checked whole at the top. The
+abstract of commit ``a6a9542`` lists, for 179 of the 180 signal pins, the
+partial metal area inside the block and the gate area behind an input (70
+pins) or the diffusion area behind an output (109 pins). ``cmd_data[27]``
+has none, since nothing reads it. We have not compared those figures with
+the GDS, and the abstract lists no diode behind any input pin. Before its
+global route, the top must therefore place an ``sg13g2_antennanp`` diode
+beside each of the block's input pins and beside each gate that a block
+output drives, and then connect and legalize them.
 The top then checks antennas on the merged GDS with a rule deck that gives
 no credit to a diffusion joined to the gate only through a higher metal,
 because the kit's standard antenna deck gives that credit and misses most
@@ -440,10 +426,10 @@ Outputs come out pessimistic, because the timer credits an output with the
 common clock path between its launching register and the reference
 register, and a plain number cannot carry that credit. The check allows
 the loss up to the late less early arrival at the reference register
-(0.238 ns func and 0.330 ns shift at the slow corner) and never an
+(0.221 ns func and 0.385 ns shift at the slow corner) and never an
 optimistic difference over 1 ps. The results are in
-``build/views/check_sdc_*.txt``. On the layout of ``caa143a`` the largest
-losses were these:
+``build/views/check_sdc_*.txt``. In the release run of ``a6a9542`` the
+largest losses were these:
 
 .. list-table::
    :header-rows: 1
@@ -453,13 +439,13 @@ losses were these:
      - Typical (ns)
      - Fast (ns)
    * - func
-     - 0.130
-     - 0.116
-     - 0.059
+     - 0.107
+     - 0.080
+     - 0.051
    * - shift
-     - 0.277
-     - 0.166
-     - 0.104
+     - 0.270
+     - 0.157
+     - 0.095
 
 Timing model
 ~~~~~~~~~~~~
@@ -467,10 +453,10 @@ Timing model
 Each Liberty model is placed alone in a wrapper with the block's port names,
 timed with the standalone functional constraints less the driving cell, and
 compared with the block at every port, setup and hold. The tolerance is 10 ps, because the model's
-tables interpolate slew and load. On the layout of ``caa143a`` each corner
-compared 336 port checks, and the largest difference was 2.5 ps at the slow
-corner (``fec_data[62]`` hold, model pessimistic), 0.5 ps at the typical and
-0.8 ps at the fast corner. The results are in
+tables interpolate slew and load. In the release run of ``a6a9542`` each
+corner compared 336 port checks, and the largest difference was 2.6 ps at
+the slow corner (``fec_data[48]`` hold, model pessimistic), 0.2 ps at the
+typical and 0.4 ps at the fast corner. The results are in
 ``build/views/check_model_*.txt``, and ``make views-bad`` feeds the
 comparison spoilt copies that it must reject.
 
@@ -485,23 +471,24 @@ bound, which a model cannot carry:
   ``fe_clk`` flop from a ``core_clk`` budget under the crossing bound.
 
 The model times them as ordinary setup against the clock pin with its
-latency, and on the layout of ``caa143a`` it read 0.6 to 2.2 ns more slack
-than the block's bound. The top
-must keep these five paths under exceptions of its own, treating the
-reset pins as asynchronous and ``scan_in[0]`` and ``scan_in[1]`` as static
-in functional mode, and must not read their slack from the model.
+latency, and in the release run of ``a6a9542`` it read 0.67 to 2.05 ns more
+slack than the block's bound (``build/views/work/*.model_slacks`` against
+``*.block_slacks``). The top must keep these five paths under exceptions of
+its own, treating the reset pins as asynchronous and ``scan_in[0]`` and
+``scan_in[1]`` as static in functional mode, and must not read their slack
+from the model.
 
 Not run and open points
 -----------------------
 
-* The views, the lane report and ``doc/pin_order.rst`` have not been built
-  on the present outline. The committed lane report and pin table come from
-  the layout of ``caa143a`` (die 2636.16 x 2109.24 um) and must be built
-  again from the hand-off database.
-* The static IR drop is from the layout of ``11bcf13`` and has not been
-  measured on the present outline.
-* Typical-corner lane figures are not measured, because the lane report
-  times the slow and fast corners only.
+* The release run of ``a6a9542`` was stopped after its ``ir`` check had
+  written both nets' results but before it printed the check's verdict, so
+  no ``report.json`` exists for that run. The drop figures are read from
+  the check's own logs, and the power is the sum of the ``power`` check's
+  per-instance table, which agrees with the 0.135 W that the ``ir`` logs
+  state.
+* Typical-corner insertion and skew of the lane and core clocks are not
+  measured, because the lane report times the slow and fast corners only.
 * No shift-mode timing model is written. A top that times shift mode uses
   the netlist, the SPEF and the standalone shift constraints.
 * The kit's extra DRC rules and its density rules were not run. The
@@ -511,7 +498,10 @@ Not run and open points
   early one marked with an ``sdf_cond``. A reader that does not take them so
   would see duplicate arcs. No reader other than the one in the flow was
   tried.
-* The model's ``area`` is the cell area (5,046,124 um\ :sup:`2` on
-  ``caa143a``), not the die area.
+* The model's ``area`` is the area of the placed cells, fillers included
+  (4,941,837 um\ :sup:`2` in the models of commit ``a6a9542``), not the die
+  area (5,451,272 um\ :sup:`2`).
+* The lane report does not cover ``scan_clk``, so no insertion or skew
+  figure is given for it, only its reference arrival.
 * The antenna figures in the abstract were not checked against the GDS, and
   no merged top GDS has been checked for antennas.
