@@ -316,3 +316,84 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - 0
      - 0
      - n/a
+   * - 010 make signoff, tree step stopped (scan enable fanout 26)
+     - ``1fc491a``
+     - clock tree (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 010 same, repairs with the scan ports' case analysis lifted
+     - ``1fc491a``, flow ``651cf24``
+     - sign-off (stopped after ``rtl`` and ``gatesim``, both passed)
+     - +0.354 (flow)
+     - 0
+     - +0.104 (flow)
+     - 0
+     - 0
+     - n/a
+   * - 010 detector change, routability aim 100%
+     - ``67e5314``
+     - global route (stopped)
+     - +0.257
+     - 0
+     - +0.126
+     - 2
+     - n/a
+     - n/a
+   * - 010 g2a, 100 congestion iterations
+     - ``67e5314``
+     - global route
+     - +0.257
+     - 0
+     - +0.126
+     - 2
+     - n/a
+     - n/a
+   * - 010 g1a, Metal4 0.1 and Metal5 0.05
+     - ``67e5314``
+     - global route
+     - +0.286
+     - 0
+     - +0.125
+     - 1
+     - n/a
+     - n/a
+   * - 010 g1, routability aim 0.9
+     - ``67e5314``
+     - global route
+     - +0.307
+     - 0
+     - +0.199
+     - 1
+     - n/a
+     - n/a
+   * - 010 g2, routability aim 0.85
+     - ``67e5314``
+     - global route
+     - +0.362
+     - 0
+     - +0.171
+     - 0
+     - n/a
+     - n/a
+   * - 010 mutants of the testbench of ``d7b4e12``
+     - ``d7b4e12``
+     - sign-off (design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 010 release run, stopped when memory ran out in the ``rtl`` check
+     - ``a6a9542``
+     - sign-off (stopped after ``lvs``, every check until then passed)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 2,755,332 cells at route
