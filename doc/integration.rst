@@ -481,12 +481,6 @@ from the model.
 Not run and open points
 -----------------------
 
-* The release run of ``a6a9542`` was stopped after its ``ir`` check had
-  written both nets' results but before it printed the check's verdict, so
-  no ``report.json`` exists for that run. The drop figures are read from
-  the check's own logs, and the power is the sum of the ``power`` check's
-  per-instance table, which agrees with the 0.135 W that the ``ir`` logs
-  state.
 * Typical-corner insertion and skew of the lane and core clocks are not
   measured, because the lane report times the slow and fast corners only.
 * No shift-mode timing model is written. A top that times shift mode uses

@@ -325,6 +325,9 @@ in each row.
    * - ``3b1d492`` with the testbench of ``d7b4e12``
      - 97.8% (3,927 of 4,014)
      - 96.3% (1,622 of 1,685)
+   * - release run of ``a6a9542`` (``make signoff``)
+     - 97.7%
+     - 96.3%
 
 The bar is 90% for both. On ``1fc491a`` the testbench of ``d7b4e12`` raised
 the covered branches from 1,617 to 1,618 of 1,681 and left the lines at
@@ -366,12 +369,12 @@ states yet.
 Mutants
 -------
 
-The run of the last coverage row caught 26 of 30 mutants over all modules
-and 15 of 20 in control logic, against bars of 26 and 14, with the
-block-level testbench alone. Four and three more were proved equivalent. On
-``1fc491a`` the same run gave 25 and 14 with the testbench before
-``d7b4e12`` and 26 and 15 with it. The RTL changes of R7-6 and R8-3 came
-after ``3b1d492`` and have not been through a mutant run.
+The release run of ``a6a9542`` (``make signoff``, record
+``runs/011_release.rst``) caught 26 of 30 mutants over all modules and 15 of
+20 in control logic, against bars of 26 and 14, with the block-level
+testbench alone, and proved seven more equivalent. Its draw and survivors
+are those of the earlier runs on ``1fc491a`` and ``3b1d492``, which gave the
+same counts with this testbench (25 and 14 before it).
 
 Two survivors of the earlier runs are now caught:
 
