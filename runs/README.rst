@@ -397,3 +397,12 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - 0
      - 0
      - 2,755,332 cells at route
+   * - 011 release run, whole sign-off (``runs/signoff.csv``)
+     - ``a6a9542``
+     - sign-off, SIGNOFF PASS
+     - +0.300
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2,755,332 cells
