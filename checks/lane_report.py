@@ -10,6 +10,7 @@ LANE_CLOCKS = {"fe_clk0": "fe0", "fe_clk1": "fe1"}
 LANE_BITS = 9                                      # frame and data[7:0]
 CORNERS = ("slow", "fast")
 EDGES = (("rise", "rising"), ("fall", "falling"))
+SKEW_ENDS = ("earliest", "latest")
 
 # Targets of the specification, in ns. Slack has a floor, the others a ceiling.
 LIMITS = {
@@ -35,7 +36,7 @@ def read_measurements(path):
     except OSError as error:
         raise ReportError(f"can't read {path}: {error.strerror}")
     data = {"corner": None, "database": None, "parasitics": None, "clocks": {}, "sinks": [], "captures": [],
-            "unmeasured": []}
+            "skew_sinks": {}, "unmeasured": []}
     ended = False
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
@@ -56,6 +57,12 @@ def read_measurements(path):
                 data["captures"].append({"clock": fields[1], "branch": fields[2], "port": fields[3],
                                          "late": late, "early": early, "setup": setup, "hold": hold,
                                          "latency": latency, "pin": fields[9]})
+            elif kind == "skew_sink" and len(fields) == 9 and fields[2] in SKEW_ENDS \
+                    and fields[3] in ("rise", "fall") and fields[4] in ("register", "macro") \
+                    and (fields[1], fields[2]) not in data["skew_sinks"]:
+                data["skew_sinks"][(fields[1], fields[2])] = {
+                    "branch": fields[3], "macro": fields[4] == "macro", "latency": float(fields[5]),
+                    "instance": fields[6], "master": fields[7], "pin": fields[8]}
             elif kind == "unmeasured" and len(fields) >= 3:
                 data["unmeasured"].append(" ".join(fields[1:]))
             elif kind == "end" and len(fields) == 1:
@@ -75,6 +82,10 @@ def read_measurements(path):
     missing = [clock for clock in [CORE_CLOCK, *LANE_CLOCKS] if clock not in data["clocks"]]
     if missing:
         raise ReportError(f"{path}: no clock {', '.join(missing)}")
+    missing = [f"{end} {clock}" for clock in [CORE_CLOCK, *LANE_CLOCKS] for end in SKEW_ENDS
+               if (clock, end) not in data["skew_sinks"]]
+    if missing:
+        raise ReportError(f"{path}: no skew sink line for the {', '.join(missing)} sink")
     return data
 
 
@@ -83,6 +94,36 @@ def read_measurements(path):
 
 def spread(values):
     return max(values) - min(values)
+
+
+# The sinks named as earliest and latest must be sinks of their clock with
+# the smallest and largest latency, so that they are the two that set the
+# skew over all sinks.
+def skew_sinks(data):
+    corner = data["corner"]
+    named = {}
+    for clock in [CORE_CLOCK, *LANE_CLOCKS]:
+        sinks = {sink["pin"]: sink for sink in data["sinks"] if sink["clock"] == clock}
+        if not sinks:
+            raise ReportError(f"{corner}: {clock} has no sinks")
+        bounds = {"earliest": min(sink["latency"] for sink in sinks.values()),
+                  "latest": max(sink["latency"] for sink in sinks.values())}
+        for end in SKEW_ENDS:
+            sink = data["skew_sinks"][(clock, end)]
+            listed = sinks.get(sink["pin"])
+            if not sink["pin"].startswith(sink["instance"] + "/"):
+                raise ReportError(f"{corner}: the {end} {clock} sink {sink['pin']} is not a pin of "
+                                  f"{sink['instance']}")
+            if listed is None or (listed["latency"], listed["branch"], listed["macro"]) \
+                    != (sink["latency"], sink["branch"], sink["macro"]):
+                raise ReportError(f"{corner}: the {end} {clock} sink {sink['pin']} is not one of its sinks as "
+                                  "measured")
+            if sink["latency"] != bounds[end]:
+                raise ReportError(f"{corner}: the {end} {clock} sink {sink['pin']} arrives at "
+                                  f"{sink['latency']:.4f} ns, but the {end} of its {len(sinks)} sinks at "
+                                  f"{bounds[end]:.4f} ns")
+            named[(clock, end)] = sink
+    return named
 
 
 def corner_figures(data):
@@ -177,7 +218,7 @@ def table(header, rows):
     return lines + [rule]
 
 
-def document(corners, results, limits, stage, commit, command):
+def document(corners, results, named, limits, stage, commit, command):
     slow, fast = corners["slow"], corners["fast"]
     lines = [
         "Lane capture report",
@@ -199,15 +240,27 @@ def document(corners, results, limits, stage, commit, command):
         "  together, and the figures over all sinks include the FIFO write side.",
         "* Data spread is the largest less the smallest late delay from a frame or data pin to the",
         "  D pin of its capture flop, for each edge.",
+        "* The skew over all sinks is set by the earliest and the latest clock pin, which are",
+        "  named below each table with their latency. They can differ between the corners.",
         "* Every figure is held to its bar at both corners.",
         "",
     ]
-    for lane, title in (("fe0", "Lane 0 (``fe_clk0``)"), ("fe1", "Lane 1 (``fe_clk1``)"), ("core", "Core clock")):
+    sections = (("fe0", "fe_clk0", "Lane 0 (``fe_clk0``)"), ("fe1", "fe_clk1", "Lane 1 (``fe_clk1``)"),
+                ("core", CORE_CLOCK, "Core clock"))
+    for lane, clock, title in sections:
         lines += [title, "-" * len(title), ""]
         rows = []
         for quantity, limit_name, slow_value, fast_value, verdict in results[lane]:
             rows.append([quantity, f"{slow_value:.3f}", f"{fast_value:.3f}", bar_text(limit_name, limits), verdict])
         lines += table(["figure (ns)", "slow", "fast", "bar", "result"], rows)
+        lines += ["", f"Sinks of ``{clock}`` that set the skew:", ""]
+        rows = []
+        for corner in CORNERS:
+            for end in SKEW_ENDS:
+                sink = named[corner][(clock, end)]
+                rows.append([corner, end, f"``{sink['instance']}``", sink["master"],
+                             sink["pin"][len(sink["instance"]) + 1:], f"{sink['latency']:.3f}"])
+        lines += table(["corner", "sink", "instance", "master", "pin", "latency (ns)"], rows)
         lines.append("")
     lines += [
         "Inputs",
@@ -247,6 +300,7 @@ def main():
         if arguments.stage not in corners["slow"]["database"]:
             raise ReportError(f"database {corners['slow']['database']} is not of stage {arguments.stage}")
         measured = {corner: corner_figures(corners[corner]) for corner in CORNERS}
+        named = {corner: skew_sinks(corners[corner]) for corner in CORNERS}
         if [figure[:2] for figure in measured["slow"]] != [figure[:2] for figure in measured["fast"]]:
             raise ReportError("the corners give different figures")
         results = {"fe0": [], "fe1": [], "core": []}
@@ -262,7 +316,11 @@ def main():
             results[lane].append((quantity, limit_name, slow_value, fast_value, verdict))
             print(f"{verdict:6s} {lane:4s} {quantity:28s} slow {slow_value:7.3f}  fast {fast_value:7.3f}  "
                   f"bar {bar_text(limit_name, limits)}")
-        text = document(corners, results, limits, arguments.stage, commit_text(), arguments.command)
+        for corner in CORNERS:
+            for (clock, end), sink in named[corner].items():
+                print(f"{'sink':6s} {clock:8s} {corner:4s} {end:8s} {sink['latency']:7.3f}  {sink['pin']} "
+                      f"({sink['master']})")
+        text = document(corners, results, named, limits, arguments.stage, commit_text(), arguments.command)
     except ReportError as error:
         print(f"ERROR lane report can't be made: {error}")
         print("LANE REPORT ERROR")

@@ -77,7 +77,8 @@ lies nearest the mean arrival over all registers of that clock at each
 corner, so the reference register can differ between corners. The
 insertion and skew of the core and lane clocks at the slow and fast
 corners are in the lane report (``doc/lane_report.rst``), which names the
-database it was measured on. The reference arrivals of the rising edge,
+database it was measured on and the earliest and latest clock pin that set
+each skew. The reference arrivals of the rising edge,
 from ``build/views/work/func_*.arrivals`` and ``shift_*.arrivals`` of the
 release run of ``a6a9542``, are these:
 
@@ -99,7 +100,7 @@ release run of ``a6a9542``, are these:
 
 Every slow-corner insertion and skew in the lane report is within the
 specification's limits. The top must balance its own ``core_clk`` tree to
-the block's insertion at the MAC and the FEC decoder. The timing model carries that latency in its arcs, so a top
+the block's insertion at the MAC and the FEC decoder. The timing model carries that latency, without derate, in its arcs, so a top
 that times against the model, or flat with the netlist and SPEF, sees it
 without further settings. The lane clocks need no balancing at the top,
 because they are source-synchronous and captured at the pins.
@@ -396,11 +397,12 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
        0.88, as sign-off scales it
    * - timing model
      - ``umbriel_pcr_{slow,typ,fast}.lib``
-     - functional mode only, from constraints without the input driving
-       cell
+     - functional mode only, without derates, clock uncertainty and input
+       driver
    * - constraints
      - ``umbriel_pcr_{func,shift}_{slow,typ,fast}.sdc``
-     - standalone, port delays as numbers from the clock port
+     - standalone, port delays as numbers from the clock port, with the
+       block's derates and clock uncertainties
    * - pin order
      - ``pin_order.rst``
      - every signal pin with edge, offset, layer and width, which
@@ -419,6 +421,11 @@ write each budget as a number from the clock port. An input delay adds the
 reference arrival (late for the maximum, early for the minimum), and an
 output delay subtracts it (early for the maximum, late for the minimum).
 The lane inputs are unchanged.
+
+The standalone files keep every other constraint of the block, the 5%
+derates and the clock uncertainties among them. They are meant for a top
+that times the block flat with its netlist and SPEF, and they are not the
+constraints of the timing model.
 
 ``make views`` times each standalone file on the block and compares it
 port by port with the project constraints. Every input agrees to 1 ps.
@@ -450,15 +457,44 @@ largest losses were these:
 Timing model
 ~~~~~~~~~~~~
 
-Each Liberty model is placed alone in a wrapper with the block's port names,
-timed with the standalone functional constraints less the driving cell, and
-compared with the block at every port, setup and hold. The tolerance is 10 ps, because the model's
-tables interpolate slew and load. In the release run of ``a6a9542`` each
-corner compared 336 port checks, and the largest difference was 2.6 ps at
+Each Liberty model holds the block's own timing at its corner and nothing
+that the top adds. Its arcs contain:
+
+* the cell and wire delays inside the block, from the corner's Liberty and
+  the SPEF view of the same corner,
+* the clock latency inside the block, from the clock pin to each register,
+  in the setup, hold, minimum pulse width and clock-to-output arcs.
+
+The arcs contain no OCV derate, no clock uncertainty and no input driver.
+The top applies its own derates and clock uncertainties to the model as to
+any other cell, and its own drivers and loads reach the arcs through the
+input slew and output load of the tables. The model is written from the
+standalone functional constraints less every ``set_driving_cell``,
+``set_timing_derate`` and ``set_clock_uncertainty`` command
+(``flow/views/model_sdc.py``), and ``checks/model_constraints.py`` fails
+when one of them is left (``build/views/check_model_sdc_*.txt``).
+
+The models of the release run of ``a6a9542`` were written with the block's
+derates. Their setup, hold and minimum pulse width arcs held the 5% derate,
+and table entries were 0.09 to 0.28 ns above the new ones at the slow
+corner and 0.04 to 0.12 ns above them at the fast corner, so a top that
+applied its own derate counted it twice there. The clock-to-output and
+clock tree arcs are the same in the old and new models, and neither held
+the clock uncertainty.
+
+Each model is placed alone in a wrapper with the block's port names, timed
+with the model constraints, and compared at every port, setup and hold,
+with the block timed with the same constraints. Neither side therefore has
+a derate or an uncertainty. The tolerance is 10 ps, because the model's
+tables interpolate slew and load. In ``make views`` on the release run's
+database of ``a6a9542``, run again with the model constraints above, each
+corner compared 336 port checks, and the largest difference was 2.7 ps at
 the slow corner (``fec_data[48]`` hold, model pessimistic), 0.2 ps at the
-typical and 0.4 ps at the fast corner. The results are in
-``build/views/check_model_*.txt``, and ``make views-bad`` feeds the
-comparison spoilt copies that it must reject.
+typical and 0.3 ps at the fast corner. The results are in
+``build/views/check_model_*.txt``. ``make views-bad`` feeds the comparison
+spoilt copies of the model's slacks, and the constraints check spoilt
+copies of the model constraints, the standalone constraints and a missing
+file, all of which must be rejected.
 
 Five checks per corner are left out of the comparison, because the block's
 worst path there runs under a ``set_max_delay -ignore_clock_latency``
@@ -471,8 +507,8 @@ bound, which a model cannot carry:
   ``fe_clk`` flop from a ``core_clk`` budget under the crossing bound.
 
 The model times them as ordinary setup against the clock pin with its
-latency, and in the release run of ``a6a9542`` it read 0.67 to 2.05 ns more
-slack than the block's bound (``build/views/work/*.model_slacks`` against
+latency, and in the same run it read 0.71 to 2.16 ns more slack than the
+block's bound (``build/views/work/*.model_slacks`` against
 ``*.block_slacks``). The top must keep these five paths under exceptions of
 its own, treating the reset pins as asynchronous and ``scan_in[0]`` and
 ``scan_in[1]`` as static in functional mode, and must not read their slack

@@ -65,8 +65,11 @@ foreach clock_name {core_clk fe_clk0 fe_clk1} {
   dict set clock_sources $clock_name $sources
   puts $out "clock\t$clock_name\t[get_property $clock period]\t[get_full_name $sources]"
 
+  set earliest {}
+  set latest {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set kind [expr {[get_property [$pin instance] ref_name] in $macro_masters ? "macro" : "register"}]
+    set master [get_property [$pin instance] ref_name]
+    set kind [expr {$master in $macro_masters ? "macro" : "register"}]
     set latency [sink_latency $pin $sources]
     if {$latency eq {}} {
       puts $out "unmeasured\t$clock_name\t[get_full_name $pin]"
@@ -74,6 +77,24 @@ foreach clock_name {core_clk fe_clk0 fe_clk1} {
     }
     puts $out [format "sink\t%s\t%s\t%s\t%.4f\t%s" $clock_name [lindex $latency 0] $kind [lindex $latency 1] \
                  [get_full_name $pin]]
+    set sink [list [lindex $latency 1] [lindex $latency 0] $kind $master $pin]
+    if {$earliest eq {} || [lindex $latency 1] < [lindex $earliest 0]} {
+      set earliest $sink
+    }
+    if {$latest eq {} || [lindex $latency 1] > [lindex $latest 0]} {
+      set latest $sink
+    }
+  }
+
+  # Sinks that set the skew
+  if {$earliest eq {}} {
+    puts $out "unmeasured\t$clock_name\tskew sinks"
+    continue
+  }
+  foreach {end sink} [list earliest $earliest latest $latest] {
+    lassign $sink latency branch kind master pin
+    puts $out [format "skew_sink\t%s\t%s\t%s\t%s\t%.4f\t%s\t%s\t%s" $clock_name $end $branch $kind $latency \
+                 [get_full_name [$pin instance]] $master [get_full_name $pin]]
   }
 }
 

@@ -108,11 +108,16 @@ $(VIEWS_WORK)/%.standalone_slacks: $(DESIGN_VIEWS)_%.sdc $(VIEWS_SCRIPTS)/block_
 	  VIEW_SDC=$< VIEW_SPEF=$(DESIGN_VIEWS)_$(word 2,$(subst _, ,$*)).spef VIEW_SLACKS=$@)
 
 # TIMING MODELS
-# A model is written from the functional constraints without the input
-# driving cell, whose delay would otherwise count into every arc.
-$(VIEWS_WORK)/func_%.model_sdc: $(DESIGN_VIEWS)_func_%.sdc
-	grep -v '^set_driving_cell' $< > $@
-	@! grep -q 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
+# A model is written from the standalone functional constraints without the
+# input driving cells, the timing derates and the clock uncertainty. The top
+# sets its own drivers, derates and uncertainty, and would otherwise count
+# the block's a second time. The block is timed with the same constraints
+# for the comparison.
+MODEL_CONSTRAINTS = $(PYTHON) $(CURDIR)/checks/model_constraints.py
+
+$(VIEWS_WORK)/func_%.model_sdc: $(DESIGN_VIEWS)_func_%.sdc $(VIEWS_SCRIPTS)/model_sdc.py $(CURDIR)/checks/model_constraints.py
+	$(PYTHON) $(VIEWS_SCRIPTS)/model_sdc.py $< $@
+	@$(MODEL_CONSTRAINTS) --label "model constraints, $*" $@ > $@.check || { cat $@.check; rm -f $@; exit 1; }
 
 $(DESIGN_VIEWS)_%.lib $(VIEWS_WORK)/%.block_slacks : $(VIEWS_WORK)/func_%.model_sdc $(DESIGN_VIEWS)_%.spef \
     $(VIEWS_SCRIPTS)/model.tcl
@@ -143,6 +148,9 @@ views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(corner).block_sla
 	      > $(VIEWS_DIR)/check_sdc_$${mode}_$$corner.txt || status=1; \
 	    tail -1 $(VIEWS_DIR)/check_sdc_$${mode}_$$corner.txt; \
 	  done; \
+	  $(MODEL_CONSTRAINTS) --label "timing model constraints, $$corner" $(VIEWS_WORK)/func_$$corner.model_sdc \
+	    > $(VIEWS_DIR)/check_model_sdc_$$corner.txt || status=1; \
+	  tail -1 $(VIEWS_DIR)/check_model_sdc_$$corner.txt; \
 	  $(PORT_TIMING) --label "timing model, $$corner" --tolerance $(MODEL_TOLERANCE) --skip-bounds \
 	    $(VIEWS_WORK)/$$corner.block_slacks $(VIEWS_WORK)/$$corner.model_slacks \
 	    > $(VIEWS_DIR)/check_model_$$corner.txt || status=1; \
@@ -150,9 +158,12 @@ views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(corner).block_sla
 	done; exit $$status
 
 # Spoilt copies of the model's slacks, each of which the comparison must
-# reject
+# reject. Spoilt copies of the model constraints, the standalone
+# constraints with their derates and a missing file must fail the
+# constraints check.
 VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
-views-bad: $(VIEWS_WORK)/slow.block_slacks $(VIEWS_WORK)/slow.model_slacks
+views-bad: $(VIEWS_WORK)/slow.block_slacks $(VIEWS_WORK)/slow.model_slacks $(VIEWS_WORK)/func_slow.model_sdc \
+    $(DESIGN_VIEWS)_func_slow.sdc
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@names=$$($(PYTHON) $(CURDIR)/tests/cases/views_bad/make_bad_slacks.py $(VIEWS_WORK)/slow.model_slacks \
 	  $(VIEWS_BAD_DIR)) && test -n "$$names" || exit 1; \
@@ -161,6 +172,16 @@ views-bad: $(VIEWS_WORK)/slow.block_slacks $(VIEWS_WORK)/slow.model_slacks
 	      $(VIEWS_BAD_DIR)/$$name.slacks > $(VIEWS_BAD_DIR)/$$name.out; then \
 	    echo "$$name: PASSED A BAD INPUT"; exit 1; \
 	  else echo "$$name: rejected, $$(tail -1 $(VIEWS_BAD_DIR)/$$name.out)"; fi; \
+	done
+	@names=$$($(PYTHON) $(CURDIR)/tests/cases/views_bad/make_bad_model_sdc.py $(VIEWS_WORK)/func_slow.model_sdc \
+	  $(VIEWS_BAD_DIR)/model_sdc) && test -n "$$names" || exit 1; \
+	cp $(DESIGN_VIEWS)_func_slow.sdc $(VIEWS_BAD_DIR)/model_sdc/standalone_constraints.sdc; \
+	rm -f $(VIEWS_BAD_DIR)/model_sdc/missing_file.sdc; \
+	for name in $$names standalone_constraints missing_file; do \
+	  if $(MODEL_CONSTRAINTS) --label $$name $(VIEWS_BAD_DIR)/model_sdc/$$name.sdc \
+	      > $(VIEWS_BAD_DIR)/model_sdc/$$name.out; then \
+	    echo "$$name: PASSED A BAD INPUT"; exit 1; \
+	  else echo "$$name: rejected, $$(tail -1 $(VIEWS_BAD_DIR)/model_sdc/$$name.out)"; fi; \
 	done
 
 # LANE REPORT

@@ -3,8 +3,8 @@ source $::env(SCRIPTS_DIR)/views/port_slacks.tcl
 read_db $::env(VIEW_DB)
 set design [[ord::get_db_block] getName]
 
-# The constraints are the standalone ones without the input driving cell,
-# because the model would count the driver's delay into every arc.
+# The constraints are the standalone ones without the input driving cells,
+# the derates and the clock uncertainty, which the top applies itself.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
