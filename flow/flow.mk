@@ -149,6 +149,9 @@ $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.rpt &: $(STAMP_DIR)/4_cts.sha
 	@mkdir -p $(REPORTS_DIR)
 	$(call run_layout,$(SCRIPTS_DIR)/cts.tcl,$(LOG_DIR)/4_cts.log)
 
+ifeq ($(ECO),1)
+include $(CURDIR)/flow/eco.mk
+else
 # ROUTING
 # global-route stops after the global route and its antenna repair, so that
 # a change can be judged there before a detailed route is spent on it.
@@ -158,7 +161,7 @@ route: $(RESULTS_DIR)/5_route.def $(REPORTS_DIR)/5_route.rpt $(REPORTS_DIR)/5_ro
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
                  FILL_CELLS DETAILED_ROUTE_END_ITERATION ROUTE_LEAST_SETUP_SLACK NUM_CORES
 $(STAMP_DIR)/5_route.sha: $(RESULTS_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$< $(SCRIPTS_DIR)/route.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE) $(RCX_RULES),$(call settings,$(ROUTE_SETTINGS)))
+	$(call content_stamp,$< $(SCRIPTS_DIR)/route.tcl $(SCRIPTS_DIR)/route_report.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE) $(RCX_RULES),$(call settings,$(ROUTE_SETTINGS)))
 
 $(RESULTS_DIR)/5_1_global_route.odb $(REPORTS_DIR)/5_1_global_route.rpt &: $(STAMP_DIR)/5_route.sha
 	@mkdir -p $(REPORTS_DIR)
@@ -167,6 +170,7 @@ $(RESULTS_DIR)/5_1_global_route.odb $(REPORTS_DIR)/5_1_global_route.rpt &: $(STA
 $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(REPORTS_DIR)/5_route.rpt &: $(STAMP_DIR)/5_route.sha
 	@mkdir -p $(REPORTS_DIR)
 	$(call run_layout,$(SCRIPTS_DIR)/route.tcl,$(LOG_DIR)/5_route.log)
+endif
 
 $(STAMP_DIR)/5_route_image.sha: $(RESULTS_DIR)/5_route.def FORCE
 	$(call content_stamp,$< $(SCRIPTS_DIR)/image.tcl,)
