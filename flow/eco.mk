@@ -91,3 +91,15 @@ eco-reverse-bad:
 	else echo "eco-reverse-bad: the spoilt patch was refused: $$(head -1 $(ECO_BAD_DIR)/patch.log)"; fi
 	@(cd $(ECO_BAD_DIR) && patch -R -p1 -s --no-backup-if-mismatch --dry-run < $(ECO_RTL_PATCH)) \
 	  || { echo "eco-reverse-bad: the true patch does not reverse either"; exit 1; }
+
+# PICTURE
+# The routed ECO layout with every cell that the base lacks in red and the
+# spares in green
+.PHONY: eco-picture
+eco-picture: $(REPORTS_DIR)/6_final_eco.png
+
+$(REPORTS_DIR)/6_final_eco.png: $(RESULTS_DIR)/6_final.def $(BASE_RESULTS)/6_final.def $(SCRIPTS_DIR)/eco_picture.py
+	IMAGE_BASE_DEF=$(BASE_RESULTS)/6_final.def IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ \
+	  IMAGE_SPARE_CELLS='spare_*' $(PYTHON) $(SCRIPTS_DIR)/eco_picture.py > $(LOG_DIR)/6_final_eco_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_final_eco_picture.log; exit 1; }
+	@test -s $@

@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Plans a functional ECO on a routed block from two synthesized netlists.
-
-Writes a Tcl patch of odb edits, a list of the cells and nets it adds, and a
-report. See doc/integration.rst, section ECO.
-"""
 import argparse
 import hashlib
-import math
 import random
 import re
 import sys
@@ -54,9 +48,6 @@ def read_liberty(paths):
     return cells
 
 # NETLISTS
-
-ESCAPED = re.compile(r'\\(\S+)')
-
 
 def clean(name):
     name = name.strip()
@@ -311,6 +302,10 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--scan-flops', nargs='+', required=True, help='PLAIN:SCAN pairs')
     parser.add_argument('--max-fanout', type=int, default=8)
+    parser.add_argument('--leaf-reach', type=float, default=40.0,
+                        help='um from a leaf buffer within which a new register may join that leaf')
+    parser.add_argument('--group-reach', type=float, default=60.0,
+                        help='um within which new registers share a new clock buffer')
     parser.add_argument('--spares', required=True, help='spare cell plan')
     parser.add_argument('--spares-patch', required=True, help='odb edits that add the spares')
     parser.add_argument('--hold', nargs='*', default=[], help='inputs held at a constant, NAME=0|1')
@@ -406,8 +401,6 @@ def main():
     by_value = defaultdict(list)
     for net in list(layout.driver):
         by_value[layout_values.of(net)].append(net)
-
-    layout_nets = set(layout.driver) | set(layout.loads)
 
     # New nets get plain names, since the layout database reads a name that
     # ends in an index as a bit of a bus.
@@ -606,9 +599,6 @@ def main():
     # takes a leaf of its tree with room under the fanout limit.
     fanout = {net: len(loads) for net, loads in layout.loads.items()}
 
-    def inst_place(name):
-        return places.get(name) or position.get(name)
-
     def net_place(net):
         driver = layout.driver.get(net)
         if driver and driver[0] != 'PORT' and driver[0] in places:
@@ -635,13 +625,66 @@ def main():
             return options[0]
         return min(placed)[1]
 
+    # CLOCKS OF THE NEW REGISTERS
+    # The leaves of the trees are full at the fanout limit. New registers
+    # that sit close together share a new clock buffer, of the master of the
+    # nearest leaf's buffer, on that buffer's own input net, which then
+    # feeds one buffer more at the same level of the tree. A leaf with room
+    # within reach serves a register directly.
+    leaf_reach = args.leaf_reach
+    group_reach = args.group_reach
+    clock_net_of = {}
+    tree_net_of = {}
+    clock_buffers = []
+    waiting = sorted(name for name in added_cut if new_cells[name][1].get('CLK', ('',))[0] == 'BASE')
+    while waiting:
+        name = waiting.pop(0)
+        ref = new_cells[name][1]['CLK']
+        leaves = [net for net in ref[1] if any(pin == 'CLK' and layout.is_cut_cell(inst)
+                                               for inst, pin in layout.loads.get(net, []) if inst != 'PORT')]
+        placed_leaves = sorted((distance(position[name], net_place(net)), net) for net in leaves if net_place(net))
+        if not placed_leaves:
+            raise SystemExit(f'eco_plan: no clock leaf of {ref[2]} for {name}')
+        near = [net for gap, net in placed_leaves if gap <= leaf_reach and fanout.get(net, 0) < args.max_fanout]
+        if near:
+            clock_net_of[name] = near[0]
+            tree_net_of[name] = near[0]
+            fanout[near[0]] = fanout.get(near[0], 0) + 1
+            continue
+        parent = None
+        for gap, leaf in placed_leaves:
+            driver = layout.driver[leaf]
+            candidate = layout.insts[driver[0]][1].get('A')
+            if candidate and fanout.get(candidate, 0) < args.max_fanout:
+                parent = (leaf, candidate, layout.insts[driver[0]][0])
+                break
+        if parent is None:
+            raise SystemExit(f'eco_plan: no clock net of {ref[2]} has room for a new buffer for {name}')
+        leaf, parent_net, buffer_master = parent
+        group = [name]
+        for other in list(waiting):
+            if len(group) == args.max_fanout:
+                break
+            if new_cells[other][1]['CLK'][1] == ref[1] and distance(position[other], position[name]) <= group_reach:
+                group.append(other)
+                waiting.remove(other)
+        buffer = f'eco_clock_{len(clock_buffers)}'
+        net = f'{buffer}_net'
+        at = (sum(position[g][0] for g in group) / len(group), sum(position[g][1] for g in group) / len(group))
+        clock_buffers.append((buffer, buffer_master, at, parent_net, net, group))
+        fanout[parent_net] = fanout.get(parent_net, 0) + 1
+        new_nets.add(net)
+        for member in group:
+            clock_net_of[member] = net
+            tree_net_of[member] = parent_net
+
     connections_out = []    # (instance, pin, net)
-    clock_pins = {'CLK', 'GATE'}
     for name, (master, connections) in sorted(new_cells.items()):
         for pin, ref in sorted(connections.items()):
-            if ref[0] == 'BASE':
-                is_clock = name in added_cut and pin in clock_pins
-                net = choose(ref, position[name], clock=is_clock)
+            if name in clock_net_of and pin == 'CLK':
+                connections_out.append((name, pin, clock_net_of[name]))
+            elif ref[0] == 'BASE':
+                net = choose(ref, position[name])
                 fanout[net] = fanout.get(net, 0) + 1
                 connections_out.append((name, pin, net))
             elif ref[0] == 'NEW':
@@ -663,10 +706,7 @@ def main():
     # A new register joins a chain next to a base flop on the same clock
     # leaf, between that flop and the flop that feeds its scan input, so
     # that no chain crosses into another tree.
-    clock_leaf = {}
-    for name, pin, net in connections_out:
-        if name in added_cut and pin == 'CLK':
-            clock_leaf[name] = net
+    clock_leaf = clock_net_of
     scan_links = []
     scan_in_of = {}
     for inst, (master, pins) in layout.insts.items():
@@ -702,7 +742,7 @@ def main():
     scan_enable_nets = {}
     taken = set()
     for name in added_cut:
-        tree = clock_root(clock_leaf[name])
+        tree = clock_root(tree_net_of[name])
         best = None
         for inst, source_net in scan_in_of.items():
             if inst in taken or inst not in places:
@@ -761,6 +801,10 @@ def main():
         for name, (master, _) in sorted(new_cells.items()):
             x, y = position[name]
             out.write(f'eco_inst {{{name}}} {master} {x:.3f} {y:.3f}\n')
+        for buffer, master, (x, y), parent_net, net, group in clock_buffers:
+            out.write(f'eco_inst {{{buffer}}} {master} {x:.3f} {y:.3f}\n')
+            out.write(f'eco_connect {{{buffer}}} A {{{parent_net}}}\n')
+            out.write(f'eco_connect {{{buffer}}} X {{{net}}}\n')
         for tie, master, out_pin, tie_net, (x, y) in ties:
             out.write(f'eco_inst {{{tie}}} {master} {x:.3f} {y:.3f}\n')
             out.write(f'eco_connect {{{tie}}} {out_pin} {{{tie_net}}}\n')
@@ -769,18 +813,21 @@ def main():
         for inst, pin, net in rewire_out:
             out.write(f'eco_rewire {{{inst}}} {pin} {{{net}}}\n')
 
-    added = sorted(list(new_cells) + [t[0] for t in ties])
+    added = sorted(list(new_cells) + [t[0] for t in ties] + [b[0] for b in clock_buffers])
     with open(args.added, 'w') as out:
         for name in added:
             out.write(f'{name}\n')
 
     # REPORT
-    area = sum(library[m]['area'] for m, _ in new_cells.values()) + sum(library[t[1]]['area'] for t in ties)
+    area = sum(library[m]['area'] for m, _ in new_cells.values()) + sum(library[t[1]]['area'] for t in ties) \
+        + sum(library[b[1]]['area'] for b in clock_buffers)
     by_master = defaultdict(int)
     for master, _ in new_cells.values():
         by_master[master] += 1
     for tie in ties:
         by_master[tie[1]] += 1
+    for buffer in clock_buffers:
+        by_master[buffer[1]] += 1
     with open(args.report, 'w') as out:
         out.write(f'register, macro and port pins compared {compared}\n')
         out.write(f'changed endpoints {len(changed)}, {by_patterns} of them found by the patterns\n')
@@ -794,6 +841,8 @@ def main():
             out.write(f'  {master} {by_master[master]}\n')
         out.write(f'base pins rewired {len(rewire_out)}\n')
         out.write(f'base nets read {cut_reads} at registers and ports, {reused} in unchanged logic\n')
+        for buffer, master, (x, y), parent_net, net, group in clock_buffers:
+            out.write(f'  clock buffer {buffer} {master} on {parent_net} for {len(group)} registers\n')
         for name, follower, source_net in scan_links:
             out.write(f'  scan {name} before {follower}\n')
         spare_area = sum(library[master]['area'] for _, master, _, _ in spares)

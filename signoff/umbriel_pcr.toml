@@ -11,14 +11,15 @@ gds = "build/umbriel_pcr/results/6_final.gds"
 # Release 1.1 is the routed 1.0 layout, rebuilt from the 1.0 RTL, with the RTL
 # change made as an ECO on it. Cells, pins, pin order, outline and clock trees
 # of the base stay as they were. The names below are what the ECO adds to the
-# trees: its 33 new registers, on leaves of the core and lane trees, and the
-# 24 spare flops, whose clock pins are tied low.
+# trees: its 33 new registers, the clock buffers that feed them from the
+# level above the full leaves of the core and lane trees, and the 24 spare
+# flops, whose clock pins are tied low.
 [frozen]
 start = "build/base/umbriel_pcr/results/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_round_assembler.skew_*", "u_round_assembler.skip_*", "u_capture0.write_started*",
-          "u_capture1.write_started*", "spare_*"]
-reason = "the ECO's new registers join the trees of their clocks, and its spare flops have their clock pins tied low"
+          "u_capture1.write_started*", "eco_clock_*", "spare_*"]
+reason = "the ECO's new registers and their clock buffers join the trees of their clocks, and its spare flops have their clock pins tied low"
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour on this die;
