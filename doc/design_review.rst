@@ -19,6 +19,10 @@ interface alone (R6-1 to R6-11), with the detector cases run through the
 bit-accurate model. The detector plan as changed after that review, with its
 hold limit and quiet window, was reviewed once more the same way (R8-1 to
 R8-5). R7-1 to R7-8 are faults found while the fixes were made and tested.
+The interface change of release 1.1, which fixes R7-7 and R7-8, was
+reviewed from the requirements and the released interface beside the
+change alone, by reasoning on timelines with no simulation (R9-1 to
+R9-17).
 
 Each row gives the failing case as it was shown, the fix that went into the
 specification, and the test or run that covers it. Items marked open are not
@@ -954,14 +958,19 @@ that none exists yet.
        dropped and no packet was detected, while LANE_STATUS stayed at 0
        and no event was sent. Found by the testbench.
      - medium
-     - The interface now states the tolerated skew, about 350 ns at the
-       pins, and that beyond it rounds are lost with no count or event. The
-       silent loss stays a listed weakness. A LANE_STATUS count or an event
-       for dropped rounds would need an RTL change, which has not been made.
-     - Block run ``back_to_back`` keeps lane 1 250 ns behind lane 0. The
-       skew measurement (``workload`` with ``+lane1_delay_ns`` from 0 to
-       350 ns, every packet received, and from 370 ns, none) was run on
-       ``1fc491a`` and is not a bench run.
+     - Fixed in RTL 1.1. A whole round dropped for skew counts in the new
+       register ROUND_STATUS (0x0A, [7:0]), and the first such loss after a
+       reset or a clear sends a LANE_STATUS event with code 3. ROUND_STATUS
+       [15:8] holds the arrival difference of the last paired round starts
+       (R9-1). On RTL 1.1, as on 1.0, the loss is complete only near 48
+       core cycles: at 370 ns 268 of 1,536 rounds of ``workload`` were
+       counted and no packet was detected, while from 400 ns one round is
+       lost and the lanes then pair one instant apart.
+     - Run ``framing`` sends lane 1's rounds 400 ns late in three steps and
+       checks the counts, the arrival difference and exactly one code 3 event
+       after each clear, with its lane. ``back_to_back`` (250 ns) must count 0
+       and send no such event. Both fail on RTL 1.0, which refuses a READ of
+       0x0A and sends no event.
    * - R7-8
      - A lane reset released with word 0 of a round on the pins made
        LANE_STATUS count one dropped word (``01000000``). Word 1 of that
@@ -970,13 +979,15 @@ that none exists yet.
        interface counts drops only while the core side is in reset or the
        FIFO is full.
      - low
-     - Open, because either the interface or the capture must change and
-       neither has been chosen. The interface could list this drop, or the
-       capture could stop counting words before its write side first runs,
-       which is an RTL change.
-     - Block run ``lane_reset_drops`` (``lane1_reset`` with all four fields
-       of LANE_STATUS checked at the end), a listed miss in
-       ``tests/run_bench.sh``.
+     - Fixed in RTL 1.1 at its cause. The capture keeps a flag in the lane
+       domain that the lane reset clears and the write side's first run
+       sets, and a word is counted as dropped only while the flag is set.
+       The words before the first run belong to the partial round that the
+       lane reset drops. A core reset alone leaves the flag set, so its
+       drops are still counted. The interface states the rule.
+     - Runs ``lane0_reset`` and ``lane1_reset`` check all four LANE_STATUS
+       fields, and both read ``01000000`` on RTL 1.0. ``lane_reset_drops`` is
+       gone, and no run is listed as a miss.
    * - R8-1
      - A packet on one antenna at 15 dB SNR on that antenna was flagged late
        after a refill in mid-STF, in 105 of 140 refills at -25 dBFS with
@@ -1054,3 +1065,135 @@ that none exists yet.
      - Detector unit case ``tone_margin``: a preamble 9 dB over a tone at
        41.7 kHz (channel 2L) and at DC (channel 2L+1) from 300, both flagged
        at 331. The 3 dB case is the stated limit and has no unit case.
+   * - R9-1
+     - A steady skew of 500 ns (64 core cycles) drops lane 0's round once,
+       after which lane 0's round of instant n+1 pairs with lane 1's round of
+       instant n, 32 cycles apart, with no further count. The block sees skew
+       only modulo an instant, and the released text ("every round is dropped")
+       did not hold.
+     - high
+     - The interface states the modulo-instant behaviour and the one counted
+       loss, and ROUND_STATUS [15:8] gives the arrival difference of the last
+       paired round starts, so that the MAC can compare it with its board.
+     - Run ``framing``: [15:8] read -44 after the onset, within 4 core cycles
+       of the skew that the bench measures at the pins.
+   * - R9-2
+     - The code 3 event names the lane whose round was dropped, which is the
+       lane that was on time, and a MAC that acts on the named lane acts on the
+       wrong one half of the time.
+     - medium
+     - The interface states that [0] names the dropped lane, the one whose
+       round start came first, and that [15:8] of ROUND_STATUS gives the
+       direction.
+     - Run ``framing``: the three events name lane 0, lane 0 and lane 1.
+   * - R9-3
+     - Near the 48-cycle window (350 to 425 ns at the pins) the pairing can
+       alternate and the count cannot be predicted.
+     - medium
+     - The interface states that a skew close to 48 core cycles (370 ns) drops
+       and counts rounds at many instants. The 400 ns run of the bench gave one
+       loss on every run; its margin to the window is 3 cycles each way.
+     - Run of ``workload`` at 370 ns on RTL 1.1 and the debug build of the
+       round assembler: 268 losses counted (``doc/verification.rst``).
+   * - R9-4
+     - At a core reset or a resume, a round of one lane can be dropped for skew
+       with the lanes aligned.
+     - medium
+     - Only a whole round counts, so a lane that resumes in mid-round counts
+       nothing (the lane reset runs drop such a start and count 0). With a skew
+       of more than about 20 core cycles within the bound, one round can still
+       be counted at a start, which the interface states.
+     - Lane reset runs read ROUND_STATUS at their end and allow up to 2, as the
+       text allows at a resume. RTL 1.1 counted 0.
+   * - R9-5
+     - A round missing on one lane, or a lane that stops sending without a
+       reset, fills the other lane's buffer and FIFO, and the outcome was not
+       stated.
+     - medium
+     - The interface states that the other lane's words are then dropped as
+       FIFO-full drops in LANE_STATUS [31:24], and that its old rounds are lost
+       to skew when the lane sends again. No RTL change.
+     - None; stated behaviour only.
+   * - R9-6
+     - A clear of ROUND_STATUS in the cycle of a loss had no stated outcome.
+     - medium
+     - The clear acts first, so the loss counts and raises the event, as
+       LANE_STATUS keeps a new error's count. RTL and interface agree.
+     - None; by inspection of the RTL.
+   * - R9-7
+     - A clear while a code 3 event is still queued, followed by a second loss,
+       could need a second event that the text could not hold.
+     - medium
+     - At most one code 3 event is pending, and a loss before it leaves only
+       counts, which the interface states. The MAC learns the number from a
+       READ of ROUND_STATUS.
+     - Run ``framing``: one code 3 event after each clear and none for the
+       later losses. A stalled event stream with a pending code 3 event is not
+       run.
+   * - R9-8
+     - The order of a code 3 event against its lane's up and down events, and
+       its channel and epoch fields, were not given.
+     - low
+     - The interface states that a pending up or down report goes first.
+       Channel and epoch are 0, as in every LANE_STATUS event.
+     - None.
+   * - R9-9
+     - A skew drop aborts open packets with LANE_ABORT reason 2 like any lost
+       round, and the refill list did not name it.
+     - medium
+     - The refill list now names a round lost to lane skew. No new abort
+       reason, because the count and the event tell skew losses from the other
+       lost rounds.
+     - None.
+   * - R9-10
+     - READ and WRITE ranges could be read with address wrap (READ 0xFF with
+       count 2 ends at 0x00).
+     - medium
+     - The parser compares the last address in 9 bits, and the interface states
+       the rule without wrap.
+     - Run ``config_traffic``: READs ending at 0x0A pass, and READs reaching
+       0x0B and WRITEs reaching 0x09 or 0x0A get ERROR 3. READ 0xFF with
+       ``count`` 2 is not run.
+   * - R9-11
+     - ID still read version 1, so a MAC could find ROUND_STATUS only by
+       probing.
+     - medium
+     - ID reads version 2 in RTL 1.1, and the interface states that
+       ROUND_STATUS and code 3 exist from version 2.
+     - Every run that reads ID (the register model of the bench expects version
+       2).
+   * - R9-12
+     - The window of a core reset in which LANE_STATUS [31:24] counts is known
+       only to a word or two per lane.
+     - medium
+     - Not changed. The core reset run checks [31:24] as before. Words of
+       rounds dropped for skew or tag errors are stated not to count there.
+     - Run ``core_reset`` as in 1.0.
+   * - R9-13
+     - A lane reset during a core reset discards the lane's count that has not
+       reached the core.
+     - low
+     - Stated in the interface.
+     - None.
+   * - R9-14
+     - With a lane reset not asserted at power-up, the new flag starts unknown.
+     - low
+     - The interface states that all three resets must be asserted at power-up.
+     - None.
+   * - R9-15
+     - While one lane is down, the other lane's words had no stated fate.
+     - medium
+     - The interface states that they are taken and discarded uncounted, and
+       that pairing starts afresh when both lanes run. No RTL change.
+     - Lane reset runs (LANE_STATUS and ROUND_STATUS exact after the resume).
+   * - R9-16
+     - Any WRITE that covers 0x08, such as WRITE 0x01 with count 8, also clears
+       LANE_STATUS and ROUND_STATUS.
+     - low
+     - Stated in the interface.
+     - None.
+   * - R9-17
+     - No field of the change depends on LANES.
+     - none
+     - None needed.
+     - None.

@@ -103,9 +103,35 @@ instant in the built block.
 The two lanes' rounds of one instant must reach the pins within about
 350 ns of each other. The block pairs two round starts only when they reach
 the core at most 48 core cycles (375 ns) apart, and the spread of the
-lanes' synchronizers takes the rest of that window. With a larger skew every
-round is dropped with no LANE_STATUS count and no event, and no channel is
-ever detected.
+lanes' synchronizers takes the rest of that window. When both antennas hold
+a round start further apart, the round of the antenna whose start came
+first is dropped up to that antenna's next round start. If the dropped
+round was whole (``CHANNELS`` words in tag order), it counts as a round lost
+to lane skew in ROUND_STATUS, and the first such loss after a core reset or
+a clear sends a LANE_STATUS event with code 3. A dropped partial round, such
+as the first words of a lane that resumes in mid-round, counts nothing.
+
+The rounds carry no instant number, so the block sees the skew only modulo
+an instant (96 core cycles). A steady skew between 48 and 96 core cycles
+costs one counted round, after which each round of one lane is paired with
+the other lane's round of the next instant, with no further count. Lane 1
+held 400 ns behind lane 0 reads one loss, and ROUND_STATUS [15:8] then shows
+the arrival difference of the paired round starts near -45 core cycles. A
+skew that stays close to 48 core cycles (370 ns at the pins) drops and
+counts rounds at many instants. The count and the event tell the MAC that
+the skew bound was broken, and the arrival difference tells it how close the
+pairing runs to the bound.
+
+Two cases count a loss without a skew beyond the bound. After a core reset
+or a lane's resume, a skew of more than about 20 core cycles within the
+bound can cost one counted round, when the earlier lane's first whole round
+reaches the core before both lanes run and the later lane's does not; [15:8]
+then reads a difference within the bound. A lane that stops sending without
+a reset fills the other lane's buffer and then its FIFO, whose words are
+dropped and counted in LANE_STATUS [31:24], and when it sends again the
+other lane's old rounds are lost to skew and counted. While a lane is down
+the other lane's words are taken and discarded, uncounted, and pairing
+starts afresh when both run.
 
 Errors on a lane are counted in LANE_STATUS and the word is dropped:
 
@@ -180,6 +206,9 @@ a two-flop synchronizer in that domain. What a reset of one domain alone does:
        sending, and resumes on the first complete round after the lane is
        back. A LANE_STATUS event reports the lane going down and coming up.
 
+At power-up ``core_rst_n``, ``fe0_rst_n`` and ``fe1_rst_n`` must all be
+asserted.
+
 The rings keep their contents through every reset. A channel is judged only
 once 33 instants have been written since the last reset or resume, so
 nothing written before the reset reaches a detection or a replay.
@@ -188,7 +217,7 @@ The detector lanes clear their sums and refill them after each of these:
 
 * a core reset
 * a lane reset and its resume
-* a round dropped for a tag or framing error
+* a round dropped for a tag or framing error, or lost to lane skew
 * an instant that a lane misses because it was still busy
 * instants skipped while a lane holds two flags that the restart controller
   has not taken
@@ -271,7 +300,10 @@ error has no other effect. The error codes are:
      - Length: ``cmd_last`` before or after the word that ``count`` gives, or a
        count out of range
    * - 3
-     - Address: out of the map, or a write to a read-only register
+     - Address: out of the map (READ beyond 0x0A, WRITE outside 0x01 to 0x08),
+       or a write to a read-only register. The last address is
+       ``address + count - 1`` without wrap, so READ 0xFF with ``count`` 2
+       is an error
    * - 4
      - Epoch: PACKET_END or RELEASE for an epoch that is not the channel's
        current one, or for a channel that is idle
@@ -307,7 +339,8 @@ down no instant comes, and the units keep the old values until one does.
    * - 0x00
      - ID
      - read only
-     - [31:16] 0x554D, [15:8] ``LANES``, [7:0] version 1
+     - [31:16] 0x554D, [15:8] ``LANES``, [7:0] version 2. ROUND_STATUS and
+       LANE_STATUS event code 3 exist from version 2
    * - 0x01
      - CHANNEL_ENABLE
      - all ones
@@ -358,14 +391,27 @@ down no instant comes, and the units keep the old values until one does.
      - 0
      - [7:0] lane 0 framing errors, [15:8] lane 1 framing errors, [23:16] tag
        errors of both lanes, [31:24] lane words dropped by both lanes while
-       the core side was in reset or the FIFO was full; saturating; a write
-       of any value clears all four. The lane side keeps counting through a
-       core reset, so words dropped during it are counted once the core is
-       back
+       the core side held the FIFO's write side (a core reset) or the FIFO
+       was full; saturating; a write of any value clears all four and
+       ROUND_STATUS [7:0]. The lane side keeps counting through a core
+       reset, so words dropped during it are counted once the core is back.
+       Words that reach a lane after its own reset and before its FIFO's
+       write side first runs are not counted, because they belong to the
+       partial round that the lane reset drops. Any WRITE that covers 0x08
+       clears, such as WRITE 0x01 with ``count`` 8. A lane reset also discards
+       its lane's counts that have not yet reached the core. Words of a
+       round dropped for skew or for tag errors are not counted here
    * - 0x09
      - CHANNEL_STATE
      - read only
      - Two bits for channel c at [2c+1:2c]: 0 idle, 1 open, 2 ended
+   * - 0x0A
+     - ROUND_STATUS
+     - read only
+     - [7:0] rounds lost to lane skew, saturating, cleared by a write of
+       LANE_STATUS and by a core reset. [15:8] arrival difference of the
+       last two round starts that were paired, lane 1 minus lane 0, in core
+       cycles, two's complement, 0 after a core reset
 
 Event stream
 ------------
@@ -434,9 +480,15 @@ An event packet is a header word followed by ``count`` words.
      - none
    * - 0x8
      - LANE_STATUS
-     - [0] lane, [15:8] 1 lane up, 2 lane down
+     - [0] lane, [15:8] 1 lane up, 2 lane down, 3 round lost to lane skew
      - none; a lane that comes up after power-up or a core reset also sends
-       an up event
+       an up event. Code 3 names in [0] the lane whose round was dropped,
+       which is the lane whose round start reached the core first, not
+       necessarily the late front end. It is sent once, for the first round
+       lost to lane skew after a core reset or a clear of ROUND_STATUS;
+       later losses only count until the next clear. A clear in the cycle
+       of a loss acts first, so that loss counts and raises the event. A
+       pending up or down report is sent before it
 
 The start instant is n - 31 for the first instant n that qualifies. At
 10 dB SNR or more it lies within about 24 instants of the packet's first STF

@@ -1022,3 +1022,11 @@ that name an RTL change, and the register names for the sign-off's RTL
 comparison. The RTL is frozen again at commit ``20c1254``. The cells grew
 with those changes, so the fixed outline is used at more than 63%; the
 measured figures are in the README.
+
+RTL 1.1 (commit ``14bba12``) changes the 1.0 RTL of ``20c1254`` for two
+review findings, R7-7 and R7-8, each with a block-level run that fails on
+1.0: rounds lost to lane skew are counted in ROUND_STATUS and reported by a
+LANE_STATUS event, and words that reach a lane before its FIFO's write side
+first runs are no longer counted as dropped. The change is kept as
+``eco/rtl_1_1.patch`` and made as an ECO on the 1.0 layout
+(``doc/integration.rst``, Release 1.1 and its ECO).

@@ -161,7 +161,10 @@ channels and its sample and truth files are written for two lanes.
        tag errors of both lanes, saturation at 255, dropped words during a
        48-instant core reset, a round with two tags swapped, and one down
        and one up event for a lane reset in mid-word and one between
-       rounds.
+       rounds. Then lane 1 sends its rounds 400 ns late, for 100
+       instants, for one round, and for two with a clear of LANE_STATUS
+       between the two losses, and ROUND_STATUS and the code 3 events are
+       checked (see below).
    * - ``frequency``
      - ``ifo``, ``drift``, then ``large_cfo``
      - The window 8 instants into the cyclic prefix for ``ifo``, the reset
@@ -257,50 +260,79 @@ Runs that fail on the RTL
 
 ``tests/run_bench.sh`` keeps a list of runs that fail on the RTL and fails
 once one of them passes. ``make bench`` reports them as ``MISS`` after the
-others. The list holds one run.
+others. The list is empty on RTL 1.1. Its last entry, ``lane_reset_drops``,
+was ``lane1_reset`` with all four fields of LANE_STATUS checked, which read
+``01000000`` on RTL 1.0 (R7-8). ``lane0_reset`` and ``lane1_reset`` now check
+all four fields after each reset and pass.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+Rounds lost to lane skew
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-   * - Run
-     - Failure
-   * - ``lane_reset_drops``
-     - ``lane1_reset`` with all four fields of LANE_STATUS checked at the
-       end. The second lane reset is released with word 0 of a round on the
-       pins, and LANE_STATUS counts one dropped word (``01000000``), although
-       a lane reset is neither a core reset nor a full FIFO. Word 1 of that
-       round arrives while the FIFO's write side still waits for the core
-       side's acknowledgement, and the capture counts it as dropped. Either
-       the interface must list this drop, or the capture must not count
-       words before its write side first runs (R7-8).
+Every run reads ROUND_STATUS at its end. Runs without a reset in mid-traffic
+must count 0 and see no LANE_STATUS event with code 3. A core reset or a lane
+reset in mid-traffic may cost one counted round, so ``core_reset`` allows 1
+and the lane reset runs allow 2, and each count must come with exactly one
+event since the last clear. On RTL 1.1 every such run counted 0. [15:8] must
+lie within 4 core cycles of the skew of the last paired round starts at the
+pins, which allows the 25 ns that the synchronizers may spread a start and
+one cycle of stamping. ``back_to_back`` (250 ns) reads 0 before and after
+its stray words, which are no whole round. ``config_traffic`` reads 0x0A
+alone and at the end of two longer READs, and gets ERROR 3 for READs
+reaching 0x0B and WRITEs reaching 0x09 or 0x0A.
 
-Lane skew
-~~~~~~~~~
+In ``framing`` each step is placed where the lane clocks put every pairing
+decision under 350 ns or over 400 ns at the pins, and the edges actually
+sent are checked afterwards. ROUND_STATUS must count exactly 1 after the
+onset, at least 2 after the 100 instants, 2 after the single round, and 3
+then 1 around the clear, and one code 3 event follows each clear, for lane 0
+twice and for lane 1 after the clear between losses. A steady skew near the
+window gives only a lower bound, because the pairing one instant apart runs
+330 to 370 ns at the pins as the lane clocks drift, and the text guarantees
+pairing only up to 350 ns. In the 100-instant step on ``14bba12``, 49
+pairings fell in that band and the RTL lost no round among them. Every new
+check fails on RTL 1.0, which refuses a READ of 0x0A and sends no code 3
+event. With ID raised to version 2 on a scratch copy of 1.0, each check
+still fails on its own point.
 
-The round assembler pairs two round starts only when they are at most 48
-core cycles (375 ns) apart, and a larger skew cannot be told from a round
-that belongs to another instant. We ran ``workload`` with every round of
-lane 1 delayed (``+lane1_delay_ns=N``) on ``1fc491a`` with the testbench of
-``d7b4e12``:
+We also ran ``workload`` with every round of lane 1 delayed
+(``+lane1_delay_ns=N``) on RTL 1.0 (``20c1254``) and on RTL 1.1 with a
+debug copy of the round assembler that prints each drop:
 
 .. list-table::
    :header-rows: 1
 
    * - Lane 1 delay (ns)
-     - Packets detected
-   * - 0, 250, 300, 350
-     - 4 of 4, every symbol received
-   * - 370, 380, 400, 500, 600, 700, 750, 800, 1,000, 1,200, 1,500
-     - 0 of 4
+     - RTL 1.0
+     - RTL 1.1
+   * - 250
+     - 4 of 4 packets
+     - no round lost, 4 of 4 packets
+   * - 360
+     - 4 of 4 packets
+     - not run
+   * - 370
+     - 0 of 4 packets
+     - 268 rounds lost and counted, 0 of 4 packets
+   * - 400
+     - 4 of 4 packets
+     - one round lost and counted, then paired one instant apart, 4 of 4
+       packets
+   * - 1,000
+     - 4 of 4 packets
+     - one round lost and counted
 
-From 370 ns on, every round is dropped. LANE_STATUS reads 0, no event
-reports the loss and no channel is ever opened, so the block is silent. The
-interface now states the tolerated skew of about 350 ns at the pins (R7-7).
-The earlier note that a skew of 800 to 1,500 ns lost one packet of
-``workload`` does not hold on this RTL, which loses all of them from 370 ns.
-These runs are not part of ``make bench``, and only ``back_to_back`` runs
-with a skew (250 ns).
+The earlier table, which had every packet lost from 370 ns on, was taken on
+``1fc491a`` and no longer holds. The loss is complete only close to the
+48-cycle window, and a larger skew costs one round, after which the lanes
+pair one instant apart. These runs are not part of ``make bench``.
+
+Not covered at block level, and left to the unit benches where they have
+one (see Unit level): a clear in the cycle of a loss, the code 3 event
+behind a pending up or down report, a pending code 3 event while the event
+stream stalls, saturation at 255 in a judged run, a skew loss while packets
+are open, lane 0 sent late, a lane that stops without a reset, R7-8 at
+power-up with words on the pins, overlapping lane and core resets, and a
+lane reset that discards counts not yet at the core.
 
 Coverage
 --------
@@ -429,12 +461,10 @@ Open findings
   (found with ``model/chain.py``); the detector was changed (R7-6), and
   the detector unit case ``start_fraction`` runs such starts on the RTL.
   The block-level testbench sees the change only through its own cases.
-* A lane skew over about 350 ns loses every round with no LANE_STATUS count
-  and no event (R7-7). The interface states the range, but a MAC cannot
-  tell the condition from an empty channel.
-* A word on the pins as a lane reset is released is counted as dropped,
-  which the interface does not allow (R7-8, listed miss
-  ``lane_reset_drops``).
+* A steady lane skew between 48 and 96 core cycles costs one counted round,
+  after which the lanes pair one instant apart (R7-7, R9-1). ROUND_STATUS
+  and the code 3 event report the loss, and [15:8] the arrival difference,
+  but the block cannot tell which instant a round belongs to.
 
 The weights once formed both imaginary parts of adj(R) h two LSBs low
 before the 15-bit shift, and the model had been changed to match. Both now
