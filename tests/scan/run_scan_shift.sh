@@ -41,7 +41,7 @@ status=0
 rm -f "$build/chains.args" "$build/chains.members"
 start=$(date +%s)
 "$python" "$here/trace_chains.py" "$netlist" --liberty "$stdcell_lib" --cells "${models[@]}" \
-  --args "$build/chains.args" --members "$build/chains.members" | tee "$build/trace.log"
+  --args "$build/chains.args" --members "$build/chains.members" --non-scan ${SCAN_NON_SCAN:-} | tee "$build/trace.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 if [ $trace_only -eq 1 ]; then
   exit $status

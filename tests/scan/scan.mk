@@ -4,7 +4,11 @@
 SCAN_BUILD ?= $(FLOW_BUILD)/scan_shift
 SCAN_DEF ?= $(RESULTS_DIR)/6_final.def
 SCAN_THREADS ?= 3
-SCAN_RUN = SCAN_THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) bash $(CURDIR)/tests/scan/run_scan_shift.sh
+# The spare flops of the ECO stay off the chains: their clock, reset and data
+# pins are tied low until a metal-only change uses them.
+SCAN_NON_SCAN ?= spare_*
+SCAN_RUN = SCAN_THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) SCAN_NON_SCAN='$(SCAN_NON_SCAN)' \
+  bash $(CURDIR)/tests/scan/run_scan_shift.sh
 
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
 
@@ -19,7 +23,8 @@ scan-shift: $(SCAN_BUILD)/netlist.v
 
 # Flop 100 of chain 2 and flop 1900 of chain 5 swap their scan-data nets. The
 # tracer must find each of the two chains ending at the other's port, and the
-# simulation must see wrong bits at those two ports and at no other.
+# simulation must see wrong bits at those two ports and at no other. Scan
+# flops listed as non-scan must be refused.
 SCAN_BAD_BUILD = $(SCAN_BUILD)/swapped
 
 scan-shift-bad: $(SCAN_BUILD)/netlist.v
@@ -37,6 +42,12 @@ scan-shift-bad: $(SCAN_BUILD)/netlist.v
 	  && test $$(grep -c '^seed [0-9]* chain [013467]: PASS' $$log) -eq 12 \
 	  || { echo "scan-shift-bad: the check failed, but not on chains 2 and 5 alone"; exit 1; }; \
 	  echo "scan-shift-bad: the swapped chains were found"
+	@SCAN_THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) SCAN_NON_SCAN='spare_* u_round_assembler.skew_drops*' \
+	  bash $(CURDIR)/tests/scan/run_scan_shift.sh --trace-only $(SCAN_BAD_BUILD)/non_scan $< \
+	  > $(SCAN_BAD_BUILD)/non_scan.log; status=$$?; \
+	  test $$status -ne 0 && grep -q 'listed non-scan flops are scan flops' $(SCAN_BAD_BUILD)/non_scan.log \
+	  || { echo "scan-shift-bad: scan flops listed as non-scan were not refused"; exit 1; }; \
+	  echo "scan-shift-bad: scan flops listed as non-scan were refused"
 
 # FOUR-STATE CHECK
 # The RTL list comes from design.json, as for synthesis, and the testbench

@@ -409,6 +409,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--args", required=True, help="plusargs for the shift testbench")
     parser.add_argument("--members", help="list of chain members in shift order")
+    parser.add_argument("--non-scan", nargs="*", default=[], help="plain flops that stay off the chains, as patterns")
     options = parser.parse_args()
 
     inputs, outputs = read_directions(options.cells)
@@ -434,8 +435,24 @@ def main():
                   + (", inverting" if parity else ""))
         member_lines += [f"{index} {name}" for name in members]
 
-    # Every flop and latch must sit on a chain.
-    stray = sorted(name for name, cell in netlist.cells.items() if FLOP.match(cell) and name not in claimed)
+    # Every flop and latch must sit on a chain, but for the listed non-scan
+    # flops, which must be plain flops and must exist.
+    non_scan = [re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+                for pattern in options.non_scan]
+    listed = sorted(name for name, cell in netlist.cells.items()
+                    if FLOP.match(cell) and any(p.fullmatch(name.lstrip("\\")) for p in non_scan))
+    wrong = [name for name in listed if SCAN_FLOP.match(netlist.cells[name]) or name in claimed]
+    if wrong:
+        failed = True
+        print(f"chains: FAIL, {len(wrong)} listed non-scan flops are scan flops or on a chain, first {', '.join(wrong[:3])}")
+    for pattern, compiled in zip(options.non_scan, non_scan):
+        if not any(compiled.fullmatch(name.lstrip("\\")) for name in listed):
+            failed = True
+            print(f"chains: FAIL, the non-scan pattern {pattern} matches no flop")
+    if listed:
+        print(f"chains: {len(listed)} listed non-scan flops left out, first {', '.join(listed[:3])}")
+    stray = sorted(name for name, cell in netlist.cells.items()
+                   if FLOP.match(cell) and name not in claimed and name not in listed)
     if stray:
         failed = True
         print(f"chains: FAIL, {len(stray)} flops or latches on no chain, first {', '.join(stray[:3])}")
