@@ -488,7 +488,9 @@ An event packet is a header word followed by ``count`` words.
        lost to lane skew after a core reset or a clear of ROUND_STATUS;
        later losses only count until the next clear. A clear in the cycle
        of a loss acts first, so that loss counts and raises the event. A
-       pending up or down report is sent before it
+       pending up or down report is sent before it. At most one code 3 event
+       waits to be sent, so a loss after a clear that comes while one still
+       waits raises no second event
 
 The start instant is n - 31 for the first instant n that qualifies. At
 10 dB SNR or more it lies within about 24 instants of the packet's first STF

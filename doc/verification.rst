@@ -63,6 +63,29 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
 ``model/chain.py`` runs the unit models end to end on a top-level case and
 checks the hard decisions against its truth.
 
+The round assembler, capture and command parser benches follow RTL 1.1.
+The round assembler bench runs each lane 60 core cycles late. One whole round
+is lost and counted, the code 3 event names the earlier lane, and the lanes
+then pair one instant apart with ROUND_STATUS [15:8] at -36 or 36. With lane
+0 late, the event stream is held from before the lanes come up, so that code
+3 waits behind lane 1's up report. Three dropped partial rounds must count
+nothing. A run in which lane 1 sends every second round loses 275 rounds. It
+holds one code 3 event while the stream stalls for five losses, saturates the
+count at 255, and takes a clear in the exact cycle of a loss (the count reads
+1 and the event is raised) and one between losses. The capture bench releases
+a lane reset with a round on the pins eight times, and once with the core
+still in reset. The words lost before the write side first runs must not be
+counted, but the words dropped in a core reset that follows must be. The
+command parser bench reads 0x0A, and it must get ERROR 3 for a READ reaching
+0x0B, for READ 0xFF with count 2, and for a WRITE reaching 0x09 or 0x0A. Each
+new check fails on RTL 1.0 or on a one-line mutant of RTL 1.1 made on a
+scratch copy. Not run at unit level: both lanes losing a round in the same
+cycle, R7-8 at power-up with words already on the pins, a lane reset that
+discards counts not yet at the core, and a skew loss while packets are open.
+A clear while a code 3 event still waits behind an up or down report, with
+another loss after it, raises no second event, because at most one waits;
+the interface states it, and no bench runs it.
+
 Protocol models
 ---------------
 
