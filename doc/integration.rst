@@ -514,6 +514,118 @@ its own, treating the reset pins as asynchronous and ``scan_in[0]`` and
 ``scan_in[1]`` as static in functional mode, and must not read their slack
 from the model.
 
+Release 1.1 and its ECO
+-----------------------
+
+Release 1.1 is the 1.0 layout with the RTL change of 1.1 made as a
+functional ECO, so the outline, the pins and their order, every cell of 1.0
+and its place, and the clock trees stay as they were. The sign-off
+command's ``frozen`` check compares the final layout with the routed 1.0
+base and passes with placement, pins, pin order, outline and clock trees
+kept. Only the ECO's new registers and spare flops are listed as changes to
+the trees. A top that integrated the 1.0 views takes the 1.1 netlists,
+GDS, SPEF, Liberty models and constraints in their place. The abstract
+keeps its outline and pins, and only its obstructions follow the new wires.
+
+The base is built by this flow from the 1.0 RTL, which is the current RTL
+with ``eco/rtl_1_1.patch`` reversed in ``build/base``. The ECO stage
+(``flow/eco_plan.py``, ``flow/eco.tcl``) then works as follows:
+
+* The synthesized 1.1 netlist is compared with the routed base at every
+  register, macro and port pin by 4,096 random patterns over the registers,
+  macros and ports. A pin whose value differs on any pattern is changed.
+  ``eco/forced_points.txt`` adds the pins that only rare inputs reach, each
+  named from a line of the RTL change.
+* Each changed pin gets its whole cone of 1.1 cells, rebuilt back to
+  registers, macros and ports, and reads them from the nearest buffer of
+  their net in the base. No base cell is removed, so the old cones stay in
+  place, unread.
+* New registers keep their names and are built as scan flops. The leaves of
+  the trees near them were full at the fanout limit of 8, so registers
+  within 60 um of each other share a new clock buffer, of the nearest leaf
+  buffer's master, on that leaf buffer's input net, one level up. Nine such
+  buffers feed the 33 new registers. Each new register joins a scan chain
+  next to a flop of its own tree.
+* Every base cell is locked and untouchable while the new cells are
+  legalized and repaired. Repair sizes and buffers the new cells and may
+  buffer a base net. The touched nets are routed again, the fill is placed
+  again around the new cells, and extracted hold is repaired once more if it
+  falls under 0.08 ns.
+
+The ECO's figures, from the plan report and from the sign-off command's
+``frozen`` check of the release run, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Register, macro and port pins compared
+     - 49,229
+   * - Changed register pins
+     - 448 (360 found by the patterns, 88 forced)
+   * - New registers
+     - 33 (31 on ``core_clk``, one on each lane clock)
+   * - Cells of the plan
+     - 1,530, new clock buffers included, 15,713 um\ :sup:`2`
+   * - Spare cells
+     - 252, 3,222 um\ :sup:`2`
+   * - Base pins rewired
+     - 481
+   * - Cells added, removed, resized and moved (``frozen``)
+     - 2,050, 0, 0 and 0
+   * - Nets rerouted (``frozen``)
+     - 3,879
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO adds twelve clusters of spare cells for later metal-only changes.
+A cluster sits at the median place of the cells of the units that
+``eco/spares.txt`` names, near those most likely to change and spread over
+the rest. Each holds 15 cells (two ``nand2``, two ``nor2``, two ``inv_2``,
+``and2``, ``or2``, ``xor2``, ``a21oi``, ``o21ai``, ``mux2``, ``buf_4`` and two
+``dfrbpq`` flops) and six ``tielo`` cells that hold every input low, six
+pins each. Outputs are open, the flops' clock and reset pins are tied low, and no
+spare is on a clock tree or in a scan chain. The 252 cells take
+3,222 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Units
+     - Place (um)
+   * - ``command``
+     - command parser, registers, command pins
+     - 1349, 1074
+   * - ``capture0``, ``capture1``
+     - lane captures
+     - 1654, 1841 and 2250, 1618
+   * - ``assembler``
+     - round assembler
+     - 1909, 1671
+   * - ``restart``
+     - restart controller
+     - 1169, 1157
+   * - ``detector0``, ``detector1``
+     - detector lanes
+     - 519, 1663 and 1445, 1644
+   * - ``fetch``
+     - sample fetch of both lanes
+     - 966, 1368
+   * - ``sync``, ``fft``, ``estimator``
+     - synchronizer, FFT, estimator
+     - 521, 987; 562, 329; 1834, 726
+   * - ``ports``
+     - event and FEC ports
+     - 1699, 57
+
+A metal-only change cuts a spare's input from its tie net and wires it to
+the logic, which takes new wires and vias only. The places above are the
+cluster centres before legalization, and a cell lies within a few rows of
+them (two spares of ``capture1`` moved 62 um).
+
 Not run and open points
 -----------------------
 
