@@ -52,6 +52,10 @@ proc eco_net {name} {
 }
 
 proc eco_inst {name master x y} {
+  # The base stores its instance names with escaped brackets, as read from
+  # Verilog, and a new instance must too, or DEF and SPEF readers take its
+  # brackets for a bus index and lose its pins.
+  set name [string map {[ \\[ ] \\]} $name]
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
