@@ -55,6 +55,14 @@ says.
        flop on an estimator leaf). New registers within 60 um now share a
        new buffer on the input net of the nearest leaf's buffer: 9 buffers
        for 33 registers.
+   * - Release run of ``071d0dd``
+     - sign-off ``parasitics`` failed: 117 nets with no or partial
+       parasitics, every one at a new register; stopped during ``drc``
+       after 22 checks had passed
+     - The base holds instance names as read from Verilog, with escaped
+       brackets, and the new registers had bare ones, which DEF and SPEF
+       readers took for bus indexes. New instances now take escaped
+       brackets, and ``parasitics``, ``frozen`` and ``routing`` pass.
    * - Final ECO
      - clean, see below
      -

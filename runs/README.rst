@@ -406,3 +406,57 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - 0
      - 0
      - 2,755,332 cells
+   * - 012 first ECO, cones reused by patterns
+     - working copy after ``9fb2f9d``
+     - ECO placement, repaired
+     - -6.86 before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 012 ECO, nets constant on every pattern tied
+     - working copy after ``9fb2f9d``
+     - ECO route; ``make equivalence`` failed
+     - +0.299
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - n/a
+   * - 012 ECO, new registers on distant leaves
+     - ``28205c5``
+     - ECO route; sign-off ``clocks`` failed on clock slew
+     - +0.305
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2,776,785 cells
+   * - 012 ECO with clock buffers (partial sign-off)
+     - ``86daa34``
+     - ECO route; frozen, clocks, slack, electrical, structure pass
+     - +0.305
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - n/a
+   * - 012 release run, stopped after ``parasitics`` failed
+     - ``071d0dd``
+     - sign-off (22 checks passed before it was stopped in ``drc``)
+     - +0.305
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - n/a
+   * - 013 release run of 1.1, whole sign-off (``runs/signoff.csv``)
+     - ``02d5c4e``
+     - sign-off, SIGNOFF PASS, and ``--release`` on the same build
+     - +0.305
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2,776,255 cells
