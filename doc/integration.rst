@@ -8,9 +8,9 @@ supply straps to the SoC grid. These notes give what the top must provide
 and what it can rely on. The ports and packet formats are in the interface
 specification (``doc/interface.rst``).
 
-The views and the figures below come from the release run of ``a6a9542``,
-which is ``make signoff`` on a clean checkout of that commit, unless a
-figure names another source. The sign-off status is in ``README.rst``
+The views and the figures below come from the release run of release 1.1,
+commit ``02d5c4e``, which is ``make signoff`` on a clean checkout of that
+commit, unless a figure names another source. The sign-off status is in ``README.rst``
 (Status).
 
 Outline and pins
@@ -80,7 +80,7 @@ corners are in the lane report (``doc/lane_report.rst``), which names the
 database it was measured on and the earliest and latest clock pin that set
 each skew. The reference arrivals of the rising edge,
 from ``build/views/work/func_*.arrivals`` and ``shift_*.arrivals`` of the
-release run of ``a6a9542``, are these:
+release run, are these:
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +90,13 @@ release run of ``a6a9542``, are these:
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.097, 2.318
-     - 1.320, 1.459
-     - 0.869, 0.960
+     - 2.109, 2.331
+     - 1.327, 1.467
+     - 0.876, 0.968
    * - ``scan_clk``
-     - 3.657, 4.042
-     - 2.170, 2.398
-     - 1.373, 1.518
+     - 3.690, 4.079
+     - 2.189, 2.419
+     - 1.385, 1.531
 
 Every slow-corner insertion and skew in the lane report is within the
 specification's limits. The top must balance its own ``core_clk`` tree to
@@ -257,9 +257,10 @@ The eight chains are stitched by location after global placement and
 balanced. A chain stays on one clock tree or crosses to another through a
 lockup latch, and no chain ends on a synchronizer's first stage.
 ``make scan-shift`` traces each chain from the routed DEF, prints its length
-and shift delay, and shifts patterns through all eight. In the release run
-of ``a6a9542`` it traced 23,699 scan flops in eight chains of 2,961 to 2,964
-flops, and shifted 3,220 bits of each of two seeds through every chain.
+and shift delay, and shifts patterns through all eight. In the release run it
+traced 23,732 scan flops in eight chains of 2,962 to 2,987 flops, and
+shifted 3,243 bits of each of two seeds through every chain. The 24 spare
+flops of the ECO are listed as non-scan and stay off the chains.
 Chains 0 and 1 start with nine lane capture flops that take ``scan_clk``
 through the lane's inverter and shift on its falling edge, so their shift
 delay is the chain length less one. Each of them holds one lockup latch, and
@@ -315,9 +316,9 @@ and east ends. The top must place no
 other TopMetal2 shape over the block, because a vertical strap or a signal
 there would cross straps of both nets.
 
-The sign-off ``power`` and ``ir`` checks of the release run of ``a6a9542``
-measured 135.1 mW on the sustained workload at the typical corner, and a
-static drop of 0.14% on VDD (1.67 mV) and 0.11% on VSS (1.35 mV). The
+The sign-off ``power`` and ``ir`` checks of the release run of 1.1
+measured 135.5 mW on the sustained workload at the typical corner, and a
+static drop of 0.14% on VDD (1.67 mV) and 0.11% on VSS (1.36 mV). The
 ``ir`` check feeds each net over the whole length of its TopMetal2 straps.
 The drop of the SoC grid down to the straps, and along them where the top feeds
 them only at their ends, adds to the block's, and the sum must stay within
@@ -486,11 +487,11 @@ Each model is placed alone in a wrapper with the block's port names, timed
 with the model constraints, and compared at every port, setup and hold,
 with the block timed with the same constraints. Neither side therefore has
 a derate or an uncertainty. The tolerance is 10 ps, because the model's
-tables interpolate slew and load. In ``make views`` on the release run's
-database of ``a6a9542``, run again with the model constraints above, each
-corner compared 336 port checks, and the largest difference was 2.7 ps at
-the slow corner (``fec_data[48]`` hold, model pessimistic), 0.2 ps at the
-typical and 0.3 ps at the fast corner. The results are in
+tables interpolate slew and load. In the release run of 1.1 each corner
+compared 336 port checks, and the largest difference was 2.7 ps at the slow
+corner (``fec_data[48]`` hold, model pessimistic), 0.2 ps at the typical
+and 0.3 ps at the fast corner, as on the 1.0 database with the same model
+constraints. The results are in
 ``build/views/check_model_*.txt``. ``make views-bad`` feeds the comparison
 spoilt copies of the model's slacks, and the constraints check spoilt
 copies of the model constraints, the standalone constraints and a missing

@@ -424,6 +424,18 @@ states yet.
 Mutants
 -------
 
+The release run of release 1.1, commit ``02d5c4e`` (record
+``runs/013_release_1_1.rst``), caught 26 of 30 mutants over all modules and
+14 of 20 in control logic, against bars of 26 and 14, with the block-level
+testbench alone, and proved seven more equivalent. The draw is that of 1.0,
+and no survivor lies in the logic that RTL 1.1 added. One mutant that 1.0
+caught survives on 1.1: the first stage of lane 1's reset synchronizer
+stuck at 1. On 1.0 the lane left reset one edge early, took the word on
+the pins at release and counted it as dropped. RTL 1.1 no longer counts
+words before the write side first runs (R7-8), which was the only effect
+the bench saw, and no run yet shows the early release. It is listed here
+until a test sees it.
+
 The release run of ``a6a9542`` (``make signoff``, record
 ``runs/011_release.rst``) caught 26 of 30 mutants over all modules and 15 of
 20 in control logic, against bars of 26 and 14, with the block-level
@@ -475,6 +487,8 @@ The survivors in control logic:
   LTF1 frame start and the front's job drop between the two antenna passes.
   Each needs an event a few cycles inside a unit that no port sequence can
   place.
+* On RTL 1.1, the first stage of lane 1's reset synchronizer stuck at 1
+  (see above).
 
 Open findings
 ~~~~~~~~~~~~~
