@@ -1,31 +1,16 @@
 # BASE LAYOUT
-# The base is the 1.0 layout, built by this flow from the 1.0 RTL. That RTL
-# is the current RTL with the ECO's change reversed: eco/rtl_1_1.patch is
-# taken back out of a copy of rtl/ in the build. A patch that no longer
-# reverses cleanly stops the build.
-ECO_RTL_PATCH = $(CURDIR)/eco/rtl_1_1.patch
+# The base is the 1.0 layout, built by this flow from the frozen RTL in rtl/.
 BASE_BUILD = $(CURDIR)/build/base
-BASE_RTL_DIR = $(BASE_BUILD)/rtl
 BASE_FLOW_BUILD = $(BASE_BUILD)/$(DESIGN_NAME)
 BASE_RESULTS = $(BASE_FLOW_BUILD)/results
-BASE_VERILOG_FILES = $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(VERILOG_FILES))
-
-$(BASE_BUILD)/rtl.sha: FORCE
-	$(call content_stamp,$(sort $(wildcard $(CURDIR)/rtl/*)) $(ECO_RTL_PATCH),)
-
-$(BASE_RTL_DIR)/reversed: $(BASE_BUILD)/rtl.sha
-	rm -rf $(BASE_RTL_DIR)
-	cp -r $(CURDIR)/rtl $(BASE_RTL_DIR)
-	cd $(BASE_BUILD) && patch -R -p1 -s --no-backup-if-mismatch < $(ECO_RTL_PATCH) \
-	  || { echo "eco: $(ECO_RTL_PATCH) does not reverse onto rtl/"; exit 1; }
-	touch $@
 
 # make base-TARGET runs TARGET of the flow on the base, such as base-final
 # or base-check-floorplan.
-BASE_MAKE = $(MAKE) --no-print-directory ECO=0 FLOW_BUILD=$(BASE_FLOW_BUILD) VERILOG_FILES="$(BASE_VERILOG_FILES)"
+BASE_MAKE = $(MAKE) --no-print-directory ECO=0 FLOW_BUILD=$(BASE_FLOW_BUILD) SIGNOFF_CONFIG=$(BASE_SIGNOFF_CONFIG) \
+  VIEWS_DIR=$(BASE_BUILD)/views SIGNOFF_OUT=$(BASE_BUILD)/signoff
 .PHONY: base base-%
 base: base-final
-base-%: $(BASE_RTL_DIR)/reversed
+base-%:
 	$(BASE_MAKE) $*
 
 # ECO
@@ -74,23 +59,6 @@ $(STAMP_DIR)/5_route.sha: $(ECO_PATCH) $(ECO_SPARES_PATCH) FORCE
 $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(REPORTS_DIR)/5_route.rpt &: $(STAMP_DIR)/5_route.sha
 	@mkdir -p $(REPORTS_DIR)
 	$(call run_layout,$(SCRIPTS_DIR)/eco.tcl,$(LOG_DIR)/5_route.log)
-
-# A patch that does not fit the RTL must stop the base. A copy of the patch
-# with the first line that it adds changed is reversed onto a copy of rtl/
-# and must fail.
-ECO_BAD_DIR = $(FLOW_BUILD)/eco_reverse_bad
-.PHONY: eco-reverse-bad
-eco-reverse-bad:
-	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
-	cp -r $(CURDIR)/rtl $(ECO_BAD_DIR)/rtl
-	awk '!done && /^\+[^+]/ { print "+spoilt" substr($$0, 2); done = 1; next } { print }' $(ECO_RTL_PATCH) \
-	  > $(ECO_BAD_DIR)/bad.patch
-	@! cmp -s $(ECO_RTL_PATCH) $(ECO_BAD_DIR)/bad.patch || { echo "eco-reverse-bad: the patch was not spoilt"; exit 1; }
-	@if (cd $(ECO_BAD_DIR) && patch -R -p1 -s --no-backup-if-mismatch --dry-run < bad.patch) > $(ECO_BAD_DIR)/patch.log 2>&1; then \
-	  echo "eco-reverse-bad: the spoilt patch reversed"; exit 1; \
-	else echo "eco-reverse-bad: the spoilt patch was refused: $$(head -1 $(ECO_BAD_DIR)/patch.log)"; fi
-	@(cd $(ECO_BAD_DIR) && patch -R -p1 -s --no-backup-if-mismatch --dry-run < $(ECO_RTL_PATCH)) \
-	  || { echo "eco-reverse-bad: the true patch does not reverse either"; exit 1; }
 
 # PICTURE
 # The routed ECO layout with every cell that the base lacks in red and the

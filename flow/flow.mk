@@ -1,6 +1,5 @@
 FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 include $(CURDIR)/flow/config.mk
-include $(CURDIR)/tools/tools.mk
 
 # FOLDERS
 FLOW_BUILD ?= $(CURDIR)/build/$(DESIGN_NAME)
@@ -13,13 +12,22 @@ STAMP_DIR = $(FLOW_BUILD)/stamps
 
 # SOURCES
 # The RTL list comes from design.json, so that synthesis, simulation and
-# sign-off read the same files.
+# sign-off read the same files. The frozen 1.0 design is read where it
+# stands. Release 1.1 reads a copy in the build with the ECO's patches
+# applied (flow/eco_source.mk), and every step that reads the RTL first
+# makes that copy ($(RTL_READY)).
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))' 2>/dev/null)
-ifeq ($(origin VERILOG_FILES),undefined)
+include $(CURDIR)/flow/eco_source.mk
+ifeq ($(ECO),1)
+VERILOG_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(call design_list,files))
+RTL_READY = $(ECO_SOURCE_READY)
+else
 VERILOG_FILES := $(call design_list,files)
-VERILOG_INCLUDE_DIRS := $(call design_list,inc)
 endif
+VERILOG_INCLUDE_DIRS := $(call design_list,inc)
 export VERILOG_FILES VERILOG_INCLUDE_DIRS
+
+include $(CURDIR)/tools/tools.mk
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs or settings changes. The
@@ -41,7 +49,7 @@ LAYOUT_KIT = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(RC_FIL
 # SYNTHESIS
 synth: $(RESULTS_DIR)/1_synth.v
 
-$(STAMP_DIR)/1_synth.sha: FORCE
+$(STAMP_DIR)/1_synth.sha: $(RTL_READY) FORCE
 	$(call content_stamp,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SLOW_LIB_FILES) $(TECH_LEF),$(call settings,DESIGN_NAME DONT_USE_CELLS VERILOG_INCLUDE_DIRS SYNTH_KEEP_MODULES))
 
 $(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.sha

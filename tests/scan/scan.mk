@@ -58,7 +58,7 @@ XCHECK_THREADS ?= 3
 XCHECK_REPORT = grep -E '^(xcheck|BENCH|LANE_STATUS|core reset)| FAIL ' $(1) | head -30; \
   echo "$$(grep -c '^ERROR' $(1)) error messages from the RTL and the testbench ($(1))"
 
-$(XCHECK_BUILD)/files.f: $(CURDIR)/design.json $(CURDIR)/tests/xcheck/xcheck.f
+$(XCHECK_BUILD)/files.f: $(CURDIR)/design.json $(CURDIR)/tests/xcheck/xcheck.f $(RTL_READY)
 	@mkdir -p $(@D)
 	@test -n "$(VERILOG_FILES)" || { echo "xcheck: design.json gives no RTL files"; exit 1; }
 	@printf '%s\n' $(VERILOG_FILES) '-f tests/xcheck/xcheck.f' > $@
