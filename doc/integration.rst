@@ -153,7 +153,7 @@ Port timing
      - ``scan_clk`` reference arrival
 
 The budgets are set in ``constraints/func.sdc`` and ``constraints/shift.sdc``
-and held by the port entries of ``signoff/umbriel_pcr.toml``. Every input is
+and held by the port entries of ``signoff/umbriel_pcr_eco.toml``. Every input is
 driven by the equivalent of ``sg13g2_buf_2``, every output carries 20 fF, and
 every port is registered at the pin. ``scan_mode`` and ``scan_en`` are static
 and held by case analysis in each mode. In shift mode the tester drives
@@ -528,8 +528,9 @@ the trees. A top that integrated the 1.0 views takes the 1.1 netlists,
 GDS, SPEF, Liberty models and constraints in their place. The abstract
 keeps its outline and pins, and only its obstructions follow the new wires.
 
-The base is built by this flow from the 1.0 RTL, which is the current RTL
-with ``eco/rtl_1_1.patch`` reversed in ``build/base``. The ECO stage
+The base is built by this flow from the frozen 1.0 RTL in ``rtl/``, and
+RTL 1.1 is that RTL with ``eco/rtl_1_1.patch`` applied to a copy in
+``build/eco/source``. The ECO stage
 (``flow/eco_plan.py``, ``flow/eco.tcl``) then works as follows:
 
 * The synthesized 1.1 netlist is compared with the routed base at every

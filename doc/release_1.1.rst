@@ -35,9 +35,11 @@ What changed from 1.0
 The ECO
 -------
 
-The base is the 1.0 layout, rebuilt by the same flow from the 1.0 RTL,
-which is the current RTL with ``eco/rtl_1_1.patch`` reversed in the build.
-Rebuilt so, it is identical to the 1.0 release layout. The ECO stage
+The base is the 1.0 layout, rebuilt by the same flow from the frozen RTL in
+``rtl/``. Rebuilt so, it is identical to the 1.0 release layout. RTL 1.1 and
+its bench are the frozen ones with ``eco/rtl_1_1.patch`` and
+``eco/bench_1_1.patch`` applied to a copy in the build, and the ECO is
+signed off with its own configuration, ``signoff/umbriel_pcr_eco.toml``. The ECO stage
 synthesizes RTL 1.1, finds the changed register pins, rebuilds their cones,
 adds the new registers on their clock trees and in the scan chains, adds
 twelve clusters of spare cells, repairs what the change touches with every
@@ -128,7 +130,8 @@ Release 1.0
 
 Release 1.0 stays buildable: ``make signoff`` on a checkout of ``a6a9542``
 builds and signs it off as before, and in this repository ``make base``
-builds its layout from the 1.0 RTL.
+builds its layout from the frozen RTL in ``rtl/`` and ``make base-signoff``
+signs it off with ``signoff/umbriel_pcr.toml``.
 
 What stays open
 ---------------

@@ -8,6 +8,12 @@ self-checking testbench written from the interface specification (``doc/interfac
 is run, how, and what is not run yet. Current results stand in the README and
 in ``signoff/pending``.
 
+The benches of release 1.1 are those of the frozen 1.0 design with
+``eco/bench_1_1.patch`` applied, in the same copy in ``build/eco/source`` as
+the patched RTL. ``make unit``, ``make bench`` and the sign-off configuration
+``signoff/umbriel_pcr_eco.toml`` run that copy; ``make base-unit`` and
+``make base-bench`` run the frozen benches on the frozen RTL in place.
+
 Unit level
 ----------
 
