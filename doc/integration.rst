@@ -746,6 +746,137 @@ The tile measured 0.071% (0.852 mV on VDD) in run 019. The top has not been
 routed, so its drop to the tile pins, and with it the sum at the worst tile
 cell, is not measured yet.
 
+Utilization per level
+---------------------
+
+Each level of the six-lane design is measured from a DEF of its own flow.
+``make tile-utilization`` reads the tile's final DEF, and
+``make top-utilization`` the top's final DEF once the top is routed and its
+placed DEF until then. ``TILE_UTILIZATION_DEF`` or ``TOP_UTILIZATION_DEF``
+names another DEF, and the first line of the output says which DEF and
+stage were read. The report goes to the level's reports folder as
+``level_utilization_<DEF name>.rpt``. The DEF is read as it stands, so a
+file cut short by a run that is rewriting it stops the measurement.
+
+Standard cells are the instances of LEF class CORE, with the antenna, tie
+and well-tap cells. Fill and decap cells are left out, as in the flat
+block's check. The core is the box of the rows and the macros. At the top
+the tiles count with their 40 um halos, where no cell of the top may stand,
+and the SRAMs' halos belong to the top's free area, as in the floorplan. A
+region holds the cells whose middle lies in it and the part of each SRAM
+inside it, over its area less the tile halos in it. The regions are those
+that the top's floorplan wrote beside the DEF, and they must meet the
+DEF's core edges.
+
+The limits are the densities that the floorplan scripts size each level
+for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Source
+   * - Tile: cells and ring over the core
+     - 63% +- 5
+     - ``CORE_UTILIZATION`` and ``UTILIZATION_TOLERANCE`` of
+       ``flow/tile/config.mk``. ``flow/tile/floorplan.tcl`` sizes the tile's
+       height for the synthesized cells, grown by a quarter, and the ring at
+       63%, the utilization target of the specification.
+   * - Top: cells and SRAMs over the core less the tiles with halos
+     - 63% +- 5
+     - ``CORE_UTILIZATION`` and ``UTILIZATION_TOLERANCE`` of
+       ``flow/config.mk``, which ``flow/top/config.mk`` includes.
+       ``flow/top/floorplan.tcl`` sizes the top's own share at 63%
+       (specification, Floorplan, Six-lane top).
+   * - Channel
+     - at most 60%
+     - ``CHANNEL_DENSITY`` of ``flow/top/config.mk``, at which
+       ``flow/top/floorplan.tcl`` sizes the channel's rows. The
+       specification lets the channel be emptier than the rest of the core,
+       never denser.
+   * - East strip and south region
+     - 63% +- 10
+     - ``CORE_UTILIZATION`` and ``REGION_DENSITY_TOLERANCE`` of
+       ``flow/config.mk``, the band in which the floorplan check holds the
+       regions.
+   * - Macros
+     - the ring in the tile; at the top six tiles, three channel-estimate
+       banks, two FFT buffers, the covariance memory and the stream state
+     - the macros that ``flow/tile/floorplan.tcl`` and
+       ``flow/top/floorplan.tcl`` place
+
+The figures below are from ``make tile-utilization`` and
+``make top-utilization`` at commit ``c3b76fa``, on copies of the tile's
+final DEF and the top's placed DEF as their build folders held them. The
+top's layout was being run again at the time, so its figures are those of
+that placement and not of run 016 or 017. Its core is 3827.52 x 3054.24 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+     - Cells (um\ :sup:`2`)
+     - Macros (um\ :sup:`2`)
+     - Utilization
+     - Limit
+   * - Tile, final DEF: core
+     - 839,532
+     - 367,732 (23,347 cells)
+     - 150,102 (ring)
+     - 61.7%
+     - 63% +- 5
+   * - Top, placed DEF: core with the tiles
+     - 11,690,165
+     - 2,760,782 (156,541 cells)
+     - 6,029,543
+     - 75.2%
+     - none
+   * - Top: core less the tiles with halos
+     - 5,617,188
+     - 2,760,782
+     - 753,417 (7 SRAMs)
+     - 62.6%
+     - 63% +- 5
+   * - Top: channel
+     - 563,016
+     - 303,965
+     - 0
+     - 54.0%
+     - at most 60%
+   * - Top: east strip
+     - 3,008,772
+     - 1,409,985
+     - 543,488
+     - 64.9%
+     - 63% +- 10
+   * - Top: south region
+     - 2,031,571
+     - 1,041,692
+     - 209,929
+     - 61.6%
+     - 63% +- 10
+
+Every item passes. The six tiles take 5,276,126 um\ :sup:`2`, and
+6,072,977 um\ :sup:`2` with their halos. 303 of the top's cells
+(5,140 um\ :sup:`2`) lie in none of the three regions: in the 20 um west
+corridor and in the column of rows between the tile halos and the east
+strip, at the channel's height. The regions file does not cover those rows,
+so they are reported and not judged. The whole core's 75.2% with the tiles
+has no limit of its own.
+
+``make tile-utilization-bad`` and ``make top-utilization-bad`` write faulty
+copies of the same DEFs (``tests/cases/utilization_bad``), and each must be
+rejected on its own item: the ring or tile 5 taken out (macros), the tile's
+cells copied in place up to 71.0% (utilization), south region cells moved
+into the channel up to 65.0% (channel), a DEF cut off inside its
+components and a missing DEF (no measurement). All four cases of each
+level are rejected.
+
+The top has no final DEF yet, so its routed utilization is not measured,
+and the tile was measured at its final stage only.
+
 Not run and open points
 -----------------------
 

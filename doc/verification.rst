@@ -764,6 +764,93 @@ on an unknown value takes one branch, so an unknown can be hidden there that
 a four-state run of the netlist would show. No netlist is run in four
 states yet.
 
+Four-state check at six lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xcheck12`` runs the same testbench on the six-lane top. The RTL list
+and the ``UMBRIEL_LANES=6`` define come from ``designs/umbriel_pcr12.json``,
+so the six lane tiles and the twelve-channel sizes are what is simulated.
+The testbench takes the channel count from ``ID``, as at two lanes, and
+sends twelve channel words a round on each lane. Two modules of
+``tests/xcheck/`` are bound into the design:
+
+* ``xcheck_tile_pins``, in every ``umbriel_lane_tile``. From the fifth core
+  cycle after the core reset is released, the tile's ``rst_n`` must be high
+  and every control pin in both directions known: the valids, readies,
+  request and grant, the instant tick, the seek loads, ``flag_open``, the
+  ring fill, the configuration, ``lane_id`` and the scan pins. The fields
+  of a ring write, an instant, an abort, a seek, a flag, a fetch and a drop
+  must be known while their valid is high.
+* ``xcheck_end_state``, in the testbench. It dumps the whole design once,
+  two instants after the last round, and ``tests/xcheck/xcheck12.py`` lists
+  every signal left unknown there by unit
+  (``build/checks12/xcheck12/unknown_state.txt``).
+
+The run passes only with ``BENCH PASS``, 12 channels read from ``ID``, the
+pin checks of tiles 0 to 5 each run under traffic (ring writes, and one tick
+per instant of the testbench) and no unknown pin. It takes about 2 s. The
+figures below are from ``make xcheck12`` at commit ``ebf3e76``, seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Channels read from ``ID``
+     - 12
+   * - Tiles checked, cycles each
+     - 6, 7,021
+   * - Ring writes and instants, each tile
+     - 128, 64
+   * - Unknown block outputs, outputs active in reset
+     - 0, 0
+   * - Unknown tile pins
+     - 0
+   * - Signals unknown after the traffic
+     - 1,299 of 7,673
+
+``make xcheck12-bad`` runs two faulty inputs, each of which must fail for
+its own reason:
+
+* The core reset is never asserted (``+skip_core_reset``). The testbench
+  fails on ``cmd_ready`` at cycle 2, as at two lanes. It ends at its
+  twentieth failure, in cycle 6, before the pin checks start, and a tile
+  checked for no cycle fails the run too.
+* ``tests/xcheck/xcheck_tile_fault.sv`` drives tile 3's ``flag_open``
+  unknown for 8 cycles, 1,000 cycles after the reset. The block's outputs
+  stay known and the testbench passes, while tile 3's pin check, and no
+  other, reports ``xcheck_tb.dut.g_lane[3].u_tile.flag_open`` 8 times.
+
+The signals left unknown after the traffic are these:
+
+* In every tile the detector's autocorrelation sums become unknown at the
+  first judgement (core cycle 3,647, about 33 instants into the traffic)
+  and stay so to the end of the run, and with them the per-channel decision
+  state ``u_detector.u_decision.quiet`` and the metrics it is judged on
+  (``u_detector.u_metrics.power``, ``flag_sum_re``, ``flag_sum_im``, the
+  ``judge_*`` and ``pass_*`` signals). A trial run of 300 instants, outside
+  the check, ended with the same state unknown. The first unknown is the
+  ring's read data at core cycle 529, a word that was not written since
+  power-up, which the SRAM model reads as unknown. A sliding sum that has
+  taken in such a product keeps the unknown. The tile pins and the block's
+  outputs stay known only because an ``if`` on an unknown takes one branch
+  in RTL, and a four-state netlist run may carry it further. Whether a
+  stable power-up content of the ring cancels out of the sums is not shown
+  by this run. The two-lane run ends with the same signals unknown in its
+  two tiles.
+* The only unknown state of the six-lane top that the two-lane block does
+  not show is the datapath of the synchronizer's burst engines
+  (``u_synchronizer.g_timing_engine[*].u_engine``, 228 signals), which take
+  the place of the two-lane timing path. No burst reaches them, because no
+  preamble is sent.
+* The rest lies in datapaths that no packet reaches (the FFT pipeline, the
+  rotators, the estimator's front end, weights and output) and in the data
+  of transfers whose valid stays low.
+
+No preamble is sent at six lanes either, so no flag, fetch or drop is
+valid and their fields are never checked. Unpacked arrays and the SRAM
+contents are left out of the listing.
+
 Mutants
 -------
 
