@@ -247,13 +247,11 @@ def measure(design, masters, row_height, level, tile_master):
             "missing": missing, "extra": extra}
 
 
-def row(name, region_area=None, count=None, cells=None, srams=None, utilization=None):
+def row(name, region_area=None, count=None, cells=None, macros=None, utilization=None):
     def field(value, width, form):
         return f"{'' if value is None else format(value, form):>{width}s}"
     return (f"{name:22s}{field(region_area, 13, ',.0f')}{field(count, 9, ',d')}{field(cells, 13, ',.0f')}"
-            f"{field(srams, 13, ',.0f')}{field(utilization, 12, '.1f')}")
-
-
+            f"{field(macros, 13, ',.0f')}{field(utilization, 12, '.1f')}").rstrip()
 
 
 class Report:
@@ -275,7 +273,7 @@ def judge_tile(measured, report, details):
     tolerance = number("UTILIZATION_TOLERANCE")
     report.item("utilization", abs(utilization - target) <= tolerance,
                 f"{utilization:.1f}% of the core, aimed at {target:.0f} +- {tolerance:.0f}")
-    details += [row("core", area(core), cells=cell_area, srams=macro_area, utilization=utilization),
+    details += [row("core", area(core), cells=cell_area, macros=macro_area, utilization=utilization),
                 row("standard cells", cell_area, len(measured["cells"])),
                 row("ring", macro_area, len(measured["macros"]))]
     return utilization
