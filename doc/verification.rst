@@ -834,10 +834,15 @@ The signals left unknown after the traffic are these:
   power-up, which the SRAM model reads as unknown. A sliding sum that has
   taken in such a product keeps the unknown. The tile pins and the block's
   outputs stay known only because an ``if`` on an unknown takes one branch
-  in RTL, and a four-state netlist run may carry it further. Whether a
-  stable power-up content of the ring cancels out of the sums is not shown
-  by this run. The two-lane run ends with the same signals unknown in its
-  two tiles.
+  in RTL, and a four-state netlist run may carry it further. In three
+  trial runs outside the check, the rings of tiles 0 and 4 were filled with
+  three different random contents before the run. All three ended with the
+  same sums and decision state, so a stable power-up content leaves the
+  sums exact by the end of the run, and the unknown comes from the model's
+  unwritten words alone. The judgements between instants 33 and 64 were not
+  compared. While it stays, no unknown that a fault of the decision logic
+  might make can be seen there. The two-lane run ends with the same signals
+  unknown in its two tiles.
 * The only unknown state of the six-lane top that the two-lane block does
   not show is the datapath of the synchronizer's burst engines
   (``u_synchronizer.g_timing_engine[*].u_engine``, 228 signals), which take
