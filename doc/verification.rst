@@ -840,9 +840,9 @@ The signals left unknown after the traffic are these:
   same sums and decision state, so a stable power-up content leaves the
   sums exact by the end of the run, and the unknown comes from the model's
   unwritten words alone. The judgements between instants 33 and 64 were not
-  compared. While it stays, no unknown that a fault of the decision logic
-  might make can be seen there. The two-lane run ends with the same signals
-  unknown in its two tiles.
+  compared. While the sums stay unknown, the check cannot see an unknown
+  that the decision logic itself might make. The two-lane run ends with the
+  same signals unknown in its two tiles.
 * The only unknown state of the six-lane top that the two-lane block does
   not show is the datapath of the synchronizer's burst engines
   (``u_synchronizer.g_timing_engine[*].u_engine``, 228 signals), which take
