@@ -833,8 +833,8 @@ The signals left unknown after the traffic are these:
   ring's read data at core cycle 529, a word that was not written since
   power-up, which the SRAM model reads as unknown. A sliding sum that has
   taken in such a product keeps the unknown. The tile pins and the block's
-  outputs stay known only because an ``if`` on an unknown takes one branch
-  in RTL, and a four-state netlist run may carry it further. In three
+  outputs stay known, but an ``if`` on an unknown takes one branch in RTL,
+  so a four-state netlist run may carry it further. In three
   trial runs outside the check, the rings of tiles 0 and 4 were filled with
   three different random contents before the run. All three ended with the
   same sums and decision state, so a stable power-up content leaves the
