@@ -8,6 +8,8 @@ include tests/lanes/lanes.mk
 include flow/views.mk
 include flow/tile.mk
 include flow/top.mk
+include tests/xcheck/xcheck12.mk
+include checks/levels.mk
 -include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/umbriel_pcr.toml

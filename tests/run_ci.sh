@@ -52,6 +52,8 @@ step unit-tests "" make unit
 step lanes "" make lanes-check
 step four-state "" make xcheck
 step four-state-bad "" make xcheck-bad
+step four-state-six-lanes "" make xcheck12
+step four-state-six-lanes-bad "" make xcheck12-bad
 step cells-two-lane "" make check-two-lane-cells
 step cells-two-lane-bad "" make check-two-lane-cells-bad
 
@@ -60,6 +62,8 @@ step tile-flow "" make tile-final
 step tile-size "" make size-tile
 step tile-floorplan-check "" make tile-floorplan-check
 step tile-floorplan-check-bad "" make tile-floorplan-check-bad
+step tile-utilization "" make tile-utilization
+step tile-utilization-bad "" make tile-utilization-bad
 step tile-signoff-early "" make tile-signoff-early
 step tile-routed-design "" make tile-routed-check
 step tile-views "" make tile-views
@@ -71,6 +75,8 @@ step top-flow "" make top-place
 step top-size "" make size-twelve
 step top-floorplan-check "" make top-check-floorplan
 step top-floorplan-check-bad "" make top-check-floorplan-bad
+step top-utilization "" make top-utilization
+step top-utilization-bad "" make top-utilization-bad
 step top-placed-timing "" make top-placed-timing
 step top-flat-timing "" make top-flat-timing
 step top-flat-timing-bad "" make top-flat-timing-bad
