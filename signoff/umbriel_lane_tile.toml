@@ -95,3 +95,11 @@ load_ff = 20
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the tile has no clock mux and no reset synchronizer of its own: the top selects the scan clock and holds the tile's reset inactive in shift mode, so the pin only keeps the tile's test pins alike at both levels"
+
+# TILE BENCH
+# The tile's own bench drives its pins with cases from the lane model and
+# checks flags, samples, drops and aborts at the pins (make tile-bench).
+[[extra_bench]]
+top = "umbriel_lane_tile_tb"
+files = ["tb/tile/umbriel_lane_tile_tb.sv"]
+plusargs = ["+case=tile_weak", "+case=tile_ramp", "+case=tile_hold", "+case=tile_queue", "+case=tile_skip", "+fetch"]
