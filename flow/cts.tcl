@@ -48,7 +48,42 @@ detailed_placement
 # of the register tree like any flop. The library's fanout limit of 8 binds
 # the leaves, and the skew bound keeps the builder from trading skew for
 # timing.
+# CLOCK SPINES
+# A level may open rows for the tree that placement did not have.
+if {[file exists $::env(SCRIPTS_DIR)/clock_spines.tcl]} {
+  source $::env(SCRIPTS_DIR)/clock_spines.tcl
+  add_clock_spines
+}
+
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+
+# CLOCK PORT TO ROOT
+# The builder drives the core clock mux, its one sink on the port's net,
+# from an sg13g2_inv_1, which with the mux took 0.6 ns at the slow corner
+# before the tree had begun. The buffers and inverters between such a port
+# and the first other cell are sized up. The shift is the same for every
+# sink, so skew is kept.
+if {[info exists ::env(CLOCK_ROOT_PORTS)]} {
+  set block [ord::get_db_block]
+  foreach port $::env(CLOCK_ROOT_PORTS) {
+    set resized 0
+    set net [[$block findBTerm $port] getNet]
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![regexp {^(sg13g2_(?:buf|inv))_\d+$} [[$inst getMaster] getName] -> kind]} break
+      set strong [[ord::get_db] findMaster ${kind}_$::env(CLOCK_ROOT_DRIVE)]
+      if {[$inst getMaster] ne $strong} {
+        $inst swapMaster $strong
+        incr resized
+      }
+      set net [[$inst findITerm [expr {$kind eq "sg13g2_inv" ? "Y" : "X"}]] getNet]
+    }
+    puts "cts: $resized cells resized between $port and its root"
+  }
+  detailed_placement
+}
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean clock arrival at the registers, which

@@ -81,7 +81,7 @@ $(RESULTS_DIR)/2_3_scan_replace.odb: $(STAMP_DIR)/2_3_scan_replace.sha
 
 PDN_SETTINGS = PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_MACRO_STRAP_WIDTH PDN_MACRO_STRAP_PITCH
 $(STAMP_DIR)/2_4_pdn.sha: $(RESULTS_DIR)/2_3_scan_replace.odb FORCE
-	$(call content_stamp,$< $(SCRIPTS_DIR)/pdn.tcl $(LAYOUT_KIT),$(call settings,$(PDN_SETTINGS)))
+	$(call content_stamp,$< $(SCRIPTS_DIR)/pdn.tcl $(wildcard $(SCRIPTS_DIR)/clock_spines.tcl) $(LAYOUT_KIT),$(call settings,$(PDN_SETTINGS)))
 
 $(RESULTS_DIR)/2_4_pdn.odb: $(STAMP_DIR)/2_4_pdn.sha
 	$(call run_layout,$(SCRIPTS_DIR)/pdn.tcl,$(LOG_DIR)/2_4_pdn.log)
@@ -144,9 +144,9 @@ $(REPORTS_DIR)/3_place.png: $(STAMP_DIR)/3_place_image.sha
 # CLOCK TREE
 cts: $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/4_cts.rpt
 
-CTS_SETTINGS = CTS_CLUSTER_SIZE LANE_CLOCK_MUXES LANE_SHIFT_DELAY_CELLS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS = CTS_CLUSTER_SIZE CLOCK_ROOT_PORTS CLOCK_ROOT_DRIVE LANE_CLOCK_MUXES LANE_SHIFT_DELAY_CELLS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 $(STAMP_DIR)/4_cts.sha: $(RESULTS_DIR)/3_3_place.odb FORCE
-	$(call content_stamp,$< $(SCRIPTS_DIR)/cts.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE),$(call settings,$(CTS_SETTINGS)))
+	$(call content_stamp,$< $(SCRIPTS_DIR)/cts.tcl $(wildcard $(SCRIPTS_DIR)/clock_spines.tcl) $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE),$(call settings,$(CTS_SETTINGS)))
 
 $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(REPORTS_DIR)/4_cts.rpt &: $(STAMP_DIR)/4_cts.sha
 	@mkdir -p $(REPORTS_DIR)

@@ -3,7 +3,7 @@
 # file and build folder. Its stage scripts are the flat block's, except those
 # that flow/top/ holds under the same name, and the rules read them from a
 # folder of links to both.
-TOP_BUILD = $(CURDIR)/build/umbriel_pcr12
+TOP_BUILD ?= $(CURDIR)/build/umbriel_pcr12
 TOP_SCRIPTS = $(TOP_BUILD)/scripts
 TOP_DESIGN_FILE = designs/umbriel_pcr12.json
 top_make = $(MAKE) --no-print-directory FLOW_CONFIG=$(CURDIR)/flow/top/config.mk DESIGN_FILE=$(TOP_DESIGN_FILE) \
@@ -135,6 +135,68 @@ top-flat-timing-bad-level: $(FLAT_DIR)/tile.v
 	@if ( $(call flat_link,$(FLAT_DIR)/top,$(FLAT_DIR)/tile,$(FLAT_BAD_CASES)/lane_clock_only.sdc,$(FLAT_BAD_DIR)/lane_clock_only.rpt,$(LOG_DIR)/flat_timing_lane_clock_only.log) ); \
 	  then echo "lane clock alone: PASSED A BAD INPUT"; exit 1; \
 	  else echo "lane clock alone: rejected, $$(grep -m1 'flat timing:' $(LOG_DIR)/flat_timing_lane_clock_only.log)"; fi
+
+# FLAT TIMING OF THE ROUTED LEVELS
+# The top's and the tile's final netlists with their extracted wires, scaled
+# as sign-off scales them, in one session for each corner and mode. The
+# judgement fails on any negative setup or hold slack, and the report sets
+# the worst paths across the tile boundary beside the top's own figures
+# through the tile's Liberty at its detailed route.
+FLAT_ROUTED_DIR = $(TOP_BUILD)/flat_timing_routed
+FLAT_ROUTED_TILE_NETLIST ?= $(CURDIR)/build/umbriel_lane_tile/results/6_final.v
+FLAT_ROUTED_TILE_SPEF ?= $(CURDIR)/build/umbriel_lane_tile/results/5_route.spef
+FLAT_ROUTED_CORNERS = slow fast
+FLAT_ROUTED_MODES = func shift
+flat_routed_libs_slow = $(filter-out %/$(TILE_MASTER)_slow.lib,$(SLOW_LIB_FILES))
+flat_routed_libs_fast = $(filter-out %/$(TILE_MASTER)_fast.lib,$(FAST_LIB_FILES))
+flat_routed_sdc_func = $(SDC_FILE)
+flat_routed_sdc_shift = $(SDC_SHIFT_FILE)
+FLAT_ROUTED_REPORTS = $(foreach mode,$(FLAT_ROUTED_MODES),$(foreach corner,$(FLAT_ROUTED_CORNERS),\
+  $(REPORTS_DIR)/flat_timing_routed_$(mode)_$(corner).rpt))
+
+# $(call flat_routed,CORNER,MODE,TILE NETLIST,REPORT,LOG)
+flat_routed = FLAT_CORNER=$(1) FLAT_LIBS="$(flat_routed_libs_$(1))" FLAT_SDC=$(flat_routed_sdc_$(2)) \
+  FLAT_TOP_NETLIST=$(RESULTS_DIR)/6_final.v FLAT_TOP_SPEF=$(FLAT_ROUTED_DIR)/top_$(1).spef \
+  FLAT_TILE_NETLIST=$(3) FLAT_TILE_SPEF=$(FLAT_ROUTED_DIR)/tile_$(1).spef FLAT_TILE_COUNT=$(FLAT_TILE_COUNT) \
+  FLAT_REPORT=$(4) $(call run_layout,$(CURDIR)/checks/flat_timing_routed.tcl,$(5))
+
+.PHONY: top-flat-timing-routed top-flat-timing-routed-bad
+top-flat-timing-routed top-flat-timing-routed-bad: top-scripts
+	$(top_make) $@-level
+
+$(FLAT_ROUTED_DIR)/top_%.spef: $(RESULTS_DIR)/5_route.spef
+	@mkdir -p $(@D)
+	@test -n "$(SPEF_SCALE_$*)" || { echo "flat timing: no capacitance scale for corner $*"; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "flat timing: $< has no '*C_UNIT 1 PF' line"; rm -f $@; exit 1; }
+
+$(FLAT_ROUTED_DIR)/tile_%.spef: $(FLAT_ROUTED_TILE_SPEF)
+	@mkdir -p $(@D)
+	@test -n "$(SPEF_SCALE_$*)" || { echo "flat timing: no capacitance scale for corner $*"; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "flat timing: $< has no '*C_UNIT 1 PF' line"; rm -f $@; exit 1; }
+
+$(REPORTS_DIR)/flat_timing_routed_%.rpt: $(RESULTS_DIR)/6_final.v $(FLAT_ROUTED_TILE_NETLIST) \
+    $(FLAT_ROUTED_DIR)/top_slow.spef $(FLAT_ROUTED_DIR)/top_fast.spef \
+    $(FLAT_ROUTED_DIR)/tile_slow.spef $(FLAT_ROUTED_DIR)/tile_fast.spef $(CURDIR)/checks/flat_timing_routed.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(call flat_routed,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)),$(FLAT_ROUTED_TILE_NETLIST),$@,$(LOG_DIR)/flat_timing_routed_$*.log)
+
+top-flat-timing-routed-level: $(FLAT_ROUTED_REPORTS)
+	@for report in $^; do sed -n '1p;3,4p;/^boundary/p' $$report; done | sed 's/^/flat: /'
+	@grep -E "^(setup|hold) WNS" $(REPORTS_DIR)/5_route.rpt | sed 's/^/top through the tile models: /' || true
+	@! grep -hE "^(setup|hold) WNS -|^boundary .*WNS -" $^ || { echo "FLAT TIMING FAIL: negative slack above"; exit 1; }
+	@echo "FLAT TIMING PASS: setup and hold met at both corners in both modes"
+
+# A tile netlist whose module has another name must stop it, since nothing
+# links.
+top-flat-timing-routed-bad-level: $(FLAT_ROUTED_DIR)/top_slow.spef $(FLAT_ROUTED_DIR)/tile_slow.spef
+	@mkdir -p $(FLAT_BAD_DIR)
+	sed 's/^module $(TILE_MASTER) /module $(TILE_MASTER)_renamed /' $(FLAT_ROUTED_TILE_NETLIST) > $(FLAT_BAD_DIR)/routed_renamed.v
+	@! cmp -s $(FLAT_ROUTED_TILE_NETLIST) $(FLAT_BAD_DIR)/routed_renamed.v || { echo "flat timing: the renamed netlist is unchanged"; exit 1; }
+	@if ( $(call flat_routed,slow,func,$(FLAT_BAD_DIR)/routed_renamed.v,$(FLAT_BAD_DIR)/routed_renamed.rpt,$(LOG_DIR)/flat_timing_routed_renamed.log) ); \
+	  then echo "renamed tile module: PASSED A BAD INPUT"; exit 1; \
+	  else echo "renamed tile module: rejected, $$(grep -m1 'flat timing:' $(LOG_DIR)/flat_timing_routed_renamed.log)"; fi
 
 # CHECKS
 # The floorplan check holds the placed top and its settings to the plan; each

@@ -9,7 +9,7 @@ export SDC_SHIFT_FILE = $(CURDIR)/constraints/pcr12_shift.sdc
 # block's. What differs at the top follows.
 include $(CURDIR)/flow/config.mk
 
-TOP_BUILD = $(CURDIR)/build/umbriel_pcr12
+TOP_BUILD ?= $(CURDIR)/build/umbriel_pcr12
 export VERILOG_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
 
 # LANE TILE
@@ -54,6 +54,11 @@ export TILE_INSTANCES = *u_tile
 export TILE_HALO = 40
 export TILE_GAP = 80
 export TILE_WEST_CORRIDOR = 20
+# Rows for the core clock tree down the middle of the lower row's gaps
+export TILE_SPINE = 30
+# Cells along the covariance memory's pin edge, beyond its halo
+export COVARIANCE_EDGE_DEPTH = 60
+export COVARIANCE_EDGE_DENSITY = 50
 export CE_BANK_MACROS = *u_channel_estimate*
 # The channel between the tile rows holds these units at a lower density
 # than the rest, since every tile pin reaches into it.
@@ -64,7 +69,8 @@ export CHANNEL_MIN = 160
 # the estimator's output, between bank 2 and FFT buffer 1
 export EAST_ROWS_MIN = 300
 export CORNER_ROWS_MIN = 120
-LEVEL_FLOORPLAN_SETTINGS = TILE_MASTER TILE_INSTANCES TILE_HALO TILE_GAP TILE_WEST_CORRIDOR CHANNEL_CELLS \
+LEVEL_FLOORPLAN_SETTINGS = TILE_MASTER TILE_INSTANCES TILE_HALO TILE_GAP TILE_WEST_CORRIDOR TILE_SPINE \
+                           COVARIANCE_EDGE_DEPTH COVARIANCE_EDGE_DENSITY CHANNEL_CELLS \
                            CHANNEL_DENSITY CHANNEL_MIN EAST_ROWS_MIN CORNER_ROWS_MIN MAC_PIN_PITCH
 
 # EQUIVALENCE
@@ -89,6 +95,9 @@ EQUIV_TIED_BLOCK_PINS = umbriel_lane_tile.scan_in
 # functional mode. Lane 1's FIFO stands in the channel, so its tree is longer
 # and its shift clock comes later than the core tree's, on paths that hold
 # repair can pad.
+# The core clock pin is 1.8 mm from the clock mux in the channel.
+export CLOCK_ROOT_PORTS = core_clk
+export CLOCK_ROOT_DRIVE = 8
 export LANE_SHIFT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
 # ROUTING

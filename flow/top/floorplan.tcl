@@ -281,6 +281,16 @@ foreach inst $placed_by_script {
     [expr {min([microns [$box xMax]] + $halo, $core_right)}] [expr {min([microns [$box yMax]] + $halo, $core_top)}]]
 }
 
+# COVARIANCE PIN EDGE
+# The covariance memory's pins face north, and every back end above reads
+# them. Global routes overflowed by one track at the two ends of that edge in
+# every run, with cells packed up to the halo. The rows along the edge are
+# held to a lower density.
+set box [$covariance getBBox]
+create_blockage -max_density $::env(COVARIANCE_EDGE_DENSITY) -region [list \
+  [expr {[microns [$box xMin]] - $halo - $::env(COVARIANCE_EDGE_DEPTH)}] [expr {[microns [$box yMax]] + $halo}] \
+  $core_right [expr {[microns [$box yMax]] + $halo + $::env(COVARIANCE_EDGE_DEPTH)}]]
+
 # CORE CLOCK ROOT
 # The core clock mux stands in the channel over the gap between the tiles
 # nearest the middle of the core, so that the tree starts among the tiles'

@@ -50,7 +50,11 @@ add_pdn_stripe -grid sram_grid -layer Metal5 -width $::env(PDN_MACRO_STRAP_WIDTH
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
+# The clock spines' rows get rails with the rest.
+source $::env(SCRIPTS_DIR)/clock_spines.tcl
+add_clock_spines
 pdngen
+remove_clock_spines
 
 # Every tile must be reached on both supplies.
 foreach inst [$block getInsts] {
