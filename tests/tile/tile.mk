@@ -7,7 +7,7 @@ TILE_BENCH_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TILE_BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/umbriel_lane_tile.json"))["files"]))' 2>/dev/null)
 TILE_BENCH_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(a.lstrip("+").replace(" +", ",").replace(" ", ",") for b in tomllib.load(open("signoff/umbriel_lane_tile.toml", "rb"))["extra_bench"] for a in b["plusargs"]))' 2>/dev/null)
 
-.PHONY: tile-bench tile-bench-cases
+.PHONY: tile-bench tile-bench-cases tile-bench-faults
 
 tile-bench-cases:
 	python3 tests/gen_tile_patterns.py
@@ -34,3 +34,7 @@ tile-bench:
 	    printf 'FAIL %-24s %6.1f s, see %s\n' $$run $$seconds $$log; grep -m 5 'BENCH FAIL' $$log; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Broken tiles and cases, each stopped by its own check
+tile-bench-faults: tile-bench
+	TILE_FAULTS_BUILD=$(CURDIR)/build/tilemut/faults tests/tile/faults.sh
