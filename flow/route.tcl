@@ -47,7 +47,13 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # congestion report, one marker for each crowded gcell edge.
 set congestion_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 file delete -force $congestion_file
-global_route -congestion_report_file $congestion_file -verbose
+# A level may give the router more rounds to remove overflow than its stock
+# limit, after which it stops on a die that is not far too full.
+set route_rounds {}
+if {[info exists ::env(GLOBAL_ROUTE_ROUNDS)] && $::env(GLOBAL_ROUTE_ROUNDS) ne ""} {
+  set route_rounds [list -congestion_iterations $::env(GLOBAL_ROUTE_ROUNDS)]
+}
+global_route -congestion_report_file $congestion_file -verbose {*}$route_rounds
 
 # DESIGN RULES ON ROUTED WIRES
 # The repairs on placement estimates left up to 3.76 ns of extracted slew on
@@ -104,7 +110,7 @@ set congested [crowded_edges $congestion_file]
 # wires, for at most three rounds.
 for {set round 0} {$round < 3 && $congested > 0} {incr round} {
   file delete -force $congestion_file
-  global_route -congestion_report_file $congestion_file
+  global_route -congestion_report_file $congestion_file {*}$route_rounds
   estimate_parasitics -global_routing
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -107,7 +107,12 @@ export LANE_SHIFT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2
 # memory. The vertical layers keep back less than in the flat block. What
 # remained was horizontal, at the pin edges of bank 2 and the covariance
 # memory, so Metal3 keeps back less as well.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.1
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05
+# With the clock spines the overflow left after three rounds of reroute and
+# repair was one or two tracks at the covariance memory's north-west corner
+# and on the die's east edge beside it. The horizontal layers keep back a
+# little less, and the router gets more rounds to clear the rest.
+export GLOBAL_ROUTE_ROUNDS = 200
 # The SRAM data inputs of bank 2 and the covariance memory lost 0.5 ns to
 # detours at global route, so setup is repaired there too.
 export GLOBAL_ROUTE_SETUP_MARGIN = 0.05
