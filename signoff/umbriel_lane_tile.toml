@@ -102,4 +102,4 @@ reason = "the tile has no clock mux and no reset synchronizer of its own: the to
 [[extra_bench]]
 top = "umbriel_lane_tile_tb"
 files = ["tb/tile/umbriel_lane_tile_tb.sv"]
-plusargs = ["+case=tile_weak", "+case=tile_ramp", "+case=tile_hold", "+case=tile_queue", "+case=tile_skip", "+fetch"]
+plusargs = ["+case=tile_weak", "+case=tile_ramp", "+case=tile_hold", "+case=tile_queue", "+case=tile_skip", "+case=tile_watch", "+fetch"]

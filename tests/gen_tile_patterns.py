@@ -200,6 +200,18 @@ def cases():
                                 Packet(420, STF_LTF + 100, -28.0, seed=62)], noise_db=-70.0, seed=61),
                   ChannelScene([Packet(340, STF_LTF + 100, -36.0, seed=63)], noise_db=-60.0, seed=62)),
                  total=800, jumps={300: 50}),
+        # The ring fill restarts at 300 on both channels. Channel 2L: a tone
+        # 10 dB over the noise with a gain step of one index at 310, so its
+        # first judged window lies across the step. Channel 2L+1: a tone 5 dB
+        # over the noise, neither quiet nor periodic, and a preamble 3 dB
+        # over the tone from 340. The tone keeps the windows across the
+        # preamble's start from reading quiet, and the preamble is flagged
+        # from the watch after its run of periodic windows.
+        TileCase("tile_watch",
+                 (ChannelScene(noise_db=-40.0, tones=[(0, 600, -30.0, 0.0)], gain_steps=[(310, 1)], seed=71),
+                  ChannelScene([Packet(340, STF_LTF + 100, -32.0, seed=72)], noise_db=-40.0,
+                               tones=[(0, 600, -35.0, 0.0)], seed=72)),
+                 total=450, resumes=(300,)),
     ]
 
 

@@ -212,12 +212,14 @@ module umbriel_lane_tile_tb;
     logic [2:0] epoch;
     logic [7:0] first;
     int         count;
+    longint     last_written;           // instants written when its last instant is
   } burst_t;
 
   burst_t     expected_bursts[$];
   int         burst_received = 0;
   int         samples_taken = 0;
   int         drops_seen = 0;
+  int         drops_allowed = 0;
   logic [CH_BITS-1:0]    last_drop_channel;
   logic [EPOCH_BITS-1:0] last_drop_epoch;
   longint     abort_cycle [2][8];
@@ -288,6 +290,12 @@ module umbriel_lane_tile_tb;
         end
       end
 
+      if (fetch_valid && fetch_ready && burst_received == 0 && expected_bursts.size() != 0
+          && written < expected_bursts[0].last_written) begin
+        fail($sformatf("burst of channel %0d started %0d instants before its last instant was written",
+                       fetch_channel, expected_bursts[0].last_written - written));
+      end
+
       if (fetch_valid && fetch_ready) begin
         samples_taken++;
         if (expected_bursts.size() == 0) begin
@@ -315,6 +323,9 @@ module umbriel_lane_tile_tb;
 
       if (fetch_drop_valid) begin
         drops_seen++;
+        if (drops_seen > drops_allowed) begin
+          fail($sformatf("drop of channel %0d epoch %0d with no stale seek", fetch_drop_channel, fetch_drop_epoch));
+        end
         last_drop_channel = fetch_drop_channel;
         last_drop_epoch   = fetch_drop_epoch;
         if (fetch_drop_channel[CH_BITS-1:1] != LANE) begin
@@ -334,10 +345,18 @@ module umbriel_lane_tile_tb;
   logic ready_random = 1'b0;
   logic ready_stop = 1'b0;
   logic grant_stop = 1'b0;
+  logic [7:0] grant_instant = '0;        // with grant_stop, the grant comes with this instant's tick
+  logic grant_at_tick = 1'b0;
   logic draw = 1'b1;
 
   always @(posedge clk) begin
-    fetch_grant <= rst_n && fetch_request && !grant_stop;
+    if (grant_stop && grant_at_tick && ring_instant_tick && ring_instant == grant_instant) begin
+      grant_stop    <= 1'b0;
+      grant_at_tick <= 1'b0;
+      fetch_grant   <= rst_n && fetch_request;
+    end else begin
+      fetch_grant <= rst_n && fetch_request && !grant_stop;
+    end
   end
 
   always @(negedge clk) begin
@@ -475,13 +494,15 @@ module umbriel_lane_tile_tb;
   // written but the detector lane reads nothing, so the fetch has the ring
   // to itself between writes.
   logic [7:0] now = '0;
+  longint     written = 0;
   logic       instants_on = 1'b0;
   logic       ticks_on = 1'b1;
 
   initial begin
     forever begin
       if (instants_on) begin
-        now = now + 8'd1;
+        now     = now + 8'd1;
+        written = written + 1;
         instant_step(ticks_on, now, 6'd33, {$urandom, $urandom}, {$urandom, $urandom}, 1'b0, 1'b0, '0, 0);
       end else begin
         @(negedge clk);
@@ -535,12 +556,17 @@ module umbriel_lane_tile_tb;
     end
   endtask
 
+  // The stimulus places bursts from 195 instants behind the writer to 60
+  // ahead of it.
   task automatic expect_burst(logic local_channel, logic [2:0] epoch, logic [7:0] first, int count);
-    burst_t burst;
+    burst_t     burst;
+    logic [7:0] ahead;
+    ahead = first + 8'(count - 1) - now;
     burst.local_channel = local_channel;
     burst.epoch         = epoch;
     burst.first         = first;
     burst.count         = count;
+    burst.last_written  = written + longint'(ahead <= 60 ? int'(ahead) : int'(ahead) - 256);
     expected_bursts.push_back(burst);
   endtask
 
@@ -672,6 +698,33 @@ module umbriel_lane_tile_tb;
     last[0] = last[0] + 8'd8;
     last[1] = last[1] + 8'd8;
 
+    // The grant arrives with the tick that makes channel 0's window ready,
+    // while the request stands for an older window of channel 1, so the
+    // burst taken is channel 0's. The window after it must be placed
+    // against channel 0's own last instant, about 170 instants from channel 1's.
+    expect_burst(1'b1, 3'd4, last[1] + 8'd1, 8);
+    seek(1'b1, 3'd4, last[1] + 8'd1, 8'd8);
+    wait_bursts("window of channel 1", 20);
+    last[1] = last[1] + 8'd8;
+    wait_instants(40);
+    grant_stop = 1'b1;
+    first[1] = last[1] - 8'd100;
+    first[0] = now - 8'd4;
+    expect_burst(1'b0, 3'd5, first[0], 8);
+    expect_burst(1'b1, 3'd5, first[1], 8);
+    seek(1'b1, 3'd5, first[1], 8'd8);
+    seek(1'b0, 3'd5, first[0], 8'd8);
+    grant_instant = now + 8'd3;
+    grant_at_tick = 1'b1;
+    wait_bursts("windows granted at a tick", 20);
+    last[1] = first[1] + 8'd7;
+    grant_stop    = 1'b0;
+    grant_at_tick = 1'b0;
+    expect_burst(1'b0, 3'd5, first[0] + 8'd8, 8);
+    seek(1'b0, 3'd5, first[0] + 8'd8, 8'd8);
+    wait_bursts("window after the one granted at a tick", 20);
+    last[0] = first[0] + 8'd15;
+
     // An abort in the middle of a burst ends it at the pins.
     ready_random = 1'b1;
     expect_burst(1'b1, 3'd5, last[1] + 8'd1, 16);
@@ -684,7 +737,8 @@ module umbriel_lane_tile_tb;
     ready_random = 1'b0;
 
     // A seek with no samples is reported once, for its channel and epoch.
-    drops_before = drops_seen;
+    drops_before  = drops_seen;
+    drops_allowed = drops_seen + 1;
     seek(1'b1, 3'd6, now, 8'd0);
     repeat (20) @(negedge clk);
     if (drops_seen != drops_before + 1 || last_drop_channel != {LANE, 1'b1} || last_drop_epoch != 3'd6) begin

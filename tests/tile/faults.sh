@@ -21,6 +21,7 @@ faults=(
   "token_drain|rtl/umbriel_lane_tile.sv|s/token <= TOKEN_DRAIN;/token <= TOKEN_RELEASE; fetch_request <= 1'b0;/|+fetch|sample offered without the burst request"
   "scan_out|rtl/umbriel_lane_tile.sv|s/assign scan_out = '0;/assign scan_out = 2'b01;/|+case=tile_weak|scan output not low in functional mode"
   "drop_lane|rtl/umbriel_sample_fetch.sv|s/drop_channel <= channel_base\[1\];/drop_channel <= {~lane_id, 1'b1};/|+fetch|drop reported for channel 5 from lane 5"
+  "ready_early|rtl/umbriel_sample_fetch.sv|s/queue_count\[local_channel\]\}\) - 12'sd1;/queue_count[local_channel]}) - 12'sd2;/|+fetch|started 1 instants before its last instant was written"
   "queue_clear|rtl/umbriel_sample_fetch.sv|s/\(state == FETCH_REQUEST \&\& pick_found \&\& run_grant$/(1'b0/|+fetch|outside any expected burst"
 )
 
