@@ -118,7 +118,8 @@
    "+test=fec_stall",
    "+test=config_framing",
    "+test=soft_exact",
-   "+test=one_instant"
+   "+test=one_instant",
+   "+test=capture_edge"
   ],
   "timescale": "1ns/1ps"
  },

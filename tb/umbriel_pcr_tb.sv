@@ -128,6 +128,8 @@ module umbriel_pcr_tb;
   localparam int FEC_STALL_CHECK   = 106;    // instants after the stall by which no channel is open
   localparam int IFO_GROUP_SPACING = 1440;   // instants between the groups of the ifo_range case
   localparam int IFO_GROUP_SYMBOLS = 2;      // data symbols of each packet of the ifo_range case
+  localparam int END_HOLD_INSTANTS  = 100;    // decoder stop behind the capture_edge case's last symbols
+  localparam int END_AGE_INSTANTS   = 72;     // three END ticks of 2,048 cycles, and a margin
   localparam int STEADY_SKEW_ROUNDS = 100;
   localparam real SKEW_DELAY_NS     = 400.0;
   localparam real SKEW_LANE0_LAG_NS = 20.0;     // lane 0's round start after its instant, at most
@@ -284,6 +286,9 @@ module umbriel_pcr_tb;
       end
       "resets": begin
         play("tb_waves3", '{"tb_waves3"});
+      end
+      "capture_edge": begin
+        play("tb_capture_edge", '{"tb_capture_edge"});
       end
       "one_instant": begin
         play("tb_one_instant", '{"tb_one_instant"});
@@ -597,6 +602,9 @@ module umbriel_pcr_tb;
       "one_instant": begin
         drain_instants = 200;
       end
+      "capture_edge": begin
+        drain_instants = 40;
+      end
       "config_framing": begin
         // The configuration traffic runs in the first wave and the lost
         // rounds come in the second wave's data, after which no packet
@@ -638,6 +646,7 @@ module umbriel_pcr_tb;
         run_raced_packet_end(3);
       end
       "one_instant":      run_one_instant();
+      "capture_edge":     run_end_hold();
       "dropped_count":    run_dropped_count();
       "config_traffic":   run_config_traffic();
       "config_framing": begin
@@ -1804,6 +1813,59 @@ module umbriel_pcr_tb;
   task automatic run_one_instant();
     read_registers(REG_IFO_RANGE, 1);
     wait_all_responses(4000);
+  endtask
+
+  // END BEHIND A QUEUED SYMBOL
+  // The capture_edge case ends with a one-symbol packet 8 instants behind
+  // the end of another. The decoder is held off from the SYMBOL header of
+  // the other's last symbol, so that the last packet's symbol waits in the
+  // estimator's queue while its END comes due, and that END must still
+  // follow the symbol. The hold must outlast the END's three ticks after
+  // the last sample, and the packet must have ended during it.
+  task automatic run_end_hold();
+    int front;
+    int queued;
+    int r;
+    front = -1;
+    queued = -1;
+    for (int p = 0; p < pkt_count; p++) begin
+      if (pkt_expect[p] == EXPECT_NONE || pkt_symbols[p] == 0) begin
+        continue;
+      end
+      if (queued < 0 || packet_end_instant(p) > packet_end_instant(queued)) begin
+        front = queued;
+        queued = p;
+      end else if (front < 0 || packet_end_instant(p) > packet_end_instant(front)) begin
+        front = p;
+      end
+    end
+    if (front < 0 || pkt_symbols[queued] != 1 || packet_end_instant(queued) - packet_end_instant(front) != 8) begin
+      fail("the case does not end with a one-symbol packet 8 instants behind another");
+      return;
+    end
+    fec_hold_index = pkt_symbols[front] - 1;
+    fec_hold_channel = pkt_channel[front];
+    while (fec_hold_cycle == 0) begin
+      if (stimulus_instant() > packet_end_instant(front) + 2 * SYMBOL_INSTANTS) begin
+        fail($sformatf("channel %0d's last symbol did not come out within %0d instants of its packet's end",
+                       pkt_channel[front], 2 * SYMBOL_INSTANTS));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    cycles(END_HOLD_INSTANTS * INSTANT_CYCLES);
+    r = pkt_record[queued];
+    if (stimulus_instant() < packet_end_instant(queued) + END_AGE_INSTANTS) begin
+      fail($sformatf("the decoder resumed %0d instants after channel %0d's last sample, %0d are needed",
+                     stimulus_instant() - packet_end_instant(queued), pkt_channel[queued], END_AGE_INSTANTS));
+    end else if (r < 0 || rec_ended[r] < 0 || rec_delivered[r] != 0) begin
+      fail($sformatf("channel %0d's packet had not ended with its symbol still to send when the decoder resumed",
+                     pkt_channel[queued]));
+    end
+    note($sformatf("decoder held off for %0d instants behind channel %0d, up to %0d after channel %0d's last sample",
+                   END_HOLD_INSTANTS, pkt_channel[front], stimulus_instant() - packet_end_instant(queued),
+                   pkt_channel[queued]));
+    fec_ready_percent = 100;
   endtask
 
   // The lanes must have flagged every channel in one instant, which the

@@ -25,6 +25,12 @@ module umbriel_tb_fec (
     end else if (fec_valid && fec_ready) begin
       if (fec_length == 0) begin
         expected_length = fec_data[63:60] == 4'(FEC_SYMBOL) ? SYMBOL_BEATS + 1 : 1;
+        if (fec_data[63:60] == 4'(FEC_SYMBOL) && fec_hold_channel >= 0 && int'(fec_data[59:56]) == fec_hold_channel
+            && int'(fec_data[52:42]) == fec_hold_index) begin
+          fec_ready_percent = 0;
+          fec_hold_channel = -1;
+          fec_hold_cycle = core_cycle;
+        end
       end
       if (fec_length < 32) begin
         fec_buffer[fec_length] = fec_data;

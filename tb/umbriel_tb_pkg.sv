@@ -109,6 +109,14 @@ package umbriel_tb_pkg;
   localparam int EXPECT_RESTART = 2;
   localparam int EXPECT_EITHER  = 3;
 
+  // DETECTOR MODEL OUTCOMES
+  // Word 7 of a packet's truth record, where the case gives it: the
+  // strength of the model's flag for the packet, or no flag at all. Such a
+  // packet is held to the model exactly, also inside the capture margin's
+  // band of doubt.
+  localparam int MODEL_FLAG = 1;
+  localparam int MODEL_NONE = 2;
+
   // MAC HANDLING OF A NEW PACKET
   localparam int POLICY_PACKET_END   = 0;
   localparam int POLICY_SYMBOL_LIMIT = 1;   // no PACKET_END, the symbol limit ends it
@@ -142,6 +150,9 @@ package umbriel_tb_pkg;
   int  fec_ready_percent  = 100;
   int  fec_stall_period   = 0;      // cycles from one long stall to the next, 0 for none
   int  fec_stall_cycles   = 0;
+  int  fec_hold_channel   = -1;     // the decoder stops at this channel's SYMBOL header
+  int  fec_hold_index     = 0;      // of this index
+  longint fec_hold_cycle  = 0;      // cycle of that header
   int  cmd_valid_percent  = 100;
   bit  auto_packet_end    = 1'b1;
   int  margin_db16        = 96;     // capture margin of 2 octaves, in dB x 16
@@ -205,6 +216,7 @@ package umbriel_tb_pkg;
   int pkt_symbols [MAX_PACKETS] = '{default: 0};
   int pkt_bits [MAX_PACKETS] = '{default: 0};       // first truth word of the sign bits
   int pkt_label [MAX_PACKETS] = '{default: 0};      // event the reference model expects, 0 if none
+  logic [31:0] pkt_model [MAX_PACKETS] = '{default: 0};   // detector model's outcome, 0 if not given
   int pkt_expect [MAX_PACKETS] = '{default: 0};
   int pkt_aborts [MAX_PACKETS] = '{default: 0};     // packet that this one is expected to abort
   int pkt_record [MAX_PACKETS] = '{default: 0};
@@ -388,6 +400,7 @@ package umbriel_tb_pkg;
       pkt_symbols[p] = int'(truth[base + 4]);
       pkt_bits[p] = int'(truth[base + 5]);
       pkt_label[p] = int'(truth[base + 6]);
+      pkt_model[p] = truth[base + 7];
       pkt_record[p] = -1;
       pkt_aborts[p] = -1;
       if (pkt_channel[p] >= channels || pkt_bits[p] + pkt_symbols[p] * SYMBOL_WORDS > TRUTH_WORDS) begin
@@ -501,6 +514,7 @@ package umbriel_tb_pkg;
       pkt_snr[p] = int'($signed(truth_scratch[source + 3]));
       pkt_symbols[p] = int'(truth_scratch[source + 4]);
       pkt_label[p] = int'(truth_scratch[source + 6]);
+      pkt_model[p] = truth_scratch[source + 7];
       pkt_record[p] = -1;
       pkt_aborts[p] = -1;
       pkt_bits[p] = free;
@@ -670,6 +684,7 @@ package umbriel_tb_pkg;
   // a capture when it is stronger by the margin and 3 dB, and ignored when it
   // is weaker by 3 dB against the margin. Anything closer, or near a reset,
   // may go either way, and the channel stays loose until the next reset.
+  // Where the case gives the detector model's outcome, that decides.
   function automatic void plan_expectations();
     int order [MAX_PACKETS];
     int count;
@@ -714,8 +729,18 @@ package umbriel_tb_pkg;
           pkt_expect[p] = EXPECT_EITHER;
           current = p;
         end else if (current < 0 || pkt_start[p] > packet_end_instant(current)) begin
-          pkt_expect[p] = EXPECT_DETECT;
+          if (pkt_model[p][17:16] == MODEL_NONE) begin
+            pkt_expect[p] = EXPECT_NONE;
+          end else begin
+            pkt_expect[p] = EXPECT_DETECT;
+            current = p;
+          end
+        end else if (pkt_model[p][17:16] == MODEL_FLAG) begin
+          pkt_expect[p] = EXPECT_RESTART;
+          pkt_aborts[p] = current;
           current = p;
+        end else if (pkt_model[p][17:16] == MODEL_NONE) begin
+          pkt_expect[p] = EXPECT_NONE;
         end else begin
           difference = pkt_power[p] - pkt_power[current];
           if (difference >= margin_db16 + 48) begin
@@ -1214,6 +1239,11 @@ package umbriel_tb_pkg;
         fail($sformatf("DETECT on channel %0d for the packet at %0d, which should capture the one under it",
                        channel, pkt_start[p]));
       end
+    end
+
+    if (p >= 0 && pkt_record[p] < 0 && pkt_model[p][17:16] == MODEL_FLAG && word2[15:0] != pkt_model[p][15:0]) begin
+      fail($sformatf("%s on channel %0d for the packet at %0d gives strength %h, the detector model's flag %h", name,
+                     channel, pkt_start[p], word2[15:0], pkt_model[p][15:0]));
     end
 
     r = open_record(channel, epoch, p);

@@ -90,7 +90,7 @@ def truth_words(packets, instants, source, part_starts, channels):
     first_symbol_word = HEADER_WORDS + PACKET_WORDS * len(packets)
     for packet in packets:
         words += [packet["channel"], packet["start"], round(16 * packet["power_db"]), round(16 * packet["snr_db"]),
-                  packet["symbols"], first_symbol_word + len(symbols), packet["event"], 0]
+                  packet["symbols"], first_symbol_word + len(symbols), packet["event"], packet.get("flag", 0)]
         for sign, errors in zip(packet["signs"], packet["ref_errors"]):
             symbols += sign + [errors]
     return words + symbols
@@ -162,7 +162,7 @@ def write_own(name, build, channels):
     print(f"tb_{name}: {channels} channels, {len(rows)} instants, {len(packets)} packets")
 
 
-def write_converted(name, parts, channels):
+def write_converted(name, parts, channels, flags=None):
     root = case_root(channels)
     folder = root / f"tb_{name}"
     folder.mkdir(parents=True, exist_ok=True)
@@ -180,6 +180,8 @@ def write_converted(name, parts, channels):
                              f"rerun the case generator with the same count")
         packets += part_packets
         total += instants
+    for packet, flag in zip(packets, flags or []):
+        packet["flag"] = flag
     source = " + ".join(str((root / part / "truth.txt").relative_to(ROOT)) for part in parts)
     write_lines(folder / "truth.hex", [hex_word(w) for w in truth_words(packets, total, 0, starts, channels)],
                 f" from {source}")
@@ -310,51 +312,139 @@ def packet_pairs(channels):
 SCENES = {"workload": short_workload, "fec_backpressure": backpressure, "packet_pairs": packet_pairs}
 
 
+# CAPTURE EDGE
+# Channel 9, the second channel of lane 4, carries packet A and, once A's
+# reference has frozen, a stronger B whose best instant reads 1 to 3 steps
+# of 1/256 under A's reference plus the capture margin, so that the model
+# leaves B uncaptured. Bit 2 of that reference is set. B is a preamble alone
+# and A's data under it is not judged. B's level was found by bisection on
+# this scene and is checked when the case is written; the scene's length is
+# fixed, because the noise of every channel is drawn from one generator in
+# turn.
+#
+# On channel 10 antenna 1 runs four gain indices above antenna 0. Its
+# filter power at the flag is then about eight octaves lower, with its
+# leading one near bit 10, and its strength level with antenna 0's.
+#
+# Channel 6's packet ends 8 instants after channel 10's, so that its symbol
+# waits in the estimator's queue while the testbench holds the decoder off
+# behind channel 10's. The six symbols before it, two of them on channel 5,
+# put it in the third of the queue's four entries.
+EDGE_INSTANTS = 1750
+EDGE_CHANNEL = 9
+EDGE_OVER_DB = 5.64
+EDGE_STEPS_UNDER = (1, 3)
+GAIN_CHANNEL = 10
+GAIN_STEPS = 4
+QUEUED_CHANNEL = 6
+
+
+def capture_edge(channels, over_db=EDGE_OVER_DB):
+    import gen_cases
+    mr = gen_cases.mr
+    first = mr.Packet(channel=EDGE_CHANNEL, start=60.4, power_db=gen_cases.level(EDGE_CHANNEL, 10.0), symbols=3,
+                      seed=601, label="A")
+    second = mr.Packet(channel=EDGE_CHANNEL, start=760.7, power_db=first.power_db + over_db, symbols=0,
+                       fading="two_tap", seed=602, label="B")
+    packets = [first, second,
+               mr.Packet(channel=5, start=200.2, power_db=gen_cases.level(5, 20.0), symbols=2, cfo_hz=-2e3, seed=73),
+               mr.Packet(channel=GAIN_CHANNEL, start=440.3, power_db=gen_cases.level(GAIN_CHANNEL, 20.0), symbols=1,
+                         seed=72),
+               mr.Packet(channel=QUEUED_CHANNEL, start=448.3, power_db=gen_cases.level(QUEUED_CHANNEL, 20.0),
+                         symbols=1, cfo_hz=1.5e3, seed=71)]
+    steps = [mr.GainStep(instant=5, channel=GAIN_CHANNEL, antenna=1, steps=GAIN_STEPS)]
+    return mr.Scene(instants=EDGE_INSTANTS, packets=packets, noise_db=gen_cases.noise_levels(channels),
+                    gain_steps=steps, seed=21, channels=channels)
+
+
+def edge_margin(scene, words):
+    """Steps of 1/256 by which B's best open instant stays under the capture bar, and A's reference."""
+    import detector
+    first, second = [packet for packet in scene.packets if packet.channel == EDGE_CHANNEL]
+    lane, _, metrics = run_detector(scene, words, EDGE_CHANNEL)
+    reference = lane.channels[0].reference
+    best = max(record["strength"] for record in metrics[second.first_instant():first.last_instant() + 1]
+               if record["judged"] and record["pass_filter"] and (record["pass_autocorr"] or record["pass_alone"]))
+    return reference + detector.DEFAULT_MARGIN - best, reference
+
+
 # Every packet must be flagged by the detector model within the testbench's
 # start tolerance, with each channel open from a flag to the end of the
 # packet it found.
 START_TOLERANCE = 24
 
 
-def check_flags(name, scene, words):
+def packet_spans(scene, channel):
+    return [(packet.first_instant(), packet.first_instant() + packet.length - 1)
+            for packet in scene.packets if hasattr(packet, "symbols") and packet.channel == channel]
+
+
+def run_detector(scene, words, channel):
+    """The detector model on one channel; returns the lane, its flags and the metrics of every instant."""
     import detector
     channels = scene.channels
-    starts = [(packet.channel, packet.first_instant(), packet.first_instant() + packet.length - 1)
-              for packet in scene.packets if hasattr(packet, "symbols")]
+    own = packet_spans(scene, channel)
+    lane = detector.Lane()
+    flags = []
+    metrics = []
+    open_until = -1
+    for index, row in enumerate(words):
+        word = (int(row[channels + channel]) << 32) | int(row[channel])
+        line = detector.Instant(instant=index & 0xFF, words=(word, 0), fill=min(index + 1, 33),
+                                open=(int(index <= open_until), 0))
+        step_metrics, step_flags = lane.step(line)
+        metrics.append(step_metrics[0])
+        for flag in step_flags:
+            flag["first"] = index - detector.FLAG_AGE
+            flags.append(flag)
+            near = [last for first, last in own if abs(flag["first"] - first) <= START_TOLERANCE]
+            open_until = max(near) if near else open_until
+    return lane, flags, metrics
+
+
+def check_flags(name, scene, words):
     missed = []
-    for channel in range(channels):
-        stream = [(int(row[channels + channel]) << 32) | int(row[channel]) for row in words]
-        own = [(first, last) for c, first, last in starts if c == channel]
-        lane = detector.Lane()
-        flagged = []
-        open_until = -1
-        for index, word in enumerate(stream):
-            line = detector.Instant(instant=index & 0xFF, words=(word, 0), fill=min(index + 1, 33),
-                                    open=(int(index <= open_until), 0))
-            for _ in lane.step(line)[1]:
-                start = index - detector.FLAG_AGE
-                flagged.append(start)
-                near = [last for first, last in own if abs(start - first) <= START_TOLERANCE]
-                open_until = max(near) if near else open_until
-        missed += [(channel, first) for first, _ in own
-                   if not any(abs(start - first) <= START_TOLERANCE for start in flagged)]
+    for channel in range(scene.channels):
+        _, flags, _ = run_detector(scene, words, channel)
+        missed += [(channel, first) for first, _ in packet_spans(scene, channel)
+                   if not any(abs(flag["first"] - first) <= START_TOLERANCE for flag in flags)]
     if missed:
         raise SystemExit(f"{name}: the detector model flags no preamble at (channel, start) {missed}")
 
 
+# The model's outcome for each packet, as word 7 of its truth record: the
+# strength of the flag that found it, or no flag. The testbench holds the
+# block to it exactly, so it is given only where the model sees the same
+# ring fill and channel state as the block, as in a run without resets.
+FLAG_GIVEN = 1 << 16
+FLAG_NONE = 2 << 16
+
+
+def packet_flags(scene, words):
+    found = {}
+    for channel in sorted({packet.channel for packet in scene.packets}):
+        _, flags, _ = run_detector(scene, words, channel)
+        for first, _ in packet_spans(scene, channel):
+            near = [flag for flag in flags if abs(flag["first"] - first) <= START_TOLERANCE]
+            found[(channel, first)] = FLAG_GIVEN | near[0]["strength"] if near else FLAG_NONE
+    return [found[(packet.channel, packet.first_instant())] for packet in scene.packets]
+
+
 # Writes a scene in the model's format (samples.hex and truth.txt, with the
 # reference receiver's errors) and checks it by decoding it again.
-def write_scene(folder, name, scene):
+def write_scene(folder, name, scene, every_flag=True):
     import gen_cases
     gen_cases.header = lambda channels: f"generated by {COMMAND}; do not edit"
     words, gains = scene.run()
-    check_flags(name, scene, words)
+    if every_flag:
+        check_flags(name, scene, words)
     errors = gen_cases.write_case(folder, name, scene, words, gains)
     faults = gen_cases.verify_case(folder)
     print(f"{name}: {scene.channels} channels, {scene.instants} instants, {len(scene.packets)} packets, "
           f"reference errors on clean packets {errors}, read back: {'; '.join(faults) or 'ok'}")
     if errors or faults:
         raise SystemExit(f"{name}: the reference receiver fails on the written case")
+    return words
 
 
 # EXACT SOFT SYMBOLS
@@ -476,6 +566,24 @@ def waves3(channels):
     return scene
 
 
+def write_capture_edge(channels):
+    folder = case_root(channels) / "tb_capture_edge"
+    scene = capture_edge(channels)
+    words = write_scene(folder, "capture_edge", scene, every_flag=False)
+    flags = packet_flags(scene, words)
+    under, reference = edge_margin(scene, words)
+    expected = [FLAG_NONE if packet.label == "B" else FLAG_GIVEN for packet in scene.packets]
+    if [flag & ~0xFFFF for flag in flags] != expected:
+        raise SystemExit(f"capture_edge: the model's outcomes are {[hex(flag) for flag in flags]}, expected every "
+                         f"packet flagged but B")
+    if not (reference >> 2) & 1 or not EDGE_STEPS_UNDER[0] <= under <= EDGE_STEPS_UNDER[1]:
+        raise SystemExit(f"capture_edge: B's best instant is {under} steps under the bar with reference "
+                         f"{reference:#06x}; search EDGE_OVER_DB again")
+    write_converted("capture_edge", ["tb_capture_edge"], channels, flags)
+    print(f"capture_edge: B {under} steps under the bar, reference {reference:#06x}, flags "
+          + ", ".join(f"{flag:#x}" for flag in flags))
+
+
 def write_sized(channels):
     """The cases of the runs whose content differs from release 1.1 at this channel count."""
     import gen_cases
@@ -491,6 +599,8 @@ def write_sized(channels):
     write_scene(root / "tb_packet_pairs", "packet_pairs", packet_pairs(channels))
     write_converted("packet_pairs", ["tb_packet_pairs"], channels)
     write_one_instant(channels)
+    if channels > GAIN_CHANNEL:
+        write_capture_edge(channels)
 
 
 def main():
@@ -498,13 +608,16 @@ def main():
     parser.add_argument("--channels", type=int, default=BASE_CHANNELS,
                         help=f"channels per antenna (default {BASE_CHANNELS}); other counts get a folder of their own")
     parser.add_argument("cases", nargs="*", help="release 1.1 cases to write at four channels (default all, and "
-                                                 "the cases of the later runs)")
+                                                 "the cases of the later runs), or capture_edge alone above four")
     arguments = parser.parse_args()
     global COMMAND
     if arguments.channels != BASE_CHANNELS:
         COMMAND += f" --channels {arguments.channels}"
+        if arguments.cases != [] and arguments.cases != ["capture_edge"]:
+            raise SystemExit("above four channels only capture_edge is chosen by name")
         if arguments.cases:
-            raise SystemExit("cases are chosen by name at four channels only")
+            write_capture_edge(arguments.channels)
+            return
     if arguments.channels % 2 or not BASE_CHANNELS <= arguments.channels <= 16:
         raise SystemExit(f"--channels {arguments.channels}: the count must be even, {BASE_CHANNELS} to 16")
     if arguments.channels == BASE_CHANNELS:
