@@ -1,15 +1,8 @@
 #!/usr/bin/env python3
-"""Write the lane tile bench's detector cases from the lane model.
-
-python3 tests/gen_tile_patterns.py          writes tests/cases/tile_*/
-python3 tests/gen_tile_patterns.py --list   prints each case's flags
-"""
 import argparse
 import pathlib
 import sys
 from dataclasses import dataclass, field
-
-import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))

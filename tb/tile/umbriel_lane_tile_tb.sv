@@ -151,7 +151,7 @@ module umbriel_lane_tile_tb;
   // A flag is checked when it is taken. While it waits, it must not change.
   logic                     flag_waiting = 1'b0;
   logic [CH_BITS-1:0]       wait_channel;
-  logic [41:0]              wait_fields;
+  logic [40:0]              wait_fields;
   logic [15:0]              wait_strength;
 
   always @(posedge clk) begin
@@ -160,13 +160,13 @@ module umbriel_lane_tile_tb;
         fail("scan output not low in functional mode");
       end
       if (flag_waiting && (!flag_valid || flag_channel != wait_channel
-                           || {flag_capture, flag_start, flag_p_re, flag_p_im} != {wait_fields[40:0]}
+                           || {flag_capture, flag_start, flag_p_re, flag_p_im} != wait_fields
                            || flag_strength != wait_strength)) begin
         fail("flag changed or withdrawn before it was taken");
       end
       flag_waiting  <= flag_valid && !flag_ready;
       wait_channel  <= flag_channel;
-      wait_fields   <= {1'b0, flag_capture, flag_start, flag_p_re, flag_p_im};
+      wait_fields   <= {flag_capture, flag_start, flag_p_re, flag_p_im};
       wait_strength <= flag_strength;
 
       if (flag_valid && flag_ready) begin
@@ -340,14 +340,15 @@ module umbriel_lane_tile_tb;
   end
 
   // MERGE STAND-IN
-  // The grant is registered and follows the request. Samples are taken only
-  // under the grant, at random when ready_random is set.
-  logic ready_random = 1'b0;
-  logic ready_stop = 1'b0;
-  logic grant_stop = 1'b0;
-  logic [7:0] grant_instant = '0;        // with grant_stop, the grant comes with this instant's tick
-  logic grant_at_tick = 1'b0;
-  logic draw = 1'b1;
+  // The grant is registered and follows the request, unless grant_stop
+  // holds it back, and then it can be let go with the tick of one instant.
+  // Samples are taken only under the grant, at random when ready_random is
+  // set.
+  logic       ready_random = 1'b0;
+  logic       grant_stop = 1'b0;
+  logic       grant_at_tick = 1'b0;
+  logic [7:0] grant_instant = '0;
+  logic       draw = 1'b1;
 
   always @(posedge clk) begin
     if (grant_stop && grant_at_tick && ring_instant_tick && ring_instant == grant_instant) begin
@@ -361,7 +362,7 @@ module umbriel_lane_tile_tb;
 
   always @(negedge clk) begin
     draw        = !ready_random || $urandom_range(1) == 1;
-    fetch_ready = fetch_grant && draw && !ready_stop;
+    fetch_ready = fetch_grant && draw;
   end
 
   // HELPERS

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs the tile bench on broken copies of the tile and on broken cases. Each
-# must stop the run with the named check's message.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,9 +9,9 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/umbriel_la
 mkdir -p "$build"
 
 # BROKEN TILES
-# name, file, sed expression, run, message. The copies are built without
-# the RTL's own checks, as the mutated tile is, so that the bench's check
-# is the one that reports the fault.
+# Each entry is name, file, sed expression, run and the message that must
+# stop the run. The copies are built without the RTL's own checks, as the
+# mutated tile is, so that the bench's check is the one that reports it.
 faults=(
   "flag_pop|rtl/umbriel_lane_decision.sv|s/assign pop      = flag_valid \&\& flag_ready;/assign pop      = flag_valid;/|+case=tile_queue|flag changed or withdrawn before it was taken"
   "output_stage|rtl/umbriel_lane_tile.sv|s/assign out_open  = .*/assign out_open  = 1'b1;/|+fetch|sample changed or withdrawn before it was taken"
