@@ -107,8 +107,12 @@ set congested [crowded_edges $congestion_file]
 # (179 crowded edges at the six-lane top), and a full route of the repaired
 # design spreads it again (5 to 10). That route can move nets around crowded
 # pin edges into long detours, so design rules and setup are repaired on its
-# wires, for at most three rounds.
-for {set round 0} {$round < 3 && $congested > 0} {incr round} {
+# wires, for three rounds or as many as the level gives.
+set repair_rounds 3
+if {[info exists ::env(GLOBAL_ROUTE_REPAIR_ROUNDS)] && $::env(GLOBAL_ROUTE_REPAIR_ROUNDS) ne ""} {
+  set repair_rounds $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)
+}
+for {set round 0} {$round < $repair_rounds && $congested > 0} {incr round} {
   file delete -force $congestion_file
   global_route -congestion_report_file $congestion_file {*}$route_rounds
   estimate_parasitics -global_routing

@@ -113,6 +113,9 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.0
 # and on the die's east edge beside it. The horizontal layers keep back a
 # little less, and the router gets more rounds to clear the rest.
 export GLOBAL_ROUTE_ROUNDS = 200
+# The rounds of reroute and repair left one to three crowded edges at the
+# covariance memory's north-west corner, a different few each round.
+export GLOBAL_ROUTE_REPAIR_ROUNDS = 8
 # The SRAM data inputs of bank 2 and the covariance memory lost 0.5 ns to
 # detours at global route, so setup is repaired there too.
 export GLOBAL_ROUTE_SETUP_MARGIN = 0.05
