@@ -929,70 +929,125 @@ The six-lane top
 ~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/umbriel_pcr12.toml --only
-lock,design,bench,coverage,mutants`` runs the eight twelve-channel runs on
+lock,design,bench,coverage,mutants`` runs the nine twelve-channel runs on
 the six-lane top. The draw differs from that of the two-lane block, because
-every lane tile and its units are instances of their own there.
+every lane tile and its units are instances of their own there. The figures
+below are from that command on commit ``6151b78``, with run 018
+(``runs/018_twelve_channel_function.rst``) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
+     - Run 018
+     - ``6151b78``
      - Bar
    * - Lines
+     - 97.7%
      - 97.7%
      - 90%
    * - Branches
      - 96.1%
+     - 96.1%
      - 90%
    * - Mutants over all modules
      - 23 of 30
+     - 26 of 30
      - 26
    * - Mutants in control logic
      - 15 of 20
+     - 15 of 20
      - 14
+   * - Bench runs, simulation time
+     - 8, 32.3 s
+     - 9, 34.7 s
+     - 12, 40 s
 
-The top misses the bar over all modules. These survivors stand, and no new
-test catches any of them yet:
+The run ``capture_edge`` was added for three survivors of run 018. Its case
+(``tests/cases/tb_12ch/tb_capture_edge``, written by
+``tests/gen_tb_patterns.py --channels 12 capture_edge``) has five packets,
+and word 7 of each truth record gives the detector model's outcome for the
+packet: the strength of its flag, or no flag. The scoreboard expects exactly
+that outcome, also where the power rule alone would allow either, and
+compares the strength word of the DETECT or RESTART with the model's. The
+case holds three tests:
 
-* The estimator's END hold for a queued symbol (``queue_channel[entry]``
-  compare inverted). An END marker leaves at least three ticks of 2,048
-  unstalled cycles after its packet end, so the mutant shows only if a
-  symbol of the same channel and epoch still waits in the output queue that
-  long with fewer than three slots busy. That takes the FEC link stopped
-  for about 64 instants, and at twelve channels a stall of more than 10
-  instants already drops timing bursts and aborts the stream. The other
-  effect, an END held back by another channel's queued symbol of the same
-  epoch number, only delays the marker by the time the queue takes to drain.
+* Channel 9, the second channel of lane 4, carries packet A at 10 dB SNR
+  and, 700 instants later, once A's reference has frozen at 0x1E44, a
+  preamble B 5.64 dB stronger. B's best qualified instant reads 2/256 of a
+  log2 unit under the reference plus the capture margin, so B must not be
+  captured. We found the level by bisection with the detector model, and
+  the generator stops unless B stays 1 to 3 steps under the bar with bit 2
+  of the reference set.
+* On channel 10 antenna 1 runs four gain indices above antenna 0, so that
+  its filter power at the flag has its leading one at bit 10 and its
+  strength is level with antenna 0's. The DETECT must carry the model's
+  strength, 0x22B6.
+* Channel 6's one-symbol packet ends 8 instants after channel 10's. The
+  testbench holds ``fec_ready`` low for 100 instants from the header of
+  channel 10's symbol, so that channel 6's symbol waits in the estimator's
+  queue while its END comes due, and the END must still follow the symbol.
+  The six symbols before it put it in the third of the queue's four
+  entries. Only two channels are busy then, so no timing burst is dropped.
+  The run fails if the hold ends less than 72 instants after channel 6's
+  last sample or before its ENDED event.
+
+Each new check was seen to fail on the mutant that it was written for, in
+the sign-off run's mutant simulations (``mutants/runs/NUMBER.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Failures in ``capture_edge``
+   * - 3
+     - ``queue_channel[2] == 6`` inverted in the END hold
+     - channel 6 epoch 1 ended after 1 symbols and has no END marker
+   * - 8
+     - bit 2 of lane 4's reference for its second channel held at 0 in the
+       capture bar
+     - RESTART on channel 9 gives start 217, the packet starts at stimulus
+       instant 761 (error 32), and then: RESTART on channel 9 for the packet
+       at 761, which is disabled or too weak to capture
+   * - 29
+     - bit 0 of lane 5's energy log2 exponent inverted at the bit-10 step
+       of the leading-one search
+     - DETECT on channel 10 for the packet at 441 gives strength 23d8, the
+       detector model's flag 22b6
+
+Two readings of run 018 were wrong. Mutant 3 inverts one of the 48
+compares, that of queue entry 2 against channel 6, so only a symbol of
+channel 6 in that entry shows it. With one symbol in the epoch the END is
+then dropped as empty rather than sent early. Mutant 8 masks the reference
+of the lane's second channel (the multiplexer's input for ``held[0]`` low),
+so it is channel 9 and not channel 8. Mutant 29 changes every energy whose
+leading one is at bit 10 or below, not only at bit 10.
+
+These survivors stand:
+
 * Lane 1's ``instant_now`` register without its reset. It keeps its old
   value for the first cycle after a core reset only, when the sample fetch
   has no seek and the detector no tick to use it.
 * The output pass's frame buffer request held high, a survivor of release
-  1.1 as well (idle reads of FFT buffer 1, see above).
-* Bit 2 of lane 4's capture reference for local channel 0 held at 0. The bit
-  weighs 4/256 of a log2 unit, about 0.05 dB, and the mutant lowers the
-  capture bar, so it can only add a capture. A test needs a stronger packet
-  that the right design leaves uncaptured by at most 4/256 while the
-  reference has bit 2 set. We screened channel 8 of ``packet_pairs`` with
-  the detector model, sweeping packet B from 5.5 to 10 dB over packet A.
-  B is captured at 6.2539 dB and not at 6.2529 dB, where its best instant reads
-  exactly the reference plus the margin (9,296 against 8,784 + 512). The
-  reference there is 0x2250, whose bit 2 is clear, so the mutant changes
-  nothing. The reference moves with B's own earlier windows, so a point
-  with bit 2 set has to be searched for together with A's level. Such a B
-  also stays under A uncaptured at about 6 dB above it, and the testbench
-  has no truth for A's symbols under it.
+  1.1 as well. The front has priority, so the extra requests are idle
+  reads of FFT buffer 1 whose data no output uses.
 * The FFT's last-stage limit, unreachable as on release 1.1.
-* Bit 9 of the offset search's partial sum (``first_im[9]``), as on release
-  1.1.
-* Bit 0 of lane 5's energy log2 exponent, inverted where the leading one is
-  bit 10 (the log then reads between 1 and 1.5 too high). The window
-  energies are normalized with R, and on channel 10 of ``packet_pairs`` 7
-  of 4,760 nonzero energies have their leading one at bit 10, against most
-  at bits 12 to 18. A capture decision reads only windows that pass the
-  filter threshold, which are the strong ones, and the detector model gives
-  the same flags with and without the mutant on every twelve-channel case
-  with the channels left closed. Captures under it were not screened.
+* Bit 9 of the offset search's partial sum (``first_im[9]``). It moves each
+  tone's differential product by 64 after the shift. In the estimator
+  model with the change applied, the offset metrics of the ``soft_exact``
+  case move by 128 to 5,200, while the chosen offset leads the next by at
+  least 9,380, so no decision changes.
+* In control logic, as in run 018: the timing engine's drift case match,
+  lane 1's flag-queue ``keep_out`` term, lane 0's ``target_high`` load
+  condition, the estimator's weights-pending term at an LTF1 frame start
+  and ``u_capture1``'s dropped-word mark. They were not analysed again.
+
+The capture test sits 2/256 of a log2 unit under the bar by design. A
+change of the detector's arithmetic that moves B's strength by that much
+fails the run on a correct design, and the case must then be written
+again. The END hold is tested for one queue entry and channel only, and the
+model's strength is compared only in this case.
 
 Open findings
 ~~~~~~~~~~~~~
