@@ -1459,6 +1459,10 @@ end. The arrangement follows the data flow:
 * The gaps between the tiles are two halos (80 um) wide and carry the
   channel's wires to the south: capture's words to the round assembler, the
   merged samples to the synchronizer and the aborts to the south units.
+  Down the middle of each gap of the lower row runs a clock spine, a column
+  of rows 30 um wide for the core tree's buffers. Placement runs without
+  these rows, and the clock tree has them, so that the tree reaches the
+  south region straight from the channel.
 * East of the tile rows the estimator holds its three channel-estimate banks
   flush with the east edge, one at the north edge, one at the floor of the
   channel and one at the top of the south region, each facing south to its
@@ -1477,7 +1481,8 @@ end. The arrangement follows the data flow:
 * The core clock mux stands in the channel over the gap between tiles 4 and
   5, the one nearest the middle of the core, with the ``core_clk`` pin under
   it, so the tree starts among the tiles' clock pins. The MAC bus channel's
-  pins run east from it and end short of FFT buffer 1's halo.
+  pins run east from it and end short of FFT buffer 1's halo. The 1.8 mm
+  from the pin to the mux is driven by cells of the ``_8`` drive.
 * The top's TopMetal2 straps cross the tiles and drop onto the tiles'
   TopMetal1 supply straps. The top's own TopMetal1 straps stop at the tiles.
 
@@ -1579,6 +1584,33 @@ that name an RTL change, and the register names for the sign-off's RTL
 comparison. The RTL is frozen again at commit ``20c1254``. The cells grew
 with those changes, so the fixed outline is used at more than 63%; the
 measured figures are in the README.
+
+The RTL of release 2.0 is frozen at commit ``7c64912``, the last change to
+``rtl/`` (the DR-17 checks split at the tile's pins). Its outline is fixed
+from the synthesized top at that RTL and the tile's LEF, at 63% of the top's
+own share as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - top's synthesized cells
+     - 2,266,222 um\ :sup:`2`
+   * - top's SRAMs
+     - 753,417 um\ :sup:`2`
+   * - tile rows with halos
+     - 6,027,618 um\ :sup:`2`
+   * - core
+     - 6,027,618 + (2,266,222 x 1.25 + 753,417) / 0.63 = 11,719,989 um\ :sup:`2`,
+       3827.52 x 3054.24 um (808 rows)
+   * - die
+     - 3847.68 x 3076.92 um (11.84 mm\ :sup:`2`), 5:4 with the long edge
+       south
+
+The flow keeps that core (``FLOORPLAN_CORE`` in ``flow/top/config.mk``). At
+placement the top's cells and SRAMs fill 63.5% of the core less the tiles
+and their halos.
 
 RTL 1.1 (commit ``14bba12``) changes the 1.0 RTL of ``20c1254`` for two
 review findings, R7-7 and R7-8, each with a block-level run that fails on

@@ -47,9 +47,9 @@ export SCAN_BLOCK_CHAINS = $(CURDIR)/build/umbriel_lane_tile/results/scan_chains
 export SYNTH_KEEP_MODULES = umbriel_round_assembler umbriel_restart_ctrl umbriel_sample_merge
 
 # FLOORPLAN
-# The outline comes from the tile's LEF and the top's own synthesized area;
-# FLOORPLAN_CORE, as "WIDTH HEIGHT" of the core, fixes it.
-export FLOORPLAN_CORE =
+# The outline came from the tile's LEF and the top's own synthesized area at
+# the RTL freeze of release 2.0, and is fixed since.
+export FLOORPLAN_CORE = 3827.52 3054.24
 export TILE_INSTANCES = *u_tile
 export TILE_HALO = 40
 export TILE_GAP = 80
@@ -113,9 +113,6 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.0
 # and on the die's east edge beside it. The horizontal layers keep back a
 # little less, and the router gets more rounds to clear the rest.
 export GLOBAL_ROUTE_ROUNDS = 200
-# The rounds of reroute and repair left one to three crowded edges at the
-# covariance memory's north-west corner, a different few each round.
-export GLOBAL_ROUTE_REPAIR_ROUNDS = 8
 # The SRAM data inputs of bank 2 and the covariance memory lost 0.5 ns to
 # detours at global route, so setup is repaired there too.
 export GLOBAL_ROUTE_SETUP_MARGIN = 0.05
