@@ -1037,13 +1037,21 @@ These survivors stand:
   tone's differential product by 64 after the shift. In the estimator
   model with the change applied, the offset metrics of the ``soft_exact``
   case move by 128 to 5,200, while the chosen offset leads the next by at
-  least 9,380, so no decision changes.
+  least 9,380, so no decision changes. Fifteen other seed sets of its
+  group at ``IFO_RANGE`` 3 gave leads of at least 7,700 and no change,
+  because an offset of 8 tones always reads best at 2 tones there. At
+  ``IFO_RANGE`` 1 the candidates of such a packet lie close, and two of six
+  seed sets changed a decision in the model, but no exact-symbol run
+  searches at that range, and moving the ``soft_exact`` group to it would
+  give up its test of range 3 with twelve LTF1 frames together.
 * In control logic, as in run 018: the timing engine's drift case match,
   lane 1's flag-queue ``keep_out`` term, lane 0's ``target_high`` load
   condition, the estimator's weights-pending term at an LTF1 frame start
   and ``u_capture1``'s dropped-word mark. They were not analysed again.
 
-The capture test sits 2/256 of a log2 unit under the bar by design. A
+The two-lane block's runs (``design.json``) pass with the new scoreboard
+rules, since its truth files give no model outcome. The capture test sits
+2/256 of a log2 unit under the bar by design. A
 change of the detector's arithmetic that moves B's strength by that much
 fails the run on a correct design, and the case must then be written
 again. The END hold is tested for one queue entry and channel only, and the
