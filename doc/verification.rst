@@ -1057,6 +1057,227 @@ fails the run on a correct design, and the case must then be written
 again. The END hold is tested for one queue entry and channel only, and the
 model's strength is compared only in this case.
 
+The lane tile's own bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's mutants are drawn in its own RTL and, with the tile tested where
+it stands, caught by the twelve-channel bench at ``dut.g_lane[2].u_tile``.
+That bench flags each channel a few times per run and never holds a flag
+back, so record 019 left 17 of 30 and 13 of 20. The tile now has a bench of
+its own, ``tb/tile/umbriel_lane_tile_tb.sv``, which the tile's sign-off runs
+as an extra bench beside the block bench (``[[extra_bench]]`` in
+``signoff/umbriel_lane_tile.toml``). An extra bench counts for coverage and
+mutants but not at a release, so the release figures of the tile stay those
+of the block bench alone until its own runs reach these cases.
+
+The bench holds one tile as ``dut`` at lane 5 and drives only its pins. It
+does not reach inside the tile, because the mutated tile is a flat netlist
+without the RTL's own checks. ``make tile-bench`` builds it and runs the
+configuration's runs (``tests/tile/tile.mk``), and ``make
+tile-bench-cases`` writes the cases again.
+
+* The detector runs read ``tests/cases/tile_*/lines.hex``, one instant a
+  line: ring words of both channels, fill, ``flag_open``, an abort, the
+  thresholds and margin, and how long ``flag_ready`` stays low from the
+  tick. ``flags.hex`` holds the lane model's flags (``model/detector.py``).
+  Both files are written by ``tests/gen_tile_patterns.py``. Every taken flag
+  is compared in order, all fields, and a flag may not change while it
+  waits.
+* The fetch run is written in the bench. A stand-in for the merge grants
+  the token and takes samples, and a shadow of the ring gives each sample's
+  word. Samples must follow the expected bursts in order (either channel's
+  burst may come first), never start before the burst's last instant is
+  written, and never show a channel and epoch that an abort at the pins has
+  closed, unless a seek of that epoch came later. A drop needs a stale
+  seek. The request stays low for two cycles between bursts, and no sample
+  is offered without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Run
+     - Content
+     - Survivors of record 019 it catches
+   * - ``tile_weak``
+     - A clean STF 46 dB under full scale on one antenna, so R stays under
+       2^13, with the other antenna silent at gain index 9. The other
+       channel flags an STF at a different normalization step.
+     - 9 (log2 below 2^9), 20 (P shift at sR 0 and 2)
+   * - ``tile_ramp``
+     - A capture 18.1 dB over an open packet, at the power at which R
+       crosses 2^21 at the flagged instant, while the other channel sits at
+       sR/2 = 2. The generator checks the step on the model.
+     - 23 (previous instant's sR), 15 (flag age)
+   * - ``tile_hold``
+     - The fill restarts 260 instants into an STF, and a packet 6 dB over it
+       clears the hold reference at the largest margin that lets it through
+       (found by the generator on the model).
+     - 11 (held strength, larger gain index), 23
+   * - ``tile_queue``
+     - Flags of both channels held 32 instants, and a capture wanted while
+       both wait, released 88 cycles after its tick. The tracked epoch is
+       then aborted with the channel left open, and the STF is flagged
+       again as new.
+     - 14 (held qualification), 104 (epoch while waiting), 23
+   * - ``tile_skip``
+     - The instant count skips 50 with the fill at 33, after every ring word
+       was written once. The lane must clear and refill its sums.
+     - 5 (sum clear), 23
+   * - ``tile_watch``
+     - A gain step inside a tone on one channel at a refill, and a preamble
+       flagged from the watch on the other, over a tone that keeps its
+       windows from reading quiet.
+     - 93 (stepped flag)
+   * - ``fetch``
+     - Replay pointers held valid through bursts, a burst on a ring written
+       without ticks (so that the lane reads nothing) with a replay load in
+       it, aborts in the cycle of a seek and the cycle after, windows of
+       both channels, a grant that comes with the tick that readies the
+       other channel's window, an abort mid-burst and a stale seek.
+     - 2 (replay pending), 18 and 92 (seek kept after its abort), 96 (last
+       instant of a burst)
+
+Checks seen failing
+^^^^^^^^^^^^^^^^^^^
+
+Every check of the bench stops a run on a bad input. The mutants give most
+of them, on the mutated tile of record 019 with the bench as committed.
+``make tile-bench-faults`` (``tests/tile/faults.sh``) gives the rest: it
+builds the bench on broken copies of the tile, without the RTL's own
+checks as the mutated tile is, and runs it on altered cases. Each must
+print its check's message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Bad input that stopped it
+   * - Flag fields against the model
+     - mutants 5, 9, 14, 20, 23; ``flags.hex`` with one strength raised by 1
+   * - A model flag that never comes
+     - mutants 11, 93, 104
+   * - A flag the model does not have
+     - mutant 15, and mutant 26 in ``fetch``
+   * - Flag unchanged while it waits
+     - decision copy that pops without ``flag_ready``
+   * - Burst delivered within its time
+     - mutants 22, 27, 100
+   * - Sample order, channel, epoch and instant
+     - mutants 12, 102; fetch copy that keeps a granted burst queued (a
+       sample outside any expected burst)
+   * - Samples of this lane's channels only
+     - mutant 95
+   * - Sample word equal to the ring's
+     - mutants 8, 94
+   * - No sample of a closed epoch
+     - mutants 18, 92
+   * - Gap between samples on a free ring (at most 4 cycles)
+     - mutant 2 (79 cycles)
+   * - Burst started before its last instant was written
+     - fetch copy that readies a window one instant early
+   * - Drop with no stale seek, no sample or drop in a detector run
+     - mutants 96, 97
+   * - Stale seek reported once, for its channel and epoch
+     - mutant 110; fetch copy that reports the drop for lane 2
+   * - Request low for two cycles between bursts
+     - tile copy whose token skips its release cycle
+   * - Sample offered without the request
+     - tile copy that drops the request before the output stage is empty
+   * - Sample unchanged while it waits
+     - tile copy whose output stage ignores ``fetch_ready``
+   * - ``scan_out`` low in functional mode
+     - tile copy that drives ``scan_out`` to 01
+   * - Case files missing or unreadable
+     - a case name with no folder, a line cut after six fields
+
+Results
+^^^^^^^
+
+``signoff run signoff/umbriel_lane_tile.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit ``6151b78`` took 26
+minutes. The seven runs of the tile's bench take 0.08 to 0.32 s each there,
+1.5 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record 019
+     - ``6151b78``
+     - Bar
+   * - Mutants over all modules
+     - 17 of 30
+     - 26 of 30
+     - 26
+   * - Mutants in control logic
+     - 13 of 20
+     - 17 of 20
+     - 14
+   * - Lines, branches
+     - 96.6%, 96.1%
+     - 97.8%, 97.3%
+     - 90%
+
+The tile's bench catches 2, 5, 9, 11, 14, 15, 18, 20 and 23 over all
+modules and 92, 93, 96 and 104 in control logic. The check still fails on
+the two rows of ``signoff/pending`` for these bars, which nothing fails
+under now. At a release only the block bench counts, and it alone gives
+17 of 30 and 13 of 20.
+
+The survivors over all modules. We judge each by reading the RTL and find
+no input that reaches a port:
+
+* 4, ``list_active`` held at 1 where the list steps to its next operation.
+  The step is taken only on an issue, which needs ``list_active`` already
+  high, so the mutant is equivalent. Its proof did not finish in the
+  check's minute.
+* 13, the replay pending bit cleared while the pointer is valid. Only a
+  replay read that the ring refuses in the load cycle is lost. The replay
+  read's word reaches no output, and the burst behind it moves one cycle
+  earlier, which no pin contract bounds. The RTL's replay-bound assertions
+  look only at a replay read that is made.
+* 17, ``sum_p_re`` without its reset. The first instant after any reset
+  clears the sums, because the lane has no previous instant, before a
+  product is added.
+* 25, bit 1 of the tap index inverted where the filter adds the missing
+  ones of negative digits. The change swaps the correction between taps t
+  and t xor 2, which always lie in the same eight-tap segment, so every
+  segment sum is unchanged. This one is equivalent.
+
+The survivors in control logic:
+
+* 90, ``list_channel`` without its reset. It is set at every instant start
+  and read only while ``list_active``, which resets low.
+* 106, the held count's default taken from channel 1. The default is the
+  count of a channel in NORMAL mode, which is never read there, and the way
+  out of NORMAL (an unjudged instant) loads it again.
+* 107, the flag's lag-16 sum loaded in every cycle but the normalization
+  step. The decision takes it only with a judgement, and each channel's
+  judgement comes before the next channel's normalization moves
+  ``norm_channel``, so it still holds the same value then.
+
+Some stimulus of these runs was placed with the model and is worth knowing
+when the lane changes:
+
+* ``tile_ramp`` depends on R crossing 2^21 at the flagged instant; the
+  generator stops if the model no longer shows it.
+* ``tile_hold`` sets its margin by search, so any change of the lane's
+  strengths moves the margin with it.
+* ``tile_watch`` holds at one tone and preamble level found by a screen of
+  the model (tone 5 dB over the noise, preamble 3 dB over the tone); other
+  levels let the preamble's leading edge read quiet.
+* ``tile_queue`` releases ``flag_ready`` 88 cycles after the tick. The RTL
+  reports an instant tick that finds the lane still busy, so the hold must
+  end before the next tick; 84 to 92 pass on the RTL. For the same reason
+  no run loses an instant, and the sum clear is reached through the skip in
+  the instant count instead, which the round assembler itself never makes.
+  The lane's rule for an instant that is not the next one is what is
+  tested.
+* The burst on a free ring writes the ring without ticks, as the lane stop
+  of the detector unit bench does.
+
 Open findings
 ~~~~~~~~~~~~~
 
