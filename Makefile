@@ -10,6 +10,7 @@ include flow/tile.mk
 include flow/top.mk
 include tests/xcheck/xcheck12.mk
 include checks/levels.mk
+include tests/tile/tile.mk
 -include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/umbriel_pcr.toml

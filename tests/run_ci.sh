@@ -48,6 +48,7 @@ step() {
 step function-two-lane "" make function-two-lane
 step function-twelve "" make function-twelve
 step function-tile "" make function-tile
+step tile-bench "" make tile-bench
 step unit-tests "" make unit
 step lanes "" make lanes-check
 step four-state "" make xcheck
