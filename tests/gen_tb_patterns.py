@@ -424,9 +424,14 @@ def packet_flags(scene, words):
     found = {}
     for channel in sorted({packet.channel for packet in scene.packets}):
         _, flags, _ = run_detector(scene, words, channel)
-        for first, _ in packet_spans(scene, channel):
+        spans = packet_spans(scene, channel)
+        for first, _ in spans:
             near = [flag for flag in flags if abs(flag["first"] - first) <= START_TOLERANCE]
             found[(channel, first)] = FLAG_GIVEN | near[0]["strength"] if near else FLAG_NONE
+        stray = [flag["first"] for flag in flags
+                 if not any(abs(flag["first"] - first) <= START_TOLERANCE for first, _ in spans)]
+        if stray:
+            raise SystemExit(f"the detector model flags channel {channel} with starts {stray}, which no packet has")
     return [found[(packet.channel, packet.first_instant())] for packet in scene.packets]
 
 
