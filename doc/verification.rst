@@ -1016,6 +1016,23 @@ the sign-off run's mutant simulations (``mutants/runs/NUMBER.log``):
      - DETECT on channel 10 for the packet at 441 gives strength 23d8, the
        detector model's flag 22b6
 
+The run's own guards were seen to fail on copies of the testbench built for
+the purpose, each on its bad input:
+
+* a hold of 40 instants: the decoder resumed 40 instants after channel 6's
+  last sample, 72 are needed;
+* a hold released at once: channel 6's packet had not ended with its symbol
+  still to send when the decoder resumed;
+* a hold on a symbol index that never comes: channel 10's last symbol did
+  not come out within 320 instants of its packet's end;
+* the ``one_instant`` case played under this run: the case does not end with
+  a one-symbol packet 8 instants behind another.
+
+The generator stops on B 10 steps under the bar (5.50 dB over A), on a
+model flag that no packet explains (a capture of B at 6.00 dB, 96 instants
+into its STF) and on channel 5's packet moved to instant 5.2, where the model
+does not flag it.
+
 Two readings of run 018 were wrong. Mutant 3 inverts one of the 48
 compares, that of queue entry 2 against channel 6, so only a symbol of
 channel 6 in that entry shows it. With one symbol in the epoch the END is
