@@ -1033,7 +1033,7 @@ model flag that no packet explains (a capture of B at 6.00 dB, 96 instants
 into its STF) and on channel 5's packet moved to instant 5.2, where the model
 does not flag it.
 
-Two readings of run 018 were wrong. Mutant 3 inverts one of the 48
+Three readings of run 018 were wrong. Mutant 3 inverts one of the 48
 compares, that of queue entry 2 against channel 6, so only a symbol of
 channel 6 in that entry shows it. With one symbol in the epoch the END is
 then dropped as empty rather than sent early. Mutant 8 masks the reference
@@ -1068,10 +1068,9 @@ These survivors stand:
 
 The two-lane block's runs (``design.json``) pass with the new scoreboard
 rules, since its truth files give no model outcome. The capture test sits
-2/256 of a log2 unit under the bar by design. A
-change of the detector's arithmetic that moves B's strength by that much
-fails the run on a correct design, and the case must then be written
-again. The END hold is tested for one queue entry and channel only, and the
+2/256 of a log2 unit under the bar by design. A change of the detector's
+arithmetic that moves B's strength by that much fails the run on a correct
+design, and the case must then be written again. The END hold is tested for one queue entry and channel only, and the
 model's strength is compared only in this case.
 
 The lane tile's own bench
