@@ -439,7 +439,9 @@ so the content of the twelve release 1.1 runs would take about 70 s at
 twelve channels, against the 40 s that all runs of a configuration may take
 together. We therefore fold the twelve runs and the one-instant run into
 eight runs whose packets fill the twelve channels side by side, taken from
-the model's four-channel cases where they exist.
+the model's four-channel cases where they exist. A ninth run,
+``capture_edge``, was added later for three mutant survivors (Mutants,
+below).
 
 We fold rather than add an extra bench to the configuration. An extra bench
 lifts the limit of twelve runs but not the time, which covers every run of
