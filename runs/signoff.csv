@@ -10,6 +10,7 @@ umbriel_lane_tile,period_ns,7.8125
 umbriel_lane_tile,power_mw,26.6593
 umbriel_lane_tile,setup_slack_ns,0.537867
 umbriel_lane_tile,synth_cells,20403
+umbriel_lane_tile,timed_endpoints,13182
 umbriel_lane_tile,wire_length_um,1.00751e+06
 umbriel_pcr,bench_symbol_cycles,2916
 umbriel_pcr,cell_area_um2,2.77626e+06
