@@ -541,3 +541,30 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - 0
      - 0
      - 367,732 cells
+   * - 020 six-lane top, clock spines, clock tree
+     - ``7c64912``, flow ``3555911``
+     - clock tree (insertion 2.886 ns over both levels)
+     - +0.001
+     - 0
+     - +0.100 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - 020 six-lane top, global route
+     - ``7c64912``, flow ``055d726``
+     - global route (stopped on overflow)
+     - +0.012
+     - 0
+     - +0.069 (fast)
+     - 1 to 2 gcell edges
+     - n/a
+     - n/a
+   * - 021 lane tile, second whole sign-off (``runs/signoff.csv``)
+     - ``6151b78``
+     - sign-off, FAIL on the pending rows of mutants only
+     - +0.538
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 367,732 cells
