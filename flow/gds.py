@@ -69,5 +69,9 @@ if empty:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(out_file)
+# The library's dates are left out, so that the same layout gives the same
+# file and a sign-off run of a block names the GDS that its top reads.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"gds: {design} with {len(placed)} masters written to {out_file}")
