@@ -8,6 +8,9 @@ run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1
 # $(call run_layout,SCRIPT,LOG)
 LAYOUT_TOOL = laypnr
 run_layout = $(LAYOUT_TOOL) -no_splash -exit -threads $(NUM_CORES) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+# The router's repair on extracted wires, which flow/route.tcl sources on a
+# level that sets ECO_SETUP_SLACK_MARGIN
+export ROUTED_REPAIR_SCRIPT = $(CURDIR)/tools/routed_repair.tcl
 
 # SIMULATION
 # $(call run_sim,FILELIST,TOP,SEED)
