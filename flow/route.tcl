@@ -37,16 +37,25 @@ if {[file exists $::env(SCRIPTS_DIR)/block_antennas.tcl]} {
 # Signals stay on Metal2 to Metal5, and Metal1 carries the cell pins. The
 # lower layers lose most capacity, because pin access crowds Metal2 and
 # Metal3 and crowding there slows detailed routing far more than a detour
-# on Metal4 or Metal5. The router stops on any overflow that is left.
+# on Metal4 or Metal5. The router stops on an edge over its tracks.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The router can finish with overflow left, which it then marks in the
-# congestion report, one marker for each crowded gcell edge.
+# congestion report, one marker for each crowded gcell edge. A route that
+# stores no markers leaves the last route's markers in the database and
+# writes them into its own report, so each route starts from none.
 set congestion_file $::env(REPORTS_DIR)/5_1_congestion.rpt
-file delete -force $congestion_file
+proc clear_route_markers {congestion_file} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $congestion_file
+}
+clear_route_markers $congestion_file
 # A level may give the router more rounds to remove overflow than its stock
 # limit, after which it stops on a die that is not far too full.
 set route_rounds {}
@@ -85,8 +94,17 @@ if {[info exists ::env(GLOBAL_ROUTE_SETUP_MARGIN)] && $::env(GLOBAL_ROUTE_SETUP_
 # of what the estimates after the tree had shown.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
-file delete -force $congestion_file
+clear_route_markers $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file
+# An edge is crowded when its wires exceed the capacity that the layer
+# adjustments leave, and over capacity when they exceed even the tracks that
+# the least adjustment keeps back, floor(capacity / (1 - least)), which is no
+# more than the tracks the edge has. A crowded edge within its tracks costs
+# the detailed router time; an edge over capacity stops the route.
+set least_adjustment 1.0
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set least_adjustment [expr {min($least_adjustment, $adjustment)}]
+}
 proc crowded_edges {congestion_file} {
   set congested 0
   if {[file exists $congestion_file]} {
@@ -99,6 +117,24 @@ proc crowded_edges {congestion_file} {
     close $markers
   }
   return $congested
+}
+proc edges_over_capacity {congestion_file least_adjustment} {
+  set over 0
+  set markers [open $congestion_file]
+  set text [read $markers]
+  close $markers
+  set edges [regexp -all {violation type:} $text]
+  set read 0
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr read
+    if {$usage > int(floor($capacity / (1.0 - $least_adjustment)))} {
+      incr over
+    }
+  }
+  if {$read != $edges} {
+    error "route: $edges crowded edges in $congestion_file, but $read with capacity and usage"
+  }
+  return $over
 }
 set congested [crowded_edges $congestion_file]
 
@@ -113,7 +149,7 @@ if {[info exists ::env(GLOBAL_ROUTE_REPAIR_ROUNDS)] && $::env(GLOBAL_ROUTE_REPAI
   set repair_rounds $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)
 }
 for {set round 0} {$round < $repair_rounds && $congested > 0} {incr round} {
-  file delete -force $congestion_file
+  clear_route_markers $congestion_file
   global_route -congestion_report_file $congestion_file {*}$route_rounds
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -124,7 +160,7 @@ for {set round 0} {$round < $repair_rounds && $congested > 0} {incr round} {
     repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
   }
   detailed_placement
-  file delete -force $congestion_file
+  clear_route_markers $congestion_file
   global_route -end_incremental -congestion_report_file $congestion_file
   set congested [crowded_edges $congestion_file]
   puts "route: $congested crowded gcell edges after full global route $round"
@@ -138,6 +174,9 @@ estimate_parasitics -global_routing
 set report_file $::env(REPORTS_DIR)/5_1_global_route.rpt
 set report [open $report_file w]
 puts $report "crowded gcell edges after global route $congested"
+if {$congested > 0} {
+  puts $report "gcell edges over capacity after global route [edges_over_capacity $congestion_file $least_adjustment]"
+}
 puts $report "antenna violations after repair $antennas\n"
 report_slack $report "TIMING AT GLOBAL ROUTE (ns)"
 close $report
@@ -157,8 +196,13 @@ if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY) ne ""} {
   write_def $::env(RESULTS_DIR)/5_1_global_route.def
   exit
 }
+set over_capacity 0
 if {$congested > 0} {
-  error "route: $congested crowded gcell edges after global route"
+  set over_capacity [edges_over_capacity $congestion_file $least_adjustment]
+}
+puts "route: $congested crowded gcell edges, $over_capacity over capacity"
+if {$over_capacity > 0} {
+  error "route: $over_capacity gcell edges over capacity after global route"
 }
 set setup [sta::worst_slack -max -scene slow]
 if {$setup < $::env(ROUTE_LEAST_SETUP_SLACK)} {
@@ -188,16 +232,35 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
 
+# ECO ON EXTRACTED WIRES
+# A level that gives ECO_SETUP_SLACK_MARGIN has setup and hold repaired on
+# the extracted wires by the router's own routed repair (tools/), which
+# routes and extracts again after each round and takes back a round that
+# loses. At the six-lane top the stock repair_timing on these parasitics
+# was taken back (-0.305 ns, worse once timed in full), and the routed
+# repair reached -0.151 ns.
+set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene shift_fast],
+                    [sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene shift_slow])}]
+puts [format "route: extracted hold WNS %.3f ns, ECO margin %s ns" $hold $::env(ECO_HOLD_SLACK_MARGIN)]
+set routed_repair [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN) ne ""}]
+if {$routed_repair} {
+  puts [format "route: extracted setup WNS %.3f ns, ECO margin %s ns" [sta::worst_slack -max -scene slow] \
+    $::env(ECO_SETUP_SLACK_MARGIN)]
+  source $::env(ROUTED_REPAIR_SCRIPT)
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_def $::env(RESULTS_DIR)/5_route.def
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_route.spef
+  read_spef $::env(RESULTS_DIR)/5_route.spef
+}
+
 # HOLD ECO
 # Sign-off times the fast corner with minimum RC, which read the shift-mode
 # paths from the core into the lane-side FIFO synchronizers 0.05 ns shorter
 # than this nominal extraction, and failed them by 0.014 ns. Where hold on
 # the extracted wires is short of the margin, hold buffers are added on those
 # parasitics, and the nets of new and moved cells are routed again.
-set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene shift_fast],
-                    [sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene shift_slow])}]
-puts [format "route: extracted hold WNS %.3f ns, ECO margin %s ns" $hold $::env(ECO_HOLD_SLACK_MARGIN)]
-if {$hold < $::env(ECO_HOLD_SLACK_MARGIN)} {
+if {!$routed_repair && $hold < $::env(ECO_HOLD_SLACK_MARGIN)} {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -225,13 +288,15 @@ if {$hold < $::env(ECO_HOLD_SLACK_MARGIN)} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "route: hold ECO touched [dict size $touched] nets"
-  file delete -force $congestion_file
+  clear_route_markers $congestion_file
   global_route -end_incremental -congestion_report_file $congestion_file
+  # The ECO's incremental route is measured against tracks that the routed
+  # nets already hold, so its crowded edges are reported here and the
+  # detailed route's rule checks judge it.
   set congested [crowded_edges $congestion_file]
-  if {$congested > 0} {
-    error "route: $congested crowded gcell edges after the global route of the hold ECO"
-  }
+  puts "route: $congested crowded gcell edges after the global route of the ECO"
+  puts "route: ECO touched [dict size $touched] nets"
+
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

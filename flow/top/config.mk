@@ -118,7 +118,14 @@ export GLOBAL_ROUTE_ROUNDS = 200
 export GLOBAL_ROUTE_SETUP_MARGIN = 0.05
 # Four accumulator bits of the estimator's front end (u_front.acc) read up to
 # 0.22 ns short on the global route's estimates, which the repair there does
-# not shorten. They met after the tree, and
-# extraction reads them better again, so a detailed route starts from
-# -0.25 ns.
-export ROUTE_LEAST_SETUP_SLACK = -0.25
+# not shorten. They met after the tree, and extraction reads them better
+# again. In run 023 the last round's global route read -0.745 ns on bank 2's
+# data inputs and the detailed route's extraction -0.305 ns, so the global
+# route's estimates run about 0.45 ns pessimistic here, and a detailed route
+# starts from -0.8 ns. Sign-off's slack target is unchanged.
+export ROUTE_LEAST_SETUP_SLACK = -0.8
+# After the detailed route, setup and hold are repaired on the extracted wires
+# by the router's own routed repair (flow/route.tcl, tools/), for at most six
+# rounds, aiming at a setup slack of 0.02 ns.
+export ECO_SETUP_SLACK_MARGIN = 0.02
+export ROUTED_REPAIR_ROUNDS = 6
