@@ -243,6 +243,72 @@ set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min 
                     [sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene shift_slow])}]
 puts [format "route: extracted hold WNS %.3f ns, ECO margin %s ns" $hold $::env(ECO_HOLD_SLACK_MARGIN)]
 set routed_repair [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN) ne ""}]
+
+# USEFUL SKEW
+# A level may name registers whose clock comes early against the registers
+# that launch into them, with slack to spare on the paths that they launch:
+# USEFUL_SKEW holds pairs of a register pattern and a count of buffers
+# (USEFUL_SKEW_CELL) that are put in front of their clock pins, one chain for
+# each leaf net of the tree. The new cells are placed, the nets of new and
+# moved cells are routed again, and the routed repair follows.
+if {[info exists ::env(USEFUL_SKEW)] && $::env(USEFUL_SKEW) ne ""} {
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set chains 0
+  foreach {pattern stages} $::env(USEFUL_SKEW) {
+    set registers [get_cells $pattern]
+    if {[llength $registers] == 0} {
+      error "route: useful skew names $pattern, which matches no register"
+    }
+    set by_net [dict create]
+    foreach pin [get_pins -of_objects $registers -filter "name==CLK"] {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    dict for {net loads} $by_net {
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [insert_buffer -buffer_cell $::env(USEFUL_SKEW_CELL) -load_pins $loads \
+          -buffer_name useful_skew_${chains}_$stage -net_name useful_skew_${chains}_$stage]
+        set loads [list "[$buffer getName]/A"]
+      }
+      incr chains
+    }
+  }
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: useful skew, $chains buffer chains, [dict size $touched] nets routed again"
+  clear_route_markers $congestion_file
+  global_route -end_incremental -congestion_report_file $congestion_file
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_route.spef
+  read_spef $::env(RESULTS_DIR)/5_route.spef
+  puts [format "route: setup WNS %.3f ns after the useful skew" [sta::worst_slack -max -scene slow]]
+}
+
 if {$routed_repair} {
   puts [format "route: extracted setup WNS %.3f ns, ECO margin %s ns" [sta::worst_slack -max -scene slow] \
     $::env(ECO_SETUP_SLACK_MARGIN)]

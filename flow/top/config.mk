@@ -129,3 +129,14 @@ export ROUTE_LEAST_SETUP_SLACK = -0.8
 # rounds, aiming at a setup slack of 0.02 ns.
 export ECO_SETUP_SLACK_MARGIN = 0.02
 export ROUTED_REPAIR_ROUNDS = 6
+# After that repair in run 023 the estimator's weight registers still missed
+# setup by up to 0.150 ns, on paths of some 45 gates from log_total_step and
+# det_step that run 2.4 times their span round the bank 2 and covariance
+# stack, with their capture clocks 0.08 to 0.13 ns early. The paths that
+# these registers launch had 0.70 to 2.28 ns (determinant 0.19 ns) and their
+# hold 0.26 ns at the fast corner, so their clocks are delayed by two
+# buffers (determinant by one) after the first detailed route. quadratic,
+# with 0.08 ns on the paths it launches, is left to the repair.
+export USEFUL_SKEW = u_estimator.u_weights.log_determinant[*]* 2 u_estimator.u_weights.log_total[*]* 2 \
+                     u_estimator.u_weights.recip[*]* 2 u_estimator.u_weights.determinant[*]* 1
+export USEFUL_SKEW_CELL = sg13g2_buf_2
