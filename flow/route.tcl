@@ -244,14 +244,16 @@ set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min 
 puts [format "route: extracted hold WNS %.3f ns, ECO margin %s ns" $hold $::env(ECO_HOLD_SLACK_MARGIN)]
 set routed_repair [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN) ne ""}]
 
-# USEFUL SKEW
-# A level may name registers whose clock comes early against the registers
-# that launch into them, with slack to spare on the paths that they launch:
-# USEFUL_SKEW holds pairs of a register pattern and a count of buffers
-# (USEFUL_SKEW_CELL) that are put in front of their clock pins, one chain for
-# each leaf net of the tree. The new cells are placed, the nets of new and
-# moved cells are routed again, and the routed repair follows.
-if {[info exists ::env(USEFUL_SKEW)] && $::env(USEFUL_SKEW) ne ""} {
+# CLOCK PIN DELAYS
+# A level may delay clock pins that the routed tree reaches early:
+# CLOCK_PIN_DELAYS holds pairs of a pin pattern and a count of buffers
+# (CLOCK_PIN_DELAY_CELL) put in front of those pins, one chain for each leaf
+# net of the tree. They serve useful skew, for registers whose clock comes
+# early against the registers that launch into them, with slack to spare on
+# the paths that they launch, and balance, for sinks the extracted tree
+# reaches well before the rest. The new cells are placed, the nets of new
+# and moved cells are routed again, and the routed repair follows.
+if {[info exists ::env(CLOCK_PIN_DELAYS)] && $::env(CLOCK_PIN_DELAYS) ne ""} {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -260,24 +262,31 @@ if {[info exists ::env(USEFUL_SKEW)] && $::env(USEFUL_SKEW) ne ""} {
   remove_fillers
   global_route -start_incremental
   set chains 0
-  foreach {pattern stages} $::env(USEFUL_SKEW) {
-    set registers [get_cells $pattern]
-    if {[llength $registers] == 0} {
-      error "route: useful skew names $pattern, which matches no register"
+  foreach {pattern stages} $::env(CLOCK_PIN_DELAYS) {
+    set pins [get_pins $pattern]
+    if {[llength $pins] == 0} {
+      error "route: clock pin delays name $pattern, which matches no pin"
     }
     set by_net [dict create]
-    foreach pin [get_pins -of_objects $registers -filter "name==CLK"] {
+    foreach pin $pins {
       dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
     dict for {net loads} $by_net {
       for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [insert_buffer -buffer_cell $::env(USEFUL_SKEW_CELL) -load_pins $loads \
-          -buffer_name useful_skew_${chains}_$stage -net_name useful_skew_${chains}_$stage]
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_PIN_DELAY_CELL) -load_pins $loads \
+          -buffer_name clock_delay_${chains}_$stage -net_name clock_delay_${chains}_$stage]
         set loads [list "[$buffer getName]/A"]
       }
       incr chains
     }
   }
+  # Sign-off reads the slow corner with more capacitance than this
+  # extraction, and one tie net to the reset pins of bank 2's read
+  # registers then had 2.578 ns of slew against 2.507. The limits are
+  # repaired here on the extracted wires with the margins of global route.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   detailed_placement
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -295,7 +304,7 @@ if {[info exists ::env(USEFUL_SKEW)] && $::env(USEFUL_SKEW) ne ""} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "route: useful skew, $chains buffer chains, [dict size $touched] nets routed again"
+  puts "route: clock pin delays, $chains buffer chains, [dict size $touched] nets routed again"
   clear_route_markers $congestion_file
   global_route -end_incremental -congestion_report_file $congestion_file
   filler_placement $::env(FILL_CELLS)
@@ -306,7 +315,7 @@ if {[info exists ::env(USEFUL_SKEW)] && $::env(USEFUL_SKEW) ne ""} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_route.spef
   read_spef $::env(RESULTS_DIR)/5_route.spef
-  puts [format "route: setup WNS %.3f ns after the useful skew" [sta::worst_slack -max -scene slow]]
+  puts [format "route: setup WNS %.3f ns after the clock pin delays" [sta::worst_slack -max -scene slow]]
 }
 
 if {$routed_repair} {

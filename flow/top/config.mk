@@ -126,17 +126,29 @@ export GLOBAL_ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_LEAST_SETUP_SLACK = -0.8
 # After the detailed route, setup and hold are repaired on the extracted wires
 # by the router's own routed repair (flow/route.tcl, tools/), for at most six
-# rounds, aiming at a setup slack of 0.02 ns.
-export ECO_SETUP_SLACK_MARGIN = 0.02
+# rounds.
 export ROUTED_REPAIR_ROUNDS = 6
-# After that repair in run 023 the estimator's weight registers still missed
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance
+# (SPEF_SCALE_slow), which took the top's setup of run 023 from +0.028 ns
+# to -0.243 ns in the flat timing, so the repair aims at 0.3 ns on the
+# nominal extraction.
+export ECO_SETUP_SLACK_MARGIN = 0.3
+# After the repair in run 023 the estimator's weight registers still missed
 # setup by up to 0.150 ns, on paths of some 45 gates from log_total_step and
 # det_step that run 2.4 times their span round the bank 2 and covariance
 # stack, with their capture clocks 0.08 to 0.13 ns early. The paths that
 # these registers launch had 0.70 to 2.28 ns (determinant 0.19 ns) and their
-# hold 0.26 ns at the fast corner, so their clocks are delayed by two
-# buffers (determinant by one) after the first detailed route. quadratic,
-# with 0.08 ns on the paths it launches, is left to the repair.
-export USEFUL_SKEW = u_estimator.u_weights.log_determinant[*]* 2 u_estimator.u_weights.log_total[*]* 2 \
-                     u_estimator.u_weights.recip[*]* 2 u_estimator.u_weights.determinant[*]* 1
-export USEFUL_SKEW_CELL = sg13g2_buf_2
+# hold 0.26 ns at the fast corner, so their clocks are delayed. Two buffers
+# took them to 2.93 ns of insertion, over the rest of the tree, so each gets
+# one. quadratic, with 0.08 ns on the paths it launches, is left to the
+# repair. The extracted tree reached bank 1, the stream-state memory, the
+# covariance memory and FFT buffer 1 at 2.11 to 2.21 ns, 0.61 ns before the
+# latest register (skew limit 0.6 ns over both levels); the paths that they
+# launch had 0.65 ns or more, so they get one buffer each too.
+export CLOCK_PIN_DELAYS = u_estimator.u_weights.log_determinant[*]*/CLK 1 u_estimator.u_weights.log_total[*]*/CLK 1 \
+                          u_estimator.u_weights.recip[*]*/CLK 1 u_estimator.u_weights.determinant[*]*/CLK 1 \
+                          u_estimator.g_bank[1].u_channel_estimate.g_512x64.u_macro/A_CLK 1 \
+                          u_synchronizer.u_state.g_64x64.u_macro/A_CLK 1 \
+                          u_estimator.u_covariance.g_256x64.u_macro/A_CLK 1 \
+                          u_estimator.u_fft_buffer.g_512x32.u_macro/A_CLK 1
+export CLOCK_PIN_DELAY_CELL = sg13g2_buf_2
