@@ -82,7 +82,7 @@ check-placed-timing: $(REPORTS_DIR)/3_place.rpt $(REPORTS_DIR)/3_place_shift.rpt
 
 # ROUTED DESIGN
 check-routed: $(REPORTS_DIR)/5_route.rpt
-	python3 checks/routed_design.py $(REPORTS_DIR)/5_route.rpt signoff/pending
+	python3 checks/routed_design.py $(REPORTS_DIR)/5_route.rpt signoff/pending $(ROUTED_KEY_SUFFIX)
 
 # Faulty copies of the routed report, each of which the check must reject
 ROUTED_BAD_DIR = $(FLOW_BUILD)/routed_bad
@@ -90,7 +90,7 @@ check-routed-bad: $(REPORTS_DIR)/5_route.rpt
 	@mkdir -p $(ROUTED_BAD_DIR)
 	@names=$$(python3 tests/cases/routed_bad/make_bad_reports.py $< $(ROUTED_BAD_DIR)) && test -n "$$names" || exit 1; \
 	for name in $$names; do \
-	  if python3 checks/routed_design.py $(ROUTED_BAD_DIR)/$$name.rpt signoff/pending > $(ROUTED_BAD_DIR)/$$name.out; then \
+	  if python3 checks/routed_design.py $(ROUTED_BAD_DIR)/$$name.rpt signoff/pending $(ROUTED_KEY_SUFFIX) > $(ROUTED_BAD_DIR)/$$name.out; then \
 	    echo "$$name: PASSED A BAD INPUT"; exit 1; \
 	  else echo "$$name: rejected, $$(grep -m1 -E '^(FAIL|ERROR)' $(ROUTED_BAD_DIR)/$$name.out)"; fi; \
 	done

@@ -36,7 +36,7 @@ def read_measurements(path):
     except OSError as error:
         raise ReportError(f"can't read {path}: {error.strerror}")
     data = {"corner": None, "database": None, "parasitics": None, "clocks": {}, "sinks": [], "captures": [],
-            "skew_sinks": {}, "unmeasured": []}
+            "skew_sinks": {}, "unmeasured": [], "blocks": []}
     ended = False
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
@@ -63,6 +63,8 @@ def read_measurements(path):
                 data["skew_sinks"][(fields[1], fields[2])] = {
                     "branch": fields[3], "macro": fields[4] == "macro", "latency": float(fields[5]),
                     "instance": fields[6], "master": fields[7], "pin": fields[8]}
+            elif kind == "block" and len(fields) == 4:
+                data["blocks"].append({"clock": fields[1], "latency": float(fields[2]), "pin": fields[3]})
             elif kind == "unmeasured" and len(fields) >= 3:
                 data["unmeasured"].append(" ".join(fields[1:]))
             elif kind == "end" and len(fields) == 1:
@@ -270,6 +272,16 @@ def document(corners, results, named, limits, stage, commit, command):
         f"* fast: ``{project_path(fast['database'])}``, ``{project_path(fast['parasitics'])}``",
         "",
     ]
+    if slow["blocks"] or fast["blocks"]:
+        lines += [
+            "Hardened blocks",
+            "---------------",
+            "",
+            f"{len(slow['blocks'])} clock pins of hardened blocks stand for the blocks' own trees, which",
+            "their timing views start early by their latency. They are left out of the skew and",
+            "insertion above; the clock-tree report over both levels measures those.",
+            "",
+        ]
     return "\n".join(lines)
 
 

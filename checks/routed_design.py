@@ -3,7 +3,8 @@
 # antenna violation and no pin over its slew or capacitance limit, and its
 # extracted slack is met in every mode and corner
 # unless the miss stands in the pending list as route_setup_MODE_CORNER or
-# route_hold_MODE_CORNER.
+# route_hold_MODE_CORNER, followed by the level's suffix where one is given
+# (route_setup_func_slow_pcr12 at the six-lane top).
 
 import math
 import re
@@ -45,10 +46,14 @@ def read_report(path):
 
 
 def main(arguments):
-    if len(arguments) != 2:
-        print("usage: routed_design.py REPORT PENDING", file=sys.stderr)
+    if len(arguments) not in (2, 3):
+        print("usage: routed_design.py REPORT PENDING [KEY_SUFFIX]", file=sys.stderr)
         return 2
-    report, pending = arguments
+    report, pending = arguments[:2]
+    suffix = arguments[2] if len(arguments) == 3 else ""
+    if not re.fullmatch(r"(_[a-z0-9]+)?", suffix):
+        print(f"ERROR key suffix '{suffix}' is not an underscore and a name")
+        return 2
     keys = pending_keys(pending)
     try:
         counts, slack = read_report(report)
@@ -64,7 +69,7 @@ def main(arguments):
 
     for (mode, corner), (setup_wns, setup_tns, hold_wns, hold_tns) in slack.items():
         for check, wns, tns in (("setup", setup_wns, setup_tns), ("hold", hold_wns, hold_tns)):
-            key = f"route_{check}_{mode}_{corner}"
+            key = f"route_{check}_{mode}_{corner}{suffix}"
             listed = key in keys
             if wns < 0 and not listed:
                 verdict = "FAIL"

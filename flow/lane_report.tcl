@@ -55,6 +55,15 @@ proc sink_latency {pin source} {
   return [list fall [expr {$rise - $source_fall}]]
 }
 
+# A hardened block's clock pin stands for the block's own tree, which its
+# timing view starts early by its latency; LANE_BLOCK_MASTERS names such
+# blocks. Their pins are listed apart and left out of skew and insertion,
+# which the clock-tree report over both levels measures.
+set block_masters {}
+if {[info exists ::env(LANE_BLOCK_MASTERS)]} {
+  set block_masters $::env(LANE_BLOCK_MASTERS)
+}
+
 set clock_sources [dict create]
 foreach clock_name {core_clk fe_clk0 fe_clk1} {
   set clock [get_clocks $clock_name]
@@ -73,6 +82,10 @@ foreach clock_name {core_clk fe_clk0 fe_clk1} {
     set latency [sink_latency $pin $sources]
     if {$latency eq {}} {
       puts $out "unmeasured\t$clock_name\t[get_full_name $pin]"
+      continue
+    }
+    if {$master in $block_masters} {
+      puts $out [format "block\t%s\t%.4f\t%s" $clock_name [lindex $latency 1] [get_full_name $pin]]
       continue
     }
     puts $out [format "sink\t%s\t%s\t%s\t%.4f\t%s" $clock_name [lindex $latency 0] $kind [lindex $latency 1] \

@@ -51,6 +51,23 @@ top-final: top-scripts
 top-unit-cells:
 	$(top_make) unit-cells
 
+# LANE REPORT
+# The flat block's lane report on the routed top, from views of its own
+.PHONY: top-lane-report top-lane-report-bad
+top-lane-report top-lane-report-bad: top-scripts
+	@ln -sfn $(CURDIR)/flow/views $(TOP_SCRIPTS)/views
+	$(top_make) VIEWS_DIR=$(TOP_BUILD)/views $(patsubst top-%,%,$@)
+
+# ROUTED DESIGN
+# The flat block's check of the routed report, on the top's report, and its
+# faulty copies
+.PHONY: top-routed-check top-routed-check-bad
+top-routed-check: top-scripts
+	$(top_make) check-routed
+
+top-routed-check-bad: top-scripts
+	$(top_make) check-routed-bad
+
 # EQUIVALENCE
 # The top's placed netlist against its RTL, with the tiles compared at their
 # pins
@@ -227,17 +244,23 @@ TOP_CLOCK_TREE_STAGE ?= cts
 CLOCK_TREE_DIR = $(TOP_BUILD)/clock_tree_$(TOP_CLOCK_TREE_STAGE)
 CLOCK_TREE_TILE_NETLIST = $(CURDIR)/build/umbriel_lane_tile/results/6_final.v
 CLOCK_TREE_TILE_SPEF = $(CURDIR)/build/umbriel_lane_tile/results/5_route.spef
+# Once routed, both levels' extracted wires are read with the capacitance
+# that sign-off gives each corner, the SPEF copies of the flat timing.
 ifeq ($(TOP_CLOCK_TREE_STAGE),route)
 CLOCK_TREE_TOP_NETLIST = $(RESULTS_DIR)/6_final.v
-CLOCK_TREE_TOP_SPEF = $(RESULTS_DIR)/5_route.spef
+clock_tree_top_spef = $(FLAT_ROUTED_DIR)/top_$(1).spef
+clock_tree_tile_spef = $(FLAT_ROUTED_DIR)/tile_$(1).spef
+$(CLOCK_TREE_DIR)/levels_slow.txt $(CLOCK_TREE_DIR)/levels_fast.txt: $(CLOCK_TREE_DIR)/levels_%.txt: \
+  $(FLAT_ROUTED_DIR)/top_%.spef $(FLAT_ROUTED_DIR)/tile_%.spef
 else
 CLOCK_TREE_TOP_NETLIST = $(CLOCK_TREE_DIR)/top.v
-CLOCK_TREE_TOP_SPEF = $(CLOCK_TREE_DIR)/top.spef
+clock_tree_top_spef = $(CLOCK_TREE_DIR)/top.spef
+clock_tree_tile_spef = $(CLOCK_TREE_TILE_SPEF)
 endif
 
 # $(call measure_levels,CORNER,TOP NETLIST,TILE NETLIST,OUTPUT,LOG)
-measure_levels = rm -f $(4); CHECK_CORNER=$(1) CHECK_TOP_NETLIST=$(2) CHECK_TOP_SPEF=$(CLOCK_TREE_TOP_SPEF) \
-  CHECK_TILE_NETLIST=$(3) CHECK_TILE_SPEF=$(CLOCK_TREE_TILE_SPEF) CHECK_TILE_COUNT=$(FLAT_TILE_COUNT) CHECK_OUT=$(4) \
+measure_levels = rm -f $(4); CHECK_CORNER=$(1) CHECK_TOP_NETLIST=$(2) CHECK_TOP_SPEF=$(call clock_tree_top_spef,$(1)) \
+  CHECK_TILE_NETLIST=$(3) CHECK_TILE_SPEF=$(call clock_tree_tile_spef,$(1)) CHECK_TILE_COUNT=$(FLAT_TILE_COUNT) CHECK_OUT=$(4) \
   $(call run_layout,$(CURDIR)/checks/clock_tree_levels.tcl,$(5))
 # $(call judge_levels,SLOW,FAST,REPORT)
 judge_levels = $(PYTHON) $(CURDIR)/checks/clock_tree.py --stage $(TOP_CLOCK_TREE_STAGE) --report $(3) $(1) $(2)

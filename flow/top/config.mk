@@ -100,6 +100,14 @@ export CLOCK_ROOT_PORTS = core_clk
 export CLOCK_ROOT_DRIVE = 8
 export LANE_SHIFT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
+# The routed-design check reads the top's pending rows with this suffix, so
+# that a row of the top stands apart from the tile's and the flat block's.
+export ROUTED_KEY_SUFFIX = _pcr12
+
+# The lane report leaves the tiles' clock pins out of the core clock's skew
+# and insertion: each stands for a tile's own tree.
+export LANE_BLOCK_MASTERS = $(TILE_MASTER)
+
 # ROUTING
 # The congestion of the first global route was nine parts in ten vertical:
 # along the west die edge beside tiles 0 and 3, where lane 1's FIFO write
