@@ -49,3 +49,19 @@ That GDS carried the dates of the session that merged it, so two builds of
 the same layout gave different files, while the top's ``levels`` check asks
 for the tile's run on the GDS that the top reads. The merge now writes no
 dates (``594bdc2``): two builds gave the same file (SHA-256 ``ac8de566``).
+
+The run was repeated whole on a clean checkout of ``de17a75``, whose tile
+is the same but for that GDS (SHA-256 ``ac8de566``, the file that the top
+reads). It took 70 minutes beside the top's flow and ended the same way:
+
+::
+
+   PASS  lvs          10 of 10 items passed, 716 s
+   PASS  drc          3 of 3 items passed, 1253 s
+   PASS  ir           2 of 2 items passed, 1422 s
+   PASS  gatesim      16 of 16 items passed, 2518 s
+   PASS  mutants      2 of 2 items passed, 4203 s
+   SIGNOFF PASS umbriel_lane_tile: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its ``report.json`` names that GDS, and it is the tile run that the top's
+``levels`` check reads. ``runs/signoff.csv`` was unchanged again.
