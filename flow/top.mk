@@ -106,6 +106,16 @@ top-density-image-level: $(RESULTS_DIR)/3_place.def
 top-picture-level: $(RESULTS_DIR)/3_place.def
 	$(call draw_top,$(CURDIR)/doc/images/top_placed.png,500,0,$(LOG_DIR)/3_place_picture.log)
 
+# The routed top for the documents, drawn from its final DEF
+.PHONY: top-routed-picture
+top-routed-picture: top-scripts
+	$(top_make) top-routed-picture-level
+
+top-routed-picture-level: $(RESULTS_DIR)/6_final.def
+	IMAGE_DEF=$< IMAGE_FILE=$(CURDIR)/doc/images/top_routed.png IMAGE_WIDTH=800 IMAGE_DENSITY=0 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CURDIR)/flow/top/picture.tcl > $(LOG_DIR)/6_final_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_final_picture.log; exit 1; }
+
 # FLAT TIMING
 # The top's and the tile's placed netlists are linked as one hierarchy and
 # timed at the slow corner with each level's wires estimated from its
