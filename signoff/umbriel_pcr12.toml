@@ -63,6 +63,40 @@ modes = ["shift"]
 input_ns = [2.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# CROSSINGS
+# Each lane's capture runs on its forwarded clock and hands words to the core
+# through an asynchronous FIFO with Gray pointers. Error counts cross as Gray
+# counts, and the FIFO's unit reset as a request and acknowledge pair.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fe0_rst_n", "fe1_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_lane0_reset_sync.stage1",
+      "u_lane0_reset_sync.stage2", "u_lane1_reset_sync.stage1", "u_lane1_reset_sync.stage2"]
+reason = "each reset pin is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.stage2", "u_lane0_reset_sync.stage2", "u_lane1_reset_sync.stage2"]
+reason = "a reset of either side clears the FIFO's synchronizers on the other side too, so that the FIFO resets as a unit; they hold zero against inputs that are zero in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture0.u_fifo.write_gray", "u_capture0.u_fifo.read_gray", "u_capture0.u_fifo.write_request",
+        "u_capture0.u_fifo.write_run", "u_capture0.u_fifo.read_ack", "u_capture0.drop_gray",
+        "u_capture0.framing_gray", "u_capture0.tag_gray",
+        "u_capture1.u_fifo.write_gray", "u_capture1.u_fifo.read_gray", "u_capture1.u_fifo.write_request",
+        "u_capture1.u_fifo.write_run", "u_capture1.u_fifo.read_ack", "u_capture1.drop_gray",
+        "u_capture1.framing_gray", "u_capture1.tag_gray"]
+reason = "Gray pointers and Gray error counts, and the unit reset's request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture0.u_fifo.storage", "u_capture1.u_fifo.storage"]
+to = ["u_capture0.u_fifo.rd_data", "u_capture1.u_fifo.rd_data"]
+reason = "a FIFO entry is read only after the synchronized write pointer has passed it"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
