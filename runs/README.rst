@@ -568,3 +568,30 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - 0
      - 0
      - 367,732 cells
+   * - 022 lane tile, whole sign-off without pending rows
+     - ``3e2e11c``, repeated on ``de17a75`` (dateless GDS)
+     - sign-off, SIGNOFF PASS both times
+     - +0.538
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 367,732 cells
+   * - 023 six-lane top, detailed route and GDS
+     - ``7c64912``, flow ``6e86547``
+     - GDS (nominal extraction; -0.331 ns setup at sign-off's capacitance)
+     - -0.017
+     - -0.039
+     - +0.110 (fast)
+     - 2 gcell edges over the adjusted capacity, within their tracks
+     - 0 (router)
+     - 2,874,138 cells
+   * - 024 six-lane top, first whole sign-off
+     - ``b14f55b``
+     - sign-off, FAIL (crossings, since fixed; equiv, rtl; slack open)
+     - -0.355
+     - -11.05
+     - +0.091
+     - n/a
+     - 0
+     - 2,874,138 cells
