@@ -736,15 +736,31 @@ corner with 0.111 ns of skew inside the tile (whole tile sign-off run,
 early by the insertion that the tile's timing view gives, and the top's
 constraints set no latency on the pins, so the tile's tree is not counted
 twice. Over every core sink of both levels together the top's tree of run
-017 gives 0.407 ns of skew, within 0.6 ns, and 3.321 ns of insertion at the
-slow corner, over the 3.0 ns target (``make top-clock-tree``,
-``runs/017_top_route.rst``). That miss is open.
+020 gave 0.477 ns of skew and 2.886 ns of insertion at the slow corner on
+the tree's own estimates. After routing, with both levels' extracted wires
+read at sign-off's 1.12 times the capacitance, it gives 0.589 ns of skew,
+within 0.6 ns, and 2.895 ns of insertion, within 3.0 ns (``make
+top-clock-tree TOP_CLOCK_TREE_STAGE=route``, ``runs/023_top_route.rst``).
+The extracted tree reached bank 1, the stream-state memory, the covariance
+memory and FFT buffer 1 first, and each of their clock pins has one buffer
+in front of it after the first detailed route; the estimator's weight
+registers have one each for useful skew (``CLOCK_PIN_DELAYS`` in
+``flow/top/config.mk``).
 
 The static drop is split between the levels: at most 1% inside a tile from
 its TopMetal1 pins and 2% at the top from the block's pins to the tiles'.
-The tile measured 0.071% (0.852 mV on VDD) in run 019. The top has not been
-routed, so its drop to the tile pins, and with it the sum at the worst tile
-cell, is not measured yet.
+The tile measured 0.071% (0.852 mV on VDD) in runs 019 and 022.
+The top's whole sign-off run (run 024) measured a worst static drop of
+1.73 mV (0.14%) on VDD and 1.32 mV (0.11%) on VSS over the top's own cells,
+fed over the whole length of its TopMetal2 straps. Its analysis draws each
+tile's current at one point of the tile, where it read 1.459 mV on VDD
+(tiles 0 to 2, 0.122%) and 1.323 mV on VSS (tiles 3 to 5, 0.110%). Added
+to the tile's own worst drop of run 022 (0.852 mV on VDD, 0.855 mV on VSS,
+0.07%), the sum at the worst tile cell is 2.31 mV (0.19%) on VDD and
+2.18 mV (0.18%) on VSS, against 1% + 2%. The sum takes the top's drop at
+the tile's single current point as the drop at every one of its straps,
+which the top's analysis does not resolve, and leaves out the SoC grid
+above the block's straps.
 
 Utilization per level
 ---------------------
@@ -874,8 +890,14 @@ into the channel up to 65.0% (channel), a DEF cut off inside its
 components and a missing DEF (no measurement). All four cases of each
 level are rejected.
 
-The top has no final DEF yet, so its routed utilization is not measured,
-and the tile was measured at its final stage only.
+On the top's final DEF of run 023 (``make top-utilization``, commit
+``d63a91c``) the core less the tiles with halos holds 2,874,138
+um\ :sup:`2` of cells (166,923) and the seven SRAMs, 64.6% against
+63% +- 5; the channel is at 57.5% (at most 60%), the east strip at 66.5%
+and the south region at 63.9% (63% +- 10). Every item passes. The same
+layout's placed DEF held 2,761,190 um\ :sup:`2` (156,781 cells, 62.6%), so
+the tree, the repairs and the routed ECO added 4.1%. The tile was measured at
+its final stage only.
 
 Not run and open points
 -----------------------
@@ -896,5 +918,9 @@ Not run and open points
   area (5,451,272 um\ :sup:`2`).
 * The lane report does not cover ``scan_clk``, so no insertion or skew
   figure is given for it, only its reference arrival.
-* The antenna figures in the abstract were not checked against the GDS, and
-  no merged top GDS has been checked for antennas.
+* The antenna figures in the abstract were not checked against the GDS.
+  The merged GDS of the six-lane top (run 023) passes sign-off's
+  ``antenna`` check, and the kit's antenna deck, run by hand on it with the
+  change that a diode reached only through a higher metal no longer
+  protects a gate, reported no violation (101 minutes). That run is a probe,
+  not a check of the project, and was not seen to fail on a bad input.
