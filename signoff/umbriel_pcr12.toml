@@ -41,10 +41,14 @@ lib = { slow = "build/umbriel_lane_tile/views/umbriel_lane_tile_slow.lib", typic
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "umbriel_lane_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow"
+reason = "scan flops, chains and lockup latches are added by the layout flow; the tiles' scan inputs, tied low in the RTL, are driven by the top's chains"
+
+[[retimed]]
+registers = ["u_synchronizer.*"]
+reason = "the synchronizer's per-channel arrays (ifo_pending, drift_pending and the queues) are named by the check's reader by flattened index and by synthesis by element and bit, so their registers and the ones they feed cannot be paired by name at twelve channels; their fan-out rests on the random runs, and make top-equivalence proves the placed top against its RTL"
 
 # SCAN PORT BUDGETS
 # In functional mode the scan ports are held like the MAC ports. While
