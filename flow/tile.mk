@@ -94,10 +94,24 @@ $(TILE_VIEWS)/model.sdc: $(STAMP_DIR)/views.sha
 	$(PYTHON) $(CURDIR)/checks/model_constraints.py --label "tile model constraints" $@ > $@.check \
 	  || { cat $@.check; rm -f $@; exit 1; }
 
-$(TILE_VIEWS)/$(DESIGN_NAME)_%.lib: $(TILE_VIEWS)/model.sdc
+# A routed stage's extraction is nominal. Sign-off times each corner with the
+# capacitance scaled by SPEF_SCALE_<corner> (flow/views.mk), so each timing
+# view is written from a copy of the extraction with that scale, as the
+# flat block's hand-off views are. Written from the nominal extraction, the
+# slow view came out faster than sign-off times the tile, and the fast view
+# slower, which hides hold misses at the top.
+TILE_VIEW_CORNER_SPEF = $(if $(TILE_VIEW_SPEF),$(TILE_VIEWS)/spef/$(1).spef)
+
+$(TILE_VIEWS)/spef/%.spef: $(STAMP_DIR)/views.sha
+	@mkdir -p $(@D)
+	@test -n "$(SPEF_SCALE_$*)" || { echo "views: no capacitance scale for corner $*"; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $(TILE_VIEW_SPEF) > $@
+	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "views: $(TILE_VIEW_SPEF) has no '*C_UNIT 1 PF' line to scale"; rm -f $@; exit 1; }
+
+$(TILE_VIEWS)/$(DESIGN_NAME)_%.lib: $(TILE_VIEWS)/model.sdc $$(call TILE_VIEW_CORNER_SPEF,$$*)
 	@mkdir -p $(@D) $(LOG_DIR)
-	VIEW_CORNER=$* VIEW_DB=$(TILE_VIEW_DB) VIEW_SDC=$< VIEW_MODEL=$@ VIEW_TREE=$(TILE_VIEW_TREE) VIEW_SPEF=$(TILE_VIEW_SPEF) \
-	  $(call run_layout,$(SCRIPTS_DIR)/timing_model.tcl,$(LOG_DIR)/views_$*.log)
+	VIEW_CORNER=$* VIEW_DB=$(TILE_VIEW_DB) VIEW_SDC=$< VIEW_MODEL=$@ VIEW_TREE=$(TILE_VIEW_TREE) \
+	  VIEW_SPEF=$(call TILE_VIEW_CORNER_SPEF,$*) $(call run_layout,$(SCRIPTS_DIR)/timing_model.tcl,$(LOG_DIR)/views_$*.log)
 
 tile-lef-level: $(TILE_VIEWS)/$(DESIGN_NAME).lef
 

@@ -5,7 +5,8 @@ set design [[ord::get_db_block] getName]
 # CONSTRAINTS AND WIRES
 # Once the tree is built, the port delays count from the registers' mean
 # clock arrival and the arcs carry the tree's latency. Before it the clock
-# is ideal. A routed stage gives its extracted wires at the nominal corner,
+# is ideal. A routed stage gives its extracted wires, with the capacitance
+# scaled as sign-off scales it at the corner (flow/tile.mk),
 # and an earlier one wires estimated from the placement.
 if {$::env(VIEW_TREE)} {
   set ::clock_tree_built 1
