@@ -55,7 +55,13 @@ if {[file exists $::env(SCRIPTS_DIR)/clock_spines.tcl]} {
   add_clock_spines
 }
 
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+# A level may name the cells of its tree (CTS_BUF_LIST); else the builder
+# picks them from the libraries.
+set tree_cells {}
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+  set tree_cells [list -buf_list $::env(CTS_BUF_LIST)]
+}
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$tree_cells
 
 # CLOCK PORT TO ROOT
 # The builder drives the core clock mux, its one sink on the port's net,

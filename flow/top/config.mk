@@ -96,6 +96,12 @@ EQUIV_TIED_BLOCK_PINS = umbriel_lane_tile.scan_in
 # and its shift clock comes later than the core tree's, on paths that hold
 # repair can pad.
 # The core clock pin is 1.8 mm from the clock mux in the channel.
+# The tree's cells are named. Left to choose, the builder kept the tree of
+# the top's synthesis against the scaled tile views (run 026) to buffers alone,
+# and reached 3.87 ns of latency at the tree; with inverters and buffers
+# named, as the tree of run 020 had them, it reached 3.25 ns.
+export CTS_BUF_LIST = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
+                      sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_ROOT_PORTS = core_clk
 export CLOCK_ROOT_DRIVE = 8
 export LANE_SHIFT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
