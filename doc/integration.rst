@@ -722,7 +722,9 @@ limits, in ``signoff/umbriel_lane_tile.toml``. ``make tile-views`` writes
 the tile's LEF and its slow, typical and fast timing views, each corner in
 a session of its own, into ``build/umbriel_lane_tile/views/``. By default
 they come from the routed tile, with the tree's latency (0.62 to 0.92 ns at
-the slow corner in run 014) and the nominal extraction. With
+the slow corner in run 014) and its extraction with the capacitance scaled
+as sign-off scales it at each corner (1.12 slow, 1 typical, 0.88 fast;
+``runs/026_top_views_tree.rst``). With
 ``TILE_VIEW_STAGE=3_3_place`` they come from the placed database, hold no
 tree latency and rest on estimated wires, so their figures are estimates. The LEF blocks Metal1 to Metal5 over the whole tile and
 TopMetal1 everywhere but on the supply straps.
@@ -737,10 +739,13 @@ early by the insertion that the tile's timing view gives, and the top's
 constraints set no latency on the pins, so the tile's tree is not counted
 twice. Over every core sink of both levels together the top's tree of run
 020 gave 0.477 ns of skew and 2.886 ns of insertion at the slow corner on
-the tree's own estimates. After routing, with both levels' extracted wires
-read at sign-off's 1.12 times the capacitance, it gives 0.589 ns of skew,
-within 0.6 ns, and 2.895 ns of insertion, within 3.0 ns (``make
-top-clock-tree TOP_CLOCK_TREE_STAGE=route``, ``runs/023_top_route.rst``).
+the tree's own estimates, and after routing, with both levels' extracted
+wires read at sign-off's 1.12 times the capacitance, 0.589 ns of skew and
+2.895 ns of insertion (``runs/023_top_route.rst``). The top rebuilt on the
+tile views at sign-off's capacitance (run 026) gives 0.567 ns of skew,
+within 0.6 ns, and 3.328 ns of insertion, over the 3.0 ns (``make
+top-clock-tree TOP_CLOCK_TREE_STAGE=route``; open, ``signoff/pending``):
+its tree is about 0.4 ns longer from the root on.
 The extracted tree reached bank 1, the stream-state memory, the covariance
 memory and FFT buffer 1 first, and each of their clock pins has one buffer
 in front of it after the first detailed route; the estimator's weight
@@ -750,11 +755,13 @@ registers have one each for useful skew (``CLOCK_PIN_DELAYS`` in
 The static drop is split between the levels: at most 1% inside a tile from
 its TopMetal1 pins and 2% at the top from the block's pins to the tiles'.
 The tile measured 0.071% (0.852 mV on VDD) in runs 019 and 022.
-The top's whole sign-off run (run 024) measured a worst static drop of
-1.73 mV (0.14%) on VDD and 1.32 mV (0.11%) on VSS over the top's own cells,
-fed over the whole length of its TopMetal2 straps. Its analysis draws each
-tile's current at one point of the tile, where it read 1.459 mV on VDD
-(tiles 0 to 2, 0.122%) and 1.323 mV on VSS (tiles 3 to 5, 0.110%). Added
+On the top of run 026, sign-off's ``ir`` check measured a worst static
+drop of 1.459 mV (0.12%) on VDD and 1.821 mV (0.15%) on VSS over the top's
+own cells, fed over the whole length of its TopMetal2 straps (1.73 and
+1.32 mV on the layout of run 023, run 024). Its analysis draws each tile's
+current at one point of the tile, where it read 1.459 mV on VDD (tiles 0 to
+2, 0.122%) and 1.323 mV on VSS (tiles 3 to 5, 0.110%), as in run 024; the
+figures were read from the check's per-node voltages. Added
 to the tile's own worst drop of run 022 (0.852 mV on VDD, 0.855 mV on VSS,
 0.07%), the sum at the worst tile cell is 2.31 mV (0.19%) on VDD and
 2.18 mV (0.18%) on VSS, against 1% + 2%. The sum takes the top's drop at

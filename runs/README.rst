@@ -595,3 +595,23 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - n/a
      - 0
      - 2,874,138 cells
+   * - 025 six-lane top, sign-off configuration (``crossings``, ``equiv``,
+       ``rtl``) and a whole run, stopped after ``drc``
+     - ``7587246`` on the layout of run 023
+     - sign-off, 22 checks reached: all pass, slack open
+     - -0.355
+     - -11.05
+     - +0.091
+     - n/a
+     - 0
+     - 2,874,138 cells
+   * - 026 six-lane top rebuilt on the tile views at sign-off's capacitance,
+       tree cells named
+     - ``fe9e6d4``
+     - GDS; sign-off whole run with 25 checks passed, no verdict yet
+     - +0.021
+     - 0
+     - +0.085
+     - 8 gcell edges over the adjusted capacity, within their tracks
+     - 0 (router)
+     - 2,866,571 (167,445 cells)
