@@ -20,7 +20,7 @@ SIGNOFF_CORES = 12
 # quotes.
 SIGNOFF_FLAGS ?=
 
-.PHONY: help bench unit cases signoff-function signoff-early check-placed-timing check-routed check-routed-bad ci signoff
+.PHONY: help bench unit cases signoff-function signoff-early check-placed-timing check-routed check-routed-bad ci
 
 help:
 	@echo "make ci          checks of every landing (the README's test command)"
@@ -28,7 +28,8 @@ help:
 	@echo "make unit        unit testbenches"
 	@echo "make place       synthesis, floorplan, scan and placement"
 	@echo "make model       protocol models"
-	@echo "make signoff     full sign-off run"
+	@echo "make signoff     lane tile and six-lane top to GDS, own checks and sign-off of both"
+	@echo "make signoff-two-lane  two-lane block to GDS and its sign-off"
 
 # FUNCTION
 bench:
@@ -99,10 +100,53 @@ check-routed-bad: $(REPORTS_DIR)/5_route.rpt
 ci:
 	tests/run_ci.sh
 
-# The whole design is built to GDS, the project's own layout checks, the
-# lane report and the hand-off views are made from it, and then the sign-off
-# command runs.
-signoff: final
+# RELEASE SIGN-OFF
+# The release is the six-lane top with its six lane tiles. Each level is
+# built to GDS, its own checks run, and then the sign-off command runs on it,
+# the tile first, since the top's levels check reads the tile's run in
+# build/signoff/umbriel_lane_tile. A failing check does not stop the ones
+# after it; the target fails at the end if any check or sign-off run failed,
+# and build/signoff/summary.txt lists each verdict.
+TILE_OWN_CHECKS = tile-routed-check tile-floorplan-check tile-utilization tile-views tile-equivalence
+TOP_OWN_CHECKS = top-routed-check top-clock-tree top-utilization top-flat-timing-routed top-lane-report \
+  top-scan-shift top-equivalence
+SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
+.PHONY: signoff signoff-tile signoff-top signoff-two-lane
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -qv '^PASS' $(SIGNOFF_SUMMARY)
+
+signoff-tile:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) tile-final
+	@for check in $(TILE_OWN_CHECKS); do \
+	  if $(MAKE) $$check; then echo "PASS $$check" >> $(SIGNOFF_SUMMARY); \
+	  else echo "FAIL $$check" >> $(SIGNOFF_SUMMARY); fi; \
+	done
+	@if signoff run signoff/umbriel_lane_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/umbriel_lane_tile; then echo "PASS signoff umbriel_lane_tile" >> $(SIGNOFF_SUMMARY); \
+	  else echo "FAIL signoff umbriel_lane_tile" >> $(SIGNOFF_SUMMARY); fi
+
+# The clock-tree report of the top is taken over both routed levels.
+signoff-top:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) top-final
+	@for check in $(TOP_OWN_CHECKS); do \
+	  if $(MAKE) $$check TOP_CLOCK_TREE_STAGE=route; then echo "PASS $$check" >> $(SIGNOFF_SUMMARY); \
+	  else echo "FAIL $$check" >> $(SIGNOFF_SUMMARY); fi; \
+	done
+	@if signoff run signoff/umbriel_pcr12.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/umbriel_pcr12; then echo "PASS signoff umbriel_pcr12" >> $(SIGNOFF_SUMMARY); \
+	  else echo "FAIL signoff umbriel_pcr12" >> $(SIGNOFF_SUMMARY); fi
+
+# The two-lane block, built flat to GDS with its own layout checks, lane
+# report and hand-off views, then signed off. Its released layout is that of
+# release 1.1, built from the commit that the README names.
+signoff-two-lane: final
 	$(MAKE) check-routed
 	$(MAKE) check-clock-tree check-utilization STAGE=route
 	$(MAKE) scan-shift
