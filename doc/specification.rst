@@ -1113,10 +1113,15 @@ bank, so the multipliers stay free through it. The other three start work
 only while the front is quiet and no other user has products in flight, in
 the order search, weights, output pass. The search keeps both others out for
 its whole pass, and the weights hold off the output pass while they have
-tones in flight or are about to issue one. A user waits only for users ahead
-of it and for products already in flight, so no two users can wait for each
-other (case ``three_users``). Assertions check that only one user drives the
-multipliers in a cycle.
+tones in flight or are about to issue one. An abort of the searched channel
+empties the search's pipeline in the cycle in which its claim falls, and
+the aborted products are dropped rather than drained. Another user or the
+next pass therefore starts with no product of the aborted pass in flight
+(cases ``search_abort`` and ``search_abort_next``). A user waits only for
+users ahead of it and for products already in flight, so no two users can
+wait for each other (case ``three_users``). Assertions check that only one
+user drives the multipliers in a cycle and that no search pass starts with
+products in flight.
 
 Back end
 ^^^^^^^^

@@ -60,7 +60,9 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
      - ``model/estimator.py``
      - integer offset at window advances of 0 to 8, covariance scale, LTF
        slope, FEC back-pressure, channels 12 and 15 in the fourth bank
-       (``upper_bank``), a frame cut by an abort (``cut_frame``), four
+       (``upper_bank``), a frame cut by an abort (``cut_frame``), an
+       offset search cut by an abort while the weights or another channel's
+       search wait for it (``search_abort``, ``search_abort_next``), four
        back-to-back searches at IFO_RANGE 15 (``ifo_range_edge``), and every
        tone's adjoint against a full-width recomputation (the testbench runs
        at 16 channels)

@@ -164,6 +164,52 @@ def case_twelve(root, name, ifo_range, channels, offsets, failures):
     return folder
 
 
+def case_search_abort(root, failures):
+    # Channel 2's weights wait on the search of channel 1's LTF1, which an
+    # abort then cuts while its products are in flight. The weights resume
+    # on the multipliers as soon as the search lets go.
+    rng = np.random.default_rng(131)
+    scenario = Scenario("search_abort", sizes=(4, 12))
+    first = Link(rng, snr_db=15, taps=2, advance=3)
+    second = Link(rng, snr_db=14, taps=2, advance=2, offset=1)
+    scenario.ltf(2, 1, first)
+    found = scenario.ltf1_only(1, 2, second)
+    scenario.model.ifo_results.remove((1, found))
+    scenario.wait(60)
+    scenario.abort(1, 2)
+    scenario.wait(3000)
+    for symbol in range(2):
+        beats, _ = scenario.data(2, 1, symbol, first)
+        require(beats is not None, f"search_abort: channel 2 symbol {symbol} has its weights", failures)
+    scenario.wait(4000)
+    scenario.packet_end(2, 1)
+    scenario.wait(9000)
+    folder = scenario.write(root)
+    write_note(folder, "An abort cuts an offset search with products in flight while the weights wait for it.")
+    return folder
+
+
+def case_search_abort_next(root, failures):
+    # Channel 0's search is cut by an abort while channel 3's LTF1 waits for
+    # the search. Channel 3's pass then starts at once and must find its own
+    # offset.
+    rng = np.random.default_rng(137)
+    scenario = Scenario("search_abort_next", ifo_range=8, sizes=(4, 12))
+    first = Link(rng, snr_db=15, taps=2, advance=3, offset=-2)
+    second = Link(rng, snr_db=15, taps=2, advance=2, offset=5)
+    found = scenario.ltf1_only(0, 1, first)
+    scenario.model.ifo_results.remove((0, found))
+    found = scenario.ltf1_only(3, 2, second)
+    require(found == 5, f"search_abort_next: channel 3 offset {found}", failures)
+    scenario.wait(60)
+    scenario.abort(0, 1)
+    scenario.wait(6000)
+    folder = scenario.write(root)
+    write_note(folder, "An abort cuts an offset search with products in flight while another channel's LTF1 "
+                       "waits for the search.")
+    return folder
+
+
 def main():
     parser = argparse.ArgumentParser(description="Estimator unit test cases at the edges of the input rules")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "estimator"))
@@ -174,6 +220,8 @@ def main():
     case_cut_frame(root, failures)
     case_ifo_range_edge(root, failures)
     case_three_users(root, failures)
+    case_search_abort(root, failures)
+    case_search_abort_next(root, failures)
     case_twelve(root, "twelve_range_8", 8, list(range(12)), [8, -8, 0, 3, -5, 8, 1, -1, 0, -8, 6, -3], failures)
     case_twelve(root, "twelve_range_11", 11, list(range(11, -1, -1)),
                 [-11, 11, 8, -8, 0, 10, -9, 5, 0, -2, 7, -6], failures)

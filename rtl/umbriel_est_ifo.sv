@@ -91,8 +91,12 @@ module umbriel_est_ifo
   end
   assign ce_addr = {channel[1:0], read_bin};
 
+  // An abort empties the pipeline in the cycle that the claim falls, so no
+  // product of the aborted pass meets another user or the next pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= '0;
+    end else if (abort_hit) begin
       read_valid <= '0;
     end else begin
       read_valid <= {read_valid[0], issuing & ce_grant};
@@ -127,7 +131,7 @@ module umbriel_est_ifo
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= read_valid[1] & ~read_prime_2;
+      product_valid <= read_valid[1] & ~read_prime_2 & ~abort_hit;
     end
   end
 
@@ -183,6 +187,8 @@ module umbriel_est_ifo
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_valid <= '0;
+    end else if (abort_hit) begin
       sum_valid <= '0;
     end else begin
       sum_valid <= {sum_valid[2:0], product_valid};
@@ -356,5 +362,13 @@ module umbriel_est_ifo
   assign result_channel = channel;
   assign result_epoch   = epoch;
   assign result_tones   = best_offset;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && in_flight))
+        else $error("offset search starts a pass with products in flight");
+    end
+  end
 
 endmodule
