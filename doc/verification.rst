@@ -79,7 +79,12 @@ then pair one instant apart with ROUND_STATUS [15:8] at -36 or 36. With lane
 nothing. A run in which lane 1 sends every second round loses 275 rounds. It
 holds one code 3 event while the stream stalls for five losses, saturates the
 count at 255, and takes a clear in the exact cycle of a loss (the count reads
-1 and the event is raised) and one between losses. The capture bench releases
+1 and the event is raised) and one between losses. The bench takes the lane
+events through the event port, so a stalled stream holds them at the pins
+as in the block. Lane 1 reset four times while the stream stalls must
+report one down and one up. A second loss after a clear, with the first
+code 3 still at the pins, must let the down and up reports of a later
+lane 0 reset pass it. The capture bench releases
 a lane reset with a round on the pins eight times, and once with the core
 still in reset. The words lost before the write side first runs must not be
 counted, but the words dropped in a core reset that follows must be. The

@@ -15,7 +15,8 @@ module umbriel_event_port
   output logic                         evt_valid,
   input  logic                         evt_ready,
   output logic [31:0]                  evt_data,
-  output logic                         evt_last
+  output logic                         evt_last,
+  output logic                         stream_held   // pin word not taken last cycle
 );
 
   // ARBITER
@@ -94,6 +95,17 @@ module umbriel_event_port
     .out_data (evt_data),
     .out_last (evt_last)
   );
+
+  // STALL
+  // A source that reports state rather than every change waits while this is
+  // high, so that its changes still fold instead of queueing behind the pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_held <= 1'b0;
+    end else begin
+      stream_held <= evt_valid & ~evt_ready;
+    end
+  end
 
   // CHECKS
 `ifndef SYNTHESIS

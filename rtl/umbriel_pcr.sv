@@ -389,6 +389,7 @@ module umbriel_pcr
   logic             lane_event_valid;
   logic             lane_event_ready;
   event_request_t   lane_event;
+  logic             event_stream_held;
 
   umbriel_round_assembler #(.LANES(LANES)) u_round_assembler (
     .clk             (clk),
@@ -414,7 +415,8 @@ module umbriel_pcr
     .lane_down       (lane_down),
     .lane_event_valid(lane_event_valid),
     .lane_event_ready(lane_event_ready),
-    .lane_event      (lane_event)
+    .lane_event      (lane_event),
+    .stream_held     (event_stream_held)
   );
 
   // LANE TILES
@@ -725,7 +727,8 @@ module umbriel_pcr
     .evt_valid    (evt_valid),
     .evt_ready    (evt_ready),
     .evt_data     (evt_data),
-    .evt_last     (evt_last)
+    .evt_last     (evt_last),
+    .stream_held  (event_stream_held)
   );
 
 `ifndef SYNTHESIS

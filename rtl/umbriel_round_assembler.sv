@@ -37,7 +37,8 @@ module umbriel_round_assembler
   output logic [1:0]          lane_down,
   output logic                lane_event_valid,
   input  logic                lane_event_ready,
-  output event_request_t      lane_event
+  output event_request_t      lane_event,
+  input  logic                stream_held
 );
 
   localparam int DEPTH        = 4;
@@ -458,7 +459,10 @@ module umbriel_round_assembler
 
   // LANE STATUS EVENTS
   // Up and down alternate, so a lane keeps only the count of changes not yet
-  // reported. A third change before the first is sent folds into one.
+  // reported. A third change before the first is sent folds into one. No
+  // report is loaded while the event stream holds a word at the pins,
+  // because a loaded report can no longer fold or let a later up or down
+  // report pass a code 3 event.
   logic [1:0] changes [2];
   logic [1:0] reported_up;
   logic       event_lane;
@@ -468,7 +472,7 @@ module umbriel_round_assembler
     event_load = 1'b0;
     event_lane = 1'b0;
     skew_sent  = 1'b0;
-    if (!lane_event_valid || lane_event_ready) begin
+    if ((!lane_event_valid || lane_event_ready) && !stream_held) begin
       if (changes[0] != 2'd0) begin
         event_load = 1'b1;
       end else if (changes[1] != 2'd0) begin

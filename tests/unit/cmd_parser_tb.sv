@@ -69,7 +69,8 @@ module cmd_parser_tb;
   umbriel_event_port #(.SOURCES(1)) u_events (
     .clk(clk), .rst_n(rst_n),
     .request_valid(response_valid), .request_ready(response_ready), .request(response),
-    .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_data(evt_data), .evt_last(evt_last)
+    .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_data(evt_data), .evt_last(evt_last),
+    .stream_held()
   );
 
   always #3.90625 clk = ~clk;

@@ -138,7 +138,8 @@ module event_bound_tb;
     .evt_valid    (evt_valid),
     .evt_ready    (evt_ready),
     .evt_data     (evt_data),
-    .evt_last     (evt_last)
+    .evt_last     (evt_last),
+    .stream_held  ()
   );
 
   // MAC

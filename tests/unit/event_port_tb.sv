@@ -14,6 +14,7 @@ module event_port_tb;
   logic                         evt_ready = 1'b0;
   logic [31:0]                  evt_data;
   logic                         evt_last;
+  logic                         stream_held;
 
   umbriel_event_port #(.SOURCES(SOURCES)) dut (.*);
 
@@ -149,9 +150,23 @@ module event_port_tb;
 
   // UNKNOWN CONTROL OUTPUTS
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && $isunknown({evt_valid, evt_last, request_ready})) begin
+    if (rst_n === 1'b1 && $isunknown({evt_valid, evt_last, request_ready, stream_held})) begin
       check(1'b0, "control output unknown");
     end
+  end
+
+  // STALL OUTPUT
+  // stream_held is high for exactly the cycles after one in which the pin
+  // word was offered and not taken.
+  logic held_expected = 1'b0;
+  int   held_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      check(stream_held == held_expected, "stream_held after a pin word not taken");
+      if (stream_held) held_cycles++;
+    end
+    held_expected <= rst_n && evt_valid && !evt_ready;
   end
 
   initial begin
@@ -187,6 +202,7 @@ module event_port_tb;
       check(delivered[source] > 100, $sformatf("source %0d delivered %0d", source, delivered[source]));
     end
     check(packet.size() == 0, "partial packet left");
+    check(held_cycles > 1000, $sformatf("stream held in %0d cycles", held_cycles));
 
     $display("event_port: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -122,7 +122,8 @@ module lane_status_tb;
   umbriel_event_port #(.SOURCES(1)) u_events (
     .clk(clk), .rst_n(rst_n),
     .request_valid(response_valid), .request_ready(response_ready), .request(response),
-    .evt_valid(evt_valid), .evt_ready(1'b1), .evt_data(evt_data), .evt_last(evt_last)
+    .evt_valid(evt_valid), .evt_ready(1'b1), .evt_data(evt_data), .evt_last(evt_last),
+    .stream_held()
   );
 
   // EVENT RECEIVER

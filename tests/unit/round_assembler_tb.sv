@@ -32,10 +32,29 @@ module round_assembler_tb;
   logic [7:0]          skew_paired;
   logic [1:0]          lane_down;
   logic                lane_event_valid;
-  logic                lane_event_ready = 1'b0;
+  logic                lane_event_ready;
   event_request_t      lane_event;
+  logic                stream_held;
+  logic                evt_valid;
+  logic                evt_ready = 1'b0;
+  logic [31:0]         evt_data;
+  logic                evt_last;
 
   umbriel_round_assembler #(.LANES(LANES)) dut (.*);
+
+  // Lane events reach the bench through the event port, as at the block's pins
+  umbriel_event_port #(.SOURCES(1)) u_events (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request_valid(lane_event_valid),
+    .request_ready(lane_event_ready),
+    .request      (lane_event),
+    .evt_valid    (evt_valid),
+    .evt_ready    (evt_ready),
+    .evt_data     (evt_data),
+    .evt_last     (evt_last),
+    .stream_held  (stream_held)
+  );
 
   always #3.90625 clk = ~clk;
 
@@ -170,19 +189,18 @@ module round_assembler_tb;
       end
       fill_model <= fill;
       for (int lane = 0; lane < 2; lane++) if (lane_down[lane]) downs[lane]++;
-      if (lane_event_valid && lane_event_ready) begin
-        if (lane_event.event_type != EVT_LANE_STATUS || lane_event.count != 0) begin
-          $display({"FAIL ", "lane event %p", lane_event});
+      if (evt_valid && evt_ready) begin
+        if (evt_data[31:28] != EVT_LANE_STATUS || evt_data[20:16] != 5'd0 || !evt_last) begin
+          $display({"FAIL ", "lane event %h", evt_data});
           errors++;
         end
-        if (lane_event.field[15:8] == 8'd3
-            && (lane_event.channel != 0 || lane_event.epoch != 0 || lane_event.field[7:1] != 0)) begin
-          $display({"FAIL ", "code 3 event with channel, epoch or field bits set: %p", lane_event});
+        if (evt_data[15:8] == 8'd3 && (evt_data[27:21] != 7'd0 || evt_data[7:1] != 7'd0)) begin
+          $display({"FAIL ", "code 3 event with channel, epoch or field bits set: %h", evt_data});
           errors++;
         end
-        events.push_back(int'(lane_event.field[15:8]) * 2 + int'(lane_event.field[0]));
+        events.push_back(int'(evt_data[15:8]) * 2 + int'(evt_data[0]));
       end
-      lane_event_ready <= !event_hold && $urandom_range(0, 3) != 0;
+      evt_ready <= !event_hold && $urandom_range(0, 3) != 0;
     end
   end
 
@@ -433,8 +451,8 @@ module round_assembler_tb;
 
     // Lane changes while the event stream is stalled fold to the lane's
     // state: lane 1 goes down and up twice, lane 0 down, up and down again.
-    // Lane 1's first down is loaded into the empty output register at once,
-    // so it leaves first.
+    // Lane 1's first down goes to the empty pin register at once, so it
+    // leaves first.
     event_hold = 1'b1;
     repeat (20) @(posedge clk);
     for (int change = 0; change < 4; change++) begin
@@ -451,6 +469,27 @@ module round_assembler_tb;
     cap0_lane_up <= 1'b1;
     repeat (40) @(posedge clk);
     check("stalled changes reported as down 1, down 0, up 1, then up 0", events_are(7, '{5, 4, 3, 2}));
+
+    // Lane 1 is reset four times while the stream is stalled, each reset 0.1
+    // to 1.1 us long and 300 to 1,500 cycles after the one before. Only the
+    // first down reaches the pins, and the rest fold into one up.
+    event_hold = 1'b1;
+    repeat (20) @(posedge clk);
+    begin
+      int lengths [4] = '{13, 141, 64, 100};
+      int spacings [4] = '{300, 1500, 700, 400};
+
+      for (int reset = 0; reset < 4; reset++) begin
+        cap1_lane_up <= 1'b0;
+        repeat (lengths[reset]) @(posedge clk);
+        cap1_lane_up <= 1'b1;
+        repeat (spacings[reset] - lengths[reset]) @(posedge clk);
+      end
+    end
+    check("four resets of lane 1: no lane event taken while the stream is stalled", events.size() == 11);
+    event_hold = 1'b0;
+    repeat (40) @(posedge clk);
+    check("four resets of lane 1 while the stream is stalled: one down and one up", events_are(11, '{5, 3}));
 
     // A whole round of lane 0 lost to skew counts once and sends code 3 for
     // lane 0. A clear keeps the arrival difference.
@@ -492,6 +531,40 @@ module round_assembler_tb;
           skew_paired == 8'd36);
     check("lane 0 late by 60: one round lost", skew_drops == 8'd1);
 
+    // Lane 1 sends 51 cycles (400 ns) behind lane 0. The up events leave,
+    // and the stream then stalls. The first loss sends code 3 for lane 0 to
+    // the pins, and a clear follows. Lane 1 then leaves out one round, so that
+    // lane 0's next round is lost too, and lane 0 is reset for 0.3 us. The
+    // down and up reports of lane 0 must leave before the second code 3.
+    fresh_start();
+    cap0_lane_up <= 1'b1;
+    cap1_lane_up <= 1'b1;
+    for (int round = case_first; round < case_first + 10; round++) begin
+      queue_round(0, round, 0);
+      if (round != case_first + 6) queue_round(1, round, 51);
+    end
+    lane0_lead = 1;
+    expect_range(case_first, case_first + 8, case_first + 6);
+    wait_until(round_start(case_first, 0) - 50);
+    check("clear after a loss: up 0 and up 1 leave first", events_are(case_events, '{2, 3}));
+    event_hold = 1'b1;
+    wait_until(round_start(case_first + 3, 0));
+    check("clear after a loss: first loss counted", skew_drops == 8'd1);
+    clear_soon();
+    wait_until(round_start(case_first + 10, 51) + 100);
+    check("clear after a loss: second loss counted after the clear", skew_drops == 8'd1);
+    check("clear after a loss: lane 1 round r paired with lane 0 round r + 1 around the missing round",
+          expected_rounds.size() == 0);
+    cap0_lane_up <= 1'b0;
+    repeat (38) @(posedge clk);
+    cap0_lane_up <= 1'b1;
+    repeat (100) @(posedge clk);
+    check("clear after a loss: no lane event taken while the stream is stalled", events.size() == case_events + 2);
+    event_hold = 1'b0;
+    repeat (40) @(posedge clk);
+    check("clear after a loss: code 3, down 0, up 0, then the second code 3",
+          events_are(case_events, '{2, 3, 6, 4, 2, 6}));
+
     // Lane 1 sends only every second round, so each odd round of lane 0 meets
     // lane 1's next round start 96 cycles later and is lost whole.
     fresh_start();
@@ -511,9 +584,8 @@ module round_assembler_tb;
     event_hold = 1'b1;
     wait_count(8'd5, 16 * INSTANT_CYCLES);
     check("stalled stream: five losses counted", skew_drops == 8'd5);
-    check("stalled stream: the code 3 event for lane 0 waits",
-          lane_event_valid && lane_event.field[15:8] == 8'd3 && lane_event.field[0] == 1'b0
-          && events.size() == case_events + 2);
+    check("stalled stream: the code 3 event for lane 0 waits at the pins",
+          evt_valid && evt_data[15:8] == 8'd3 && evt_data[0] == 1'b0 && events.size() == case_events + 2);
     event_hold = 1'b0;
     repeat (20) @(posedge clk);
     check("stalled stream: one code 3 event for five losses", events_are(case_events, '{2, 3, 6}));

@@ -8,6 +8,8 @@ build=${BUILD_DIR:-$root/build/unit}/round_assembler_tb
   rtl/umbriel_pkg.sv \
   rtl/umbriel_event_pkg.sv \
   rtl/umbriel_round_assembler.sv \
+  rtl/umbriel_skid_buffer.sv \
+  rtl/umbriel_event_port.sv \
   tests/unit/round_assembler_tb.sv || exit 1
 
 # The lost-round check must reject a wrong count of reports
