@@ -225,7 +225,8 @@ Around every core reset the MAC and the FEC decoder must do the following
 Each front end must send exactly ``CHANNELS`` words per round, tags 0 to 3 in
 order at two lanes (review row R4-10). A tag at or above ``CHANNELS`` or out
 of order is counted as a tag error and its round is dropped on both
-antennas.
+antennas. The idle lane cycles that a front end may leave within a round
+are bounded in the interface specification (Sample lanes).
 
 In shift mode every asynchronous reset is held inactive and the flops hold
 scan data afterwards. The top must assert all three resets before the block

@@ -100,6 +100,21 @@ resume after a lane reset continues the count. A word takes two lane cycles,
 so a round of ``CHANNELS`` words takes 8 of the 37.5 lane cycles of an
 instant in the built block.
 
+A sender's sample clock may be up to 40 ppm off the front end's (20 ppm at
+each end, as the standard asks).
+
+Idle lane cycles may fall between the words of a round, but the rounds of
+each lane must end at least 35 lane cycles (700 ns) apart at the pins. A
+detector lane takes 85 core cycles from an instant tick to its second
+channel's decision (``FIGURE lane_instant_cycles`` of its unit bench), up to
+2 more while the round assembler writes its ring, and 1 more before it takes
+the next tick, so ticks must come at least 88 core cycles apart. The lane
+FIFO's crossing takes less than 2 cycles off a spacing at the pins. A front
+end that starts each round on the first rising edge of its instant (37 or 38
+lane cycles after the previous start) therefore keeps the bound with at most
+two idle lane cycles in all between the words of each round. The bound is
+derived from the RTL and was not simulated at the ports.
+
 The two lanes' rounds of one instant must reach the pins within about
 350 ns of each other. The block pairs two round starts only when they reach
 the core at most 48 core cycles (375 ns) apart, and the spread of the
@@ -123,8 +138,8 @@ the skew bound was broken, and the arrival difference tells it how close the
 pairing runs to the bound.
 
 Two cases count a loss without a skew beyond the bound. After a core reset
-or a lane's resume, a skew of more than about 20 core cycles within the
-bound can cost one counted round, when the earlier lane's first whole round
+or a lane's resume, one round can be counted as lost to skew at any skew
+within the bound, when the earlier lane's first whole round
 reaches the core before both lanes run and the later lane's does not; [15:8]
 then reads a difference within the bound. A lane that stops sending without
 a reset fills the other lane's buffer and then its FIFO, whose words are
@@ -205,6 +220,8 @@ a two-flop synchronizer in that domain. What a reset of one domain alone does:
        event and an FEC ABORT packet for each symbol stream that was already
        sending, and resumes on the first complete round after the lane is
        back. A LANE_STATUS event reports the lane going down and coming up.
+       A lane still in reset when a core reset ends sends no LANE_STATUS
+       event until it comes up.
 
 At power-up ``core_rst_n``, ``fe0_rst_n`` and ``fe1_rst_n`` must all be
 asserted.
@@ -279,11 +296,13 @@ packet, and PACKET_END and RELEASE have ``count`` = 1 and one data word.
    * - 0x3
      - PACKET_END
      - 1: [26:24] epoch, [10:0] data symbols
-     - Sets the number of data symbols of the channel's packet of that epoch
+     - Sets the number of data symbols of the channel's packet of that epoch.
+       Other bits of the data word are ignored
    * - 0x4
      - RELEASE
      - 1: [26:24] epoch
-     - The channel's packet of that epoch ends now
+     - The channel's packet of that epoch ends now. Other bits of the data
+       word are ignored
 
 Every command packet gets exactly one response packet on the event stream
 (ACK, READ_DATA or ERROR) with its tag, in command order. A command with an
@@ -310,13 +329,19 @@ error has no other effect. The error codes are:
    * - 5
      - Channel: ``CHANNELS`` or more
 
+A command that breaks several rules gets the first of: opcode, length,
+address or channel, epoch. The header is judged before any data word, so a
+``cmd_last`` misplaced among the data words of a WRITE, PACKET_END or
+RELEASE counts after the address or channel.
+
 After an error with ``cmd_last`` still to come, and after a core reset, the
 parser discards words up to and including the next ``cmd_last``. The parser
 cannot tell a MAC that was cut in the middle of a packet from one that was
 idle, so after every core reset the MAC must send one packet that is
 discarded: a single word with ``cmd_last`` set (any value). Only the
 command after it gets a response. The parser takes no new header until the
-response of the previous command has been accepted by the event port.
+response of the previous command has entered the block's event port (before
+it leaves on the event stream).
 
 Registers
 ---------
@@ -357,7 +382,8 @@ down no instant comes, and the units keep the old values until one does.
        An instant also qualifies with the filter metric from 9/8 to 2 times
        [15:8] and the autocorrelation metric over 0.25, when no gain step
        lies in the window. The refill figures hold for [7:0] from 0xB0 to
-       0xC0
+       0xC0. Outside that range, what a channel holds or flags after a
+       refill is not specified
    * - 0x03
      - CAPTURE_MARGIN
      - 0x0000_0200
@@ -376,7 +402,8 @@ down no instant comes, and the units keep the old values until one does.
      - SYMBOL_LIMIT
      - 0x7FF
      - [10:0] data symbols after which a packet ends if no PACKET_END has
-       arrived for it
+       arrived for it, 1 to 2,047. 0 must not be written. A limit at or
+       below a packet's issued symbols ends it at once
    * - 0x06
      - WINDOW_ADVANCE
      - 4
@@ -490,7 +517,9 @@ An event packet is a header word followed by ``count`` words.
        of a loss acts first, so that loss counts and raises the event. A
        pending up or down report is sent before it. At most one code 3 event
        waits to be sent, so a loss after a clear that comes while one still
-       waits raises no second event
+       waits raises no second event. A code 3 event waits until the
+       LANE_STATUS events ahead of it have entered the event port, not until
+       it leaves on the event stream
 
 The start instant is n - 31 for the first instant n that qualifies. At
 10 dB SNR or more it lies within about 24 instants of the packet's first STF
@@ -501,13 +530,19 @@ applies instead. ``p_re`` and ``p_im`` are the
 lag-16 autocorrelation at the flag. ``strength`` is the matched-filter power
 of the stronger antenna at the flag in log2 of power, Q8.8, with that
 antenna's gain index included (about 30.2 for a clean STF at -20 dBFS per
-antenna and index 0). The epoch field of DETECT and RESTART is the new
+antenna and index 0, where dBFS is the mean power of the complex samples
+against 2048 squared). The epoch field of DETECT and RESTART is the new
 packet's epoch. DETECT and RESTART packets leave in the order in which their
 flags were accepted. Responses leave in command order. The order between a
 response and a detection, restart or lane event is free. LANE_STATUS events
 report a lane's state rather than every change, so a lane that is reset
 several times while the event stream is stalled reports one down and one up
 event.
+
+Noise weaker than one LSB (such as -75 dBFS), a packet's data and the
+window across a packet's end can also be flagged. Such a flag opens a packet that ends with
+LANE_ABORT reason 3 at its timing burst (see Packets and epochs), and until
+then the channel flags only a packet that is stronger by the capture margin.
 
 No event is dropped. A stalled event stream stalls the sources, and a full
 event queue in the restart controller (2 x ``LANES`` entries, for DETECT,
@@ -559,6 +594,8 @@ packet's epoch can skip one. The open packet keeps its own epoch.
   following flag on the channel. Its index is at or above the count that
   ENDED reports, and the FEC END that follows counts it, so END's index can
   be one more than ENDED's count.
+* After RELEASE or a PACKET_END ends a packet in its STF, the rest of that
+  STF can be flagged again as a new packet.
 * A lane reset or a lost round aborts open channels only. An ended packet
   keeps draining, because every window inside its count was written back
   before it ended, and a window that the synchronizer had begun was fully
