@@ -38,7 +38,8 @@ it takes them from. The facts that the design relies on:
   LTF) uses pilot set n mod 13, so the 96 data tones differ from symbol to
   symbol. Pilot p of symbol n is +1 when bit (8n + p) mod 511 of the PN9
   sequence (x\ :sup:`9` + x\ :sup:`5` + 1, seeded with all ones) is 1, and
-  -1 otherwise.
+  -1 otherwise. Bit 0 is the first bit that the register produces after its
+  all-ones seed.
 * A gain index step lowers the front end's gain by exactly a factor of 2 in
   amplitude (6.02 dB).
 
@@ -854,6 +855,11 @@ after it is a multiple of 8 tones. The integer frequency offset, found after
 the FFT over IFO_RANGE (reset value 8 tones), is added to the NCO for the
 data symbols. The combiner returns a timing correction, and the window moves
 by one instant whenever the accumulated drift passes half a sample.
+This tracking covers the sampling clock offset that the interface allows.
+The floating-point window-tracking sweep (``model/sweeps.txt``, DR-4) holds
+the window within 0.63 samples at +40 and -40 ppm over 1,360 data symbols,
+and the block testbench's ``drift`` case decodes 3-symbol packets at +2000
+and -2000 ppm. No run covers a long packet beyond 40 ppm.
 Per-stream state lives in the 64-word stream-state SRAM and is loaded and
 written back around each burst of one stream's samples.
 
@@ -1104,6 +1110,38 @@ estimator returns the integer offset m (LTF tone t arrives in bin t + m,
 applied by the synchronizer to the data symbols as m x 512 on the NCO step)
 and, per data symbol, the change of the window offset in 1/256 instant,
 positive when the window has moved later.
+
+The soft symbols' signs were measured on a flat channel (one tap per
+antenna, independent phases) with QPSK data, carrier offsets within 5 kHz
+and random start fractions. SNR is per antenna. A captured packet starts in
+the data of a packet 12 dB weaker, which stays on air until after the
+captured one ends, and is taken with a RESTART. The figures come from the
+bit-exact models of the detector lane, synchronizer, FFT and estimator,
+chained as ``model/chain.py`` chains them, at 20 data symbols a packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - SNR
+     - Packets
+     - Signs wrong
+   * - One packet
+     - 11 dB
+     - 200
+     - 165 of 768,000 (2.1 x 10\ :sup:`-4`)
+   * - One packet
+     - 14 dB
+     - 200
+     - none of 768,000
+   * - Captured, the weaker packet at 11 dB
+     - 23 dB
+     - 100
+     - 18 of 384,000 (4.7 x 10\ :sup:`-5`)
+   * - Captured, the weaker packet at 14 dB
+     - 26 dB
+     - 100
+     - 4 of 384,000 (1.0 x 10\ :sup:`-5`)
 
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2
