@@ -1100,9 +1100,9 @@ that none exists yet.
        with the lanes aligned.
      - medium
      - Only a whole round counts, so a lane that resumes in mid-round counts
-       nothing (the lane reset runs drop such a start and count 0). With a skew
-       of more than about 20 core cycles within the bound, one round can still
-       be counted at a start, which the interface states.
+       nothing (the lane reset runs drop such a start and count 0). At any
+       skew within the bound, one round can still be counted at a start,
+       which the interface states.
      - Lane reset runs read ROUND_STATUS at their end and allow up to 2, as the
        text allows at a resume. RTL 1.1 counted 0.
    * - R9-5
