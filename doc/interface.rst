@@ -517,9 +517,10 @@ An event packet is a header word followed by ``count`` words.
        of a loss acts first, so that loss counts and raises the event. A
        pending up or down report is sent before it. At most one code 3 event
        waits to be sent, so a loss after a clear that comes while one still
-       waits raises no second event. A code 3 event waits until the
-       LANE_STATUS events ahead of it have entered the event port, not until
-       it leaves on the event stream
+       waits raises no second event. A code 3 event waits only until the
+       LANE_STATUS events ahead of it have entered the event port, so with
+       the event stream stalled a clear and a loss can raise a second one
+       before the first has left
 
 The start instant is n - 31 for the first instant n that qualifies. At
 10 dB SNR or more it lies within about 24 instants of the packet's first STF
