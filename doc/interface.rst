@@ -194,17 +194,23 @@ a two-flop synchronizer in that domain. What a reset of one domain alone does:
        its release reaches the core (two ``core_clk`` edges). A packet in
        flight on any stream is cut: the event and FEC streams restart with a
        header, and the command parser discards words up to and including the
-       next ``cmd_last``. The lanes' FIFO write sides are held in reset
-       through the FIFO handshake, so lane words that arrive meanwhile are
-       dropped and counted. Configuration registers return to their reset
-       values. Every channel is idle afterwards.
+       next ``cmd_last``. Each lane's FIFO write side stops within three
+       lane clock edges of the assertion, when it sees the core side's
+       acknowledge drop, and is held until the core side is back. Lane words
+       that arrive while it is held are dropped and counted, and words
+       written before it stops are lost with the FIFO's contents.
+       Configuration registers return to their reset values. Every channel
+       is idle afterwards.
    * - ``feN_rst_n``
-     - Clears lane N's capture and both sides of its FIFO. The write side
-       leaves reset only after the core side has acknowledged. The core
-       drops the partial round, aborts every open channel with a LANE_ABORT
-       event and an FEC ABORT packet for each symbol stream that was already
-       sending, and resumes on the first complete round after the lane is
-       back. A LANE_STATUS event reports the lane going down and coming up.
+     - Clears lane N's capture and the write side of its FIFO. The core side
+       stops reading the FIFO within three ``core_clk`` edges of the
+       assertion, when it sees the write side's request drop, and then clears
+       its own side. The write side restarts only after the core side has
+       acknowledged. The core drops the partial round, aborts every open
+       channel with a LANE_ABORT event and an FEC ABORT packet for each
+       symbol stream that was already sending, and resumes on the first
+       complete round after the lane is back. A LANE_STATUS event reports
+       the lane going down and coming up.
 
 At power-up ``core_rst_n``, ``fe0_rst_n`` and ``fe1_rst_n`` must all be
 asserted.

@@ -273,11 +273,25 @@ Capture
 One capture unit per lane samples ``feN_frame`` and ``feN_data`` in flops
 next to the pins, on the lane clock and on its inverse (the library has no
 falling-edge flop). Words are aligned on ``frame`` and written into a
-16-word asynchronous FIFO, which is read in the core domain. The FIFO is
-reset as one unit: a lane reset, synchronized into the core domain, clears
-the read side too, and the write side leaves reset only after the read side
-has acknowledged. A core reset holds the write side in reset through the same
-handshake, so words that arrive meanwhile are dropped and counted.
+16-word asynchronous FIFO, which is read in the core domain. Each side of
+the FIFO is reset by its own domain's reset alone, and the other side learns
+of it through a request and acknowledge handshake whose levels cross in
+two-flop synchronizers:
+
+* A lane reset drops the write side's request. The read side stops reading
+  within three core clock edges, drops its acknowledge, and clears its
+  pointer once the write side is seen stopped.
+* A core reset drops the acknowledge. The write side stops writing within
+  three lane clock edges and clears its pointer and event counts, and words
+  that arrive while it is held are dropped and counted.
+
+The write side requests again only after it has seen the acknowledge low,
+so both pointers restart from zero. The pointers and the lane's event counts
+have no reset and are cleared only in the handshake, while the other side is
+known not to read them. An asynchronous clear could show the other side a
+pointer or count that was never written. The synchronizers have no reset
+either, so no reset reaches a flop of the other domain, and a side leaves
+its own reset seeing the other side's present state.
 
 Round assembler and rings
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -132,7 +132,7 @@ module umbriel_capture #(
 
   // FIFO
   logic fifo_accept;
-  logic fifo_stopping;
+  logic fifo_restart;
   logic write_running;
   logic read_linked;
   logic tag_event;
@@ -146,7 +146,7 @@ module umbriel_capture #(
     .wr_data    (word_data),
     .wr_accept  (fifo_accept),
     .wr_running (write_running),
-    .wr_stopping(fifo_stopping),
+    .wr_restart (fifo_restart),
     .rd_clk     (core_clk),
     .rd_rst_n   (core_rst_n),
     .rd_valid   (cap_valid),
@@ -173,18 +173,16 @@ module umbriel_capture #(
   end
 
   // LANE EVENT COUNTERS
-  // Free-running Gray counts, cleared when the write side returns to reset.
-  // The core side adds up their differences.
+  // Free-running Gray counts, cleared with the FIFO's write pointer when the
+  // write side restarts. The core side adds up their differences. Like the
+  // pointer they have no reset, so that a lane reset cannot change them
+  // while the core still reads them.
   logic [7:0] framing_gray;
   logic [7:0] tag_gray;
   logic [7:0] drop_gray;
 
-  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
-      framing_gray <= '0;
-      tag_gray     <= '0;
-      drop_gray    <= '0;
-    end else if (fifo_stopping) begin
+  always_ff @(posedge lane_clk) begin
+    if (fifo_restart) begin
       framing_gray <= {7'd0, framing_event};
       tag_gray     <= {7'd0, tag_event};
       drop_gray    <= {7'd0, drop_event};
@@ -204,9 +202,9 @@ module umbriel_capture #(
   end
 
   // CORE STATUS COUNTERS
-  // Counts are added only while the write side is seen requesting. A lane
-  // reset clears the synchronized counts and the request in the same
-  // instant, so a cleared count is never taken as a step back.
+  // Counts are added only while the write side is seen requesting. The write
+  // side clears them a lane cycle before it raises the request again. Like
+  // the FIFO's synchronizers, this one has no reset.
   logic [23:0] counts_at_core;
   logic [7:0]  framing_seen;
   logic [7:0]  tag_seen;
@@ -214,7 +212,7 @@ module umbriel_capture #(
 
   umbriel_sync_bit #(.WIDTH(24), .RESET_VALUE(1'b0)) u_sync_counts (
     .clk  (core_clk),
-    .rst_n(lane_rst_n),
+    .rst_n(1'b1),
     .d    ({framing_gray, tag_gray, drop_gray}),
     .q    (counts_at_core)
   );

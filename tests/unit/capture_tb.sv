@@ -152,13 +152,25 @@ module capture_tb;
   endtask
 
   // RESETS
+  // The core side stops reading at once on its own reset, and within the
+  // request's two synchronizer stages, the state change and the output
+  // register on a lane reset.
+  localparam realtime CORE_RESET_GRACE = 4 * CORE_HALF;
+  localparam realtime LANE_RESET_GRACE = 8 * CORE_HALF;
+
   realtime reset_assert_time [$];
+  realtime reset_grace [$];
   realtime lane_reset_start;
   realtime core_reset_start;
 
+  task automatic note_reset(input realtime grace);
+    reset_assert_time.push_back($realtime);
+    reset_grace.push_back(grace);
+  endtask
+
   task automatic lane_reset(input int cycles);
     lane_rst_n = 1'b0;
-    reset_assert_time.push_back($realtime);
+    note_reset(LANE_RESET_GRACE);
     repeat (cycles) @(posedge lane_clk);
     @(posedge lane_clk);
     #0.2 lane_rst_n = 1'b1;
@@ -166,7 +178,7 @@ module capture_tb;
 
   task automatic core_reset(input int cycles);
     core_rst_n = 1'b0;
-    reset_assert_time.push_back($realtime);
+    note_reset(CORE_RESET_GRACE);
     repeat (cycles) @(posedge core_clk);
     @(posedge core_clk);
     #0.2 core_rst_n = 1'b1;
@@ -216,7 +228,7 @@ module capture_tb;
       check(serial > last_serial, $sformatf("word %0d after word %0d", serial, last_serial));
       check(accept_time.exists(serial), $sformatf("word %0d received but never written", serial));
       foreach (reset_assert_time[index]) begin
-        if ($realtime > reset_assert_time[index] + 4 * CORE_HALF && accept_time.exists(serial)) begin
+        if ($realtime > reset_assert_time[index] + reset_grace[index] && accept_time.exists(serial)) begin
           check(accept_time[serial] > reset_assert_time[index],
                 $sformatf("word %0d written before a reset and read after it", serial));
         end
@@ -462,6 +474,7 @@ module capture_tb;
 
     // Resets with the FIFO empty and the pointers at 1 and at 9.
     reset_assert_time.delete();
+    reset_grace.delete();
     quiet_reset_case(1'b0, 1);
     quiet_reset_case(1'b0, 9);
     quiet_reset_case(1'b1, 1);
@@ -471,7 +484,7 @@ module capture_tb;
     begin
       int sent_during;
       core_rst_n = 1'b0;
-      reset_assert_time.push_back($realtime);
+      note_reset(CORE_RESET_GRACE);
       repeat (5) @(posedge core_clk);
       sent_during = 0;
       for (int count = 0; count < 10; count++) begin
@@ -510,7 +523,7 @@ module capture_tb;
         status_clear = 1'b0;
         lost_before = lost_before_run;
         lane_rst_n = 1'b0;
-        reset_assert_time.push_back($realtime);
+        note_reset(LANE_RESET_GRACE);
         push_idle(2 * trial);
         push_round();
         push_round();
@@ -530,7 +543,7 @@ module capture_tb;
       lost_before = lost_before_run;
       lane_rst_n = 1'b0;
       core_rst_n = 1'b0;
-      reset_assert_time.push_back($realtime);
+      note_reset(CORE_RESET_GRACE);
       push_round();
       push_round();
       push_round();
@@ -547,7 +560,7 @@ module capture_tb;
                       words_dropped, lost_before_run - lost_before));
 
       core_rst_n = 1'b0;
-      reset_assert_time.push_back($realtime);
+      note_reset(CORE_RESET_GRACE);
       repeat (5) @(posedge core_clk);
       lost_before = lost_before_run;
       sent_during = 0;
