@@ -80,12 +80,6 @@ to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_lane0_reset_syn
 reason = "each reset pin is asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
 [[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_core_reset_sync.stage2", "u_lane0_reset_sync.stage2", "u_lane1_reset_sync.stage2"]
-reason = "a reset of either side clears the FIFO's synchronizers on the other side too, so that the FIFO resets as a unit; they hold zero against inputs that are zero in reset"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_capture0.u_fifo.write_gray", "u_capture0.u_fifo.read_gray", "u_capture0.u_fifo.write_request",
         "u_capture0.u_fifo.write_run", "u_capture0.u_fifo.read_ack", "u_capture0.drop_gray",
