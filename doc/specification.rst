@@ -278,12 +278,13 @@ the FIFO is reset by its own domain's reset alone, and the other side learns
 of it through a request and acknowledge handshake whose levels cross in
 two-flop synchronizers:
 
-* A lane reset drops the write side's request. The read side stops reading
-  within three core clock edges, drops its acknowledge, and clears its
-  pointer once the write side is seen stopped.
-* A core reset drops the acknowledge. The write side stops writing within
-  three lane clock edges and clears its pointer and event counts, and words
-  that arrive while it is held are dropped and counted.
+* A lane reset drops the write side's request. Once the request's
+  synchronizer shows it, the read side stops reading and drops its
+  acknowledge, and it clears its pointer once the write side is seen
+  stopped.
+* A core reset drops the acknowledge. Once the acknowledge's synchronizer
+  shows it, the write side stops writing and clears its pointer and event
+  counts, and words that arrive while it is held are dropped and counted.
 
 The write side requests again only after it has seen the acknowledge low,
 so both pointers restart from zero. The pointers and the lane's event counts
