@@ -181,6 +181,12 @@ between the two sizes is per-channel state and two more CE bank wrappers.
      - 5,892
      - 6,272
 
+The table does not include the covariance loading and scale of the weights
+(see Estimator and combiner). They add 350 cells to the
+weights synthesized alone with ``make unit-alone UNIT_TOP=umbriel_est_weights
+UNIT_PARAMETERS=CHANNELS=4``, which gives 7,387 cells at ``490b9fc`` and
+7,737 with them.
+
 The synchronizer's timing path is sized from ``CHANNELS`` too: above six
 channels it has a second burst engine, and above four channels its sample
 ports queue 8 samples (see Synchronizer). Synthesized alone with ``make
@@ -1105,6 +1111,35 @@ applied by the synchronizer to the data symbols as m x 512 on the NCO step)
 and, per data symbol, the change of the window offset in 1/256 instant,
 positive when the window has moved later.
 
+The covariance word keeps R as 14-bit mantissas under a shared exponent that
+only grows, and each update floors every entry. On a clean strong packet the
+residual is a few LSB or none, so R rounds to a singular or indefinite
+matrix. The weights engine therefore loads the diagonal of each group of n
+active tones before use:
+
+* With exponent 0 the mantissas are exact sums of residual products, and the
+  load is ceil(n / 4) LSB, the residual's own rounding of about a quarter
+  LSB\ :sup:`2` a tone.
+* Otherwise each of the n updates can floor each entry by up to one mantissa
+  LSB. That error's largest eigenvalue is under n (1 + sqrt 2), so a load of
+  ceil(5n / 2) LSB keeps R positive definite.
+
+The loaded R is shifted up until its larger diagonal entry has 15 bits, and
+the group's SINR exponent is lowered by the same shift. v = adj(R) h is
+rounded to nearest at 2\ :sup:`-16`. With the diagonal under 2\ :sup:`15`
+and each part of h under 2\ :sup:`14`, every part of adj(R) h stays under
+3 x 2\ :sup:`29`, so v fits 16 bits without saturation. h\ :sup:`H` v is
+formed from the rounded v, so the tone's gain w\ :sup:`H` h has the sign of
+h\ :sup:`H` v while no weight saturates. The reciprocal table is read at the
+middle of its truncated 7-bit mantissa m, 2\ :sup:`14` / (2m + 1). Only a
+tone whose h rounds to nearly zero can give h\ :sup:`H` v under 1, and such a
+tone gets zero weights.
+
+The load is tied to the quantization and not to the trace, so the
+interference rejection is kept. In white noise the weights still lose
+against maximum-ratio combining, because a group's 4 to 8 tones are few for a
+2x2 covariance (a loss of (n - 1) / (n + 1) in SINR, about 1 dB at 8 tones).
+
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2
 or data frame, and its quiet signal falls at least 32 cycles before its first
@@ -1130,10 +1165,10 @@ not their number, is set for twelve channels:
   of three write slots in stages 14 and 15. Tones enter 6 cycles apart or at
   least 11 apart, so these stages never meet and no register is overwritten
   before the tone ahead has read it. Each group of received bins that holds
-  active tones adds 15 cycles for its covariance read, determinant, SINR and
-  write, and each other group one. The 104 tones fall in 14 groups at every
-  integer offset, so a channel takes W = 6 x 104 + 15 x 14 + 2 + 3 = 839
-  cycles.
+  active tones adds 17 cycles for its covariance read, loading and scale,
+  determinant, SINR and write, and each other group one. The 104 tones fall
+  in 14 groups at every integer offset, so a channel takes
+  W = 6 x 104 + 17 x 14 + 2 + 3 = 867 cycles.
 * The search reads each of the channel's bins once a pass, one every other
   cycle, and keeps K offsets in a pass, with K = 4 at four channels and
   K = 8 above. A search
@@ -1177,7 +1212,7 @@ frame, and an LTF2 frame's slope reads hold its bank during those bins, so
 the weights gain little during the n F cycles of LTF2 frames. After them the
 weights run at full rate until the first data symbol arrives. Every
 channel's weights are therefore ready in time if n (F + W) <= 15,488:
-14,820 cycles at twelve channels and 4,940 at four. The bound gives twelve
+15,156 cycles at twelve channels and 5,052 at four. The bound gives twelve
 channels and no more.
 
 The estimator testbench runs both deadlines at twelve channels and checks
@@ -1198,19 +1233,19 @@ each offset and each first data symbol's weights against them. Its frames are
      - 8
      - rising channel
      - 6,442 (channel 11)
-     - 9,833 (channel 3)
+     - 9,707 (channel 3)
    * - ``twelve_range_11``
      - 12
      - 11
      - falling channel
      - 2,301 (channel 10)
-     - 1,878 (channel 10)
+     - 1,546 (channel 10)
    * - ``ifo_range_edge``
      - 4
      - 15
      - falling channel
      - 3,683 (channel 2)
-     - 10,955 (channel 2)
+     - 10,845 (channel 2)
 
 In falling channel order the channel of the second frame is served last by
 both the search and the weights, so ``twelve_range_11`` is the tightest
@@ -1223,8 +1258,8 @@ at their first data symbol.
 The bounds assume no output pass, which holds for preambles that start
 together. A channel that starts while others are in data takes the
 multipliers ahead of their output passes for W cycles. At fourteen and
-sixteen channels (seven and eight lanes) the weights bound gives 17,290 and
-19,760 cycles, and at sixteen the searches at IFO_RANGE 8 end at 13,676, so
+sixteen channels (seven and eight lanes) the weights bound gives 17,682 and
+20,208 cycles, and at sixteen the searches at IFO_RANGE 8 end at 13,676, so
 neither size meets the deadlines with every preamble in one instant. Those
 sizes would need a second weights engine with multipliers of its own, and
 they were not run.

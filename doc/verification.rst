@@ -61,9 +61,11 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
      - integer offset at window advances of 0 to 8, covariance scale, LTF
        slope, FEC back-pressure, channels 12 and 15 in the fourth bank
        (``upper_bank``), a frame cut by an abort (``cut_frame``), four
-       back-to-back searches at IFO_RANGE 15 (``ifo_range_edge``), and every
-       tone's adjoint against a full-width recomputation (the testbench runs
-       at 16 channels)
+       back-to-back searches at IFO_RANGE 15 (``ifo_range_edge``), flat
+       clean channels from no noise to 38 dB SNR and at 11 dB with every soft
+       value's sign checked against the sent bits (``clean_strong``), and
+       every tone's adjoint against a full-width recomputation (the testbench
+       runs at 16 channels)
 
 ``model/chain.py`` runs the unit models end to end on a top-level case and
 checks the hard decisions against its truth.
@@ -1304,6 +1306,12 @@ Open findings
   (found with ``model/chain.py``); the detector was changed (R7-6), and
   the detector unit case ``start_fraction`` runs such starts on the RTL.
   The block-level testbench sees the change only through its own cases.
+* In white noise at moderate SNR the weights can make a few more sign
+  errors than maximum-ratio combining of the same bins, as the small-sample
+  loss of a group's covariance leads one to expect (see the specification,
+  Estimator and combiner). ``clean_strong`` holds its 11 dB channel to no
+  more errors than maximum-ratio combining, but three symbols at one SNR
+  cannot show a difference of that size, and no case measures it.
 * A steady lane skew between 48 and 96 core cycles costs one counted round,
   after which the lanes pair one instant apart (R7-7, R9-1). ROUND_STATUS
   and the code 3 event report the loss, and [15:8] the arrival difference,

@@ -15,7 +15,7 @@ CHANNELS = 16                # eight lanes, the most the channel field addresses
 # FIXED-POINT FORMATS
 COVARIANCE_MANTISSA = 14     # R11 and R22 mantissas, unsigned
 WEIGHT_SHIFT = 13            # combined symbol = (w^H y) >> 13, unit symbol = 2^10
-ADJOINT_SHIFT = 15           # v = adj(S) h >> 15
+ADJOINT_SHIFT = 16           # v = adj(S) h / 2^16, rounded
 RECIP_BITS = 7               # mantissa bits of q that address the reciprocal table
 SLOPE_FRACTION = 8           # fraction bits of the pilot phase and slope
 CORDIC_STEPS = 14
@@ -68,7 +68,8 @@ PILOT_PN = [int(b) for b in tones.pn9_bits(tones.PN9_PERIOD)]
 
 ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * 65536) for i in range(CORDIC_STEPS)]
 SINE_QUARTER = [round(SINE_AMPLITUDE * math.sin(2 * math.pi * j / 256)) for j in range(65)]
-RECIP = [round_div(1 << 13, m) for m in range(64, 128)]
+# A truncated mantissa m stands for m to m + 1, so its reciprocal is taken at m + 1/2.
+RECIP = [round_div(1 << 14, 2 * m + 1) for m in range(64, 128)]
 EXP2 = [round(128 * 2 ** (f / 8)) for f in range(8)]
 LOG_FRACTION = [round(8 * math.log2(1 + f / 16)) for f in range(16)]
 
@@ -152,6 +153,17 @@ def cov_accumulate(word, e0, e1):
     new_exponent = max(exponent, bitlen(max(a11, a22)) - COVARIANCE_MANTISSA)
     return cov_pack(new_exponent, a11 >> new_exponent, a22 >> new_exponent,
                     sat(a12_re >> new_exponent, 15), sat(a12_im >> new_exponent, 15))
+
+
+def load_of(exponent, count):
+    """Diagonal load in mantissa LSB: the residual's own rounding while the mantissas are exact, else n floors."""
+    if exponent == 0:
+        return (count + 3) >> 2
+    return (5 * count + 1) >> 1
+
+
+def adjoint_round(value):
+    return (value + (1 << (ADJOINT_SHIFT - 1))) >> ADJOINT_SHIFT
 
 
 class Cx:
@@ -316,27 +328,38 @@ class Estimator:
             if not members:
                 continue
             exponent, r11, r22, r12_re, r12_im = cov_unpack(self.cov[channel][group])
+            loading = load_of(exponent, len(members))
+            r11 += loading
+            r22 += loading
+            scale = COVARIANCE_MANTISSA + 1 - bitlen(r11 | r22)
+            r11 <<= scale
+            r22 <<= scale
+            r12_re <<= scale
+            r12_im <<= scale
             total = 0
             for address in members:
                 h0, h1 = ce_unpack(self.ce[channel][address])
                 h0 = Cx(h0.real << norm, h0.imag << norm)
                 h1 = Cx(h1.real << norm, h1.imag << norm)
-                v0 = Cx(sat((r22 * h0.real - (r12_re * h1.real - r12_im * h1.imag)) >> ADJOINT_SHIFT, 16),
-                        sat((r22 * h0.imag - (r12_re * h1.imag + r12_im * h1.real)) >> ADJOINT_SHIFT, 16))
-                v1 = Cx(sat((r11 * h1.real - (r12_re * h0.real + r12_im * h0.imag)) >> ADJOINT_SHIFT, 16),
-                        sat((r11 * h1.imag - (r12_re * h0.imag - r12_im * h0.real)) >> ADJOINT_SHIFT, 16))
+                v0 = Cx(adjoint_round(r22 * h0.real - (r12_re * h1.real - r12_im * h1.imag)),
+                        adjoint_round(r22 * h0.imag - (r12_re * h1.imag + r12_im * h1.real)))
+                v1 = Cx(adjoint_round(r11 * h1.real - (r12_re * h0.real + r12_im * h0.imag)),
+                        adjoint_round(r11 * h1.imag - (r12_re * h0.imag - r12_im * h0.real)))
                 q = h0.real * v0.real + h0.imag * v0.imag + h1.real * v1.real + h1.imag * v1.imag
-                q = max(q, 1)
+                if q < 1:
+                    q = 0
+                    w = [Cx(0, 0), Cx(0, 0)]
+                else:
+                    length = bitlen(q)
+                    mantissa = shift(q, length - RECIP_BITS)
+                    recip = RECIP[mantissa - 64]
+                    amount = length - RECIP_BITS - 10
+                    w = [Cx(sat(shift(v.real * recip, amount), 16), sat(shift(v.imag * recip, amount), 16))
+                         for v in (v0, v1)]
                 total += q
-                length = bitlen(q)
-                mantissa = shift(q, length - RECIP_BITS)
-                recip = RECIP[mantissa - 64]
-                amount = length - RECIP_BITS - 10
-                w = [Cx(sat(shift(v.real * recip, amount), 16), sat(shift(v.imag * recip, amount), 16))
-                     for v in (v0, v1)]
                 self.ce[channel][address] = ce_pack(w[0], w[1])
             determinant = max(r11 * r22 - r12_re * r12_re - r12_im * r12_im, 1)
-            sinr = (log2_q3(total) - log2_q3(determinant) + 8 * (14 - 2 * norm - exponent)
+            sinr = (log2_q3(total) - log2_q3(determinant) + 8 * (ADJOINT_SHIFT - 1 - 2 * norm - exponent + scale)
                     + COUNT_BIAS[len(members)])
             sinr = sat(sinr, 8)
             self.cov[channel][group] = sinr & 0xFF
@@ -462,7 +485,7 @@ def package_text():
     table("ATAN", 16, ATAN, signed=False)
     lines.append("  // SINE QUARTER WAVE, 256 STEPS PER TURN")
     table("SINE_QUARTER", 12, SINE_QUARTER)
-    lines.append("  // RECIPROCAL OF THE 7-BIT MANTISSA 64..127, 2^13 / m")
+    lines.append("  // RECIPROCAL AT THE MIDDLE OF THE 7-BIT MANTISSA 64..127, 2^14 / (2m + 1)")
     table("RECIP", 8, RECIP, signed=False)
     lines.append("  // 2^(f/8) AND 8 log2(1 + f/16)")
     table("EXP2", 8, EXP2, signed=False)

@@ -81,9 +81,12 @@ class Scenario:
         self.fec = []
         self.sent = {}
         self.checks = []
+        self.signs = []
+        self.frames = {}
         self.lines.append((6, ifo_range, soft_scale))
 
     def frame(self, channel, epoch, kind, symbol, y):
+        self.frames[(channel, kind, symbol)] = y
         for antenna in range(2):
             for position in range(POINTS):
                 k = bit_reverse(position)
@@ -155,6 +158,10 @@ class Scenario:
                 handle.write(f"{channel:x} {drift & 0xFFFF:04x}\n")
         with open(os.path.join(folder, "channels"), "w") as handle:
             handle.write(" ".join(str(size) for size in self.sizes) + "\n")
+        if self.signs:
+            with open(os.path.join(folder, "expect_signs.txt"), "w") as handle:
+                for channel, epoch, symbol, bits in self.signs:
+                    handle.write(f"{channel:x} {epoch:x} {symbol:x} {sign_word(bits):048x}\n")
         return folder
 
 
@@ -173,6 +180,35 @@ def soft_values(beats):
             for part in (word & 0xFF, word >> 8):
                 values.append(part - 256 if part >= 128 else part)
     return np.array(values)
+
+
+def sign_word(bits):
+    """Sent bits in FEC order: data tone t's I at bit 2t and Q at 2t + 1, 1 for negative."""
+    value = 0
+    for tone, (i_bit, q_bit) in enumerate(bits):
+        value |= (int(i_bit) << (2 * tone)) | (int(q_bit) << (2 * tone + 1))
+    return value
+
+
+def wrong_signs(beats, bits):
+    soft = soft_values(beats).reshape(-1, 2)
+    return int(np.sum((soft == 0) | ((soft < 0) != (bits == 1))))
+
+
+def ratio_combined_errors(scenario, channel, symbol, bits):
+    """Wrong signs of maximum-ratio combining on the same bins, with H from both LTF symbols."""
+    first = scenario.frames[(channel, KIND_LTF1, 0)]
+    second = scenario.frames[(channel, KIND_LTF2, 0)]
+    data = scenario.frames[(channel, KIND_DATA, symbol)]
+    ltf = tones.ltf_tones()
+    tone = [int(t) % POINTS for t in tones.data_tones(symbol % tones.PILOT_SETS)]
+    combined = np.zeros(len(tone), dtype=complex)
+    for antenna in range(2):
+        for index, k in enumerate(tone):
+            h = (complex(first[antenna][k].real, first[antenna][k].imag)
+                 + complex(second[antenna][k].real, second[antenna][k].imag)) / 2 * ltf[k]
+            combined[index] += np.conj(h) * complex(data[antenna][k].real, data[antenna][k].imag)
+    return int(np.sum((combined.real < 0) != (bits[:, 0] == 1)) + np.sum((combined.imag < 0) != (bits[:, 1] == 1)))
 
 
 def require(condition, text, failures):
@@ -413,6 +449,55 @@ def case_upper_bank(root, failures):
     return scenario.write(root)
 
 
+def case_clean_strong(root, failures):
+    # Flat channels of equal gain on both antennas at about the level that a
+    # -20 dBFS packet leaves at the FFT output, with the noise from none to
+    # 38 dB SNR and then 11 dB. Without noise the residual is zero, and near
+    # it the covariance holds a few LSB. Every soft value must carry the sent
+    # sign, and at 11 dB no more signs may be wrong than maximum-ratio
+    # combining gets on the same bins.
+    rng = np.random.default_rng(121)
+    scenario = Scenario("clean_strong", sizes=(4, 16))
+    level = 160.0
+    rounds = [(math.inf, 70.0, 60.0, 50.0), (46.0, 42.0, 38.0, 11.0)]
+    for number, snrs in enumerate(rounds):
+        epoch = number + 1
+        links = []
+        for snr_db in snrs:
+            link = Link(rng, snr_db=snr_db, taps=1, advance=3, level=level)
+            phase = rng.uniform(0, 2 * np.pi, size=2)
+            link.h = [np.full(POINTS, level * np.exp(1j * phase[0])), np.full(POINTS, level * np.exp(1j * phase[1]))]
+            links.append(link)
+        for channel, link in enumerate(links):
+            scenario.ltf1_only(channel, epoch, link)
+        scenario.wait(4000)
+        for channel, link in enumerate(links):
+            scenario.ltf2_only(channel, epoch, link)
+        scenario.wait(12000)
+        wrong = [0] * len(links)
+        reference = [0] * len(links)
+        for symbol in range(3):
+            for channel, link in enumerate(links):
+                beats, bits = scenario.data(channel, epoch, symbol, link)
+                scenario.signs.append((channel, epoch, symbol, bits))
+                wrong[channel] += wrong_signs(beats, bits)
+                reference[channel] += ratio_combined_errors(scenario, channel, symbol, bits)
+            scenario.wait(2500)
+        scenario.wait(4000)
+        for channel in range(len(links)):
+            scenario.packet_end(channel, epoch)
+        scenario.wait(9000)
+        for channel, snr_db in enumerate(snrs):
+            name = "no noise" if math.isinf(snr_db) else f"{snr_db:.0f} dB"
+            if snr_db > 30:
+                require(wrong[channel] == 0, f"clean_strong: {name}, {wrong[channel]} of 576 signs wrong", failures)
+            else:
+                require(wrong[channel] <= reference[channel],
+                        f"clean_strong: {name}, {wrong[channel]} of 576 signs wrong, "
+                        f"{reference[channel]} by maximum-ratio combining", failures)
+    return scenario.write(root)
+
+
 def wrap16(value):
     value &= 0xFFFF
     return value - 0x10000 if value >= 0x8000 else value
@@ -437,6 +522,7 @@ def main():
     folders.append(case_ltf_slope(root, failures))
     folders.append(case_end_without_symbols(root, failures))
     folders.append(case_upper_bank(root, failures))
+    folders.append(case_clean_strong(root, failures))
     with open(os.path.join(root, "README"), "w") as handle:
         handle.write(f"Estimator unit test vectors, {HEADER_NOTE}.\n")
         handle.write("Each folder holds stimulus.txt (bins and controls for the testbench) and the\n")

@@ -53,8 +53,8 @@ module umbriel_est_weights
 );
 
   typedef enum logic [3:0] {
-    IDLE, GROUP_READ, GROUP_WAIT, GROUP_LOAD, DET_WAIT, DET_DONE, TONES, TONE_DRAIN,
-    LOG_STEP, LOG_STEP_2, LEVEL_STEP, GROUP_WRITE, MEAN_STEP, FINISH
+    IDLE, GROUP_READ, GROUP_WAIT, GROUP_LOAD, GROUP_SCALE, DET_MULT, DET_WAIT, DET_DONE, TONES,
+    TONE_DRAIN, LOG_STEP, LOG_STEP_2, LEVEL_STEP, GROUP_WRITE, MEAN_STEP, FINISH
   } state_t;
 
   // TONE PIPELINE
@@ -120,6 +120,7 @@ module umbriel_est_weights
   logic [2:0] first_member;
   logic       more_members;
   logic [2:0] next_member;
+  logic [3:0] group_count;
   logic       last_group;
 
   assign address    = {group, member};
@@ -130,9 +131,11 @@ module umbriel_est_weights
     first_member = '0;
     more_members = 1'b0;
     next_member  = '0;
+    group_count  = '0;
     for (int next = 7; next >= 0; next--) begin
       if (ACTIVE_MASK[7'({group, 3'(next)} - ifo)]) begin
         group_used   = 1'b1;
+        group_count  = group_count + 4'd1;
         first_member = 3'(next);
         if (next > member) begin
           more_members = 1'b1;
@@ -182,18 +185,20 @@ module umbriel_est_weights
   // Another user takes the multipliers only while this engine is not busy.
   // The hold keeps the output pass from issuing a tone while this engine is
   // busy or would start now, so the output pass waits for the weights.
-  assign mult_use    = (state == GROUP_LOAD) | tone_stage[STAGE_ADJ_1] | tone_stage[STAGE_ADJ_2]
+  assign mult_use    = (state == DET_MULT) | tone_stage[STAGE_ADJ_1] | tone_stage[STAGE_ADJ_2]
                      | tone_stage[STAGE_ADJ_3] | tone_stage[STAGE_QUAD_1] | tone_stage[STAGE_SCALE_1]
                      | tone_stage[STAGE_SCALE_2];
-  assign engine_busy = (state == GROUP_WAIT) | (state == GROUP_LOAD) | (|tone_stage[STAGE_SCALE_2:1]);
+  assign engine_busy = (state == GROUP_WAIT) | (state == GROUP_LOAD) | (state == GROUP_SCALE) | (state == DET_MULT)
+                     | (|tone_stage[STAGE_SCALE_2:1]);
   assign engine_hold = engine_busy | tone_ready | group_ready;
 
   // OPERANDS
   logic [4:0]          cov_exponent;
-  logic [13:0]         r11;
-  logic [13:0]         r22;
-  logic signed [14:0]  r12_re;
-  logic signed [14:0]  r12_im;
+  logic signed [5:0]   level_exponent;      // exponent less the scale
+  logic [14:0]         r11;
+  logic [14:0]         r22;
+  logic signed [15:0]  r12_re;
+  logic signed [15:0]  r12_im;
   logic signed [15:0]  h [0:3];
   logic signed [15:0]  v [0:3];
   logic [7:0]          recip;
@@ -218,9 +223,9 @@ module umbriel_est_weights
   always_comb begin
     mult_a = '0;
     mult_b = '0;
-    if (state == GROUP_LOAD) begin
-      mult_a = {16'sd0, 16'(signed'(cov_rdata[14:0])), 16'(signed'(cov_rdata[29:15])), 16'(cov_rdata[57:44])};
-      mult_b = {16'sd0, 16'(signed'(cov_rdata[14:0])), 16'(signed'(cov_rdata[29:15])), 16'(cov_rdata[43:30])};
+    if (state == DET_MULT) begin
+      mult_a = {16'sd0, r12_im, r12_re, 16'(r11)};
+      mult_b = {16'sd0, r12_im, r12_re, 16'(r22)};
     end else if (tone_stage[STAGE_ADJ_1]) begin
       mult_a = {16'(r11), 16'(r11), 16'(r22), 16'(r22)};
       mult_b = {h[3], h[2], h[1], h[0]};
@@ -246,12 +251,11 @@ module umbriel_est_weights
   end
 
   // ARITHMETIC
+  // The rounding half is added in the adjoint sums, so v is their top
+  // bits. With the diagonal under 2^15 and each part of h under 2^14, a part
+  // of adj(R) h stays under 3 x 2^29 and v fits 16 bits.
   function automatic logic signed [15:0] adjoint_round(input logic signed [33:0] value);
-    logic signed [33:0] shifted;
-    shifted = value >>> 15;
-    if (shifted > 34'sd32767) return 16'sd32767;
-    if (shifted < -34'sd32768) return -16'sd32768;
-    return shifted[15:0];
+    return value[31:16];
   endfunction
 
   function automatic logic [5:0] length_of(input logic [37:0] value);
@@ -266,7 +270,7 @@ module umbriel_est_weights
   endfunction
 
   // The product of v and the reciprocal fits 23 bits and the shift runs
-  // from -16 to 17. The value is placed 16 bits up so that one arithmetic
+  // from -17 to 17. The value is placed 16 bits up so that one arithmetic
   // right shift covers both directions, and the result saturates to 16 bits.
   function automatic logic signed [15:0] weight_round(input logic signed [22:0] value, input logic signed [5:0] shift);
     logic signed [38:0] lowered;
@@ -281,6 +285,36 @@ module umbriel_est_weights
 
   assign bank_rdata = 256'(ce_rdata);
   assign tone_data  = bank_rdata[channel[3:2]];
+
+  // LOADING AND SCALE
+  // R is loaded on its diagonal before use. With a zero exponent the
+  // mantissas are exact sums of residual products, and the load is the
+  // residual's own rounding, about a quarter LSB a tone. Otherwise each
+  // update has floored every entry by up to one mantissa LSB, and a load of
+  // 5/2 LSB a tone keeps R positive definite. The loaded R is then scaled up
+  // until its larger diagonal has 15 bits, so that v keeps its precision
+  // however small the residual was.
+  // The group's tone count is taken in GROUP_WAIT, to keep the mask walk
+  // off the path from the read data.
+  logic [3:0] load_count;
+  logic [4:0] load;
+  logic [3:0] cov_scale;
+
+  always_ff @(posedge clk) begin
+    if (state == GROUP_WAIT) begin
+      load_count <= group_count;
+    end
+  end
+
+  always_comb begin
+    if (cov_rdata[62:58] == 5'd0) begin
+      load = 5'((load_count + 4'd3) >> 2);
+    end else begin
+      load = 5'((6'(load_count) * 6'd5 + 6'd1) >> 1);
+    end
+  end
+
+  assign cov_scale = 4'(6'd15 - length_of(38'(r11 | r22)));
 
   // NORMALIZER
   // One leading-one search serves the reciprocal stage and both logarithms.
@@ -318,9 +352,11 @@ module umbriel_est_weights
   assign norm_log     = 12'(8 * (int'(norm_length) - 1)) + 12'(LOG_FRACTION[norm_aligned[5:2]]);
 
   // One adder gives the determinant r11 r22 - |r12|^2 in DET_DONE and the
-  // quadratic form in stage 10, both clamped to at least 1. DET_DONE always
-  // follows DET_WAIT, so its select is registered. No tone is in stage 10
-  // while a group starts.
+  // quadratic form in stage 10. DET_DONE always follows DET_WAIT, so its
+  // select is registered. No tone is in stage 10 while a group starts. The
+  // loaded R is positive definite, so only a tone whose h rounds to nearly
+  // zero can give a form under 1. Such a tone gets zero weights, because a
+  // clamped form would give it a gain of any size and sign.
   logic               det_step;
   logic signed [33:0] form_sum;
   logic               form_small;
@@ -369,10 +405,13 @@ module umbriel_est_weights
   assign adj_base[1] = adj_late ? adj_a3 : adj_a1;
 
   // The last term is added or subtracted by inverting it and carrying in.
-  // The carry is a one-bit concatenation, because a size cast widens its
-  // operand before the inversion and would carry in all ones.
-  assign adj_sum[0] = 34'(adj_base[0]) - 34'(term[0]) + (34'(term[1]) ^ {34{adj_late}}) + {33'd0, adj_late};
-  assign adj_sum[1] = 34'(adj_base[1]) - 34'(term[2]) + (34'(term[3]) ^ {34{~adj_late}}) + {33'd0, ~adj_late};
+  // The carry is a concatenation of single bits, because a size cast widens
+  // its operand before the inversion and would carry in all ones. The same
+  // operand carries the rounding half of v at bit 15.
+  assign adj_sum[0] = 34'(adj_base[0]) - 34'(term[0]) + (34'(term[1]) ^ {34{adj_late}})
+                    + {18'd0, 1'b1, 14'd0, adj_late};
+  assign adj_sum[1] = 34'(adj_base[1]) - 34'(term[2]) + (34'(term[3]) ^ {34{~adj_late}})
+                    + {18'd0, 1'b1, 14'd0, ~adj_late};
 
   // WRITE SLOTS
   // A tone takes a slot when it issues and frees it when its weights are
@@ -462,6 +501,12 @@ module umbriel_est_weights
           state <= GROUP_LOAD;
         end
         GROUP_LOAD: begin
+          state <= GROUP_SCALE;
+        end
+        GROUP_SCALE: begin
+          state <= DET_MULT;
+        end
+        DET_MULT: begin
           state <= DET_WAIT;
         end
         DET_WAIT: begin
@@ -547,7 +592,7 @@ module umbriel_est_weights
       end
       LEVEL_STEP: begin
         sinr_level <= log_total - log_determinant
-                    + 12'(8 * (14 - 2 * int'(norm) - int'(cov_exponent))) + 12'(COUNT_BIAS[member_count]);
+                    + 12'(8 * (15 - 2 * int'(norm) - int'(level_exponent))) + 12'(COUNT_BIAS[member_count]);
       end
       GROUP_WRITE: begin
         if (cov_grant) begin
@@ -564,10 +609,17 @@ module umbriel_est_weights
 
     if (state == GROUP_LOAD) begin
       cov_exponent <= cov_rdata[62:58];
-      r11          <= cov_rdata[57:44];
-      r22          <= cov_rdata[43:30];
-      r12_re       <= cov_rdata[29:15];
-      r12_im       <= cov_rdata[14:0];
+      r11          <= 15'(cov_rdata[57:44]) + 15'(load);
+      r22          <= 15'(cov_rdata[43:30]) + 15'(load);
+      r12_re       <= 16'(signed'(cov_rdata[29:15]));
+      r12_im       <= 16'(signed'(cov_rdata[14:0]));
+    end
+    if (state == GROUP_SCALE) begin
+      level_exponent <= signed'({1'b0, cov_exponent}) - signed'({2'b0, cov_scale});
+      r11            <= r11 << cov_scale;
+      r22            <= r22 << cov_scale;
+      r12_re         <= r12_re <<< cov_scale;
+      r12_im         <= r12_im <<< cov_scale;
     end
     if (state == GROUP_READ) begin
       total <= '0;
@@ -597,10 +649,10 @@ module umbriel_est_weights
       v[3] <= adjoint_round(adj_sum[1]);
     end
     if (tone_stage[STAGE_QUAD_3]) begin
-      quadratic <= form_small ? 34'd1 : 34'(form_sum);
+      quadratic <= form_small ? 34'd0 : 34'(form_sum);
     end
     if (tone_stage[STAGE_RECIP]) begin
-      recip  <= RECIP[norm_aligned[5:0]];
+      recip  <= (norm_length == 6'd0) ? 8'd0 : RECIP[norm_aligned[5:0]];
       amount <= 6'(norm_length) - 6'sd17;
     end
   end
@@ -631,6 +683,12 @@ module umbriel_est_weights
     if (rst_n) begin
       assert (!(issue && (tone_stage[5:1] != '0 || tone_stage[10:7] != '0)))
         else $error("weights tone issued into an occupied multiplier stage");
+      assert (!(tone_stage[STAGE_ADJ_5] && (adj_v0[33:31] != {3{adj_v0[31]}} || adj_v1[33:31] != {3{adj_v1[31]}}
+                || adj_sum[0][33:31] != {3{adj_sum[0][31]}} || adj_sum[1][33:31] != {3{adj_sum[1][31]}})))
+        else $error("weights adjoint outside 16 bits");
+      assert (!(state == GROUP_SCALE && ((32'(r12_re) <<< cov_scale) > 32'sd32767 || (32'(r12_re) <<< cov_scale) < -32'sd32768
+                || (32'(r12_im) <<< cov_scale) > 32'sd32767 || (32'(r12_im) <<< cov_scale) < -32'sd32768)))
+        else $error("weights scaled covariance outside 16 bits");
     end
   end
 

@@ -59,6 +59,13 @@ module estimator_tb #(
   logic [15:0] tcor_expect_drift [MAX_LINES];
   logic        tcor_used [MAX_LINES];
   int          tcor_count = 0;
+  logic [3:0]  sign_channel [64];
+  logic [2:0]  sign_epoch [64];
+  logic [10:0] sign_symbol [64];
+  logic [191:0] sign_truth [64];
+  int          sign_count = 0;
+  int          sign_checked = 0;
+  int          sign_wrong = 0;
   int          errors = 0;
   string       case_dir;
   int          ready_percent = 100;
@@ -96,6 +103,23 @@ module estimator_tb #(
       tcor_count++;
     end
     $fclose(fd);
+
+    // Sent bits of the data symbols, for cases that give them
+    fd = $fopen({case_dir, "/expect_signs.txt"}, "r");
+    if (fd != 0) begin
+      int epoch;
+      int symbol;
+      logic [191:0] bits;
+      while ($fscanf(fd, "%h %h %h %h", channel, epoch, symbol, bits) == 4) begin
+        if (sign_count == 64) $fatal(1, "more than 64 symbols in %s/expect_signs.txt", case_dir);
+        sign_channel[sign_count] = 4'(channel);
+        sign_epoch[sign_count]   = 3'(epoch);
+        sign_symbol[sign_count]  = 11'(symbol);
+        sign_truth[sign_count]   = bits;
+        sign_count++;
+      end
+      $fclose(fd);
+    end
   endtask
 
   // FEC MONITOR
@@ -135,6 +159,53 @@ module estimator_tb #(
       end
       packet_channel <= channel;
       in_packet      <= ~est_last;
+    end
+  end
+
+  // SIGN CHECK
+  // Where the case gives the sent bits, every soft value of a SYMBOL packet
+  // must carry the sign of its bit. A zero soft value counts as wrong.
+  int packet_truth = -1;
+  int packet_beat = 0;
+  int packet_wrong = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && est_valid && est_ready) begin
+      if (!in_packet) begin
+        packet_truth = -1;
+        packet_beat  = 0;
+        packet_wrong = 0;
+        if (est_data[63:60] == 4'd1) begin
+          for (int line = 0; line < sign_count; line++) begin
+            if (sign_channel[line] == est_data[59:56] && sign_epoch[line] == est_data[55:53]
+                && sign_symbol[line] == est_data[52:42]) begin
+              packet_truth = line;
+            end
+          end
+        end
+      end else if (packet_truth >= 0) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int part = 0; part < 2; part++) begin
+            logic [7:0] value;
+            logic       negative;
+            value    = est_data[16 * lane + 8 * part +: 8];
+            negative = sign_truth[packet_truth][2 * (4 * packet_beat + lane) + part];
+            if (value == 8'd0 || value[7] != negative) begin
+              packet_wrong++;
+            end
+          end
+        end
+        packet_beat++;
+        if (est_last) begin
+          sign_checked++;
+          sign_wrong += packet_wrong;
+          if (packet_wrong > 0) begin
+            $error("channel %0d epoch %0d symbol %0d: %0d of 192 signs wrong", sign_channel[packet_truth],
+                   sign_epoch[packet_truth], sign_symbol[packet_truth], packet_wrong);
+            errors++;
+          end
+        end
+      end
     end
   end
 
@@ -277,19 +348,15 @@ module estimator_tb #(
   end
 
   // ADJOINT CHECK
-  // Each tone's v = adj(R) h is formed here at full width and compared with
-  // the weights engine once it has rounded it. A carry that is 1 LSB off
-  // shows only where the sum sits next to a multiple of 2^15, so those tones
-  // are counted.
+  // Each tone's v = adj(R) h is formed here at full width from the loaded and
+  // scaled R and compared with the weights engine once it has rounded it. A
+  // carry that is 1 LSB off shows only where the sum sits next to a rounding
+  // step, so those tones are counted.
   int adjoint_tones = 0;
   int adjoint_steps = 0;
 
   function automatic longint adjoint_round(input longint value);
-    longint shifted;
-    shifted = value >>> 15;
-    if (shifted > 32767) return 32767;
-    if (shifted < -32768) return -32768;
-    return shifted;
+    return (value + 32768) >>> 16;
   endfunction
 
   always @(posedge clk) begin
@@ -428,13 +495,20 @@ module estimator_tb #(
         break;
       end
     end
+    if (sign_checked != sign_count) begin
+      $error("%0d of %0d symbols with sent bits were checked", sign_checked, sign_count);
+      errors++;
+    end
+    if (sign_count > 0) begin
+      $display("signs: %0d symbols checked, %0d of %0d signs wrong", sign_checked, sign_wrong, 192 * sign_checked);
+    end
     if (beats_seen > 0 && adjoint_tones == 0) begin
       $error("no tone reached the adjoint check");
       errors++;
     end
     $display("estimator %s: %0d FEC beats, %0d offsets, %0d timing corrections, %0d errors",
              case_dir, beats_seen, ifo_count, tcor_count, errors);
-    $display("adjoint: %0d tones checked, %0d parts within 2 of a 2^15 step", adjoint_tones, adjoint_steps);
+    $display("adjoint: %0d tones checked, %0d parts within 2 of a rounding step", adjoint_tones, adjoint_steps);
     if (ifo_margins > 0) begin
       $display("offset margin: %0d LTF2 passes, least %0d cycles (channel %0d)", ifo_margins, ifo_margin,
                ifo_margin_channel);
