@@ -181,11 +181,11 @@ between the two sizes is per-channel state and two more CE bank wrappers.
      - 5,892
      - 6,272
 
-The table does not include the covariance loading and scale of the weights
-(see Estimator and combiner). They add 350 cells to the
+The table does not include the covariance loading, scale and weight floor
+of the weights (see Estimator and combiner). They add 455 cells to the
 weights synthesized alone with ``make unit-alone UNIT_TOP=umbriel_est_weights
 UNIT_PARAMETERS=CHANNELS=4``, which gives 7,387 cells at ``490b9fc`` and
-7,737 with them.
+7,842 with them.
 
 The synchronizer's timing path is sized from ``CHANNELS`` too: above six
 channels it has a second burst engine, and above four channels its sample
@@ -1129,11 +1129,15 @@ the group's SINR exponent is lowered by the same shift. v = adj(R) h is
 rounded to nearest at 2\ :sup:`-16`. With the diagonal under 2\ :sup:`15`
 and each part of h under 2\ :sup:`14`, every part of adj(R) h stays under
 3 x 2\ :sup:`29`, so v fits 16 bits without saturation. h\ :sup:`H` v is
-formed from the rounded v, so the tone's gain w\ :sup:`H` h has the sign of
-h\ :sup:`H` v while no weight saturates. The reciprocal table is read at the
-middle of its truncated 7-bit mantissa m, 2\ :sup:`14` / (2m + 1). Only a
-tone whose h rounds to nearly zero can give h\ :sup:`H` v under 1, and such a
-tone gets zero weights.
+formed from the rounded v, and the reciprocal table is read at the middle of
+its truncated 7-bit mantissa m, 2\ :sup:`14` / (2m + 1). A weight is
+v x reciprocal shifted right by the amount that unit gain needs, but by at
+least L - 8, where 2\ :sup:`L` bounds the parts of v. The weights then never
+saturate, and the tone's gain w\ :sup:`H` h has the sign of
+h\ :sup:`H` v, though below unity where the floor applies (an interferer from
+nearly the direction of h, case ``aligned_interferer``). Only a tone whose h
+rounds to nearly zero can give h\ :sup:`H` v under 1, and such a tone gets
+zero weights.
 
 The load is tied to the quantization and not to the trace, so the
 interference rejection is kept. In white noise the weights still lose

@@ -63,9 +63,10 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        (``upper_bank``), a frame cut by an abort (``cut_frame``), four
        back-to-back searches at IFO_RANGE 15 (``ifo_range_edge``), flat
        clean channels from no noise to 38 dB SNR and at 11 dB with every soft
-       value's sign checked against the sent bits (``clean_strong``), and
-       every tone's adjoint against a full-width recomputation (the testbench
-       runs at 16 channels)
+       value's sign checked against the sent bits (``clean_strong``), an
+       interferer from nearly the direction of h that takes the weight floor
+       (``aligned_interferer``), and every tone's adjoint against a
+       full-width recomputation (the testbench runs at 16 channels)
 
 ``model/chain.py`` runs the unit models end to end on a top-level case and
 checks the hard decisions against its truth.

@@ -162,6 +162,19 @@ def load_of(exponent, count):
     return (5 * count + 1) >> 1
 
 
+def weight_floor(v0, v1):
+    """Least weight shift that keeps every part of v x RECIP within 16 bits.
+
+    A part under 2^L times a reciprocal under 2^7 stays under 2^15 once shifted
+    by L - 8. A larger shift than unit gain asks for lowers the tone's gain but
+    keeps its sign, where a saturated part would turn the weights.
+    """
+    bits = 0
+    for value in (v0.real, v0.imag, v1.real, v1.imag):
+        bits |= value if value >= 0 else ~value
+    return bitlen(bits) - 8
+
+
 def adjoint_round(value):
     return (value + (1 << (ADJOINT_SHIFT - 1))) >> ADJOINT_SHIFT
 
@@ -211,6 +224,7 @@ class Estimator:
         self.state = [Channel() for _ in range(CHANNELS)]
         self.ifo_results = []
         self.tcor_results = []
+        self.floored_tones = 0
 
     # LTF1: store both antennas, find the integer frequency offset
     def ltf1(self, channel, epoch, y0, y1):
@@ -354,8 +368,11 @@ class Estimator:
                     mantissa = shift(q, length - RECIP_BITS)
                     recip = RECIP[mantissa - 64]
                     amount = length - RECIP_BITS - 10
-                    w = [Cx(sat(shift(v.real * recip, amount), 16), sat(shift(v.imag * recip, amount), 16))
-                         for v in (v0, v1)]
+                    floor = weight_floor(v0, v1)
+                    if floor > amount:
+                        amount = floor
+                        self.floored_tones += 1
+                    w = [Cx(shift(v.real * recip, amount), shift(v.imag * recip, amount)) for v in (v0, v1)]
                 total += q
                 self.ce[channel][address] = ce_pack(w[0], w[1])
             determinant = max(r11 * r22 - r12_re * r12_re - r12_im * r12_im, 1)

@@ -498,6 +498,53 @@ def case_clean_strong(root, failures):
     return scenario.write(root)
 
 
+class AlignedLink(Link):
+    """A flat link with a carrier-free interferer from LTF2 on, arriving from nearly the direction of h."""
+
+    def __init__(self, rng, angle, power_db, **arguments):
+        super().__init__(rng, **arguments)
+        self.angle = angle
+        self.power_db = power_db
+        self.frames = 0
+
+    def bins(self, values, symbol_offset, shift):
+        out = super().bins(values, symbol_offset, shift)
+        self.frames += 1
+        if self.frames == 1:
+            return out
+        h = np.array([self.h[0][0], self.h[1][0]])
+        along = h / np.linalg.norm(h)
+        across = np.array([-np.conj(along[1]), np.conj(along[0])])
+        direction = math.cos(self.angle) * along + math.sin(self.angle) * across
+        amplitude = np.linalg.norm(h) * math.sqrt(10 ** (self.power_db / 10) / 2)
+        symbols = amplitude * (self.rng.normal(size=POINTS) + 1j * self.rng.normal(size=POINTS))
+        for antenna in range(2):
+            for k in range(POINTS):
+                value = complex(out[antenna][k].real, out[antenna][k].imag) + direction[antenna] * symbols[k]
+                out[antenna][k] = Cx(max(-32768, min(32767, round(value.real))),
+                                     max(-32768, min(32767, round(value.imag))))
+        return out
+
+
+def case_aligned_interferer(root, failures):
+    # An interferer as strong as the packet, from 0.01 rad off the direction
+    # of h and present from LTF2 on, without noise. The weights that reject
+    # it are so large that on some tones unit gain would overflow 16 bits, so
+    # those tones take the weight floor.
+    rng = np.random.default_rng(131)
+    scenario = Scenario("aligned_interferer", sizes=(4, 16))
+    link = AlignedLink(rng, angle=0.01, power_db=0.0, snr_db=math.inf, taps=1, advance=3, level=160.0)
+    phase = rng.uniform(0, 2 * np.pi, size=2)
+    link.h = [np.full(POINTS, 160.0 * np.exp(1j * phase[0])), np.full(POINTS, 128.0 * np.exp(1j * phase[1]))]
+    scenario.ltf(0, 1, link)
+    scenario.wait(3000)
+    for symbol in range(2):
+        scenario.data(0, 1, symbol, link)
+    floored = scenario.model.floored_tones
+    require(floored > 0, f"aligned_interferer: {floored} of 104 tones take the weight floor", failures)
+    return scenario.write(root)
+
+
 def wrap16(value):
     value &= 0xFFFF
     return value - 0x10000 if value >= 0x8000 else value
@@ -523,6 +570,7 @@ def main():
     folders.append(case_end_without_symbols(root, failures))
     folders.append(case_upper_bank(root, failures))
     folders.append(case_clean_strong(root, failures))
+    folders.append(case_aligned_interferer(root, failures))
     with open(os.path.join(root, "README"), "w") as handle:
         handle.write(f"Estimator unit test vectors, {HEADER_NOTE}.\n")
         handle.write("Each folder holds stimulus.txt (bins and controls for the testbench) and the\n")

@@ -270,14 +270,11 @@ module umbriel_est_weights
   endfunction
 
   // The product of v and the reciprocal fits 23 bits and the shift runs
-  // from -17 to 17. The value is placed 16 bits up so that one arithmetic
-  // right shift covers both directions, and the result saturates to 16 bits.
-  function automatic logic signed [15:0] weight_round(input logic signed [22:0] value, input logic signed [5:0] shift);
-    logic signed [38:0] lowered;
-    lowered = signed'({value, 16'd0}) >>> 6'(shift + 6'sd16);
-    if (lowered > 39'sd32767) return 16'sd32767;
-    if (lowered < -39'sd32768) return -16'sd32768;
-    return lowered[15:0];
+  // from -8 to 14. The value is placed 16 bits up so that one arithmetic
+  // right shift covers both directions. The weight floor below keeps the
+  // result within 16 bits.
+  function automatic logic signed [38:0] weight_shift(input logic signed [22:0] value, input logic signed [5:0] shift);
+    return signed'({value, 16'd0}) >>> 6'(shift + 6'sd16);
   endfunction
 
   logic [63:0]       tone_data;
@@ -285,6 +282,26 @@ module umbriel_est_weights
 
   assign bank_rdata = 256'(ce_rdata);
   assign tone_data  = bank_rdata[channel[3:2]];
+
+  // WEIGHT FLOOR
+  // A part of v under 2^L times a reciprocal under 2^7 stays within 16 bits
+  // once shifted right by L - 8. Where unit gain asks for less, the tone is
+  // shifted by that floor, which lowers its gain but keeps its sign, where a
+  // saturated part would turn the weights. Negative parts are inverted, not
+  // negated, which can only lower L for -2^L, still within the bound.
+  logic [15:0]       v_bits;
+  logic signed [5:0] unit_amount;
+  logic signed [5:0] floor_amount;
+
+  always_comb begin
+    v_bits = '0;
+    for (int part = 0; part < 4; part++) begin
+      v_bits = v_bits | (v[part] ^ {16{v[part][15]}});
+    end
+  end
+
+  assign unit_amount  = 6'(norm_length) - 6'sd17;
+  assign floor_amount = 6'(length_of(38'(v_bits))) - 6'sd8;
 
   // LOADING AND SCALE
   // R is loaded on its diagonal before use. With a zero exponent the
@@ -385,8 +402,8 @@ module umbriel_est_weights
   logic signed [15:0] rounded [0:1];
 
   assign rounded_part = tone_stage[STAGE_SCALE_4] ? 2'd2 : 2'd0;
-  assign rounded[0]   = weight_round(23'(term[rounded_part]), amount);
-  assign rounded[1]   = weight_round(23'(term[rounded_part + 1]), amount);
+  assign rounded[0]   = 16'(weight_shift(23'(term[rounded_part]), amount));
+  assign rounded[1]   = 16'(weight_shift(23'(term[rounded_part + 1]), amount));
 
   // ADJOINT SUMS
   // Two adders serve the four parts of v, the first two in stage 6 and the
@@ -653,7 +670,7 @@ module umbriel_est_weights
     end
     if (tone_stage[STAGE_RECIP]) begin
       recip  <= (norm_length == 6'd0) ? 8'd0 : RECIP[norm_aligned[5:0]];
-      amount <= 6'(norm_length) - 6'sd17;
+      amount <= (floor_amount > unit_amount) ? floor_amount : unit_amount;
     end
   end
 
@@ -689,6 +706,10 @@ module umbriel_est_weights
       assert (!(state == GROUP_SCALE && ((32'(r12_re) <<< cov_scale) > 32'sd32767 || (32'(r12_re) <<< cov_scale) < -32'sd32768
                 || (32'(r12_im) <<< cov_scale) > 32'sd32767 || (32'(r12_im) <<< cov_scale) < -32'sd32768)))
         else $error("weights scaled covariance outside 16 bits");
+      assert (!((tone_stage[STAGE_SCALE_3] || tone_stage[STAGE_SCALE_4])
+                && (weight_shift(23'(term[rounded_part]), amount) != 39'(rounded[0])
+                    || weight_shift(23'(term[rounded_part + 1]), amount) != 39'(rounded[1]))))
+        else $error("weights outside 16 bits");
     end
   end
 
