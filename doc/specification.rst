@@ -182,10 +182,10 @@ between the two sizes is per-channel state and two more CE bank wrappers.
      - 6,272
 
 The table does not include the covariance loading, scale and weight floor
-of the weights (see Estimator and combiner). They add 455 cells to the
+of the weights (see Estimator and combiner). They add 505 cells to the
 weights synthesized alone with ``make unit-alone UNIT_TOP=umbriel_est_weights
 UNIT_PARAMETERS=CHANNELS=4``, which gives 7,387 cells at ``490b9fc`` and
-7,842 with them.
+7,892 with them.
 
 The synchronizer's timing path is sized from ``CHANNELS`` too: above six
 channels it has a second burst engine, and above four channels its sample

@@ -203,10 +203,10 @@ module umbriel_est_weights
   logic signed [15:0]  v [0:3];
   logic [7:0]          recip;
   logic signed [5:0]   amount;
-  logic signed [31:0]  adj_a0;              // r22 h0
-  logic signed [31:0]  adj_a1;              // r22 h1
-  logic signed [31:0]  adj_a2;              // r11 h2
-  logic signed [31:0]  adj_a3;              // r11 h3
+  logic signed [31:0]  adj_a0;              // r22 h0 + 2^15
+  logic signed [31:0]  adj_a1;              // r22 h1 + 2^15
+  logic signed [31:0]  adj_a2;              // r11 h2 + 2^15
+  logic signed [31:0]  adj_a3;              // r11 h3 + 2^15
   logic signed [33:0]  adj_v0;
   logic signed [33:0]  adj_v1;
   logic [33:0]         quadratic;
@@ -251,9 +251,10 @@ module umbriel_est_weights
   end
 
   // ARITHMETIC
-  // The rounding half is added in the adjoint sums, so v is their top
-  // bits. With the diagonal under 2^15 and each part of h under 2^14, a part
-  // of adj(R) h stays under 3 x 2^29 and v fits 16 bits.
+  // The rounding half is added to the adjoint bases in stage 5, so v is the
+  // top bits of the adjoint sums. With the diagonal under 2^15 and each part
+  // of h under 2^14, a part of adj(R) h stays under 3 x 2^29 and v fits 16
+  // bits.
   function automatic logic signed [15:0] adjoint_round(input logic signed [33:0] value);
     return value[31:16];
   endfunction
@@ -311,12 +312,12 @@ module umbriel_est_weights
   // 5/2 LSB a tone keeps R positive definite. The loaded R is then scaled up
   // until its larger diagonal has 15 bits, so that v keeps its precision
   // however small the residual was.
-  // The group's tone count is taken in GROUP_WAIT, to keep the mask walk
-  // off the path from the read data.
   logic [3:0] load_count;
   logic [4:0] load;
   logic [3:0] cov_scale;
 
+  // The group's tone count is taken in GROUP_WAIT, to keep the mask walk
+  // off the path from the read data.
   always_ff @(posedge clk) begin
     if (state == GROUP_WAIT) begin
       load_count <= group_count;
@@ -422,13 +423,11 @@ module umbriel_est_weights
   assign adj_base[1] = adj_late ? adj_a3 : adj_a1;
 
   // The last term is added or subtracted by inverting it and carrying in.
-  // The carry is a concatenation of single bits, because a size cast widens
-  // its operand before the inversion and would carry in all ones. The same
-  // operand carries the rounding half of v at bit 15.
-  assign adj_sum[0] = 34'(adj_base[0]) - 34'(term[0]) + (34'(term[1]) ^ {34{adj_late}})
-                    + {18'd0, 1'b1, 14'd0, adj_late};
-  assign adj_sum[1] = 34'(adj_base[1]) - 34'(term[2]) + (34'(term[3]) ^ {34{~adj_late}})
-                    + {18'd0, 1'b1, 14'd0, ~adj_late};
+  // The carry is a one-bit concatenation, because a size cast widens its
+  // operand before the inversion and would carry in all ones. The bases
+  // already hold the rounding half of v.
+  assign adj_sum[0] = 34'(adj_base[0]) - 34'(term[0]) + (34'(term[1]) ^ {34{adj_late}}) + {33'd0, adj_late};
+  assign adj_sum[1] = 34'(adj_base[1]) - 34'(term[2]) + (34'(term[3]) ^ {34{~adj_late}}) + {33'd0, ~adj_late};
 
   // WRITE SLOTS
   // A tone takes a slot when it issues and frees it when its weights are
@@ -650,10 +649,10 @@ module umbriel_est_weights
       end
     end
     if (tone_stage[STAGE_ADJ_3]) begin
-      adj_a0 <= term[0];
-      adj_a1 <= term[1];
-      adj_a2 <= term[2];
-      adj_a3 <= term[3];
+      adj_a0 <= term[0] + 32'sd32768;
+      adj_a1 <= term[1] + 32'sd32768;
+      adj_a2 <= term[2] + 32'sd32768;
+      adj_a3 <= term[3] + 32'sd32768;
     end
     if (tone_stage[STAGE_ADJ_4]) begin
       adj_v0 <= adj_sum[0];
