@@ -615,3 +615,13 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - 8 gcell edges over the adjusted capacity, within their tracks
      - 0 (router)
      - 2,866,571 (167,445 cells)
+   * - 027 six-lane top, core tree and channel trials (tree settings,
+       channel sized for 56%)
+     - ``490b9fc`` to ``e3f593f``, trial settings not committed
+     - clock tree and global route; one unchanged run routed
+     - +0.274 (nominal extraction, unchanged flow)
+     - 0
+     - +0.125
+     - trials stopped at 3 to 37 gcell edges over their tracks
+     - 0 (router, unchanged flow)
+     - n/a
