@@ -418,8 +418,7 @@ The bars keep the filter's second match out. The 32 taps span two STF
 periods, so when only the newer 16 samples of the window are STF the filter
 reads about 2 (about 1.6 with a weaker STF under it), and the lag-16 sum
 holds only noise products. A window across a gain step reads up to 2 octaves
-low, and a flag on it would set the packet's reference low enough for the
-packet's own later instants to capture it. The bars cost no multiplier. The
+low, so it qualifies only on the lag-16 test. The bars cost no multiplier. The
 filter bars are the product :math:`T_{mf} R'` plus itself shifted right by 3
 and the same product shifted left by 1. The lag-16 levels are
 :math:`R'^2 \gg 11` shifted left by 7 for the floor and by 6 for
@@ -459,6 +458,36 @@ instants that qualified since its flag, frozen when the packet is 640 instants
 old (its LTF), so a packet never beats its own ramp. Only qualified instants
 count, because a stronger packet's mixed ramp would otherwise raise the
 reference and never beat it by the margin.
+
+A flag whose window lies across a gain step loads the reference from the
+strength with the larger gain index of each antenna instead. With the
+smaller index such a window reads up to 2 octaves low per index, and the
+packet's own instants after the step would beat it by the capture margin.
+The larger index never reads low, and the first later qualified instant
+without a step replaces the value, so the reference is not left high. We
+swept one packet at 20, 22 and 25 dB SNR on a flat channel at 0 and 20 kHz
+(4 seeds) with the gain index rising 3 to 29 instants after its first STF
+sample, 648 packets per setting. The packet was restarted by its own later
+instants in these numbers of packets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, CAPTURE_MARGIN
+     - Without this rule
+     - With it
+   * - one index, 0x200
+     - 30
+     - 0
+   * - one index, 0x120
+     - 61
+     - 0
+   * - two indices, 0x120
+     - 30
+     - 0
+
+The unit case ``step_in_preamble`` has a step of one index 16 instants into
+the preamble.
 
 The flag carries the channel, the estimated start n-31, P scaled to 16 bits
 and the strength. A lane holds two flags and stops deciding while both are

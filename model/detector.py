@@ -159,6 +159,7 @@ class Channel:
     added: int = 0
     tracking: bool = False
     reference: int = 0
+    provisional: bool = False       # reference read across a gain step, with the larger index
     age: int = 0
     epoch: int = 0
     mode: int = REFILL
@@ -433,7 +434,10 @@ class Lane:
                         capture=int(live), start=record["start"], p_re=record["flag_p_re"],
                         p_im=record["flag_p_im"], strength=record["strength"])
             state.tracking = True
-            state.reference = record["strength"]
+            # A window across a gain step reads low with the smaller index, so
+            # the reference takes the larger one until an instant without a step.
+            state.reference = record["strength"] if record["steady"] else record["strength_high"]
+            state.provisional = not record["steady"]
             state.age = FLAG_AGE
             state.epoch = (state.epoch + 1) & 7
             state.mode = NORMAL
@@ -442,8 +446,10 @@ class Lane:
             state.hold_reference = record["strength_high"]
         state.tracking = live
         state.age = min(state.age + 1, 1023)
-        if live and allowed and qualified and state.age < FREEZE_AGE and record["strength"] > state.reference:
+        if live and allowed and qualified and state.age < FREEZE_AGE and (
+                record["strength"] > state.reference or state.provisional and record["steady"]):
             state.reference = record["strength"]
+            state.provisional = state.provisional and not record["steady"]
         return None
 
 

@@ -367,6 +367,15 @@ def cases():
                            seed=72),
               ChannelScene([Packet(300, 1200, -11.0, seed=73)], tones=[(0, 1600, -20.0, 0.0)], seed=74)),
              total=1600, expect_flags=(1, 1), expect_starts=((300,), (300,))),
+        # The gain index rises by one 16 instants into a preamble at 22 dB SNR,
+        # at 0 Hz (channel 2L) and 20 kHz (channel 2L+1). The flag's window lies
+        # across the step and reads 2 octaves low with the smaller index, and
+        # the packet's own later instants must not capture it.
+        Case("step_in_preamble",
+             (ChannelScene([Packet(100, stf_ltf + 200, -18.0, seed=75)], gain_steps=[(116, 1)], seed=76),
+              ChannelScene([Packet(100, stf_ltf + 200, -18.0, offset_hz=20e3, seed=77)], gain_steps=[(116, 1)],
+                           seed=78)),
+             total=900, expect_flags=(1, 1), expect_starts=((116,), (116,))),
     ]
 
 

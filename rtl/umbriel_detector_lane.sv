@@ -120,6 +120,7 @@ module umbriel_detector_lane
   logic                     judge_strong;
   logic                     judge_quiet;
   logic                     judge_stepped;
+  logic                     judge_steady;
   logic [7:0]               judge_start;
   logic [STRENGTH_BITS-1:0] judge_strength;
   logic [STRENGTH_BITS-1:0] judge_strength_high;
@@ -155,6 +156,7 @@ module umbriel_detector_lane
     .judge_strong      (judge_strong),
     .judge_quiet       (judge_quiet),
     .judge_stepped     (judge_stepped),
+    .judge_steady      (judge_steady),
     .judge_start       (judge_start),
     .judge_strength    (judge_strength),
     .judge_strength_high(judge_strength_high),
@@ -176,6 +178,7 @@ module umbriel_detector_lane
     .judge_strong   (judge_strong),
     .judge_quiet    (judge_quiet),
     .judge_stepped  (judge_stepped),
+    .judge_steady   (judge_steady),
     .judge_start    (judge_start),
     .judge_strength (judge_strength),
     .judge_strength_high(judge_strength_high),

@@ -15,6 +15,7 @@ module umbriel_lane_decision
   input  logic                     judge_strong,
   input  logic                     judge_quiet,
   input  logic                     judge_stepped,
+  input  logic                     judge_steady,
   input  logic [7:0]               judge_start,
   input  logic [STRENGTH_BITS-1:0] judge_strength,
   input  logic [STRENGTH_BITS-1:0] judge_strength_high,
@@ -48,6 +49,7 @@ module umbriel_lane_decision
   // common to both and holds until then.
   logic [1:0]               held;
   logic [1:0]               held_qualified;
+  logic [1:0]               held_steady;
   logic [STRENGTH_BITS-1:0] held_strength [2];
   logic [STRENGTH_BITS-1:0] held_strength_high [2];
   logic [15:0]              held_p_re [2];
@@ -56,6 +58,7 @@ module umbriel_lane_decision
   // PACKET TRACKING
   logic [1:0]               tracking;
   logic [STRENGTH_BITS-1:0] reference [2];    // running peak, frozen at the LTF
+  logic [1:0]               provisional;      // reference read across a gain step
   logic [9:0]               age [2];          // instants since the estimated start
   logic [EPOCH_BITS-1:0]    epoch [2];        // follows the restart controller's count
   logic [1:0]               outstanding;      // flag not yet accepted
@@ -249,12 +252,14 @@ module umbriel_lane_decision
     if (!rst_n) begin
       held           <= '0;
       held_qualified <= '0;
+      held_steady    <= '0;
       held_strength  <= '{default: '0};
       held_strength_high <= '{default: '0};
       held_p_re      <= '{default: '0};
       held_p_im      <= '{default: '0};
       tracking       <= '0;
       reference      <= '{default: '0};
+      provisional    <= '0;
       age            <= '{default: '0};
       epoch          <= '{default: '0};
       outstanding    <= '0;
@@ -284,6 +289,7 @@ module umbriel_lane_decision
         end
         held[judge_channel]           <= 1'b1;
         held_qualified[judge_channel] <= judge_judged && judge_qualified;
+        held_steady[judge_channel]    <= judge_steady;
         held_strength[judge_channel]  <= judge_strength;
         held_strength_high[judge_channel] <= judge_strength_high;
         held_p_re[judge_channel]      <= judge_p_re;
@@ -304,7 +310,10 @@ module umbriel_lane_decision
         held[channel] <= 1'b0;
         if (want_flag) begin
           tracking[channel]    <= 1'b1;
-          reference[channel]   <= held_strength[channel];
+          // A window across a gain step reads low with the smaller index, so
+          // the larger one sets the reference until an instant without a step.
+          reference[channel]   <= held_steady[channel] ? held_strength[channel] : held_strength_high[channel];
+          provisional[channel] <= !held_steady[channel];
           age[channel]         <= 10'(FLAG_AGE);
           epoch[channel]       <= epoch[channel] + 1'b1;
           outstanding[channel] <= 1'b1;
@@ -313,8 +322,9 @@ module umbriel_lane_decision
           tracking[channel] <= live;
           age[channel]      <= age_next;
           if (live && held_qualified[channel] && mode[channel] == NORMAL && age_next < 10'(FREEZE_AGE)
-              && held_strength[channel] > reference[channel]) begin
-            reference[channel] <= held_strength[channel];
+              && (held_strength[channel] > reference[channel] || provisional[channel] && held_steady[channel])) begin
+            reference[channel]   <= held_strength[channel];
+            provisional[channel] <= provisional[channel] && !held_steady[channel];
           end
           if (held_qualified[channel] && mode[channel] == HELD
               && held_strength_high[channel] > hold_reference[channel]) begin
