@@ -48,8 +48,9 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        hold limit passes and one 9 dB over it later (``hold_limit_stf``),
        a one-antenna STF at 18 dB with a lane reset inside it
        (``refill_one_antenna``) and the same at -15 dBFS with
-       CAPTURE_MARGIN 0x120 (``margin_one_antenna``), and preambles 9 dB
-       over a tone at 41.7 kHz and at DC (``tone_margin``)
+       CAPTURE_MARGIN 0x120 (``margin_one_antenna``), preambles 9 dB
+       over a tone at 41.7 kHz and at DC (``tone_margin``), and a gain step
+       of one index 16 instants into a preamble (``step_in_preamble``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves
