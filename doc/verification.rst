@@ -53,7 +53,8 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        of one index 16 instants into a preamble (``step_in_preamble``)
    * - synchronizer
      - ``model/synchronizer.py``
-     - abort in a burst, gain step in the STF, integer offset, timing moves
+     - abort in a burst, gain step in the STF, integer offset, timing moves,
+       flags 16 instants early with a P of arbitrary angle (``second_match``)
    * - FFT
      - ``model/fft.py``
      - aborts, gaps and stalls, the pause after a second-antenna frame
