@@ -314,6 +314,14 @@ four channels, where they must pass too, and ``dropped_count``.
 (150 instants at four channels, 50 at twelve) and then reads LANE_STATUS.
 The interface gives [31:24] as a saturating count, so it must read 0xFF.
 
+Two more runs at four channels each play one case of ``model/gen_cases.py``.
+In ``second_match`` a packet at 22 dB SNR starts 11 instants after the end
+of a 28 dB packet on its channel and is flagged on the matched filter's
+second match, 16 instants early with a P of arbitrary angle, and its
+symbols must be decoded. In ``step_in_preamble`` the gain index rises by
+one 15 instants after a preamble's start, and the packet must be detected
+once, with no RESTART.
+
 Runs that fail on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

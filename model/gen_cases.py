@@ -129,6 +129,21 @@ def case_idle(channels):
     return mr.Scene(instants=1000, packets=[], noise_db=noise_levels(channels), seed=19, channels=channels)
 
 
+def case_second_match(channels):
+    first = mr.Packet(channel=0, start=16.0, power_db=level(0, 28.0), symbols=1, seed=4450, label="A")
+    second = mr.Packet(channel=0, start=first.last_instant() + 11, power_db=level(0, 22.0), symbols=2, seed=5450,
+                       label="B")
+    return mr.Scene(instants=int(second.start) + 1300, packets=[first, second], noise_db=noise_levels(channels),
+                    seed=2490, channels=channels)
+
+
+def case_step_in_preamble(channels):
+    packet = mr.Packet(channel=0, start=200.1, power_db=level(0, 22.0), symbols=2, seed=6001)
+    step = mr.GainStep(instant=packet.first_instant() + 15, channel=0, antenna=-1)
+    return mr.Scene(instants=packet.last_instant() + 25, packets=[packet], noise_db=noise_levels(channels),
+                    gain_steps=[step], seed=71, channels=channels)
+
+
 # The smallest size, LANES = 2, has the four channels that the larger cases use.
 MIN_CHANNELS = 4
 CASES = {
@@ -147,6 +162,12 @@ CASES = {
     "large_cfo": (case_large_cfo, "Offsets of +36.6 and -36.6 kHz at 20 dB and +36.6 kHz at 10 dB SNR."),
     "drift": (case_drift, "Sampling clock offsets of +2000 and -2000 ppm on channels 0 and 1."),
     "idle": (case_idle, "Noise only; no detection."),
+    "second_match": (case_second_match,
+                     "Channel 0: A at 28 dB SNR with one data symbol, then B at 22 dB 11 instants after A's "
+                     "last sample, flagged on the matched filter's second match 16 instants early."),
+    "step_in_preamble": (case_step_in_preamble,
+                         "Channel 0: one packet at 22 dB SNR whose gain index rises by one 15 instants after "
+                         "its start, so that the flag's window lies across the step; one detection."),
 }
 
 

@@ -284,6 +284,12 @@ module umbriel_pcr_tb;
       "packet_pairs": begin
         play("tb_packet_pairs", '{"tb_packet_pairs"});
       end
+      "second_match": begin
+        play("tb_second_match", '{"second_match"});
+      end
+      "step_in_preamble": begin
+        play("tb_step_in_preamble", '{"step_in_preamble"});
+      end
       "resets": begin
         play("tb_waves3", '{"tb_waves3"});
       end

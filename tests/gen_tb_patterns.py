@@ -64,6 +64,8 @@ MODEL_CASES = {
     "gain_step": ["gain_step"],
     "large_cfo": ["large_cfo", "idle"],
     "ifo_drift": ["ifo", "drift"],
+    "second_match": ["second_match"],
+    "step_in_preamble": ["step_in_preamble"],
 }
 EVENTS = {"DETECT": 1, "RESTART": 2}
 

@@ -24,7 +24,7 @@ print(" ".join("-D" + define for define in design.get("defines") or []))' "$DESI
 # that the list is kept.
 case "$DESIGN" in
   design.json)
-    EXTRA=(ifo_range_full resets packet_pairs config_framing one_instant dropped_count)
+    EXTRA=(ifo_range_full resets packet_pairs config_framing one_instant dropped_count second_match step_in_preamble)
     MISSES=()
     ;;
   designs/umbriel_pcr12.json)
