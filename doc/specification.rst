@@ -425,7 +425,7 @@ product shifted left by 1. The lag-16 levels are :math:`R'^2 \gg 11`
 shifted left by 7 for the floor and by 6 for QUIET_LEVEL.
 
 With the tail of a previous packet under the older half instead, the filter
-reads about 1 and the lag-16 floor can pass by chance. Most of the STF's
+reads 0.75 to 1.1 and the lag-16 floor can pass by chance. Most of the STF's
 energy lies in one sample per period, so the lag-16 sum is then nearly a
 single product of that sample with the tail, and no bar on the window tells
 it from a match. Such a flag comes 15 to 17 instants early with a P of
