@@ -48,11 +48,13 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        hold limit passes and one 9 dB over it later (``hold_limit_stf``),
        a one-antenna STF at 18 dB with a lane reset inside it
        (``refill_one_antenna``) and the same at -15 dBFS with
-       CAPTURE_MARGIN 0x120 (``margin_one_antenna``), and preambles 9 dB
-       over a tone at 41.7 kHz and at DC (``tone_margin``)
+       CAPTURE_MARGIN 0x120 (``margin_one_antenna``), preambles 9 dB
+       over a tone at 41.7 kHz and at DC (``tone_margin``), and a gain step
+       of one index 16 instants into a preamble (``step_in_preamble``)
    * - synchronizer
      - ``model/synchronizer.py``
-     - abort in a burst, gain step in the STF, integer offset, timing moves
+     - abort in a burst, gain step in the STF, integer offset, timing moves,
+       flags 16 instants early with a P of arbitrary angle (``second_match``)
    * - FFT
      - ``model/fft.py``
      - aborts, gaps and stalls, the pause after a second-antenna frame
@@ -321,6 +323,14 @@ four channels, where they must pass too, and ``dropped_count``.
 ``dropped_count`` holds the core in reset while each lane sends 600 words
 (150 instants at four channels, 50 at twelve) and then reads LANE_STATUS.
 The interface gives [31:24] as a saturating count, so it must read 0xFF.
+
+Two more runs at four channels each play one case of ``model/gen_cases.py``.
+In ``second_match`` a packet at 22 dB SNR starts 11 instants after the end
+of a 28 dB packet on its channel and is flagged on the matched filter's
+second match, 16 instants early with a P of arbitrary angle, and its
+symbols must be decoded. In ``step_in_preamble`` the gain index rises by
+one 15 instants after a preamble's start, and the packet must be detected
+once, with no RESTART.
 
 Runs that fail on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
