@@ -22,7 +22,13 @@ R8-5). R7-1 to R7-8 are faults found while the fixes were made and tested.
 The interface change of release 1.1, which fixes R7-7 and R7-8, was
 reviewed from the requirements and the released interface beside the
 change alone, by reasoning on timelines with no simulation (R9-1 to
-R9-17).
+R9-17). The lane FIFO's split reset handshake, the LANE_STATUS events of a
+stalled event stream, the offset search's abort and the statements added
+for verification were reviewed from the requirements and the changed
+specification and interface alone (R12-1 to R12-11), with the reset cases
+run on a copy of the capture bench, the stall cases on a copy of the round
+assembler bench, the abort cases on the estimator bench with generated
+cases, and the rest by reasoning and recomputation.
 
 Each row gives the failing case as it was shown, the fix that went into the
 specification, and the test or run that covers it. Items marked open are not
@@ -1477,3 +1483,179 @@ figures, by reasoning with no simulation.
      - The sustained run at six lanes with six preambles in one instant under
        six channels in data at IFO_RANGE 11, printing ``FIGURE
        symbol_cycles``.
+   * - R12-1
+     - The interface says that a lane reset stops the core side's reads
+       within three ``core_clk`` edges of its assertion. A word written just
+       before the assertion is handed to the core at the third edge when the
+       request's first synchronizer stage takes the change at the first
+       edge. When that stage misses the first edge on setup, which a
+       two-flop synchronizer is allowed to do, the word is read at the fourth
+       edge and the lane is seen down at the fifth. The core reset's figure
+       holds: the last write comes at the second lane clock edge, or the
+       third with the acknowledge's first stage late.
+     - low
+     - Open. The interface should give four ``core_clk`` edges for the
+       reads. The outcome at the ports does not change, because a round whose
+       last word was written before the assertion is whole either way.
+     - Copy of the capture bench with continuous rounds, resets at random
+       phases and an option that holds the first stage for one edge
+       (9,600 trials each way): reads at edge 3 without it and 4 with it.
+       The capture bench's own grace of 4 cycles already allows it. A check
+       at four edges in that bench with the late stage would cover the fix.
+   * - R12-2
+     - The handshake was driven at awkward edges of both domains: a second
+       lane reset 0 to 292 ns after the first one's release, a core reset
+       after a lane reset and the reverse, two core resets, both resets
+       asserted together and released in either order 0 to 292 ns apart,
+       one to three core reset pulses while the lane is held in reset, and
+       lane reset pulses while the core is held, each with rounds on the
+       pins and releases at the second own-clock edge. Power-up was also run
+       with the lane clock stopped until after the core reset's release.
+     - none
+     - Holds. In every trial the lane came back within 2,000 core cycles and
+       carried a whole round, no word written before a reset was read after
+       it, framing and tag counts stayed as they were across lane resets
+       (nonzero before them), and every lane reset that found the lane up
+       took it down. No control output of the capture unit was unknown in a
+       four-state simulation of the stopped-clock power-up.
+     - Copy of the capture bench, 8 kinds x 400 delays x 3 seeds, with and
+       without the late first stage, 0 failures. ``run_reset_split.sh``
+       (388 trials) and ``run_capture.sh`` pass. Neither copy is kept.
+   * - R12-3
+     - With the event stream stalled and lane 1's down at the pins, lane 1
+       goes up and then down again and is still down when the stall ends.
+       The events after it are up 1 and down 1, so one lane with two resets
+       reports down, up, down. With lane 0's down at the pins instead and
+       lane 1 going down, up and down, lane 1 reports only its down. The
+       interface says that the events report a lane's state rather than
+       every change and that several resets give one down and one up, which
+       settles neither case, so a scoreboard written from it expects one
+       down in both.
+     - low
+     - Open. The interface should state the rule that the runs show: after
+       the last report taken from the round assembler, a lane that passed
+       through the other state reports it, and then its present state if
+       that differs, so at most two reports per lane follow the one at the
+       pins.
+     - Copy of the round assembler bench, cases down-up-down and
+       down-up-down-up-down with lane 1's report at the pins (5, 3, 5) and
+       down-up-down behind lane 0's report (4, 5). Adding these cases to the
+       bench with the stated rule would cover the fix.
+   * - R12-4
+     - The lanes' reports are not kept in time order. Lane 1's up waits
+       behind its own down at the pins, lane 0 is reset later, and the stream
+       then runs: down 1, down 0, up 0, up 1, then the code 3 event. The
+       interface gives no order between two lanes' reports, nor between a
+       LANE_STATUS event and the restart controller's events. Since reports
+       now wait in the round assembler while the stream is held, a lane
+       reset's LANE_ABORT events can leave before its down report, and with
+       a stall longer than the 33 instants after the resume, a DETECT on
+       that lane can leave between its down and its up.
+     - low
+     - Open. The interface should say that the order between the lanes'
+       reports, and between LANE_STATUS and DETECT, RESTART, ENDED and
+       LANE_ABORT, is free, so that a MAC does not take a lane's state from
+       the position of its reports.
+     - The two-lane order was run on the copy of the round assembler bench.
+       The order against the restart controller's events is reasoned only. A
+       block run that holds the event stream across a lane reset and a
+       resume of more than 33 instants, with a preamble on that lane, would
+       test it.
+   * - R12-5
+     - A code 3 event raised while lane 1's down is at the pins and its up
+       and lane 0's down and up are pending, and both lanes going down in
+       one cycle and up again while the stream is held with the pins empty.
+     - none
+     - Holds. The code 3 event leaves after every pending up or down report,
+       once, and both lanes report down and up (4, 5, 2, 3), as the LANE_STATUS
+       row says.
+     - Copy of the round assembler bench. ``run_round_assembler.sh``,
+       ``run_lane_status.sh`` and ``run_event_port.sh`` pass.
+   * - R12-6
+     - An abort of the searched channel at every stage of the offset search:
+       in each cycle from the end of the LTF1 frame to past the result, with
+       another channel's LTF1 waiting for the search, with another channel's
+       weights waiting on the multipliers, and an abort of an older epoch of
+       the searched channel or of the waiting channel.
+     - none
+     - Holds at 4 and 12 channels. No assertion fired (one user of the
+       multipliers a cycle, no pass started with products in flight), and
+       the waiting channel found its offset of 5 every time. An abort up to
+       959 cycles after the waiting LTF1 frame at 4 channels (429 at 12)
+       left no result, and a later one found the result already out. An
+       older epoch's abort left the search running, as the restart
+       controller's rule that an abort flushes only its own epoch says.
+     - Estimator bench with cases generated from ``model/gen_estimator_cases.py``
+       (not kept): every cycle over 985 cycles with a waiting LTF1 and over
+       460 cycles after the LTF1 frame, every third cycle over 1,000 with
+       waiting weights, every fifth over 1,700 for the other aborts.
+       ``run_estimator.sh``: 30 passed.
+   * - R12-7
+     - The specification makes bit 0 of the pilot PN9 sequence "the first bit
+       that the register produces after its all-ones seed". A generator read
+       at its last stage, as PN9 whitening generators are usually drawn,
+       produces the nine ones of the seed first, and its sequence is the
+       model's delayed by nine bits. The model takes the feedback bit, so bit
+       0 is 0 and bits 0 to 9 are 0000111101. A checker written from the text
+       can move every symbol's pilots.
+     - low
+     - Open. The specification should give bit 0 as 0 and the first bits.
+       Whether the standard's generator agrees is still the open caveat of
+       the tone tables.
+     - ``model/tones.py`` (``pn9_bits``) gives the bits above. None at the
+       ports.
+   * - R12-8
+     - After a flag on the window across packet A's end, the channel is open
+       until LANE_ABORT reason 3 at least 663 instants after the flag's
+       start, and only a packet stronger by the capture margin is flagged.
+       The reference is the running peak over qualified instants, which for
+       such a flag is A's tail at A's power. Packet B from another node at
+       A's power, starting 300 instants (225 us) after A's end, is therefore
+       not flagged, and its STF (640 instants) is over when the false packet
+       aborts, so B is lost with no event that names it. The interface says
+       "stronger by the capture margin" without saying stronger than what.
+     - medium
+     - Open. The interface should state the reference of a false flag and the
+       window, so that the MAC knows that a packet within about 663 instants
+       of a false flag needs CAPTURE_MARGIN over the flag's strength. The
+       rate of such flags is not known.
+     - Reasoned only. A block case with A ending under a flag on its last
+       window and B at A's power 300 instants later would test it.
+   * - R12-9
+     - Values that the interface forbids or leaves open have no outcome at
+       the ports: a WRITE of 0 to SYMBOL_LIMIT (ACK or ERROR 3, and what a
+       packet then does), and a command header with [27:24] not 0. A
+       verifier's random command test writes both.
+     - low
+     - Open. The interface should give the response and the effect of each,
+       or have the parser answer them with an error.
+     - None yet. A command parser unit case for each would cover the fix.
+   * - R12-10
+     - The interface bounds a sender's sample clock against the front end's
+       (40 ppm), but not the front ends' instant rate against ``core_clk`` /
+       96, which the integration notes take as exact. The 88-cycle tick
+       spacing, the 35-lane-cycle round rule and the 15,360-cycle symbol
+       bound are derived at the nominal ratio, and R11-8 leaves the symbol
+       bound at twelve channels without its margin, so a front end 100 ppm
+       fast (a symbol every 15,358.5 core cycles) has no stated outcome.
+     - low
+     - Open. The interface should give the allowed offset between the front
+       ends and ``core_clk`` / 96. The tick rule keeps its margin at that
+       offset (35 lane cycles are 89.6 core cycles).
+     - None. The sustained run of R11-8 with the front ends' rate offset
+       would cover it.
+   * - R12-11
+     - The other added statements were recomputed: the strength of a clean
+       STF at -20 dBFS per antenna and gain index 0, the 35-lane-cycle rule
+       against the 88-cycle tick spacing, the totals of the soft-symbol
+       table, and the error code of commands that break several rules (READ
+       0xFF with ``count`` 2 and no ``cmd_last`` on its header, a WRITE to
+       0x09 with ``cmd_last`` on its second of three data words, PACKET_END
+       for channel 9 at four channels with ``cmd_last`` on its header).
+     - none
+     - Holds. The detector model gives 7,769 (30.3 in Q8.8) against about
+       30.2, and 27.1 at -30 dBFS. 35 lane cycles are 89.6 core cycles, so
+       less than 2 cycles off gives at least 88. 200 x 20 x 96 x 2 is
+       768,000. The commands get codes 2, 3 and 2, each settled by the
+       stated order.
+     - Detector model run on a clean STF (not kept). The rest is reasoned.
