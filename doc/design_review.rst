@@ -1494,9 +1494,9 @@ figures, by reasoning with no simulation.
        holds: the last write comes at the second lane clock edge, or the
        third with the acknowledge's first stage late.
      - low
-     - Open. The interface should give four ``core_clk`` edges for the
-       reads. The outcome at the ports does not change, because a round whose
-       last word was written before the assertion is whole either way.
+     - The interface gives four ``core_clk`` edges for the reads. The
+       outcome at the ports does not change, because a round whose last word
+       was written before the assertion is whole either way.
      - Copy of the capture bench with continuous rounds, resets at random
        phases and an option that holds the first stage for one edge
        (9,600 trials each way): reads at edge 3 without it and 4 with it.
@@ -1599,9 +1599,9 @@ figures, by reasoning with no simulation.
        0 is 0 and bits 0 to 9 are 0000111101. A checker written from the text
        can move every symbol's pilots.
      - low
-     - Open. The specification should give bit 0 as 0 and the first bits.
-       Whether the standard's generator agrees is still the open caveat of
-       the tone tables.
+     - The specification gives bit 0 as the first feedback bit and bits 0
+       to 9. Whether the standard's generator agrees is still the open caveat
+       of the tone tables.
      - ``model/tones.py`` (``pn9_bits``) gives the bits above. None at the
        ports.
    * - R12-8

@@ -218,7 +218,7 @@ a two-flop synchronizer in that domain. What a reset of one domain alone does:
        is idle afterwards.
    * - ``feN_rst_n``
      - Clears lane N's capture and the write side of its FIFO. The core side
-       stops reading the FIFO within three ``core_clk`` edges of the
+       stops reading the FIFO within four ``core_clk`` edges of the
        assertion, when it sees the write side's request drop, and then clears
        its own side. The write side restarts only after the core side has
        acknowledged. The core drops the partial round, aborts every open

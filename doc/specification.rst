@@ -38,8 +38,9 @@ it takes them from. The facts that the design relies on:
   LTF) uses pilot set n mod 13, so the 96 data tones differ from symbol to
   symbol. Pilot p of symbol n is +1 when bit (8n + p) mod 511 of the PN9
   sequence (x\ :sup:`9` + x\ :sup:`5` + 1, seeded with all ones) is 1, and
-  -1 otherwise. Bit 0 is the first bit that the register produces after its
-  all-ones seed.
+  -1 otherwise. Bit 0 is the first feedback bit that the register produces
+  after its all-ones seed, so the seed's nine ones are not part of the
+  sequence, and bits 0 to 9 are 0000111101.
 * A gain index step lowers the front end's gain by exactly a factor of 2 in
   amplitude (6.02 dB).
 
