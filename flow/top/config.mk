@@ -60,6 +60,9 @@ export TILE_SPINE = 30
 export COVARIANCE_EDGE_DEPTH = 60
 export COVARIANCE_EDGE_DENSITY = 50
 export CE_BANK_MACROS = *u_channel_estimate*
+# Cells along the west side of bank 2 and the covariance memory
+export STACK_EDGE_DEPTH = 120
+export STACK_EDGE_DENSITY = 50
 # The channel between the tile rows holds these units at a lower density
 # than the rest, since every tile pin reaches into it.
 export CHANNEL_CELLS = u_round_assembler* u_restart_ctrl* u_sample_merge*
@@ -70,7 +73,7 @@ export CHANNEL_MIN = 160
 export EAST_ROWS_MIN = 300
 export CORNER_ROWS_MIN = 120
 LEVEL_FLOORPLAN_SETTINGS = TILE_MASTER TILE_INSTANCES TILE_HALO TILE_GAP TILE_WEST_CORRIDOR TILE_SPINE \
-                           COVARIANCE_EDGE_DEPTH COVARIANCE_EDGE_DENSITY CHANNEL_CELLS \
+                           COVARIANCE_EDGE_DEPTH COVARIANCE_EDGE_DENSITY STACK_EDGE_DEPTH STACK_EDGE_DENSITY CHANNEL_CELLS \
                            CHANNEL_DENSITY CHANNEL_MIN EAST_ROWS_MIN CORNER_ROWS_MIN MAC_PIN_PITCH
 
 # EQUIVALENCE

@@ -291,6 +291,17 @@ create_blockage -max_density $::env(COVARIANCE_EDGE_DENSITY) -region [list \
   [expr {[microns [$box xMin]] - $halo - $::env(COVARIANCE_EDGE_DEPTH)}] [expr {[microns [$box yMax]] + $halo}] \
   $core_right [expr {[microns [$box yMax]] + $halo + $::env(COVARIANCE_EDGE_DEPTH)}]]
 
+# STACK WEST EDGE
+# Bank 2 and the covariance memory stand one on the other at the east edge,
+# and the wires to both and to the estimator's output rows run north and
+# south along their west side. Global routes overflowed there, with cells
+# packed up to the halo, so the rows along that side are held to a lower
+# density too.
+set bank2_box [[lindex $ce_banks 2] getBBox]
+create_blockage -max_density $::env(STACK_EDGE_DENSITY) -region [list \
+  [expr {[microns [$bank2_box xMin]] - $halo - $::env(STACK_EDGE_DEPTH)}] [expr {[microns [$bank2_box yMin]] - $halo}] \
+  [expr {[microns [$bank2_box xMin]] - $halo}] [expr {[microns [$box yMax]] + $halo}]]
+
 # CORE CLOCK ROOT
 # The core clock mux stands in the channel over the gap between the tiles
 # nearest the middle of the core, so that the tree starts among the tiles'
