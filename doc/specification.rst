@@ -1169,9 +1169,14 @@ The soft symbols' signs were measured on a flat channel (one tap per
 antenna, independent phases) with QPSK data, carrier offsets within 5 kHz
 and random start fractions. SNR is per antenna. A captured packet starts in
 the data of a packet 12 dB weaker, which stays on air until after the
-captured one ends, and is taken with a RESTART. The figures come from the
-bit-exact models of the detector lane, synchronizer, FFT and estimator,
-chained as ``model/chain.py`` chains them, at 20 data symbols a packet:
+captured one ends, and is taken with a RESTART. The figures come from
+``model/soft_quality.py``, which chains the bit-exact models of the detector
+lane, synchronizer, FFT and estimator as ``model/chain.py`` does, at 20 data
+symbols a packet. Its output, with the seeds, is kept in
+``model/soft_quality.txt``. The last column combines the same FFT bins by
+maximum-ratio combining with the known channel. It has no wrong sign in any
+case, so the wrong signs of the estimator come from its own estimates and
+weights, not from the bins.
 
 .. list-table::
    :header-rows: 1
@@ -1180,22 +1185,27 @@ chained as ``model/chain.py`` chains them, at 20 data symbols a packet:
      - SNR
      - Packets
      - Signs wrong
+     - MRC, known channel
    * - One packet
      - 11 dB
      - 200
-     - 165 of 768,000 (2.1 x 10\ :sup:`-4`)
+     - 148 of 768,000 (1.9 x 10\ :sup:`-4`)
+     - none
    * - One packet
      - 14 dB
      - 200
      - none of 768,000
+     - none
    * - Captured, the weaker packet at 11 dB
      - 23 dB
      - 100
-     - 18 of 384,000 (4.7 x 10\ :sup:`-5`)
+     - 19 of 384,000 (4.9 x 10\ :sup:`-5`)
+     - none
    * - Captured, the weaker packet at 14 dB
      - 26 dB
      - 100
-     - 4 of 384,000 (1.0 x 10\ :sup:`-5`)
+     - 5 of 384,000 (1.3 x 10\ :sup:`-5`)
+     - none
 
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2
