@@ -478,12 +478,29 @@ every refill:
   more from 15 dB SNR up, while a preamble that began at most 21 instants
   earlier reads 230 or less, because the older part of its window is still
   noise.
-* Otherwise the channel is watched for HOLD_WATCH judged instants. A match in
-  that time is flagged only if the lag-16 test has passed on at least
-  HOLD_RUN judged instants in a row ending with it. A new preamble passes on
-  11 or more before its first match, while the STF after the sign-change dip
-  matches sooner, because the dip ends a few instants before a match. A
-  shorter run holds the channel.
+* Otherwise the channel is watched for HOLD_WATCH judged instants, and the
+  hold reference keeps the lowest window energy judged since the refill. A
+  match in that time that passes the lag-16 test is a new preamble if its
+  window energy lies more than HOLD_RISE over that lowest one, or if the
+  lag-16 test has passed on at least HOLD_RUN judged instants in a row ending
+  with it and fewer than HOLD_STEADY instants at the end of that run passed
+  HOLD_STRONG. After a judged window across a gain step the strong part of
+  the run may be of any length, because the step spoils the first match of a
+  new preamble (the quiet window rule below applies there). A match on the
+  filter path alone is a new preamble only if its window energy lies more
+  than HOLD_RISE_ALONE over the lowest one. Any other match holds the
+  channel.
+* A preamble that starts after the refill raises the window energy from
+  noise, or from the partial STF in the first judged windows. The STF on air
+  keeps its energy through the sign-change dip, and after the dip it passes
+  HOLD_STRONG at once, so its next match ends a strong run of 11 or more. The
+  ramp of a new preamble reads under HOLD_STRONG until at most 9 instants
+  before its first match. A preamble whose first sample lies about half an
+  instant after a sample loses most of its first STF peak, and its lag-16
+  test passes only from about its first match, which may come on the filter
+  path alone, so the run rule cannot see it. The window energy steps up by
+  up to about 0.35 octave where the LTF follows the STF, and a match on the
+  filter path alone there must not count, hence the larger rise.
 * A gain step in the window, and on an open channel the dip of a weaker
   packet's STF under the held one, also break the run inside an STF that is
   already on air. So after a judged window across a gain step that reads
@@ -518,6 +535,17 @@ In these rules the lag-16 test is the autocorrelation metric against
    * - HOLD_RUN
      - 8
      - below a new preamble's run at its first match
+   * - HOLD_RISE
+     - 32 (0.125 octave)
+     - in the sweep below, 24 flags refills inside the STF late and 48 loses
+       a preamble 12 instants after a refill
+   * - HOLD_RISE_ALONE
+     - 128 (0.5 octave)
+     - over the step where the LTF follows the STF (up to 0.35 octave)
+   * - HOLD_STEADY
+     - 10
+     - over a new preamble's strong run at its first match (9), under that of
+       the STF after the dip (11); 9 to 11 give the same sweep results
    * - HOLD_WATCH
      - 48
      - three times the longest failed run inside an STF (15 instants), so
@@ -570,22 +598,22 @@ positions in the STF per channel type) gives:
      - D (instants)
      - Refills in the STF flagged late, static / two-tap
    * - 6 dB
-     - 47 (7 at 36.6 kHz)
-     - 102 / 93
+     - 16 (7 at 36.6 kHz)
+     - 69 / 62
    * - 8 dB
      - 7
-     - 107 / 107
+     - 72 / 71
    * - 10 dB
      - 7
-     - 53 / 55
+     - 36 / 35
    * - 12 dB
      - 7
-     - 0 / 1
+     - 0 / 0
    * - 15 dB
      - 11
-     - 0 / 1
+     - 0 / 0
    * - 20 dB
-     - 10
+     - 11
      - 0 / 0
    * - 25 dB
      - 11
@@ -596,21 +624,32 @@ positions in the STF per channel type) gives:
 
 At 40 dB the AGC steps the gain right after the preamble's start, so a
 preamble whose ramp is first judged across that step is held unless a quiet
-window was judged before it. The hold ends at most 79 instants after the end
+window was judged before it. The hold ends at most 80 instants after the end
 of the STF. Below 12 dB the steady STF reads under HOLD_STRONG and its
 lag-16 test flickers, so the run rule alone separates a refill in mid-STF
-from a new preamble, and it fails in about a third to two thirds of the
+from a new preamble, and it fails in about a fifth to a half of the
 positions. In the simple scenes of the unit cases (random antenna amplitudes
 0.8 to 1.2) a preamble or capture 17 to 40 instants after a resume was lost
 in 12 and 3 of 30 at 10 dB (12 and 0 without the quiet window on open
 channels), 1 and 0 at 12 dB and none at 15 dB.
 
 These figures hold at the reset value of DETECT_THRESHOLD (autocorrelation
-0xB0), and the same figures came out at 0xC0 (10, 15 and 20 dB). At 0xA0, 7
-and 6 of 160 mid-STF refills on the two-tap channel are flagged late at 15
-and 20 dB, and at 0x80, 6 to 7 on both channel types. At 0xE0 a preamble up
-to 47 instants after a refill is lost at 10, 15 and 20 dB, because its ramp
-does not make a run of HOLD_RUN. The interface gives the range.
+0xB0), and the same figures came out at 0xC0 (10, 15 and 20 dB). At 0xA0, 6
+of 160 mid-STF refills on the two-tap channel are flagged late at 15 and 20
+dB, and at 0x80, 6 on both channel types. At 0xE0 a preamble up to 16
+instants after a refill is lost at 10, 15 and 20 dB. The interface gives the
+range.
+
+Preambles that start between two samples are measured with ``python3
+model/gen_detector_cases.py --refill``, on the scenes of the hold
+measurement at 15, 20 and 25 dB with the first STF sample 0, 0.25, 0.47, 0.6
+and 0.75 of an instant after a sample. Of 540 preambles that start 12 to 63
+instants after a refill, 534 give the flags of a run without the refill.
+The other 6 (0.25 of an instant on the static channel, 12 and 15 instants
+after the refill, at each SNR) are lost, because their first match comes on
+the filter path alone with an energy rise under HOLD_RISE_ALONE. None of
+1,050 refills 500 to 636 instants into the STF, around the sign-change dip,
+is flagged late.
 
 On an open channel a refill inside the STF of a stronger packet that started
 while the lane was stopped is held and not flagged late. With A at 15 dB

@@ -48,8 +48,11 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        hold limit passes and one 9 dB over it later (``hold_limit_stf``),
        a one-antenna STF at 18 dB with a lane reset inside it
        (``refill_one_antenna``) and the same at -15 dBFS with
-       CAPTURE_MARGIN 0x120 (``margin_one_antenna``), and preambles 9 dB
-       over a tone at 41.7 kHz and at DC (``tone_margin``)
+       CAPTURE_MARGIN 0x120 (``margin_one_antenna``), preambles 9 dB
+       over a tone at 41.7 kHz and at DC (``tone_margin``), preambles half
+       an instant late 24 and 45 instants after a resume
+       (``refill_fraction``) and a lane reset in the sign-change dip of an
+       STF with an echo (``refill_dip``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves
@@ -1304,6 +1307,14 @@ Open findings
   (found with ``model/chain.py``); the detector was changed (R7-6), and
   the detector unit case ``start_fraction`` runs such starts on the RTL.
   The block-level testbench sees the change only through its own cases.
+* After a refill, a preamble whose first sample lies a quarter of an
+  instant after a sample can be lost when it starts 12 to 15 instants after
+  the refill, past the D of the interface: its first match comes on the
+  filter path alone with an energy rise under HOLD_RISE_ALONE (6 of 540 in
+  ``model/gen_detector_cases.py --refill``). HOLD_RISE has a narrow margin
+  in that sweep: 24 flags 4 of 1,050 refills inside an STF late, and 48
+  loses a two-tap preamble 12 instants after a refill. The sweep has no
+  echo stronger than the two-tap channel's (0.2 of the power, 5 instants).
 * A steady lane skew between 48 and 96 core cycles costs one counted round,
   after which the lanes pair one instant apart (R7-7, R9-1). ROUND_STATUS
   and the code 3 event report the loss, and [15:8] the arrival difference,

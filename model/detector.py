@@ -32,6 +32,9 @@ HOLD_RUN = 8                    # periodic instants before the first match of a 
 HOLD_WATCH = 48                 # judged instants that a refill is watched
 HOLD_QUIET = 80                 # non-periodic instants that end a hold
 HOLD_LIMIT = 720                # judged instants of a hold before the channel is watched again
+HOLD_RISE = 32                  # window energy over the lowest of the watch that makes a match new, Q8.8
+HOLD_RISE_ALONE = 128           # the same for a match on the filter path alone
+HOLD_STEADY = 10                # strong instants in a row that mark a match inside an STF
 
 # LAG-16 LEVELS OF THE FILTER PATH AND THE WATCH
 AUTOCORR_FLOOR = 64             # lag-16 level that a strong filter match still needs
@@ -164,7 +167,8 @@ class Channel:
     mode: int = REFILL
     count: int = 0
     run: int = 0
-    hold_reference: int = 0         # peak strength of the held window, larger gain index
+    steady: int = 0                 # strong instants in a row since the refill, saturating
+    hold_reference: int = 0         # peak strength of the held window, larger gain index; lowest while watched
     quiet: bool = False             # a quiet window since the refill
     stepped: bool = False           # a window across a gain step, not quiet, since the refill
     age_hold: int = 0               # judged instants since the refill while not released
@@ -381,8 +385,10 @@ class Lane:
         stepped = record["pass_quiet"] and not record["steady"]
         if not record["judged"]:
             state.mode, state.count, state.run, state.age_hold = REFILL, 0, 0, 0
+            state.steady = 0
             state.limited = False
             return False
+        state.steady = min(state.steady + 1, 15) if record["pass_strong"] else 0
         if state.mode != NORMAL:
             state.age_hold += 1
         if state.mode == REFILL:
@@ -392,10 +398,23 @@ class Lane:
                 state.hold_reference = record["strength_window"]
                 return False
             state.mode, state.count, state.run = WATCH, HOLD_WATCH, 0
+            state.hold_reference = record["strength_window"]
+        # A watched match is new if the window energy has risen over the
+        # lowest of the watch, or if it ends a run whose strong part is short.
+        # The STF after its sign-change dip keeps its energy and reads strong
+        # at once. A gain step spoils the first match of a new preamble, so
+        # after one the strong part may be long, and the quiet rule applies.
         if state.mode == WATCH:
             state.run = min(state.run + 1, 15) if periodic else 0
             if qualified:
-                new = state.run >= HOLD_RUN and (state.quiet or not (state.stepped or live or state.limited))
+                rise = record["strength_window"] - state.hold_reference
+                if state.limited:
+                    grown = state.run >= HOLD_RUN
+                elif periodic:
+                    grown = rise > HOLD_RISE or state.run >= HOLD_RUN and (state.steady < HOLD_STEADY or state.stepped)
+                else:
+                    grown = rise > HOLD_RISE_ALONE
+                new = grown and (state.quiet or not (state.stepped or live or state.limited))
                 state.mode = NORMAL if new else HELD
                 state.count = HOLD_QUIET
                 if not state.limited:
@@ -403,6 +422,8 @@ class Lane:
             else:
                 state.count -= 1
                 state.mode = NORMAL if state.count == 0 else WATCH
+                if not state.limited:
+                    state.hold_reference = min(state.hold_reference, record["strength_window"])
             state.quiet = state.quiet or quiet
             state.stepped = state.stepped or stepped
         elif state.mode == HELD:

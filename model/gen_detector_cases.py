@@ -367,6 +367,26 @@ def cases():
                            seed=72),
               ChannelScene([Packet(300, 1200, -11.0, seed=73)], tones=[(0, 1600, -20.0, 0.0)], seed=74)),
              total=1600, expect_flags=(1, 1), expect_starts=((300,), (300,))),
+        # Preambles whose first STF sample lies about half an instant after a
+        # sample, 24 (channel 2L, 20 dB SNR) and 45 (channel 2L+1, 26 dB)
+        # instants after a resume. The first match comes with a lag-16 run of
+        # one, and the rise of the window energy over the watch marks it as new.
+        Case("refill_fraction",
+             (ChannelScene([Packet(424, stf_ltf + 200, -20.0, seed=75, fraction=0.47)], seed=76),
+              ChannelScene([Packet(445, stf_ltf + 200, -14.0, seed=77, fraction=0.52)], seed=78)),
+             total=1500, resume_at=400, expect_flags=(1, 1), expect_starts=((425,), (446,))),
+        # Lane reset 560 instants into an STF that starts 0.47 of an instant
+        # late and has an echo 7 dB down after 5 instants, 20 (channel 2L) and
+        # 24 dB (channel 2L+1). The first judged windows lie in the sign-change
+        # dip, and the lag-16 run after it reaches HOLD_RUN before the next
+        # match. The STF reads strong all through that run and its energy does
+        # not rise, so it is not flagged again.
+        Case("refill_dip",
+             (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=79, fraction=0.47),
+                            Packet(105, stf_ltf + 200, -27.0, seed=80, fraction=0.47)], seed=81),
+              ChannelScene([Packet(100, stf_ltf + 200, -16.0, seed=82, fraction=0.47),
+                            Packet(105, stf_ltf + 200, -23.0, seed=83, fraction=0.47)], seed=84)),
+             total=1400, reset_at=660, expect_flags=(1, 1), expect_starts=((116,), (116,))),
     ]
 
 
@@ -379,8 +399,8 @@ HOLD_START = 100
 HOLD_NOISE_DB = -27.0
 
 
-def hold_scene(snr_db, offset_hz):
-    packets = [mr.Packet(channel, HOLD_START, HOLD_NOISE_DB + snr_db, 1, cfo_hz=offset_hz, fading=fading,
+def hold_scene(snr_db, offset_hz, fraction=0.0):
+    packets = [mr.Packet(channel, HOLD_START + fraction, HOLD_NOISE_DB + snr_db, 1, cfo_hz=offset_hz, fading=fading,
                          seed=40 + channel) for channel, fading in enumerate(("static", "two_tap"))]
     scene = mr.Scene(instants=HOLD_START + tones.PREAMBLE_SAMPLES + 400, packets=packets,
                      noise_db=[HOLD_NOISE_DB] * 2, seed=int(snr_db), channels=2)
@@ -477,6 +497,46 @@ def hold_report(threshold):
     print(f"hold ended at most {last_release - tones.STF_SAMPLES} instants after the STF")
 
 
+# REFILLS AT START FRACTIONS
+# The preambles of the hold measurement with their first STF sample a fraction
+# of an instant after a sample. A preamble that starts 12 to 63 instants after
+# a refill must give the flags of a run without the refill, and a refill 500
+# to 636 instants into the STF, around the sign-change dip, must give none.
+REFILL_FRACTIONS = (0.0, 0.25, 0.47, 0.6, 0.75)
+REFILL_SNRS = (15.0, 20.0, 25.0)
+REFILL_DELAYS = range(12, 64, 3)
+REFILL_POSITIONS = range(500, tones.STF_SAMPLES, 4)
+
+
+def refill_report():
+    """Preambles lost or flagged differently after a refill, and refills in the STF flagged late."""
+    changed = late = runs = 0
+    for snr_db in REFILL_SNRS:
+        for fraction in REFILL_FRACTIONS:
+            words = hold_scene(snr_db, 0.0, fraction)
+            stop = HOLD_START + 2 * detector.TAPS + 40
+            reference, _ = hold_run(words, 0, stop)
+            lost = []
+            for delay in REFILL_DELAYS:
+                flags, _ = hold_run(words, HOLD_START - delay, stop)
+                lost += [(delay, local) for local in range(2)
+                         if [flag for flag in flags if flag[1] == local] != [flag for flag in reference
+                                                                            if flag[1] == local]]
+            flagged = []
+            for position in REFILL_POSITIONS:
+                flags, _ = hold_run(words, HOLD_START + position, HOLD_START + tones.STF_SAMPLES + 100)
+                flagged += [(position, local) for local in sorted({flag[1] for flag in flags})]
+            changed += len(lost)
+            late += len(flagged)
+            runs += 1
+            print(f"SNR {snr_db:4.1f} dB fraction {fraction:4.2f}: flags changed by a refill before the start "
+                  f"(delay, channel) {lost}, refills in the STF flagged late (position, channel) {flagged}")
+    delays = runs * 2 * len(REFILL_DELAYS)
+    positions = runs * 2 * len(REFILL_POSITIONS)
+    print(f"{changed} of {delays} preambles 12 to 63 instants after a refill flagged differently, "
+          f"{late} of {positions} refills 500 to 636 instants into the STF flagged late")
+
+
 # START FRACTIONS
 # Preambles of the top-level scenes whose first STF sample lies a fraction of
 # an instant after a sample, on a static (channel 0) and a two-tap (channel 1)
@@ -545,9 +605,14 @@ def main():
                         help="autocorrelation threshold of the hold measurement")
     parser.add_argument("--fraction", action="store_true",
                         help="flag preambles that start between two samples, on the top-level scenes")
+    parser.add_argument("--refill", action="store_true",
+                        help="refills before and inside preambles that start between two samples")
     args = parser.parse_args()
     if args.fraction:
         return fraction_report()
+    if args.refill:
+        refill_report()
+        return 0
     if args.hold:
         hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr)
         return 0

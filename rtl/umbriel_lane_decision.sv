@@ -63,9 +63,17 @@ module umbriel_lane_decision
 
   // HOLD AFTER A REFILL
   // Every refill of the sliding sums shows up as unjudged instants. A first
-  // window that is strongly periodic lies inside an STF whose start is gone,
-  // and a match that comes fewer than HOLD_RUN periodic instants after a
-  // non-periodic one follows the sign-change dip, not a new preamble. A gain
+  // window that is strongly periodic lies inside an STF whose start is gone.
+  // A watched match is a new preamble if its window energy lies HOLD_RISE
+  // over the lowest of the watch, which the hold reference keeps meanwhile,
+  // or if it ends a lag-16 run of HOLD_RUN with fewer than HOLD_STEADY strong
+  // instants at its end (any number after a window across a gain step, which
+  // spoils the first match). A match on the filter path alone needs a rise of
+  // HOLD_RISE_ALONE, because the energy steps up where the LTF follows the
+  // STF. The STF after its sign-change dip keeps its energy and reads strong
+  // at once. A preamble that starts half an instant after a sample loses its
+  // first STF peak and passes the lag-16 test only around its first match,
+  // so the energy rise alone marks it. A gain
   // step inside a held STF, and on an open channel the dip of a weaker STF
   // under a stronger one, also break the run, so after a window across a step
   // that is not quiet, and on an open channel, the run must follow a quiet
@@ -87,6 +95,7 @@ module umbriel_lane_decision
   hold_mode_t               mode [2];
   logic [COUNT_BITS-1:0]    count [2];
   logic [3:0]               run [2];          // periodic instants in a row, saturating
+  logic [3:0]               steady [2];       // strong instants in a row, saturating
   logic [1:0]               quiet;            // a quiet window since the refill
   logic [1:0]               stepped;          // a window across a gain step, not quiet
   logic [1:0]               limited;          // a hold lasted HOLD_LIMIT since the refill
@@ -96,6 +105,10 @@ module umbriel_lane_decision
   logic [COUNT_BITS-1:0]    count_next;
   logic [3:0]               run_next;
   logic [3:0]               run_up;
+  logic [3:0]               steady_next;
+  logic                     rise;
+  logic                     grown;
+  logic                     new_preamble;
   logic                     quiet_next;
   logic                     stepped_next;
   logic                     limited_next;
@@ -133,6 +146,15 @@ module umbriel_lane_decision
   assign judge_live = tracking[judge_channel]
                       && !(!outstanding[judge_channel] && settle[judge_channel] == 3'd0 && !chan_open[judge_channel]);
   assign run_up = judge_periodic ? (run[judge_channel] == 4'hf ? 4'hf : run[judge_channel] + 4'd1) : 4'd0;
+  assign steady_next = judge_strong ? (steady[judge_channel] == 4'hf ? 4'hf : steady[judge_channel] + 4'd1) : 4'd0;
+  assign rise = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
+                + (STRENGTH_BITS+1)'(judge_periodic ? HOLD_RISE : HOLD_RISE_ALONE);
+  assign grown = limited[judge_channel] ? run_up >= 4'(HOLD_RUN)
+                 : judge_periodic ? rise || run_up >= 4'(HOLD_RUN)
+                                    && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel])
+                 : rise;
+  assign new_preamble = grown
+                        && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live || limited[judge_channel]));
 
   always_comb begin
     mode_next     = mode[judge_channel];
@@ -168,6 +190,7 @@ module umbriel_lane_decision
           end else begin
             mode_next  = WATCH;
             count_next = COUNT_BITS'(HOLD_WATCH - 1);
+            hold_load  = 1'b1;
           end
           run_next = {3'b000, judge_periodic};
         end
@@ -176,14 +199,13 @@ module umbriel_lane_decision
           quiet_next   = quiet[judge_channel] || judge_quiet;
           stepped_next = stepped[judge_channel] || judge_stepped;
           if (judge_qualified) begin
-            mode_next  = run_up >= 4'(HOLD_RUN)
-                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live || limited[judge_channel]))
-                         ? NORMAL : HELD;
+            mode_next  = new_preamble ? NORMAL : HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
             hold_load  = !limited[judge_channel];
           end else begin
             count_next = count[judge_channel] - 1'b1;
             mode_next  = count[judge_channel] == COUNT_BITS'(1) ? NORMAL : WATCH;
+            hold_load  = !limited[judge_channel] && judge_strength_window < hold_reference[judge_channel];
           end
         end
         HELD: begin
@@ -262,6 +284,7 @@ module umbriel_lane_decision
       mode           <= '{default: REFILL};
       count          <= '{default: '0};
       run            <= '{default: '0};
+      steady         <= '{default: '0};
       quiet          <= '0;
       stepped        <= '0;
       limited        <= '0;
@@ -275,6 +298,7 @@ module umbriel_lane_decision
         mode[judge_channel]           <= mode_next;
         count[judge_channel]          <= count_next;
         run[judge_channel]            <= run_next;
+        steady[judge_channel]         <= judge_judged ? steady_next : 4'd0;
         quiet[judge_channel]          <= quiet_next;
         stepped[judge_channel]        <= stepped_next;
         limited[judge_channel]        <= limited_next;
