@@ -466,6 +466,16 @@ waiting. The lane counts each channel's flags in step with the restart
 controller (both start at 0 and count one per accepted flag), so an abort
 clears its tracking only when its epoch matches that count.
 
+A tracked packet can stop being open while its STF is still on air: a lane
+reset or a lost round aborts it while the lane still judges the instant in
+progress, and a flag on a disabled channel is dropped, so the channel never
+opens. If the packet is younger than FREEZE_AGE (640 instants) at the
+channel's first decision after its abort, or when the lane finds its
+channel not open once the flag has settled, the channel is held as after a
+refill (below), with the packet's reference as hold reference. The rest of
+the STF is then not flagged again, and a packet that beats it by the
+capture margin still is. An older packet leaves its channel idle.
+
 A refill of the sums leaves the lane blind to what came before it, so a
 preamble already on air looks like one that starts a few instants after the
 refill. Flagged from the rest of its STF, it would carry a start estimate

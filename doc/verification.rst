@@ -51,8 +51,10 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        CAPTURE_MARGIN 0x120 (``margin_one_antenna``), preambles 9 dB
        over a tone at 41.7 kHz and at DC (``tone_margin``), preambles half
        an instant late 24 and 45 instants after a resume
-       (``refill_fraction``) and a lane reset in the sign-change dip of an
-       STF with an echo (``refill_dip``)
+       (``refill_fraction``), a lane reset in the sign-change dip of an STF
+       with an echo (``refill_dip``), an abort and a channel closed at an
+       aligned instant inside the STF before a refill (``abort_in_stf``),
+       and flags that do not open the channel (``disabled_channel``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves

@@ -172,6 +172,7 @@ class Channel:
     quiet: bool = False             # a quiet window since the refill
     stepped: bool = False           # a window across a gain step, not quiet, since the refill
     age_hold: int = 0               # judged instants since the refill while not released
+    dropped: bool = False           # tracked epoch aborted since the last decision
     limited: bool = False           # a hold lasted HOLD_LIMIT since the refill
     energy_last: tuple = (0, 0)     # filter power per antenna at the previous instant
     shift_last: int = 0             # sR of the previous instant
@@ -229,6 +230,7 @@ class Lane:
             local, epoch = line.abort
             if self.channels[local].epoch == epoch:
                 self.channels[local].tracking = False
+                self.channels[local].dropped = True
 
         metrics = []
         flags = []
@@ -438,18 +440,29 @@ class Lane:
             state.quiet, state.limited = False, True
         return state.mode == NORMAL
 
+    @staticmethod
+    def hold_lost(state):
+        """Hold a channel whose tracked packet is gone while its STF may still be on air."""
+        state.mode, state.count, state.age_hold, state.limited = HELD, HOLD_QUIET, 0, False
+        state.hold_reference = state.reference
+
     def decide(self, local, record, line):
         state = self.channels[local]
         qualified = record["judged"] and record["pass_filter"] and (record["pass_autocorr"] or record["pass_alone"])
         live = state.tracking and bool(line.open[local])
         allowed = self.hold(state, record, qualified, live)
+        # A packet that was tracked and is no longer open, though still younger
+        # than its STF, was aborted or had its flag dropped. Its STF may still
+        # be on air, so the channel is held rather than idle.
+        lost = (state.tracking and not live or state.dropped) and state.mode == NORMAL and state.age < FREEZE_AGE
+        state.dropped = False
         margin = line.margin & 0xFFF
         held = state.mode == HELD
         # A held channel still flags a packet that beats the held window by the
         # capture margin, because such a packet started after the refill.
         clears = held and record["strength"] > state.hold_reference + margin
         beats = record["strength"] > state.reference + margin
-        if qualified and (allowed or clears) and (not live or beats):
+        if qualified and (allowed or clears) and (not live or beats) and (not lost or beats):
             flag = dict(instant=line.instant, channel=2 * self.lane_index + local,
                         capture=int(live), start=record["start"], p_re=record["flag_p_re"],
                         p_im=record["flag_p_im"], strength=record["strength"])
@@ -461,6 +474,8 @@ class Lane:
             return flag
         if held and qualified and record["strength_high"] > state.hold_reference:
             state.hold_reference = record["strength_high"]
+        if lost:
+            self.hold_lost(state)
         state.tracking = live
         state.age = min(state.age + 1, 1023)
         if live and allowed and qualified and state.age < FREEZE_AGE and record["strength"] > state.reference:

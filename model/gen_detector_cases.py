@@ -98,6 +98,7 @@ class Case:
     reset_at: int = None            # lane reset here, with the ring kept
     stop: tuple = ()                # (first, end) instants written while the lane takes no tick
     abort_at: dict = field(default_factory=dict)   # local channel -> instant
+    disabled_until: dict = field(default_factory=dict)  # local channel -> instant before which flags do not open it
     expect_flags: tuple = (0, 0)    # flags expected per local channel, as a sanity check
     expect_starts: tuple = None     # expected flag starts per local channel, scene instants
     margin: int = detector.DEFAULT_MARGIN
@@ -144,7 +145,9 @@ def run_case(case):
         metrics.extend(step_metrics)
         flags.extend(step_flags)
         for flag in step_flags:
-            is_open[flag["channel"] - 2 * LANE_INDEX] = 1
+            local = flag["channel"] - 2 * LANE_INDEX
+            if t >= case.disabled_until.get(local, 0):
+                is_open[local] = 1
     return lines, metrics, flags
 
 
@@ -387,6 +390,25 @@ def cases():
               ChannelScene([Packet(100, stf_ltf + 200, -16.0, seed=82, fraction=0.47),
                             Packet(105, stf_ltf + 200, -23.0, seed=83, fraction=0.47)], seed=84)),
              total=1400, reset_at=660, expect_flags=(1, 1), expect_starts=((116,), (116,))),
+        # The instant of a lost round or lane reset is still judged. Channel
+        # 2L is aborted and channel 2L+1 closes without an abort at an aligned
+        # instant 431 and 447 instants into the STFs, and the sums are refilled
+        # from the next instant. Neither STF is flagged again.
+        Case("abort_in_stf",
+             (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=85)], seed=86),
+              ChannelScene([Packet(84, stf_ltf + 200, -16.0, seed=87)], end=531, seed=88)),
+             total=1400, abort_at={0: 531}, resume_at=532, expect_flags=(1, 1), expect_starts=((100,), (84,))),
+        # Flags that do not open the channel, as on a disabled one, at 20 dB
+        # (channel 2L) and 23 dB SNR (channel 2L+1). Each STF is flagged once,
+        # and the next packets, once flags open the channel, are flagged at
+        # their start plus 31.
+        Case("disabled_channel",
+             (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=89), Packet(1400, stf_ltf + 200, -20.0, seed=90)],
+                           seed=91),
+              ChannelScene([Packet(120, stf_ltf + 200, -17.0, seed=92), Packet(1430, stf_ltf + 200, -17.0, seed=93)],
+                           seed=94)),
+             total=2400, disabled_until={0: 1300, 1: 1300}, expect_flags=(2, 2),
+             expect_starts=((100, 1400), (120, 1430))),
     ]
 
 

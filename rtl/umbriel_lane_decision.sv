@@ -59,6 +59,7 @@ module umbriel_lane_decision
   logic [9:0]               age [2];          // instants since the estimated start
   logic [EPOCH_BITS-1:0]    epoch [2];        // follows the restart controller's count
   logic [1:0]               outstanding;      // flag not yet accepted
+  logic [1:0]               dropped;          // tracked epoch aborted since the last decision
   logic [2:0]               settle [2];       // cycles until chan_open follows the flag
 
   // HOLD AFTER A REFILL
@@ -121,6 +122,7 @@ module umbriel_lane_decision
   logic                     channel;
   logic                     open_known;
   logic                     live;
+  logic                     lost;
   logic                     beats;
   logic                     clears;
   logic                     want_flag;
@@ -134,11 +136,19 @@ module umbriel_lane_decision
   assign channel    = !held[0];
   assign open_known = !outstanding[channel] && settle[channel] == 3'd0;
   assign live       = tracking[channel] && !(open_known && !chan_open[channel]);
+
+  // A tracked packet younger than its STF that is no longer open was aborted
+  // or had its flag dropped, and its STF may still be on air. The channel is
+  // then held with the packet's reference as hold reference, not left idle.
+  assign lost       = (tracking[channel] && !live || dropped[channel]) && mode[channel] == NORMAL
+                      && age[channel] < 10'(FREEZE_AGE);
+
   assign bar        = {1'b0, reference[channel]} + (STRENGTH_BITS+1)'(margin);
   assign beats      = {1'b0, held_strength[channel]} > bar;
   assign hold_bar   = {1'b0, hold_reference[channel]} + (STRENGTH_BITS+1)'(margin);
   assign clears     = mode[channel] == HELD && {1'b0, held_strength[channel]} > hold_bar;
-  assign want_flag  = held_qualified[channel] && (mode[channel] == NORMAL || clears) && (!live || beats);
+  assign want_flag  = held_qualified[channel] && (mode[channel] == NORMAL || clears) && (!live || beats)
+                      && (!lost || beats);
   assign act        = serving && (!want_flag || room);
   assign age_next   = age[channel] == 10'h3ff ? age[channel] : age[channel] + 10'd1;
 
@@ -280,6 +290,7 @@ module umbriel_lane_decision
       age            <= '{default: '0};
       epoch          <= '{default: '0};
       outstanding    <= '0;
+      dropped        <= '0;
       settle         <= '{default: '0};
       mode           <= '{default: REFILL};
       count          <= '{default: '0};
@@ -325,7 +336,8 @@ module umbriel_lane_decision
       end
 
       if (act) begin
-        held[channel] <= 1'b0;
+        held[channel]    <= 1'b0;
+        dropped[channel] <= 1'b0;
         if (want_flag) begin
           tracking[channel]    <= 1'b1;
           reference[channel]   <= held_strength[channel];
@@ -344,15 +356,25 @@ module umbriel_lane_decision
               && held_strength_high[channel] > hold_reference[channel]) begin
             hold_reference[channel] <= held_strength_high[channel];
           end
+          if (lost) begin
+            mode[channel]           <= HELD;
+            count[channel]          <= COUNT_BITS'(HOLD_QUIET);
+            limited[channel]        <= 1'b0;
+            hold_age[channel]       <= '0;
+            hold_reference[channel] <= reference[channel];
+          end
         end
       end
 
       // An abort of the tracked epoch clears it, unless a new packet is
-      // flagged on that channel in the same cycle.
+      // flagged on that channel in the same cycle. The channel's next decision
+      // takes the aborted packet as lost, which keeps the abort's own fanout
+      // to one more flop per channel.
       for (int index = 0; index < 2; index++) begin
         if (abort_valid && abort_channel == {lane_id, 1'(index)}
             && abort_epoch == epoch[index] && !(act && want_flag && int'(channel) == index)) begin
           tracking[index] <= 1'b0;
+          dropped[index]  <= 1'b1;
         end
       end
     end

@@ -178,7 +178,7 @@ def cases():
         # C in one instant, and B, 12 dB over A, is captured on channel 2L
         # while both wait, so its judgement waits in the lane while channel
         # 2L+1 is judged. The tracked epoch of B is then aborted with the
-        # channel left open, and B's STF is flagged again as a new packet.
+        # channel left open, and the rest of B's STF is held, not flagged.
         TileCase("tile_queue",
                  (ChannelScene([Packet(40, STF_LTF + 300, -40.0, seed=51),
                                 Packet(72, STF_LTF + 300, -28.0, seed=52)], noise_db=-70.0, seed=51),
