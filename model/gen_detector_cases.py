@@ -98,6 +98,7 @@ class Case:
     reset_at: int = None            # lane reset here, with the ring kept
     stop: tuple = ()                # (first, end) instants written while the lane takes no tick
     abort_at: dict = field(default_factory=dict)   # local channel -> instant
+    disabled_until: dict = field(default_factory=dict)  # local channel -> instant before which flags do not open it
     expect_flags: tuple = (0, 0)    # flags expected per local channel, as a sanity check
     expect_starts: tuple = None     # expected flag starts per local channel, scene instants
     margin: int = detector.DEFAULT_MARGIN
@@ -144,7 +145,9 @@ def run_case(case):
         metrics.extend(step_metrics)
         flags.extend(step_flags)
         for flag in step_flags:
-            is_open[flag["channel"] - 2 * LANE_INDEX] = 1
+            local = flag["channel"] - 2 * LANE_INDEX
+            if t >= case.disabled_until.get(local, 0):
+                is_open[local] = 1
     return lines, metrics, flags
 
 
@@ -376,6 +379,45 @@ def cases():
               ChannelScene([Packet(100, stf_ltf + 200, -18.0, offset_hz=20e3, seed=77)], gain_steps=[(116, 1)],
                            seed=78)),
              total=900, expect_flags=(1, 1), expect_starts=((116,), (116,))),
+        # Preambles whose first STF sample lies about half an instant after a
+        # sample, 24 (channel 2L, 20 dB SNR) and 45 (channel 2L+1, 26 dB)
+        # instants after a resume. The first match comes with a lag-16 run of
+        # one, and the rise of the window energy over the watch marks it as new.
+        Case("refill_fraction",
+             (ChannelScene([Packet(424, stf_ltf + 200, -20.0, seed=75, fraction=0.47)], seed=76),
+              ChannelScene([Packet(445, stf_ltf + 200, -14.0, seed=77, fraction=0.52)], seed=78)),
+             total=1500, resume_at=400, expect_flags=(1, 1), expect_starts=((425,), (446,))),
+        # Lane reset 560 instants into an STF that starts 0.47 of an instant
+        # late and has an echo 7 dB down after 5 instants, 20 (channel 2L) and
+        # 24 dB (channel 2L+1). The first judged windows lie in the sign-change
+        # dip, and the lag-16 run after it reaches HOLD_RUN before the next
+        # match. The STF reads strong all through that run and its energy does
+        # not rise, so it is not flagged again.
+        Case("refill_dip",
+             (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=79, fraction=0.47),
+                            Packet(105, stf_ltf + 200, -27.0, seed=80, fraction=0.47)], seed=81),
+              ChannelScene([Packet(100, stf_ltf + 200, -16.0, seed=82, fraction=0.47),
+                            Packet(105, stf_ltf + 200, -23.0, seed=83, fraction=0.47)], seed=84)),
+             total=1400, reset_at=660, expect_flags=(1, 1), expect_starts=((116,), (116,))),
+        # The instant of a lost round or lane reset is still judged. Channel
+        # 2L is aborted and channel 2L+1 closes without an abort at an aligned
+        # instant 431 and 447 instants into the STFs, and the sums are refilled
+        # from the next instant. Neither STF is flagged again.
+        Case("abort_in_stf",
+             (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=85)], seed=86),
+              ChannelScene([Packet(84, stf_ltf + 200, -16.0, seed=87)], end=531, seed=88)),
+             total=1400, abort_at={0: 531}, resume_at=532, expect_flags=(1, 1), expect_starts=((100,), (84,))),
+        # Flags that do not open the channel, as on a disabled one, at 20 dB
+        # (channel 2L) and 23 dB SNR (channel 2L+1). Each STF is flagged once,
+        # and the next packets, once flags open the channel, are flagged at
+        # their start plus 31.
+        Case("disabled_channel",
+             (ChannelScene([Packet(100, stf_ltf + 200, -20.0, seed=89), Packet(1400, stf_ltf + 200, -20.0, seed=90)],
+                           seed=91),
+              ChannelScene([Packet(120, stf_ltf + 200, -17.0, seed=92), Packet(1430, stf_ltf + 200, -17.0, seed=93)],
+                           seed=94)),
+             total=2400, disabled_until={0: 1300, 1: 1300}, expect_flags=(2, 2),
+             expect_starts=((100, 1400), (120, 1430))),
     ]
 
 
@@ -388,8 +430,8 @@ HOLD_START = 100
 HOLD_NOISE_DB = -27.0
 
 
-def hold_scene(snr_db, offset_hz):
-    packets = [mr.Packet(channel, HOLD_START, HOLD_NOISE_DB + snr_db, 1, cfo_hz=offset_hz, fading=fading,
+def hold_scene(snr_db, offset_hz, fraction=0.0):
+    packets = [mr.Packet(channel, HOLD_START + fraction, HOLD_NOISE_DB + snr_db, 1, cfo_hz=offset_hz, fading=fading,
                          seed=40 + channel) for channel, fading in enumerate(("static", "two_tap"))]
     scene = mr.Scene(instants=HOLD_START + tones.PREAMBLE_SAMPLES + 400, packets=packets,
                      noise_db=[HOLD_NOISE_DB] * 2, seed=int(snr_db), channels=2)
@@ -486,6 +528,46 @@ def hold_report(threshold):
     print(f"hold ended at most {last_release - tones.STF_SAMPLES} instants after the STF")
 
 
+# REFILLS AT START FRACTIONS
+# The preambles of the hold measurement with their first STF sample a fraction
+# of an instant after a sample. A preamble that starts 12 to 63 instants after
+# a refill must give the flags of a run without the refill, and a refill 500
+# to 636 instants into the STF, around the sign-change dip, must give none.
+REFILL_FRACTIONS = (0.0, 0.25, 0.47, 0.6, 0.75)
+REFILL_SNRS = (15.0, 20.0, 25.0)
+REFILL_DELAYS = range(12, 64, 3)
+REFILL_POSITIONS = range(500, tones.STF_SAMPLES, 4)
+
+
+def refill_report():
+    """Preambles lost or flagged differently after a refill, and refills in the STF flagged late."""
+    changed = late = runs = 0
+    for snr_db in REFILL_SNRS:
+        for fraction in REFILL_FRACTIONS:
+            words = hold_scene(snr_db, 0.0, fraction)
+            stop = HOLD_START + 2 * detector.TAPS + 40
+            reference, _ = hold_run(words, 0, stop)
+            lost = []
+            for delay in REFILL_DELAYS:
+                flags, _ = hold_run(words, HOLD_START - delay, stop)
+                lost += [(delay, local) for local in range(2)
+                         if [flag for flag in flags if flag[1] == local] != [flag for flag in reference
+                                                                            if flag[1] == local]]
+            flagged = []
+            for position in REFILL_POSITIONS:
+                flags, _ = hold_run(words, HOLD_START + position, HOLD_START + tones.STF_SAMPLES + 100)
+                flagged += [(position, local) for local in sorted({flag[1] for flag in flags})]
+            changed += len(lost)
+            late += len(flagged)
+            runs += 1
+            print(f"SNR {snr_db:4.1f} dB fraction {fraction:4.2f}: flags changed by a refill before the start "
+                  f"(delay, channel) {lost}, refills in the STF flagged late (position, channel) {flagged}")
+    delays = runs * 2 * len(REFILL_DELAYS)
+    positions = runs * 2 * len(REFILL_POSITIONS)
+    print(f"{changed} of {delays} preambles 12 to 63 instants after a refill flagged differently, "
+          f"{late} of {positions} refills 500 to 636 instants into the STF flagged late")
+
+
 # START FRACTIONS
 # Preambles of the top-level scenes whose first STF sample lies a fraction of
 # an instant after a sample, on a static (channel 0) and a two-tap (channel 1)
@@ -554,9 +636,14 @@ def main():
                         help="autocorrelation threshold of the hold measurement")
     parser.add_argument("--fraction", action="store_true",
                         help="flag preambles that start between two samples, on the top-level scenes")
+    parser.add_argument("--refill", action="store_true",
+                        help="refills before and inside preambles that start between two samples")
     args = parser.parse_args()
     if args.fraction:
         return fraction_report()
+    if args.refill:
+        refill_report()
+        return 0
     if args.hold:
         hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr)
         return 0
