@@ -86,6 +86,14 @@ foreach macro $macros {
 }
 puts "place: $moved SRAM read registers moved to their macro pins, $bypassed buffers taken from their inputs"
 
+# TIE CELLS
+# Synthesis ties many pins to one tie cell, and the repairs then buffered
+# such a net across the die. The timer gives a constant no slew, so the
+# flow passed a tie net with 1.4 ns of slew at the covariance memory's mask
+# pins, which sign-off judges like any other net. Each tied pin gets a tie
+# cell of its own beside it.
+repair_tie_fanout -separation 1
+
 # DESIGN RULES
 # scan_en reaches every flop, so repair builds its buffer tree here, with
 # the case analysis of the scan ports lifted so that it sees the slew and
