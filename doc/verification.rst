@@ -30,7 +30,11 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
    * - capture and FIFO
      - reference in the testbench
      - lane and core resets with the pointers at 1 and 9, 60 resets in
-       mid-traffic, framing and tag errors
+       mid-traffic, framing and tag errors; a second bench
+       (``run_reset_split.sh``) asserts each reset just before a clock edge
+       of the other domain and lets chosen groups of flops take the late
+       value, 388 splits, none of which may hang the lane, pass a stale word
+       or change LANE_STATUS on a lane reset
    * - command parser, registers, event port
      - reference parser in the testbench
      - a core reset between a header and its data, errors, back-pressure
