@@ -452,14 +452,18 @@ reads 0.75 to 1.1 and the lag-16 floor can pass by chance. Most of the STF's
 energy lies in one sample per period, so the lag-16 sum is then nearly a
 single product of that sample with the tail, and no bar on the window tells
 it from a match. Such a flag comes 15 to 17 instants early with a P of
-arbitrary angle. The timing burst covers that start, and the synchronizer
-takes its octant from the burst (Synchronizer), so the packet is still
-received. In a sweep of packet pairs in the model (B at 20 to 26 dB SNR and
+arbitrary angle. The timing burst covers that start, but the synchronizer
+takes the octant of its projection from the flag's P (Synchronizer), so
+such a packet can be lost (LANE_ABORT reason 3) or decoded with wrong
+signs. In a sweep of packet pairs in the model (B at 20 to 26 dB SNR and
 0 Hz, 5 to 40 instants after A's last sample, A at 10 to 30 dB, static and
-two-tap channels), 4 of 1,000 B were flagged early in this way, and 7 of
-1,000 with gaps of 5 to 16 instants and A at 15 to 30 dB. Every one of them
-found its boundary in the synchronizer model, where an octant from the
-flag's P lost or misplaced 2 and 3 of them.
+two-tap channels), 4 of 1,000 B were flagged early in this way and 2 of
+them lost, and with gaps of 5 to 16 instants and A at 15 to 30 dB 7 of
+1,000 were flagged early and 3 lost or misplaced. This is open: taking the
+octant from the burst's own products 16 to 31 receives every one of them in
+the model, but its four direction sums per timing engine cost about 60,000
+um\ :sup:`2` of cells at the top, and the top did not route in its outline
+with them.
 
 A clean preamble qualifies from about 4 dB SNR, where the lag-16 test alone
 passes from about 7 dB. In a scan of the simple scenes of
@@ -911,13 +915,10 @@ the STF and the LTF (boundary detection, as in "A Synchronization Method for
 Crystal-Less OFDM-Based Wireless Body Area Network Applications", section
 III), with a fixed advance of WINDOW_ADVANCE instants into the cyclic prefix.
 The boundary is found from the lag-16 products of the timing burst, summed
-over both antennas and projected onto the plateau's rotation, the nearest
-eighth of a turn to the sum of products 16 to 31. The axes take the angles
-within 22.5 degrees of them (128 \|minor part\| at most 53 \|major part\|).
-Each later product is quantized to -7 to 7 against the mean level of
-products 16 to 31 in that direction, so each of the four directions and
-its opposite keeps its own sum of magnitudes until the octant is known.
-Every candidate t from 48 to 144 is scored as
+over both antennas and projected onto the expected rotation (the nearest
+eighth of a turn to 16 times the NCO step). Each product is quantized to
+-7 to 7 against the mean level of products 16 to 31, and every candidate t
+from 48 to 144 is scored as
 :math:`\sum q[t-16,t) - \sum q[t,t+16) + \sum q[t+16,t+64)`, which is
 largest where the negated last 64 STF samples start. The first maximum
 places the sign flip, and the first LTF window starts 128 instants later,
@@ -942,30 +943,22 @@ window, so the packet is aborted with LANE_ABORT reason 3 before any symbol.
 
 ``model/sync_timing_sweep.py`` runs 3,200 packets from 0 to 20 dB SNR on
 two-tap and flat-fading channels, with and without a gain step. From 4 dB up
-no window is late or early. Below 4 dB, on flat fading, 9 of 400 windows are
-early and 14 packets are lost to the boundary check, and no window is late. Of
-the 17 packets the check loses in all, 3 are from 4 dB up (flat fading), and
-none of the 17 passes the lane's autocorrelation test at the reset
+no window is late or early. Below 4 dB, on flat fading, 7 of 400 windows are
+early and 15 packets are lost to the boundary check, and no window is late. Of
+the 18 packets the check loses in all, 3 are from 4 dB up (flat fading), and
+none of the 18 passes the lane's autocorrelation test at the reset
 DETECT_THRESHOLD anywhere in its STF. The sweep does not model the lanes'
 filter path, through which a clean preamble can qualify from about 4 dB, so it
-has not been checked whether any of the 17 could be flagged. At 0 and 2 dB the
-check also removes the 3 late windows that the search placed without it, and
-none of the 9 early ones. Of bursts without a boundary it passes 5 of 100 of
-noise alone at -45 dBFS and none at -35 and -25 dBFS, 4 of 100 flagged 73 to
-149 instants late and 1 of 200 flagged 150 to 1,099 late.
+has not been checked whether any of the 18 could be flagged. At 0 and 2 dB the
+check also removes 4 of the 11 early windows and both late ones that the
+search placed without it. Of bursts without a boundary it passes 5 of 100 of
+noise alone at -45 dBFS, none at -35 dBFS and 1 at -25 dBFS, 4 of 100 flagged
+73 to 149 instants late and none of 200 flagged 150 to 1,099 late.
 
-The flag's P sets the NCO step for the timing burst. The octant of the
-projection comes from the burst itself, because the flag's P need not hold
-products of the STF with itself. A flag on the matched filter's second
-match after another packet's tail (Detector lanes) is 16 instants early,
-which the burst covers, but its P pairs the STF with that tail. Taken as
-the octant, such a P leaves the burst with no boundary (LANE_ABORT reason 3)
-or places the flip up to 41 instants early. The unit case ``second_match``
-has three such flags.
-
-The fractional frequency offset from LTF1 on is the angle of the sum of the
-timing burst's lag-16 products over both antennas, from product 16 to the
-last one before the found boundary, with the 16 products across the
+The flag's P sets the NCO step for the timing burst and the octant of the
+projection. The fractional frequency offset from LTF1 on is the angle of the
+sum of the timing burst's lag-16 products over both antennas, from product
+16 to the last one before the found boundary, with the 16 products across the
 sign flip included negated. The sum is shifted right until both parts fit in
 16 bits and goes through the shared CORDIC. At 10 dB SNR the flag's single P
 was found 0.14 rad per 16 samples off, which turns LTF2 1.1 rad against LTF1

@@ -62,8 +62,7 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        and flags that do not open the channel (``disabled_channel``)
    * - synchronizer
      - ``model/synchronizer.py``
-     - abort in a burst, gain step in the STF, integer offset, timing moves,
-       flags 16 instants early with a P of arbitrary angle (``second_match``)
+     - abort in a burst, gain step in the STF, integer offset, timing moves
    * - FFT
      - ``model/fft.py``
      - aborts, gaps and stalls, the pause after a second-antenna frame
@@ -1339,6 +1338,16 @@ Open findings
   Estimator and combiner). ``clean_strong`` holds its 11 dB channel to no
   more errors than maximum-ratio combining, but three symbols at one SNR
   cannot show a difference of that size, and no case measures it.
+* A packet that starts a few instants after the previous packet ends on
+  air can be flagged 15 to 17 instants early, on the filter's second match,
+  with a P of arbitrary angle, and the synchronizer takes its octant from
+  that P, so the packet can be lost or decoded with wrong signs (2 lost of
+  1,000 pairs in the model sweep of the specification, Detector lanes).
+  The block run ``second_match`` is listed as a miss in
+  ``tests/run_bench.sh``. The mend that takes the octant from the burst's
+  own products passed it, but cost about 60,000 um\ :sup:`2` of cells at
+  the top, which then no longer routed in its outline; it is not in the
+  RTL.
 * After a refill, a preamble whose first sample lies a quarter of an
   instant after a sample can be lost when it starts 12 to 15 instants after
   the refill, past the D of the interface: its first match comes on the

@@ -117,19 +117,9 @@ def derotate(re, im, phase):
 
 # TIMING
 
-def octant_of(p_re, p_im):
-    """Nearest eighth of a turn to the angle of a sum of lag-16 products.
-
-    The axes hold the angles within 22.5 degrees of them, tested as
-    128 |minor| <= 53 |major| (53/128 = tan 22.495 degrees)."""
-    x, y = abs(p_re), abs(p_im)
-    if (y << 7) <= 53 * x:
-        return 0 if p_re >= 0 else 4
-    if (x << 7) <= 53 * y:
-        return 2 if p_im >= 0 else 6
-    if p_re >= 0:
-        return 1 if p_im >= 0 else 7
-    return 3 if p_im >= 0 else 5
+def octant_of(step):
+    """Nearest eighth of a turn to the lag-16 product angle, which is 16 steps."""
+    return ((step + (1 << 8)) >> 9) & 7
 
 
 def project(c_re, c_im, octant):
@@ -160,26 +150,23 @@ def narrow(p_re, p_im):
     return p_re, p_im
 
 
-def timing_search(samples):
+def timing_search(samples, step):
     """Burst index of the first negated STF sample, its score and the plateau sum.
 
     Lag-16 products are projected onto the plateau direction, quantized to
     4 bits against the level of the first products, and matched against a
     template of 16 positive, 16 negated and 48 positive products, which ends
-    where the LTF begins. The direction is the octant of the sum of the first
-    16 products, which lie inside the STF for every flag start that the burst
-    covers, and the level is the sum of their magnitudes in that direction.
-    The plateau sum adds the unprojected products from the first one to the
-    last before the LTF, as it stood at the best candidate. The 16 products
-    across the flip enter it negated. The coherence check takes the rounded
-    products over the same range: the magnitude of their sum and the sum of
-    their magnitudes.
+    where the LTF begins. The plateau sum adds the unprojected products from
+    the first one to the last before the LTF, as it stood at the best
+    candidate. The 16 products across the flip enter it negated. The
+    coherence check takes the rounded products over the same range: the
+    magnitude of their sum and the sum of their magnitudes.
 
     samples: list of ((i0, q0), (i1, q1)).
     Returns the index, the score, the plateau sum and the coherence pair.
     """
-    octant = 0
-    levels = [0] * 4      # magnitudes summed per projection, octants 0 to 3 and their opposites
+    octant = octant_of(step)
+    level = 0
     shift = 0
     quantized = [0] * len(samples)
     best = None
@@ -205,15 +192,12 @@ def timing_search(samples):
         coherent_re += rounded_re
         coherent_im += rounded_im
         weight += magnitude(rounded_re) + magnitude(rounded_im)
+        value = project(c_re, c_im, octant)
 
         if index < LEVEL_FIRST + LEVEL_COUNT:
-            for direction in range(4):
-                levels[direction] += abs(project(c_re, c_im, direction))
-            if index == LEVEL_FIRST + LEVEL_COUNT - 1:
-                octant = octant_of(total_re, total_im)
-                shift = max(0, levels[octant & 3].bit_length() - 5)
+            level += abs(value)
+            shift = max(0, level.bit_length() - 5)
             continue
-        value = project(c_re, c_im, octant)
         quantized[index] = clamp(value >> shift, -QUANT_LIMIT, QUANT_LIMIT)
 
         candidate = index - RUN_NEGATED - RUN_AFTER + 1
@@ -308,7 +292,7 @@ class Stream:
             phase = (phase + self.step) & PHASE_MASK
 
         if self.kind == KIND_TIMING:
-            index, score, sum_re, sum_im, coherent, weight = timing_search(samples)
+            index, score, sum_re, sum_im, coherent, weight = timing_search(samples, self.step)
             self.timing_index = index
             self.timing_score = score
             self.timing_coherent = coherent

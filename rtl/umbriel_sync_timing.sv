@@ -4,6 +4,7 @@ module umbriel_sync_timing (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               clear,
+  input  logic [2:0]         octant,       // nearest eighth of a turn to the plateau angle
   input  logic               term_valid,
   input  logic               term_antenna,
   input  logic signed [27:0] term_re,
@@ -87,19 +88,6 @@ module umbriel_sync_timing (
   // STAGE 2: PROJECTION
   // Octants at odd multiples of 45 degrees take the sum or difference of the
   // parts, unscaled; the octant is fixed for a burst, so the scale is too.
-  // The octant is the nearest eighth of a turn to the sum of products 16 to
-  // 31, which lie inside the STF for every flag start that the burst covers.
-  // The flag's P can hold products of the STF with another packet's tail.
-  logic               level_product;
-  logic signed [24:0] plateau_re;             // sum of products 16 to 31
-  logic signed [24:0] plateau_im;
-  logic [25:0]        direction_level [4];    // magnitudes summed per octant 0 to 3 and its opposite
-  logic [21:0]        direction_term [4];
-  logic [24:0]        plateau_x;
-  logic [24:0]        plateau_y;
-  logic               octant_load;
-  logic [2:0]         octant;
-  logic [2:0]         octant_next;
   logic signed [21:0] projected;
   logic               value_valid;
   logic signed [21:0] value;
@@ -121,61 +109,11 @@ module umbriel_sync_timing (
     endcase
   end
 
-  assign level_product = product_index < 8'(LEVEL_END);
-
-  function automatic logic [21:0] absolute(input logic signed [21:0] term);
-    return term < 0 ? 22'(-term) : 22'(term);
-  endfunction
-
-  assign direction_term[0] = absolute(22'(product_re));
-  assign direction_term[1] = absolute(22'(product_re) + 22'(product_im));
-  assign direction_term[2] = absolute(22'(product_im));
-  assign direction_term[3] = absolute(22'(product_im) - 22'(product_re));
-
-  // Axes take the angles within 22.5 degrees, tested as 128 |minor| <= 53 |major|.
-  assign plateau_x = plateau_re < 0 ? 25'(-plateau_re) : 25'(plateau_re);
-  assign plateau_y = plateau_im < 0 ? 25'(-plateau_im) : 25'(plateau_im);
-
-  always_comb begin
-    if ({plateau_y, 7'd0} <= 32'(plateau_x) * 32'd53) begin
-      octant_next = plateau_re < 0 ? 3'd4 : 3'd0;
-    end else if ({plateau_x, 7'd0} <= 32'(plateau_y) * 32'd53) begin
-      octant_next = plateau_im < 0 ? 3'd6 : 3'd2;
-    end else if (plateau_re < 0) begin
-      octant_next = plateau_im < 0 ? 3'd5 : 3'd3;
-    end else begin
-      octant_next = plateau_im < 0 ? 3'd7 : 3'd1;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      value_valid     <= 1'b0;
-      octant_load     <= 1'b0;
-      octant          <= '0;
-      plateau_re      <= '0;
-      plateau_im      <= '0;
-      direction_level <= '{default: '0};
-    end else if (clear) begin
-      value_valid     <= 1'b0;
-      octant_load     <= 1'b0;
-      octant          <= '0;
-      plateau_re      <= '0;
-      plateau_im      <= '0;
-      direction_level <= '{default: '0};
+      value_valid <= 1'b0;
     end else begin
-      value_valid <= product_valid;
-      octant_load <= product_valid && product_index == 8'(LEVEL_END - 1);
-      if (product_valid && level_product) begin
-        plateau_re <= plateau_re + 25'(product_re);
-        plateau_im <= plateau_im + 25'(product_im);
-        for (int direction = 0; direction < 4; direction++) begin
-          direction_level[direction] <= direction_level[direction] + 26'(direction_term[direction]);
-        end
-      end
-      if (octant_load) begin
-        octant <= octant_next;
-      end
+      value_valid <= product_valid && !clear;
     end
   end
 
@@ -191,7 +129,7 @@ module umbriel_sync_timing (
 
   // STAGE 3: LEVEL AND QUANTIZER
   logic [25:0]        level;
-  logic               shift_load;
+  logic [25:0]        level_next;
   logic [4:0]         shift;
   logic [4:0]         shift_next;
   logic signed [21:0] shifted;
@@ -205,13 +143,13 @@ module umbriel_sync_timing (
   logic               in_level;
 
   assign in_level   = value_index < 8'(LEVEL_END);
-  assign level      = direction_level[octant[1:0]];
+  assign level_next = level + 26'(value < 0 ? -value : value);
   assign shifted    = value >>> shift;
 
   always_comb begin
     shift_next = '0;
     for (int bit_index = 5; bit_index < 26; bit_index++) begin
-      if (level[bit_index]) begin
+      if (level_next[bit_index]) begin
         shift_next = 5'(bit_index - 4);
       end
     end
@@ -219,17 +157,17 @@ module umbriel_sync_timing (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_load      <= 1'b0;
+      level           <= '0;
       shift           <= '0;
       quantized_valid <= 1'b0;
     end else if (clear) begin
-      shift_load      <= 1'b0;
+      level           <= '0;
       shift           <= '0;
       quantized_valid <= 1'b0;
     end else begin
       quantized_valid <= value_valid;
-      shift_load      <= octant_load;
-      if (shift_load) begin
+      if (value_valid && in_level) begin
+        level <= level_next;
         shift <= shift_next;
       end
     end
@@ -376,13 +314,5 @@ module umbriel_sync_timing (
   assign no_boundary = !have_best || best_score < 11'(MIN_SCORE) || !found_coherent;
 
   assign busy = product_valid | value_valid | quantized_valid | sums_valid;
-
-  // CHECKS
-  // The octant and the shift take a cycle each after product 31, which the
-  // spacing of two cycles between products leaves.
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) octant_load |-> !product_valid)
-    else $error("product projected before the octant of products 16 to 31 was loaded");
-`endif
 
 endmodule

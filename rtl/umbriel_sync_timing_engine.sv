@@ -87,6 +87,7 @@ module umbriel_sync_timing_engine
   logic [7:0]         timing_index;
   logic signed [28:0] timing_re;
   logic signed [28:0] timing_im;
+  logic [15:0]        octant_phase;
 
   assign idle  = engine == IDLE;
   assign bound = engine == READ || engine == LOAD || engine == RUN;
@@ -334,11 +335,14 @@ module umbriel_sync_timing_engine
   end
 
   // TIMING SEARCH
+  assign octant_phase = burst_step + 16'd256;
+
   umbriel_sync_timing u_timing (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .clear       (engine == LOAD && port_rvalid),
+    .octant      (octant_phase[11:9]),
     .term_valid  (result_valid),
     .term_antenna(result_antenna),
     .term_re     (result_re),

@@ -260,6 +260,7 @@ module umbriel_synchronizer
   logic [7:0]            timing_index;
   logic signed [28:0]    timing_re;
   logic signed [28:0]    timing_im;
+  logic [15:0]           octant_phase;
   logic signed [28:0]    narrow_re;
   logic signed [28:0]    narrow_im;
   logic                  narrow_fits;
@@ -1066,11 +1067,14 @@ module umbriel_synchronizer
   end
 
   // TIMING SEARCH
+  assign octant_phase = burst_step + 16'd256;
+
   umbriel_sync_timing u_timing (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .clear       (engine == SETUP),
+    .octant      (octant_phase[11:9]),
     .term_valid  (result_valid && result_tag[2]),
     .term_antenna(result_tag[0]),
     .term_re     (result_re),

@@ -25,7 +25,7 @@ print(" ".join("-D" + define for define in design.get("defines") or []))' "$DESI
 case "$DESIGN" in
   design.json)
     EXTRA=(ifo_range_full resets packet_pairs config_framing one_instant dropped_count second_match step_in_preamble)
-    MISSES=()
+    MISSES=(second_match)
     ;;
   designs/umbriel_pcr12.json)
     EXTRA=(ifo_range_full dropped_count)
