@@ -302,6 +302,13 @@ create_blockage -max_density $::env(STACK_EDGE_DENSITY) -region [list \
   [expr {[microns [$bank2_box xMin]] - $halo - $::env(STACK_EDGE_DEPTH)}] [expr {[microns [$bank2_box yMin]] - $halo}] \
   [expr {[microns [$bank2_box xMin]] - $halo}] [expr {[microns [$box yMax]] + $halo}]]
 
+# Bank 1 stands at the east end of the channel, and the channel's wires to
+# the east strip pass its west side too.
+set bank1_box [[lindex $ce_banks 1] getBBox]
+create_blockage -max_density $::env(STACK_EDGE_DENSITY) -region [list \
+  [expr {[microns [$bank1_box xMin]] - $halo - $::env(STACK_EDGE_DEPTH)}] [expr {[microns [$bank1_box yMin]] - $halo}] \
+  [expr {[microns [$bank1_box xMin]] - $halo}] [expr {[microns [$bank1_box yMax]] + $halo}]]
+
 # CORE CLOCK ROOT
 # The core clock mux stands in the channel over the gap between the tiles
 # nearest the middle of the core, so that the tree starts among the tiles'
