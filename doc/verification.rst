@@ -889,6 +889,17 @@ contents are left out of the listing.
 Mutants
 -------
 
+On the RTL of ``90bf196`` the twelve-channel bench catches 25 of the 30
+mutants over all modules (bar 26) and passes the control group; the row
+``umbriel_pcr12:mutants:all`` of ``signoff/pending`` holds the miss. The
+survivors are the FFT stage-7 saturation and the idle frame-buffer read of
+release 1.1, the tile's instant counter, which is read only after its first
+cycle, the weights' active-tone count of an edge group, and one bit of the
+offset search's first product. The active-tone count sets the diagonal
+load, which changes the weights only where a group's residual is a few LSB,
+as on the estimator unit case ``clean_strong``; no twelve-channel block run
+has such a packet, and one would catch it.
+
 The release run of release 1.1, commit ``02d5c4e`` (record
 ``runs/013_release_1_1.rst``), caught 26 of 30 mutants over all modules and
 14 of 20 in control logic, against bars of 26 and 14, with the block-level
