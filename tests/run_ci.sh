@@ -55,7 +55,7 @@ step four-state "" make xcheck
 step four-state-bad "" make xcheck-bad
 step four-state-six-lanes "" make xcheck12
 step four-state-six-lanes-bad "" make xcheck12-bad
-step cells-two-lane "" make check-two-lane-cells
+step cells-two-lane cells_two_lane make check-two-lane-cells
 step cells-two-lane-bad "" make check-two-lane-cells-bad
 
 # LANE TILE, SYNTHESIS TO GDS
