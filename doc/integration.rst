@@ -770,6 +770,11 @@ the tile's single current point as the drop at every one of its straps,
 which the top's analysis does not resolve, and leaves out the SoC grid
 above the block's straps.
 
+On the layout of run 028 the top's check read 1.51 mV (0.126%) on VDD at
+tile 0 and 1.38 mV (0.115%) on VSS at tile 3, and the tile's own run 0.887
+and 0.892 mV (0.074%), so the sums at the worst tile cell are 2.40 mV
+(0.20%) on VDD and 2.27 mV (0.19%) on VSS, against 1% + 2%.
+
 Utilization per level
 ---------------------
 

@@ -1816,6 +1816,17 @@ The flow keeps that core (``FLOORPLAN_CORE`` in ``flow/top/config.mk``). At
 placement the top's cells and SRAMs fill 63.5% of the core less the tiles
 and their halos.
 
+The RTL of release 2.0 is frozen again at commit ``90bf196``, after fixes of
+faults seen in top-level simulation, each with a case that fails before it
+(``runs/028_release_fixes_layout.rst``). The tile grew 3.8 um taller and the
+top's synthesized cells to 2,283,664 um\ :sup:`2`. The outline above is
+kept, and the top's cells and SRAMs fill 64.9% of the core less the tiles
+in the final DEF. At this RTL the freeze rule would give a core of
+3855.36 x 3076.92 um. A layout at that outline, made while the RTL still
+held the synchronizer's octant mend that was later taken out, overflowed at
+global route, and the top at the kept outline routes, so the outline was
+not changed.
+
 RTL 1.1 (commit ``14bba12``) changes the 1.0 RTL of ``20c1254`` for two
 review findings, R7-7 and R7-8, each with a block-level run that fails on
 1.0: rounds lost to lane skew are counted in ROUND_STATUS and reported by a

@@ -625,3 +625,13 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - trials stopped at 3 to 37 gcell edges over their tracks
      - 0 (router, unchanged flow)
      - n/a
+   * - 028 release 2.0 fixes, tile and six-lane top to GDS
+     - ``90bf196``, flow ``083ee40``
+     - GDS at both levels; tile whole sign-off; top checks by ``--only``
+     - +0.191 (top, nominal extraction)
+     - 0
+     - +0.105
+     - no crowded gcell edge (after trials stopped at 9 to 422 edges over
+       their tracks)
+     - 0 (router)
+     - 2,283,664 (top's own cells at the floorplan)

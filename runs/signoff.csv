@@ -1,17 +1,17 @@
 name,figure,value
 umbriel_lane_tile,bench_symbol_cycles,6383
-umbriel_lane_tile,cell_area_um2,367732
-umbriel_lane_tile,core_area_um2,655606
-umbriel_lane_tile,die_area_um2,879354
+umbriel_lane_tile,cell_area_um2,372211
+umbriel_lane_tile,core_area_um2,658573
+umbriel_lane_tile,die_area_um2,882397
 umbriel_lane_tile,excepted_endpoints,0
 umbriel_lane_tile,exceptions,5
-umbriel_lane_tile,hold_slack_ns,0.101843
+umbriel_lane_tile,hold_slack_ns,0.100138
 umbriel_lane_tile,period_ns,7.8125
-umbriel_lane_tile,power_mw,26.6593
-umbriel_lane_tile,setup_slack_ns,0.537867
-umbriel_lane_tile,synth_cells,20403
-umbriel_lane_tile,timed_endpoints,13182
-umbriel_lane_tile,wire_length_um,1.00751e+06
+umbriel_lane_tile,power_mw,27.6412
+umbriel_lane_tile,setup_slack_ns,0.300997
+umbriel_lane_tile,synth_cells,20637
+umbriel_lane_tile,timed_endpoints,13257
+umbriel_lane_tile,wire_length_um,1.00524e+06
 umbriel_pcr,bench_symbol_cycles,2916
 umbriel_pcr,cell_area_um2,2.77626e+06
 umbriel_pcr,core_area_um2,5.35044e+06
