@@ -82,12 +82,12 @@ check-placed-timing: $(REPORTS_DIR)/3_place.rpt $(REPORTS_DIR)/3_place_shift.rpt
 	python3 checks/placed_timing.py $(REPORTS_DIR)/3_place.rpt $(REPORTS_DIR)/3_place_shift.rpt signoff/pending
 
 # ROUTED DESIGN
-check-routed: $(REPORTS_DIR)/5_route.rpt
-	python3 checks/routed_design.py $(REPORTS_DIR)/5_route.rpt signoff/pending $(ROUTED_KEY_SUFFIX)
+check-routed: $(REPORTS_DIR)/$(ROUTED_STAGE).rpt
+	python3 checks/routed_design.py $(REPORTS_DIR)/$(ROUTED_STAGE).rpt signoff/pending $(ROUTED_KEY_SUFFIX)
 
 # Faulty copies of the routed report, each of which the check must reject
 ROUTED_BAD_DIR = $(FLOW_BUILD)/routed_bad
-check-routed-bad: $(REPORTS_DIR)/5_route.rpt
+check-routed-bad: $(REPORTS_DIR)/$(ROUTED_STAGE).rpt
 	@mkdir -p $(ROUTED_BAD_DIR)
 	@names=$$(python3 tests/cases/routed_bad/make_bad_reports.py $< $(ROUTED_BAD_DIR)) && test -n "$$names" || exit 1; \
 	for name in $$names; do \

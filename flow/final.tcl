@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ROUTED_STAGE).odb
 
 # CONNECTIONS
 # Fill and antenna cells join the rails like every other cell.

@@ -180,6 +180,36 @@ $(REPORTS_DIR)/5_route.png: $(STAMP_DIR)/5_route_image.sha
 	  || { tail -20 $(LOG_DIR)/5_route_image.log; exit 1; }
 	@test -s $@
 
+# ECO ON THE ROUTED DESIGN
+# A level that names changes in ECO_DRIVER_BUFFERS or ECO_CLOCK_PIN_DELAYS
+# gets them on the routed database in a stage of its own (flow/eco.tcl),
+# timed on the route's extraction scaled as sign-off scales each corner
+# (SPEF_SCALE_slow, SPEF_SCALE_fast). ROUTED_STAGE names the routed database
+# that the final stage and the routed checks read: 5_3_eco on such a level,
+# 5_route on any other.
+ROUTED_STAGE = $(if $(strip $(ECO_DRIVER_BUFFERS)$(ECO_CLOCK_PIN_DELAYS)),5_3_eco,5_route)
+export ROUTED_STAGE
+ECO_SETTINGS = ECO_DRIVER_BUFFERS ECO_CLOCK_PIN_DELAYS ECO_SETUP_MARGIN CLOCK_PIN_DELAY_CELL FILL_CELLS DETAILED_ROUTE_END_ITERATION \
+               SPEF_SCALE_slow SPEF_SCALE_fast NUM_CORES
+ECO_DIR = $(FLOW_BUILD)/eco
+export ECO_SPEF_SLOW = $(ECO_DIR)/5_route_slow.spef
+export ECO_SPEF_FAST = $(ECO_DIR)/5_route_fast.spef
+.PHONY: eco
+eco: $(RESULTS_DIR)/$(ROUTED_STAGE).odb
+
+$(ECO_DIR)/5_route_%.spef: $(RESULTS_DIR)/5_route.spef
+	@mkdir -p $(@D)
+	@test -n "$(SPEF_SCALE_$*)" || { echo "eco: no capacitance scale for corner $*"; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "eco: $< has no '*C_UNIT 1 PF' line"; rm -f $@; exit 1; }
+
+$(STAMP_DIR)/5_3_eco.sha: $(RESULTS_DIR)/5_route.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
+	$(call content_stamp,$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.spef $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/route_report.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE) $(RCX_RULES),$(call settings,$(ECO_SETTINGS)))
+
+$(RESULTS_DIR)/5_3_eco.odb $(RESULTS_DIR)/5_3_eco.def $(RESULTS_DIR)/5_3_eco.spef $(REPORTS_DIR)/5_3_eco.rpt &: $(STAMP_DIR)/5_3_eco.sha
+	@mkdir -p $(REPORTS_DIR)
+	$(call run_layout,$(SCRIPTS_DIR)/eco.tcl,$(LOG_DIR)/5_3_eco.log)
+
 # FINAL
 # The routed design is written as DEF and Verilog, and the GDS is merged from
 # the DEF and the kit's cell and SRAM layouts.
@@ -189,7 +219,7 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM
 export BLOCK_GDS_FILES
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
 
-$(STAMP_DIR)/6_final.sha: $(RESULTS_DIR)/5_route.odb FORCE
+$(STAMP_DIR)/6_final.sha: $(RESULTS_DIR)/$(ROUTED_STAGE).odb FORCE
 	$(call content_stamp,$< $(SCRIPTS_DIR)/final.tcl $(LAYOUT_KIT),)
 
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/6_final.sha

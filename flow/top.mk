@@ -191,7 +191,7 @@ flat_routed = FLAT_CORNER=$(1) FLAT_LIBS="$(flat_routed_libs_$(1))" FLAT_SDC=$(f
 top-flat-timing-routed top-flat-timing-routed-bad: top-scripts
 	$(top_make) $@-level
 
-$(FLAT_ROUTED_DIR)/top_%.spef: $(RESULTS_DIR)/5_route.spef
+$(FLAT_ROUTED_DIR)/top_%.spef: $(RESULTS_DIR)/$(ROUTED_STAGE).spef
 	@mkdir -p $(@D)
 	@test -n "$(SPEF_SCALE_$*)" || { echo "flat timing: no capacitance scale for corner $*"; exit 1; }
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
@@ -211,7 +211,7 @@ $(REPORTS_DIR)/flat_timing_routed_%.rpt: $(RESULTS_DIR)/6_final.v $(FLAT_ROUTED_
 
 top-flat-timing-routed-level: $(FLAT_ROUTED_REPORTS)
 	@for report in $^; do sed -n '1p;3,4p;/^boundary/p' $$report; done | sed 's/^/flat: /'
-	@grep -E "^(setup|hold) WNS" $(REPORTS_DIR)/5_route.rpt | sed 's/^/top through the tile models: /' || true
+	@grep -E "^(setup|hold) WNS" $(REPORTS_DIR)/$(ROUTED_STAGE).rpt | sed 's/^/top through the tile models: /' || true
 	@! grep -hE "^(setup|hold) WNS -|^boundary .*WNS -" $^ || { echo "FLAT TIMING FAIL: negative slack above"; exit 1; }
 	@echo "FLAT TIMING PASS: setup and hold met at both corners in both modes"
 

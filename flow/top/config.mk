@@ -169,3 +169,25 @@ export CLOCK_PIN_DELAYS = u_estimator.u_weights.log_determinant[*]*/CLK 1 u_esti
                           u_estimator.u_covariance.g_256x64.u_macro/A_CLK 1 \
                           u_estimator.u_fft_buffer.g_512x32.u_macro/A_CLK 1
 export CLOCK_PIN_DELAY_CELL = sg13g2_buf_2
+# ECO on the routed top (flow/eco.tcl, stage 5_3_eco). In the flat timing of
+# both routed levels with sign-off's scaled parasitics (run 028) the restart
+# controller's abort registers missed setup by 0.117 ns into the tiles'
+# fetch: each sg13g2_sdfrbpq_2 drove 0.26 pF of wire across the channel to
+# two tiles, with 0.83 ns of slew, and the tile's Liberty view, which the
+# route's repair times, reads these pins 0.12 ns more hopeful than the flat
+# netlist at that slew. A buffer at each register takes the wire. The
+# weights' reciprocal registers missed by 0.069 ns there, on paths from
+# log_determinant_step whose clock is 0.165 ns later than theirs, while the
+# paths that they launch had 0.58 ns and their hold at the fast corner
+# 0.15 ns; each gets one more clock pin delay, which makes them the latest
+# sinks of core_clk (3.28 ns over both levels). The tree reached the
+# stream-state memory, FFT buffer 1 and bank 1 at 2.60 to 2.66 ns, 0.62 ns
+# or more before them (skew limit 0.6 ns). The paths that these memories
+# launch had 0.46 ns or more and their inputs' hold 0.11 ns, so they get one
+# more delay too, and the covariance memory (2.69 ns) comes first.
+export ECO_DRIVER_BUFFERS = u_restart_ctrl.abort_lanes_channel[*]*/Q sg13g2_buf_16
+export ECO_CLOCK_PIN_DELAYS = u_estimator.u_weights.recip[*]*/CLK 1 \
+                              u_synchronizer.u_state.g_64x64.u_macro/A_CLK 1 \
+                              u_estimator.u_fft_buffer.g_512x32.u_macro/A_CLK 1 \
+                              u_estimator.g_bank[1].u_channel_estimate.g_512x64.u_macro/A_CLK 1
+export ECO_SETUP_MARGIN = 0.05

@@ -1,0 +1,163 @@
+# ECO ON THE ROUTED DESIGN
+# A level that names changes in ECO_DRIVER_BUFFERS or ECO_CLOCK_PIN_DELAYS
+# gets them here, on the routed database of 5_route, in a stage of its own
+# (5_3_eco) that the final stage and the routed checks then read. The route
+# itself is not run again: only the nets of new and moved cells lose their
+# wires and are routed again, around every other wire.
+#
+# The changes are timed as sign-off times the slow and fast corners, on the
+# route's extraction with its capacitance scaled by SPEF_SCALE_slow and
+# SPEF_SCALE_fast (ECO_SPEF_SLOW, ECO_SPEF_FAST). The result is extracted
+# again at nominal, as the route stage extracts it.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+set_propagated_clock [all_clocks]
+set_mode func
+set_propagated_clock [all_clocks]
+source $::env(RC_FILE)
+source $::env(SCRIPTS_DIR)/route_report.tcl
+
+foreach input [list $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)] {
+  if {![file readable $input]} {
+    error "eco: no file $input"
+  }
+}
+foreach {scene spef} [list slow $::env(ECO_SPEF_SLOW) shift_slow $::env(ECO_SPEF_SLOW) \
+                           fast $::env(ECO_SPEF_FAST) shift_fast $::env(ECO_SPEF_FAST)] {
+  read_spef -corner $scene $spef
+}
+
+proc eco_slacks {when} {
+  puts [format "eco: %s, setup WNS %.3f ns slow, hold WNS %.3f ns fast, %.3f ns fast in shift mode\
+    (sign-off's scaled parasitics)" $when [sta::worst_slack -max -scene slow] \
+    [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene shift_fast]]
+}
+eco_slacks "routed design"
+
+set block [ord::get_db_block]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+
+# DRIVER BUFFERS
+# ECO_DRIVER_BUFFERS holds pairs of an output pin pattern and a buffer cell.
+# Each matched pin's net gets the buffer after its driver, placed at the
+# driver, so that the driver sees one short wire and the buffer drives the
+# net.
+set changes 0
+if {[info exists ::env(ECO_DRIVER_BUFFERS)]} {
+  foreach {pattern cell} $::env(ECO_DRIVER_BUFFERS) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      error "eco: driver buffers name $pattern, which matches no pin"
+    }
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} {
+        error "eco: driver buffers name [get_full_name $pin], which is not an output"
+      }
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] \
+        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        -buffer_name eco_drive_$changes -net_name eco_drive_$changes]
+      puts "eco: [get_full_name $pin] drives [$buffer getName] ($cell)"
+      incr changes
+    }
+  }
+}
+
+# CLOCK PIN DELAYS
+# ECO_CLOCK_PIN_DELAYS holds pairs of a clock pin pattern and a count of
+# buffers (CLOCK_PIN_DELAY_CELL) put in front of those pins, one chain for
+# each net that reaches them, as the route stage's CLOCK_PIN_DELAYS.
+if {[info exists ::env(ECO_CLOCK_PIN_DELAYS)]} {
+  foreach {pattern stages} $::env(ECO_CLOCK_PIN_DELAYS) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      error "eco: clock pin delays name $pattern, which matches no pin"
+    }
+    set by_net [dict create]
+    foreach pin $pins {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    dict for {net loads} $by_net {
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_PIN_DELAY_CELL) -load_pins $loads \
+          -buffer_name eco_clock_delay_${changes}_$stage -net_name eco_clock_delay_${changes}_$stage]
+        set loads [list "[$buffer getName]/A"]
+      }
+      puts "eco: $stages x $::env(CLOCK_PIN_DELAY_CELL) before [llength [dict get $by_net $net]] pins of $net"
+      incr changes
+    }
+  }
+}
+if {$changes == 0} {
+  error "eco: the level names no change"
+}
+eco_slacks "after $changes changes, before the route"
+
+# SIZING
+# With ECO_SETUP_MARGIN, cells on paths under that setup slack on the scaled
+# parasitics are sized up in place; no buffer is added or taken out, no
+# logic is rebuilt and the clock tree is left alone.
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -sequence size -skip_last_gasp -skip_size_down -setup_margin $::env(ECO_SETUP_MARGIN)
+  eco_slacks "after sizing to a margin of $::env(ECO_SETUP_MARGIN) ns"
+}
+
+# ROUTE OF THE CHANGED NETS
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+set congestion_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+file delete -force $congestion_file
+global_route -end_incremental -congestion_report_file $congestion_file
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_def $::env(RESULTS_DIR)/5_3_eco.def
+
+# EXTRACTION AND REPORT
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+write_route_report $::env(REPORTS_DIR)/5_3_eco.rpt $::env(REPORTS_DIR)/5_3_eco_drc.rpt
