@@ -516,7 +516,7 @@ def write_exact(folder, name, scene, packets, ranges, text):
                          f"the count of data symbols, then for each its FEC header and 24 beats as the chained unit "
                          f"models give them.")
     print(f"{name}: {len(rows)} instants, {len(symbols)} symbols, offsets found {found}, model sign errors {wrong}")
-    return words
+    return words, symbols, wrong, found
 
 
 def write_one_instant(channels):
@@ -526,10 +526,11 @@ def write_one_instant(channels):
     scene = gen_cases.mr.Scene(instants=int(ONE_INSTANT_START) + 1 + tones.PREAMBLE_SAMPLES
                                + 2 * tones.SYMBOL_SAMPLES + 24, packets=packets,
                                noise_db=gen_cases.noise_levels(channels), seed=42, channels=channels)
-    words = write_exact(case_root(channels) / "tb_one_instant", "one_instant", scene, packets, [8] * channels,
-                        f"{channels} 2-symbol packets at 20 dB SNR, one per channel, all starting at instant "
-                        f"{ONE_INSTANT_START}, at IFO_RANGE 8 with offsets of "
-                        + ", ".join(f"{ONE_INSTANT_OFFSETS[c % 6]:+.2f}" for c in range(channels)) + " tones")
+    offsets = ", ".join(f"{ONE_INSTANT_OFFSETS[c % 6]:+.2f}" for c in range(channels))
+    text = (f"{channels} 2-symbol packets at 20 dB SNR, one per channel, all starting at instant {ONE_INSTANT_START}, "
+            f"at IFO_RANGE 8 with offsets of {offsets} tones")
+    words, _, _, _ = write_exact(case_root(channels) / "tb_one_instant", "one_instant", scene, packets, [8] * channels,
+                                 text)
 
     # The lanes must flag every channel in the same instant
     flagged = set()
@@ -559,6 +560,83 @@ def write_soft(channels):
                                seed=43, channels=channels)
     write_exact(root / "ifo_range", "ifo_range", scene, group, [15] * channels,
                 "2-symbol packets at 20 dB SNR on every channel, starting one instant apart, at IFO_RANGE 15")
+
+
+# CLEAN STRONG PACKETS
+# One packet a channel at -20 dBFS per antenna, flat and without noise,
+# starting on a whole instant, at IFO_RANGE 6. On the even channels it has
+# no offset, so both LTF symbols are sampled alike, the residual is zero and
+# every sign must be right.
+#
+# On the odd channels it arrives 7.95 tones low, out of reach, and the
+# search settles on -6. That leaves bins 40 to 46 of group 5 active and bin
+# 47 not, which no offset within reach gives, because those are multiples
+# of 8. A carrier half a tone off the grid in that group, 10 dB below the
+# packet and on antenna 0 alone, raises the group's covariance exponent and
+# leaves antenna 1's diagonal at the load alone, which the tone count sets.
+# These channels decode at the wrong offset, so only their exact soft values
+# are checked.
+CLEAN_START = 40
+CLEAN_LEVEL_DB = -20.0
+CLEAN_NOISE_DB = -120.0            # far below the LSB, with the gain index at 0
+CLEAN_SYMBOLS = 3
+CLEAN_IFO_RANGE = 6
+CLEAN_OFFSET_TONES = -7.95
+CLEAN_FOUND = -6
+CLEAN_CARRIER_BIN = 44.5
+CLEAN_CARRIER_BELOW_DB = 10.0
+
+
+def clean_strong(channels):
+    import gen_cases
+    import gen_soft_cases
+    mr = gen_cases.mr
+    packets = [mr.Packet(channel=channel, start=float(CLEAN_START), power_db=CLEAN_LEVEL_DB, symbols=CLEAN_SYMBOLS,
+                         cfo_hz=CLEAN_OFFSET_TONES * TONE_HZ if channel % 2 else 0.0, seed=4100 + channel)
+               for channel in range(channels)]
+    window = CLEAN_START + tones.STF_SAMPLES + tones.LTF_CP_SAMPLES - 8
+    carriers = [gen_soft_cases.Tone(channel=packet.channel, first=window, last=packet.last_instant(),
+                                    power_db=CLEAN_LEVEL_DB - CLEAN_CARRIER_BELOW_DB, bin_offset=CLEAN_CARRIER_BIN,
+                                    gains=[1.0, 0.0])
+                for packet in packets if packet.channel % 2]
+    instants = CLEAN_START + tones.PREAMBLE_SAMPLES + CLEAN_SYMBOLS * tones.SYMBOL_SAMPLES + 24
+    return mr.Scene(instants=instants, packets=packets + carriers, noise_db=[CLEAN_NOISE_DB] * channels, seed=45,
+                    channels=channels), packets
+
+
+# The estimator model with every seven-tone group loaded as eight tones
+def symbols_loaded_as_eight(words, packets, ranges):
+    import estimator
+    import gen_ifo_cases
+    exact = estimator.load_of
+    estimator.load_of = lambda exponent, count: exact(exponent, 8 if count == 7 else count)
+    try:
+        symbols, _, _ = gen_ifo_cases.expected_symbols(words, packets, ranges)
+    finally:
+        estimator.load_of = exact
+    return symbols
+
+
+def write_clean_strong(channels):
+    scene, packets = clean_strong(channels)
+    ranges = [CLEAN_IFO_RANGE] * channels
+    text = (f"one {CLEAN_SYMBOLS}-symbol packet on every channel at {CLEAN_LEVEL_DB:.0f} dBFS per antenna, flat and "
+            f"without noise, starting at instant {CLEAN_START}, at IFO_RANGE {CLEAN_IFO_RANGE}, with no offset on the "
+            f"even channels and {CLEAN_OFFSET_TONES:+.2f} tones on the odd ones, which also carry a carrier at bin "
+            f"{CLEAN_CARRIER_BIN} on antenna 0, {CLEAN_CARRIER_BELOW_DB:.0f} dB below the packet")
+    words, symbols, wrong, found = write_exact(case_root(channels) / "tb_clean_strong", "clean_strong", scene, packets,
+                                               ranges, text)
+    if found != [CLEAN_FOUND if channel % 2 else 0 for channel in range(channels)]:
+        raise SystemExit(f"clean_strong: the model's search finds {found}")
+    owners = [packet.channel for packet in packets for _ in range(packet.symbols)]
+    wrong_even = sum(count for channel, count in zip(owners, wrong) if channel % 2 == 0)
+    if wrong_even:
+        raise SystemExit(f"clean_strong: the model gets {wrong_even} signs wrong on the even channels")
+    loaded = symbols_loaded_as_eight(words, packets, ranges)
+    shown = sorted({channel for channel, exact, changed in zip(owners, symbols, loaded) if exact != changed})
+    if not shown or any(channel % 2 == 0 for channel in shown):
+        raise SystemExit(f"clean_strong: a seven-tone group loaded as eight changes the symbols of channels {shown}")
+    print(f"clean_strong: a seven-tone group loaded as eight changes the symbols of channels {shown}")
 
 
 # Three waves, for a run with a reset in each of the first two.
@@ -608,6 +686,8 @@ def write_sized(channels):
     write_one_instant(channels)
     if channels > GAIN_CHANNEL:
         write_capture_edge(channels)
+    if channels != BASE_CHANNELS:
+        write_clean_strong(channels)
 
 
 def main():
@@ -615,15 +695,18 @@ def main():
     parser.add_argument("--channels", type=int, default=BASE_CHANNELS,
                         help=f"channels per antenna (default {BASE_CHANNELS}); other counts get a folder of their own")
     parser.add_argument("cases", nargs="*", help="release 1.1 cases to write at four channels (default all, and "
-                                                 "the cases of the later runs), or capture_edge alone above four")
+                                                 "the cases of the later runs), or capture_edge or clean_strong "
+                                                 "alone above four")
     arguments = parser.parse_args()
     global COMMAND
     if arguments.channels != BASE_CHANNELS:
         COMMAND += f" --channels {arguments.channels}"
-        if arguments.cases != [] and arguments.cases != ["capture_edge"]:
-            raise SystemExit("above four channels only capture_edge is chosen by name")
+        named = {"capture_edge": write_capture_edge, "clean_strong": write_clean_strong}
+        if any(name not in named for name in arguments.cases):
+            raise SystemExit(f"above four channels only {' and '.join(named)} are chosen by name")
+        for name in arguments.cases:
+            named[name](arguments.channels)
         if arguments.cases:
-            write_capture_edge(arguments.channels)
             return
     if arguments.channels % 2 or not BASE_CHANNELS <= arguments.channels <= 16:
         raise SystemExit(f"--channels {arguments.channels}: the count must be even, {BASE_CHANNELS} to 16")
