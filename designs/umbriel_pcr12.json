@@ -119,7 +119,8 @@
    "+test=config_framing",
    "+test=soft_exact",
    "+test=one_instant",
-   "+test=capture_edge"
+   "+test=capture_edge",
+   "+test=clean_strong"
   ],
   "timescale": "1ns/1ps"
  },

@@ -300,6 +300,10 @@ module umbriel_pcr_tb;
         play("tb_one_instant", '{"tb_one_instant"});
         load_soft_symbols(case_path("tb_one_instant/symbols.hex"), MAX_SOFT_SYMBOLS);
       end
+      "clean_strong": begin
+        play("tb_clean_strong", '{"tb_clean_strong"});
+        load_soft_symbols(case_path("tb_clean_strong/symbols.hex"), MAX_SOFT_SYMBOLS);
+      end
       "core_reset", "lane0_reset", "lane1_reset", "config_traffic": begin
         play("tb_waves", '{"tb_waves"});
       end
@@ -608,6 +612,10 @@ module umbriel_pcr_tb;
       "one_instant": begin
         drain_instants = 200;
       end
+      "clean_strong": begin
+        drain_instants = 200;
+        strict_errors = 0;
+      end
       "capture_edge": begin
         drain_instants = 40;
       end
@@ -652,6 +660,7 @@ module umbriel_pcr_tb;
         run_raced_packet_end(3);
       end
       "one_instant":      run_one_instant();
+      "clean_strong":     run_clean_strong();
       "capture_edge":     run_end_hold();
       "dropped_count":    run_dropped_count();
       "config_traffic":   run_config_traffic();
@@ -697,6 +706,9 @@ module umbriel_pcr_tb;
       "one_instant": begin
         $display("FIGURE symbol_cycles %0d", worst_symbol_cycles);
         check_one_instant();
+      end
+      "clean_strong": begin
+        check_clean_strong();
       end
       "lane0_reset", "lane1_reset", "resets": begin
         // A core reset brings every lane up once more
@@ -1896,6 +1908,40 @@ module umbriel_pcr_tb;
     if (worst_symbol_cycles > SYMBOL_CYCLES) begin
       fail($sformatf("a symbol took %0d cycles from its last sample to its last beat, the limit is %0d",
                      worst_symbol_cycles, SYMBOL_CYCLES));
+    end
+  endfunction
+
+  // CLEAN STRONG PACKETS
+  // The odd channels' packets lie 8 tones off, out of reach at IFO_RANGE 6,
+  // and their truth marks every symbol with the model's own wrong signs, so
+  // the scoreboard passes over them. Every other symbol must be judged, with
+  // no sign wrong.
+  localparam int CLEAN_IFO_RANGE = 6;
+
+  task automatic run_clean_strong();
+    wait_instant(4);
+    write_register(REG_IFO_RANGE, 32'(CLEAN_IFO_RANGE));
+    read_registers(REG_IFO_RANGE, 1);
+    wait_all_responses(4000);
+  endtask
+
+  function automatic void check_clean_strong();
+    int judged;
+    int skipped;
+    judged = 0;
+    skipped = 0;
+    for (int p = 0; p < pkt_count; p++) begin
+      for (int s = 0; s < pkt_symbols[p]; s++) begin
+        if (truth[pkt_bits[p] + s * SYMBOL_WORDS + 6] == 0) begin
+          judged++;
+        end else begin
+          skipped++;
+        end
+      end
+    end
+    if (judged == 0 || symbols_compared != judged || symbols_skipped != skipped || bit_errors_total != 0) begin
+      fail($sformatf("%0d of %0d symbols judged, %0d of %0d passed over, %0d signs wrong", symbols_compared, judged,
+                     symbols_skipped, skipped, bit_errors_total));
     end
   endfunction
 

@@ -157,7 +157,8 @@ package umbriel_tb_pkg;
   bit  auto_packet_end    = 1'b1;
   int  margin_db16        = 96;     // capture margin of 2 octaves, in dB x 16
   int  start_tolerance    = 24;     // instants
-  int  strict_sinr_db16   = 240;    // at most one wrong decision per symbol above 15 dB
+  int  strict_sinr_db16   = 240;    // at most strict_errors wrong decisions per symbol above 15 dB
+  int  strict_errors      = 1;
   int  loose_sinr_db16    = 128;    // at most a tenth wrong above 8 dB
   bit  lane_abort_allowed = 1'b0;
   int  lane_abort_reason  = 0;
@@ -1473,7 +1474,7 @@ package umbriel_tb_pkg;
       return;
     end
     if (sinr >= strict_sinr_db16) begin
-      allowed = 1;
+      allowed = strict_errors;
     end else if (sinr >= loose_sinr_db16) begin
       allowed = 19;
     end else begin
