@@ -573,7 +573,8 @@ def write_soft(channels):
 # 47 not, which no offset within reach gives, because those are multiples
 # of 8. A carrier half a tone off the grid in that group, 10 dB below the
 # packet and on antenna 0 alone, raises the group's covariance exponent and
-# leaves antenna 1's diagonal at the load alone, which the tone count sets.
+# leaves antenna 1's diagonal small against the load, which the tone count
+# sets.
 # These channels decode at the wrong offset, so only their exact soft values
 # are checked.
 CLEAN_START = 40
