@@ -468,8 +468,8 @@ twelve channels, against the 40 s that all runs of a configuration may take
 together. We therefore fold the twelve runs and the one-instant run into
 eight runs whose packets fill the twelve channels side by side, taken from
 the model's four-channel cases where they exist. A ninth run,
-``capture_edge``, was added later for three mutant survivors (Mutants,
-below).
+``capture_edge``, was added later for three mutant survivors, and a tenth,
+``clean_strong``, for the weights' active-tone count (Mutants, below).
 
 We fold rather than add an extra bench to the configuration. An extra bench
 lifts the limit of twelve runs but not the time, which covers every run of
@@ -538,6 +538,12 @@ one-instant run that tests DR-16 and DR-17 must count.
      - DR-16, DR-17, and the first group of ``soft_exact``
      - Twelve preambles in one instant at IFO_RANGE 8 (below)
      - See below.
+   * - ``clean_strong``
+     - The estimator unit case ``clean_strong`` at block level
+     - One 3-symbol packet a channel at -20 dBFS without noise, at
+       IFO_RANGE 6, the odd channels 7.95 tones low (below)
+     - Every SYMBOL packet equal to the chained unit models, and no wrong
+       sign on the even channels.
 
 ``make bench12`` runs this size and adds ``ifo_range_full``
 (``soft_exact``, then twelve 2-symbol packets at IFO_RANGE 15 starting one
@@ -889,16 +895,16 @@ contents are left out of the listing.
 Mutants
 -------
 
-On the RTL of ``90bf196`` the twelve-channel bench catches 25 of the 30
-mutants over all modules (bar 26) and passes the control group; the row
-``umbriel_pcr12:mutants:all`` of ``signoff/pending`` holds the miss. The
-survivors are the FFT stage-7 saturation and the idle frame-buffer read of
-release 1.1, the tile's instant counter, which is read only after its first
-cycle, the weights' active-tone count of an edge group, and one bit of the
-offset search's first product. The active-tone count sets the diagonal
-load, which changes the weights only where a group's residual is a few LSB,
-as on the estimator unit case ``clean_strong``; no twelve-channel block run
-has such a packet, and one would catch it.
+On the RTL of ``90bf196`` the twelve-channel bench caught 25 of the 30
+mutants over all modules (bar 26), and the row ``umbriel_pcr12:mutants:all``
+of ``signoff/pending`` held the miss. With the run ``clean_strong`` it
+catches 26 of 30, and 14 of 20 in control logic (bar 14), so nothing fails
+under that row any more. The survivors over all modules are the FFT stage-7
+saturation and the idle frame-buffer read of release 1.1, the tile's instant
+counter, which is read only after its first cycle, and one bit of the offset
+search's first product. The weights' active-tone count of a seven-tone group
+is now caught. It shows only where the found offset lies out of reach (see
+The weights' active-tone count, below).
 
 The release run of release 1.1, commit ``02d5c4e`` (record
 ``runs/013_release_1_1.rst``), caught 26 of 30 mutants over all modules and
@@ -970,11 +976,14 @@ The six-lane top
 ~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/umbriel_pcr12.toml --only
-lock,design,bench,coverage,mutants`` runs the nine twelve-channel runs on
+lock,design,bench,coverage,mutants`` runs the ten twelve-channel runs on
 the six-lane top. The draw differs from that of the two-lane block, because
 every lane tile and its units are instances of their own there. The figures
 below are from that command on commit ``6151b78``, with run 018
-(``runs/018_twelve_channel_function.rst``) beside them.
+(``runs/018_twelve_channel_function.rst``) beside them, and from ``make
+function-twelve`` (``--only lock,design,bench,mutants``, no coverage) with
+``clean_strong`` added. That run's bench time was taken on a busy machine,
+where the nine earlier runs took 54.1 s under ``tests/run_bench.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -982,26 +991,32 @@ below are from that command on commit ``6151b78``, with run 018
    * - Figure
      - Run 018
      - ``6151b78``
+     - With ``clean_strong``
      - Bar
    * - Lines
      - 97.7%
      - 97.7%
+     - not run
      - 90%
    * - Branches
      - 96.1%
      - 96.1%
+     - not run
      - 90%
    * - Mutants over all modules
      - 23 of 30
+     - 26 of 30
      - 26 of 30
      - 26
    * - Mutants in control logic
      - 15 of 20
      - 15 of 20
+     - 14 of 20
      - 14
    * - Bench runs, simulation time
      - 8, 32.3 s
      - 9, 34.7 s
+     - 10, 54.0 s
      - 12, 40 s
 
 The run ``capture_edge`` was added for three survivors of run 018. Its case
@@ -1113,6 +1128,65 @@ rules, since its truth files give no model outcome. The capture test sits
 arithmetic that moves B's strength by that much fails the run on a correct
 design, and the case must then be written again. The END hold is tested for one queue entry and channel only, and the
 model's strength is compared only in this case.
+
+The weights' active-tone count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 6 of the draw holds bin 7's active bit at 1 where the weights' walk
+adds bin 6 to the group's count (``rtl/umbriel_est_weights.sv`` line 138,
+the second step of the unrolled walk, ``mutants/mutated.v`` of the sign-off
+run). The count then reads one high only in a group whose bin 6 is active
+and bin 7 is not. The load is ceil(n / 4) LSB at covariance exponent 0, 2
+for both seven and eight tones, and ceil(5n / 2) LSB above it, 18 against
+20. A run shows the mutant only if both of these hold:
+
+* The offset that the search finds is 2 or 7 modulo 8, so that the band
+  edge or DC falls between bins 6 and 7 of a group. After the lag-16
+  estimate only multiples of 8 remain, so a packet within reach of
+  IFO_RANGE never gives such a group, and neither does a clean strong
+  packet at offset 0.
+* That group's covariance exponent is above 0, and one antenna's residual
+  is near zero, so that the 2 LSB count against its diagonal.
+
+Out of reach, the search settles on the best wrong candidate. In the model
+a packet 8 tones high or low gives -2 or +2 at IFO_RANGE 2 to 5, and +2
+leaves the group of bins 48 to 55 without signal. At IFO_RANGE 6 and 7 a
+packet 7.95 tones low gives -6, and group 5 (bins 40 to 47) then has seven
+active bins, five of them with signal.
+
+``clean_strong`` (``tests/cases/tb_12ch/tb_clean_strong``, written by
+``tests/gen_tb_patterns.py --channels 12 clean_strong``) plays one 3-symbol
+QPSK packet on every channel, flat, at -20 dBFS per antenna, with the noise
+at -120 dBFS and the start on instant 40. The testbench writes IFO_RANGE 6
+at instant 4.
+
+* The even channels have no offset. Both LTF symbols are sampled alike and
+  the residual is zero. All 18 of their symbols must be judged, with no
+  wrong sign.
+* The odd channels arrive 7.95 tones low and decode at -6. A carrier at bin
+  44.5, 10 dB below the packet and on antenna 0 alone, raises group 5's
+  exponent to 4, while antenna 1's diagonal holds 1 to 95 LSB against a load
+  of 18. Their truth carries the model's own sign errors, so the scoreboard
+  passes over their signs, and only their soft values are held to the model.
+
+The generator stops unless the model finds 0 and -6 as planned, gets every
+sign of the even channels right, and gives other soft symbols on an odd
+channel when every seven-tone group is loaded as eight tones (channels 5, 7
+and 11).
+
+We applied the mutant by hand to a copy of the RTL outside the repository
+and ran it with ``BENCH_RTL_DIR``. ``clean_strong`` failed, while
+``soft_exact`` and ``one_instant`` passed on the same copy::
+
+    BENCH FAIL clean_strong: soft symbol of channel 5 epoch 1 symbol 0, beat 23: expected 7f7f8192817f7f81, got 7f7f819a817f7f81
+
+A first copy that counted all eight bins of every used group failed all
+three runs, so it was not the mutant of the draw. In ``make
+function-twelve`` the mutant failed ``clean_strong`` with the same line
+(``mutants/runs/6.log``). The run took 3.2 s alone under
+``tests/run_bench.sh``, and 3.7 s with the machine busy. Only the three odd
+channels whose antenna 1 diagonal holds 1 to 4 LSB (5, 7 and 11) show the
+count, and the odd channels' signs are not judged.
 
 The lane tile's own bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
