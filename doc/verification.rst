@@ -1560,7 +1560,8 @@ The sign-off command does not measure the clock trees, the lane capture
 spread or the utilization, so we measure them on the flow's databases and
 judge each figure against the specification's target. ``make
 check-clock-tree STAGE=cts`` reads ``4_cts.odb`` with placement estimates,
-and ``STAGE=route`` reads ``5_route.odb`` with its extracted SPEF. Each
+and ``STAGE=route`` reads the routed database with its extracted SPEF
+(``5_route.odb``, or ``5_3_eco.odb`` on a level with a routed ECO). Each
 corner is timed in a session of its own, because a session with several
 corners mixes the latencies of generated clocks. The figures are defined as
 follows:

@@ -1,5 +1,5 @@
-029 ECO on the routed top
-=========================
+029 ECO on the routed top and whole sign-off
+============================================
 
 The top of run 028 routed clean, but sign-off's slack check missed setup by
 0.009 ns on the restart controller's abort registers into the tiles, and the
@@ -92,10 +92,72 @@ The insertion over both levels is still over its 3.0 ns, now at the
 delayed reciprocal registers, and 8,170 sinks lie over 3.0 ns; it stands in
 ``signoff/pending`` with the lane report's same figure. Every other own
 check of the top passed on this layout: the routed report, utilization,
-the flat timing, scan shift (5,543 bits per chain) and equivalence from
-RTL to the routed netlist.
+the flat timing and scan shift (5,543 bits per chain). The top's own
+equivalence check proves the placed netlist against the RTL, so it does not
+see the ECO; sign-off's ``equiv`` check, which passed in the whole run
+below, compares the final netlist.
 
 Sign-off's slack check on this layout (``signoff run
 signoff/umbriel_pcr12.toml --only slack``) passes 42 of 42 items, with setup
 +0.084 ns and hold +0.054 ns, where run 028 missed setup by 0.009 ns. The
 tiles are timed there through their Liberty views.
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` then ran on a
+clean clone of ``d0638ed``, which adds the twelve-channel bench run
+``clean_strong`` (``doc/verification.rst``). It rebuilt both levels; the
+final DEFs of the tile and the top were identical (md5) to those of the
+working tree above. The run took 115 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS umbriel_lane_tile: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   PASS  slack        42 of 42 items passed, 529 s
+   PASS  gatesim      20 of 20 items passed, 3131 s
+   PASS  mutants      2 of 2 items passed, 3329 s
+   PASS  rtl          7 of 7 items passed, 4682 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS umbriel_pcr12: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The summary of own checks and sign-off runs (``build/signoff/summary.txt``):
+
+.. code-block:: text
+
+   PASS tile-routed-check       PASS top-routed-check
+   PASS tile-floorplan-check    FAIL top-clock-tree
+   PASS tile-utilization        PASS top-utilization
+   PASS tile-views              PASS top-flat-timing-routed
+   PASS tile-equivalence        FAIL top-lane-report
+   PASS signoff umbriel_lane_tile
+                                PASS top-scan-shift
+                                PASS top-equivalence
+                                PASS signoff umbriel_pcr12
+
+The two failures are the core clock's insertion over both levels (3.276 ns
+against 3.0 ns), which stand in ``signoff/pending``, so the target ended in
+an error. The top's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, slow corner, functional mode
+     - +0.084 ns (``log_total_step`` to ``log_determinant[1]``)
+   * - hold, fast corner
+     - +0.054 ns (``u_front.cov_word[32]`` to the covariance memory)
+   * - power on the workload, typical corner
+     - 295.6 mW
+   * - static drop, VDD and VSS
+     - 1.51 mV and 1.38 mV (limit 2%)
+   * - lines and branches, twelve-channel bench
+     - 97.6% and 95.8%
+   * - mutants over all modules and in control logic
+     - 26 of 30 and 14 of 20 (bars 26 and 14)
+
+``rtl`` compared 1,446 of 56,020 points by 20,000 random cycles rather than
+by proof, all of them at the synchronizer's per-channel arrays and the
+stream-state memory, which the configuration lists as retimed. ``make
+top-equivalence`` proves the placed top against its RTL.

@@ -635,3 +635,12 @@ setup and the fast corner for hold; DRC there is the kit's deck.
        their tracks)
      - 0 (router)
      - 2,283,664 (top's own cells at the floorplan)
+   * - 029 ECO on the routed top, whole ``make signoff``
+     - ``d0638ed``
+     - GDS at both levels; SIGNOFF PASS at both (tile 28 checks, top 30)
+     - +0.084 (top, sign-off)
+     - 0
+     - +0.054 (top, sign-off)
+     - unchanged from 028
+     - 0 (router and the kit's deck)
+     - 2,877,080 (top, sign-off's cell area)

@@ -27,19 +27,19 @@ umbriel_pcr,synth_cells,142645
 umbriel_pcr,timed_endpoints,101794
 umbriel_pcr,wire_length_um,7.64816e+06
 umbriel_pcr12,bench_symbol_cycles,6383
-umbriel_pcr12,cell_area_um2,2.87414e+06
+umbriel_pcr12,cell_area_um2,2.87708e+06
 umbriel_pcr12,core_area_um2,1.16902e+07
 umbriel_pcr12,die_area_um2,1.1839e+07
-umbriel_pcr12,excepted_endpoints,592
+umbriel_pcr12,excepted_endpoints,296
 umbriel_pcr12,exceptions,10
-umbriel_pcr12,hold_slack_ns,0.091205
+umbriel_pcr12,hold_slack_ns,0.054164
 umbriel_pcr12,max_delays_ns,7.8125
 umbriel_pcr12,period_ns,7.8125
-umbriel_pcr12,power_mw,291.975
-umbriel_pcr12,setup_slack_ns,-0.355135
-umbriel_pcr12,synth_cells,139195
-umbriel_pcr12,timed_endpoints,107018
-umbriel_pcr12,wire_length_um,1.14995e+07
+umbriel_pcr12,power_mw,295.581
+umbriel_pcr12,setup_slack_ns,0.083975
+umbriel_pcr12,synth_cells,140718
+umbriel_pcr12,timed_endpoints,106819
+umbriel_pcr12,wire_length_um,1.13752e+07
 umbriel_pcr_eco,bench_symbol_cycles,2916
 umbriel_pcr_eco,cell_area_um2,2.77626e+06
 umbriel_pcr_eco,core_area_um2,5.35044e+06
