@@ -103,6 +103,17 @@ instant in the built block.
 A sender's sample clock may be up to 40 ppm off the front end's (20 ppm at
 each end, as the standard asks).
 
+The block takes its instants from the rounds and has no timer of its own at
+``core_clk`` / 96. A front end whose instant rate is fast against
+``core_clk`` / 96 by a fraction f shortens the 35 lane cycles of the round
+rule below to 89.6 / (1 + f) core cycles, which keeps the 88-cycle tick
+spacing while it is at least 89 cycles, up to f = 0.67% (6,700 ppm). The
+symbol period shrinks to 15,360 / (1 + f) core cycles, which stays above the
+worst measured symbol time of 11,303 cycles at twelve channels up to 35%, so
+the tick spacing binds. The front ends may therefore be up to 6,700 ppm fast
+against ``core_clk`` / 96, and a slow front end only widens both margins.
+This offset is derived and was not simulated.
+
 Idle lane cycles may fall between the words of a round, but the rounds of
 each lane must end at least 35 lane cycles (700 ns) apart at the pins. A
 detector lane takes 85 core cycles from an instant tick to its second
@@ -275,7 +286,8 @@ packet, and PACKET_END and RELEASE have ``count`` = 1 and one data word.
    * - [31:28]
      - Opcode
    * - [27:24]
-     - 0
+     - Reserved, sent as 0. The block ignores them, so a command with any of
+       these bits set is executed as if they were 0
    * - [23:16]
      - Register address, or channel for PACKET_END and RELEASE
    * - [15:8]
@@ -408,8 +420,10 @@ down no instant comes, and the units keep the old values until one does.
      - SYMBOL_LIMIT
      - 0x7FF
      - [10:0] data symbols after which a packet ends if no PACKET_END has
-       arrived for it, 1 to 2,047. 0 must not be written. A limit at or
-       below a packet's issued symbols ends it at once
+       arrived for it. A limit at or below a packet's issued symbols ends it
+       at once. A WRITE of 0 gets an ACK and reads back 0. Every packet then
+       ends as soon as it is opened, with an ENDED event that reports 0
+       symbols, and sends no FEC packet
    * - 0x06
      - WINDOW_ADVANCE
      - 4
@@ -540,16 +554,40 @@ antenna's gain index included (about 30.2 for a clean STF at -20 dBFS per
 antenna and index 0, where dBFS is the mean power of the complex samples
 against 2048 squared). The epoch field of DETECT and RESTART is the new
 packet's epoch. DETECT and RESTART packets leave in the order in which their
-flags were accepted. Responses leave in command order. The order between a
-response and a detection, restart or lane event is free. LANE_STATUS events
-report a lane's state rather than every change, so a lane that is reset
-several times while the event stream is stalled reports one down and one up
-event.
+flags were accepted, and one lane's LANE_STATUS events leave in the order in
+which they were queued. Responses leave in command order. Every other order
+is free: between a response and any other event, between the two lanes'
+LANE_STATUS events, and between LANE_STATUS and DETECT, RESTART, ENDED or
+LANE_ABORT. A lane reset's LANE_ABORT events can leave before the lane's down
+report, and after a long stall a DETECT can leave between a lane's down and
+up reports. The MAC must therefore not infer a lane's state at the time of
+another event from where the lane's reports fall among the other events. The
+lane's last LANE_STATUS event gives its state.
+
+LANE_STATUS events report a lane's state rather than every change. No report
+is queued while the event stream holds a word at the pins that was not taken,
+and until then a lane keeps only its present state and whether it has passed
+through the other state since its last queued report. When the stream runs
+again, a lane that passed through the other state reports it, and then its
+present state if that differs. A lane that is reset several times during a
+stall therefore sends at most two reports after its last queued one, and the
+queued reports are the word at the pins and at most two behind it. For
+example, a lane whose down is at the pins and that goes up and down again
+reports down, up, down, while a lane that last reported up and goes down, up
+and down behind the other lane's report reports one down.
 
 Noise weaker than one LSB (such as -75 dBFS), a packet's data and the
-window across a packet's end can also be flagged. Such a flag opens a packet that ends with
-LANE_ABORT reason 3 at its timing burst (see Packets and epochs), and until
-then the channel flags only a packet that is stronger by the capture margin.
+window across a packet's end can also be flagged. Such a flag opens a packet
+that ends with LANE_ABORT reason 3 once its timing burst has been read, at
+least 663 instants after the flag's start (see Packets and epochs). Until
+then the channel flags only a packet whose strength is over the open packet's
+reference by more than CAPTURE_MARGIN. The reference is the peak strength
+over the instants that qualified since the flag, frozen 640 instants after
+the flag's start. For a flag on the window across a packet's end it is the
+strength of that packet's tail, which is the packet's own power. Another
+packet that starts in that time needs CAPTURE_MARGIN over that strength to be
+flagged before the abort, and a packet at the same power is not flagged while
+the false packet is open.
 
 No event is dropped. A stalled event stream stalls the sources, and a full
 event queue in the restart controller (2 x ``LANES`` entries, for DETECT,
