@@ -273,6 +273,65 @@ module round_assembler_tb;
   int case_first;
   int case_events;
 
+  // STALLED LANE CHANGES
+  // Expected reports after the last queued one of a lane whose last queued
+  // report was last_up and which then took the given states: the other state
+  // if the lane passed through it, then the present state if that differs.
+  typedef int report_list_t [$];
+
+  function automatic report_list_t fold_rule(int lane, bit last_up, bit states[$]);
+    report_list_t reports;
+    bit           passed;
+
+    passed = 1'b0;
+    foreach (states[index]) begin
+      if (states[index] != last_up) passed = 1'b1;
+    end
+    if (passed) reports.push_back((last_up ? 2 : 1) * 2 + lane);
+    if (passed && states[$] == last_up) reports.push_back((last_up ? 1 : 2) * 2 + lane);
+    return reports;
+  endfunction
+
+  task automatic set_lane(int lane, bit up);
+    if (lane == 0) begin
+      cap0_lane_up <= up;
+    end else begin
+      cap1_lane_up <= up;
+    end
+  endtask
+
+  // Both lanes up and the stream running on entry. The pin lane goes down,
+  // which reaches the pins, then the other changes follow with the stream
+  // stalled. Both lanes are up again on return.
+  task automatic stalled_case(string name, int pin_lane, int lane, int changes, int expected[$]);
+    bit           states [$];
+    bit           last_up;
+    report_list_t wanted;
+    int           first;
+
+    first = events.size();
+    event_hold = 1'b1;
+    repeat (20) @(posedge clk);
+    set_lane(pin_lane, 1'b0);
+    repeat (30) @(posedge clk);
+    last_up = lane != pin_lane;
+    for (int change = 0; change < changes; change++) begin
+      states.push_back(change % 2 == 0 ? !last_up : last_up);
+      set_lane(lane, states[$]);
+      repeat (30) @(posedge clk);
+    end
+    check($sformatf("%s: no lane event taken while the stream is stalled", name), events.size() == first);
+    wanted = fold_rule(lane, last_up, states);
+    wanted.push_front(4 + pin_lane);
+    check($sformatf("%s: stated rule gives %p", name, expected), wanted == expected);
+    event_hold = 1'b0;
+    repeat (40) @(posedge clk);
+    check($sformatf("%s: reports after the stall", name), events_are(first, expected));
+    set_lane(0, 1'b1);
+    set_lane(1, 1'b1);
+    repeat (60) @(posedge clk);
+  endtask
+
   // Core reset with both lanes down and nothing queued, so that a case starts
   // from the reset values and its first round is three instants away.
   task automatic fresh_start();
@@ -490,6 +549,13 @@ module round_assembler_tb;
     event_hold = 1'b0;
     repeat (40) @(posedge clk);
     check("four resets of lane 1 while the stream is stalled: one down and one up", events_are(11, '{5, 3}));
+
+    // Codes 3 and 5 are up and down of lane 1, 4 is down of lane 0
+    stalled_case("lane 1 down at the pins, then up and down", 1, 1, 2, '{5, 3, 5});
+    stalled_case("lane 1 down at the pins, then up, down, up and down", 1, 1, 4, '{5, 3, 5});
+    stalled_case("lane 1 down at the pins, then up, down and up", 1, 1, 3, '{5, 3});
+    stalled_case("lane 0 down at the pins, lane 1 down, up and down", 0, 1, 3, '{4, 5});
+    stalled_case("lane 0 down at the pins, lane 1 down and up", 0, 1, 2, '{4, 5, 3});
 
     // A whole round of lane 0 lost to skew counts once and sends code 3 for
     // lane 0. A clear keeps the arrival difference.
