@@ -567,6 +567,26 @@ module cmd_parser_tb;
     directed("WRITE 0x09", '{header(CMD_WRITE, 9, 8'h29, 1), 1}, EVT_ERROR, 0, ERR_ADDRESS);
     directed("WRITE 0x0A", '{header(CMD_WRITE, 10, 8'h2A, 1), 1}, EVT_ERROR, 0, ERR_ADDRESS);
 
+    // SYMBOL_LIMIT 0 is taken like any other value
+    directed("WRITE 0 to SYMBOL_LIMIT", '{header(CMD_WRITE, 5, 8'h2B, 1), 32'h0}, EVT_ACK, 0, 8'd0);
+    directed("READ SYMBOL_LIMIT after 0", '{header(CMD_READ, 5, 8'h2C, 1)}, EVT_READ_DATA, 1, 8'd0);
+    check(last_packet[1] == 32'h0, $sformatf("SYMBOL_LIMIT read as %h after a write of 0", last_packet[1]));
+    repeat (300) @(posedge clk);
+    check(cfg_symbol_limit == 11'd0, $sformatf("symbol limit %h at the units after a write of 0", cfg_symbol_limit));
+    directed("WRITE 0x7FF to SYMBOL_LIMIT", '{header(CMD_WRITE, 5, 8'h2D, 1), 32'h7FF}, EVT_ACK, 0, 8'd0);
+
+    // Header bits [27:24] are ignored. The PACKET_END's header bits differ
+    // from the epoch in its data word, which decides the response.
+    directed("WRITE 0x07 with header bits [27:24] at 0xF",
+             '{header(CMD_WRITE, 7, 8'h2E, 1) | 32'h0F00_0000, 32'h0000_0055}, EVT_ACK, 0, 8'd0);
+    directed("READ 0x07 with header bits [27:24] at 0xA",
+             '{header(CMD_READ, 7, 8'h2F, 1) | 32'h0A00_0000}, EVT_READ_DATA, 1, 8'd0);
+    check(last_packet[1] == 32'h0000_0055, $sformatf("SOFT_SCALE read as %h", last_packet[1]));
+    directed("PACKET_END with header bits [27:24] at 0x5",
+             '{header(CMD_PACKET_END, 3, 8'h30, 1) | 32'h0500_0000, {5'd0, current_epoch(3), 13'd0, 11'd20}},
+             EVT_ACK, 0, 8'd0);
+    directed("WRITE 0x07 back to 0x40", '{header(CMD_WRITE, 7, 8'h3F, 1), 32'h0000_0040}, EVT_ACK, 0, 8'd0);
+
     // A write reaches the configuration outputs only at an instant.
     ticks_on = 1'b0;
     repeat (200) @(posedge clk);
