@@ -714,6 +714,18 @@ module restart_ctrl_tb;
       cfg_channel_enable[1] = 1'b1;
     end
 
+    // Symbol limit 0: the packet ends as soon as it opens
+    cfg_symbol_limit = 11'd0;
+    first = events.size();
+    aborts = abort_cycle.size();
+    flag(0, 1, 1'b0, 8'd116, 16'd100);
+    idle(3);
+    check("limit 0: DETECT then ENDED of its epoch with 0 symbols, and no abort",
+          events.size() == first + 2 && event_is(first, EVT_DETECT, 1, int'(events[first].epoch))
+          && event_is(first + 1, EVT_ENDED, 1, int'(events[first].epoch)) && events[first + 1].field[10:0] == 11'd0
+          && abort_cycle.size() == aborts && state_of(1) == CHAN_ENDED);
+    cfg_symbol_limit = 11'h7FF;
+
     // EVENT STALL AT THE EDGE OF THE STATED RANGE
     // With the event stream stalled and the queue empty, one flag on every
     // channel is taken in the cycle offered and loads its pointer in the
