@@ -1532,15 +1532,16 @@ figures, by reasoning with no simulation.
        settles neither case, so a scoreboard written from it expects one
        down in both.
      - low
-     - Open. The interface should state the rule that the runs show: after
-       the last report taken from the round assembler, a lane that passed
-       through the other state reports it, and then its present state if
-       that differs, so at most two reports per lane follow the one at the
-       pins.
-     - Copy of the round assembler bench, cases down-up-down and
-       down-up-down-up-down with lane 1's report at the pins (5, 3, 5) and
-       down-up-down behind lane 0's report (4, 5). Adding these cases to the
-       bench with the stated rule would cover the fix.
+     - The interface states the rule: after a lane's last queued report, a
+       lane that passed through the other state reports it, and then its
+       present state if that differs. No report is queued while the stream
+       holds a word at the pins, and at most two queued reports wait behind
+       that word.
+     - ``run_round_assembler.sh``: five stalled cases (down-up-down and
+       down-up-down-up-down behind lane 1's report, 5, 3, 5; down-up-down
+       and down-up behind lane 0's report, 4, 5 and 4, 5, 3; down-up-down-up
+       behind lane 1's, 5, 3), each checked against the rule and against the
+       port. The depth behind the pins is reasoned from the RTL.
    * - R12-4
      - The lanes' reports are not kept in time order. Lane 1's up waits
        behind its own down at the pins, lane 0 is reset later, and the stream
@@ -1552,15 +1553,15 @@ figures, by reasoning with no simulation.
        a stall longer than the 33 instants after the resume, a DETECT on
        that lane can leave between its down and its up.
      - low
-     - Open. The interface should say that the order between the lanes'
-       reports, and between LANE_STATUS and DETECT, RESTART, ENDED and
-       LANE_ABORT, is free, so that a MAC does not take a lane's state from
-       the position of its reports.
-     - The two-lane order was run on the copy of the round assembler bench.
-       The order against the restart controller's events is reasoned only. A
-       block run that holds the event stream across a lane reset and a
-       resume of more than 33 instants, with a preamble on that lane, would
-       test it.
+     - The interface states that these orders are free, that one lane's
+       reports keep their own order, and that the MAC must take a lane's
+       state from its last LANE_STATUS event and not from where its reports
+       fall among other events.
+     - The two-lane order is in ``run_round_assembler.sh`` (stalled changes
+       of both lanes). The order against the restart controller's events is
+       reasoned from the RTL (the event port's round robin). A block run that
+       holds the event stream across a lane reset and a resume of more than
+       33 instants, with a preamble on that lane, would test it.
    * - R12-5
      - A code 3 event raised while lane 1's down is at the pins and its up
        and lane 0's down and up are pending, and both lanes going down in
@@ -1615,21 +1616,32 @@ figures, by reasoning with no simulation.
        aborts, so B is lost with no event that names it. The interface says
        "stronger by the capture margin" without saying stronger than what.
      - medium
-     - Open. The interface should state the reference of a false flag and the
-       window, so that the MAC knows that a packet within about 663 instants
-       of a false flag needs CAPTURE_MARGIN over the flag's strength. The
-       rate of such flags is not known.
-     - Reasoned only. A block case with A ending under a flag on its last
-       window and B at A's power 300 instants later would test it.
+     - The interface states the reference (the peak strength over qualified
+       instants since the flag, frozen 640 instants after its start, so the
+       tail's strength for this flag), that the channel stays open until
+       LANE_ABORT reason 3 at least 663 instants after the flag's start, and
+       that a packet in that time needs CAPTURE_MARGIN over that strength.
+       The rate of such flags is not known.
+     - Reasoned from the RTL (the lane decision's reference and freeze age)
+       and the specification's timing burst (456 + 208 - 1 = 663). A block
+       case with A ending under a flag on its last window and B at A's power
+       300 instants later would test it.
    * - R12-9
      - Values that the interface forbids or leaves open have no outcome at
        the ports: a WRITE of 0 to SYMBOL_LIMIT (ACK or ERROR 3, and what a
        packet then does), and a command header with [27:24] not 0. A
        verifier's random command test writes both.
      - low
-     - Open. The interface should give the response and the effect of each,
-       or have the parser answer them with an error.
-     - None yet. A command parser unit case for each would cover the fix.
+     - The interface states both. A WRITE of 0 gets an ACK and reads back 0,
+       and every packet then ends as soon as it opens, with ENDED reporting 0
+       symbols and no FEC packet. Header bits [27:24] are ignored, and the
+       command is executed as if they were 0. The parser accepts both
+       without an error, so a limit of 0 silently stops every delivery.
+     - ``run_cmd_parser.sh`` (WRITE and READ of 0 at SYMBOL_LIMIT, the value
+       at the units, and WRITE, READ and PACKET_END with [27:24] set) and
+       ``run_restart_ctrl.sh`` (DETECT then ENDED with 0 symbols at limit 0).
+       That no FEC packet follows is reasoned from the synchronizer, which
+       seeks data windows only for an open channel.
    * - R12-10
      - The interface bounds a sender's sample clock against the front end's
        (40 ppm), but not the front ends' instant rate against ``core_clk`` /
@@ -1639,11 +1651,14 @@ figures, by reasoning with no simulation.
        bound at twelve channels without its margin, so a front end 100 ppm
        fast (a symbol every 15,358.5 core cycles) has no stated outcome.
      - low
-     - Open. The interface should give the allowed offset between the front
-       ends and ``core_clk`` / 96. The tick rule keeps its margin at that
-       offset (35 lane cycles are 89.6 core cycles).
-     - None. The sustained run of R11-8 with the front ends' rate offset
-       would cover it.
+     - The interface allows the front ends up to 6,700 ppm fast against
+       ``core_clk`` / 96, and a slow front end only widens the margins. 35
+       lane cycles stay at least 89 core cycles, which the 88-cycle tick
+       spacing needs, up to 0.67%, and the symbol period stays above the
+       worst measured 11,303 cycles at twelve channels up to 35%.
+     - Derived from the documents' margins. No run at an offset. The
+       sustained run of R11-8 with the front ends' rate offset would cover
+       it.
    * - R12-11
      - The other added statements were recomputed: the strength of a clean
        STF at -20 dBFS per antenna and gain index 0, the 35-lane-cycle rule
