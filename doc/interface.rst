@@ -420,10 +420,11 @@ down no instant comes, and the units keep the old values until one does.
      - SYMBOL_LIMIT
      - 0x7FF
      - [10:0] data symbols after which a packet ends if no PACKET_END has
-       arrived for it. A limit at or below a packet's issued symbols ends it
-       at once. A WRITE of 0 gets an ACK and reads back 0. Every packet then
-       ends as soon as it is opened, with an ENDED event that reports 0
-       symbols, and sends no FEC packet
+       arrived for it, 1 to 2,047. 0 must not be written. A limit at or
+       below a packet's issued symbols ends it at once. A WRITE of 0 still
+       gets an ACK and reads back 0, and every packet then ends as soon as
+       it is opened, with an ENDED event that reports 0 symbols, and sends
+       no FEC packet
    * - 0x06
      - WINDOW_ADVANCE
      - 4
