@@ -340,6 +340,97 @@ symbols must be decoded. In ``step_in_preamble`` the gain index rises by
 one 15 instants after a preamble's start, and the packet must be detected
 once, with no RESTART.
 
+Three more runs at four channels play one case of ``model/gen_cases.py``
+each, written for faults at low input levels and in the refill hold:
+
+* ``low_level`` has one 4-symbol packet a channel on a flat channel at gain
+  index 0, at -40, -42, -44 and -46 dBFS per antenna with the noise 20 dB
+  below (1 to 2 LSB rms), offsets within 20 kHz and start fractions of 0.17
+  to 0.28. Every data symbol must be delivered and judged, with at most one
+  wrong sign, which is the scoreboard's bound above 15 dB SINR. We keep that
+  bound because a sound receiver gets every sign right at 20 dB per
+  antenna (the reference receiver with ideal timing makes no error on the
+  case), so a single wrong sign can only be an isolated error. On the RTL
+  of ``edb3ead`` channels 2 and 3 get 16 to 21 and 4 to 10 signs wrong per
+  symbol, and the run is a listed miss::
+
+      BENCH FAIL low_level: channel 2 epoch 1 symbol 0: 21 of 192 hard decisions wrong at 20 dB SINR
+
+* ``dip_phantom`` plays a packet at 21 dB SNR, -33 dBFS and +26.7 kHz,
+  starting 0.2 of an instant after a sample, on channel 2. Lane 1 is reset
+  from the gap after the round 544 instants after its first instant until
+  word 0 of the third round after that. The sums refill from the round 548
+  instants after the first instant, about 549 instants into the STF, and
+  the first judged window lies in the sign-change dip. The
+  packet was flagged at its start and must not be flagged again (the
+  scoreboard's allowance for a flag on the rest of a cut STF is turned off),
+  and a packet of the same strength 30 instants after its end must be
+  flagged. ``+dip_reset_after=N`` moves the reset, and ``+dip_refill=round``
+  or ``+dip_refill=core`` puts a round with word 1 left out on lane 1 or a
+  core reset of three instants in its place.
+* ``late_half`` leaves word 1 out of lane 0's round at instant 100, which
+  loses the round and refills the sums. A packet at 20 dB SNR, -24 dBFS and
+  +29.5 kHz follows on channel 0, its first STF sample 0.51 of an instant
+  after instant 120, with noise at -44 dBFS. The block then numbers its
+  instants exactly one behind the stimulus, so the flag's start is held to
+  the start tolerance of 24 instants, and both data symbols must be
+  delivered. ``+late_half_gap=N`` moves the lost round to N instants before
+  the packet's first instant.
+
+``dip_phantom`` and ``late_half`` pass on the RTL of ``edb3ead``, so they
+are not listed as misses. We could not make either fail there. The sweeps
+below played scratch copies of the two cases with the packet and the noise
+drawn from other seeds, and none of their runs failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - Conditions
+     - Runs, all passed
+   * - ``dip_phantom``
+     - lane reset after the round 530 to 604 instants into the STF, in
+       steps of 2, on the committed case
+     - 38
+   * - ``dip_phantom``
+     - lane reset, lost round and core reset 540 to 600 instants into the
+       STF in steps of 4, on 8, 4 and 4 other seeds
+     - 128, 64, 64
+   * - ``dip_phantom``
+     - lane reset 540 to 600 instants into the STF at twelve channels
+     - 16
+   * - ``late_half``
+     - lost round 14 to 40 instants before the packet, on the committed case
+     - 27
+   * - ``late_half``
+     - 12 seeds, start fractions 0.42, 0.47, 0.51 and 0.52, 20, 23 and 26 dB
+       SNR, lost round 20 and 21 instants before the packet
+     - 288
+   * - ``late_half``
+     - the same at twelve channels on 6 seeds
+     - 144
+
+The detector model agrees. Run from a refill on the same scenes, it flags
+no preamble twice for refills 540 to 603 instants into the STF (43 seeds),
+and it flags every preamble whose first instant lies 20 or 21 instants
+after a refill (41 seeds, the fractions and SNRs above). In none of 896
+scenes at start fractions 0.40 to 0.54, 20 to 26 dB and +29.5 or -29.5 kHz
+does an instant qualify before the filter's full alignment, and the loss
+needs such a match on the filter path alone. In the model's trace of the
+committed ``dip_phantom`` scene, and with the start fraction changed to 0.5
+and 0.8, the lag-16 test fails on every window from the first judged one
+to instant 590 of the STF and passes at 591, so the periodic run of
+HOLD_RUN instants that a second flag needs does not form. Each check was seen to fail on a scratch copy of
+``umbriel_lane_decision.sv``: with every watched match taken as new,
+``dip_phantom`` fails with::
+
+    BENCH FAIL dip_phantom: DETECT on channel 2 with start field 178, 592 instants after the start of the packet at 901, which was on air at the refill
+
+and with none taken as new, ``late_half`` fails with::
+
+    BENCH FAIL late_half: packet on channel 0 at instant 121, 21 instants after the round lost at 100, was not flagged
+
 Runs that fail on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -351,8 +442,9 @@ LANE_STATUS checked, which read ``01000000`` on RTL 1.0 (R7-8).
 ``lane0_reset`` and ``lane1_reset`` now check all four fields after each
 reset and pass.
 
-The lists are empty for both sizes. They held two runs until the capture
-stopped its dropped-word count at 255 (``74310fa``):
+The four-channel list holds ``second_match`` and ``low_level`` (see above),
+and the twelve-channel list is empty. Both lists held two other runs until
+the capture stopped its dropped-word count at 255 (``74310fa``):
 
 * ``dropped_count`` read 0xB0 at both sizes, which is (600 - 512) x 2 = 176,
   as a count that wraps at 512 words per lane before it reaches the core

@@ -144,6 +144,65 @@ def case_step_in_preamble(channels):
                     gain_steps=[step], seed=71, channels=channels)
 
 
+# One packet a channel at full front-end gain (gain index 0), -40 to -46 dBFS
+# per antenna with the noise 20 dB below, so 1 to 2 LSB rms. The testbench
+# allows one wrong sign per data symbol. At 20 dB per antenna a sound
+# receiver gets every sign right (the reference receiver with ideal timing
+# makes no error on this case), so one wrong sign can only be an isolated
+# error, and more show a fault of the chain.
+LOW_LEVELS_DB = [-40.0, -42.0, -44.0, -46.0]
+
+
+def case_low_level(channels):
+    packets = []
+    noise = []
+    for channel in range(channels):
+        rng = np.random.default_rng(7100 + channel)
+        power_db = LOW_LEVELS_DB[channel % len(LOW_LEVELS_DB)]
+        noise.append(power_db - 20.0)
+        packets.append(mr.Packet(channel=channel, start=40 + 4 * channel + rng.uniform(0, 1), power_db=power_db,
+                                 symbols=4, cfo_hz=rng.uniform(-20e3, 20e3), seed=7200 + channel))
+    instants = max(packet.last_instant() for packet in packets) + 25
+    return mr.Scene(instants=instants, packets=packets, noise_db=noise, seed=73, channels=channels)
+
+
+# Channel 2: A at 21 dB SNR and -33 dBFS, +26.7 kHz, starting 0.2 of an
+# instant after a sample, for a refill near its sign-change dip, then B of the
+# same strength 30 instants after A's end. The other channels' packets end
+# about 280 instants before A's sign change. The testbench places the refill,
+# checks that A is not flagged again and that B is flagged.
+DIP_START = 900.2
+DIP_LEVEL_DB = -33.0
+DIP_SNR_DB = 21.0
+
+
+def case_dip_phantom(channels):
+    noise = [DIP_LEVEL_DB - DIP_SNR_DB] * channels
+    packets = [mr.Packet(channel=channel, start=16 + 20 * channel, power_db=DIP_LEVEL_DB, symbols=1,
+                         cfo_hz=2e3 * (channel - 1.5), seed=7300 + channel)
+               for channel in range(channels) if channel != 2]
+    first = mr.Packet(channel=2, start=DIP_START, power_db=DIP_LEVEL_DB, symbols=1, cfo_hz=26.7e3, seed=7310,
+                      label="A")
+    second = mr.Packet(channel=2, start=first.last_instant() + 31, power_db=DIP_LEVEL_DB, symbols=1,
+                       cfo_hz=26.7e3, seed=7311, label="B")
+    packets += [first, second]
+    return mr.Scene(instants=second.last_instant() + 25, packets=packets, noise_db=noise, seed=74,
+                    channels=channels)
+
+
+# Channel 0: one packet at 20 dB SNR and -24 dBFS, +29.5 kHz, whose first STF
+# sample lies 0.51 of an instant after instant 120, 20 instants after the
+# round that the testbench loses at instant 100. It must be flagged with its
+# start within the testbench's tolerance of 24 instants.
+LATE_HALF_START = 120.51
+
+
+def case_late_half(channels):
+    packet = mr.Packet(channel=0, start=LATE_HALF_START, power_db=-24.0, symbols=2, cfo_hz=29.5e3, seed=7400)
+    return mr.Scene(instants=packet.last_instant() + 25, packets=[packet], noise_db=[-44.0] * channels, seed=75,
+                    channels=channels)
+
+
 # The smallest size, LANES = 2, has the four channels that the larger cases use.
 MIN_CHANNELS = 4
 CASES = {
@@ -168,6 +227,17 @@ CASES = {
     "step_in_preamble": (case_step_in_preamble,
                          "Channel 0: one packet at 22 dB SNR whose gain index rises by one 15 instants after "
                          "its start, so that the flag's window lies across the step; one detection."),
+    "low_level": (case_low_level,
+                  "One 4-symbol packet a channel at gain index 0, -40, -42, -44 and -46 dBFS per antenna, 20 dB "
+                  "SNR, offsets within 20 kHz and random start fractions; at most one wrong sign per data symbol, "
+                  "since a sound receiver makes none at this SNR."),
+    "dip_phantom": (case_dip_phantom,
+                    "Channel 2: A at 21 dB SNR, -33 dBFS and +26.7 kHz starting 0.2 of an instant after a sample, "
+                    "then B of the same strength 30 instants after A's end; the other channels' packets end "
+                    "about 280 instants before A's sign change."),
+    "late_half": (case_late_half,
+                  "Channel 0: one packet at 20 dB SNR, -24 dBFS and +29.5 kHz whose first STF sample lies 0.51 of "
+                  "an instant after instant 120; noise at -44 dBFS on every channel."),
 }
 
 

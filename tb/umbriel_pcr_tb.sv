@@ -133,11 +133,16 @@ module umbriel_pcr_tb;
   localparam int STEADY_SKEW_ROUNDS = 100;
   localparam real SKEW_DELAY_NS     = 400.0;
   localparam real SKEW_LANE0_LAG_NS = 20.0;     // lane 0's round start after its instant, at most
+  localparam int DIP_CHANNEL       = 2;
+  localparam int DIP_RESET_AFTER   = 544;    // round after which lane 1 goes down, from the first STF instant
+  localparam int DIP_RESET_ROUNDS  = 3;      // rounds from that one to the release
+  localparam int LATE_HALF_GAP     = 21;     // lost round to the packet's first instant
 
   // CORE CLOCK
   real    period_ns = 7.8125;
   longint watchdog_cycles = 64'd3_000_000;
   string  test_name;
+  string  dip_refill = "lane";                   // lane, round or core
   int     lane_up_initial [2] = '{default: 0};
   bit     skew_from_plusarg = 1'b0;
   int     skew_count_final = -1;                 // exact count at the end, where a run knows it
@@ -289,6 +294,9 @@ module umbriel_pcr_tb;
       end
       "step_in_preamble": begin
         play("tb_step_in_preamble", '{"step_in_preamble"});
+      end
+      "low_level", "dip_phantom", "late_half": begin
+        play({"tb_", test_name}, '{test_name});
       end
       "resets": begin
         play("tb_waves3", '{"tb_waves3"});
@@ -619,6 +627,35 @@ module umbriel_pcr_tb;
       "capture_edge": begin
         drain_instants = 40;
       end
+      "dip_phantom": begin
+        // Lane 1 goes down in the gap after a round DIP_RESET_AFTER instants
+        // into channel 2's first preamble, so that the first window judged
+        // after the refill lies in its sign-change dip. That preamble must
+        // not be flagged again, and the next packet on the channel must be.
+        // A plusarg moves the reset or replaces it with a lost round or a
+        // core reset.
+        lane_abort_allowed = 1'b1;
+        lane_abort_reason = 1;
+        redetect_allowed = 1'b0;
+        reset_at = DIP_RESET_AFTER;
+        void'($value$plusargs("dip_reset_after=%d", reset_at));
+        void'($value$plusargs("dip_refill=%s", dip_refill));
+        reset_at += pkt_start[first_packet_of(DIP_CHANNEL)];
+        case (dip_refill)
+          "round": begin
+            lane_abort_reason = 2;
+            add_disruption(DISRUPT_ROUND, reset_at, reset_at, 1);
+          end
+          "core":  add_disruption(DISRUPT_CORE, reset_at, reset_at + DIP_RESET_ROUNDS, 0);
+          default: add_disruption(DISRUPT_LANE, reset_at, reset_at + DIP_RESET_ROUNDS, DIP_RESET_ROUNDS - 1);
+        endcase
+      end
+      "late_half": begin
+        reset_at = LATE_HALF_GAP;
+        void'($value$plusargs("late_half_gap=%d", reset_at));
+        reset_at = pkt_start[0] - reset_at;
+        add_disruption(DISRUPT_ROUND, reset_at, reset_at, 1);
+      end
       "config_framing": begin
         // The configuration traffic runs in the first wave and the lost
         // rounds come in the second wave's data, after which no packet
@@ -662,6 +699,8 @@ module umbriel_pcr_tb;
       "one_instant":      run_one_instant();
       "clean_strong":     run_clean_strong();
       "capture_edge":     run_end_hold();
+      "dip_phantom":      run_dip_reset();
+      "late_half":        run_omitted_word();
       "dropped_count":    run_dropped_count();
       "config_traffic":   run_config_traffic();
       "config_framing": begin
@@ -710,7 +749,13 @@ module umbriel_pcr_tb;
       "clean_strong": begin
         check_clean_strong();
       end
-      "lane0_reset", "lane1_reset", "resets": begin
+      "low_level": begin
+        check_low_level();
+      end
+      "late_half": begin
+        check_late_half();
+      end
+      "lane0_reset", "lane1_reset", "resets", "dip_phantom": begin
         // A core reset brings every lane up once more
         for (int lane = 0; lane < 2; lane++) begin
           int resets;
@@ -941,6 +986,75 @@ module umbriel_pcr_tb;
     cycles(2000);
     expect_lane_status(32'hFFFF_FFFF, 32'h0000_0000);
   endtask
+
+  // REFILL NEAR THE SIGN CHANGE
+  // Lane 1 goes down in the gap after a round and comes back on word 0 of
+  // the round DIP_RESET_ROUNDS later. In place of the lane reset, lane 1 can
+  // leave word 1 out of that round, or the core can be reset for
+  // DIP_RESET_ROUNDS instants.
+  task automatic run_dip_reset();
+    if (disrupt_kind[0] == DISRUPT_ROUND) begin
+      omit_round[1] = disrupt_from[0];
+      omit_word[1] = 1;
+      wait_instant(disrupt_from[0]);
+      begin_disruption(disrupt_min_lost[0], 1'b0);
+      return;
+    end
+    if (disrupt_kind[0] == DISRUPT_CORE) begin
+      wait_instant(disrupt_from[0]);
+      pulse_core_reset_cycles(DIP_RESET_ROUNDS * INSTANT_CYCLES);
+      return;
+    end
+    lane_reset_instant[1][0] = disrupt_from[0];
+    lane_reset_word[1][0] = channels;
+    lane_release_instant[1][0] = disrupt_to[0];
+    lane_release_word[1][0] = 0;
+    lane_reset_count[1] = 1;
+    allow_resume_loss();
+    wait_instant(disrupt_from[0]);
+    begin_disruption(disrupt_min_lost[0], 1'b0);
+    while (lane_resets_done[1] == 0) begin
+      cycles(8);
+    end
+    note($sformatf("lane 1 reset from round %0d to %0d, %0d instants into the STF on channel %0d",
+                   disrupt_from[0], disrupt_to[0], disrupt_from[0] - pkt_start[first_packet_of(DIP_CHANNEL)],
+                   DIP_CHANNEL));
+  endtask
+
+  // LOST ROUND BEFORE A PREAMBLE
+  // Lane 0 leaves word 1 out of one round, which loses the round and
+  // refills the detector sums, LATE_HALF_GAP instants before a preamble.
+  // The block then numbers its instants exactly one behind the stimulus, so
+  // the offset stays known and the flag's start is held to the start
+  // tolerance rather than measured.
+  task automatic run_omitted_word();
+    omit_round[0] = disrupt_from[0];
+    omit_word[0] = 1;
+    wait_instant(disrupt_from[0]);
+    instant_offset += disrupt_min_lost[0];
+  endtask
+
+  // The packet after the lost round must be flagged with its start within
+  // the start tolerance and deliver every symbol.
+  function automatic void check_late_half();
+    int r;
+    int error;
+    r = pkt_record[0];
+    if (r < 0) begin
+      fail($sformatf("packet on channel %0d at instant %0d, %0d instants after the round lost at %0d, was not flagged",
+                     pkt_channel[0], pkt_start[0], pkt_start[0] - disrupt_from[0], disrupt_from[0]));
+      return;
+    end
+    error = wrap256(rec_start[r] + instant_offset - pkt_start[0]);
+    if (error > start_tolerance || error < -start_tolerance) begin
+      fail($sformatf("packet on channel %0d at instant %0d after the round lost at %0d flagged with start error %0d",
+                     pkt_channel[0], pkt_start[0], disrupt_from[0], error));
+    end
+    if (rec_delivered[r] != pkt_symbols[0]) begin
+      fail($sformatf("packet on channel %0d at instant %0d after the round lost at %0d delivered %0d of %0d symbols",
+                     pkt_channel[0], pkt_start[0], disrupt_from[0], rec_delivered[r], pkt_symbols[0]));
+    end
+  endfunction
 
   // PACKET_END AGAINST AN ABORT
   // PACKET_END for an open stream, sent one after another from two instants
@@ -1942,6 +2056,24 @@ module umbriel_pcr_tb;
     if (judged == 0 || symbols_compared != judged || symbols_skipped != skipped || bit_errors_total != 0) begin
       fail($sformatf("%0d of %0d symbols judged, %0d of %0d passed over, %0d signs wrong", symbols_compared, judged,
                      symbols_skipped, skipped, bit_errors_total));
+    end
+  endfunction
+
+  // LOW-LEVEL PACKETS
+  // Every data symbol of every packet must be judged, each against the
+  // scoreboard's bound of one wrong sign above 15 dB SINR.
+  function automatic void check_low_level();
+    int sent;
+    sent = 0;
+    for (int p = 0; p < pkt_count; p++) begin
+      sent += pkt_symbols[p];
+      if (pkt_record[p] < 0 || rec_delivered[pkt_record[p]] != pkt_symbols[p]) begin
+        fail($sformatf("channel %0d delivered %0d of %0d symbols", pkt_channel[p],
+                       pkt_record[p] < 0 ? 0 : rec_delivered[pkt_record[p]], pkt_symbols[p]));
+      end
+    end
+    if (symbols_compared != sent) begin
+      fail($sformatf("%0d of %0d data symbols judged", symbols_compared, sent));
     end
   endfunction
 

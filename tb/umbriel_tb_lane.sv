@@ -135,6 +135,9 @@ module umbriel_tb_lane #(
       lane_resets_done[LANE]++;
     end
 
+    if (omit_round[LANE] == instant && word_index == omit_word[LANE]) begin
+      word_index++;
+    end
     sample_word = word_index;
     if (swap_round[LANE] == instant && word_index inside {1, 2}) begin
       sample_word = 3 - word_index;

@@ -161,6 +161,7 @@ package umbriel_tb_pkg;
   int  strict_errors      = 1;
   int  loose_sinr_db16    = 128;    // at most a tenth wrong above 8 dB
   bit  lane_abort_allowed = 1'b0;
+  bit  redetect_allowed   = 1'b1;   // a preamble cut by a refill may be flagged again from its rest
   int  lane_abort_reason  = 0;
   int  drain_instants     = 200;
   int  channel_policy [MAX_CHANNELS] = '{default: 0};
@@ -202,6 +203,8 @@ package umbriel_tb_pkg;
   int  reset_after_byte [2] = '{default: 0};
   int  resets_applied [2] = '{default: 0};
   int  swap_round [2] = '{default: -1};          // round sent with words 1 and 2 swapped
+  int  omit_round [2] = '{default: -1};          // round sent without the word below, not its last
+  int  omit_word [2] = '{default: 0};
   real round_delay_ns [2] = '{default: 0.0};     // every round starts this much after its instant
   real round_edge_ns [2][MAX_INSTANTS];          // rising edge that carries each round's first byte
   int  late_first [2] = '{default: 0};           // rounds sent late_ns later still
@@ -1227,6 +1230,9 @@ package umbriel_tb_pkg;
       end else if (pkt_record[p] >= 0 && !cut_by_disruption(p, now)) begin
         fail($sformatf("%s on channel %0d repeats the detection of the packet at instant %0d", name, channel,
                        pkt_start[p]));
+      end else if (pkt_record[p] >= 0 && !redetect_allowed) begin
+        fail($sformatf("%s on channel %0d with start field %0d, %0d instants after the start of the packet at %0d, which was on air at the refill",
+                       name, channel, start8, now - pkt_start[p], pkt_start[p]));
       end else if (pkt_record[p] >= 0) begin
         note($sformatf("%s on channel %0d on the rest of the STF of the packet at %0d", name, channel,
                        pkt_start[p]));

@@ -66,6 +66,9 @@ MODEL_CASES = {
     "ifo_drift": ["ifo", "drift"],
     "second_match": ["second_match"],
     "step_in_preamble": ["step_in_preamble"],
+    "low_level": ["low_level"],
+    "dip_phantom": ["dip_phantom"],
+    "late_half": ["late_half"],
 }
 EVENTS = {"DETECT": 1, "RESTART": 2}
 

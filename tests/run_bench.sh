@@ -24,8 +24,9 @@ print(" ".join("-D" + define for define in design.get("defines") or []))' "$DESI
 # that the list is kept.
 case "$DESIGN" in
   design.json)
-    EXTRA=(ifo_range_full resets packet_pairs config_framing one_instant dropped_count second_match step_in_preamble)
-    MISSES=(second_match)
+    EXTRA=(ifo_range_full resets packet_pairs config_framing one_instant dropped_count second_match step_in_preamble
+           low_level dip_phantom late_half)
+    MISSES=(second_match low_level)
     ;;
   designs/umbriel_pcr12.json)
     EXTRA=(ifo_range_full dropped_count)
