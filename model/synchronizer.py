@@ -40,8 +40,10 @@ TIMING_BIAS = 1
 # burst holds only LTF or data) ends its stream. The best candidate needs a
 # score of TIMING_MIN_SCORE, and the products up to it must be coherent: the
 # magnitude of their sum at least 1 / 2^COHERENCE_SHIFT of the sum of their
-# magnitudes. These products are rounded at the drop, because truncation
-# turns small noise products into a common offset that reads as coherent.
+# magnitudes. These products, and the plateau sum that sets the frequency,
+# are rounded at the drop. Truncation would give every product a common
+# offset of half an LSB, which reads as coherence in noise and, at a few LSB
+# a product, turns the plateau angle.
 TIMING_MIN_SCORE = 16
 COHERENCE_SHIFT = 2
 
@@ -158,9 +160,10 @@ def timing_search(samples, step):
     template of 16 positive, 16 negated and 48 positive products, which ends
     where the LTF begins. The plateau sum adds the unprojected products from
     the first one to the last before the LTF, as it stood at the best
-    candidate. The 16 products across the flip enter it negated. The
-    coherence check takes the rounded products over the same range: the
-    magnitude of their sum and the sum of their magnitudes.
+    candidate. The 16 products across the flip enter it negated. The plateau
+    sum and the coherence check both take the products rounded at the drop.
+    The check compares the magnitude of their sum with the sum of their
+    magnitudes.
 
     samples: list of ((i0, q0), (i1, q1)).
     Returns the index, the score, the plateau sum and the coherence pair.
@@ -171,7 +174,6 @@ def timing_search(samples, step):
     quantized = [0] * len(samples)
     best = None
     best_index = CANDIDATE_FIRST
-    total_re = total_im = 0
     best_re = best_im = 0
     coherent_re = coherent_im = weight = 0
     best_coherent = best_weight = 0
@@ -187,8 +189,6 @@ def timing_search(samples, step):
         rounded_im = (c_im >> TIMING_DROP) + ((c_im >> (TIMING_DROP - 1)) & 1)
         c_re >>= TIMING_DROP
         c_im >>= TIMING_DROP
-        total_re += c_re
-        total_im += c_im
         coherent_re += rounded_re
         coherent_im += rounded_im
         weight += magnitude(rounded_re) + magnitude(rounded_im)
@@ -208,7 +208,7 @@ def timing_search(samples, step):
             score = before - negated + after
             if best is None or score > best:
                 best, best_index = score, candidate
-                best_re, best_im = total_re, total_im
+                best_re, best_im = coherent_re, coherent_im
                 best_coherent = magnitude(coherent_re) + magnitude(coherent_im)
                 best_weight = weight
     return best_index, best, best_re, best_im, best_coherent, best_weight

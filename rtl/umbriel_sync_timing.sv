@@ -136,8 +136,6 @@ module umbriel_sync_timing (
   logic signed [3:0]  quantized;
   logic               quantized_valid;
   logic [7:0]         quantized_index;
-  logic signed [20:0] quantized_re;
-  logic signed [20:0] quantized_im;
   logic signed [21:0] rounded_re;
   logic signed [21:0] rounded_im;
   logic               in_level;
@@ -176,8 +174,6 @@ module umbriel_sync_timing (
   always_ff @(posedge clk) begin
     if (value_valid) begin
       quantized_index <= value_index;
-      quantized_re    <= value_re;
-      quantized_im    <= value_im;
       rounded_re      <= 22'(value_re) + 22'(value_half[0]);
       rounded_im      <= 22'(value_im) + 22'(value_half[1]);
       if (in_level) begin
@@ -205,9 +201,7 @@ module umbriel_sync_timing (
   logic signed [9:0]  sum_after;
   logic               sums_valid;
   logic [7:0]         sums_index;
-  logic signed [28:0] total_re;
-  logic signed [28:0] total_im;
-  logic signed [29:0] coherent_re;   // sum of the rounded products
+  logic signed [29:0] coherent_re;   // plateau sum of the rounded products
   logic signed [29:0] coherent_im;
   logic [30:0]        weight;        // sum of their magnitudes
 
@@ -235,8 +229,6 @@ module umbriel_sync_timing (
       sum_negated <= '0;
       sum_after   <= '0;
       sums_valid  <= 1'b0;
-      total_re    <= '0;
-      total_im    <= '0;
       coherent_re <= '0;
       coherent_im <= '0;
       weight      <= '0;
@@ -245,16 +237,12 @@ module umbriel_sync_timing (
       sum_negated <= '0;
       sum_after   <= '0;
       sums_valid  <= 1'b0;
-      total_re    <= '0;
-      total_im    <= '0;
       coherent_re <= '0;
       coherent_im <= '0;
       weight      <= '0;
     end else begin
       sums_valid <= quantized_valid;
       if (quantized_valid) begin
-        total_re    <= total_re + 29'(quantized_re);
-        total_im    <= total_im + 29'(quantized_im);
         coherent_re <= coherent_re + 30'(rounded_re);
         coherent_im <= coherent_im + 30'(rounded_im);
         weight      <= weight + 31'(magnitude(30'(rounded_re))) + 31'(magnitude(30'(rounded_im)));
@@ -302,8 +290,8 @@ module umbriel_sync_timing (
       have_best      <= 1'b1;
       best_score     <= score;
       found_index    <= sums_index - 8'(CANDIDATE_OFFSET);
-      found_re       <= total_re;
-      found_im       <= total_im;
+      found_re       <= 29'(coherent_re);
+      found_im       <= 29'(coherent_im);
       found_coherent <= 31'(coherent_magnitude) >= weight >> COHERENCE_SHIFT;
     end
   end
