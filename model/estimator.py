@@ -274,17 +274,22 @@ class Estimator:
 
     # LTF2: phase slope against LTF1, from antenna 0
     def ltf_slope(self, channel, y0):
+        """Angle of the LTF2 slope, with the bins of both symbols scaled so that LTF1's peak takes 9 bits.
+
+        Small bins are shifted up as well as large ones down, because P is
+        rounded at a fixed bit and would otherwise be zero below about 16 LSB.
+        """
         state = self.state[channel]
-        shift_bits = max(0, state.ifo_exponent - IFO_BITS)
+        shift_bits = state.ifo_exponent - IFO_BITS
         held = None
         d_re = d_im = 0
         for position in range(SLOPE_POSITIONS):
             k = bit_reverse(position)
             a0, _ = ce_unpack(self.ce[channel][k])
-            x_re = sat(y0[k].real >> shift_bits, 9)
-            x_im = sat(y0[k].imag >> shift_bits, 9)
-            r_re = sat(a0.real >> shift_bits, 9)
-            r_im = sat(a0.imag >> shift_bits, 9)
+            x_re = sat(shift(y0[k].real, shift_bits), 9)
+            x_im = sat(shift(y0[k].imag, shift_bits), 9)
+            r_re = sat(shift(a0.real, shift_bits), 9)
+            r_im = sat(shift(a0.imag, shift_bits), 9)
             p = ((x_re * r_re + x_im * r_im + 128) >> 8, (x_im * r_re - x_re * r_im + 128) >> 8)
             if position % 2 == 0:
                 held = p

@@ -545,6 +545,39 @@ def case_aligned_interferer(root, failures):
     return scenario.write(root)
 
 
+def case_low_level(root, failures):
+    # Flat channels at 6 and 10 LSB a bin and 20 dB SNR, as a packet near
+    # -46 and -42 dBFS leaves the FFT at gain index 0, with LTF2 shifted by
+    # none and by 0.3 samples. The slope must still be measured, and no sign
+    # may be wrong that maximum-ratio combining gets right.
+    scenario = Scenario("low_level", sizes=(4, 16))
+    cases = [(0, 1, 6.0, 0.0, 141), (2, 3, 10.0, 0.3, 142)]
+    for channel, epoch, level, shift, seed in cases:
+        rng = np.random.default_rng(seed)
+        link = Link(rng, snr_db=20, taps=1, advance=3, level=level, ltf_drift=shift)
+        phase = rng.uniform(0, 2 * np.pi, size=2)
+        link.h = [np.full(POINTS, level * np.exp(1j * phase[0])), np.full(POINTS, level * np.exp(1j * phase[1]))]
+        scenario.ltf(channel, epoch, link)
+        scenario.wait(3000)
+        wrong = reference = 0
+        for symbol in range(3):
+            beats, bits = scenario.data(channel, epoch, symbol, link)
+            scenario.signs.append((channel, epoch, symbol, bits))
+            wrong += wrong_signs(beats, bits)
+            reference += ratio_combined_errors(scenario, channel, symbol, bits)
+            scenario.wait(2500)
+        scenario.packet_end(channel, epoch)
+        scenario.wait(4000)
+        measured = wrap16(scenario.model.state[channel].slope)
+        expected = round(32768 * shift)
+        require(abs(measured - expected) < 500,
+                f"low_level: {level:.0f} LSB, slope {measured} against {expected} per 64 bins", failures)
+        require(wrong <= reference,
+                f"low_level: {level:.0f} LSB, {wrong} of 576 signs wrong, {reference} by maximum-ratio combining",
+                failures)
+    return scenario.write(root)
+
+
 def wrap16(value):
     value &= 0xFFFF
     return value - 0x10000 if value >= 0x8000 else value
@@ -571,6 +604,7 @@ def main():
     folders.append(case_upper_bank(root, failures))
     folders.append(case_clean_strong(root, failures))
     folders.append(case_aligned_interferer(root, failures))
+    folders.append(case_low_level(root, failures))
     with open(os.path.join(root, "README"), "w") as handle:
         handle.write(f"Estimator unit test vectors, {HEADER_NOTE}.\n")
         handle.write("Each folder holds stimulus.txt (bins and controls for the testbench) and the\n")

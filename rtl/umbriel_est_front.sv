@@ -336,26 +336,27 @@ module umbriel_est_front
   logic               slope_kind;
   logic               slope_read;
   logic [3:0]         slope_exponent;
-  logic [3:0]         slope_shift;
 
   assign front_channel  = first0 ? in_channel : job_channel;
   assign slope_kind     = first0 ? (in_kind == KIND_LTF2) : (job_kind == KIND_LTF2);
   assign slope_read     = go0 & slope_kind & (in_index[1:0] != 2'b11);
   assign slope_exponent = channel_exponent[front_channel];
-  assign slope_shift    = (slope_exponent > 4'd8) ? (slope_exponent - 4'd8) : 4'd0;
 
-  function automatic logic signed [8:0] quantize(input logic signed [15:0] value, input logic [3:0] amount);
-    logic signed [15:0] shifted;
-    shifted = value >>> amount;
-    if (shifted > 16'sd255) return 9'sd255;
-    if (shifted < -16'sd256) return -9'sd256;
+  // Bins are scaled by 2^(8 - exponent), up as well as down, so that LTF1's
+  // peak takes 9 bits. P is rounded at a fixed bit, so a shift down only
+  // would leave every P at zero below about 16 LSB a bin.
+  function automatic logic signed [8:0] quantize(input logic signed [15:0] value, input logic [3:0] exponent);
+    logic signed [23:0] shifted;
+    shifted = $signed({value, 8'd0}) >>> exponent;
+    if (shifted > 24'sd255) return 9'sd255;
+    if (shifted < -24'sd256) return -9'sd256;
     return shifted[8:0];
   endfunction
 
   logic [6:1]         slope_valid;
   logic [6:1]         slope_odd;
   logic [8:1]         slope_last;
-  logic [3:0]         slope_shift_late [1:2];
+  logic [3:0]         slope_exponent_late [1:2];
   logic [1:0]         slope_bank [1:2];
   logic signed [8:0]  new_re [1:3];
   logic signed [8:0]  new_im [1:3];
@@ -374,20 +375,20 @@ module umbriel_est_front
   end
 
   always_ff @(posedge clk) begin
-    slope_odd           <= {slope_odd[5:1], in_index[6]};
-    slope_last          <= {slope_last[7:1], in_index == 7'd125};
-    slope_shift_late[1] <= slope_shift;
-    slope_shift_late[2] <= slope_shift_late[1];
-    slope_bank[1]       <= front_channel[3:2];
-    slope_bank[2]       <= slope_bank[1];
-    new_re[1]           <= quantize(in_re, slope_shift);
-    new_im[1]           <= quantize(in_im, slope_shift);
-    new_re[2]           <= new_re[1];
-    new_im[2]           <= new_im[1];
-    new_re[3]           <= new_re[2];
-    new_im[3]           <= new_im[2];
-    old_re              <= quantize(bank_rdata[slope_bank[2]][15:0], slope_shift_late[2]);
-    old_im              <= quantize(bank_rdata[slope_bank[2]][31:16], slope_shift_late[2]);
+    slope_odd              <= {slope_odd[5:1], in_index[6]};
+    slope_last             <= {slope_last[7:1], in_index == 7'd125};
+    slope_exponent_late[1] <= slope_exponent;
+    slope_exponent_late[2] <= slope_exponent_late[1];
+    slope_bank[1]          <= front_channel[3:2];
+    slope_bank[2]          <= slope_bank[1];
+    new_re[1]              <= quantize(in_re, slope_exponent);
+    new_im[1]              <= quantize(in_im, slope_exponent);
+    new_re[2]              <= new_re[1];
+    new_im[2]              <= new_im[1];
+    new_re[3]              <= new_re[2];
+    new_im[3]              <= new_im[2];
+    old_re                 <= quantize(bank_rdata[slope_bank[2]][15:0], slope_exponent_late[2]);
+    old_im                 <= quantize(bank_rdata[slope_bank[2]][31:16], slope_exponent_late[2]);
   end
 
   // P = Y2 conj(Y1) is a rotation of Y2 by Y1, so the LTF2 rotator, which
