@@ -8,8 +8,10 @@ POINTS = 128
 DATA_BITS = 16
 TWIDDLE_FRACTION = 12
 
-# Stages 1, 3, 5 and 7 halve with rounding half up, the others saturate at
-# full scale, so the output is the transform divided by 16.
+# Stages 1, 3, 5 and 7 halve with rounding half to even, the others saturate
+# at full scale, so the output is the transform divided by 16. Rounding half
+# up would add a quarter LSB to every halved value on average, which builds
+# up to several LSB at DC and the tones beside it.
 HALVING_STAGES = (1, 3, 5, 7)
 
 # Token latency of the pipeline: the output register after tick t holds
@@ -68,8 +70,8 @@ def butterfly(a, b, halve):
     total = a + b
     difference = a - b
     if halve:
-        total = (total + 1) >> 1
-        difference = (difference + 1) >> 1
+        total = (total + ((total >> 1) & 1)) >> 1
+        difference = (difference + ((difference >> 1) & 1)) >> 1
     return saturate(total), saturate(difference)
 
 

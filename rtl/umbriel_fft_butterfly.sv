@@ -26,9 +26,11 @@ module umbriel_fft_butterfly #(
     return value[15:0];
   endfunction
 
+  // Halving rounds half to even. Half up would bias every value by a
+  // quarter LSB, which adds up to several LSB at DC and the tones beside it.
   function automatic logic signed [15:0] scale(logic signed [17:0] value);
     logic signed [17:0] rounded;
-    rounded = (value + 18'sd1) >>> 1;
+    rounded = (value + $signed({17'd0, value[1]})) >>> 1;
     return HALVE ? limit(rounded) : limit(value);
   endfunction
 

@@ -44,7 +44,7 @@ run() {
 }
 
 # Each case at full rate, then with input gaps and estimator stalls
-for case in stream abort; do
+for case in stream abort low_level; do
   run "$case" +cases="$CASES" +case="$case"
   run "${case}_gap40_stall30" +cases="$CASES" +case="$case" +gap=40 +stall=30 +seed=3
   run "${case}_gap70_stall60" +cases="$CASES" +case="$case" +gap=70 +stall=60 +seed=9
