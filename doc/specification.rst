@@ -926,20 +926,20 @@ less WINDOW_ADVANCE. The burst covers a flag start from 24 instants early to
 72 late. The quantizer scales each burst so that the STF plateau reads 1 to 2,
 so a clean flip scores about 50 to 80 (560 is only the saturation limit).
 
-A burst that holds no STF-LTF boundary still has a best candidate: noise
-after a false flag, or the LTF and data after a flag that came more than 72
-instants late (a refill in the STF below 15 dB, see Detector lanes). The
-score alone does not tell these apart, because noise and data score up to
-101 while a flat-faded packet from 4 dB up scores as little as 12. We
-therefore also check the coherence of the lag-16 products. Each product is
-rounded rather than truncated at the 6-bit drop for this check, since
-truncation gives small noise products a common offset that reads as
-coherent. Over the products from 16 to the last one before the LTF at the
-best candidate, the magnitude of their sum (\|re\| + \|im\|) must be at
-least a quarter of the sum of their magnitudes. A burst whose best score is
-under 16, or whose products are less coherent, ends its stream. The
-synchronizer sends a seek with no samples, which the fetch reports as a lost
-window, so the packet is aborted with LANE_ABORT reason 3 before any symbol.
+A burst that holds no STF-LTF boundary still has a best candidate: noise after
+a false flag, or the LTF and data after a flag that came more than 72 instants
+late (a refill in the STF below 15 dB, see Detector lanes). The score alone
+does not tell these apart, because noise and data score up to 101 while a
+flat-faded packet from 4 dB up scores as little as 12. We therefore also check
+the coherence of the lag-16 products. Each product is rounded at the 6-bit
+drop, as for the plateau sum below, because truncation gives small noise
+products a common offset that reads as coherent. Over the products from 16 to
+the last one before the LTF at the best candidate, the magnitude of their sum
+(\|re\| + \|im\|) must be at least a quarter of the sum of their magnitudes. A
+burst whose best score is under 16, or whose products are less coherent, ends
+its stream. The synchronizer sends a seek with no samples, which the fetch
+reports as a lost window, so the packet is aborted with LANE_ABORT reason 3
+before any symbol.
 
 ``model/sync_timing_sweep.py`` runs 3,200 packets from 0 to 20 dB SNR on
 two-tap and flat-fading channels, with and without a gain step. From 4 dB up
@@ -957,15 +957,20 @@ noise alone at -45 dBFS, none at -35 dBFS and 1 at -25 dBFS, 4 of 100 flagged
 
 The flag's P sets the NCO step for the timing burst and the octant of the
 projection. The fractional frequency offset from LTF1 on is the angle of the
-sum of the timing burst's lag-16 products over both antennas, from product
-16 to the last one before the found boundary, with the 16 products across the
-sign flip included negated. The sum is shifted right until both parts fit in
-16 bits and goes through the shared CORDIC. At 10 dB SNR the flag's single P
-was found 0.14 rad per 16 samples off, which turns LTF2 1.1 rad against LTF1
-and collapses the channel estimate. The burst's sum removes that. There is
-no second search on the LTF itself, because a direct correlation with the
-known LTF fails under a residual offset of 8 tones, and the lag-128
-autocorrelation would need a 128-deep delay line.
+sum of the timing burst's lag-16 products over both antennas, from product 16
+to the last one before the found boundary, with the 16 products across the
+sign flip included negated. The products enter the sum rounded at the 6-bit
+drop, and this sum is the same one that the coherence check takes. Truncation
+would give both parts of every product a common offset of half an LSB. Below
+about -40 dBFS a product holds only a few LSB after the drop, so that offset
+would turn the sum's angle and leave LTF2 turned against LTF1, and the
+residual would then hold the wanted signal. The sum is shifted right until
+both parts fit in 16 bits and goes through the shared CORDIC. At 10 dB SNR the
+flag's single P was found 0.14 rad per 16 samples off, which turns LTF2 1.1
+rad against LTF1 and collapses the channel estimate. The burst's sum removes
+that. There is no second search on the LTF itself, because a direct
+correlation with the known LTF fails under a residual offset of 8 tones, and
+the lag-128 autocorrelation would need a 128-deep delay line.
 
 A per-stream NCO and derotator feed FFT buffer 0. The lag-16 angle is
 unambiguous only within 1.333 MHz / 32 = 41.7 kHz (4 tones), so what remains
@@ -1174,40 +1179,47 @@ FFT
 One radix-2\ :sup:`2` single-path delay feedback pipeline computes 128 points
 at one sample per cycle, with its delay lines in flops. The synchronizer
 delivers a frame as 128 samples with the two antennas interleaved sample by
-sample, on the 16-bit derotated scale (at most 13 significant bits). The
-first antenna's frame is transformed at full rate and the second's at half
-rate, so the estimator never needs two accesses of one single-port memory in
-a cycle. Stages 1, 3, 5 and 7 halve with rounding half up, stages 2, 4 and 6
+sample, on the 16-bit derotated scale (at most 13 significant bits). The first
+antenna's frame is transformed at full rate and the second's at half rate, so
+the estimator never needs two accesses of one single-port memory in a cycle.
+Stages 1, 3, 5 and 7 halve with rounding half to even, stages 2, 4 and 6
 saturate, and twiddles carry 12 fraction bits, so the output is the transform
-divided by 16 and cannot overflow. Bins leave in bit-reversed order with
-``bin_index`` giving the bin number, and stop within 3 cycles of the
-estimator's stall. After each second-antenna frame the FFT pauses 12 cycles,
-which the estimator's front needs to drain. An abort drops the rest of a frame that the FFT
-has begun to send, so the estimator's front starts an antenna 0 pass at bin
-0, which every frame sends first, and never waits for the last bin of a cut
-pass. The FFT's load per symbol is then
-12 x (128 + 256 + 12) = 4,752 of 15,360 cycles at twelve channels. The
-8-point rotator's twiddles are 1, -j and the eighth turns, so it uses fixed
-shift-and-add products; the 32- and 128-point rotators use radix-4 Booth
-multipliers. The FFT's position counters run on a clock gate that opens only
-with data, so the gate is held open during reset to let the counters reset.
+divided by 16 and cannot overflow. Rounding half up would add a quarter LSB to
+every halved value on average, and the later stages would gather that offset
+into a bias of several LSB at DC and on the tones beside it, as large as a
+weak packet's bins there. Bins leave in bit-reversed order with ``bin_index``
+giving the bin number, and stop within 3 cycles of the estimator's stall.
+After each second-antenna frame the FFT pauses 12 cycles, which the
+estimator's front needs to drain. An abort drops the rest of a frame that the
+FFT has begun to send, so the estimator's front starts an antenna 0 pass at
+bin 0, which every frame sends first, and never waits for the last bin of a
+cut pass. The FFT's load per symbol is then 12 x (128 + 256 + 12) = 4,752 of
+15,360 cycles at twelve channels. The 8-point rotator's twiddles are 1, -j and
+the eighth turns, so it uses fixed shift-and-add products; the 32- and
+128-point rotators use radix-4 Booth multipliers. The FFT's position counters
+run on a clock gate that opens only with data, so the gate is held open during
+reset to let the counters reset.
 
 Estimator and combiner
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A sampling-clock offset turns LTF2 against LTF1 by a phase that grows with
-the tone (0.65 rad at tone 52 for 0.26 samples), which the residual would read
-as interference. The front therefore estimates that slope during the first
-antenna's LTF2 pass: each bin's Y2 conj(Y1) on antenna 0 is formed at 11 bits,
-bin b is paired with bin b + 64 (they leave the FFT one after the other), and
-the angle of the sum of P(b) conj(P(b + 64)) over 96 pairs is 64 times the
-slope, with no unwrapping. Both antennas of LTF2 are then turned back by it
-(one rotation per bin, a 256-entry sine table) before H and the residual are
-formed. The slope is ready 26 cycles after the last pair, 6 cycles before the
-second antenna's first bin, which an assertion checks; it is unambiguous below
-one sample of shift between the LTF symbols (about 7,800 ppm). The estimate
-uses antenna 0 alone, and a phase common to all tones between the two LTF
-symbols is not removed.
+A sampling-clock offset turns LTF2 against LTF1 by a phase that grows with the
+tone (0.65 rad at tone 52 for 0.26 samples), which the residual would read as
+interference. The front therefore estimates that slope during the first
+antenna's LTF2 pass. Both bins of antenna 0 are scaled by 2\ :sup:`8 - E`,
+where E is the bit length of the largest part of LTF1's bins on either
+antenna, up as well as down, and saturated to 9 bits, so that LTF1's peak
+takes 9 bits. Each bin's Y2 conj(Y1) is then rounded to 11 bits. A shift down
+alone would leave every P at zero below about 16 LSB a bin and the angle
+arbitrary. Bin b is paired with bin b + 64 (they leave the FFT one after the
+other), and the angle of the sum of P(b) conj(P(b + 64)) over 96 pairs is 64
+times the slope, with no unwrapping. Both antennas of LTF2 are then turned
+back by it (one rotation per bin, a 256-entry sine table) before H and the
+residual are formed. The slope is ready 26 cycles after the last pair, 6
+cycles before the second antenna's first bin, which an assertion checks; it is
+unambiguous below one sample of shift between the LTF symbols (about 7,800
+ppm). The estimate uses antenna 0 alone, and a phase common to all tones
+between the two LTF symbols is not removed.
 
 From the two LTF symbols the estimator finds the integer frequency offset by
 differential correlation across adjacent tones over IFO_RANGE, writes H per
@@ -1267,9 +1279,9 @@ antenna, independent phases) with QPSK data, carrier offsets within 5 kHz
 and random start fractions. SNR is per antenna. A captured packet starts in
 the data of a packet 12 dB weaker, which stays on air until after the
 captured one ends, and is taken with a RESTART. The figures come from
-``model/soft_quality.py``, which chains the bit-exact models of the detector
-lane, synchronizer, FFT and estimator as ``model/chain.py`` does, at 20 data
-symbols a packet. Its output, with the seeds, is kept in
+``python3 model/soft_quality.py``, which chains the bit-exact models of the
+detector lane, synchronizer, FFT and estimator as ``model/chain.py`` does, at
+20 data symbols a packet. Its output, with the seeds, is kept in
 ``model/soft_quality.txt``. The last column combines the same FFT bins by
 maximum-ratio combining with the known channel. It has no wrong sign in any
 case, so the wrong signs of the estimator come from its own estimates and
@@ -1286,12 +1298,12 @@ weights, not from the bins.
    * - One packet
      - 11 dB
      - 200
-     - 148 of 768,000 (1.9 x 10\ :sup:`-4`)
+     - 145 of 768,000 (1.9 x 10\ :sup:`-4`)
      - none
    * - One packet
      - 14 dB
      - 200
-     - none of 768,000
+     - 3 of 768,000 (3.9 x 10\ :sup:`-6`)
      - none
    * - Captured, the weaker packet at 11 dB
      - 23 dB
@@ -1301,8 +1313,43 @@ weights, not from the bins.
    * - Captured, the weaker packet at 14 dB
      - 26 dB
      - 100
-     - 5 of 384,000 (1.3 x 10\ :sup:`-5`)
+     - 4 of 384,000 (1.0 x 10\ :sup:`-5`)
      - none
+
+The input level is not limited, and a weak packet at gain index 0 reaches
+the FFT with a few LSB a bin. ``python3 model/soft_quality.py --levels``
+runs the same chain on one packet at a time at 20 dB SNR per antenna from
+-30 to -52 dBFS per antenna, with carrier offsets within 20 kHz and 8 data
+symbols a packet. Its output is kept in ``model/soft_levels.txt``. A symbol
+carries 192 signs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Packets
+     - Signs wrong
+     - Symbols with 2 or more
+     - Most in a symbol
+     - MRC, known channel
+   * - -30 to -46 dBFS
+     - 100 each
+     - none of 153,600 at each level
+     - none
+     - 0
+     - none
+   * - -48 dBFS
+     - 100
+     - 1 of 153,600
+     - none of 800
+     - 1
+     - none
+   * - -52 dBFS
+     - 100
+     - 119 of 153,600 (7.7 x 10\ :sup:`-4`)
+     - 17 of 800
+     - 3
+     - 3 of 153,600
 
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2

@@ -62,10 +62,14 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        and flags that do not open the channel (``disabled_channel``)
    * - synchronizer
      - ``model/synchronizer.py``
-     - abort in a burst, gain step in the STF, integer offset, timing moves
+     - abort in a burst, gain step in the STF, integer offset, timing moves,
+       packets at -40, -44 and -48 dBFS and 20 dB SNR whose step must come
+       from the rounded products (``low_level``)
    * - FFT
      - ``model/fft.py``
-     - aborts, gaps and stalls, the pause after a second-antenna frame
+     - aborts, gaps and stalls, the pause after a second-antenna frame,
+       OFDM frames of 4 to 16 LSB rms, whose bins near DC show the halving
+       stages' rounding (``low_level``)
    * - estimator and combiner
      - ``model/estimator.py``
      - integer offset at window advances of 0 to 8, covariance scale, LTF
@@ -77,7 +81,10 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        clean channels from no noise to 38 dB SNR and at 11 dB with every soft
        value's sign checked against the sent bits (``clean_strong``), an
        interferer from nearly the direction of h that takes the weight floor
-       (``aligned_interferer``), and every tone's adjoint against a
+       (``aligned_interferer``), flat channels at 6 and 10 LSB a bin and
+       20 dB SNR with LTF2 shifted by 0 and 0.3 samples, where the slope
+       must be measured and no sign may be wrong that maximum-ratio combining
+       gets right (``low_level``), and every tone's adjoint against a
        full-width recomputation (the testbench runs at 16 channels)
 
 ``model/chain.py`` runs the unit models end to end on a top-level case and
@@ -1441,6 +1448,41 @@ Open findings
   in that sweep: 24 flags 4 of 1,050 refills inside an STF late, and 48
   loses a two-tap preamble 12 instants after a refill. The sweep has no
   echo stronger than the two-tap channel's (0.2 of the power, 5 instants).
+* Below about -44 dBFS a packet at gain index 0 meets several places in the
+  synchronizer, FFT and estimator that drop bits at a fixed position rather
+  than at one scaled to the signal. None of them is mended. Together they
+  cost at most an isolated sign a symbol down to -48 dBFS at 20 dB SNR, and
+  119 of 153,600 at -52 dBFS, where maximum-ratio combining with the known
+  channel makes 3 (``model/soft_levels.txt``, which also gives the NCO error
+  and SINR figures below):
+
+  - The timing burst's lag-16 products are rounded at the fixed 6-bit drop.
+    At -48 dBFS a product holds about 2 LSB there, and the NCO is left
+    186 Hz rms off (329 Hz at -52 dBFS), against 52 Hz at -30 dBFS. The
+    search's projection and quantizer take the same products truncated,
+    whose common offset adds the same amount to every candidate's score. No
+    run has measured the placement at low levels.
+  - The integer-offset search quantizes LTF1 to 8 bits with a shift down
+    only and drops 3 bits of each differential product at a fixed
+    position. It found the true offset (0) on every packet of the sweep,
+    down to -52 dBFS, but no run puts an integer offset on a weak packet.
+  - H and the residual are halved with truncation, which biases each part
+    by a quarter LSB on average. Rounding both half to even was tried in the
+    model at -48 dBFS, before the FFT's rounding was mended, and did not
+    lower the wrong signs, so they were left.
+  - The covariance's diagonal load and the residual's rounding are fixed in
+    LSB, so at low levels they are as large as the noise. The header's SINR
+    field then reads low for the same 20 dB SNR, with a mean of
+    2\ :sup:`4.54` at -48 dBFS and 2\ :sup:`3.36` at -52 dBFS against
+    2\ :sup:`7.50` at -30 dBFS, and the soft values are scaled down by as
+    much.
+  - The FFT's output is the transform divided by a fixed 16, so at -44 dBFS
+    a bin holds about 10 LSB and the channel estimate 3 to 4 significant
+    bits. A scale that follows the signal would need a block exponent
+    through the FFT and the estimator, which was not tried.
+  - The twiddle and derotator products round half up. Ties are rare there,
+    and no bias from them was found once the halving stages rounded half to
+    even.
 * A steady lane skew between 48 and 96 core cycles costs one counted round,
   after which the lanes pair one instant apart (R7-7, R9-1). ROUND_STATUS
   and the code 3 event report the loss, and [15:8] the arrival difference,
