@@ -32,13 +32,19 @@ HOLD_RUN = 8                    # periodic instants before the first match of a 
 HOLD_WATCH = 48                 # judged instants that a refill is watched
 HOLD_QUIET = 80                 # non-periodic instants that end a hold
 HOLD_LIMIT = 720                # judged instants of a hold before the channel is watched again
-HOLD_RISE = 32                  # window energy over the lowest of the watch that makes a match new, Q8.8
-HOLD_RISE_ALONE = 128           # the same for a match on the filter path alone
-HOLD_STEADY = 10                # strong instants in a row that mark a match inside an STF
+HOLD_RISE = 20                  # window energy over the lowest of the watch that a new preamble reaches, Q8.8
+HOLD_RISE_HIGH = 128            # the rise that makes any match new
+HOLD_STEADY = 11                # strong instants in a row that mark a match inside an STF
+HOLD_RAMP = 10                  # lag-16 run of a new preamble at its first match, fewest
 
 # LAG-16 LEVELS OF THE FILTER PATH AND THE WATCH
 AUTOCORR_FLOOR = 64             # lag-16 level that a strong filter match still needs
 QUIET_LEVEL = 32                # lag-16 level under which a window across a gain step is quiet
+
+# PAIRED PASS OF THE FILTER PATH
+PAIR_FIRST = 15                 # judged instants back to the filter's earlier pass, fewest
+PAIR_LAST = 17                  # and most
+PAIR_IDLE = 31                  # no pass in reach, saturating
 
 
 # FIXED-POINT HELPERS
@@ -177,6 +183,7 @@ class Channel:
     limited: bool = False           # a hold lasted HOLD_LIMIT since the refill
     energy_last: tuple = (0, 0)     # filter power per antenna at the previous instant
     shift_last: int = 0             # sR of the previous instant
+    since_pass: int = PAIR_IDLE     # judged instants since the filter passed, saturating
 
 
 @dataclass
@@ -347,7 +354,19 @@ class Lane:
         # packet's later instants capture it. The upper bar keeps out the
         # window whose newer half alone is an STF, which reads about 2 on the
         # filter metric even with another STF under it.
-        pass_alone = pass_high and not pass_over and pass_floor and steady
+        #
+        # The filter's match 16 instants early, where the newer half of the
+        # window is an STF and the older half the tail of a previous packet,
+        # passes these bars too, and its P holds no product of the STF with
+        # itself. So the filter path alone also needs the filter to have passed
+        # 15 to 17 judged instants before, as it does on the newer half of
+        # every true match's window.
+        distance = min(state.since_pass + 1, PAIR_IDLE)
+        pass_alone = pass_high and not pass_over and pass_floor and steady and PAIR_FIRST <= distance <= PAIR_LAST
+        if not judged:
+            state.since_pass = PAIR_IDLE
+        else:
+            state.since_pass = 0 if pass_filter else distance
 
         # Strength is the aligned filter power of the stronger antenna, each
         # antenna with its own gain index. The hold reference uses the larger
@@ -402,21 +421,23 @@ class Lane:
                 return False
             state.mode, state.count, state.run = WATCH, HOLD_WATCH, 0
             state.hold_reference = record["strength_window"]
-        # A watched match is new if the window energy has risen over the
-        # lowest of the watch, or if it ends a run whose strong part is short.
-        # The STF after its sign-change dip keeps its energy and reads strong
-        # at once. A gain step spoils the first match of a new preamble, so
-        # after one the strong part may be long, and the quiet rule applies.
+        # A watched match is new if its window energy has risen well over the
+        # lowest of the watch, or on the lag-16 path after a short strong run,
+        # if the energy has risen a little or the run spans a new preamble's
+        # ramp. An echo changes the window energy of the STF on air inside its
+        # sign-change dip, and the run after the dip may be short and weak, so
+        # none of these signs alone marks a new preamble. A gain step spoils
+        # the first match of a new preamble, so after one the strong run may be
+        # long, and the quiet rule applies.
         if state.mode == WATCH:
             state.run = min(state.run + 1, 15) if periodic else 0
             if qualified:
                 rise = record["strength_window"] - state.hold_reference
                 if state.limited:
                     grown = state.run >= HOLD_RUN
-                elif periodic:
-                    grown = rise > HOLD_RISE or state.run >= HOLD_RUN and (state.steady < HOLD_STEADY or state.stepped)
                 else:
-                    grown = rise > HOLD_RISE_ALONE
+                    grown = rise > HOLD_RISE_HIGH or periodic and (rise > HOLD_RISE or state.run >= HOLD_RAMP) and (
+                        state.steady < HOLD_STEADY or state.stepped)
                 new = grown and (state.quiet or not (state.stepped or live or state.limited))
                 state.mode = NORMAL if new else HELD
                 state.count = HOLD_QUIET

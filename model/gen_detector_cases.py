@@ -1,9 +1,14 @@
 import argparse
+import multiprocessing
+import os
 import pathlib
 import sys
 from dataclasses import dataclass, field
 
-import numpy as np
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
@@ -85,6 +90,22 @@ class ChannelScene:
         q = np.clip(np.round(scaled.imag), -2048, 2047).astype(int)
         return [detector.ring_word(i[0, t], q[0, t], gain[0, t], i[1, t], q[1, t], gain[1, t], channel)
                 for t in range(total)]
+
+
+@dataclass
+class TopScene:
+    """One channel of the top-level scenes: AGC, channel taps and fractional starts."""
+
+    packets: list                                     # mr.Packet on channel 0
+    noise_db: float = -27.0
+    end: int = None
+    seed: int = 0
+
+    def words(self, total, channel):
+        scene = mr.Scene(instants=total, packets=self.packets, noise_db=[self.noise_db], seed=self.seed, channels=1)
+        lanes, _ = scene.run()
+        half = [[(int(lanes[t, antenna]) & 0x0FFFFFFF) | (channel << 28) for antenna in range(2)] for t in range(total)]
+        return [(high << 32) | low for low, high in half]
 
 
 # CASES
@@ -418,13 +439,33 @@ def cases():
                            seed=94)),
              total=2400, disabled_until={0: 1300, 1: 1300}, expect_flags=(2, 2),
              expect_starts=((100, 1400), (120, 1430))),
+        # A at 28 dB SNR ends on air and its channel closes, and B at 22 dB
+        # starts 11 (channel 2L) and 6 (channel 2L+1) instants after A's last
+        # sample. With the tail of A under the older half of the window, the
+        # filter's match 16 instants before B's first full window passes the
+        # bars of the filter path alone. B must be flagged at its start plus
+        # 31, with a P of the STF's products with itself.
+        Case("second_match",
+             (ChannelScene([Packet(100, 800, -12.0, seed=9), Packet(911, 600, -18.0, seed=509)], end=900, seed=9),
+              ChannelScene([Packet(100, 800, -12.0, seed=28), Packet(906, 600, -18.0, seed=528)], end=900,
+                           seed=28)),
+             total=1200, expect_flags=(2, 2), expect_starts=((100, 911), (100, 906))),
+        # Lane reset 550 instants into an STF on a two-tap channel of the
+        # top-level scenes, at 21 dB SNR and 26.7 kHz (channel 2L) and at 25 dB
+        # and 20 kHz (channel 2L+1). The first judged windows lie in the
+        # sign-change dip, whose echo changes the window energy, and the lag-16
+        # run after the dip is short. The STF must not be flagged again.
+        Case("refill_dip_echo",
+             (TopScene([mr.Packet(0, 100.0, -6.0, 1, cfo_hz=26.7e3, fading="two_tap", seed=41)], seed=21),
+              TopScene([mr.Packet(0, 100.0, -2.0, 1, cfo_hz=20e3, fading="two_tap", seed=41)], seed=25)),
+             total=950, reset_at=650, expect_flags=(1, 1), expect_starts=((100,), (100,))),
     ]
 
 
 # HOLD MEASUREMENT
 # Preambles of the top-level scenes (AGC, two-tap fading, offsets) at the SNRs
 # of the cases, each run once without a refill and once per refill position.
-HOLD_SNRS = (10.0, 15.0, 20.0, 25.0, 40.0)
+HOLD_SNRS = (6.0, 8.0, 10.0, 12.0, 15.0, 20.0, 25.0, 40.0)
 HOLD_OFFSETS = (0.0, 36.6e3, 1.5 * tones.TONE_SPACING)
 HOLD_START = 100
 HOLD_NOISE_DB = -27.0
@@ -486,42 +527,57 @@ def hold_levels(words):
     return ramp, steady, first_run, longest_gap
 
 
-def hold_report(threshold):
+def hold_setting(setting):
+    """Levels, the largest delay that changes the flags and the late refills of one scene."""
+    snr_db, offset_hz, threshold = setting
+    lines = []
+    words = hold_scene(snr_db, offset_hz)
+    ramp, steady, first_run, longest_gap = hold_levels(words)
+    lines.append(f"SNR {snr_db:4.1f} dB offset {offset_hz / 1e3:5.1f} kHz: lag-16 level on the ramp {ramp}, "
+                 f"in the steady STF {steady} (HOLD_STRONG {detector.HOLD_STRONG}), "
+                 f"run at the first match {first_run}, longest failing run in the STF {longest_gap}")
+    stop = HOLD_START + 2 * detector.TAPS + 40
+    reference, _ = hold_run(words, 0, stop, threshold)
+    worst = -1
+    for delay in range(0, 48):
+        flags, _ = hold_run(words, HOLD_START - delay, stop, threshold)
+        if flags != reference:
+            worst = delay
+    lines.append(f"SNR {snr_db:4.1f} dB offset {offset_hz / 1e3:5.1f} kHz: reference flags {reference}, "
+                 f"largest delay that changes them {worst}")
+    flagged = None
+    last_release = 0
+    if offset_hz == 0.0:
+        flagged = [[], []]
+        for position in range(0, tones.STF_SAMPLES, 4):
+            flags, released = hold_run(words, HOLD_START + position, len(words), threshold)
+            last_release = max([last_release] + [value for value in released if value is not None])
+            if None in released:
+                lines.append(f"  refill at {position}: a channel is still held at the end")
+            for local in {flag[1] for flag in flags}:
+                flagged[local].append(position)
+        for local, fading in enumerate(("static", "two_tap")):
+            lines.append(f"  {fading}: refills in the STF flagged late at {flagged[local]}")
+    return setting, lines, worst, flagged, last_release
+
+
+def hold_report(threshold, jobs):
     """Largest refill-to-start delay that loses a preamble, and refills inside the STF."""
-    lost_delay = -1
+    settings = [(snr_db, offset_hz, threshold) for snr_db in HOLD_SNRS for offset_hz in HOLD_OFFSETS]
+    results = parallel_map(hold_setting, settings, jobs)
+    delays = {}
     late = {}
     last_release = 0
-    for snr_db in HOLD_SNRS:
-        for offset_hz in HOLD_OFFSETS:
-            words = hold_scene(snr_db, offset_hz)
-            ramp, steady, first_run, longest_gap = hold_levels(words)
-            print(f"SNR {snr_db:4.1f} dB offset {offset_hz / 1e3:5.1f} kHz: lag-16 level on the ramp {ramp}, "
-                  f"in the steady STF {steady} (HOLD_STRONG {detector.HOLD_STRONG}), "
-                  f"run at the first match {first_run}, longest failing run in the STF {longest_gap}")
-            stop = HOLD_START + 2 * detector.TAPS + 40
-            reference, _ = hold_run(words, 0, stop, threshold)
-            worst = -1
-            for delay in range(0, 48):
-                flags, _ = hold_run(words, HOLD_START - delay, stop, threshold)
-                if flags != reference:
-                    worst = delay
-            lost_delay = max(lost_delay, worst)
-            print(f"SNR {snr_db:4.1f} dB offset {offset_hz / 1e3:5.1f} kHz: reference flags {reference}, "
-                  f"largest delay that changes them {worst}")
-            if offset_hz != 0.0:
-                continue
-            flagged = [[], []]
-            for position in range(0, tones.STF_SAMPLES, 4):
-                flags, released = hold_run(words, HOLD_START + position, len(words), threshold)
-                last_release = max([last_release] + [value for value in released if value is not None])
-                if None in released:
-                    print(f"  refill at {position}: a channel is still held at the end")
-                for local in {flag[1] for flag in flags}:
-                    flagged[local].append(position)
+    for (snr_db, offset_hz, _), lines, worst, flagged, release in results:
+        print("\n".join(lines))
+        delays.setdefault(snr_db, []).append(worst)
+        last_release = max(last_release, release)
+        if flagged is not None:
             for local, fading in enumerate(("static", "two_tap")):
                 late[(snr_db, fading)] = len(flagged[local])
-                print(f"  {fading}: refills in the STF flagged late at {flagged[local]}")
-    print(f"D = {lost_delay} instants")
+    for snr_db, worst in delays.items():
+        print(f"SNR {snr_db:4.1f} dB: D = {max(worst)} instants (offsets {', '.join(str(value) for value in worst)})")
+    print(f"D = {max(max(worst) for worst in delays.values())} instants")
     for (snr_db, fading), count in late.items():
         print(f"SNR {snr_db:4.1f} dB {fading}: {count} of {tones.STF_SAMPLES // 4} refill positions in the STF "
               f"flagged late")
@@ -529,43 +585,71 @@ def hold_report(threshold):
 
 
 # REFILLS AT START FRACTIONS
-# The preambles of the hold measurement with their first STF sample a fraction
-# of an instant after a sample. A preamble that starts 12 to 63 instants after
-# a refill must give the flags of a run without the refill, and a refill 500
-# to 636 instants into the STF, around the sign-change dip, must give none.
-REFILL_FRACTIONS = (0.0, 0.25, 0.47, 0.6, 0.75)
+# The preambles of the hold measurement at several offsets, with their first
+# STF sample a fraction of an instant after a sample. A preamble that starts 12
+# to 63 instants after a refill must give the flags of a run without the
+# refill, and a refill 500 to 639 instants into the STF, around the
+# sign-change dip, must give none.
+REFILL_FRACTIONS = tuple(step / 20 for step in range(20))
 REFILL_SNRS = (15.0, 20.0, 25.0)
-REFILL_DELAYS = range(12, 64, 3)
-REFILL_POSITIONS = range(500, tones.STF_SAMPLES, 4)
+REFILL_OFFSETS = (0.0, 20e3, 26.7e3, 29.5e3, 36.6e3)
+REFILL_DELAYS = range(12, 64)
+REFILL_POSITIONS = range(500, tones.STF_SAMPLES)
 
 
-def refill_report():
+def parallel_map(function, items, jobs):
+    """Map over processes. The pool is closed and joined, never terminated, because
+    this folder's signal module hides the one that termination needs."""
+    pool = multiprocessing.Pool(jobs)
+    try:
+        results = pool.map(function, items)
+    finally:
+        pool.close()
+        pool.join()
+    return results
+
+
+def refill_scene(setting):
+    """Preambles lost or changed after a refill, and refills in the STF flagged late, for one scene."""
+    snr_db, offset_hz, fraction = setting
+    words = hold_scene(snr_db, offset_hz, fraction)
+    stop = HOLD_START + 2 * detector.TAPS + 40
+    reference, _ = hold_run(words, 0, stop)
+    lost = []
+    for delay in REFILL_DELAYS:
+        flags, _ = hold_run(words, HOLD_START - delay, stop)
+        lost += [(delay, local) for local in range(2)
+                 if [flag for flag in flags if flag[1] == local] != [flag for flag in reference if flag[1] == local]]
+    flagged = []
+    for position in REFILL_POSITIONS:
+        flags, _ = hold_run(words, HOLD_START + position, HOLD_START + tones.STF_SAMPLES + 100)
+        flagged += [(position, local) for local in sorted({flag[1] for flag in flags})]
+    return setting, lost, flagged
+
+
+def refill_report(jobs):
     """Preambles lost or flagged differently after a refill, and refills in the STF flagged late."""
-    changed = late = runs = 0
-    for snr_db in REFILL_SNRS:
-        for fraction in REFILL_FRACTIONS:
-            words = hold_scene(snr_db, 0.0, fraction)
-            stop = HOLD_START + 2 * detector.TAPS + 40
-            reference, _ = hold_run(words, 0, stop)
-            lost = []
-            for delay in REFILL_DELAYS:
-                flags, _ = hold_run(words, HOLD_START - delay, stop)
-                lost += [(delay, local) for local in range(2)
-                         if [flag for flag in flags if flag[1] == local] != [flag for flag in reference
-                                                                            if flag[1] == local]]
-            flagged = []
-            for position in REFILL_POSITIONS:
-                flags, _ = hold_run(words, HOLD_START + position, HOLD_START + tones.STF_SAMPLES + 100)
-                flagged += [(position, local) for local in sorted({flag[1] for flag in flags})]
-            changed += len(lost)
-            late += len(flagged)
-            runs += 1
-            print(f"SNR {snr_db:4.1f} dB fraction {fraction:4.2f}: flags changed by a refill before the start "
-                  f"(delay, channel) {lost}, refills in the STF flagged late (position, channel) {flagged}")
-    delays = runs * 2 * len(REFILL_DELAYS)
-    positions = runs * 2 * len(REFILL_POSITIONS)
-    print(f"{changed} of {delays} preambles 12 to 63 instants after a refill flagged differently, "
-          f"{late} of {positions} refills 500 to 636 instants into the STF flagged late")
+    settings = [(snr_db, offset_hz, fraction) for snr_db in REFILL_SNRS for offset_hz in REFILL_OFFSETS
+                for fraction in REFILL_FRACTIONS]
+    results = parallel_map(refill_scene, settings, jobs)
+    changed = {}
+    late = {}
+    for (snr_db, offset_hz, fraction), lost, flagged in results:
+        if lost or flagged:
+            print(f"SNR {snr_db:4.1f} dB offset {offset_hz / 1e3:4.1f} kHz fraction {fraction:4.2f}: flags changed "
+                  f"by a refill before the start (delay, channel) {lost}, refills in the STF flagged late "
+                  f"(position, channel) {flagged}")
+        for delay, local in lost:
+            changed[local] = changed.get(local, 0) + 1
+        for position, local in flagged:
+            late[local] = late.get(local, 0) + 1
+    delays = len(settings) * len(REFILL_DELAYS)
+    positions = len(settings) * len(REFILL_POSITIONS)
+    for local, fading in enumerate(("static", "two_tap")):
+        print(f"{fading}: {changed.get(local, 0)} of {delays} preambles 12 to 63 instants after a refill flagged "
+              f"differently, {late.get(local, 0)} of {positions} refills 500 to 639 instants into the STF "
+              f"flagged late")
+    return 0
 
 
 # START FRACTIONS
@@ -618,6 +702,68 @@ def fraction_report():
     return 1 if missed else 0
 
 
+# PACKET PAIRS
+# A packet B starts a few instants after A's last sample on air, on the channel
+# that A's end has closed. B's flag must not come on the filter's match 16
+# instants early, whose window holds A's tail under its older half.
+PAIR_COUNT = 1000
+
+
+def pair_setting(index, short):
+    rng = np.random.default_rng(7000 + index + (PAIR_COUNT if short else 0))
+    snr_a = float(rng.uniform(15.0, 30.0) if short else rng.uniform(10.0, 30.0))
+    snr_b = float(rng.uniform(20.0, 26.0))
+    gap = int(rng.integers(5, 17) if short else rng.integers(5, 41))
+    fading = ("static", "two_tap")[index % 2]
+    return snr_a, snr_b, gap, fading, index
+
+
+def pair_flags(setting):
+    """Start error and P angle of B's first flag, or None when B is not flagged."""
+    snr_a, snr_b, gap, fading, index = setting
+    first = mr.Packet(0, 16.0, HOLD_NOISE_DB + snr_a, 1, fading=fading, seed=3000 + index)
+    second = mr.Packet(0, first.last_instant() + gap, HOLD_NOISE_DB + snr_b, 0, fading=fading, seed=5000 + index)
+    scene = mr.Scene(instants=int(second.start) + 120, packets=[first, second], noise_db=[HOLD_NOISE_DB],
+                     seed=index, channels=1)
+    words, _ = scene.run()
+    lane = detector.Lane()
+    is_open = 0
+    for t in range(len(words)):
+        if t == first.last_instant():
+            is_open = 0
+        word = (int(words[t, 1]) << 32) | int(words[t, 0])
+        line = detector.Instant(instant=t & 0xFF, words=(word, 0), fill=min(t + 1, 33), open=(is_open, 0))
+        _, step_flags = lane.step(line)
+        for flag in step_flags:
+            is_open = 1
+            if t > first.last_instant():
+                angle = float(np.degrees(np.angle(complex(flag["p_re"], flag["p_im"]))))
+                return setting, t - detector.FLAG_AGE - int(second.start), angle
+    return setting, None, None
+
+
+def pair_report(jobs):
+    """B flagged early on the filter's match 16 instants before its first full window, per pair sweep."""
+    for short in (False, True):
+        results = parallel_map(pair_flags, [pair_setting(index, short) for index in range(PAIR_COUNT)], jobs)
+        errors = {}
+        early = []
+        wide = 0
+        for setting, error, angle in results:
+            errors[error] = errors.get(error, 0) + 1
+            if error is not None and error <= -8:
+                early.append((setting, error, round(angle)))
+            if angle is not None and abs(angle) > 45:
+                wide += 1
+        span = "5 to 16 instants after A, A at 15 to 30 dB" if short else "5 to 40 instants after A, A at 10 to 30 dB"
+        print(f"B at 20 to 26 dB, {span}: {len(early)} of {PAIR_COUNT} flagged 8 or more instants early, "
+              f"{errors.get(None, 0)} not flagged, {wide} with a P more than 45 degrees off")
+        print("  start errors (instants: pairs)", {key: errors[key] for key in sorted(errors, key=lambda k: (k is None, k))})
+        for item in early:
+            print("  early", item)
+    return 0
+
+
 def coherent_power(offset_hz):
     """Matched-filter power at an offset, 32 taps coherent against 4 x 8, relative to no offset."""
     reference = tones.stf_samples(np.arange(32))
@@ -638,14 +784,18 @@ def main():
                         help="flag preambles that start between two samples, on the top-level scenes")
     parser.add_argument("--refill", action="store_true",
                         help="refills before and inside preambles that start between two samples")
+    parser.add_argument("--pairs", action="store_true",
+                        help="packet pairs, the second starting just after the first ends on air")
+    parser.add_argument("--jobs", type=int, default=4, help="processes of the sweeps")
     args = parser.parse_args()
     if args.fraction:
         return fraction_report()
     if args.refill:
-        refill_report()
-        return 0
+        return refill_report(args.jobs)
+    if args.pairs:
+        return pair_report(args.jobs)
     if args.hold:
-        hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr)
+        hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr, args.jobs)
         return 0
     failures = 0
     for case in cases():

@@ -68,30 +68,33 @@ module umbriel_lane_decision
   // HOLD AFTER A REFILL
   // Every refill of the sliding sums shows up as unjudged instants. A first
   // window that is strongly periodic lies inside an STF whose start is gone.
-  // A watched match is a new preamble if its window energy lies HOLD_RISE
-  // over the lowest of the watch, which the hold reference keeps meanwhile,
-  // or if it ends a lag-16 run of HOLD_RUN with fewer than HOLD_STEADY strong
-  // instants at its end (any number after a window across a gain step, which
-  // spoils the first match). A match on the filter path alone needs a rise of
-  // HOLD_RISE_ALONE, because the energy steps up where the LTF follows the
-  // STF. The STF after its sign-change dip keeps its energy and reads strong
-  // at once. A preamble that starts half an instant after a sample loses its
-  // first STF peak and passes the lag-16 test only around its first match,
-  // so the energy rise alone marks it. A gain
-  // step inside a held STF, and on an open channel the dip of a weaker STF
-  // under a stronger one, also break the run, so after a window across a step
-  // that is not quiet, and on an open channel, the run must follow a quiet
-  // window. Otherwise the channel is held until its lag-16 test has failed on
-  // HOLD_QUIET judged instants in a row. A held channel flags only a packet
-  // that beats the hold reference by the capture margin, because that packet
-  // started after the refill. The reference starts from the window's energy,
-  // which does not depend on the filter's alignment. The state is updated as
-  // the judgement arrives, which leaves the flag path one flop deep.
+  // Otherwise the channel is watched, and the hold reference keeps the lowest
+  // window energy of the watch. A watched match is a new preamble if its
+  // window energy lies HOLD_RISE_HIGH over that reference. A match on the
+  // lag-16 path is also new when fewer than HOLD_STEADY strong instants come
+  // before it and either its energy lies HOLD_RISE over the reference or it
+  // ends a lag-16 run of HOLD_RAMP. An echo changes the window energy of the
+  // STF on air inside its sign-change dip, and the run after the dip may be
+  // short and weak, so none of these signs alone marks a new preamble. A
+  // preamble that starts 10 to 16 instants after the refill already fills
+  // most of the first judged window, so its rise can be small, while its run
+  // spans the whole watch. A window across a gain step spoils the first
+  // match of a new preamble, so after one the strong run may be long, and a
+  // quiet window must have been judged since the refill. The
+  // same quiet window is needed on an open channel, where the dip of a weaker
+  // STF under the held one breaks the run. Any other match holds the channel
+  // until its lag-16 test has failed on HOLD_QUIET judged instants in a row.
+  // A held channel flags only a packet that beats the hold reference by the
+  // capture margin, because that packet started after the refill. The
+  // reference starts from the window's energy, which does not depend on the
+  // filter's alignment. The state is updated as the judgement arrives, which
+  // leaves the flag path one flop deep.
   //
   // A hold that lasts HOLD_LIMIT judged instants is a tone's, and a weaker
-  // preamble's STF may be on air under it. The channel is then watched again
-  // with the run rule of an open channel, and it keeps its hold reference, so
-  // that the rest of that STF is never flagged.
+  // preamble's STF may be on air under it. The channel is then watched again,
+  // where only a lag-16 run of HOLD_RUN after a quiet window makes a match
+  // new, and it keeps its hold reference, so that the rest of that STF is
+  // never flagged.
   typedef enum logic [1:0] {NORMAL, REFILL, WATCH, HELD} hold_mode_t;
   localparam int COUNT_BITS = $clog2(HOLD_QUIET + 1);
   localparam int AGE_BITS   = $clog2(HOLD_LIMIT + 1);
@@ -111,6 +114,7 @@ module umbriel_lane_decision
   logic [3:0]               run_up;
   logic [3:0]               steady_next;
   logic                     rise;
+  logic                     rise_high;
   logic                     grown;
   logic                     new_preamble;
   logic                     quiet_next;
@@ -160,12 +164,13 @@ module umbriel_lane_decision
                       && !(!outstanding[judge_channel] && settle[judge_channel] == 3'd0 && !chan_open[judge_channel]);
   assign run_up = judge_periodic ? (run[judge_channel] == 4'hf ? 4'hf : run[judge_channel] + 4'd1) : 4'd0;
   assign steady_next = judge_strong ? (steady[judge_channel] == 4'hf ? 4'hf : steady[judge_channel] + 4'd1) : 4'd0;
-  assign rise = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
-                + (STRENGTH_BITS+1)'(judge_periodic ? HOLD_RISE : HOLD_RISE_ALONE);
+  assign rise      = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
+                     + (STRENGTH_BITS+1)'(HOLD_RISE);
+  assign rise_high = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
+                     + (STRENGTH_BITS+1)'(HOLD_RISE_HIGH);
   assign grown = limited[judge_channel] ? run_up >= 4'(HOLD_RUN)
-                 : judge_periodic ? rise || run_up >= 4'(HOLD_RUN)
-                                    && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel])
-                 : rise;
+                 : rise_high || judge_periodic && (rise || run_up >= 4'(HOLD_RAMP))
+                                && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel]);
   assign new_preamble = grown
                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live || limited[judge_channel]));
 

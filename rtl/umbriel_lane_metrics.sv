@@ -672,8 +672,27 @@ module umbriel_lane_metrics
   // A window across a gain step reads low and qualifies only through the
   // lag-16 test, or the packet's later instants would capture its flag. The
   // upper bar keeps out a window whose newer half alone is an STF, which
-  // reads about 2 on the filter metric.
-  assign pass_alone = pass_high && !pass_over && pass_floor && steady;
+  // reads about 2 on the filter metric. Over the tail of a previous packet
+  // that window reads about 1 instead, and its P holds no product of the STF
+  // with itself. So the filter path alone also needs the filter to have
+  // passed 15 to 17 judged instants before, as it does on the newer half of
+  // every true match's window.
+  logic [4:0] since_pass [2];                  // judged instants since the filter passed, saturating
+  logic [4:0] distance;
+  logic       paired;
+
+  assign distance   = since_pass[compose_channel] == 5'(PAIR_IDLE) ? 5'(PAIR_IDLE)
+                                                                   : since_pass[compose_channel] + 5'd1;
+  assign paired     = distance >= 5'(PAIR_FIRST) && distance <= 5'(PAIR_LAST);
+  assign pass_alone = pass_high && !pass_over && pass_floor && steady && paired;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_pass <= '{default: 5'(PAIR_IDLE)};
+    end else if (compose_late) begin
+      since_pass[compose_channel] <= !judged ? 5'(PAIR_IDLE) : pass_filter ? 5'd0 : distance;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,11 +22,15 @@ package umbriel_lane_pkg;
   localparam int HOLD_WATCH    = 48;             // judged instants that a refill is watched
   localparam int HOLD_QUIET    = 80;             // non-periodic instants that end a hold
   localparam int HOLD_LIMIT    = 720;            // judged instants of a hold before it is watched again
-  localparam int HOLD_RISE     = 32;             // window energy rise that marks a new preamble, Q8.8 octaves
-  localparam int HOLD_RISE_ALONE = 128;          // the same for a match on the filter path alone
-  localparam int HOLD_STEADY   = 10;             // strong instants in a row that mark a steady STF
+  localparam int HOLD_RISE     = 20;             // window energy rise of a new preamble's first match, Q8.8 octaves
+  localparam int HOLD_RISE_HIGH = 128;           // window energy rise that makes any match new
+  localparam int HOLD_STEADY   = 11;             // strong instants in a row that mark a steady STF
+  localparam int HOLD_RAMP     = 10;             // lag-16 run of a new preamble at its first match, fewest
   localparam int FLOOR_SHIFT   = 7;              // lag-16 floor of the filter path, 64/256
   localparam int QUIET_SHIFT   = 6;              // lag-16 level of a quiet window, 32/256
+  localparam int PAIR_FIRST    = 15;             // judged instants back to the filter's earlier pass, fewest
+  localparam int PAIR_LAST     = 17;             // and most
+  localparam int PAIR_IDLE     = 31;             // no pass in reach, saturating
 
   localparam int SAMPLE_BITS   = 12;
   localparam int COEF_BITS     = 8;
