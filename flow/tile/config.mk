@@ -34,8 +34,9 @@ export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 63
 export CORE_MARGIN = 10.08
 # The outline is sized from the synthesized cells until it is fixed here as
-# "WIDTH HEIGHT" of the core.
-export FLOORPLAN_CORE =
+# "WIDTH HEIGHT" of the core. It is fixed at the size of the signed-off tile
+# of release 2.0, which the top's outline was built around.
+export FLOORPLAN_CORE = 784.80 1073.52
 export CELL_GROWTH = 1.25
 export MACRO_HALO = 40
 export RING_MACROS = *u_ring*
