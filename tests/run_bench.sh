@@ -26,7 +26,7 @@ case "$DESIGN" in
   design.json)
     EXTRA=(ifo_range_full resets packet_pairs config_framing one_instant dropped_count second_match step_in_preamble
            low_level dip_phantom late_half)
-    MISSES=(second_match low_level)
+    MISSES=()
     ;;
   designs/umbriel_pcr12.json)
     EXTRA=(ifo_range_full dropped_count)
