@@ -143,12 +143,25 @@ set congested [crowded_edges $congestion_file]
 # (179 crowded edges at the six-lane top), and a full route of the repaired
 # design spreads it again (5 to 10). That route can move nets around crowded
 # pin edges into long detours, so design rules and setup are repaired on its
-# wires, for three rounds or as many as the level gives.
+# wires, for three rounds or as many as the level gives. The rounds stop at
+# the first route that the judgement below accepts, because later rounds
+# only move the crowded edges (2, then 14 and 12 at the six-lane top).
 set repair_rounds 3
 if {[info exists ::env(GLOBAL_ROUTE_REPAIR_ROUNDS)] && $::env(GLOBAL_ROUTE_REPAIR_ROUNDS) ne ""} {
   set repair_rounds $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)
 }
-for {set round 0} {$round < $repair_rounds && $congested > 0} {incr round} {
+proc route_accepted {congested congestion_file least_adjustment} {
+  estimate_parasitics -global_routing
+  set over 0
+  if {$congested > 0} {
+    set over [edges_over_capacity $congestion_file $least_adjustment]
+  }
+  set setup [sta::worst_slack -max -scene slow]
+  puts [format "route: %d crowded gcell edges, %d over capacity, setup WNS %.3f ns" $congested $over $setup]
+  return [expr {$over == 0 && $setup >= $::env(ROUTE_LEAST_SETUP_SLACK)}]
+}
+for {set round 0} {$round < $repair_rounds && $congested > 0
+                   && ![route_accepted $congested $congestion_file $least_adjustment]} {incr round} {
   clear_route_markers $congestion_file
   global_route -congestion_report_file $congestion_file {*}$route_rounds
   estimate_parasitics -global_routing
