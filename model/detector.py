@@ -34,6 +34,7 @@ HOLD_QUIET = 80                 # non-periodic instants that end a hold
 HOLD_LIMIT = 720                # judged instants of a hold before the channel is watched again
 HOLD_RISE = 20                  # window energy over the lowest of the watch that a new preamble reaches, Q8.8
 HOLD_RISE_HIGH = 128            # the rise that makes any match new
+HOLD_RISE_FIRST = 44            # the same for a match with no filter pass 16 instants before it
 HOLD_STEADY = 11                # strong instants in a row that mark a match inside an STF
 HOLD_RAMP = 10                  # lag-16 run of a new preamble at its first match, fewest
 
@@ -362,7 +363,8 @@ class Lane:
         # 15 to 17 judged instants before, as it does on the newer half of
         # every true match's window.
         distance = min(state.since_pass + 1, PAIR_IDLE)
-        pass_alone = pass_high and not pass_over and pass_floor and steady and PAIR_FIRST <= distance <= PAIR_LAST
+        paired = PAIR_FIRST <= distance <= PAIR_LAST
+        pass_alone = pass_high and not pass_over and pass_floor and steady and paired
         if not judged:
             state.since_pass = PAIR_IDLE
         else:
@@ -384,7 +386,7 @@ class Lane:
 
         return dict(
             instant=n, channel=local, judged=int(judged), pass_autocorr=int(pass_autocorr),
-            pass_strong=int(pass_strong), pass_alone=int(pass_alone), pass_floor=int(pass_floor),
+            pass_strong=int(pass_strong), pass_alone=int(pass_alone), paired=int(paired), pass_floor=int(pass_floor),
             pass_quiet=int(pass_quiet), steady=int(steady), strength_window=strength_window,
             pass_filter=int(pass_filter), strength=strength, strength_high=strength_high,
             power=power, square=square,
@@ -422,11 +424,14 @@ class Lane:
             state.mode, state.count, state.run = WATCH, HOLD_WATCH, 0
             state.hold_reference = record["strength_window"]
         # A watched match is new if its window energy has risen well over the
-        # lowest of the watch, or on the lag-16 path after a short strong run,
-        # if the energy has risen a little or the run spans a new preamble's
-        # ramp. An echo changes the window energy of the STF on air inside its
-        # sign-change dip, and the run after the dip may be short and weak, so
-        # none of these signs alone marks a new preamble. A gain step spoils
+        # lowest of the watch, or less so with no filter pass 16 instants
+        # before it, or on the lag-16 path after a short strong run, if the
+        # energy has risen a little or the run spans a new preamble's ramp. An
+        # echo changes the window energy of the STF on air inside its
+        # sign-change dip, and the run after the dip may be short and weak or
+        # long and strong, so no one of these signs marks a new preamble. A
+        # preamble 10 to 16 instants after the refill has no filter pass judged
+        # before its first match. A gain step spoils
         # the first match of a new preamble, so after one the strong run may be
         # long, and the quiet rule applies.
         if state.mode == WATCH:
@@ -436,8 +441,9 @@ class Lane:
                 if state.limited:
                     grown = state.run >= HOLD_RUN
                 else:
-                    grown = rise > HOLD_RISE_HIGH or periodic and (rise > HOLD_RISE or state.run >= HOLD_RAMP) and (
-                        state.steady < HOLD_STEADY or state.stepped)
+                    grown = (rise > HOLD_RISE_HIGH or not record["paired"] and rise > HOLD_RISE_FIRST
+                             or periodic and (rise > HOLD_RISE or state.run >= HOLD_RAMP) and (
+                                 state.steady < HOLD_STEADY or state.stepped))
                 new = grown and (state.quiet or not (state.stepped or live or state.limited))
                 state.mode = NORMAL if new else HELD
                 state.count = HOLD_QUIET

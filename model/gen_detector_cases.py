@@ -1,12 +1,13 @@
-import argparse
-import multiprocessing
 import os
-import pathlib
-import sys
-from dataclasses import dataclass, field
 
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
+
+import argparse  # noqa: E402
+import multiprocessing  # noqa: E402
+import pathlib  # noqa: E402
+import sys  # noqa: E402
+from dataclasses import dataclass, field  # noqa: E402
 
 import numpy as np  # noqa: E402
 
@@ -459,6 +460,17 @@ def cases():
              (TopScene([mr.Packet(0, 100.0, -6.0, 1, cfo_hz=26.7e3, fading="two_tap", seed=41)], seed=21),
               TopScene([mr.Packet(0, 100.0, -2.0, 1, cfo_hz=20e3, fading="two_tap", seed=41)], seed=25)),
              total=950, reset_at=650, expect_flags=(1, 1), expect_starts=((100,), (100,))),
+        # Preambles on a two-tap channel of the top-level scenes 12 (channel
+        # 2L, 25 dB SNR, 36.6 kHz) and 15 (channel 2L+1, 20 dB, 0 Hz) instants
+        # after a resume. The first judged window already holds two STF
+        # peaks, and the ramp reads strong for HOLD_STEADY instants before
+        # the first match, as the STF on air after the dip does. No filter
+        # pass of the preamble is judged before that match, and each is
+        # flagged at its start plus 31.
+        Case("refill_two_tap",
+             (TopScene([mr.Packet(0, 412.0, -2.0, 1, cfo_hz=36.6e3, fading="two_tap", seed=41)], seed=25),
+              TopScene([mr.Packet(0, 415.0, -7.0, 1, fading="two_tap", seed=41)], seed=20)),
+             total=700, resume_at=400, expect_flags=(1, 1), expect_starts=((412,), (415,))),
     ]
 
 
@@ -480,16 +492,31 @@ def hold_scene(snr_db, offset_hz, fraction=0.0):
     return [tuple((int(row[2 + local]) << 32) | int(row[local]) for local in range(2)) for row in words]
 
 
-def hold_run(words, refill, stop, threshold=detector.DEFAULT_THRESHOLD):
-    """Flags and the instant each channel leaves the hold, for sums refilled at refill."""
+def hold_run(words, refill, stop, threshold=detector.DEFAULT_THRESHOLD, decisions=None):
+    """Flags and the instant each channel leaves the hold, for sums refilled at refill.
+
+    decisions, when given, collects per channel the first qualified match of the watch as
+    (channel, rise of the window energy, lag-16 run, strong run, lag-16 path, filter pass 16 before)."""
     lane = detector.Lane()
     flags = []
     released = [None, None]
     is_open = [0, 0]
+    decided = [False, False]
     for t in range(refill, stop):
         line = detector.Instant(instant=t & 0xFF, words=tuple(words[t]), fill=min(t - refill + 1, 33),
                                 open=tuple(is_open), threshold=threshold)
-        _, step_flags = lane.step(line)
+        before = [(state.mode, state.hold_reference, state.limited) for state in lane.channels]
+        metrics, step_flags = lane.step(line)
+        if decisions is not None:
+            for local, record in enumerate(metrics):
+                mode, reference, limited = before[local]
+                qualified = record["judged"] and record["pass_filter"] and (
+                    record["pass_autocorr"] or record["pass_alone"])
+                if mode == detector.WATCH and qualified and not limited and not decided[local]:
+                    decided[local] = True
+                    state = lane.channels[local]
+                    decisions.append((local, record["strength_window"] - reference, state.run, state.steady,
+                                      record["pass_autocorr"], record["paired"]))
         for flag in step_flags:
             flags.append((t, flag["channel"], (t - detector.FLAG_AGE) - HOLD_START))
             is_open[flag["channel"]] = 1
@@ -616,15 +643,37 @@ def refill_scene(setting):
     stop = HOLD_START + 2 * detector.TAPS + 40
     reference, _ = hold_run(words, 0, stop)
     lost = []
+    fresh = []
     for delay in REFILL_DELAYS:
-        flags, _ = hold_run(words, HOLD_START - delay, stop)
+        flags, _ = hold_run(words, HOLD_START - delay, stop, decisions=fresh)
         lost += [(delay, local) for local in range(2)
                  if [flag for flag in flags if flag[1] == local] != [flag for flag in reference if flag[1] == local]]
     flagged = []
+    on_air = []
     for position in REFILL_POSITIONS:
-        flags, _ = hold_run(words, HOLD_START + position, HOLD_START + tones.STF_SAMPLES + 100)
+        flags, _ = hold_run(words, HOLD_START + position, HOLD_START + tones.STF_SAMPLES + 100, decisions=on_air)
         flagged += [(position, local) for local in sorted({flag[1] for flag in flags})]
-    return setting, lost, flagged
+    return setting, lost, flagged, fresh, on_air
+
+
+def decision_summary(name, decisions):
+    """Extremes of the watch's deciding matches on the lag-16 path, split at HOLD_STEADY."""
+    periodic = [item for item in decisions if item[4]]
+    short = [item for item in periodic if item[3] < detector.HOLD_STEADY]
+    long = [item for item in periodic if item[3] >= detector.HOLD_STEADY]
+    text = f"{name}: {len(decisions)} deciding matches, {len(periodic)} on the lag-16 path"
+    if short:
+        text += (f"; {len(short)} after fewer than HOLD_STEADY strong instants, rise {min(i[1] for i in short)} "
+                 f"to {max(i[1] for i in short)}, run {min(i[2] for i in short)} to {max(i[2] for i in short)}")
+    for paired, label in ((1, "with"), (0, "without")):
+        part = [item for item in long if item[5] == paired]
+        if part:
+            text += (f"; {len(part)} after HOLD_STEADY or more {label} a filter pass 16 before, rise "
+                     f"{min(i[1] for i in part)} to {max(i[1] for i in part)}")
+    alone = [item for item in decisions if not item[4]]
+    if alone:
+        text += f"; {len(alone)} on the filter path alone, rise {min(i[1] for i in alone)} to {max(i[1] for i in alone)}"
+    print(text)
 
 
 def refill_report(jobs):
@@ -634,7 +683,11 @@ def refill_report(jobs):
     results = parallel_map(refill_scene, settings, jobs)
     changed = {}
     late = {}
-    for (snr_db, offset_hz, fraction), lost, flagged in results:
+    fresh = []
+    on_air = []
+    for (snr_db, offset_hz, fraction), lost, flagged, new_decisions, held_decisions in results:
+        fresh += new_decisions
+        on_air += held_decisions
         if lost or flagged:
             print(f"SNR {snr_db:4.1f} dB offset {offset_hz / 1e3:4.1f} kHz fraction {fraction:4.2f}: flags changed "
                   f"by a refill before the start (delay, channel) {lost}, refills in the STF flagged late "
@@ -649,6 +702,8 @@ def refill_report(jobs):
         print(f"{fading}: {changed.get(local, 0)} of {delays} preambles 12 to 63 instants after a refill flagged "
               f"differently, {late.get(local, 0)} of {positions} refills 500 to 639 instants into the STF "
               f"flagged late")
+    decision_summary("STF on air at the refill", on_air)
+    decision_summary("Preambles after the refill", fresh)
     return 0
 
 

@@ -121,6 +121,7 @@ module umbriel_detector_lane
   logic                     judge_quiet;
   logic                     judge_stepped;
   logic                     judge_steady;
+  logic                     judge_paired;
   logic [7:0]               judge_start;
   logic [STRENGTH_BITS-1:0] judge_strength;
   logic [STRENGTH_BITS-1:0] judge_strength_high;
@@ -157,6 +158,7 @@ module umbriel_detector_lane
     .judge_quiet       (judge_quiet),
     .judge_stepped     (judge_stepped),
     .judge_steady      (judge_steady),
+    .judge_paired      (judge_paired),
     .judge_start       (judge_start),
     .judge_strength    (judge_strength),
     .judge_strength_high(judge_strength_high),
@@ -179,6 +181,7 @@ module umbriel_detector_lane
     .judge_quiet    (judge_quiet),
     .judge_stepped  (judge_stepped),
     .judge_steady   (judge_steady),
+    .judge_paired   (judge_paired),
     .judge_start    (judge_start),
     .judge_strength (judge_strength),
     .judge_strength_high(judge_strength_high),

@@ -16,6 +16,7 @@ module umbriel_lane_decision
   input  logic                     judge_quiet,
   input  logic                     judge_stepped,
   input  logic                     judge_steady,
+  input  logic                     judge_paired,
   input  logic [7:0]               judge_start,
   input  logic [STRENGTH_BITS-1:0] judge_strength,
   input  logic [STRENGTH_BITS-1:0] judge_strength_high,
@@ -70,19 +71,22 @@ module umbriel_lane_decision
   // window that is strongly periodic lies inside an STF whose start is gone.
   // Otherwise the channel is watched, and the hold reference keeps the lowest
   // window energy of the watch. A watched match is a new preamble if its
-  // window energy lies HOLD_RISE_HIGH over that reference. A match on the
-  // lag-16 path is also new when fewer than HOLD_STEADY strong instants come
-  // before it and either its energy lies HOLD_RISE over the reference or it
-  // ends a lag-16 run of HOLD_RAMP. An echo changes the window energy of the
-  // STF on air inside its sign-change dip, and the run after the dip may be
-  // short and weak, so none of these signs alone marks a new preamble. A
-  // preamble that starts 10 to 16 instants after the refill already fills
-  // most of the first judged window, so its rise can be small, while its run
-  // spans the whole watch. A window across a gain step spoils the first
-  // match of a new preamble, so after one the strong run may be long, and a
-  // quiet window must have been judged since the refill. The
-  // same quiet window is needed on an open channel, where the dip of a weaker
-  // STF under the held one breaks the run. Any other match holds the channel
+  // window energy lies HOLD_RISE_HIGH over that reference, or HOLD_RISE_FIRST
+  // over it with no filter pass 15 to 17 judged instants before the match. A
+  // match on the lag-16 path is also new when fewer than HOLD_STEADY strong
+  // instants end with it and either its energy lies HOLD_RISE over the
+  // reference or it ends a lag-16 run of HOLD_RAMP. An echo changes the
+  // window energy of the STF on air inside its sign-change dip, and the run
+  // after the dip may be short and weak or long and strong, so no one of
+  // these signs marks a new preamble. A preamble that starts 10 to 16
+  // instants after the refill already holds two STF peaks in the first
+  // judged window, so its rise can be small, while its run spans the whole
+  // watch and no filter pass of it is judged before its first match. A
+  // window across a gain step spoils the first match of a new preamble, so
+  // after one the strong run may be long, and a quiet window must have been
+  // judged since the refill. The same quiet window is needed on an open
+  // channel, where the dip of a weaker STF under the held one breaks the
+  // run. Any other match holds the channel
   // until its lag-16 test has failed on HOLD_QUIET judged instants in a row.
   // A held channel flags only a packet that beats the hold reference by the
   // capture margin, because that packet started after the refill. The
@@ -115,6 +119,7 @@ module umbriel_lane_decision
   logic [3:0]               steady_next;
   logic                     rise;
   logic                     rise_high;
+  logic                     rise_first;
   logic                     grown;
   logic                     new_preamble;
   logic                     quiet_next;
@@ -168,9 +173,12 @@ module umbriel_lane_decision
                      + (STRENGTH_BITS+1)'(HOLD_RISE);
   assign rise_high = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
                      + (STRENGTH_BITS+1)'(HOLD_RISE_HIGH);
+  assign rise_first = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
+                      + (STRENGTH_BITS+1)'(HOLD_RISE_FIRST);
   assign grown = limited[judge_channel] ? run_up >= 4'(HOLD_RUN)
-                 : rise_high || judge_periodic && (rise || run_up >= 4'(HOLD_RAMP))
-                                && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel]);
+                 : rise_high || !judge_paired && rise_first
+                   || judge_periodic && (rise || run_up >= 4'(HOLD_RAMP))
+                      && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel]);
   assign new_preamble = grown
                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live || limited[judge_channel]));
 

@@ -35,6 +35,7 @@ module umbriel_lane_metrics
   output logic                           judge_quiet,
   output logic                           judge_stepped,
   output logic                           judge_steady,
+  output logic                           judge_paired,
   output logic [7:0]                     judge_start,
   output logic [STRENGTH_BITS-1:0]       judge_strength,
   output logic [STRENGTH_BITS-1:0]       judge_strength_high,
@@ -705,6 +706,7 @@ module umbriel_lane_metrics
       judge_quiet     <= 1'b0;
       judge_stepped   <= 1'b0;
       judge_steady    <= 1'b0;
+      judge_paired    <= 1'b0;
     end else begin
       judge_valid <= compose_late;
       if (compose_late) begin
@@ -716,6 +718,7 @@ module umbriel_lane_metrics
         judge_quiet     <= judged && (!pass_quiet || !pass_floor && steady);
         judge_stepped   <= judged && pass_quiet && !steady;
         judge_steady    <= steady;
+        judge_paired    <= paired;
       end
     end
   end

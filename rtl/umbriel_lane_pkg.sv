@@ -24,6 +24,7 @@ package umbriel_lane_pkg;
   localparam int HOLD_LIMIT    = 720;            // judged instants of a hold before it is watched again
   localparam int HOLD_RISE     = 20;             // window energy rise of a new preamble's first match, Q8.8 octaves
   localparam int HOLD_RISE_HIGH = 128;           // window energy rise that makes any match new
+  localparam int HOLD_RISE_FIRST = 44;           // the same with no filter pass 16 instants before the match
   localparam int HOLD_STEADY   = 11;             // strong instants in a row that mark a steady STF
   localparam int HOLD_RAMP     = 10;             // lag-16 run of a new preamble at its first match, fewest
   localparam int FLOOR_SHIFT   = 7;              // lag-16 floor of the filter path, 64/256
