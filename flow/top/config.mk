@@ -58,11 +58,14 @@ export TILE_WEST_CORRIDOR = 20
 export TILE_SPINE = 30
 # Cells along the covariance memory's pin edge, beyond its halo
 export COVARIANCE_EDGE_DEPTH = 60
-export COVARIANCE_EDGE_DENSITY = 50
+export COVARIANCE_EDGE_DENSITY = 55
 export CE_BANK_MACROS = *u_channel_estimate*
-# Cells along the west side of bank 2 and the covariance memory
+# Cells along the west side of bank 2 and the covariance memory. At 50%
+# the placer left both edge bands nearly empty and packed their cells in a
+# band just outside, where 108 gcell edges went over capacity at global
+# route (run 030).
 export STACK_EDGE_DEPTH = 120
-export STACK_EDGE_DENSITY = 50
+export STACK_EDGE_DENSITY = 55
 # The channel between the tile rows holds these units at a lower density
 # than the rest, since every tile pin reaches into it.
 export CHANNEL_CELLS = u_round_assembler* u_restart_ctrl* u_sample_merge*
@@ -77,10 +80,9 @@ LEVEL_FLOORPLAN_SETTINGS = TILE_MASTER TILE_INSTANCES TILE_HALO TILE_GAP TILE_WE
                            CHANNEL_DENSITY CHANNEL_MIN EAST_ROWS_MIN CORNER_ROWS_MIN MAC_PIN_PITCH
 
 # EQUIVALENCE
-# CI takes the top through placement, so its placed netlist is the one
-# proved. The tiles are cells of their Liberty in the reference and in both
-# netlists.
-EQUIV_NETLIST_STAGE = 3_3_place
+# The final netlist, routed ECO included, is the one proved. The tiles are
+# cells of their Liberty in the reference and in both netlists.
+EQUIV_NETLIST_STAGE = 6_final
 EQUIV_CLOCKS = core_clk fe0_clk fe1_clk scan_clk
 EQUIV_RESETS = core_rst_n=0 fe0_rst_n=0 fe1_rst_n=0
 EQUIV_CONSTANTS = scan_en=0 scan_mode=0
@@ -130,6 +132,9 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.0
 # and on the die's east edge beside it. The horizontal layers keep back a
 # little less, and the router gets more rounds to clear the rest.
 export GLOBAL_ROUTE_ROUNDS = 200
+# The reroute-and-repair rounds stop at the first accepted route. In run 030
+# the fourth round was the first without an edge over capacity.
+export GLOBAL_ROUTE_REPAIR_ROUNDS = 5
 # The SRAM data inputs of bank 2 and the covariance memory lost 0.5 ns to
 # detours at global route, so setup is repaired there too.
 export GLOBAL_ROUTE_SETUP_MARGIN = 0.05
