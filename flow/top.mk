@@ -69,7 +69,7 @@ top-routed-check-bad: top-scripts
 	$(top_make) check-routed-bad
 
 # EQUIVALENCE
-# The top's placed netlist against its RTL, with the tiles compared at their
+# The top's final netlist against its RTL, with the tiles compared at their
 # pins
 top-equivalence top-equivalence-fault: top-scripts
 	$(top_make) $(patsubst top-%,%,$@)

@@ -82,8 +82,6 @@ step top-placed-timing "" make top-placed-timing
 step top-flat-timing "" make top-flat-timing
 step top-flat-timing-bad "" make top-flat-timing-bad
 step top-signoff-early "" make top-signoff-early
-step top-equivalence "" make top-equivalence
-step top-equivalence-fault "" make top-equivalence-fault
 
 # SIX-LANE TOP, ROUTE TO GDS
 step top-route-flow "" make top-final
@@ -97,6 +95,8 @@ step top-lane-report lane_report_pcr12 make top-lane-report
 step top-lane-report-bad "" make top-lane-report-bad
 step top-scan-shift "" make top-scan-shift
 step top-scan-shift-bad "" make top-scan-shift-bad
+step top-equivalence "" make top-equivalence
+step top-equivalence-fault "" make top-equivalence-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
