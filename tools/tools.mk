@@ -93,9 +93,8 @@ run_equiv_in = cd "$$(realpath $(EQUIV_DIR))" || exit 1; started=$$SECONDS; \
 	@mkdir -p $(@D)
 	$(PYTHON) $(EQUIV_JOB) strip $(RESULTS_DIR)/1_synth.v $@ $(EQUIV_REMOVED_PORTS)
 
-# Last netlist of the level's flow: the routed one with fill and antenna
-# cells (6_final), or the placed one (3_3_place) at a level that CI takes no
-# further
+# Last netlist of the level's flow, the routed one with fill and antenna
+# cells (6_final)
 EQUIV_NETLIST_DB = $(RESULTS_DIR)/$(EQUIV_NETLIST_STAGE).odb
 
 %/eqcheck_netlist.sha: $$(EQUIV_NETLIST_DB) FORCE
