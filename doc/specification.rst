@@ -428,14 +428,19 @@ hold:
   value) and not :math:`2 T_{mf}`;
 * the autocorrelation metric passes AUTOCORR_FLOOR = 64 (0.25);
 * no gain step lies in the window (each antenna has the same index at n and
-  n-32).
+  n-32);
+* the filter metric passed :math:`T_{mf}` at the judged instant PAIR_FIRST =
+  15 to PAIR_LAST = 17 judged instants earlier.
 
 The second path is there for a stronger packet under another one's STF.
 Their lag-16 sums cancel when the offsets differ by about 36.6 kHz
 (:math:`16\theta = 0.88\pi`), while the matched filter sees only the aligned
 preamble. With A at 15 dB SNR and B 9 dB over A from A's instant 10 at
 36.6 kHz, B's aligned instants read 0.43 to 0.46 on the autocorrelation
-metric and 0.78 to 0.79 on the filter metric.
+metric and 0.78 to 0.79 on the filter metric. Sixteen instants before B's
+first aligned instant the newer half of the window is B's STF, which passes
+the filter, so B is flagged at its start plus 31 (unit case
+``stronger_under_stf``).
 
 The bars keep the filter's second match out when noise lies under the
 window's older half. The 32 taps span two STF periods, so when only the
@@ -451,25 +456,48 @@ With the tail of a previous packet under the older half instead, the filter
 reads 0.75 to 1.1 and the lag-16 floor can pass by chance. Most of the STF's
 energy lies in one sample per period, so the lag-16 sum is then nearly a
 single product of that sample with the tail, and no bar on the window tells
-it from a match. Such a flag comes 15 to 17 instants early with a P of
-arbitrary angle. The timing burst covers that start, but the synchronizer
-takes the octant of its projection from the flag's P (Synchronizer), so
-such a packet can be lost (LANE_ABORT reason 3) or decoded with wrong
-signs. In a sweep of packet pairs in the model (B at 20 to 26 dB SNR and
-0 Hz, 5 to 40 instants after A's last sample, A at 10 to 30 dB, static and
-two-tap channels), 4 of 1,000 B were flagged early in this way and 2 of
-them lost, and with gaps of 5 to 16 instants and A at 15 to 30 dB 7 of
-1,000 were flagged early and 3 lost or misplaced. This is open: taking the
-octant from the burst's own products 16 to 31 receives every one of them in
-the model, but its four direction sums per timing engine cost about 60,000
-um\ :sup:`2` of cells at the top, and the top did not route in its outline
-with them.
+it from a match. The last bar does. Every true match follows the window
+whose newer half is the STF by 16 instants, and that window passes the
+filter. The second match follows a window of the tail and the gap, which
+does not. Each channel keeps a 5-bit count of judged instants since the
+filter last passed, saturating at 31 and set to 31 at an unjudged instant,
+so a refill leaves no pass in reach. The synchronizer takes the octant of
+its projection from the flag's P (Synchronizer), so a flag on the second
+match could be lost (LANE_ABORT reason 3) or decoded with wrong signs.
+
+The lag-16 path has no such bar, and a window whose lag-16 sum pairs the
+STF with the tail can still pass :math:`T_{ac}`. ``python3
+model/gen_detector_cases.py --pairs`` runs B at 20 to 26 dB SNR and 0 Hz
+after A on the top-level scenes (static and two-tap channels, the channel
+closed at A's last sample), 1,000 pairs with B 5 to 40 instants after A and
+A at 10 to 30 dB and 1,000 with B 5 to 16 instants after A and A at 15 to
+30 dB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs
+     - B flagged 15 or 16 instants early
+     - P of such a flag more than 45 degrees off
+   * - 5 to 40 instants, A at 10 to 30 dB
+     - 6 of 1,000
+     - 1
+   * - 5 to 16 instants, A at 15 to 30 dB
+     - 14 of 1,000
+     - 0
+
+Without the last bar the same sweep gave 14 and 33 early flags, 7 and 14
+of them with a P more than 45 degrees off. An early flag whose lag-16 sum
+holds the product of the STF's first two peaks has a P within a few
+degrees of the right angle, and the timing burst covers its start. The
+remaining flag with a wrong P came on the lag-16 path.
 
 A clean preamble qualifies from about 4 dB SNR, where the lag-16 test alone
 passes from about 7 dB. In a scan of the simple scenes of
 ``model/gen_detector_cases.py`` (8 seeds at 0 and 36.6 kHz), preambles at 4,
 5 and 6 dB were flagged at their start plus 31 in 4, 6 and 7 of 8 scenes,
-against 2, 2 and 3 with the lag-16 test alone.
+against 2, 2 and 3 with the lag-16 test alone. This scan has not been
+repeated since the filter path's last bar came in.
 
 These metrics say how clean a preamble is, not how strong. On an open
 channel a preamble must also be stronger than the current packet by the
@@ -560,35 +588,41 @@ every refill:
   noise.
 * Otherwise the channel is watched for HOLD_WATCH judged instants, and the
   hold reference keeps the lowest window energy judged since the refill. A
-  match in that time that passes the lag-16 test is a new preamble if its
-  window energy lies more than HOLD_RISE over that lowest one, or if the
-  lag-16 test has passed on at least HOLD_RUN judged instants in a row ending
-  with it and fewer than HOLD_STEADY instants at the end of that run passed
-  HOLD_STRONG. After a judged window across a gain step the strong part of
-  the run may be of any length, because the step spoils the first match of a
-  new preamble (the quiet window rule below applies there). A match on the
-  filter path alone is a new preamble only if its window energy lies more
-  than HOLD_RISE_ALONE over the lowest one. Any other match holds the
-  channel.
+  match in that time is a new preamble if its window energy lies more than
+  HOLD_RISE_HIGH over that lowest one. A match that passes the lag-16 test
+  is also new if fewer than HOLD_STEADY judged instants in a row ending with
+  it passed HOLD_STRONG, and either its window energy lies more than
+  HOLD_RISE over the lowest one or the lag-16 test has passed on at least
+  HOLD_RAMP judged instants in a row ending with it. After a judged window
+  across a gain step the strong run may be of any length, because the step
+  spoils the first match of a new preamble (the quiet window rule below
+  applies there). Any other match holds the channel.
 * A preamble that starts after the refill raises the window energy from
-  noise, or from the partial STF in the first judged windows. The STF on air
-  keeps its energy through the sign-change dip, and after the dip it passes
-  HOLD_STRONG at once, so its next match ends a strong run of 11 or more. The
-  ramp of a new preamble reads under HOLD_STRONG until at most 9 instants
-  before its first match. A preamble whose first sample lies about half an
-  instant after a sample loses most of its first STF peak, and its lag-16
-  test passes only from about its first match, which may come on the filter
-  path alone, so the run rule cannot see it. The window energy steps up by
-  up to about 0.35 octave where the LTF follows the STF, and a match on the
-  filter path alone there must not count, hence the larger rise.
+  noise, or from the partial STF in the first judged windows, and its ramp
+  reads strong only a few instants before its first match. Most of the STF's
+  energy lies in one sample per period, so a preamble that starts 10 to 16
+  instants after the refill already holds two of these peaks in its first
+  judged window. Its energy then rises little, but its lag-16 run spans the
+  whole watch. The STF on air keeps its energy, apart from an echo inside
+  the sign-change dip, where the direct path is negated and the echo not
+  yet. That changes the window energy by up to about 0.3 octave, so the
+  lowest energy of a watch that begins in the dip can lie under the STF's
+  own. The run after the dip can be short and not yet strong at the first
+  match, or long and strong. So a small rise or a long lag-16 run counts
+  only after a short strong run, and only a rise over HOLD_RISE_HIGH counts
+  alone. The window energy also steps up by up to about 0.35 octave where
+  the LTF follows the STF, which HOLD_RISE_HIGH clears. On a two-tap channel
+  the ramp of a preamble that starts 12 to 16 instants after the refill can
+  read strong for HOLD_STEADY instants before its first match, with a rise
+  under HOLD_RISE_HIGH, and such a preamble is held and lost (below).
 * A gain step in the window, and on an open channel the dip of a weaker
   packet's STF under the held one, also break the run inside an STF that is
   already on air. So after a judged window across a gain step that reads
-  over QUIET_LEVEL, and on every open channel, the run counts only if a quiet
-  window was judged since the refill. A window is quiet when it reads under
-  QUIET_LEVEL, or under AUTOCORR_FLOOR with no gain step. The ramp of a new
-  preamble starts from such a window, while a step of two indices inside an
-  STF reads about 0.2.
+  over QUIET_LEVEL, and on every open channel, a match counts as new only if
+  a quiet window was judged since the refill. A window is quiet when it reads
+  under QUIET_LEVEL, or under AUTOCORR_FLOOR with no gain step. The ramp of a
+  new preamble starts from such a window, while a step of two indices inside
+  an STF reads about 0.2.
 * A held channel flags no instant of the window that it holds. The hold ends
   once the lag-16 test has failed on HOLD_QUIET judged instants in a row. A
   tone keeps that test passing, so a hold that lasts HOLD_LIMIT judged
@@ -601,7 +635,9 @@ every refill:
   from the watch.
 
 In these rules the lag-16 test is the autocorrelation metric against
-:math:`T_{ac}` alone, without the filter path.
+:math:`T_{ac}` alone, without the filter path. A match on the filter path
+alone cannot come in the first 16 judged instants of a watch, because the
+count of its last bar starts at 31 after the refill.
 
 .. list-table::
    :header-rows: 1
@@ -612,20 +648,25 @@ In these rules the lag-16 test is the autocorrelation metric against
    * - HOLD_STRONG
      - 228 (:math:`4|P|^2/R^2 > 0.89`)
      - between the ramp of a new preamble and the steady STF
+   * - HOLD_RISE
+     - 20 (0.08 octave)
+     - over the rise of the STF on air after a short strong run (at most 19
+       in ``--refill``), under that of a new preamble (22 or more)
+   * - HOLD_RISE_HIGH
+     - 128 (0.5 octave)
+     - over the rise of the STF on air after a long strong run (at most 71
+       in ``--refill``) and the step where the LTF follows the STF
+   * - HOLD_STEADY
+     - 11
+     - at most the strong run of the STF on air whose energy has risen by
+       HOLD_RISE or more (11 or more in ``--refill``)
+   * - HOLD_RAMP
+     - 10
+     - over the lag-16 run of the STF on air after a short strong run (at
+       most 9 in ``--refill``)
    * - HOLD_RUN
      - 8
-     - below a new preamble's run at its first match
-   * - HOLD_RISE
-     - 32 (0.125 octave)
-     - in the sweep below, 24 flags refills inside the STF late and 48 loses
-       a preamble 12 instants after a refill
-   * - HOLD_RISE_ALONE
-     - 128 (0.5 octave)
-     - over the step where the LTF follows the STF (up to 0.35 octave)
-   * - HOLD_STEADY
-     - 10
-     - over a new preamble's strong run at its first match (9), under that of
-       the STF after the dip (11); 9 to 11 give the same sweep results
+     - the run after the hold limit
    * - HOLD_WATCH
      - 48
      - three times the longest failed run inside an STF (15 instants), so
@@ -678,66 +719,64 @@ positions in the STF per channel type) gives:
      - D (instants)
      - Refills in the STF flagged late, static / two-tap
    * - 6 dB
-     - 16 (7 at 36.6 kHz)
-     - 69 / 62
+     - 13 (9 at 36.6 kHz, 12 at 15.6 kHz)
+     - 37 / 39
    * - 8 dB
-     - 7
-     - 72 / 71
+     - 9
+     - 36 / 36
    * - 10 dB
-     - 7
-     - 36 / 35
+     - 9
+     - 18 / 17
    * - 12 dB
-     - 7
+     - 9
      - 0 / 0
    * - 15 dB
-     - 11
+     - 16 (9 at 15.6 and 36.6 kHz)
      - 0 / 0
    * - 20 dB
-     - 11
+     - 10
      - 0 / 0
    * - 25 dB
-     - 11
+     - 16 at 36.6 kHz (10 at 0 and 15.6 kHz)
      - 0 / 0
    * - 40 dB
      - 16
      - 0 / 0
 
-At 40 dB the AGC steps the gain right after the preamble's start, so a
-preamble whose ramp is first judged across that step is held unless a quiet
-window was judged before it. The hold ends at most 80 instants after the end
-of the STF. Below 12 dB the steady STF reads under HOLD_STRONG and its
-lag-16 test flickers, so the run rule alone separates a refill in mid-STF
-from a new preamble, and it fails in about a fifth to a half of the
-positions. In the simple scenes of the unit cases (random antenna amplitudes
-0.8 to 1.2) a preamble or capture 17 to 40 instants after a resume was lost
-in 12 and 3 of 30 at 10 dB (12 and 0 without the quiet window on open
-channels), 1 and 0 at 12 dB and none at 15 dB.
+D reaches 16 at 15 and 25 dB through the two-tap preambles 12 to 16 instants
+after the refill that are held (above), which is over the 7 to 11 instants
+that the interface states up to 25 dB. At 40 dB the AGC steps the gain right
+after the preamble's start, so a preamble whose ramp is first judged across
+that step is held unless a quiet window was judged before it. The hold ends
+at most 79 instants after the end of the STF. Below 12 dB the steady STF
+reads under HOLD_STRONG and its lag-16 test flickers, so the rise and run
+rules alone separate a refill in mid-STF from a new preamble, and they fail
+in about a ninth to a quarter of the positions.
 
 These figures hold at the reset value of DETECT_THRESHOLD (autocorrelation
-0xB0), and the same figures came out at 0xC0 (10, 15 and 20 dB). At 0xA0, 6
-of 160 mid-STF refills on the two-tap channel are flagged late at 15 and 20
-dB, and at 0x80, 6 on both channel types. At 0xE0 a preamble up to 16
-instants after a refill is lost at 10, 15 and 20 dB. The interface gives the
-range.
+0xB0). With ``--autocorr 0xC0`` the figures from 12 dB up are the same, and
+below 12 dB D is 16, 14 and 12 at 6, 8 and 10 dB, with 30 / 35, 38 / 36 and
+18 / 17 refills flagged late. At 0xA0, 4 of 160 refills on the two-tap
+channel are flagged late from 15 dB up, and at 0x80, 4 on the two-tap
+channel from 12 dB up and 4 on the static one from 25 dB up. At 0xE0 D is
+16 from 6 to 10 dB, and 129 / 129 and 129 / 98 refills are flagged late at
+6 and 8 dB. The interface gives the range.
 
-Preambles that start between two samples are measured with ``python3
-model/gen_detector_cases.py --refill``, on the scenes of the hold
-measurement at 15, 20 and 25 dB with the first STF sample 0, 0.25, 0.47, 0.6
-and 0.75 of an instant after a sample. Of 540 preambles that start 12 to 63
-instants after a refill, 534 give the flags of a run without the refill.
-The other 6 (0.25 of an instant on the static channel, 12 and 15 instants
-after the refill, at each SNR) are lost, because their first match comes on
-the filter path alone with an energy rise under HOLD_RISE_ALONE. None of
-1,050 refills 500 to 636 instants into the STF, around the sign-change dip,
-is flagged late.
+Preambles that start between two samples, and refills around the
+sign-change dip, are measured with ``python3 model/gen_detector_cases.py
+--refill`` on the scenes of the hold measurement at 15, 20 and 25 dB, at 0,
+20, 26.7, 29.5 and 36.6 kHz, with the first STF sample 0 to 0.95 of an
+instant after a sample in steps of 0.05. Of 15,600 preambles per channel
+type that start 12 to 63 instants after a refill, every static one and all
+but 20 two-tap ones give the flags of a run without the refill. The 20 (the
+first STF sample on a sample, 12 to 16 instants after the refill, at 15 dB
+and 0 Hz and at 25 dB and 26.7, 29.5 and 36.6 kHz) are lost. None of 42,000
+refills 500 to 639 instants into the STF per channel type is flagged late.
 
 On an open channel a refill inside the STF of a stronger packet that started
-while the lane was stopped is held and not flagged late. With A at 15 dB
-SNR, B 8, 10, 12 and 15 dB over A from instant 400, the lane stopped from
-390 and resumed at 52 positions in B's STF (two seeds), no RESTART came
-late, against 53, 67, 44 and 5 of 104 without the quiet window (scan of the
-simple scenes of ``model/gen_detector_cases.py``). Such a B is lost, since
-its start is gone.
+while the lane was stopped is held and not flagged late, as the quiet window
+rule requires (unit case ``lane_stop``). Such a B is lost, since its start
+is gone.
 
 A tone changes these figures. With a DC tone at -20 dBFS holding the channel
 from a lane reset, a preamble 5 dB over the tone from 300 or 600 is either
@@ -751,8 +790,11 @@ late before. With no refill after the first, a preamble 3 dB over a tone at
 0, 41.7, 50 or 83.3 kHz is flagged late by 48 to 576 instants in 17 of 32
 channels, on time in 1 and lost in 14. At 6 dB over it 2 of 32 are late
 (48 instants) and 2 lost, and at 9 and 12 dB all 32 are on time. These runs
-use the simple scenes of ``model/gen_detector_cases.py``. The interface
-states the resulting start accuracy.
+use the simple scenes of ``model/gen_detector_cases.py``, and they have not
+been repeated since the filter path's last bar and the present watch rules
+came in. The unit cases ``hold_tone``, ``hold_limit_stf`` and
+``tone_margin`` give the same flags under both. The interface states the
+resulting start accuracy.
 
 In the unit cases ``hold_capture_idle`` and ``hold_capture_open`` a packet
 10 dB over the held one is flagged at its start plus 31, both inside the
@@ -762,7 +804,11 @@ held STF, and the STF is not flagged again. In ``step_refill`` the first
 judged windows lie across a step of one and two indices at 30 dB SNR, and
 the STF is not flagged from the rest. In ``hold_tone`` a preamble 10 dB over
 a held 50 kHz tone is flagged at its start plus 31, and one 3 dB over a held
-DC tone is flagged once the hold limit has passed.
+DC tone is flagged once the hold limit has passed. In ``refill_dip_echo`` a
+lane reset falls 550 instants into an STF on a two-tap channel at 20 and
+26.7 kHz, with the first judged windows in the sign-change dip, and the STF
+is not flagged again. In ``second_match`` a packet starts 6 and 11 instants
+after another packet's end and is flagged at its start plus 31.
 
 Lane tiles
 ^^^^^^^^^^

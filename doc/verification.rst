@@ -59,7 +59,12 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        (``refill_fraction``), a lane reset in the sign-change dip of an STF
        with an echo (``refill_dip``), an abort and a channel closed at an
        aligned instant inside the STF before a refill (``abort_in_stf``),
-       and flags that do not open the channel (``disabled_channel``)
+       flags that do not open the channel (``disabled_channel``), a packet
+       that starts 6 and 11 instants after another packet's end, whose
+       filter match 16 instants early lies over that packet's tail
+       (``second_match``), and a lane reset 550 instants into an STF on a
+       two-tap channel of the top-level scenes at 20 and 26.7 kHz
+       (``refill_dip_echo``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves,
@@ -341,9 +346,9 @@ The interface gives [31:24] as a saturating count, so it must read 0xFF.
 
 Two more runs at four channels each play one case of ``model/gen_cases.py``.
 In ``second_match`` a packet at 22 dB SNR starts 11 instants after the end
-of a 28 dB packet on its channel and is flagged on the matched filter's
-second match, 16 instants early with a P of arbitrary angle, and its
-symbols must be decoded. In ``step_in_preamble`` the gain index rises by
+of a 28 dB packet on its channel, where the matched filter's match 16
+instants before its first full window lies over that packet's tail and
+passes the bars of the filter path alone, and its symbols must be decoded. In ``step_in_preamble`` the gain index rises by
 one 15 instants after a preamble's start, and the packet must be detected
 once, with no RESTART.
 
@@ -1523,23 +1528,35 @@ Open findings
   more errors than maximum-ratio combining, but three symbols at one SNR
   cannot show a difference of that size, and no case measures it.
 * A packet that starts a few instants after the previous packet ends on
-  air can be flagged 15 to 17 instants early, on the filter's second match,
-  with a P of arbitrary angle, and the synchronizer takes its octant from
-  that P, so the packet can be lost or decoded with wrong signs (2 lost of
-  1,000 pairs in the model sweep of the specification, Detector lanes).
-  The block run ``second_match`` is listed as a miss in
-  ``tests/run_bench.sh``. The mend that takes the octant from the burst's
-  own products passed it, but cost about 60,000 um\ :sup:`2` of cells at
-  the top, which then no longer routed in its outline; it is not in the
-  RTL.
-* After a refill, a preamble whose first sample lies a quarter of an
-  instant after a sample can be lost when it starts 12 to 15 instants after
-  the refill, past the D of the interface: its first match comes on the
-  filter path alone with an energy rise under HOLD_RISE_ALONE (6 of 540 in
-  ``model/gen_detector_cases.py --refill``). HOLD_RISE has a narrow margin
-  in that sweep: 24 flags 4 of 1,050 refills inside an STF late, and 48
-  loses a two-tap preamble 12 instants after a refill. The sweep has no
-  echo stronger than the two-tap channel's (0.2 of the power, 5 instants).
+  air can still be flagged 15 or 16 instants early on the lag-16 path,
+  whose lag-16 sum then pairs the packet's first STF peak with the previous
+  packet's tail. The filter path alone needs the filter's pass 16 instants
+  earlier and no longer flags there. In ``python3
+  model/gen_detector_cases.py --pairs`` 20 of 2,000 pairs are flagged early
+  (47 without that bar), and 1 of them has a P more than 45 degrees off
+  (21 without it). The synchronizer model was not run on these pairs, so
+  whether that one packet is lost is not known.
+* After a refill, a preamble that starts 12 to 16 instants later on a
+  two-tap channel can be held and lost, past the D of the interface (7 to
+  11 instants up to 25 dB). Its first judged window already holds two STF
+  peaks, so its energy rises by only 53 to about 110 Q8.8, and the echo
+  makes its ramp read strong for HOLD_STEADY instants before its first
+  match, as the STF on air does after the sign-change dip with a rise of up
+  to 71. In
+  ``model/gen_detector_cases.py --refill`` 20 of 15,600 two-tap preambles
+  are lost this way (first STF sample on a sample, 15 and 25 dB), and
+  ``--hold`` gives D = 16 at 15 and 25 dB. The unit bench has no case of it.
+  The watch rules have narrow margins in the
+  same sweep: the STF on air reaches a rise of 19 and a run of 9 after a
+  short strong run, against HOLD_RISE = 20 and HOLD_RAMP = 10, and a new
+  preamble's smallest rise there is 22. The sweep has no echo stronger than
+  the two-tap channel's (0.2 of the power, 5 instants).
+* No scene of the model loses a preamble 19 to 21 instants after a refill
+  at 0.42 to 0.52 of an instant late (20 to 26 dB SNR, 29.5 kHz, top-level
+  and simple scenes), a loss seen in block runs, so no unit case covers it.
+  Its cause there, a first qualified instant on the filter path alone whose
+  window held the STF in its newer half only, cannot recur: after a refill
+  no filter pass lies 15 to 17 judged instants before that window.
 * Below about -44 dBFS a packet at gain index 0 meets several places in the
   synchronizer, FFT and estimator that drop bits at a fixed position rather
   than at one scaled to the signal. None of them is mended. Together they
