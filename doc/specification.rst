@@ -1344,7 +1344,7 @@ weights, not from the bins.
    * - One packet
      - 11 dB
      - 200
-     - 145 of 768,000 (1.9 x 10\ :sup:`-4`)
+     - 144 of 768,000 (1.9 x 10\ :sup:`-4`)
      - none
    * - One packet
      - 14 dB
