@@ -399,7 +399,8 @@ down no instant comes, and the units keep the old values until one does.
        reads about 1.05 and noise about 0.16.
        An instant also qualifies with the filter metric from 9/8 to 2 times
        [15:8] and the autocorrelation metric over 0.25, when no gain step
-       lies in the window. The refill figures hold for [7:0] from 0xB0 to
+       lies in the window and the filter metric passed [15:8] 15 to 17
+       judged instants earlier. The refill figures hold for [7:0] from 0xB0 to
        0xC0. Outside that range, what a channel holds or flags after a
        refill is not specified
    * - 0x03

@@ -589,7 +589,10 @@ every refill:
 * Otherwise the channel is watched for HOLD_WATCH judged instants, and the
   hold reference keeps the lowest window energy judged since the refill. A
   match in that time is a new preamble if its window energy lies more than
-  HOLD_RISE_HIGH over that lowest one. A match that passes the lag-16 test
+  HOLD_RISE_HIGH over that lowest one, or more than HOLD_RISE_FIRST over it
+  when the filter did not pass :math:`T_{mf}` 15 to 17 judged instants
+  before the match (the last bar of the filter path, which the metrics pass
+  to the decision as ``judge_paired``). A match that passes the lag-16 test
   is also new if fewer than HOLD_STEADY judged instants in a row ending with
   it passed HOLD_STRONG, and either its window energy lies more than
   HOLD_RISE over the lowest one or the lag-16 test has passed on at least
@@ -610,11 +613,18 @@ every refill:
   own. The run after the dip can be short and not yet strong at the first
   match, or long and strong. So a small rise or a long lag-16 run counts
   only after a short strong run, and only a rise over HOLD_RISE_HIGH counts
-  alone. The window energy also steps up by up to about 0.35 octave where
-  the LTF follows the STF, which HOLD_RISE_HIGH clears. On a two-tap channel
-  the ramp of a preamble that starts 12 to 16 instants after the refill can
-  read strong for HOLD_STEADY instants before its first match, with a rise
-  under HOLD_RISE_HIGH, and such a preamble is held and lost (below).
+  alone, or one over HOLD_RISE_FIRST at a match that is not paired (next
+  item). The window energy also steps up by up to about 0.35 octave where
+  the LTF follows the STF, which HOLD_RISE_HIGH clears.
+* On a two-tap channel the echo makes the ramp of a preamble that starts 12
+  to 16 instants after the refill read strong for HOLD_STEADY instants
+  before its first match, as the STF on air does after the dip, and its rise
+  stays under HOLD_RISE_HIGH. The filter pass 16 instants before the match
+  tells the two apart. The preamble's own pass came before the first judged
+  instant, and the count of the last bar starts at 31 after a refill, so its
+  first match is not paired. A match of the STF on air after a long strong
+  run that is not paired either rises far less than such a preamble, and
+  HOLD_RISE_FIRST lies between the two.
 * A gain step in the window, and on an open channel the dip of a weaker
   packet's STF under the held one, also break the run inside an STF that is
   already on air. So after a judged window across a gain step that reads
@@ -636,8 +646,14 @@ every refill:
 
 In these rules the lag-16 test is the autocorrelation metric against
 :math:`T_{ac}` alone, without the filter path. A match on the filter path
-alone cannot come in the first 16 judged instants of a watch, because the
-count of its last bar starts at 31 after the refill.
+alone cannot come in the first 15 judged instants of a watch, because the
+count of its last bar starts at 31 after the refill. For the same reason
+no match in those instants is paired. A match on the filter path alone is
+always paired, so HOLD_RISE_FIRST acts on the lag-16 path only.
+
+The margins in the table are the extremes at the first match of every watch
+in ``python3 model/gen_detector_cases.py --refill`` (below), which prints
+them per kind of match.
 
 .. list-table::
    :header-rows: 1
@@ -650,20 +666,26 @@ count of its last bar starts at 31 after the refill.
      - between the ramp of a new preamble and the steady STF
    * - HOLD_RISE
      - 20 (0.08 octave)
-     - over the rise of the STF on air after a short strong run (at most 19
-       in ``--refill``), under that of a new preamble (22 or more)
+     - over the rise of the STF on air after a short strong run (at most
+       19), under that of a new preamble after one (22 or more)
    * - HOLD_RISE_HIGH
      - 128 (0.5 octave)
-     - over the rise of the STF on air after a long strong run (at most 71
-       in ``--refill``) and the step where the LTF follows the STF
+     - over the rise of the STF on air after a long strong run (at most 71)
+       and the step where the LTF follows the STF, under that of a new
+       preamble whose match is paired after a long strong run (156 or more)
+   * - HOLD_RISE_FIRST
+     - 44 (0.17 octave)
+     - over the rise of the STF on air at a match that is not paired after
+       a long strong run (at most 33), under that of a new preamble there
+       (53 or more)
    * - HOLD_STEADY
      - 11
      - at most the strong run of the STF on air whose energy has risen by
-       HOLD_RISE or more (11 or more in ``--refill``)
+       HOLD_RISE or more (11 or more)
    * - HOLD_RAMP
      - 10
      - over the lag-16 run of the STF on air after a short strong run (at
-       most 9 in ``--refill``)
+       most 9)
    * - HOLD_RUN
      - 8
      - the run after the hold limit
@@ -722,7 +744,7 @@ positions in the STF per channel type) gives:
      - 13 (9 at 36.6 kHz, 12 at 15.6 kHz)
      - 37 / 39
    * - 8 dB
-     - 9
+     - 9 (8 at 36.6 kHz)
      - 36 / 36
    * - 10 dB
      - 9
@@ -731,27 +753,25 @@ positions in the STF per channel type) gives:
      - 9
      - 0 / 0
    * - 15 dB
-     - 16 (9 at 15.6 and 36.6 kHz)
+     - 11 (9 at 15.6 and 36.6 kHz)
      - 0 / 0
    * - 20 dB
      - 10
      - 0 / 0
    * - 25 dB
-     - 16 at 36.6 kHz (10 at 0 and 15.6 kHz)
+     - 11 at 36.6 kHz (10 at 0 and 15.6 kHz)
      - 0 / 0
    * - 40 dB
      - 16
      - 0 / 0
 
-D reaches 16 at 15 and 25 dB through the two-tap preambles 12 to 16 instants
-after the refill that are held (above), which is over the 7 to 11 instants
-that the interface states up to 25 dB. At 40 dB the AGC steps the gain right
-after the preamble's start, so a preamble whose ramp is first judged across
-that step is held unless a quiet window was judged before it. The hold ends
-at most 79 instants after the end of the STF. Below 12 dB the steady STF
-reads under HOLD_STRONG and its lag-16 test flickers, so the rise and run
-rules alone separate a refill in mid-STF from a new preamble, and they fail
-in about a ninth to a quarter of the positions.
+At 40 dB the AGC steps the gain right after the preamble's start, so a
+preamble whose ramp is first judged across that step is held unless a quiet
+window was judged before it. The hold ends at most 79 instants after the end
+of the STF. Below 12 dB the steady STF reads under HOLD_STRONG and its
+lag-16 test flickers, so the rise and run rules alone separate a refill in
+mid-STF from a new preamble, and they fail in about a ninth to a quarter of
+the positions.
 
 These figures hold at the reset value of DETECT_THRESHOLD (autocorrelation
 0xB0). With ``--autocorr 0xC0`` the figures from 12 dB up are the same, and
@@ -759,19 +779,17 @@ below 12 dB D is 16, 14 and 12 at 6, 8 and 10 dB, with 30 / 35, 38 / 36 and
 18 / 17 refills flagged late. At 0xA0, 4 of 160 refills on the two-tap
 channel are flagged late from 15 dB up, and at 0x80, 4 on the two-tap
 channel from 12 dB up and 4 on the static one from 25 dB up. At 0xE0 D is
-16 from 6 to 10 dB, and 129 / 129 and 129 / 98 refills are flagged late at
-6 and 8 dB. The interface gives the range.
+16 from 6 to 10 dB and 11 at 12 dB, and 129 / 129, 129 / 98 and 8 / 12
+refills are flagged late at 6, 8 and 10 dB. The interface gives the range.
 
 Preambles that start between two samples, and refills around the
 sign-change dip, are measured with ``python3 model/gen_detector_cases.py
 --refill`` on the scenes of the hold measurement at 15, 20 and 25 dB, at 0,
 20, 26.7, 29.5 and 36.6 kHz, with the first STF sample 0 to 0.95 of an
-instant after a sample in steps of 0.05. Of 15,600 preambles per channel
-type that start 12 to 63 instants after a refill, every static one and all
-but 20 two-tap ones give the flags of a run without the refill. The 20 (the
-first STF sample on a sample, 12 to 16 instants after the refill, at 15 dB
-and 0 Hz and at 25 dB and 26.7, 29.5 and 36.6 kHz) are lost. None of 42,000
-refills 500 to 639 instants into the STF per channel type is flagged late.
+instant after a sample in steps of 0.05. Every one of 15,600 preambles per
+channel type that start 12 to 63 instants after a refill gives the flags of
+a run without the refill, and none of 42,000 refills 500 to 639 instants
+into the STF per channel type is flagged late.
 
 On an open channel a refill inside the STF of a stronger packet that started
 while the lane was stopped is held and not flagged late, as the quiet window
@@ -793,8 +811,8 @@ channels, on time in 1 and lost in 14. At 6 dB over it 2 of 32 are late
 use the simple scenes of ``model/gen_detector_cases.py``, and they have not
 been repeated since the filter path's last bar and the present watch rules
 came in. The unit cases ``hold_tone``, ``hold_limit_stf`` and
-``tone_margin`` give the same flags under both. The interface states the
-resulting start accuracy.
+``tone_margin`` give the same flags under the present rules as under the
+earlier ones. The interface states the resulting start accuracy.
 
 In the unit cases ``hold_capture_idle`` and ``hold_capture_open`` a packet
 10 dB over the held one is flagged at its start plus 31, both inside the
@@ -808,7 +826,11 @@ DC tone is flagged once the hold limit has passed. In ``refill_dip_echo`` a
 lane reset falls 550 instants into an STF on a two-tap channel at 20 and
 26.7 kHz, with the first judged windows in the sign-change dip, and the STF
 is not flagged again. In ``second_match`` a packet starts 6 and 11 instants
-after another packet's end and is flagged at its start plus 31.
+after another packet's end and is flagged at its start plus 31. In
+``refill_two_tap`` preambles on a two-tap channel of the top-level scenes
+start 12 (25 dB SNR, 36.6 kHz) and 15 (20 dB, 0 Hz) instants after a
+resume, their ramps read strong for HOLD_STEADY instants before the first
+match, and each is flagged at its start plus 31.
 
 Lane tiles
 ^^^^^^^^^^

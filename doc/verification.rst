@@ -62,9 +62,12 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        flags that do not open the channel (``disabled_channel``), a packet
        that starts 6 and 11 instants after another packet's end, whose
        filter match 16 instants early lies over that packet's tail
-       (``second_match``), and a lane reset 550 instants into an STF on a
+       (``second_match``), a lane reset 550 instants into an STF on a
        two-tap channel of the top-level scenes at 20 and 26.7 kHz
-       (``refill_dip_echo``)
+       (``refill_dip_echo``), and preambles 12 and 15 instants after a
+       resume on a two-tap channel of the top-level scenes, whose ramp reads
+       strong for HOLD_STEADY instants before the first match
+       (``refill_two_tap``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves,
@@ -346,11 +349,12 @@ The interface gives [31:24] as a saturating count, so it must read 0xFF.
 
 Two more runs at four channels each play one case of ``model/gen_cases.py``.
 In ``second_match`` a packet at 22 dB SNR starts 11 instants after the end
-of a 28 dB packet on its channel, where the matched filter's match 16
-instants before its first full window lies over that packet's tail and
-passes the bars of the filter path alone, and its symbols must be decoded. In ``step_in_preamble`` the gain index rises by
-one 15 instants after a preamble's start, and the packet must be detected
-once, with no RESTART.
+of a 28 dB packet on its channel. The matched filter's match 16 instants
+before its first full window lies over that packet's tail and passes every
+bar of the filter path alone but the last. The packet must be detected
+once and its symbols decoded. In ``step_in_preamble`` the gain index rises
+by one 15 instants after a preamble's start, and the packet must be
+detected once, with no RESTART.
 
 Three more runs at four channels play one case of ``model/gen_cases.py``
 each, written for faults at low input levels and in the refill hold:
@@ -363,8 +367,10 @@ each, written for faults at low input levels and in the refill hold:
   bound because a sound receiver gets every sign right at 20 dB per
   antenna (the reference receiver with ideal timing makes no error on the
   case), so a single wrong sign can only be an isolated error. On the RTL
-  of ``edb3ead`` channels 2 and 3 get 16 to 21 and 4 to 10 signs wrong per
-  symbol, and the run is a listed miss::
+  of ``edb3ead`` channels 2 and 3 got 16 to 21 and 4 to 10 signs wrong per
+  symbol, and the run was a listed miss until the rounded offset sum, the
+  scaled LTF2 slope bins and the FFT's halving that rounds half to even
+  came in::
 
       BENCH FAIL low_level: channel 2 epoch 1 symbol 0: 21 of 192 hard decisions wrong at 20 dB SINR
 
@@ -423,18 +429,23 @@ drawn from other seeds, and none of their runs failed:
      - the same at twelve channels on 6 seeds
      - 144
 
-The detector model agrees. Run from a refill on the same scenes, it flags
-no preamble twice for refills 540 to 603 instants into the STF (43 seeds),
-and it flags every preamble whose first instant lies 20 or 21 instants
-after a refill (41 seeds, the fractions and SNRs above). In none of 896
-scenes at start fractions 0.40 to 0.54, 20 to 26 dB and +29.5 or -29.5 kHz
-does an instant qualify before the filter's full alignment, and the loss
-needs such a match on the filter path alone. In the model's trace of the
-committed ``dip_phantom`` scene, and with the start fraction changed to 0.5
-and 0.8, the lag-16 test fails on every window from the first judged one
-to instant 590 of the STF and passes at 591, so the periodic run of
-HOLD_RUN instants that a second flag needs does not form. Each check was seen to fail on a scratch copy of
-``umbriel_lane_decision.sv``: with every watched match taken as new,
+The detector model of ``edb3ead`` agreed. Run from a refill on the same
+scenes, it flagged no preamble twice for refills 540 to 603 instants into
+the STF (43 seeds), and it flagged every preamble whose first instant lies
+20 or 21 instants after a refill (41 seeds, the fractions and SNRs above).
+In none of 896 scenes at start fractions 0.40 to 0.54, 20 to 26 dB and +29.5
+or -29.5 kHz did an instant qualify before the filter's full alignment. In
+the model's trace of the committed ``dip_phantom`` scene, and with the start
+fraction changed to 0.5 and 0.8, the lag-16 test fails on every window from
+the first judged one to instant 590 of the STF and passes at 591. The run
+rule of ``edb3ead`` needed a longer run there. The present watch rules
+decide that match on its rise and its strong run instead, and neither these
+model runs nor the sweeps in the table have been repeated under them.
+``model/gen_detector_cases.py --refill`` covers the nearest scenes (refills
+500 to 639 instants into the STF at 20 and 25 dB, 26.7 kHz and start
+fraction 0.2, static and two-tap) and flags none of them late (Detector
+lanes in the specification). Each check was seen to fail on a scratch copy
+of ``umbriel_lane_decision.sv``: with every watched match taken as new,
 ``dip_phantom`` fails with::
 
     BENCH FAIL dip_phantom: DETECT on channel 2 with start field 178, 592 instants after the start of the packet at 901, which was on air at the refill
@@ -454,9 +465,10 @@ LANE_STATUS checked, which read ``01000000`` on RTL 1.0 (R7-8).
 ``lane0_reset`` and ``lane1_reset`` now check all four fields after each
 reset and pass.
 
-The four-channel list holds ``second_match`` and ``low_level`` (see above),
-and the twelve-channel list is empty. Both lists held two other runs until
-the capture stopped its dropped-word count at 255 (``74310fa``):
+Both lists are empty. The four-channel list held ``second_match`` and
+``low_level`` (see above) until the RTL passed them. Both lists held two
+other runs until the capture stopped its dropped-word count at 255
+(``74310fa``):
 
 * ``dropped_count`` read 0xB0 at both sizes, which is (600 - 512) x 2 = 176,
   as a count that wraps at 512 words per lane before it reaches the core
@@ -1532,25 +1544,30 @@ Open findings
   whose lag-16 sum then pairs the packet's first STF peak with the previous
   packet's tail. The filter path alone needs the filter's pass 16 instants
   earlier and no longer flags there. In ``python3
-  model/gen_detector_cases.py --pairs`` 20 of 2,000 pairs are flagged early
-  (47 without that bar), and 1 of them has a P more than 45 degrees off
-  (21 without it). The synchronizer model was not run on these pairs, so
-  whether that one packet is lost is not known.
-* After a refill, a preamble that starts 12 to 16 instants later on a
-  two-tap channel can be held and lost, past the D of the interface (7 to
-  11 instants up to 25 dB). Its first judged window already holds two STF
-  peaks, so its energy rises by only 53 to about 110 Q8.8, and the echo
-  makes its ramp read strong for HOLD_STEADY instants before its first
-  match, as the STF on air does after the sign-change dip with a rise of up
-  to 71. In
-  ``model/gen_detector_cases.py --refill`` 20 of 15,600 two-tap preambles
-  are lost this way (first STF sample on a sample, 15 and 25 dB), and
-  ``--hold`` gives D = 16 at 15 and 25 dB. The unit bench has no case of it.
-  The watch rules have narrow margins in the
-  same sweep: the STF on air reaches a rise of 19 and a run of 9 after a
-  short strong run, against HOLD_RISE = 20 and HOLD_RAMP = 10, and a new
-  preamble's smallest rise there is 22. The sweep has no echo stronger than
-  the two-tap channel's (0.2 of the power, 5 instants).
+  model/gen_detector_cases.py --pairs`` 20 of 2,000 pairs are flagged 15
+  or 16 instants early, and 1 of them has a P more than 45 degrees off
+  (specification, Detector lanes). The synchronizer model was not run on
+  these pairs, so whether that packet is lost is not known.
+* The watch rules after a refill rest on narrow margins. In ``python3
+  model/gen_detector_cases.py --refill`` the STF on air reaches a rise of 19
+  and a lag-16 run of 9 at a match after a short strong run, against
+  HOLD_RISE = 20 and HOLD_RAMP = 10, and a new preamble's smallest rise
+  there is 22. At a match that is not paired after a long strong run the
+  STF on air rises by at most 33 and a new preamble by at least 53, on
+  either side of HOLD_RISE_FIRST = 44. The sweep runs 15 to 25 dB SNR on
+  the static and two-tap channels of the top-level scenes only, and has no
+  echo stronger than the two-tap channel's (0.2 of the power, 5
+  instants). A stronger echo can change the energy in the sign-change dip
+  by more and move these figures across the constants.
+* Several detector figures of the specification were measured under
+  earlier rules and have not been repeated under the present ones: the
+  qualification scan at 4 to 6 dB SNR and the tone scans (simple scenes of
+  ``model/gen_detector_cases.py``), the gain-step sweep of the capture
+  reference, and the sweeps of the block runs ``dip_phantom`` and
+  ``late_half`` with the model runs beside them (RTL and model of
+  ``edb3ead``). The detector unit cases nearest to them (``hold_tone``,
+  ``hold_limit_stf``, ``tone_margin``, ``step_in_preamble``, ``lane_stop``,
+  ``refill_dip_echo`` and ``refill_fraction``) pass on the present RTL.
 * No scene of the model loses a preamble 19 to 21 instants after a refill
   at 0.42 to 0.52 of an instant late (20 to 26 dB SNR, 29.5 kHz, top-level
   and simple scenes), a loss seen in block runs, so no unit case covers it.
