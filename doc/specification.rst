@@ -622,8 +622,8 @@ every refill:
   stays under HOLD_RISE_HIGH. The filter pass 16 instants before the match
   tells the two apart. The preamble's own pass came before the first judged
   instant, and the count of the last bar starts at 31 after a refill, so its
-  first match is not paired. A match of the STF on air after a long strong
-  run that is not paired either rises far less than such a preamble, and
+  first match is not paired. A match of the STF on air that is not paired
+  after a long strong run rises far less than such a preamble, and
   HOLD_RISE_FIRST lies between the two.
 * A gain step in the window, and on an open channel the dip of a weaker
   packet's STF under the held one, also break the run inside an STF that is
@@ -639,8 +639,8 @@ every refill:
   instants is taken to be a tone's. A weaker preamble's STF can be on air
   under it, so the channel is not released. It is watched again for
   HOLD_WATCH judged instants with the quiet bit cleared, and a match ends the
-  hold only after a quiet window and a run of HOLD_RUN, as on an open
-  channel. The hold reference is kept through this watch, so a packet that
+  hold only after a quiet window, as on an open channel, and a lag-16 run of
+  HOLD_RUN. The hold reference is kept through this watch, so a packet that
   beats it by the capture margin is still flagged, and the limit counts anew
   from the watch.
 
