@@ -1408,16 +1408,16 @@ carries 192 signs.
      - none
    * - -48 dBFS
      - 100
-     - 1 of 153,600
+     - 2 of 153,600 (1.3 x 10\ :sup:`-5`)
      - none of 800
      - 1
      - none
    * - -52 dBFS
      - 100
-     - 119 of 153,600 (7.7 x 10\ :sup:`-4`)
-     - 17 of 800
+     - 118 of 153,600 (7.7 x 10\ :sup:`-4`)
+     - 18 of 800
      - 3
-     - 3 of 153,600
+     - 2 of 153,600
 
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2

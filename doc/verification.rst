@@ -1578,8 +1578,8 @@ Open findings
   synchronizer, FFT and estimator that drop bits at a fixed position rather
   than at one scaled to the signal. None of them is mended. Together they
   cost at most an isolated sign a symbol down to -48 dBFS at 20 dB SNR, and
-  119 of 153,600 at -52 dBFS, where maximum-ratio combining with the known
-  channel makes 3 (``model/soft_levels.txt``, which also gives the NCO error
+  118 of 153,600 at -52 dBFS, where maximum-ratio combining with the known
+  channel makes 2 (``model/soft_levels.txt``, which also gives the NCO error
   and SINR figures below):
 
   - The timing burst's lag-16 products are rounded at the fixed 6-bit drop.
