@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--to-cell", required=True)
     parser.add_argument("--data-pin", required=True)
     parser.add_argument("--held", nargs="*", default=[], help="inputs that are clocks, resets or constants")
+    parser.add_argument("--skip", type=int, default=0, help="candidate gates passed over, in search order")
     args = parser.parse_args()
 
     directions, outputs, stateful = read_liberty(args.liberty)
@@ -151,6 +152,9 @@ def main():
                 continue
             for gate in gates:
                 if cells[gate][0] != args.from_cell:
+                    continue
+                if args.skip > 0:
+                    args.skip -= 1
                     continue
                 start = cells[gate][2]
                 faulty = text[:start] + args.to_cell + text[start + len(args.from_cell):]
