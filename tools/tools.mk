@@ -153,7 +153,11 @@ equivalence: $$(EQUIV_DIR)/in/reference.v $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)
 # One two-input NAND of the routed netlist becomes a NOR, and the second step
 # must find the difference (exit 1). The gate is the first NAND in the data
 # cone of a register that drives an output port and that a free input reaches,
-# so that a short trace from reset can show the difference at the port.
+# so that a short trace from reset can show the difference at the port. Such a
+# swap can leave the function unchanged, as it did on the tile at 3d2d33d, so
+# a candidate that is proved equal (exit 0) is reported and the next one is
+# taken, up to EQUIV_FAULT_TRIES; any other exit fails.
+EQUIV_FAULT_TRIES = 4
 EQUIV_FAULT_FROM = sg13g2_nand2_1
 EQUIV_FAULT_TO = sg13g2_nor2_1
 EQUIV_FAULT_SCRIPT = $(CURDIR)/tests/cases/equivalence_fault/make_fault.py
@@ -172,9 +176,18 @@ EQUIV_HELD_INPUTS = $(EQUIV_CLOCKS) $(foreach item,$(EQUIV_RESETS) $(EQUIV_CONST
 
 equivalence-fault: $$(EQUIV_DIR)/in/synth.v $$(EQUIV_DIR)/in/netlist_fault.v $$(EQUIV_DIR)/in/reference.v \
                $$(EQUIV_DIR)/job_fault.yaml
-	@$(call run_equiv_in,job_fault.yaml,fault); \
-	  grep -h -e 'Found difference for' -e 'diagnosis: suspect' fault.out | sed 's/.*\] /  /'; \
-	  test $$status -eq 1 && echo "equivalence fault: the swapped gate was found"
+	@for skip in $$(seq 0 $$(($(EQUIV_FAULT_TRIES) - 1))); do \
+	  $(PYTHON) $(EQUIV_FAULT_SCRIPT) $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/netlist_fault.v --liberty $(SLOW_LIB_FILES) \
+	    --from-cell $(EQUIV_FAULT_FROM) --to-cell $(EQUIV_FAULT_TO) --data-pin D --held $(EQUIV_HELD_INPUTS) \
+	    --skip $$skip || exit 1; \
+	  ( $(call run_equiv_in,job_fault.yaml,fault); \
+	    grep -h -e 'Found difference for' -e 'diagnosis: suspect' fault.out | sed 's/.*\] /  /'; exit $$status ); \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equivalence fault: the swapped gate was found"; exit 0; fi; \
+	  if [ $$status -ne 0 ]; then exit 1; fi; \
+	  echo "equivalence fault: candidate $$skip leaves the function unchanged (proved equal), the next one is taken"; \
+	done; \
+	echo "equivalence fault: no candidate of $(EQUIV_FAULT_TRIES) changed the function"; exit 1
 
 # SIMULATION THREADS
 # $(call sim_threads,N) caps the threads of a simulation run and of its build.
