@@ -63,7 +63,8 @@ global_route -start_incremental
 # ECO_DRIVER_BUFFERS holds pairs of an output pin pattern and a buffer cell.
 # Each matched pin's net gets the buffer after its driver, placed at the
 # driver, so that the driver sees one short wire and the buffer drives the
-# net.
+# net. A tile's output pin gets it just outside the tile's edge at the pin,
+# since the tile's origin can lie a millimetre from the pin.
 set changes 0
 if {[info exists ::env(ECO_DRIVER_BUFFERS)]} {
   foreach {pattern cell} $::env(ECO_DRIVER_BUFFERS) {
@@ -75,7 +76,24 @@ if {[info exists ::env(ECO_DRIVER_BUFFERS)]} {
       if {[get_property $pin direction] ne "output"} {
         error "eco: driver buffers name [get_full_name $pin], which is not an output"
       }
-      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set location [$driver getLocation]
+      if {[[$driver getMaster] isBlock]} {
+        set pin_box [[$driver findITerm [get_property $pin lib_pin_name]] getBBox]
+        set tile_box [$driver getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set step 4000
+        set edges [list [expr {$x - [$tile_box xMin]}] [expr {[$tile_box xMax] - $x}] \
+                        [expr {$y - [$tile_box yMin]}] [expr {[$tile_box yMax] - $y}]]
+        switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+          0 { set x [expr {[$tile_box xMin] - $step}] }
+          1 { set x [expr {[$tile_box xMax] + $step}] }
+          2 { set y [expr {[$tile_box yMin] - $step}] }
+          3 { set y [expr {[$tile_box yMax] + $step}] }
+        }
+        set location [list $x $y]
+      }
       set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] \
         -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
         -buffer_name eco_drive_$changes -net_name eco_drive_$changes]

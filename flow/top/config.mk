@@ -180,19 +180,31 @@ export CLOCK_PIN_DELAY_CELL = sg13g2_buf_2
 # fetch: each sg13g2_sdfrbpq_2 drove 0.26 pF of wire across the channel to
 # two tiles, with 0.83 ns of slew, and the tile's Liberty view, which the
 # route's repair times, reads these pins 0.12 ns more hopeful than the flat
-# netlist at that slew. A buffer at each register takes the wire. The
-# weights' reciprocal registers missed by 0.069 ns there, on paths from
-# log_determinant_step whose clock is 0.165 ns later than theirs, while the
-# paths that they launch had 0.58 ns and their hold at the fast corner
-# 0.15 ns; each gets one more clock pin delay, which makes them the latest
-# sinks of core_clk (3.28 ns over both levels). The tree reached the
-# stream-state memory, FFT buffer 1 and bank 1 at 2.60 to 2.66 ns, 0.62 ns
-# or more before them (skew limit 0.6 ns). The paths that these memories
-# launch had 0.46 ns or more and their inputs' hold 0.11 ns, so they get one
-# more delay too, and the covariance memory (2.69 ns) comes first.
-export ECO_DRIVER_BUFFERS = u_restart_ctrl.abort_lanes_channel[*]*/Q sg13g2_buf_16
-export ECO_CLOCK_PIN_DELAYS = u_estimator.u_weights.recip[*]*/CLK 1 \
-                              u_synchronizer.u_state.g_64x64.u_macro/A_CLK 1 \
+# netlist at that slew. A buffer at each register takes the wire. The tiles'
+# flag_valid pins drive the restart controller's queue across the channel
+# the same way (72 fF and 0.46 ns of slew at tile 2 in run 030, which missed
+# setup by 0.002 ns in sign-off), so each gets a buffer at the pin.
+# The covariance memory's byte-mask pins A_BM[52] to A_BM[54] are tied high
+# through the net that synthesis shares with the flops' constant inputs, and
+# the repair drives it over a long wire with rebuffer2039 (sg13g2_buf_4),
+# which gave 0.84 ns of slew at these pins against 0.595 ns in run 030.
+# Another buffer after it drives the net.
+export ECO_DRIVER_BUFFERS = u_restart_ctrl.abort_lanes_channel[*]*/Q sg13g2_buf_16 \
+                            g_lane[*].u_tile/flag_valid sg13g2_buf_8 \
+                            rebuffer2039/X sg13g2_buf_16
+# The tree reached the stream-state memory, FFT buffer 1 and bank 1 at 2.60
+# to 2.66 ns over both levels in run 029, 0.62 ns or more before the latest
+# sinks (skew limit 0.6 ns). The paths that these memories launch had
+# 0.46 ns or more and their inputs' hold 0.11 ns, so they get one more
+# delay. The weights' reciprocal registers, delayed too in run 029, meet
+# setup without it on the layout of run 030 and would then be the latest
+# sinks (skew 0.636 ns), so they are left alone.
+export ECO_CLOCK_PIN_DELAYS = u_synchronizer.u_state.g_64x64.u_macro/A_CLK 1 \
                               u_estimator.u_fft_buffer.g_512x32.u_macro/A_CLK 1 \
                               u_estimator.g_bank[1].u_channel_estimate.g_512x64.u_macro/A_CLK 1
-export ECO_SETUP_MARGIN = 0.05
+# The ECO's timing takes clock reconvergence pessimism off a path that starts
+# or ends at a tile's pin, and sign-off, which times the tile through its
+# Liberty view, does not (0.19 ns on tile 3's flag_valid into the restart
+# controller's queue, which sign-off read at -0.005 ns after sizing to
+# 0.1 ns in run 031). Sizing aims at 0.3 ns to cover it.
+export ECO_SETUP_MARGIN = 0.3
