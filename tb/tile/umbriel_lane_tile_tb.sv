@@ -617,6 +617,93 @@ module umbriel_lane_tile_tb;
     end
   end
 
+  // BURST LENGTH
+  // While the bench makes every ring write itself and the lane reads
+  // nothing, each sample of a burst takes one cycle at the pins, and the
+  // burst loses one more for every cycle that the ring spends on a write
+  // and for every replay read, which goes ahead of the burst.
+  localparam int LENGTH_EXTRA = 6;   // two write pairs and two replay reads
+
+  logic   length_check = 1'b0;
+  longint length_first = -1;
+  longint length_last = -1;
+
+  always @(posedge clk) begin
+    if (length_check && fetch_valid && fetch_ready) begin
+      if (length_first < 0) begin
+        length_first = cycle;
+      end
+      length_last = cycle;
+    end
+  end
+
+  // Two ring writes in a row into one channel's slots ahead of the writer.
+  // With replay set, that channel's replay load comes with the second write
+  // at the pins, which is the first at the ring, since the ring writes one
+  // cycle after its pins and the load goes straight to the fetch.
+  task automatic write_pair(logic [7:0] instant, logic local_channel, bit replay, logic [7:0] pointer);
+    ring_write_valid   = 1'b1;
+    ring_write_address = {local_channel, instant};
+    ring_write_data    = {$urandom, $urandom};
+    @(negedge clk);
+    ring_write_address = {local_channel, instant + 8'd1};
+    ring_write_data    = {$urandom, $urandom};
+    if (replay) begin
+      seek_pointer[8*local_channel +: 8] = pointer;
+      seek_valid[local_channel]          = 1'b1;
+      seek_load[local_channel]           = 1'b1;
+    end
+    @(negedge clk);
+    ring_write_valid = 1'b0;
+    seek_load        = 2'b00;
+  endtask
+
+  // A burst of 48 samples, queued and held at the merge with the ring
+  // idle, is let go. A write, a replay load of the other channel and both
+  // together come in the middle of it. The replay load that meets the write
+  // is refused in its own cycle and the next, and must still get its read.
+  task automatic burst_length(logic local_channel);
+    logic other;
+    longint limit;
+
+    other        = !local_channel;
+    length_first = -1;
+    length_check = 1'b1;
+    grant_stop   = 1'b0;
+    limit        = cycle + 4 * INSTANT_CYCLES;
+    while (burst_received < 8 && cycle < limit) @(negedge clk);
+    write_pair(now + 8'd1, other, 1'b0, '0);
+    while (burst_received < 20 && cycle < limit) @(negedge clk);
+    replay_load(other, now - 8'd100);
+    while (burst_received < 32 && cycle < limit) @(negedge clk);
+    write_pair(now + 8'd3, other, 1'b1, now - 8'd90);
+    wait_bursts($sformatf("burst of channel %0d with ring writes and replay loads", {LANE, local_channel}), 4);
+    length_check = 1'b0;
+    if (length_last - length_first != longint'(47 + LENGTH_EXTRA)) begin
+      fail($sformatf("burst of channel %0d took %0d cycles from its first sample to its last, expected %0d",
+                     {LANE, local_channel}, length_last - length_first, 47 + LENGTH_EXTRA));
+    end
+    $display("fetch: burst of channel %0d on an idle ring, %0d cycles from its first sample to its last",
+             {LANE, local_channel}, length_last - length_first);
+  endtask
+
+  task automatic wait_request(string what);
+    longint limit;
+    limit = cycle + 100 * INSTANT_CYCLES;
+    while (!fetch_request && cycle < limit) @(negedge clk);
+    if (!fetch_request) begin
+      fail($sformatf("%s: no burst request within 100 instants", what));
+    end
+  endtask
+
+  // Ticks stop, and then the writes, once the lane has read its last instant
+  task automatic idle_ring();
+    ticks_on = 1'b0;
+    wait_instants(2);
+    instants_on = 1'b0;
+    repeat (INSTANT_CYCLES + 2) @(negedge clk);
+  endtask
+
   task automatic run_fetch();
     logic [7:0] pointer [2];
     logic [7:0] first [2];
@@ -746,6 +833,30 @@ module umbriel_lane_tile_tb;
       fail($sformatf("stale seek: %0d drops, last for channel %0d epoch %0d", drops_seen - drops_before,
                      last_drop_channel, last_drop_epoch));
     end
+
+    // Bursts on an idle ring with writes and replay loads in them. Channel
+    // 0's burst follows its last window. Channel 1's is the timing burst
+    // after a replay start, which becomes ready only with ticks, so the
+    // merge holds it until the ring is idle.
+    wait_instants(60);
+    idle_ring();
+    grant_stop = 1'b1;
+    expect_burst(1'b0, 3'd6, last[0] + 8'd1, 48);
+    seek(1'b0, 3'd6, last[0] + 8'd1, 8'd48);
+    wait_request("window of channel 0 on an idle ring");
+    burst_length(1'b0);
+
+    instants_on = 1'b1;
+    ticks_on    = 1'b1;
+    wait_instants(2);
+    pointer[1] = now - 8'd250;
+    replay_load(1'b1, pointer[1]);
+    grant_stop = 1'b1;
+    expect_burst(1'b1, 3'd7, pointer[1] + 8'd6, 48);
+    seek(1'b1, 3'd7, pointer[1] + 8'd6, 8'd48);
+    wait_request("timing burst of channel 1");
+    idle_ring();
+    burst_length(1'b1);
 
     instants_on = 1'b0;
     @(negedge clk);
