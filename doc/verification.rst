@@ -1338,6 +1338,19 @@ tile-bench-cases`` writes the cases again.
   closed, unless a seek of that epoch came later. A drop needs a stale
   seek. The request stays low for two cycles between bursts, and no sample
   is offered without it.
+* The fetch run ends with a burst of 48 samples on each channel while the
+  ring is idle: the ticks are stopped, so the lane reads nothing, and the
+  bench makes every ring write itself. Each sample then takes one cycle at
+  the pins, and the burst loses one more for every cycle that the ring
+  spends on a write and for every replay read, which goes ahead of the
+  burst. Inside each burst the bench places a write of two words, a replay
+  load of the other channel, and a replay load in the first cycle of
+  another write, so that the ring refuses the replay read in its load
+  cycle and the next. The burst must last exactly 53 cycles from its first
+  sample to its last (47, two writes of two cycles and two replay reads).
+  Channel 1's burst is the timing burst after a replay start, which becomes
+  ready only with ticks, so the merge stand-in holds its grant until the
+  ring is idle.
 
 .. list-table::
    :header-rows: 1
@@ -1381,9 +1394,12 @@ tile-bench-cases`` writes the cases again.
        without ticks (so that the lane reads nothing) with a replay load in
        it, aborts in the cycle of a seek and the cycle after, windows of
        both channels, a grant that comes with the tick that readies the
-       other channel's window, an abort mid-burst and a stale seek.
+       other channel's window, an abort mid-burst and a stale seek. At the
+       end, a burst of each channel on an idle ring with a write, a replay
+       load and both together inside it.
      - 2 (replay pending), 18 and 92 (seek kept after its abort), 96 (last
-       instant of a burst)
+       instant of a burst), and 13 of the present RTL (replay read refused
+       twice)
 
 Checks seen failing
 ^^^^^^^^^^^^^^^^^^^
@@ -1428,6 +1444,8 @@ print its check's message.
      - mutants 96, 97
    * - Stale seek reported once, for its channel and epoch
      - mutant 110; fetch copy that reports the drop for lane 2
+   * - Burst on an idle ring 53 cycles long
+     - mutant 13 (52 cycles)
    * - Request low for two cycles between bursts
      - tile copy whose token skips its release cycle
    * - Sample offered without the request
@@ -1473,25 +1491,67 @@ the two rows of ``signoff/pending`` for these bars, which nothing fails
 under now. At a release only the block bench counts, and it alone gives
 17 of 30 and 13 of 20.
 
-The survivors over all modules. We judge each by reading the RTL and find
-no input that reaches a port:
+On the RTL of ``dbfa32e`` the same draw gave 25 of 30 and 16 of 20 with
+the bench of that commit (``signoff run signoff/umbriel_lane_tile.toml
+--only mutants -j 6``, 18 minutes). Two mutants that ``6151b78`` caught
+survived there, 10 and 104 (below). With the idle-ring bursts of the fetch
+run, the same command on ``99e1b79`` catches 13 as well (19 minutes):
 
-* 4, ``list_active`` held at 1 where the list steps to its next operation.
-  The step is taken only on an issue, which needs ``list_active`` already
-  high, so the mutant is equivalent. Its proof did not finish in the
-  check's minute.
-* 13, the replay pending bit cleared while the pointer is valid. Only a
-  replay read that the ring refuses in the load cycle is lost. The replay
-  read's word reaches no output, and the burst behind it moves one cycle
-  earlier, which no pin contract bounds. The RTL's replay-bound assertions
-  look only at a replay read that is made.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dbfa32e``
+     - ``99e1b79``
+     - Bar
+   * - Mutants over all modules
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - Mutants in control logic
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+Mutant 13 changes the pending bit of local channel 0 only, so only channel
+1's burst, with channel 0's replay loads in it, shows it. On the mutated
+tile of the draw the fetch run stops with::
+
+    BENCH FAIL burst of channel 11 took 52 cycles from its first sample to its last, expected 53
+
+A copy of the RTL with the same change made by hand in both channels,
+outside the repository and built without the RTL's own checks, fails both
+bursts with 52 cycles, while the RTL gives 53 for both.
+
+The survivors over all modules. We judge each by reading the RTL and find
+no input that reaches a port, so we take all four as equivalent at the
+tile's pins. The check's own analysis ended undecided on each, at its time
+limit (``mutants/proofs/spread*.log`` of the run).
+
+* 4, the value of ``list_active`` held at 1 where the list steps to its
+  next operation (``rtl/umbriel_lane_metrics.sv`` line 151). The step is
+  taken only on an issue, which needs ``list_active`` already high.
+* 10, ``~macro_write`` held at 1 in the ring macro's read enable
+  (``rtl/umbriel_sram.sv`` line 42), so that a write also reads and the
+  macro's output takes the written word. The read register loads the
+  macro's output one cycle after every access, and the ring hands read
+  data to the lane or the fetch only two cycles after a grant of theirs,
+  which was a read. The written word is therefore loaded only into a read
+  register that no reader takes in that cycle. This is a read that no
+  output uses, which the check sets aside when its analysis finishes.
 * 17, ``sum_p_re`` without its reset. The first instant after any reset
   clears the sums, because the lane has no previous instant, before a
-  product is added.
+  product is added, and the sum is read only at a normalization step,
+  which follows the instant's own products.
 * 25, bit 1 of the tap index inverted where the filter adds the missing
-  ones of negative digits. The change swaps the correction between taps t
-  and t xor 2, which always lie in the same eight-tap segment, so every
-  segment sum is unchanged. This one is equivalent.
+  ones of negative digits (``re_ones[tap]`` in antenna 0's imaginary
+  product). The change swaps the correction between taps t and t xor 2,
+  which always lie in the same eight-tap segment. The taps have no
+  imaginary part, so a product and a segment sum are both 20 bits wide
+  and add modulo 2^20 without sign extension, and every segment is summed
+  over all eight taps in order, because an instant's reads always run to
+  the end before the decision lets the next instant start. Every segment
+  sum is therefore unchanged.
 
 The survivors in control logic:
 
