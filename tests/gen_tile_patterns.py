@@ -179,9 +179,11 @@ def cases():
         # while both wait, so its judgement waits in the lane while channel
         # 2L+1 is judged. The tracked epoch of B is then aborted with the
         # channel left open, and the rest of B's STF is held, not flagged.
+        # D, 12 dB over B in B's data, is then a new packet, not a capture.
         TileCase("tile_queue",
                  (ChannelScene([Packet(40, STF_LTF + 300, -40.0, seed=51),
-                                Packet(72, STF_LTF + 300, -28.0, seed=52)], noise_db=-70.0, seed=51),
+                                Packet(72, STF_LTF + 300, -28.0, seed=52),
+                                Packet(300, STF_LTF + 100, -16.0, seed=54)], noise_db=-70.0, seed=51),
                   ChannelScene([Packet(40, STF_LTF + 300, -36.0, seed=53)], noise_db=-70.0, seed=52)),
                  total=500, keep_open=True, holds={71: 32 * 96 + 88}, aborts={110: 0}),
         # The instant count skips 50 instants with the fill held at 33, after
