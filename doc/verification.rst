@@ -1377,8 +1377,9 @@ tile-bench-cases`` writes the cases again.
    * - ``tile_queue``
      - Flags of both channels held 32 instants, and a capture wanted while
        both wait, released 88 cycles after its tick. The tracked epoch is
-       then aborted with the channel left open, and the STF is flagged
-       again as new.
+       then aborted with the channel left open, so the rest of the STF is
+       held, and a packet 12 dB over it must then be flagged as new, not
+       as a capture.
      - 14 (held qualification), 104 (epoch while waiting), 23
    * - ``tile_skip``
      - The instant count skips 50 with the fill at 33, after every ring word
@@ -1495,7 +1496,8 @@ On the RTL of ``dbfa32e`` the same draw gave 25 of 30 and 16 of 20 with
 the bench of that commit (``signoff run signoff/umbriel_lane_tile.toml
 --only mutants -j 6``, 18 minutes). Two mutants that ``6151b78`` caught
 survived there, 10 and 104 (below). With the idle-ring bursts of the fetch
-run, the same command on ``99e1b79`` catches 13 as well (19 minutes):
+run, the same command on ``99e1b79`` catches 13 as well (19 minutes), and
+with packet D of ``tile_queue`` on ``f5feb75`` also 104 (19 minutes):
 
 .. list-table::
    :header-rows: 1
@@ -1503,14 +1505,17 @@ run, the same command on ``99e1b79`` catches 13 as well (19 minutes):
    * - Figure
      - ``dbfa32e``
      - ``99e1b79``
+     - ``f5feb75``
      - Bar
    * - Mutants over all modules
      - 25 of 30
+     - 26 of 30
      - 26 of 30
      - 26
    * - Mutants in control logic
      - 16 of 20
      - 16 of 20
+     - 17 of 20
      - 14
 
 Mutant 13 changes the pending bit of local channel 0 only, so only channel
@@ -1522,6 +1527,19 @@ tile of the draw the fetch run stops with::
 A copy of the RTL with the same change made by hand in both channels,
 outside the repository and built without the RTL's own checks, fails both
 bursts with 52 cycles, while the RTL gives 53 for both.
+
+Mutant 104 steps a channel's epoch whenever a flag is wanted, not only
+when it is taken, so in ``tile_queue`` the lane's epoch of B no longer
+matches the abort, which the lane then ignores. Without D the RTL and the
+mutant both hold the rest of B's STF, the RTL because B was aborted and
+the mutant because it still tracks B. D shows the difference, on the
+mutated tile and on a copy of the RTL changed by hand in the same way::
+
+    BENCH FAIL tile_queue: flag channel 10 capture 1 start 90 p 7103 0006 strength 2023, model's flag of instant af: channel 10 capture 0 start 90 p 7103 0006 strength 2023
+
+At a release only the block-level testbench counts, and it alone still
+gives 15 of 30 and 13 of 20 (50% and 65% in the check's notes), against
+bars of 26 and 14.
 
 The survivors over all modules. We judge each by reading the RTL and find
 no input that reaches a port, so we take all four as equivalent at the
@@ -1553,7 +1571,8 @@ limit (``mutants/proofs/spread*.log`` of the run).
   the end before the decision lets the next instant start. Every segment
   sum is therefore unchanged.
 
-The survivors in control logic:
+The survivors in control logic, none of them analysed again on the
+present RTL:
 
 * 90, ``list_channel`` without its reset. It is set at every instant start
   and read only while ``list_active``, which resets low.
@@ -1581,7 +1600,11 @@ when the lane changes:
   no run loses an instant, and the sum clear is reached through the skip in
   the instant count instead, which the round assembler itself never makes.
   The lane's rule for an instant that is not the next one is what is
-  tested.
+  tested. Mutant 104 steps the epoch in every cycle in which a flag is
+  wanted, also while the capture waits for room, and the epoch has three
+  bits, so the case shows it only where the count of those cycles is not
+  a multiple of eight. On the mutated tile of the draw it is caught with
+  the release at 88 and 90 cycles, and not at 89.
 * The burst on a free ring writes the ring without ticks, as the lane stop
   of the detector unit bench does.
 
