@@ -195,4 +195,7 @@ extraction reads it as met. It needs a buffer at the tile's pin, which the
 ECO's driver buffers cannot place (they go to the driver's origin, here the
 tile's corner), or a later capture clock on the queue registers that it
 feeds. The trial is not in the release: the whole sign-off run above is on
-the ECO as committed, and a second run did not fit this session.
+the ECO as committed, and no second run was made on that layout.
+
+Run 031 makes that ECO, with the sizing margin that the flag_valid path
+turned out to need.

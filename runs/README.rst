@@ -644,3 +644,24 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - unchanged from 028
      - 0 (router and the kit's deck)
      - 2,877,080 (top, sign-off's cell area)
+   * - 030 detector and soft-symbol fixes, both levels to GDS, whole
+       ``make signoff``
+     - ``744cecc`` (RTL of ``3d2d33d``)
+     - GDS at both levels; tile SIGNOFF FAIL (mutants 25 of 30); top's run
+       did not finish (stopped in ``rtl``)
+     - -0.002 (top, sign-off)
+     - n/a
+     - +0.085 (top, ECO on scaled parasitics)
+     - one crowded gcell edge, none over
+     - 0 (router and the kit's deck)
+     - n/a
+   * - 031 routed ECO for the top's sign-off misses, whole ``make
+       signoff``
+     - ``d553745`` (flow ``edf85de``)
+     - GDS at both levels; SIGNOFF PASS at both (tile 28 checks, top 30)
+     - +0.070 (top, sign-off)
+     - 0
+     - +0.075 (top, sign-off)
+     - unchanged from 030
+     - 0 (router and the kit's deck)
+     - 2,870,140 (top, sign-off's cell area)
