@@ -471,6 +471,23 @@ def cases():
              (TopScene([mr.Packet(0, 412.0, -2.0, 1, cfo_hz=36.6e3, fading="two_tap", seed=41)], seed=25),
               TopScene([mr.Packet(0, 415.0, -7.0, 1, fading="two_tap", seed=41)], seed=20)),
              total=700, resume_at=400, expect_flags=(1, 1), expect_starts=((412,), (415,))),
+        # A at 28 dB SNR (-16 dBFS, noise at -44 dBFS) is open from its start
+        # at 40 until its last sample at 1159. The round at 1154 is lost, which
+        # aborts A and refills the sums, and B at 20 dB starts 0.51 of an
+        # instant after 1174, 20 instants after that round, at +29.5 kHz
+        # (channel 2L) and -29.5 kHz (channel 2L+1). The first judged window
+        # holds B's first 12 STF samples and A's last 5. A's tail under the
+        # older half lets the filter path alone pass 4 and 5 instants later,
+        # with no filter pass of B judged 16 instants before, at a window
+        # energy 58 (Q8.8) over the lowest of the watch and 62 under it.
+        # Neither match is new, and B must be flagged at its start plus 31.
+        Case("refill_after_tail",
+             (TopScene([mr.Packet(0, 40.0, -16.0, 1, cfo_hz=29.5e3, seed=3017),
+                        mr.Packet(0, 1174.51, -24.0, 1, cfo_hz=29.5e3, seed=5017)], noise_db=-44.0, seed=17),
+              TopScene([mr.Packet(0, 40.0, -16.0, 1, cfo_hz=-29.5e3, seed=4017),
+                        mr.Packet(0, 1174.51, -24.0, 1, cfo_hz=-29.5e3, seed=6017)], noise_db=-44.0, seed=1017)),
+             total=1314, resume_at=1154, abort_at={0: 1154, 1: 1154}, expect_flags=(2, 2),
+             expect_starts=((40, 1175), (40, 1175))),
     ]
 
 
