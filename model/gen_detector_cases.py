@@ -836,6 +836,67 @@ def pair_report(jobs):
     return 0
 
 
+# REFILL IN A PACKET'S TAIL
+# A packet A ends 1 to 19 instants before a preamble B, and the sums are
+# refilled 20 instants before B's first STF sample, while A is on air. The
+# first judged window then holds A's last samples and B's first ones. B must
+# be flagged with its start within 24 instants. Each scene is run from the
+# refill on a fresh lane, with the channel closed, as after the abort that
+# the lost round brings.
+TAIL_COUNT = 3000
+TAIL_DELAY = 20
+TAIL_NOISE_DB = -44.0
+TAIL_FRACTIONS = (0.0, 0.25, 0.42, 0.5, 0.51, 0.52, 0.75)
+TAIL_OFFSETS = (0.0, 29.5e3, -29.5e3, 20e3)
+
+
+def tail_settings():
+    rng = np.random.default_rng(11)
+    return [(float(rng.uniform(15, 30)), float(rng.uniform(20, 26)), int(rng.integers(1, 20)),
+             float(rng.choice(TAIL_FRACTIONS)), float(rng.choice(TAIL_OFFSETS)), index,
+             ("static", "two_tap")[index % 2]) for index in range(TAIL_COUNT)]
+
+
+def tail_flag(setting):
+    """B's start error at its first flag, or None."""
+    snr_a, snr_b, gap, fraction, offset_hz, index, fading = setting
+    b_start = 300 + fraction
+    first = mr.Packet(0, 0.0, TAIL_NOISE_DB + snr_a, 1, fading=fading, seed=3000 + index, cfo_hz=offset_hz)
+    first = mr.Packet(0, float(int(b_start) - gap - first.last_instant()), TAIL_NOISE_DB + snr_a, 1,
+                      fading=fading, seed=3000 + index, cfo_hz=offset_hz)
+    second = mr.Packet(0, b_start, TAIL_NOISE_DB + snr_b, 0, fading=fading, seed=5000 + index, cfo_hz=offset_hz)
+    scene = mr.Scene(instants=int(b_start) + 140, packets=[first, second], noise_db=[TAIL_NOISE_DB], seed=index,
+                     channels=1)
+    words, _ = scene.run()
+    refill = int(b_start) - TAIL_DELAY
+    lane = detector.Lane()
+    for t in range(refill, len(words)):
+        word = (int(words[t, 1]) << 32) | int(words[t, 0])
+        line = detector.Instant(instant=t & 0xFF, words=(word, 0), fill=min(t - refill + 1, 33), open=(0, 0))
+        _, step_flags = lane.step(line)
+        if step_flags:
+            return setting, t - detector.FLAG_AGE - int(b_start)
+    return setting, None
+
+
+def tail_report(jobs):
+    """Preambles 20 instants after a refill in another packet's tail that are lost or flagged off their start."""
+    results = parallel_map(tail_flag, tail_settings(), jobs)
+    missed = [(setting, error) for setting, error in results if error is None or abs(error) > 24]
+    print(f"B at 20 to 26 dB, {TAIL_DELAY} instants after a refill, A at 15 to 30 dB ending 1 to 19 instants "
+          f"before B: {len(missed)} of {len(results)} not flagged within 24 instants of B's start")
+    for fading in ("static", "two_tap"):
+        print(f"  {fading}: {sum(1 for setting, _ in missed if setting[6] == fading)}")
+    for lower in (-15, 0, 3, 6, 9):
+        chosen = [item for item in results if lower <= item[0][0] - item[0][1] < (lower + 3 if lower >= 0 else 0)]
+        lost = sum(1 for _, error in chosen if error is None or abs(error) > 24)
+        span = f"{lower} to {lower + 3}" if lower >= 0 else "under 0"
+        print(f"  A over B by {span} dB: {lost} of {len(chosen)}")
+    gaps = sorted({setting[2] for setting, _ in missed})
+    print(f"  gaps of the missed (instants from A's last sample to B's first): {gaps}")
+    return 0
+
+
 def coherent_power(offset_hz):
     """Matched-filter power at an offset, 32 taps coherent against 4 x 8, relative to no offset."""
     reference = tones.stf_samples(np.arange(32))
@@ -858,6 +919,8 @@ def main():
                         help="refills before and inside preambles that start between two samples")
     parser.add_argument("--pairs", action="store_true",
                         help="packet pairs, the second starting just after the first ends on air")
+    parser.add_argument("--tails", action="store_true",
+                        help="sweep preambles 20 instants after a refill in another packet's tail")
     parser.add_argument("--jobs", type=int, default=4, help="processes of the sweeps")
     args = parser.parse_args()
     if args.fraction:
@@ -866,6 +929,8 @@ def main():
         return refill_report(args.jobs)
     if args.pairs:
         return pair_report(args.jobs)
+    if args.tails:
+        return tail_report(args.jobs)
     if args.hold:
         hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr, args.jobs)
         return 0
