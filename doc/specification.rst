@@ -791,6 +791,17 @@ channel type that start 12 to 63 instants after a refill gives the flags of
 a run without the refill, and none of 42,000 refills 500 to 639 instants
 into the STF per channel type is flagged late.
 
+A refill in the last instants of another packet is measured with ``python3
+model/gen_detector_cases.py --tails`` (``model/detector_tails.txt``): a
+packet A at 15 to 30 dB ends 1 to 19 instants before a preamble B at 20 to
+26 dB, and the sums are refilled 20 instants before B, at -44 dBFS noise,
+start fractions 0 to 0.75, offsets 0, 20 and 29.5 kHz either way, on both
+channel types. B is lost, or flagged more than 24 instants off its start,
+in 71 of 3,000 scenes, all with A 0.7 to 12 dB over B and ending 1 to 11
+instants before it, 56 of them on the two-tap channel. A's tail keeps the
+lowest window energy of the watch at or over B's own, so B's first match
+shows no rise and the channel is held.
+
 On an open channel a refill inside the STF of a stronger packet that started
 while the lane was stopped is held and not flagged late, as the quiet window
 rule requires (unit case ``lane_stop``). Such a B is lost, since its start
@@ -830,7 +841,13 @@ after another packet's end and is flagged at its start plus 31. In
 ``refill_two_tap`` preambles on a two-tap channel of the top-level scenes
 start 12 (25 dB SNR, 36.6 kHz) and 15 (20 dB, 0 Hz) instants after a
 resume, their ramps read strong for HOLD_STEADY instants before the first
-match, and each is flagged at its start plus 31.
+match, and each is flagged at its start plus 31. In ``refill_after_tail`` the
+round is lost 5 instants before a packet at 28 dB ends, and a preamble at
+20 dB starts 0.51 of an instant after the instant 20 after that round, at
+29.5 kHz either way. The packet's tail under the older half of the window
+lets the filter path alone pass 4 and 5 instants after the first judged
+window, with no filter pass judged 16 instants before, so neither match
+qualifies, and the preamble is flagged at its start plus 31.
 
 Lane tiles
 ^^^^^^^^^^

@@ -67,7 +67,9 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        (``refill_dip_echo``), and preambles 12 and 15 instants after a
        resume on a two-tap channel of the top-level scenes, whose ramp reads
        strong for HOLD_STEADY instants before the first match
-       (``refill_two_tap``)
+       (``refill_two_tap``), and a preamble half an instant off 20 instants
+       after a round lost in the last instants of a stronger packet
+       (``refill_after_tail``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves,
@@ -453,6 +455,38 @@ of ``umbriel_lane_decision.sv``: with every watched match taken as new,
 and with none taken as new, ``late_half`` fails with::
 
     BENCH FAIL late_half: packet on channel 0 at instant 121, 21 instants after the round lost at 100, was not flagged
+
+Both faults fail on the RTL of ``edb3ead`` in the detector's unit bench. The
+phantom flag after the dip needs an echo (``refill_dip_echo``). The lost
+preamble needs a signal under the older half of the first judged windows
+that pairs with the STF at lag 16. With noise alone there, the lag-16 floor
+keeps the filter path alone out until the filter's full alignment, where the
+window energy has risen past HOLD_RISE_ALONE of ``edb3ead``. In
+``refill_after_tail`` the round is lost 5 instants before a packet at 28 dB
+ends, and a preamble at 20 dB (-24 dBFS, noise at -44 dBFS) starts 0.51 of
+an instant after the instant 20 after that round, at +29.5 and -29.5 kHz on
+the two channels. The first judged window holds the preamble's first 12 STF
+samples and the packet's last 5. The filter path alone passes 4 and 5
+instants later, at a window energy 58 (Q8.8) over and 62 under the lowest
+of the watch, so ``edb3ead`` holds both channels and loses the preamble. On
+a scratch tree with the ``rtl/`` of ``edb3ead`` and the new vectors, with
+the case list cut to this case::
+
+    refill_after_tail: expected flags never came, next 1a 2 0 fb c32f 4f81 1d40
+
+Under the pairing rule neither match qualifies, and the preamble is flagged
+at its start plus 31 on both channels. ``python3 model/gen_detector_cases.py
+--tails`` sweeps this geometry over 3,000 scenes (the packet at 15 to 30 dB
+ending 1 to 19 instants before a preamble at 20 to 26 dB, start fractions 0
+to 0.75, offsets 0, 20 and 29.5 kHz either way, static and two-tap). The
+preamble is lost or flagged more than 24 instants off its start in 150
+scenes with the model of ``edb3ead`` (the same script on a scratch tree) and
+in 71 with this model (``model/detector_tails.txt``). The 71 are an open
+weakness: in each the packet is 0.7 to 12 dB over the preamble and ends 1 to
+11 instants before it, 56 are on the two-tap channel, and 10 were flagged by
+``edb3ead``. The packet's tail keeps the lowest window energy of the watch at
+or over the preamble's own, so the first match shows no rise and the channel
+is held.
 
 Runs that fail on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
