@@ -45,7 +45,6 @@ QUIET_LEVEL = 32                # lag-16 level under which a window across a gai
 # PAIRED PASS OF THE FILTER PATH
 PAIR_FIRST = 15                 # judged instants back to the filter's earlier pass, fewest
 PAIR_LAST = 17                  # and most
-PAIR_IDLE = 31                  # no pass in reach, saturating
 
 
 # FIXED-POINT HELPERS
@@ -184,7 +183,7 @@ class Channel:
     limited: bool = False           # a hold lasted HOLD_LIMIT since the refill
     energy_last: tuple = (0, 0)     # filter power per antenna at the previous instant
     shift_last: int = 0             # sR of the previous instant
-    since_pass: int = PAIR_IDLE     # judged instants since the filter passed, saturating
+    pass_history: int = 0           # filter passes of the last PAIR_LAST judged instants, newest in bit 0
 
 
 @dataclass
@@ -362,13 +361,13 @@ class Lane:
         # itself. So the filter path alone also needs the filter to have passed
         # 15 to 17 judged instants before, as it does on the newer half of
         # every true match's window.
-        distance = min(state.since_pass + 1, PAIR_IDLE)
-        paired = PAIR_FIRST <= distance <= PAIR_LAST
+        reach = ((1 << PAIR_LAST) - 1) & ~((1 << (PAIR_FIRST - 1)) - 1)
+        paired = bool(state.pass_history & reach)
         pass_alone = pass_high and not pass_over and pass_floor and steady and paired
         if not judged:
-            state.since_pass = PAIR_IDLE
+            state.pass_history = 0
         else:
-            state.since_pass = 0 if pass_filter else distance
+            state.pass_history = ((state.pass_history << 1) | int(pass_filter)) & ((1 << PAIR_LAST) - 1)
 
         # Strength is the aligned filter power of the stronger antenna, each
         # antenna with its own gain index. The hold reference uses the larger

@@ -488,6 +488,20 @@ def cases():
                         mr.Packet(0, 1174.51, -24.0, 1, cfo_hz=-29.5e3, seed=6017)], noise_db=-44.0, seed=1017)),
              total=1314, resume_at=1154, abort_at={0: 1154, 1: 1154}, expect_flags=(2, 2),
              expect_starts=((40, 1175), (40, 1175))),
+        # A at 15 dB SNR (-35 dBFS, noise at -50 dBFS) and B 9 dB over it
+        # inside A's STF, 172 (channel 2L) and 91 (channel 2L+1) instants after
+        # A's start, with offsets 36.6 kHz apart so that their lag-16 sums
+        # cancel. B's first STF sample lies 0.46 of an instant after a sample,
+        # so its filter passes on two neighbouring instants of every period
+        # and only the later one passes 9/8 of the threshold. That one is
+        # paired by the earlier pass 16 instants back, not by the latest one,
+        # and B must be captured within 24 instants of its start.
+        Case("under_stf_fraction",
+             (TopScene([mr.Packet(0, 40.12, -35.0, 1, cfo_hz=18.9e3, seed=3001),
+                        mr.Packet(0, 212.46, -26.0, 1, cfo_hz=-17.7e3, seed=5001)], noise_db=-50.0, seed=1),
+              TopScene([mr.Packet(0, 40.12, -35.0, 1, cfo_hz=-18.9e3, seed=3000),
+                        mr.Packet(0, 131.46, -26.0, 1, cfo_hz=17.7e3, seed=5000)], noise_db=-50.0, seed=0)),
+             total=500, expect_flags=(2, 2), expect_starts=((56, 229), (56, 148))),
     ]
 
 

@@ -677,21 +677,21 @@ module umbriel_lane_metrics
   // that window reads about 1 instead, and its P holds no product of the STF
   // with itself. So the filter path alone also needs the filter to have
   // passed 15 to 17 judged instants before, as it does on the newer half of
-  // every true match's window.
-  logic [4:0] since_pass [2];                  // judged instants since the filter passed, saturating
-  logic [4:0] distance;
-  logic       paired;
+  // every true match's window. A start between two samples passes on two
+  // neighbouring instants of each period, so every pass in reach counts, not
+  // only the latest.
+  logic [PAIR_LAST-1:0] pass_history [2];      // filter passes of the last judged instants, newest in bit 0
+  logic                 paired;
 
-  assign distance   = since_pass[compose_channel] == 5'(PAIR_IDLE) ? 5'(PAIR_IDLE)
-                                                                   : since_pass[compose_channel] + 5'd1;
-  assign paired     = distance >= 5'(PAIR_FIRST) && distance <= 5'(PAIR_LAST);
+  assign paired     = |pass_history[compose_channel][PAIR_LAST-1:PAIR_FIRST-1];
   assign pass_alone = pass_high && !pass_over && pass_floor && steady && paired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      since_pass <= '{default: 5'(PAIR_IDLE)};
+      pass_history <= '{default: '0};
     end else if (compose_late) begin
-      since_pass[compose_channel] <= !judged ? 5'(PAIR_IDLE) : pass_filter ? 5'd0 : distance;
+      pass_history[compose_channel] <= !judged ? '0
+                                               : {pass_history[compose_channel][PAIR_LAST-2:0], pass_filter};
     end
   end
 

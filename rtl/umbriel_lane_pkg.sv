@@ -31,7 +31,6 @@ package umbriel_lane_pkg;
   localparam int QUIET_SHIFT   = 6;              // lag-16 level of a quiet window, 32/256
   localparam int PAIR_FIRST    = 15;             // judged instants back to the filter's earlier pass, fewest
   localparam int PAIR_LAST     = 17;             // and most
-  localparam int PAIR_IDLE     = 31;             // no pass in reach, saturating
 
   localparam int SAMPLE_BITS   = 12;
   localparam int COEF_BITS     = 8;
