@@ -37,6 +37,8 @@ HOLD_RISE_HIGH = 128            # the rise that makes any match new
 HOLD_RISE_FIRST = 44            # the same for a match with no filter pass 16 instants before it
 HOLD_STEADY = 11                # strong instants in a row that mark a match inside an STF
 HOLD_RAMP = 10                  # lag-16 run of a new preamble at its first match, fewest
+HOLD_RISE_DIM = 32              # rise of a new preamble after a short strong run when the first window was quiet
+HOLD_FALL = 80                  # fall of the window energy from a quiet first window that ends what was on air
 
 # LAG-16 LEVELS OF THE FILTER PATH AND THE WATCH
 AUTOCORR_FLOOR = 64             # lag-16 level that a strong filter match still needs
@@ -176,6 +178,8 @@ class Channel:
     run: int = 0
     steady: int = 0                 # strong instants in a row since the refill, saturating
     hold_reference: int = 0         # peak strength of the held window, larger gain index; lowest while watched
+    hold_first: int = 0             # window energy at the first judged instant after the refill
+    dim: bool = False               # that first window was quiet
     quiet: bool = False             # a quiet window since the refill
     stepped: bool = False           # a window across a gain step, not quiet, since the refill
     age_hold: int = 0               # judged instants since the refill while not released
@@ -416,6 +420,7 @@ class Lane:
             state.age_hold += 1
         if state.mode == REFILL:
             state.quiet, state.stepped = quiet, stepped
+            state.hold_first, state.dim = record["strength_window"], quiet
             if record["pass_strong"]:
                 state.mode, state.count = HELD, HOLD_QUIET
                 state.hold_reference = record["strength_window"]
@@ -437,11 +442,13 @@ class Lane:
             state.run = min(state.run + 1, 15) if periodic else 0
             if qualified:
                 rise = record["strength_window"] - state.hold_reference
+                fallen = state.dim and state.hold_first - state.hold_reference > HOLD_FALL
                 if state.limited:
                     grown = state.run >= HOLD_RUN
                 else:
-                    grown = (rise > HOLD_RISE_HIGH or not record["paired"] and rise > HOLD_RISE_FIRST
-                             or periodic and (rise > HOLD_RISE or state.run >= HOLD_RAMP) and (
+                    grown = (fallen or rise > HOLD_RISE_HIGH or not record["paired"] and rise > HOLD_RISE_FIRST
+                             or periodic and (rise > HOLD_RISE_DIM if state.dim else
+                                              rise > HOLD_RISE or state.run >= HOLD_RAMP) and (
                                  state.steady < HOLD_STEADY or state.stepped))
                 new = grown and (state.quiet or not (state.stepped or live or state.limited))
                 state.mode = NORMAL if new else HELD

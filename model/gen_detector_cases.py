@@ -502,6 +502,33 @@ def cases():
               TopScene([mr.Packet(0, 40.12, -35.0, 1, cfo_hz=-18.9e3, seed=3000),
                         mr.Packet(0, 131.46, -26.0, 1, cfo_hz=17.7e3, seed=5000)], noise_db=-50.0, seed=0)),
              total=500, expect_flags=(2, 2), expect_starts=((56, 229), (56, 148))),
+        # A round is lost 546 instants into an STF on a two-tap channel of the
+        # top-level scenes, at 20.9 dB SNR and -27.6 kHz (channel 2L) and at
+        # 22.1 dB and -6.1 kHz (channel 2L+1), each starting about 0.65 of an
+        # instant after a sample. The first judged window lies in the
+        # sign-change dip and reads quiet, and the STF after the dip rises
+        # a little over the lowest window of the watch after a short strong
+        # run. The STF must not be flagged again.
+        Case("refill_dip_rise",
+             (TopScene([mr.Packet(0, 100.65, -25.1, 1, cfo_hz=-27636.0, fading="two_tap", seed=29)],
+                       noise_db=-46.0, seed=29),
+              TopScene([mr.Packet(0, 100.67, -23.9, 1, cfo_hz=-6058.0, fading="two_tap", seed=64)],
+                       noise_db=-46.0, seed=64)),
+             total=846, resume_at=646, abort_at={0: 646, 1: 646}, expect_flags=(1, 1),
+             expect_starts=((101,), (101,))),
+        # A at -17 dBFS (31 dB SNR, noise at -48 dBFS) with one data symbol is
+        # open from its start at 40, on a flat channel (2L) and a two-tap one
+        # (2L+1). The round at 1136 is lost, which aborts A, whose last sample
+        # comes 2 instants before B at -25.5 dBFS starts at 1162. The first
+        # judged windows hold A's tail, so the lowest window of the watch
+        # falls to B's own level. B must be flagged at its start.
+        Case("refill_in_tail",
+             (TopScene([mr.Packet(0, 40.0, -17.0, 1, seed=3000), mr.Packet(0, 1162.0, -25.5, 1, seed=5000)],
+                       noise_db=-48.0, seed=0),
+              TopScene([mr.Packet(0, 40.0, -17.0, 1, fading="two_tap", seed=3000),
+                        mr.Packet(0, 1162.0, -25.5, 1, fading="two_tap", seed=5000)], noise_db=-48.0, seed=0)),
+             total=1302, resume_at=1136, abort_at={0: 1136, 1: 1136}, expect_flags=(2, 2),
+             expect_starts=((40, 1162), (40, 1162))),
     ]
 
 

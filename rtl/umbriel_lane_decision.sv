@@ -112,6 +112,8 @@ module umbriel_lane_decision
   logic [1:0]               limited;          // a hold lasted HOLD_LIMIT since the refill
   logic [AGE_BITS-1:0]      hold_age [2];     // judged instants since the refill
   logic [STRENGTH_BITS-1:0] hold_reference [2];   // peak strength of the held window
+  logic [STRENGTH_BITS-1:0] hold_first [2];   // window energy at the first judged instant
+  logic [1:0]               dim;              // that first window was quiet
   hold_mode_t               mode_next;
   logic [COUNT_BITS-1:0]    count_next;
   logic [3:0]               run_next;
@@ -120,6 +122,8 @@ module umbriel_lane_decision
   logic                     rise;
   logic                     rise_high;
   logic                     rise_first;
+  logic                     rise_dim;
+  logic                     fallen;
   logic                     grown;
   logic                     new_preamble;
   logic                     quiet_next;
@@ -128,6 +132,7 @@ module umbriel_lane_decision
   logic                     judge_live;
   logic [AGE_BITS-1:0]      hold_age_next;
   logic                     hold_load;
+  logic                     first_load;
 
   // RULES
   logic                     serving;
@@ -175,9 +180,13 @@ module umbriel_lane_decision
                      + (STRENGTH_BITS+1)'(HOLD_RISE_HIGH);
   assign rise_first = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
                       + (STRENGTH_BITS+1)'(HOLD_RISE_FIRST);
+  assign rise_dim = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
+                    + (STRENGTH_BITS+1)'(HOLD_RISE_DIM);
+  assign fallen   = dim[judge_channel] && {1'b0, hold_first[judge_channel]} > {1'b0, hold_reference[judge_channel]}
+                    + (STRENGTH_BITS+1)'(HOLD_FALL);
   assign grown = limited[judge_channel] ? run_up >= 4'(HOLD_RUN)
-                 : rise_high || !judge_paired && rise_first
-                   || judge_periodic && (rise || run_up >= 4'(HOLD_RAMP))
+                 : fallen || rise_high || !judge_paired && rise_first
+                   || judge_periodic && (dim[judge_channel] ? rise_dim : rise || run_up >= 4'(HOLD_RAMP))
                       && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel]);
   assign new_preamble = grown
                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live || limited[judge_channel]));
@@ -191,6 +200,7 @@ module umbriel_lane_decision
     limited_next  = limited[judge_channel];
     hold_age_next = hold_age[judge_channel];
     hold_load     = 1'b0;
+    first_load    = 1'b0;
     if (!judge_judged) begin
       mode_next     = REFILL;
       count_next    = '0;
@@ -205,6 +215,7 @@ module umbriel_lane_decision
         REFILL: begin
           quiet_next   = judge_quiet;
           stepped_next = judge_stepped;
+          first_load   = 1'b1;
           if (judge_strong) begin
             mode_next  = HELD;
             count_next = COUNT_BITS'(HOLD_QUIET);
@@ -319,6 +330,8 @@ module umbriel_lane_decision
       limited        <= '0;
       hold_age       <= '{default: '0};
       hold_reference <= '{default: '0};
+      hold_first     <= '{default: '0};
+      dim            <= '0;
       instant_done   <= 1'b0;
     end else begin
       instant_done <= act && channel;
@@ -334,6 +347,10 @@ module umbriel_lane_decision
         hold_age[judge_channel]       <= hold_age_next;
         if (hold_load) begin
           hold_reference[judge_channel] <= judge_strength_window;
+        end
+        if (first_load) begin
+          hold_first[judge_channel] <= judge_strength_window;
+          dim[judge_channel]        <= judge_quiet;
         end
         held[judge_channel]           <= 1'b1;
         held_qualified[judge_channel] <= judge_judged && judge_qualified;
