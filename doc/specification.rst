@@ -442,6 +442,17 @@ first aligned instant the newer half of the window is B's STF, which passes
 the filter, so B is flagged at its start plus 31 (unit case
 ``stronger_under_stf``).
 
+``python3 model/gen_detector_cases.py --under`` (``model/detector_under.txt``)
+sweeps such captures: A at 15 dB SNR, B 9 to 12 dB over A starting 10 to 520
+instants into A's STF, offsets 36.6 kHz apart, 1,000 scenes on both channel
+types. With B's first sample 0.42 to 0.58 of an instant after a sample, every
+B on the static channel is captured within 24 instants of its start, and 58
+of 250 on the two-tap channel are captured 32 or more instants late or lost.
+With any start fraction the counts are 9 and 52 of 250. On the two-tap
+channel the direct path carries 0.8 of the power, and in the scene traced
+(B 519 instants into A's STF) the filter does not pass at B's first aligned
+instant at all.
+
 The bars keep the filter's second match out when noise lies under the
 window's older half. The 32 taps span two STF periods, so when only the
 newer 16 samples of the window are STF the filter reads about 2 (about 1.6
@@ -459,9 +470,13 @@ single product of that sample with the tail, and no bar on the window tells
 it from a match. The last bar does. Every true match follows the window
 whose newer half is the STF by 16 instants, and that window passes the
 filter. The second match follows a window of the tail and the gap, which
-does not. Each channel keeps a 5-bit count of judged instants since the
-filter last passed, saturating at 31 and set to 31 at an unjudged instant,
-so a refill leaves no pass in reach. The synchronizer takes the octant of
+does not. Each channel keeps a 17-bit history of the filter's passes over
+its last judged instants, cleared at an unjudged instant, so a refill
+leaves no pass in reach, and the instant is paired when any pass lies 15 to
+17 judged instants back. A preamble whose first sample lies about half an
+instant after a sample passes the filter on two neighbouring instants of
+each period, and only the later one may pass the 9/8 bar, so the latest
+pass alone would pair only the weaker of the two. The synchronizer takes the octant of
 its projection from the flag's P (Synchronizer), so a flag on the second
 match could be lost (LANE_ABORT reason 3) or decoded with wrong signs.
 
@@ -616,12 +631,27 @@ every refill:
   alone, or one over HOLD_RISE_FIRST at a match that is not paired (next
   item). The window energy also steps up by up to about 0.35 octave where
   the LTF follows the STF, which HOLD_RISE_HIGH clears.
+* The window energy of the first judged instant is kept, with whether that
+  window was quiet. A preamble that starts after the refill and leaves its
+  first judged window quiet has at most one STF peak in it, so its energy
+  rises by about an octave by its first match. A first window in the
+  sign-change dip reads quiet too, and on a channel with an echo the STF
+  after the dip can rise a little over the lowest window after a short
+  strong run, or pass the lag-16 test HOLD_RAMP times before it reads
+  strong. So after a quiet first window a rise after a short strong run
+  counts only over HOLD_RISE_FIRST, and the lag-16 run does not count.
+* After a quiet first window, any match is new once the lowest window
+  energy of the watch lies more than HOLD_FALL under the first one, because
+  what was on air at the refill has then ended. This is the tail of another
+  packet under the first judged windows. The windows fall through the gap
+  to the next preamble's own level, so that preamble's first match shows no
+  rise. The STF on air changes its window energy by less, even in the dip.
 * On a two-tap channel the echo makes the ramp of a preamble that starts 12
   to 16 instants after the refill read strong for HOLD_STEADY instants
   before its first match, as the STF on air does after the dip, and its rise
   stays under HOLD_RISE_HIGH. The filter pass 16 instants before the match
   tells the two apart. The preamble's own pass came before the first judged
-  instant, and the count of the last bar starts at 31 after a refill, so its
+  instant, and the history of the last bar is cleared at a refill, so its
   first match is not paired. A match of the STF on air that is not paired
   after a long strong run rises far less than such a preamble, and
   HOLD_RISE_FIRST lies between the two.
@@ -647,7 +677,7 @@ every refill:
 In these rules the lag-16 test is the autocorrelation metric against
 :math:`T_{ac}` alone, without the filter path. A match on the filter path
 alone cannot come in the first 15 judged instants of a watch, because the
-count of its last bar starts at 31 after the refill. For the same reason
+history of its last bar is cleared at the refill. For the same reason
 no match in those instants is paired. A match on the filter path alone is
 always paired, so HOLD_RISE_FIRST acts on the lag-16 path only.
 
@@ -666,8 +696,9 @@ them per kind of match.
      - between the ramp of a new preamble and the steady STF
    * - HOLD_RISE
      - 20 (0.08 octave)
-     - over the rise of the STF on air after a short strong run (at most
-       19), under that of a new preamble after one (22 or more)
+     - under that of a new preamble after a short strong run (21 or more),
+       and over that of the STF on air after one but for a single strong
+       instant inside the dip (up to 36, below)
    * - HOLD_RISE_HIGH
      - 128 (0.5 octave)
      - over the rise of the STF on air after a long strong run (at most 71)
@@ -676,16 +707,21 @@ them per kind of match.
    * - HOLD_RISE_FIRST
      - 44 (0.17 octave)
      - over the rise of the STF on air at a match that is not paired after
-       a long strong run (at most 33), under that of a new preamble there
-       (53 or more)
+       a long strong run (at most 33) and after a quiet first window and a
+       short strong run (at most 36), under that of a new preamble there (52
+       or more) and after a quiet first window (106 or more)
    * - HOLD_STEADY
      - 11
      - at most the strong run of the STF on air whose energy has risen by
        HOLD_RISE or more (11 or more)
    * - HOLD_RAMP
      - 10
-     - over the lag-16 run of the STF on air after a short strong run (at
-       most 9)
+     - over the lag-16 run of the STF on air after a short strong run and a
+       first window that is not quiet
+   * - HOLD_FALL
+     - 80 (0.31 octave)
+     - over the fall of the lowest window under a quiet first window while
+       the STF is on air (at most 72)
    * - HOLD_RUN
      - 8
      - the run after the hold limit
@@ -786,10 +822,15 @@ Preambles that start between two samples, and refills around the
 sign-change dip, are measured with ``python3 model/gen_detector_cases.py
 --refill`` on the scenes of the hold measurement at 15, 20 and 25 dB, at 0,
 20, 26.7, 29.5 and 36.6 kHz, with the first STF sample 0 to 0.95 of an
-instant after a sample in steps of 0.05. Every one of 15,600 preambles per
-channel type that start 12 to 63 instants after a refill gives the flags of
-a run without the refill, and none of 42,000 refills 500 to 639 instants
-into the STF per channel type is flagged late.
+instant after a sample in steps of 0.05. Each of the 300 settings draws its
+own channel taps and phases, and the ring holds the words before the
+refill, as the lane's ring does. Every one of 15,600 preambles per channel
+type that start 12 to 63 instants after a refill gives the flags of a run
+without the refill. Of 42,000 refills 500 to 639 instants into the STF per
+channel type, 7 (static) and 2 (two-tap) are flagged late, all 545 to 550
+instants into the STF at 0 Hz. In the one traced (15 dB, fraction 0.2) the
+first judged window is not quiet, and a single strong lag-16 instant inside
+the dip rises 27 over the lowest window after a strong run of one.
 
 A refill in the last instants of another packet is measured with ``python3
 model/gen_detector_cases.py --tails`` (``model/detector_tails.txt``): a
@@ -797,10 +838,10 @@ packet A at 15 to 30 dB ends 1 to 19 instants before a preamble B at 20 to
 26 dB, and the sums are refilled 20 instants before B, at -44 dBFS noise,
 start fractions 0 to 0.75, offsets 0, 20 and 29.5 kHz either way, on both
 channel types. B is lost, or flagged more than 24 instants off its start,
-in 71 of 3,000 scenes, all with A 0.7 to 12 dB over B and ending 1 to 11
-instants before it, 56 of them on the two-tap channel. A's tail keeps the
-lowest window energy of the watch at or over B's own, so B's first match
-shows no rise and the channel is held.
+in 42 of 3,000 scenes, all with A 0 to 9 dB over B and ending 1 to 15
+instants before it, 28 of them on the two-tap channel. A's tail then keeps
+the lowest window less than HOLD_FALL under the first one, so B's first
+match needs a rise over HOLD_RISE_FIRST.
 
 On an open channel a refill inside the STF of a stronger packet that started
 while the lane was stopped is held and not flagged late, as the quiet window

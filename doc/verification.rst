@@ -67,9 +67,15 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        (``refill_dip_echo``), and preambles 12 and 15 instants after a
        resume on a two-tap channel of the top-level scenes, whose ramp reads
        strong for HOLD_STEADY instants before the first match
-       (``refill_two_tap``), and a preamble half an instant off 20 instants
+       (``refill_two_tap``), a preamble half an instant off 20 instants
        after a round lost in the last instants of a stronger packet
-       (``refill_after_tail``)
+       (``refill_after_tail``), a packet 9 dB over another that starts
+       inside its STF half an instant after a sample, with offsets 36.6 kHz
+       apart (``under_stf_fraction``), a round lost 546 instants into an
+       STF on a two-tap channel whose first judged window is quiet
+       (``refill_dip_rise``), and a preamble 26 instants after a round lost
+       in the tail of a packet 8.5 dB stronger that ends 2 instants before
+       it, flat and two-tap (``refill_in_tail``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves,
@@ -475,18 +481,36 @@ the case list cut to this case::
     refill_after_tail: expected flags never came, next 1a 2 0 fb c32f 4f81 1d40
 
 Under the pairing rule neither match qualifies, and the preamble is flagged
-at its start plus 31 on both channels. ``python3 model/gen_detector_cases.py
---tails`` sweeps this geometry over 3,000 scenes (the packet at 15 to 30 dB
-ending 1 to 19 instants before a preamble at 20 to 26 dB, start fractions 0
-to 0.75, offsets 0, 20 and 29.5 kHz either way, static and two-tap). The
-preamble is lost or flagged more than 24 instants off its start in 150
-scenes with the model of ``edb3ead`` (the same script on a scratch tree) and
-in 71 with this model (``model/detector_tails.txt``). The 71 are an open
-weakness: in each the packet is 0.7 to 12 dB over the preamble and ends 1 to
-11 instants before it, 56 are on the two-tap channel, and 10 were flagged by
-``edb3ead``. The packet's tail keeps the lowest window energy of the watch at
-or over the preamble's own, so the first match shows no rise and the channel
-is held.
+at its start plus 31 on both channels.
+
+Three more cases fail on the RTL of ``886f437`` and pass now. In
+``under_stf_fraction`` a packet 9 dB over another starts inside its STF at
+offsets 36.6 kHz apart, 0.46 of an instant after a sample, and must be
+captured within 24 instants. The latest filter pass before its 9/8 match was
+the one just before it, so ``886f437`` captured it 31.5 and 63.5 instants
+late. In ``refill_dip_rise`` the first judged window after a lost round lies
+in the sign-change dip of an STF with an echo and reads quiet, and the STF
+after the dip was taken as a new preamble after a short strong run::
+
+    refill_dip_rise: unexpected flag on channel 2 start 249
+
+In ``refill_in_tail`` the round is lost 26 instants before a preamble, in
+the tail of a packet 8.5 dB stronger that ends 2 instants before it::
+
+    refill_in_tail: expected flags never came, next d 2 0 ee 473a ff6d 1d2e
+
+``python3 model/gen_detector_cases.py --tails`` sweeps the geometry of the
+last case over 3,000 scenes (a packet at 15 to 30 dB ending 1 to 19 instants
+before a preamble at 20 to 26 dB, the refill 20 instants before the
+preamble, start fractions 0 to 0.75, offsets 0, 20 and 29.5 kHz either way,
+static and two-tap, the ring holding the words before the refill). The
+preamble is lost or flagged more than 24 instants off its start in 42 scenes
+(``model/detector_tails.txt``), against 71 with the model of ``886f437``.
+They are an open weakness: the packet is 0 to 9 dB over the preamble (22 of
+them under 3 dB) and ends 1 to 15 instants before it, and 28 are on the
+two-tap channel. The packet's tail keeps the lowest window less than
+HOLD_FALL under the first one, so the preamble's first match needs a rise
+over HOLD_RISE_FIRST.
 
 Runs that fail on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,7 +37,6 @@ HOLD_RISE_HIGH = 128            # the rise that makes any match new
 HOLD_RISE_FIRST = 44            # the same for a match with no filter pass 16 instants before it
 HOLD_STEADY = 11                # strong instants in a row that mark a match inside an STF
 HOLD_RAMP = 10                  # lag-16 run of a new preamble at its first match, fewest
-HOLD_RISE_DIM = 32              # rise of a new preamble after a short strong run when the first window was quiet
 HOLD_FALL = 80                  # fall of the window energy from a quiet first window that ends what was on air
 
 # LAG-16 LEVELS OF THE FILTER PATH AND THE WATCH
@@ -447,7 +446,7 @@ class Lane:
                     grown = state.run >= HOLD_RUN
                 else:
                     grown = (fallen or rise > HOLD_RISE_HIGH or not record["paired"] and rise > HOLD_RISE_FIRST
-                             or periodic and (rise > HOLD_RISE_DIM if state.dim else
+                             or periodic and (rise > HOLD_RISE_FIRST if state.dim else
                                               rise > HOLD_RISE or state.run >= HOLD_RAMP) and (
                                  state.steady < HOLD_STEADY or state.stepped))
                 new = grown and (state.quiet or not (state.stepped or live or state.limited))

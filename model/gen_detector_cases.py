@@ -541,21 +541,31 @@ HOLD_START = 100
 HOLD_NOISE_DB = -27.0
 
 
-def hold_scene(snr_db, offset_hz, fraction=0.0):
+def hold_scene(snr_db, offset_hz, fraction=0.0, seed=40):
     packets = [mr.Packet(channel, HOLD_START + fraction, HOLD_NOISE_DB + snr_db, 1, cfo_hz=offset_hz, fading=fading,
-                         seed=40 + channel) for channel, fading in enumerate(("static", "two_tap"))]
+                         seed=seed + channel) for channel, fading in enumerate(("static", "two_tap"))]
     scene = mr.Scene(instants=HOLD_START + tones.PREAMBLE_SAMPLES + 400, packets=packets,
                      noise_db=[HOLD_NOISE_DB] * 2, seed=int(snr_db), channels=2)
     words, _ = scene.run()
     return [tuple((int(row[2 + local]) << 32) | int(row[local]) for local in range(2)) for row in words]
 
 
+def prefilled_lane(words, refill):
+    """A lane whose ring holds the words before the refill, as the ring keeps them through a
+    lost round or a reset. Products across the refill read them."""
+    lane = detector.Lane()
+    for t in range(max(0, refill - 256), refill):
+        lane.step(detector.Instant(instant=t & 0xFF, words=tuple(words[t]), tick=False))
+    return lane
+
+
 def hold_run(words, refill, stop, threshold=detector.DEFAULT_THRESHOLD, decisions=None):
     """Flags and the instant each channel leaves the hold, for sums refilled at refill.
 
     decisions, when given, collects per channel the first qualified match of the watch as
-    (channel, rise of the window energy, lag-16 run, strong run, lag-16 path, filter pass 16 before)."""
-    lane = detector.Lane()
+    (channel, rise of the window energy, lag-16 run, strong run, lag-16 path, filter pass 16 before,
+    first judged window quiet, fall of the lowest window from that first one)."""
+    lane = prefilled_lane(words, refill)
     flags = []
     released = [None, None]
     is_open = [0, 0]
@@ -574,7 +584,8 @@ def hold_run(words, refill, stop, threshold=detector.DEFAULT_THRESHOLD, decision
                     decided[local] = True
                     state = lane.channels[local]
                     decisions.append((local, record["strength_window"] - reference, state.run, state.steady,
-                                      record["pass_autocorr"], record["paired"]))
+                                      record["pass_autocorr"], record["paired"], state.dim,
+                                      state.hold_first - reference))
         for flag in step_flags:
             flags.append((t, flag["channel"], (t - detector.FLAG_AGE) - HOLD_START))
             is_open[flag["channel"]] = 1
@@ -680,6 +691,7 @@ REFILL_SNRS = (15.0, 20.0, 25.0)
 REFILL_OFFSETS = (0.0, 20e3, 26.7e3, 29.5e3, 36.6e3)
 REFILL_DELAYS = range(12, 64)
 REFILL_POSITIONS = range(500, tones.STF_SAMPLES)
+REFILL_SEED = 100                   # channel taps and phases of each setting, per channel type
 
 
 def parallel_map(function, items, jobs):
@@ -696,8 +708,8 @@ def parallel_map(function, items, jobs):
 
 def refill_scene(setting):
     """Preambles lost or changed after a refill, and refills in the STF flagged late, for one scene."""
-    snr_db, offset_hz, fraction = setting
-    words = hold_scene(snr_db, offset_hz, fraction)
+    snr_db, offset_hz, fraction, seed = setting
+    words = hold_scene(snr_db, offset_hz, fraction, seed)
     stop = HOLD_START + 2 * detector.TAPS + 40
     reference, _ = hold_run(words, 0, stop)
     lost = []
@@ -731,6 +743,14 @@ def decision_summary(name, decisions):
     alone = [item for item in decisions if not item[4]]
     if alone:
         text += f"; {len(alone)} on the filter path alone, rise {min(i[1] for i in alone)} to {max(i[1] for i in alone)}"
+    dim = [item for item in decisions if item[6]]
+    if dim:
+        short_dim = [item for item in dim if item[4] and item[3] < detector.HOLD_STEADY]
+        text += (f"; {len(dim)} after a quiet first window, rise {min(i[1] for i in dim)} to "
+                 f"{max(i[1] for i in dim)}, fall {min(i[7] for i in dim)} to {max(i[7] for i in dim)}")
+        if short_dim:
+            text += (f", of them {len(short_dim)} on the lag-16 path after fewer than HOLD_STEADY strong instants, "
+                     f"rise {min(i[1] for i in short_dim)} to {max(i[1] for i in short_dim)}")
     print(text)
 
 
@@ -738,12 +758,13 @@ def refill_report(jobs):
     """Preambles lost or flagged differently after a refill, and refills in the STF flagged late."""
     settings = [(snr_db, offset_hz, fraction) for snr_db in REFILL_SNRS for offset_hz in REFILL_OFFSETS
                 for fraction in REFILL_FRACTIONS]
+    settings = [setting + (REFILL_SEED + 2 * index,) for index, setting in enumerate(settings)]
     results = parallel_map(refill_scene, settings, jobs)
     changed = {}
     late = {}
     fresh = []
     on_air = []
-    for (snr_db, offset_hz, fraction), lost, flagged, new_decisions, held_decisions in results:
+    for (snr_db, offset_hz, fraction, _), lost, flagged, new_decisions, held_decisions in results:
         fresh += new_decisions
         on_air += held_decisions
         if lost or flagged:
@@ -910,7 +931,8 @@ def tail_flag(setting):
                      channels=1)
     words, _ = scene.run()
     refill = int(b_start) - TAIL_DELAY
-    lane = detector.Lane()
+    rows = [((int(words[t, 1]) << 32) | int(words[t, 0]), 0) for t in range(len(words))]
+    lane = prefilled_lane(rows, refill)
     for t in range(refill, len(words)):
         word = (int(words[t, 1]) << 32) | int(words[t, 0])
         line = detector.Instant(instant=t & 0xFF, words=(word, 0), fill=min(t - refill + 1, 33), open=(0, 0))
@@ -938,6 +960,71 @@ def tail_report(jobs):
     return 0
 
 
+# CAPTURE UNDER A WEAKER STF
+# A at 15 dB SNR is open from its flag, and B 9 to 12 dB over it starts 10 to
+# 520 instants into A's STF, with carrier offsets 36.6 kHz apart so that their
+# lag-16 sums cancel and B qualifies on the filter path alone. B's first STF
+# sample lies 0.42 to 0.58 of an instant after a sample in the first half of
+# the scenes and anywhere in the second. B must be captured with its start
+# within 24 instants.
+UNDER_COUNT = 1000
+UNDER_NOISE_DB = -50.0
+UNDER_SNR_DB = 15.0
+
+
+def under_setting(index):
+    rng = np.random.default_rng(9000 + index)
+    over = float(rng.uniform(9.0, 12.0))
+    delay = int(rng.integers(10, 521))
+    fraction = float(rng.uniform(0.42, 0.58)) if index < UNDER_COUNT // 2 else float(rng.uniform(0.0, 1.0))
+    offset_a = float(rng.uniform(-20e3, 20e3))
+    offset_b = offset_a - 36.6e3 if offset_a > 0 else offset_a + 36.6e3
+    fading = ("static", "two_tap")[index % 2]
+    return over, delay, fraction, offset_a, offset_b, fading, index
+
+
+def under_flag(setting):
+    """B's start error at its first flag, or None."""
+    over, delay, fraction, offset_a, offset_b, fading, index = setting
+    level_a = UNDER_NOISE_DB + UNDER_SNR_DB
+    first = mr.Packet(0, 40.0 + float(np.random.default_rng(index).uniform(0, 1)), level_a, 1, cfo_hz=offset_a,
+                      fading=fading, seed=3000 + index)
+    second = mr.Packet(0, int(first.start) + delay + fraction, level_a + over, 1, cfo_hz=offset_b, fading=fading,
+                       seed=5000 + index)
+    scene = mr.Scene(instants=int(second.start) + 300, packets=[first, second], noise_db=[UNDER_NOISE_DB],
+                     seed=index, channels=1)
+    words, _ = scene.run()
+    lane = detector.Lane()
+    is_open = 0
+    for t in range(len(words)):
+        word = (int(words[t, 1]) << 32) | int(words[t, 0])
+        line = detector.Instant(instant=t & 0xFF, words=(word, 0), fill=min(t + 1, 33), open=(is_open, 0))
+        _, step_flags = lane.step(line)
+        for flag in step_flags:
+            is_open = 1
+            start = t - detector.FLAG_AGE
+            if start > int(second.start) - 24:
+                return setting, start - second.start
+    return setting, None
+
+
+def under_report(jobs):
+    """B captured late or lost under a weaker STF, per start fraction range and channel type."""
+    results = parallel_map(under_flag, [under_setting(index) for index in range(UNDER_COUNT)], jobs)
+    half = UNDER_COUNT // 2
+    for label, part in (("fractions 0.42 to 0.58", results[:half]), ("any fraction", results[half:])):
+        missed = [(setting, error) for setting, error in part if error is None or abs(error) > 24]
+        print(f"B 9 to 12 dB over A at 15 dB SNR, 10 to 520 instants into A's STF, offsets 36.6 kHz apart, "
+              f"{label}: {len(missed)} of {len(part)} not captured within 24 instants of B's start")
+        for fading in ("static", "two_tap"):
+            print(f"  {fading}: {sum(1 for setting, _ in missed if setting[5] == fading)}")
+        errors = sorted({round(error) for _, error in part if error is not None})
+        print(f"  start errors (instants): {errors}")
+        for setting, error in missed:
+            print(f"  missed {setting[:6]} error {error}")
+    return 0
+
+
 def coherent_power(offset_hz):
     """Matched-filter power at an offset, 32 taps coherent against 4 x 8, relative to no offset."""
     reference = tones.stf_samples(np.arange(32))
@@ -962,6 +1049,8 @@ def main():
                         help="packet pairs, the second starting just after the first ends on air")
     parser.add_argument("--tails", action="store_true",
                         help="sweep preambles 20 instants after a refill in another packet's tail")
+    parser.add_argument("--under", action="store_true",
+                        help="sweep stronger packets that start under a weaker one's STF")
     parser.add_argument("--jobs", type=int, default=4, help="processes of the sweeps")
     args = parser.parse_args()
     if args.fraction:
@@ -972,6 +1061,8 @@ def main():
         return pair_report(args.jobs)
     if args.tails:
         return tail_report(args.jobs)
+    if args.under:
+        return under_report(args.jobs)
     if args.hold:
         hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr, args.jobs)
         return 0

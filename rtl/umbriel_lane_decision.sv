@@ -122,7 +122,6 @@ module umbriel_lane_decision
   logic                     rise;
   logic                     rise_high;
   logic                     rise_first;
-  logic                     rise_dim;
   logic                     fallen;
   logic                     grown;
   logic                     new_preamble;
@@ -180,13 +179,11 @@ module umbriel_lane_decision
                      + (STRENGTH_BITS+1)'(HOLD_RISE_HIGH);
   assign rise_first = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
                       + (STRENGTH_BITS+1)'(HOLD_RISE_FIRST);
-  assign rise_dim = {1'b0, judge_strength_window} > {1'b0, hold_reference[judge_channel]}
-                    + (STRENGTH_BITS+1)'(HOLD_RISE_DIM);
   assign fallen   = dim[judge_channel] && {1'b0, hold_first[judge_channel]} > {1'b0, hold_reference[judge_channel]}
                     + (STRENGTH_BITS+1)'(HOLD_FALL);
   assign grown = limited[judge_channel] ? run_up >= 4'(HOLD_RUN)
                  : fallen || rise_high || !judge_paired && rise_first
-                   || judge_periodic && (dim[judge_channel] ? rise_dim : rise || run_up >= 4'(HOLD_RAMP))
+                   || judge_periodic && (dim[judge_channel] ? rise_first : rise || run_up >= 4'(HOLD_RAMP))
                       && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel]);
   assign new_preamble = grown
                         && (quiet[judge_channel] || !(stepped[judge_channel] || judge_live || limited[judge_channel]));

@@ -27,7 +27,6 @@ package umbriel_lane_pkg;
   localparam int HOLD_RISE_FIRST = 44;           // the same with no filter pass 16 instants before the match
   localparam int HOLD_STEADY   = 11;             // strong instants in a row that mark a steady STF
   localparam int HOLD_RAMP     = 10;             // lag-16 run of a new preamble at its first match, fewest
-  localparam int HOLD_RISE_DIM = 32;             // the rise after a short strong run when the first window was quiet
   localparam int HOLD_FALL     = 80;             // fall from a quiet first window that ends what was on air
   localparam int FLOOR_SHIFT   = 7;              // lag-16 floor of the filter path, 64/256
   localparam int QUIET_SHIFT   = 6;              // lag-16 level of a quiet window, 32/256
