@@ -1017,8 +1017,8 @@ late (a refill in the STF below 15 dB, see Detector lanes). The score alone
 does not tell these apart, because noise and data score up to 101 while a
 flat-faded packet from 4 dB up scores as little as 12. We therefore also check
 the coherence of the lag-16 products. Each product is rounded at the 6-bit
-drop, as for the plateau sum below, because truncation gives small noise
-products a common offset that reads as coherent. Over the products from 16 to
+drop, because truncation gives small noise products a common offset that
+reads as coherent. Over the products from 16 to
 the last one before the LTF at the best candidate, the magnitude of their sum
 (\|re\| + \|im\|) must be at least a quarter of the sum of their magnitudes. A
 burst whose best score is under 16, or whose products are less coherent, ends
@@ -1044,13 +1044,13 @@ The flag's P sets the NCO step for the timing burst and the octant of the
 projection. The fractional frequency offset from LTF1 on is the angle of the
 sum of the timing burst's lag-16 products over both antennas, from product 16
 to the last one before the found boundary, with the 16 products across the
-sign flip included negated. The products enter the sum rounded at the 6-bit
-drop, and this sum is the same one that the coherence check takes. Truncation
-would give both parts of every product a common offset of half an LSB. Below
-about -40 dBFS a product holds only a few LSB after the drop, so that offset
-would turn the sum's angle and leave LTF2 turned against LTF1, and the
-residual would then hold the wanted signal. The sum is shifted right until
-both parts fit in 16 bits and goes through the shared CORDIC. At 10 dB SNR the
+sign flip included negated. The products enter this sum whole, before the
+6-bit drop, in a 35-bit accumulator. Below about -46 dBFS a product holds
+about one LSB after the drop, and the rounding of so few bits would turn the
+sum's angle by up to a few hundred hertz. LTF2 would then arrive turned
+against LTF1, and the residual would hold the wanted signal. The sum is
+shifted right until both parts fit in 16 bits and goes through the shared
+CORDIC. At 10 dB SNR the
 flag's single P was found 0.14 rad per 16 samples off, which turns LTF2 1.1
 rad against LTF1 and collapses the channel estimate. The burst's sum removes
 that. There is no second search on the LTF itself, because a direct

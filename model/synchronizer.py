@@ -40,10 +40,11 @@ TIMING_BIAS = 1
 # burst holds only LTF or data) ends its stream. The best candidate needs a
 # score of TIMING_MIN_SCORE, and the products up to it must be coherent: the
 # magnitude of their sum at least 1 / 2^COHERENCE_SHIFT of the sum of their
-# magnitudes. These products, and the plateau sum that sets the frequency,
-# are rounded at the drop. Truncation would give every product a common
-# offset of half an LSB, which reads as coherence in noise and, at a few LSB
-# a product, turns the plateau angle.
+# magnitudes. These products are rounded at the drop, because truncation
+# would give every product a common offset of half an LSB, which reads as
+# coherence in noise. The plateau sum that sets the frequency takes the whole
+# products, before the drop: a weak packet's product holds only a few LSB
+# after it, and their rounding would turn the plateau angle by hundreds of Hz.
 TIMING_MIN_SCORE = 16
 COHERENCE_SHIFT = 2
 
@@ -161,8 +162,8 @@ def timing_search(samples, step):
     where the LTF begins. The plateau sum adds the unprojected products from
     the first one to the last before the LTF, as it stood at the best
     candidate. The 16 products across the flip enter it negated. The plateau
-    sum and the coherence check both take the products rounded at the drop.
-    The check compares the magnitude of their sum with the sum of their
+    sum takes the whole products. The coherence check takes them rounded at
+    the drop and compares the magnitude of their sum with the sum of their
     magnitudes.
 
     samples: list of ((i0, q0), (i1, q1)).
@@ -175,6 +176,7 @@ def timing_search(samples, step):
     best = None
     best_index = CANDIDATE_FIRST
     best_re = best_im = 0
+    plateau_re = plateau_im = 0
     coherent_re = coherent_im = weight = 0
     best_coherent = best_weight = 0
     for index in range(TIMING_LAG, len(samples)):
@@ -185,6 +187,8 @@ def timing_search(samples, step):
             re, im = rotate_product(new[0], new[1], old[0], -old[1])
             c_re += re
             c_im += im
+        plateau_re += c_re
+        plateau_im += c_im
         rounded_re = (c_re >> TIMING_DROP) + ((c_re >> (TIMING_DROP - 1)) & 1)
         rounded_im = (c_im >> TIMING_DROP) + ((c_im >> (TIMING_DROP - 1)) & 1)
         c_re >>= TIMING_DROP
@@ -208,7 +212,7 @@ def timing_search(samples, step):
             score = before - negated + after
             if best is None or score > best:
                 best, best_index = score, candidate
-                best_re, best_im = coherent_re, coherent_im
+                best_re, best_im = plateau_re, plateau_im
                 best_coherent = magnitude(coherent_re) + magnitude(coherent_im)
                 best_weight = weight
     return best_index, best, best_re, best_im, best_coherent, best_weight

@@ -73,8 +73,8 @@ module umbriel_sync_timing_engine
   logic signed [7:0]  next_gap;
   logic [15:0]        phase_product;
   logic [15:0]        next_phase;
-  logic signed [28:0] narrow_re;
-  logic signed [28:0] narrow_im;
+  logic signed [34:0] narrow_re;
+  logic signed [34:0] narrow_im;
   logic               narrow_fits;
 
   logic               sample_for_burst;
@@ -85,8 +85,8 @@ module umbriel_sync_timing_engine
   logic               timing_busy;
   logic               timing_no_boundary;
   logic [7:0]         timing_index;
-  logic signed [28:0] timing_re;
-  logic signed [28:0] timing_im;
+  logic signed [34:0] timing_re;
+  logic signed [34:0] timing_im;
   logic [15:0]        octant_phase;
 
   assign idle  = engine == IDLE;
@@ -110,7 +110,7 @@ module umbriel_sync_timing_engine
   assign done         = engine == WRITE_BACK && burst_alive && stream_live && port_grant;
 
   // CORDIC
-  assign narrow_fits    = narrow_re == 29'(signed'(narrow_re[15:0])) && narrow_im == 29'(signed'(narrow_im[15:0]));
+  assign narrow_fits    = narrow_re == 35'(signed'(narrow_re[15:0])) && narrow_im == 35'(signed'(narrow_im[15:0]));
   assign cordic_request = engine == NARROW && narrow_fits;
   assign cordic_re      = narrow_re[15:0];
   assign cordic_im      = narrow_im[15:0];

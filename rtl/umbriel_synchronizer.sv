@@ -258,11 +258,11 @@ module umbriel_synchronizer
   logic                  timing_busy;
   logic                  timing_no_boundary;
   logic [7:0]            timing_index;
-  logic signed [28:0]    timing_re;
-  logic signed [28:0]    timing_im;
+  logic signed [34:0]    timing_re;
+  logic signed [34:0]    timing_im;
   logic [15:0]           octant_phase;
-  logic signed [28:0]    narrow_re;
-  logic signed [28:0]    narrow_im;
+  logic signed [34:0]    narrow_re;
+  logic signed [34:0]    narrow_im;
   logic                  narrow_fits;
 
   assign stream_live = stream_valid[burst_channel] && stream_epoch[burst_channel] == burst_epoch;
@@ -533,7 +533,7 @@ module umbriel_synchronizer
   logic                 engine_cordic_request;
   logic                 engine_cordic_grant;
 
-  assign narrow_fits  = narrow_re == 29'(signed'(narrow_re[15:0])) && narrow_im == 29'(signed'(narrow_im[15:0]));
+  assign narrow_fits  = narrow_re == 35'(signed'(narrow_re[15:0])) && narrow_im == 35'(signed'(narrow_im[15:0]));
   assign cordic_free  = !cordic_active;
   assign engine_cordic_request = (engine == IDLE && start_valid) || (engine == NARROW && narrow_fits);
   assign engine_cordic_grant   = engine_cordic_request && cordic_free && timing_cordic_request == '0;
