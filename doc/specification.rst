@@ -1071,6 +1071,18 @@ and -2000 ppm. No run covers a long packet beyond 40 ppm.
 Per-stream state lives in the 64-word stream-state SRAM and is loaded and
 written back around each burst of one stream's samples.
 
+The derotator also scales a stream's windows by 2\ :sup:`s`, keeping s
+more of the rotation's 11 fraction bits. The timing burst sets s from the
+quantizer's shift q as s = 3 - floor(q / 2) for q under 6, and s = 0
+otherwise, and the state word keeps it. At gain index 0 a packet takes
+s = 3 below about -48 dBFS, 2 up to about -42 dBFS, 1 up to about -36 dBFS
+and 0 above, so a scaled window is never stronger than a packet at about
+-29 dBFS. Without the scale a packet at -52 dBFS leaves the FFT with bins
+of about 4 LSB, and the fixed rounding of the derotation and of the FFT's
+halving stages adds about 1 LSB\ :sup:`2` to each, which takes its SINR
+down to about 11 dB at 20 dB SNR. The estimator's results depend only on
+ratios of its sums, so nothing after the FFT undoes the scale.
+
 A flag on an ended channel opens the next epoch while the ended epoch may
 still have a data window in the synchronizer (a packet that ends at once on
 RELEASE or on a PACKET_END at its issued count, with the FEC output stalled).
@@ -1264,7 +1276,9 @@ FFT
 One radix-2\ :sup:`2` single-path delay feedback pipeline computes 128 points
 at one sample per cycle, with its delay lines in flops. The synchronizer
 delivers a frame as 128 samples with the two antennas interleaved sample by
-sample, on the 16-bit derotated scale (at most 13 significant bits). The first
+sample, on the 16-bit derotated scale (at most 13 significant bits unless a
+signal some 30 dB over the packet that set the window scale arrives in the
+stream, which the saturating stages then clip). The first
 antenna's frame is transformed at full rate and the second's at half rate, so
 the estimator never needs two accesses of one single-port memory in a cycle.
 Stages 1, 3, 5 and 7 halve with rounding half to even, stages 2, 4 and 6

@@ -48,6 +48,15 @@ TIMING_BIAS = 1
 TIMING_MIN_SCORE = 16
 COHERENCE_SHIFT = 2
 
+# Window scale: a stream's windows are derotated keeping s more fraction
+# bits, s from 0 to SCALE_LIMIT, one less for every two steps of the timing
+# quantizer's shift. A weak packet then reaches the FFT 6 dB a step larger,
+# so that the fixed rounding of the derotation and of the FFT's halving
+# stages stays small against it. At gain index 0 a packet below about
+# -48 dBFS takes 3 and one above about -35 dBFS none, so a scaled stream
+# reaches the FFT no stronger than one at about -29 dBFS.
+SCALE_LIMIT = 3
+
 KIND_TIMING, KIND_LTF1, KIND_LTF2, KIND_DATA = 3, 0, 1, 2
 
 CORDIC_ITERATIONS = 14
@@ -109,13 +118,18 @@ def rotate_product(a, b, c, d):
     return k1 - k3, k1 + k2
 
 
-def derotate(re, im, phase):
+def derotate(re, im, phase, scale=0):
     index = (phase >> 8) & 0xFF
     cosine = SINE[(index + 64) & 0xFF]
     sine = SINE[index]
     real, imag = rotate_product(re, im, cosine, -sine)
-    rounding = 1 << (SINE_FRACTION - 1)
-    return (real + rounding) >> SINE_FRACTION, (imag + rounding) >> SINE_FRACTION
+    amount = SINE_FRACTION - scale
+    rounding = 1 << (amount - 1)
+    return (real + rounding) >> amount, (imag + rounding) >> amount
+
+
+def scale_of(shift):
+    return max(0, SCALE_LIMIT - (shift >> 1))
 
 
 # TIMING
@@ -167,7 +181,8 @@ def timing_search(samples, step):
     magnitudes.
 
     samples: list of ((i0, q0), (i1, q1)).
-    Returns the index, the score, the plateau sum and the coherence pair.
+    Returns the index, the score, the plateau sum, the coherence pair and
+    the quantizer's shift.
     """
     octant = octant_of(step)
     level = 0
@@ -215,7 +230,7 @@ def timing_search(samples, step):
                 best_re, best_im = plateau_re, plateau_im
                 best_coherent = magnitude(coherent_re) + magnitude(coherent_im)
                 best_weight = weight
-    return best_index, best, best_re, best_im, best_coherent, best_weight
+    return best_index, best, best_re, best_im, best_coherent, best_weight, shift
 
 
 # STREAM
@@ -235,6 +250,7 @@ class Stream:
     step: int
     advance: int
     phase: int = 0
+    scale: int = 0
     next_instant: int = 0
     kind: int = KIND_TIMING
     drift: int = 0
@@ -292,11 +308,11 @@ class Stream:
         phase = self.phase
         rotated = []
         for pair in samples:
-            rotated.append(tuple(derotate(re, im, phase) for re, im in pair))
+            rotated.append(tuple(derotate(re, im, phase, self.scale) for re, im in pair))
             phase = (phase + self.step) & PHASE_MASK
 
         if self.kind == KIND_TIMING:
-            index, score, sum_re, sum_im, coherent, weight = timing_search(samples, self.step)
+            index, score, sum_re, sum_im, coherent, weight, shift = timing_search(samples, self.step)
             self.timing_index = index
             self.timing_score = score
             self.timing_coherent = coherent
@@ -311,6 +327,7 @@ class Stream:
 
             # The NCO runs from the plateau's angle from LTF1 on
             self.step = step_from_p(*narrow(sum_re, sum_im))
+            self.scale = scale_of(shift)
             flip = wrap8(first + index - TIMING_BIAS)
             next_start = wrap8(flip + LTF1_START - STF_NEGATED_START - self.advance)
             next_kind = KIND_LTF1

@@ -13,7 +13,8 @@ module umbriel_sync_timing (
   output logic               no_boundary,  // score or coherence too low for the flip
   output logic [7:0]         found_index,
   output logic signed [34:0] found_re,     // plateau sum up to the last product before the LTF
-  output logic signed [34:0] found_im
+  output logic signed [34:0] found_im,
+  output logic [1:0]         window_scale  // extra fraction bits of the stream's derotation
 );
 
   localparam int LAG          = 16;
@@ -310,5 +311,10 @@ module umbriel_sync_timing (
   assign no_boundary = !have_best || best_score < 11'(MIN_SCORE) || !found_coherent;
 
   assign busy = product_valid | value_valid | quantized_valid | sums_valid;
+
+  // WINDOW SCALE
+  // One step of scale for every two of the quantizer's shift below 6, so a
+  // weak packet reaches the FFT up to 18 dB larger.
+  assign window_scale = shift < 5'd6 ? 2'(5'd3 - (shift >> 1)) : 2'd0;
 
 endmodule

@@ -87,6 +87,7 @@ module umbriel_sync_timing_engine
   logic [7:0]         timing_index;
   logic signed [34:0] timing_re;
   logic signed [34:0] timing_im;
+  logic [1:0]         timing_scale;
   logic [15:0]        octant_phase;
 
   assign idle  = engine == IDLE;
@@ -106,7 +107,7 @@ module umbriel_sync_timing_engine
   assign port_request = engine == READ || (engine == WRITE_BACK && burst_alive && stream_live);
   assign port_access  = engine == READ || !failed;
   assign port_write   = engine == WRITE_BACK;
-  assign port_wdata   = {next_phase, burst_step, next_start, KIND_LTF1, burst_drift, burst_symbol, 2'b00};
+  assign port_wdata   = {next_phase, burst_step, next_start, KIND_LTF1, burst_drift, burst_symbol, timing_scale};
   assign done         = engine == WRITE_BACK && burst_alive && stream_live && port_grant;
 
   // CORDIC
@@ -315,6 +316,7 @@ module umbriel_sync_timing_engine
     .rst_n    (rst_n),
     .in_valid (pass_valid),
     .in_round (1'b0),
+    .in_scale (2'd0),
     .in_tag   (pass_antenna),
     .in_re    (pass_re),
     .in_im    (pass_im),
@@ -351,7 +353,8 @@ module umbriel_sync_timing_engine
     .no_boundary (timing_no_boundary),
     .found_index (timing_index),
     .found_re    (timing_re),
-    .found_im    (timing_im)
+    .found_im    (timing_im),
+    .window_scale(timing_scale)
   );
 
   // CHECKS
