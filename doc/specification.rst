@@ -1050,10 +1050,9 @@ about one LSB after the drop, and the rounding of so few bits would turn the
 sum's angle by up to a few hundred hertz. LTF2 would then arrive turned
 against LTF1, and the residual would hold the wanted signal. The sum is
 shifted right until both parts fit in 16 bits and goes through the shared
-CORDIC. At 10 dB SNR the
-flag's single P was found 0.14 rad per 16 samples off, which turns LTF2 1.1
-rad against LTF1 and collapses the channel estimate. The burst's sum removes
-that. There is no second search on the LTF itself, because a direct
+CORDIC. At 10 dB SNR the flag's single P was found 0.14 rad per 16 samples
+off, which turns LTF2 1.1 rad against LTF1 and collapses the channel
+estimate. The burst's sum removes that. There is no second search on the LTF itself, because a direct
 correlation with the known LTF fails under a residual offset of 8 tones, and
 the lag-128 autocorrelation would need a 128-deep delay line.
 
@@ -1080,8 +1079,8 @@ and 0 above, so a scaled window is never stronger than a packet at about
 -29 dBFS. Without the scale a packet at -52 dBFS leaves the FFT with bins
 of about 4 LSB, and the fixed rounding of the derotation and of the FFT's
 halving stages adds about 1 LSB\ :sup:`2` to each, which takes its SINR
-down to about 11 dB at 20 dB SNR. The estimator's results depend only on
-ratios of its sums, so nothing after the FFT undoes the scale.
+down to about 11 dB at 20 dB SNR. The weights have unit gain and the SINR
+is a ratio, so nothing after the FFT undoes the scale.
 
 A flag on an ended channel opens the next epoch while the ended epoch may
 still have a data window in the synchronizer (a packet that ends at once on
@@ -1126,8 +1125,8 @@ lag-16 multiplier (three real multipliers, as in engine 0), 16-sample delay
 line and timing search, and shares with engine 0 the CORDIC, the
 stream-state memory, the seek register and the per-stream flops. A timing
 engine reads the stream's state word, runs the burst and writes back the
-NCO step from the plateau's angle and the first LTF window, with the same
-arithmetic as engine 0 and the model.
+NCO step from the plateau's angle, the window scale and the first LTF
+window, with the same arithmetic as engine 0 and the model.
 
 * A port's head sample starts a burst when it is the instant that its open
   stream waits for, in the stream's epoch. Idle timing engines take such
@@ -1415,12 +1414,13 @@ weights, not from the bins.
      - 4 of 384,000 (1.0 x 10\ :sup:`-5`)
      - none
 
-The input level is not limited, and a weak packet at gain index 0 reaches
-the FFT with a few LSB a bin. ``python3 model/soft_quality.py --levels``
+The input level is not limited. ``python3 model/soft_quality.py --levels``
 runs the same chain on one packet at a time at 20 dB SNR per antenna from
--30 to -52 dBFS per antenna, with carrier offsets within 20 kHz and 8 data
-symbols a packet. Its output is kept in ``model/soft_levels.txt``. A symbol
-carries 192 signs.
+-30 to -52 dBFS per antenna at gain index 0, with carrier offsets within
+20 kHz and 8 data symbols a packet. Its output is kept in
+``model/soft_levels.txt``. A symbol carries 192 signs. With the window
+scale (see Synchronizer) the header's SINR field keeps a mean of
+2\ :sup:`6.7` to 2\ :sup:`7.5` over the whole range.
 
 .. list-table::
    :header-rows: 1
@@ -1431,24 +1431,12 @@ carries 192 signs.
      - Symbols with 2 or more
      - Most in a symbol
      - MRC, known channel
-   * - -30 to -46 dBFS
+   * - -30, -35, -40, -44, -46, -48 and -52 dBFS
      - 100 each
      - none of 153,600 at each level
      - none
      - 0
      - none
-   * - -48 dBFS
-     - 100
-     - 2 of 153,600 (1.3 x 10\ :sup:`-5`)
-     - none of 800
-     - 1
-     - none
-   * - -52 dBFS
-     - 100
-     - 118 of 153,600 (7.7 x 10\ :sup:`-4`)
-     - 18 of 800
-     - 3
-     - 2 of 153,600
 
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2
@@ -1667,7 +1655,7 @@ state.
      - 12 channels x 16 groups
    * - stream state
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - NCO, offsets, timing and symbol count per stream
+     - NCO, offsets, timing, window scale and symbol count per stream
 
 At two lanes the macros total 3 x 0.150 + 2 x 0.080 + 0.093 + 0.050 =
 0.75 mm\ :sup:`2` (1.65 mm\ :sup:`2` at six lanes).
