@@ -1396,12 +1396,12 @@ weights, not from the bins.
    * - One packet
      - 11 dB
      - 200
-     - 144 of 768,000 (1.9 x 10\ :sup:`-4`)
+     - 148 of 768,000 (1.9 x 10\ :sup:`-4`)
      - none
    * - One packet
      - 14 dB
      - 200
-     - 3 of 768,000 (3.9 x 10\ :sup:`-6`)
+     - 4 of 768,000 (5.2 x 10\ :sup:`-6`)
      - none
    * - Captured, the weaker packet at 11 dB
      - 23 dB
