@@ -389,6 +389,14 @@ each, written for faults at low input levels and in the refill hold:
       BENCH FAIL weak_level: channel 0 epoch 1 symbol 3: 2 of 192 hard decisions wrong at 20 dB SINR
       BENCH FAIL weak_level: channel 0 epoch 1 symbol 8: 2 of 192 hard decisions wrong at 20 dB SINR
 
+  The block bench was also run on scratch copies of the case with the
+  level set to -48, -50 and -52 dBFS and 24 other seeds of the scene each
+  (1,536 symbols, 294,912 signs a level), which were not kept. The RTL of
+  ``94e21d8`` made no wrong sign at any of the three levels, as the chained
+  models did on the same scenes. The RTL of ``886f437`` made 1, 32 and 328
+  (1.1 x 10\ :sup:`-3`), with 55 symbols of 2 or more and up to 6 in a
+  symbol at -52 dBFS.
+
   The case ends 12 instants after its last packet. With the 25 instants of
   ``low_level`` the lane flags a DETECT whose start is the instant after
   the last sample of channel 0's and channel 1's packets, 32 instants
