@@ -1674,3 +1674,205 @@ figures, by reasoning with no simulation.
        768,000. The commands get codes 2, 3 and 2, each settled by the
        stated order.
      - Detector model run on a clean STF (not kept). The rest is reasoned.
+
+Refill watch and window scale
+-----------------------------
+
+We reviewed the changed detector and synchronizer plan from the
+requirements and the changed specification and interface alone, with no
+RTL. The changes are the 17-bit pass history of the filter path's last bar,
+the first judged window and HOLD_FALL in the refill watch, and the whole
+plateau sum and window scale of the synchronizer. The cases were run
+through the bit-accurate detector and chain models on top-level scenes, by
+scripts kept outside the repository. Figures marked as read are the
+specification's own sweeps, which were not rerun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13-1
+     - The interface says that from 15 dB SNR a preamble on air at a refill
+       is not flagged from the rest of its STF. The specification's own
+       refill sweep at 15 to 25 dB now flags 7 (static) and 2 (two-tap) of
+       42,000 refills per channel type, 545 to 550 instants into the STF at
+       0 Hz. In the traced one the first judged window is not quiet, and a
+       single strong lag-16 instant in the dip rises 27 over the lowest
+       window, which is over HOLD_RISE.
+     - medium
+     - None; listed as open. Either the interface gives the exception with
+       its rate, or the rise rule is changed for a single strong instant
+       inside the dip and the sweep is rerun.
+     - Read from the specification (``python3
+       model/gen_detector_cases.py --refill``). Not rerun.
+   * - R13-2
+     - A preamble B at 20 to 26 dB that starts 20 instants after a refill,
+       beyond D, should be flagged within about 24 instants of its start.
+       The specification's tail sweep loses B, or flags it more than 24
+       instants off, in 42 of 3,000 scenes where a packet A 0 to 9 dB over
+       B ends 1 to 15 instants before it. The interface states neither the
+       loss nor its condition.
+     - medium
+     - None; listed as open. The interface states that a preamble which
+       starts within about 15 instants of another packet's end can be lost
+       after a refill in that packet's tail, with the sweep's rate.
+     - Read from the specification (``python3
+       model/gen_detector_cases.py --tails``). Not rerun.
+   * - R13-3
+     - A gain step of three or four indices on both antennas inside an STF
+       on air, with the refill 32 to 2 instants before the step, lets the
+       rest of the STF be flagged 304 to 385 instants late at 15, 20 and
+       25 dB on both channel types. The windows across such a step read
+       under QUIET_LEVEL, so they count as the quiet window, and after a
+       window across a step the long strong run no longer holds the match.
+       QUIET_LEVEL was placed over a step of two indices only. The same
+       flags come with HOLD_FALL disabled, so the fault predates this
+       change.
+     - medium
+     - None; listed as open. Either the interface bounds a gain step inside
+       an STF to two indices, or a window across a step never counts as
+       quiet, which needs the hold sweeps and ``step_refill`` rerun.
+     - Detector model on scenes without AGC at -45 dBFS noise, a step of 1
+       to 4 indices at STF instant 300, 337 or 374, refills 40 to 2 instants
+       before it. Steps of 3 and 4 give 30 to 62 late flags of 84
+       (refill, channel) pairs per setting, steps of 1 and 2 none. A step
+       of 4 was not run at 25 dB.
+   * - R13-4
+     - On a two-tap channel whose echo comes 10 or 15 samples late (0.2 of
+       the power), a refill 576 to 582 instants into the STF lets the rest
+       be flagged about 590 instants late. The windows across the echo's
+       own sign flip stay under HOLD_STRONG, so the first match has a short
+       strong run and a lag-16 run of HOLD_RAMP or more (traced at 15
+       samples, 15 dB, refill 578: run 14, strong run 5). The hold constants
+       were measured with a 5-sample echo only, and the interface gives no
+       delay spread. HOLD_FALL plays no part here.
+     - medium
+     - None; listed as open. The interface states the echo delay for which
+       the refill figures hold, or HOLD_RAMP and HOLD_STRONG are measured
+       over a range of delays.
+     - Detector model on the hold scenes with the echo 5, 10 and 15 samples
+       late, fractions 0, 0.2, 0.5 and 0.75, refills 500 to 638 instants
+       into the STF every 2 instants. Late flags of 560 (refill, channel)
+       pairs at 15 and 20 dB: 0 and 0 at 5 samples, 12 and 6 at 10, 16 and
+       15 at 15.
+   * - R13-5
+     - A weaker STF C at 20 dB SNR under the data of a packet A that is on
+       air at a refill and ends 150 to 450 instants into C's STF is flagged
+       from the rest of C's STF once A has ended, 144 to 464 instants late.
+       The watch expires before A's last sample leaves the window unless A
+       ends within about 16 instants of the first judged window, and
+       HOLD_FALL makes some of the remaining first matches new. The
+       interface does not say whether a packet that is on air but no longer
+       open counts as noise for the refill figures. C's own start lies under
+       A and is lost either way, and the false packet ends with LANE_ABORT
+       reason 3 as for the other flags that the interface lists.
+     - low
+     - None; listed as open. The interface states that a weaker preamble
+       under another packet at a refill can be flagged late once that
+       packet ends.
+     - Detector model, A with 8 data symbols, refills 40, 52 and 64
+       instants before A's end, static and two-tap, 0 and 20 kHz, channel
+       closed, 144 scenes. Late flags in 35 of 72 with A 1 to 3 dB over C
+       (28 with HOLD_FALL disabled) and in all 72 with A 6 or 10 dB over.
+   * - R13-6
+     - The requirements ask the receiver to switch to a stronger packet
+       that starts under a weaker one. The specification's capture sweep
+       (B 9 to 12 dB over A at 15 dB SNR, offsets 36.6 kHz apart) captures
+       B on the two-tap channel 32 or more instants late, or not at all, in
+       58 of 250 scenes at start fractions 0.42 to 0.58 and 52 of 250 at
+       any fraction. The interface gives no capture figure, and its
+       24-instant start accuracy reads as covering these flags.
+     - medium
+     - None; listed as open. The interface states the channels and offsets
+       over which capture is measured, with these rates.
+     - Read from the specification (``python3
+       model/gen_detector_cases.py --under``). Not rerun.
+   * - R13-7
+     - The hold table gives no late flag at 12 dB, measured at 0 Hz and
+       one start fraction. At 20 kHz, start fraction 0.5, refills 561 to
+       567 instants into the STF on the two-tap channel are flagged late.
+       The interface allows late flags below 15 dB, so no promise breaks,
+       but the table's 12 dB row reads wider than it was measured.
+     - low
+     - None; listed as open. The table names the offset and fraction of
+       its rows, or the 12 dB row is measured over the sweep's offsets and
+       fractions.
+     - ``refill_scene`` of ``model/gen_detector_cases.py`` at 12 dB (0,
+       20 and 29.5 kHz) and 13.5 dB (36.6 kHz), one fraction each. No
+       preamble 12 to 63 instants after the refill changed its flags.
+   * - R13-8
+     - The input level is not limited, and the soft-sign table stops at
+       -52 dBFS. At -56 dBFS and 20 dB SNR the window scale is at its limit
+       of 3, and 100 packets give 6.5 x 10\ :sup:`-2` of the signs wrong,
+       48 of 800 symbols without soft symbols, an NCO error of 1,083 Hz rms
+       (62 at -52 dBFS) and one wrong integer offset. MRC with the known
+       channel is as bad, so the loss lies ahead of the weights.
+     - low
+     - None; listed as open. The specification and interface state -52
+       dBFS at gain index 0 as the lowest level measured, and the front
+       end's gain must keep a packet above it.
+     - ``python3 model/soft_quality.py --level -56``, 100 packets.
+   * - R13-9
+     - The filter path is now paired by any pass 15 to 17 judged instants
+       back, which could pair the filter's match 16 instants early after
+       another packet's tail more often than the latest pass did.
+     - none
+     - None needed. The pair sweeps give the specification's figures: 6
+       and 14 of 1,000 flagged 15 or 16 instants early, 1 and 0 with a P
+       more than 45 degrees off.
+     - Both pair sweeps of ``python3 model/gen_detector_cases.py --pairs``,
+       run one process each on the present model.
+   * - R13-10
+     - HOLD_FALL against the fall of the lowest window below the
+       specification's SNRs, where the first judged window reads quiet
+       more often: refills 500 to 638 instants into the STF at 12 and
+       13.5 dB, 0 Hz, start fractions 0, 0.2 and 0.5, both channel types.
+     - none
+     - None needed. No refill is flagged late, and the largest fall after a
+       quiet first window is 37 against HOLD_FALL (80). With the echo 5
+       samples late it reached 68 at 15 dB.
+     - Detector model on the hold scenes, refills every 2 instants, with
+       the decisions that ``--refill`` prints. At 40 and 41 kHz (15 dB)
+       and -40 kHz (20 dB) ``refill_scene`` changed no flag of a preamble
+       12 to 63 instants after a refill and flagged no refill in the STF.
+   * - R13-11
+     - A packet at -50 dBFS and 20 dB SNR (window scale 3) with a tone 20
+       or 30 dB over it from the first data symbol, on both antennas at
+       different phases, pushes the scaled windows toward the FFT's
+       saturating stages.
+     - none
+     - None needed. The signs are kept or lost alike with and without the
+       scale (one packet 0 to 10 wrong a symbol either way, another 40 to
+       115), because the weights come from the LTF, which holds no tone. A
+       stronger packet that captures the channel gets its own timing burst
+       and scale, and the weaker stream is aborted.
+     - Chain models of ``model/soft_quality.py`` with the tone added to the
+       scene, two packets, SCALE_LIMIT 3 and 0.
+   * - R13-12
+     - Whole lag-16 products in the plateau sum, and an abort between the
+       timing burst and the first data window.
+     - none
+     - None needed. A product over two antennas of 12-bit samples is at
+       most 2 x 2 x 2048\ :sup:`2` = 2\ :sup:`24`, and at most 192 products
+       of a 208-sample burst enter the sum, so it stays under
+       2\ :sup:`32` and the 35-bit accumulator keeps two bits spare. The
+       new epoch's clear does not list the window scale, but its timing
+       burst writes s before any window and the timing search does not use
+       s, so a stale scale never reaches a window.
+     - Reasoned from the specification.
+   * - R13-13
+     - Two refills close together, the hold limit, and an open channel
+       during the watch.
+     - none
+     - None needed. A second refill restarts the fill and the watch and
+       takes a new first window, so it acts as a single refill. After
+       HOLD_LIMIT the watch needs a quiet window and a run of HOLD_RUN, and
+       neither the first window nor HOLD_FALL takes part. On an open
+       channel a quiet first window satisfies the quiet rule at once, but
+       a flag still needs CAPTURE_MARGIN over the open packet's reference.
+     - Reasoned from the specification. No run.
