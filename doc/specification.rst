@@ -1058,8 +1058,8 @@ late (a refill in the STF below 15 dB, see Detector lanes). The score alone
 does not tell these apart, because noise and data score up to 101 while a
 flat-faded packet from 4 dB up scores as little as 12. We therefore also check
 the coherence of the lag-16 products. Each product is rounded at the 6-bit
-drop, because truncation gives small noise products a common offset that
-reads as coherent. Over the products from 16 to
+drop, as for the plateau sum below, because truncation gives small noise
+products a common offset that reads as coherent. Over the products from 16 to
 the last one before the LTF at the best candidate, the magnitude of their sum
 (\|re\| + \|im\|) must be at least a quarter of the sum of their magnitudes. A
 burst whose best score is under 16, or whose products are less coherent, ends
@@ -1085,15 +1085,16 @@ The flag's P sets the NCO step for the timing burst and the octant of the
 projection. The fractional frequency offset from LTF1 on is the angle of the
 sum of the timing burst's lag-16 products over both antennas, from product 16
 to the last one before the found boundary, with the 16 products across the
-sign flip included negated. The products enter this sum whole, before the
-6-bit drop, in a 35-bit accumulator. Below about -46 dBFS a product holds
-about one LSB after the drop, and the rounding of so few bits would turn the
-sum's angle by up to a few hundred hertz. LTF2 would then arrive turned
-against LTF1, and the residual would hold the wanted signal. The sum is
-shifted right until both parts fit in 16 bits and goes through the shared
-CORDIC. At 10 dB SNR the flag's single P was found 0.14 rad per 16 samples
-off, which turns LTF2 1.1 rad against LTF1 and collapses the channel
-estimate. The burst's sum removes that. There is no second search on the LTF itself, because a direct
+sign flip included negated. The products enter the sum rounded at the 6-bit
+drop, and this sum is the same one that the coherence check takes. Truncation
+would give both parts of every product a common offset of half an LSB. Below
+about -40 dBFS a product holds only a few LSB after the drop, so that offset
+would turn the sum's angle and leave LTF2 turned against LTF1, and the
+residual would then hold the wanted signal. The sum is shifted right until
+both parts fit in 16 bits and goes through the shared CORDIC. At 10 dB SNR the
+flag's single P was found 0.14 rad per 16 samples off, which turns LTF2 1.1
+rad against LTF1 and collapses the channel estimate. The burst's sum removes
+that. There is no second search on the LTF itself, because a direct
 correlation with the known LTF fails under a residual offset of 8 tones, and
 the lag-128 autocorrelation would need a 128-deep delay line.
 
@@ -1110,18 +1111,6 @@ and the block testbench's ``drift`` case decodes 3-symbol packets at +2000
 and -2000 ppm. No run covers a long packet beyond 40 ppm.
 Per-stream state lives in the 64-word stream-state SRAM and is loaded and
 written back around each burst of one stream's samples.
-
-The derotator also scales a stream's windows by 2\ :sup:`s`, keeping s
-more of the rotation's 11 fraction bits. The timing burst sets s from the
-quantizer's shift q as s = 3 - floor(q / 2) for q under 6, and s = 0
-otherwise, and the state word keeps it. At gain index 0 a packet takes
-s = 3 below about -48 dBFS, 2 up to about -42 dBFS, 1 up to about -36 dBFS
-and 0 above, so a scaled window is never stronger than a packet at about
--29 dBFS. Without the scale a packet at -52 dBFS leaves the FFT with bins
-of about 4 LSB, and the fixed rounding of the derotation and of the FFT's
-halving stages adds about 1 LSB\ :sup:`2` to each, which takes its SINR
-down to about 11 dB at 20 dB SNR. The weights have unit gain and the SINR
-is a ratio, so nothing after the FFT undoes the scale.
 
 A flag on an ended channel opens the next epoch while the ended epoch may
 still have a data window in the synchronizer (a packet that ends at once on
@@ -1166,8 +1155,8 @@ lag-16 multiplier (three real multipliers, as in engine 0), 16-sample delay
 line and timing search, and shares with engine 0 the CORDIC, the
 stream-state memory, the seek register and the per-stream flops. A timing
 engine reads the stream's state word, runs the burst and writes back the
-NCO step from the plateau's angle, the window scale and the first LTF
-window, with the same arithmetic as engine 0 and the model.
+NCO step from the plateau's angle and the first LTF window, with the same
+arithmetic as engine 0 and the model.
 
 * A port's head sample starts a burst when it is the instant that its open
   stream waits for, in the stream's epoch. Idle timing engines take such
@@ -1316,9 +1305,7 @@ FFT
 One radix-2\ :sup:`2` single-path delay feedback pipeline computes 128 points
 at one sample per cycle, with its delay lines in flops. The synchronizer
 delivers a frame as 128 samples with the two antennas interleaved sample by
-sample, on the 16-bit derotated scale (at most 13 significant bits unless a
-signal some 30 dB over the packet that set the window scale arrives in the
-stream, which the saturating stages then clip). The first
+sample, on the 16-bit derotated scale (at most 13 significant bits). The first
 antenna's frame is transformed at full rate and the second's at half rate, so
 the estimator never needs two accesses of one single-port memory in a cycle.
 Stages 1, 3, 5 and 7 halve with rounding half to even, stages 2, 4 and 6
@@ -1437,12 +1424,12 @@ weights, not from the bins.
    * - One packet
      - 11 dB
      - 200
-     - 148 of 768,000 (1.9 x 10\ :sup:`-4`)
+     - 144 of 768,000 (1.9 x 10\ :sup:`-4`)
      - none
    * - One packet
      - 14 dB
      - 200
-     - 4 of 768,000 (5.2 x 10\ :sup:`-6`)
+     - 3 of 768,000 (3.9 x 10\ :sup:`-6`)
      - none
    * - Captured, the weaker packet at 11 dB
      - 23 dB
@@ -1455,13 +1442,12 @@ weights, not from the bins.
      - 4 of 384,000 (1.0 x 10\ :sup:`-5`)
      - none
 
-The input level is not limited. ``python3 model/soft_quality.py --levels``
+The input level is not limited, and a weak packet at gain index 0 reaches
+the FFT with a few LSB a bin. ``python3 model/soft_quality.py --levels``
 runs the same chain on one packet at a time at 20 dB SNR per antenna from
--30 to -52 dBFS per antenna at gain index 0, with carrier offsets within
-20 kHz and 8 data symbols a packet. Its output is kept in
-``model/soft_levels.txt``. A symbol carries 192 signs. With the window
-scale (see Synchronizer) the header's SINR field keeps a mean of
-2\ :sup:`6.7` to 2\ :sup:`7.5` over the whole range.
+-30 to -52 dBFS per antenna, with carrier offsets within 20 kHz and 8 data
+symbols a packet. Its output is kept in ``model/soft_levels.txt``. A symbol
+carries 192 signs.
 
 .. list-table::
    :header-rows: 1
@@ -1472,12 +1458,24 @@ scale (see Synchronizer) the header's SINR field keeps a mean of
      - Symbols with 2 or more
      - Most in a symbol
      - MRC, known channel
-   * - -30, -35, -40, -44, -46, -48 and -52 dBFS
+   * - -30 to -46 dBFS
      - 100 each
      - none of 153,600 at each level
      - none
      - 0
      - none
+   * - -48 dBFS
+     - 100
+     - 2 of 153,600 (1.3 x 10\ :sup:`-5`)
+     - none of 800
+     - 1
+     - none
+   * - -52 dBFS
+     - 100
+     - 118 of 153,600 (7.7 x 10\ :sup:`-4`)
+     - 18 of 800
+     - 3
+     - 2 of 153,600
 
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2
@@ -1696,7 +1694,7 @@ state.
      - 12 channels x 16 groups
    * - stream state
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - NCO, offsets, timing, window scale and symbol count per stream
+     - NCO, offsets, timing and symbol count per stream
 
 At two lanes the macros total 3 x 0.150 + 2 x 0.080 + 0.093 + 0.050 =
 0.75 mm\ :sup:`2` (1.65 mm\ :sup:`2` at six lanes).

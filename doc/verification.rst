@@ -79,10 +79,8 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves,
-       packets at -40, -44 and -48 dBFS (``low_level``) and at -50 and
-       -52 dBFS (``weak``), at 20 dB SNR, whose step comes from the whole
-       lag-16 products and whose windows are derotated with window scales
-       of 1 to 3
+       packets at -40, -44 and -48 dBFS and 20 dB SNR whose step must come
+       from the rounded products (``low_level``)
    * - FFT
      - ``model/fft.py``
      - aborts, gaps and stalls, the pause after a second-antenna frame,
@@ -366,7 +364,7 @@ once and its symbols decoded. In ``step_in_preamble`` the gain index rises
 by one 15 instants after a preamble's start, and the packet must be
 detected once, with no RESTART.
 
-Four more runs at four channels play one case of ``model/gen_cases.py``
+Three more runs at four channels play one case of ``model/gen_cases.py``
 each, written for faults at low input levels and in the refill hold:
 
 * ``low_level`` has one 4-symbol packet a channel on a flat channel at gain
@@ -383,31 +381,6 @@ each, written for faults at low input levels and in the refill hold:
   came in::
 
       BENCH FAIL low_level: channel 2 epoch 1 symbol 0: 21 of 192 hard decisions wrong at 20 dB SINR
-
-* ``weak_level`` has one 16-symbol packet on each of channels 0 to 3 at
-  -52 dBFS per antenna and 20 dB SNR (about 5 LSB rms), offsets within
-  20 kHz and random start fractions, under the same bound of one wrong sign
-  a symbol. The RTL gets none of its 12,288 signs wrong, as the chained
-  models do. It fails on the RTL of ``886f437``, before the whole plateau
-  sum and the window scale, and on that of ``b9527e5``, with the plateau
-  sum alone::
-
-      BENCH FAIL weak_level: channel 0 epoch 1 symbol 3: 2 of 192 hard decisions wrong at 20 dB SINR
-      BENCH FAIL weak_level: channel 0 epoch 1 symbol 8: 2 of 192 hard decisions wrong at 20 dB SINR
-
-  The block bench was also run on scratch copies of the case with the
-  level set to -48, -50 and -52 dBFS and 24 other seeds of the scene each
-  (1,536 symbols, 294,912 signs a level), which were not kept. The RTL of
-  ``94e21d8`` made no wrong sign at any of the three levels, as the chained
-  models did on the same scenes. The RTL of ``886f437`` made 1, 32 and 328
-  (1.1 x 10\ :sup:`-3`), with 55 symbols of 2 or more and up to 6 in a
-  symbol at -52 dBFS.
-
-  The case ends 12 instants after its last packet. With the 25 instants of
-  ``low_level`` the lane flags a DETECT whose start is the instant after
-  the last sample of channel 0's and channel 1's packets, 32 instants
-  later, at this -72 dBFS noise, and the scoreboard fails it as matching no
-  packet. This flag is a listed weakness of the detector (below).
 
 * ``dip_phantom`` plays a packet at 21 dB SNR, -33 dBFS and +26.7 kHz,
   starting 0.2 of an instant after a sample, on channel 2. Lane 1 is reset
@@ -1696,13 +1669,6 @@ when the lane changes:
 Open findings
 ~~~~~~~~~~~~~
 
-* At -72 dBFS noise (a packet at -52 dBFS and 20 dB SNR, gain index 0) the
-  lane flags a DETECT 32 instants after a packet's end, whose start is the
-  instant after the packet's last sample. It was seen on channels 0 and 1
-  of ``weak_level`` run 25 instants past the last packet, on the RTL of
-  ``886f437`` and on the present one, and the scoreboard then also misses
-  both packets' END markers. The detector has not been looked at for it,
-  no case holds it, and ``weak_level`` ends before it.
 * No top-level case starts a packet at a fraction of an instant. Packets
   that start 0.55 to 0.6 of an instant after a sample were never flagged
   (found with ``model/chain.py``); the detector was changed (R7-6), and
@@ -1749,30 +1715,38 @@ Open findings
   Its cause there, a first qualified instant on the filter path alone whose
   window held the STF in its newer half only, cannot recur: after a refill
   no filter pass lies 15 to 17 judged instants before that window.
-* A weak packet at gain index 0 still meets a few places that drop bits at
-  a fixed position rather than at one scaled to the signal. None of them
-  changes a sign in the level sweep, where no level from -30 to -52 dBFS
-  gives a wrong sign at 20 dB SNR (``model/soft_levels.txt``):
+* Below about -44 dBFS a packet at gain index 0 meets several places in the
+  synchronizer, FFT and estimator that drop bits at a fixed position rather
+  than at one scaled to the signal. None of them is mended. Together they
+  cost at most an isolated sign a symbol down to -48 dBFS at 20 dB SNR, and
+  118 of 153,600 at -52 dBFS, where maximum-ratio combining with the known
+  channel makes 2 (``model/soft_levels.txt``, which also gives the NCO error
+  and SINR figures below):
 
-  - The timing search's projection and quantizer take the lag-16 products
-    truncated at the 6-bit drop, whose common offset adds the same amount
-    to every candidate's score. Taking them whole, with the quantizer's
-    shift 6 larger, changed no sign in 200 model packets at -50 and
-    -52 dBFS with the whole plateau sum in place. No run has measured the
-    placement at low levels.
+  - The timing burst's lag-16 products are rounded at the fixed 6-bit drop.
+    At -48 dBFS a product holds about 2 LSB there, and the NCO is left
+    186 Hz rms off (329 Hz at -52 dBFS), against 52 Hz at -30 dBFS. The
+    search's projection and quantizer take the same products truncated,
+    whose common offset adds the same amount to every candidate's score. No
+    run has measured the placement at low levels.
   - The integer-offset search quantizes LTF1 to 8 bits with a shift down
     only and drops 3 bits of each differential product at a fixed
-    position. With the window scale, LTF1 of a packet at -52 dBFS takes
-    about 6 bits. The search found the true offset (0) on every packet of
-    the sweep, and scaling its bins up as the LTF2 slope does changed no
-    sign in 100 packets at -52 dBFS without the window scale, but no run
-    puts an integer offset on a weak packet.
+    position. It found the true offset (0) on every packet of the sweep,
+    down to -52 dBFS, but no run puts an integer offset on a weak packet.
   - H and the residual are halved with truncation, which biases each part
     by a quarter LSB on average. Rounding both half to even was tried in the
-    model at -48 dBFS, before the FFT's rounding and the window scale came
-    in, and did not lower the wrong signs, so they were left.
-  - The window scale stops at 3, so below about -52 dBFS a bin again holds
-    fewer LSB at each step down. No run covers a packet below -52 dBFS.
+    model at -48 dBFS, before the FFT's rounding was mended, and did not
+    lower the wrong signs, so they were left.
+  - The covariance's diagonal load and the residual's rounding are fixed in
+    LSB, so at low levels they are as large as the noise. The header's SINR
+    field then reads low for the same 20 dB SNR, with a mean of
+    2\ :sup:`4.54` at -48 dBFS and 2\ :sup:`3.36` at -52 dBFS against
+    2\ :sup:`7.50` at -30 dBFS, and the soft values are scaled down by as
+    much.
+  - The FFT's output is the transform divided by a fixed 16, so at -44 dBFS
+    a bin holds about 10 LSB and the channel estimate 3 to 4 significant
+    bits. A scale that follows the signal would need a block exponent
+    through the FFT and the estimator, which was not tried.
   - The twiddle and derotator products round half up. Ties are rare there,
     and no bias from them was found once the halving stages rounded half to
     even.

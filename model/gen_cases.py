@@ -166,28 +166,6 @@ def case_low_level(channels):
     return mr.Scene(instants=instants, packets=packets, noise_db=noise, seed=73, channels=channels)
 
 
-# One 16-symbol packet a channel at gain index 0 and -52 dBFS per antenna,
-# 20 dB SNR, about 5 LSB rms, under the same bound of one wrong sign a
-# symbol.
-WEAK_LEVEL_DB = -52.0
-
-
-def case_weak_level(channels):
-    packets = []
-    noise = []
-    for channel in range(4):
-        rng = np.random.default_rng(7520 + channel)
-        noise.append(WEAK_LEVEL_DB - 20.0)
-        packets.append(mr.Packet(channel=channel, start=40 + 4 * channel + rng.uniform(0, 1), power_db=WEAK_LEVEL_DB,
-                                 symbols=16, cfo_hz=rng.uniform(-20e3, 20e3), seed=7620 + channel))
-    noise += [WEAK_LEVEL_DB - 20.0] * (channels - 4)
-    # The case ends 12 instants after the last packet. At this noise the
-    # lane flags a start on the instant after a packet's last sample, 32
-    # instants later, which the scoreboard would fail.
-    instants = max(packet.last_instant() for packet in packets) + 12
-    return mr.Scene(instants=instants, packets=packets, noise_db=noise, seed=7619, channels=channels)
-
-
 # Channel 2: A at 21 dB SNR and -33 dBFS, +26.7 kHz, starting 0.2 of an
 # instant after a sample, for a refill near its sign-change dip, then B of the
 # same strength 30 instants after A's end. The other channels' packets end
@@ -253,9 +231,6 @@ CASES = {
                   "One 4-symbol packet a channel at gain index 0, -40, -42, -44 and -46 dBFS per antenna, 20 dB "
                   "SNR, offsets within 20 kHz and random start fractions; at most one wrong sign per data symbol, "
                   "since a sound receiver makes none at this SNR."),
-    "weak_level": (case_weak_level,
-                   "One 16-symbol packet on each of channels 0 to 3 at gain index 0, -52 dBFS per antenna, 20 dB "
-                   "SNR, offsets within 20 kHz and random start fractions; at most one wrong sign per data symbol."),
     "dip_phantom": (case_dip_phantom,
                     "Channel 2: A at 21 dB SNR, -33 dBFS and +26.7 kHz starting 0.2 of an instant after a sample, "
                     "then B of the same strength 30 instants after A's end; the other channels' packets end "

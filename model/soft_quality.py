@@ -39,7 +39,7 @@ CASES = (
 
 
 class RecordedStream(sync.Stream):
-    """Stream that keeps the NCO phase, step and scale of every data window it derotates."""
+    """Stream that keeps the NCO phase and step of every data window it derotates."""
 
     windows = []
 
@@ -50,7 +50,7 @@ class RecordedStream(sync.Stream):
         frames = len(self.frames)
         result = super().burst(samples)
         if kind == sync.KIND_DATA and len(self.frames) > frames:
-            RecordedStream.windows.append((first, phase, self.step, self.scale))
+            RecordedStream.windows.append((first, phase, self.step))
         return result
 
 
@@ -69,8 +69,8 @@ def probe_of(packet):
     return probe
 
 
-def known_channel(probe, words, start, phase, step, scale):
-    """Bins of the noise-free probe through the gain index, window, derotation and FFT scale of the data."""
+def known_channel(probe, words, start, phase, step):
+    """Bins of the noise-free probe through the gain index, window, derotation table and FFT scale of the data."""
     instants = np.arange(start, start + sync.WINDOW)
     offsets = np.arange(sync.WINDOW)
     table = ((phase + offsets * step) & sync.PHASE_MASK) >> 8
@@ -79,7 +79,7 @@ def known_channel(probe, words, start, phase, step, scale):
     for antenna in range(2):
         gains = np.array([(words[n] >> (32 * antenna + 24)) & 0xF for n in instants])
         samples = probe.receive(instants, antenna) * mr.FULL_SCALE / 2.0 ** gains
-        channel.append(np.fft.fft(samples * rotation) * 2.0 ** scale / 16)
+        channel.append(np.fft.fft(samples * rotation) / 16)
     return channel
 
 
@@ -157,9 +157,9 @@ def decode(seed, snr, captured, noise_db=NOISE_DB, symbols=SYMBOLS, cfo_limit=CF
         if symbol >= symbols:
             continue
         decoded.add(symbol)
-        first, phase, step, scale = window
+        first, phase, step = window
         assert start & 0xFF == first
-        channel = known_channel(probe, words, start, phase, step, scale)
+        channel = known_channel(probe, words, start, phase, step)
         mrc_wrong_list[symbol] = mrc_wrong(y0, y1, channel, symbol, packet.bits[symbol])
         if beats is None:
             missing += 1

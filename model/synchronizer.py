@@ -40,22 +40,12 @@ TIMING_BIAS = 1
 # burst holds only LTF or data) ends its stream. The best candidate needs a
 # score of TIMING_MIN_SCORE, and the products up to it must be coherent: the
 # magnitude of their sum at least 1 / 2^COHERENCE_SHIFT of the sum of their
-# magnitudes. These products are rounded at the drop, because truncation
-# would give every product a common offset of half an LSB, which reads as
-# coherence in noise. The plateau sum that sets the frequency takes the whole
-# products, before the drop: a weak packet's product holds only a few LSB
-# after it, and their rounding would turn the plateau angle by hundreds of Hz.
+# magnitudes. These products, and the plateau sum that sets the frequency,
+# are rounded at the drop. Truncation would give every product a common
+# offset of half an LSB, which reads as coherence in noise and, at a few LSB
+# a product, turns the plateau angle.
 TIMING_MIN_SCORE = 16
 COHERENCE_SHIFT = 2
-
-# Window scale: a stream's windows are derotated keeping s more fraction
-# bits, s from 0 to SCALE_LIMIT, one less for every two steps of the timing
-# quantizer's shift. A weak packet then reaches the FFT 6 dB a step larger,
-# so that the fixed rounding of the derotation and of the FFT's halving
-# stages stays small against it. At gain index 0 a packet below about
-# -48 dBFS takes 3 and one above about -35 dBFS none, so a scaled stream
-# reaches the FFT no stronger than one at about -29 dBFS.
-SCALE_LIMIT = 3
 
 KIND_TIMING, KIND_LTF1, KIND_LTF2, KIND_DATA = 3, 0, 1, 2
 
@@ -118,18 +108,13 @@ def rotate_product(a, b, c, d):
     return k1 - k3, k1 + k2
 
 
-def derotate(re, im, phase, scale=0):
+def derotate(re, im, phase):
     index = (phase >> 8) & 0xFF
     cosine = SINE[(index + 64) & 0xFF]
     sine = SINE[index]
     real, imag = rotate_product(re, im, cosine, -sine)
-    amount = SINE_FRACTION - scale
-    rounding = 1 << (amount - 1)
-    return (real + rounding) >> amount, (imag + rounding) >> amount
-
-
-def scale_of(shift):
-    return max(0, SCALE_LIMIT - (shift >> 1))
+    rounding = 1 << (SINE_FRACTION - 1)
+    return (real + rounding) >> SINE_FRACTION, (imag + rounding) >> SINE_FRACTION
 
 
 # TIMING
@@ -176,13 +161,12 @@ def timing_search(samples, step):
     where the LTF begins. The plateau sum adds the unprojected products from
     the first one to the last before the LTF, as it stood at the best
     candidate. The 16 products across the flip enter it negated. The plateau
-    sum takes the whole products. The coherence check takes them rounded at
-    the drop and compares the magnitude of their sum with the sum of their
+    sum and the coherence check both take the products rounded at the drop.
+    The check compares the magnitude of their sum with the sum of their
     magnitudes.
 
     samples: list of ((i0, q0), (i1, q1)).
-    Returns the index, the score, the plateau sum, the coherence pair and
-    the quantizer's shift.
+    Returns the index, the score, the plateau sum and the coherence pair.
     """
     octant = octant_of(step)
     level = 0
@@ -191,7 +175,6 @@ def timing_search(samples, step):
     best = None
     best_index = CANDIDATE_FIRST
     best_re = best_im = 0
-    plateau_re = plateau_im = 0
     coherent_re = coherent_im = weight = 0
     best_coherent = best_weight = 0
     for index in range(TIMING_LAG, len(samples)):
@@ -202,8 +185,6 @@ def timing_search(samples, step):
             re, im = rotate_product(new[0], new[1], old[0], -old[1])
             c_re += re
             c_im += im
-        plateau_re += c_re
-        plateau_im += c_im
         rounded_re = (c_re >> TIMING_DROP) + ((c_re >> (TIMING_DROP - 1)) & 1)
         rounded_im = (c_im >> TIMING_DROP) + ((c_im >> (TIMING_DROP - 1)) & 1)
         c_re >>= TIMING_DROP
@@ -227,10 +208,10 @@ def timing_search(samples, step):
             score = before - negated + after
             if best is None or score > best:
                 best, best_index = score, candidate
-                best_re, best_im = plateau_re, plateau_im
+                best_re, best_im = coherent_re, coherent_im
                 best_coherent = magnitude(coherent_re) + magnitude(coherent_im)
                 best_weight = weight
-    return best_index, best, best_re, best_im, best_coherent, best_weight, shift
+    return best_index, best, best_re, best_im, best_coherent, best_weight
 
 
 # STREAM
@@ -250,7 +231,6 @@ class Stream:
     step: int
     advance: int
     phase: int = 0
-    scale: int = 0
     next_instant: int = 0
     kind: int = KIND_TIMING
     drift: int = 0
@@ -308,11 +288,11 @@ class Stream:
         phase = self.phase
         rotated = []
         for pair in samples:
-            rotated.append(tuple(derotate(re, im, phase, self.scale) for re, im in pair))
+            rotated.append(tuple(derotate(re, im, phase) for re, im in pair))
             phase = (phase + self.step) & PHASE_MASK
 
         if self.kind == KIND_TIMING:
-            index, score, sum_re, sum_im, coherent, weight, shift = timing_search(samples, self.step)
+            index, score, sum_re, sum_im, coherent, weight = timing_search(samples, self.step)
             self.timing_index = index
             self.timing_score = score
             self.timing_coherent = coherent
@@ -327,7 +307,6 @@ class Stream:
 
             # The NCO runs from the plateau's angle from LTF1 on
             self.step = step_from_p(*narrow(sum_re, sum_im))
-            self.scale = scale_of(shift)
             flip = wrap8(first + index - TIMING_BIAS)
             next_start = wrap8(flip + LTF1_START - STF_NEGATED_START - self.advance)
             next_kind = KIND_LTF1

@@ -5,8 +5,7 @@ module umbriel_sync_rotator #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       in_valid,
-  input  logic                       in_round,  // derotation: round and drop 11 bits less the scale
-  input  logic [1:0]                 in_scale,
+  input  logic                       in_round,  // derotation: round and drop 11 bits
   input  logic [TAG_BITS-1:0]        in_tag,
   input  logic signed [11:0]         in_re,
   input  logic signed [11:0]         in_im,
@@ -25,7 +24,6 @@ module umbriel_sync_rotator #(
   // STAGE 1: OPERANDS
   logic                valid [5];
   logic                round [5];
-  logic [1:0]          scale [5];
   logic [TAG_BITS-1:0] tag [5];
   logic signed [11:0]  first_re;
   logic signed [11:0]  first_im;
@@ -47,11 +45,9 @@ module umbriel_sync_rotator #(
 
   always_ff @(posedge clk) begin
     round[0] <= in_round;
-    scale[0] <= in_scale;
     tag[0]   <= in_tag;
     for (int stage = 1; stage < 5; stage++) begin
       round[stage] <= round[stage-1];
-      scale[stage] <= scale[stage-1];
       tag[stage]   <= tag[stage-1];
     end
   end
@@ -132,13 +128,13 @@ module umbriel_sync_rotator #(
   logic signed [27:0] imag_total;
   logic signed [27:0] rounding;
 
-  assign rounding   = round[3] ? 28'sd1 <<< (SINE_FRACTION - 1 - int'(scale[3])) : 28'sd0;
+  assign rounding   = round[3] ? 28'sd1 <<< (SINE_FRACTION - 1) : 28'sd0;
   assign real_total = 28'(fourth_k1) - 28'(fourth_k3) + rounding;
   assign imag_total = 28'(fourth_k1) + 28'(fourth_k2) + rounding;
 
   always_ff @(posedge clk) begin
-    out_re <= round[3] ? real_total >>> (SINE_FRACTION - int'(scale[3])) : real_total;
-    out_im <= round[3] ? imag_total >>> (SINE_FRACTION - int'(scale[3])) : imag_total;
+    out_re <= round[3] ? real_total >>> SINE_FRACTION : real_total;
+    out_im <= round[3] ? imag_total >>> SINE_FRACTION : imag_total;
   end
 
   assign out_valid = valid[4];

@@ -12,9 +12,8 @@ module umbriel_sync_timing (
   output logic               busy,
   output logic               no_boundary,  // score or coherence too low for the flip
   output logic [7:0]         found_index,
-  output logic signed [34:0] found_re,     // plateau sum up to the last product before the LTF
-  output logic signed [34:0] found_im,
-  output logic [1:0]         window_scale  // extra fraction bits of the stream's derotation
+  output logic signed [28:0] found_re,     // plateau sum up to the last product before the LTF
+  output logic signed [28:0] found_im
 );
 
   localparam int LAG          = 16;
@@ -38,6 +37,8 @@ module umbriel_sync_timing (
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
   logic               sum_valid;
+  logic signed [20:0] sum_dropped_re;
+  logic signed [20:0] sum_dropped_im;
   logic [7:0]         index;
 
   always_ff @(posedge clk) begin
@@ -51,15 +52,14 @@ module umbriel_sync_timing (
   assign sum_im = 29'(first_im) + 29'(term_im);
 
   logic               product_valid;
-  logic signed [26:0] product_re;      // whole, 6 bits under the quantizer's LSB
-  logic signed [26:0] product_im;
-  logic signed [20:0] product_dropped_re;
-  logic signed [20:0] product_dropped_im;
+  logic signed [20:0] product_re;
+  logic signed [20:0] product_im;
+  logic [1:0]         product_half;    // first dropped bit, for rounding
   logic [7:0]         product_index;
 
-  assign sum_valid          = term_valid & term_antenna;
-  assign product_dropped_re = 21'(product_re >>> DROP);
-  assign product_dropped_im = 21'(product_im >>> DROP);
+  assign sum_valid      = term_valid & term_antenna;
+  assign sum_dropped_re = 21'(sum_re >>> DROP);
+  assign sum_dropped_im = 21'(sum_im >>> DROP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,8 +78,9 @@ module umbriel_sync_timing (
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      product_re    <= 27'(sum_re);
-      product_im    <= 27'(sum_im);
+      product_re    <= sum_dropped_re;
+      product_im    <= sum_dropped_im;
+      product_half  <= {sum_im[DROP-1], sum_re[DROP-1]};
       product_index <= index;
     end
   end
@@ -91,19 +92,20 @@ module umbriel_sync_timing (
   logic               value_valid;
   logic signed [21:0] value;
   logic [7:0]         value_index;
-  logic signed [26:0] value_re;
-  logic signed [26:0] value_im;
+  logic signed [20:0] value_re;
+  logic signed [20:0] value_im;
+  logic [1:0]         value_half;
 
   always_comb begin
     case (octant)
-      3'd0:    projected = 22'(product_dropped_re);
-      3'd1:    projected = 22'(product_dropped_re) + 22'(product_dropped_im);
-      3'd2:    projected = 22'(product_dropped_im);
-      3'd3:    projected = 22'(product_dropped_im) - 22'(product_dropped_re);
-      3'd4:    projected = -22'(product_dropped_re);
-      3'd5:    projected = -22'(product_dropped_re) - 22'(product_dropped_im);
-      3'd6:    projected = -22'(product_dropped_im);
-      default: projected = 22'(product_dropped_re) - 22'(product_dropped_im);
+      3'd0:    projected = 22'(product_re);
+      3'd1:    projected = 22'(product_re) + 22'(product_im);
+      3'd2:    projected = 22'(product_im);
+      3'd3:    projected = 22'(product_im) - 22'(product_re);
+      3'd4:    projected = -22'(product_re);
+      3'd5:    projected = -22'(product_re) - 22'(product_im);
+      3'd6:    projected = -22'(product_im);
+      default: projected = 22'(product_re) - 22'(product_im);
     endcase
   end
 
@@ -121,6 +123,7 @@ module umbriel_sync_timing (
       value_index <= product_index;
       value_re    <= product_re;
       value_im    <= product_im;
+      value_half  <= product_half;
     end
   end
 
@@ -135,8 +138,6 @@ module umbriel_sync_timing (
   logic [7:0]         quantized_index;
   logic signed [21:0] rounded_re;
   logic signed [21:0] rounded_im;
-  logic signed [26:0] whole_re;
-  logic signed [26:0] whole_im;
   logic               in_level;
 
   assign in_level   = value_index < 8'(LEVEL_END);
@@ -173,10 +174,8 @@ module umbriel_sync_timing (
   always_ff @(posedge clk) begin
     if (value_valid) begin
       quantized_index <= value_index;
-      rounded_re      <= 22'(value_re >>> DROP) + 22'(value_re[DROP-1]);
-      rounded_im      <= 22'(value_im >>> DROP) + 22'(value_im[DROP-1]);
-      whole_re        <= value_re;
-      whole_im        <= value_im;
+      rounded_re      <= 22'(value_re) + 22'(value_half[0]);
+      rounded_im      <= 22'(value_im) + 22'(value_half[1]);
       if (in_level) begin
         quantized <= '0;
       end else if (shifted > 22'(LIMIT)) begin
@@ -202,9 +201,7 @@ module umbriel_sync_timing (
   logic signed [9:0]  sum_after;
   logic               sums_valid;
   logic [7:0]         sums_index;
-  logic signed [34:0] plateau_re;    // sum of the whole products
-  logic signed [34:0] plateau_im;
-  logic signed [29:0] coherent_re;   // sum of the rounded products
+  logic signed [29:0] coherent_re;   // plateau sum of the rounded products
   logic signed [29:0] coherent_im;
   logic [30:0]        weight;        // sum of their magnitudes
 
@@ -232,8 +229,6 @@ module umbriel_sync_timing (
       sum_negated <= '0;
       sum_after   <= '0;
       sums_valid  <= 1'b0;
-      plateau_re  <= '0;
-      plateau_im  <= '0;
       coherent_re <= '0;
       coherent_im <= '0;
       weight      <= '0;
@@ -242,16 +237,12 @@ module umbriel_sync_timing (
       sum_negated <= '0;
       sum_after   <= '0;
       sums_valid  <= 1'b0;
-      plateau_re  <= '0;
-      plateau_im  <= '0;
       coherent_re <= '0;
       coherent_im <= '0;
       weight      <= '0;
     end else begin
       sums_valid <= quantized_valid;
       if (quantized_valid) begin
-        plateau_re  <= plateau_re + 35'(whole_re);
-        plateau_im  <= plateau_im + 35'(whole_im);
         coherent_re <= coherent_re + 30'(rounded_re);
         coherent_im <= coherent_im + 30'(rounded_im);
         weight      <= weight + 31'(magnitude(30'(rounded_re))) + 31'(magnitude(30'(rounded_im)));
@@ -299,8 +290,8 @@ module umbriel_sync_timing (
       have_best      <= 1'b1;
       best_score     <= score;
       found_index    <= sums_index - 8'(CANDIDATE_OFFSET);
-      found_re       <= plateau_re;
-      found_im       <= plateau_im;
+      found_re       <= 29'(coherent_re);
+      found_im       <= 29'(coherent_im);
       found_coherent <= 31'(coherent_magnitude) >= weight >> COHERENCE_SHIFT;
     end
   end
@@ -311,10 +302,5 @@ module umbriel_sync_timing (
   assign no_boundary = !have_best || best_score < 11'(MIN_SCORE) || !found_coherent;
 
   assign busy = product_valid | value_valid | quantized_valid | sums_valid;
-
-  // WINDOW SCALE
-  // One step of scale for every two of the quantizer's shift below 6, so a
-  // weak packet reaches the FFT up to 18 dB larger.
-  assign window_scale = shift < 5'd6 ? 2'(5'd3 - (shift >> 1)) : 2'd0;
 
 endmodule

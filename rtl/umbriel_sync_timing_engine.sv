@@ -73,8 +73,8 @@ module umbriel_sync_timing_engine
   logic signed [7:0]  next_gap;
   logic [15:0]        phase_product;
   logic [15:0]        next_phase;
-  logic signed [34:0] narrow_re;
-  logic signed [34:0] narrow_im;
+  logic signed [28:0] narrow_re;
+  logic signed [28:0] narrow_im;
   logic               narrow_fits;
 
   logic               sample_for_burst;
@@ -85,9 +85,8 @@ module umbriel_sync_timing_engine
   logic               timing_busy;
   logic               timing_no_boundary;
   logic [7:0]         timing_index;
-  logic signed [34:0] timing_re;
-  logic signed [34:0] timing_im;
-  logic [1:0]         timing_scale;
+  logic signed [28:0] timing_re;
+  logic signed [28:0] timing_im;
   logic [15:0]        octant_phase;
 
   assign idle  = engine == IDLE;
@@ -107,11 +106,11 @@ module umbriel_sync_timing_engine
   assign port_request = engine == READ || (engine == WRITE_BACK && burst_alive && stream_live);
   assign port_access  = engine == READ || !failed;
   assign port_write   = engine == WRITE_BACK;
-  assign port_wdata   = {next_phase, burst_step, next_start, KIND_LTF1, burst_drift, burst_symbol, timing_scale};
+  assign port_wdata   = {next_phase, burst_step, next_start, KIND_LTF1, burst_drift, burst_symbol, 2'b00};
   assign done         = engine == WRITE_BACK && burst_alive && stream_live && port_grant;
 
   // CORDIC
-  assign narrow_fits    = narrow_re == 35'(signed'(narrow_re[15:0])) && narrow_im == 35'(signed'(narrow_im[15:0]));
+  assign narrow_fits    = narrow_re == 29'(signed'(narrow_re[15:0])) && narrow_im == 29'(signed'(narrow_im[15:0]));
   assign cordic_request = engine == NARROW && narrow_fits;
   assign cordic_re      = narrow_re[15:0];
   assign cordic_im      = narrow_im[15:0];
@@ -316,7 +315,6 @@ module umbriel_sync_timing_engine
     .rst_n    (rst_n),
     .in_valid (pass_valid),
     .in_round (1'b0),
-    .in_scale (2'd0),
     .in_tag   (pass_antenna),
     .in_re    (pass_re),
     .in_im    (pass_im),
@@ -353,8 +351,7 @@ module umbriel_sync_timing_engine
     .no_boundary (timing_no_boundary),
     .found_index (timing_index),
     .found_re    (timing_re),
-    .found_im    (timing_im),
-    .window_scale(timing_scale)
+    .found_im    (timing_im)
   );
 
   // CHECKS

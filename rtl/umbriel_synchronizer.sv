@@ -221,7 +221,6 @@ module umbriel_synchronizer
   logic [EPOCH_BITS-1:0] burst_epoch;
   logic [7:0]            burst_first;
   logic [1:0]            burst_kind;
-  logic [1:0]            burst_scale;
   logic [SYMBOL_BITS-1:0] burst_symbol;
   logic [15:0]           burst_phase;
   logic [15:0]           burst_step;
@@ -259,12 +258,11 @@ module umbriel_synchronizer
   logic                  timing_busy;
   logic                  timing_no_boundary;
   logic [7:0]            timing_index;
-  logic signed [34:0]    timing_re;
-  logic signed [34:0]    timing_im;
-  logic [1:0]            timing_scale;
+  logic signed [28:0]    timing_re;
+  logic signed [28:0]    timing_im;
   logic [15:0]           octant_phase;
-  logic signed [34:0]    narrow_re;
-  logic signed [34:0]    narrow_im;
+  logic signed [28:0]    narrow_re;
+  logic signed [28:0]    narrow_im;
   logic                  narrow_fits;
 
   assign stream_live = stream_valid[burst_channel] && stream_epoch[burst_channel] == burst_epoch;
@@ -419,7 +417,7 @@ module umbriel_synchronizer
 
   // STATE MEMORY
   // Word: phase[63:48], step[47:32], next instant[31:24], kind[23:22],
-  // drift[21:13], data symbol[12:2], window scale[1:0].
+  // drift[21:13], data symbol[12:2].
   logic [ENGINES-1:0]        state_request;
   logic [ENGINES-1:0]        state_write;
   logic [ENGINES-1:0][5:0]   state_address;
@@ -462,7 +460,7 @@ module umbriel_synchronizer
     if (engine == INIT_WRITE) begin
       state_wdata[0] = {16'd0, cordic_step, burst_first, KIND_TIMING, 9'd0, 11'd0, 2'b00};
     end else begin
-      state_wdata[0] = {next_phase, burst_step, next_start, next_kind, next_drift, burst_symbol, burst_scale};
+      state_wdata[0] = {next_phase, burst_step, next_start, next_kind, next_drift, burst_symbol, 2'b00};
     end
   end
 
@@ -535,7 +533,7 @@ module umbriel_synchronizer
   logic                 engine_cordic_request;
   logic                 engine_cordic_grant;
 
-  assign narrow_fits  = narrow_re == 35'(signed'(narrow_re[15:0])) && narrow_im == 35'(signed'(narrow_im[15:0]));
+  assign narrow_fits  = narrow_re == 29'(signed'(narrow_re[15:0])) && narrow_im == 29'(signed'(narrow_im[15:0]));
   assign cordic_free  = !cordic_active;
   assign engine_cordic_request = (engine == IDLE && start_valid) || (engine == NARROW && narrow_fits);
   assign engine_cordic_grant   = engine_cordic_request && cordic_free && timing_cordic_request == '0;
@@ -620,7 +618,6 @@ module umbriel_synchronizer
       burst_epoch   <= '0;
       burst_first   <= '0;
       burst_kind    <= '0;
-      burst_scale   <= '0;
       burst_symbol  <= '0;
       burst_phase   <= '0;
       burst_step    <= '0;
@@ -681,7 +678,6 @@ module umbriel_synchronizer
           burst_phase  <= state_rdata[63:48];
           burst_step   <= merged_step;
           burst_kind   <= state_rdata[23:22];
-          burst_scale  <= state_rdata[1:0];
           burst_drift  <= clamp12(14'(merged_drift));
           burst_symbol <= state_rdata[12:2];
           burst_count  <= '0;
@@ -718,8 +714,7 @@ module umbriel_synchronizer
               next_start   <= burst_first;
               engine       <= WRITE_BACK;
             end else if (burst_kind == KIND_TIMING) begin
-              burst_scale <= timing_scale;
-              engine      <= NARROW;
+              engine <= NARROW;
             end else begin
               engine <= FINISH;
             end
@@ -973,7 +968,6 @@ module umbriel_synchronizer
   logic signed [12:0] held_coef_im [2];
   logic               held_last;
   logic               held_timing;
-  logic [1:0]         held_scale;
   logic [47:0]        line [16];
   logic [47:0]        line_old;
   logic [7:0]         sine_index;
@@ -1004,7 +998,6 @@ module umbriel_synchronizer
       held_data    <= sample_data;
       held_last    <= burst_count == burst_total - 8'd1;
       held_timing  <= burst_kind == KIND_TIMING;
-      held_scale   <= burst_scale;
       if (burst_kind == KIND_TIMING) begin
         held_coef_re[0] <= 13'(signed'(line_old[23:12]));
         held_coef_im[0] <= -13'(signed'(line_old[11:0]));
@@ -1054,7 +1047,6 @@ module umbriel_synchronizer
     .rst_n    (rst_n),
     .in_valid (pass_valid),
     .in_round (!held_timing),
-    .in_scale (held_scale),
     .in_tag   ({held_timing, held_last, pass_antenna}),
     .in_re    (pass_re),
     .in_im    (pass_im),
@@ -1091,8 +1083,7 @@ module umbriel_synchronizer
     .no_boundary (timing_no_boundary),
     .found_index (timing_index),
     .found_re    (timing_re),
-    .found_im    (timing_im),
-    .window_scale(timing_scale)
+    .found_im    (timing_im)
   );
 
   // TIMING ENGINES

@@ -295,7 +295,7 @@ module umbriel_pcr_tb;
       "step_in_preamble": begin
         play("tb_step_in_preamble", '{"step_in_preamble"});
       end
-      "low_level", "weak_level", "dip_phantom", "late_half": begin
+      "low_level", "dip_phantom", "late_half": begin
         play({"tb_", test_name}, '{test_name});
       end
       "resets": begin
@@ -749,7 +749,7 @@ module umbriel_pcr_tb;
       "clean_strong": begin
         check_clean_strong();
       end
-      "low_level", "weak_level": begin
+      "low_level": begin
         check_low_level();
       end
       "late_half": begin

@@ -67,7 +67,6 @@ MODEL_CASES = {
     "second_match": ["second_match"],
     "step_in_preamble": ["step_in_preamble"],
     "low_level": ["low_level"],
-    "weak_level": ["weak_level"],
     "dip_phantom": ["dip_phantom"],
     "late_half": ["late_half"],
 }

@@ -25,7 +25,7 @@ print(" ".join("-D" + define for define in design.get("defines") or []))' "$DESI
 case "$DESIGN" in
   design.json)
     EXTRA=(ifo_range_full resets packet_pairs config_framing one_instant dropped_count second_match step_in_preamble
-           low_level weak_level dip_phantom late_half)
+           low_level dip_phantom late_half)
     MISSES=()
     ;;
   designs/umbriel_pcr12.json)

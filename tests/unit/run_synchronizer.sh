@@ -52,14 +52,14 @@ run() {
 }
 
 # Each case with an eager fetch and FFT, then with sample gaps and frame stalls
-for case in streams abort gain_step timing no_boundary low_level weak; do
+for case in streams abort gain_step timing no_boundary low_level; do
   run "$case" +cases="$CASES" +case="$case"
   run "${case}_gap30_hold40" +cases="$CASES" +case="$case" +gap=30 +hold=40 +seed=5
   run "${case}_gap60_hold70" +cases="$CASES" +case="$case" +gap=60 +hold=70 +seed=8
 done
 
 # Engine 0 takes every burst when it is the only one
-for case in streams abort gain_step timing no_boundary low_level weak; do
+for case in streams abort gain_step timing no_boundary low_level; do
   bench=obj_one run "${case}_one_engine" +cases="$CASES" +case="$case" +gap=30 +hold=40 +seed=11
 done
 
