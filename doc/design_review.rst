@@ -1685,7 +1685,10 @@ the first judged window and HOLD_FALL in the refill watch, and the whole
 plateau sum and window scale of the synchronizer. The cases were run
 through the bit-accurate detector and chain models on top-level scenes, by
 scripts kept outside the repository. Figures marked as read are the
-specification's own sweeps, which were not rerun.
+specification's own sweeps, which were not rerun. The synchronizer's
+plateau sum and window scale were reviewed as proposed. They are not in
+the RTL of release 2.0 (run 032), so R13-8, R13-11 and R13-12 apply to that
+proposal.
 
 .. list-table::
    :header-rows: 1
