@@ -91,7 +91,7 @@ place: $(RESULTS_DIR)/3_place.def $(REPORTS_DIR)/3_1_global_place.rpt $(REPORTS_
        $(REPORTS_DIR)/3_place_shift.rpt $(REPORTS_DIR)/3_place.png
 
 $(STAMP_DIR)/3_1_global_place.sha: $(RESULTS_DIR)/2_4_pdn.odb FORCE
-	$(call content_stamp,$< $(SCRIPTS_DIR)/global_place.tcl $(LAYOUT_KIT),$(call settings,PLACE_DENSITY PADDED_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+	$(call content_stamp,$< $(SCRIPTS_DIR)/global_place.tcl $(LAYOUT_KIT),$(call settings,PLACE_DENSITY ROUTABILITY_TARGET PADDED_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 $(RESULTS_DIR)/3_1_global_place.odb: $(STAMP_DIR)/3_1_global_place.sha
 	$(call run_layout,$(SCRIPTS_DIR)/global_place.tcl,$(LOG_DIR)/3_1_global_place.log)

@@ -21,7 +21,7 @@ set_placement_padding -masters $::env(PADDED_MASTERS) -right 1
 # of 100% the placer's own estimate left its top 1% of gcells at 1.10 of the
 # aim, and the estimator's output pass overflowed two gcell edges by one
 # track at global route; at 85% the top 1% read 1.06, and none overflowed.
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(ROUTABILITY_TARGET) \
   -density $::env(PLACE_DENSITY)
 
 write_db $::env(RESULTS_DIR)/3_1_global_place.odb

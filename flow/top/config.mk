@@ -146,6 +146,11 @@ export GLOBAL_ROUTE_SETUP_MARGIN = 0.05
 # route's estimates run about 0.45 ns pessimistic here, and a detailed route
 # starts from -0.8 ns. Sign-off's slack target is unchanged.
 export ROUTE_LEAST_SETUP_SLACK = -0.8
+# Placement swells cells to 80% of each gcell's routing capacity here, not
+# the 85% of the tile. At 85% the top's global route oscillated between 4
+# and 73 gcell edges over capacity by one track, beside the covariance
+# memory and in the gaps between the lower tiles, and never converged.
+export ROUTABILITY_TARGET = 0.80
 # After the detailed route, setup and hold are repaired on the extracted wires
 # by the router's own routed repair (flow/route.tcl, tools/), for at most six
 # rounds.
