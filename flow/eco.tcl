@@ -1,9 +1,10 @@
 # ECO ON THE ROUTED DESIGN
-# A level that names changes in ECO_DRIVER_BUFFERS or ECO_CLOCK_PIN_DELAYS
-# gets them here, on the routed database of 5_route, in a stage of its own
-# (5_3_eco) that the final stage and the routed checks then read. The route
-# itself is not run again: only the nets of new and moved cells lose their
-# wires and are routed again, around every other wire.
+# A level that names changes in ECO_DRIVER_BUFFERS, ECO_LOAD_BUFFERS or
+# ECO_CLOCK_PIN_DELAYS gets them here, on the routed database of 5_route, in
+# a stage of its own (5_3_eco) that the final stage and the routed checks
+# then read. The route itself is not run again: only the nets of new and
+# moved cells lose their wires and are routed again, around every other
+# wire.
 #
 # The changes are timed as sign-off times the slow and fast corners, on the
 # route's extraction with its capacitance scaled by SPEF_SCALE_slow and
@@ -103,6 +104,30 @@ if {[info exists ::env(ECO_DRIVER_BUFFERS)]} {
   }
 }
 
+# LOAD BUFFERS
+# ECO_LOAD_BUFFERS holds pairs of an input pin pattern and a buffer cell.
+# Each net that reaches matched pins gets one buffer in front of those pins
+# alone, placed by them, so that a net whose tree the repair drew over a long
+# wire reaches them through a short one.
+if {[info exists ::env(ECO_LOAD_BUFFERS)]} {
+  foreach {pattern cell} $::env(ECO_LOAD_BUFFERS) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      error "eco: load buffers name $pattern, which matches no pin"
+    }
+    set by_net [dict create]
+    foreach pin $pins {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    dict for {net loads} $by_net {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
+        -buffer_name eco_load_$changes -net_name eco_load_$changes]
+      puts "eco: [$buffer getName] ($cell) drives [llength $loads] pins of $net"
+      incr changes
+    }
+  }
+}
+
 # CLOCK PIN DELAYS
 # ECO_CLOCK_PIN_DELAYS holds pairs of a clock pin pattern and a count of
 # buffers (CLOCK_PIN_DELAY_CELL) put in front of those pins, one chain for
@@ -140,6 +165,15 @@ eco_slacks "after $changes changes, before the route"
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   repair_timing -setup -sequence size -skip_last_gasp -skip_size_down -setup_margin $::env(ECO_SETUP_MARGIN)
   eco_slacks "after sizing to a margin of $::env(ECO_SETUP_MARGIN) ns"
+}
+
+# HOLD
+# With ECO_HOLD_MARGIN, paths under that hold slack on the scaled fast
+# parasitics get delay buffers. Sign-off's hold at the fast corner can read
+# a few tens of picoseconds under this timing.
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  eco_slacks "after hold repair to a margin of $::env(ECO_HOLD_MARGIN) ns"
 }
 
 # ROUTE OF THE CHANGED NETS

@@ -181,15 +181,15 @@ $(REPORTS_DIR)/5_route.png: $(STAMP_DIR)/5_route_image.sha
 	@test -s $@
 
 # ECO ON THE ROUTED DESIGN
-# A level that names changes in ECO_DRIVER_BUFFERS or ECO_CLOCK_PIN_DELAYS
-# gets them on the routed database in a stage of its own (flow/eco.tcl),
+# A level that names changes in ECO_DRIVER_BUFFERS, ECO_LOAD_BUFFERS or
+# ECO_CLOCK_PIN_DELAYS gets them on the routed database in a stage of its own (flow/eco.tcl),
 # timed on the route's extraction scaled as sign-off scales each corner
 # (SPEF_SCALE_slow, SPEF_SCALE_fast). ROUTED_STAGE names the routed database
 # that the final stage and the routed checks read: 5_3_eco on such a level,
 # 5_route on any other.
-ROUTED_STAGE = $(if $(strip $(ECO_DRIVER_BUFFERS)$(ECO_CLOCK_PIN_DELAYS)),5_3_eco,5_route)
+ROUTED_STAGE = $(if $(strip $(ECO_DRIVER_BUFFERS)$(ECO_LOAD_BUFFERS)$(ECO_CLOCK_PIN_DELAYS)),5_3_eco,5_route)
 export ROUTED_STAGE
-ECO_SETTINGS = ECO_DRIVER_BUFFERS ECO_CLOCK_PIN_DELAYS ECO_SETUP_MARGIN CLOCK_PIN_DELAY_CELL FILL_CELLS DETAILED_ROUTE_END_ITERATION \
+ECO_SETTINGS = ECO_DRIVER_BUFFERS ECO_LOAD_BUFFERS ECO_CLOCK_PIN_DELAYS ECO_SETUP_MARGIN ECO_HOLD_MARGIN CLOCK_PIN_DELAY_CELL FILL_CELLS DETAILED_ROUTE_END_ITERATION \
                SPEF_SCALE_slow SPEF_SCALE_fast NUM_CORES
 ECO_DIR = $(FLOW_BUILD)/eco
 export ECO_SPEF_SLOW = $(ECO_DIR)/5_route_slow.spef

@@ -189,14 +189,15 @@ export CLOCK_PIN_DELAY_CELL = sg13g2_buf_2
 # flag_valid pins drive the restart controller's queue across the channel
 # the same way (72 fF and 0.46 ns of slew at tile 2 in run 030, which missed
 # setup by 0.002 ns in sign-off), so each gets a buffer at the pin.
-# The covariance memory's byte-mask pins A_BM[52] to A_BM[54] are tied high
-# through the net that synthesis shares with the flops' constant inputs, and
-# the repair drives it over a long wire with rebuffer2039 (sg13g2_buf_4),
-# which gave 0.84 ns of slew at these pins against 0.595 ns in run 030.
-# Another buffer after it drives the net.
 export ECO_DRIVER_BUFFERS = u_restart_ctrl.abort_lanes_channel[*]*/Q sg13g2_buf_16 \
-                            g_lane[*].u_tile/flag_valid sg13g2_buf_8 \
-                            rebuffer2039/X sg13g2_buf_16
+                            g_lane[*].u_tile/flag_valid sg13g2_buf_8
+# The covariance memory's byte-mask pins are tied high through the net that
+# synthesis shares with the flops' constant inputs, and the repair draws that
+# net as a tree of some twenty branches over long wires: 0.70 to 1.30 ns of
+# slew at nine of these pins in run 032 against 0.595 ns (0.84 ns at three
+# in run 030). Each branch reaches its pins through a buffer beside the
+# memory.
+export ECO_LOAD_BUFFERS = u_estimator.u_covariance.g_256x64.u_macro/A_BM[*] sg13g2_buf_4
 # The tree reached the stream-state memory, FFT buffer 1 and bank 1 at 2.60
 # to 2.66 ns over both levels in run 029, 0.62 ns or more before the latest
 # sinks (skew limit 0.6 ns). The paths that these memories launch had
@@ -213,3 +214,7 @@ export ECO_CLOCK_PIN_DELAYS = u_synchronizer.u_state.g_64x64.u_macro/A_CLK 1 \
 # controller's queue, which sign-off read at -0.005 ns after sizing to
 # 0.1 ns in run 031). Sizing aims at 0.3 ns to cover it.
 export ECO_SETUP_MARGIN = 0.3
+# Sign-off read hold into the stream-state memory's data pins at -0.011 ns
+# at the fast corner in run 032, where this timing read +0.006 ns, so hold
+# is repaired to 0.05 ns.
+export ECO_HOLD_MARGIN = 0.05
