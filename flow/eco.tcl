@@ -170,9 +170,12 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
 # HOLD
 # With ECO_HOLD_MARGIN, paths under that hold slack on the scaled fast
 # parasitics get delay buffers. Sign-off's hold at the fast corner can read
-# a few tens of picoseconds under this timing.
+# a few tens of picoseconds under this timing. A delay buffer can take over
+# a driver's whole load, so slew and capacitance are repaired after it with
+# the route's margins (302 fF against 300 fF on one in run 032 without).
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   eco_slacks "after hold repair to a margin of $::env(ECO_HOLD_MARGIN) ns"
 }
 
