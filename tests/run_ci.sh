@@ -88,7 +88,7 @@ step top-route-flow "" make top-final
 step top-routed-design "" make top-routed-check
 step top-clock-tree-routed clock_tree_route_pcr12 make top-clock-tree TOP_CLOCK_TREE_STAGE=route
 step top-clock-tree-routed-bad "" make top-clock-tree-bad TOP_CLOCK_TREE_STAGE=route
-step top-utilization-routed "" make top-utilization
+step top-utilization-routed utilization_final_pcr12 make top-utilization
 step top-flat-timing-routed flat_timing_routed_pcr12 make top-flat-timing-routed
 step top-flat-timing-routed-bad "" make top-flat-timing-routed-bad
 step top-lane-report lane_report_pcr12 make top-lane-report
