@@ -665,3 +665,13 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - unchanged from 030
      - 0 (router and the kit's deck)
      - 2,870,140 (top, sign-off's cell area)
+   * - 032 detector mends, both levels to GDS, ``make signoff-tile`` and
+       ``make signoff-top``
+     - ``b48c98a`` (tile), ``959853d`` (top; RTL of ``ad2a6d8``)
+     - GDS at both levels; tile SIGNOFF PASS (28 checks); top's run without a verdict (25 checks passed)
+     - met (top, sign-off ``slack``)
+     - 0
+     - met (top, sign-off ``slack``)
+     - none over, 3 crowded edges, at the first global route
+     - 0 (router and the kit's deck)
+     - n/a

@@ -1,17 +1,17 @@
 name,figure,value
 umbriel_lane_tile,bench_symbol_cycles,6383
-umbriel_lane_tile,cell_area_um2,375964
+umbriel_lane_tile,cell_area_um2,381447
 umbriel_lane_tile,core_area_um2,658573
 umbriel_lane_tile,die_area_um2,882397
 umbriel_lane_tile,excepted_endpoints,0
 umbriel_lane_tile,exceptions,5
-umbriel_lane_tile,hold_slack_ns,0.092541
+umbriel_lane_tile,hold_slack_ns,0.096213
 umbriel_lane_tile,period_ns,7.8125
-umbriel_lane_tile,power_mw,27.8825
-umbriel_lane_tile,setup_slack_ns,0.456249
-umbriel_lane_tile,synth_cells,20843
-umbriel_lane_tile,timed_endpoints,13312
-umbriel_lane_tile,wire_length_um,1.04021e+06
+umbriel_lane_tile,power_mw,28.4913
+umbriel_lane_tile,setup_slack_ns,0.428006
+umbriel_lane_tile,synth_cells,21115
+umbriel_lane_tile,timed_endpoints,13602
+umbriel_lane_tile,wire_length_um,1.05252e+06
 umbriel_pcr,bench_symbol_cycles,2916
 umbriel_pcr,cell_area_um2,2.77626e+06
 umbriel_pcr,core_area_um2,5.35044e+06
