@@ -117,9 +117,11 @@ Whole sign-off of the top
 
 ``make signoff-top SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` ran beside the
 CI run of ``cf88f4a``, whose clean build gave the same final DEFs of the
-tile and the top (md5). It passed 25 checks, and ``rtl``, ``drc`` (the
-kit's deck, still in its contact rules after 80 minutes) and ``lvs`` had
-not ended when the run was stopped, so the top's run has no verdict:
+tile and the top (md5). It passed 25 checks. ``lvs`` ended in an error,
+because the tile's sign-off had run in another build and nothing in this
+one showed that the tile is clean. The kit's DRC decks ran 86 minutes, and
+the run was then stopped by the kernel for memory (17.7 GB) before
+``drc`` and ``rtl`` reported, so the top's run has no verdict:
 
 .. code-block:: text
 
@@ -130,12 +132,24 @@ not ended when the run was stopped, so the top's run has no verdict:
    PASS  gatesim      20 of 20 items passed, 3887 s
    PASS  ir           2 of 2 items passed, 4134 s
    PASS  mutants      2 of 2 items passed, 4514 s
+   ERROR lvs          14 of 15 items passed, 5146 s
+           error inside/umbriel_lane_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   Out of memory: Killed process 15084 (python3) total-vm:22383592kB, anon-rss:17738352kB
+
+A run of ``lvs`` alone (``signoff run --only lvs``, its own ``--out``) on the same
+checkout, with the tile's sign-off record of ``b48c98a`` copied into the
+build, passed:
+
+.. code-block:: text
+
+   PASS  lvs          14 of 14 items passed, 2365 s
+
 
 Not run
 -------
 
 * ``make signoff`` as one run: the tile's and the top's sign-offs ran
   apart, on the commits named above.
-* The top's ``rtl``, ``drc`` and ``lvs``, which had not ended when the
-  run was stopped.
+* The top's ``drc`` and ``rtl``, which had not reported when the run was
+  stopped.
 * The synchronizer's mend has no layout that routes.

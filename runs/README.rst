@@ -668,7 +668,7 @@ setup and the fast corner for hold; DRC there is the kit's deck.
    * - 032 detector mends, both levels to GDS, ``make signoff-tile`` and
        ``make signoff-top``
      - ``b48c98a`` (tile), ``959853d`` (top; RTL of ``ad2a6d8``)
-     - GDS at both levels; tile SIGNOFF PASS (28 checks); top's run without a verdict (25 checks passed)
+     - GDS at both levels; tile SIGNOFF PASS (28 checks); top's run without a verdict (25 checks passed, ``lvs`` error, stopped for memory)
      - met (top, sign-off ``slack``)
      - 0
      - met (top, sign-off ``slack``)
