@@ -1442,6 +1442,11 @@ weights, not from the bins.
      - 4 of 384,000 (1.0 x 10\ :sup:`-5`)
      - none
 
+With a narrowband interferer the soft-symbol signs are not specified: no
+figure is given for a packet with a tone under it, whether the tone's
+direction is independent of the packet's channel or aligned with it (as in
+case ``aligned_interferer``).
+
 The input level is not limited, and a weak packet at gain index 0 reaches
 the FFT with a few LSB a bin. ``python3 model/soft_quality.py --levels``
 runs the same chain on one packet at a time at 20 dB SNR per antenna from
