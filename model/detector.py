@@ -32,11 +32,13 @@ HOLD_RUN = 8                    # periodic instants before the first match of a 
 HOLD_WATCH = 48                 # judged instants that a refill is watched
 HOLD_QUIET = 80                 # non-periodic instants that end a hold
 HOLD_LIMIT = 720                # judged instants of a hold before the channel is watched again
-HOLD_RISE = 20                  # window energy over the lowest of the watch that a new preamble reaches, Q8.8
+HOLD_RISE = 12                  # window energy over the lowest of the watch that a new preamble's ramp reaches, Q8.8
 HOLD_RISE_HIGH = 128            # the rise that makes any match new
 HOLD_RISE_FIRST = 44            # the same for a match with no filter pass 16 instants before it
 HOLD_STEADY = 11                # strong instants in a row that mark a match inside an STF
 HOLD_RAMP = 10                  # lag-16 run of a new preamble at its first match, fewest
+HOLD_RAMP_FIRST = 4             # the same after a quiet first window
+HOLD_DIP = 32                   # fall and rise of the lowest window between a quiet first window and a match, together
 HOLD_FALL = 80                  # fall of the window energy from a quiet first window that ends what was on air
 
 # LAG-16 LEVELS OF THE FILTER PATH AND THE WATCH
@@ -428,15 +430,21 @@ class Lane:
             state.hold_reference = record["strength_window"]
         # A watched match is new if its window energy has risen well over the
         # lowest of the watch, or less so with no filter pass 16 instants
-        # before it, or on the lag-16 path after a short strong run, if the
-        # energy has risen a little or the run spans a new preamble's ramp. An
-        # echo changes the window energy of the STF on air inside its
-        # sign-change dip, and the run after the dip may be short and weak or
-        # long and strong, so no one of these signs marks a new preamble. A
-        # preamble 10 to 16 instants after the refill has no filter pass judged
-        # before its first match. A gain step spoils
-        # the first match of a new preamble, so after one the strong run may be
-        # long, and the quiet rule applies.
+        # before it. On the lag-16 path after a short strong run it is new if
+        # it ends a ramp: after a first window that is not quiet, a run of
+        # HOLD_RAMP with a rise of HOLD_RISE; after a quiet one, a rise of
+        # HOLD_RISE_FIRST, or a run of HOLD_RAMP_FIRST with a rise of
+        # HOLD_RISE or with the lowest window HOLD_DIP under the first window
+        # and the match together. The STF on air after the sign-change dip was
+        # already in the first judged window, so its energy stays level and it
+        # reaches its first match with no rise or after a short run. A new
+        # preamble's window fills during its ramp, and where it follows
+        # another packet's tail, that tail leaves the window first. An echo
+        # changes the window energy of the STF on air inside the dip, so no
+        # one of these signs alone marks a new preamble. A preamble 10 to 16
+        # instants after the refill has no filter pass judged before its first
+        # match. A gain step spoils the first match of a new preamble, so
+        # after one the strong run may be long, and the quiet rule applies.
         if state.mode == WATCH:
             state.run = min(state.run + 1, 15) if periodic else 0
             if qualified:
@@ -445,10 +453,14 @@ class Lane:
                 if state.limited:
                     grown = state.run >= HOLD_RUN
                 else:
+                    fall = state.hold_first - state.hold_reference
+                    if state.dim:
+                        ramped = rise > HOLD_RISE_FIRST or state.run >= HOLD_RAMP_FIRST and (
+                            rise > HOLD_RISE or rise + fall > HOLD_DIP)
+                    else:
+                        ramped = rise > HOLD_RISE and state.run >= HOLD_RAMP
                     grown = (fallen or rise > HOLD_RISE_HIGH or not record["paired"] and rise > HOLD_RISE_FIRST
-                             or periodic and (rise > HOLD_RISE_FIRST if state.dim else
-                                              rise > HOLD_RISE or state.run >= HOLD_RAMP) and (
-                                 state.steady < HOLD_STEADY or state.stepped))
+                             or periodic and ramped and (state.steady < HOLD_STEADY or state.stepped))
                 new = grown and (state.quiet or not (state.stepped or live or state.limited))
                 state.mode = NORMAL if new else HELD
                 state.count = HOLD_QUIET

@@ -97,16 +97,31 @@ class ChannelScene:
 class TopScene:
     """One channel of the top-level scenes: AGC, channel taps and fractional starts."""
 
-    packets: list                                     # mr.Packet on channel 0
+    packets: list                                     # mr.Packet on channel 0, or on channel pick of channels
     noise_db: float = -27.0
     end: int = None
     seed: int = 0
+    instants: int = None                              # scene length, when longer than the case
+    channels: int = 1
+    pick: int = 0
 
     def words(self, total, channel):
-        scene = mr.Scene(instants=total, packets=self.packets, noise_db=[self.noise_db], seed=self.seed, channels=1)
+        length = max(total, self.instants or 0)
+        scene = mr.Scene(instants=length, packets=self.packets, noise_db=[self.noise_db] * self.channels,
+                         seed=self.seed, channels=self.channels)
         lanes, _ = scene.run()
-        half = [[(int(lanes[t, antenna]) & 0x0FFFFFFF) | (channel << 28) for antenna in range(2)] for t in range(total)]
+        columns = [antenna * self.channels + self.pick for antenna in range(2)]
+        half = [[(int(lanes[t, column]) & 0x0FFFFFFF) | (channel << 28) for column in columns] for t in range(total)]
         return [(high << 32) | low for low, high in half]
+
+
+def close_tail_scene(over_db, snr_db, gap, offset_hz, index, fading, noise_db=-57.0, start=1300):
+    """A with one data symbol over_db over B, ending gap instants before B starts at start."""
+    length = mr.Packet(0, 0.0, noise_db + snr_db + over_db, 1).last_instant()
+    first = mr.Packet(0, float(start - gap - length), noise_db + snr_db + over_db, 1, fading=fading,
+                      seed=3000 + index, cfo_hz=offset_hz)
+    second = mr.Packet(0, float(start), noise_db + snr_db, 1, fading=fading, seed=5000 + index, cfo_hz=offset_hz)
+    return TopScene([first, second], noise_db=noise_db, seed=index, instants=start + 140)
 
 
 # CASES
@@ -529,6 +544,37 @@ def cases():
                         mr.Packet(0, 1162.0, -25.5, 1, fading="two_tap", seed=5000)], noise_db=-48.0, seed=0)),
              total=1302, resume_at=1136, abort_at={0: 1136, 1: 1136}, expect_flags=(2, 2),
              expect_starts=((40, 1162), (40, 1162))),
+        # A round is lost 565 instants into an open STF, after the sign-change
+        # dip, at 17.4 dB SNR, -30 dBFS and 26.3 kHz on a static channel
+        # (channel 2L) and at 20 dB, -20 dBFS and 35.2 kHz on a two-tap one
+        # (channel 2L+1). The first judged window is not quiet. The STF after
+        # the dip reaches its first match with a rise of 21 over the lowest
+        # window after a lag-16 run of one (2L), and with no rise after a run
+        # of 10 and a strong run of one (2L+1). Neither is a new preamble's
+        # ramp, and the STF must not be flagged again.
+        Case("refill_dip_level",
+             (TopScene([mr.Packet(0, 100.1267549797183054, -30.0, 2, cfo_hz=26252.5894345442, seed=7044)],
+                       noise_db=-30.0 - 17.352536897613618, seed=7044, instants=100 + tones.PREAMBLE_SAMPLES + 200),
+              TopScene([mr.Packet(channel, 100.0, -20.0, 4, cfo_hz=35.2e3, fading="two_tap", seed=342 + channel)
+                        for channel in range(2)],
+                       noise_db=-40.0, seed=342, instants=100 + tones.PREAMBLE_SAMPLES + 400, channels=2, pick=1)),
+             total=825, resume_at=665, abort_at={0: 665, 1: 665}, expect_flags=(1, 1),
+             expect_starts=((116,), (100,))),
+        # A at -31.1 dBFS (25.9 dB SNR, noise at -57 dBFS) on a static channel
+        # (2L) and at -30.7 dBFS (26.3 dB) on a two-tap one (2L+1), both at
+        # +20 kHz, is open from its start. The round 20 instants before B is
+        # lost, which aborts A, and B, 2.3 and 2.6 dB under A, starts 3 (2L)
+        # and 2 (2L+1) instants after A's last sample. The first judged window
+        # holds A's tail and reads quiet. As A's tail leaves the window and
+        # B's STF fills it, the lowest window of the watch falls 27 (2L) and
+        # 76 (2L+1) under the first one, and B's first match, after lag-16
+        # runs of 11 and 4, lies 12 over and 3 under that lowest window. B
+        # must be flagged at its start.
+        Case("refill_tail_close",
+             (close_tail_scene(2.3, 20.1, 3, 20e3, 40050, "static"),
+              close_tail_scene(2.6, 23.9, 2, 20e3, 40009, "two_tap")),
+             total=1440, resume_at=1280, abort_at={0: 1280, 1: 1280}, expect_flags=(2, 2),
+             expect_starts=((178, 1300), (179, 1300))),
     ]
 
 

@@ -22,11 +22,13 @@ package umbriel_lane_pkg;
   localparam int HOLD_WATCH    = 48;             // judged instants that a refill is watched
   localparam int HOLD_QUIET    = 80;             // non-periodic instants that end a hold
   localparam int HOLD_LIMIT    = 720;            // judged instants of a hold before it is watched again
-  localparam int HOLD_RISE     = 20;             // window energy rise of a new preamble's first match, Q8.8 octaves
+  localparam int HOLD_RISE     = 12;             // window energy rise of a new preamble's ramp at its first match, Q8.8 octaves
   localparam int HOLD_RISE_HIGH = 128;           // window energy rise that makes any match new
   localparam int HOLD_RISE_FIRST = 44;           // the same with no filter pass 16 instants before the match
   localparam int HOLD_STEADY   = 11;             // strong instants in a row that mark a steady STF
   localparam int HOLD_RAMP     = 10;             // lag-16 run of a new preamble at its first match, fewest
+  localparam int HOLD_RAMP_FIRST = 4;            // the same after a quiet first window
+  localparam int HOLD_DIP      = 32;             // fall and rise of the lowest window between a quiet first window and a match
   localparam int HOLD_FALL     = 80;             // fall from a quiet first window that ends what was on air
   localparam int FLOOR_SHIFT   = 7;              // lag-16 floor of the filter path, 64/256
   localparam int QUIET_SHIFT   = 6;              // lag-16 level of a quiet window, 32/256
