@@ -36,8 +36,7 @@ HOLD_RISE = 12                  # window energy over the lowest of the watch tha
 HOLD_RISE_HIGH = 128            # the rise that makes any match new
 HOLD_RISE_FIRST = 44            # the same for a match with no filter pass 16 instants before it
 HOLD_STEADY = 11                # strong instants in a row that mark a match inside an STF
-HOLD_RAMP = 10                  # lag-16 run of a new preamble at its first match, fewest
-HOLD_RAMP_FIRST = 4             # the same after a quiet first window
+HOLD_RAMP = 4                   # lag-16 run of a new preamble at its first match after a short strong run, fewest
 HOLD_DIP = 32                   # fall and rise of the lowest window between a quiet first window and a match, together
 HOLD_FALL = 80                  # fall of the window energy from a quiet first window that ends what was on air
 
@@ -431,10 +430,9 @@ class Lane:
         # A watched match is new if its window energy has risen well over the
         # lowest of the watch, or less so with no filter pass 16 instants
         # before it. On the lag-16 path after a short strong run it is new if
-        # it ends a ramp: after a first window that is not quiet, a run of
-        # HOLD_RAMP with a rise of HOLD_RISE; after a quiet one, a rise of
-        # HOLD_RISE_FIRST, or a run of HOLD_RAMP_FIRST with a rise of
-        # HOLD_RISE or with the lowest window HOLD_DIP under the first window
+        # it ends a ramp, a run of HOLD_RAMP with a rise of HOLD_RISE, or
+        # after a quiet first window also a rise of HOLD_RISE_FIRST or a run
+        # of HOLD_RAMP with the lowest window HOLD_DIP under the first window
         # and the match together. The STF on air after the sign-change dip was
         # already in the first judged window, so its energy stays level and it
         # reaches its first match with no rise or after a short run. A new
@@ -455,7 +453,7 @@ class Lane:
                 else:
                     fall = state.hold_first - state.hold_reference
                     if state.dim:
-                        ramped = rise > HOLD_RISE_FIRST or state.run >= HOLD_RAMP_FIRST and (
+                        ramped = rise > HOLD_RISE_FIRST or state.run >= HOLD_RAMP and (
                             rise > HOLD_RISE or rise + fall > HOLD_DIP)
                     else:
                         ramped = rise > HOLD_RISE and state.run >= HOLD_RAMP

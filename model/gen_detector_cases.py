@@ -124,6 +124,16 @@ def close_tail_scene(over_db, snr_db, gap, offset_hz, index, fading, noise_db=-5
     return TopScene([first, second], noise_db=noise_db, seed=index, instants=start + 140)
 
 
+def tail_pair_scene(index, snr_a, snr_b, gap, fraction, offset_a, offset_b, fading, noise_db):
+    """A with one data symbol ending gap instants before B's integer start 300, each at its own offset."""
+    b_start = 300 + fraction
+    length = mr.Packet(0, 0.0, noise_db + snr_a, 1).last_instant()
+    first = mr.Packet(0, float(int(b_start) - gap - length), noise_db + snr_a, 1, fading=fading, seed=3000 + index,
+                      cfo_hz=offset_a)
+    second = mr.Packet(0, b_start, noise_db + snr_b, 0, fading=fading, seed=5000 + index, cfo_hz=offset_b)
+    return TopScene([first, second], noise_db=noise_db, seed=index, instants=int(b_start) + 140)
+
+
 # CASES
 @dataclass
 class Case:
@@ -575,6 +585,20 @@ def cases():
               close_tail_scene(2.6, 23.9, 2, 20e3, 40009, "two_tap")),
              total=1440, resume_at=1280, abort_at={0: 1280, 1: 1280}, expect_flags=(2, 2),
              expect_starts=((178, 1300), (179, 1300))),
+        # The sums are refilled 13 instants before B, in the last instants of
+        # A, 1.1 dB (channel 2L, static) and 1.8 dB (channel 2L+1, two-tap)
+        # over B, which ends 3 and 4 instants before B's first STF sample,
+        # 0.78 and 0.82 of an instant after an instant. A and B have their own
+        # offsets. The first judged window holds A's tail and B's first STF
+        # samples and is not quiet, and B's first match comes after lag-16
+        # runs of 8 and 5 with rises of 41 and 31 over the lowest window. B
+        # must be flagged at its start.
+        Case("refill_tail_near",
+             (tail_pair_scene(710592, 30.04945933056108, 28.936467336838177, 3, 0.7831289043826769,
+                              -32818.31201220915, 30518.34874088115, "static", -44.0),
+              tail_pair_scene(810015, 28.38970703475005, 26.625940113255794, 4, 0.8246926374071234,
+                              -14576.853700495616, -32482.193912835028, "two_tap", -44.0)),
+             total=440, resume_at=287, expect_flags=(1, 1), expect_starts=((301,), (301,))),
     ]
 
 
@@ -798,6 +822,21 @@ def decision_summary(name, decisions):
             text += (f", of them {len(short_dim)} on the lag-16 path after fewer than HOLD_STEADY strong instants, "
                      f"rise {min(i[1] for i in short_dim)} to {max(i[1] for i in short_dim)}")
     print(text)
+    # The ramp rule: a run of HOLD_RAMP with a rise over HOLD_RISE, or after
+    # a quiet first window with a dip (rise and fall together) over HOLD_DIP.
+    for dim, label, fewest in ((False, "a first window that is not quiet", detector.HOLD_RAMP),
+                               (True, "a quiet first window", detector.HOLD_RAMP)):
+        part = [item for item in short if bool(item[6]) == dim]
+        ramped = [item for item in part if item[2] >= fewest]
+        risen = [item for item in part if item[1] > detector.HOLD_RISE]
+        line = f"  after {label} and a short strong run: {len(part)}"
+        if ramped:
+            line += (f"; {len(ramped)} with a run of {fewest} or more, rise {min(i[1] for i in ramped)} to "
+                     f"{max(i[1] for i in ramped)}, rise and fall {min(i[1] + i[7] for i in ramped)} to "
+                     f"{max(i[1] + i[7] for i in ramped)}")
+        if risen:
+            line += f"; {len(risen)} with a rise over HOLD_RISE, run {min(i[2] for i in risen)} to {max(i[2] for i in risen)}"
+        print(line)
 
 
 def refill_report(jobs):
@@ -967,16 +1006,17 @@ def tail_settings():
 
 def tail_flag(setting):
     """B's start error at its first flag, or None."""
-    snr_a, snr_b, gap, fraction, offset_hz, index, fading = setting
+    snr_a, snr_b, gap, fraction, offset_hz, index, fading = setting[:7]
+    delay, noise_db = setting[7:] if len(setting) > 7 else (TAIL_DELAY, TAIL_NOISE_DB)
     b_start = 300 + fraction
-    first = mr.Packet(0, 0.0, TAIL_NOISE_DB + snr_a, 1, fading=fading, seed=3000 + index, cfo_hz=offset_hz)
-    first = mr.Packet(0, float(int(b_start) - gap - first.last_instant()), TAIL_NOISE_DB + snr_a, 1,
+    first = mr.Packet(0, 0.0, noise_db + snr_a, 1, fading=fading, seed=3000 + index, cfo_hz=offset_hz)
+    first = mr.Packet(0, float(int(b_start) - gap - first.last_instant()), noise_db + snr_a, 1,
                       fading=fading, seed=3000 + index, cfo_hz=offset_hz)
-    second = mr.Packet(0, b_start, TAIL_NOISE_DB + snr_b, 0, fading=fading, seed=5000 + index, cfo_hz=offset_hz)
-    scene = mr.Scene(instants=int(b_start) + 140, packets=[first, second], noise_db=[TAIL_NOISE_DB], seed=index,
+    second = mr.Packet(0, b_start, noise_db + snr_b, 0, fading=fading, seed=5000 + index, cfo_hz=offset_hz)
+    scene = mr.Scene(instants=int(b_start) + 140, packets=[first, second], noise_db=[noise_db], seed=index,
                      channels=1)
     words, _ = scene.run()
-    refill = int(b_start) - TAIL_DELAY
+    refill = int(b_start) - delay
     rows = [((int(words[t, 1]) << 32) | int(words[t, 0]), 0) for t in range(len(words))]
     lane = prefilled_lane(rows, refill)
     for t in range(refill, len(words)):
@@ -1003,6 +1043,92 @@ def tail_report(jobs):
         print(f"  A over B by {span} dB: {lost} of {len(chosen)}")
     gaps = sorted({setting[2] for setting, _ in missed})
     print(f"  gaps of the missed (instants from A's last sample to B's first): {gaps}")
+    return 0
+
+
+# REFILLS WITH INSTANTS LOST
+# A lost round, a lane reset or a core reset refills the sums and also drops
+# the instants that the lane did not take, so the ring's words before the
+# refill meet the STF some instants further on. Single-channel scenes at
+# -38 to -12 dBFS, 15 to 26 dB SNR, any offset within 36.6 kHz and any start
+# fraction, static and two-tap, are refilled 500 to 639 instants into the
+# STF with 0, 1 or 3 instants dropped there. None may flag the STF again.
+DROPPED_COUNT = 120
+DROPPED_GAPS = (0, 1, 3)
+
+
+def dropped_setting(index):
+    rng = np.random.default_rng(30000 + index)
+    level = float(rng.choice([-38.0, -30.0, -20.0, -12.0]))
+    return (index, level, float(rng.uniform(15.0, 26.0)), float(rng.uniform(-36.6e3, 36.6e3)),
+            float(rng.uniform(0.0, 1.0)), ("static", "two_tap")[index % 2])
+
+
+def dropped_flags(setting):
+    """Refills (instants dropped, position) after which the STF on air is flagged again."""
+    index, level, snr_db, offset_hz, fraction, fading = setting
+    packet = mr.Packet(0, HOLD_START + fraction, level, 2, cfo_hz=offset_hz, fading=fading, seed=7000 + 2 * index)
+    scene = mr.Scene(instants=HOLD_START + tones.PREAMBLE_SAMPLES + 200, packets=[packet], noise_db=[level - snr_db],
+                     seed=7000 + 2 * index, channels=1)
+    words, _ = scene.run()
+    rows = [((int(row[1]) << 32) | int(row[0]), 0) for row in words]
+    late = []
+    for gap in DROPPED_GAPS:
+        for position in REFILL_POSITIONS:
+            refill = HOLD_START + position
+            flags, _ = hold_run(rows[:refill] + rows[refill + gap:], refill, HOLD_START + tones.STF_SAMPLES + 60)
+            if any(flag[1] == 0 for flag in flags):
+                late.append((gap, position))
+    return setting, late
+
+
+def dropped_report(jobs):
+    results = parallel_map(dropped_flags, [dropped_setting(index) for index in range(DROPPED_COUNT)], jobs)
+    per_scene = len(DROPPED_GAPS) * len(REFILL_POSITIONS)
+    for fading in ("static", "two_tap"):
+        part = [(setting, late) for setting, late in results if setting[5] == fading]
+        for gap in DROPPED_GAPS:
+            count = sum(1 for _, late in part for item in late if item[0] == gap)
+            print(f"{fading}, {gap} instants dropped: {count} of {len(part) * len(REFILL_POSITIONS)} refills 500 to "
+                  f"639 instants into the STF flagged late")
+    for setting, late in results:
+        if late:
+            print(f"  late {setting}: {late}")
+    print(f"{sum(len(late) for _, late in results)} of {len(results) * per_scene} refills flagged late")
+    return 0
+
+
+# TAILS CLOSE IN LEVEL
+# The tail sweep's geometry with A only 0.5 to 4 dB over B, B at 20 to 26 dB
+# and its first STF sample on an instant, the sums refilled 17 to 30
+# instants before B at -44 or -57 dBFS noise.
+CLOSE_COUNT = 1500
+
+
+def close_settings():
+    rng = np.random.default_rng(2)
+    settings = []
+    for index in range(CLOSE_COUNT):
+        snr_b = float(rng.uniform(20.0, 26.0))
+        over = float(rng.uniform(0.5, 4.0))
+        settings.append((snr_b + over, snr_b, int(rng.integers(1, 12)), 0.0,
+                         float(rng.choice([0.0, 20e3, 29.5e3, -29.5e3])), 60000 + index,
+                         ("static", "two_tap")[index % 2], int(rng.integers(17, 31)),
+                         float(rng.choice([-44.0, -57.0]))))
+    return settings
+
+
+def close_report(jobs):
+    results = parallel_map(tail_flag, close_settings(), jobs)
+    missed = [(setting, error) for setting, error in results if error is None or abs(error) > 24]
+    print(f"B at 20 to 26 dB, A 0.5 to 4 dB over B ending 1 to 11 instants before it, refilled 17 to 30 instants "
+          f"before B: {len(missed)} of {len(results)} not flagged within 24 instants of B's start")
+    for fading in ("static", "two_tap"):
+        print(f"  {fading}: {sum(1 for setting, _ in missed if setting[6] == fading)}")
+    for lower in (0.5, 1.5, 2.5, 3.5):
+        chosen = [item for item in results if lower <= item[0][0] - item[0][1] < lower + 1.0]
+        lost = sum(1 for _, error in chosen if error is None or abs(error) > 24)
+        print(f"  A over B by {lower} to {min(lower + 1.0, 4.0)} dB: {lost} of {len(chosen)}")
     return 0
 
 
@@ -1095,6 +1221,10 @@ def main():
                         help="packet pairs, the second starting just after the first ends on air")
     parser.add_argument("--tails", action="store_true",
                         help="sweep preambles 20 instants after a refill in another packet's tail")
+    parser.add_argument("--dropped", action="store_true",
+                        help="refills in the STF on air with instants dropped at the refill")
+    parser.add_argument("--close", action="store_true",
+                        help="refills in the tail of a packet 0.5 to 4 dB over the next preamble")
     parser.add_argument("--under", action="store_true",
                         help="sweep stronger packets that start under a weaker one's STF")
     parser.add_argument("--jobs", type=int, default=4, help="processes of the sweeps")
@@ -1109,6 +1239,10 @@ def main():
         return tail_report(args.jobs)
     if args.under:
         return under_report(args.jobs)
+    if args.dropped:
+        return dropped_report(args.jobs)
+    if args.close:
+        return close_report(args.jobs)
     if args.hold:
         hold_report((detector.DEFAULT_THRESHOLD & 0xFF00) | args.autocorr, args.jobs)
         return 0

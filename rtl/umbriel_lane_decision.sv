@@ -74,26 +74,24 @@ module umbriel_lane_decision
   // window energy lies HOLD_RISE_HIGH over that reference, or HOLD_RISE_FIRST
   // over it with no filter pass 15 to 17 judged instants before the match. A
   // match on the lag-16 path is also new when fewer than HOLD_STEADY strong
-  // instants end with it and it ends a ramp: after a first window that is
-  // not quiet, a lag-16 run of HOLD_RAMP with the energy HOLD_RISE over the
-  // reference; after a quiet one, a rise of HOLD_RISE_FIRST, or a run of
-  // HOLD_RAMP_FIRST with a rise of HOLD_RISE or with the reference HOLD_DIP
-  // under the first window and the match together. The STF on air after its
-  // sign-change dip was already in the first judged window, so its energy
-  // stays level and it reaches its first match with no rise or after a short
-  // run. A new preamble's window fills during its ramp, and where it follows
-  // another packet's tail, that tail leaves the window first, so the energy
-  // dips between the first window and the match. An echo changes the window
-  // energy of the STF on air inside the dip, so no one of these signs alone
-  // marks a new preamble. A preamble that starts 10 to 16 instants after the
-  // refill already holds two STF peaks in the first judged window, so its
-  // rise can be small, and no filter pass of it is judged before its first
-  // match. A
-  // window across a gain step spoils the first match of a new preamble, so
-  // after one the strong run may be long, and a quiet window must have been
-  // judged since the refill. The same quiet window is needed on an open
-  // channel, where the dip of a weaker STF under the held one breaks the
-  // run. Any other match holds the channel
+  // instants end with it and it ends a ramp, a lag-16 run of HOLD_RAMP with
+  // the energy HOLD_RISE over the reference. After a quiet first window a
+  // rise of HOLD_RISE_FIRST does too, and so does a run of HOLD_RAMP with the
+  // reference HOLD_DIP under the first window and the match together. The
+  // STF on air after its sign-change dip was already in the first judged
+  // window, so its energy stays level and it reaches its first match with no
+  // rise or after a short run. A new preamble's window fills during its
+  // ramp, and where it follows another packet's tail, that tail leaves the
+  // window first, so the energy dips between the first window and the match.
+  // An echo changes the window energy of the STF on air inside the dip, so no
+  // one of these signs alone marks a new preamble. A preamble that starts 10
+  // to 16 instants after the refill already holds two STF peaks in the first
+  // judged window, so its rise can be small, and no filter pass of it is
+  // judged before its first match. A window across a gain step spoils the
+  // first match of a new preamble, so after one the strong run may be long,
+  // and a quiet window must have been judged since the refill. The same quiet
+  // window is needed on an open channel, where the dip of a weaker STF under
+  // the held one breaks the run. Any other match holds the channel
   // until its lag-16 test has failed on HOLD_QUIET judged instants in a row.
   // A held channel flags only a packet that beats the hold reference by the
   // capture margin, because that packet started after the refill. The
@@ -192,8 +190,8 @@ module umbriel_lane_decision
                     + (STRENGTH_BITS+1)'(HOLD_FALL);
   assign dipped = {2'b00, judge_strength_window} + {2'b00, hold_first[judge_channel]}
                   > {1'b0, hold_reference[judge_channel], 1'b0} + (STRENGTH_BITS+2)'(HOLD_DIP);
-  assign ramped = dim[judge_channel] ? rise_first || run_up >= 4'(HOLD_RAMP_FIRST) && (rise || dipped)
-                                     : rise && run_up >= 4'(HOLD_RAMP);
+  assign ramped = run_up >= 4'(HOLD_RAMP) && (rise || dim[judge_channel] && dipped)
+                  || dim[judge_channel] && rise_first;
   assign grown = limited[judge_channel] ? run_up >= 4'(HOLD_RUN)
                  : fallen || rise_high || !judge_paired && rise_first
                    || judge_periodic && ramped && (steady_next < 4'(HOLD_STEADY) || stepped[judge_channel]);

@@ -26,8 +26,7 @@ package umbriel_lane_pkg;
   localparam int HOLD_RISE_HIGH = 128;           // window energy rise that makes any match new
   localparam int HOLD_RISE_FIRST = 44;           // the same with no filter pass 16 instants before the match
   localparam int HOLD_STEADY   = 11;             // strong instants in a row that mark a steady STF
-  localparam int HOLD_RAMP     = 10;             // lag-16 run of a new preamble at its first match, fewest
-  localparam int HOLD_RAMP_FIRST = 4;            // the same after a quiet first window
+  localparam int HOLD_RAMP     = 4;              // lag-16 run of a new preamble's ramp at its first match, fewest
   localparam int HOLD_DIP      = 32;             // fall and rise of the lowest window between a quiet first window and a match
   localparam int HOLD_FALL     = 80;             // fall from a quiet first window that ends what was on air
   localparam int FLOOR_SHIFT   = 7;              // lag-16 floor of the filter path, 64/256

@@ -5,7 +5,7 @@ module detector_lane_tb;
   import umbriel_pkg::*;
 
   localparam int    LANE_INDEX = 1;
-  localparam int    CASES      = 37;
+  localparam int    CASES      = 38;
   localparam string CASE_NAMES [CASES] = '{"single", "capture", "large_offset", "reset_old_ring", "refill_after_d",
                                             "refill_mid_stf", "hold_capture_idle", "hold_capture_open",
                                             "hold_gain_step", "stronger_under_stf", "gain_split",
@@ -17,7 +17,7 @@ module detector_lane_tb;
                                             "second_match", "refill_dip_echo", "refill_two_tap",
                                             "refill_after_tail", "under_stf_fraction",
                                             "refill_dip_rise", "refill_in_tail", "refill_dip_level",
-                                            "refill_tail_close"};
+                                            "refill_tail_close", "refill_tail_near"};
 
   // Vectors are read relative to the repository root unless +case_dir= says otherwise.
   string case_dir = "tests/cases/detector";

@@ -34,7 +34,7 @@ for name in single capture large_offset reset_old_ring refill_after_d refill_mid
     lane_stop step_refill refill_low_snr refill_edge start_fraction hold_limit_stf refill_one_antenna \
     margin_one_antenna tone_margin step_in_preamble refill_fraction refill_dip abort_in_stf disabled_channel \
     second_match refill_dip_echo refill_two_tap refill_after_tail under_stf_fraction \
-    refill_dip_rise refill_in_tail refill_dip_level refill_tail_close; do
+    refill_dip_rise refill_in_tail refill_dip_level refill_tail_close refill_tail_near; do
   for kind in in metrics flags; do
     if [ ! -s "$root/tests/cases/detector/$name.$kind.hex" ]; then
       echo "missing vectors: tests/cases/detector/$name.$kind.hex (run model/gen_detector_cases.py)" >&2
