@@ -15,19 +15,27 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+# A level laid out against an abstract of a block times the ECO against the
+# block that is built (ECO_SLOW_LIB_FILES, ECO_FAST_LIB_FILES).
+set slow_libs $::env(SLOW_LIB_FILES)
+set fast_libs $::env(FAST_LIB_FILES)
+if {[info exists ::env(ECO_SLOW_LIB_FILES)] && $::env(ECO_SLOW_LIB_FILES) ne ""} {
+  set slow_libs $::env(ECO_SLOW_LIB_FILES)
+  set fast_libs $::env(ECO_FAST_LIB_FILES)
+}
 define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
-foreach lib $::env(FAST_LIB_FILES) {
+foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SDC_SHIFT_FILE)
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
 read_sdc -mode shift $::env(SDC_SHIFT_FILE)
 set_propagated_clock [all_clocks]
 set_mode func

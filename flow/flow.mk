@@ -204,7 +204,7 @@ $(ECO_DIR)/5_route_%.spef: $(RESULTS_DIR)/5_route.spef
 	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "eco: $< has no '*C_UNIT 1 PF' line"; rm -f $@; exit 1; }
 
 $(STAMP_DIR)/5_3_eco.sha: $(RESULTS_DIR)/5_route.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
-	$(call content_stamp,$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.spef $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/route_report.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(SDC_SHIFT_FILE) $(RCX_RULES),$(call settings,$(ECO_SETTINGS)))
+	$(call content_stamp,$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.spef $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/route_report.tcl $(LAYOUT_KIT) $(FAST_LIB_FILES) $(ECO_SLOW_LIB_FILES) $(ECO_FAST_LIB_FILES) $(SDC_SHIFT_FILE) $(RCX_RULES),$(call settings,$(ECO_SETTINGS)))
 
 $(RESULTS_DIR)/5_3_eco.odb $(RESULTS_DIR)/5_3_eco.def $(RESULTS_DIR)/5_3_eco.spef $(REPORTS_DIR)/5_3_eco.rpt &: $(STAMP_DIR)/5_3_eco.sha
 	@mkdir -p $(REPORTS_DIR)

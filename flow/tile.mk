@@ -22,6 +22,28 @@ tile-scripts:
 	  ln -sfn $$script $(TILE_SCRIPTS)/$$(basename $$script); \
 	done
 
+# ABSTRACT
+# The top is laid out against the tile of the release 2.0 layout (run 032),
+# whose pins and obstructions every later tile shares: the tile's outline
+# and pins are fixed by its floorplan, and its abstract blocks every signal
+# layer over the whole tile. Its RTL is the present one with
+# flow/tile/abstract.patch taken back out, built by the tile's own flow into
+# a folder of its own. The top's sign-off, flat timing, clock tree and scan
+# checks read the present tile, so they judge the pair that is built.
+TILE_ABSTRACT_BUILD = $(CURDIR)/build/$(TILE_NAME)_abstract
+TILE_ABSTRACT_RTL = $(TILE_ABSTRACT_BUILD)/rtl
+TILE_ABSTRACT_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TILE_NAME).json"))["files"]))')
+
+.PHONY: tile-abstract
+tile-abstract: tile-scripts
+	@rm -rf $(TILE_ABSTRACT_RTL) && mkdir -p $(TILE_ABSTRACT_RTL)
+	@cp $(TILE_ABSTRACT_FILES) $(TILE_ABSTRACT_RTL)/
+	@patch --quiet --forward -p2 -d $(TILE_ABSTRACT_RTL) < $(CURDIR)/flow/tile/abstract.patch \
+	  || { echo "tile abstract: flow/tile/abstract.patch does not apply to the present RTL"; exit 1; }
+	$(MAKE) --no-print-directory FLOW_CONFIG=$(CURDIR)/flow/tile/config.mk DESIGN_FILE=designs/$(TILE_NAME).json \
+	  FLOW_BUILD=$(TILE_ABSTRACT_BUILD) SCRIPTS_DIR=$(TILE_SCRIPTS) \
+	  VERILOG_FILES="$(addprefix $(TILE_ABSTRACT_RTL)/,$(notdir $(TILE_ABSTRACT_FILES)))" final tile-views-level
+
 # STAGES
 tile-synth: tile-scripts
 	$(TILE_MAKE) synth

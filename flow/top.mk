@@ -16,14 +16,18 @@ TOP_REPORTS = $(TOP_BUILD)/reports
         top-picture top-check-floorplan top-check-floorplan-bad top-placed-timing top-flat-timing \
         top-flat-timing-bad top-signoff-early top-equivalence top-equivalence-fault
 
-# The tile's views come from its own flow (make tile-views), or from the
-# stand-in (make top-tile-standin, then TOP_TILE_VIEWS=standin).
-TOP_TILE_VIEWS ?= tile
-top-scripts:
+# The top is laid out against the tile abstract (make tile-abstract), or
+# against the tile's own views (TOP_TILE_VIEWS=tile, after make tile-views),
+# or against the stand-in (make top-tile-standin, then
+# TOP_TILE_VIEWS=standin).
+TOP_TILE_VIEWS ?= abstract
+export TOP_TILE_VIEWS
+top_tile_view_lef = $(CURDIR)/build/$(if $(filter abstract,$(TOP_TILE_VIEWS)),umbriel_lane_tile_abstract,umbriel_lane_tile)/views/umbriel_lane_tile.lef
+top-scripts: $(if $(filter abstract,$(TOP_TILE_VIEWS)),tile-abstract)
 	@rm -rf $(TOP_SCRIPTS) && mkdir -p $(TOP_SCRIPTS)
 	@for script in $(CURDIR)/flow/*.tcl $(CURDIR)/flow/*.py $(CURDIR)/flow/top/*.tcl; do ln -sfn $$script $(TOP_SCRIPTS)/; done
-	@test "$(TOP_TILE_VIEWS)" = standin -o -f $(CURDIR)/build/umbriel_lane_tile/views/umbriel_lane_tile.lef || \
-	  { echo "top: no views of the lane tile in build/umbriel_lane_tile/views; make tile-views first"; exit 1; }
+	@test "$(TOP_TILE_VIEWS)" = standin -o -f $(top_tile_view_lef) || \
+	  { echo "top: no views of the lane tile at $(top_tile_view_lef)"; exit 1; }
 
 # STAGES
 top-synth: top-scripts

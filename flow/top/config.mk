@@ -18,9 +18,11 @@ export VERILOG_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.l
 # ports and the planned size, for runs before the tile's own flow has written
 # its views.
 export TILE_MASTER = umbriel_lane_tile
-TOP_TILE_VIEWS ?= tile
+TOP_TILE_VIEWS ?= abstract
 ifeq ($(TOP_TILE_VIEWS),standin)
 TILE_VIEW_DIR = $(TOP_BUILD)/tile_standin
+else ifeq ($(TOP_TILE_VIEWS),abstract)
+TILE_VIEW_DIR = $(CURDIR)/build/umbriel_lane_tile_abstract/views
 else
 TILE_VIEW_DIR = $(CURDIR)/build/umbriel_lane_tile/views
 endif
@@ -35,6 +37,14 @@ export SYNTH_BLACKBOXES = $(TILE_MASTER)
 export ADDITIONAL_LEFS += $(TILE_LEF)
 export SLOW_LIB_FILES += $(TILE_VIEW_DIR)/$(TILE_MASTER)_slow.lib
 export FAST_LIB_FILES += $(TILE_VIEW_DIR)/$(TILE_MASTER)_fast.lib
+# Laid out against the tile abstract, the top's routed ECO is timed against
+# the tile that is built, whose Liberty differs from the abstract's.
+ifeq ($(TOP_TILE_VIEWS),abstract)
+export ECO_SLOW_LIB_FILES = $(filter-out $(TILE_VIEW_DIR)/%,$(SLOW_LIB_FILES)) \
+  $(CURDIR)/build/umbriel_lane_tile/views/$(TILE_MASTER)_slow.lib
+export ECO_FAST_LIB_FILES = $(filter-out $(TILE_VIEW_DIR)/%,$(FAST_LIB_FILES)) \
+  $(CURDIR)/build/umbriel_lane_tile/views/$(TILE_MASTER)_fast.lib
+endif
 
 # SCAN
 # The tile's two chains join the top's eight as segments, from the chain list
