@@ -1879,3 +1879,94 @@ proposal.
        channel a quiet first window satisfies the quiet rule at once, but
        a flag still needs CAPTURE_MARGIN over the open packet's reference.
      - Reasoned from the specification. No run.
+
+Ramp rules of the refill watch
+------------------------------
+
+We reviewed the changed refill watch from the requirements and the changed
+specification and interface alone, with no RTL. The change made a match
+after a short strong run new only at the end of a ramp, a lag-16 run with a
+rise of the window energy, and after a quiet first window also at a dip of
+the window energy. The cases were run through the bit-accurate detector
+model on top-level scenes, by scripts kept outside the repository, against
+the rules of ``b5156f4`` and those before them. R14-3 was fixed by one ramp
+length, HOLD_RAMP = 4, for both kinds of first window (``633b36d``); the
+other figures below are those of ``b5156f4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R14-1
+     - A packet on one antenna at 23 dB there (20 dB by the interface's
+       sum), static channel, CAPTURE_MARGIN 0x120, refill 40 instants into
+       its STF. The held STF's strength reads 0x123 over the hold
+       reference, so the STF is flagged 49 instants late. 41 of 522 such
+       refills were flagged on the static channel, in 7 of 18 scenes, none
+       at 0x140 or more, on the two-tap channel or on two antennas. The
+       rule involved, the capture of a held window, predates the change.
+     - high
+     - None; listed as open. The interface promises no late flag from
+       0x120 up for a packet on one antenna.
+     - Detector model, 24 scenes, refills every 20 instants.
+   * - R14-2
+     - Two STFs on air at the refill, B 1 to 9 dB under A with offsets 29
+       to 44 kHz apart. B's lag-16 sum pulls A's lag-16 level to 161 to 175,
+       just under the threshold, the filter path alone still qualifies, and
+       the hold ends after HOLD_QUIET while both STFs are on air. 1,403 of
+       3,582 such refills were flagged 112 to 625 instants late, in 35 of
+       40 scenes, about as many before the change (598 and 587 of 2,144 on
+       16 scenes).
+     - high
+     - None; listed as open. The interface promises no late flag for a
+       packet on air at the refill from 15 dB up.
+     - Detector model, 40 scenes, refills every 9 instants across B's STF.
+   * - R14-3
+     - A preamble that starts 12 to 15 instants after a refill in the tail
+       of a packet of similar level, with a first judged window that is not
+       quiet: the first match came after a lag-16 run of 5 to 8 with a rise
+       of 31 to 41, short of HOLD_RAMP (then 10) and of HOLD_RISE_FIRST, and
+       the preamble was lost. With the refill 12 to 14 instants before it,
+       22 of 115 were lost against 9 before the change.
+     - high
+     - Fixed: one ramp of HOLD_RAMP = 4 for both kinds of first window. The
+       STF on air reaches a rise over HOLD_RISE only after a run of 1 to 3
+       (8,380 such matches).
+     - Unit case ``refill_tail_near``, which fails on ``b5156f4``. Over the
+       review's two sweeps of this geometry 12 of 800 and 38 of 400 are
+       lost after the fix, 30 and 143 on ``b5156f4``.
+   * - R14-4
+     - The specification states the loss of a preamble after a refill in
+       another packet's tail (``--tails``, ``--close``), and the interface
+       makes no exception for it. Over wider legal ranges (own offsets for
+       the two packets, any fraction, refill 12 to 30 instants before the
+       preamble, three noise levels) 30 of 800 were lost on ``b5156f4``.
+     - medium
+     - None; listed as open against the interface, which is kept.
+     - Detector model, 800 scenes.
+   * - R14-5
+     - The constants table still gave HOLD_RISE as 20 with the old reasons,
+       had no rows for the new constants, and the ``--refill`` paragraph
+       still gave 7 and 2 refills flagged late.
+     - low
+     - Fixed in the specification with the figures of the rerun sweeps.
+     - Specification read against the model.
+   * - O14-1
+     - With no refill, at 35 dB SNR with an AGC step in the preamble, 6 of
+       16 channel scenes flagged the start 32 instants late, over the
+       interface's "within about 24" from 10 dB up.
+     - medium
+     - None; listed as open. Outside the refill rules.
+     - Detector model, 16 scenes.
+
+What held: none of 64,680 refills around the sign-change dip was flagged
+late (15 to 30 dB, four noise levels, any offset and fraction, 0 to 4
+instants dropped); none of 3,072 refills near an AGC step (34 to 50 dB);
+none of 3,744 preambles 12 to 47 instants after a refill with noise alone
+before them was lost (15 to 30 dB); no flag at threshold 0xC0 with margin
+0x120 on two antennas.

@@ -609,9 +609,13 @@ every refill:
   before the match (the last bar of the filter path, which the metrics pass
   to the decision as ``judge_paired``). A match that passes the lag-16 test
   is also new if fewer than HOLD_STEADY judged instants in a row ending with
-  it passed HOLD_STRONG, and either its window energy lies more than
-  HOLD_RISE over the lowest one or the lag-16 test has passed on at least
-  HOLD_RAMP judged instants in a row ending with it. After a judged window
+  it passed HOLD_STRONG and it ends a ramp: a lag-16 run of at least
+  HOLD_RAMP judged instants ending with the match, with its window energy
+  more than HOLD_RISE over the lowest one. After a quiet first window a
+  window energy more than HOLD_RISE_FIRST over the lowest one also counts,
+  and so does a run of HOLD_RAMP with the lowest one more than HOLD_DIP
+  under the first window's and the match's energies taken together (its
+  fall from the first window plus the match's rise). After a judged window
   across a gain step the strong run may be of any length, because the step
   spoils the first match of a new preamble (the quiet window rule below
   applies there). Any other match holds the channel.
@@ -620,26 +624,38 @@ every refill:
   reads strong only a few instants before its first match. Most of the STF's
   energy lies in one sample per period, so a preamble that starts 10 to 16
   instants after the refill already holds two of these peaks in its first
-  judged window. Its energy then rises little, but its lag-16 run spans the
-  whole watch. The STF on air keeps its energy, apart from an echo inside
-  the sign-change dip, where the direct path is negated and the echo not
-  yet. That changes the window energy by up to about 0.3 octave, so the
+  judged window. Its energy then rises little, but it still rises as the
+  last samples from before the preamble leave the window, and its lag-16
+  run covers its ramp. The STF on air keeps its energy, apart from an echo
+  inside the sign-change dip, where the direct path is negated and the echo
+  not yet. That changes the window energy by up to about 0.3 octave, so the
   lowest energy of a watch that begins in the dip can lie under the STF's
-  own. The run after the dip can be short and not yet strong at the first
-  match, or long and strong. So a small rise or a long lag-16 run counts
-  only after a short strong run, and only a rise over HOLD_RISE_HIGH counts
-  alone, or one over HOLD_RISE_FIRST at a match that is not paired (next
-  item). The window energy also steps up by up to about 0.35 octave where
-  the LTF follows the STF, which HOLD_RISE_HIGH clears.
+  own. The STF on air was in the first judged window already, so after the
+  dip its first match comes either after a short lag-16 run, where the
+  energy may have risen a little over the lowest window, or after a long
+  run that is not yet strong, with the energy level. A preamble that starts
+  just after another packet's tail has its ramp shortened by that tail in the
+  first judged windows, but still reaches HOLD_RAMP. So after a short strong
+  run a match needs both a run of HOLD_RAMP and a rise over HOLD_RISE, and
+  only a rise over HOLD_RISE_HIGH counts alone, or one over HOLD_RISE_FIRST
+  at a match that is not paired (below). The window energy also steps up
+  by up to about 0.35 octave where the LTF follows the STF, which
+  HOLD_RISE_HIGH clears.
 * The window energy of the first judged instant is kept, with whether that
   window was quiet. A preamble that starts after the refill and leaves its
   first judged window quiet has at most one STF peak in it, so its energy
   rises by about an octave by its first match. A first window in the
   sign-change dip reads quiet too, and on a channel with an echo the STF
   after the dip can rise a little over the lowest window after a short
-  strong run, or pass the lag-16 test HOLD_RAMP times before it reads
-  strong. So after a quiet first window a rise after a short strong run
-  counts only over HOLD_RISE_FIRST, and the lag-16 run does not count.
+  strong run, or pass the lag-16 test several times before it reads strong,
+  while its window energy stays level. A preamble that starts in the last
+  instants of another packet also follows a quiet first window, that
+  packet's tail. As the tail leaves the window and the preamble's STF fills
+  it, the energy dips between the first window and the match, and where the
+  tail was only a few dB stronger the match rises little over the lowest
+  window. So after a quiet first window a short strong run counts with a
+  rise over HOLD_RISE_FIRST, or with a lag-16 run of HOLD_RAMP and either a
+  rise over HOLD_RISE or a dip over HOLD_DIP.
 * After a quiet first window, any match is new once the lowest window
   energy of the watch lies more than HOLD_FALL under the first one, because
   what was on air at the refill has then ended. This is the tail of another
@@ -695,15 +711,15 @@ them per kind of match.
      - 228 (:math:`4|P|^2/R^2 > 0.89`)
      - between the ramp of a new preamble and the steady STF
    * - HOLD_RISE
-     - 20 (0.08 octave)
-     - under that of a new preamble after a short strong run (21 or more),
-       and over that of the STF on air after one but for a single strong
-       instant inside the dip (up to 36, below)
+     - 12 (0.05 octave)
+     - over the rise of the STF on air after a short strong run and a lag-16
+       run of HOLD_RAMP (at most 6), under that of a new preamble
+       there (21 or more)
    * - HOLD_RISE_HIGH
      - 128 (0.5 octave)
-     - over the rise of the STF on air after a long strong run (at most 71)
+     - over the rise of the STF on air after a long strong run (at most 64)
        and the step where the LTF follows the STF, under that of a new
-       preamble whose match is paired after a long strong run (156 or more)
+       preamble whose match is paired after a long strong run (141 or more)
    * - HOLD_RISE_FIRST
      - 44 (0.17 octave)
      - over the rise of the STF on air at a match that is not paired after
@@ -712,12 +728,17 @@ them per kind of match.
        or more) and after a quiet first window (106 or more)
    * - HOLD_STEADY
      - 11
-     - at most the strong run of the STF on air whose energy has risen by
-       HOLD_RISE or more (11 or more)
+     - over the strong run at the first match of most new preambles (14,537
+       of 18,696 in the measurement below); after a longer one only a rise
+       makes a match new
    * - HOLD_RAMP
-     - 10
-     - over the lag-16 run of the STF on air after a short strong run and a
-       first window that is not quiet
+     - 4
+     - over the lag-16 run of the STF on air whose energy has risen over
+       HOLD_RISE after a short strong run (at most 3)
+   * - HOLD_DIP
+     - 32 (0.125 octave)
+     - over the fall plus rise of the STF on air after a quiet first window,
+       a short strong run and a run of HOLD_RAMP (at most 25)
    * - HOLD_FALL
      - 80 (0.31 octave)
      - over the fall of the lowest window under a quiet first window while
@@ -777,22 +798,22 @@ positions in the STF per channel type) gives:
      - D (instants)
      - Refills in the STF flagged late, static / two-tap
    * - 6 dB
-     - 13 (9 at 36.6 kHz, 12 at 15.6 kHz)
-     - 37 / 39
+     - 16 at 0 Hz (6 at 36.6 kHz, 10 at 15.6 kHz)
+     - 22 / 17
    * - 8 dB
-     - 9 (8 at 36.6 kHz)
-     - 36 / 36
+     - 11 at 15.6 kHz (9 at 0 Hz, 3 at 36.6 kHz)
+     - 4 / 2
    * - 10 dB
-     - 9
-     - 18 / 17
+     - 11 (4 at 15.6 kHz)
+     - 1 / 1
    * - 12 dB
-     - 9
+     - 10 at 36.6 kHz (9 at 0 Hz, 7 at 15.6 kHz)
      - 0 / 0
    * - 15 dB
-     - 11 (9 at 15.6 and 36.6 kHz)
+     - 11 at 0 Hz (10 at 36.6 kHz, 5 at 15.6 kHz)
      - 0 / 0
    * - 20 dB
-     - 10
+     - 11 (10 at 15.6 kHz)
      - 0 / 0
    * - 25 dB
      - 11 at 36.6 kHz (10 at 0 and 15.6 kHz)
@@ -806,17 +827,19 @@ preamble whose ramp is first judged across that step is held unless a quiet
 window was judged before it. The hold ends at most 79 instants after the end
 of the STF. Below 12 dB the steady STF reads under HOLD_STRONG and its
 lag-16 test flickers, so the rise and run rules alone separate a refill in
-mid-STF from a new preamble, and they fail in about a ninth to a quarter of
-the positions.
+mid-STF from a new preamble, and they fail in up to 22 of the 160
+positions.
 
 These figures hold at the reset value of DETECT_THRESHOLD (autocorrelation
-0xB0). With ``--autocorr 0xC0`` the figures from 12 dB up are the same, and
-below 12 dB D is 16, 14 and 12 at 6, 8 and 10 dB, with 30 / 35, 38 / 36 and
-18 / 17 refills flagged late. At 0xA0, 4 of 160 refills on the two-tap
-channel are flagged late from 15 dB up, and at 0x80, 4 on the two-tap
-channel from 12 dB up and 4 on the static one from 25 dB up. At 0xE0 D is
-16 from 6 to 10 dB and 11 at 12 dB, and 129 / 129, 129 / 98 and 8 / 12
-refills are flagged late at 6, 8 and 10 dB. The interface gives the range.
+0xB0). With ``--autocorr 0xC0`` the figures from 10 dB up are the same, and
+D is 12 at 8 dB and 16 at 6 dB, with 25 / 20 refills flagged late at 6 dB.
+At 0xA0 the figures from 8 dB up are the same, and at 6 dB D is 10 with
+22 / 16 refills flagged late. At 0x80 they are the same from 10 dB up, with
+4 / 3 refills flagged late at 8 dB, and at 6 dB D is 10 with 25 / 20. At
+0xE0 D is 16 from 6 to 12 dB, the figures from 15 dB up are the same, and
+129 / 129, 129 / 89 and 0 / 1 refills are flagged late at 6, 8 and 10 dB.
+No refill is flagged late from 12 dB up at any of these thresholds. The
+interface gives the range.
 
 Preambles that start between two samples, and refills around the
 sign-change dip, are measured with ``python3 model/gen_detector_cases.py
@@ -826,11 +849,17 @@ instant after a sample in steps of 0.05. Each of the 300 settings draws its
 own channel taps and phases, and the ring holds the words before the
 refill, as the lane's ring does. Every one of 15,600 preambles per channel
 type that start 12 to 63 instants after a refill gives the flags of a run
-without the refill. Of 42,000 refills 500 to 639 instants into the STF per
-channel type, 7 (static) and 2 (two-tap) are flagged late, all 545 to 550
-instants into the STF at 0 Hz. In the one traced (15 dB, fraction 0.2) the
-first judged window is not quiet, and a single strong lag-16 instant inside
-the dip rises 27 over the lowest window after a strong run of one.
+without the refill, and none of 42,000 refills 500 to 639 instants into
+the STF per channel type is flagged late.
+
+A lost round, a lane reset or a core reset also drops the instants that the
+lane did not take, so after the refill the ring's older words meet the STF
+some instants further on. ``python3 model/gen_detector_cases.py
+--dropped`` refills single-channel scenes at -38 to -12 dBFS, 15 to 26 dB
+SNR, offsets within 36.6 kHz and any start fraction, 500 to 639 instants
+into the STF, with 0, 1 or 3 instants dropped at the refill.
+None of 50,400 refills (25,200 per channel type, 8,400 at each number of
+instants dropped) is flagged late.
 
 A refill in the last instants of another packet is measured with ``python3
 model/gen_detector_cases.py --tails`` (``model/detector_tails.txt``): a
@@ -838,10 +867,16 @@ packet A at 15 to 30 dB ends 1 to 19 instants before a preamble B at 20 to
 26 dB, and the sums are refilled 20 instants before B, at -44 dBFS noise,
 start fractions 0 to 0.75, offsets 0, 20 and 29.5 kHz either way, on both
 channel types. B is lost, or flagged more than 24 instants off its start,
-in 42 of 3,000 scenes, all with A 0 to 9 dB over B and ending 1 to 15
-instants before it, 28 of them on the two-tap channel. A's tail then keeps
-the lowest window less than HOLD_FALL under the first one, so B's first
-match needs a rise over HOLD_RISE_FIRST.
+in 11 of 3,000 scenes, all with A 0 to 6 dB over B and ending 1 to 5
+instants before it, 10 of them on the two-tap channel. B's first match then
+meets none of the rules above, and the channel stays held.
+
+``python3 model/gen_detector_cases.py --close`` takes the same geometry
+with A only 0.5 to 4 dB over B, whose first STF sample lies on an instant,
+A ending 1 to 11 instants before B and the sums refilled 17 to 30 instants
+before B, at -44 or -57 dBFS noise. B is lost in 53 of 1,500 scenes (13
+static, 40 two-tap): 11 of 443 with A 0.5 to 1.5 dB over B, 21 of 402 at
+1.5 to 2.5 dB, 16 of 425 at 2.5 to 3.5 dB and 5 of 230 at 3.5 to 4 dB.
 
 On an open channel a refill inside the STF of a stronger packet that started
 while the lane was stopped is held and not flagged late, as the quiet window

@@ -75,7 +75,13 @@ a Verilator testbench in ``tests/unit/`` that compares every output word.
        STF on a two-tap channel whose first judged window is quiet
        (``refill_dip_rise``), and a preamble 26 instants after a round lost
        in the tail of a packet 8.5 dB stronger that ends 2 instants before
-       it, flat and two-tap (``refill_in_tail``)
+       it, flat and two-tap (``refill_in_tail``), a round lost 565 instants
+       into an open STF after the sign-change dip, static and two-tap
+       (``refill_dip_level``), and a preamble 20 instants after a round
+       lost in the tail of a packet only 2.3 and 2.6 dB stronger that ends
+       3 and 2 instants before it (``refill_tail_close``), and a preamble 13
+       instants after a refill in the tail of a packet 1.1 and 1.8 dB
+       stronger, at its own offset (``refill_tail_near``)
    * - synchronizer
      - ``model/synchronizer.py``
      - abort in a burst, gain step in the STF, integer offset, timing moves,
@@ -499,18 +505,49 @@ the tail of a packet 8.5 dB stronger that ends 2 instants before it::
 
     refill_in_tail: expected flags never came, next d 2 0 ee 473a ff6d 1d2e
 
+Two more cases fail on the RTL of ``ad2a6d8`` and pass now. In
+``refill_dip_level`` a round is lost 565 instants into an open STF, at
+17.4 dB and -30 dBFS on a static channel and at 20 dB and -20 dBFS on a
+two-tap one. The first judged window after the refill is not quiet, and
+the STF after the dip reached its first match with a rise of 21 after a
+lag-16 run of one on the first channel, and with no rise after a run of 10
+and a strong run of one on the second. Either sign alone made the match
+new::
+
+    refill_dip_level: unexpected flag on channel 3 start 8
+
+In ``refill_tail_close`` the round is lost 20 instants before a preamble in
+the tail of a packet only 2.3 (static) and 2.6 dB (two-tap) stronger that
+ends 3 and 2 instants before it. The first judged window holds the tail and
+reads quiet, and the preamble's first match rose 12 and -3 over the lowest
+window, short of HOLD_RISE_FIRST, while that window lay 27 and 76 under
+the first one::
+
+    refill_tail_close: expected flags never came, next 97 2 0 78 5ae 521a 195c
+
+One more fails on the RTL of ``b5156f4``, whose ramp after a first window
+that is not quiet needed a lag-16 run of 10. In ``refill_tail_near`` the
+sums are refilled 13 instants before a preamble, in the tail of a packet
+1.1 (static) and 1.8 dB (two-tap) stronger that ends 3 and 4 instants
+before it, with the two packets at their own offsets. The first judged
+window holds the tail and the first STF samples and is not quiet, and the
+preamble's first match came after lag-16 runs of 8 and 5 with rises of 41
+and 31::
+
+    refill_tail_near: expected flags never came, next b0 2 0 91 de95 253e 2083
+
 ``python3 model/gen_detector_cases.py --tails`` sweeps the geometry of the
-last case over 3,000 scenes (a packet at 15 to 30 dB ending 1 to 19 instants
-before a preamble at 20 to 26 dB, the refill 20 instants before the
-preamble, start fractions 0 to 0.75, offsets 0, 20 and 29.5 kHz either way,
-static and two-tap, the ring holding the words before the refill). The
-preamble is lost or flagged more than 24 instants off its start in 42 scenes
-(``model/detector_tails.txt``), against 71 with the model of ``886f437``.
-They are an open weakness: the packet is 0 to 9 dB over the preamble (22 of
-them under 3 dB) and ends 1 to 15 instants before it, and 28 are on the
-two-tap channel. The packet's tail keeps the lowest window less than
-HOLD_FALL under the first one, so the preamble's first match needs a rise
-over HOLD_RISE_FIRST.
+tail cases over 3,000 scenes (a packet at 15 to 30 dB ending 1 to 19
+instants before a preamble at 20 to 26 dB, the refill 20 instants before
+the preamble, start fractions 0 to 0.75, offsets 0, 20 and 29.5 kHz either
+way, static and two-tap, the ring holding the words before the refill). The
+preamble is lost or flagged more than 24 instants off its start in 11 scenes
+(``model/detector_tails.txt``), all with the packet 0 to 6 dB over the
+preamble and ending 1 to 5 instants before it, 10 of them on the two-tap
+channel. ``--close`` narrows the packet's lead to 0.5 to 4 dB, with the
+refill 17 to 30 instants before the preamble at -44 or -57 dBFS noise, and
+loses 53 of 1,500 preambles. Both are an open weakness, listed in the
+README.
 
 Runs that fail on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1690,11 +1727,13 @@ Open findings
   (specification, Detector lanes). The synchronizer model was not run on
   these pairs, so whether that packet is lost is not known.
 * The watch rules after a refill rest on narrow margins. In ``python3
-  model/gen_detector_cases.py --refill`` the STF on air reaches a rise of 19
-  and a lag-16 run of 9 at a match after a short strong run, against
-  HOLD_RISE = 20 and HOLD_RAMP = 10, and a new preamble's smallest rise
-  there is 22. At a match that is not paired after a long strong run the
-  STF on air rises by at most 33 and a new preamble by at least 53, on
+  model/gen_detector_cases.py --refill`` the STF on air reaches a rise of 6
+  after a short strong run and a lag-16 run of HOLD_RAMP or more, against
+  HOLD_RISE = 12, and a run of 3 at a match that rose over HOLD_RISE,
+  against HOLD_RAMP = 4. After a quiet first window its dip reaches 25
+  against HOLD_DIP = 32. A new preamble's smallest rise after a run of
+  HOLD_RAMP is 21. At a match that is not paired after a long strong run
+  the STF on air rises by at most 33 and a new preamble by at least 52, on
   either side of HOLD_RISE_FIRST = 44. The sweep runs 15 to 25 dB SNR on
   the static and two-tap channels of the top-level scenes only, and has no
   echo stronger than the two-tap channel's (0.2 of the power, 5
