@@ -1970,3 +1970,75 @@ instants dropped); none of 3,072 refills near an AGC step (34 to 50 dB);
 none of 3,744 preambles 12 to 47 instants after a refill with noise alone
 before them was lost (15 to 30 dB); no flag at threshold 0xC0 with margin
 0x120 on two antennas.
+
+Final ramp rule
+---------------
+
+We reviewed the ramp rule of ``633b36d`` (HOLD_RAMP = 4 after either kind
+of first window) in the same way, through the detector model alone, with
+threshold 0xB0 and CAPTURE_MARGIN 0x200, a fresh lane at the refill and
+the channel idle. Echoes other than the model's two-tap channel were drawn
+as a second tap 6 to 32 samples late at -10 to -3 dB, which the 32-sample
+cyclic prefix admits and neither the interface nor the specification
+limits. None of these findings is fixed in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R15-1
+     - Echoes of 8 to 32 samples: the STF on air is flagged again, 512 to
+       608 instants late, after refills mostly 545 to 606 instants into it,
+       at every SNR from 15 to 40 dB. 87 of 264 channels and 1,540 of 25,320
+       refills. Of the flags that the ramp rule alone made new, 638 of 915
+       came after a lag-16 run of 4 to 9 with a rise of 13 to 70; the dip,
+       the unpaired rise and HOLD_FALL (falls of 81 to 501) made others new.
+       An echo of 6 samples gave none.
+     - high
+     - None; listed as open. The constants' reasons hold for the static
+       and the 5-sample two-tap channel only.
+     - Detector model, echoes of 6 to 32 samples, refills 500 to 639.
+   * - R15-2
+     - A 16-sample echo: preambles 12 to 16 instants after a refill are
+       lost at 20 and 25 dB (3 of 48 channels), and at 40 dB one 17
+       instants after a 12-sample echo's refill.
+     - medium
+     - None; listed as open against the interface's D.
+     - Detector model, 48 channels.
+   * - R15-3
+     - Two packets on air: a stronger B 0 to 4 dB over A with both STFs on
+       air at the refill is flagged 48 to 608 instants late in 10 of 10
+       scenes, because A's LTF and data break B's lag-16 test and the hold
+       ends after HOLD_QUIET; and a new B over A's data 3 to 6 dB under it
+       is lost 12 to 15 instants after a refill in 3 of 9 scenes.
+     - medium
+     - None; listed as open. The interface counts an open packet as noise
+       and does not say how an aborted one counts.
+     - Detector model, 19 scenes.
+   * - R15-4
+     - A gain step of the AGC inside the sign-change dip (two-tap channel,
+       -12 dBFS, 30 dB SNR) and forced steps 560 or 590 instants into the
+       STF: the STF is flagged again about 592 instants late, by HOLD_FALL
+       or a rise over HOLD_RISE_HIGH after the step (5 of 5 channels; 5 of
+       8 scenes with forced steps).
+     - medium
+     - None; listed as open, beside R13-3.
+     - Detector model.
+   * - R15-5
+     - A tone 12 dB under the packet at 50 kHz: 6 of 1,680 refills flagged
+       late, in 2 of 12 scenes.
+     - low
+     - None; the interface states no tone limit for the refill promise.
+     - Detector model.
+
+What held: echoes of 6 samples; preambles 12 to 40 instants after a refill
+on 8 to 32-sample echoes but for R15-2; 2 and 4 instants dropped at the
+refill on the static and two-tap channels from -38 to -6 dBFS and 15 to
+40 dB, but for the R15-4 scene; forced gain steps 500 and 620 instants into
+the STF; tones at 0 and 41.7 kHz. With 10 and 12-sample echoes at -3 dB and
+40 dB SNR the run with no refill at all flags its start 32 instants late.

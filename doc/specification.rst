@@ -699,7 +699,10 @@ always paired, so HOLD_RISE_FIRST acts on the lag-16 path only.
 
 The margins in the table are the extremes at the first match of every watch
 in ``python3 model/gen_detector_cases.py --refill`` (below), which prints
-them per kind of match.
+them per kind of match. They hold on the static and the two-tap channel of that
+sweep (an echo 5 samples late at 0.2 of the power). With echoes 8 to 32
+samples late, which the cyclic prefix admits, the STF on air crosses them
+and can be flagged again after a refill (design review R15-1).
 
 .. list-table::
    :header-rows: 1
@@ -1516,6 +1519,14 @@ carries 192 signs.
      - 18 of 800
      - 3
      - 2 of 153,600
+
+Block runs of the RTL of ``633b36d`` (two lanes, 29 runs a level, each with
+four packets of six data symbols at 20 dB SNR, offsets within 20 kHz and
+random start fractions, from scratch variants of case ``low_level`` that are
+not kept) gave 1 wrong sign of 133,632 at -48 dBFS, with no symbol of 2 or
+more, and 148 of 133,632 (1.1 x 10\ :sup:`-3`) at -52 dBFS, with 36 of 696
+symbols of 2 or more and at most 4 in a symbol. At -52 dBFS the RTL misses
+the table, which the model's chain meets.
 
 The front, the offset search, the weights and the output pass share four
 two-stage multipliers. The front owns them in the antenna 1 pass of an LTF2
