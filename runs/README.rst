@@ -675,3 +675,13 @@ setup and the fast corner for hold; DRC there is the kit's deck.
      - none over, 3 crowded edges, at the first global route
      - 0 (router and the kit's deck)
      - n/a
+   * - 033 watch ramp and dip, top against the tile abstract, ``make signoff``
+     - ``157efeb`` (RTL of ``633b36d``, flow of ``db98985``)
+     - GDS at both levels; tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks), in one build
+     - +0.110 (top, routed, nominal); +0.007 (flat, both levels)
+     - 0
+     - +0.098 (top, routed); +0.060 (flat)
+     - none over, 3 crowded edges, at the first global route (against the
+       tile abstract); nine trials against the built tile overflowed
+     - 0 (router and the kit's deck)
+     - 380,726 (tile, sign-off's cell area)

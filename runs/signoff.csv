@@ -1,17 +1,17 @@
 name,figure,value
 umbriel_lane_tile,bench_symbol_cycles,6383
-umbriel_lane_tile,cell_area_um2,381447
+umbriel_lane_tile,cell_area_um2,380726
 umbriel_lane_tile,core_area_um2,658573
 umbriel_lane_tile,die_area_um2,882397
 umbriel_lane_tile,excepted_endpoints,0
 umbriel_lane_tile,exceptions,5
-umbriel_lane_tile,hold_slack_ns,0.096213
+umbriel_lane_tile,hold_slack_ns,0.100147
 umbriel_lane_tile,period_ns,7.8125
-umbriel_lane_tile,power_mw,28.4913
-umbriel_lane_tile,setup_slack_ns,0.428006
-umbriel_lane_tile,synth_cells,21115
+umbriel_lane_tile,power_mw,27.1327
+umbriel_lane_tile,setup_slack_ns,0.557838
+umbriel_lane_tile,synth_cells,21244
 umbriel_lane_tile,timed_endpoints,13602
-umbriel_lane_tile,wire_length_um,1.05252e+06
+umbriel_lane_tile,wire_length_um,1.07121e+06
 umbriel_pcr,bench_symbol_cycles,2916
 umbriel_pcr,cell_area_um2,2.77626e+06
 umbriel_pcr,core_area_um2,5.35044e+06
@@ -27,19 +27,19 @@ umbriel_pcr,synth_cells,142645
 umbriel_pcr,timed_endpoints,101794
 umbriel_pcr,wire_length_um,7.64816e+06
 umbriel_pcr12,bench_symbol_cycles,6383
-umbriel_pcr12,cell_area_um2,2.87014e+06
+umbriel_pcr12,cell_area_um2,2.86102e+06
 umbriel_pcr12,core_area_um2,1.16902e+07
 umbriel_pcr12,die_area_um2,1.1839e+07
 umbriel_pcr12,excepted_endpoints,296
 umbriel_pcr12,exceptions,10
-umbriel_pcr12,hold_slack_ns,0.074561
+umbriel_pcr12,hold_slack_ns,0.079164
 umbriel_pcr12,max_delays_ns,7.8125
 umbriel_pcr12,period_ns,7.8125
-umbriel_pcr12,power_mw,296.102
-umbriel_pcr12,setup_slack_ns,0.069917
-umbriel_pcr12,synth_cells,138696
+umbriel_pcr12,power_mw,294.23
+umbriel_pcr12,setup_slack_ns,0.054635
+umbriel_pcr12,synth_cells,139601
 umbriel_pcr12,timed_endpoints,105905
-umbriel_pcr12,wire_length_um,1.13536e+07
+umbriel_pcr12,wire_length_um,1.08873e+07
 umbriel_pcr_eco,bench_symbol_cycles,2916
 umbriel_pcr_eco,cell_area_um2,2.77626e+06
 umbriel_pcr_eco,core_area_um2,5.35044e+06
